@@ -1,0 +1,462 @@
+Link and engine formats
+=======================
+
+This chapter fixes every word format on the two links and every interface
+between the units of an engine. The reference model, the RTL and the
+testbench all follow it.
+
+Byte and bit order
+------------------
+
+A link word carries 4 bits on each lane. Lane ``i`` carries word bits
+``[4i+3:4i]`` with bit ``4i`` first in time. Bytes in a word are little
+endian (byte 0 in bits ``[7:0]``). The inbound word is 32 bits (8 lanes),
+the outbound word 64 bits (16 lanes). Both links run at 500 Mb/s per lane
+with a 250 MHz forwarded clock that is edge aligned with the data (a data
+transition on every clock edge). The receiver shifts its sampling clock
+by a quarter of the clock period.
+
+Idle and training pattern
+-------------------------
+
+Between transfers and segments the transmitter sends idle words. Idle
+words alternate between ``IDLE_A`` (every nibble ``0x1``) and ``IDLE_B``
+(every nibble ``0x7``), starting with ``IDLE_A`` after each transfer or
+segment. The four rotations of each nibble are distinct from each other
+and from the other nibble, so a lane finds its nibble boundary on either
+idle word. A lane that sees ``IDLE_B`` while the others see ``IDLE_A`` is
+one word late and is delayed by one word. The board skew budget is below
+one word (8 ns), so the alternation resolves lane alignment.
+
+============  ========================  ========================
+Word          Inbound (32 bits)         Outbound (64 bits)
+============  ========================  ========================
+``IDLE_A``    ``0x1111_1111``           ``0x1111_1111_1111_1111``
+``IDLE_B``    ``0x7777_7777``           ``0x7777_7777_7777_7777``
+============  ========================  ========================
+
+Inbound transfer
+----------------
+
+A transfer is a start word, the Zstandard frame padded with zero bytes to
+whole words, zero words up to the minimum length, and a CRC word.
+
+=========  ======================================================
+Bits       Start word field
+=========  ======================================================
+[31:28]    marker, ``0xA``
+[27:22]    tag (0 to 63)
+[21:8]     frame length in bytes (1 to 16383)
+[7:0]      CRC-8 over bits [31:8]
+=========  ======================================================
+
+The CRC-8 uses polynomial ``0x07``, initial value ``0x00``, no
+reflection and no final XOR, computed over the three bytes
+``[31:24]``, ``[23:16]``, ``[15:8]`` in that order. The data words follow.
+A transfer has ``D = max(ceil(length / 4), 30)`` data words, so every
+transfer is at least 32 words long. The last word is the CRC-32 (the
+zlib polynomial, reflected, initial value and final XOR ``0xFFFFFFFF``)
+over the bytes of the start word and all ``D`` data words in link byte
+order. At least one idle word separates two transfers.
+
+The receiver classifies each transfer as follows.
+
+===========================================  ===========================================
+Condition                                    Result
+===========================================  ===========================================
+marker wrong or CRC-8 wrong                  framing error, alignment-loss path
+length 0                                     framing error, alignment-loss path
+word after the CRC word is not idle          framing error, alignment-loss path
+length over 12,288 bytes                     tag entered, words discarded by count,
+                                             frame ends with ``OVERSIZE``
+no engine has the pages for the frame        tag entered, words discarded by count,
+                                             frame ends with ``NO_ROOM``
+CRC-32 mismatch                              frame ends with ``LINK_CRC``
+otherwise                                    frame queued to the chosen engine
+===========================================  ===========================================
+
+Outbound segment
+----------------
+
+An outbound frame is a series of segments. Each segment is a header
+word, ``ceil(length / 8)`` content words (the last one padded with zero
+bytes) and a CRC word. A segment holds at most 1,024 content bytes. Every
+segment but the last of a frame holds exactly 1,024 bytes. The last
+segment holds 0 to 1,024 bytes and carries the frame status.
+
+=========  ======================================================
+Bits       Segment header field
+=========  ======================================================
+[63:56]    marker, ``0xA5``
+[55:50]    tag
+[49:48]    zero
+[47:37]    content length in bytes (0 to 1,024)
+[36]       first segment of the frame
+[35]       last segment of the frame
+[34:32]    zero
+[31:28]    status, zero unless last
+[27:24]    segment index within the frame (0 to 15)
+[23:0]     zero on the link
+=========  ======================================================
+
+The CRC word carries in bits ``[31:0]`` the CRC-32 (as inbound) over the
+bytes of the header word and of all content words, and zero in bits
+``[63:32]``. Inside the device, header bits ``[23:21]`` carry the loss
+epoch of the frame. The merge clears them on the link.
+
+Frame status
+------------
+
+======  ================  ==========================================================
+Code    Name              Meaning
+======  ================  ==========================================================
+0       ``GOOD``          decoded without error, content checksum present and equal
+1       ``UNCHECKED``     decoded without error, frame has no content checksum
+2       ``LINK_CRC``      transfer CRC-32 mismatch
+3       ``OVERSIZE``      transfer length over 12,288 bytes
+4       ``NO_ROOM``       no engine had free pages for the frame
+5       ``FORMAT``        Zstandard format violation (see below)
+6       ``CONTENT_SIZE``  content over 16,384 bytes or not equal to the header's size
+7       ``CHECKSUM``      content checksum mismatch
+8       ``PARITY``        window parity error
+9       ``WATCHDOG``      engine watchdog expired
+10      ``LINK_LOST``     link lost while the frame was in flight
+11      ``UNSUPPORTED``   dictionary identifier not zero, or skippable frame
+======  ================  ==========================================================
+
+Only the status of the last segment is defined for a frame that ends
+with an error. The content of its earlier segments is undefined and a
+receiver discards it.
+
+Error order
+-----------
+
+A frame can break more than one rule. The status is the first failure in
+the following order, which the header stage and decode stage follow
+because every unit delivers its declared count of output whether or not
+it has found an error.
+
+1. Link checks: ``OVERSIZE``, ``NO_ROOM``, ``LINK_CRC``.
+2. Frame header: magic, reserved bit, dictionary identifier
+   (``UNSUPPORTED``), content size field over 16,384 (``CONTENT_SIZE``),
+   frame running past its length (``FORMAT``).
+3. For each block in order:
+
+   a. header-stage checks in parse order: block header (reserved type,
+      block past the frame end), literals section header, Huffman tree
+      description, sequences section header, each FSE table description,
+      treeless or repeat mode without an earlier table, literal
+      regenerated size over 16,384 (``CONTENT_SIZE``). Every failure here
+      is ``FORMAT`` unless marked.
+   b. decode-stage checks, collected over the whole block: if the
+      literal streams, the sequence bitstream or the execution found any
+      format violation the block ends ``FORMAT``, otherwise if the
+      content passed 16,384 bytes it ends ``CONTENT_SIZE``. Format
+      violations here are a Huffman stream not consumed exactly, a
+      sequence bitstream not consumed exactly, a bitstream whose last
+      byte is zero, an offset code over 16, an offset beyond the content
+      produced so far, and more literals asked for than the block holds
+      or fewer used than it holds.
+
+4. Frame end: checksum bytes missing or bytes after the frame (``FORMAT``),
+   content size not equal to the header's content size field
+   (``CONTENT_SIZE``), checksum mismatch (``CHECKSUM``).
+5. ``PARITY``, ``WATCHDOG`` and ``LINK_LOST`` override all of the above
+   when they happen, because they depend on the hardware state and not on
+   the frame.
+
+Engine internal interfaces
+--------------------------
+
+All engine interfaces run on ``core_clk``. A stream interface transfers
+on a cycle where ``valid`` and ``ready`` are both high.
+
+Frame buffer read port
+~~~~~~~~~~~~~~~~~~~~~~
+
+The frame buffer holds twelve pages of 512 words of 32 bits (one EBR
+each). Its write port is in ``rx_clk``. Its read port is shared by six
+clients (0 header stage, 1 to 4 Huffman streams, 5 sequence reader)
+through a round-robin arbiter.
+
+=================  =====  ====================================================
+Signal             Dir    Meaning
+=================  =====  ====================================================
+``req[c]``         in     client ``c`` asks for a word
+``addr[c][12:0]``  in     physical address, page in [12:9] and word in [8:0]
+``gnt[c]``         out    request taken this cycle
+``rvalid[c]``      out    data for client ``c``, exactly two cycles after grant
+``rdata[31:0]``    out    shared read data
+=================  =====  ====================================================
+
+A frame's byte ``b`` lies in page ``page_list[b >> 11]`` at word
+``(b >> 2) & 511``. Each client translates with the page list of the
+frame that it reads.
+
+Descriptor stream
+~~~~~~~~~~~~~~~~~
+
+The header stage sends one descriptor stream, copied to the Huffman
+decoder, the FSE decoder and the executor, each through its own queue of
+four. A descriptor is pushed only when all three queues have room.
+
+``FRAME_START``: tag, epoch, page list (six 4-bit page numbers),
+``has_checksum``, ``has_content_size``, ``content_size``.
+
+``BLOCK``: ``last``; literals mode (``RAW``, ``RLE``, ``HUF``, ``TREELESS``);
+literal count (regenerated size, 0 to 16,384); ``rle_byte``; number of
+streams (1 or 4); for ``RAW`` the start byte; for Huffman modes the start
+and end byte of each stream (end exclusive; a backward stream starts
+reading at ``end - 1``); ``huf_new`` (the block uses a newly written
+Huffman table); number of sequences (0 to 65,535, more than the content
+bound allows being a ``FORMAT`` case only when a content bound is hit);
+sequence bitstream start and end byte; ``ll_new``, ``ml_new``,
+``of_new``; ``error`` (header-stage status of this block, ``GOOD`` when
+none). Raw and RLE blocks are sent as blocks with ``RAW`` or ``RLE``
+literals and no sequences.
+
+``FRAME_END``: ``checksum`` (32 bits, when present), ``error`` (frame-end
+header-stage status, ``GOOD`` when none).
+
+A ``BLOCK`` or ``FRAME_END`` with an error is the last descriptor of its
+frame before ``FRAME_END``. The header stage skips the rest of the frame.
+
+Table write ports
+~~~~~~~~~~~~~~~~~
+
+Each decoder holds two sets of each table. The header stage writes a new
+table into the set that the current block does not use, then commits it.
+The decoder switches to the committed set at the start of the first
+block whose descriptor has the matching ``*_new`` bit. ``free`` is high
+while no committed table waits to be switched in. The header stage
+writes a table only while ``free`` is high.
+
+Huffman table (decoder weights ``w`` from 1 to ``max_bits``, code length
+``max_bits + 1 - w``):
+
+=========================  =====================================================
+Signal                     Meaning
+=========================  =====================================================
+``huf_sym_we``             write one entry of the sorted symbol list
+``huf_sym_addr[7:0]``      rank, symbols sorted by weight, then by value
+``huf_sym_data[7:0]``      symbol
+``huf_max_bits[3:0]``      1 to 11, valid at commit
+``huf_start[w][10:0]``     first code of weight ``w`` in ``max_bits`` bits
+``huf_rank[w][8:0]``       rank of the first symbol of weight ``w``
+``huf_commit``             table complete
+``huf_free``               decoder can take a new table
+=========================  =====================================================
+
+Codes of weight 1 start at zero and each weight ``w`` occupies
+``count[w] << (w - 1)`` code values above the previous weight. A peeked
+value ``v`` of ``max_bits`` bits decodes to the largest ``w`` with
+``v >= huf_start[w]`` and ``count[w] > 0``, and to the symbol at rank
+``huf_rank[w] + ((v - huf_start[w]) >> (w - 1))``.
+
+FSE tables (``kind`` 0 literal length, 1 match length, 2 offset):
+
+=============================  =================================================
+Signal                         Meaning
+=============================  =================================================
+``fse_we``                     write one state
+``fse_kind[1:0]``              table kind
+``fse_state[8:0]``             state number
+``fse_symbol[5:0]``            code of this state
+``fse_bits[3:0]``              number of state bits read after this state
+``fse_base[8:0]``              baseline of the next state
+``fse_log[3:0]``               accuracy log, valid at commit (0 for RLE)
+``fse_commit[2:0]``            table of that kind complete
+``fse_free[2:0]``              decoder can take a new table of that kind
+=============================  =================================================
+
+States are written in increasing order, one per cycle. The decoder maps
+codes to baselines and extra bits with the fixed tables of RFC 8878,
+section 3.1.1.3.2.1. Offset codes above 16 make the block ``FORMAT``.
+
+Literal stream (Huffman decoder to executor)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Huffman decoder writes each block's literals into the four stream
+FIFOs and the executor reads them in order. It delivers exactly the
+block's literal count, whatever errors it finds, and reports its error
+flag with the block's last literal.
+
+======================  =====================================================
+Signal                  Meaning
+======================  =====================================================
+``lit_avail[4:0]``      bytes available at the head of the stream (0 to 16)
+``lit_data[127:0]``     the next 16 bytes, byte 0 first, valid up to avail
+``lit_take[4:0]``       bytes the executor takes this cycle, at most avail
+``lit_block_done``      the block's literals are all written
+``lit_error``           the block's literals broke a rule, valid with done
+======================  =====================================================
+
+Sequence stream (FSE decoder to executor)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to two sequences per cycle in lanes 0 and 1. Lane 1 is valid only with
+lane 0. The values are decoded but not resolved: ``of_value`` is the
+offset value of RFC 8878 (1 to 3 select a repeat offset, following the
+literal length zero rule). The executor resolves repeat offsets.
+
+=========================  ==================================================
+Signal                     Meaning
+=========================  ==================================================
+``seq_valid[1:0]``         lanes holding a sequence
+``seq_ready``              executor takes every valid lane
+``seq_ll[l][16:0]``        literal length
+``seq_ml[l][16:0]``        match length
+``seq_of[l][16:0]``        offset value
+``seq_block_done``         with the block's last sequence, or alone when the
+                           block has none
+``seq_error``              the block's sequences broke a rule, valid with done
+=========================  ==================================================
+
+Content stream (executor to checksum and segmenter)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================  =====================================================
+Signal                  Meaning
+======================  =====================================================
+``out_valid``           a group of content bytes, or a frame end
+``out_ready``           taken
+``out_data[127:0]``     up to 16 content bytes, byte 0 first
+``out_count[4:0]``      number of bytes (0 to 16)
+``out_end``             frame end, with no bytes
+``out_status[3:0]``     with ``out_end``, status before the checksum test
+``out_checksum[31:0]``  with ``out_end``, the frame's checksum
+``out_has_checksum``    with ``out_end``
+``out_tag[5:0]``        the frame's tag, with every transfer
+``out_epoch[2:0]``      the frame's loss epoch, with every transfer
+======================  =====================================================
+
+Output FIFO
+~~~~~~~~~~~
+
+Each engine has a 512 x 64 FIFO in two EBRs, written in ``core_clk`` and
+read in ``tx_clk``. The segmenter writes content words behind a reserved
+header slot, then writes the header into the slot and commits the
+segment. Only committed words cross to ``tx_clk`` (Gray-coded committed
+pointer), so the merge only ever sees whole segments. An abort drops the
+uncommitted words.
+
+================================  =============================================
+Signal (``core_clk``)             Meaning
+================================  =============================================
+``wr_word_valid``                 append a content word to the open segment
+``wr_word[63:0]``                 content word
+``wr_close``                      write ``wr_header`` into the slot and commit
+``wr_header[63:0]``               segment header
+``wr_abort``                      drop the open segment
+``wr_room``                       room for a whole segment (130 words)
+================================  =============================================
+
+================================  =============================================
+Signal (``tx_clk``)               Meaning
+================================  =============================================
+``rd_avail``                      at least one committed word
+``rd_en``                         take the word at the head
+``rd_data[63:0]``                 word at the head, valid while ``rd_avail``
+================================  =============================================
+
+Frame descriptor (dispatch to engine)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher sends a descriptor through an asynchronous FIFO of
+sixteen entries per engine once the transfer's CRC word is checked.
+
+==========  ====================================================
+Field       Meaning
+==========  ====================================================
+tag         6 bits
+length      14 bits, frame length in bytes
+pages       six 4-bit page numbers in frame order, unused ones 15
+status      4 bits, ``GOOD`` or a link status of the frame
+epoch       3 bits
+==========  ====================================================
+
+A descriptor with a link status holds no pages. The engine ends its
+frame with that status and no content.
+
+Pages are handed back with one toggle bit per page. The dispatcher
+flips ``alloc[p]`` when it takes page ``p``, and the engine flips
+``free[p]`` when it gives it back. Page ``p`` is free in ``rx_clk`` while
+``alloc[p]`` equals the synchronized ``free[p]``. Each bit changes at most
+once per use of its page, so each crosses with its own two-flop
+synchronizer.
+
+Flow control
+------------
+
+Each flow-control pair shows one of three states.
+
+=========  ===============================================================
+State      Line
+=========  ===============================================================
+ready      high
+pause      low
+retrain    square wave of 160 ns period (80 ns high, 80 ns low)
+=========  ===============================================================
+
+A receiver of a flow-control pair treats low as pause at once. It treats
+high as ready only after 320 ns without a transition, and three
+transitions within 1 µs as retrain. The RX pair (device to controller)
+shows ready while the device accepts transfers and some engine has six
+free pages. The TX pair (controller to device) shows ready while the
+controller takes segments. The merge stops at the next segment boundary
+after pause.
+
+Loss, epoch and flush
+---------------------
+
+The link monitor in ``ctrl_clk`` keeps a 3-bit Gray-coded loss epoch. A
+link is lost on any of: RX PLL loss of lock, no ``rx_clk`` edge for 1 µs
+seen by the clock monitor, RX alignment loss, and retrain shown on the TX
+pair. On a loss the monitor does the following.
+
+1. It steps the epoch and clears ``accept``, so the RX pair shows pause,
+   or retrain while the receiver is not aligned.
+2. The dispatcher drops the transfer in reception and hands its pages
+   back, and discards every transfer that starts while ``accept`` is low.
+3. Each engine drops every frame of an older epoch, the frame in decode
+   and the queued ones, hands their pages back and reports the new epoch.
+4. The merge finishes the segment it is sending, discards every segment
+   of an older epoch, and once the TX pair shows ready sends one
+   ``LINK_LOST`` last segment (length 0, first and last set, index 0) for
+   every tag from 0 to 63. It then reports the epoch as flushed.
+5. When the flush and every engine have reached the epoch and the
+   receiver is aligned, the monitor sets ``accept`` again.
+
+A second loss during these steps steps the epoch again and the flush
+starts over from tag 0. The controller ignores a ``LINK_LOST`` segment
+for a tag that it does not hold open. Every tag that the controller held
+open at a loss therefore gets exactly one ``LINK_LOST`` last segment and
+no other segment after it, and every other frame gets exactly one last
+segment.
+
+Resets
+------
+
+======================  ============================================================
+Reset                   Effect
+======================  ============================================================
+``RESET_N`` pin         every domain, every frame and page, epoch 0
+RX (PLL unlock,         ``rx_clk`` gearing, alignment and framing. The page toggles and
+alignment loss)         the dispatcher's page list are kept, so pages of an abandoned
+                        transfer are handed back on the first ``rx_clk`` cycle after
+                        the reset
+TX retrain              ``tx_clk`` gearing only. Merge state and FIFO pointers are kept
+engine watchdog         that engine's header stage, decoders, executor, checksum and
+                        segmenter. Its descriptor FIFO, page toggles, output FIFO
+                        pointers and frame record are kept. The open segment is
+                        dropped, the frame ends with ``WATCHDOG``, its pages are handed
+                        back and the next queued frame starts
+======================  ============================================================
+
+The watchdog counts ``core_clk`` cycles while a frame is active and its
+output FIFO has room for a segment. Any descriptor taken or content byte
+produced restarts it. It expires after 65,536 cycles (874 µs).
+No port accepts a transfer while the logic behind it is in reset: the
+dispatcher takes no start word while the RX reset or the ``accept`` gate
+holds, an engine takes no descriptor during its watchdog reset, and the
+merge sends nothing while the TX gearing is in reset.
