@@ -218,8 +218,11 @@ literals and no sequences.
 ``FRAME_END``: ``checksum`` (32 bits, when present), ``error`` (frame-end
 header-stage status, ``GOOD`` when none).
 
-A ``BLOCK`` or ``FRAME_END`` with an error is the last descriptor of its
-frame before ``FRAME_END``. The header stage skips the rest of the frame.
+A ``BLOCK`` with an error is the last ``BLOCK`` of its frame and is
+followed by ``FRAME_END``. The header stage skips the rest of the frame.
+Every unit consumes a ``BLOCK`` with an error without producing any
+output for it, and the executor ends the frame with that error unless an
+earlier block already failed.
 
 Table write ports
 ~~~~~~~~~~~~~~~~~
@@ -253,25 +256,26 @@ value ``v`` of ``max_bits`` bits decodes to the largest ``w`` with
 ``v >= huf_start[w]`` and ``count[w] > 0``, and to the symbol at rank
 ``huf_rank[w] + ((v - huf_start[w]) >> (w - 1))``.
 
-FSE tables (``kind`` 0 literal length, 1 match length, 2 offset):
+FSE tables (``k`` 0 literal length, 1 match length, 2 offset). The three
+kinds have their own ports so the three builders can run side by side.
 
 =============================  =================================================
 Signal                         Meaning
 =============================  =================================================
-``fse_we``                     write one state
-``fse_kind[1:0]``              table kind
-``fse_state[8:0]``             state number
-``fse_symbol[5:0]``            code of this state
-``fse_bits[3:0]``              number of state bits read after this state
-``fse_base[8:0]``              baseline of the next state
-``fse_log[3:0]``               accuracy log, valid at commit (0 for RLE)
-``fse_commit[2:0]``            table of that kind complete
-``fse_free[2:0]``              decoder can take a new table of that kind
+``fse_we[k]``                  write one state of kind ``k``
+``fse_state[k][8:0]``          state number
+``fse_symbol[k][5:0]``         code of this state
+``fse_bits[k][3:0]``           number of state bits read after this state
+``fse_base[k][8:0]``           baseline of the next state
+``fse_log[k][3:0]``            accuracy log, valid at commit (0 for RLE)
+``fse_commit[k]``              table of kind ``k`` complete
+``fse_free[k]``                decoder can take a new table of kind ``k``
 =============================  =================================================
 
-States are written in increasing order, one per cycle. The decoder maps
-codes to baselines and extra bits with the fixed tables of RFC 8878,
-section 3.1.1.3.2.1. Offset codes above 16 make the block ``FORMAT``.
+States are written in increasing order, at most one per cycle and kind.
+The decoder maps codes to baselines and extra bits with the fixed tables
+of RFC 8878, section 3.1.1.3.2.1. Offset codes above 16 make the block
+``FORMAT``.
 
 Literal stream (Huffman decoder to executor)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,14 +291,17 @@ Signal                  Meaning
 ``lit_avail[4:0]``      bytes available at the head of the stream (0 to 16)
 ``lit_data[127:0]``     the next 16 bytes, byte 0 first, valid up to avail
 ``lit_take[4:0]``       bytes the executor takes this cycle, at most avail
-``lit_block_done``      the block's literals are all written
+``lit_block_done``      one-cycle pulse per block, in block order, once the
+                        block's literals are all written
 ``lit_error``           the block's literals broke a rule, valid with done
 ======================  =====================================================
 
 Sequence stream (FSE decoder to executor)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Up to two sequences per cycle in lanes 0 and 1. Lane 1 is valid only with
+Up to two sequences per cycle in lanes 0 and 1. A transfer happens on a
+cycle where ``seq_ready`` is high and a lane or ``seq_block_done`` is
+valid. Lane 1 is valid only with
 lane 0. The values are decoded but not resolved: ``of_value`` is the
 offset value of RFC 8878 (1 to 3 select a repeat offset, following the
 literal length zero rule). The executor resolves repeat offsets.
@@ -307,8 +314,8 @@ Signal                     Meaning
 ``seq_ll[l][16:0]``        literal length
 ``seq_ml[l][16:0]``        match length
 ``seq_of[l][16:0]``        offset value
-``seq_block_done``         with the block's last sequence, or alone when the
-                           block has none
+``seq_block_done``         with the block's last sequence, or alone (no lane
+                           valid) when the block has none
 ``seq_error``              the block's sequences broke a rule, valid with done
 =========================  ==================================================
 
@@ -460,3 +467,45 @@ No port accepts a transfer while the logic behind it is in reset: the
 dispatcher takes no start word while the RX reset or the ``accept`` gate
 holds, an engine takes no descriptor during its watchdog reset, and the
 merge sends nothing while the TX gearing is in reset.
+
+Engine composition
+------------------
+
+Every control flop of a unit is reset by its domain's active-high
+``rst``, asserted asynchronously and released synchronously
+(``always_ff @(posedge clk or posedge rst)``). Data flops and memories
+have no reset. The engine is built from the following modules, all in
+``core_clk`` unless marked.
+
+==================  ======================================================================
+Module              Ports (besides ``clk`` and ``rst``)
+==================  ======================================================================
+``hdr_stage``       frame job in (``frame_desc_t job``, ``job_valid``, ``job_ready``);
+                    frame buffer client (``fb_req``, ``fb_addr``, ``fb_gnt``,
+                    ``fb_rvalid``, ``fb_rdata``); descriptor out (``block_desc_t desc``,
+                    ``desc_valid``, ``desc_ready``); Huffman and FSE table write ports
+                    (outputs, with ``huf_free`` and ``fse_free`` in)
+``huf_decoder``     descriptor in (``desc``, ``desc_valid``, ``desc_ready``); four frame
+                    buffer clients (arrays of four); Huffman table write port (inputs);
+                    literal stream out
+``fse_decoder``     descriptor in; one frame buffer client; FSE table write ports
+                    (inputs); sequence stream out
+``executor``        descriptor in; literal stream in; sequence stream in; content
+                    stream out
+``segmenter``       content stream in; output FIFO write port out. Holds the XXH64
+                    checksum and sets ``GOOD``, ``UNCHECKED`` or ``CHECKSUM``
+``out_fifo``        write port (``wr_clk``, ``wr_rst``); read port (``rd_clk``,
+                    ``rd_rst``)
+``frame_buffer``    write port in ``rx_clk`` (``wr_en``, ``wr_addr``, ``wr_data``); six
+                    read clients
+``engine``          the above, the descriptor FIFO from the dispatcher, page toggles,
+                    epoch abort and watchdog
+==================  ======================================================================
+
+Table write ports use the signal names of the table above
+(``huf_sym_we``, ``huf_sym_addr``, ``huf_sym_data``, ``huf_max_bits``,
+``huf_start[1:11]``, ``huf_rank[1:11]``, ``huf_commit``, ``huf_free``, and
+``fse_we[2:0]``, ``fse_state[3]``, ``fse_symbol[3]``, ``fse_bits[3]``,
+``fse_base[3]``, ``fse_log[3]``, ``fse_commit[2:0]``, ``fse_free[2:0]``).
+Frame buffer clients use ``fb_req``, ``fb_addr``, ``fb_gnt``, ``fb_rvalid``
+and ``fb_rdata``.
