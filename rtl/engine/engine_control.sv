@@ -1,0 +1,266 @@
+module engine_control #(
+  parameter int WATCHDOG_CYCLES = 65536,
+  parameter int RESET_CYCLES    = 4,
+  parameter int RECORD_LOG      = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  // descriptor FIFO write side
+  input  logic                    rx_clk,
+  input  logic                    rx_rst,
+  input  logic                    desc_wr_en,
+  input  zstd_pkg::frame_desc_t   desc_wr_data,
+  output logic                    desc_wr_full,
+
+  input  zstd_pkg::epoch_t        epoch_gray,
+  output zstd_pkg::epoch_t        engine_epoch_gray,
+  output logic [zstd_pkg::PAGES-1:0] page_free,
+
+  // decode pipeline
+  output logic                    pipe_rst,
+  output zstd_pkg::frame_desc_t   job,
+  output logic                    job_valid,
+  input  logic                    job_ready,
+  input  logic                    block_desc_taken,
+  input  logic                    content_taken,
+  input  logic                    content_end,
+  input  logic                    out_room,
+  input  logic                    frame_closed,
+  input  zstd_pkg::tag_t          frame_closed_tag,
+  input  zstd_pkg::status_t       frame_closed_status,
+
+  output logic                    frame_done,
+  output zstd_pkg::tag_t          frame_done_tag,
+  output zstd_pkg::status_t       frame_done_status,
+  output logic                    watchdog_expired,
+  output logic                    busy
+);
+
+  import zstd_pkg::*;
+
+  function automatic logic [PAGES-1:0] page_mask(page_t [FRAME_PAGES-1:0] pages);
+    logic [PAGES-1:0] mask = '0;
+    for (int i = 0; i < FRAME_PAGES; i++) begin
+      if (pages[i] < page_t'(PAGES)) mask[pages[i]] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // descriptor FIFO
+  frame_desc_t queued;
+  logic        queue_empty, queue_pop, queue_full;
+
+  async_fifo #(.WIDTH($bits(frame_desc_t)), .DEPTH_LOG(4)) desc_fifo (
+    .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_en(desc_wr_en), .wr_data(desc_wr_data),
+    .wr_full(queue_full),
+    .rd_clk(clk), .rd_rst(rst), .rd_en(queue_pop), .rd_data(queued), .rd_empty(queue_empty)
+  );
+
+  // A write during the pin reset would land in storage without moving the
+  // pointer, so the port shows full until the reset ends.
+  assign desc_wr_full = queue_full | rx_rst;
+
+  // loss epoch
+  epoch_t epoch_now, engine_epoch;
+
+  sync_bits #(.WIDTH(EPOCH_BITS)) epoch_sync (
+    .clk, .rst, .in(epoch_gray), .out(epoch_now)
+  );
+
+  assign engine_epoch_gray = engine_epoch;
+
+  // frame record, oldest frame at the head
+  localparam int RECORD_DEPTH = 2**RECORD_LOG;
+
+  (* ram_style = "distributed" *) frame_desc_t record [RECORD_DEPTH];
+
+  logic [RECORD_LOG:0] head, tail, issue;
+  logic                record_empty, record_full;
+  frame_desc_t         head_frame, issue_frame;
+
+  assign record_empty = head == tail;
+  assign record_full  = tail == {~head[RECORD_LOG], head[RECORD_LOG-1:0]};
+  assign head_frame   = record[head[RECORD_LOG-1:0]];
+  assign issue_frame  = record[issue[RECORD_LOG-1:0]];
+
+  // control
+  typedef enum logic [2:0] {S_RUN, S_RESET, S_DROP, S_DRAIN, S_REISSUE} state_t;
+
+  state_t state;
+  logic   for_epoch;
+  localparam int RESET_BITS = $clog2(RESET_CYCLES + 1);
+  localparam logic [RESET_BITS-1:0] RESET_LAST = RESET_BITS'(RESET_CYCLES - 1);
+
+  logic [RESET_BITS-1:0] reset_count;
+  logic   epoch_moved, expired, restart;
+  logic   job_taken, head_done, head_drop, queue_drop;
+  logic   mark_failed;
+
+  assign epoch_moved = epoch_now != engine_epoch;
+  assign restart     = (state == S_RUN || state == S_REISSUE) && (epoch_moved || expired);
+  assign mark_failed = state == S_RESET && reset_count == '0 && !for_epoch && !record_empty;
+
+  always_comb begin
+    job       = queued;
+    job_valid = 1'b0;
+    queue_pop = 1'b0;
+    queue_drop = 1'b0;
+    head_drop = 1'b0;
+
+    case (state)
+      S_RUN: if (!restart && !queue_empty) begin
+        if (queued.epoch != engine_epoch) begin
+          queue_pop  = 1'b1;
+          queue_drop = 1'b1;
+        end else begin
+          job_valid = !record_full;
+          queue_pop = job_valid && job_ready;
+        end
+      end
+      S_REISSUE: if (!restart && issue != tail) begin
+        job       = issue_frame;
+        job_valid = 1'b1;
+      end
+      S_DROP:  head_drop = !record_empty;
+      S_DRAIN: if (!queue_empty && queued.epoch != epoch_now) begin
+        queue_pop  = 1'b1;
+        queue_drop = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  assign job_taken = job_valid && job_ready;
+  assign head_done = content_end && !pipe_rst && !record_empty;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state        <= S_RUN;
+      for_epoch    <= 1'b0;
+      reset_count  <= '0;
+      engine_epoch <= '0;
+    end else begin
+      case (state)
+        S_RUN, S_REISSUE: begin
+          if (restart) begin
+            state       <= S_RESET;
+            for_epoch   <= epoch_moved;
+            reset_count <= '0;
+          end else if (state == S_REISSUE && issue == tail) begin
+            state <= S_RUN;
+          end
+        end
+        S_RESET: begin
+          reset_count <= reset_count + 1'b1;
+          if (reset_count == RESET_LAST) state <= for_epoch ? S_DROP : S_REISSUE;
+        end
+        S_DROP: if (record_empty) state <= S_DRAIN;
+        S_DRAIN: if (!queue_drop) begin
+          engine_epoch <= epoch_now;
+          state        <= S_RUN;
+        end
+        default: state <= S_RUN;
+      endcase
+    end
+  end
+
+  // Preset by the pin reset, so the pipeline reset is one flop output that
+  // asserts with it and releases a cycle later.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) pipe_rst <= 1'b1;
+    else     pipe_rst <= restart || (state == S_RESET && reset_count != RESET_LAST);
+  end
+
+  // record pointers and contents
+  logic                  record_we;
+  logic [RECORD_LOG-1:0] record_waddr;
+  frame_desc_t           record_wdata, failed_frame;
+
+  always_comb begin
+    failed_frame        = head_frame;
+    failed_frame.length = '0;
+    failed_frame.pages  = '1;
+    failed_frame.status = ST_WATCHDOG;
+  end
+
+  assign record_we    = mark_failed || (state == S_RUN && job_taken);
+  assign record_waddr = mark_failed ? head[RECORD_LOG-1:0] : tail[RECORD_LOG-1:0];
+  assign record_wdata = mark_failed ? failed_frame : queued;
+
+  always_ff @(posedge clk) begin
+    if (record_we) record[record_waddr] <= record_wdata;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      head  <= '0;
+      tail  <= '0;
+      issue <= '0;
+    end else begin
+      if (head_done || head_drop) head <= head + 1'b1;
+
+      if (state == S_RUN && job_taken) begin
+        tail  <= tail + 1'b1;
+        issue <= tail + 1'b1;
+      end else if (state == S_RESET) begin
+        issue <= head;
+      end else if (state == S_REISSUE && job_taken) begin
+        issue <= issue + 1'b1;
+      end
+    end
+  end
+
+  // page hand-back
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      page_free <= '0;
+    end else begin
+      page_free <= page_free
+                 ^ ((head_done || head_drop || mark_failed) ? page_mask(head_frame.pages) : '0)
+                 ^ (queue_drop ? page_mask(queued.pages) : '0);
+    end
+  end
+
+  // watchdog
+  localparam int WATCH_BITS = $clog2(WATCHDOG_CYCLES + 1);
+
+  logic [WATCH_BITS-1:0] watch_count;
+  logic                  watching, progress;
+
+  assign watching = (state == S_RUN || state == S_REISSUE) && !record_empty && out_room;
+  assign progress = job_taken || block_desc_taken || content_taken;
+  assign expired  = watch_count == WATCH_BITS'(WATCHDOG_CYCLES);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                      watch_count <= '0;
+    else if (progress || restart) watch_count <= '0;
+    else if (watching)            watch_count <= watch_count + 1'b1;
+  end
+
+  // events
+  logic [3:0] closing;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      frame_done       <= 1'b0;
+      watchdog_expired <= 1'b0;
+      closing          <= '0;
+    end else begin
+      frame_done       <= frame_closed && !pipe_rst;
+      watchdog_expired <= restart && !epoch_moved;
+      if (pipe_rst)
+        closing <= '0;
+      else
+        closing <= closing + 4'(head_done) - 4'(frame_closed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_done_tag    <= frame_closed_tag;
+    frame_done_status <= frame_closed_status;
+  end
+
+  assign busy = !record_empty || !queue_empty || state != S_RUN || closing != '0;
+
+endmodule
