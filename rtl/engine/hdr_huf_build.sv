@@ -1,0 +1,394 @@
+module hdr_huf_build (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        capture_we,
+  input  logic [4:0]  capture_addr,
+  input  logic [31:0] capture_data,
+
+  input  logic        start,
+  input  logic [7:0]  header_byte,
+  input  logic        abort,
+
+  output logic        busy,
+  output logic        checked,
+  output logic        error,
+  output logic        done,
+
+  output logic        huf_sym_we,
+  output logic [7:0]  huf_sym_addr,
+  output logic [7:0]  huf_sym_data,
+  output logic [3:0]  huf_max_bits,
+  output logic [10:0] huf_start [1:11],
+  output logic [8:0]  huf_rank [1:11],
+  input  logic        huf_free
+);
+
+  typedef enum logic [3:0] {IDLE, DIRECT, FSE_LOG, FSE_COUNT, FSE_BUILD, FSE_LAST, FSE_INIT,
+                            FSE_DECODE, FSE_FINAL, FINISH, LAST_WEIGHT, CANONICAL, WAIT_FREE,
+                            WRITE, DONE, FAILED} state_t;
+  state_t state;
+
+  // captured description, byte 0 is the header byte
+  logic [31:0] words [32];
+
+  always_ff @(posedge clk) begin
+    if (capture_we) words[capture_addr] <= capture_data;
+  end
+
+  logic [9:0]  read_bit;
+  logic [4:0]  read_word;
+  logic [63:0] read_pair;
+  logic [31:0] read_window;
+
+  assign read_word   = read_bit[9:5];
+  assign read_pair   = {words[read_word + 5'd1], words[read_word]};
+  assign read_window = 32'(read_pair >> read_bit[4:0]);
+
+  logic [7:0]  weight_index;
+  logic [11:0] position;
+  logic [9:0]  stream_start;
+  logic [3:0]  table_log;
+  logic        second_state;
+  logic        overflow;
+
+  // weight FSE description and decoding table
+  logic       count_start, count_done, count_error, count_we, count_low;
+  logic [4:0] count_consume;
+  logic [7:0] count_symbol;
+  logic [9:0] count_value;
+
+  hdr_ncount #(.SYMBOL_BITS(8)) weight_counts (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (count_start),
+    .table_log    (table_log),
+    .max_symbol   (8'd255),
+    .window       (read_window[10:0]),
+    .window_ok    (1'b1),
+    .consume      (count_consume),
+    .count_we     (count_we),
+    .count_symbol (count_symbol),
+    .count_value  (count_value),
+    .count_low    (count_low),
+    .done         (count_done),
+    .error        (count_error)
+  );
+
+  logic       table_start, table_done, table_we;
+  logic [5:0] table_state, table_base;
+  logic [7:0] table_symbol;
+  // weight tables have at most 6 state bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] table_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  hdr_fse_build #(.MAX_LOG(6), .SYMBOL_BITS(8), .KIND(3), .TWO_WAY(1'b0)) weight_table (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (table_start),
+    .mode         (2'd2),
+    .table_log    (table_log),
+    .rle_symbol   (8'd0),
+    .count_we     (count_we),
+    .count_symbol (count_symbol),
+    .count_value  (count_value),
+    .count_low    (count_low),
+    .counts_done  (count_done && !count_error),
+    .abort        (abort || (count_done && count_error)),
+    .out_enable   (1'b1),
+    .out_we       (table_we),
+    .out_state    (table_state),
+    .out_symbol   (table_symbol),
+    .out_bits     (table_bits),
+    .out_base     (table_base),
+    .out_log      (),
+    .busy         (),
+    .done         (table_done)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  logic [16:0] decode_table [64];
+  logic [5:0]  decoder_state [2];
+  logic [16:0] entry;
+
+  always_ff @(posedge clk) begin
+    if (table_we) decode_table[table_state] <= {table_symbol, table_bits[2:0], table_base};
+  end
+
+  // backward bit read: bits [position - read_count, position - 1], zero below the stream start
+  logic [2:0]  read_count;
+  logic [5:0]  six_bits, six_mask;
+  logic [5:0]  read_value;
+  logic [10:0] below;
+  logic        read_overflow;
+
+  assign six_bits = read_window[5:0];
+  assign below    = {1'b0, stream_start} + 11'd6 - position[10:0];
+
+  always_comb begin
+    if ($signed(below) <= 0)       six_mask = 6'b111111;
+    else if ($signed(below) >= 6)  six_mask = 6'b000000;
+    else                           six_mask = 6'b111111 << below[2:0];
+  end
+
+  assign read_value    = (six_bits & six_mask) >> (3'd6 - read_count);
+  assign read_overflow = position < {2'b00, stream_start} + {9'd0, read_count};
+
+  always_comb begin
+    case (state)
+      DIRECT:    read_bit = {weight_index[7:1] + 7'd1, 3'b000};
+      FSE_LOG:   read_bit = 10'd8;
+      FSE_LAST:  read_bit = {header_byte[6:0], 3'b000};
+      FSE_INIT,
+      FSE_DECODE: read_bit = position[9:0] - 10'd6;
+      default:   read_bit = position[9:0];
+    endcase
+    read_count = (state == FSE_INIT) ? table_log[2:0] : entry[8:6];
+  end
+
+  // weights
+  logic [3:0]  weights [256];
+  logic        weight_we;
+  logic [7:0]  weight_addr;
+  logic [3:0]  weight_data;
+  logic [7:0]  weight_total;
+  logic [8:0]  count_of [1:11];
+  logic [18:0] weight_sum;
+  logic [3:0]  max_bits;
+  logic [11:0] rest;
+
+  always_ff @(posedge clk) begin
+    if (weight_we) weights[weight_addr] <= weight_data;
+  end
+
+  logic [4:0] sum_high;
+  logic [3:0] rest_high;
+
+  always_comb begin
+    sum_high = 5'd0;
+    for (int i = 1; i < 19; i++) if (weight_sum[i]) sum_high = 5'(i);
+    rest_high = 4'd0;
+    for (int i = 1; i < 12; i++) if (rest[i]) rest_high = 4'(i);
+  end
+
+  // symbol list write-out
+  logic [8:0]  next_rank [1:11];
+  logic [8:0]  write_symbol;
+  logic [3:0]  write_weight;
+  logic [3:0]  canonical_weight;
+  logic [8:0]  rank_sum;
+  logic [10:0] start_sum;
+
+  assign write_weight = weights[write_symbol[7:0]];
+
+  logic [3:0] new_weight;
+  logic       weight_bad;
+
+  assign new_weight = (state == DIRECT) ? (weight_index[0] ? read_window[3:0] : read_window[7:4])
+                                        : entry[12:9];
+  assign weight_bad = (state == DIRECT) ? new_weight > 4'd11 : entry[16:9] > 8'd11;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state            <= IDLE;
+      weight_index     <= '0;
+      position         <= '0;
+      stream_start     <= '0;
+      table_log        <= '0;
+      second_state     <= 1'b0;
+      overflow         <= 1'b0;
+      weight_total     <= '0;
+      weight_sum       <= '0;
+      max_bits         <= '0;
+      rest             <= '0;
+      write_symbol     <= '0;
+      canonical_weight <= '0;
+      rank_sum         <= '0;
+      start_sum        <= '0;
+      huf_sym_we       <= 1'b0;
+      huf_max_bits     <= '0;
+      count_start      <= 1'b0;
+      table_start      <= 1'b0;
+      for (int w = 1; w < 12; w++) begin
+        count_of[w]  <= '0;
+        next_rank[w] <= '0;
+        huf_start[w] <= '0;
+        huf_rank[w]  <= '0;
+      end
+    end else begin
+      huf_sym_we  <= 1'b0;
+      count_start <= 1'b0;
+      table_start <= 1'b0;
+
+      case (state)
+        IDLE, DONE, FAILED: begin
+          if (start) begin
+            weight_index <= '0;
+            weight_sum   <= '0;
+            overflow     <= 1'b0;
+            second_state <= 1'b0;
+            for (int w = 1; w < 12; w++) count_of[w] <= '0;
+            state <= header_byte[7] ? DIRECT : FSE_LOG;
+          end
+        end
+
+        DIRECT: begin
+          weight_index <= weight_index + 1'b1;
+          if (new_weight != 4'd0) begin
+            count_of[new_weight] <= count_of[new_weight] + 1'b1;
+            weight_sum           <= weight_sum + (19'd1 << (new_weight - 4'd1));
+          end
+          if (weight_bad) state <= FAILED;
+          else if (weight_index == header_byte - 8'd128) begin
+            weight_total <= header_byte - 8'd127;
+            state        <= FINISH;
+          end
+        end
+
+        FSE_LOG: begin
+          table_log <= read_window[3:0] + 4'd5;
+          position  <= 12'd12;
+          if (read_window[3:0] > 4'd1) begin
+            state <= FAILED;
+          end else begin
+            count_start <= 1'b1;
+            table_start <= 1'b1;
+            state       <= FSE_COUNT;
+          end
+        end
+
+        FSE_COUNT: begin
+          position <= position + {7'd0, count_consume};
+          if (count_done) begin
+            stream_start <= {position[9:3] + {6'd0, position[2:0] != 3'd0}, 3'b000};
+            if (count_error || position[11:3] + {8'd0, position[2:0] != 3'd0} > {2'b00, header_byte[6:0]})
+              state <= FAILED;
+            else
+              state <= FSE_BUILD;
+          end
+        end
+
+        FSE_BUILD: if (table_done) state <= FSE_LAST;
+
+        FSE_LAST: begin
+          position <= {2'b00, header_byte[6:0], 3'b000};
+          for (int i = 0; i < 8; i++) if (read_window[i]) position <= {2'b00, header_byte[6:0], 3'(i)};
+          if (read_window[7:0] == 8'd0) state <= FAILED;
+          else                          state <= FSE_INIT;
+        end
+
+        FSE_INIT: begin
+          decoder_state[second_state] <= read_value;
+          position     <= position - {9'd0, read_count};
+          overflow     <= overflow || read_overflow;
+          second_state <= !second_state;
+          if (second_state) begin
+            entry        <= decode_table[decoder_state[0]];
+            second_state <= 1'b0;
+            state        <= FSE_DECODE;
+          end
+        end
+
+        FSE_DECODE: begin
+          decoder_state[second_state] <= entry[5:0] + read_value;
+          position     <= position - {9'd0, read_count};
+          entry        <= decode_table[decoder_state[!second_state]];
+          second_state <= !second_state;
+          weight_index <= weight_index + 1'b1;
+          if (new_weight != 4'd0) begin
+            count_of[new_weight] <= count_of[new_weight] + 1'b1;
+            weight_sum           <= weight_sum + (19'd1 << (new_weight - 4'd1));
+          end
+          if (weight_bad || weight_index == 8'd254) state <= FAILED;
+          else if (overflow || read_overflow) state <= FSE_FINAL;
+        end
+
+        FSE_FINAL: begin
+          weight_index <= weight_index + 1'b1;
+          weight_total <= weight_index + 1'b1;
+          if (new_weight != 4'd0) begin
+            count_of[new_weight] <= count_of[new_weight] + 1'b1;
+            weight_sum           <= weight_sum + (19'd1 << (new_weight - 4'd1));
+          end
+          state <= weight_bad ? FAILED : FINISH;
+        end
+
+        FINISH: begin
+          max_bits <= sum_high[3:0] + 4'd1;
+          rest     <= (12'd1 << (sum_high + 5'd1)) - weight_sum[11:0];
+          if (weight_sum == '0 || sum_high > 5'd10) state <= FAILED;
+          else                                        state <= LAST_WEIGHT;
+        end
+
+        LAST_WEIGHT: begin
+          count_of[rest_high + 4'd1] <= count_of[rest_high + 4'd1] + 1'b1;
+          if ((rest & (rest - 12'd1)) != '0) begin
+            state <= FAILED;
+          end else begin
+            canonical_weight <= 4'd1;
+            rank_sum         <= '0;
+            start_sum        <= '0;
+            state            <= CANONICAL;
+          end
+        end
+
+        CANONICAL: begin
+          huf_rank[canonical_weight]  <= rank_sum;
+          huf_start[canonical_weight] <= start_sum;
+          next_rank[canonical_weight] <= rank_sum;
+          rank_sum  <= rank_sum + count_of[canonical_weight];
+          start_sum <= start_sum + ({2'd0, count_of[canonical_weight]} << (canonical_weight - 4'd1));
+          canonical_weight <= canonical_weight + 4'd1;
+          if (canonical_weight == 4'd1 && (count_of[1] < 9'd2 || count_of[1][0]))
+            state <= FAILED;
+          else if (canonical_weight == 4'd11) begin
+            huf_max_bits <= max_bits;
+            write_symbol <= '0;
+            state        <= WAIT_FREE;
+          end
+        end
+
+        WAIT_FREE: if (huf_free) state <= WRITE;
+
+        WRITE: begin
+          write_symbol <= write_symbol + 1'b1;
+          if (write_weight != 4'd0) begin
+            huf_sym_we              <= 1'b1;
+            huf_sym_addr            <= next_rank[write_weight][7:0];
+            huf_sym_data            <= write_symbol[7:0];
+            next_rank[write_weight] <= next_rank[write_weight] + 1'b1;
+          end
+          if (write_symbol[7:0] == weight_total) state <= DONE;
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      if (abort) state <= IDLE;
+    end
+  end
+
+  // weight RAM port
+  always_comb begin
+    weight_we   = 1'b0;
+    weight_addr = weight_index;
+    weight_data = new_weight;
+    case (state)
+      DIRECT, FSE_DECODE, FSE_FINAL: weight_we = 1'b1;
+      LAST_WEIGHT: begin
+        weight_we   = 1'b1;
+        weight_addr = weight_total;
+        weight_data = rest_high + 4'd1;
+      end
+      default: ;
+    endcase
+  end
+
+  assign busy    = state != IDLE && state != DONE && state != FAILED;
+  assign error   = state == FAILED;
+  assign done    = state == DONE;
+  assign checked = state == WAIT_FREE || state == WRITE || state == DONE || state == FAILED;
+
+endmodule

@@ -1,0 +1,103 @@
+module hdr_ncount #(
+  parameter int SYMBOL_BITS = 6
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   start,
+  input  logic [3:0]             table_log,
+  input  logic [SYMBOL_BITS-1:0] max_symbol,
+
+  input  logic [10:0]            window,
+  input  logic                   window_ok,
+  output logic [4:0]             consume,
+
+  output logic                   count_we,
+  output logic [SYMBOL_BITS-1:0] count_symbol,
+  output logic [9:0]             count_value,
+  output logic                   count_low,
+
+  output logic                   done,
+  output logic                   error
+);
+
+  logic                 active, repeat_flags;
+  logic [10:0]          remaining;
+  logic [3:0]           threshold_log;
+  logic [SYMBOL_BITS:0] symbol;
+
+  // one normalized count per cycle
+  logic [10:0] threshold, largest, small_value, large_value, value;
+  logic [10:0] remaining_next;
+  logic [3:0]  used_bits, highbit;
+  logic        short_code;
+
+  assign threshold   = 11'd1 << threshold_log;
+  assign largest     = (threshold << 1) - 11'd1 - remaining;
+  assign small_value = {1'b0, window[9:0]} & (threshold - 11'd1);
+  assign large_value = window[10:0] & ((threshold << 1) - 11'd1);
+  assign short_code  = small_value < largest;
+  assign used_bits   = short_code ? threshold_log : threshold_log + 4'd1;
+
+  always_comb begin
+    if (short_code)                 value = small_value;
+    else if (large_value >= threshold) value = large_value - largest;
+    else                            value = large_value;
+  end
+
+  assign remaining_next = (value == 11'd0) ? remaining - 11'd1 : remaining - value + 11'd1;
+
+  always_comb begin
+    highbit = 4'd0;
+    for (int i = 1; i < 11; i++) if (remaining_next[i]) highbit = 4'(i);
+  end
+
+  // cycle outcome
+  logic stop_good, stop_bad, take_flags, take_count;
+
+  assign stop_good  = active && remaining == 11'd1;
+  assign stop_bad   = active && !stop_good && symbol > {1'b0, max_symbol};
+  assign take_flags = active && !stop_good && !stop_bad && repeat_flags && window_ok;
+  assign take_count = active && !stop_good && !stop_bad && !repeat_flags && window_ok;
+
+  assign consume      = take_flags ? 5'd2 : (take_count ? {1'b0, used_bits} : 5'd0);
+  assign count_we     = take_count && value != 11'd1;
+  assign count_symbol = symbol[SYMBOL_BITS-1:0];
+  assign count_value  = value[9:0] - 10'd1;
+  assign count_low    = value == 11'd0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      active        <= 1'b0;
+      repeat_flags  <= 1'b0;
+      remaining     <= '0;
+      threshold_log <= '0;
+      symbol        <= '0;
+      done          <= 1'b0;
+      error         <= 1'b0;
+    end else begin
+      done  <= 1'b0;
+      error <= 1'b0;
+      if (start) begin
+        active        <= 1'b1;
+        repeat_flags  <= 1'b0;
+        remaining     <= (11'd1 << table_log) + 11'd1;
+        threshold_log <= table_log;
+        symbol        <= '0;
+      end else if (stop_good || stop_bad) begin
+        active <= 1'b0;
+        done   <= 1'b1;
+        error  <= stop_bad;
+      end else if (take_flags) begin
+        symbol       <= symbol + {{(SYMBOL_BITS-1){1'b0}}, window[1:0]};
+        repeat_flags <= window[1:0] == 2'd3;
+      end else if (take_count) begin
+        symbol       <= symbol + 1'b1;
+        repeat_flags <= value == 11'd1;
+        remaining    <= remaining_next;
+        if (remaining_next < threshold) threshold_log <= highbit;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1034 @@
+module hdr_stage
+  import zstd_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  frame_desc_t job,
+  input  logic        job_valid,
+  output logic        job_ready,
+
+  output logic        fb_req,
+  output fb_addr_t    fb_addr,
+  input  logic        fb_gnt,
+  input  logic        fb_rvalid,
+  input  logic [31:0] fb_rdata,
+
+  output block_desc_t desc,
+  output logic        desc_valid,
+  input  logic        desc_ready,
+
+  output logic        huf_sym_we,
+  output logic [7:0]  huf_sym_addr,
+  output logic [7:0]  huf_sym_data,
+  output logic [3:0]  huf_max_bits,
+  output logic [10:0] huf_start [1:11],
+  output logic [8:0]  huf_rank [1:11],
+  output logic        huf_commit,
+  input  logic        huf_free,
+
+  output logic [2:0]  fse_we,
+  output logic [8:0]  fse_state [3],
+  output logic [5:0]  fse_symbol [3],
+  output logic [3:0]  fse_bits [3],
+  output logic [8:0]  fse_base [3],
+  output logic [3:0]  fse_log [3],
+  output logic [2:0]  fse_commit,
+  input  logic [2:0]  fse_free
+);
+
+  localparam int LL = 0;
+  localparam int ML = 1;
+  localparam int OF = 2;
+
+  localparam logic [1:0] MODE_PREDEFINED = 2'd0;
+  localparam logic [1:0] MODE_RLE        = 2'd1;
+  localparam logic [1:0] MODE_FSE        = 2'd2;
+
+  localparam logic [1:0] CACHE_NONE       = 2'd0;
+  localparam logic [1:0] CACHE_PREDEFINED = 2'd1;
+  localparam logic [1:0] CACHE_RLE        = 2'd2;
+
+  typedef enum logic [5:0] {
+    S_IDLE, S_LINK_ERROR, S_MAGIC, S_FRAME_DESCRIPTOR, S_WINDOW, S_DICTIONARY, S_SIZE_LOW,
+    S_SIZE_HIGH, S_HEADER_END, S_HEADER_FAIL, S_BLOCK, S_RLE_BLOCK, S_LITERALS, S_LITERALS_REST,
+    S_LITERALS_RLE, S_TREE, S_CAPTURE, S_JUMP_LOW, S_JUMP_HIGH, S_SEQUENCES, S_SEQUENCES_REST,
+    S_TABLE, S_TABLE_RLE, S_TABLE_LOG, S_TABLE_COUNT, S_TABLE_ALIGN, S_SEQUENCES_END,
+    S_BLOCK_CHECK, S_BLOCK_FAIL, S_BLOCK_BUILD, S_COMMIT, S_NEXT_BLOCK, S_CHECKSUM, S_FRAME_TAIL,
+    S_FRAME_END, S_PUSH
+  } state_t;
+
+  state_t state, after_push;
+
+  // frame job
+  tag_t                    job_tag;
+  epoch_t                  job_epoch;
+  page_t [FRAME_PAGES-1:0] job_pages;
+  logic [13:0]             job_length;
+  status_t                 fail;
+
+  assign job_ready = state == S_IDLE;
+
+  // reader
+  logic        seek;
+  fbyte_t      seek_byte;
+  logic [5:0]  consume;
+  logic [31:0] window;
+  logic [6:0]  have;
+  logic [16:0] position;
+  logic [13:0] here;
+
+  hdr_reader reader (
+    .clk       (clk),
+    .rst       (rst),
+    .pages     (job_pages),
+    .length    (job_length),
+    .seek      (seek),
+    .seek_byte (seek_byte),
+    .consume   (consume),
+    .window    (window),
+    .count     (have),
+    .position  (position),
+    .fb_req    (fb_req),
+    .fb_addr   (fb_addr),
+    .fb_gnt    (fb_gnt),
+    .fb_rvalid (fb_rvalid),
+    .fb_rdata  (fb_rdata)
+  );
+
+  assign here = position[16:3];
+
+  // frame header fields
+  logic        single_segment, has_checksum;
+  logic [1:0]  dictionary_flag, size_flag;
+  logic [2:0]  dictionary_bytes, size_bytes;
+
+  always_comb begin
+    case (dictionary_flag)
+      2'd0:    dictionary_bytes = 3'd0;
+      2'd1:    dictionary_bytes = 3'd1;
+      2'd2:    dictionary_bytes = 3'd2;
+      default: dictionary_bytes = 3'd4;
+    endcase
+    case (size_flag)
+      2'd0:    size_bytes = single_segment ? 3'd1 : 3'd0;
+      2'd1:    size_bytes = 3'd2;
+      2'd2:    size_bytes = 3'd4;
+      default: size_bytes = 3'd4;
+    endcase
+  end
+
+  // block and section fields
+  logic        block_last;
+  logic [14:0] block_end;
+  logic [13:0] literals_start;
+  logic [7:3]  literals_first;
+  lit_mode_t   literals_mode;
+  logic [1:0]  literals_format;
+  logic [2:0]  literals_header_bytes;
+  logic [20:0] section_end;
+  logic [14:0] tree_end;
+  logic [4:0]  capture_word, capture_last;
+  logic [7:0]  tree_header;
+  logic        tree_started;
+  logic [15:0] jump_first, jump_second;
+  logic [1:0]  sequences_header_bytes;
+  logic [7:2]  modes;
+  logic [1:0]  table_step;
+  logic [1:0]  kind;
+  logic        no_table, too_large;
+  logic        have_huffman;
+  logic [2:0]  have_table, new_table, started;
+  logic [1:0]  cache [3];
+  logic [5:0]  cache_symbol [3];
+  logic [1:0]  table_mode [3];
+  logic [5:0]  table_symbol [3];
+  logic        has_content_size;
+  logic [14:0] content_size;
+
+  assign kind = (table_step == 2'd0) ? 2'(LL) : (table_step == 2'd1) ? 2'(OF) : 2'(ML);
+
+  logic [1:0] kind_mode;
+  logic [5:0] kind_max_symbol;
+  logic [3:0] kind_max_log;
+
+  always_comb begin
+    case (kind)
+      2'(LL):  begin kind_mode = modes[7:6]; kind_max_symbol = 6'd35; kind_max_log = 4'd9; end
+      2'(OF):  begin kind_mode = modes[5:4]; kind_max_symbol = 6'd31; kind_max_log = 4'd8; end
+      default: begin kind_mode = modes[3:2]; kind_max_symbol = 6'd52; kind_max_log = 4'd9; end
+    endcase
+  end
+
+  // literals section header
+  logic [35:0] literals_bits;
+  logic [19:0] regenerated;
+  logic [17:0] compressed;
+  logic [20:0] literals_data;
+
+  assign literals_bits = {window[31:0], literals_first[7:4]};
+
+  always_comb begin
+    regenerated = '0;
+    compressed  = '0;
+    if (literals_mode == LIT_RAW || literals_mode == LIT_RLE) begin
+      case (literals_header_bytes)
+        3'd1:    regenerated = {15'd0, literals_first[7:3]};
+        3'd2:    regenerated = {8'd0, literals_bits[11:0]};
+        default: regenerated = literals_bits[19:0];
+      endcase
+    end else begin
+      case (literals_header_bytes)
+        3'd3:    begin regenerated = {10'd0, literals_bits[9:0]};  compressed = {8'd0, literals_bits[19:10]}; end
+        3'd4:    begin regenerated = {6'd0, literals_bits[13:0]};  compressed = {4'd0, literals_bits[27:14]}; end
+        default: begin regenerated = {2'd0, literals_bits[17:0]};  compressed = literals_bits[35:18]; end
+      endcase
+    end
+  end
+
+  assign literals_data = {7'd0, literals_start} + {18'd0, literals_header_bytes};
+
+  // jump table
+  logic [20:0] stream_end_0, stream_end_1, stream_end_2;
+
+  assign stream_end_0 = {7'd0, here} + 21'd6 + {5'd0, jump_first};
+  assign stream_end_1 = stream_end_0 + {5'd0, jump_second};
+  assign stream_end_2 = stream_end_1 + {5'd0, window[15:0]};
+
+  // Huffman builder
+  logic huf_start_build, huf_capture_we, huf_abort;
+
+  assign huf_capture_we = state == S_CAPTURE && have >= 7'd32;
+  logic huf_busy, huf_checked, huf_error, huf_done;
+
+  hdr_huf_build huffman (
+    .clk          (clk),
+    .rst          (rst),
+    .capture_we   (huf_capture_we),
+    .capture_addr (capture_word),
+    .capture_data (window[31:0]),
+    .start        (huf_start_build),
+    .header_byte  (tree_header),
+    .abort        (huf_abort),
+    .busy         (huf_busy),
+    .checked      (huf_checked),
+    .error        (huf_error),
+    .done         (huf_done),
+    .huf_sym_we   (huf_sym_we),
+    .huf_sym_addr (huf_sym_addr),
+    .huf_sym_data (huf_sym_data),
+    .huf_max_bits (huf_max_bits),
+    .huf_start    (huf_start),
+    .huf_rank     (huf_rank),
+    .huf_free     (huf_free)
+  );
+
+  // sequence table descriptions
+  logic       count_start, count_we, count_low, count_done, count_error;
+  logic [4:0] count_consume;
+  logic [5:0] count_symbol;
+  logic [9:0] count_value;
+  logic [3:0] table_log;
+
+  hdr_ncount #(.SYMBOL_BITS(6)) counts (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (count_start),
+    .table_log    (table_log),
+    .max_symbol   (kind_max_symbol),
+    .window       (window[10:0]),
+    .window_ok    (have >= 7'd16),
+    .consume      (count_consume),
+    .count_we     (count_we),
+    .count_symbol (count_symbol),
+    .count_value  (count_value),
+    .count_low    (count_low),
+    .done         (count_done),
+    .error        (count_error)
+  );
+
+  logic [2:0] build_start, build_abort, build_busy, build_done, counts_done;
+  logic [1:0] build_mode;
+  logic [5:0] build_rle_symbol;
+
+  logic [7:0] of_state, of_base;
+
+  hdr_fse_build #(.MAX_LOG(9), .SYMBOL_BITS(6), .KIND(LL)) literal_length_table (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (build_start[LL]),
+    .mode         (build_mode),
+    .table_log    (table_log),
+    .rle_symbol   (build_rle_symbol),
+    .count_we     (count_we && kind == 2'(LL)),
+    .count_symbol (count_symbol),
+    .count_value  (count_value),
+    .count_low    (count_low),
+    .counts_done  (counts_done[LL]),
+    .abort        (build_abort[LL]),
+    .out_enable   (fse_free[LL]),
+    .out_we       (fse_we[LL]),
+    .out_state    (fse_state[LL]),
+    .out_symbol   (fse_symbol[LL]),
+    .out_bits     (fse_bits[LL]),
+    .out_base     (fse_base[LL]),
+    .out_log      (fse_log[LL]),
+    .busy         (build_busy[LL]),
+    .done         (build_done[LL])
+  );
+
+  hdr_fse_build #(.MAX_LOG(9), .SYMBOL_BITS(6), .KIND(ML)) match_length_table (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (build_start[ML]),
+    .mode         (build_mode),
+    .table_log    (table_log),
+    .rle_symbol   (build_rle_symbol),
+    .count_we     (count_we && kind == 2'(ML)),
+    .count_symbol (count_symbol),
+    .count_value  (count_value),
+    .count_low    (count_low),
+    .counts_done  (counts_done[ML]),
+    .abort        (build_abort[ML]),
+    .out_enable   (fse_free[ML]),
+    .out_we       (fse_we[ML]),
+    .out_state    (fse_state[ML]),
+    .out_symbol   (fse_symbol[ML]),
+    .out_bits     (fse_bits[ML]),
+    .out_base     (fse_base[ML]),
+    .out_log      (fse_log[ML]),
+    .busy         (build_busy[ML]),
+    .done         (build_done[ML])
+  );
+
+  hdr_fse_build #(.MAX_LOG(8), .SYMBOL_BITS(6), .KIND(OF)) offset_table (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (build_start[OF]),
+    .mode         (build_mode),
+    .table_log    (table_log),
+    .rle_symbol   (build_rle_symbol),
+    .count_we     (count_we && kind == 2'(OF)),
+    .count_symbol (count_symbol),
+    .count_value  (count_value),
+    .count_low    (count_low),
+    .counts_done  (counts_done[OF]),
+    .abort        (build_abort[OF]),
+    .out_enable   (fse_free[OF]),
+    .out_we       (fse_we[OF]),
+    .out_state    (of_state),
+    .out_symbol   (fse_symbol[OF]),
+    .out_bits     (fse_bits[OF]),
+    .out_base     (of_base),
+    .out_log      (fse_log[OF]),
+    .busy         (build_busy[OF]),
+    .done         (build_done[OF])
+  );
+
+  assign fse_state[OF] = {1'b0, of_state};
+  assign fse_base[OF]  = {1'b0, of_base};
+
+  // reader control
+  always_comb begin
+    consume = 6'd0;
+    case (state)
+      S_MAGIC:            if (have >= 7'd32) consume = 6'd32;
+      S_FRAME_DESCRIPTOR,
+      S_WINDOW:           if (have >= 7'd8) consume = 6'd8;
+      S_DICTIONARY:       if (have >= 7'd32) consume = {dictionary_bytes, 3'b000};
+      S_SIZE_LOW:         if (have >= 7'd32) consume = {size_bytes, 3'b000};
+      S_SIZE_HIGH:        if (have >= 7'd32) consume = 6'd32;
+      S_BLOCK:            if (have >= 7'd24 && {1'b0, here} + 15'd3 <= {1'b0, job_length}) consume = 6'd24;
+      S_RLE_BLOCK,
+      S_LITERALS,
+      S_LITERALS_RLE:     if (have >= 7'd8) consume = 6'd8;
+      S_LITERALS_REST:    if (have >= 7'd32) consume = {literals_header_bytes - 3'd1, 3'b000};
+      S_CAPTURE:          if (have >= 7'd32) consume = 6'd32;
+      S_JUMP_LOW:         if (have >= 7'd32 && {7'd0, here} + 21'd6 <= section_end) consume = 6'd32;
+      S_SEQUENCES_REST:   if (have >= 7'd32) consume = {1'b0, sequences_header_bytes + 2'd1, 3'b000};
+      S_TABLE_RLE:        if (have >= 7'd8) consume = 6'd8;
+      S_TABLE_LOG:        if (have >= 7'd8) consume = 6'd4;
+      S_TABLE_COUNT:      consume = {1'b0, count_consume};
+      S_TABLE_ALIGN:      if (have >= 7'd8) consume = {3'd0, 3'd0 - position[2:0]};
+      S_CHECKSUM:         if (have >= 7'd32 && has_checksum && {1'b0, here} + 15'd4 <= {1'b0, job_length})
+                            consume = 6'd32;
+      default: ;
+    endcase
+  end
+
+  // descriptor fields that every kind carries
+  function automatic block_desc_t descriptor(desc_kind_t kind_value);
+    block_desc_t value;
+    value       = '0;
+    value.kind  = kind_value;
+    value.tag   = job_tag;
+    value.epoch = job_epoch;
+    value.pages = job_pages;
+    return value;
+  endfunction
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state                  <= S_IDLE;
+      after_push             <= S_IDLE;
+      job_tag                <= '0;
+      job_epoch              <= '0;
+      job_pages              <= '0;
+      job_length             <= '0;
+      fail                   <= ST_GOOD;
+      seek                   <= 1'b0;
+      seek_byte              <= '0;
+      desc                   <= '0;
+      desc_valid             <= 1'b0;
+      single_segment         <= 1'b0;
+      has_checksum           <= 1'b0;
+      dictionary_flag        <= '0;
+      size_flag              <= '0;
+      block_last             <= 1'b0;
+      block_end              <= '0;
+      literals_start         <= '0;
+      literals_first         <= '0;
+      literals_mode          <= LIT_RAW;
+      literals_format        <= '0;
+      literals_header_bytes  <= '0;
+      section_end            <= '0;
+      tree_end               <= '0;
+      capture_word           <= '0;
+      capture_last           <= '0;
+      tree_header            <= '0;
+      tree_started           <= 1'b0;
+      jump_first             <= '0;
+      jump_second            <= '0;
+      sequences_header_bytes <= '0;
+      modes                  <= '0;
+      table_step             <= '0;
+      table_log              <= '0;
+      no_table               <= 1'b0;
+      too_large              <= 1'b0;
+      have_huffman           <= 1'b0;
+      have_table             <= '0;
+      new_table              <= '0;
+      started                <= '0;
+      huf_start_build        <= 1'b0;
+      huf_abort              <= 1'b0;
+      has_content_size       <= 1'b0;
+      content_size           <= '0;
+      huf_commit             <= 1'b0;
+      count_start            <= 1'b0;
+      build_start            <= '0;
+      build_abort            <= '0;
+      build_mode             <= '0;
+      build_rle_symbol       <= '0;
+      counts_done            <= '0;
+      fse_commit             <= '0;
+      for (int k = 0; k < 3; k++) begin
+        cache[k]        <= CACHE_NONE;
+        cache_symbol[k] <= '0;
+        table_mode[k]   <= '0;
+        table_symbol[k] <= '0;
+      end
+    end else begin
+      seek            <= 1'b0;
+      huf_start_build <= 1'b0;
+      huf_abort       <= 1'b0;
+      huf_commit      <= 1'b0;
+      count_start     <= 1'b0;
+      build_start     <= '0;
+      build_abort     <= '0;
+      counts_done     <= '0;
+      fse_commit      <= '0;
+
+      case (state)
+        S_IDLE: begin
+          if (job_valid) begin
+            job_tag      <= job.tag;
+            job_epoch    <= job.epoch;
+            job_pages    <= job.pages;
+            job_length   <= job.length;
+            fail         <= job.status;
+            have_huffman     <= 1'b0;
+            have_table       <= '0;
+            has_checksum     <= 1'b0;
+            has_content_size <= 1'b0;
+            content_size     <= '0;
+            desc         <= '0;
+            if (job.status != ST_GOOD) begin
+              state <= S_LINK_ERROR;
+            end else begin
+              seek      <= 1'b1;
+              seek_byte <= '0;
+              state     <= S_MAGIC;
+            end
+          end
+        end
+
+        S_LINK_ERROR: begin
+          desc       <= descriptor(D_FRAME_START);
+          desc_valid <= 1'b1;
+          after_push <= S_FRAME_END;
+          state      <= S_PUSH;
+        end
+
+        // frame header, RFC 8878 section 3.1.1.1
+        S_MAGIC: begin
+          if (have >= 7'd32) begin
+            if (window[31:0] == 32'hFD2F_B528) begin
+              state <= S_FRAME_DESCRIPTOR;
+            end else begin
+              fail  <= (window[31:4] == 28'h184D_2A5) ? ST_UNSUPPORTED : ST_FORMAT;
+              state <= S_HEADER_FAIL;
+            end
+          end
+        end
+
+        S_FRAME_DESCRIPTOR: begin
+          if (have >= 7'd8) begin
+            size_flag       <= window[7:6];
+            single_segment  <= window[5];
+            has_checksum    <= window[2];
+            dictionary_flag <= window[1:0];
+            if (window[3]) begin
+              fail  <= ST_FORMAT;
+              state <= S_HEADER_FAIL;
+            end else begin
+              state <= window[5] ? S_DICTIONARY : S_WINDOW;
+            end
+          end
+        end
+
+        S_WINDOW: if (have >= 7'd8) state <= S_DICTIONARY;
+
+        S_DICTIONARY: begin
+          if (have >= 7'd32) begin
+            if ((dictionary_bytes == 3'd1 && window[7:0] != '0) ||
+                (dictionary_bytes == 3'd2 && window[15:0] != '0) ||
+                (dictionary_bytes == 3'd4 && window[31:0] != '0)) begin
+              fail  <= ST_UNSUPPORTED;
+              state <= S_HEADER_FAIL;
+            end else begin
+              state <= S_SIZE_LOW;
+            end
+          end
+        end
+
+        S_SIZE_LOW: begin
+          if (have >= 7'd32) begin
+            case (size_bytes)
+              3'd0: content_size <= '0;
+              3'd1: content_size <= {7'd0, window[7:0]};
+              3'd2: content_size <= 15'(window[15:0] + 16'd256);
+              default: content_size <= window[14:0];
+            endcase
+            has_content_size <= size_bytes != 3'd0;
+            if ((size_bytes == 3'd2 && window[15:0] > 16'd16128) ||
+                (size_bytes == 3'd4 && window[31:0] > 32'd16384)) begin
+              fail  <= ST_CONTENT_SIZE;
+              state <= S_HEADER_FAIL;
+            end else begin
+              state <= (size_flag == 2'd3) ? S_SIZE_HIGH : S_HEADER_END;
+            end
+          end
+        end
+
+        S_SIZE_HIGH: begin
+          if (have >= 7'd32) begin
+            if (window[31:0] != '0) begin
+              fail  <= ST_CONTENT_SIZE;
+              state <= S_HEADER_FAIL;
+            end else begin
+              state <= S_HEADER_END;
+            end
+          end
+        end
+
+        S_HEADER_END: begin
+          if (here > job_length) begin
+            fail  <= ST_FORMAT;
+            state <= S_HEADER_FAIL;
+          end else begin
+            desc                  <= descriptor(D_FRAME_START);
+            desc.has_checksum     <= has_checksum;
+            desc.has_content_size <= has_content_size;
+            desc.content_size     <= content_size;
+            desc_valid            <= 1'b1;
+            after_push            <= S_BLOCK;
+            state             <= S_PUSH;
+          end
+        end
+
+        S_HEADER_FAIL: begin
+          desc                  <= descriptor(D_FRAME_START);
+          desc.has_checksum     <= has_checksum;
+          desc.has_content_size <= has_content_size;
+          desc.content_size     <= content_size;
+          desc_valid            <= 1'b1;
+          after_push            <= S_FRAME_END;
+          state             <= S_PUSH;
+        end
+
+        // block header, RFC 8878 section 3.1.1.2
+        S_BLOCK: begin
+          no_table     <= 1'b0;
+          too_large    <= 1'b0;
+          new_table    <= '0;
+          started      <= '0;
+          tree_started <= 1'b0;
+          if ({1'b0, here} + 15'd3 > {1'b0, job_length}) begin
+            fail  <= ST_FORMAT;
+            state <= S_BLOCK_FAIL;
+          end else if (have >= 7'd24) begin
+            block_last <= window[0];
+            desc       <= descriptor(D_BLOCK);
+            desc.last  <= window[0];
+            if (window[2:1] == 2'd3 ||
+                {8'd0, here} + 22'd3 + ((window[2:1] == 2'd1) ? 22'd1 : {1'b0, window[23:3]}) >
+                {8'd0, job_length}) begin
+              fail  <= ST_FORMAT;
+              state <= S_BLOCK_FAIL;
+            end else if (window[2:1] == 2'd0) begin
+              desc.lit_mode        <= LIT_RAW;
+              desc.lit_count       <= window[17:3];
+              desc.stream_start[0] <= here + 14'd3;
+              desc.stream_end[0]   <= 14'({8'd0, here} + 22'd3 + {1'b0, window[23:3]});
+              block_end            <= 15'({8'd0, here} + 22'd3 + {1'b0, window[23:3]});
+              desc_valid           <= 1'b1;
+              after_push           <= S_NEXT_BLOCK;
+              state                <= S_PUSH;
+            end else if (window[2:1] == 2'd1) begin
+              desc.lit_mode  <= LIT_RLE;
+              desc.lit_count <= window[17:3];
+              block_end      <= {1'b0, here} + 15'd4;
+              too_large      <= window[23:3] > 21'd16384;
+              state          <= S_RLE_BLOCK;
+            end else begin
+              block_end <= 15'({8'd0, here} + 22'd3 + {1'b0, window[23:3]});
+              state     <= S_LITERALS;
+            end
+          end
+        end
+
+        S_RLE_BLOCK: begin
+          if (have >= 7'd8) begin
+            desc.rle_byte <= window[7:0];
+            if (too_large) begin
+              fail  <= ST_CONTENT_SIZE;
+              state <= S_BLOCK_FAIL;
+            end else begin
+              desc_valid <= 1'b1;
+              after_push <= S_NEXT_BLOCK;
+              state      <= S_PUSH;
+            end
+          end
+        end
+
+        // literals section header, RFC 8878 section 3.1.1.3.1.1
+        S_LITERALS: begin
+          literals_start <= here;
+          if ({1'b0, here} >= block_end) begin
+            fail  <= ST_FORMAT;
+            state <= S_BLOCK_FAIL;
+          end else if (have >= 7'd8) begin
+            literals_first  <= window[7:3];
+            literals_mode   <= lit_mode_t'(window[1:0]);
+            literals_format <= window[3:2];
+            if (window[1] == 1'b0)
+              literals_header_bytes <= window[2] ? (window[3] ? 3'd3 : 3'd2) : 3'd1;
+            else
+              literals_header_bytes <= 3'd3 + {1'b0, window[3:2] == 2'd3} + {2'b00, window[3]};
+            state <= S_LITERALS_REST;
+          end
+        end
+
+        S_LITERALS_REST: begin
+          if (have >= 7'd32) begin
+            desc.lit_mode     <= literals_mode;
+            desc.lit_count    <= regenerated[14:0];
+            desc.four_streams <= literals_mode[1] && literals_format != 2'd0;
+            too_large         <= regenerated > 20'd16384;
+            case (literals_mode)
+              LIT_RAW: section_end <= literals_data + {1'b0, regenerated};
+              LIT_RLE: section_end <= literals_data + 21'd1;
+              default: section_end <= literals_data + {3'd0, compressed};
+            endcase
+            if ((literals_mode == LIT_RAW &&
+                 literals_data + {1'b0, regenerated} > {6'd0, block_end}) ||
+                (literals_mode == LIT_RLE && literals_data + 21'd1 > {6'd0, block_end}) ||
+                (literals_mode[1] && literals_data + {3'd0, compressed} > {6'd0, block_end}) ||
+                (literals_mode[1] && literals_format != 2'd0 && regenerated < 20'd6)) begin
+              fail  <= ST_FORMAT;
+              state <= S_BLOCK_FAIL;
+            end else begin
+              case (literals_mode)
+                LIT_RAW: begin
+                  desc.stream_start[0] <= literals_data[13:0];
+                  desc.stream_end[0]   <= 14'(literals_data + {1'b0, regenerated});
+                  seek                 <= 1'b1;
+                  seek_byte            <= 14'(literals_data + {1'b0, regenerated});
+                  state                <= S_SEQUENCES;
+                end
+                LIT_RLE: state <= S_LITERALS_RLE;
+                LIT_HUF: begin
+                  desc.huf_new <= 1'b1;
+                  state        <= S_TREE;
+                end
+                default: begin
+                  no_table <= !have_huffman;
+                  if (literals_format == 2'd0) begin
+                    desc.stream_start[0] <= literals_data[13:0];
+                    desc.stream_end[0]   <= 14'(literals_data + {3'd0, compressed});
+                    seek                 <= 1'b1;
+                    seek_byte            <= 14'(literals_data + {3'd0, compressed});
+                    state                <= S_SEQUENCES;
+                  end else begin
+                    state <= S_JUMP_LOW;
+                  end
+                end
+              endcase
+            end
+          end
+        end
+
+        S_LITERALS_RLE: begin
+          if (have >= 7'd8) begin
+            desc.rle_byte <= window[7:0];
+            state         <= S_SEQUENCES;
+          end
+        end
+
+        // Huffman tree description, RFC 8878 section 4.2.1
+        S_TREE: begin
+          if (!huf_busy && have >= 7'd8) begin
+            tree_header  <= window[7:0];
+            capture_word <= '0;
+            if (window[7]) begin
+              tree_end     <= {1'b0, here} + 15'd1 + {8'd0, window[7:1]} - 15'd63;
+              capture_last <= 5'(({1'b0, window[7:0]} - 9'd126) >> 3);
+            end else begin
+              tree_end     <= {1'b0, here} + 15'd1 + {7'd0, window[7:0]};
+              capture_last <= window[6:2];
+            end
+            if (window[7:0] == 8'd0 ||
+                (window[7] && {7'd0, here} + 21'd1 + {14'd0, window[7:1]} - 21'd63 > section_end) ||
+                (!window[7] && {7'd0, here} + 21'd1 + {13'd0, window[7:0]} > section_end)) begin
+              fail  <= ST_FORMAT;
+              state <= S_BLOCK_FAIL;
+            end else begin
+              state <= S_CAPTURE;
+            end
+          end
+        end
+
+        S_CAPTURE: begin
+          if (have >= 7'd32) begin
+            capture_word <= capture_word + 1'b1;
+            if (capture_word == capture_last) begin
+              huf_start_build <= 1'b1;
+              tree_started    <= 1'b1;
+              seek            <= 1'b1;
+              seek_byte       <= tree_end[13:0];
+              if (literals_format == 2'd0) begin
+                desc.stream_start[0] <= tree_end[13:0];
+                desc.stream_end[0]   <= section_end[13:0];
+                if ({6'd0, tree_end} >= section_end) begin
+                  fail  <= ST_FORMAT;
+                  state <= S_BLOCK_FAIL;
+                end else begin
+                  seek_byte <= section_end[13:0];
+                  state     <= S_SEQUENCES;
+                end
+              end else begin
+                state <= S_JUMP_LOW;
+              end
+            end
+          end
+        end
+
+        // jump table of four streams
+        S_JUMP_LOW: begin
+          if ({7'd0, here} + 21'd6 > section_end) begin
+            fail  <= ST_FORMAT;
+            state <= S_BLOCK_FAIL;
+          end else if (have >= 7'd32) begin
+            jump_first  <= window[15:0];
+            jump_second <= window[31:16];
+            state       <= S_JUMP_HIGH;
+          end
+        end
+
+        S_JUMP_HIGH: begin
+          if (have >= 7'd16) begin
+            desc.stream_start[0] <= here + 14'd2;
+            desc.stream_start[1] <= 14'(stream_end_0 - 21'd4);
+            desc.stream_start[2] <= 14'(stream_end_1 - 21'd4);
+            desc.stream_start[3] <= 14'(stream_end_2 - 21'd4);
+            desc.stream_end[0]   <= 14'(stream_end_0 - 21'd4);
+            desc.stream_end[1]   <= 14'(stream_end_1 - 21'd4);
+            desc.stream_end[2]   <= 14'(stream_end_2 - 21'd4);
+            desc.stream_end[3]   <= section_end[13:0];
+            if (jump_first == '0 || jump_second == '0 || window[15:0] == '0 ||
+                stream_end_2 - 21'd4 >= section_end) begin
+              fail  <= ST_FORMAT;
+              state <= S_BLOCK_FAIL;
+            end else begin
+              seek      <= 1'b1;
+              seek_byte <= section_end[13:0];
+              state     <= S_SEQUENCES;
+            end
+          end
+        end
+
+        // sequences section header, RFC 8878 section 3.1.1.3.2.1
+        S_SEQUENCES: begin
+          if ({1'b0, here} >= block_end) begin
+            fail  <= ST_FORMAT;
+            state <= S_BLOCK_FAIL;
+          end else if (have >= 7'd8) begin
+            if (window[7:0] == 8'd0) begin
+              desc.seq_count <= '0;
+              desc.seq_start <= block_end[13:0];
+              desc.seq_end   <= block_end[13:0];
+              if ({1'b0, here} + 15'd1 != block_end) begin
+                fail  <= ST_FORMAT;
+                state <= S_BLOCK_FAIL;
+              end else begin
+                state <= S_BLOCK_CHECK;
+              end
+            end else begin
+              sequences_header_bytes <= !window[7] ? 2'd1 : (window[7:0] == 8'hFF) ? 2'd3 : 2'd2;
+              state                  <= S_SEQUENCES_REST;
+            end
+          end
+        end
+
+        S_SEQUENCES_REST: begin
+          if (have >= 7'd32) begin
+            case (sequences_header_bytes)
+              2'd1: begin
+                desc.seq_count <= {8'd0, window[7:0]};
+                modes          <= window[15:10];
+              end
+              2'd2: begin
+                desc.seq_count <= {1'b0, window[6:0], window[15:8]};
+                modes          <= window[23:18];
+              end
+              default: begin
+                desc.seq_count <= window[23:8] + 16'h7F00;
+                modes          <= window[31:26];
+              end
+            endcase
+            table_step <= '0;
+            if ({1'b0, here} + {13'd0, sequences_header_bytes} + 15'd1 > block_end ||
+                (sequences_header_bytes == 2'd1 && window[9:8] != '0) ||
+                (sequences_header_bytes == 2'd2 && window[17:16] != '0) ||
+                (sequences_header_bytes == 2'd3 && window[25:24] != '0)) begin
+              fail  <= ST_FORMAT;
+              state <= S_BLOCK_FAIL;
+            end else begin
+              state <= S_TABLE;
+            end
+          end
+        end
+
+        // table descriptions in stream order: literal length, offset, match length
+        S_TABLE: begin
+          if (!build_busy[kind]) begin
+            case (kind_mode)
+              MODE_PREDEFINED: begin
+                have_table[kind] <= 1'b1;
+                if (cache[kind] != CACHE_PREDEFINED) begin
+                  build_start[kind] <= 1'b1;
+                  build_mode        <= MODE_PREDEFINED;
+                  table_mode[kind]  <= MODE_PREDEFINED;
+                  started[kind]     <= 1'b1;
+                  new_table[kind]   <= 1'b1;
+                end
+                table_step <= table_step + 1'b1;
+                state      <= (table_step == 2'd2) ? S_SEQUENCES_END : S_TABLE;
+              end
+              MODE_RLE: state <= S_TABLE_RLE;
+              MODE_FSE: state <= S_TABLE_LOG;
+              default: begin
+                if (!have_table[kind]) no_table <= 1'b1;
+                table_step <= table_step + 1'b1;
+                state      <= (table_step == 2'd2) ? S_SEQUENCES_END : S_TABLE;
+              end
+            endcase
+          end
+        end
+
+        S_TABLE_RLE: begin
+          if ({1'b0, here} >= block_end || (have >= 7'd8 && window[7:0] > {2'b00, kind_max_symbol})) begin
+            fail  <= ST_FORMAT;
+            state <= S_BLOCK_FAIL;
+          end else if (have >= 7'd8) begin
+            have_table[kind] <= 1'b1;
+            if (cache[kind] != CACHE_RLE || cache_symbol[kind] != window[5:0]) begin
+              build_start[kind]  <= 1'b1;
+              build_mode         <= MODE_RLE;
+              build_rle_symbol   <= window[5:0];
+              table_mode[kind]   <= MODE_RLE;
+              table_symbol[kind] <= window[5:0];
+              started[kind]     <= 1'b1;
+              new_table[kind]   <= 1'b1;
+            end
+            table_step <= table_step + 1'b1;
+            state      <= (table_step == 2'd2) ? S_SEQUENCES_END : S_TABLE;
+          end
+        end
+
+        S_TABLE_LOG: begin
+          if (have >= 7'd8) begin
+            table_log <= window[3:0] + 4'd5;
+            if ({1'b0, window[3:0]} + 5'd5 > {1'b0, kind_max_log}) begin
+              fail  <= ST_FORMAT;
+              state <= S_BLOCK_FAIL;
+            end else begin
+              have_table[kind]  <= 1'b1;
+              build_start[kind] <= 1'b1;
+              build_mode        <= MODE_FSE;
+              table_mode[kind]  <= MODE_FSE;
+              started[kind]     <= 1'b1;
+              new_table[kind]   <= 1'b1;
+              count_start       <= 1'b1;
+              state             <= S_TABLE_COUNT;
+            end
+          end
+        end
+
+        S_TABLE_COUNT: begin
+          if (count_done) begin
+            if (count_error) begin
+              fail  <= ST_FORMAT;
+              state <= S_BLOCK_FAIL;
+            end else begin
+              counts_done[kind] <= 1'b1;
+              state             <= S_TABLE_ALIGN;
+            end
+          end
+        end
+
+        S_TABLE_ALIGN: begin
+          if ({1'b0, position[16:3]} + {14'd0, position[2:0] != 3'd0} > block_end) begin
+            fail  <= ST_FORMAT;
+            state <= S_BLOCK_FAIL;
+          end else if (have >= 7'd8) begin
+            table_step <= table_step + 1'b1;
+            state      <= (table_step == 2'd2) ? S_SEQUENCES_END : S_TABLE;
+          end
+        end
+
+        S_SEQUENCES_END: begin
+          desc.seq_start <= here;
+          desc.seq_end   <= block_end[13:0];
+          if ({1'b0, here} >= block_end) begin
+            fail  <= ST_FORMAT;
+            state <= S_BLOCK_FAIL;
+          end else begin
+            state <= S_BLOCK_CHECK;
+          end
+        end
+
+        // late checks of the block, in the order of the formats chapter
+        S_BLOCK_CHECK: begin
+          if (!tree_started || huf_checked) begin
+            if (tree_started && huf_error) begin
+              fail  <= ST_FORMAT;
+              state <= S_BLOCK_FAIL;
+            end else if (no_table) begin
+              fail  <= ST_FORMAT;
+              state <= S_BLOCK_FAIL;
+            end else if (too_large) begin
+              fail  <= ST_CONTENT_SIZE;
+              state <= S_BLOCK_FAIL;
+            end else begin
+              state <= S_BLOCK_BUILD;
+            end
+          end
+        end
+
+        S_BLOCK_FAIL: begin
+          if (!tree_started || huf_checked) begin
+            huf_abort   <= tree_started;
+            build_abort <= started;
+            desc        <= descriptor(D_BLOCK);
+            desc.last   <= 1'b1;
+            desc.error  <= (tree_started && huf_error) ? ST_FORMAT : fail;
+            fail        <= ST_GOOD;
+            desc_valid  <= 1'b1;
+            after_push  <= S_FRAME_END;
+            state       <= S_PUSH;
+          end
+        end
+
+        S_BLOCK_BUILD: begin
+          if ((!tree_started || huf_done) && (build_done | ~started) == 3'b111) state <= S_COMMIT;
+        end
+
+        S_COMMIT: begin
+          huf_commit   <= tree_started;
+          fse_commit   <= started;
+          have_huffman <= have_huffman || tree_started;
+          for (int k = 0; k < 3; k++) begin
+            if (started[k]) begin
+              case (table_mode[k])
+                MODE_PREDEFINED: cache[k] <= CACHE_PREDEFINED;
+                MODE_RLE:        cache[k] <= CACHE_RLE;
+                default:         cache[k] <= CACHE_NONE;
+              endcase
+              cache_symbol[k] <= table_symbol[k];
+            end
+          end
+          desc.ll_new <= new_table[LL];
+          desc.ml_new <= new_table[ML];
+          desc.of_new <= new_table[OF];
+          desc_valid  <= 1'b1;
+          after_push  <= S_NEXT_BLOCK;
+          state       <= S_PUSH;
+        end
+
+        S_NEXT_BLOCK: begin
+          seek      <= 1'b1;
+          seek_byte <= block_end[13:0];
+          state     <= block_last ? S_CHECKSUM : S_BLOCK;
+        end
+
+        // frame end
+        S_CHECKSUM: begin
+          if (!has_checksum) begin
+            state <= S_FRAME_TAIL;
+          end else if ({1'b0, here} + 15'd4 > {1'b0, job_length}) begin
+            fail  <= ST_FORMAT;
+            state <= S_FRAME_END;
+          end else if (have >= 7'd32) begin
+            desc.checksum <= window[31:0];
+            state         <= S_FRAME_TAIL;
+          end
+        end
+
+        S_FRAME_TAIL: begin
+          if (here != job_length) fail <= ST_FORMAT;
+          state <= S_FRAME_END;
+        end
+
+        S_FRAME_END: begin
+          desc          <= descriptor(D_FRAME_END);
+          desc.checksum <= desc.checksum;
+          desc.error    <= fail;
+          desc_valid    <= 1'b1;
+          after_push    <= S_IDLE;
+          state         <= S_PUSH;
+        end
+
+        S_PUSH: begin
+          if (desc_ready) begin
+            desc_valid <= 1'b0;
+            state      <= after_push;
+          end
+        end
+
+        default: state <= S_IDLE;
+      endcase
+    end
+  end
+
+endmodule
