@@ -174,7 +174,7 @@ corrupted segment, and the vector files written by the script.
 =========================================  ==========  ======================================
 Run                                        Result      Notes
 =========================================  ==========  ======================================
-``make model-test``                        77 passed   3.2 s on one core
+``make model-test``                        78 passed   2.3 s on one core
 ``decode_frame`` on 16 KB libzstd frames   11.3 ms     slowest of the 20 level and content
                                                        combinations of the sweep, with
                                                        checksum (the test bound is 250 ms)

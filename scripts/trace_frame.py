@@ -3,9 +3,11 @@ import argparse
 import os
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
-
-from zmodel.trace import write_trace  # noqa: E402
+try:
+    from zmodel.trace import write_trace
+except ImportError:
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+    from zmodel.trace import write_trace
 
 
 def main():

@@ -1,6 +1,7 @@
 import os
 import sys
 
-MODEL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model")
-if MODEL not in sys.path:
-    sys.path.insert(0, MODEL)
+try:
+    import zmodel  # noqa: F401
+except ImportError:
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))

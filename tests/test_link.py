@@ -7,7 +7,7 @@ import pytest
 import zstandard
 
 from zmodel import Status, classify_transfer, crc8, crc32, expected_output, parse_segment
-from zmodel import segments, transfer_words
+from zmodel import segments, trace_records, transfer_words
 from zmodel.link import RX_IDLE_B, SegmentError, start_word
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -206,7 +206,9 @@ def test_trace_frame_script(tmp_path):
     descriptors = records["desc"]
     literal_total = sum(desc[3] for desc in descriptors)
     assert len(records["lit"]) == literal_total
+    assert [end[1] for end in records["lit_end"]] == [desc[3] for desc in descriptors]
     assert sum(end[1] for end in records["seq_end"]) == len(records["seq"])
+    assert not any(end[2] for end in records["lit_end"] + records["seq_end"])
     assert sum(desc[15] for desc in descriptors) == len(records["seq"])
     assert descriptors[-1][1] == 1
     for param in records.get("fse_param", []):
@@ -220,3 +222,16 @@ def test_trace_frame_refuses_missing_file(tmp_path):
                           str(tmp_path / "none.zst"), str(tmp_path / "out")],
                          capture_output=True, text=True, timeout=60)
     assert run.returncode != 0
+
+
+def test_trace_of_a_failing_frame():
+    # raw literals "abcd", then one sequence whose offset 5 is beyond the content
+    body = bytes([0x44, 0x00]) + b"abcd" + bytes([1, 0x54, 4, 3, 5, 0x08])
+    frame = (0xFD2FB528).to_bytes(4, "little") + bytes([0x00, 0x40, 0x65, 0, 0]) + body
+    files, result = trace_records(frame, tag=5, epoch=2)
+    assert result.status == Status.FORMAT
+    assert files["status.txt"] == ["status 5 4 %x" % len(frame)]
+    assert files["desc.txt"][0] == "frame_start 5 2 0 0 0"
+    assert files["desc.txt"][-1] == "frame_end 0 0"
+    assert files["seq.txt"] == ["seq 0 4 8 8", "seq_end 0 1 0"]
+    assert files["content.txt"][-1] == "block_end 0 4 5"
