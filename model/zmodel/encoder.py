@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 from heapq import heappush, heappop
 
-import zstandard
+from .xxh64 import xxh64
 
 MAGIC = 0xFD2FB528
 
@@ -220,7 +220,7 @@ def describe_distribution(counts, log):
             threshold >>= 1
     if remaining != 1 or any(counts[symbol:]):
         raise ValueError("distribution does not sum to the table size")
-    return writer.forward_bytes()
+    return writer.forward_bytes(), writer.count
 
 
 class HuffmanTable:
@@ -287,14 +287,15 @@ def huffman_lengths(frequencies, limit):
 
 
 def describe_tree(table, style, accuracy_log=6):
-    """Huffman tree description, RFC 8878, section 4.2.1."""
+    """Huffman tree description, RFC 8878, section 4.2.1, as pieces of
+    (bytes, meaningful bits)."""
     explicit = table.weights[:table.last_symbol()]
     if style == "direct":
         if len(explicit) > 128:
             raise ValueError("direct weights hold at most 128 symbols")
         padded = explicit + [0] * (len(explicit) & 1)
         body = bytes((padded[i] << 4) | padded[i + 1] for i in range(0, len(padded), 2))
-        return bytes([127 + len(explicit)]) + body
+        return [(bytes([127 + len(explicit)]) + body, 8 + 4 * len(explicit))]
 
     if len(explicit) < 2:
         raise ValueError("compressed weights need two explicit weights")
@@ -303,7 +304,7 @@ def describe_tree(table, style, accuracy_log=6):
         frequencies[weight] = frequencies.get(weight, 0) + 1
     if len(frequencies) == 1:
         # a lone weight value would leave no state with a bit to read, so lend one state away
-        frequencies[12 if explicit[0] != 12 else 11] = 1
+        frequencies[min(set(range(12)) - set(frequencies))] = 1
     counts = normalize(frequencies, accuracy_log)
     fse = FseTable(counts, accuracy_log)
 
@@ -319,10 +320,12 @@ def describe_tree(table, style, accuracy_log=6):
         writer.write(value, width)
     writer.write(states_odd[0], accuracy_log)
     writer.write(states_even[0], accuracy_log)
-    body = describe_distribution(counts, accuracy_log) + writer.backward_bytes()
-    if len(body) >= 128:
+    description, bits = describe_distribution(counts, accuracy_log)
+    stream = writer.backward_bytes()
+    if len(description) + len(stream) >= 128:
         raise ValueError("compressed weights longer than 127 bytes")
-    return bytes([len(body)]) + body
+    return [(bytes([len(description) + len(stream)]), 8), (description, bits),
+            (stream, 8 * len(stream))]
 
 
 @dataclass
@@ -341,6 +344,7 @@ class Table:
     counts: list | None = None
     log: int | None = None
     low: tuple = ()
+    cover: int = 0
 
 
 @dataclass
@@ -378,12 +382,14 @@ class Region:
     start: int
     end: int
     block: int
+    bits: int
 
 
 @dataclass
 class Encoded:
     data: bytes
     regions: list
+    features: set = field(default_factory=set)
 
     def find(self, kind):
         return [r for r in self.regions if r.kind == kind]
@@ -396,11 +402,12 @@ class FrameEncoder:
         self.huffman = None
         self.tables = {}
         self.block_index = -1
+        self.features = set()
 
-    def emit(self, kind, data):
+    def emit(self, kind, data, bits=None):
         if data:
             self.regions.append(Region(kind, len(self.out), len(self.out) + len(data),
-                                       self.block_index))
+                                       self.block_index, 8 * len(data) if bits is None else bits))
         self.out += data
 
     def header(self, spec):
@@ -419,6 +426,9 @@ class FrameEncoder:
             value = spec.content_size - (256 if spec.size_bytes == 2 else 0)
             data += value.to_bytes(spec.size_bytes, "little")
         self.emit("frame_header", data)
+        self.features |= {f"size_field:{spec.size_bytes}",
+                          "single_segment" if spec.single_segment else "windowed",
+                          "checksum" if spec.checksum else "no_checksum"}
 
     def literals(self, literals):
         data = literals.data
@@ -432,6 +442,7 @@ class FrameEncoder:
             else:
                 header = (kind | 3 << 2 | (len(data) << 4)).to_bytes(3, "little")
             self.emit("literals_header", header)
+            self.features.add(f"literals:{literals.mode}:{size_bytes}")
             if literals.mode == "raw":
                 self.emit("raw_literals", data)
             else:
@@ -446,7 +457,7 @@ class FrameEncoder:
         else:
             if self.huffman is None:
                 raise ValueError("treeless literals without an earlier table")
-            tree = b""
+            tree = []
         if literals.streams == 1:
             streams = [self.huffman.encode_stream(data)]
             jump = b""
@@ -456,7 +467,7 @@ class FrameEncoder:
             parts.append(data[3 * segment:])
             streams = [self.huffman.encode_stream(part) for part in parts]
             jump = b"".join(len(s).to_bytes(2, "little") for s in streams[:3])
-        compressed = len(tree) + len(jump) + sum(len(s) for s in streams)
+        compressed = sum(len(p) for p, _ in tree) + len(jump) + sum(len(s) for s in streams)
         size_bytes = literals.header_bytes or (
             3 if max(len(data), compressed) < 1024 else 4 if max(len(data), compressed) < 16384 else 5)
         if size_bytes == 3:
@@ -469,7 +480,12 @@ class FrameEncoder:
         if literals.streams == 1 and size_bytes != 3:
             raise ValueError("a single Huffman stream needs the three-byte header")
         self.emit("literals_header", header)
-        self.emit("huffman_tree", tree)
+        self.features |= {f"literals:{literals.mode}:{size_bytes}",
+                          f"literals:{literals.mode}:streams{literals.streams}"}
+        if tree:
+            self.features.add(f"tree:{literals.tree}")
+        for piece, bits in tree:
+            self.emit("huffman_tree", piece, bits)
         self.emit("jump_table", jump)
         for stream in streams:
             self.emit("huffman_stream", stream)
@@ -478,12 +494,12 @@ class FrameEncoder:
         if table.mode == "predefined":
             log, counts = PREDEFINED[kind]
             fse = FseTable(counts, log)
-            description = b""
+            description = b"", 0
         elif table.mode == "rle":
             if len(set(codes)) != 1:
                 raise ValueError(f"RLE mode for {kind} needs one code")
             fse = FseTable.rle(codes[0])
-            description = bytes([codes[0]])
+            description = bytes([codes[0]]), 8
         elif table.mode == "fse":
             log = table.log or MAX_LOG[kind]
             counts = table.counts
@@ -491,15 +507,27 @@ class FrameEncoder:
                 frequencies = {}
                 for code in codes:
                     frequencies[code] = frequencies.get(code, 0) + 1
-                counts = normalize(frequencies, log, table.low)
+                low = set(table.low) | {c for c in range(table.cover) if c not in frequencies}
+                counts = normalize(frequencies, log, sorted(low))
             fse = FseTable(counts, log)
             description = describe_distribution(counts, log)
+            if -1 in counts:
+                self.features.add("fse:low_probability")
+            run = longest = 0
+            for count in counts:
+                run = run + 1 if count == 0 else 0
+                longest = max(longest, run)
+            if longest:
+                self.features.add("fse:zero_run")
+            if longest >= 4:
+                self.features.add("fse:zero_run_continued")
         else:
             if kind not in self.tables:
                 raise ValueError(f"repeat mode for {kind} without an earlier table")
             fse = self.tables[kind]
-            description = b""
+            description = b"", 0
         self.tables[kind] = fse
+        self.features.add(f"{kind}:{table.mode}")
         return fse, description
 
     def sequences(self, block):
@@ -518,6 +546,7 @@ class FrameEncoder:
             if count < 0x7F00:
                 raise ValueError("three-byte sequence count starts at 32512")
             header = bytes([0xFF]) + (count - 0x7F00).to_bytes(2, "little")
+        self.features.add(f"count_bytes:{count_bytes}" if count else "sequences:none")
         if count == 0:
             self.emit("sequences_header", header)
             return
@@ -532,7 +561,7 @@ class FrameEncoder:
         for kind, table, codes in (("ll", block.ll, ll_codes), ("of", block.of, of_codes),
                                    ("ml", block.ml, ml_codes)):
             fse[kind], description = self.sequence_table(kind, table, codes)
-            self.emit("rle_code" if table.mode == "rle" else "fse_table", description)
+            self.emit("rle_code" if table.mode == "rle" else "fse_table", *description)
 
         ll_states, ll_fields = fse["ll"].chain(ll_codes)
         ml_states, ml_fields = fse["ml"].chain(ml_codes)
@@ -568,14 +597,15 @@ class FrameEncoder:
             self.literals(block.literals)
             self.sequences(block)
             size = len(self.out) - header_at - 3
+        self.features.add(f"block:{block.kind}")
+        if last and block.kind == "raw" and not block.data:
+            self.features.add("block:empty_last")
         value = last | BLOCK_TYPE[block.kind] << 1 | size << 3
         self.out[header_at:header_at + 3] = value.to_bytes(3, "little")
 
 
 def content_checksum(content):
-    # libzstd writes the low 32 bits of XXH64 with seed 0 as the last four bytes of a frame
-    frame = zstandard.ZstdCompressor(level=1, write_checksum=True).compress(content)
-    return frame[-4:]
+    return (xxh64(bytes(content)) & 0xFFFFFFFF).to_bytes(4, "little")
 
 
 def encode_frame(spec, content):
@@ -587,4 +617,6 @@ def encode_frame(spec, content):
     encoder.block_index = -1
     if spec.checksum:
         encoder.emit("checksum", content_checksum(content))
-    return Encoded(bytes(encoder.out), encoder.regions)
+    if len(spec.blocks) > 1:
+        encoder.features.add("multi_block")
+    return Encoded(bytes(encoder.out), encoder.regions, encoder.features)

@@ -1,0 +1,192 @@
+import copy
+import random
+
+from .encoder import Table, encode_frame
+from .generator import MAX_CONTENT, MAX_FRAME, Case, Composer
+from .link import RX_IDLE_A, RX_IDLE_B, transfer_words
+
+
+def flip(frame, position, bit):
+    data = bytearray(frame)
+    data[position] ^= 1 << bit
+    return bytes(data)
+
+
+def flip_in(case, rng, kinds):
+    regions = [r for r in case.regions if r.kind in kinds]
+    if not regions:
+        raise ValueError(f"{case.name} has no region of kind {kinds}")
+    region = rng.choice(regions)
+    bit = rng.randrange(region.bits)
+    return flip(case.frame, region.start + bit // 8, bit % 8)
+
+
+# frame corruptions
+
+def header_bit_flip(case, rng, field="descriptor"):
+    header = case.regions[0]
+    if field == "magic":
+        return flip(case.frame, rng.randrange(4), rng.randrange(8))
+    if field == "descriptor":
+        # bit 4 is unused and bit 3 is reserved, so neither is picked here
+        return flip(case.frame, 4, rng.choice((0, 1, 2, 5, 6, 7)))
+    size_bytes = case.spec.size_bytes
+    if not size_bytes:
+        raise ValueError(f"{case.name} has no content size field")
+    position = header.end - size_bytes + rng.randrange(min(size_bytes, 2))
+    return flip(case.frame, position, rng.randrange(8))
+
+
+def reserved_bit_flip(case, rng, field="descriptor"):
+    if field == "descriptor":
+        return flip(case.frame, 4, 3)
+    if field == "block_type":
+        # compressed (2) becomes the reserved type (3)
+        headers = [r for r in case.regions if r.kind == "block_header"
+                   and case.spec.blocks[r.block].kind == "compressed"]
+        return flip(case.frame, rng.choice(headers).start, 1)
+    headers = [r for r in case.regions if r.kind == "sequences_header" and r.end - r.start > 1]
+    return flip(case.frame, rng.choice(headers).end - 1, rng.randrange(2))
+
+
+def bitstream_flip(case, rng, kind="sequence_bitstream"):
+    return flip_in(case, rng, (kind,))
+
+
+def table_description_flip(case, rng, kind="fse_table"):
+    return flip_in(case, rng, (kind,))
+
+
+def raw_data_flip(case, rng):
+    return flip_in(case, rng, ("raw_data", "raw_literals"))
+
+
+def truncation(case, rng):
+    last = [r for r in case.regions if r.block == len(case.spec.blocks) - 1]
+    return case.frame[:rng.randrange(last[0].start, len(case.frame) - 1)]
+
+
+def bad_checksum(case, rng):
+    return flip_in(case, rng, ("checksum",))
+
+
+def offset_beyond_window(case, rng):
+    """Raise one offset past the content produced so far, which also passes the window."""
+    spec = copy.deepcopy(case.spec)
+    produced = 0
+    for block in spec.blocks:
+        if block.kind != "compressed" or not block.sequences:
+            produced += len(block.data) if block.kind != "compressed" else len(block.literals.data)
+            continue
+        index = rng.randrange(len(block.sequences))
+        for sequence in block.sequences[:index]:
+            produced += sequence.literal_length + sequence.match_length
+        target = block.sequences[index]
+        produced += target.literal_length
+        target.offset_value = produced + 1 + rng.randrange(64) + 3
+        return encode_frame(spec, case.content).data
+    raise ValueError(f"{case.name} has no sequences")
+
+
+def content_over_limit(case, rng):
+    """The base content followed by 32,600 minimum matches, which also reaches the
+    three-byte sequence count."""
+    composer = Composer(case.name)
+    composer.raw(case.content)
+    for _ in range(32600):
+        composer.sequence(b"", 3, 1)
+    composer.compressed(ll=Table("rle"), of=Table("rle"), ml=Table("rle"), count_bytes=3)
+    return composer.frame(case.name, single_segment=False, window=0x38)
+
+
+def frame_over_limit(case, rng):
+    composer = Composer(case.name)
+    composer.raw(case.content)
+    composer.raw(composer.noise(MAX_FRAME - len(case.frame) + 1 + rng.randrange(64)))
+    result = composer.frame(case.name)
+    if len(result.frame) <= MAX_FRAME or len(result.content) > MAX_CONTENT:
+        raise ValueError("frame not over the limit")
+    return result
+
+
+# link corruptions, applied to the words of one transfer
+
+def bad_start_crc(words, rng):
+    return [words[0] ^ 1 << rng.randrange(8)] + words[1:]
+
+
+def bad_transfer_crc(words, rng):
+    return words[:-1] + [words[-1] ^ 1 << rng.randrange(32)]
+
+
+def missing_idle(words, rng):
+    following = rng.randrange(1 << 32)
+    while following in (RX_IDLE_A, RX_IDLE_B):
+        following = rng.randrange(1 << 32)
+    return words + [following]
+
+
+def flipped_tag(words, rng):
+    return [words[0] ^ 1 << (22 + rng.randrange(6))] + words[1:]
+
+
+def flipped_length(words, rng):
+    return [words[0] ^ 1 << (8 + rng.randrange(14))] + words[1:]
+
+
+CORRUPTIONS = [
+    ("corrupt_magic", "raw_block", header_bit_flip, {"field": "magic"}),
+    ("corrupt_descriptor", "huffman_direct_one_stream", header_bit_flip, {"field": "descriptor"}),
+    ("corrupt_size_field", "size_field_four_bytes", header_bit_flip, {"field": "size"}),
+    ("corrupt_reserved_descriptor", "empty_last_block", reserved_bit_flip, {"field": "descriptor"}),
+    ("corrupt_reserved_block_type", "sequences_predefined", reserved_bit_flip,
+     {"field": "block_type"}),
+    ("corrupt_reserved_modes", "sequences_rle", reserved_bit_flip, {"field": "modes"}),
+    ("corrupt_huffman_stream", "huffman_fse_four_streams", bitstream_flip,
+     {"kind": "huffman_stream"}),
+    ("corrupt_sequence_stream", "sequences_fse", bitstream_flip, {"kind": "sequence_bitstream"}),
+    ("corrupt_huffman_tree", "huffman_direct_one_stream", table_description_flip,
+     {"kind": "huffman_tree"}),
+    ("corrupt_fse_table", "sequences_repeat_tables", table_description_flip, {"kind": "fse_table"}),
+    ("corrupt_truncated", "treeless_literals", truncation, {}),
+    ("corrupt_checksum", "overlapping_matches", bad_checksum, {}),
+    ("corrupt_offset", "empty_last_block", offset_beyond_window, {}),
+    ("corrupt_content_over_limit", "raw_block", content_over_limit, {}),
+    ("corrupt_frame_over_limit", "raw_block", frame_over_limit, {}),
+    ("corrupt_unchecked_literal", "rle_blocks", raw_data_flip, {}),
+]
+
+LINK_CORRUPTIONS = [
+    ("link_bad_start_crc", "repeat_offsets", bad_start_crc),
+    ("link_bad_transfer_crc", "repeat_offsets", bad_transfer_crc),
+    ("link_missing_idle", "overlapping_matches", missing_idle),
+    ("link_flipped_tag", "overlapping_matches", flipped_tag),
+    ("link_flipped_length", "raw_block", flipped_length),
+]
+
+
+def corrupt_cases(valid):
+    bases = {case.name: case for case in valid}
+    cases = []
+    for name, base, operator, options in CORRUPTIONS:
+        source = bases[base]
+        frame = operator(source, random.Random(name), **options)
+        features = {f"corrupt:{operator.__name__}"}
+        if isinstance(frame, Case):
+            features |= frame.features
+            frame = frame.frame
+        cases.append(Case(name, "corrupt", frame, source.content, operator=operator.__name__,
+                          base=base, features=features))
+    return cases
+
+
+def link_cases(valid, first_tag):
+    bases = {case.name: case for case in valid}
+    cases = []
+    for tag, (name, base, operator) in enumerate(LINK_CORRUPTIONS, first_tag):
+        source = bases[base]
+        words = operator(transfer_words(tag, source.frame), random.Random(name))
+        cases.append(Case(name, "link-corrupt", source.frame, source.content,
+                          operator=operator.__name__, base=base, words=words, tag=tag,
+                          features={f"link:{operator.__name__}"}))
+    return cases

@@ -1,0 +1,466 @@
+import random
+from dataclasses import dataclass, field
+
+from .encoder import (Block, FrameSpec, HuffmanTable, Literals, Sequence, Table, encode_frame,
+                      resolve_offset)
+
+MAX_CONTENT = 16384
+MAX_FRAME = 12288
+TEXT = b"etaoinshrdlcumwfgypbvkjxqz ETAOINSHRDLCUMWFGYPBVKJXQZ0123456789.,;:-'()"
+
+
+@dataclass
+class Case:
+    name: str
+    kind: str
+    frame: bytes
+    content: bytes
+    spec: FrameSpec | None = None
+    regions: list = field(default_factory=list)
+    features: set = field(default_factory=set)
+    operator: str = ""
+    base: str = ""
+    words: list | None = None
+    tag: int = 0
+
+
+def window_descriptor(size):
+    for exponent in range(32):
+        base = 1 << (10 + exponent)
+        for mantissa in range(8):
+            if base + (base >> 3) * mantissa >= size:
+                return exponent << 3 | mantissa
+    raise ValueError("window too large")
+
+
+class Composer:
+    """Builds a frame block by block and keeps the content that it must decode to."""
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.content = bytearray()
+        self.repeats = (1, 4, 8)
+        self.blocks = []
+        self.pending = []
+        self.literals = bytearray()
+        self.block_start = 0
+        self.features = set()
+        self.largest_offset = 0
+        self.largest_block = 0
+        self.alphabet = 0
+
+    # content sources
+    def text(self, length, alphabet=24):
+        symbols = TEXT[:alphabet]
+        self.alphabet = max(self.alphabet, alphabet)
+        weights = [1 / (rank + 2) for rank in range(len(symbols))]
+        return bytes(self.rng.choices(symbols, weights, k=length))
+
+    def noise(self, length):
+        return bytes(self.rng.randrange(256) for _ in range(length))
+
+    # blocks
+    def end_block(self, block):
+        self.largest_block = max(self.largest_block, len(self.content) - self.block_start)
+        self.block_start = len(self.content)
+        self.blocks.append(block)
+
+    def raw(self, data):
+        self.content += data
+        self.end_block(Block("raw", bytes(data)))
+
+    def rle(self, value, count):
+        self.content += bytes([value]) * count
+        self.end_block(Block("rle", bytes([value]) * count))
+
+    def sequence(self, literals, match_length, value):
+        self.content += literals
+        self.literals += literals
+        offset, self.repeats = resolve_offset(value, len(literals), self.repeats)
+        if not 1 <= offset <= len(self.content):
+            raise ValueError(f"offset {offset} beyond {len(self.content)} bytes")
+        for _ in range(match_length):
+            self.content.append(self.content[-offset])
+        self.pending.append(Sequence(len(literals), match_length, value))
+        self.largest_offset = max(self.largest_offset, offset)
+        if value <= 3:
+            self.features.add(f"repeat:{'ll0' if not literals else 'literals'}:{value}")
+        if offset < match_length:
+            self.features.add("overlap")
+            if offset <= 3:
+                self.features.add(f"overlap:offset{offset}")
+
+    def value_for(self, offset, literal_length, repeat=True):
+        if repeat:
+            for value in (1, 2, 3):
+                if resolve_offset(value, literal_length, self.repeats)[0] == offset:
+                    return value
+        return offset + 3
+
+    def match(self, literals, match_length, offset, repeat=True):
+        self.sequence(literals, match_length, self.value_for(offset, len(literals), repeat))
+
+    def random_matches(self, count, literals=6, longest=24, farthest=None, repeat=0.2):
+        for _ in range(count):
+            literal_length = min(int(self.rng.expovariate(1 / literals)), 64) if literals else 0
+            if not self.content and not literal_length:
+                literal_length = 1
+            data = self.text(literal_length)
+            reach = len(self.content) + literal_length
+            if farthest:
+                reach = min(reach, farthest)
+            match_length = 3 + min(int(self.rng.expovariate(1 / max(longest - 3, 1))), 200)
+            valid = [r for r in self.repeats if r <= reach]
+            if valid and self.rng.random() < repeat:
+                offset = self.rng.choice(valid)
+            else:
+                offset = self.rng.randint(1, reach)
+            self.match(data, match_length, offset)
+
+    def compressed(self, tail=b"", mode="raw", streams=1, header_bytes=None, tree="direct",
+                   table=None, ll=None, of=None, ml=None, count_bytes=None):
+        self.content += tail
+        self.literals += tail
+        if mode == "compressed" and table is None:
+            # every symbol of the text alphabet gets a code, so later treeless blocks can use it
+            table = HuffmanTable.from_data(bytes(self.literals) + TEXT[:self.alphabet])
+        literals = Literals(mode, bytes(self.literals), streams, header_bytes, tree, table)
+        block = Block("compressed", literals=literals, sequences=self.pending,
+                      ll=ll or Table(), of=of or Table(), ml=ml or Table(),
+                      count_bytes=count_bytes)
+        self.pending = []
+        self.literals = bytearray()
+        self.end_block(block)
+
+    def frame(self, name, checksum=True, single_segment=True, size_bytes=None, window=None):
+        if size_bytes is None:
+            if not single_segment:
+                size_bytes = 0
+            else:
+                size_bytes = 1 if len(self.content) < 256 else 2 if len(self.content) < 65792 else 4
+        if not single_segment:
+            if window is None:
+                window = window_descriptor(max(self.largest_offset, self.largest_block, 1))
+            size = 1 << (10 + (window >> 3))
+            size += (size >> 3) * (window & 7)
+            if max(self.largest_offset, self.largest_block) > size:
+                raise ValueError(f"window of {size} bytes too small")
+        spec = FrameSpec(self.blocks, len(self.content), size_bytes, single_segment, window,
+                         checksum)
+        encoded = encode_frame(spec, self.content)
+        features = encoded.features | self.features
+        if len(self.content) == MAX_CONTENT:
+            features.add("content:limit")
+        if len(encoded.data) == MAX_FRAME:
+            features.add("frame:limit")
+        return Case(name, "valid", encoded.data, bytes(self.content), spec, encoded.regions,
+                    features)
+
+
+VALID = {}
+
+
+def valid_case(function):
+    VALID[function.__name__] = function
+    return function
+
+
+@valid_case
+def raw_block(name):
+    composer = Composer(name)
+    composer.raw(composer.text(200))
+    return composer.frame(name)
+
+
+@valid_case
+def rle_blocks(name):
+    composer = Composer(name)
+    composer.rle(0x41, 500)
+    composer.raw(composer.text(40))
+    composer.rle(0x00, 300)
+    return composer.frame(name, checksum=False, single_segment=False)
+
+
+@valid_case
+def empty_last_block(name):
+    composer = Composer(name)
+    composer.raw(composer.text(64))
+    composer.random_matches(12)
+    composer.compressed(composer.text(5))
+    composer.raw(b"")
+    return composer.frame(name)
+
+
+@valid_case
+def literals_raw_headers(name):
+    composer = Composer(name)
+    composer.compressed(composer.text(20), header_bytes=1)
+    composer.random_matches(8, literals=20)
+    composer.compressed(composer.text(10), header_bytes=2)
+    composer.random_matches(6, literals=4)
+    composer.compressed(header_bytes=3)
+    composer.compressed(composer.text(300))
+    return composer.frame(name, single_segment=False, size_bytes=2)
+
+
+@valid_case
+def literals_rle_headers(name):
+    composer = Composer(name)
+    for value, count, size in ((0x20, 17, 1), (0x2E, 600, 2), (0x30, 40, 3)):
+        composer.compressed(bytes([value]) * count, mode="rle", header_bytes=size)
+        composer.random_matches(4, literals=0)
+    composer.compressed(b"x" * 9, mode="rle")
+    return composer.frame(name)
+
+
+@valid_case
+def huffman_direct_one_stream(name):
+    composer = Composer(name)
+    composer.random_matches(20, literals=14)
+    composer.compressed(composer.text(60), mode="compressed", tree="direct")
+    return composer.frame(name)
+
+
+@valid_case
+def huffman_fse_four_streams(name):
+    composer = Composer(name)
+    composer.random_matches(20, literals=12)
+    composer.compressed(composer.text(150), mode="compressed", streams=4, tree="fse")
+    return composer.frame(name)
+
+
+@valid_case
+def huffman_four_streams_headers(name):
+    composer = Composer(name)
+    composer.compressed(composer.text(300, 40), mode="compressed", streams=4, header_bytes=3)
+    composer.compressed(composer.text(200, 12), mode="compressed", streams=4, header_bytes=4)
+    composer.compressed(composer.text(400, 30), mode="compressed", streams=4, tree="fse",
+                        header_bytes=5)
+    return composer.frame(name)
+
+
+@valid_case
+def huffman_long_codes(name):
+    # Fibonacci-like counts over 200 symbols force 11-bit codes and more than 128 weights
+    composer = Composer(name)
+    counts = [1] * 200
+    for index in range(2, 24):
+        counts[index] = counts[index - 1] + counts[index - 2]
+    symbols = list(range(30, 230))
+    pool = []
+    for symbol, count in zip(symbols, counts):
+        pool += [symbol] * min(count, 1200)
+    data = bytes(composer.rng.sample(pool, k=len(pool)))[:3000]
+    data += bytes(symbols)
+    table = HuffmanTable.from_data(data)
+    composer.compressed(data, mode="compressed", streams=4, tree="fse", table=table)
+    if table.max_bits != 11:
+        raise ValueError(f"longest code is {table.max_bits} bits, expected 11")
+    composer.features.add("huffman:max_bits11")
+    return composer.frame(name)
+
+
+@valid_case
+def treeless_literals(name):
+    composer = Composer(name)
+    composer.random_matches(10, literals=10, repeat=0.0)
+    composer.compressed(composer.text(40, 20), mode="compressed")
+    composer.random_matches(10, literals=10)
+    composer.compressed(composer.text(30, 20), mode="treeless")
+    composer.compressed(composer.text(90), mode="raw")
+    composer.random_matches(10, literals=12)
+    composer.compressed(composer.text(80, 20), mode="treeless", streams=4)
+    return composer.frame(name)
+
+
+@valid_case
+def sequences_predefined(name):
+    composer = Composer(name)
+    composer.raw(composer.text(100))
+    composer.random_matches(60, literals=4, longest=12)
+    composer.compressed(mode="compressed")
+    return composer.frame(name, single_segment=False, size_bytes=4)
+
+
+@valid_case
+def sequences_rle(name):
+    composer = Composer(name)
+    composer.raw(composer.text(200))
+    for _ in range(60):
+        composer.sequence(composer.text(2), 7, 128 + composer.rng.randrange(64))
+    composer.compressed(ll=Table("rle"), of=Table("rle"), ml=Table("rle"))
+    return composer.frame(name)
+
+
+@valid_case
+def sequences_fse(name):
+    composer = Composer(name)
+    composer.raw(composer.text(300))
+    composer.random_matches(120, literals=5, longest=6)
+
+    # rare long matches leave a run of more than 24 unused ML codes
+    composer.match(b"", 140, 50)
+    composer.match(b"ab", 260, 9)
+    composer.compressed(mode="compressed", ll=Table("fse", log=7), of=Table("fse", log=6),
+                        ml=Table("fse", log=8, low=(43, 44)))
+    return composer.frame(name)
+
+
+@valid_case
+def sequences_repeat_tables(name):
+    composer = Composer(name)
+    composer.raw(composer.text(200))
+    composer.random_matches(40, literals=3, longest=8)
+    composer.compressed(ll=Table("fse", log=6, cover=36), of=Table("fse", log=5),
+                        ml=Table("fse", log=8, cover=53))
+    composer.random_matches(30, literals=3, longest=8)
+    composer.compressed(ll=Table("repeat"), of=Table("fse", log=6, cover=16), ml=Table("repeat"))
+    composer.compressed(composer.text(30))
+    composer.random_matches(30, literals=3, longest=8)
+    composer.compressed(ll=Table("repeat"), of=Table("repeat"), ml=Table("repeat"))
+    for _ in range(12):
+        composer.sequence(composer.text(5), 4, 160 + composer.rng.randrange(32))
+    composer.compressed(ll=Table("rle"), of=Table("rle"), ml=Table("predefined"))
+    for _ in range(10):
+        composer.sequence(composer.text(5), 4, 160 + composer.rng.randrange(32))
+    composer.compressed(ll=Table("repeat"), of=Table("repeat"), ml=Table("repeat"))
+    return composer.frame(name)
+
+
+@valid_case
+def sequence_counts(name):
+    composer = Composer(name)
+    composer.compressed(composer.text(80), count_bytes=1)
+    composer.random_matches(5)
+    composer.compressed(count_bytes=1)
+    composer.random_matches(5)
+    composer.compressed(count_bytes=2)
+    composer.random_matches(130, literals=1, longest=4)
+    composer.compressed(mode="compressed", ll=Table("fse"), of=Table("fse"), ml=Table("fse"))
+    return composer.frame(name)
+
+
+@valid_case
+def repeat_offsets(name):
+    composer = Composer(name)
+    composer.raw(composer.text(120))
+    steps = [(b"ab", 5, 20), (b"c", 4, 33), (b"de", 6, 47),
+             (b"f", 4, 1), (b"g", 4, 2), (b"h", 4, 3),
+             (b"", 4, 1), (b"", 5, 2), (b"", 4, 3)]
+    for literals, length, value in steps[:3]:
+        composer.sequence(literals, length, value + 3)
+    for literals, length, value in steps[3:6]:
+        composer.sequence(literals, length, value)
+    composer.compressed(b"ij")
+    composer.raw(composer.text(16))
+    for literals, length, value in steps[6:]:
+        composer.sequence(literals, length, value)
+    composer.sequence(b"k", 4, 61)
+    composer.sequence(b"", 4, 3)
+    composer.compressed(b"lm")
+    return composer.frame(name, single_segment=False)
+
+
+@valid_case
+def overlapping_matches(name):
+    composer = Composer(name)
+    composer.raw(b"xyz")
+    composer.match(b"", 40, 1)
+    composer.match(b"ab", 33, 2)
+    composer.match(b"q", 57, 3)
+    composer.match(b"", 90, 7)
+    composer.match(b"rs", 20, 19)
+    composer.compressed(b".")
+    return composer.frame(name)
+
+
+@valid_case
+def size_field_four_bytes(name):
+    composer = Composer(name)
+    composer.random_matches(30, literals=8)
+    composer.compressed(composer.text(20), mode="compressed")
+    return composer.frame(name, single_segment=False, size_bytes=4)
+
+
+@valid_case
+def size_field_eight_bytes(name):
+    composer = Composer(name)
+    composer.random_matches(30, literals=8)
+    composer.compressed(composer.text(20), mode="compressed")
+    return composer.frame(name, checksum=False, size_bytes=8)
+
+
+@valid_case
+def small_window(name):
+    composer = Composer(name)
+    composer.raw(composer.text(1000))
+    for _ in range(3):
+        composer.random_matches(40, literals=4, longest=10, farthest=1024)
+        composer.compressed(composer.text(3), mode="compressed", streams=4)
+    return composer.frame(name, single_segment=False, window=0x00)
+
+
+@valid_case
+def mixed_2k(name):
+    composer = Composer(name)
+    composer.raw(composer.text(256))
+    composer.random_matches(70, literals=5, longest=10)
+    composer.compressed(mode="compressed", streams=4, ll=Table("fse", cover=36),
+                        ml=Table("fse", cover=53))
+    composer.rle(0xFF, 200)
+    composer.random_matches(60, literals=3)
+    composer.compressed(mode="treeless", ll=Table("repeat"), ml=Table("repeat"))
+    return composer.frame(name, single_segment=False)
+
+
+@valid_case
+def mixed_4k(name):
+    composer = Composer(name)
+    composer.raw(composer.noise(512))
+    composer.random_matches(180, literals=3, longest=12, repeat=0.4)
+    composer.compressed(mode="compressed", streams=4, tree="fse", ll=Table("fse", cover=36),
+                        of=Table("fse"), ml=Table("fse", cover=53))
+    composer.random_matches(80, literals=2, longest=9)
+    composer.compressed(mode="treeless", streams=4, ll=Table("repeat"), of=Table("fse"),
+                        ml=Table("repeat"))
+    return composer.frame(name)
+
+
+@valid_case
+def content_limit(name):
+    composer = Composer(name)
+    composer.raw(composer.text(1024))
+    while len(composer.content) < MAX_CONTENT - 1500:
+        composer.random_matches(1, literals=4, longest=20)
+    composer.compressed(mode="compressed", streams=4, ll=Table("fse"), of=Table("fse"),
+                        ml=Table("fse"))
+    composer.compressed(composer.text(MAX_CONTENT - len(composer.content)), mode="compressed",
+                        streams=4)
+    return composer.frame(name)
+
+
+@valid_case
+def frame_limit(name):
+    composer = Composer(name)
+    composer.random_matches(40, literals=10)
+    composer.compressed(composer.text(100), mode="compressed", streams=4)
+    overhead = len(composer.frame(name).frame) + 3
+    composer.raw(composer.noise(MAX_FRAME - overhead))
+    case = composer.frame(name)
+    if len(case.frame) != MAX_FRAME:
+        raise ValueError(f"frame is {len(case.frame)} bytes")
+    return case
+
+
+def valid_cases():
+    return [build(name) for name, build in VALID.items()]
+
+
+def short_cases():
+    from .corrupt import corrupt_cases, link_cases
+    valid = valid_cases()
+    cases = valid + corrupt_cases(valid)
+    cases += link_cases(valid, len(cases))
+    for tag, case in enumerate(cases):
+        case.tag = tag
+    return cases
