@@ -78,12 +78,14 @@ make the same.
   literal regenerated size check (``CONTENT_SIZE``). That check covers the
   block size of raw and RLE blocks as well.
 * A ``BLOCK`` with an error has ``last`` set. Only ``last`` and ``error``
-  are defined in it. ``FRAME_END`` after it carries ``GOOD``.
+  are defined in it, and no tables are traced for it. ``FRAME_END`` after
+  it carries ``GOOD``.
 * Four streams for fewer literals than three times the stream size
   ``(count + 3) / 4`` is a literals section failure in the header stage.
   So are bytes left in a block after a sequences section with no sequences,
-  and an RLE code above 35 (literal length), 52 (match length) or 31
-  (offset).
+  an RLE code above 35 (literal length), 52 (match length) or 31
+  (offset), and a sequence count over 65,535, which the 16-bit
+  ``seq_count`` field cannot carry.
 * A backward bitstream that is empty or ends in a zero byte is read as if
   it held no bits. Every read past the start of a stream gives zero bits.
 * An offset code over 16 still reads its extra bits. The ``of_value``
@@ -174,7 +176,7 @@ corrupted segment, and the vector files written by the script.
 =========================================  ==========  ======================================
 Run                                        Result      Notes
 =========================================  ==========  ======================================
-``make model-test``                        78 passed   2.3 s on one core
+``make model-test``                        80 passed   2.3 s on one core
 ``decode_frame`` on 16 KB libzstd frames   11.3 ms     slowest of the 20 level and content
                                                        combinations of the sweep, with
                                                        checksum (the test bound is 250 ms)

@@ -266,6 +266,9 @@ ERROR_CASES = {
     "reserved mode bits": (lambda: finish(frame_header(None), [
         block(2, raw_literals(b"abcd") + bytes([1, 0x55, 4, 2, 5]) + backward_stream("1"))]),
         Status.FORMAT),
+    "too many sequences": (lambda: finish(frame_header(None), [
+        block(2, raw_literals(b"abcd") + bytes([255, 0x00, 0x81, 0x54, 0, 0, 0])
+              + backward_stream(""))]), Status.FORMAT),
     "no checksum": (lambda: finish(frame_header(12), [compressed_block(b"abcd", [(4, 8, 7)])]),
                     Status.UNCHECKED),
 }
@@ -282,7 +285,8 @@ REASONS = {
     "literals past the block's": "literals past", "sequence bits left over": "sequence bitstream",
     "sequence stream ends in zero": "sequence bitstream", "Huffman bits left over": "Huffman",
     "treeless without a table": "treeless", "repeat mode without a table": "repeat mode",
-    "reserved mode bits": "compression modes", "no checksum": "",
+    "reserved mode bits": "compression modes", "too many sequences": "do not fit",
+    "no checksum": "",
 }
 
 

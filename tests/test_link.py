@@ -235,3 +235,16 @@ def test_trace_of_a_failing_frame():
     assert files["desc.txt"][-1] == "frame_end 0 0"
     assert files["seq.txt"] == ["seq 0 4 8 8", "seq_end 0 1 0"]
     assert files["content.txt"][-1] == "block_end 0 4 5"
+
+
+def test_no_tables_traced_for_a_header_stage_error():
+    # a good Huffman literals section, then reserved bits in the compression modes
+    literals = ((4 | (3 << 10)) << 4 | 2).to_bytes(3, "little") + bytes([128, 0x10, 0x16])
+    body = literals + bytes([1, 0x55, 0, 0, 0, 0x01])
+    header = ((len(body) << 3) | (2 << 1) | 1).to_bytes(3, "little")
+    frame = (0xFD2FB528).to_bytes(4, "little") + bytes([0x00, 0x40]) + header + body
+    files, result = trace_records(frame)
+    assert result.status == Status.FORMAT and result.blocks[0].huf is not None
+    assert files["huf.txt"] == [] and files["fse.txt"] == [] and files["lit.txt"] == []
+    assert files["desc.txt"][1].split()[2] == "1"
+    assert files["desc.txt"][1].split()[-1] == "5"

@@ -11,6 +11,7 @@ from .xxh64 import xxh64
 MAGIC = 0xFD2FB528
 MAX_CONTENT = 16384
 MAX_OFFSET_CODE = 16
+MAX_SEQUENCES = 65535
 
 
 class Status(IntEnum):
@@ -286,6 +287,8 @@ class _Frame:
             count, size = frame[position + 1] + (frame[position + 2] << 8) + 0x7F00, 3
         position += size
         desc["seq_count"] = count
+        if count > MAX_SEQUENCES:
+            raise Failure(Status.FORMAT, "%d sequences do not fit the descriptor" % count)
 
         if count == 0:
             if position != end:

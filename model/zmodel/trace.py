@@ -37,6 +37,8 @@ def trace_records(frame, tag=0, epoch=0):
     for block in result.blocks:
         index = block.index
         files["desc.txt"].append(descriptor_line(index, block.desc))
+        if block.desc["error"]:
+            continue
 
         if block.huf is not None:
             table = block.huf
@@ -56,8 +58,6 @@ def trace_records(frame, tag=0, epoch=0):
                 files["fse.txt"].append(_line("fse_entry", index, kind, state, symbol, bits,
                                               base))
 
-        if block.desc["error"]:
-            continue
         files["lit.txt"].extend(_line("lit", index, byte) for byte in block.literals)
         files["lit.txt"].append(_line("lit_end", index, len(block.literals), block.lit_error))
         files["seq.txt"].extend(_line("seq", index, *sequence) for sequence in block.sequences)
