@@ -19,6 +19,7 @@ module engine_control #(
 
   // decode pipeline
   output logic                    pipe_rst,
+  output logic                    drop_segment,
   output zstd_pkg::frame_desc_t   job,
   output logic                    job_valid,
   input  logic                    job_ready,
@@ -132,7 +133,7 @@ module engine_control #(
   end
 
   assign job_taken = job_valid && job_ready;
-  assign head_done = content_end && !pipe_rst && !record_empty;
+  assign head_done = content_end && state != S_RESET && !record_empty;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -171,6 +172,10 @@ module engine_control #(
     if (rst) pipe_rst <= 1'b1;
     else     pipe_rst <= restart || (state == S_RESET && reset_count != RESET_LAST);
   end
+
+  // The segmenter loses its own abort output while it is held in reset, so
+  // the open segment is dropped from here.
+  assign drop_segment = state == S_RESET;
 
   // record pointers and contents
   logic                  record_we;
@@ -247,9 +252,9 @@ module engine_control #(
       watchdog_expired <= 1'b0;
       closing          <= '0;
     end else begin
-      frame_done       <= frame_closed && !pipe_rst;
+      frame_done       <= frame_closed && state != S_RESET;
       watchdog_expired <= restart && !epoch_moved;
-      if (pipe_rst)
+      if (state == S_RESET)
         closing <= '0;
       else
         closing <= closing + 4'(head_done) - 4'(frame_closed);

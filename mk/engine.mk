@@ -1,0 +1,43 @@
+ENGINE_BUILD  := $(BUILD)/engine
+ENGINE_VLT    := tb/engine/lint.vlt
+ENGINE_COMMON := rtl/pkg/zstd_pkg.sv rtl/common/async_fifo.sv rtl/common/sync_bits.sv
+ENGINE_OWN    := rtl/engine/fb_arbiter.sv rtl/engine/frame_buffer.sv rtl/engine/desc_queue.sv \
+                 rtl/engine/engine_control.sv
+
+# packages of the units go ahead of the modules that import them
+ENGINE_ALL    := $(wildcard rtl/engine/*.sv)
+ENGINE_SOURCES = $(ENGINE_COMMON) $(filter %_pkg.sv,$(ENGINE_ALL)) $(filter-out %_pkg.sv,$(ENGINE_ALL))
+ENGINE_UNITS  := hdr_stage huf_decoder fse_decoder executor segmenter out_fifo
+
+ENGINE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2
+
+.PHONY: engine-lint engine-sim engine-control-sim engine-fb-sim engine-smoke-sim
+
+engine-lint:
+	@for top in fb_arbiter frame_buffer desc_queue engine_control; do \
+	  echo "engine-lint: $$top"; \
+	  verilator --lint-only -Wall $(ENGINE_VLT) $(ENGINE_COMMON) $(ENGINE_OWN) --top-module $$top || exit 1; \
+	done
+	@missing=""; for unit in $(ENGINE_UNITS); do \
+	  grep -qs "^module $$unit\b" rtl/engine/*.sv || missing="$$missing $$unit"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "engine-lint: FAIL, units not in rtl/engine:$$missing"; exit 1; fi
+	verilator --lint-only -Wall $(ENGINE_VLT) $(ENGINE_SOURCES) --top-module engine
+	mkdir -p $(ENGINE_BUILD)
+	yosys -q -l $(ENGINE_BUILD)/parse.log -p "read_slang $(ENGINE_SOURCES) --top engine; hierarchy -check -top engine"
+
+engine-sim: engine-control-sim engine-fb-sim engine-smoke-sim
+
+engine-control-sim:
+	mkdir -p $(ENGINE_BUILD)
+	$(ENGINE_VERILATOR) --Mdir $(ENGINE_BUILD)/control -o control_tb $(ENGINE_VLT) $(ENGINE_COMMON) \
+	  rtl/engine/engine_control.sv tb/engine/control_tb.sv --top-module control_tb > $(ENGINE_BUILD)/control.build.log
+	$(ENGINE_BUILD)/control/control_tb | tee $(ENGINE_BUILD)/control.log
+	grep -q "^PASS control_tb" $(ENGINE_BUILD)/control.log
+
+engine-fb-sim:
+	mkdir -p $(ENGINE_BUILD)
+	$(ENGINE_VERILATOR) --Mdir $(ENGINE_BUILD)/fb -o fb_tb $(ENGINE_VLT) rtl/pkg/zstd_pkg.sv \
+	  rtl/engine/fb_arbiter.sv rtl/engine/frame_buffer.sv tb/engine/fb_tb.sv --top-module fb_tb > $(ENGINE_BUILD)/fb.build.log
+	$(ENGINE_BUILD)/fb/fb_tb | tee $(ENGINE_BUILD)/fb.log
+	grep -q "^PASS fb_tb" $(ENGINE_BUILD)/fb.log
