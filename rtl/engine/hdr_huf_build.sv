@@ -55,15 +55,15 @@ module hdr_huf_build (
   // weight FSE description and decoding table
   logic       count_start, count_done, count_error, count_we, count_low;
   logic [4:0] count_consume;
-  logic [7:0] count_symbol;
+  logic [3:0] count_symbol;
   logic [9:0] count_value;
 
-  hdr_ncount #(.SYMBOL_BITS(8)) weight_counts (
+  hdr_ncount #(.SYMBOL_BITS(4)) weight_counts (
     .clk          (clk),
     .rst          (rst),
     .start        (count_start),
     .table_log    (table_log),
-    .max_symbol   (8'd255),
+    .max_symbol   (4'd11),
     .window       (read_window[10:0]),
     .window_ok    (1'b1),
     .consume      (count_consume),
@@ -77,20 +77,20 @@ module hdr_huf_build (
 
   logic       table_start, table_done, table_we;
   logic [5:0] table_state, table_base;
-  logic [7:0] table_symbol;
+  logic [3:0] table_symbol;
   // weight tables have at most 6 state bits
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] table_bits;
   /* verilator lint_on UNUSEDSIGNAL */
 
   /* verilator lint_off PINCONNECTEMPTY */
-  hdr_fse_build #(.MAX_LOG(6), .SYMBOL_BITS(8), .KIND(3), .TWO_WAY(1'b0)) weight_table (
+  hdr_fse_build #(.MAX_LOG(6), .SYMBOL_BITS(4), .KIND(3), .TWO_WAY(1'b0)) weight_table (
     .clk          (clk),
     .rst          (rst),
     .start        (table_start),
     .mode         (2'd2),
     .table_log    (table_log),
-    .rle_symbol   (8'd0),
+    .rle_symbol   (4'd0),
     .count_we     (count_we),
     .count_symbol (count_symbol),
     .count_value  (count_value),
@@ -109,9 +109,9 @@ module hdr_huf_build (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  logic [16:0] decode_table [64];
+  logic [12:0] decode_table [64];
   logic [5:0]  decoder_state [2];
-  logic [16:0] entry;
+  logic [12:0] entry;
 
   always_ff @(posedge clk) begin
     if (table_we) decode_table[table_state] <= {table_symbol, table_bits[2:0], table_base};
@@ -188,7 +188,7 @@ module hdr_huf_build (
 
   assign new_weight = (state == DIRECT) ? (weight_index[0] ? read_window[3:0] : read_window[7:4])
                                         : entry[12:9];
-  assign weight_bad = (state == DIRECT) ? new_weight > 4'd11 : entry[16:9] > 8'd11;
+  assign weight_bad = new_weight > 4'd11;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -341,9 +341,7 @@ module hdr_huf_build (
           rank_sum  <= rank_sum + count_of[canonical_weight];
           start_sum <= start_sum + ({2'd0, count_of[canonical_weight]} << (canonical_weight - 4'd1));
           canonical_weight <= canonical_weight + 4'd1;
-          if (canonical_weight == 4'd1 && (count_of[1] < 9'd2 || count_of[1][0]))
-            state <= FAILED;
-          else if (canonical_weight == 4'd11) begin
+          if (canonical_weight == 4'd11) begin
             huf_max_bits <= max_bits;
             write_symbol <= '0;
             state        <= WAIT_FREE;

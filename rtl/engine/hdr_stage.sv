@@ -45,10 +45,6 @@ module hdr_stage
   localparam logic [1:0] MODE_RLE        = 2'd1;
   localparam logic [1:0] MODE_FSE        = 2'd2;
 
-  localparam logic [1:0] CACHE_NONE       = 2'd0;
-  localparam logic [1:0] CACHE_PREDEFINED = 2'd1;
-  localparam logic [1:0] CACHE_RLE        = 2'd2;
-
   typedef enum logic [5:0] {
     S_IDLE, S_LINK_ERROR, S_MAGIC, S_FRAME_DESCRIPTOR, S_WINDOW, S_DICTIONARY, S_SIZE_LOW,
     S_SIZE_HIGH, S_HEADER_END, S_HEADER_FAIL, S_BLOCK, S_RLE_BLOCK, S_LITERALS, S_LITERALS_REST,
@@ -127,7 +123,7 @@ module hdr_stage
   logic [1:0]  literals_format;
   logic [2:0]  literals_header_bytes;
   logic [20:0] section_end;
-  logic [14:0] tree_end;
+  logic [13:0] tree_end;
   logic [4:0]  capture_word, capture_last;
   logic [7:0]  tree_header;
   logic        tree_started;
@@ -139,10 +135,6 @@ module hdr_stage
   logic        no_table, too_large;
   logic        have_huffman;
   logic [2:0]  have_table, new_table, started;
-  logic [1:0]  cache [3];
-  logic [5:0]  cache_symbol [3];
-  logic [1:0]  table_mode [3];
-  logic [5:0]  table_symbol [3];
   logic        has_content_size;
   logic [14:0] content_size;
 
@@ -187,6 +179,15 @@ module hdr_stage
   end
 
   assign literals_data = {7'd0, literals_start} + {18'd0, literals_header_bytes};
+
+  // four streams need three full quarters
+  logic [18:0] quarter;
+  logic [20:0] three_quarters;
+  logic        short_quarters;
+
+  assign quarter        = 19'((regenerated + 20'd3) >> 2);
+  assign three_quarters = {2'b00, quarter} + {1'b0, quarter, 1'b0};
+  assign short_quarters = three_quarters > {1'b0, regenerated};
 
   // jump table
   logic [20:0] stream_end_0, stream_end_1, stream_end_2;
@@ -350,8 +351,7 @@ module hdr_stage
       S_TABLE_LOG:        if (have >= 7'd8) consume = 6'd4;
       S_TABLE_COUNT:      consume = {1'b0, count_consume};
       S_TABLE_ALIGN:      if (have >= 7'd8) consume = {3'd0, 3'd0 - position[2:0]};
-      S_CHECKSUM:         if (have >= 7'd32 && has_checksum && {1'b0, here} + 15'd4 <= {1'b0, job_length})
-                            consume = 6'd32;
+      S_CHECKSUM:         if (have >= 7'd32 && has_checksum) consume = 6'd32;
       default: ;
     endcase
   end
@@ -421,12 +421,6 @@ module hdr_stage
       build_rle_symbol       <= '0;
       counts_done            <= '0;
       fse_commit             <= '0;
-      for (int k = 0; k < 3; k++) begin
-        cache[k]        <= CACHE_NONE;
-        cache_symbol[k] <= '0;
-        table_mode[k]   <= '0;
-        table_symbol[k] <= '0;
-      end
     end else begin
       seek            <= 1'b0;
       huf_start_build <= 1'b0;
@@ -471,7 +465,10 @@ module hdr_stage
 
         // frame header, RFC 8878 section 3.1.1.1
         S_MAGIC: begin
-          if (have >= 7'd32) begin
+          if (job_length < 14'd4) begin
+            fail  <= ST_FORMAT;
+            state <= S_HEADER_FAIL;
+          end else if (have >= 7'd32) begin
             if (window[31:0] == 32'hFD2F_B528) begin
               state <= S_FRAME_DESCRIPTOR;
             end else begin
@@ -482,7 +479,10 @@ module hdr_stage
         end
 
         S_FRAME_DESCRIPTOR: begin
-          if (have >= 7'd8) begin
+          if (job_length < 14'd5) begin
+            fail  <= ST_FORMAT;
+            state <= S_HEADER_FAIL;
+          end else if (have >= 7'd8) begin
             size_flag       <= window[7:6];
             single_segment  <= window[5];
             has_checksum    <= window[2];
@@ -496,10 +496,20 @@ module hdr_stage
           end
         end
 
-        S_WINDOW: if (have >= 7'd8) state <= S_DICTIONARY;
+        S_WINDOW: begin
+          if (job_length < 14'd6) begin
+            fail  <= ST_FORMAT;
+            state <= S_HEADER_FAIL;
+          end else if (have >= 7'd8) begin
+            state <= S_DICTIONARY;
+          end
+        end
 
         S_DICTIONARY: begin
-          if (have >= 7'd32) begin
+          if ({1'b0, here} + {12'd0, dictionary_bytes} > {1'b0, job_length}) begin
+            fail  <= ST_FORMAT;
+            state <= S_HEADER_FAIL;
+          end else if (have >= 7'd32) begin
             if ((dictionary_bytes == 3'd1 && window[7:0] != '0) ||
                 (dictionary_bytes == 3'd2 && window[15:0] != '0) ||
                 (dictionary_bytes == 3'd4 && window[31:0] != '0)) begin
@@ -512,7 +522,11 @@ module hdr_stage
         end
 
         S_SIZE_LOW: begin
-          if (have >= 7'd32) begin
+          if ({1'b0, here} + ((size_flag == 2'd3) ? 15'd8 : {12'd0, size_bytes}) >
+              {1'b0, job_length}) begin
+            fail  <= ST_FORMAT;
+            state <= S_HEADER_FAIL;
+          end else if (have >= 7'd32) begin
             case (size_bytes)
               3'd0: content_size <= '0;
               3'd1: content_size <= {7'd0, window[7:0]};
@@ -522,7 +536,8 @@ module hdr_stage
             has_content_size <= size_bytes != 3'd0;
             if ((size_bytes == 3'd2 && window[15:0] > 16'd16128) ||
                 (size_bytes == 3'd4 && window[31:0] > 32'd16384)) begin
-              fail  <= ST_CONTENT_SIZE;
+              content_size <= '0;
+              fail         <= ST_CONTENT_SIZE;
               state <= S_HEADER_FAIL;
             end else begin
               state <= (size_flag == 2'd3) ? S_SIZE_HIGH : S_HEADER_END;
@@ -533,7 +548,8 @@ module hdr_stage
         S_SIZE_HIGH: begin
           if (have >= 7'd32) begin
             if (window[31:0] != '0) begin
-              fail  <= ST_CONTENT_SIZE;
+              content_size <= '0;
+              fail         <= ST_CONTENT_SIZE;
               state <= S_HEADER_FAIL;
             end else begin
               state <= S_HEADER_END;
@@ -654,7 +670,7 @@ module hdr_stage
                  literals_data + {1'b0, regenerated} > {6'd0, block_end}) ||
                 (literals_mode == LIT_RLE && literals_data + 21'd1 > {6'd0, block_end}) ||
                 (literals_mode[1] && literals_data + {3'd0, compressed} > {6'd0, block_end}) ||
-                (literals_mode[1] && literals_format != 2'd0 && regenerated < 20'd6)) begin
+                (literals_mode[1] && literals_format != 2'd0 && short_quarters)) begin
               fail  <= ST_FORMAT;
               state <= S_BLOCK_FAIL;
             end else begin
@@ -701,10 +717,10 @@ module hdr_stage
             tree_header  <= window[7:0];
             capture_word <= '0;
             if (window[7]) begin
-              tree_end     <= {1'b0, here} + 15'd1 + {8'd0, window[7:1]} - 15'd63;
+              tree_end     <= here + 14'd1 + {7'd0, window[7:1]} - 14'd63;
               capture_last <= 5'(({1'b0, window[7:0]} - 9'd126) >> 3);
             end else begin
-              tree_end     <= {1'b0, here} + 15'd1 + {7'd0, window[7:0]};
+              tree_end     <= here + 14'd1 + {6'd0, window[7:0]};
               capture_last <= window[6:2];
             end
             if (window[7:0] == 8'd0 ||
@@ -725,17 +741,12 @@ module hdr_stage
               huf_start_build <= 1'b1;
               tree_started    <= 1'b1;
               seek            <= 1'b1;
-              seek_byte       <= tree_end[13:0];
+              seek_byte       <= tree_end;
               if (literals_format == 2'd0) begin
-                desc.stream_start[0] <= tree_end[13:0];
+                desc.stream_start[0] <= tree_end;
                 desc.stream_end[0]   <= section_end[13:0];
-                if ({6'd0, tree_end} >= section_end) begin
-                  fail  <= ST_FORMAT;
-                  state <= S_BLOCK_FAIL;
-                end else begin
-                  seek_byte <= section_end[13:0];
-                  state     <= S_SEQUENCES;
-                end
+                seek_byte            <= section_end[13:0];
+                state                <= S_SEQUENCES;
               end else begin
                 state <= S_JUMP_LOW;
               end
@@ -765,8 +776,7 @@ module hdr_stage
             desc.stream_end[1]   <= 14'(stream_end_1 - 21'd4);
             desc.stream_end[2]   <= 14'(stream_end_2 - 21'd4);
             desc.stream_end[3]   <= section_end[13:0];
-            if (jump_first == '0 || jump_second == '0 || window[15:0] == '0 ||
-                stream_end_2 - 21'd4 >= section_end) begin
+            if (stream_end_2 - 21'd4 > section_end) begin
               fail  <= ST_FORMAT;
               state <= S_BLOCK_FAIL;
             end else begin
@@ -817,7 +827,16 @@ module hdr_stage
               end
             endcase
             table_step <= '0;
-            if ({1'b0, here} + {13'd0, sequences_header_bytes} + 15'd1 > block_end ||
+            if (sequences_header_bytes == 2'd2 && window[6:0] == '0 && window[15:8] == '0) begin
+              desc.seq_start <= block_end[13:0];
+              desc.seq_end   <= block_end[13:0];
+              if ({1'b0, here} + 15'd2 != block_end) begin
+                fail  <= ST_FORMAT;
+                state <= S_BLOCK_FAIL;
+              end else begin
+                state <= S_BLOCK_CHECK;
+              end
+            end else if ({1'b0, here} + {13'd0, sequences_header_bytes} + 15'd1 > block_end ||
                 (sequences_header_bytes == 2'd1 && window[9:8] != '0) ||
                 (sequences_header_bytes == 2'd2 && window[17:16] != '0) ||
                 (sequences_header_bytes == 2'd3 && window[25:24] != '0)) begin
@@ -834,14 +853,11 @@ module hdr_stage
           if (!build_busy[kind]) begin
             case (kind_mode)
               MODE_PREDEFINED: begin
-                have_table[kind] <= 1'b1;
-                if (cache[kind] != CACHE_PREDEFINED) begin
-                  build_start[kind] <= 1'b1;
-                  build_mode        <= MODE_PREDEFINED;
-                  table_mode[kind]  <= MODE_PREDEFINED;
-                  started[kind]     <= 1'b1;
-                  new_table[kind]   <= 1'b1;
-                end
+                have_table[kind]  <= 1'b1;
+                build_start[kind] <= 1'b1;
+                build_mode        <= MODE_PREDEFINED;
+                started[kind]     <= 1'b1;
+                new_table[kind]   <= 1'b1;
                 table_step <= table_step + 1'b1;
                 state      <= (table_step == 2'd2) ? S_SEQUENCES_END : S_TABLE;
               end
@@ -861,16 +877,12 @@ module hdr_stage
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
           end else if (have >= 7'd8) begin
-            have_table[kind] <= 1'b1;
-            if (cache[kind] != CACHE_RLE || cache_symbol[kind] != window[5:0]) begin
-              build_start[kind]  <= 1'b1;
-              build_mode         <= MODE_RLE;
-              build_rle_symbol   <= window[5:0];
-              table_mode[kind]   <= MODE_RLE;
-              table_symbol[kind] <= window[5:0];
-              started[kind]     <= 1'b1;
-              new_table[kind]   <= 1'b1;
-            end
+            have_table[kind]  <= 1'b1;
+            build_start[kind] <= 1'b1;
+            build_mode        <= MODE_RLE;
+            build_rle_symbol  <= window[5:0];
+            started[kind]     <= 1'b1;
+            new_table[kind]   <= 1'b1;
             table_step <= table_step + 1'b1;
             state      <= (table_step == 2'd2) ? S_SEQUENCES_END : S_TABLE;
           end
@@ -886,7 +898,6 @@ module hdr_stage
               have_table[kind]  <= 1'b1;
               build_start[kind] <= 1'b1;
               build_mode        <= MODE_FSE;
-              table_mode[kind]  <= MODE_FSE;
               started[kind]     <= 1'b1;
               new_table[kind]   <= 1'b1;
               count_start       <= 1'b1;
@@ -968,16 +979,6 @@ module hdr_stage
           huf_commit   <= tree_started;
           fse_commit   <= started;
           have_huffman <= have_huffman || tree_started;
-          for (int k = 0; k < 3; k++) begin
-            if (started[k]) begin
-              case (table_mode[k])
-                MODE_PREDEFINED: cache[k] <= CACHE_PREDEFINED;
-                MODE_RLE:        cache[k] <= CACHE_RLE;
-                default:         cache[k] <= CACHE_NONE;
-              endcase
-              cache_symbol[k] <= table_symbol[k];
-            end
-          end
           desc.ll_new <= new_table[LL];
           desc.ml_new <= new_table[ML];
           desc.of_new <= new_table[OF];
@@ -996,15 +997,13 @@ module hdr_stage
         S_CHECKSUM: begin
           if (!has_checksum) begin
             state <= S_FRAME_TAIL;
-          end else if ({1'b0, here} + 15'd4 > {1'b0, job_length}) begin
-            fail  <= ST_FORMAT;
-            state <= S_FRAME_END;
           end else if (have >= 7'd32) begin
             desc.checksum <= window[31:0];
             state         <= S_FRAME_TAIL;
           end
         end
 
+        // the checksum is read past the frame end as zero bytes, then counted as missing
         S_FRAME_TAIL: begin
           if (here != job_length) fail <= ST_FORMAT;
           state <= S_FRAME_END;
