@@ -168,7 +168,11 @@ The decoder tests compress generated contents with libzstd (the
 checksum and a content size, at 0 to 16,384 bytes of text-like, random,
 run and repeated-pattern content, and require the model to return the
 content bit for bit. Frames flushed block by block add treeless literals
-and repeat table modes. Hand-built frames show each error rule once. The
+and repeat table modes. Hand-built frames show each error rule once.
+Frames with one flipped bit must either fail or decode to the content that
+libzstd returns for them. Note that libzstd does not require every Huffman
+stream to be consumed exactly, so it accepts some corrupted frames that
+the device ends with ``FORMAT``. The
 link tests check the CRCs against the standard check values of the string
 ``123456789``, the transfer and segment formats, each segment check on a
 corrupted segment, and the vector files written by the script.
@@ -176,7 +180,7 @@ corrupted segment, and the vector files written by the script.
 =========================================  ==========  ======================================
 Run                                        Result      Notes
 =========================================  ==========  ======================================
-``make model-test``                        80 passed   2.3 s on one core
+``make model-test``                        81 passed   4.1 s on one core
 ``decode_frame`` on 16 KB libzstd frames   11.3 ms     slowest of the 20 level and content
                                                        combinations of the sweep, with
                                                        checksum (the test bound is 250 ms)

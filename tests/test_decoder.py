@@ -318,16 +318,30 @@ def test_earlier_block_error_wins():
     assert result.blocks[2].desc["error"] == Status.CONTENT_SIZE
 
 
-def test_every_status_of_a_libzstd_frame_bit_flip_is_defined():
-    data = content("text", 3000)
-    frame = zstandard.ZstdCompressor(level=3, write_checksum=True).compress(data)
-    rng = random.Random(5)
+def libzstd_decode(frame):
+    stream = zstandard.ZstdDecompressor().decompressobj()
+    try:
+        content = stream.decompress(frame)
+    except zstandard.ZstdError:
+        return None
+    return content if stream.eof and not stream.unused_data else None
+
+
+@pytest.mark.parametrize("checksum", (True, False))
+def test_bit_flipped_frames_agree_with_libzstd(checksum):
+    rng = random.Random(5 + checksum)
     seen = set()
-    for _ in range(300):
-        position = rng.randrange(len(frame))
+    for trial in range(300):
+        data = content(("text", "patterns", "runs")[trial % 3], rng.choice((300, 3000, 9000)))
+        frame = zstandard.ZstdCompressor(level=rng.choice(LEVELS),
+                                         write_checksum=checksum).compress(data)
         broken = bytearray(frame)
-        broken[position] ^= 1 << rng.randrange(8)
+        broken[rng.randrange(len(frame))] ^= 1 << rng.randrange(8)
         result = decode_frame(bytes(broken))
-        assert result.status != Status.GOOD or result.content == data
         seen.add(result.status)
-    assert Status.FORMAT in seen and Status.CHECKSUM in seen
+        if result.status in (Status.GOOD, Status.UNCHECKED):
+            assert libzstd_decode(bytes(broken)) == result.content
+        if result.status == Status.GOOD:
+            assert result.content == data
+    assert Status.FORMAT in seen
+    assert (Status.CHECKSUM if checksum else Status.UNCHECKED) in seen
