@@ -80,12 +80,12 @@ make the same.
 * A ``BLOCK`` with an error has ``last`` set. Only ``last`` and ``error``
   are defined in it, and no tables are traced for it. ``FRAME_END`` after
   it carries ``GOOD``.
-* Four streams for fewer literals than three times the stream size
-  ``(count + 3) / 4`` is a literals section failure in the header stage.
-  So are bytes left in a block after a sequences section with no sequences,
-  an RLE code above 35 (literal length), 52 (match length) or 31
-  (offset), and a sequence count over 65,535, which the 16-bit
-  ``seq_count`` field cannot carry.
+* The header stage also ends a block with ``FORMAT`` on four streams for
+  fewer literals than three times the stream size ``(count + 3) / 4``, on
+  bytes left in a block after a sequences section with no sequences, on an
+  RLE code above 35 (literal length), 52 (match length) or 31 (offset), and
+  on a sequence count over 65,535, which the 16-bit ``seq_count`` field
+  cannot carry.
 * A backward bitstream that is empty or ends in a zero byte is read as if
   it held no bits. Every read past the start of a stream gives zero bits.
 * An offset code over 16 still reads its extra bits. The ``of_value``
