@@ -390,6 +390,7 @@ class Encoded:
     data: bytes
     regions: list
     features: set = field(default_factory=set)
+    widths: list = field(default_factory=list)
 
     def find(self, kind):
         return [r for r in self.regions if r.kind == kind]
@@ -403,6 +404,7 @@ class FrameEncoder:
         self.tables = {}
         self.block_index = -1
         self.features = set()
+        self.widths = []
 
     def emit(self, kind, data, bits=None):
         if data:
@@ -566,6 +568,9 @@ class FrameEncoder:
         ll_states, ll_fields = fse["ll"].chain(ll_codes)
         ml_states, ml_fields = fse["ml"].chain(ml_codes)
         of_states, of_fields = fse["of"].chain(of_codes)
+        # state bits that each sequence's update reads, for the rate figures
+        self.widths += [(fse["ll"].bits[a], fse["ml"].bits[b], fse["of"].bits[c])
+                        for a, b, c in zip(ll_states, ml_states, of_states)]
         writer = BitWriter()
         for index in range(count - 1, -1, -1):
             if index < count - 1:
@@ -619,4 +624,4 @@ def encode_frame(spec, content):
         encoder.emit("checksum", content_checksum(content))
     if len(spec.blocks) > 1:
         encoder.features.add("multi_block")
-    return Encoded(bytes(encoder.out), encoder.regions, encoder.features)
+    return Encoded(bytes(encoder.out), encoder.regions, encoder.features, encoder.widths)

@@ -22,6 +22,7 @@ class Case:
     base: str = ""
     words: list | None = None
     tag: int = 0
+    widths: list = field(default_factory=list)
 
 
 def window_descriptor(size):
@@ -154,7 +155,7 @@ class Composer:
         if len(encoded.data) == MAX_FRAME:
             features.add("frame:limit")
         return Case(name, "valid", encoded.data, bytes(self.content), spec, encoded.regions,
-                    features)
+                    features, widths=encoded.widths)
 
 
 VALID = {}
@@ -206,7 +207,7 @@ def literals_raw_headers(name):
 @valid_case
 def literals_rle_headers(name):
     composer = Composer(name)
-    for value, count, size in ((0x20, 17, 1), (0x2E, 600, 2), (0x30, 40, 3)):
+    for value, count, size in ((0x20, 17, 1), (0x2E, 300, 2), (0x30, 40, 3)):
         composer.compressed(bytes([value]) * count, mode="rle", header_bytes=size)
         composer.random_matches(4, literals=0)
     composer.compressed(b"x" * 9, mode="rle")
@@ -225,7 +226,7 @@ def huffman_direct_one_stream(name):
 def huffman_fse_four_streams(name):
     composer = Composer(name)
     composer.random_matches(20, literals=12)
-    composer.compressed(composer.text(150), mode="compressed", streams=4, tree="fse")
+    composer.compressed(composer.text(100), mode="compressed", streams=4, tree="fse")
     return composer.frame(name)
 
 
@@ -267,7 +268,7 @@ def treeless_literals(name):
     composer.compressed(composer.text(40, 20), mode="compressed")
     composer.random_matches(10, literals=10)
     composer.compressed(composer.text(30, 20), mode="treeless")
-    composer.compressed(composer.text(90), mode="raw")
+    composer.compressed(composer.text(40), mode="raw")
     composer.random_matches(10, literals=12)
     composer.compressed(composer.text(80, 20), mode="treeless", streams=4)
     return composer.frame(name)
@@ -277,7 +278,7 @@ def treeless_literals(name):
 def sequences_predefined(name):
     composer = Composer(name)
     composer.raw(composer.text(100))
-    composer.random_matches(60, literals=4, longest=12)
+    composer.random_matches(45, literals=4, longest=12)
     composer.compressed(mode="compressed")
     return composer.frame(name, single_segment=False, size_bytes=4)
 

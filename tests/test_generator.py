@@ -1,0 +1,185 @@
+import inspect
+
+import pytest
+import zstandard
+
+from zmodel import Status, classify_transfer, decode_frame, expected_output, transfer_words
+from zmodel import corrupt
+from zmodel.families import MATCH_FAMILIES, SIZES, rate_cases, rate_figures
+from zmodel.generator import MAX_CONTENT, MAX_FRAME, short_cases, valid_cases
+
+SHORT = short_cases()
+RATE = rate_cases()
+VALID = [case for case in SHORT if case.kind == "valid"] + RATE
+CORRUPT = [case for case in SHORT if case.kind == "corrupt"]
+LINK = [case for case in SHORT if case.kind == "link-corrupt"]
+BASES = {case.name: case for case in SHORT if case.kind == "valid"}
+
+REQUIRED = (
+    [f"literals:{mode}:{size}" for mode in ("raw", "rle") for size in (1, 2, 3)]
+    + [f"literals:compressed:{size}" for size in (3, 4, 5)]
+    + [f"literals:{mode}:streams{count}" for mode in ("compressed", "treeless")
+       for count in (1, 4)]
+    + ["tree:direct", "tree:fse", "huffman:max_bits11"]
+    + [f"{kind}:{mode}" for kind in ("ll", "of", "ml")
+       for mode in ("predefined", "rle", "fse", "repeat")]
+    + ["sequences:none", "count_bytes:1", "count_bytes:2", "count_bytes:3",
+       "fse:low_probability", "fse:zero_run", "fse:zero_run_continued"]
+    + [f"repeat:{where}:{value}" for where in ("literals", "ll0") for value in (1, 2, 3)]
+    + ["overlap", "overlap:offset1", "overlap:offset2", "overlap:offset3"]
+    + ["checksum", "no_checksum", "single_segment", "windowed"]
+    + [f"size_field:{size}" for size in (0, 1, 2, 4, 8)]
+    + ["multi_block", "block:raw", "block:rle", "block:compressed", "block:empty_last"]
+    + ["content:limit", "frame:limit"]
+    + [f"corrupt:{name}" for name in (
+        "header_bit_flip", "reserved_bit_flip", "bitstream_flip", "table_description_flip",
+        "truncation", "bad_checksum", "offset_beyond_window", "content_over_limit",
+        "frame_over_limit")]
+    + [f"link:{name}" for name in (
+        "bad_start_crc", "bad_transfer_crc", "missing_idle", "flipped_tag", "flipped_length")]
+)
+
+
+def libzstd(frame):
+    reader = zstandard.ZstdDecompressor().decompressobj()
+    content = reader.decompress(frame)
+    if not reader.eof:
+        raise zstandard.ZstdError("frame incomplete")
+    if reader.unused_data:
+        raise zstandard.ZstdError("bytes after the frame")
+    return content
+
+
+def libzstd_accepts(frame, content):
+    try:
+        return libzstd(frame) == content
+    except zstandard.ZstdError:
+        return False
+
+
+def names(cases):
+    return [case.name for case in cases]
+
+
+# valid frames
+
+@pytest.mark.parametrize("case", VALID, ids=names(VALID))
+def test_libzstd_decodes_valid_frame(case):
+    assert libzstd(case.frame) == case.content
+
+
+@pytest.mark.parametrize("case", VALID, ids=names(VALID))
+def test_model_decodes_valid_frame(case):
+    result = decode_frame(case.frame)
+    assert result.status == (Status.GOOD if case.spec.checksum else Status.UNCHECKED), result.reason
+    assert result.content == case.content
+
+
+@pytest.mark.parametrize("case", VALID, ids=names(VALID))
+def test_valid_frame_within_limits(case):
+    assert len(case.frame) <= MAX_FRAME
+    assert len(case.content) <= MAX_CONTENT
+
+
+@pytest.mark.parametrize("case", VALID, ids=names(VALID))
+def test_wrong_content_is_caught(case):
+    wrong = bytearray(case.content or b"\0")
+    wrong[len(wrong) // 2] ^= 0x01
+    assert not libzstd_accepts(case.frame, bytes(wrong))
+    assert decode_frame(case.frame).content != bytes(wrong)
+
+
+# corrupt frames
+
+@pytest.mark.parametrize("case", CORRUPT, ids=names(CORRUPT))
+def test_libzstd_rejects_or_differs(case):
+    assert not libzstd_accepts(case.frame, case.content)
+
+
+@pytest.mark.parametrize("case", CORRUPT, ids=names(CORRUPT))
+def test_model_reports_error(case):
+    status = expected_output(case.tag, case.frame).status
+    if BASES[case.base].spec.checksum:
+        assert status not in (Status.GOOD, Status.UNCHECKED)
+    else:
+        # without a content checksum the damage cannot be seen, but the status must not be good
+        assert status == Status.UNCHECKED
+        assert decode_frame(case.frame).content != case.content
+    if case.operator == "frame_over_limit":
+        assert len(case.frame) > MAX_FRAME and status == Status.OVERSIZE
+    if case.operator == "content_over_limit":
+        assert len(libzstd(case.frame)) > MAX_CONTENT and status == Status.CONTENT_SIZE
+
+
+# link corruptions
+
+@pytest.mark.parametrize("case", LINK, ids=names(LINK))
+def test_link_corruption_detected(case):
+    clean = classify_transfer(transfer_words(case.tag, case.frame))
+    assert not clean.framing_error and clean.status == Status.GOOD
+    damaged = classify_transfer(case.words)
+    if case.operator == "bad_transfer_crc":
+        assert not damaged.framing_error and damaged.status == Status.LINK_CRC
+    else:
+        assert damaged.framing_error
+
+
+# the set as a whole
+
+def test_every_mode_reached():
+    reached = set().union(*(case.features for case in SHORT))
+    assert sorted(set(REQUIRED) - reached) == []
+
+
+def test_operators_are_named_functions():
+    for _, _, operator, *_ in corrupt.CORRUPTIONS + corrupt.LINK_CORRUPTIONS:
+        assert inspect.isfunction(operator)
+        assert getattr(corrupt, operator.__name__) is operator
+
+
+def test_short_set_size():
+    assert len(SHORT) <= 64
+    assert len({case.tag for case in SHORT}) == len(SHORT)
+    small = [case for case in SHORT if case.kind == "valid" and len(case.content) < 1024]
+    assert 2 * len(small) > len([case for case in SHORT if case.kind == "valid"])
+
+
+def test_generation_is_deterministic():
+    again = valid_cases()
+    assert [(c.name, c.frame, c.content) for c in again] == \
+        [(c.name, c.frame, c.content) for c in SHORT if c.kind == "valid"]
+
+
+# rate families
+
+def test_rate_family_sizes():
+    expected = {f"{family.name}_{size // 1024}k" for family in MATCH_FAMILIES for size in SIZES}
+    expected |= {f"literals_4bit_{size // 1024}k" for size in SIZES}
+    assert {case.name for case in RATE} == expected
+    for case in RATE:
+        assert len(case.content) == int(case.name.rsplit("_", 1)[1][:-1]) * 1024
+
+
+@pytest.mark.parametrize("case", [c for c in RATE if not c.name.startswith("literals")],
+                         ids=[c.name for c in RATE if not c.name.startswith("literals")])
+def test_minimum_matches(case):
+    blocks = decode_frame(case.frame).blocks
+    sequences = [s for block in blocks for s in block.sequences]
+    assert sequences and all(ll == 0 and ml == 3 for ll, ml, _ in sequences)
+    assert blocks[-1].literals == b""
+    count, _, narrow = rate_figures(case)
+    family = case.name.rsplit("_", 1)[0]
+    if family in ("of_codes_8_11", "of_codes_4_7", "of_eight_codes", "of_fifteen_codes"):
+        assert narrow == 1.0
+    elif family == "of_worst_case":
+        assert 0.54 <= narrow <= 0.6
+    elif family in ("of_predefined", "lengths_predefined"):
+        assert narrow == 0.0
+
+
+@pytest.mark.parametrize("case", [c for c in RATE if c.name.startswith("literals")],
+                         ids=[c.name for c in RATE if c.name.startswith("literals")])
+def test_literal_only(case):
+    block = decode_frame(case.frame).blocks[0]
+    assert block.sequences == [] and block.desc["four_streams"]
+    assert block.huf.max_bits <= 4
