@@ -28,6 +28,7 @@ Call                                                   Returns
                                                        words (header, content, CRC)
 ``parse_segment(words, on_link=True)``                 ``Segment``, or raises ``SegmentError``
 ``expected_output(tag, frame, room=True, epoch=0)``    ``Expected`` for a correct transfer
+``frame_words(frame)``                                 frame as 32-bit words, zero padded
 ``trace_records(frame, tag=0, epoch=0)``               vector file lines and the ``Result``
 ``write_trace(frame, directory, tag=0, epoch=0)``      writes the vector files
 =====================================================  ==========================================
@@ -111,10 +112,12 @@ Vector files
 
 ``scripts/trace_frame.py FRAME OUTDIR [--tag N] [--epoch N]`` decodes one
 frame file and writes the files below into ``OUTDIR``. It prints the status
-and fails on a missing or empty frame file. Every record is one line, a
-keyword and then fields in hexadecimal without a prefix, so a testbench
-reads the keyword with ``%s`` and each field with ``%h``. Block numbers
-count from 0 within the frame.
+and fails on a missing or empty frame file. ``make model-vectors`` runs it
+on every frame in ``tests/cases`` and writes one directory per case under
+``build/modela/vectors``. Every record is one line, a keyword and then
+fields in hexadecimal without a prefix, so a testbench reads the keyword
+with ``%s`` and each field with ``%h``. Block numbers count from 0 within
+the frame.
 
 =================  ==================================================================
 File               Records
@@ -169,7 +172,9 @@ checksum and a content size, at 0 to 16,384 bytes of text-like, random,
 run and repeated-pattern content, and require the model to return the
 content bit for bit. Frames flushed block by block add treeless literals
 and repeat table modes. Hand-built frames show each error rule once.
-Frames with one flipped bit must either fail or decode to the content that
+Every truncation of a multi-block frame, and random bytes in a compressed
+block, must end with an error status and without an exception. Frames
+with one flipped bit must either fail or decode to the content that
 libzstd returns for them. Note that libzstd does not require every Huffman
 stream to be consumed exactly, so it accepts some corrupted frames that
 the device ends with ``FORMAT``. The
@@ -180,7 +185,7 @@ corrupted segment, and the vector files written by the script.
 =========================================  ==========  ======================================
 Run                                        Result      Notes
 =========================================  ==========  ======================================
-``make model-test``                        81 passed   4.1 s on one core
+``make model-test``                        83 passed   7.8 s on one core
 ``decode_frame`` on 16 KB libzstd frames   11.3 ms     slowest of the 20 level and content
                                                        combinations of the sweep, with
                                                        checksum (the test bound is 250 ms)

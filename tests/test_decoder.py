@@ -345,3 +345,24 @@ def test_bit_flipped_frames_agree_with_libzstd(checksum):
             assert result.content == data
     assert Status.FORMAT in seen
     assert (Status.CHECKSUM if checksum else Status.UNCHECKED) in seen
+
+
+def test_every_truncation_fails_cleanly():
+    data = content("text", 6000)
+    frame = multi_block_frame(data, 3, 1500)
+    for length in range(len(frame)):
+        result = decode_frame(frame[:length])
+        assert result.status in (Status.FORMAT, Status.CONTENT_SIZE), length
+
+
+def test_random_block_bodies_fail_cleanly():
+    rng = random.Random(11)
+    seen = set()
+    for _ in range(3000):
+        size = rng.randint(1, 200)
+        body = bytearray(rng.randbytes(size))
+        body[0] = (body[0] & ~3) | rng.choice((0, 2, 2, 3))
+        frame = MAGIC + bytes([0, 0x40]) + ((size << 3) | 5).to_bytes(3, "little") + body
+        result = decode_frame(bytes(frame))
+        seen.add(result.reason.split()[0] if result.reason else result.status.name)
+    assert {"Huffman", "offset", "compressed"} <= seen
