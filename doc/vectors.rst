@@ -154,6 +154,10 @@ Keyword         Fields
 ``status``      frame status, content bytes, frame bytes
 ==============  ========================================================================
 
+In a ``desc`` record, ``stream_start[0]`` and ``stream_end[0]`` bound the
+literal bytes of a ``RAW`` block or section as well as a single Huffman
+stream. Stream fields that a block does not use are zero.
+
 Each table is written in the block whose descriptor has the matching
 ``*_new`` bit, predefined and RLE tables included. An RLE table has log 0
 and one entry. ``lit`` and ``seq`` records are written for every block
@@ -185,7 +189,7 @@ corrupted segment, and the vector files written by the script.
 =========================================  ==========  ======================================
 Run                                        Result      Notes
 =========================================  ==========  ======================================
-``make model-test``                        83 passed   7.8 s on one core
+``make model-test``                        84 passed   7.9 s on one core
 ``decode_frame`` on 16 KB libzstd frames   11.3 ms     slowest of the 20 level and content
                                                        combinations of the sweep, with
                                                        checksum (the test bound is 250 ms)

@@ -6,7 +6,9 @@ import zstandard
 
 from zmodel import Status, decode_frame, xxh64
 from zmodel.decoder import LitMode
-from zmodel.fse import DEFAULT_TABLES, LITERAL_LENGTH, MATCH_LENGTH, OFFSET, build_table
+from zmodel.fse import (DEFAULT_TABLES, LITERAL_LENGTH, MATCH_LENGTH, OFFSET, TableError,
+                        build_table)
+from zmodel.huffman import HuffmanTable
 
 SIZES = (0, 1, 7, 64, 1000, 4096, 12000, 16384)
 LEVELS = (1, 3, 9, 19, -5)
@@ -366,3 +368,21 @@ def test_random_block_bodies_fail_cleanly():
         result = decode_frame(bytes(frame))
         seen.add(result.reason.split()[0] if result.reason else result.status.name)
     assert {"Huffman", "offset", "compressed"} <= seen
+
+
+def test_huffman_start_and_rank_rule_matches_the_table():
+    rng = random.Random(2)
+    tables = 0
+    while tables < 200:
+        weights = [rng.choice((0, 0, 1, 1, 2, 3, 4, 5, 6, 7)) for _ in range(rng.randint(1, 255))]
+        try:
+            table = HuffmanTable(weights)
+        except TableError:
+            continue
+        tables += 1
+        for value in range(1 << table.max_bits):
+            weight = max(w for w in range(1, 12) if value >= table.start[w])
+            rank = table.rank[weight] + ((value - table.start[weight]) >> (weight - 1))
+            symbol, length = table.lookup[value]
+            assert table.symbols[rank] == symbol
+            assert length == table.max_bits + 1 - weight
