@@ -3,7 +3,6 @@ class ForwardBits:
 
     def __init__(self, data, start, end):
         self.value = int.from_bytes(data[start:end], "little")
-        self.start = start
         self.available = end - start
         self.position = 0
 

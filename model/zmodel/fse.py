@@ -138,9 +138,5 @@ def rle_table(symbol):
     return FseTable(0, [(symbol, 0, 0)], "rle")
 
 
-def default_table(kind):
-    table = build_table(DEFAULT_COUNTS[kind], DEFAULT_LOG[kind], "predefined")
-    return table
-
-
-DEFAULT_TABLES = {kind: default_table(kind) for kind in (LITERAL_LENGTH, MATCH_LENGTH, OFFSET)}
+DEFAULT_TABLES = {kind: build_table(DEFAULT_COUNTS[kind], DEFAULT_LOG[kind], "predefined")
+                  for kind in (LITERAL_LENGTH, MATCH_LENGTH, OFFSET)}
