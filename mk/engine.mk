@@ -41,3 +41,11 @@ engine-fb-sim:
 	  rtl/engine/fb_arbiter.sv rtl/engine/frame_buffer.sv tb/engine/fb_tb.sv --top-module fb_tb > $(ENGINE_BUILD)/fb.build.log
 	$(ENGINE_BUILD)/fb/fb_tb | tee $(ENGINE_BUILD)/fb.log
 	grep -q "^PASS fb_tb" $(ENGINE_BUILD)/fb.log
+
+engine-smoke-sim:
+	mkdir -p $(ENGINE_BUILD)/smoke
+	$(PYTHON) tb/engine/smoke_vectors.py $(ENGINE_BUILD)/smoke/smoke.txt
+	$(ENGINE_VERILATOR) --Mdir $(ENGINE_BUILD)/smoke -o engine_tb $(ENGINE_VLT) $(ENGINE_SOURCES) \
+	  tb/engine/engine_tb.sv --top-module engine_tb > $(ENGINE_BUILD)/smoke.build.log
+	$(ENGINE_BUILD)/smoke/engine_tb +vectors=$(ENGINE_BUILD)/smoke/smoke.txt | tee $(ENGINE_BUILD)/smoke.log
+	grep -q "^PASS engine_tb" $(ENGINE_BUILD)/smoke.log
