@@ -6,7 +6,8 @@ import zstandard
 from zmodel import Status, classify_transfer, decode_frame, expected_output, transfer_words
 from zmodel import corrupt
 from zmodel.families import MATCH_FAMILIES, SIZES, rate_cases, rate_figures
-from zmodel.generator import MAX_CONTENT, MAX_FRAME, short_cases, valid_cases
+from zmodel.generator import (MAX_CONTENT, MAX_FRAME, VALID as BUILDERS, random_case,
+                              short_cases, valid_cases)
 
 SHORT = short_cases()
 RATE = rate_cases()
@@ -87,6 +88,22 @@ def test_wrong_content_is_caught(case):
     wrong[len(wrong) // 2] ^= 0x01
     assert not libzstd_accepts(case.frame, bytes(wrong))
     assert decode_frame(case.frame).content != bytes(wrong)
+
+
+@pytest.mark.parametrize("name", list(BUILDERS))
+def test_named_cases_on_other_seeds(name):
+    for seed in range(8):
+        case = BUILDERS[name](f"{name}/{seed}")
+        assert libzstd(case.frame) == case.content
+        assert decode_frame(case.frame).content == case.content
+
+
+@pytest.mark.parametrize("first", range(0, 200, 20))
+def test_random_frames(first):
+    for seed in range(first, first + 20):
+        case = random_case(seed)
+        assert libzstd(case.frame) == case.content, seed
+        assert decode_frame(case.frame).content == case.content, seed
 
 
 # corrupt frames

@@ -2,7 +2,7 @@ import random
 from dataclasses import dataclass, field
 
 from .encoder import (Block, FrameSpec, HuffmanTable, Literals, Sequence, Table, encode_frame,
-                      resolve_offset)
+                      ll_code, ml_code, of_code, resolve_offset)
 
 MAX_CONTENT = 16384
 MAX_FRAME = 12288
@@ -23,6 +23,10 @@ class Case:
     words: list | None = None
     tag: int = 0
     widths: list = field(default_factory=list)
+
+
+class WindowError(ValueError):
+    pass
 
 
 def window_descriptor(size):
@@ -139,16 +143,23 @@ class Composer:
                 size_bytes = 0
             else:
                 size_bytes = 1 if len(self.content) < 256 else 2 if len(self.content) < 65792 else 4
-        if not single_segment:
+        if single_segment:
+            size = len(self.content)
+        else:
             if window is None:
                 window = window_descriptor(max(self.largest_offset, self.largest_block, 1))
             size = 1 << (10 + (window >> 3))
             size += (size >> 3) * (window & 7)
-            if max(self.largest_offset, self.largest_block) > size:
-                raise ValueError(f"window of {size} bytes too small")
+        if max(self.largest_offset, self.largest_block) > size:
+            raise WindowError(f"window of {size} bytes too small")
         spec = FrameSpec(self.blocks, len(self.content), size_bytes, single_segment, window,
                          checksum)
         encoded = encode_frame(spec, self.content)
+        for region in encoded.regions:
+            if region.kind == "block_header":
+                block_size = int.from_bytes(encoded.data[region.start:region.end], "little") >> 3
+                if block_size > min(size, 1 << 17):
+                    raise WindowError(f"block of {block_size} bytes over the window of {size}")
         features = encoded.features | self.features
         if len(self.content) == MAX_CONTENT:
             features.add("content:limit")
@@ -451,6 +462,80 @@ def frame_limit(name):
     if len(case.frame) != MAX_FRAME:
         raise ValueError(f"frame is {len(case.frame)} bytes")
     return case
+
+
+def random_tables(composer, covered):
+    """Pick a mode for each sequence table that can code this block's sequences."""
+    rng = composer.rng
+    codes = {
+        "ll": {ll_code(s.literal_length) for s in composer.pending},
+        "of": {of_code(s.offset_value) for s in composer.pending},
+        "ml": {ml_code(s.match_length) for s in composer.pending},
+    }
+    full = {"ll": (36, 7), "of": (16, 6), "ml": (53, 8)}
+    tables = {}
+    for kind in ("ll", "of", "ml"):
+        choices = ["predefined", "fse"]
+        if len(codes[kind]) == 1:
+            choices.append("rle")
+        if kind in covered and codes[kind] <= covered[kind]:
+            choices.append("repeat")
+        mode = rng.choice(choices)
+        if mode == "fse":
+            cover, log = full[kind]
+            tables[kind] = Table("fse", log=log, cover=cover)
+            covered[kind] = set(range(cover))
+        else:
+            tables[kind] = Table(mode)
+            if mode == "predefined":
+                covered[kind] = set(range(36 if kind == "ll" else 29 if kind == "of" else 53))
+            elif mode == "rle":
+                covered[kind] = set(codes[kind])
+    return tables
+
+
+def random_case(seed):
+    """A frame of random structure, for checking the encoder beyond the named cases."""
+    composer = Composer(f"random/{seed}")
+    rng = composer.rng
+    covered = {}
+    huffman = False
+    for _ in range(rng.randint(1, 5)):
+        kind = rng.choice(("raw", "rle", "compressed", "compressed", "compressed"))
+        if kind == "raw":
+            composer.raw(composer.text(rng.randint(0 if composer.content else 1, 300)))
+            continue
+        if kind == "rle":
+            composer.rle(rng.randrange(256), rng.randint(1, 400))
+            continue
+
+        mode = rng.choice(("raw", "rle", "compressed", "treeless" if huffman else "raw"))
+        count = rng.choice((0, 1, 5, 40, 150)) if composer.content else 0
+        composer.random_matches(count, literals=0 if mode == "rle" else rng.choice((1, 4, 12)),
+                                longest=rng.choice((4, 10, 30)), repeat=rng.random())
+        if mode == "rle":
+            tail = bytes([rng.randrange(256)]) * rng.randint(1, 40)
+        else:
+            tail = composer.text(rng.randint(0 if composer.literals else 1, 60))
+        literal_count = len(composer.literals) + len(tail)
+        streams = 4 if literal_count >= 1000 or (literal_count >= 16 and rng.random() < 0.5) else 1
+        tables = random_tables(composer, covered) if composer.pending else {}
+        composer.compressed(tail, mode=mode, streams=streams,
+                            tree=rng.choice(("direct", "fse")), **tables)
+        huffman = huffman or mode == "compressed"
+
+    checksum = rng.random() < 0.7
+    size = len(composer.content)
+    if rng.random() < 0.5:
+        sizes = [1 if size < 256 else 2, 4, 8]
+        try:
+            return composer.frame(f"random_{seed}", checksum, True, rng.choice(sizes))
+        except WindowError:
+            pass
+
+    # a block can be longer than a tiny content, so such frames fall back to a window
+    sizes = [0, 4, 8] + ([2] if size >= 256 else [])
+    return composer.frame(f"random_{seed}", checksum, False, rng.choice(sizes))
 
 
 def valid_cases():
