@@ -146,8 +146,9 @@ it has found an error.
       block past the frame end), literals section header, Huffman tree
       description, sequences section header, each FSE table description,
       treeless or repeat mode without an earlier table, literal
-      regenerated size over 16,384 (``CONTENT_SIZE``). Every failure here
-      is ``FORMAT`` unless marked.
+      regenerated size over 16,384 (``CONTENT_SIZE``), more than 65,535
+      sequences. Every failure here is ``FORMAT`` unless marked, and every
+      ``FORMAT`` check of a block ranks above its ``CONTENT_SIZE`` check.
    b. decode-stage checks, collected over the whole block: if the
       literal streams, the sequence bitstream or the execution found any
       format violation the block ends ``FORMAT``, otherwise if the
@@ -155,8 +156,9 @@ it has found an error.
       violations here are a Huffman stream not consumed exactly, a
       sequence bitstream not consumed exactly, a bitstream whose last
       byte is zero, an offset code over 16, an offset beyond the content
-      produced so far, and more literals asked for than the block holds
-      or fewer used than it holds.
+      produced so far, and more literals asked for than the block holds.
+      Literals left after the last sequence are the block's last
+      literals, so none can be left unused.
 
 4. Frame end: checksum bytes missing or bytes after the frame (``FORMAT``),
    content size not equal to the header's content size field
