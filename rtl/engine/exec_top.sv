@@ -1,0 +1,449 @@
+/* verilator lint_off DECLFILENAME */
+module executor
+  import zstd_pkg::*;
+  import exec_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  input  block_desc_t       desc,
+  input  logic              desc_valid,
+  output logic              desc_ready,
+
+  input  logic [4:0]        lit_avail,
+  input  logic [127:0]      lit_data,
+  output logic [4:0]        lit_take,
+  input  logic              lit_block_done,
+  input  logic              lit_error,
+
+  input  logic [1:0]        seq_valid,
+  output logic              seq_ready,
+  input  logic [1:0][16:0]  seq_ll,
+  input  logic [1:0][16:0]  seq_ml,
+  input  logic [1:0][16:0]  seq_of,
+  input  logic              seq_block_done,
+  input  logic              seq_error,
+
+  output logic              out_valid,
+  input  logic              out_ready,
+  output logic [127:0]      out_data,
+  output logic [4:0]        out_count,
+  output logic              out_end,
+  output logic [3:0]        out_status,
+  output logic [31:0]       out_checksum,
+  output logic              out_has_checksum,
+  output logic [5:0]        out_tag,
+  output logic [2:0]        out_epoch
+);
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [4:0]   count;
+    logic         last;
+    tag_t         tag;
+    epoch_t       epoch;
+  } entry_t;
+
+  function automatic logic [127:0] rotate(logic [127:0] data, logic [3:0] amount);
+    logic [255:0] doubled;
+    doubled = {data, data};
+    return doubled[8'd128 - {amount, 3'b000} +: 128];
+  endfunction
+
+  function automatic logic [4:0] smaller(logic [4:0] a, logic [4:0] b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic logic [4:0] clamp16(logic [14:0] value);
+    return value > 15'd16 ? 5'd16 : value[4:0];
+  endfunction
+
+  function automatic logic [7:0][9:0] read_address(logic [13:1] source);
+    logic [7:0][9:0] address;
+    for (int bank = 0; bank < 8; bank++) begin
+      address[bank] = 3'(bank) >= source[3:1] ? source[13:4] : source[13:4] + 10'd1;
+    end
+    return address;
+  endfunction
+
+  // command queue
+  command_t [1:0] head;
+  logic [1:0]     head_valid;
+  logic [1:0]     pop;
+
+  exec_intake intake (
+    .clk, .rst,
+    .desc, .desc_valid, .desc_ready,
+    .seq_valid, .seq_ready, .seq_ll, .seq_ml, .seq_of, .seq_block_done, .seq_error,
+    .head, .head_valid, .pop
+  );
+
+  // literal block results, deep enough for every block the descriptor queues let the decoder start
+  logic [15:0] done_errors;
+  logic [3:0]  done_write, done_read;
+  logic [4:0]  done_count;
+  logic       done_take;
+
+  always_ff @(posedge clk) begin
+    if (lit_block_done) done_errors[done_write] <= lit_error;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      done_write <= '0;
+      done_read  <= '0;
+      done_count <= '0;
+    end else begin
+      if (lit_block_done) done_write <= done_write + 4'd1;
+      if (done_take)      done_read  <= done_read + 4'd1;
+      done_count <= done_count + {4'd0, lit_block_done} - {4'd0, done_take};
+    end
+  end
+
+  // frame and progress registers
+  logic [14:0] position, window_valid, block_literals;
+  logic [14:0] done_literals, done_match, effective;
+  status_t     frame_status;
+  logic        parity_seen;
+  tag_t        frame_tag;
+  epoch_t      frame_epoch;
+  logic        frame_has_checksum, frame_has_content_size;
+  logic [14:0] content_size;
+  logic        end_step;
+
+  // output queue
+  entry_t      out_queue [16];
+  logic [3:0]  out_write, out_read;
+  logic [4:0]  out_queue_count;
+  entry_t      out_head, enqueue_entry;
+  logic        enqueue, dequeue;
+
+  // pipeline
+  logic           produce_valid;
+  logic [14:0]    produce_start;
+  logic [4:0]     produce_literals, produce_a, produce_b, produce_total;
+  logic [127:0]   produce_literal_data;
+  logic           produce_a_history, produce_b_history, produce_b_port_a;
+  logic [4:0]     produce_a_source, produce_b_source;
+  logic [3:0]     produce_a_rotate, produce_b_rotate;
+  logic           row_pending, row_half;
+  logic           parity_fault;
+  logic [9:0]     row_index;
+  logic [31:0][7:0] history;
+
+  logic           idle;
+  assign idle = !produce_valid && !row_pending;
+
+  // plan
+  command_t    first;
+  /* verilator lint_off UNUSEDSIGNAL */
+  command_t    second;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        is_sequence, is_block_end, is_frame_start, is_frame_end;
+  logic        advance;
+  logic [14:0] literal_left, match_left, offset_now;
+  logic [4:0]  literal_take, match_take, pair_take, plan_total;
+  logic        literal_finish, match_finish, pair;
+  logic [14:0] match_start, source_a, source_b, ahead_a, window_room;
+  logic        history_a, window_a, a_uses_window;
+  logic [4:0]  limit_a, before_b, window_limit;
+  logic        history_b, clear_b, window_ok_b, port_free_b;
+  logic        block_finish, drain;
+  logic [14:0] next_match, next_effective;
+
+  assign first          = head[0];
+  assign second         = head[1];
+  assign is_sequence    = head_valid[0] && first.kind == CMD_SEQUENCE;
+  assign is_block_end   = head_valid[0] && first.kind == CMD_BLOCK_END;
+  assign is_frame_start = head_valid[0] && first.kind == CMD_FRAME_START;
+  assign is_frame_end   = head_valid[0] && first.kind == CMD_FRAME_END;
+
+  // rows still in the pipeline need their queue slots reserved
+  assign advance = out_queue_count <= 5'd12;
+  assign drain   = is_block_end && first.drain;
+
+  always_comb begin
+    literal_left = first.literal_length - (is_block_end ? block_literals : done_literals);
+    literal_take = '0;
+    if (advance && (is_sequence || (is_block_end && first.status == ST_GOOD))) begin
+      literal_take = smaller(clamp16(literal_left), lit_avail);
+    end
+    literal_finish = literal_left == 15'(literal_take);
+
+    // first match, from the history registers or through port B
+    match_left  = first.match_length - done_match;
+    offset_now  = done_match == 0 ? first.offset : effective;
+    match_start = position + 15'(literal_take);
+    source_a    = match_start - offset_now;
+    ahead_a     = offset_now - 15'(literal_take);
+    history_a   = offset_now > 15'(literal_take) && ahead_a <= 15'd32;
+    window_a    = offset_now > 15'(literal_take) + 15'd32;
+    window_room = window_valid > source_a ? window_valid - source_a : 15'd0;
+    window_limit = smaller(clamp16(window_room), 5'd16 - {4'd0, source_a[0]});
+    limit_a     = history_a ? clamp16(ahead_a) : window_a ? window_limit : 5'd0;
+    match_take  = '0;
+    if (advance && is_sequence && literal_finish) begin
+      match_take = smaller(smaller(clamp16(match_left), 5'd16 - literal_take), limit_a);
+    end
+    match_finish  = is_sequence && advance && literal_finish && match_left == 15'(match_take);
+    a_uses_window = match_take != 0 && !history_a;
+
+    // second match, short and complete, when the first sequence completes
+    before_b    = literal_take + match_take;
+    source_b    = position + 15'(before_b) - second.offset;
+    clear_b     = second.offset >= 15'(before_b) + second.match_length;
+    history_b   = second.offset <= 15'(before_b) + 15'd32;
+    port_free_b = a_uses_window ? !row_pending : 1'b1;
+    window_ok_b = source_b + second.match_length <= window_valid &&
+                  second.match_length <= 15'd16 - {14'd0, source_b[0]};
+    pair = match_finish && head_valid[1] && second.kind == CMD_SEQUENCE &&
+           second.literal_length == 0 && second.match_length != 0 &&
+           second.match_length <= 15'(5'd16 - before_b) && clear_b &&
+           (history_b || (port_free_b && window_ok_b));
+    pair_take  = pair ? second.match_length[4:0] : 5'd0;
+    plan_total = drain ? 5'd0 : literal_take + match_take + pair_take;
+
+    block_finish = is_block_end && advance &&
+                   (first.status != ST_GOOD || (literal_left == 0 && done_count != 0));
+
+    // overlapped matches double their copy distance once enough output exists
+    next_match     = done_match + 15'(match_take);
+    next_effective = offset_now;
+    if (offset_now < 15'd16 && {offset_now, 1'b0} <= {1'b0, first.offset} + {1'b0, next_match}) begin
+      next_effective = {offset_now[13:0], 1'b0};
+    end
+  end
+
+  assign lit_take  = literal_take;
+  assign done_take = block_finish && first.status == ST_GOOD;
+
+  logic frame_end_done;
+  assign frame_end_done = is_frame_end && end_step;
+
+  always_comb begin
+    pop = 2'b00;
+    if (match_finish || block_finish || is_frame_start || frame_end_done) pop[0] = 1'b1;
+    if (pair) pop[1] = 1'b1;
+  end
+
+  // block status
+  status_t block_status;
+  always_comb begin
+    block_status = ST_GOOD;
+    if (first.status != ST_GOOD) block_status = first.status;
+    else if (first.format || done_errors[done_read]) block_status = ST_FORMAT;
+    else if (first.over) block_status = ST_CONTENT_SIZE;
+  end
+
+  // frame end status, before the checksum test
+  status_t end_status;
+  always_comb begin
+    end_status = frame_status;
+    if (parity_seen) end_status = ST_PARITY;
+    else if (frame_status != ST_GOOD) end_status = frame_status;
+    else if (first.status != ST_GOOD) end_status = first.status;
+    else if (frame_has_content_size && position != content_size) end_status = ST_CONTENT_SIZE;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      position               <= '0;
+      window_valid           <= '0;
+      block_literals         <= '0;
+      done_literals          <= '0;
+      done_match             <= '0;
+      effective              <= '0;
+      frame_status           <= ST_GOOD;
+      parity_seen            <= 1'b0;
+      frame_tag              <= '0;
+      frame_epoch            <= '0;
+      frame_has_checksum     <= 1'b0;
+      frame_has_content_size <= 1'b0;
+      content_size           <= '0;
+      end_step               <= 1'b0;
+    end else begin
+      position       <= position + 15'(plan_total);
+      block_literals <= block_literals + 15'(literal_take);
+
+      if (match_finish) begin
+        done_literals <= '0;
+        done_match    <= '0;
+      end else if (is_sequence && advance) begin
+        done_literals <= done_literals + 15'(literal_take);
+        done_match    <= next_match;
+        effective     <= next_effective;
+      end
+
+      if (block_finish) begin
+        block_literals <= '0;
+        if (frame_status == ST_GOOD) frame_status <= block_status;
+      end
+
+      if (is_frame_start) begin
+        position               <= '0;
+        block_literals         <= '0;
+        frame_status           <= ST_GOOD;
+        parity_seen            <= 1'b0;
+        frame_tag              <= first.tag;
+        frame_epoch            <= first.epoch;
+        frame_has_checksum     <= first.has_checksum;
+        frame_has_content_size <= first.has_content_size;
+        content_size           <= first.literal_length;
+      end
+
+      if (is_frame_end && idle && out_queue_count <= 5'd14) end_step <= !end_step;
+
+      if (row_pending) window_valid <= {11'(row_index) + 11'd1, 4'd0};
+      if (is_frame_start) window_valid <= '0;
+
+      if (produce_valid && parity_fault) parity_seen <= 1'b1;
+    end
+  end
+
+  // window, port A writes finished rows and otherwise reads for the second match
+  logic [7:0][9:0] a_address, b_address;
+  logic [127:0]    a_read_data, b_read_data;
+  logic [15:0]     a_parity_error, b_parity_error;
+  logic [127:0]    row_data;
+
+  assign row_data  = row_half ? history[31:16] : history[15:0];
+  assign a_address = row_pending ? {8{row_index}} : read_address(source_b[13:1]);
+  assign b_address = a_uses_window ? read_address(source_a[13:1]) : read_address(source_b[13:1]);
+
+  exec_window window (
+    .clk,
+    .a_address, .a_write(row_pending), .a_write_data(row_data), .a_read_data, .a_parity_error,
+    .b_address, .b_read_data, .b_parity_error
+  );
+
+  // produce stage
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) produce_valid <= 1'b0;
+    else     produce_valid <= plan_total != 0;
+  end
+
+  always_ff @(posedge clk) begin
+    produce_start        <= position;
+    produce_literals     <= literal_take;
+    produce_a            <= match_take;
+    produce_b            <= pair_take;
+    produce_total        <= plan_total;
+    produce_literal_data <= lit_data;
+    produce_a_history    <= history_a;
+    produce_a_source     <= source_a[4:0];
+    produce_a_rotate     <= offset_now[3:0];
+    produce_b_history    <= history_b;
+    produce_b_source     <= source_b[4:0];
+    produce_b_rotate     <= second.offset[3:0];
+    produce_b_port_a     <= a_uses_window;
+  end
+
+  logic [127:0]    literal_lanes, a_source_lanes, b_source_lanes, a_lanes, b_lanes, b_window;
+  logic [15:0][7:0] lanes;
+  logic [15:0]     a_check, b_check;
+  logic [14:4]     produce_end;
+
+  function automatic logic [127:0] pick_history(logic [31:0][7:0] bytes, logic [4:0] source);
+    logic [127:0] picked;
+    for (int lane = 0; lane < 16; lane++) begin
+      picked[8*lane +: 8] = bytes[{source[4] ^ (4'(lane) < source[3:0]), 4'(lane)}];
+    end
+    return picked;
+  endfunction
+
+  always_comb begin
+    literal_lanes  = rotate(produce_literal_data, produce_start[3:0]);
+    a_source_lanes = produce_a_history ? pick_history(history, produce_a_source) : b_read_data;
+    a_lanes        = rotate(a_source_lanes, produce_a_rotate);
+    b_window       = produce_b_port_a ? a_read_data : b_read_data;
+    b_source_lanes = produce_b_history ? pick_history(history, produce_b_source) : b_window;
+    b_lanes        = rotate(b_source_lanes, produce_b_rotate);
+
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [3:0] place;
+      place = 4'(lane) - produce_start[3:0];
+      if ({1'b0, place} < produce_literals)                   lanes[lane] = literal_lanes[8*lane +: 8];
+      else if ({1'b0, place} < produce_literals + produce_a) lanes[lane] = a_lanes[8*lane +: 8];
+      else                                                    lanes[lane] = b_lanes[8*lane +: 8];
+    end
+
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [3:0] a_place, b_place;
+      a_place = 4'(lane) - produce_a_source[3:0];
+      b_place = 4'(lane) - produce_b_source[3:0];
+      a_check[lane] = !produce_a_history && {1'b0, a_place} < produce_a && b_parity_error[lane];
+      b_check[lane] = !produce_b_history && {1'b0, b_place} < produce_b &&
+                      (produce_b_port_a ? a_parity_error[lane] : b_parity_error[lane]);
+    end
+    parity_fault = |a_check || |b_check;
+    produce_end  = 11'((produce_start + 15'(produce_total)) >> 4);
+  end
+
+  always_ff @(posedge clk) begin
+    if (produce_valid) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        if (5'(slot) - produce_start[4:0] < produce_total) history[slot] <= lanes[slot % 16];
+      end
+    end
+    row_index <= produce_start[13:4];
+    row_half  <= produce_start[4];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) row_pending <= 1'b0;
+    else     row_pending <= produce_valid && produce_end[14:4] != produce_start[14:4];
+  end
+
+  // output queue, rows and frame ends in order
+  always_comb begin
+    enqueue       = 1'b0;
+    enqueue_entry = '0;
+    enqueue_entry.tag   = frame_tag;
+    enqueue_entry.epoch = frame_epoch;
+    if (row_pending) begin
+      enqueue             = 1'b1;
+      enqueue_entry.data  = row_data;
+      enqueue_entry.count = 5'd16;
+    end else if (is_frame_end && idle && out_queue_count <= 5'd14) begin
+      if (!end_step) begin
+        enqueue             = position[3:0] != 0;
+        enqueue_entry.data  = position[4] ? history[31:16] : history[15:0];
+        enqueue_entry.count = {1'b0, position[3:0]};
+      end else begin
+        enqueue             = 1'b1;
+        enqueue_entry.last  = 1'b1;
+        enqueue_entry.data  = {91'd0, frame_has_checksum, end_status, first.checksum};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue) out_queue[out_write] <= enqueue_entry;
+  end
+
+  assign out_head = out_queue[out_read];
+  assign dequeue  = out_valid && out_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      out_write       <= '0;
+      out_read        <= '0;
+      out_queue_count <= '0;
+    end else begin
+      if (enqueue) out_write <= out_write + 4'd1;
+      if (dequeue) out_read  <= out_read + 4'd1;
+      out_queue_count <= out_queue_count + {4'd0, enqueue} - {4'd0, dequeue};
+    end
+  end
+
+  assign out_valid        = out_queue_count != 0;
+  assign out_data         = out_head.data;
+  assign out_count        = out_head.last ? 5'd0 : out_head.count;
+  assign out_end          = out_head.last;
+  assign out_status       = out_head.last ? out_head.data[35:32] : 4'd0;
+  assign out_checksum     = out_head.data[31:0];
+  assign out_has_checksum = out_head.last && out_head.data[36];
+  assign out_tag          = out_head.tag;
+  assign out_epoch        = out_head.epoch;
+
+endmodule

@@ -1,0 +1,115 @@
+module out_fifo (
+  input  logic        wr_clk,
+  input  logic        wr_rst,
+  input  logic        wr_word_valid,
+  input  logic [63:0] wr_word,
+  input  logic        wr_close,
+  input  logic [63:0] wr_header,
+  input  logic        wr_abort,
+  output logic        wr_room,
+
+  input  logic        rd_clk,
+  input  logic        rd_rst,
+  output logic        rd_avail,
+  input  logic        rd_en,
+  output logic [63:0] rd_data
+);
+
+  localparam int SEGMENT_WORDS = 130;
+
+  function automatic logic [9:0] to_gray(logic [9:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [9:0] from_gray(logic [9:0] value);
+    logic [9:0] binary;
+    binary[9] = value[9];
+    for (int i = 8; i >= 0; i--) binary[i] = binary[i + 1] ^ value[i];
+    return binary;
+  endfunction
+
+  logic [63:0] storage [512];
+  logic [9:0]  read_pointer, read_gray, published_gray_at_read;
+  logic [8:0]  read_address;
+
+  // write side
+  logic [9:0] segment_start, write_next, committed, published;
+  logic [9:0] published_gray, read_gray_at_write, read_at_write;
+  logic [8:0] write_address;
+  logic [63:0] write_data;
+  logic       write_enable;
+
+  assign write_enable  = wr_close || wr_word_valid;
+  assign write_address = wr_close ? segment_start[8:0] : write_next[8:0];
+  assign write_data    = wr_close ? wr_header : wr_word;
+
+  always_ff @(posedge wr_clk) begin
+    if (write_enable) storage[write_address] <= write_data;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge wr_clk) begin
+    if (wr_close && wr_word_valid) begin
+      $error("out_fifo: wr_close and wr_word_valid in the same cycle, the word is lost");
+    end
+  end
+`endif
+
+  // the published pointer steps one word a cycle so that its Gray code changes one bit at a time
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) begin
+      segment_start  <= '0;
+      write_next     <= 10'd1;
+      committed      <= '0;
+      published      <= '0;
+      published_gray <= '0;
+      wr_room        <= 1'b0;
+    end else begin
+      if (wr_close) begin
+        committed     <= write_next;
+        segment_start <= write_next;
+        write_next    <= write_next + 10'd1;
+      end else if (wr_abort) begin
+        write_next <= segment_start + 10'd1;
+      end else if (wr_word_valid) begin
+        write_next <= write_next + 10'd1;
+      end
+
+      if (published != committed) begin
+        published      <= published + 10'd1;
+        published_gray <= to_gray(published + 10'd1);
+      end
+
+      wr_room <= segment_start - read_at_write <= 10'(512 - SEGMENT_WORDS);
+    end
+  end
+
+  sync_bits #(.WIDTH(10)) read_pointer_sync (
+    .clk(wr_clk), .rst(wr_rst), .in(read_gray), .out(read_gray_at_write)
+  );
+
+  assign read_at_write = from_gray(read_gray_at_write);
+
+  // read side
+  sync_bits #(.WIDTH(10)) published_pointer_sync (
+    .clk(rd_clk), .rst(rd_rst), .in(published_gray), .out(published_gray_at_read)
+  );
+
+  assign rd_avail     = read_gray != published_gray_at_read;
+  assign read_address = (rd_en && rd_avail) ? read_pointer[8:0] + 9'd1 : read_pointer[8:0];
+
+  always_ff @(posedge rd_clk) begin
+    rd_data <= storage[read_address];
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+    end else if (rd_en && rd_avail) begin
+      read_pointer <= read_pointer + 10'd1;
+      read_gray    <= to_gray(read_pointer + 10'd1);
+    end
+  end
+
+endmodule
