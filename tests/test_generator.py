@@ -25,7 +25,8 @@ REQUIRED = (
     + [f"{kind}:{mode}" for kind in ("ll", "of", "ml")
        for mode in ("predefined", "rle", "fse", "repeat")]
     + ["sequences:none", "count_bytes:1", "count_bytes:2", "count_bytes:3",
-       "fse:low_probability", "fse:zero_run", "fse:zero_run_continued"]
+       "fse:low_probability", "fse:zero_run", "fse:zero_run_continued",
+       "fse:zero_run_over_24"]
     + [f"repeat:{where}:{value}" for where in ("literals", "ll0") for value in (1, 2, 3)]
     + ["overlap", "overlap:offset1", "overlap:offset2", "overlap:offset3"]
     + ["checksum", "no_checksum", "single_segment", "windowed"]

@@ -51,7 +51,7 @@ class BitWriter:
         return bytes(self.out)
 
     def backward_bytes(self):
-        # end marker: the decoder finds the highest set bit of the last byte
+        # end marker
         self.write(1, 1)
         return self.forward_bytes()
 
@@ -153,6 +153,8 @@ class FseTable:
             if symbol not in self.cover:
                 raise ValueError(f"symbol {symbol} has no state in the table")
             if index == len(symbols) - 1:
+                # the lowest state of a symbol reads the most bits, and the Huffman weight
+                # decoder only stops on a final state that reads at least one
                 states[index] = self.first_state(symbol)
             else:
                 states[index] = self.cover[symbol][states[index + 1]]
@@ -523,6 +525,8 @@ class FrameEncoder:
                 self.features.add("fse:zero_run")
             if longest >= 4:
                 self.features.add("fse:zero_run_continued")
+            if longest > 24:
+                self.features.add("fse:zero_run_over_24")
         else:
             if kind not in self.tables:
                 raise ValueError(f"repeat mode for {kind} without an earlier table")
