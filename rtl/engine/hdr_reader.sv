@@ -96,6 +96,6 @@ module hdr_reader
   end
 
   assign window = buffer[31:0];
-  assign count  = dropping ? 7'd0 : fill;
+  assign count  = (seek || dropping) ? 7'd0 : fill;
 
 endmodule

@@ -346,7 +346,7 @@ module hdr_stage
       S_LITERALS_REST:    if (have >= 7'd32) consume = {literals_header_bytes - 3'd1, 3'b000};
       S_CAPTURE:          if (have >= 7'd32) consume = 6'd32;
       S_JUMP_LOW:         if (have >= 7'd32 && {7'd0, here} + 21'd6 <= section_end) consume = 6'd32;
-      S_SEQUENCES_REST:   if (have >= 7'd32) consume = {1'b0, sequences_header_bytes + 2'd1, 3'b000};
+      S_SEQUENCES_REST:   if (have >= 7'd32) consume = {({1'b0, sequences_header_bytes} + 3'd1), 3'b000};
       S_TABLE_RLE:        if (have >= 7'd8) consume = 6'd8;
       S_TABLE_LOG:        if (have >= 7'd8) consume = 6'd4;
       S_TABLE_COUNT:      consume = {1'b0, count_consume};
@@ -572,11 +572,12 @@ module hdr_stage
           end
         end
 
+        // the flags are reported only once every field up to the size has been read
         S_HEADER_FAIL: begin
           desc                  <= descriptor(D_FRAME_START);
-          desc.has_checksum     <= has_checksum;
-          desc.has_content_size <= has_content_size;
-          desc.content_size     <= content_size;
+          desc.has_checksum     <= has_checksum && fail == ST_CONTENT_SIZE;
+          desc.has_content_size <= has_content_size && fail == ST_CONTENT_SIZE;
+          desc.content_size     <= '0;
           desc_valid            <= 1'b1;
           after_push            <= S_FRAME_END;
           state             <= S_PUSH;
@@ -839,7 +840,7 @@ module hdr_stage
             end else if ({1'b0, here} + {13'd0, sequences_header_bytes} + 15'd1 > block_end ||
                 (sequences_header_bytes == 2'd1 && window[9:8] != '0) ||
                 (sequences_header_bytes == 2'd2 && window[17:16] != '0) ||
-                (sequences_header_bytes == 2'd3 && window[25:24] != '0)) begin
+                (sequences_header_bytes == 2'd3 && (window[25:24] != '0 || window[23:8] > 16'h80FF))) begin
               fail  <= ST_FORMAT;
               state <= S_BLOCK_FAIL;
             end else begin
