@@ -1,0 +1,406 @@
+module huf_decoder
+  import zstd_pkg::*;
+  import huf_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+
+  input  block_desc_t      desc,
+  input  logic             desc_valid,
+  output logic             desc_ready,
+
+  output logic [3:0]       fb_req,
+  output fb_addr_t [3:0]   fb_addr,
+  input  logic [3:0]       fb_gnt,
+  input  logic [3:0]       fb_rvalid,
+  input  logic [31:0]      fb_rdata,
+
+  input  logic             huf_sym_we,
+  input  logic [7:0]       huf_sym_addr,
+  input  logic [7:0]       huf_sym_data,
+  input  logic [3:0]       huf_max_bits,
+  input  logic [10:0]      huf_start [1:MAX_CODE_BITS],
+  input  logic [8:0]       huf_rank [1:MAX_CODE_BITS],
+  input  logic             huf_commit,
+  output logic             huf_free,
+
+  output logic [4:0]       lit_avail,
+  output logic [127:0]     lit_data,
+  input  logic [4:0]       lit_take,
+  output logic             lit_block_done,
+  output logic             lit_error
+);
+
+  // ports stay closed until the first cycle after reset
+  logic started;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) started <= 1'b0;
+    else     started <= 1'b1;
+  end
+
+  // descriptor intake
+  /* verilator lint_off UNUSEDSIGNAL */
+  block_desc_t held;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        held_valid;
+  logic        split_ready;
+  logic        dispatch;
+  logic        consume;
+  page_t [FRAME_PAGES-1:0] pages;
+
+  assign desc_ready = started && !held_valid;
+
+  always_ff @(posedge clk) begin
+    if (desc_valid && desc_ready) held <= desc;
+    if (held_valid && held.kind == D_FRAME_START) pages <= held.pages;
+  end
+
+  // table sets
+  logic       active_set;
+  logic       pending;
+  logic [1:0] in_use;
+  logic       table_write;
+  logic [8:0] table_addr;
+  logic [7:0] table_data;
+  logic       commit_pulse;
+  logic       commit_target;
+
+  logic [10:0] stored_start [2][1:MAX_CODE_BITS];
+  logic [8:0]  stored_rank [2][1:MAX_CODE_BITS];
+  logic [3:0]  stored_max_bits [2];
+
+  assign huf_free = started && !pending && !in_use[!active_set];
+
+  always_ff @(posedge clk) begin
+    table_addr <= {!active_set, huf_sym_addr};
+    table_data <= huf_sym_data;
+    if (huf_commit && started) begin
+      stored_start[!active_set]    <= huf_start;
+      stored_rank[!active_set]     <= huf_rank;
+      stored_max_bits[!active_set] <= huf_max_bits;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      active_set    <= 1'b0;
+      pending       <= 1'b0;
+      table_write   <= 1'b0;
+      commit_pulse  <= 1'b0;
+      commit_target <= 1'b0;
+    end else begin
+      table_write   <= huf_sym_we && started;
+      commit_pulse  <= huf_commit && started;
+      commit_target <= !active_set;
+      if (huf_commit && started) pending <= 1'b1;
+      if (consume && held.kind == D_BLOCK && held.huf_new && pending) begin
+        active_set <= !active_set;
+        pending    <= 1'b0;
+      end
+    end
+  end
+
+  // parameter loader
+  logic [3:0]    load_request;
+  logic [3:0]    load_set;
+  logic          loader_busy;
+  logic          loader_set;
+  logic [3:0]    loader_targets;
+  logic [3:0]    loader_length;
+  logic          beat_valid;
+  logic          beat_last;
+  logic          beat_set;
+  logic [3:0]    beat_targets;
+  logic [3:0]    beat_length;
+  length_param_t beat_param;
+
+  logic [1:0]    first_requester;
+  logic [3:0]    matching_requests;
+
+  always_comb begin
+    first_requester = '0;
+    for (int index = 3; index >= 0; index--) begin
+      if (load_request[index]) first_requester = 2'(index);
+    end
+    for (int index = 0; index < 4; index++) begin
+      matching_requests[index] = load_request[index] && load_set[index] == load_set[first_requester];
+    end
+  end
+
+  logic [3:0]  weight_max;
+  logic [4:0]  weight;
+  logic        weight_in_range;
+  logic [10:0] weight_start;
+  logic [11:0] top_limit;
+
+  // weights above the highest one in use start at 2^max_bits, which wraps to zero at 11 bits
+  logic        weight_used;
+  logic [10:0] aligned_start;
+  logic [7:0]  start_in_units;
+
+  // ranks are taken modulo 256 to match the symbol table
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]  weight_rank;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign weight_max      = stored_max_bits[loader_set];
+  assign weight          = {1'b0, weight_max} + 5'd1 - {1'b0, loader_length};
+  assign weight_in_range = weight >= 5'd1 && weight <= 5'd11 && {1'b0, loader_length} <= {1'b0, weight_max};
+  assign top_limit       = 12'd1 << weight_max;
+  assign weight_used        = {1'b0, weight_start} < top_limit && (weight_start != 0 || weight == 5'd1);
+  assign aligned_start   = weight_start << (4'd11 - weight_max);
+  assign start_in_units  = 8'(weight_start >> (weight - 5'd1));
+
+  always_comb begin
+    weight_start = '0;
+    weight_rank  = '0;
+    for (int index = 1; index <= MAX_CODE_BITS; index++) begin
+      if (weight == 5'(index)) begin
+        weight_start = stored_start[loader_set][index];
+        weight_rank  = stored_rank[loader_set][index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_length        <= loader_length;
+    beat_set           <= loader_set;
+    beat_targets       <= loader_targets;
+    beat_last          <= loader_length == 4'd11;
+    beat_param.enable  <= weight_in_range && weight_used;
+    beat_param.start   <= aligned_start;
+    beat_param.offset  <= weight_rank[7:0] - start_in_units;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      loader_busy    <= 1'b0;
+      loader_set     <= 1'b0;
+      loader_targets <= '0;
+      loader_length  <= 4'd1;
+      beat_valid     <= 1'b0;
+    end else begin
+      beat_valid <= loader_busy;
+      if (loader_busy) begin
+        loader_length <= loader_length + 4'd1;
+        if (loader_length == 4'd11) loader_busy <= 1'b0;
+      end else if (!beat_valid && load_request != 0) begin
+        loader_busy    <= 1'b1;
+        loader_set     <= load_set[first_requester];
+        loader_targets <= matching_requests;
+        loader_length  <= 4'd1;
+      end
+    end
+  end
+
+  // block split
+  logic [14:0] quarter;
+  logic [3:0][14:0] counts;
+  logic        split_error;
+  logic [3:0]  streams_ready;
+  logic        record_full;
+  logic [3:0]  undone;
+  huf_job_t [3:0] jobs;
+
+  logic [14:0] share, rest_one, rest_two, rest_three;
+  logic [14:0] first_count, second_count, third_count;
+
+  assign share = 15'((16'(held.lit_count) + 16'd3) >> 2);
+
+  always_comb begin
+    first_count  = share < held.lit_count ? share : held.lit_count;
+    rest_one     = held.lit_count - first_count;
+    second_count = share < rest_one ? share : rest_one;
+    rest_two     = rest_one - second_count;
+    third_count  = share < rest_two ? share : rest_two;
+    rest_three   = rest_two - third_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_valid && !split_ready) begin
+      quarter     <= first_count;
+      split_error <= 17'(share) * 17'd3 > 17'(held.lit_count);
+      if (held.lit_mode inside {LIT_HUF, LIT_TREELESS} && !held.four_streams) begin
+        counts <= {15'd0, 15'd0, 15'd0, held.lit_count};
+      end else begin
+        counts <= {rest_three, third_count, second_count, first_count};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      jobs[index].count      = counts[index];
+      jobs[index].pages      = pages;
+      jobs[index].table_set  = held.huf_new && pending ? !active_set : active_set;
+      jobs[index].fill_byte  = held.rle_byte;
+      jobs[index].error      = 1'b0;
+      jobs[index].first_byte = held.stream_start[index];
+      jobs[index].end_byte   = held.stream_end[index];
+      case (held.lit_mode)
+        LIT_RAW: begin
+          jobs[index].mode       = JOB_RAW;
+          jobs[index].first_byte = held.stream_start[0] + 14'(quarter * 15'(index));
+        end
+        LIT_RLE: jobs[index].mode = JOB_FILL;
+        default: begin
+          jobs[index].mode = held.four_streams || index == 0 ? JOB_HUFFMAN : JOB_FILL;
+          if (index == 0) jobs[index].error = held.four_streams && split_error;
+        end
+      endcase
+    end
+  end
+
+  assign consume  = held_valid && (held.kind != D_BLOCK || held.error != ST_GOOD || dispatch);
+  assign dispatch = held_valid && split_ready && held.kind == D_BLOCK && held.error == ST_GOOD &&
+                    streams_ready == 4'hF && !record_full && undone != 4'(BLOCKS_AHEAD);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      held_valid  <= 1'b0;
+      split_ready <= 1'b0;
+    end else begin
+      if (desc_valid && desc_ready) held_valid <= 1'b1;
+      else if (consume)             held_valid <= 1'b0;
+      split_ready <= held_valid && !consume;
+    end
+  end
+
+  // streams
+  logic [3:0][1:0]  stream_sets;
+  logic [3:0][8:0]  symbol_addr_first, symbol_addr_second;
+  logic [3:0][7:0]  symbol_first, symbol_second;
+  logic [3:0]       row_write;
+  logic [3:0][63:0] row_data;
+  logic [3:0][9:0]  rows_free;
+  logic [3:0]       job_done, job_error;
+  logic [3:0]       head_valid, head_pop;
+  logic [3:0][63:0] head_row;
+
+  always_comb begin
+    in_use = '0;
+    for (int index = 0; index < 4; index++) in_use |= stream_sets[index];
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : lane
+
+    huf_stream stream (
+      .clk,
+      .rst,
+      .job                (jobs[index]),
+      .job_valid          (dispatch),
+      .job_ready          (streams_ready[index]),
+      .sets_in_use        (stream_sets[index]),
+      .load_request       (load_request[index]),
+      .load_set           (load_set[index]),
+      .load_select        (beat_targets[index]),
+      .load_beat          (beat_valid),
+      .load_last          (beat_last),
+      .load_table_set     (beat_set),
+      .load_length        (beat_length),
+      .load_param         (beat_param),
+      .table_commit       (commit_pulse),
+      .commit_set         (commit_target),
+      .symbol_addr_first  (symbol_addr_first[index]),
+      .symbol_addr_second (symbol_addr_second[index]),
+      .symbol_first       (symbol_first[index]),
+      .symbol_second      (symbol_second[index]),
+      .second_port_busy   (table_write),
+      .fb_req             (fb_req[index]),
+      .fb_addr            (fb_addr[index]),
+      .fb_gnt             (fb_gnt[index]),
+      .fb_rvalid          (fb_rvalid[index]),
+      .fb_rdata,
+      .row_write          (row_write[index]),
+      .row_data           (row_data[index]),
+      .rows_free          (rows_free[index]),
+      .job_done           (job_done[index]),
+      .job_error          (job_error[index])
+    );
+
+    huf_symbol_ram symbols (
+      .clk,
+      .read_addr         (symbol_addr_first[index]),
+      .read_data         (symbol_first[index]),
+      .shared_write      (table_write),
+      .shared_addr       (table_write ? table_addr : symbol_addr_second[index]),
+      .shared_write_data (table_data),
+      .shared_read_data  (symbol_second[index])
+    );
+
+    huf_row_fifo literals (
+      .clk,
+      .rst,
+      .write      (row_write[index]),
+      .write_row  (row_data[index]),
+      .rows_free  (rows_free[index]),
+      .head_valid (head_valid[index]),
+      .head_row   (head_row[index]),
+      .pop        (head_pop[index])
+    );
+
+  end
+
+  // block completion in order
+  logic [BLOCKS_AHEAD-1:0] done_errors [4];
+  logic [2:0]              done_write [4];
+  logic [2:0]              done_read;
+  logic [3:0]              done_pending;
+  logic                    block_complete;
+  logic                    block_error;
+
+  always_comb begin
+    block_complete = done_pending == 4'hF;
+    block_error    = 1'b0;
+    for (int index = 0; index < 4; index++) block_error |= done_errors[index][done_read];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      if (job_done[index]) done_errors[index][done_write[index]] <= job_error[index];
+    end
+  end
+
+  logic [3:0] done_count [4];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      done_write     <= '{default: '0};
+      done_count     <= '{default: '0};
+      done_read      <= '0;
+      undone         <= '0;
+      lit_block_done <= 1'b0;
+      lit_error      <= 1'b0;
+    end else begin
+      for (int index = 0; index < 4; index++) begin
+        if (job_done[index]) done_write[index] <= done_write[index] + 1'b1;
+        done_count[index] <= done_count[index] + {3'd0, job_done[index]} - {3'd0, block_complete};
+      end
+      if (block_complete) done_read <= done_read + 1'b1;
+      undone         <= undone + {3'd0, dispatch} - {3'd0, block_complete};
+      lit_block_done <= block_complete;
+      lit_error      <= block_complete && block_error;
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) done_pending[index] = done_count[index] != 0;
+  end
+
+  // literal stream out
+  huf_reader reader (
+    .clk,
+    .rst,
+    .record_push   (dispatch),
+    .record_counts (counts),
+    .record_full,
+    .head_valid,
+    .head_row,
+    .head_pop,
+    .lit_avail,
+    .lit_data,
+    .lit_take
+  );
+
+endmodule

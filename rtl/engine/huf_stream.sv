@@ -1,0 +1,541 @@
+module huf_stream
+  import zstd_pkg::*;
+  import huf_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+
+  input  huf_job_t      job,
+  input  logic          job_valid,
+  output logic          job_ready,
+  output logic [1:0]    sets_in_use,
+
+  output logic          load_request,
+  output logic          load_set,
+  input  logic          load_select,
+  input  logic          load_beat,
+  input  logic          load_last,
+  input  logic          load_table_set,
+  input  logic [3:0]    load_length,
+  input  length_param_t load_param,
+  input  logic          table_commit,
+  input  logic          commit_set,
+
+  output logic [8:0]    symbol_addr_first,
+  output logic [8:0]    symbol_addr_second,
+  input  logic [7:0]    symbol_first,
+  input  logic [7:0]    symbol_second,
+  input  logic          second_port_busy,
+
+  output logic          fb_req,
+  output fb_addr_t      fb_addr,
+  input  logic          fb_gnt,
+  input  logic          fb_rvalid,
+  input  logic [31:0]   fb_rdata,
+
+  output logic          row_write,
+  output logic [63:0]   row_data,
+  input  logic [9:0]    rows_free,
+
+  output logic          job_done,
+  output logic          job_error
+);
+
+  typedef enum logic [1:0] {IDLE, RUN, FINISH} state_t;
+
+  // job queue
+  huf_job_t queued [2];
+  logic     head_valid, spare_valid;
+  logic     push_job, take_job;
+  state_t   state;
+  /* verilator lint_off UNUSEDSIGNAL */
+  huf_job_t current;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign job_ready = !spare_valid;
+  assign push_job  = job_valid && !spare_valid;
+  assign take_job  = state == IDLE && head_valid;
+
+  always_ff @(posedge clk) begin
+    if (take_job) begin
+      if (spare_valid)   queued[0] <= queued[1];
+      else if (push_job) queued[0] <= job;
+    end else if (push_job) begin
+      if (head_valid) queued[1] <= job;
+      else            queued[0] <= job;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (take_job) begin
+      head_valid  <= spare_valid || push_job;
+      spare_valid <= 1'b0;
+    end else if (push_job) begin
+      if (head_valid) spare_valid <= 1'b1;
+      else            head_valid  <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    sets_in_use = '0;
+    if (state != IDLE && current.mode == JOB_HUFFMAN) sets_in_use[current.table_set] = 1'b1;
+    if (head_valid && queued[0].mode == JOB_HUFFMAN) sets_in_use[queued[0].table_set] = 1'b1;
+    if (spare_valid && queued[1].mode == JOB_HUFFMAN) sets_in_use[queued[1].table_set] = 1'b1;
+  end
+
+  // table parameters
+  length_param_t params [1:MAX_CODE_BITS];
+  logic          loaded_valid;
+  logic          loaded_set;
+  logic          params_ready;
+
+  assign params_ready = current.mode != JOB_HUFFMAN || (loaded_valid && loaded_set == current.table_set);
+
+  always_ff @(posedge clk) begin
+    if (load_beat && load_select) params[load_length] <= load_param;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      loaded_valid <= 1'b0;
+      loaded_set   <= 1'b0;
+    end else begin
+      if (load_beat && load_select && load_last) begin
+        loaded_valid <= 1'b1;
+        loaded_set   <= load_table_set;
+      end else if (table_commit && commit_set == loaded_set) begin
+        loaded_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic [14:0] symbols_left;
+
+  assign load_request = state == RUN && symbols_left != 0 && !params_ready;
+  assign load_set     = current.table_set;
+
+  // fetch and prefetch
+  logic [11:0] word_index;
+  logic [12:0] words_left;
+  logic [2:0]  inflight;
+  logic [31:0] prefetch [4];
+  logic [1:0]  prefetch_read, prefetch_write;
+  logic [2:0]  prefetch_count;
+  logic        first_word;
+  logic [5:0]  first_skip;
+  logic        marker_error;
+  logic        exhausted;
+  logic        prefetch_pop;
+  logic        accept_word;
+
+  assign exhausted   = words_left == 0 && inflight == 0 && prefetch_count == 0;
+  assign fb_req      = state == RUN && words_left != 0 && (prefetch_count + inflight) < 3'd4;
+  assign accept_word = fb_rvalid && state == RUN;
+
+  always_comb begin
+    case (word_index[11:9])
+      3'd0: fb_addr = {current.pages[0], word_index[8:0]};
+      3'd1: fb_addr = {current.pages[1], word_index[8:0]};
+      3'd2: fb_addr = {current.pages[2], word_index[8:0]};
+      3'd3: fb_addr = {current.pages[3], word_index[8:0]};
+      3'd4: fb_addr = {current.pages[4], word_index[8:0]};
+      3'd5: fb_addr = {current.pages[5], word_index[8:0]};
+      default: fb_addr = {4'hF, word_index[8:0]};
+    endcase
+  end
+
+  // start marker in the last byte of a backward stream; a skip of 32 drops the whole first word
+  logic [1:0] last_byte_lane;
+  logic [7:0] last_byte;
+  logic [3:0] marker_zeros;
+
+  assign last_byte_lane = current.end_byte[1:0] - 2'd1;
+  assign last_byte      = fb_rdata[8*last_byte_lane +: 8];
+
+  always_comb begin
+    marker_zeros = 4'd8;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (last_byte[bit_index]) marker_zeros = 4'(7 - bit_index);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_word) begin
+      prefetch[prefetch_write] <= current.mode == JOB_RAW ? {<<8{fb_rdata}} : fb_rdata;
+    end
+    if (accept_word && first_word && current.mode == JOB_HUFFMAN) begin
+      first_skip <= 6'({~last_byte_lane, 3'b000}) + 6'(marker_zeros) + 6'd1;
+    end
+    if (prefetch_pop && !a_valid) first_skip <= '0;
+    if (take_job) first_skip <= {1'b0, queued[0].first_byte[1:0], 3'b000};
+  end
+
+  // bit window
+  logic [31:0] word_a, word_b;
+  logic        a_valid, b_valid;
+  logic [4:0]  bit_offset;
+  logic [21:0] window;
+  logic        fire;
+  logic        one_left;
+
+  assign window = 22'(({word_a, word_b} << bit_offset) >> 42);
+
+  logic [MAX_CODE_BITS:0] above_first, above_second;
+  logic [MAX_CODE_BITS:1] length_first, length_second;
+  logic [10:0]            value_first, value_second;
+  logic [3:0]             bits_first, bits_second;
+  logic [5:0]             bit_sum;
+  logic                   advance;
+
+  assign value_first = window[21:11];
+
+  always_comb begin
+    above_first[0] = 1'b0;
+    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+      above_first[length] = params[length].enable && value_first >= params[length].start;
+    end
+    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+      case (current.mode)
+        JOB_HUFFMAN: length_first[length] = above_first[length] && !above_first[length-1];
+        JOB_RAW:     length_first[length] = length == 8;
+        default:     length_first[length] = 1'b0;
+      endcase
+    end
+
+    value_second = '0;
+    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+      if (length_first[length]) value_second |= window[21-length -: 11];
+    end
+
+    above_second[0] = 1'b0;
+    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+      above_second[length] = params[length].enable && value_second >= params[length].start;
+    end
+    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+      case (current.mode)
+        JOB_HUFFMAN: length_second[length] = above_second[length] && !above_second[length-1] && !one_left;
+        JOB_RAW:     length_second[length] = length == 8 && !one_left;
+        default:     length_second[length] = 1'b0;
+      endcase
+    end
+
+    bits_first  = '0;
+    bits_second = '0;
+    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+      if (length_first[length])  bits_first  |= 4'(length);
+      if (length_second[length]) bits_second |= 4'(length);
+    end
+  end
+
+  assign bit_sum = {1'b0, bit_offset} + {2'b00, bits_first} + {2'b00, bits_second};
+  assign advance = fire && bit_sum[5];
+
+  // decoded stage
+  logic [1:0]  decoded_count;
+  logic [10:0] decoded_first, decoded_second;
+  logic [3:0]  decoded_bits_first, decoded_bits_second;
+
+  // rank stage
+  logic [1:0]  ranked_count;
+  logic [7:0]  ranked_first, ranked_second;
+
+  // rank queue
+  logic [7:0]  rank_queue [8];
+  logic [2:0]  queue_read, queue_write;
+  logic [3:0]  queue_count;
+  logic [1:0]  queue_pop;
+
+  // lookup stage
+  logic [1:0]  lookup_count;
+  logic [7:0]  lookup_first, lookup_second;
+
+  // row assembly
+  logic [63:0] row;
+  logic [2:0]  row_fill;
+  logic [14:0] bytes_left;
+
+  logic bits_ready;
+  assign bits_ready = current.mode == JOB_FILL ||
+                      ((a_valid || exhausted) && (b_valid || bit_offset < 5'd10 || exhausted));
+
+  assign fire = state == RUN && symbols_left != 0 && params_ready && bits_ready &&
+                {2'b00, queue_count} + {4'd0, decoded_count} + {4'd0, ranked_count} <= 6'd6;
+
+  assign prefetch_pop = state == RUN && prefetch_count != 0 &&
+                        ((!a_valid && state == RUN) || advance || (a_valid && !b_valid && !advance));
+
+  always_ff @(posedge clk) begin
+    if (take_job) begin
+      word_a <= '0;
+      word_b <= '0;
+    end else if (advance) begin
+      word_a <= word_b;
+      word_b <= prefetch_count != 0 ? prefetch[prefetch_read] : '0;
+    end else if (prefetch_pop && !a_valid) begin
+      word_a <= prefetch[prefetch_read];
+    end else if (prefetch_pop) begin
+      word_b <= prefetch[prefetch_read];
+    end
+  end
+
+  // bits left in the stream, checked once the last symbol is out
+  logic signed [19:0] bits_left;
+  logic               empty_stream;
+  logic [11:0]        top_word, bottom_word;
+  fbyte_t             last_byte_offset;
+
+  assign last_byte_offset = queued[0].mode == JOB_RAW ? queued[0].first_byte + queued[0].count[13:0] - 14'd1
+                                                      : queued[0].end_byte - 14'd1;
+  assign top_word         = 12'(last_byte_offset >> 2);
+  assign bottom_word   = queued[0].first_byte[13:2];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state          <= IDLE;
+      current        <= '0;
+      word_index     <= '0;
+      words_left     <= '0;
+      inflight       <= '0;
+      prefetch_read  <= '0;
+      prefetch_write <= '0;
+      prefetch_count <= '0;
+      first_word     <= 1'b0;
+      marker_error   <= 1'b0;
+      a_valid        <= 1'b0;
+      b_valid        <= 1'b0;
+      bit_offset     <= '0;
+      symbols_left   <= '0;
+      one_left       <= 1'b0;
+      bits_left      <= '0;
+      empty_stream   <= 1'b0;
+      job_done       <= 1'b0;
+      job_error      <= 1'b0;
+    end else begin
+      job_done <= 1'b0;
+
+      case (state)
+        IDLE: if (take_job) state <= RUN;
+
+        RUN: if (symbols_left == 0 && (current.mode != JOB_HUFFMAN || a_valid || exhausted)) begin
+          state <= FINISH;
+        end
+
+        default: if (decoded_count == 0 && ranked_count == 0 && queue_count == 0 &&
+                     lookup_count == 0 && bytes_left == 0 && !tail_pending && inflight == 0) begin
+          state     <= IDLE;
+          job_done  <= 1'b1;
+          job_error <= current.mode == JOB_HUFFMAN &&
+                       (current.error || empty_stream || marker_error || bits_left != 0);
+          words_left <= '0;
+        end
+      endcase
+
+      // fetch
+      if (fb_req && fb_gnt) begin
+        word_index <= current.mode == JOB_RAW ? word_index + 1'b1 : word_index - 1'b1;
+        words_left <= words_left - 1'b1;
+      end
+      inflight <= inflight + {2'b00, fb_req && fb_gnt} - {2'b00, fb_rvalid && inflight != 0};
+
+      if (accept_word) begin
+        prefetch_write <= prefetch_write + 1'b1;
+        first_word     <= 1'b0;
+        if (first_word && current.mode == JOB_HUFFMAN && marker_zeros == 4'd8) marker_error <= 1'b1;
+      end
+      if (prefetch_pop) prefetch_read <= prefetch_read + 1'b1;
+      prefetch_count <= prefetch_count + {2'b00, accept_word} - {2'b00, prefetch_pop};
+
+      // window
+      if (advance) begin
+        b_valid <= prefetch_count != 0;
+      end else if (prefetch_pop && !a_valid) begin
+        a_valid <= !first_skip[5];
+      end else if (prefetch_pop) begin
+        b_valid <= 1'b1;
+      end
+
+      if (fire) begin
+        bit_offset   <= bit_sum[4:0];
+        symbols_left <= symbols_left - (one_left ? 15'd1 : 15'd2);
+        one_left     <= !one_left && symbols_left == 15'd3;
+      end else if (prefetch_pop && !a_valid) begin
+        bit_offset <= first_skip[4:0];
+      end
+
+      if (current.mode == JOB_HUFFMAN) begin
+        bits_left <= bits_left
+                     - 20'(decoded_count != 0 ? decoded_bits_first : 4'd0)
+                     - 20'(decoded_count == 2 ? decoded_bits_second : 4'd0)
+                     - 20'(prefetch_pop && !a_valid && !advance ? first_skip : 6'd0);
+      end
+
+      // a new job overrides the updates above
+      if (take_job) begin
+        current        <= queued[0];
+        symbols_left   <= queued[0].count;
+        one_left       <= queued[0].count == 15'd1;
+        first_word     <= 1'b1;
+        marker_error   <= 1'b0;
+        a_valid        <= 1'b0;
+        b_valid        <= 1'b0;
+        bit_offset     <= '0;
+        prefetch_read  <= '0;
+        prefetch_write <= '0;
+        prefetch_count <= '0;
+        empty_stream   <= 1'b0;
+        bits_left      <= '0;
+        words_left     <= '0;
+        case (queued[0].mode)
+          JOB_HUFFMAN: begin
+            word_index <= top_word;
+            if (queued[0].end_byte > queued[0].first_byte) begin
+              words_left <= 13'(top_word - bottom_word) + 13'd1;
+              bits_left  <= 20'(({8'd0, top_word - bottom_word} + 20'd1) << 5) -
+                            20'({queued[0].first_byte[1:0], 3'b000});
+            end else begin
+              empty_stream <= 1'b1;
+            end
+          end
+          JOB_RAW: begin
+            word_index <= bottom_word;
+            if (queued[0].count != 0) words_left <= 13'(top_word - bottom_word) + 13'd1;
+          end
+          default: word_index <= '0;
+        endcase
+      end
+    end
+  end
+
+  // decoded and ranked stages
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      decoded_count <= '0;
+      ranked_count  <= '0;
+    end else begin
+      decoded_count <= fire ? (one_left ? 2'd1 : 2'd2) : 2'd0;
+      ranked_count  <= decoded_count;
+    end
+  end
+
+  logic [7:0]  offset_first, offset_second;
+  logic [7:0]  code_first, code_second;
+
+  always_comb begin
+    offset_first  = '0;
+    offset_second = '0;
+    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+      if (decoded_bits_first == 4'(length))  offset_first  = params[length].offset;
+      if (decoded_bits_second == 4'(length)) offset_second = params[length].offset;
+    end
+    code_first  = 8'(decoded_first >> (4'd11 - decoded_bits_first));
+    code_second = 8'(decoded_second >> (4'd11 - decoded_bits_second));
+  end
+
+  always_ff @(posedge clk) begin
+    decoded_first       <= value_first;
+    decoded_second      <= value_second;
+    decoded_bits_first  <= bits_first;
+    decoded_bits_second <= bits_second;
+
+    case (current.mode)
+      JOB_HUFFMAN: begin
+        ranked_first  <= offset_first + code_first;
+        ranked_second <= offset_second + code_second;
+      end
+      JOB_RAW: begin
+        ranked_first  <= decoded_first[10:3];
+        ranked_second <= decoded_second[10:3];
+      end
+      default: begin
+        ranked_first  <= current.fill_byte;
+        ranked_second <= current.fill_byte;
+      end
+    endcase
+  end
+
+  // rank queue and symbol lookup
+  logic [7:0] queue_head_first, queue_head_second;
+
+  assign queue_head_first  = rank_queue[queue_read];
+  assign queue_head_second = rank_queue[queue_read + 3'd1];
+
+  always_comb begin
+    queue_pop = '0;
+    if (rows_free >= 10'd4 && queue_count != 0) begin
+      if (queue_count == 1 || (second_port_busy && current.mode == JOB_HUFFMAN)) queue_pop = 2'd1;
+      else                                                                       queue_pop = 2'd2;
+    end
+  end
+
+  assign symbol_addr_first  = {current.table_set, queue_head_first};
+  assign symbol_addr_second = {current.table_set, queue_head_second};
+
+  always_ff @(posedge clk) begin
+    if (ranked_count != 0) rank_queue[queue_write] <= ranked_first;
+    if (ranked_count == 2) rank_queue[queue_write + 3'd1] <= ranked_second;
+    lookup_first  <= queue_head_first;
+    lookup_second <= queue_head_second;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      queue_read   <= '0;
+      queue_write  <= '0;
+      queue_count  <= '0;
+      lookup_count <= '0;
+    end else begin
+      queue_write  <= queue_write + 3'(ranked_count);
+      queue_read   <= queue_read + 3'(queue_pop);
+      queue_count  <= queue_count + 4'(ranked_count) - 4'(queue_pop);
+      lookup_count <= queue_pop;
+    end
+  end
+
+  // row assembly
+  logic [7:0]  byte_first, byte_second;
+  logic [71:0] row_next;
+  logic [3:0]  fill_next;
+  logic        row_complete;
+
+  // a job that ends on an overflow byte writes it as a row of its own next cycle
+  logic        tail_pending;
+
+  assign byte_first  = current.mode == JOB_HUFFMAN ? symbol_first  : lookup_first;
+  assign byte_second = current.mode == JOB_HUFFMAN ? symbol_second : lookup_second;
+
+  always_comb begin
+    row_next = {8'd0, row};
+    if (lookup_count != 0) row_next[8*row_fill +: 8] = byte_first;
+    if (lookup_count == 2) row_next[8*row_fill + 8 +: 8] = byte_second;
+    fill_next    = {1'b0, row_fill} + {2'b00, lookup_count};
+    row_complete = lookup_count != 0 && (fill_next[3] || bytes_left == 15'(lookup_count));
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_count != 0) row <= row_complete ? {56'd0, row_next[71:64]} : row_next[63:0];
+    row_data <= row_next[63:0];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      row_fill     <= '0;
+      bytes_left   <= '0;
+      row_write    <= 1'b0;
+      tail_pending <= 1'b0;
+    end else begin
+      row_write    <= row_complete || tail_pending;
+      tail_pending <= lookup_count != 0 && fill_next > 4'd8 && bytes_left == 15'(lookup_count);
+      if (take_job) begin
+        bytes_left <= queued[0].count;
+        row_fill   <= '0;
+      end else if (lookup_count != 0) begin
+        bytes_left <= bytes_left - 15'(lookup_count);
+        row_fill   <= bytes_left == 15'(lookup_count) ? 3'd0 : fill_next[2:0];
+      end
+    end
+  end
+
+endmodule
