@@ -235,7 +235,7 @@ module engine_control #(
 
   assign watching = (state == S_RUN || state == S_REISSUE) && !record_empty && out_room;
   assign progress = job_taken || block_desc_taken || content_taken;
-  assign expired  = watch_count == WATCH_BITS'(WATCHDOG_CYCLES);
+  assign expired  = watch_count == WATCH_BITS'(WATCHDOG_CYCLES) && !block_desc_taken && !content_taken;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                      watch_count <= '0;

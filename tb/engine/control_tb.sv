@@ -70,7 +70,7 @@ module control_tb;
                                              status_t status = ST_GOOD);
     frame_desc_t frame;
     frame.tag    = tag_t'(tag);
-    frame.length = 14'(count * 2048 - 100);
+    frame.length = count == 0 ? '0 : 14'(count * 2048 - 100);
     frame.status = status;
     frame.epoch  = epoch_t'(epoch);
     for (int i = 0; i < FRAME_PAGES; i++) frame.pages[i] = i < count ? page_t'(first_page + i) : 4'd15;
@@ -187,6 +187,20 @@ module control_tb;
     end_frame(4, ST_LINK_CRC);
     wait_cycles(4);
     if (busy) fail("busy after the link-status frame");
+
+    // the record holds sixteen frames, the FIFO keeps the rest
+    issued.delete();
+    for (int tag = 20; tag < 40; tag++) push(make_frame(tag, 0, 0, 0, ST_NO_ROOM));
+    wait_cycles(40);
+    if (issued.size() != 16) fail($sformatf("%0d jobs with the record full, expected 16", issued.size()));
+    for (int tag = 20; tag < 40; tag++) end_frame(tag_t'(tag), ST_NO_ROOM);
+    wait_cycles(10);
+    if (issued.size() != 20) fail($sformatf("%0d jobs after the record drained, expected 20", issued.size()));
+    for (int i = 0; i < issued.size(); i++) begin
+      if (issued[i].tag != tag_t'(20 + i)) fail($sformatf("job %0d has tag %0d", i, issued[i].tag));
+    end
+    if (busy) fail("busy after the full-record case");
+    $display("case record-full: %0d jobs", issued.size());
 
     // epoch step with two frames in progress and two queued
     issued.delete();
