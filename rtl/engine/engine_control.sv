@@ -86,28 +86,28 @@ module engine_control #(
   assign issue_frame  = record[issue[RECORD_LOG-1:0]];
 
   // control
-  typedef enum logic [2:0] {S_RUN, S_RESET, S_DROP, S_DRAIN, S_REISSUE} state_t;
-
-  state_t state;
-  logic   for_epoch;
   localparam int RESET_BITS = $clog2(RESET_CYCLES + 1);
   localparam logic [RESET_BITS-1:0] RESET_LAST = RESET_BITS'(RESET_CYCLES - 1);
 
+  typedef enum logic [2:0] {S_RUN, S_RESET, S_DROP, S_DRAIN, S_REISSUE} state_t;
+
+  state_t                state;
+  logic                  for_epoch;
   logic [RESET_BITS-1:0] reset_count;
-  logic   epoch_moved, expired, restart;
-  logic   job_taken, head_done, head_drop, queue_drop;
-  logic   mark_failed;
+  logic                  epoch_moved, expired, restart;
+  logic                  job_taken, head_done, head_drop, queue_drop;
+  logic                  mark_failed;
 
   assign epoch_moved = epoch_now != engine_epoch;
   assign restart     = (state == S_RUN || state == S_REISSUE) && (epoch_moved || expired);
   assign mark_failed = state == S_RESET && reset_count == '0 && !for_epoch && !record_empty;
 
   always_comb begin
-    job       = queued;
-    job_valid = 1'b0;
-    queue_pop = 1'b0;
+    job        = queued;
+    job_valid  = 1'b0;
+    queue_pop  = 1'b0;
     queue_drop = 1'b0;
-    head_drop = 1'b0;
+    head_drop  = 1'b0;
 
     case (state)
       S_RUN: if (!restart && !queue_empty) begin

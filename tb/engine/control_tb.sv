@@ -146,14 +146,31 @@ module control_tb;
 
   initial begin
     repeat (4) @(negedge rx_clk);
-    rx_rst = 1'b0;
+    if (!desc_wr_full) fail("descriptor port open during the pin reset");
+    // a descriptor in the first rx cycle after the reset, while core is still held
+    a = make_frame(0, 0, 1, 0);
+    rx_rst       = 1'b0;
+    desc_wr_en   = 1'b1;
+    desc_wr_data = a;
+    owned        = mask_of(a.pages);
+    @(negedge rx_clk);
+    desc_wr_en = 1'b0;
     repeat (3) @(negedge core_clk);
     core_rst = 1'b0;
     wait_cycles(5);
     if (pipe_rst) fail("pipeline reset held after the pin reset");
+    job_ready = 1'b1;
+    wait_cycles(10);
+    expect_job(0, a);
+    end_frame(0, ST_GOOD);
+    wait_cycles(4);
+    if (owned != '0) fail("first frame after the reset kept its page");
+    issued.delete();
+    returned = '0;
+    done_tag.delete();
+    done_status.delete();
 
     // frames in order
-    job_ready = 1'b1;
     a = make_frame(1, 0, 2, 0);
     b = make_frame(2, 2, 1, 0);
     c = make_frame(3, 3, 3, 0);
