@@ -1,18 +1,32 @@
 UNIT_VECTORS := $(BUILD)/tbunit/vectors
 VERILATOR_TB := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 4
 
-.PHONY: unit-vectors tb-unit-fse tb-unit-fse-rate
+.PHONY: unit-vectors tb-unit-fse
+UNIT_FRAMES = $(wildcard tests/cases/*.zst tests/cases/rate/*_4k.zst)
 
-unit-vectors:
+unit-vectors: $(UNIT_VECTORS)/stamp
+
+$(UNIT_VECTORS)/stamp: $(UNIT_FRAMES) $(wildcard model/zmodel/*.py) scripts/trace_frame.py
 	rm -rf $(UNIT_VECTORS)
-	test -n "$(wildcard tests/cases/*.zst)"
-	for frame in tests/cases/*.zst tests/cases/rate/*_4k.zst; do \
+	test -n "$(UNIT_FRAMES)"
+	for frame in $(UNIT_FRAMES); do \
 	  PYTHONPATH=model $(PYTHON) scripts/trace_frame.py $$frame $(UNIT_VECTORS)/$$(basename $$frame .zst) >/dev/null || exit 1; \
 	done
+	touch $@
 
 $(BUILD)/tbunit/fse/fse_tb: rtl/pkg/zstd_pkg.sv $(wildcard rtl/engine/fse_*.sv) tb/unit/fse/fse_tb.sv
 	$(VERILATOR_TB) --top-module fse_tb -Mdir $(BUILD)/tbunit/fse -o fse_tb $^ >$(BUILD)/tbunit/fse.build.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/tbunit/fse.build.log; exit 1; }
 
-tb-unit-fse: $(BUILD)/tbunit/fse/fse_tb unit-vectors
+tb-unit-fse: $(BUILD)/tbunit/fse/fse_tb $(UNIT_VECTORS)/stamp
 	scripts/run_unit_tb.sh tb-unit-fse $< $(UNIT_VECTORS)
+
+UNIT_COMMON := rtl/pkg/zstd_pkg.sv tb/unit/common/tb_vectors.sv tb/unit/common/tb_frame_buffer.sv
+
+$(BUILD)/tbunit/hdr/hdr_tb: $(UNIT_COMMON) $(wildcard rtl/engine/hdr_*.sv) tb/unit/hdr/hdr_tb.sv
+	$(VERILATOR_TB) --top-module hdr_tb -Mdir $(BUILD)/tbunit/hdr -o hdr_tb $^ >$(BUILD)/tbunit/hdr.build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/tbunit/hdr.build.log; exit 1; }
+
+.PHONY: tb-unit-hdr
+tb-unit-hdr: $(BUILD)/tbunit/hdr/hdr_tb $(UNIT_VECTORS)/stamp
+	scripts/run_unit_tb.sh tb-unit-hdr $< $(UNIT_VECTORS)

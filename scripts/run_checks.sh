@@ -22,7 +22,10 @@ run_one() {
 }
 export -f run_one
 
-grep -v '^\s*#' "$checks_file" | grep -v '^\s*$' \
+# preparation steps run first, one at a time, because the others share their output
+grep -P '^prepare' "$checks_file" | while IFS=$'\t' read -r name command; do run_one "$name" "$command"; done
+
+grep -v '^\s*#' "$checks_file" | grep -v '^\s*$' | grep -vP '^prepare' \
   | xargs -d '\n' -P "$jobs" -I{} bash -c 'line="$1"; run_one ${line%%	*} "${line#*	}"' _ {}
 
 passed=0; failed=0; misses=0
