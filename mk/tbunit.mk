@@ -1,12 +1,16 @@
 UNIT_VECTORS := $(BUILD)/tbunit/vectors
 VERILATOR_TB := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 4
 
-.PHONY: unit-vectors tb-unit-fse
-UNIT_FRAMES = $(wildcard tests/cases/*.zst tests/cases/rate/*_4k.zst)
+.PHONY: unit-vectors tb-unit-fse FORCE
+# the over-12 KB frame ends at the link and never reaches an engine
+UNIT_FRAMES = $(filter-out tests/cases/corrupt_frame_over_limit.zst,$(wildcard tests/cases/*.zst tests/cases/rate/*_4k.zst))
 
 unit-vectors: $(UNIT_VECTORS)/stamp
 
-$(UNIT_VECTORS)/stamp: $(UNIT_FRAMES) $(wildcard model/zmodel/*.py) scripts/trace_frame.py
+$(BUILD)/tbunit/vector-inputs.hash: FORCE
+	scripts/stamp.sh $@ $(UNIT_FRAMES) $(wildcard model/zmodel/*.py) scripts/trace_frame.py
+
+$(UNIT_VECTORS)/stamp: $(BUILD)/tbunit/vector-inputs.hash
 	rm -rf $(UNIT_VECTORS)
 	test -n "$(UNIT_FRAMES)"
 	for frame in $(UNIT_FRAMES); do \
@@ -30,3 +34,11 @@ $(BUILD)/tbunit/hdr/hdr_tb: $(UNIT_COMMON) $(wildcard rtl/engine/hdr_*.sv) tb/un
 .PHONY: tb-unit-hdr
 tb-unit-hdr: $(BUILD)/tbunit/hdr/hdr_tb $(UNIT_VECTORS)/stamp
 	scripts/run_unit_tb.sh tb-unit-hdr $< $(UNIT_VECTORS)
+
+$(BUILD)/tbunit/huf/huf_tb: $(UNIT_COMMON) rtl/engine/huf_pkg.sv $(filter-out rtl/engine/huf_pkg.sv,$(wildcard rtl/engine/huf_*.sv)) tb/unit/huf/huf_tb.sv
+	$(VERILATOR_TB) --top-module huf_tb -Mdir $(BUILD)/tbunit/huf -o huf_tb $^ >$(BUILD)/tbunit/huf.build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/tbunit/huf.build.log; exit 1; }
+
+.PHONY: tb-unit-huf
+tb-unit-huf: $(BUILD)/tbunit/huf/huf_tb $(UNIT_VECTORS)/stamp
+	scripts/run_unit_tb.sh tb-unit-huf $< $(UNIT_VECTORS)

@@ -47,6 +47,7 @@ module tb_frame_buffer
 
   // a frame's word w lies in page_list[w / 512]
   task automatic load(logic [31:0] words [$], page_t [FRAME_PAGES-1:0] page_list);
+    if (words.size() > FRAME_PAGES * PAGE_WORDS) $fatal(1, "frame of %0d words does not fit its pages", words.size());
     for (int page = 0; page < PAGES; page++)
       for (int word = 0; word < PAGE_WORDS; word++) pages[page][word] = $urandom;
     foreach (words[word]) pages[page_list[word / PAGE_WORDS]][word % PAGE_WORDS] = words[word];
