@@ -42,3 +42,14 @@ $(BUILD)/tbunit/huf/huf_tb: $(UNIT_COMMON) rtl/engine/huf_pkg.sv $(filter-out rt
 .PHONY: tb-unit-huf
 tb-unit-huf: $(BUILD)/tbunit/huf/huf_tb $(UNIT_VECTORS)/stamp
 	scripts/run_unit_tb.sh tb-unit-huf $< $(UNIT_VECTORS)
+
+EXEC_RTL = rtl/common/sync_bits.sv rtl/engine/exec_pkg.sv $(filter-out rtl/engine/exec_pkg.sv,$(wildcard rtl/engine/exec_*.sv)) \
+  $(wildcard rtl/engine/xxh64*.sv) rtl/engine/segmenter.sv rtl/engine/out_fifo.sv
+
+$(BUILD)/tbunit/exec/exec_tb: rtl/pkg/zstd_pkg.sv tb/unit/common/tb_vectors.sv $(EXEC_RTL) tb/unit/exec/exec_tb.sv
+	$(VERILATOR_TB) --top-module exec_tb -Mdir $(BUILD)/tbunit/exec -o exec_tb $^ >$(BUILD)/tbunit/exec.build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/tbunit/exec.build.log; exit 1; }
+
+.PHONY: tb-unit-exec
+tb-unit-exec: $(BUILD)/tbunit/exec/exec_tb $(UNIT_VECTORS)/stamp
+	scripts/run_unit_tb.sh tb-unit-exec $< $(UNIT_VECTORS)
