@@ -21,7 +21,9 @@ module exec_intake
 
   output command_t [1:0]       head,
   output logic [1:0]           head_valid,
-  input  logic [1:0]           pop
+  input  logic [1:0]           pop,
+  output frame_info_t          frame_info,
+  output logic [31:0]          frame_checksum
 );
 
   localparam int DEPTH = 4;
@@ -33,24 +35,17 @@ module exec_intake
     logic [16:0]      offset;
   } resolved_t;
 
-  typedef struct packed {
-    tally_t position;
-    tally_t literals;
-    logic   format;
-    logic   over;
-  } checked_t;
-
   // repeat offsets, RFC 8878 section 3.1.1.5
-  function automatic resolved_t resolve(logic [2:0][16:0] repeats, logic [16:0] literal_length,
-                                        logic [16:0] value);
+  function automatic resolved_t resolve(logic [2:0][16:0] repeats, logic literals_zero,
+                                        logic [16:0] value, logic [16:0] new_offset);
     resolved_t  result;
     logic [1:0] index;
     result.repeats = repeats;
     result.offset  = '0;
-    index          = value[1:0] - 2'd1 + {1'b0, literal_length == 0};
+    index          = value[1:0] - 2'd1 + {1'b0, literals_zero};
     if (value > 17'd3) begin
-      result.offset  = value - 17'd3;
-      result.repeats = {repeats[1], repeats[0], result.offset};
+      result.offset  = new_offset;
+      result.repeats = {repeats[1], repeats[0], new_offset};
     end else if (value != 0) begin
       case (index)
         2'd0: result.offset = repeats[0];
@@ -71,31 +66,18 @@ module exec_intake
     return result;
   endfunction
 
-  function automatic tally_t saturate(logic [20:0] value);
-    return value[20] ? '1 : value[19:0];
-  endfunction
-
-  function automatic checked_t check(tally_t position, tally_t literals, logic [14:0] literal_count,
-                                     logic [16:0] literal_length, logic [16:0] match_length,
-                                     logic [16:0] offset);
-    checked_t result;
-    tally_t   match_start;
-    result.literals = saturate({1'b0, literals} + 21'(literal_length));
-    match_start     = saturate({1'b0, position} + 21'(literal_length));
-    result.position = saturate({1'b0, match_start} + 21'(match_length));
-    result.format   = result.literals > tally_t'(literal_count) || offset == 0 ||
-                      tally_t'(offset) > match_start;
-    result.over     = result.position > tally_t'(MAX_CONTENT);
-    return result;
+  function automatic tally_t add(tally_t base, logic [18:0] amount);
+    logic [20:0] sum;
+    sum = {1'b0, base} + 21'(amount);
+    return sum[20] ? '1 : sum[19:0];
   endfunction
 
   // command queue
-  command_t                 queue [DEPTH];
-  logic [1:0]               read_index, write_index;
-  logic [2:0]               count;
-  logic [2:0]               free;
-  command_t [1:0]           push_command;
-  logic [1:0]               push;
+  command_t        queue [DEPTH];
+  logic [1:0]      read_index, write_index;
+  logic [2:0]      count, free;
+  command_t [1:0]  push_command;
+  logic [1:0]      push;
 
   assign free          = 3'(DEPTH) - count;
   assign head[0]       = queue[read_index];
@@ -106,108 +88,159 @@ module exec_intake
   // block state
   logic             in_block;
   logic [14:0]      literal_count;
-  tally_t           position, literals;
+  tally_t           position, literals, block_end;
   logic             block_format, block_over, block_fail, frame_fail;
   logic [2:0][16:0] repeats;
   logic             end_pending;
   command_t         end_hold;
 
-  // two sequences a cycle, the second resolved after the first
-  logic      transfer;
-  logic      lane0, lane1;
-  resolved_t resolved0, resolved1;
-  checked_t  checked0, checked1;
-  logic      keep0, keep1;
-  logic      fail_after;
-  tally_t    position_after, literals_after, tail_position;
-  logic      format_after, over_after;
-  command_t  sequence0, sequence1, block_end;
+  // sequences are registered with their partial sums before they are checked
+  logic             staged, staged_done, staged_error;
+  logic [1:0]       staged_lanes;
+  logic [1:0][16:0] staged_ll, staged_ml, staged_value, staged_offset;
+  logic [18:0]      staged_total0, staged_start1, staged_total01, staged_literals01, staged_matched01;
+  logic             stage_advance, capture;
 
-  assign seq_ready = in_block && !end_pending && free >= 3'd2;
-  assign transfer  = seq_ready && (seq_valid[0] || seq_block_done);
-  assign lane0     = transfer && seq_valid[0];
-  assign lane1     = transfer && seq_valid[0] && seq_valid[1];
+  assign stage_advance = staged && free >= 3'd2 && !end_pending;
+  assign seq_ready     = in_block && (!staged || stage_advance);
+  assign capture       = seq_ready && (seq_valid[0] || seq_block_done);
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      staged_lanes      <= {seq_valid[0] && seq_valid[1], seq_valid[0]};
+      staged_ll         <= seq_ll;
+      staged_ml         <= seq_ml;
+      staged_value      <= seq_of;
+      staged_offset     <= {seq_of[1] - 17'd3, seq_of[0] - 17'd3};
+      staged_total0     <= 19'(seq_ll[0]) + 19'(seq_ml[0]);
+      staged_start1     <= 19'(seq_ll[0]) + 19'(seq_ml[0]) + 19'(seq_ll[1]);
+      staged_total01    <= 19'(seq_ll[0]) + 19'(seq_ml[0]) + 19'(seq_ll[1]) + 19'(seq_ml[1]);
+      staged_literals01 <= 19'(seq_ll[0]) + 19'(seq_ll[1]);
+      staged_matched01  <= 19'(seq_ml[0]) + 19'(seq_ml[1]);
+      staged_done       <= seq_block_done;
+      staged_error      <= seq_error;
+    end
+  end
+
+  // checks of the staged pair against the running position and literal count
+  resolved_t resolved0, resolved1;
+  logic      lane0, lane1, keep0, keep1;
+  logic      format0, format1, over0, over1;
+  tally_t    start0, start1, end0, end1, literals0, literals1, block_end_after;
+  tally_t    position_after, literals_after;
+  logic      format_after, over_after, fail_after;
+  command_t  sequence0, sequence1, block_command;
 
   always_comb begin
-    resolved0 = resolve(repeats, seq_ll[0], seq_of[0]);
-    checked0  = check(position, literals, literal_count, seq_ll[0], seq_ml[0], resolved0.offset);
-    resolved1 = resolve(resolved0.repeats, seq_ll[1], seq_of[1]);
-    checked1  = check(checked0.position, checked0.literals, literal_count, seq_ll[1], seq_ml[1],
-                      resolved1.offset);
+    lane0 = stage_advance && staged_lanes[0];
+    lane1 = stage_advance && staged_lanes[1];
 
-    keep0 = lane0 && !block_fail && !checked0.format && !checked0.over;
-    keep1 = lane1 && keep0 && !checked1.format && !checked1.over;
+    resolved0 = resolve(repeats, staged_ll[0] == 0, staged_value[0], staged_offset[0]);
+    resolved1 = resolve(resolved0.repeats, staged_ll[1] == 0, staged_value[1], staged_offset[1]);
 
-    position_after = position;
-    literals_after = literals;
-    format_after   = block_format;
-    over_after     = block_over;
-    if (lane0) begin
-      position_after = checked0.position;
-      literals_after = checked0.literals;
-      format_after   = format_after || checked0.format;
-      over_after     = over_after || checked0.over;
-    end
-    if (lane1) begin
-      position_after = checked1.position;
-      literals_after = checked1.literals;
-      format_after   = format_after || checked1.format;
-      over_after     = over_after || checked1.over;
-    end
+    start0    = add(position, 19'(staged_ll[0]));
+    end0      = add(position, staged_total0);
+    start1    = add(position, staged_start1);
+    end1      = add(position, staged_total01);
+    literals0 = add(literals, 19'(staged_ll[0]));
+    literals1 = add(literals, staged_literals01);
 
-    // the rest of the block's literals follow the last sequence
-    tail_position = saturate({1'b0, position_after} + 21'(literal_count) - 21'(literals_after));
-    if (literals_after <= tally_t'(literal_count) && tail_position > tally_t'(MAX_CONTENT)) begin
+    format0 = literals0 > tally_t'(literal_count) || resolved0.offset == 0 ||
+              tally_t'(resolved0.offset) > start0;
+    format1 = literals1 > tally_t'(literal_count) || resolved1.offset == 0 ||
+              tally_t'(resolved1.offset) > start1;
+    over0   = end0 > tally_t'(MAX_CONTENT);
+    over1   = end1 > tally_t'(MAX_CONTENT);
+
+    keep0 = lane0 && !block_fail && !format0 && !over0;
+    keep1 = lane1 && keep0 && !format1 && !over1;
+
+    position_after  = lane1 ? end1 : lane0 ? end0 : position;
+    literals_after  = lane1 ? literals1 : lane0 ? literals0 : literals;
+    block_end_after = lane1 ? add(block_end, staged_matched01) :
+                      lane0 ? add(block_end, 19'(staged_ml[0])) : block_end;
+    format_after    = block_format || (lane0 && format0) || (lane1 && format1);
+    over_after      = block_over || (lane0 && over0) || (lane1 && over1);
+
+    // the block's remaining literals follow its last sequence
+    if (staged_done && literals_after <= tally_t'(literal_count) &&
+        block_end_after > tally_t'(MAX_CONTENT)) begin
       over_after = 1'b1;
     end
-    fail_after = block_fail || format_after || over_after || seq_error;
+    fail_after = block_fail || format_after || over_after || staged_error;
 
     sequence0                = '0;
     sequence0.kind           = CMD_SEQUENCE;
-    sequence0.literal_length = seq_ll[0][14:0];
-    sequence0.match_length   = seq_ml[0][14:0];
+    sequence0.literal_length = staged_ll[0][14:0];
+    sequence0.match_length   = staged_ml[0][14:0];
     sequence0.offset         = resolved0.offset[14:0];
     sequence1                = '0;
     sequence1.kind           = CMD_SEQUENCE;
-    sequence1.literal_length = seq_ll[1][14:0];
-    sequence1.match_length   = seq_ml[1][14:0];
+    sequence1.literal_length = staged_ll[1][14:0];
+    sequence1.match_length   = staged_ml[1][14:0];
     sequence1.offset         = resolved1.offset[14:0];
 
-    block_end                = '0;
-    block_end.kind           = CMD_BLOCK_END;
-    block_end.literal_length = literal_count;
-    block_end.status         = ST_GOOD;
-    block_end.drain          = fail_after;
-    block_end.format         = format_after || seq_error;
-    block_end.over           = over_after;
+    block_command                = '0;
+    block_command.kind           = CMD_BLOCK_END;
+    block_command.literal_length = literal_count;
+    block_command.status         = ST_GOOD;
+    block_command.drain          = fail_after;
+    block_command.format         = format_after || staged_error;
+    block_command.over           = over_after;
   end
 
   // descriptors
   command_t desc_command;
   logic     desc_take;
 
-  assign desc_ready = !in_block && !end_pending && free != 0;
+  assign desc_ready = !in_block && !staged && !end_pending && free != 0;
   assign desc_take  = desc_valid && desc_ready;
 
   always_comb begin
-    desc_command                  = '0;
-    desc_command.tag              = desc.tag;
-    desc_command.epoch            = desc.epoch;
-    desc_command.has_checksum     = desc.has_checksum;
-    desc_command.has_content_size = desc.has_content_size;
-    desc_command.checksum         = desc.checksum;
-    desc_command.status           = desc.error;
+    desc_command        = '0;
+    desc_command.status = desc.error;
     case (desc.kind)
-      D_FRAME_START: begin
-        desc_command.kind           = CMD_FRAME_START;
-        desc_command.literal_length = desc.content_size;
-      end
-      D_FRAME_END: desc_command.kind = CMD_FRAME_END;
-      default:     desc_command.kind = CMD_BLOCK_END;
+      D_FRAME_START: desc_command.kind = CMD_FRAME_START;
+      D_FRAME_END:   desc_command.kind = CMD_FRAME_END;
+      default:       desc_command.kind = CMD_BLOCK_END;
     endcase
   end
 
-  // push selection, at most two a cycle
+  // Frame starts and ends alternate, so at most two of each sit in the command queue. Their
+  // wide fields wait here instead of widening every command.
+  frame_info_t start_infos [2];
+  logic [31:0] end_checksums [2];
+  logic        start_write, start_read, end_write, end_read;
+  logic        start_push, end_push, start_pop, end_pop;
+
+  assign start_push     = desc_take && desc.kind == D_FRAME_START;
+  assign end_push       = desc_take && desc.kind == D_FRAME_END;
+  assign start_pop      = pop[0] && head[0].kind == CMD_FRAME_START;
+  assign end_pop        = pop[0] && head[0].kind == CMD_FRAME_END;
+  assign frame_info     = start_infos[start_read];
+  assign frame_checksum = end_checksums[end_read];
+
+  always_ff @(posedge clk) begin
+    if (start_push) start_infos[start_write] <= {desc.tag, desc.epoch, desc.has_checksum,
+                                                 desc.has_content_size, desc.content_size};
+    if (end_push) end_checksums[end_write] <= desc.checksum;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      start_write <= 1'b0;
+      start_read  <= 1'b0;
+      end_write   <= 1'b0;
+      end_read    <= 1'b0;
+    end else begin
+      if (start_push) start_write <= !start_write;
+      if (start_pop)  start_read  <= !start_read;
+      if (end_push)   end_write   <= !end_write;
+      if (end_pop)    end_read    <= !end_read;
+    end
+  end
+
+  // at most two pushes a cycle, a block end behind two sequences waits one cycle
   logic end_later;
 
   always_comb begin
@@ -220,7 +253,7 @@ module exec_intake
     end else if (desc_take) begin
       push[0]         = desc.kind != D_BLOCK || desc.error != ST_GOOD;
       push_command[0] = desc_command;
-    end else if (transfer) begin
+    end else if (stage_advance) begin
       if (keep0) begin
         push[0]         = 1'b1;
         push_command[0] = sequence0;
@@ -229,13 +262,13 @@ module exec_intake
         push[1]         = 1'b1;
         push_command[1] = sequence1;
       end
-      if (seq_block_done) begin
+      if (staged_done) begin
         if (!keep0) begin
           push[0]         = 1'b1;
-          push_command[0] = block_end;
+          push_command[0] = block_command;
         end else if (!keep1) begin
           push[1]         = 1'b1;
-          push_command[1] = block_end;
+          push_command[1] = block_command;
         end else begin
           end_later = 1'b1;
         end
@@ -250,7 +283,7 @@ module exec_intake
   always_ff @(posedge clk) begin
     if (push[0]) queue[write_index] <= push_command[0];
     if (push[1]) queue[write_index + 2'd1] <= push_command[1];
-    if (end_later) end_hold <= block_end;
+    if (end_later) end_hold <= block_command;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -259,10 +292,12 @@ module exec_intake
       write_index   <= '0;
       count         <= '0;
       in_block      <= 1'b0;
+      staged        <= 1'b0;
       end_pending   <= 1'b0;
       literal_count <= '0;
       position      <= '0;
       literals      <= '0;
+      block_end     <= '0;
       block_format  <= 1'b0;
       block_over    <= 1'b0;
       block_fail    <= 1'b0;
@@ -274,6 +309,13 @@ module exec_intake
       count       <= count + 3'(push_count) - 3'(pop_count);
 
       if (end_pending && free != 0) end_pending <= 1'b0;
+
+      if (capture) begin
+        staged <= 1'b1;
+        if (seq_block_done) in_block <= 1'b0;
+      end else if (stage_advance) begin
+        staged <= 1'b0;
+      end
 
       if (desc_take) begin
         case (desc.kind)
@@ -289,6 +331,7 @@ module exec_intake
               in_block      <= 1'b1;
               literal_count <= desc.lit_count;
               literals      <= '0;
+              block_end     <= add(position, 19'(desc.lit_count));
               block_format  <= 1'b0;
               block_over    <= 1'b0;
               block_fail    <= frame_fail;
@@ -298,18 +341,18 @@ module exec_intake
         endcase
       end
 
-      if (transfer) begin
+      if (stage_advance) begin
         if (lane1)      repeats <= resolved1.repeats;
         else if (lane0) repeats <= resolved0.repeats;
+        position     <= position_after;
         literals     <= literals_after;
+        block_end    <= block_end_after;
         block_format <= format_after;
         block_over   <= over_after;
         block_fail   <= block_fail || (lane0 && !keep0) || (lane1 && !keep1);
-        position     <= position_after;
-        if (seq_block_done) begin
-          in_block    <= 1'b0;
+        if (staged_done) begin
           end_pending <= end_later;
-          position    <= tail_position;
+          position    <= block_end_after;
           if (fail_after) frame_fail <= 1'b1;
         end
       end

@@ -9,25 +9,25 @@ package exec_pkg;
     CMD_FRAME_END
   } command_kind_t;
 
-  // field use per kind:
-  //   sequence     literal_length, match_length, offset
-  //   block end    literal_length (the block's literal count), status, drain, format, over
-  //   frame start  literal_length (content size), tag, epoch, has_checksum, has_content_size
-  //   frame end    checksum, status
+  // block end commands carry the block's literal count in literal_length and its header-stage
+  // status and intake findings in the last four fields
   typedef struct packed {
     command_kind_t kind;
     logic [14:0]   literal_length;
     logic [14:0]   match_length;
     logic [14:0]   offset;
-    logic [31:0]   checksum;
     status_t       status;
-    tag_t          tag;
-    epoch_t        epoch;
     logic          drain;
     logic          format;
     logic          over;
-    logic          has_checksum;
-    logic          has_content_size;
   } command_t;
+
+  typedef struct packed {
+    tag_t        tag;
+    epoch_t      epoch;
+    logic        has_checksum;
+    logic        has_content_size;
+    logic [14:0] content_size;
+  } frame_info_t;
 
 endpackage

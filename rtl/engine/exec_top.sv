@@ -44,10 +44,15 @@ module executor
     epoch_t       epoch;
   } entry_t;
 
+  // byte i moves to byte i + amount, in four fixed stages
   function automatic logic [127:0] rotate(logic [127:0] data, logic [3:0] amount);
-    logic [255:0] doubled;
-    doubled = {data, data};
-    return doubled[8'd128 - {amount, 3'b000} +: 128];
+    logic [127:0] moved;
+    moved = data;
+    if (amount[0]) moved = {moved[119:0], moved[127:120]};
+    if (amount[1]) moved = {moved[111:0], moved[127:112]};
+    if (amount[2]) moved = {moved[95:0], moved[127:96]};
+    if (amount[3]) moved = {moved[63:0], moved[127:64]};
+    return moved;
   endfunction
 
   function automatic logic [4:0] smaller(logic [4:0] a, logic [4:0] b);
@@ -70,12 +75,14 @@ module executor
   command_t [1:0] head;
   logic [1:0]     head_valid;
   logic [1:0]     pop;
+  frame_info_t    frame_info;
+  logic [31:0]    frame_checksum;
 
   exec_intake intake (
     .clk, .rst,
     .desc, .desc_valid, .desc_ready,
     .seq_valid, .seq_ready, .seq_ll, .seq_ml, .seq_of, .seq_block_done, .seq_error,
-    .head, .head_valid, .pop
+    .head, .head_valid, .pop, .frame_info, .frame_checksum
   );
 
   // literal block results, deep enough for every block the descriptor queues let the decoder start
@@ -101,7 +108,7 @@ module executor
   end
 
   // frame and progress registers
-  logic [14:0] position, window_valid, block_literals;
+  logic [14:0] position, window_lag, block_literals;
   logic [14:0] done_literals, done_match, effective;
   status_t     frame_status;
   logic        parity_seen;
@@ -126,13 +133,13 @@ module executor
   logic           produce_a_history, produce_b_history, produce_b_port_a;
   logic [4:0]     produce_a_source, produce_b_source;
   logic [3:0]     produce_a_rotate, produce_b_rotate;
-  logic           row_pending, row_half;
+  logic           row_done, row_pending, row_half, row_urgent, row_write;
   logic           parity_fault;
   logic [9:0]     row_index;
   logic [31:0][7:0] history;
 
   logic           idle;
-  assign idle = !produce_valid && !row_pending;
+  assign idle = !produce_valid && !row_done && !row_pending;
 
   // plan
   command_t    first;
@@ -140,16 +147,28 @@ module executor
   command_t    second;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        is_sequence, is_block_end, is_frame_start, is_frame_end;
-  logic        advance;
+  logic        advance, drain;
   logic [14:0] literal_left, match_left, offset_now;
-  logic [4:0]  literal_take, match_take, pair_take, plan_total;
-  logic        literal_finish, match_finish, pair;
-  logic [14:0] match_start, source_a, source_b, ahead_a, window_room;
-  logic        history_a, window_a, a_uses_window;
-  logic [4:0]  limit_a, before_b, window_limit;
-  logic        history_b, clear_b, window_ok_b, port_free_b;
-  logic        block_finish, drain;
-  logic [14:0] next_match, next_effective;
+  logic [4:0]  literal_small, match_small, literal_take, match_take, pair_take, plan_total;
+  logic        literal_finish, match_whole, match_finish, pair;
+  logic [5:0]  offset_small, window_small, offset_b_small, window_b_small;
+  logic [6:0]  ahead_a, room_a, need_b;
+  logic        history_a, window_a, a_port_b;
+  logic        history_first, window_first, first_done;
+  logic [4:0]  limit_a, limit_first, before_b;
+  logic        history_b, clear_b, window_ok_b, port_free_b, claim_hint;
+  logic [13:0] source_a, source_b;
+  logic        block_finish;
+  logic [6:0]  next_done;
+  logic [14:0] next_effective;
+
+  function automatic logic [5:0] saturate(logic [15:0] value);
+    return value[15] ? 6'd0 : value > 16'd63 ? 6'd63 : value[5:0];
+  endfunction
+
+  function automatic logic [4:0] clamp_small(logic [6:0] value);
+    return value > 7'd16 ? 5'd16 : value[4:0];
+  endfunction
 
   assign first          = head[0];
   assign second         = head[1];
@@ -162,54 +181,81 @@ module executor
   assign advance = out_queue_count <= 5'd12;
   assign drain   = is_block_end && first.drain;
 
+  // Distances are cut to six bits because only the history size (32) and one row matter. The
+  // window holds everything up to window_lag bytes behind the plan position.
   always_comb begin
-    literal_left = first.literal_length - (is_block_end ? block_literals : done_literals);
-    literal_take = '0;
+    literal_left   = first.literal_length - (is_block_end ? block_literals : done_literals);
+    literal_small  = clamp16(literal_left);
+    literal_take   = '0;
     if (advance && (is_sequence || (is_block_end && first.status == ST_GOOD))) begin
-      literal_take = smaller(clamp16(literal_left), lit_avail);
+      literal_take = smaller(literal_small, lit_avail);
     end
-    literal_finish = literal_left == 15'(literal_take);
+    literal_finish = literal_left <= 15'd16 && literal_small == literal_take;
 
-    // first match, from the history registers or through port B
-    match_left  = first.match_length - done_match;
-    offset_now  = done_match == 0 ? first.offset : effective;
-    match_start = position + 15'(literal_take);
-    source_a    = match_start - offset_now;
-    ahead_a     = offset_now - 15'(literal_take);
-    history_a   = offset_now > 15'(literal_take) && ahead_a <= 15'd32;
-    window_a    = offset_now > 15'(literal_take) + 15'd32;
-    window_room = window_valid > source_a ? window_valid - source_a : 15'd0;
-    window_limit = smaller(clamp16(window_room), 5'd16 - {4'd0, source_a[0]});
-    limit_a     = history_a ? clamp16(ahead_a) : window_a ? window_limit : 5'd0;
-    match_take  = '0;
+    match_left     = first.match_length - done_match;
+    match_small    = clamp16(match_left);
+    match_whole    = match_left <= 15'd16;
+    offset_now     = done_match == 0 ? first.offset : effective;
+    offset_small   = saturate({1'b0, offset_now});
+    window_small   = saturate({1'b0, offset_now} - {1'b0, window_lag});
+    offset_b_small = saturate({1'b0, second.offset});
+    window_b_small = saturate({1'b0, second.offset} - {1'b0, window_lag});
+
+    // first match, behind this cycle's literals
+    ahead_a      = {1'b0, offset_small} - {2'b0, literal_take};
+    history_a    = {1'b0, offset_small} > {2'b0, literal_take} && ahead_a <= 7'd32;
+    window_a     = {1'b0, offset_small} > {2'b0, literal_take} + 7'd32;
+    room_a       = window_small > {1'b0, literal_take} ? {1'b0, window_small} - {2'b0, literal_take} : 7'd0;
+    limit_a      = history_a ? clamp_small(ahead_a) :
+                   window_a  ? smaller(clamp_small(room_a),
+                                       5'd16 - {4'd0, position[0] ^ literal_take[0] ^ offset_now[0]}) :
+                               5'd0;
+    match_take   = '0;
     if (advance && is_sequence && literal_finish) begin
-      match_take = smaller(smaller(clamp16(match_left), 5'd16 - literal_take), limit_a);
+      match_take = smaller(smaller(match_small, 5'd16 - literal_take), limit_a);
     end
-    match_finish  = is_sequence && advance && literal_finish && match_left == 15'(match_take);
-    a_uses_window = match_take != 0 && !history_a;
+    match_finish  = is_sequence && advance && literal_finish && match_whole && match_small == match_take;
+    a_port_b      = match_small != 0 && !history_a;
 
-    // second match, short and complete, when the first sequence completes
-    before_b    = literal_take + match_take;
-    source_b    = position + 15'(before_b) - second.offset;
-    clear_b     = second.offset >= 15'(before_b) + second.match_length;
-    history_b   = second.offset <= 15'(before_b) + 15'd32;
-    port_free_b = a_uses_window ? !row_pending : 1'b1;
-    window_ok_b = source_b + second.match_length <= window_valid &&
-                  second.match_length <= 15'd16 - {14'd0, source_b[0]};
-    pair = match_finish && head_valid[1] && second.kind == CMD_SEQUENCE &&
+    // The second match is only taken when the first has no literals left, so that the pair
+    // decision does not wait for lit_avail.
+    history_first = offset_small != 0 && offset_small <= 6'd32;
+    window_first  = offset_small > 6'd32;
+    limit_first   = history_first ? clamp_small({1'b0, offset_small}) :
+                    window_first  ? smaller(clamp_small({1'b0, window_small}),
+                                            5'd16 - {4'd0, position[0] ^ offset_now[0]}) :
+                                    5'd0;
+    first_done    = is_sequence && advance && literal_left == 0 && match_whole &&
+                    match_small <= limit_first;
+    claim_hint    = head_valid[1] && second.kind == CMD_SEQUENCE && offset_b_small > 6'd32 && !history_first;
+  end
+
+  always_comb begin
+
+    before_b    = match_small;
+    need_b      = {2'b0, before_b} + {2'b0, second.match_length[4:0]};
+    clear_b     = {1'b0, offset_b_small} >= need_b;
+    history_b   = {1'b0, offset_b_small} <= {2'b0, before_b} + 7'd32;
+    window_ok_b = {1'b0, window_b_small} >= need_b &&
+                  second.match_length <= 15'd16 - {14'd0, position[0] ^ before_b[0] ^ second.offset[0]};
+    port_free_b = history_first || match_small == 0 || !row_write;
+    pair = first_done && head_valid[1] && second.kind == CMD_SEQUENCE &&
            second.literal_length == 0 && second.match_length != 0 &&
            second.match_length <= 15'(5'd16 - before_b) && clear_b &&
            (history_b || (port_free_b && window_ok_b));
     pair_take  = pair ? second.match_length[4:0] : 5'd0;
     plan_total = drain ? 5'd0 : literal_take + match_take + pair_take;
 
+    source_a = 14'(position - offset_now + 15'(literal_take));
+    source_b = 14'(position - second.offset + 15'(before_b));
+
     block_finish = is_block_end && advance &&
                    (first.status != ST_GOOD || (literal_left == 0 && done_count != 0));
 
     // overlapped matches double their copy distance once enough output exists
-    next_match     = done_match + 15'(match_take);
+    next_done      = {1'b0, saturate({1'b0, done_match})} + {2'b0, match_take};
     next_effective = offset_now;
-    if (offset_now < 15'd16 && {offset_now, 1'b0} <= {1'b0, first.offset} + {1'b0, next_match}) begin
+    if (offset_now < 15'd16 && {offset_small, 1'b0} <= {1'b0, first.offset[5:0]} + next_done) begin
       next_effective = {offset_now[13:0], 1'b0};
     end
   end
@@ -248,7 +294,7 @@ module executor
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       position               <= '0;
-      window_valid           <= '0;
+      window_lag             <= '0;
       block_literals         <= '0;
       done_literals          <= '0;
       done_match             <= '0;
@@ -263,6 +309,7 @@ module executor
       end_step               <= 1'b0;
     end else begin
       position       <= position + 15'(plan_total);
+      window_lag     <= window_lag + 15'(plan_total) - (row_write ? 15'd16 : 15'd0);
       block_literals <= block_literals + 15'(literal_take);
 
       if (match_finish) begin
@@ -270,7 +317,7 @@ module executor
         done_match    <= '0;
       end else if (is_sequence && advance) begin
         done_literals <= done_literals + 15'(literal_take);
-        done_match    <= next_match;
+        done_match    <= done_match + 15'(match_take);
         effective     <= next_effective;
       end
 
@@ -284,17 +331,16 @@ module executor
         block_literals         <= '0;
         frame_status           <= ST_GOOD;
         parity_seen            <= 1'b0;
-        frame_tag              <= first.tag;
-        frame_epoch            <= first.epoch;
-        frame_has_checksum     <= first.has_checksum;
-        frame_has_content_size <= first.has_content_size;
-        content_size           <= first.literal_length;
+        frame_tag              <= frame_info.tag;
+        frame_epoch            <= frame_info.epoch;
+        frame_has_checksum     <= frame_info.has_checksum;
+        frame_has_content_size <= frame_info.has_content_size;
+        content_size           <= frame_info.content_size;
       end
 
       if (is_frame_end && idle && out_queue_count <= 5'd14) end_step <= !end_step;
 
-      if (row_pending) window_valid <= {11'(row_index) + 11'd1, 4'd0};
-      if (is_frame_start) window_valid <= '0;
+      if (is_frame_start) window_lag <= '0;
 
       if (produce_valid && parity_fault) parity_seen <= 1'b1;
     end
@@ -306,13 +352,15 @@ module executor
   logic [15:0]     a_parity_error, b_parity_error;
   logic [127:0]    row_data;
 
+  // a finished row waits while port A serves a second match, until the next row would overwrite it
+  assign row_write = row_pending && (row_urgent || !claim_hint);
   assign row_data  = row_half ? history[31:16] : history[15:0];
-  assign a_address = row_pending ? {8{row_index}} : read_address(source_b[13:1]);
-  assign b_address = a_uses_window ? read_address(source_a[13:1]) : read_address(source_b[13:1]);
+  assign a_address = row_write ? {8{row_index}} : read_address(source_b[13:1]);
+  assign b_address = a_port_b ? read_address(source_a[13:1]) : read_address(source_b[13:1]);
 
   exec_window window (
     .clk,
-    .a_address, .a_write(row_pending), .a_write_data(row_data), .a_read_data, .a_parity_error,
+    .a_address, .a_write(row_write), .a_write_data(row_data), .a_read_data, .a_parity_error,
     .b_address, .b_read_data, .b_parity_error
   );
 
@@ -335,13 +383,14 @@ module executor
     produce_b_history    <= history_b;
     produce_b_source     <= source_b[4:0];
     produce_b_rotate     <= second.offset[3:0];
-    produce_b_port_a     <= a_uses_window;
+    produce_b_port_a     <= a_port_b;
   end
 
   logic [127:0]    literal_lanes, a_source_lanes, b_source_lanes, a_lanes, b_lanes, b_window;
   logic [15:0][7:0] lanes;
   logic [15:0]     a_check, b_check;
   logic [14:4]     produce_end;
+  logic            row_finish;
 
   function automatic logic [127:0] pick_history(logic [31:0][7:0] bytes, logic [4:0] source);
     logic [127:0] picked;
@@ -377,6 +426,8 @@ module executor
     end
     parity_fault = |a_check || |b_check;
     produce_end  = 11'((produce_start + 15'(produce_total)) >> 4);
+    row_finish   = produce_valid && produce_end != produce_start[14:4];
+    row_urgent   = produce_valid && produce_end >= 11'(row_index) + 11'd2;
   end
 
   always_ff @(posedge clk) begin
@@ -385,13 +436,20 @@ module executor
         if (5'(slot) - produce_start[4:0] < produce_total) history[slot] <= lanes[slot % 16];
       end
     end
-    row_index <= produce_start[13:4];
-    row_half  <= produce_start[4];
+    if (row_finish) begin
+      row_index <= produce_start[13:4];
+      row_half  <= produce_start[4];
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) row_pending <= 1'b0;
-    else     row_pending <= produce_valid && produce_end[14:4] != produce_start[14:4];
+    if (rst) begin
+      row_done    <= 1'b0;
+      row_pending <= 1'b0;
+    end else begin
+      row_done    <= row_finish;
+      row_pending <= row_finish || (row_pending && !row_write);
+    end
   end
 
   // output queue, rows and frame ends in order
@@ -400,7 +458,7 @@ module executor
     enqueue_entry = '0;
     enqueue_entry.tag   = frame_tag;
     enqueue_entry.epoch = frame_epoch;
-    if (row_pending) begin
+    if (row_done) begin
       enqueue             = 1'b1;
       enqueue_entry.data  = row_data;
       enqueue_entry.count = 5'd16;
@@ -412,7 +470,7 @@ module executor
       end else begin
         enqueue             = 1'b1;
         enqueue_entry.last  = 1'b1;
-        enqueue_entry.data  = {91'd0, frame_has_checksum, end_status, first.checksum};
+        enqueue_entry.data  = {91'd0, frame_has_checksum, end_status, frame_checksum};
       end
     end
   end

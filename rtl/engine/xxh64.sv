@@ -57,11 +57,18 @@ module xxh64 (
   end
 
   // input times PRIME64_2, ahead of the lane loop
-  logic [63:0] input_product, input_term;
+  logic [63:0] feed_word, input_product, input_term;
+  logic        feed_valid;
+  logic [1:0]  feed_word_lane;
   logic [2:0]  input_valid;
   logic [1:0]  input_lane [3];
 
-  xxh64_mul input_multiplier (.clk, .a(stripe[feed_lane]), .b(PRIME2), .product(input_product));
+  always_ff @(posedge clk) begin
+    feed_word      <= stripe[feed_lane];
+    feed_word_lane <= feed_lane;
+  end
+
+  xxh64_mul input_multiplier (.clk, .a(feed_word), .b(PRIME2), .product(input_product));
 
   // lane loop: add and rotate, then three cycles of multiply by PRIME64_1
   logic [3:0][63:0] lanes;
@@ -72,7 +79,7 @@ module xxh64 (
   xxh64_mul lane_multiplier (.clk, .a(rotated), .b(PRIME1), .product(lane_product));
 
   always_ff @(posedge clk) begin
-    input_lane[0] <= feed_lane;
+    input_lane[0] <= feed_word_lane;
     input_lane[1] <= input_lane[0];
     input_lane[2] <= input_lane[1];
     input_term    <= input_product;
@@ -84,10 +91,12 @@ module xxh64 (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      feed_valid  <= 1'b0;
       input_valid <= '0;
       round_valid <= '0;
     end else begin
-      input_valid <= {input_valid[1:0], feeding};
+      feed_valid  <= feeding;
+      input_valid <= {input_valid[1:0], feed_valid};
       round_valid <= {round_valid[1:0], input_valid[2]};
     end
   end
@@ -123,7 +132,7 @@ module xxh64 (
   assign tail_bytes    = total[2:0];
   assign tail_word     = pending[tail_words];
   assign tail_byte     = tail_word[8*index[2:0] +: 8];
-  assign pipeline_busy = feeding || |input_valid || |round_valid;
+  assign pipeline_busy = feeding || feed_valid || |input_valid || |round_valid;
 
   xxh64_mul finish_multiplier (.clk, .a(multiplier_a), .b(multiplier_b), .product);
 

@@ -1,0 +1,41 @@
+EXEC_BUILD      := $(BUILD)/exec
+EXEC_VLT        := tb/engine/lint.vlt
+EXEC_FILES      := rtl/pkg/zstd_pkg.sv rtl/engine/exec_pkg.sv rtl/engine/exec_intake.sv \
+                   rtl/engine/exec_window.sv rtl/engine/exec_top.sv
+SEGMENTER_FILES := rtl/pkg/zstd_pkg.sv rtl/engine/xxh64_mul.sv rtl/engine/xxh64.sv \
+                   rtl/engine/segmenter.sv
+OUT_FIFO_FILES  := rtl/common/sync_bits.sv rtl/engine/out_fifo.sv
+
+.PHONY: exec-lint exec-ooc exec-ooc-executor exec-ooc-segmenter
+
+exec-lint:
+	verilator --lint-only -Wall $(EXEC_VLT) $(EXEC_FILES) --top-module executor
+	verilator --lint-only -Wall $(EXEC_VLT) $(SEGMENTER_FILES) --top-module segmenter
+	verilator --lint-only -Wall $(EXEC_VLT) $(OUT_FIFO_FILES) --top-module out_fifo
+	mkdir -p $(EXEC_BUILD)
+	yosys -q -l $(EXEC_BUILD)/parse-executor.log -p "read_slang $(EXEC_FILES) --top executor; hierarchy -check -top executor"
+	yosys -q -l $(EXEC_BUILD)/parse-segmenter.log -p "read_slang $(SEGMENTER_FILES) --top segmenter; hierarchy -check -top segmenter"
+	yosys -q -l $(EXEC_BUILD)/parse-out_fifo.log -p "read_slang $(OUT_FIFO_FILES) --top out_fifo; hierarchy -check -top out_fifo"
+
+exec-ooc: exec-ooc-executor exec-ooc-segmenter
+
+# the window must stay in 8 EBR and the checksum in 30 multipliers; either run must meet 100 MHz
+exec-ooc-executor:
+	mkdir -p $(EXEC_BUILD)/ooc-executor
+	MHZ=100 SEED=1 syn/ooc/ooc.sh executor $(EXEC_BUILD)/ooc-executor $(EXEC_FILES) \
+	  > $(EXEC_BUILD)/ooc-executor/summary.txt || { cat $(EXEC_BUILD)/ooc-executor/summary.txt; exit 1; }
+	cat $(EXEC_BUILD)/ooc-executor/summary.txt
+	@test "$$(awk '$$2 == "DP16KD" {print $$1}' $(EXEC_BUILD)/ooc-executor/utilization.txt | tail -1)" = 8 \
+	  || { echo "exec-ooc: executor window is not 8 DP16KD"; exit 1; }
+	@grep -q "(PASS)" $(EXEC_BUILD)/ooc-executor/summary.txt && ! grep -q "(FAIL)" $(EXEC_BUILD)/ooc-executor/summary.txt \
+	  || { echo "exec-ooc: executor misses 100 MHz"; exit 1; }
+
+exec-ooc-segmenter:
+	mkdir -p $(EXEC_BUILD)/ooc-segmenter
+	MHZ=100 SEED=1 syn/ooc/ooc.sh segmenter $(EXEC_BUILD)/ooc-segmenter $(SEGMENTER_FILES) \
+	  > $(EXEC_BUILD)/ooc-segmenter/summary.txt || { cat $(EXEC_BUILD)/ooc-segmenter/summary.txt; exit 1; }
+	cat $(EXEC_BUILD)/ooc-segmenter/summary.txt
+	@test "$$(awk '$$2 == "MULT18X18D" {print $$1}' $(EXEC_BUILD)/ooc-segmenter/utilization.txt | tail -1)" = 30 \
+	  || { echo "exec-ooc: segmenter does not use 30 MULT18X18D"; exit 1; }
+	@grep -q "(PASS)" $(EXEC_BUILD)/ooc-segmenter/summary.txt && ! grep -q "(FAIL)" $(EXEC_BUILD)/ooc-segmenter/summary.txt \
+	  || { echo "exec-ooc: segmenter misses 100 MHz"; exit 1; }
