@@ -1,0 +1,51 @@
+TXTOP_BUILD := $(BUILD)/txtop
+SYNTH_BUILD := $(BUILD)/synth
+TOP_LPF     := constraints/zstd_offload.lpf
+ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+
+# packages ahead of the modules that import them
+TOP_ALL     := $(wildcard rtl/common/*.sv rtl/engine/*.sv rtl/link/*.sv rtl/ctrl/*.sv rtl/top/*.sv)
+TOP_SOURCES  = rtl/pkg/zstd_pkg.sv $(filter %_pkg.sv,$(TOP_ALL)) $(filter-out %_pkg.sv,$(TOP_ALL))
+ECP5_MODELS := $(wildcard sim/ecp5/*.sv)
+TXTOP_VLT   := sim/ecp5/models.vlt rtl/top/lint.vlt tb/txtop/lint.vlt
+TXTOP_SIM   := verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall
+
+.PHONY: txtop-lint txtop-pins txtop-pins-selftest txtop-sim synth pack
+
+txtop-lint:
+	verilator --lint-only -Wall rtl/common/sync_bits.sv rtl/link/tx_flow.sv --top-module tx_flow
+	verilator --lint-only -Wall rtl/top/pipe_slice.sv --top-module pipe_slice
+	verilator --lint-only -Wall --timing $(TXTOP_VLT) $(ECP5_MODELS) rtl/common/sync_bits.sv \
+	  rtl/link/tx_phy.sv --top-module tx_phy
+	verilator --lint-only -Wall --timing $(TXTOP_VLT) $(ECP5_MODELS) rtl/top/clocks.sv --top-module clocks
+
+txtop-pins:
+	$(PYTHON) scripts/check_pins.py $(TOP_LPF)
+
+txtop-pins-selftest:
+	mkdir -p $(TXTOP_BUILD)/pins
+	$(PYTHON) scripts/check_pins.py $(TOP_LPF) --selftest $(TXTOP_BUILD)/pins
+
+txtop-sim:
+	mkdir -p $(TXTOP_BUILD)
+	$(TXTOP_SIM) $(TXTOP_VLT) --Mdir $(TXTOP_BUILD)/clocks -o clocks_tb $(ECP5_MODELS) \
+	  rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/top/clocks.sv rtl/link/tx_phy.sv \
+	  tb/txtop/clocks_tb.sv --top-module clocks_tb > $(TXTOP_BUILD)/clocks.build.log
+	$(TXTOP_BUILD)/clocks/clocks_tb | tee $(TXTOP_BUILD)/clocks.log
+	grep -q "^PASS clocks_tb" $(TXTOP_BUILD)/clocks.log
+
+synth:
+	mkdir -p $(SYNTH_BUILD)
+	test -f $(ECP5_CELLS)
+	yosys -q -l $(SYNTH_BUILD)/synth.log -p "read_slang -v $(ECP5_CELLS) $(TOP_SOURCES) --top zstd_offload_top; \
+	  synth_ecp5 -top zstd_offload_top -json $(SYNTH_BUILD)/zstd_offload_top.json; \
+	  tee -o $(SYNTH_BUILD)/stat.txt stat"
+	@! grep -E "^(ERROR|Warning: (Replacing memory|Resizing cell port|multiple conflicting drivers|Wire .* is used but has no driver))" $(SYNTH_BUILD)/synth.log
+	@grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|EHXPLLL|ODDRX2F|IDDRX2F|TRELLIS_DPR16X4)$$" $(SYNTH_BUILD)/stat.txt
+
+pack: synth
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(TOP_LPF) \
+	  --json $(SYNTH_BUILD)/zstd_offload_top.json --pack-only --threads 2 -l $(SYNTH_BUILD)/pack.log \
+	  > /dev/null 2>&1 || { grep -E "^ERROR" $(SYNTH_BUILD)/pack.log; exit 1; }
+	@! grep -E "^(ERROR|Warning: (net .* does not exist|.*unconstrained IO|.*ignoring))" $(SYNTH_BUILD)/pack.log
+	@sed -n '/Device utilisation/,/^$$/p' $(SYNTH_BUILD)/pack.log

@@ -1,0 +1,16 @@
+module ECLKSYNCB (
+  input  logic ECLKI,
+  input  logic STOP,
+  output logic ECLKO
+);
+
+  // stop takes effect while the clock is low, so no short pulse leaves the buffer
+  logic stopped;
+
+  initial stopped = 1'b0;
+
+  always @(negedge ECLKI) stopped <= STOP;
+
+  assign ECLKO = ECLKI && !stopped;
+
+endmodule

@@ -1,0 +1,5 @@
+`verilator_config
+// testbench state starts from its declared value, and drifting clocks use computed delays
+lint_off -rule PROCASSINIT -file "*tb/txtop/*"
+lint_off -rule ZERODLY -file "*tb/txtop/*"
+lint_off -rule UNUSEDSIGNAL -file "*tb/txtop/clocks_tb.sv" -match "*core_clk*"
