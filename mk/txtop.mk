@@ -33,6 +33,10 @@ txtop-sim:
 	  tb/txtop/clocks_tb.sv --top-module clocks_tb > $(TXTOP_BUILD)/clocks.build.log
 	$(TXTOP_BUILD)/clocks/clocks_tb | tee $(TXTOP_BUILD)/clocks.log
 	grep -q "^PASS clocks_tb" $(TXTOP_BUILD)/clocks.log
+	$(TXTOP_SIM) tb/txtop/lint.vlt --Mdir $(TXTOP_BUILD)/flow -o tx_flow_tb rtl/common/sync_bits.sv \
+	  rtl/link/tx_flow.sv tb/txtop/tx_flow_tb.sv --top-module tx_flow_tb > $(TXTOP_BUILD)/flow.build.log
+	$(TXTOP_BUILD)/flow/tx_flow_tb | tee $(TXTOP_BUILD)/flow.log
+	grep -q "^PASS tx_flow_tb" $(TXTOP_BUILD)/flow.log
 
 synth:
 	mkdir -p $(SYNTH_BUILD)
