@@ -195,7 +195,7 @@ module huf_decoder
   end
 
   // block split
-  logic [14:0] quarter;
+  fbyte_t      quarter;
   logic [3:0][14:0] counts;
   logic        split_error;
   logic [3:0]  streams_ready;
@@ -219,8 +219,8 @@ module huf_decoder
 
   always_ff @(posedge clk) begin
     if (held_valid && !split_ready) begin
-      quarter     <= first_count;
-      split_error <= 17'(share) * 17'd3 > 17'(held.lit_count);
+      quarter     <= first_count[13:0];
+      split_error <= {1'b0, share, 1'b0} + {2'b00, share} > {2'b00, held.lit_count};
       if (held.lit_mode inside {LIT_HUF, LIT_TREELESS} && !held.four_streams) begin
         counts <= {15'd0, 15'd0, 15'd0, held.lit_count};
       end else begin
@@ -228,6 +228,14 @@ module huf_decoder
       end
     end
   end
+
+  // raw quarters start at multiples of the first count
+  fbyte_t [3:0] quarter_offset;
+
+  assign quarter_offset[0] = '0;
+  assign quarter_offset[1] = quarter;
+  assign quarter_offset[2] = {quarter[12:0], 1'b0};
+  assign quarter_offset[3] = {quarter[12:0], 1'b0} + quarter;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
@@ -241,7 +249,7 @@ module huf_decoder
       case (held.lit_mode)
         LIT_RAW: begin
           jobs[index].mode       = JOB_RAW;
-          jobs[index].first_byte = held.stream_start[0] + 14'(quarter * 15'(index));
+          jobs[index].first_byte = held.stream_start[0] + quarter_offset[index];
         end
         LIT_RLE: jobs[index].mode = JOB_FILL;
         default: begin

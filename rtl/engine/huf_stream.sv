@@ -44,46 +44,31 @@ module huf_stream
   typedef enum logic [1:0] {IDLE, RUN, FINISH} state_t;
 
   // job queue
-  huf_job_t queued [2];
-  logic     head_valid, spare_valid;
-  logic     push_job, take_job;
+  huf_job_t queued;
+  logic     queued_valid;
+  logic     take_job;
   state_t   state;
   /* verilator lint_off UNUSEDSIGNAL */
   huf_job_t current;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign job_ready = !spare_valid;
-  assign push_job  = job_valid && !spare_valid;
-  assign take_job  = state == IDLE && head_valid;
+  assign job_ready = !queued_valid;
+  assign take_job  = state == IDLE && queued_valid;
 
   always_ff @(posedge clk) begin
-    if (take_job) begin
-      if (spare_valid)   queued[0] <= queued[1];
-      else if (push_job) queued[0] <= job;
-    end else if (push_job) begin
-      if (head_valid) queued[1] <= job;
-      else            queued[0] <= job;
-    end
+    if (job_valid && job_ready) queued <= job;
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      head_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (take_job) begin
-      head_valid  <= spare_valid || push_job;
-      spare_valid <= 1'b0;
-    end else if (push_job) begin
-      if (head_valid) spare_valid <= 1'b1;
-      else            head_valid  <= 1'b1;
-    end
+    if (rst)                         queued_valid <= 1'b0;
+    else if (job_valid && job_ready) queued_valid <= 1'b1;
+    else if (take_job)               queued_valid <= 1'b0;
   end
 
   always_comb begin
     sets_in_use = '0;
     if (state != IDLE && current.mode == JOB_HUFFMAN) sets_in_use[current.table_set] = 1'b1;
-    if (head_valid && queued[0].mode == JOB_HUFFMAN) sets_in_use[queued[0].table_set] = 1'b1;
-    if (spare_valid && queued[1].mode == JOB_HUFFMAN) sets_in_use[queued[1].table_set] = 1'b1;
+    if (queued_valid && queued.mode == JOB_HUFFMAN) sets_in_use[queued.table_set] = 1'b1;
   end
 
   // table parameters
@@ -116,6 +101,14 @@ module huf_stream
 
   assign load_request = state == RUN && symbols_left != 0 && !params_ready;
   assign load_set     = current.table_set;
+
+  // bit window: three words in stream order and the 22 bits at the decode position
+  logic [31:0] words [3];
+  logic [1:0]  words_held;
+  logic [4:0]  bit_offset;
+  logic [21:0] window;
+  logic        window_valid;
+  logic        first_loaded;
 
   // fetch and prefetch
   logic [11:0] word_index;
@@ -169,25 +162,30 @@ module huf_stream
     if (accept_word && first_word && current.mode == JOB_HUFFMAN) begin
       first_skip <= 6'({~last_byte_lane, 3'b000}) + 6'(marker_zeros) + 6'd1;
     end
-    if (prefetch_pop && !a_valid) first_skip <= '0;
-    if (take_job) first_skip <= {1'b0, queued[0].first_byte[1:0], 3'b000};
+    if (load_word && words_kept == 2'd0) first_skip <= '0;
+    if (take_job) first_skip <= {1'b0, queued.first_byte[1:0], 3'b000};
   end
 
-  // bit window
-  logic [31:0] word_a, word_b;
-  logic        a_valid, b_valid;
-  logic [4:0]  bit_offset;
-  logic [21:0] window;
   logic        fire;
   logic        one_left;
 
-  assign window = 22'(({word_a, word_b} << bit_offset) >> 42);
+  // lookahead of 44 bits at the decode position, off the decode loop
+  logic [95:0] word_bits;
+  logic [51:0] byte_aligned;
+  logic [43:0] lookahead;
 
+  assign word_bits    = {words[0], words[1], words[2]};
+  assign byte_aligned = 52'(word_bits >> (44 - 8 * int'(bit_offset[4:3])));
+  assign lookahead    = 44'(byte_aligned >> (8 - int'(bit_offset[2:0])));
+
+  // two symbols from the window, lengths as one-hot vectors
   logic [MAX_CODE_BITS:0] above_first, above_second;
-  logic [MAX_CODE_BITS:1] length_first, length_second;
+  logic [MAX_CODE_BITS:0] length_first, length_second;
   logic [10:0]            value_first, value_second;
   logic [3:0]             bits_first, bits_second;
-  logic [5:0]             bit_sum;
+  logic [32:0]            after_first;
+  logic [21:0]            window_next;
+  logic [5:0]             position_first, bit_sum;
   logic                   advance;
 
   assign value_first = window[21:11];
@@ -197,29 +195,44 @@ module huf_stream
     for (int length = 1; length <= MAX_CODE_BITS; length++) begin
       above_first[length] = params[length].enable && value_first >= params[length].start;
     end
-    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+    length_first = '0;
+    if (fire) begin
       case (current.mode)
-        JOB_HUFFMAN: length_first[length] = above_first[length] && !above_first[length-1];
-        JOB_RAW:     length_first[length] = length == 8;
-        default:     length_first[length] = 1'b0;
+        JOB_HUFFMAN: length_first = above_first & ~(above_first << 1);
+        JOB_RAW:     length_first[8] = 1'b1;
+        default:     length_first[0] = 1'b1;
       endcase
+    end else begin
+      length_first[0] = 1'b1;
     end
 
     value_second = '0;
-    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
-      if (length_first[length]) value_second |= window[21-length -: 11];
+    after_first  = '0;
+    for (int length = 0; length <= MAX_CODE_BITS; length++) begin
+      if (length_first[length]) begin
+        value_second |= 11'(window >> (11 - length));
+        after_first  |= 33'(lookahead >> (11 - length));
+      end
     end
 
     above_second[0] = 1'b0;
     for (int length = 1; length <= MAX_CODE_BITS; length++) begin
       above_second[length] = params[length].enable && value_second >= params[length].start;
     end
-    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+    length_second = '0;
+    if (fire && !one_left) begin
       case (current.mode)
-        JOB_HUFFMAN: length_second[length] = above_second[length] && !above_second[length-1] && !one_left;
-        JOB_RAW:     length_second[length] = length == 8 && !one_left;
-        default:     length_second[length] = 1'b0;
+        JOB_HUFFMAN: length_second = above_second & ~(above_second << 1);
+        JOB_RAW:     length_second[8] = 1'b1;
+        default:     length_second[0] = 1'b1;
       endcase
+    end else begin
+      length_second[0] = 1'b1;
+    end
+
+    window_next = '0;
+    for (int length = 0; length <= MAX_CODE_BITS; length++) begin
+      if (length_second[length]) window_next |= 22'(after_first >> (11 - length));
     end
 
     bits_first  = '0;
@@ -230,8 +243,9 @@ module huf_stream
     end
   end
 
-  assign bit_sum = {1'b0, bit_offset} + {2'b00, bits_first} + {2'b00, bits_second};
-  assign advance = fire && bit_sum[5];
+  assign position_first = {1'b0, bit_offset} + {2'b00, bits_first};
+  assign bit_sum        = position_first + {2'b00, bits_second};
+  assign advance        = bit_sum[5];
 
   // decoded stage
   logic [1:0]  decoded_count;
@@ -252,32 +266,36 @@ module huf_stream
   logic [1:0]  lookup_count;
   logic [7:0]  lookup_first, lookup_second;
 
-  // row assembly
+  // row assembly; a job that ends on an overflow byte writes it as a row of its own
+  logic        tail_pending;
   logic [63:0] row;
   logic [2:0]  row_fill;
   logic [14:0] bytes_left;
 
+  // the lookahead must hold 44 valid bits before a decode, unless the stream is exhausted
   logic bits_ready;
+  logic load_word;
+  logic [1:0] words_kept;
+
   assign bits_ready = current.mode == JOB_FILL ||
-                      ((a_valid || exhausted) && (b_valid || bit_offset < 5'd10 || exhausted));
+                      (window_valid && (exhausted || words_held == 2'd3 ||
+                                        (words_held == 2'd2 && bit_offset <= 5'd20)));
 
   assign fire = state == RUN && symbols_left != 0 && params_ready && bits_ready &&
                 {2'b00, queue_count} + {4'd0, decoded_count} + {4'd0, ranked_count} <= 6'd6;
 
-  assign prefetch_pop = state == RUN && prefetch_count != 0 &&
-                        ((!a_valid && state == RUN) || advance || (a_valid && !b_valid && !advance));
+  assign words_kept   = advance && words_held != 0 ? words_held - 2'd1 : words_held;
+  assign load_word    = state == RUN && prefetch_count != 0 && words_kept != 2'd3;
+  assign prefetch_pop = load_word;
 
   always_ff @(posedge clk) begin
+    window <= window_next;
     if (take_job) begin
-      word_a <= '0;
-      word_b <= '0;
-    end else if (advance) begin
-      word_a <= word_b;
-      word_b <= prefetch_count != 0 ? prefetch[prefetch_read] : '0;
-    end else if (prefetch_pop && !a_valid) begin
-      word_a <= prefetch[prefetch_read];
-    end else if (prefetch_pop) begin
-      word_b <= prefetch[prefetch_read];
+      words <= '{default: '0};
+    end else begin
+      words[0] <= load_word && words_kept == 2'd0 ? prefetch[prefetch_read] : advance ? words[1] : words[0];
+      words[1] <= load_word && words_kept == 2'd1 ? prefetch[prefetch_read] : advance ? words[2] : words[1];
+      words[2] <= load_word && words_kept == 2'd2 ? prefetch[prefetch_read] : advance ? '0 : words[2];
     end
   end
 
@@ -287,10 +305,10 @@ module huf_stream
   logic [11:0]        top_word, bottom_word;
   fbyte_t             last_byte_offset;
 
-  assign last_byte_offset = queued[0].mode == JOB_RAW ? queued[0].first_byte + queued[0].count[13:0] - 14'd1
-                                                      : queued[0].end_byte - 14'd1;
+  assign last_byte_offset = queued.mode == JOB_RAW ? queued.first_byte + queued.count[13:0] - 14'd1
+                                                      : queued.end_byte - 14'd1;
   assign top_word         = 12'(last_byte_offset >> 2);
-  assign bottom_word   = queued[0].first_byte[13:2];
+  assign bottom_word   = queued.first_byte[13:2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -304,8 +322,9 @@ module huf_stream
       prefetch_count <= '0;
       first_word     <= 1'b0;
       marker_error   <= 1'b0;
-      a_valid        <= 1'b0;
-      b_valid        <= 1'b0;
+      words_held     <= '0;
+      window_valid   <= 1'b0;
+      first_loaded   <= 1'b0;
       bit_offset     <= '0;
       symbols_left   <= '0;
       one_left       <= 1'b0;
@@ -319,7 +338,7 @@ module huf_stream
       case (state)
         IDLE: if (take_job) state <= RUN;
 
-        RUN: if (symbols_left == 0 && (current.mode != JOB_HUFFMAN || a_valid || exhausted)) begin
+        RUN: if (symbols_left == 0 && (current.mode != JOB_HUFFMAN || first_loaded || exhausted)) begin
           state <= FINISH;
         end
 
@@ -349,38 +368,34 @@ module huf_stream
       prefetch_count <= prefetch_count + {2'b00, accept_word} - {2'b00, prefetch_pop};
 
       // window
-      if (advance) begin
-        b_valid <= prefetch_count != 0;
-      end else if (prefetch_pop && !a_valid) begin
-        a_valid <= !first_skip[5];
-      end else if (prefetch_pop) begin
-        b_valid <= 1'b1;
-      end
+      words_held   <= words_kept + {1'b0, load_word && !(words_kept == 2'd0 && first_skip[5])};
+      window_valid <= fire || exhausted || {words_held, 5'd0} >= {2'b00, bit_offset} + 7'd22;
+      if (load_word) first_loaded <= 1'b1;
 
       if (fire) begin
-        bit_offset   <= bit_sum[4:0];
         symbols_left <= symbols_left - (one_left ? 15'd1 : 15'd2);
         one_left     <= !one_left && symbols_left == 15'd3;
-      end else if (prefetch_pop && !a_valid) begin
-        bit_offset <= first_skip[4:0];
       end
+      if (load_word && words_kept == 2'd0) bit_offset <= first_skip[4:0];
+      else                                 bit_offset <= bit_sum[4:0];
 
       if (current.mode == JOB_HUFFMAN) begin
         bits_left <= bits_left
                      - 20'(decoded_count != 0 ? decoded_bits_first : 4'd0)
                      - 20'(decoded_count == 2 ? decoded_bits_second : 4'd0)
-                     - 20'(prefetch_pop && !a_valid && !advance ? first_skip : 6'd0);
+                     - 20'(load_word && words_kept == 2'd0 ? first_skip : 6'd0);
       end
 
       // a new job overrides the updates above
       if (take_job) begin
-        current        <= queued[0];
-        symbols_left   <= queued[0].count;
-        one_left       <= queued[0].count == 15'd1;
+        current        <= queued;
+        symbols_left   <= queued.count;
+        one_left       <= queued.count == 15'd1;
         first_word     <= 1'b1;
         marker_error   <= 1'b0;
-        a_valid        <= 1'b0;
-        b_valid        <= 1'b0;
+        words_held     <= '0;
+        window_valid   <= 1'b0;
+        first_loaded   <= 1'b0;
         bit_offset     <= '0;
         prefetch_read  <= '0;
         prefetch_write <= '0;
@@ -388,20 +403,20 @@ module huf_stream
         empty_stream   <= 1'b0;
         bits_left      <= '0;
         words_left     <= '0;
-        case (queued[0].mode)
+        case (queued.mode)
           JOB_HUFFMAN: begin
             word_index <= top_word;
-            if (queued[0].end_byte > queued[0].first_byte) begin
+            if (queued.end_byte > queued.first_byte) begin
               words_left <= 13'(top_word - bottom_word) + 13'd1;
               bits_left  <= 20'(({8'd0, top_word - bottom_word} + 20'd1) << 5) -
-                            20'({queued[0].first_byte[1:0], 3'b000});
+                            20'({queued.first_byte[1:0], 3'b000});
             end else begin
               empty_stream <= 1'b1;
             end
           end
           JOB_RAW: begin
             word_index <= bottom_word;
-            if (queued[0].count != 0) words_left <= 13'(top_word - bottom_word) + 13'd1;
+            if (queued.count != 0) words_left <= 13'(top_word - bottom_word) + 13'd1;
           end
           default: word_index <= '0;
         endcase
@@ -500,9 +515,6 @@ module huf_stream
   logic [3:0]  fill_next;
   logic        row_complete;
 
-  // a job that ends on an overflow byte writes it as a row of its own next cycle
-  logic        tail_pending;
-
   assign byte_first  = current.mode == JOB_HUFFMAN ? symbol_first  : lookup_first;
   assign byte_second = current.mode == JOB_HUFFMAN ? symbol_second : lookup_second;
 
@@ -529,7 +541,7 @@ module huf_stream
       row_write    <= row_complete || tail_pending;
       tail_pending <= lookup_count != 0 && fill_next > 4'd8 && bytes_left == 15'(lookup_count);
       if (take_job) begin
-        bytes_left <= queued[0].count;
+        bytes_left <= queued.count;
         row_fill   <= '0;
       end else if (lookup_count != 0) begin
         bytes_left <= bytes_left - 15'(lookup_count);
