@@ -109,6 +109,8 @@ module huf_stream
   logic [21:0] window;
   logic        window_valid;
   logic        first_loaded;
+  logic        load_word;
+  logic [1:0]  words_kept;
 
   // fetch and prefetch
   logic [11:0] word_index;
@@ -274,8 +276,6 @@ module huf_stream
 
   // the lookahead must hold 44 valid bits before a decode, unless the stream is exhausted
   logic bits_ready;
-  logic load_word;
-  logic [1:0] words_kept;
 
   assign bits_ready = current.mode == JOB_FILL ||
                       (window_valid && (exhausted || words_held == 2'd3 ||
