@@ -14,7 +14,7 @@ module hdr_spread_ram #(
   input  logic [WIDTH-1:0]     b_wdata
 );
 
-  logic [WIDTH-1:0] storage [2**DEPTH_LOG];
+  (* no_rw_check *) logic [WIDTH-1:0] storage [2**DEPTH_LOG];
 
   // both ports write during the spread, so the memory is true dual port
   /* verilator lint_off MULTIDRIVEN */

@@ -50,7 +50,8 @@ module hdr_stage
     S_SIZE_HIGH, S_HEADER_END, S_HEADER_FAIL, S_BLOCK, S_RLE_BLOCK, S_LITERALS, S_LITERALS_REST,
     S_LITERALS_RLE, S_TREE, S_CAPTURE, S_JUMP_LOW, S_JUMP_HIGH, S_SEQUENCES, S_SEQUENCES_REST,
     S_TABLE, S_TABLE_RLE, S_TABLE_LOG, S_TABLE_COUNT, S_TABLE_ALIGN, S_SEQUENCES_END,
-    S_BLOCK_CHECK, S_BLOCK_FAIL, S_BLOCK_BUILD, S_COMMIT, S_NEXT_BLOCK, S_CHECKSUM, S_FRAME_TAIL,
+    S_BLOCK_CHECK, S_BLOCK_FAIL, S_BLOCK_BUILD, S_COMMIT, S_ANNOUNCE, S_NEXT_BLOCK, S_CHECKSUM,
+    S_FRAME_TAIL,
     S_FRAME_END, S_PUSH
   } state_t;
 
@@ -983,9 +984,13 @@ module hdr_stage
           desc.ll_new <= new_table[LL];
           desc.ml_new <= new_table[ML];
           desc.of_new <= new_table[OF];
-          desc_valid  <= 1'b1;
-          after_push  <= S_NEXT_BLOCK;
-          state       <= S_PUSH;
+          state       <= S_ANNOUNCE;
+        end
+
+        S_ANNOUNCE: begin
+          desc_valid <= 1'b1;
+          after_push <= S_NEXT_BLOCK;
+          state      <= S_PUSH;
         end
 
         S_NEXT_BLOCK: begin
