@@ -22,6 +22,8 @@ module exec_intake
   output command_t [1:0]       head,
   output logic [1:0]           head_valid,
   input  logic [1:0]           pop,
+  input  logic                 frame_start_done,
+  input  logic                 frame_end_done,
   output frame_info_t          frame_info,
   output logic [31:0]          frame_checksum
 );
@@ -206,17 +208,18 @@ module exec_intake
     endcase
   end
 
-  // Frame starts and ends alternate, so at most two of each sit in the command queue. Their
-  // wide fields wait here instead of widening every command.
-  frame_info_t start_infos [2];
-  logic [31:0] end_checksums [2];
-  logic        start_write, start_read, end_write, end_read;
+  // Frame starts and ends alternate, so at most three of each wait in the command queue and
+  // the executor's two command registers. Their wide fields wait here instead of widening
+  // every command.
+  frame_info_t start_infos [4];
+  logic [31:0] end_checksums [4];
+  logic [1:0]  start_write, start_read, end_write, end_read;
   logic        start_push, end_push, start_pop, end_pop;
 
   assign start_push     = desc_take && desc.kind == D_FRAME_START;
   assign end_push       = desc_take && desc.kind == D_FRAME_END;
-  assign start_pop      = pop[0] && head[0].kind == CMD_FRAME_START;
-  assign end_pop        = pop[0] && head[0].kind == CMD_FRAME_END;
+  assign start_pop      = frame_start_done;
+  assign end_pop        = frame_end_done;
   assign frame_info     = start_infos[start_read];
   assign frame_checksum = end_checksums[end_read];
 
@@ -228,15 +231,15 @@ module exec_intake
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      start_write <= 1'b0;
-      start_read  <= 1'b0;
-      end_write   <= 1'b0;
-      end_read    <= 1'b0;
+      start_write <= '0;
+      start_read  <= '0;
+      end_write   <= '0;
+      end_read    <= '0;
     end else begin
-      if (start_push) start_write <= !start_write;
-      if (start_pop)  start_read  <= !start_read;
-      if (end_push)   end_write   <= !end_write;
-      if (end_pop)    end_read    <= !end_read;
+      if (start_push) start_write <= start_write + 2'd1;
+      if (start_pop)  start_read  <= start_read + 2'd1;
+      if (end_push)   end_write   <= end_write + 2'd1;
+      if (end_pop)    end_read    <= end_read + 2'd1;
     end
   end
 

@@ -82,7 +82,7 @@ module executor
     .clk, .rst,
     .desc, .desc_valid, .desc_ready,
     .seq_valid, .seq_ready, .seq_ll, .seq_ml, .seq_of, .seq_block_done, .seq_error,
-    .head, .head_valid, .pop, .frame_info, .frame_checksum
+    .head, .head_valid, .pop, .frame_start_done, .frame_end_done, .frame_info, .frame_checksum
   );
 
   // literal block results, deep enough for every block the descriptor queues let the decoder start
@@ -107,9 +107,9 @@ module executor
     end
   end
 
-  // frame and progress registers
-  logic [14:0] position, window_lag, block_literals;
-  logic [14:0] done_literals, done_match, effective;
+  // frame registers
+  logic [14:0] position, block_literals;
+  logic [7:0]  window_lag;
   status_t     frame_status;
   logic        parity_seen;
   tag_t        frame_tag;
@@ -141,144 +141,161 @@ module executor
   logic           idle;
   assign idle = !produce_valid && !row_done && !row_pending;
 
-  // plan
-  command_t    first;
+  // The two oldest commands sit in registers with their remaining counts, so that each cycle
+  // decides from registers and small distances only.
   /* verilator lint_off UNUSEDSIGNAL */
-  command_t    second;
+  command_t    current, following;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        current_valid, following_valid;
+  logic [14:0] current_literals, current_match, current_distance;
+  logic [4:0]  current_literals_small, current_match_small;
+  logic [5:0]  current_distance_small, current_done;
+  logic        current_far;
+  logic [5:0]  following_offset_small;
+  logic        following_far;
+
+  function automatic logic [5:0] saturate(logic [14:0] value);
+    return value > 15'd63 ? 6'd63 : value[5:0];
+  endfunction
+
+  function automatic logic [4:0] clamp_small(logic [5:0] value);
+    return value > 6'd16 ? 5'd16 : value[4:0];
+  endfunction
+
+  // Bytes of the window ahead of a copy source. The lag behind the plan position stays below
+  // 64 (one row in flight, one in the history, one waiting), so distances of 256 or more
+  // always find at least 63 bytes.
+  function automatic logic [5:0] window_ahead(logic [7:0] distance, logic far, logic [7:0] lag);
+    logic [8:0] ahead;
+    ahead = {1'b0, distance} - {1'b0, lag};
+    return far ? 6'd63 : ahead[8] ? 6'd0 : ahead > 9'd63 ? 6'd63 : ahead[5:0];
+  endfunction
+
+  // plan
   logic        is_sequence, is_block_end, is_frame_start, is_frame_end;
-  logic        advance, drain;
-  logic [14:0] literal_left, match_left, offset_now;
-  logic [4:0]  literal_small, match_small, literal_take, match_take, pair_take, plan_total;
-  logic        literal_finish, match_whole, match_finish, pair;
-  logic [5:0]  offset_small, window_small, offset_b_small, window_b_small;
-  logic [6:0]  ahead_a, room_a, need_b;
-  logic        history_a, window_a, a_port_b;
-  logic        history_first, window_first, first_done;
-  logic [4:0]  limit_a, limit_first, before_b;
+  logic        advance, literal_cycle, match_cycle, drain;
+  logic [4:0]  literal_take, match_take, pair_take, plan_total;
+  logic        history_a, window_a, a_port_b, match_finish, pair;
+  logic [5:0]  window_a_small, window_b_small;
+  logic [4:0]  limit_a, before_b;
+  logic [6:0]  need_b;
   logic        history_b, clear_b, window_ok_b, port_free_b, claim_hint;
   logic [13:0] source_a, source_b;
-  logic        block_finish;
-  logic [6:0]  next_done;
-  logic [14:0] next_effective;
+  logic        block_finish, frame_start_done, frame_end_go, frame_end_done;
+  logic        consume_current, consume_following;
+  logic [5:0]  done_after;
 
-  function automatic logic [5:0] saturate(logic [15:0] value);
-    return value[15] ? 6'd0 : value > 16'd63 ? 6'd63 : value[5:0];
-  endfunction
-
-  function automatic logic [4:0] clamp_small(logic [6:0] value);
-    return value > 7'd16 ? 5'd16 : value[4:0];
-  endfunction
-
-  assign first          = head[0];
-  assign second         = head[1];
-  assign is_sequence    = head_valid[0] && first.kind == CMD_SEQUENCE;
-  assign is_block_end   = head_valid[0] && first.kind == CMD_BLOCK_END;
-  assign is_frame_start = head_valid[0] && first.kind == CMD_FRAME_START;
-  assign is_frame_end   = head_valid[0] && first.kind == CMD_FRAME_END;
+  assign is_sequence    = current_valid && current.kind == CMD_SEQUENCE;
+  assign is_block_end   = current_valid && current.kind == CMD_BLOCK_END;
+  assign is_frame_start = current_valid && current.kind == CMD_FRAME_START;
+  assign is_frame_end   = current_valid && current.kind == CMD_FRAME_END;
 
   // rows still in the pipeline need their queue slots reserved
   assign advance = out_queue_count <= 5'd12;
-  assign drain   = is_block_end && first.drain;
+  assign drain   = is_block_end && current.drain;
 
-  // Distances are cut to six bits because only the history size (32) and one row matter. The
-  // window holds everything up to window_lag bytes behind the plan position.
+  // A cycle copies either literals or matches, never both, which keeps lit_avail off the
+  // match decision.
+  assign literal_cycle = advance && current_literals != 0 &&
+                         (is_sequence || (is_block_end && current.status == ST_GOOD));
+  assign match_cycle   = advance && is_sequence && current_literals == 0;
+
   always_comb begin
-    literal_left   = first.literal_length - (is_block_end ? block_literals : done_literals);
-    literal_small  = clamp16(literal_left);
-    literal_take   = '0;
-    if (advance && (is_sequence || (is_block_end && first.status == ST_GOOD))) begin
-      literal_take = smaller(literal_small, lit_avail);
-    end
-    literal_finish = literal_left <= 15'd16 && literal_small == literal_take;
+    literal_take = literal_cycle ? smaller(current_literals_small, lit_avail) : 5'd0;
 
-    match_left     = first.match_length - done_match;
-    match_small    = clamp16(match_left);
-    match_whole    = match_left <= 15'd16;
-    offset_now     = done_match == 0 ? first.offset : effective;
-    offset_small   = saturate({1'b0, offset_now});
-    window_small   = saturate({1'b0, offset_now} - {1'b0, window_lag});
-    offset_b_small = saturate({1'b0, second.offset});
-    window_b_small = saturate({1'b0, second.offset} - {1'b0, window_lag});
-
-    // first match, behind this cycle's literals
-    ahead_a      = {1'b0, offset_small} - {2'b0, literal_take};
-    history_a    = {1'b0, offset_small} > {2'b0, literal_take} && ahead_a <= 7'd32;
-    window_a     = {1'b0, offset_small} > {2'b0, literal_take} + 7'd32;
-    room_a       = window_small > {1'b0, literal_take} ? {1'b0, window_small} - {2'b0, literal_take} : 7'd0;
-    limit_a      = history_a ? clamp_small(ahead_a) :
-                   window_a  ? smaller(clamp_small(room_a),
-                                       5'd16 - {4'd0, position[0] ^ literal_take[0] ^ offset_now[0]}) :
-                               5'd0;
-    match_take   = '0;
-    if (advance && is_sequence && literal_finish) begin
-      match_take = smaller(smaller(match_small, 5'd16 - literal_take), limit_a);
-    end
-    match_finish  = is_sequence && advance && literal_finish && match_whole && match_small == match_take;
-    a_port_b      = match_small != 0 && !history_a;
-
-    // The second match is only taken when the first has no literals left, so that the pair
-    // decision does not wait for lit_avail.
-    history_first = offset_small != 0 && offset_small <= 6'd32;
-    window_first  = offset_small > 6'd32;
-    limit_first   = history_first ? clamp_small({1'b0, offset_small}) :
-                    window_first  ? smaller(clamp_small({1'b0, window_small}),
-                                            5'd16 - {4'd0, position[0] ^ offset_now[0]}) :
-                                    5'd0;
-    first_done    = is_sequence && advance && literal_left == 0 && match_whole &&
-                    match_small <= limit_first;
-    claim_hint    = head_valid[1] && second.kind == CMD_SEQUENCE && offset_b_small > 6'd32 && !history_first;
+    // first match, from the history registers or through port B
+    window_a_small = window_ahead(current_distance[7:0], current_far, window_lag);
+    history_a      = current_distance_small != 0 && current_distance_small <= 6'd32;
+    window_a       = current_distance_small > 6'd32;
+    limit_a        = history_a ? clamp_small(current_distance_small) :
+                     window_a  ? smaller(clamp_small(window_a_small),
+                                         5'd16 - {4'd0, position[0] ^ current_distance[0]}) :
+                                 5'd0;
+    match_take     = match_cycle ? smaller(current_match_small, limit_a) : 5'd0;
+    match_finish   = match_cycle && current_match <= 15'd16 && current_match_small <= limit_a;
+    a_port_b       = current_match != 0 && !history_a;
+    claim_hint     = following_valid && following.kind == CMD_SEQUENCE &&
+                     following_offset_small > 6'd32 && !history_a;
   end
 
   always_comb begin
-
-    before_b    = match_small;
-    need_b      = {2'b0, before_b} + {2'b0, second.match_length[4:0]};
-    clear_b     = {1'b0, offset_b_small} >= need_b;
-    history_b   = {1'b0, offset_b_small} <= {2'b0, before_b} + 7'd32;
-    window_ok_b = {1'b0, window_b_small} >= need_b &&
-                  second.match_length <= 15'd16 - {14'd0, position[0] ^ before_b[0] ^ second.offset[0]};
-    port_free_b = history_first || match_small == 0 || !row_write;
-    pair = first_done && head_valid[1] && second.kind == CMD_SEQUENCE &&
-           second.literal_length == 0 && second.match_length != 0 &&
-           second.match_length <= 15'(5'd16 - before_b) && clear_b &&
+    // second match, short and complete, behind a first match that completes
+    before_b       = current_match_small;
+    window_b_small = window_ahead(following.offset[7:0], following_far, window_lag);
+    need_b         = {2'b0, before_b} + {2'b0, following.match_length[4:0]};
+    clear_b        = {1'b0, following_offset_small} >= need_b;
+    history_b      = {1'b0, following_offset_small} <= {2'b0, before_b} + 7'd32;
+    window_ok_b    = {1'b0, window_b_small} >= need_b &&
+                     following.match_length <= 15'd16 - {14'd0, position[0] ^ before_b[0] ^ following.offset[0]};
+    port_free_b    = history_a || current_match == 0 || !row_write;
+    pair = match_finish && following_valid && following.kind == CMD_SEQUENCE &&
+           following.literal_length == 0 && following.match_length != 0 &&
+           following.match_length <= 15'(5'd16 - before_b) && clear_b &&
            (history_b || (port_free_b && window_ok_b));
-    pair_take  = pair ? second.match_length[4:0] : 5'd0;
+    pair_take  = pair ? following.match_length[4:0] : 5'd0;
     plan_total = drain ? 5'd0 : literal_take + match_take + pair_take;
 
-    source_a = 14'(position - offset_now + 15'(literal_take));
-    source_b = 14'(position - second.offset + 15'(before_b));
+    source_a = 14'(position - current_distance);
+    source_b = 14'(position - following.offset + 15'(before_b));
 
-    block_finish = is_block_end && advance &&
-                   (first.status != ST_GOOD || (literal_left == 0 && done_count != 0));
+    block_finish     = is_block_end && advance &&
+                       (current.status != ST_GOOD || (current_literals == 0 && done_count != 0));
+    frame_start_done = is_frame_start;
+    frame_end_go     = is_frame_end && idle && out_queue_count <= 5'd14;
+    frame_end_done   = frame_end_go && end_step;
+    consume_current  = (match_cycle && match_finish) || (is_sequence && advance && current_literals == 0 &&
+                       current_match == 0) || block_finish || frame_start_done || frame_end_done;
+    consume_following = pair;
 
-    // overlapped matches double their copy distance once enough output exists
-    next_done      = {1'b0, saturate({1'b0, done_match})} + {2'b0, match_take};
-    next_effective = offset_now;
-    if (offset_now < 15'd16 && {offset_small, 1'b0} <= {1'b0, first.offset[5:0]} + next_done) begin
-      next_effective = {offset_now[13:0], 1'b0};
-    end
+    done_after = current_done + {1'b0, match_take};
+    if (done_after < current_done) done_after = 6'd63;
   end
 
   assign lit_take  = literal_take;
-  assign done_take = block_finish && first.status == ST_GOOD;
+  assign done_take = block_finish && current.status == ST_GOOD;
 
-  logic frame_end_done;
-  assign frame_end_done = is_frame_end && end_step;
+  // refill the two command registers from the queue
+  logic     keep_current;
+  command_t load_current, load_following;
+  logic     load_current_valid, load_following_valid, load_current_from_following;
 
   always_comb begin
-    pop = 2'b00;
-    if (match_finish || block_finish || is_frame_start || frame_end_done) pop[0] = 1'b1;
-    if (pair) pop[1] = 1'b1;
+    keep_current   = current_valid && !consume_current;
+    pop            = 2'b00;
+    load_current_from_following = !keep_current && following_valid && !consume_following;
+
+    load_current       = head[0];
+    load_current_valid = head_valid[0];
+    if (load_current_from_following) begin
+      load_current       = following;
+      load_current_valid = 1'b1;
+    end
+
+    if (keep_current && following_valid) begin
+      load_following       = following;
+      load_following_valid = 1'b1;
+    end else if (keep_current || load_current_from_following) begin
+      load_following       = head[0];
+      load_following_valid = head_valid[0];
+    end else begin
+      load_following       = head[1];
+      load_following_valid = head_valid[1];
+    end
+
+    if (!keep_current && !load_current_from_following) pop[0] = head_valid[0];
+    if (!(keep_current && following_valid)) begin
+      if (keep_current || load_current_from_following) pop[0] = head_valid[0];
+      else pop[1] = head_valid[0] && head_valid[1];
+    end
   end
 
   // block status
   status_t block_status;
   always_comb begin
     block_status = ST_GOOD;
-    if (first.status != ST_GOOD) block_status = first.status;
-    else if (first.format || done_errors[done_read]) block_status = ST_FORMAT;
-    else if (first.over) block_status = ST_CONTENT_SIZE;
+    if (current.status != ST_GOOD) block_status = current.status;
+    else if (current.format || done_errors[done_read]) block_status = ST_FORMAT;
+    else if (current.over) block_status = ST_CONTENT_SIZE;
   end
 
   // frame end status, before the checksum test
@@ -287,18 +304,52 @@ module executor
     end_status = frame_status;
     if (parity_seen) end_status = ST_PARITY;
     else if (frame_status != ST_GOOD) end_status = frame_status;
-    else if (first.status != ST_GOOD) end_status = first.status;
+    else if (current.status != ST_GOOD) end_status = current.status;
     else if (frame_has_content_size && position != content_size) end_status = ST_CONTENT_SIZE;
+  end
+
+  // a block end counts only the literals that its sequences left
+  logic [14:0] literals_taken, load_literals;
+  assign literals_taken = (block_finish || is_frame_start) ? 15'd0 : block_literals;
+  assign load_literals  = load_current.kind == CMD_BLOCK_END ? load_current.literal_length - literals_taken :
+                                                               load_current.literal_length;
+
+  always_ff @(posedge clk) begin
+    if (!keep_current) begin
+      current                <= load_current;
+      current_literals       <= load_literals;
+      current_literals_small <= clamp16(load_literals);
+      current_match          <= load_current.kind == CMD_SEQUENCE ? load_current.match_length : 15'd0;
+      current_match_small    <= load_current.kind == CMD_SEQUENCE ? clamp16(load_current.match_length) : 5'd0;
+      current_distance       <= load_current.offset;
+      current_distance_small <= saturate(load_current.offset);
+      current_far            <= load_current.offset >= 15'd256;
+      current_done           <= '0;
+    end else begin
+      current_literals       <= current_literals - 15'(literal_take);
+      current_literals_small <= clamp16(current_literals - 15'(literal_take));
+      current_match          <= current_match - 15'(match_take);
+      current_match_small    <= clamp16(current_match - 15'(match_take));
+      current_done           <= done_after;
+      // overlapped matches double their copy distance once enough output exists
+      if (match_take != 0 && current_distance < 15'd16 &&
+          {current_distance_small, 1'b0} <= {1'b0, current.offset[5:0]} + {1'b0, done_after}) begin
+        current_distance       <= {current_distance[13:0], 1'b0};
+        current_distance_small <= {current_distance_small[4:0], 1'b0};
+      end
+    end
+    following              <= load_following;
+    following_offset_small <= saturate(load_following.offset);
+    following_far          <= load_following.offset >= 15'd256;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      current_valid          <= 1'b0;
+      following_valid        <= 1'b0;
       position               <= '0;
       window_lag             <= '0;
       block_literals         <= '0;
-      done_literals          <= '0;
-      done_match             <= '0;
-      effective              <= '0;
       frame_status           <= ST_GOOD;
       parity_seen            <= 1'b0;
       frame_tag              <= '0;
@@ -308,18 +359,11 @@ module executor
       content_size           <= '0;
       end_step               <= 1'b0;
     end else begin
-      position       <= position + 15'(plan_total);
-      window_lag     <= window_lag + 15'(plan_total) - (row_write ? 15'd16 : 15'd0);
-      block_literals <= block_literals + 15'(literal_take);
-
-      if (match_finish) begin
-        done_literals <= '0;
-        done_match    <= '0;
-      end else if (is_sequence && advance) begin
-        done_literals <= done_literals + 15'(literal_take);
-        done_match    <= done_match + 15'(match_take);
-        effective     <= next_effective;
-      end
+      current_valid   <= keep_current || load_current_valid;
+      following_valid <= load_following_valid;
+      position        <= position + 15'(plan_total);
+      window_lag      <= window_lag + 8'(plan_total) - (row_write ? 8'd16 : 8'd0);
+      block_literals  <= block_literals + 15'(literal_take);
 
       if (block_finish) begin
         block_literals <= '0;
@@ -328,6 +372,7 @@ module executor
 
       if (is_frame_start) begin
         position               <= '0;
+        window_lag             <= '0;
         block_literals         <= '0;
         frame_status           <= ST_GOOD;
         parity_seen            <= 1'b0;
@@ -338,9 +383,7 @@ module executor
         content_size           <= frame_info.content_size;
       end
 
-      if (is_frame_end && idle && out_queue_count <= 5'd14) end_step <= !end_step;
-
-      if (is_frame_start) window_lag <= '0;
+      if (frame_end_go) end_step <= !end_step;
 
       if (produce_valid && parity_fault) parity_seen <= 1'b1;
     end
@@ -379,10 +422,10 @@ module executor
     produce_literal_data <= lit_data;
     produce_a_history    <= history_a;
     produce_a_source     <= source_a[4:0];
-    produce_a_rotate     <= offset_now[3:0];
+    produce_a_rotate     <= current_distance[3:0];
     produce_b_history    <= history_b;
     produce_b_source     <= source_b[4:0];
-    produce_b_rotate     <= second.offset[3:0];
+    produce_b_rotate     <= following.offset[3:0];
     produce_b_port_a     <= a_port_b;
   end
 
@@ -462,7 +505,7 @@ module executor
       enqueue             = 1'b1;
       enqueue_entry.data  = row_data;
       enqueue_entry.count = 5'd16;
-    end else if (is_frame_end && idle && out_queue_count <= 5'd14) begin
+    end else if (frame_end_go) begin
       if (!end_step) begin
         enqueue             = position[3:0] != 0;
         enqueue_entry.data  = position[4] ? history[31:16] : history[15:0];

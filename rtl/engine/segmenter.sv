@@ -42,19 +42,37 @@ module segmenter
   logic [3:0]       segment_index;
 
   // packing into 64-bit words
-  logic       word_ready, partial, emit, close_full, accept;
+  logic       word_ready, partial, emit, accept;
   logic [4:0] insert_at;
   logic [3:0] word_bytes;
   logic [63:0] word;
 
+  // two packed words wait for the fifo, so the packer never sees the segment decisions
+  logic [1:0][63:0] waiting;
+  logic [1:0][3:0]  waiting_bytes;
+  logic [1:0]       waiting_count;
+  logic             close_full, take;
+
   assign word_ready = state == S_RUN ? fill >= 5'd8 : state == S_FLUSH && fill != 0;
   assign partial    = fill < 5'd8;
   assign word_bytes = partial ? fill[3:0] : 4'd8;
-  assign close_full = word_ready && segment_open && segment_words == 8'd128;
-  assign emit       = word_ready && !close_full && (segment_open || wr_room);
+  assign emit       = word_ready && waiting_count != 2'd2;
   assign out_ready  = state == S_RUN && fill <= 5'd8;
   assign accept     = out_valid && out_ready;
   assign insert_at  = emit ? fill - 5'd8 : fill;
+  assign close_full = waiting_count != 0 && segment_open && segment_words == 8'd128;
+  assign take       = waiting_count != 0 && !close_full && (segment_open || wr_room);
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      waiting[0]       <= waiting[1];
+      waiting_bytes[0] <= waiting_bytes[1];
+    end
+    if (emit) begin
+      waiting[waiting_count - {1'b0, take}]       <= word;
+      waiting_bytes[waiting_count - {1'b0, take}] <= word_bytes;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -101,9 +119,9 @@ module segmenter
 
   // fifo write port
   logic close_last;
-  assign close_last    = state == S_CLOSE && (segment_open || wr_room);
-  assign wr_word_valid = emit;
-  assign wr_word       = word;
+  assign close_last    = state == S_CLOSE && waiting_count == 0 && (segment_open || wr_room);
+  assign wr_word_valid = take;
+  assign wr_word       = waiting[0];
   assign wr_close      = close_full || close_last;
   assign wr_header     = segment_header(tag, close_full ? 11'd1024 : segment_bytes, segment_first,
                                         close_last, close_last ? final_status : ST_GOOD,
@@ -124,6 +142,7 @@ module segmenter
       segment_words <= '0;
       segment_bytes <= '0;
       segment_index <= '0;
+      waiting_count <= '0;
       wr_abort      <= 1'b1;
     end else begin
       wr_abort <= 1'b0;
@@ -137,10 +156,12 @@ module segmenter
       if (emit && partial) fill <= '0;
       if (accept && !out_end) total <= total + 20'(out_count);
 
-      if (emit) begin
+      waiting_count <= waiting_count + {1'b0, emit} - {1'b0, take};
+
+      if (take) begin
         segment_open  <= 1'b1;
         segment_words <= segment_words + 8'd1;
-        segment_bytes <= segment_bytes + 11'(word_bytes);
+        segment_bytes <= segment_bytes + 11'(waiting_bytes[0]);
       end
 
       if (close_full) begin
