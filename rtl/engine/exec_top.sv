@@ -77,6 +77,7 @@ module executor
   logic [1:0]     pop;
   frame_info_t    frame_info;
   logic [31:0]    frame_checksum;
+  logic           frame_start_done, frame_end_done;
 
   exec_intake intake (
     .clk, .rst,
@@ -181,7 +182,7 @@ module executor
   logic [6:0]  need_b;
   logic        history_b, clear_b, window_ok_b, port_free_b, claim_hint;
   logic [13:0] source_a, source_b;
-  logic        block_finish, frame_start_done, frame_end_go, frame_end_done;
+  logic        block_finish, frame_end_go;
   logic        consume_current, consume_following;
   logic [5:0]  done_after;
 
