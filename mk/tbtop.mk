@@ -1,0 +1,71 @@
+TBTOP_BUILD     := $(BUILD)/tbtop
+TBTOP_SCENARIOS := short stalls threshold framing unchecked oversize clock_loss retrain resets registers
+TBTOP_SEED      ?= 1
+TBTOP_WALL      ?= 300
+
+# packages ahead of the modules that import them
+TBTOP_RTL_ALL  = $(filter-out rtl/pkg/zstd_pkg.sv,$(wildcard rtl/*/*.sv))
+TBTOP_RTL      = rtl/pkg/zstd_pkg.sv $(filter %_pkg.sv,$(TBTOP_RTL_ALL)) $(filter-out %_pkg.sv,$(TBTOP_RTL_ALL))
+TBTOP_DUT     ?= $(TBTOP_RTL) $(wildcard sim/ecp5/*.sv)
+TBTOP_VLT      = $(wildcard sim/ecp5/models.vlt rtl/*/lint.vlt) tb/top/lint.vlt
+TBTOP_VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal $(TBTOP_VLT) \
+                 $(TBTOP_DUT) tb/top/tb_top.sv --top-module tb_top
+
+.PHONY: tb-top tb-top-smoke tb-top-lint tb-top-prepare tb-top-coverage
+
+tb-top-prepare:
+	mkdir -p $(TBTOP_BUILD)/scenarios
+	$(PYTHON) tb/top/prepare.py --out $(TBTOP_BUILD)/scenarios $(TBTOP_SCENARIOS)
+
+# warnings of the design are its own units' business, so only those in tb/top count here
+tb-top-lint:
+	mkdir -p $(TBTOP_BUILD)
+	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps $(TBTOP_VLT) $(TBTOP_DUT) \
+	  tb/top/tb_top.sv --top-module tb_top > $(TBTOP_BUILD)/lint.log 2>&1
+	@! grep -A4 "^%Warning.*tb/top/" $(TBTOP_BUILD)/lint.log
+
+# one scenario per line of the summary, then the count; a build failure fails every scenario
+define tbtop_run
+	@mkdir -p $(TBTOP_BUILD)/logs; rm -f $(TBTOP_BUILD)/$(1).failed
+	@passed=0; failed=0; \
+	if ! $(TBTOP_VERILATE) --Mdir $(TBTOP_BUILD)/$(1) -o tb_top $(2) > $(TBTOP_BUILD)/$(1).build.log 2>&1; then \
+	  grep -m5 "%Error" $(TBTOP_BUILD)/$(1).build.log; \
+	  echo "tb-top: build failed, see $(TBTOP_BUILD)/$(1).build.log"; \
+	  for scenario in $(3); do echo "tb-top: $$scenario FAIL (no build)"; failed=$$((failed + 1)); done; \
+	else \
+	  for scenario in $(3); do \
+	    log=$(TBTOP_BUILD)/logs/$$scenario.log; \
+	    timeout $(TBTOP_WALL) $(TBTOP_BUILD)/$(1)/tb_top +scenario=$(TBTOP_BUILD)/scenarios/$$scenario.txt \
+	      +verilator+seed+$(TBTOP_SEED) $(TBTOP_PLUSARGS) $(4) > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "^PASS tb_top $$scenario:" $$log; then \
+	      echo "tb-top: $$(grep "^PASS tb_top" $$log)"; passed=$$((passed + 1)); \
+	    else \
+	      reason=$$(grep -m1 -o "FAIL tb_top.*" $$log); \
+	      [ $$status -eq 124 ] && reason="wall-clock limit of $(TBTOP_WALL) s"; \
+	      echo "tb-top: $$scenario FAIL (exit $$status) $${reason:-no PASS line, see $$log}"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	fi; \
+	echo "tb-top: $$passed passed, $$failed failed"; \
+	echo $$failed > $(TBTOP_BUILD)/$(1).failed
+endef
+
+tb-top: tb-top-prepare
+	$(call tbtop_run,sim,,$(TBTOP_SCENARIOS))
+	@test "$$(cat $(TBTOP_BUILD)/sim.failed)" = 0
+
+tb-top-smoke: TBTOP_SCENARIOS = short
+tb-top-smoke: tb-top-prepare
+	$(call tbtop_run,sim,,short)
+	@test "$$(cat $(TBTOP_BUILD)/sim.failed)" = 0
+
+# the summary is written even when a scenario fails, and the target still fails afterwards
+tb-top-coverage: tb-top-prepare
+	rm -f $(TBTOP_BUILD)/logs/*.dat
+	$(call tbtop_run,coverage,--coverage-line,$(TBTOP_SCENARIOS),+verilator+coverage+file+$(TBTOP_BUILD)/logs/$$scenario.dat)
+	verilator_coverage --write-info $(TBTOP_BUILD)/coverage.info $(TBTOP_BUILD)/logs/*.dat
+	rm -rf $(TBTOP_BUILD)/annotated
+	verilator_coverage --annotate $(TBTOP_BUILD)/annotated --annotate-min 1 $(TBTOP_BUILD)/logs/*.dat
+	$(PYTHON) tb/top/coverage_summary.py $(TBTOP_BUILD)/coverage.info $(TBTOP_BUILD)/coverage_summary.txt
+	cat $(TBTOP_BUILD)/coverage_summary.txt
+	@test "$$(cat $(TBTOP_BUILD)/coverage.failed)" = 0

@@ -1,0 +1,423 @@
+#!/usr/bin/env python3
+"""Write the stimulus files of the top-level testbench, one per scenario."""
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+from zmodel.decoder import Status  # noqa: E402
+from zmodel.link import crc8, expected_output, segments, transfer_words  # noqa: E402
+
+SCENARIOS = ("short", "stalls", "threshold", "framing", "unchecked", "oversize",
+             "clock_loss", "retrain", "resets", "registers")
+
+# frame kinds: a framing fault takes the alignment-loss path
+KIND_NORMAL = 0
+KIND_FRAMING = 1
+
+# tx pair modes
+TX_READY = 0
+TX_HELD = 1
+TX_RANDOM = 2
+
+REGISTER_ID = 0x00
+REGISTER_VERSION = 0x01
+REGISTER_STATUS = 0x02
+REGISTER_CONTROL = 0x03
+REGISTER_OPEN_LOW = 0x04
+REGISTER_OPEN_HIGH = 0x05
+REGISTER_FRAMES_IN = 0x08
+REGISTER_FRAMES_GOOD = 0x09
+REGISTER_FRAMES_UNCHECKED = 0x0A
+REGISTER_FRAMES_ERROR = 0x0B
+REGISTER_CRC_ERRORS = 0x0D
+REGISTER_LOG_COUNT = 0x10
+REGISTER_LOG_POP = 0x11
+
+# locked, aligned, accepting, tx pair ready, both other plls locked; the epoch is masked
+STATUS_IDLE = 0x0000300F
+STATUS_IDLE_MASK = 0xFFFFF1FF
+
+MINIMUM_CASES = ("overlapping_matches", "rle_blocks", "literals_rle_headers")
+
+
+class Case:
+    def __init__(self, name, tag, kind, status, directory):
+        self.name = name
+        self.tag = tag
+        self.kind = kind
+        self.status = Status[status]
+        path = os.path.join(directory, name)
+        with open(path + ".zst", "rb") as handle:
+            self.frame = handle.read()
+        if not self.frame:
+            raise SystemExit("%s.zst is empty" % path)
+        self.link = None
+        if kind == "link-corrupt":
+            self.link = read_words(path + ".link")
+        with open(path + ".exp") as handle:
+            records = [line.split() for line in handle if line.strip() and line[0] != "#"]
+        listed = [record for record in records if record[0] == "status"]
+        if len(listed) != 1 or int(listed[0][1], 16) != self.status:
+            raise SystemExit("%s.exp: status record does not match the manifest" % path)
+
+
+def read_words(path):
+    with open(path) as handle:
+        words = [int(line, 16) for line in handle if line.strip() and line[0] != "#"]
+    if not words:
+        raise SystemExit("%s holds no words" % path)
+    return words
+
+
+def read_cases(directory):
+    cases = {}
+    with open(os.path.join(directory, "manifest.txt")) as handle:
+        for line in handle:
+            if not line.strip() or line[0] == "#":
+                continue
+            fields = line.split()
+            if len(fields) != 4:
+                raise SystemExit("manifest line not understood: %s" % line.strip())
+            name, tag, kind, status = fields
+            cases[name] = Case(name, int(tag), kind, status, directory)
+    if not cases:
+        raise SystemExit("manifest lists no cases")
+    return cases
+
+
+class Scenario:
+    def __init__(self, name, cases, limit_us):
+        self.name = name
+        self.cases = cases
+        self.limit_us = limit_us
+        self.frames = []
+        self.commands = []
+        self.next_tag = 0
+
+    def take_tag(self):
+        tag = self.next_tag
+        self.next_tag = (self.next_tag + 1) % 64
+        return tag
+
+    def add_frame(self, name, tag, status, kind, words, expected):
+        self.frames.append((name, tag, status, kind, words, expected))
+        return len(self.frames) - 1
+
+    def case(self, name, tag=None):
+        """Frame of a listed case, on its own tag unless another is given."""
+        case = self.cases[name]
+        if case.link is not None:
+            return self.add_frame(name, case.tag, case.status, link_kind(case), case.link,
+                                  segments(case.tag, case.status, b""))
+        tag = case.tag if tag is None else tag
+        result = expected_output(tag, case.frame)
+        if result.status != case.status:
+            raise SystemExit("%s: model gives %s, manifest %s"
+                             % (name, result.status.name, case.status.name))
+        return self.add_frame(name, tag, result.status, KIND_NORMAL,
+                              transfer_words(tag, case.frame), result.segments)
+
+    def damaged_start(self, name, label, start):
+        """A listed case whose start word is replaced, so it takes the alignment-loss path."""
+        case = self.cases[name]
+        tag = self.take_tag()
+        words = transfer_words(tag, case.frame)
+        words[0] = start(tag, len(case.frame))
+        return self.add_frame("%s/%s" % (name, label), tag, Status.LINK_LOST, KIND_FRAMING,
+                              words, segments(tag, Status.LINK_LOST, b""))
+
+    def send(self, frame):
+        self.emit("send", frame)
+
+    def send_case(self, name, tag=None):
+        frame = self.case(name, tag)
+        self.send(frame)
+        return frame
+
+    def tag_of(self, frame):
+        return self.frames[frame][1]
+
+    def emit(self, *fields):
+        self.commands.append(" ".join(field if isinstance(field, str) else "%x" % field
+                                      for field in fields))
+
+    def lines(self):
+        lines = ["scenario %s" % self.name, "limit %x" % self.limit_us]
+        for number, (name, tag, status, kind, words, expected) in enumerate(self.frames):
+            expected = expected or []
+            lines.append("frame %x %x %x %x %s %x %x"
+                         % (number, tag, status, kind, name, len(words), len(expected)))
+            lines += ["%08x" % word for word in words]
+            for segment in expected:
+                lines.append("%x" % len(segment))
+                lines += ["%016x" % word for word in segment]
+        return lines + self.commands + ["end"]
+
+
+def link_kind(case):
+    return KIND_FRAMING if case.status == Status.LINK_LOST else KIND_NORMAL
+
+
+def start_with_marker(marker):
+    def start(tag, length):
+        upper = (marker << 20) | (tag << 14) | length
+        return (upper << 8) | crc8(((0xA << 20) | (tag << 14) | length).to_bytes(3, "big"))
+    return start
+
+
+def start_with_length(length_field):
+    def start(tag, length):
+        upper = (0xA << 20) | (tag << 14) | length_field
+        return (upper << 8) | crc8(upper.to_bytes(3, "big"))
+    return start
+
+
+def plain_cases(cases, kinds):
+    return [name for name, case in cases.items() if case.kind in kinds]
+
+
+def short(cases):
+    scenario = Scenario("short", cases, 4000)
+    for name in plain_cases(cases, ("valid", "corrupt")):
+        scenario.send_case(name)
+    scenario.emit("drain")
+    return scenario
+
+
+def stalls(cases):
+    scenario = Scenario("stalls", cases, 6000)
+
+    # tx pair held at pause long enough that the engines fill and the rx pair pauses
+    scenario.emit("tx_pair", TX_HELD)
+    for _ in range(2):
+        for name in ("content_limit", "mixed_4k", "small_window", "huffman_long_codes"):
+            scenario.send_case(name, scenario.take_tag())
+    for index in range(24):
+        scenario.send_case(MINIMUM_CASES[index % 3], scenario.take_tag())
+    scenario.emit("wait_pause")
+    scenario.emit("delay", 20000)
+
+    # random pauses on the tx pair while the transfers go on
+    scenario.emit("tx_pair", TX_RANDOM)
+    for name in plain_cases(cases, ("valid",)):
+        scenario.send_case(name, scenario.take_tag())
+    scenario.emit("drain")
+    scenario.emit("tx_pair", TX_READY)
+    return scenario
+
+
+def threshold(cases):
+    scenario = Scenario("threshold", cases, 6000)
+
+    # hold the output so three long frames keep their pages and minimum transfers fill the rest
+    scenario.emit("tx_pair", TX_HELD)
+    for _ in range(3):
+        scenario.send_case("content_limit", scenario.take_tag())
+    for index in range(30):
+        scenario.send_case(MINIMUM_CASES[index % 3], scenario.take_tag())
+    scenario.emit("wait_pause")
+    scenario.emit("delay", 5000)
+    scenario.emit("tx_pair", TX_READY)
+
+    # the engines drain while minimum transfers keep arriving at the threshold
+    for index in range(90):
+        if index % 30 == 10:
+            scenario.send_case("frame_limit", scenario.take_tag())
+        if index % 30 == 20:
+            scenario.send_case("content_limit", scenario.take_tag())
+        scenario.send_case(MINIMUM_CASES[index % 3], scenario.take_tag())
+    scenario.emit("drain")
+    return scenario
+
+
+def framing(cases):
+    scenario = Scenario("framing", cases, 4000)
+    damaged = (("raw_block", "bad_marker", start_with_marker(0x2)),
+               ("repeat_offsets", "zero_length", start_with_length(0)))
+    faults = plain_cases(cases, ("link-corrupt",)) + list(damaged)
+
+    # every fault lands while frames of several segments are open
+    for fault in faults:
+        scenario.send_case("content_limit", scenario.take_tag())
+        scenario.send_case("mixed_4k", scenario.take_tag())
+        if isinstance(fault, tuple):
+            scenario.send(scenario.damaged_start(*fault))
+        else:
+            scenario.send_case(fault)
+        for name in ("raw_block", "sequences_fse", "overlapping_matches"):
+            scenario.send_case(name, scenario.take_tag())
+        scenario.emit("drain")
+    return scenario
+
+
+def unchecked(cases):
+    scenario = Scenario("unchecked", cases, 1000)
+    for name in ("rle_blocks", "size_field_eight_bytes", "corrupt_unchecked_literal",
+                 "raw_block", "corrupt_unchecked_literal", "rle_blocks"):
+        scenario.send_case(name, scenario.take_tag())
+    scenario.emit("drain")
+    return scenario
+
+
+def oversize(cases):
+    scenario = Scenario("oversize", cases, 2000)
+    for name in ("mixed_4k", "raw_block", "corrupt_frame_over_limit", "sequences_fse",
+                 "content_limit", "corrupt_frame_over_limit", "overlapping_matches"):
+        scenario.send_case(name, scenario.take_tag())
+    scenario.emit("drain")
+    return scenario
+
+
+def traffic(scenario, names=("raw_block", "mixed_2k", "sequences_fse", "rle_blocks")):
+    for name in names:
+        scenario.send_case(name, scenario.take_tag())
+
+
+def clock_loss(cases):
+    scenario = Scenario("clock_loss", cases, 5000)
+
+    # mid-transfer
+    traffic(scenario, ("content_limit", "mixed_4k"))
+    scenario.emit("cut", scenario.case("huffman_long_codes", scenario.take_tag()), 100, 3000)
+    traffic(scenario)
+    scenario.emit("drain")
+
+    # mid-decode
+    traffic(scenario, ("mixed_4k",))
+    scenario.send_case("frame_limit", scenario.take_tag())
+    scenario.emit("wait_sent")
+    scenario.emit("delay", 1000)
+    scenario.emit("stop", 3000)
+    traffic(scenario)
+    scenario.emit("drain")
+
+    # mid-output
+    frame = scenario.send_case("content_limit", scenario.take_tag())
+    traffic(scenario, ("mixed_2k", "small_window"))
+    scenario.emit("wait_segment", scenario.tag_of(frame), 3, 20)
+    scenario.emit("stop", 3000)
+    traffic(scenario)
+    scenario.emit("drain")
+    return scenario
+
+
+def retrain(cases):
+    scenario = Scenario("retrain", cases, 4000)
+
+    # at a segment boundary
+    frame = scenario.send_case("content_limit", scenario.take_tag())
+    traffic(scenario, ("mixed_4k", "small_window"))
+    scenario.emit("wait_segment_end", scenario.tag_of(frame), 2)
+    scenario.emit("retrain", 2000)
+    traffic(scenario)
+    scenario.emit("drain")
+
+    # in the middle of a segment
+    frame = scenario.send_case("content_limit", scenario.take_tag())
+    traffic(scenario, ("mixed_4k",))
+    scenario.emit("wait_segment", scenario.tag_of(frame), 1, 60)
+    scenario.emit("retrain", 2000)
+    traffic(scenario)
+    scenario.emit("drain")
+
+    # through the register port
+    frame = scenario.send_case("content_limit", scenario.take_tag())
+    scenario.emit("wait_segment", scenario.tag_of(frame), 1, 10)
+    scenario.emit("loss")
+    scenario.emit("spi_write", REGISTER_CONTROL, 1)
+    traffic(scenario)
+    scenario.emit("drain")
+    return scenario
+
+
+def resets(cases):
+    scenario = Scenario("resets", cases, 5000)
+
+    # reset pin in mid-traffic, then a register read and a transfer right after it
+    frame = scenario.send_case("content_limit", scenario.take_tag())
+    traffic(scenario, ("mixed_4k", "small_window"))
+    scenario.emit("wait_segment", scenario.tag_of(frame), 1, 30)
+    scenario.emit("reset", 1000)
+    scenario.emit("spi_read", REGISTER_ID, 0x5A535444, 0xFFFFFFFF)
+    traffic(scenario)
+    scenario.emit("drain")
+    scenario.emit("spi_read", REGISTER_STATUS, STATUS_IDLE, STATUS_IDLE_MASK)
+
+    # rx reset: the forwarded clock stops long enough to unlock the rx pll
+    frame = scenario.send_case("content_limit", scenario.take_tag())
+    scenario.emit("wait_segment", scenario.tag_of(frame), 1, 1)
+    scenario.emit("stop", 3000)
+    scenario.emit("spi_read", REGISTER_ID, 0x5A535444, 0xFFFFFFFF)
+    traffic(scenario)
+    scenario.emit("drain")
+
+    # tx retrain
+    frame = scenario.send_case("content_limit", scenario.take_tag())
+    scenario.emit("wait_segment", scenario.tag_of(frame), 1, 1)
+    scenario.emit("retrain", 1000)
+    scenario.emit("spi_read", REGISTER_ID, 0x5A535444, 0xFFFFFFFF)
+    traffic(scenario)
+    scenario.emit("drain")
+    scenario.emit("spi_read", REGISTER_STATUS, STATUS_IDLE, STATUS_IDLE_MASK)
+    return scenario
+
+
+def registers(cases):
+    scenario = Scenario("registers", cases, 1000)
+    scenario.emit("wait_ready")
+    scenario.emit("spi_read", REGISTER_ID, 0x5A535444, 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_VERSION, 0x00010000, 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_STATUS, STATUS_IDLE, STATUS_IDLE_MASK)
+    scenario.emit("spi_read", REGISTER_LOG_COUNT, 0, 0xFFFFFFFF)
+
+    names = ("raw_block", "rle_blocks", "sequences_fse", "corrupt_magic", "mixed_2k")
+    counts = {Status.GOOD: 0, Status.UNCHECKED: 0}
+    error = None
+    for name in names:
+        frame = scenario.send_case(name, scenario.take_tag())
+        status = scenario.frames[frame][2]
+        if status in counts:
+            counts[status] += 1
+        else:
+            error = (scenario.tag_of(frame), status)
+    scenario.emit("drain")
+
+    scenario.emit("spi_read", REGISTER_OPEN_LOW, 0, 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_OPEN_HIGH, 0, 0xFFFFFFFF)
+    scenario.emit("spi_write", REGISTER_CONTROL, 2)
+    scenario.emit("spi_read", REGISTER_FRAMES_IN, len(names), 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_FRAMES_GOOD, counts[Status.GOOD], 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_FRAMES_UNCHECKED, counts[Status.UNCHECKED], 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_FRAMES_ERROR, 1, 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_CRC_ERRORS, 0, 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_LOG_COUNT, 1, 0xFFFFFFFF)
+    tag, status = error
+    scenario.emit("spi_read", REGISTER_LOG_POP, (1 << 31) | (tag << 16) | (status << 8),
+                  0x803F0F00)
+    scenario.emit("spi_read", REGISTER_LOG_COUNT, 0, 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_STATUS, STATUS_IDLE, STATUS_IDLE_MASK)
+    return scenario
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("names", nargs="*", default=SCENARIOS)
+    arguments = parser.parse_args()
+
+    cases = read_cases(arguments.cases)
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in arguments.names:
+        if name not in SCENARIOS:
+            raise SystemExit("unknown scenario %s" % name)
+        scenario = globals()[name](cases)
+        with open(os.path.join(arguments.out, name + ".txt"), "w") as handle:
+            handle.write("\n".join(scenario.lines()) + "\n")
+        print("%s: %d frames, %d commands" % (name, len(scenario.frames), len(scenario.commands)))
+
+
+if __name__ == "__main__":
+    main()

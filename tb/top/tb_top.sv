@@ -1,0 +1,801 @@
+module tb_top;
+
+  import zstd_pkg::*;
+
+  localparam int KIND_FRAMING = 1;
+  localparam int TX_READY = 0;
+  localparam int TX_HELD = 1;
+  localparam int TX_RANDOM = 2;
+  localparam real BOARD_NS = 10.0;
+  localparam real PAUSE_BOUND_NS = 600.0;
+  localparam real QUIET_LIMIT_NS = 300000.0;
+  localparam real SPI_HALF_NS = 50.0;
+
+  logic        ref_clk = 1'b0;
+  logic        reset_n = 1'b0;
+  logic        rx_fwd_clk = 1'b0;
+  logic [7:0]  rx_data = '0;
+  logic        rx_flow;
+  logic        tx_fwd_clk;
+  logic [15:0] tx_data;
+  logic        tx_flow = 1'b1;
+  logic        spi_sck = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  logic        spi_miso;
+  logic        flash_cs_n;
+  logic        flash_mosi;
+  logic        flash_miso = 1'b1;
+
+  zstd_offload_top dut (
+    .ref_clk, .reset_n, .rx_fwd_clk, .rx_data, .rx_flow, .tx_fwd_clk, .tx_data, .tx_flow,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .flash_cs_n, .flash_mosi, .flash_miso
+  );
+
+  // frames and their expected segments
+  /* verilator lint_off DECLFILENAME */
+  class frame_record;
+    string       name;
+    int          tag;
+    int          status;
+    int          kind;
+    logic [31:0] words [$];
+    int          segment_start [$];
+    int          segment_size [$];
+    logic [63:0] segment_words [$];
+  endclass
+  /* verilator lint_on DECLFILENAME */
+
+  frame_record frames [$];
+  string       scenario = "-";
+  string       inject = "";
+
+  function automatic string case_of_tag(int tag);
+    if (tag < 0 || tag > 63 || tag_frame[tag] < 0) return "-";
+    return frames[tag_frame[tag]].name;
+  endfunction
+
+  function automatic string status_name(int status);
+    status_t value = status_t'(status);
+    return value.name();
+  endfunction
+
+  function automatic void fail(string name, string message);
+    $fatal(1, "FAIL tb_top %s %s: %s", scenario, name, message);
+  endfunction
+
+  // drifting clocks
+  real ref_ppm = 0.0;
+  real link_ppm = 0.0;
+
+  function automatic real wander(real ppm);
+    real step = (real'($urandom_range(2000)) - 1000.0) / 100.0;
+    ppm = ppm + step;
+    if (ppm > 100.0) ppm = 100.0;
+    if (ppm < -100.0) ppm = -100.0;
+    return ppm;
+  endfunction
+
+  initial begin
+    ref_ppm = wander(0.0) * 5.0;
+    link_ppm = wander(0.0) * 5.0;
+    forever begin
+      #1000;
+      ref_ppm = wander(ref_ppm);
+      link_ppm = wander(link_ppm);
+    end
+  end
+
+  // edges are placed on an absolute grid so the rounding to picoseconds never accumulates
+  initial begin
+    real edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time = edge_time + 5.0 * (1.0 + ref_ppm * 1.0e-6);
+      #(edge_time - $realtime);
+      ref_clk = ~ref_clk;
+    end
+  end
+
+  // tag state seen by the controller
+  logic tag_open [64];
+  int   tag_frame [64];
+  int   tag_next [64];
+  logic tag_lost [64];
+  logic tag_doomed [64];
+  int   open_count = 0;
+
+  int transfers_started = 0;
+  int segments_received = 0;
+  int own_segments = 0;
+  int frames_ended = 0;
+  int lost_ended = 0;
+  int lost_ignored = 0;
+  int losses = 0;
+  int held_words = 0;
+  int tx_pauses = 0;
+  realtime last_progress = 0.0;
+
+  initial begin
+    for (int t = 0; t < 64; t++) begin
+      tag_open[t] = 1'b0;
+      tag_frame[t] = -1;
+      tag_next[t] = 0;
+      tag_lost[t] = 1'b0;
+      tag_doomed[t] = 1'b0;
+    end
+  end
+
+  // link loss bookkeeping
+  logic    window_open = 1'b0;
+  logic    window_busy = 1'b0;
+  realtime window_start = 0.0;
+  logic    window_strict = 1'b0;
+  logic    flush_pending = 1'b0;
+
+  function automatic void loss_event(logic strict = 1'b1);
+    for (int t = 0; t < 64; t++) if (tag_open[t]) tag_lost[t] = 1'b1;
+    window_open = 1'b1;
+    window_busy = 1'b0;
+    window_start = $realtime;
+    window_strict = strict;
+    flush_pending = 1'b1;
+    losses++;
+  endfunction
+
+  function automatic void close_tag(int tag);
+    tag_open[tag] = 1'b0;
+    open_count--;
+    frames_ended++;
+    last_progress = $realtime;
+  endfunction
+
+  // rx pair as the controller sees it
+  typedef enum int {PAIR_PAUSE, PAIR_READY, PAIR_RETRAIN} pair_t;
+
+  logic    rx_flow_seen;
+  realtime flow_edge [3];
+  int      pause_seen = 0;
+  logic    in_reset = 1'b1;
+  realtime reset_start = 0.0;
+
+  initial for (int i = 0; i < 3; i++) flow_edge[i] = -1.0e9;
+
+  always @(posedge rx_flow or negedge rx_flow) rx_flow_seen <= #(BOARD_NS) rx_flow;
+
+  function automatic void flow_transition();
+    flow_edge[2] = flow_edge[1];
+    flow_edge[1] = flow_edge[0];
+    flow_edge[0] = $realtime;
+  endfunction
+
+  always @(posedge rx_flow_seen or negedge rx_flow_seen) flow_transition();
+
+  function automatic pair_t rx_pair();
+    if ($realtime - flow_edge[2] < 1000.0) return PAIR_RETRAIN;
+    if (!rx_flow_seen) return PAIR_PAUSE;
+    if ($realtime - flow_edge[0] >= 320.0) return PAIR_READY;
+    return PAIR_PAUSE;
+  endfunction
+
+  // transfer queue
+  typedef enum int {ENTRY_SEND, ENTRY_CUT, ENTRY_STOP} entry_kind_t;
+
+  typedef struct {
+    entry_kind_t kind;
+    int          frame;
+    int          words;
+    int          hold_ns;
+  } entry_t;
+
+  entry_t  send_queue [$];
+  logic    sending = 1'b0;
+  int      send_frame = 0;
+  int      send_position = 0;
+  int      send_limit = 0;
+  int      cut_hold_ns = 0;
+  int      hold_ns = 0;
+  int      idles_sent = 0;
+  int      min_idle = 1;
+  logic    idle_b = 1'b0;
+
+  function automatic void start_transfer(entry_t entry);
+    int tag = frames[entry.frame].tag;
+    tag_open[tag] = 1'b1;
+    tag_frame[tag] = entry.frame;
+    tag_next[tag] = 0;
+    tag_lost[tag] = window_open;
+    tag_doomed[tag] = 1'b0;
+    open_count++;
+    if (frames[entry.frame].kind == KIND_FRAMING) loss_event();
+    sending = 1'b1;
+    send_frame = entry.frame;
+    send_position = 0;
+    send_limit = entry.kind == ENTRY_CUT ? entry.words : frames[entry.frame].words.size();
+    cut_hold_ns = entry.kind == ENTRY_CUT ? entry.hold_ns : 0;
+    transfers_started++;
+    last_progress = $realtime;
+  endfunction
+
+  // one word per word boundary of the controller
+  function automatic logic [31:0] next_word();
+    logic [31:0] word;
+    pair_t pair = rx_pair();
+
+    if (pair != PAIR_READY) begin
+      pause_seen++;
+      if (window_open && $realtime > window_start) window_busy = 1'b1;
+    end else if (window_open && window_busy && $realtime - window_start > 2000.0) begin
+      window_open = 1'b0;
+    end else if (window_open && window_strict && $realtime - window_start > 20000.0) begin
+      fail("-", "rx pair still shows ready 20 us after a link loss");
+    end
+    if (in_reset && $realtime - reset_start > 400.0 && pair == PAIR_READY)
+      fail("-", "rx pair shows ready while the reset pin is asserted");
+
+    if (!sending && !in_reset && send_queue.size() > 0) begin
+      entry_t entry = send_queue[0];
+      if (entry.kind == ENTRY_STOP) begin
+        void'(send_queue.pop_front());
+        hold_ns = entry.hold_ns;
+      end else if (pair == PAIR_READY && idles_sent >= min_idle && !tag_open[frames[entry.frame].tag]) begin
+        void'(send_queue.pop_front());
+        start_transfer(entry);
+      end else begin
+        held_words++;
+      end
+    end
+
+    if (sending) begin
+      word = frames[send_frame].words[send_position];
+      send_position++;
+      if (send_position == send_limit) begin
+        sending = 1'b0;
+        idles_sent = 0;
+        idle_b = 1'b0;
+        hold_ns = cut_hold_ns;
+      end
+      return word;
+    end
+
+    word = idle_b ? RX_IDLE_B : RX_IDLE_A;
+    idle_b = !idle_b;
+    idles_sent++;
+    return word;
+  endfunction
+
+  // inbound link, edge aligned, lane i carries word bits [4i+3:4i], bit 4i first
+  initial begin
+    real         edge_time;
+    logic [31:0] word;
+    int          bit_index;
+    edge_time = 0.0;
+    word = RX_IDLE_A;
+    bit_index = 0;
+    forever begin
+      if (bit_index == 0) begin
+        if (hold_ns > 0) begin
+          loss_event();
+          #(real'(hold_ns));
+          hold_ns = 0;
+          edge_time = $realtime;
+        end
+        word = next_word();
+      end
+      edge_time = edge_time + 2.0 * (1.0 + link_ppm * 1.0e-6);
+      #(edge_time - $realtime);
+      rx_fwd_clk = ~rx_fwd_clk;
+      for (int lane = 0; lane < 8; lane++) rx_data[lane] = word[4 * lane + bit_index];
+      bit_index = (bit_index + 1) % 4;
+    end
+  end
+
+  // tx pair driven by the controller
+  int      tx_mode = TX_READY;
+  logic    retraining = 1'b0;
+  realtime retrain_start = 0.0;
+  realtime pause_start = 0.0;
+  realtime random_toggle = 0.0;
+
+  initial begin
+    logic previous;
+    forever begin
+      #10;
+      previous = tx_flow;
+      if (retraining) begin
+        tx_flow = (longint'(($realtime - retrain_start) / 80.0 - 0.5) % 2) != 0;
+      end else if (tx_mode == TX_READY) begin
+        tx_flow = 1'b1;
+      end else if (tx_mode == TX_HELD) begin
+        tx_flow = 1'b0;
+      end else if (tx_mode == TX_RANDOM && $realtime >= random_toggle) begin
+        tx_flow = !tx_flow;
+        random_toggle = $realtime + real'(tx_flow ? $urandom_range(4000, 1000) : $urandom_range(1500, 100));
+      end
+      if (previous && !tx_flow) begin
+        pause_start = $realtime;
+        if (!retraining) tx_pauses++;
+      end
+    end
+  end
+
+  // outbound receiver, sampling a quarter period after each forwarded clock edge
+  typedef enum int {RX_OFF, RX_HUNT, RX_LOCKED} receiver_t;
+
+  receiver_t   receiver = RX_HUNT;
+  logic        tx_sample;
+  logic [7:0]  history [16];
+  int          run [16][4];
+  int          phase [16];
+  logic [3:0]  nibbles [16][$];
+  logic        align_pending = 1'b0;
+  int          first_lane = -1;
+  int          bit_count = 0;
+  logic        segment_active = 1'b0;
+  logic [63:0] segment [$];
+  int          segment_needed = 0;
+  logic        expect_idle_a = 1'b0;
+  logic        idle_known = 1'b0;
+
+  int          watch_tag = -1;
+  int          watch_index = 0;
+  int          watch_words = 0;
+  logic        watch_hit = 1'b0;
+
+  function automatic void hunt(receiver_t mode);
+    receiver = mode;
+    segment_active = 1'b0;
+    segment.delete();
+    idle_known = 1'b0;
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int p = 0; p < 4; p++) run[lane][p] = 0;
+      phase[lane] = -1;
+      nibbles[lane].delete();
+    end
+  endfunction
+
+  initial hunt(RX_HUNT);
+
+  always @(posedge tx_fwd_clk or negedge tx_fwd_clk) tx_sample <= #1.0 tx_fwd_clk;
+
+  always @(posedge tx_sample or negedge tx_sample) receive_bits(tx_data);
+
+  function automatic void receive_bits(logic [15:0] lanes);
+    logic locked;
+    int   p = bit_count % 4;
+    bit_count++;
+    if (receiver == RX_OFF) return;
+
+    for (int lane = 0; lane < 16; lane++) history[lane] = {lanes[lane], history[lane][7:1]};
+
+    if (receiver == RX_HUNT) begin
+      locked = 1'b1;
+      for (int lane = 0; lane < 16; lane++) begin
+        if ((history[lane] == 8'h71) || (history[lane] == 8'h17)) run[lane][p]++;
+        else run[lane][p] = 0;
+        if (run[lane][p] >= 8) phase[lane] = p;
+        if (phase[lane] < 0) locked = 1'b0;
+      end
+      if (locked) begin
+        receiver = RX_LOCKED;
+        align_pending = 1'b1;
+        first_lane = -1;
+      end
+      return;
+    end
+
+    for (int lane = 0; lane < 16; lane++) begin
+      if (phase[lane] == p) begin
+        nibbles[lane].push_back(history[lane][7:4]);
+        if (first_lane < 0) first_lane = lane;
+      end
+    end
+
+    forever begin
+      logic [63:0] word;
+      for (int lane = 0; lane < 16; lane++) if (nibbles[lane].size() == 0) return;
+
+      // lanes that completed the older idle word first drop it, so every lane starts on the newer one
+      if (align_pending) begin
+        logic [3:0] older = nibbles[first_lane][0];
+        logic       mixed = 1'b0;
+        for (int lane = 0; lane < 16; lane++) if (nibbles[lane][0] != older) mixed = 1'b1;
+        align_pending = 1'b0;
+        if (mixed) begin
+          for (int lane = 0; lane < 16; lane++)
+            if (nibbles[lane][0] == older) void'(nibbles[lane].pop_front());
+          continue;
+        end
+      end
+
+      for (int lane = 0; lane < 16; lane++) word[4 * lane +: 4] = nibbles[lane].pop_front();
+      receive_word(word);
+    end
+  endfunction
+
+  function automatic void receive_word(logic [63:0] word);
+    if (segment_active) begin
+      segment.push_back(word);
+      if (watch_tag >= 0 && int'(segment[0][55:50]) == watch_tag
+          && int'(segment[0][27:24]) == watch_index && segment.size() == watch_words)
+        watch_hit = 1'b1;
+      if (segment.size() == segment_needed) finish_segment();
+      return;
+    end
+
+    if (word == TX_IDLE_A || word == TX_IDLE_B) begin
+      if (idle_known && (word == TX_IDLE_A) != expect_idle_a)
+        fail("-", $sformatf("idle word %h out of the IDLE_A, IDLE_B alternation", word));
+      idle_known = 1'b1;
+      expect_idle_a = word == TX_IDLE_B;
+      return;
+    end
+
+    if (word[63:56] != SEGMENT_MARKER)
+      fail("-", $sformatf("word %h is neither an idle word nor a segment header", word));
+    if (word[47:37] > 11'(SEGMENT_BYTES))
+      fail(case_of_tag(int'(word[55:50])), $sformatf("segment header %h, length over 1024", word));
+    if (!retraining && !tx_flow && $realtime - pause_start > PAUSE_BOUND_NS)
+      fail(case_of_tag(int'(word[55:50])),
+           $sformatf("segment started %0.0f ns after the tx pair paused", $realtime - pause_start));
+    segment_active = 1'b1;
+    idle_known = 1'b1;
+    expect_idle_a = 1'b1;
+    segment.delete();
+    segment.push_back(word);
+    segment_needed = (int'(word[47:37]) + 7) / 8 + 2;
+    if (watch_tag >= 0 && int'(word[55:50]) == watch_tag && int'(word[27:24]) == watch_index
+        && watch_words == 1)
+      watch_hit = 1'b1;
+  endfunction
+
+  function automatic logic [31:0] crc32_update(logic [31:0] crc, logic [63:0] word);
+    for (int b = 0; b < 64; b++) begin
+      logic feedback = word[b] ^ crc[0];
+      crc = crc >> 1;
+      if (feedback) crc = crc ^ 32'hEDB8_8320;
+    end
+    return crc;
+  endfunction
+
+  function automatic void finish_segment();
+    logic [63:0] header = segment[0];
+    int          tag = int'(header[55:50]);
+    int          length = int'(header[47:37]);
+    logic        first = header[36];
+    logic        last = header[35];
+    int          status = int'(header[31:28]);
+    int          index = int'(header[27:24]);
+    string       name = case_of_tag(tag);
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    logic [63:0] final_word;
+    frame_record frame;
+
+    segment_active = 1'b0;
+    segments_received++;
+    last_progress = $realtime;
+
+    // fields and crc on the link
+    if (header[49:48] != 2'b00 || header[34:32] != 3'b000 || header[23:0] != 24'd0)
+      fail(name, $sformatf("segment header %h has reserved bits set", header));
+    if (!last && status != 0) fail(name, $sformatf("segment header %h has a status but is not last", header));
+    if (status > int'(ST_UNSUPPORTED)) fail(name, $sformatf("segment header %h has an unknown status", header));
+    for (int i = 0; i < segment.size() - 1; i++) crc = crc32_update(crc, segment[i]);
+    final_word = segment[segment.size() - 1];
+    if (final_word != {32'd0, ~crc})
+      fail(name, $sformatf("segment %0d of tag %0d: crc word %h, computed %h", index, tag, final_word, ~crc));
+    if (length % 8 != 0 && (segment[segment.size() - 2] >> (8 * (length % 8))) != 64'd0)
+      fail(name, $sformatf("segment %0d of tag %0d: padding bytes not zero", index, tag));
+
+    if (watch_tag == tag && watch_index == index && watch_words == 0) watch_hit = 1'b1;
+
+    if (inject == "drop" && tag_open[tag] && status != int'(ST_LINK_LOST)) begin
+      own_segments++;
+      if (own_segments == 2) begin
+        $display("tb_top: segment %0d of tag %0d dropped on purpose", index, tag);
+        return;
+      end
+    end
+
+    // the flush that follows a loss
+    if (status == int'(ST_LINK_LOST) && flush_pending) begin
+      flush_pending = 1'b0;
+      for (int t = 0; t < 64; t++) if (tag_open[t]) tag_doomed[t] = 1'b1;
+    end
+
+    if (!tag_open[tag]) begin
+      if (status == int'(ST_LINK_LOST) && first && last && index == 0 && length == 0) begin
+        lost_ignored++;
+        return;
+      end
+      fail(name, $sformatf("segment %0d for tag %0d, which is not open", index, tag));
+    end
+
+    frame = frames[tag_frame[tag]];
+    if (status == int'(ST_LINK_LOST)) begin
+      if (!(first && last && index == 0 && length == 0))
+        fail(name, $sformatf("LINK_LOST segment %h is not a lone empty segment", header));
+      if (!tag_lost[tag]) fail(name, $sformatf("LINK_LOST for tag %0d, which saw no link loss", tag));
+      lost_ended++;
+      close_tag(tag);
+      return;
+    end
+
+    if (tag_doomed[tag])
+      fail(name, $sformatf("tag %0d was open at the loss flush but gets its own segment %0d", tag, index));
+    if (index != tag_next[tag])
+      fail(name, $sformatf("segment index %0d of tag %0d, expected %0d", index, tag, tag_next[tag]));
+    if (first != (index == 0)) fail(name, $sformatf("segment %0d of tag %0d: wrong first flag", index, tag));
+    if (!last && length != SEGMENT_BYTES)
+      fail(name, $sformatf("segment %0d of tag %0d is not last but holds %0d bytes", index, tag, length));
+    if (last && status != frame.status)
+      fail(name, $sformatf("tag %0d ends %s, expected %s", tag, status_name(status),
+                           status_name(frame.status)));
+
+    // exact words where the model defines them
+    if (frame.segment_start.size() > 0) begin
+      int start;
+      if (index >= frame.segment_start.size())
+        fail(name, $sformatf("tag %0d has more than %0d segments", tag, frame.segment_start.size()));
+      if (last != (index == frame.segment_start.size() - 1))
+        fail(name, $sformatf("segment %0d of tag %0d: last flag %0d, expected %0d segments", index, tag,
+                             last, frame.segment_start.size()));
+      start = frame.segment_start[index];
+      if (segment.size() != frame.segment_size[index])
+        fail(name, $sformatf("segment %0d of tag %0d: %0d words, expected %0d", index, tag, segment.size(),
+                             frame.segment_size[index]));
+      for (int i = 0; i < segment.size(); i++)
+        if (segment[i] != frame.segment_words[start + i])
+          fail(name, $sformatf("segment %0d of tag %0d word %0d: %h, expected %h", index, tag, i, segment[i],
+                               frame.segment_words[start + i]));
+    end
+
+    if (last) close_tag(tag);
+    else tag_next[tag]++;
+  endfunction
+
+  // register port, mode 0
+  task automatic spi_access(input logic [7:0] command, input logic [31:0] value, input int length,
+                            output logic [31:0] result);
+    logic [47:0] out = {command, length == 40 ? value : 32'd0, 8'd0};
+    if (length == 48) out = {command, 8'd0, 32'd0};
+    result = '0;
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      spi_mosi = out[47 - i];
+      #(SPI_HALF_NS);
+      spi_sck = 1'b1;
+      if (i >= 16) result = {result[30:0], spi_miso};
+      #(SPI_HALF_NS);
+      spi_sck = 1'b0;
+    end
+    #(SPI_HALF_NS);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #250;
+  endtask
+
+  task automatic spi_read(int address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] value;
+    spi_access({1'b1, 7'(address)}, 32'd0, 48, value);
+    if ((value & mask) != (expected & mask))
+      fail("-", $sformatf("register %02h reads %h, expected %h under mask %h", address, value, expected, mask));
+    $display("tb_top: register %02h = %h", address, value);
+  endtask
+
+  task automatic spi_write(int address, logic [31:0] value);
+    logic [31:0] ignored;
+    spi_access({1'b0, 7'(address)}, value, 40, ignored);
+  endtask
+
+  // limits
+  int limit_us = 1000;
+
+  initial begin
+    #1;
+    forever begin
+      #10000;
+      if ($realtime > real'(limit_us) * 1000.0) fail("-", $sformatf("scenario ran past its limit of %0d us", limit_us));
+      if ((open_count > 0 || send_queue.size() > 0 || sending) && $realtime - last_progress > QUIET_LIMIT_NS) begin
+        for (int t = 0; t < 64; t++)
+          if (tag_open[t]) fail(case_of_tag(t), $sformatf("no answer for tag %0d after %0.0f us", t, QUIET_LIMIT_NS / 1000.0));
+        fail("-", "transfers held back and nothing sent for 300 us");
+      end
+    end
+  end
+
+  // stimulus file
+  int    file;
+  string keyword;
+
+  function automatic int read_number();
+    int value;
+    if ($fscanf(file, "%h", value) != 1) fail("-", $sformatf("short %s record in the stimulus file", keyword));
+    return value;
+  endfunction
+
+  function automatic void read_frame();
+    frame_record frame = new;
+    int number, word_count, segment_count, size;
+    logic [63:0] value;
+    number = read_number();
+    frame.tag = read_number();
+    frame.status = read_number();
+    frame.kind = read_number();
+    if ($fscanf(file, "%s", frame.name) != 1) fail("-", "frame record without a name");
+    word_count = read_number();
+    segment_count = read_number();
+    if (number != frames.size()) fail(frame.name, "frame records out of order");
+    for (int i = 0; i < word_count; i++) begin
+      if ($fscanf(file, "%h", value) != 1) fail(frame.name, "short word list");
+      frame.words.push_back(value[31:0]);
+    end
+    for (int s = 0; s < segment_count; s++) begin
+      size = read_number();
+      frame.segment_start.push_back(frame.segment_words.size());
+      frame.segment_size.push_back(size);
+      for (int i = 0; i < size; i++) begin
+        if ($fscanf(file, "%h", value) != 1) fail(frame.name, "short segment list");
+        frame.segment_words.push_back(value);
+      end
+    end
+    frames.push_back(frame);
+  endfunction
+
+  // a corrupted expectation shows that the comparison fails
+  function automatic void inject_expectation();
+    foreach (frames[i]) begin
+      if (frames[i].segment_start.size() > 0 && frames[i].segment_size[0] > 2) begin
+        frames[i].segment_words[1] = frames[i].segment_words[1] ^ 64'h1;
+        $display("tb_top: expected content of %s changed on purpose", frames[i].name);
+        return;
+      end
+    end
+  endfunction
+
+  task automatic wait_until_drained();
+    while (send_queue.size() > 0 || sending || open_count > 0) #50;
+  endtask
+
+  task automatic reset_pin(int hold);
+    in_reset = 1'b1;
+    reset_start = $realtime;
+    reset_n = 1'b0;
+    sending = 1'b0;
+    idle_b = 1'b0;
+    idles_sent = 0;
+    hunt(RX_HUNT);
+    for (int t = 0; t < 64; t++) tag_open[t] = 1'b0;
+    open_count = 0;
+    window_open = 1'b0;
+    flush_pending = 1'b0;
+    #(real'(hold));
+    reset_n = 1'b1;
+    in_reset = 1'b0;
+    last_progress = $realtime;
+  endtask
+
+  task automatic retrain(int hold);
+    loss_event();
+    hunt(RX_OFF);
+    retrain_start = $realtime;
+    retraining = 1'b1;
+    #(real'(hold));
+    retraining = 1'b0;
+    hunt(RX_HUNT);
+  endtask
+
+  initial begin
+    string path;
+    int    value, address, mask;
+    entry_t entry;
+
+    if (!$value$plusargs("scenario=%s", path)) $fatal(1, "FAIL tb_top - -: no +scenario= file");
+    void'($value$plusargs("inject=%s", inject));
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "FAIL tb_top - -: cannot open %s", path);
+    if ($fscanf(file, "%s %s", keyword, scenario) != 2 || keyword != "scenario")
+      fail("-", "stimulus file does not start with a scenario record");
+    if ($fscanf(file, "%s %h", keyword, limit_us) != 2 || keyword != "limit")
+      fail("-", "stimulus file has no limit record");
+    if ($fscanf(file, "%s", keyword) != 1) fail("-", "stimulus file ends early");
+    while (keyword == "frame") begin
+      read_frame();
+      if ($fscanf(file, "%s", keyword) != 1) fail("-", "stimulus file ends after the frames");
+    end
+    if (inject == "byte") inject_expectation();
+
+    // power-up reset
+    reset_pin(1000);
+
+    forever begin
+      case (keyword)
+        "send", "cut": begin
+          entry.kind = keyword == "send" ? ENTRY_SEND : ENTRY_CUT;
+          entry.frame = read_number();
+          entry.words = keyword == "cut" ? read_number() : 0;
+          entry.hold_ns = keyword == "cut" ? read_number() : 0;
+          if (entry.frame >= frames.size()) fail("-", "send of an unknown frame");
+          send_queue.push_back(entry);
+        end
+
+        "stop": begin
+          entry.kind = ENTRY_STOP;
+          entry.frame = 0;
+          entry.words = 0;
+          entry.hold_ns = read_number();
+          send_queue.push_back(entry);
+        end
+
+        "wait_sent": while (send_queue.size() > 0 || sending) #50;
+
+        "drain": wait_until_drained();
+
+        "delay": begin
+          value = read_number();
+          #(real'(value));
+        end
+
+        "wait_segment", "wait_segment_end": begin
+          watch_tag = read_number();
+          watch_index = read_number();
+          watch_words = keyword == "wait_segment" ? read_number() : 0;
+          watch_hit = 1'b0;
+          while (!watch_hit) begin
+            if (!tag_open[watch_tag] && send_queue.size() == 0 && !sending)
+              fail(case_of_tag(watch_tag), $sformatf("tag %0d ended before segment %0d was seen", watch_tag, watch_index));
+            #10;
+          end
+          watch_tag = -1;
+        end
+
+        "wait_pause": begin
+          value = pause_seen;
+          while (pause_seen == value) begin
+            if ($realtime - last_progress > QUIET_LIMIT_NS) fail("-", "the rx pair never paused");
+            #50;
+          end
+        end
+
+        "wait_ready": while (rx_pair() != PAIR_READY) #50;
+
+        "tx_pair": tx_mode = read_number();
+
+        "retrain": retrain(read_number());
+
+        "loss": loss_event(1'b0);
+
+        "reset": reset_pin(read_number());
+
+        "spi_read": begin
+          address = read_number();
+          value = read_number();
+          mask = read_number();
+          spi_read(address, value, mask);
+        end
+
+        "spi_write": begin
+          address = read_number();
+          value = read_number();
+          spi_write(address, value);
+        end
+
+        "end": begin
+          wait_until_drained();
+          if (segment_active) fail(case_of_tag(int'(segment[0][55:50])), "a segment is still open at the end");
+          $display("PASS tb_top %s: %0d transfers, %0d segments, %0d frames ended (%0d LINK_LOST, %0d flush segments ignored), %0d losses, %0d words held at rx pause, %0d tx pauses, %0.1f us",
+                   scenario, transfers_started, segments_received, frames_ended, lost_ended, lost_ignored,
+                   losses, held_words, tx_pauses, $realtime / 1000.0);
+          $finish;
+        end
+
+        default: fail("-", $sformatf("unknown command %s in the stimulus file", keyword));
+      endcase
+      if ($fscanf(file, "%s", keyword) != 1) fail("-", "stimulus file ends without an end record");
+    end
+  end
+
+  // not used by the testbench
+  wire unused = &{1'b0, flash_cs_n, flash_mosi};
+
+endmodule
