@@ -283,13 +283,9 @@ module hdr_fse_build #(
           write_state <= '0;
           if (out_enable) begin
             if (rle) begin
-              out_we     <= 1'b1;
-              out_state  <= '0;
-              out_symbol <= rle_held;
-              out_bits   <= '0;
-              out_base   <= '0;
-              out_log    <= '0;
-              state      <= DONE;
+              out_we  <= 1'b1;
+              out_log <= '0;
+              state   <= DONE;
             end else begin
               out_log <= log_held;
               state   <= WRITE;
@@ -300,11 +296,7 @@ module hdr_fse_build #(
         WRITE: begin
           if (write_state != size) write_state <= write_state + 1'b1;
           if (valid3) begin
-            out_we     <= 1'b1;
-            out_state  <= state3;
-            out_symbol <= symbol3;
-            out_bits   <= next_bits;
-            out_base   <= MAX_LOG'(next_shifted - (SIZE_BITS+1)'(size));
+            out_we <= 1'b1;
             if (SIZE_BITS'(state3) == size - 1'b1) state <= DONE;
           end
         end
@@ -312,24 +304,39 @@ module hdr_fse_build #(
         default: state <= IDLE;
       endcase
 
-      // write-out stages
       valid1 <= state == WRITE && write_state != size;
-      state1 <= write_state[MAX_LOG-1:0];
       valid2 <= valid1 && state == WRITE;
-      state2 <= state1;
-      index2 <= spread_rdata;
-      low2   <= SIZE_BITS'(state1) >= first_low;
       valid3 <= valid2 && state == WRITE;
-      state3 <= state2;
-      if (low2) begin
-        symbol3 <= low_symbols[6'(size - 1'b1 - SIZE_BITS'(state2))];
-        next3   <= 10'd1;
-      end else begin
-        symbol3 <= write_entry[SYMBOL_BITS+9:10];
-        next3   <= write_entry[9:0];
-      end
 
       if (abort) state <= IDLE;
+    end
+  end
+
+  // write-out stages
+  always_ff @(posedge clk) begin
+    state1 <= write_state[MAX_LOG-1:0];
+    state2 <= state1;
+    index2 <= spread_rdata;
+    low2   <= SIZE_BITS'(state1) >= first_low;
+    state3 <= state2;
+    if (low2) begin
+      symbol3 <= low_symbols[6'(size - 1'b1 - SIZE_BITS'(state2))];
+      next3   <= 10'd1;
+    end else begin
+      symbol3 <= write_entry[SYMBOL_BITS+9:10];
+      next3   <= write_entry[9:0];
+    end
+
+    if (state == WAIT_FREE) begin
+      out_state  <= '0;
+      out_symbol <= rle_held;
+      out_bits   <= '0;
+      out_base   <= '0;
+    end else begin
+      out_state  <= state3;
+      out_symbol <= symbol3;
+      out_bits   <= next_bits;
+      out_base   <= MAX_LOG'(next_shifted - (SIZE_BITS+1)'(size));
     end
   end
 

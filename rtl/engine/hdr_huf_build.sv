@@ -39,11 +39,11 @@ module hdr_huf_build (
   logic [9:0]  read_bit;
   logic [4:0]  read_word;
   logic [63:0] read_pair;
-  logic [31:0] read_window;
+  logic [10:0] read_window;
 
   assign read_word   = read_bit[9:5];
   assign read_pair   = {words[read_word + 5'd1], words[read_word]};
-  assign read_window = 32'(read_pair >> read_bit[4:0]);
+  assign read_window = 11'(read_pair >> read_bit[4:0]);
 
   logic [7:0]  weight_index;
   logic [11:0] position;
@@ -155,6 +155,11 @@ module hdr_huf_build (
   logic [3:0]  weight_data;
   logic [7:0]  weight_total;
   logic [8:0]  count_of [1:11];
+  logic        bump;
+  logic [3:0]  bump_weight;
+  logic [8:0]  weight_count;
+  logic [3:0]  rank_weight;
+  logic [8:0]  rank_of_weight;
   logic [18:0] weight_sum;
   logic [3:0]  max_bits;
   logic [11:0] rest;
@@ -200,7 +205,6 @@ module hdr_huf_build (
       second_state     <= 1'b0;
       overflow         <= 1'b0;
       weight_total     <= '0;
-      weight_sum       <= '0;
       max_bits         <= '0;
       rest             <= '0;
       write_symbol     <= '0;
@@ -211,12 +215,6 @@ module hdr_huf_build (
       huf_max_bits     <= '0;
       count_start      <= 1'b0;
       table_start      <= 1'b0;
-      for (int w = 1; w < 12; w++) begin
-        count_of[w]  <= '0;
-        next_rank[w] <= '0;
-        huf_start[w] <= '0;
-        huf_rank[w]  <= '0;
-      end
     end else begin
       huf_sym_we  <= 1'b0;
       count_start <= 1'b0;
@@ -226,20 +224,14 @@ module hdr_huf_build (
         IDLE, DONE, FAILED: begin
           if (start) begin
             weight_index <= '0;
-            weight_sum   <= '0;
             overflow     <= 1'b0;
             second_state <= 1'b0;
-            for (int w = 1; w < 12; w++) count_of[w] <= '0;
             state <= header_byte[7] ? DIRECT : FSE_LOG;
           end
         end
 
         DIRECT: begin
           weight_index <= weight_index + 1'b1;
-          if (new_weight != 4'd0) begin
-            count_of[new_weight] <= count_of[new_weight] + 1'b1;
-            weight_sum           <= weight_sum + (19'd1 << (new_weight - 4'd1));
-          end
           if (weight_bad) state <= FAILED;
           else if (weight_index == header_byte - 8'd128) begin
             weight_total <= header_byte - 8'd127;
@@ -280,27 +272,19 @@ module hdr_huf_build (
         end
 
         FSE_INIT: begin
-          decoder_state[second_state] <= read_value;
           position     <= position - {9'd0, read_count};
           overflow     <= overflow || read_overflow;
           second_state <= !second_state;
           if (second_state) begin
-            entry        <= decode_table[decoder_state[0]];
             second_state <= 1'b0;
             state        <= FSE_DECODE;
           end
         end
 
         FSE_DECODE: begin
-          decoder_state[second_state] <= entry[5:0] + read_value;
           position     <= position - {9'd0, read_count};
-          entry        <= decode_table[decoder_state[!second_state]];
           second_state <= !second_state;
           weight_index <= weight_index + 1'b1;
-          if (new_weight != 4'd0) begin
-            count_of[new_weight] <= count_of[new_weight] + 1'b1;
-            weight_sum           <= weight_sum + (19'd1 << (new_weight - 4'd1));
-          end
           if (weight_bad || weight_index == 8'd254) state <= FAILED;
           else if (overflow || read_overflow) state <= FSE_FINAL;
         end
@@ -308,11 +292,7 @@ module hdr_huf_build (
         FSE_FINAL: begin
           weight_index <= weight_index + 1'b1;
           weight_total <= weight_index + 1'b1;
-          if (new_weight != 4'd0) begin
-            count_of[new_weight] <= count_of[new_weight] + 1'b1;
-            weight_sum           <= weight_sum + (19'd1 << (new_weight - 4'd1));
-          end
-          state <= weight_bad ? FAILED : FINISH;
+          state        <= weight_bad ? FAILED : FINISH;
         end
 
         FINISH: begin
@@ -323,7 +303,6 @@ module hdr_huf_build (
         end
 
         LAST_WEIGHT: begin
-          count_of[rest_high + 4'd1] <= count_of[rest_high + 4'd1] + 1'b1;
           if ((rest & (rest - 12'd1)) != '0) begin
             state <= FAILED;
           end else begin
@@ -335,11 +314,8 @@ module hdr_huf_build (
         end
 
         CANONICAL: begin
-          huf_rank[canonical_weight]  <= rank_sum;
-          huf_start[canonical_weight] <= start_sum;
-          next_rank[canonical_weight] <= rank_sum;
-          rank_sum  <= rank_sum + count_of[canonical_weight];
-          start_sum <= start_sum + ({2'd0, count_of[canonical_weight]} << (canonical_weight - 4'd1));
+          rank_sum  <= rank_sum + weight_count;
+          start_sum <= start_sum + ({2'd0, weight_count} << (canonical_weight - 4'd1));
           canonical_weight <= canonical_weight + 4'd1;
           if (canonical_weight == 4'd11) begin
             huf_max_bits <= max_bits;
@@ -352,12 +328,7 @@ module hdr_huf_build (
 
         WRITE: begin
           write_symbol <= write_symbol + 1'b1;
-          if (write_weight != 4'd0) begin
-            huf_sym_we              <= 1'b1;
-            huf_sym_addr            <= next_rank[write_weight][7:0];
-            huf_sym_data            <= write_symbol[7:0];
-            next_rank[write_weight] <= next_rank[write_weight] + 1'b1;
-          end
+          huf_sym_we <= write_weight != 4'd0;
           if (write_symbol[7:0] == weight_total) state <= DONE;
         end
 
@@ -365,6 +336,69 @@ module hdr_huf_build (
       endcase
 
       if (abort) state <= IDLE;
+    end
+  end
+
+  // weight decoder states and the symbol write port
+  always_ff @(posedge clk) begin
+    if (state == FSE_INIT) begin
+      decoder_state[second_state] <= read_value;
+      if (second_state) entry <= decode_table[decoder_state[0]];
+    end else if (state == FSE_DECODE) begin
+      decoder_state[second_state] <= entry[5:0] + read_value;
+      entry <= decode_table[decoder_state[!second_state]];
+    end
+    huf_sym_addr <= rank_of_weight[7:0];
+    huf_sym_data <= write_symbol[7:0];
+  end
+
+  // weight counts, one shared incrementer
+  always_comb begin
+    bump        = 1'b0;
+    bump_weight = new_weight;
+    case (state)
+      DIRECT, FSE_DECODE, FSE_FINAL: bump = new_weight != 4'd0 && !weight_bad;
+      LAST_WEIGHT: begin
+        bump        = 1'b1;
+        bump_weight = rest_high + 4'd1;
+      end
+      CANONICAL: bump_weight = canonical_weight;
+      default: ;
+    endcase
+    weight_count = '0;
+    for (int w = 1; w < 12; w++) if (bump_weight == 4'(w)) weight_count = count_of[w];
+  end
+
+  always_ff @(posedge clk) begin
+    if (state != DIRECT && state != FSE_DECODE && state != FSE_FINAL && state != FINISH &&
+        state != LAST_WEIGHT && state != CANONICAL) begin
+      weight_sum <= '0;
+      for (int w = 1; w < 12; w++) count_of[w] <= '0;
+    end else if (bump) begin
+      weight_sum <= weight_sum + (19'd1 << (bump_weight - 4'd1));
+      for (int w = 1; w < 12; w++) if (bump_weight == 4'(w)) count_of[w] <= weight_count + 1'b1;
+    end
+  end
+
+  // ranks, set by the canonical step and advanced by the symbol writes
+  assign rank_weight = (state == CANONICAL) ? canonical_weight : write_weight;
+
+  always_comb begin
+    rank_of_weight = '0;
+    for (int w = 1; w < 12; w++) if (rank_weight == 4'(w)) rank_of_weight = next_rank[w];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 1; w < 12; w++) begin
+      if (rank_weight == 4'(w)) begin
+        if (state == CANONICAL) begin
+          next_rank[w] <= rank_sum;
+          huf_rank[w]  <= rank_sum;
+          huf_start[w] <= start_sum;
+        end else if (state == WRITE && write_weight != 4'd0) begin
+          next_rank[w] <= rank_of_weight + 1'b1;
+        end
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module hdr_reader
   input  fbyte_t                  seek_byte,
   input  logic [5:0]              consume,
   output logic [31:0]             window,
+  output logic [10:0]             window_bits,
   output logic [6:0]              count,
   output logic [16:0]             position,
 
@@ -21,18 +22,13 @@ module hdr_reader
   input  logic [31:0]             fb_rdata
 );
 
-  logic [63:0] buffer;
-  logic [6:0]  fill;
-  logic        dropping;
-  logic [4:0]  drop_bits;
-
   logic [31:0] fifo [4];
   logic [1:0]  fifo_head, fifo_tail;
   logic [2:0]  fifo_level;
   logic [2:0]  outstanding, discard;
   logic [12:0] fetch_word;
 
-  // fetch
+  // fetch, zero words past the frame end need no read
   logic beyond, zero_push, fifo_push, fifo_pop, returning;
 
   assign beyond    = {fetch_word, 2'b00} >= {1'b0, length};
@@ -46,20 +42,26 @@ module hdr_reader
     if (fifo_push) fifo[fifo_tail] <= returning ? fb_rdata : 32'd0;
   end
 
-  // window refill and consume
-  logic [5:0]  take_bits;
-  logic [63:0] merged;
+  // two-word window with a bit pointer into the low word
+  logic [31:0] low_word, high_word;
+  logic [1:0]  loaded, loaded_after;
+  logic [4:0]  pointer;
+  logic [5:0]  next_pointer;
+  logic        drop;
+  logic [63:0] pair;
 
-  assign fifo_pop  = !seek && fill <= 7'd32 && fifo_level != 3'd0;
-  assign merged    = fifo_pop ? (buffer | ({32'd0, fifo[fifo_head]} << fill)) : buffer;
-  assign take_bits = dropping ? ((fill >= 7'd32) ? {1'b0, drop_bits} : 6'd0) : consume;
+  assign next_pointer = {1'b0, pointer} + consume;
+  assign drop         = next_pointer[5];
+  assign loaded_after = loaded - {1'b0, drop};
+  assign fifo_pop     = !seek && fifo_level != 3'd0 && loaded_after != 2'd2;
+  assign pair         = {high_word, low_word};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      buffer      <= '0;
-      fill        <= '0;
-      dropping    <= 1'b0;
-      drop_bits   <= '0;
+      low_word    <= '0;
+      high_word   <= '0;
+      loaded      <= '0;
+      pointer     <= '0;
       position    <= '0;
       fifo_head   <= '0;
       fifo_tail   <= '0;
@@ -68,10 +70,8 @@ module hdr_reader
       discard     <= '0;
       fetch_word  <= '0;
     end else if (seek) begin
-      buffer      <= '0;
-      fill        <= '0;
-      dropping    <= 1'b1;
-      drop_bits   <= {seek_byte[1:0], 3'b000};
+      loaded      <= '0;
+      pointer     <= {seek_byte[1:0], 3'b000};
       position    <= {seek_byte, 3'b000};
       fifo_head   <= '0;
       fifo_tail   <= '0;
@@ -80,10 +80,14 @@ module hdr_reader
       outstanding <= outstanding - {2'b00, fb_rvalid};
       discard     <= outstanding - {2'b00, fb_rvalid};
     end else begin
-      buffer   <= merged >> take_bits;
-      fill     <= fill + (fifo_pop ? 7'd32 : 7'd0) - {1'b0, take_bits};
-      position <= position + (dropping ? 17'd0 : {11'd0, take_bits});
-      if (dropping && fill >= 7'd32) dropping <= 1'b0;
+      pointer  <= next_pointer[4:0];
+      position <= position + {11'd0, consume};
+      if (drop) low_word <= high_word;
+      if (fifo_pop) begin
+        if (loaded_after == 2'd0) low_word <= fifo[fifo_head];
+        else                      high_word <= fifo[fifo_head];
+      end
+      loaded <= loaded_after + {1'b0, fifo_pop};
 
       if (fifo_push) fifo_tail <= fifo_tail + 1'b1;
       if (fifo_pop)  fifo_head <= fifo_head + 1'b1;
@@ -95,7 +99,17 @@ module hdr_reader
     end
   end
 
-  assign window = buffer[31:0];
-  assign count  = (seek || dropping) ? 7'd0 : fill;
+  // byte view for the headers, bit view for table descriptions
+  assign window      = 32'(pair >> {pointer[4:3], 3'b000});
+  assign window_bits = 11'(pair >> pointer);
+
+  always_comb begin
+    case (loaded)
+      2'd0:    count = 7'd0;
+      2'd1:    count = 7'd32 - {2'b00, pointer};
+      default: count = 7'd64 - {2'b00, pointer};
+    endcase
+    if (seek) count = 7'd0;
+  end
 
 endmodule

@@ -71,6 +71,7 @@ module hdr_stage
   fbyte_t      seek_byte;
   logic [5:0]  consume;
   logic [31:0] window;
+  logic [10:0] window_bits;
   logic [6:0]  have;
   logic [16:0] position;
   logic [13:0] here;
@@ -83,7 +84,8 @@ module hdr_stage
     .seek      (seek),
     .seek_byte (seek_byte),
     .consume   (consume),
-    .window    (window),
+    .window      (window),
+    .window_bits (window_bits),
     .count     (have),
     .position  (position),
     .fb_req    (fb_req),
@@ -238,7 +240,7 @@ module hdr_stage
     .start        (count_start),
     .table_log    (table_log),
     .max_symbol   (kind_max_symbol),
-    .window       (window[10:0]),
+    .window       (window_bits),
     .window_ok    (have >= 7'd16),
     .consume      (count_consume),
     .count_we     (count_we),
