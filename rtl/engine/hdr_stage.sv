@@ -125,7 +125,7 @@ module hdr_stage
   lit_mode_t   literals_mode;
   logic [1:0]  literals_format;
   logic [2:0]  literals_header_bytes;
-  logic [20:0] section_end;
+  logic [14:0] section_end;
   logic [13:0] tree_end;
   logic [4:0]  capture_word, capture_last;
   logic [7:0]  tree_header;
@@ -155,11 +155,21 @@ module hdr_stage
     endcase
   end
 
+  // block data end for raw and compressed blocks, sizes of 16 KB or more are past every frame
+  logic [14:0] block_data_end;
+  logic        block_past;
+
+  assign block_data_end = {1'b0, here} + 15'd3 + {1'b0, window[16:3]};
+  assign block_past     = block_data_end > {1'b0, job_length};
+
   // literals section header
   logic [35:0] literals_bits;
   logic [19:0] regenerated;
   logic [17:0] compressed;
-  logic [20:0] literals_data;
+  logic [14:0] literals_data;
+  logic [19:0] payload;
+  logic [15:0] payload_end;
+  logic        payload_past;
 
   assign literals_bits = {window[31:0], literals_first[7:4]};
 
@@ -181,23 +191,34 @@ module hdr_stage
     end
   end
 
-  assign literals_data = {7'd0, literals_start} + {18'd0, literals_header_bytes};
+  assign literals_data = {1'b0, literals_start} + {12'd0, literals_header_bytes};
 
-  // four streams need three full quarters
-  logic [18:0] quarter;
-  logic [20:0] three_quarters;
-  logic        short_quarters;
+  // section size, anything of 16 KB or more runs past every block
+  always_comb begin
+    case (literals_mode)
+      LIT_RAW: payload = regenerated;
+      LIT_RLE: payload = 20'd1;
+      default: payload = {2'b00, compressed};
+    endcase
+  end
 
-  assign quarter        = 19'((regenerated + 20'd3) >> 2);
-  assign three_quarters = {2'b00, quarter} + {1'b0, quarter, 1'b0};
-  assign short_quarters = three_quarters > {1'b0, regenerated};
+  assign payload_end  = {1'b0, literals_data} + {2'b00, payload[13:0]};
+  assign payload_past = payload[19:14] != '0 || payload_end > {1'b0, block_end};
+
+  // three quarters of (count + 3) / 4 exceed the count only for 1, 2 and 5 literals
+  logic short_quarters;
+
+  assign short_quarters = regenerated == 20'd1 || regenerated == 20'd2 || regenerated == 20'd5;
 
   // jump table
-  logic [20:0] stream_end_0, stream_end_1, stream_end_2;
+  logic [15:0] stream_end_0, stream_end_1, stream_end_2;
+  logic        jump_past;
 
-  assign stream_end_0 = {7'd0, here} + 21'd6 + {5'd0, jump_first};
-  assign stream_end_1 = stream_end_0 + {5'd0, jump_second};
-  assign stream_end_2 = stream_end_1 + {5'd0, window[15:0]};
+  assign stream_end_0 = {2'b00, here} + 16'd2 + {2'b00, jump_first[13:0]};
+  assign stream_end_1 = stream_end_0 + {2'b00, jump_second[13:0]};
+  assign stream_end_2 = stream_end_1 + {2'b00, window[13:0]};
+  assign jump_past    = jump_first[15:14] != '0 || jump_second[15:14] != '0 ||
+                        window[15:14] != '0 || stream_end_2 > {1'b0, section_end};
 
   // Huffman builder
   logic huf_start_build, huf_capture_we, huf_abort;
@@ -348,7 +369,7 @@ module hdr_stage
       S_LITERALS_RLE:     if (have >= 7'd8) consume = 6'd8;
       S_LITERALS_REST:    if (have >= 7'd32) consume = {literals_header_bytes - 3'd1, 3'b000};
       S_CAPTURE:          if (have >= 7'd32) consume = 6'd32;
-      S_JUMP_LOW:         if (have >= 7'd32 && {7'd0, here} + 21'd6 <= section_end) consume = 6'd32;
+      S_JUMP_LOW:         if (have >= 7'd32 && {1'b0, here} + 15'd6 <= section_end) consume = 6'd32;
       S_SEQUENCES_REST:   if (have >= 7'd32) consume = {({1'b0, sequences_header_bytes} + 3'd1), 3'b000};
       S_TABLE_RLE:        if (have >= 7'd8) consume = 6'd8;
       S_TABLE_LOG:        if (have >= 7'd8) consume = 6'd4;
@@ -601,16 +622,16 @@ module hdr_stage
             desc       <= descriptor(D_BLOCK);
             desc.last  <= window[0];
             if (window[2:1] == 2'd3 ||
-                {8'd0, here} + 22'd3 + ((window[2:1] == 2'd1) ? 22'd1 : {1'b0, window[23:3]}) >
-                {8'd0, job_length}) begin
+                (window[2:1] == 2'd1 && {1'b0, here} + 15'd4 > {1'b0, job_length}) ||
+                (window[2:1] != 2'd1 && (window[23:17] != '0 || block_past))) begin
               fail  <= ST_FORMAT;
               state <= S_BLOCK_FAIL;
             end else if (window[2:1] == 2'd0) begin
               desc.lit_mode        <= LIT_RAW;
               desc.lit_count       <= window[17:3];
               desc.stream_start[0] <= here + 14'd3;
-              desc.stream_end[0]   <= 14'({8'd0, here} + 22'd3 + {1'b0, window[23:3]});
-              block_end            <= 15'({8'd0, here} + 22'd3 + {1'b0, window[23:3]});
+              desc.stream_end[0]   <= block_data_end[13:0];
+              block_end            <= block_data_end;
               desc_valid           <= 1'b1;
               after_push           <= S_NEXT_BLOCK;
               state                <= S_PUSH;
@@ -618,10 +639,10 @@ module hdr_stage
               desc.lit_mode  <= LIT_RLE;
               desc.lit_count <= window[17:3];
               block_end      <= {1'b0, here} + 15'd4;
-              too_large      <= window[23:3] > 21'd16384;
+              too_large      <= window[23:17] != '0 && window[23:3] != 21'd16384;
               state          <= S_RLE_BLOCK;
             end else begin
-              block_end <= 15'({8'd0, here} + 22'd3 + {1'b0, window[23:3]});
+              block_end <= block_data_end;
               state     <= S_LITERALS;
             end
           end
@@ -665,25 +686,17 @@ module hdr_stage
             desc.lit_count    <= regenerated[14:0];
             desc.four_streams <= literals_mode[1] && literals_format != 2'd0;
             too_large         <= regenerated > 20'd16384;
-            case (literals_mode)
-              LIT_RAW: section_end <= literals_data + {1'b0, regenerated};
-              LIT_RLE: section_end <= literals_data + 21'd1;
-              default: section_end <= literals_data + {3'd0, compressed};
-            endcase
-            if ((literals_mode == LIT_RAW &&
-                 literals_data + {1'b0, regenerated} > {6'd0, block_end}) ||
-                (literals_mode == LIT_RLE && literals_data + 21'd1 > {6'd0, block_end}) ||
-                (literals_mode[1] && literals_data + {3'd0, compressed} > {6'd0, block_end}) ||
-                (literals_mode[1] && literals_format != 2'd0 && short_quarters)) begin
+            section_end       <= payload_end[14:0];
+            if (payload_past || (literals_mode[1] && literals_format != 2'd0 && short_quarters)) begin
               fail  <= ST_FORMAT;
               state <= S_BLOCK_FAIL;
             end else begin
               case (literals_mode)
                 LIT_RAW: begin
                   desc.stream_start[0] <= literals_data[13:0];
-                  desc.stream_end[0]   <= 14'(literals_data + {1'b0, regenerated});
+                  desc.stream_end[0]   <= payload_end[13:0];
                   seek                 <= 1'b1;
-                  seek_byte            <= 14'(literals_data + {1'b0, regenerated});
+                  seek_byte            <= payload_end[13:0];
                   state                <= S_SEQUENCES;
                 end
                 LIT_RLE: state <= S_LITERALS_RLE;
@@ -695,9 +708,9 @@ module hdr_stage
                   no_table <= !have_huffman;
                   if (literals_format == 2'd0) begin
                     desc.stream_start[0] <= literals_data[13:0];
-                    desc.stream_end[0]   <= 14'(literals_data + {3'd0, compressed});
+                    desc.stream_end[0]   <= payload_end[13:0];
                     seek                 <= 1'b1;
-                    seek_byte            <= 14'(literals_data + {3'd0, compressed});
+                    seek_byte            <= payload_end[13:0];
                     state                <= S_SEQUENCES;
                   end else begin
                     state <= S_JUMP_LOW;
@@ -728,8 +741,8 @@ module hdr_stage
               capture_last <= window[6:2];
             end
             if (window[7:0] == 8'd0 ||
-                (window[7] && {7'd0, here} + 21'd1 + {14'd0, window[7:1]} - 21'd63 > section_end) ||
-                (!window[7] && {7'd0, here} + 21'd1 + {13'd0, window[7:0]} > section_end)) begin
+                (window[7] && {1'b0, here} + {8'd0, window[7:1]} - 15'd62 > section_end) ||
+                (!window[7] && {1'b0, here} + 15'd1 + {7'd0, window[7:0]} > section_end)) begin
               fail  <= ST_FORMAT;
               state <= S_BLOCK_FAIL;
             end else begin
@@ -760,7 +773,7 @@ module hdr_stage
 
         // jump table of four streams
         S_JUMP_LOW: begin
-          if ({7'd0, here} + 21'd6 > section_end) begin
+          if ({1'b0, here} + 15'd6 > section_end) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
           end else if (have >= 7'd32) begin
@@ -773,14 +786,14 @@ module hdr_stage
         S_JUMP_HIGH: begin
           if (have >= 7'd16) begin
             desc.stream_start[0] <= here + 14'd2;
-            desc.stream_start[1] <= 14'(stream_end_0 - 21'd4);
-            desc.stream_start[2] <= 14'(stream_end_1 - 21'd4);
-            desc.stream_start[3] <= 14'(stream_end_2 - 21'd4);
-            desc.stream_end[0]   <= 14'(stream_end_0 - 21'd4);
-            desc.stream_end[1]   <= 14'(stream_end_1 - 21'd4);
-            desc.stream_end[2]   <= 14'(stream_end_2 - 21'd4);
+            desc.stream_start[1] <= stream_end_0[13:0];
+            desc.stream_start[2] <= stream_end_1[13:0];
+            desc.stream_start[3] <= stream_end_2[13:0];
+            desc.stream_end[0]   <= stream_end_0[13:0];
+            desc.stream_end[1]   <= stream_end_1[13:0];
+            desc.stream_end[2]   <= stream_end_2[13:0];
             desc.stream_end[3]   <= section_end[13:0];
-            if (stream_end_2 - 21'd4 > section_end) begin
+            if (jump_past) begin
               fail  <= ST_FORMAT;
               state <= S_BLOCK_FAIL;
             end else begin
