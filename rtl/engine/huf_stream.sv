@@ -198,22 +198,20 @@ module huf_stream
       above_first[length] = params[length].enable && value_first >= params[length].start;
     end
     length_first = '0;
-    if (fire) begin
-      case (current.mode)
-        JOB_HUFFMAN: length_first = above_first & ~(above_first << 1);
-        JOB_RAW:     length_first[8] = 1'b1;
-        default:     length_first[0] = 1'b1;
-      endcase
-    end else begin
-      length_first[0] = 1'b1;
-    end
+    case (current.mode)
+      JOB_HUFFMAN: length_first = above_first & ~(above_first << 1);
+      JOB_RAW:     length_first[8] = 1'b1;
+      default:     length_first[0] = 1'b1;
+    endcase
 
-    value_second = '0;
-    after_first  = '0;
+    value_second   = '0;
+    after_first    = '0;
+    position_first = '0;
     for (int length = 0; length <= MAX_CODE_BITS; length++) begin
       if (length_first[length]) begin
-        value_second |= 11'(window >> (11 - length));
-        after_first  |= 33'(lookahead >> (11 - length));
+        value_second   |= 11'(window >> (11 - length));
+        after_first    |= 33'(lookahead >> (11 - length));
+        position_first |= {1'b0, bit_offset} + 6'(length);
       end
     end
 
@@ -222,19 +220,23 @@ module huf_stream
       above_second[length] = params[length].enable && value_second >= params[length].start;
     end
     length_second = '0;
-    if (fire && !one_left) begin
+    if (one_left) begin
+      length_second[0] = 1'b1;
+    end else begin
       case (current.mode)
         JOB_HUFFMAN: length_second = above_second & ~(above_second << 1);
         JOB_RAW:     length_second[8] = 1'b1;
         default:     length_second[0] = 1'b1;
       endcase
-    end else begin
-      length_second[0] = 1'b1;
     end
 
     window_next = '0;
+    bit_sum     = '0;
     for (int length = 0; length <= MAX_CODE_BITS; length++) begin
-      if (length_second[length]) window_next |= 22'(after_first >> (11 - length));
+      if (length_second[length]) begin
+        window_next |= 22'(after_first >> (11 - length));
+        bit_sum     |= position_first + 6'(length);
+      end
     end
 
     bits_first  = '0;
@@ -245,9 +247,7 @@ module huf_stream
     end
   end
 
-  assign position_first = {1'b0, bit_offset} + {2'b00, bits_first};
-  assign bit_sum        = position_first + {2'b00, bits_second};
-  assign advance        = bit_sum[5];
+  assign advance = fire && bit_sum[5];
 
   // decoded stage
   logic [1:0]  decoded_count;
@@ -284,19 +284,31 @@ module huf_stream
   assign fire = state == RUN && symbols_left != 0 && params_ready && bits_ready &&
                 {2'b00, queue_count} + {4'd0, decoded_count} + {4'd0, ranked_count} <= 6'd6;
 
+  // word queue, with the shifted and the held contents prepared ahead of the advance decision
+  logic        can_load;
+  logic [31:0] head_word;
+  logic [31:0] held_words [3];
+  logic [31:0] shifted_words [3];
+
+  assign can_load     = state == RUN && prefetch_count != 0;
+  assign head_word    = prefetch[prefetch_read];
   assign words_kept   = advance && words_held != 0 ? words_held - 2'd1 : words_held;
-  assign load_word    = state == RUN && prefetch_count != 0 && words_kept != 2'd3;
+  assign load_word    = can_load && (words_held != 2'd3 || advance);
   assign prefetch_pop = load_word;
 
+  always_comb begin
+    held_words[0]    = can_load && words_held == 2'd0 ? head_word : words[0];
+    held_words[1]    = can_load && words_held == 2'd1 ? head_word : words[1];
+    held_words[2]    = can_load && words_held == 2'd2 ? head_word : words[2];
+    shifted_words[0] = can_load && words_held == 2'd1 ? head_word : words[1];
+    shifted_words[1] = can_load && words_held == 2'd2 ? head_word : words[2];
+    shifted_words[2] = can_load && words_held == 2'd3 ? head_word : '0;
+  end
+
   always_ff @(posedge clk) begin
-    window <= window_next;
-    if (take_job) begin
-      words <= '{default: '0};
-    end else begin
-      words[0] <= load_word && words_kept == 2'd0 ? prefetch[prefetch_read] : advance ? words[1] : words[0];
-      words[1] <= load_word && words_kept == 2'd1 ? prefetch[prefetch_read] : advance ? words[2] : words[1];
-      words[2] <= load_word && words_kept == 2'd2 ? prefetch[prefetch_read] : advance ? '0 : words[2];
-    end
+    window <= fire ? window_next : lookahead[43:22];
+    if (take_job) words <= '{default: '0};
+    else          words <= advance ? shifted_words : held_words;
   end
 
   // bits left in the stream, checked once the last symbol is out
@@ -377,7 +389,7 @@ module huf_stream
         one_left     <= !one_left && symbols_left == 15'd3;
       end
       if (load_word && words_kept == 2'd0) bit_offset <= first_skip[4:0];
-      else                                 bit_offset <= bit_sum[4:0];
+      else if (fire)                       bit_offset <= bit_sum[4:0];
 
       if (current.mode == JOB_HUFFMAN) begin
         bits_left <= bits_left
