@@ -11,7 +11,7 @@ TBTOP_VLT      = $(wildcard sim/ecp5/models.vlt rtl/*/lint.vlt) tb/top/lint.vlt
 TBTOP_VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal $(TBTOP_VLT) \
                  $(TBTOP_DUT) tb/top/tb_top.sv --top-module tb_top
 
-.PHONY: tb-top tb-top-smoke tb-top-lint tb-top-prepare tb-top-coverage
+.PHONY: tb-top tb-top-smoke tb-top-lint tb-top-prepare tb-top-coverage tb-top-selftest
 
 tb-top-prepare:
 	mkdir -p $(TBTOP_BUILD)/scenarios
@@ -23,6 +23,8 @@ tb-top-lint:
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps $(TBTOP_VLT) $(TBTOP_DUT) \
 	  tb/top/tb_top.sv --top-module tb_top > $(TBTOP_BUILD)/lint.log 2>&1
 	@! grep -A4 "^%Warning.*tb/top/" $(TBTOP_BUILD)/lint.log
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps tb/engine/lint.vlt tb/top/lint.vlt \
+	  rtl/pkg/zstd_pkg.sv tb/top/loopback_top.sv tb/top/tb_top.sv --top-module tb_top
 
 # one scenario per line of the summary, then the count; a build failure fails every scenario
 define tbtop_run
@@ -69,3 +71,32 @@ tb-top-coverage: tb-top-prepare
 	$(PYTHON) tb/top/coverage_summary.py $(TBTOP_BUILD)/coverage.info $(TBTOP_BUILD)/coverage_summary.txt
 	cat $(TBTOP_BUILD)/coverage_summary.txt
 	@test "$$(cat $(TBTOP_BUILD)/coverage.failed)" = 0
+
+# The loopback answers every transfer with the model's segments, so the scenarios must pass
+# against it, and each planted fault (scenario, plusarg, expected message) must fail.
+TBTOP_LOOPBACK := short stalls threshold framing unchecked oversize clock_loss retrain resets
+TBTOP_FAULTS   := short,+inject=byte,word.1:.*expected \
+                  short,+inject=drop,no.answer.for.tag \
+                  short,+loopback_fault=duplicate,which.is.not.open \
+                  clock_loss,+loopback_fault=skip_lost,no.answer.for.tag.0 \
+                  stalls,+loopback_fault=ignore_pause,after.the.tx.pair.paused
+
+tb-top-selftest: TBTOP_DUT = rtl/pkg/zstd_pkg.sv tb/top/loopback_top.sv
+tb-top-selftest: TBTOP_SCENARIOS = $(TBTOP_LOOPBACK)
+tb-top-selftest: tb-top-prepare
+	$(call tbtop_run,loopback,,$(TBTOP_LOOPBACK))
+	@caught=0; missed=0; \
+	for fault in $(TBTOP_FAULTS); do \
+	  scenario=$${fault%%,*}; rest=$${fault#*,}; plusarg=$${rest%%,*}; message=$${rest#*,}; \
+	  log=$(TBTOP_BUILD)/logs/fault_$${plusarg#+}.log; \
+	  timeout $(TBTOP_WALL) $(TBTOP_BUILD)/loopback/tb_top +scenario=$(TBTOP_BUILD)/scenarios/$$scenario.txt \
+	    +verilator+seed+$(TBTOP_SEED) $$plusarg > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL tb_top $$scenario .*$$message" $$log; then \
+	    echo "tb-top-selftest: $$scenario $$plusarg caught: $$(grep -m1 -o "FAIL tb_top.*" $$log)"; caught=$$((caught + 1)); \
+	  else \
+	    echo "tb-top-selftest: $$scenario $$plusarg MISSED (exit $$status)"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	failed=$$(cat $(TBTOP_BUILD)/loopback.failed); \
+	echo "tb-top-selftest: $$(( $(words $(TBTOP_LOOPBACK)) - failed + caught )) passed, $$((failed + missed)) failed"; \
+	test $$((failed + missed)) -eq 0
