@@ -4,8 +4,7 @@ MURPHI_RUN := $(PYTHON) protocol/run_model.py --build $(MURPHI_BUILD)
 .PHONY: model model-faults
 
 model: model-faults
-	$(MURPHI_RUN) protocol/link_messages.m --name link_messages --set PROGRESS=0
-	$(MURPHI_RUN) protocol/link_messages.m --name link_messages_progress --set TAG_COUNT=2
+	$(MURPHI_RUN) protocol/link_messages.m --name link_messages
 	$(MURPHI_RUN) protocol/dispatch_cycles.m --name dispatch_cycles
 
 model-faults:

@@ -1,7 +1,7 @@
 -- fault selects a deliberately broken rule (0 is the design)
 --   1 ready shown for room of one page
 --   2 flush skips the last tag
---   3 engines keep frames of an older epoch
+--   3 engines and merge keep frames and segments of an older epoch
 --   4 flush starts without waiting one ready round trip
 --   5 accept and epoch reach the dispatcher on separate synchronizers
 const
