@@ -154,10 +154,12 @@ are those printed by the run script.
 Run                            Size         States        Rules      Time
 =============================  ===========  ============  =========  ==========
 ``link_messages``              3 tags       526,445       2,801,970  37 s
-``dispatch_cycles``            2 engines    378,656       2,392,894  15 s
+``dispatch_cycles``            2 engines    378,656       2,392,894  17 s
 =============================  ===========  ============  =========  ==========
 
-Both runs end with no error. Earlier versions of the message model, with
+Both runs end with no error. The whole target, with the fault runs
+below and the compilation of every model, took 3 minutes 16 seconds.
+Earlier versions of the message model, with
 four epoch values, an output FIFO of two segments and no loss limit,
 did not finish in five minutes (more than 19 million states), which led
 to the sizes above.
