@@ -24,9 +24,9 @@ module hdr_huf_build (
   input  logic        huf_free
 );
 
-  typedef enum logic [3:0] {IDLE, DIRECT, FSE_LOG, FSE_COUNT, FSE_BUILD, FSE_LAST, FSE_INIT,
-                            FSE_DECODE, FSE_FINAL, FINISH, LAST_WEIGHT, CANONICAL, WAIT_FREE,
-                            WRITE, DONE, FAILED} state_t;
+  typedef enum logic [4:0] {IDLE, DIRECT, FSE_LOG, FSE_COUNT, FSE_BUILD, FSE_LAST, FSE_PRIME,
+                            FSE_INIT, FSE_DECODE, FSE_FINAL, FINISH, LAST_WEIGHT, CANONICAL,
+                            WAIT_FREE, WRITE, DONE, FAILED} state_t;
   state_t state;
 
   // captured description, byte 0 is the header byte
@@ -36,21 +36,46 @@ module hdr_huf_build (
     if (capture_we) words[capture_addr] <= capture_data;
   end
 
-  logic [9:0]  read_bit;
-  logic [4:0]  read_word;
-  logic [63:0] read_pair;
-  logic [10:0] read_window;
-
-  assign read_word   = read_bit[9:5];
-  assign read_pair   = {words[read_word + 5'd1], words[read_word]};
-  assign read_window = 11'(read_pair >> read_bit[4:0]);
-
   logic [7:0]  weight_index;
   logic [11:0] position;
   logic [9:0]  stream_start;
   logic [3:0]  table_log;
+  logic        phase;
   logic        second_state;
   logic        overflow;
+
+  // registered view of 12 bits from read_bit, one cycle behind its address
+  logic [9:0]  read_bit;
+  logic [4:0]  read_word;
+  logic [63:0] read_pair;
+  logic [11:0] window_q, window_mask;
+  logic [12:0] below;
+  logic        backward;
+
+  assign read_word = read_bit[9:5];
+  assign read_pair = {words[read_word + 5'd1], words[read_word]};
+  assign backward  = state == FSE_PRIME || state == FSE_INIT || state == FSE_DECODE;
+  assign below     = {3'b000, stream_start} + 13'd12 - {1'b0, position};
+
+  always_comb begin
+    if (!backward || $signed(below) <= 0) window_mask = '1;
+    else if ($signed(below) >= 12)        window_mask = '0;
+    else                                  window_mask = 12'hFFF << below[3:0];
+  end
+
+  always_ff @(posedge clk) window_q <= 12'(read_pair >> read_bit[4:0]) & window_mask;
+
+  always_comb begin
+    case (state)
+      DIRECT:     read_bit = {weight_index[7:1] + 7'd1, 3'b000};
+      FSE_LOG:    read_bit = 10'd8;
+      FSE_BUILD:  read_bit = {header_byte[6:0], 3'b000};
+      FSE_PRIME,
+      FSE_INIT,
+      FSE_DECODE: read_bit = position[9:0] - 10'd12;
+      default:    read_bit = position[9:0];
+    endcase
+  end
 
   // weight FSE description and decoding table
   logic       count_start, count_done, count_error, count_we, count_low;
@@ -64,8 +89,8 @@ module hdr_huf_build (
     .start        (count_start),
     .table_log    (table_log),
     .max_symbol   (4'd11),
-    .window       (read_window[10:0]),
-    .window_ok    (1'b1),
+    .window       (window_q[10:0]),
+    .window_ok    (phase),
     .consume      (count_consume),
     .count_we     (count_we),
     .count_symbol (count_symbol),
@@ -117,36 +142,16 @@ module hdr_huf_build (
     if (table_we) decode_table[table_state] <= {table_symbol, table_bits[2:0], table_base};
   end
 
-  // backward bit read: bits [position - read_count, position - 1], zero below the stream start
-  logic [2:0]  read_count;
-  logic [5:0]  six_bits, six_mask;
+  // backward read of read_count bits ending at position, from the window of the last cycle
+  logic [2:0]  read_count, previous_count;
+  logic [3:0]  read_shift;
   logic [5:0]  read_value;
-  logic [10:0] below;
   logic        read_overflow;
 
-  assign six_bits = read_window[5:0];
-  assign below    = {1'b0, stream_start} + 11'd6 - position[10:0];
-
-  always_comb begin
-    if ($signed(below) <= 0)       six_mask = 6'b111111;
-    else if ($signed(below) >= 6)  six_mask = 6'b000000;
-    else                           six_mask = 6'b111111 << below[2:0];
-  end
-
-  assign read_value    = (six_bits & six_mask) >> (3'd6 - read_count);
+  assign read_count    = (state == FSE_INIT) ? table_log[2:0] : entry[8:6];
+  assign read_shift    = 4'd12 - {1'b0, previous_count} - {1'b0, read_count};
+  assign read_value    = 6'(window_q >> read_shift) & ~(6'h3F << read_count);
   assign read_overflow = position < {2'b00, stream_start} + {9'd0, read_count};
-
-  always_comb begin
-    case (state)
-      DIRECT:    read_bit = {weight_index[7:1] + 7'd1, 3'b000};
-      FSE_LOG:   read_bit = 10'd8;
-      FSE_LAST:  read_bit = {header_byte[6:0], 3'b000};
-      FSE_INIT,
-      FSE_DECODE: read_bit = position[9:0] - 10'd6;
-      default:   read_bit = position[9:0];
-    endcase
-    read_count = (state == FSE_INIT) ? table_log[2:0] : entry[8:6];
-  end
 
   // weights
   logic [3:0]  weights [256];
@@ -191,7 +196,7 @@ module hdr_huf_build (
   logic [3:0] new_weight;
   logic       weight_bad;
 
-  assign new_weight = (state == DIRECT) ? (weight_index[0] ? read_window[3:0] : read_window[7:4])
+  assign new_weight = (state == DIRECT) ? (weight_index[0] ? window_q[3:0] : window_q[7:4])
                                         : entry[12:9];
   assign weight_bad = new_weight > 4'd11;
 
@@ -203,6 +208,8 @@ module hdr_huf_build (
       stream_start     <= '0;
       table_log        <= '0;
       second_state     <= 1'b0;
+      phase            <= 1'b0;
+      previous_count   <= '0;
       overflow         <= 1'b0;
       weight_total     <= '0;
       max_bits         <= '0;
@@ -226,32 +233,42 @@ module hdr_huf_build (
             weight_index <= '0;
             overflow     <= 1'b0;
             second_state <= 1'b0;
-            state <= header_byte[7] ? DIRECT : FSE_LOG;
+            phase        <= 1'b0;
+            state        <= header_byte[7] ? DIRECT : FSE_LOG;
           end
         end
 
+        // the window is registered, so a byte is addressed one cycle before it is used
         DIRECT: begin
-          weight_index <= weight_index + 1'b1;
-          if (weight_bad) state <= FAILED;
-          else if (weight_index == header_byte - 8'd128) begin
-            weight_total <= header_byte - 8'd127;
-            state        <= FINISH;
+          phase <= !phase;
+          if (phase) begin
+            weight_index <= weight_index + 1'b1;
+            if (weight_bad) state <= FAILED;
+            else if (weight_index == header_byte - 8'd128) begin
+              weight_total <= header_byte - 8'd127;
+              state        <= FINISH;
+            end
           end
         end
 
         FSE_LOG: begin
-          table_log <= read_window[3:0] + 4'd5;
-          position  <= 12'd12;
-          if (read_window[3:0] > 4'd1) begin
-            state <= FAILED;
-          end else begin
-            count_start <= 1'b1;
-            table_start <= 1'b1;
-            state       <= FSE_COUNT;
+          phase <= !phase;
+          if (phase) begin
+            table_log <= window_q[3:0] + 4'd5;
+            position  <= 12'd12;
+            if (window_q[3:0] > 4'd1) begin
+              state <= FAILED;
+            end else begin
+              count_start <= 1'b1;
+              table_start <= 1'b1;
+              state       <= FSE_COUNT;
+            end
           end
         end
 
+        // one count every second cycle, while the window catches up
         FSE_COUNT: begin
+          phase    <= !phase;
           position <= position + {7'd0, count_consume};
           if (count_done) begin
             stream_start <= {position[9:3] + {6'd0, position[2:0] != 3'd0}, 3'b000};
@@ -266,12 +283,18 @@ module hdr_huf_build (
 
         FSE_LAST: begin
           position <= {2'b00, header_byte[6:0], 3'b000};
-          for (int i = 0; i < 8; i++) if (read_window[i]) position <= {2'b00, header_byte[6:0], 3'(i)};
-          if (read_window[7:0] == 8'd0) state <= FAILED;
-          else                          state <= FSE_INIT;
+          for (int i = 0; i < 8; i++) if (window_q[i]) position <= {2'b00, header_byte[6:0], 3'(i)};
+          if (window_q[7:0] == 8'd0) state <= FAILED;
+          else                       state <= FSE_PRIME;
+        end
+
+        FSE_PRIME: begin
+          previous_count <= '0;
+          state          <= FSE_INIT;
         end
 
         FSE_INIT: begin
+          previous_count <= read_count;
           position     <= position - {9'd0, read_count};
           overflow     <= overflow || read_overflow;
           second_state <= !second_state;
@@ -282,6 +305,7 @@ module hdr_huf_build (
         end
 
         FSE_DECODE: begin
+          previous_count <= read_count;
           position     <= position - {9'd0, read_count};
           second_state <= !second_state;
           weight_index <= weight_index + 1'b1;
@@ -357,7 +381,8 @@ module hdr_huf_build (
     bump        = 1'b0;
     bump_weight = new_weight;
     case (state)
-      DIRECT, FSE_DECODE, FSE_FINAL: bump = new_weight != 4'd0 && !weight_bad;
+      DIRECT:                bump = phase && new_weight != 4'd0 && !weight_bad;
+      FSE_DECODE, FSE_FINAL: bump = new_weight != 4'd0 && !weight_bad;
       LAST_WEIGHT: begin
         bump        = 1'b1;
         bump_weight = rest_high + 4'd1;
@@ -408,7 +433,8 @@ module hdr_huf_build (
     weight_addr = weight_index;
     weight_data = new_weight;
     case (state)
-      DIRECT, FSE_DECODE, FSE_FINAL: weight_we = 1'b1;
+      DIRECT:                weight_we = phase;
+      FSE_DECODE, FSE_FINAL: weight_we = 1'b1;
       LAST_WEIGHT: begin
         weight_we   = 1'b1;
         weight_addr = weight_total;

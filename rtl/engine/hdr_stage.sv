@@ -71,7 +71,9 @@ module hdr_stage
   fbyte_t      seek_byte;
   logic [5:0]  consume;
   logic [31:0] window;
-  logic [10:0] window_bits;
+  logic [10:0] window_bits, window_bits_q;
+  logic [6:0]  have_q;
+  logic        count_phase;
   logic [6:0]  have;
   logic [16:0] position;
   logic [13:0] here;
@@ -261,8 +263,8 @@ module hdr_stage
     .start        (count_start),
     .table_log    (table_log),
     .max_symbol   (kind_max_symbol),
-    .window       (window_bits),
-    .window_ok    (have >= 7'd16),
+    .window       (window_bits_q),
+    .window_ok    (count_phase && have_q >= 7'd16),
     .consume      (count_consume),
     .count_we     (count_we),
     .count_symbol (count_symbol),
@@ -353,6 +355,12 @@ module hdr_stage
   assign fse_state[OF] = {1'b0, of_state};
   assign fse_base[OF]  = {1'b0, of_base};
 
+  // table descriptions take a count every second cycle, from a registered bit view
+  always_ff @(posedge clk) begin
+    window_bits_q <= window_bits;
+    have_q        <= have;
+  end
+
   // reader control
   always_comb begin
     consume = 6'd0;
@@ -439,6 +447,7 @@ module hdr_stage
       content_size           <= '0;
       huf_commit             <= 1'b0;
       count_start            <= 1'b0;
+      count_phase            <= 1'b0;
       build_start            <= '0;
       build_abort            <= '0;
       build_mode             <= '0;
@@ -918,12 +927,14 @@ module hdr_stage
               started[kind]     <= 1'b1;
               new_table[kind]   <= 1'b1;
               count_start       <= 1'b1;
+              count_phase       <= 1'b0;
               state             <= S_TABLE_COUNT;
             end
           end
         end
 
         S_TABLE_COUNT: begin
+          count_phase <= !count_phase;
           if (count_done) begin
             if (count_error) begin
               fail  <= ST_FORMAT;
