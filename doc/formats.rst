@@ -424,21 +424,33 @@ seen by the clock monitor, RX alignment loss, and retrain shown on the TX
 pair. On a loss the monitor does the following.
 
 1. It steps the epoch and clears ``accept``, so the RX pair shows pause,
-   or retrain while the receiver is not aligned.
+   or retrain while the receiver is not aligned. ``accept`` and the epoch
+   cross into ``rx_clk`` together, as one word through a request and
+   acknowledge handshake, and the dispatcher stamps each frame with the
+   epoch that came with its ``accept``.
 2. The dispatcher drops the transfer in reception and hands its pages
-   back, and discards every transfer that starts while ``accept`` is low.
+   back, also when its CRC word has already arrived, and discards every
+   transfer that starts while ``accept`` is low.
 3. Each engine drops every frame of an older epoch, the frame in decode
    and the queued ones, hands their pages back and reports the new epoch.
-4. The merge finishes the segment it is sending, discards every segment
-   of an older epoch, and once the TX pair shows ready sends one
-   ``LINK_LOST`` last segment (length 0, first and last set, index 0) for
-   every tag from 0 to 63. It then reports the epoch as flushed.
-5. When the flush and every engine have reached the epoch and the
+4. The merge takes the new epoch at once, finishes the segment it is
+   sending and discards every segment of an older epoch.
+5. Once the dispatcher has acknowledged the cleared ``accept`` (or
+   ``rx_clk`` is absent) and a further 320 ns have passed, longer than
+   the ready round trip, the monitor releases the flush for the epoch.
+   Every transfer that the controller could still start on an old ready
+   sample has then started. Once the TX pair shows ready, the merge sends
+   one ``LINK_LOST`` last segment (length 0, first and last set, index 0)
+   for every tag from 0 to 63, then reports the epoch as flushed.
+6. When the flush and every engine have reached the epoch and the
    receiver is aligned, the monitor sets ``accept`` again.
 
 A second loss during these steps steps the epoch again and the flush
 starts over from tag 0. The controller ignores a ``LINK_LOST`` segment
-for a tag that it does not hold open. Every tag that the controller held
+for a tag that it does not hold open. The controller holds a tag open
+from its start word. A ``LINK_LOST`` segment that arrives during the
+transfer closes the tag, and the controller still sends the rest of the
+transfer. Every tag that the controller held
 open at a loss therefore gets exactly one ``LINK_LOST`` last segment and
 no other segment after it, and every other frame gets exactly one last
 segment.
