@@ -26,14 +26,19 @@ module hdr_ncount #(
   logic [3:0]           threshold_log;
   logic [SYMBOL_BITS:0] symbol;
 
-  // one normalized count per cycle
+  // The threshold is 2 to the highest set bit of the remaining count. It and the largest short
+  // value are registered in the cycle after each count, which the callers leave free anyway.
   logic [10:0] threshold, largest, small_value, large_value, value;
   logic [10:0] remaining_next;
   logic [3:0]  used_bits, highbit;
-  logic        short_code;
+  logic        short_code, fresh;
+
+  always_comb begin
+    highbit = 4'd0;
+    for (int i = 1; i < 11; i++) if (remaining[i]) highbit = 4'(i);
+  end
 
   assign threshold   = 11'd1 << threshold_log;
-  assign largest     = (threshold << 1) - 11'd1 - remaining;
   assign small_value = {1'b0, window[9:0]} & (threshold - 11'd1);
   assign large_value = window[10:0] & ((threshold << 1) - 11'd1);
   assign short_code  = small_value < largest;
@@ -47,18 +52,13 @@ module hdr_ncount #(
 
   assign remaining_next = (value == 11'd0) ? remaining - 11'd1 : remaining - value + 11'd1;
 
-  always_comb begin
-    highbit = 4'd0;
-    for (int i = 1; i < 11; i++) if (remaining_next[i]) highbit = 4'(i);
-  end
-
   // cycle outcome
   logic stop_good, stop_bad, take_flags, take_count;
 
   assign stop_good  = active && remaining == 11'd1;
   assign stop_bad   = active && !stop_good && symbol > {1'b0, max_symbol};
   assign take_flags = active && !stop_good && !stop_bad && repeat_flags && window_ok;
-  assign take_count = active && !stop_good && !stop_bad && !repeat_flags && window_ok;
+  assign take_count = active && !stop_good && !stop_bad && !repeat_flags && window_ok && !fresh;
 
   assign consume      = take_flags ? 5'd2 : (take_count ? {1'b0, used_bits} : 5'd0);
   assign count_we     = take_count && value != 11'd1;
@@ -72,17 +72,23 @@ module hdr_ncount #(
       repeat_flags  <= 1'b0;
       remaining     <= '0;
       threshold_log <= '0;
+      largest       <= '0;
+      fresh         <= 1'b0;
       symbol        <= '0;
       done          <= 1'b0;
       error         <= 1'b0;
     end else begin
-      done  <= 1'b0;
-      error <= 1'b0;
+      done          <= 1'b0;
+      error         <= 1'b0;
+      fresh         <= take_count;
+      threshold_log <= highbit;
+      largest       <= (11'd2 << highbit) - 11'd1 - remaining;
       if (start) begin
         active        <= 1'b1;
         repeat_flags  <= 1'b0;
         remaining     <= (11'd1 << table_log) + 11'd1;
         threshold_log <= table_log;
+        largest       <= (11'd1 << table_log) - 11'd2;
         symbol        <= '0;
       end else if (stop_good || stop_bad) begin
         active <= 1'b0;
@@ -95,7 +101,6 @@ module hdr_ncount #(
         symbol       <= symbol + 1'b1;
         repeat_flags <= value == 11'd1;
         remaining    <= remaining_next;
-        if (remaining_next < threshold) threshold_log <= highbit;
       end
     end
   end
