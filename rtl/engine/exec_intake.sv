@@ -38,8 +38,9 @@ module exec_intake
   } resolved_t;
 
   // repeat offsets, RFC 8878 section 3.1.1.5
-  function automatic resolved_t resolve(logic [2:0][16:0] repeats, logic literals_zero,
-                                        logic [16:0] value, logic [16:0] new_offset);
+  function automatic resolved_t resolve(logic [2:0][16:0] repeats, logic [16:0] first_less,
+                                        logic literals_zero, logic [16:0] value,
+                                        logic [16:0] new_offset);
     resolved_t  result;
     logic [1:0] index;
     result.repeats = repeats;
@@ -60,7 +61,7 @@ module exec_intake
           result.repeats = {repeats[1], repeats[0], repeats[2]};
         end
         default: begin
-          result.offset  = repeats[0] - 17'd1;
+          result.offset  = first_less;
           result.repeats = {repeats[1], repeats[0], result.offset};
         end
       endcase
@@ -96,36 +97,78 @@ module exec_intake
   logic             end_pending;
   command_t         end_hold;
 
-  // sequences are registered with their partial sums before they are checked
+  // Sequences pass three steps: registered with their partial sums, resolved against the
+  // repeat offsets, then checked and queued. All three move together whenever the queue has
+  // room for two commands.
+  logic             move;
   logic             staged, staged_done, staged_error;
   logic [1:0]       staged_lanes;
   logic [1:0][16:0] staged_ll, staged_ml, staged_value, staged_offset;
+  logic [16:0]      staged_offset_less;
   logic [18:0]      staged_total0, staged_start1, staged_total01, staged_literals01, staged_matched01;
-  logic             stage_advance, capture;
+  logic             capture;
 
-  assign stage_advance = staged && free >= 3'd2 && !end_pending;
-  assign seq_ready     = in_block && (!staged || stage_advance);
-  assign capture       = seq_ready && (seq_valid[0] || seq_block_done);
+  assign move      = free >= 3'd2 && !end_pending;
+  assign seq_ready = in_block && move;
+  assign capture   = seq_ready && (seq_valid[0] || seq_block_done);
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      staged_lanes      <= {seq_valid[0] && seq_valid[1], seq_valid[0]};
-      staged_ll         <= seq_ll;
-      staged_ml         <= seq_ml;
-      staged_value      <= seq_of;
-      staged_offset     <= {seq_of[1] - 17'd3, seq_of[0] - 17'd3};
-      staged_total0     <= 19'(seq_ll[0]) + 19'(seq_ml[0]);
-      staged_start1     <= 19'(seq_ll[0]) + 19'(seq_ml[0]) + 19'(seq_ll[1]);
-      staged_total01    <= 19'(seq_ll[0]) + 19'(seq_ml[0]) + 19'(seq_ll[1]) + 19'(seq_ml[1]);
-      staged_literals01 <= 19'(seq_ll[0]) + 19'(seq_ll[1]);
-      staged_matched01  <= 19'(seq_ml[0]) + 19'(seq_ml[1]);
-      staged_done       <= seq_block_done;
-      staged_error      <= seq_error;
+    if (move) begin
+      staged_lanes       <= capture ? {seq_valid[0] && seq_valid[1], seq_valid[0]} : 2'b00;
+      staged_ll          <= seq_ll;
+      staged_ml          <= seq_ml;
+      staged_value       <= seq_of;
+      staged_offset      <= {seq_of[1] - 17'd3, seq_of[0] - 17'd3};
+      staged_offset_less <= seq_of[0] - 17'd4;
+      staged_total0      <= 19'(seq_ll[0]) + 19'(seq_ml[0]);
+      staged_start1      <= 19'(seq_ll[0]) + 19'(seq_ml[0]) + 19'(seq_ll[1]);
+      staged_total01     <= 19'(seq_ll[0]) + 19'(seq_ml[0]) + 19'(seq_ll[1]) + 19'(seq_ml[1]);
+      staged_literals01  <= 19'(seq_ll[0]) + 19'(seq_ll[1]);
+      staged_matched01   <= 19'(seq_ml[0]) + 19'(seq_ml[1]);
+      staged_done        <= capture && seq_block_done;
+      staged_error       <= seq_error;
+    end
+  end
+
+  // repeat offsets of both lanes, with every subtraction taken from registers
+  resolved_t        resolved0, resolved1;
+  /* verilator lint_off UNUSEDSIGNAL */
+  resolved_t        resolved0_less;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0][16:0] repeats_less;
+
+  always_comb begin
+    repeats_less   = {repeats[2] - 17'd1, repeats[1] - 17'd1, repeats[0] - 17'd1};
+    resolved0      = resolve(repeats, repeats_less[0], staged_ll[0] == 0, staged_value[0],
+                             staged_offset[0]);
+    resolved0_less = resolve(repeats_less, repeats[0] - 17'd2, staged_ll[0] == 0, staged_value[0],
+                             staged_offset_less);
+    resolved1      = resolve(resolved0.repeats, resolved0_less.repeats[0], staged_ll[1] == 0,
+                             staged_value[1], staged_offset[1]);
+  end
+
+  logic             checked, checked_done, checked_error;
+  logic [1:0]       checked_lanes;
+  logic [1:0][16:0] checked_ll, checked_ml, checked_offset;
+  logic [18:0]      checked_total0, checked_start1, checked_total01, checked_literals01, checked_matched01;
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      checked_lanes      <= staged ? staged_lanes : 2'b00;
+      checked_ll         <= staged_ll;
+      checked_ml         <= staged_ml;
+      checked_offset     <= {resolved1.offset, resolved0.offset};
+      checked_total0     <= staged_total0;
+      checked_start1     <= staged_start1;
+      checked_total01    <= staged_total01;
+      checked_literals01 <= staged_literals01;
+      checked_matched01  <= staged_matched01;
+      checked_done       <= staged && staged_done;
+      checked_error      <= staged_error;
     end
   end
 
   // checks of the staged pair against the running position and literal count
-  resolved_t resolved0, resolved1;
   logic      lane0, lane1, keep0, keep1;
   logic      format0, format1, over0, over1;
   tally_t    start0, start1, end0, end1, literals0, literals1, block_end_after;
@@ -134,23 +177,20 @@ module exec_intake
   command_t  sequence0, sequence1, block_command;
 
   always_comb begin
-    lane0 = stage_advance && staged_lanes[0];
-    lane1 = stage_advance && staged_lanes[1];
+    lane0 = move && checked && checked_lanes[0];
+    lane1 = move && checked && checked_lanes[1];
 
-    resolved0 = resolve(repeats, staged_ll[0] == 0, staged_value[0], staged_offset[0]);
-    resolved1 = resolve(resolved0.repeats, staged_ll[1] == 0, staged_value[1], staged_offset[1]);
+    start0    = add(position, 19'(checked_ll[0]));
+    end0      = add(position, checked_total0);
+    start1    = add(position, checked_start1);
+    end1      = add(position, checked_total01);
+    literals0 = add(literals, 19'(checked_ll[0]));
+    literals1 = add(literals, checked_literals01);
 
-    start0    = add(position, 19'(staged_ll[0]));
-    end0      = add(position, staged_total0);
-    start1    = add(position, staged_start1);
-    end1      = add(position, staged_total01);
-    literals0 = add(literals, 19'(staged_ll[0]));
-    literals1 = add(literals, staged_literals01);
-
-    format0 = literals0 > tally_t'(literal_count) || resolved0.offset == 0 ||
-              tally_t'(resolved0.offset) > start0;
-    format1 = literals1 > tally_t'(literal_count) || resolved1.offset == 0 ||
-              tally_t'(resolved1.offset) > start1;
+    format0 = literals0 > tally_t'(literal_count) || checked_offset[0] == 0 ||
+              tally_t'(checked_offset[0]) > start0;
+    format1 = literals1 > tally_t'(literal_count) || checked_offset[1] == 0 ||
+              tally_t'(checked_offset[1]) > start1;
     over0   = end0 > tally_t'(MAX_CONTENT);
     over1   = end1 > tally_t'(MAX_CONTENT);
 
@@ -159,35 +199,35 @@ module exec_intake
 
     position_after  = lane1 ? end1 : lane0 ? end0 : position;
     literals_after  = lane1 ? literals1 : lane0 ? literals0 : literals;
-    block_end_after = lane1 ? add(block_end, staged_matched01) :
-                      lane0 ? add(block_end, 19'(staged_ml[0])) : block_end;
+    block_end_after = lane1 ? add(block_end, checked_matched01) :
+                      lane0 ? add(block_end, 19'(checked_ml[0])) : block_end;
     format_after    = block_format || (lane0 && format0) || (lane1 && format1);
     over_after      = block_over || (lane0 && over0) || (lane1 && over1);
 
     // the block's remaining literals follow its last sequence
-    if (staged_done && literals_after <= tally_t'(literal_count) &&
+    if (checked_done && literals_after <= tally_t'(literal_count) &&
         block_end_after > tally_t'(MAX_CONTENT)) begin
       over_after = 1'b1;
     end
-    fail_after = block_fail || format_after || over_after || staged_error;
+    fail_after = block_fail || format_after || over_after || checked_error;
 
     sequence0                = '0;
     sequence0.kind           = CMD_SEQUENCE;
-    sequence0.literal_length = staged_ll[0][14:0];
-    sequence0.match_length   = staged_ml[0][14:0];
-    sequence0.offset         = resolved0.offset[14:0];
+    sequence0.literal_length = checked_ll[0][14:0];
+    sequence0.match_length   = checked_ml[0][14:0];
+    sequence0.offset         = checked_offset[0][14:0];
     sequence1                = '0;
     sequence1.kind           = CMD_SEQUENCE;
-    sequence1.literal_length = staged_ll[1][14:0];
-    sequence1.match_length   = staged_ml[1][14:0];
-    sequence1.offset         = resolved1.offset[14:0];
+    sequence1.literal_length = checked_ll[1][14:0];
+    sequence1.match_length   = checked_ml[1][14:0];
+    sequence1.offset         = checked_offset[1][14:0];
 
     block_command                = '0;
     block_command.kind           = CMD_BLOCK_END;
     block_command.literal_length = literal_count;
     block_command.status         = ST_GOOD;
     block_command.drain          = fail_after;
-    block_command.format         = format_after || staged_error;
+    block_command.format         = format_after || checked_error;
     block_command.over           = over_after;
   end
 
@@ -195,7 +235,7 @@ module exec_intake
   command_t desc_command;
   logic     desc_take;
 
-  assign desc_ready = !in_block && !staged && !end_pending && free != 0;
+  assign desc_ready = !in_block && !staged && !checked && !end_pending && free != 0;
   assign desc_take  = desc_valid && desc_ready;
 
   always_comb begin
@@ -256,7 +296,7 @@ module exec_intake
     end else if (desc_take) begin
       push[0]         = desc.kind != D_BLOCK || desc.error != ST_GOOD;
       push_command[0] = desc_command;
-    end else if (stage_advance) begin
+    end else if (move && checked) begin
       if (keep0) begin
         push[0]         = 1'b1;
         push_command[0] = sequence0;
@@ -265,7 +305,7 @@ module exec_intake
         push[1]         = 1'b1;
         push_command[1] = sequence1;
       end
-      if (staged_done) begin
+      if (checked_done) begin
         if (!keep0) begin
           push[0]         = 1'b1;
           push_command[0] = block_command;
@@ -296,6 +336,7 @@ module exec_intake
       count         <= '0;
       in_block      <= 1'b0;
       staged        <= 1'b0;
+      checked       <= 1'b0;
       end_pending   <= 1'b0;
       literal_count <= '0;
       position      <= '0;
@@ -313,12 +354,15 @@ module exec_intake
 
       if (end_pending && free != 0) end_pending <= 1'b0;
 
-      if (capture) begin
-        staged <= 1'b1;
-        if (seq_block_done) in_block <= 1'b0;
-      end else if (stage_advance) begin
-        staged <= 1'b0;
+      if (move) begin
+        staged  <= capture;
+        checked <= staged;
+        if (staged) begin
+          if (staged_lanes[1])      repeats <= resolved1.repeats;
+          else if (staged_lanes[0]) repeats <= resolved0.repeats;
+        end
       end
+      if (capture && seq_block_done) in_block <= 1'b0;
 
       if (desc_take) begin
         case (desc.kind)
@@ -344,16 +388,14 @@ module exec_intake
         endcase
       end
 
-      if (stage_advance) begin
-        if (lane1)      repeats <= resolved1.repeats;
-        else if (lane0) repeats <= resolved0.repeats;
+      if (move && checked) begin
         position     <= position_after;
         literals     <= literals_after;
         block_end    <= block_end_after;
         block_format <= format_after;
         block_over   <= over_after;
         block_fail   <= block_fail || (lane0 && !keep0) || (lane1 && !keep1);
-        if (staged_done) begin
+        if (checked_done) begin
           end_pending <= end_later;
           position    <= block_end_after;
           if (fail_after) frame_fail <= 1'b1;

@@ -126,7 +126,16 @@ module executor
   entry_t      out_head, enqueue_entry;
   logic        enqueue, dequeue;
 
-  // pipeline
+  // pipeline, plan then fetch (window read) then produce
+  logic           fetch_valid;
+  logic [14:0]    fetch_start;
+  logic [4:0]     fetch_literals, fetch_a, fetch_b, fetch_total;
+  logic [127:0]   fetch_literal_data;
+  logic           fetch_a_history, fetch_b_history, fetch_b_port_a;
+  logic [4:0]     fetch_a_source, fetch_b_source;
+  logic [3:0]     fetch_a_rotate, fetch_b_rotate;
+  logic [127:0]   produce_a_data, produce_b_data;
+  logic [15:0]    produce_a_parity, produce_b_parity;
   logic           produce_valid;
   logic [14:0]    produce_start;
   logic [4:0]     produce_literals, produce_a, produce_b, produce_total;
@@ -140,10 +149,12 @@ module executor
   logic [31:0][7:0] history;
 
   logic           idle;
-  assign idle = !produce_valid && !row_done && !row_pending;
+  assign idle = !fetch_valid && !produce_valid && !row_done && !row_pending;
 
   // The two oldest commands sit in registers with their remaining counts, so that each cycle
-  // decides from registers and small distances only.
+  // decides from registers and small distances only. The window lag behind the plan position
+  // stays below 96 (a row in fetch, one in produce, one in the history and one waiting for
+  // port A), so it fits eight bits.
   /* verilator lint_off UNUSEDSIGNAL */
   command_t    current, following;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -163,9 +174,7 @@ module executor
     return value > 6'd16 ? 5'd16 : value[4:0];
   endfunction
 
-  // Bytes of the window ahead of a copy source. The lag behind the plan position stays below
-  // 64 (one row in flight, one in the history, one waiting), so distances of 256 or more
-  // always find at least 63 bytes.
+  // bytes of the window ahead of a copy source, never less than 63 from 256 bytes back
   function automatic logic [5:0] window_ahead(logic [7:0] distance, logic far, logic [7:0] lag);
     logic [8:0] ahead;
     ahead = {1'b0, distance} - {1'b0, lag};
@@ -410,24 +419,48 @@ module executor
 
   // produce stage
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) produce_valid <= 1'b0;
-    else     produce_valid <= plan_total != 0;
+    if (rst) begin
+      fetch_valid   <= 1'b0;
+      produce_valid <= 1'b0;
+    end else begin
+      fetch_valid   <= plan_total != 0;
+      produce_valid <= fetch_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    produce_start        <= position;
-    produce_literals     <= literal_take;
-    produce_a            <= match_take;
-    produce_b            <= pair_take;
-    produce_total        <= plan_total;
-    produce_literal_data <= lit_data;
-    produce_a_history    <= history_a;
-    produce_a_source     <= source_a[4:0];
-    produce_a_rotate     <= current_distance[3:0];
-    produce_b_history    <= history_b;
-    produce_b_source     <= source_b[4:0];
-    produce_b_rotate     <= following.offset[3:0];
-    produce_b_port_a     <= a_port_b;
+    fetch_start          <= position;
+    fetch_literals       <= literal_take;
+    fetch_a              <= match_take;
+    fetch_b              <= pair_take;
+    fetch_total          <= plan_total;
+    fetch_literal_data   <= lit_data;
+    fetch_a_history      <= history_a;
+    fetch_a_source       <= source_a[4:0];
+    fetch_a_rotate       <= current_distance[3:0];
+    fetch_b_history      <= history_b;
+    fetch_b_source       <= source_b[4:0];
+    fetch_b_rotate       <= following.offset[3:0];
+    fetch_b_port_a       <= a_port_b;
+
+    // the window read data gets its own register ahead of the rotators
+    produce_start        <= fetch_start;
+    produce_literals     <= fetch_literals;
+    produce_a            <= fetch_a;
+    produce_b            <= fetch_b;
+    produce_total        <= fetch_total;
+    produce_literal_data <= fetch_literal_data;
+    produce_a_history    <= fetch_a_history;
+    produce_a_source     <= fetch_a_source;
+    produce_a_rotate     <= fetch_a_rotate;
+    produce_b_history    <= fetch_b_history;
+    produce_b_source     <= fetch_b_source;
+    produce_b_rotate     <= fetch_b_rotate;
+    produce_b_port_a     <= fetch_b_port_a;
+    produce_a_data       <= a_read_data;
+    produce_b_data       <= b_read_data;
+    produce_a_parity     <= a_parity_error;
+    produce_b_parity     <= b_parity_error;
   end
 
   logic [127:0]    literal_lanes, a_source_lanes, b_source_lanes, a_lanes, b_lanes, b_window;
@@ -446,9 +479,9 @@ module executor
 
   always_comb begin
     literal_lanes  = rotate(produce_literal_data, produce_start[3:0]);
-    a_source_lanes = produce_a_history ? pick_history(history, produce_a_source) : b_read_data;
+    a_source_lanes = produce_a_history ? pick_history(history, produce_a_source) : produce_b_data;
     a_lanes        = rotate(a_source_lanes, produce_a_rotate);
-    b_window       = produce_b_port_a ? a_read_data : b_read_data;
+    b_window       = produce_b_port_a ? produce_a_data : produce_b_data;
     b_source_lanes = produce_b_history ? pick_history(history, produce_b_source) : b_window;
     b_lanes        = rotate(b_source_lanes, produce_b_rotate);
 
@@ -464,9 +497,9 @@ module executor
       logic [3:0] a_place, b_place;
       a_place = 4'(lane) - produce_a_source[3:0];
       b_place = 4'(lane) - produce_b_source[3:0];
-      a_check[lane] = !produce_a_history && {1'b0, a_place} < produce_a && b_parity_error[lane];
+      a_check[lane] = !produce_a_history && {1'b0, a_place} < produce_a && produce_b_parity[lane];
       b_check[lane] = !produce_b_history && {1'b0, b_place} < produce_b &&
-                      (produce_b_port_a ? a_parity_error[lane] : b_parity_error[lane]);
+                      (produce_b_port_a ? produce_a_parity[lane] : produce_b_parity[lane]);
     end
     parity_fault = |a_check || |b_check;
     produce_end  = 11'((produce_start + 15'(produce_total)) >> 4);
