@@ -135,10 +135,12 @@ module executor
   logic [4:0]     fetch_a_source, fetch_b_source;
   logic [3:0]     fetch_a_rotate, fetch_b_rotate;
   logic [127:0]   produce_a_data, produce_b_data;
+  logic [15:0]    produce_literal_lanes, produce_a_lanes, produce_a_used, produce_b_used;
+  logic [31:0]    produce_slots;
+  logic [14:4]    produce_end;
   logic [15:0]    produce_a_parity, produce_b_parity;
   logic           produce_valid;
   logic [14:0]    produce_start;
-  logic [4:0]     produce_literals, produce_a, produce_b, produce_total;
   logic [127:0]   produce_literal_data;
   logic           produce_a_history, produce_b_history, produce_b_port_a;
   logic [4:0]     produce_a_source, produce_b_source;
@@ -319,16 +321,23 @@ module executor
   end
 
   // a block end counts only the literals that its sequences left
-  logic [14:0] literals_taken, load_literals;
-  assign literals_taken = (block_finish || is_frame_start) ? 15'd0 : block_literals;
-  assign load_literals  = load_current.kind == CMD_BLOCK_END ? load_current.literal_length - literals_taken :
-                                                               load_current.literal_length;
+  logic [14:0] literals_taken, following_literals, head_literals, load_literals;
+  logic [4:0]  load_literals_small;
+
+  always_comb begin
+    literals_taken      = (block_finish || is_frame_start) ? 15'd0 : block_literals;
+    following_literals  = following.literal_length -
+                          (following.kind == CMD_BLOCK_END ? literals_taken : 15'd0);
+    head_literals       = head[0].literal_length - (head[0].kind == CMD_BLOCK_END ? literals_taken : 15'd0);
+    load_literals       = load_current_from_following ? following_literals : head_literals;
+    load_literals_small = load_current_from_following ? clamp16(following_literals) : clamp16(head_literals);
+  end
 
   always_ff @(posedge clk) begin
     if (!keep_current) begin
       current                <= load_current;
       current_literals       <= load_literals;
-      current_literals_small <= clamp16(load_literals);
+      current_literals_small <= load_literals_small;
       current_match          <= load_current.kind == CMD_SEQUENCE ? load_current.match_length : 15'd0;
       current_match_small    <= load_current.kind == CMD_SEQUENCE ? clamp16(load_current.match_length) : 5'd0;
       current_distance       <= load_current.offset;
@@ -445,10 +454,6 @@ module executor
 
     // the window read data gets its own register ahead of the rotators
     produce_start        <= fetch_start;
-    produce_literals     <= fetch_literals;
-    produce_a            <= fetch_a;
-    produce_b            <= fetch_b;
-    produce_total        <= fetch_total;
     produce_literal_data <= fetch_literal_data;
     produce_a_history    <= fetch_a_history;
     produce_a_source     <= fetch_a_source;
@@ -466,7 +471,6 @@ module executor
   logic [127:0]    literal_lanes, a_source_lanes, b_source_lanes, a_lanes, b_lanes, b_window;
   logic [15:0][7:0] lanes;
   logic [15:0]     a_check, b_check;
-  logic [14:4]     produce_end;
   logic            row_finish;
 
   function automatic logic [127:0] pick_history(logic [31:0][7:0] bytes, logic [4:0] source);
@@ -486,31 +490,40 @@ module executor
     b_lanes        = rotate(b_source_lanes, produce_b_rotate);
 
     for (int lane = 0; lane < 16; lane++) begin
-      logic [3:0] place;
-      place = 4'(lane) - produce_start[3:0];
-      if ({1'b0, place} < produce_literals)                   lanes[lane] = literal_lanes[8*lane +: 8];
-      else if ({1'b0, place} < produce_literals + produce_a) lanes[lane] = a_lanes[8*lane +: 8];
-      else                                                    lanes[lane] = b_lanes[8*lane +: 8];
+      if (produce_literal_lanes[lane]) lanes[lane] = literal_lanes[8*lane +: 8];
+      else if (produce_a_lanes[lane])  lanes[lane] = a_lanes[8*lane +: 8];
+      else                             lanes[lane] = b_lanes[8*lane +: 8];
     end
 
-    for (int lane = 0; lane < 16; lane++) begin
-      logic [3:0] a_place, b_place;
-      a_place = 4'(lane) - produce_a_source[3:0];
-      b_place = 4'(lane) - produce_b_source[3:0];
-      a_check[lane] = !produce_a_history && {1'b0, a_place} < produce_a && produce_b_parity[lane];
-      b_check[lane] = !produce_b_history && {1'b0, b_place} < produce_b &&
-                      (produce_b_port_a ? produce_a_parity[lane] : produce_b_parity[lane]);
-    end
+    a_check      = produce_a_used & produce_b_parity;
+    b_check      = produce_b_used & (produce_b_port_a ? produce_a_parity : produce_b_parity);
     parity_fault = |a_check || |b_check;
-    produce_end  = 11'((produce_start + 15'(produce_total)) >> 4);
     row_finish   = produce_valid && produce_end != produce_start[14:4];
     row_urgent   = produce_valid && produce_end >= 11'(row_index) + 11'd2;
+  end
+
+  // lane and slot masks of the produce step, worked out one cycle ahead
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [3:0] place, a_place, b_place;
+      place   = 4'(lane) - fetch_start[3:0];
+      a_place = 4'(lane) - fetch_a_source[3:0];
+      b_place = 4'(lane) - fetch_b_source[3:0];
+      produce_literal_lanes[lane] <= {1'b0, place} < fetch_literals;
+      produce_a_lanes[lane]       <= {1'b0, place} < fetch_literals + fetch_a;
+      produce_a_used[lane]        <= !fetch_a_history && {1'b0, a_place} < fetch_a;
+      produce_b_used[lane]        <= !fetch_b_history && {1'b0, b_place} < fetch_b;
+    end
+    for (int slot = 0; slot < 32; slot++) begin
+      produce_slots[slot] <= 5'(slot) - fetch_start[4:0] < fetch_total;
+    end
+    produce_end <= 11'((fetch_start + 15'(fetch_total)) >> 4);
   end
 
   always_ff @(posedge clk) begin
     if (produce_valid) begin
       for (int slot = 0; slot < 32; slot++) begin
-        if (5'(slot) - produce_start[4:0] < produce_total) history[slot] <= lanes[slot % 16];
+        if (produce_slots[slot]) history[slot] <= lanes[slot % 16];
       end
     end
     if (row_finish) begin
