@@ -37,7 +37,7 @@ module hdr_huf_build (
   end
 
   logic [7:0]  weight_index;
-  logic [11:0] position;
+  logic [11:0] position, back_bit;
   logic [9:0]  stream_start;
   logic [3:0]  table_log;
   logic        phase;
@@ -55,7 +55,7 @@ module hdr_huf_build (
   assign read_word = read_bit[9:5];
   assign read_pair = {words[read_word + 5'd1], words[read_word]};
   assign backward  = state == FSE_PRIME || state == FSE_INIT || state == FSE_DECODE;
-  assign below     = {3'b000, stream_start} + 13'd12 - {1'b0, position};
+  assign below     = {3'b000, stream_start} - {1'b0, back_bit};
 
   always_comb begin
     if (!backward || $signed(below) <= 0) window_mask = '1;
@@ -72,7 +72,7 @@ module hdr_huf_build (
       FSE_BUILD:  read_bit = {header_byte[6:0], 3'b000};
       FSE_PRIME,
       FSE_INIT,
-      FSE_DECODE: read_bit = position[9:0] - 10'd12;
+      FSE_DECODE: read_bit = back_bit[9:0];
       default:    read_bit = position[9:0];
     endcase
   end
@@ -205,6 +205,7 @@ module hdr_huf_build (
       state            <= IDLE;
       weight_index     <= '0;
       position         <= '0;
+      back_bit         <= '0;
       stream_start     <= '0;
       table_log        <= '0;
       second_state     <= 1'b0;
@@ -283,7 +284,13 @@ module hdr_huf_build (
 
         FSE_LAST: begin
           position <= {2'b00, header_byte[6:0], 3'b000};
-          for (int i = 0; i < 8; i++) if (window_q[i]) position <= {2'b00, header_byte[6:0], 3'(i)};
+          back_bit <= {2'b00, header_byte[6:0], 3'b000} - 12'd12;
+          for (int i = 0; i < 8; i++) begin
+            if (window_q[i]) begin
+              position <= {2'b00, header_byte[6:0], 3'(i)};
+              back_bit <= {2'b00, header_byte[6:0], 3'(i)} - 12'd12;
+            end
+          end
           if (window_q[7:0] == 8'd0) state <= FAILED;
           else                       state <= FSE_PRIME;
         end
@@ -296,6 +303,7 @@ module hdr_huf_build (
         FSE_INIT: begin
           previous_count <= read_count;
           position     <= position - {9'd0, read_count};
+          back_bit     <= back_bit - {9'd0, read_count};
           overflow     <= overflow || read_overflow;
           second_state <= !second_state;
           if (second_state) begin
@@ -307,6 +315,7 @@ module hdr_huf_build (
         FSE_DECODE: begin
           previous_count <= read_count;
           position     <= position - {9'd0, read_count};
+          back_bit     <= back_bit - {9'd0, read_count};
           second_state <= !second_state;
           weight_index <= weight_index + 1'b1;
           if (weight_bad || weight_index == 8'd254) state <= FAILED;

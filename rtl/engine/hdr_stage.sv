@@ -47,8 +47,9 @@ module hdr_stage
 
   typedef enum logic [5:0] {
     S_IDLE, S_LINK_ERROR, S_MAGIC, S_FRAME_DESCRIPTOR, S_WINDOW, S_DICTIONARY, S_SIZE_LOW,
-    S_SIZE_HIGH, S_HEADER_END, S_HEADER_FAIL, S_BLOCK, S_RLE_BLOCK, S_LITERALS, S_LITERALS_REST,
-    S_LITERALS_RLE, S_TREE, S_CAPTURE, S_JUMP_LOW, S_JUMP_HIGH, S_SEQUENCES, S_SEQUENCES_REST,
+    S_SIZE_HIGH, S_HEADER_END, S_HEADER_FAIL, S_BLOCK, S_BLOCK_TYPE, S_RLE_BLOCK, S_LITERALS,
+    S_LITERALS_REST, S_LITERALS_SIZE, S_LITERALS_RLE, S_TREE, S_TREE_SIZE, S_CAPTURE, S_JUMP_LOW,
+    S_JUMP_HIGH, S_JUMP_CHECK, S_SEQUENCES, S_SEQUENCES_REST,
     S_TABLE, S_TABLE_RLE, S_TABLE_LOG, S_TABLE_COUNT, S_TABLE_ALIGN, S_SEQUENCES_END,
     S_BLOCK_CHECK, S_BLOCK_FAIL, S_BLOCK_BUILD, S_COMMIT, S_ANNOUNCE, S_NEXT_BLOCK, S_CHECKSUM,
     S_FRAME_TAIL,
@@ -121,8 +122,10 @@ module hdr_stage
 
   // block and section fields
   logic        block_last;
+  logic [23:1] block_header;
+  logic [31:0] literals_rest;
+  logic [15:0] jump_third;
   logic [14:0] block_end;
-  logic [13:0] literals_start;
   logic [7:3]  literals_first;
   lit_mode_t   literals_mode;
   logic [1:0]  literals_format;
@@ -161,19 +164,18 @@ module hdr_stage
   logic [14:0] block_data_end;
   logic        block_past;
 
-  assign block_data_end = {1'b0, here} + 15'd3 + {1'b0, window[16:3]};
+  assign block_data_end = {1'b0, here} + {1'b0, block_header[16:3]};
   assign block_past     = block_data_end > {1'b0, job_length};
 
   // literals section header
   logic [35:0] literals_bits;
   logic [19:0] regenerated;
   logic [17:0] compressed;
-  logic [14:0] literals_data;
   logic [19:0] payload;
   logic [15:0] payload_end;
   logic        payload_past;
 
-  assign literals_bits = {window[31:0], literals_first[7:4]};
+  assign literals_bits = {literals_rest, literals_first[7:4]};
 
   always_comb begin
     regenerated = '0;
@@ -193,7 +195,6 @@ module hdr_stage
     end
   end
 
-  assign literals_data = {1'b0, literals_start} + {12'd0, literals_header_bytes};
 
   // section size, anything of 16 KB or more runs past every block
   always_comb begin
@@ -204,7 +205,7 @@ module hdr_stage
     endcase
   end
 
-  assign payload_end  = {1'b0, literals_data} + {2'b00, payload[13:0]};
+  assign payload_end  = {2'b00, here} + {2'b00, payload[13:0]};
   assign payload_past = payload[19:14] != '0 || payload_end > {1'b0, block_end};
 
   // three quarters of (count + 3) / 4 exceed the count only for 1, 2 and 5 literals
@@ -214,13 +215,13 @@ module hdr_stage
 
   // jump table
   logic [15:0] stream_end_0, stream_end_1, stream_end_2;
+  logic [13:0] jump_data;
   logic        jump_past;
 
-  assign stream_end_0 = {2'b00, here} + 16'd2 + {2'b00, jump_first[13:0]};
   assign stream_end_1 = stream_end_0 + {2'b00, jump_second[13:0]};
-  assign stream_end_2 = stream_end_1 + {2'b00, window[13:0]};
+  assign stream_end_2 = stream_end_1 + {2'b00, jump_third[13:0]};
   assign jump_past    = jump_first[15:14] != '0 || jump_second[15:14] != '0 ||
-                        window[15:14] != '0 || stream_end_2 > {1'b0, section_end};
+                        jump_third[15:14] != '0 || stream_end_2 > {1'b0, section_end};
 
   // Huffman builder
   logic huf_start_build, huf_capture_we, huf_abort;
@@ -418,7 +419,11 @@ module hdr_stage
       size_flag              <= '0;
       block_last             <= 1'b0;
       block_end              <= '0;
-      literals_start         <= '0;
+      block_header           <= '0;
+      literals_rest          <= '0;
+      jump_third             <= '0;
+      jump_data              <= '0;
+      stream_end_0           <= '0;
       literals_first         <= '0;
       literals_mode          <= LIT_RAW;
       literals_format        <= '0;
@@ -627,33 +632,38 @@ module hdr_stage
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
           end else if (have >= 7'd24) begin
-            block_last <= window[0];
-            desc       <= descriptor(D_BLOCK);
-            desc.last  <= window[0];
-            if (window[2:1] == 2'd3 ||
-                (window[2:1] == 2'd1 && {1'b0, here} + 15'd4 > {1'b0, job_length}) ||
-                (window[2:1] != 2'd1 && (window[23:17] != '0 || block_past))) begin
-              fail  <= ST_FORMAT;
-              state <= S_BLOCK_FAIL;
-            end else if (window[2:1] == 2'd0) begin
-              desc.lit_mode        <= LIT_RAW;
-              desc.lit_count       <= window[17:3];
-              desc.stream_start[0] <= here + 14'd3;
-              desc.stream_end[0]   <= block_data_end[13:0];
-              block_end            <= block_data_end;
-              desc_valid           <= 1'b1;
-              after_push           <= S_NEXT_BLOCK;
-              state                <= S_PUSH;
-            end else if (window[2:1] == 2'd1) begin
-              desc.lit_mode  <= LIT_RLE;
-              desc.lit_count <= window[17:3];
-              block_end      <= {1'b0, here} + 15'd4;
-              too_large      <= window[23:17] != '0 && window[23:3] != 21'd16384;
-              state          <= S_RLE_BLOCK;
-            end else begin
-              block_end <= block_data_end;
-              state     <= S_LITERALS;
-            end
+            block_header <= window[23:1];
+            block_last   <= window[0];
+            desc         <= descriptor(D_BLOCK);
+            desc.last    <= window[0];
+            state        <= S_BLOCK_TYPE;
+          end
+        end
+
+        S_BLOCK_TYPE: begin
+          if (block_header[2:1] == 2'd3 ||
+              (block_header[2:1] == 2'd1 && {1'b0, here} + 15'd1 > {1'b0, job_length}) ||
+              (block_header[2:1] != 2'd1 && (block_header[23:17] != '0 || block_past))) begin
+            fail  <= ST_FORMAT;
+            state <= S_BLOCK_FAIL;
+          end else if (block_header[2:1] == 2'd0) begin
+            desc.lit_mode        <= LIT_RAW;
+            desc.lit_count       <= block_header[17:3];
+            desc.stream_start[0] <= here;
+            desc.stream_end[0]   <= block_data_end[13:0];
+            block_end            <= block_data_end;
+            desc_valid           <= 1'b1;
+            after_push           <= S_NEXT_BLOCK;
+            state                <= S_PUSH;
+          end else if (block_header[2:1] == 2'd1) begin
+            desc.lit_mode  <= LIT_RLE;
+            desc.lit_count <= block_header[17:3];
+            block_end      <= {1'b0, here} + 15'd1;
+            too_large      <= block_header[23:17] != '0 && block_header[23:3] != 21'd16384;
+            state          <= S_RLE_BLOCK;
+          end else begin
+            block_end <= block_data_end;
+            state     <= S_LITERALS;
           end
         end
 
@@ -673,7 +683,6 @@ module hdr_stage
 
         // literals section header, RFC 8878 section 3.1.1.3.1.1
         S_LITERALS: begin
-          literals_start <= here;
           if ({1'b0, here} >= block_end) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
@@ -691,42 +700,47 @@ module hdr_stage
 
         S_LITERALS_REST: begin
           if (have >= 7'd32) begin
-            desc.lit_mode     <= literals_mode;
-            desc.lit_count    <= regenerated[14:0];
-            desc.four_streams <= literals_mode[1] && literals_format != 2'd0;
-            too_large         <= regenerated > 20'd16384;
-            section_end       <= payload_end[14:0];
-            if (payload_past || (literals_mode[1] && literals_format != 2'd0 && short_quarters)) begin
-              fail  <= ST_FORMAT;
-              state <= S_BLOCK_FAIL;
-            end else begin
-              case (literals_mode)
-                LIT_RAW: begin
-                  desc.stream_start[0] <= literals_data[13:0];
+            literals_rest <= window;
+            state         <= S_LITERALS_SIZE;
+          end
+        end
+
+        S_LITERALS_SIZE: begin
+          desc.lit_mode     <= literals_mode;
+          desc.lit_count    <= regenerated[14:0];
+          desc.four_streams <= literals_mode[1] && literals_format != 2'd0;
+          too_large         <= regenerated > 20'd16384;
+          section_end       <= payload_end[14:0];
+          if (payload_past || (literals_mode[1] && literals_format != 2'd0 && short_quarters)) begin
+            fail  <= ST_FORMAT;
+            state <= S_BLOCK_FAIL;
+          end else begin
+            case (literals_mode)
+              LIT_RAW: begin
+                desc.stream_start[0] <= here;
+                desc.stream_end[0]   <= payload_end[13:0];
+                seek                 <= 1'b1;
+                seek_byte            <= payload_end[13:0];
+                state                <= S_SEQUENCES;
+              end
+              LIT_RLE: state <= S_LITERALS_RLE;
+              LIT_HUF: begin
+                desc.huf_new <= 1'b1;
+                state        <= S_TREE;
+              end
+              default: begin
+                no_table <= !have_huffman;
+                if (literals_format == 2'd0) begin
+                  desc.stream_start[0] <= here;
                   desc.stream_end[0]   <= payload_end[13:0];
                   seek                 <= 1'b1;
                   seek_byte            <= payload_end[13:0];
                   state                <= S_SEQUENCES;
+                end else begin
+                  state <= S_JUMP_LOW;
                 end
-                LIT_RLE: state <= S_LITERALS_RLE;
-                LIT_HUF: begin
-                  desc.huf_new <= 1'b1;
-                  state        <= S_TREE;
-                end
-                default: begin
-                  no_table <= !have_huffman;
-                  if (literals_format == 2'd0) begin
-                    desc.stream_start[0] <= literals_data[13:0];
-                    desc.stream_end[0]   <= payload_end[13:0];
-                    seek                 <= 1'b1;
-                    seek_byte            <= payload_end[13:0];
-                    state                <= S_SEQUENCES;
-                  end else begin
-                    state <= S_JUMP_LOW;
-                  end
-                end
-              endcase
-            end
+              end
+            endcase
           end
         end
 
@@ -743,20 +757,22 @@ module hdr_stage
             tree_header  <= window[7:0];
             capture_word <= '0;
             if (window[7]) begin
-              tree_end     <= here + 14'd1 + {7'd0, window[7:1]} - 14'd63;
+              tree_end     <= here + {7'd0, window[7:1]} - 14'd62;
               capture_last <= 5'(({1'b0, window[7:0]} - 9'd126) >> 3);
             end else begin
               tree_end     <= here + 14'd1 + {6'd0, window[7:0]};
               capture_last <= window[6:2];
             end
-            if (window[7:0] == 8'd0 ||
-                (window[7] && {1'b0, here} + {8'd0, window[7:1]} - 15'd62 > section_end) ||
-                (!window[7] && {1'b0, here} + 15'd1 + {7'd0, window[7:0]} > section_end)) begin
-              fail  <= ST_FORMAT;
-              state <= S_BLOCK_FAIL;
-            end else begin
-              state <= S_CAPTURE;
-            end
+            state <= S_TREE_SIZE;
+          end
+        end
+
+        S_TREE_SIZE: begin
+          if (tree_header == 8'd0 || {1'b0, tree_end} > section_end) begin
+            fail  <= ST_FORMAT;
+            state <= S_BLOCK_FAIL;
+          end else begin
+            state <= S_CAPTURE;
           end
         end
 
@@ -794,22 +810,29 @@ module hdr_stage
 
         S_JUMP_HIGH: begin
           if (have >= 7'd16) begin
-            desc.stream_start[0] <= here + 14'd2;
-            desc.stream_start[1] <= stream_end_0[13:0];
-            desc.stream_start[2] <= stream_end_1[13:0];
-            desc.stream_start[3] <= stream_end_2[13:0];
-            desc.stream_end[0]   <= stream_end_0[13:0];
-            desc.stream_end[1]   <= stream_end_1[13:0];
-            desc.stream_end[2]   <= stream_end_2[13:0];
-            desc.stream_end[3]   <= section_end[13:0];
-            if (jump_past) begin
-              fail  <= ST_FORMAT;
-              state <= S_BLOCK_FAIL;
-            end else begin
-              seek      <= 1'b1;
-              seek_byte <= section_end[13:0];
-              state     <= S_SEQUENCES;
-            end
+            jump_third   <= window[15:0];
+            jump_data    <= here + 14'd2;
+            stream_end_0 <= {2'b00, here} + 16'd2 + {2'b00, jump_first[13:0]};
+            state        <= S_JUMP_CHECK;
+          end
+        end
+
+        S_JUMP_CHECK: begin
+          desc.stream_start[0] <= jump_data;
+          desc.stream_start[1] <= stream_end_0[13:0];
+          desc.stream_start[2] <= stream_end_1[13:0];
+          desc.stream_start[3] <= stream_end_2[13:0];
+          desc.stream_end[0]   <= stream_end_0[13:0];
+          desc.stream_end[1]   <= stream_end_1[13:0];
+          desc.stream_end[2]   <= stream_end_2[13:0];
+          desc.stream_end[3]   <= section_end[13:0];
+          if (jump_past) begin
+            fail  <= ST_FORMAT;
+            state <= S_BLOCK_FAIL;
+          end else begin
+            seek      <= 1'b1;
+            seek_byte <= section_end[13:0];
+            state     <= S_SEQUENCES;
           end
         end
 
