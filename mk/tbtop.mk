@@ -1,5 +1,6 @@
 TBTOP_BUILD     := $(BUILD)/tbtop
-TBTOP_SCENARIOS := short stalls threshold framing unchecked oversize clock_loss retrain resets registers
+TBTOP_SCENARIOS := short stalls threshold framing unchecked oversize clock_loss retrain flush_races \
+                   all_tags page_return resets registers
 TBTOP_SEED      ?= 1
 TBTOP_WALL      ?= 300
 
@@ -74,12 +75,14 @@ tb-top-coverage: tb-top-prepare
 
 # The loopback answers every transfer with the model's segments, so the scenarios must pass
 # against it, and each planted fault (scenario, plusarg, expected message) must fail.
-TBTOP_LOOPBACK := short stalls threshold framing unchecked oversize clock_loss retrain resets
+TBTOP_LOOPBACK := short stalls threshold framing unchecked oversize clock_loss retrain flush_races \
+                  all_tags page_return resets
 TBTOP_FAULTS   := short,+inject=byte,word.1:.*expected \
                   short,+inject=drop,no.answer.for.tag \
                   short,+loopback_fault=duplicate,which.is.not.open \
                   clock_loss,+loopback_fault=skip_lost,no.answer.for.tag.0 \
-                  stalls,+loopback_fault=ignore_pause,after.the.tx.pair.paused
+                  stalls,+loopback_fault=ignore_pause,after.the.tx.pair.paused \
+                  retrain,+loopback_fault=keep_old,which.is.not.open
 
 tb-top-selftest: TBTOP_DUT = rtl/pkg/zstd_pkg.sv tb/top/loopback_top.sv
 tb-top-selftest: TBTOP_SCENARIOS = $(TBTOP_LOOPBACK)

@@ -27,6 +27,7 @@ module zstd_offload_top (
     logic [31:0] start_word;
     logic [31:0] last_word;
     int          pages;
+    logic        used;
     logic [63:0] words [$];
     int          sizes [$];
   endclass
@@ -64,6 +65,7 @@ module zstd_offload_top (
     while (keyword == "frame") begin
       answer item;
       item = new;
+      item.used = 1'b0;
       void'($fscanf(file, "%h %h %h %h %s %h %h", number, tag, status, kind, name, word_count, segment_count));
       for (int i = 0; i < word_count; i++) begin
         void'($fscanf(file, "%h", value));
@@ -96,33 +98,54 @@ module zstd_offload_top (
   logic [63:0] queue_words [$];
   int          queue_size [$];
   int          queue_epoch [$];
-  int          queue_pages [$];
 
   function automatic void link_lost(string cause);
-    $display("loopback: link lost (%s)", cause);
+    $display("loopback: link lost (%s) t=%0.1f", cause, $realtime);
     epoch++;
     accept = 1'b0;
     flush_wanted = 1'b1;
   endfunction
 
+  // frames wait with their pages until the output backlog has room, as an engine does
+  localparam int BACKLOG_WORDS = ENGINES * 512;
+
+  int decode_queue [$];
+  int decode_epoch [$];
+
+  // a repeated transfer takes the next answer listed for it, also when it is discarded
   function automatic void answer_transfer(logic [31:0] start_word, logic [31:0] last_word);
-    int offset = 0;
-    if (!accept) return;
     foreach (answers[i]) begin
-      if (answers[i].start_word == start_word && answers[i].last_word == last_word) begin
+      if (!answers[i].used && answers[i].start_word == start_word && answers[i].last_word == last_word) begin
+        answers[i].used = 1'b1;
+        if (!accept) return;
         free_pages -= answers[i].pages;
-        foreach (answers[i].sizes[s]) begin
-          for (int w = 0; w < answers[i].sizes[s]; w++) queue_words.push_back(answers[i].words[offset + w]);
-          offset += answers[i].sizes[s];
-          queue_size.push_back(answers[i].sizes[s]);
-          queue_epoch.push_back(epoch);
-          queue_pages.push_back(s == answers[i].sizes.size() - 1 ? answers[i].pages : 0);
-        end
+        decode_queue.push_back(i);
+        decode_epoch.push_back(epoch);
         return;
       end
     end
     $display("loopback: no answer for start word %h", start_word);
   endfunction
+
+  function automatic void decode_frames();
+    while (decode_queue.size() > 0 && queue_words.size() < BACKLOG_WORDS) begin
+      answer item = answers[decode_queue[0]];
+      int    offset = 0;
+      if (decode_epoch[0] == epoch || fault == "keep_old") begin
+        foreach (item.sizes[s]) begin
+          for (int w = 0; w < item.sizes[s]; w++) queue_words.push_back(item.words[offset + w]);
+          offset += item.sizes[s];
+          queue_size.push_back(item.sizes[s]);
+          queue_epoch.push_back(epoch);
+        end
+      end
+      free_pages += item.pages;
+      void'(decode_queue.pop_front());
+      void'(decode_epoch.pop_front());
+    end
+  endfunction
+
+  always #100 decode_frames();
 
   // inbound receiver, a quarter period after each forwarded clock edge
   logic        rx_sample;
@@ -283,7 +306,6 @@ module zstd_offload_top (
     queue_words.push_front(header);
     queue_size.push_front(2);
     queue_epoch.push_front(epoch);
-    queue_pages.push_front(0);
   endfunction
 
   function automatic logic [63:0] next_out_word();
@@ -292,12 +314,10 @@ module zstd_offload_top (
 
       // a loss drops the old segments and flushes every tag once the pair is ready
       if (flush_wanted && tx_ready) begin
-        while (queue_size.size() > 0 && queue_epoch[0] != epoch) begin
-          free_pages += queue_pages[0];
+        while (fault != "keep_old" && queue_size.size() > 0 && queue_epoch[0] != epoch) begin
           for (int w = 0; w < queue_size[0]; w++) void'(queue_words.pop_front());
           void'(queue_size.pop_front());
           void'(queue_epoch.pop_front());
-          void'(queue_pages.pop_front());
         end
         flush_wanted = 1'b0;
         flushed_tag = 0;
@@ -310,15 +330,14 @@ module zstd_offload_top (
       if (flushed_tag == 64 && !flush_wanted && aligned && !accept) accept = 1'b1;
 
       if (queue_size.size() > 0 && (tx_ready || fault == "ignore_pause") && !tx_retrain && !flush_wanted
-          && queue_epoch[0] == epoch) begin
-        if (fault == "duplicate" && !duplicated && queue_pages[0] > 0) begin
+          && (queue_epoch[0] == epoch || fault == "keep_old")) begin
+        if (fault == "duplicate" && !duplicated && queue_words[0][35]) begin
           logic [63:0] copy [$];
           duplicated = 1'b1;
           for (int w = 0; w < queue_size[0]; w++) copy.push_back(queue_words[w]);
           for (int w = queue_size[0] - 1; w >= 0; w--) queue_words.push_front(copy[w]);
           queue_size.push_front(queue_size[0]);
           queue_epoch.push_front(epoch);
-          queue_pages.push_front(0);
         end
         remaining = queue_size[0];
       end
@@ -329,19 +348,15 @@ module zstd_offload_top (
         void'(queue_words.pop_front());
         remaining--;
       end
-      free_pages += queue_pages[0];
       void'(queue_size.pop_front());
       void'(queue_epoch.pop_front());
-      void'(queue_pages.pop_front());
     end
     if (remaining > 0) begin
       word = queue_words.pop_front();
       remaining--;
       if (remaining == 0) begin
-        free_pages += queue_pages[0];
         void'(queue_size.pop_front());
         void'(queue_epoch.pop_front());
-        void'(queue_pages.pop_front());
         idle_b = 1'b0;
       end
       return word;
@@ -369,7 +384,8 @@ module zstd_offload_top (
     queue_words.delete();
     queue_size.delete();
     queue_epoch.delete();
-    queue_pages.delete();
+    decode_queue.delete();
+    decode_epoch.delete();
     remaining = 0;
     free_pages = TOTAL_PAGES;
     accept = 1'b1;

@@ -10,11 +10,16 @@ from zmodel.decoder import Status  # noqa: E402
 from zmodel.link import crc8, expected_output, segments, transfer_words  # noqa: E402
 
 SCENARIOS = ("short", "stalls", "threshold", "framing", "unchecked", "oversize",
-             "clock_loss", "retrain", "resets", "registers")
+             "clock_loss", "retrain", "flush_races", "all_tags", "page_return", "resets",
+             "registers")
 
 # frame kinds: a framing fault takes the alignment-loss path
 KIND_NORMAL = 0
 KIND_FRAMING = 1
+
+# late transfer starts, counted from the rx pair leaving ready or from the third retrain edge
+AFTER_RX_PAUSE = 0
+AFTER_RETRAIN = 1
 
 # tx pair modes
 TX_READY = 0
@@ -40,6 +45,8 @@ STATUS_IDLE = 0x0000300F
 STATUS_IDLE_MASK = 0xFFFFF1FF
 
 MINIMUM_CASES = ("overlapping_matches", "rle_blocks", "literals_rle_headers")
+LARGEST_CASE = "frame_limit"
+TWO_SEGMENT_CASE = "sequences_fse"
 
 
 class Case:
@@ -105,8 +112,9 @@ class Scenario:
         self.frames.append((name, tag, status, kind, words, expected))
         return len(self.frames) - 1
 
-    def case(self, name, tag=None):
-        """Frame of a listed case, on its own tag unless another is given."""
+    def case(self, name, tag=None, lost=False):
+        """Frame of a listed case, on its own tag unless another is given. A lost frame
+        must end with a LINK_LOST segment and nothing else."""
         case = self.cases[name]
         if case.link is not None:
             return self.add_frame(name, case.tag, case.status, link_kind(case), case.link,
@@ -116,8 +124,11 @@ class Scenario:
         if result.status != case.status:
             raise SystemExit("%s: model gives %s, manifest %s"
                              % (name, result.status.name, case.status.name))
-        return self.add_frame(name, tag, result.status, KIND_NORMAL,
-                              transfer_words(tag, case.frame), result.segments)
+        words = transfer_words(tag, case.frame)
+        if lost:
+            return self.add_frame(name + "/lost", tag, Status.LINK_LOST, KIND_NORMAL, words,
+                                  segments(tag, Status.LINK_LOST, b""))
+        return self.add_frame(name, tag, result.status, KIND_NORMAL, words, result.segments)
 
     def damaged_start(self, name, label, start):
         """A listed case whose start word is replaced, so it takes the alignment-loss path."""
@@ -131,8 +142,8 @@ class Scenario:
     def send(self, frame):
         self.emit("send", frame)
 
-    def send_case(self, name, tag=None):
-        frame = self.case(name, tag)
+    def send_case(self, name, tag=None, lost=False):
+        frame = self.case(name, tag, lost)
         self.send(frame)
         return frame
 
@@ -211,22 +222,23 @@ def stalls(cases):
 def threshold(cases):
     scenario = Scenario("threshold", cases, 6000)
 
-    # hold the output so three long frames keep their pages and minimum transfers fill the rest
+    # with the output held, five 12 KB frames leave exactly one engine with six free pages
     scenario.emit("tx_pair", TX_HELD)
-    for _ in range(3):
-        scenario.send_case("content_limit", scenario.take_tag())
-    for index in range(30):
+    for _ in range(5):
+        scenario.send_case(LARGEST_CASE, scenario.take_tag())
+
+    # minimum transfers back to back, then a largest frame that must wait for room
+    for index in range(12):
         scenario.send_case(MINIMUM_CASES[index % 3], scenario.take_tag())
+    scenario.send_case(LARGEST_CASE, scenario.take_tag())
     scenario.emit("wait_pause")
     scenario.emit("delay", 5000)
     scenario.emit("tx_pair", TX_READY)
 
     # the engines drain while minimum transfers keep arriving at the threshold
-    for index in range(90):
-        if index % 30 == 10:
-            scenario.send_case("frame_limit", scenario.take_tag())
-        if index % 30 == 20:
-            scenario.send_case("content_limit", scenario.take_tag())
+    for index in range(60):
+        if index % 20 == 10:
+            scenario.send_case(LARGEST_CASE, scenario.take_tag())
         scenario.send_case(MINIMUM_CASES[index % 3], scenario.take_tag())
     scenario.emit("drain")
     return scenario
@@ -328,6 +340,96 @@ def retrain(cases):
     scenario.emit("loss")
     scenario.emit("spi_write", REGISTER_CONTROL, 1)
     traffic(scenario)
+    scenario.emit("drain")
+    return scenario
+
+
+def flush_races(cases):
+    scenario = Scenario("flush_races", cases, 4000)
+
+    # a transfer started inside the round trip after the rx pair leaves ready, on tag 0
+    scenario.emit("wait_ready")
+    scenario.emit("late", scenario.case("raw_block", 0, lost=True), AFTER_RX_PAUSE, 100)
+    scenario.emit("retrain", 2000)
+    scenario.emit("drain")
+    scenario.send_case("raw_block", 0)
+    scenario.emit("drain")
+
+    # transfers started 0 to 8 rx_clk cycles after the loss
+    for offset in range(9):
+        scenario.emit("wait_ready")
+        scenario.emit("late", scenario.case(MINIMUM_CASES[offset % 3], scenario.take_tag(), lost=True),
+                      AFTER_RETRAIN, 8 * offset)
+        scenario.emit("retrain", 1500)
+        scenario.emit("drain")
+
+    # a committed first segment that is still unsent at the retrain; the flush of the last
+    # loss needs a ready tx pair, so the pair is held only once the rx pair is ready again
+    scenario.emit("wait_ready")
+    scenario.emit("tx_pair", TX_HELD)
+    scenario.send_case(TWO_SEGMENT_CASE, scenario.take_tag(), lost=True)
+    scenario.emit("wait_sent")
+    scenario.emit("delay", 20000)
+    scenario.emit("tx_pair", TX_READY)
+    scenario.emit("retrain", 2000)
+    scenario.emit("drain")
+
+    # a second loss while the flush of the first is running
+    scenario.emit("wait_ready")
+    scenario.emit("tx_pair", TX_HELD)
+    for index in range(10):
+        scenario.send_case(MINIMUM_CASES[index % 3], scenario.take_tag(), lost=True)
+    scenario.emit("wait_sent")
+    scenario.emit("delay", 2000)
+    scenario.emit("tx_pair", TX_READY)
+    scenario.emit("retrain", 1500)
+    scenario.emit("wait_flush")
+    scenario.emit("retrain", 1500)
+    scenario.emit("drain")
+    traffic(scenario)
+    scenario.emit("drain")
+    return scenario
+
+
+def all_tags(cases):
+    scenario = Scenario("all_tags", cases, 4000)
+
+    # every tag open at one loss, then every tag reused
+    scenario.emit("wait_ready")
+    scenario.emit("tx_pair", TX_HELD)
+    for tag in range(64):
+        scenario.send_case(MINIMUM_CASES[tag % 3], tag, lost=True)
+    scenario.emit("wait_sent")
+    scenario.emit("delay", 2000)
+    scenario.emit("tx_pair", TX_READY)
+    scenario.emit("retrain", 1500)
+    scenario.emit("drain")
+    for tag in range(64):
+        scenario.send_case(MINIMUM_CASES[tag % 3], tag)
+    scenario.emit("drain")
+    return scenario
+
+
+def page_return(cases):
+    scenario = Scenario("page_return", cases, 6000)
+
+    # one-page and six-page frames alternately at full rate
+    for _ in range(4):
+        scenario.send_case("overlapping_matches", scenario.take_tag())
+        scenario.send_case(LARGEST_CASE, scenario.take_tag())
+    scenario.emit("drain")
+
+    # clock stopped inside a 12 KB transfer, whose pages must come back
+    scenario.emit("cut", scenario.case(LARGEST_CASE, scenario.take_tag(), lost=True), 1500, 3000)
+    scenario.emit("drain")
+
+    # six largest frames need all 36 pages while the output is held
+    scenario.emit("wait_ready")
+    scenario.emit("tx_pair", TX_HELD)
+    for _ in range(6):
+        scenario.send_case(LARGEST_CASE, scenario.take_tag())
+    scenario.emit("wait_sent")
+    scenario.emit("tx_pair", TX_READY)
     scenario.emit("drain")
     return scenario
 

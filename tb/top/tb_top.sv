@@ -163,10 +163,13 @@ module tb_top;
 
   always @(posedge rx_flow or negedge rx_flow) rx_flow_seen <= #(BOARD_NS) rx_flow;
 
+  realtime rx_pause_time = -1.0e9;
+
   function automatic void flow_transition();
     flow_edge[2] = flow_edge[1];
     flow_edge[1] = flow_edge[0];
     flow_edge[0] = $realtime;
+    if (!rx_flow_seen && $realtime - flow_edge[1] >= 320.0) rx_pause_time = $realtime;
   endfunction
 
   always @(posedge rx_flow_seen or negedge rx_flow_seen) flow_transition();
@@ -178,14 +181,23 @@ module tb_top;
     return PAIR_PAUSE;
   endfunction
 
-  // transfer queue
-  typedef enum int {ENTRY_SEND, ENTRY_CUT, ENTRY_STOP} entry_kind_t;
+  // tx pair state
+  int      tx_mode = TX_READY;
+  logic    retraining = 1'b0;
+  realtime retrain_start = -1.0e9;
 
+  // transfer queue
+  typedef enum int {ENTRY_SEND, ENTRY_CUT, ENTRY_STOP, ENTRY_LATE} entry_kind_t;
+
+  // a late entry starts at a fixed offset after the rx pair leaves ready (reference 0) or after
+  // the third retrain edge (reference 1), whatever the rx pair shows then
   typedef struct {
     entry_kind_t kind;
     int          frame;
     int          words;
     int          hold_ns;
+    int          reference;
+    realtime     queued;
   } entry_t;
 
   entry_t  send_queue [$];
@@ -235,9 +247,16 @@ module tb_top;
 
     if (!sending && !in_reset && send_queue.size() > 0) begin
       entry_t entry = send_queue[0];
+      realtime trigger = entry.reference == 0 ? rx_pause_time : retrain_start + 160.0;
       if (entry.kind == ENTRY_STOP) begin
         void'(send_queue.pop_front());
         hold_ns = entry.hold_ns;
+      end else if (entry.kind == ENTRY_LATE) begin
+        if (trigger > entry.queued && $realtime >= trigger + real'(entry.hold_ns) && idles_sent >= min_idle
+            && !tag_open[frames[entry.frame].tag]) begin
+          void'(send_queue.pop_front());
+          start_transfer(entry);
+        end
       end else if (pair == PAIR_READY && idles_sent >= min_idle && !tag_open[frames[entry.frame].tag]) begin
         void'(send_queue.pop_front());
         start_transfer(entry);
@@ -291,9 +310,6 @@ module tb_top;
   end
 
   // tx pair driven by the controller
-  int      tx_mode = TX_READY;
-  logic    retraining = 1'b0;
-  realtime retrain_start = 0.0;
   realtime pause_start = 0.0;
   realtime random_toggle = 0.0;
 
@@ -686,9 +702,10 @@ module tb_top;
   endtask
 
   initial begin
-    string path;
-    int    value, address, mask;
-    entry_t entry;
+    string   path;
+    int      value, address, mask;
+    realtime start;
+    entry_t  entry;
 
     if (!$value$plusargs("scenario=%s", path)) $fatal(1, "FAIL tb_top - -: no +scenario= file");
     void'($value$plusargs("inject=%s", inject));
@@ -710,11 +727,13 @@ module tb_top;
 
     forever begin
       case (keyword)
-        "send", "cut": begin
-          entry.kind = keyword == "send" ? ENTRY_SEND : ENTRY_CUT;
+        "send", "cut", "late": begin
+          entry.kind = keyword == "send" ? ENTRY_SEND : keyword == "cut" ? ENTRY_CUT : ENTRY_LATE;
           entry.frame = read_number();
           entry.words = keyword == "cut" ? read_number() : 0;
-          entry.hold_ns = keyword == "cut" ? read_number() : 0;
+          entry.reference = keyword == "late" ? read_number() : 0;
+          entry.hold_ns = keyword == "send" ? 0 : read_number();
+          entry.queued = $realtime;
           if (entry.frame >= frames.size()) fail("-", "send of an unknown frame");
           send_queue.push_back(entry);
         end
@@ -723,7 +742,9 @@ module tb_top;
           entry.kind = ENTRY_STOP;
           entry.frame = 0;
           entry.words = 0;
+          entry.reference = 0;
           entry.hold_ns = read_number();
+          entry.queued = $realtime;
           send_queue.push_back(entry);
         end
 
@@ -757,7 +778,21 @@ module tb_top;
           end
         end
 
-        "wait_ready": while (rx_pair() != PAIR_READY) #50;
+        "wait_ready": begin
+          start = $realtime;
+          while (rx_pair() != PAIR_READY) begin
+            if ($realtime - start > QUIET_LIMIT_NS) fail("-", "the rx pair never shows ready");
+            #50;
+          end
+        end
+
+        "wait_flush": begin
+          start = $realtime;
+          while (flush_pending) begin
+            if ($realtime - start > QUIET_LIMIT_NS) fail("-", "no LINK_LOST flush after the loss");
+            #50;
+          end
+        end
 
         "tx_pair": tx_mode = read_number();
 
