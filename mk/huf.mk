@@ -1,6 +1,6 @@
 HUF_BUILD := $(BUILD)/huf
 HUF_VLT   := tb/engine/lint.vlt
-HUF_FILES := rtl/pkg/zstd_pkg.sv rtl/engine/huf_pkg.sv rtl/engine/huf_symbol_ram.sv \
+HUF_FILES := rtl/pkg/zstd_pkg.sv rtl/engine/huf_pkg.sv rtl/engine/huf_pick.sv rtl/engine/huf_symbol_ram.sv \
              rtl/engine/huf_row_fifo.sv rtl/engine/huf_reader.sv rtl/engine/huf_stream.sv \
              rtl/engine/huf_decoder.sv
 HUF_OOC   := $(HUF_BUILD)/ooc

@@ -134,7 +134,8 @@ module huf_decoder
   logic [10:0] weight_start;
   logic [11:0] top_limit;
 
-  // weights above the highest one in use start at 2^max_bits, which wraps to zero at 11 bits
+  // weights above the highest one in use start at 2^max_bits, which wraps to zero at 11 bits;
+  // lengths above max_bits always compare true so that the comparator outputs stay monotonic
   logic        weight_used;
   logic [10:0] aligned_start;
   logic [7:0]  start_in_units;
@@ -168,8 +169,8 @@ module huf_decoder
     beat_set           <= loader_set;
     beat_targets       <= loader_targets;
     beat_last          <= loader_length == 4'd11;
-    beat_param.enable  <= weight_in_range && weight_used;
-    beat_param.start   <= aligned_start;
+    beat_param.enable  <= !weight_in_range || weight_used;
+    beat_param.start   <= weight_in_range ? aligned_start : '0;
     beat_param.offset  <= weight_rank[7:0] - start_in_units;
   end
 

@@ -180,72 +180,85 @@ module huf_stream
   assign byte_aligned = 52'(word_bits >> (44 - 8 * int'(bit_offset[4:3])));
   assign lookahead    = 44'(byte_aligned >> (8 - int'(bit_offset[2:0])));
 
-  // two symbols from the window, lengths as one-hot vectors
-  logic [MAX_CODE_BITS:0] above_first, above_second;
-  logic [MAX_CODE_BITS:0] length_first, length_second;
-  logic [10:0]            value_first, value_second;
-  logic [3:0]             bits_first, bits_second;
-  logic [32:0]            after_first;
-  logic [21:0]            window_next;
-  logic [5:0]             position_first, bit_sum;
-  logic                   advance;
+  // comparator inputs follow the job mode one cycle late
+  logic [MAX_CODE_BITS:1] compare_enable;
+  logic [10:0]            compare_start [1:MAX_CODE_BITS];
+  logic                   zero_length;
+  logic                   compare_ready;
+
+  always_ff @(posedge clk) begin
+    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+      case (current.mode)
+        JOB_HUFFMAN: begin
+          compare_enable[length] <= params[length].enable;
+          compare_start[length]  <= params[length].start;
+        end
+        JOB_RAW: begin
+          compare_enable[length] <= length >= 8;
+          compare_start[length]  <= '0;
+        end
+        default: begin
+          compare_enable[length] <= 1'b1;
+          compare_start[length]  <= '0;
+        end
+      endcase
+    end
+  end
+
+  // two symbols from the window; at_most bit k is set when the code length is k or less
+  logic [14:0]  first_at_most, second_at_most;
+  logic [10:0]  value_first, value_second;
+  logic [3:0]   bits_first, bits_second;
+  logic [32:0]  after_first;
+  logic [21:0]  window_next;
+  logic [5:0]   position_first, bit_sum;
+  logic         advance;
+
+  logic [10:0]  second_choice [16];
+  logic [32:0]  after_choice [16];
+  logic [21:0]  window_choice [16];
+  logic [5:0]   position_choice [16];
+  logic [5:0]   sum_choice [16];
+  logic [3:0]   length_choice [16];
 
   assign value_first = window[21:11];
 
   always_comb begin
-    above_first[0] = 1'b0;
+    first_at_most[0] = zero_length;
     for (int length = 1; length <= MAX_CODE_BITS; length++) begin
-      above_first[length] = params[length].enable && value_first >= params[length].start;
+      first_at_most[length] = compare_enable[length] && value_first >= compare_start[length];
     end
-    length_first = '0;
-    case (current.mode)
-      JOB_HUFFMAN: length_first = above_first & ~(above_first << 1);
-      JOB_RAW:     length_first[8] = 1'b1;
-      default:     length_first[0] = 1'b1;
-    endcase
+    first_at_most[14:12] = '1;
 
-    value_second   = '0;
-    after_first    = '0;
-    position_first = '0;
-    for (int length = 0; length <= MAX_CODE_BITS; length++) begin
-      if (length_first[length]) begin
-        value_second   |= 11'(window >> (11 - length));
-        after_first    |= 33'(lookahead >> (11 - length));
-        position_first |= {1'b0, bit_offset} + 6'(length);
-      end
-    end
-
-    above_second[0] = 1'b0;
-    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
-      above_second[length] = params[length].enable && value_second >= params[length].start;
-    end
-    length_second = '0;
-    if (one_left) begin
-      length_second[0] = 1'b1;
-    end else begin
-      case (current.mode)
-        JOB_HUFFMAN: length_second = above_second & ~(above_second << 1);
-        JOB_RAW:     length_second[8] = 1'b1;
-        default:     length_second[0] = 1'b1;
-      endcase
-    end
-
-    window_next = '0;
-    bit_sum     = '0;
-    for (int length = 0; length <= MAX_CODE_BITS; length++) begin
-      if (length_second[length]) begin
-        window_next |= 22'(after_first >> (11 - length));
-        bit_sum     |= position_first + 6'(length);
-      end
-    end
-
-    bits_first  = '0;
-    bits_second = '0;
-    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
-      if (length_first[length])  bits_first  |= 4'(length);
-      if (length_second[length]) bits_second |= 4'(length);
+    for (int length = 0; length < 16; length++) begin
+      second_choice[length]   = 11'(window >> (11 - (length > 11 ? 11 : length)));
+      after_choice[length]    = 33'(lookahead >> (11 - (length > 11 ? 11 : length)));
+      position_choice[length] = {1'b0, bit_offset} + 6'(length > 11 ? 11 : length);
+      length_choice[length]   = 4'(length > 11 ? 11 : length);
     end
   end
+
+  huf_pick #(.WIDTH(11)) pick_second   (.at_most(first_at_most), .choice(second_choice),   .picked(value_second));
+  huf_pick #(.WIDTH(33)) pick_after    (.at_most(first_at_most), .choice(after_choice),    .picked(after_first));
+  huf_pick #(.WIDTH(6))  pick_position (.at_most(first_at_most), .choice(position_choice), .picked(position_first));
+  huf_pick #(.WIDTH(4))  pick_first    (.at_most(first_at_most), .choice(length_choice),   .picked(bits_first));
+
+  always_comb begin
+    second_at_most[0] = zero_length || one_left;
+    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+      second_at_most[length] = one_left || (compare_enable[length] && value_second >= compare_start[length]);
+    end
+    second_at_most[14:12] = '1;
+
+    for (int length = 0; length < 16; length++) begin
+      window_choice[length] = 22'(after_first >> (11 - (length > 11 ? 11 : length)));
+      sum_choice[length]    = position_first + 6'(length > 11 ? 11 : length);
+    end
+  end
+
+  huf_pick #(.WIDTH(22)) pick_window (.at_most(second_at_most), .choice(window_choice), .picked(window_next));
+  huf_pick #(.WIDTH(6))  pick_sum    (.at_most(second_at_most), .choice(sum_choice),    .picked(bit_sum));
+  huf_pick #(.WIDTH(4))  pick_length (.at_most(second_at_most), .choice(length_choice), .picked(bits_second));
 
   assign advance = fire && bit_sum[5];
 
@@ -281,7 +294,7 @@ module huf_stream
                       (window_valid && (exhausted || words_held == 2'd3 ||
                                         (words_held == 2'd2 && bit_offset <= 5'd20)));
 
-  assign fire = state == RUN && symbols_left != 0 && params_ready && bits_ready &&
+  assign fire = state == RUN && symbols_left != 0 && compare_ready && bits_ready &&
                 {2'b00, queue_count} + {4'd0, decoded_count} + {4'd0, ranked_count} <= 6'd6;
 
   // word queue, with the shifted and the held contents prepared ahead of the advance decision
@@ -344,8 +357,12 @@ module huf_stream
       empty_stream   <= 1'b0;
       job_done       <= 1'b0;
       job_error      <= 1'b0;
+      zero_length    <= 1'b0;
+      compare_ready  <= 1'b0;
     end else begin
-      job_done <= 1'b0;
+      job_done      <= 1'b0;
+      zero_length   <= current.mode == JOB_FILL;
+      compare_ready <= params_ready && !take_job;
 
       case (state)
         IDLE: if (take_job) state <= RUN;
