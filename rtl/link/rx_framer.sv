@@ -1,0 +1,171 @@
+module rx_framer #(
+  parameter int ERROR_LIMIT = 4,
+  parameter int QUIET_WORDS = 4096
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                link_reset,
+  input  logic                aligned,
+  input  logic [31:0]         word,
+  output logic                realign,
+
+  output logic                start,
+  output zstd_pkg::tag_t      start_tag,
+  output logic [13:0]         start_length,
+  output logic                data_valid,
+  output logic [11:0]         data_index,
+  output logic [31:0]         data_word,
+  output logic                finish,
+  output logic                crc_good,
+  output logic                cancel
+);
+
+  import zstd_pkg::*;
+
+  function automatic logic [7:0] crc8(logic [23:0] data);
+    logic [7:0] crc = '0;
+    for (int i = 23; i >= 0; i--) crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ data[i]) ? 8'h07 : 8'h00);
+    return crc;
+  endfunction
+
+  // reflected, bit 0 of the word first
+  function automatic logic [31:0] crc32(logic [31:0] crc, logic [31:0] data);
+    for (int i = 0; i < 32; i++) crc = (crc >> 1) ^ ((crc[0] ^ data[i]) ? 32'hEDB8_8320 : 32'h0);
+    return crc;
+  endfunction
+
+  typedef enum logic [1:0] {S_IDLE, S_DATA, S_CRC, S_END} state_t;
+
+  localparam int ERROR_BITS = $clog2(ERROR_LIMIT + 1);
+  localparam int QUIET_BITS = $clog2(QUIET_WORDS + 1);
+
+  state_t      state;
+  logic [11:0] last_index, next_index;
+  logic [31:0] crc;
+  logic        idle_b_due, idle_known, crc_match;
+  logic        is_idle_a, is_idle_b, is_idle, start_ok, data_last;
+  logic [12:0] data_words;
+  logic        framing_error, idle_error, crc_error;
+
+  assign is_idle_a = word == RX_IDLE_A;
+  assign is_idle_b = word == RX_IDLE_B;
+  assign is_idle   = is_idle_a || is_idle_b;
+  assign start_ok  = word[31:28] == START_MARKER && crc8(word[31:8]) == word[7:0] && word[21:8] != '0;
+  assign data_last = next_index == last_index;
+  assign crc_match = ~crc == word;
+
+  // data words of a transfer, at least thirty
+  always_comb begin
+    data_words = 13'((word[21:8] + 14'd3) >> 2);
+    if (data_words < 13'd30) data_words = 13'd30;
+  end
+
+  assign framing_error = aligned && ((state == S_IDLE && !is_idle && !start_ok)
+                                  || (state == S_END && !is_idle));
+  assign idle_error    = aligned && ((state == S_IDLE && is_idle && idle_known && is_idle_b != idle_b_due)
+                                  || (state == S_END && is_idle_b));
+  assign crc_error     = aligned && state == S_CRC && !crc_match;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state      <= S_IDLE;
+      idle_known <= 1'b0;
+      idle_b_due <= 1'b0;
+      start      <= 1'b0;
+      data_valid <= 1'b0;
+      finish     <= 1'b0;
+      cancel     <= 1'b0;
+    end else begin
+      start      <= 1'b0;
+      data_valid <= 1'b0;
+      finish     <= 1'b0;
+      cancel     <= 1'b0;
+
+      if (link_reset || !aligned || framing_error) begin
+        cancel     <= state != S_IDLE;
+        state      <= S_IDLE;
+        idle_known <= 1'b0;
+      end else begin
+        case (state)
+          S_IDLE: begin
+            if (is_idle) begin
+              idle_known <= 1'b1;
+              idle_b_due <= is_idle_a;
+            end else begin
+              start <= 1'b1;
+              state <= S_DATA;
+            end
+          end
+          S_DATA: begin
+            data_valid <= 1'b1;
+            if (data_last) state <= S_CRC;
+          end
+          S_CRC: state <= S_END;
+          default: begin
+            finish     <= 1'b1;
+            state      <= S_IDLE;
+            idle_known <= 1'b1;
+            idle_b_due <= 1'b1;
+          end
+        endcase
+      end
+    end
+  end
+
+  // transfer fields and CRC
+  always_ff @(posedge clk) begin
+    case (state)
+      S_IDLE: begin
+        start_tag    <= word[27:22];
+        start_length <= word[21:8];
+        last_index   <= 12'(data_words - 1'b1);
+        next_index   <= '0;
+        crc          <= crc32(32'hFFFF_FFFF, word);
+      end
+      S_DATA: begin
+        data_word  <= word;
+        data_index <= next_index;
+        next_index <= next_index + 1'b1;
+        crc        <= crc32(crc, word);
+      end
+      S_CRC: crc_good <= crc_match;
+      default: ;
+    endcase
+  end
+
+  // error threshold
+  // CRC-32 mismatches and idle words out of turn count against the link. ERROR_LIMIT of them with
+  // no good transfer and no quiet run of QUIET_WORDS words between them lose the alignment.
+  logic [ERROR_BITS-1:0] errors;
+  logic [QUIET_BITS-1:0] quiet;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      errors  <= '0;
+      quiet   <= '0;
+      realign <= 1'b0;
+    end else begin
+      realign <= 1'b0;
+      if (link_reset || !aligned) begin
+        errors <= '0;
+        quiet  <= '0;
+      end else if (framing_error) begin
+        realign <= 1'b1;
+      end else if (idle_error || crc_error) begin
+        quiet <= '0;
+        if (errors == ERROR_BITS'(ERROR_LIMIT - 1)) begin
+          realign <= 1'b1;
+          errors  <= '0;
+        end else begin
+          errors <= errors + 1'b1;
+        end
+      end else if ((state == S_CRC && crc_match) || quiet == QUIET_BITS'(QUIET_WORDS)) begin
+        errors <= '0;
+        quiet  <= '0;
+      end else begin
+        quiet <= quiet + 1'b1;
+      end
+    end
+  end
+
+endmodule
