@@ -9,13 +9,13 @@ folders=$(find "$root" -mindepth 1 -maxdepth 1 -type d | sort)
 passed=0; failed=0
 for folder in $folders; do
   for seed in $seeds; do
-    if timeout 300 "$binary" +vectors="$folder" +seed="$seed" "$@" > "$folder.seed$seed.log" 2>&1 \
-       && grep -q "^PASS " "$folder.seed$seed.log"; then
+    if timeout 300 "$binary" +vectors="$folder" +seed="$seed" "$@" > "$folder.$name.seed$seed.log" 2>&1 \
+       && grep -q "^PASS " "$folder.$name.seed$seed.log"; then
       passed=$((passed + 1))
     else
       failed=$((failed + 1))
       echo "$name: FAIL $(basename "$folder") seed $seed"
-      grep -m 5 "FAIL\|Error\|fatal" "$folder.seed$seed.log" | sed 's/^/    /'
+      grep -m 5 "FAIL\|Error\|fatal" "$folder.$name.seed$seed.log" | sed 's/^/    /'
     fi
   done
 done
