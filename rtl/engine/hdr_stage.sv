@@ -275,6 +275,7 @@ module hdr_stage
     .error        (count_error)
   );
 
+  // tables are written only once the whole block has passed its checks
   logic [2:0] build_start, build_abort, build_busy, build_done, counts_done;
   logic [1:0] build_mode;
   logic [5:0] build_rle_symbol;
@@ -294,7 +295,7 @@ module hdr_stage
     .count_low    (count_low),
     .counts_done  (counts_done[LL]),
     .abort        (build_abort[LL]),
-    .out_enable   (fse_free[LL]),
+    .out_enable   (fse_free[LL] && state == S_BLOCK_BUILD),
     .out_we       (fse_we[LL]),
     .out_state    (fse_state[LL]),
     .out_symbol   (fse_symbol[LL]),
@@ -318,7 +319,7 @@ module hdr_stage
     .count_low    (count_low),
     .counts_done  (counts_done[ML]),
     .abort        (build_abort[ML]),
-    .out_enable   (fse_free[ML]),
+    .out_enable   (fse_free[ML] && state == S_BLOCK_BUILD),
     .out_we       (fse_we[ML]),
     .out_state    (fse_state[ML]),
     .out_symbol   (fse_symbol[ML]),
@@ -342,7 +343,7 @@ module hdr_stage
     .count_low    (count_low),
     .counts_done  (counts_done[OF]),
     .abort        (build_abort[OF]),
-    .out_enable   (fse_free[OF]),
+    .out_enable   (fse_free[OF] && state == S_BLOCK_BUILD),
     .out_we       (fse_we[OF]),
     .out_state    (of_state),
     .out_symbol   (fse_symbol[OF]),
@@ -476,7 +477,7 @@ module hdr_stage
             job_tag      <= job.tag;
             job_epoch    <= job.epoch;
             job_pages    <= job.pages;
-            job_length   <= job.length;
+            job_length   <= (job.status == ST_GOOD) ? job.length : 14'd0;
             fail         <= job.status;
             have_huffman     <= 1'b0;
             have_table       <= '0;
@@ -1064,7 +1065,9 @@ module hdr_stage
           state <= S_FRAME_END;
         end
 
+        // a zero length stops the reader's prefetch until the next job
         S_FRAME_END: begin
+          job_length    <= '0;
           desc          <= descriptor(D_FRAME_END);
           desc.checksum <= desc.checksum;
           desc.error    <= fail;
