@@ -61,10 +61,12 @@ module hdr_ncount #(
   assign take_count = active && !stop_good && !stop_bad && !repeat_flags && window_ok && !fresh;
 
   assign consume      = take_flags ? 5'd2 : (take_count ? {1'b0, used_bits} : 5'd0);
-  assign count_we     = take_count && value != 11'd1;
-  assign count_symbol = symbol[SYMBOL_BITS-1:0];
-  assign count_value  = value[9:0] - 10'd1;
-  assign count_low    = value == 11'd0;
+  // counts leave a cycle late, well ahead of done
+  always_ff @(posedge clk) begin
+    count_symbol <= symbol[SYMBOL_BITS-1:0];
+    count_value  <= value[9:0] - 10'd1;
+    count_low    <= value == 11'd0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -74,12 +76,14 @@ module hdr_ncount #(
       threshold_log <= '0;
       largest       <= '0;
       fresh         <= 1'b0;
+      count_we      <= 1'b0;
       symbol        <= '0;
       done          <= 1'b0;
       error         <= 1'b0;
     end else begin
       done          <= 1'b0;
       error         <= 1'b0;
+      count_we      <= take_count && value != 11'd1;
       fresh         <= take_count;
       threshold_log <= highbit;
       largest       <= (11'd2 << highbit) - 11'd1 - remaining;
