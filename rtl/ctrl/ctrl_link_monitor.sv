@@ -109,11 +109,12 @@ module ctrl_link_monitor #(
 
   // loss detection
   // The receiver going down and a retrain on the TX pair each step the epoch. A retrain while the
-  // receiver is still down steps it again, because the flush segments it interrupts are lost.
+  // receiver is still down steps it again, because the flush segments it interrupts are lost. The
+  // receiver going down while it is held is the hold's own doing and steps nothing.
   logic rx_down, rx_down_seen, retrain_seen;
 
   assign rx_down = !locked || absent || !aligned;
-  assign loss    = (rx_down && !rx_down_seen) || (tx_retrain && !retrain_seen) || retrain_request;
+  assign loss    = (rx_down && !rx_down_seen && !rx_hold) || (tx_retrain && !retrain_seen) || retrain_request;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
