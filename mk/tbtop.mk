@@ -65,11 +65,13 @@ tb-top-smoke: tb-top-prepare
 # the summary is written even when a scenario fails, and the target still fails afterwards
 tb-top-coverage: tb-top-prepare
 	rm -f $(TBTOP_BUILD)/logs/*.dat
-	$(call tbtop_run,coverage,--coverage-line,$(TBTOP_SCENARIOS),+verilator+coverage+file+$(TBTOP_BUILD)/logs/$$scenario.dat)
+	$(call tbtop_run,coverage,--coverage-line +define+TBTOP_COVERAGE,$(TBTOP_SCENARIOS),\
+	  +verilator+coverage+file+$(TBTOP_BUILD)/logs/$$scenario.dat +coverage_file=$(TBTOP_BUILD)/logs/$$scenario.dat)
 	verilator_coverage --write-info $(TBTOP_BUILD)/coverage.info $(TBTOP_BUILD)/logs/*.dat
 	rm -rf $(TBTOP_BUILD)/annotated
 	verilator_coverage --annotate $(TBTOP_BUILD)/annotated --annotate-min 1 $(TBTOP_BUILD)/logs/*.dat
-	$(PYTHON) tb/top/coverage_summary.py $(TBTOP_BUILD)/coverage.info $(TBTOP_BUILD)/coverage_summary.txt
+	$(PYTHON) tb/top/coverage_summary.py $(TBTOP_BUILD)/coverage.info $(TBTOP_BUILD)/coverage_summary.txt \
+	  $(TBTOP_RTL)
 	cat $(TBTOP_BUILD)/coverage_summary.txt
 	@test "$$(cat $(TBTOP_BUILD)/coverage.failed)" = 0
 

@@ -28,6 +28,7 @@ def main():
     parser.add_argument("info")
     parser.add_argument("summary")
     parser.add_argument("--under", default="rtl")
+    parser.add_argument("sources", nargs="*", help="design files, listed when they hold no line")
     arguments = parser.parse_args()
 
     lines = read_info(arguments.info)
@@ -43,13 +44,20 @@ def main():
     if not rows:
         sys.exit("no %s/ source in %s" % (arguments.under, arguments.info))
 
+    # packages and files outside the elaborated design carry no line points
+    listed = {row[0] for row in rows}
+    absent = sorted(os.path.normpath(source) for source in arguments.sources
+                    if os.path.normpath(source) not in listed)
+
     covered = sum(row[1] for row in rows)
     total = sum(row[2] for row in rows)
-    width = max(len(row[0]) for row in rows)
+    width = max(len(name) for name in [row[0] for row in rows] + absent)
     text = ["%-*s  %7s  %7s  %6s" % (width, "file", "covered", "lines", "share")]
     for name, hit, count in rows:
         text.append("%-*s  %7d  %7d  %5.1f%%" % (width, name, hit, count, 100.0 * hit / count))
     text.append("%-*s  %7d  %7d  %5.1f%%" % (width, "total", covered, total, 100.0 * covered / total))
+    for name in absent:
+        text.append("%-*s  no line points (package, or not in the elaborated design)" % (width, name))
     with open(arguments.summary, "w") as handle:
         handle.write("\n".join(text) + "\n")
     print("tb-top-coverage: %d of %d rtl lines, %.1f%%" % (covered, total, 100.0 * covered / total))

@@ -60,7 +60,13 @@ module tb_top;
     return value.name();
   endfunction
 
+  string coverage_file = "";
+
   function automatic void fail(string name, string message);
+`ifdef TBTOP_COVERAGE
+    // $fatal aborts before Verilator saves the coverage, so a failing run saves it here
+    if (coverage_file != "") $c("Verilated::threadContextp()->coveragep()->write(", coverage_file, ".c_str());");
+`endif
     $fatal(1, "FAIL tb_top %s %s: %s", scenario, name, message);
   endfunction
 
@@ -709,6 +715,7 @@ module tb_top;
 
     if (!$value$plusargs("scenario=%s", path)) $fatal(1, "FAIL tb_top - -: no +scenario= file");
     void'($value$plusargs("inject=%s", inject));
+    void'($value$plusargs("coverage_file=%s", coverage_file));
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "FAIL tb_top - -: cannot open %s", path);
     if ($fscanf(file, "%s %s", keyword, scenario) != 2 || keyword != "scenario")
