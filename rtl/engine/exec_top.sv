@@ -164,7 +164,8 @@ module executor
   logic [14:0] current_literals, current_match, current_distance;
   logic [4:0]  current_literals_small, current_match_small;
   logic [5:0]  current_distance_small, current_done;
-  logic        current_far;
+  logic        current_far, current_double;
+  logic [9:0]  current_ahead, following_ahead;
   logic [5:0]  following_offset_small;
   logic        following_far;
 
@@ -176,11 +177,14 @@ module executor
     return value > 6'd16 ? 5'd16 : value[4:0];
   endfunction
 
-  // bytes of the window ahead of a copy source, never less than 63 from 256 bytes back
-  function automatic logic [5:0] window_ahead(logic [7:0] distance, logic far, logic [7:0] lag);
-    logic [8:0] ahead;
-    ahead = {1'b0, distance} - {1'b0, lag};
-    return far ? 6'd63 : ahead[8] ? 6'd0 : ahead > 9'd63 ? 6'd63 : ahead[5:0];
+  // Window bytes ahead of a copy source are kept per command as distance minus lag, and
+  // a distance of 256 or more always finds at least 63.
+  function automatic logic [5:0] window_ahead(logic [9:0] ahead, logic far);
+    return far ? 6'd63 : ahead[9] ? 6'd0 : ahead > 10'd63 ? 6'd63 : ahead[5:0];
+  endfunction
+
+  function automatic logic [9:0] ahead_of(logic [7:0] distance, logic [7:0] lag);
+    return {2'b00, distance} - {2'b00, lag};
   endfunction
 
   // plan
@@ -196,6 +200,7 @@ module executor
   logic        block_finish, frame_end_go;
   logic        consume_current, consume_following;
   logic [5:0]  done_after;
+  logic [9:0]  lag_step;
 
   assign is_sequence    = current_valid && current.kind == CMD_SEQUENCE;
   assign is_block_end   = current_valid && current.kind == CMD_BLOCK_END;
@@ -216,7 +221,7 @@ module executor
     literal_take = literal_cycle ? smaller(current_literals_small, lit_avail) : 5'd0;
 
     // first match, from the history registers or through port B
-    window_a_small = window_ahead(current_distance[7:0], current_far, window_lag);
+    window_a_small = window_ahead(current_ahead, current_far);
     history_a      = current_distance_small != 0 && current_distance_small <= 6'd32;
     window_a       = current_distance_small > 6'd32;
     limit_a        = history_a ? clamp_small(current_distance_small) :
@@ -233,7 +238,7 @@ module executor
   always_comb begin
     // second match, short and complete, behind a first match that completes
     before_b       = current_match_small;
-    window_b_small = window_ahead(following.offset[7:0], following_far, window_lag);
+    window_b_small = window_ahead(following_ahead, following_far);
     need_b         = {2'b0, before_b} + {2'b0, following.match_length[4:0]};
     clear_b        = {1'b0, following_offset_small} >= need_b;
     history_b      = {1'b0, following_offset_small} <= {2'b0, before_b} + 7'd32;
@@ -261,6 +266,14 @@ module executor
 
     done_after = current_done + {1'b0, match_take};
     if (done_after < current_done) done_after = 6'd63;
+
+    // An overlapped match doubles its copy distance once enough of it exists. The test uses
+    // last cycle's count to stay off the match decision.
+    current_double = current_distance < 15'd16 &&
+                     {current_distance_small, 1'b0} <= {1'b0, current.offset[5:0]} + {1'b0, current_done};
+    // the lag starts again at zero with each frame
+    lag_step       = is_frame_start ? 10'd0 - {2'b00, window_lag} :
+                                      {5'd0, plan_total} - (row_write ? 10'd16 : 10'd0);
   end
 
   assign lit_take  = literal_take;
@@ -343,6 +356,8 @@ module executor
       current_distance       <= load_current.offset;
       current_distance_small <= saturate(load_current.offset);
       current_far            <= load_current.offset >= 15'd256;
+      current_ahead          <= (load_current_from_following ? following_ahead :
+                                                               ahead_of(head[0].offset[7:0], window_lag)) - lag_step;
       current_done           <= '0;
     end else begin
       current_literals       <= current_literals - 15'(literal_take);
@@ -350,16 +365,19 @@ module executor
       current_match          <= current_match - 15'(match_take);
       current_match_small    <= clamp16(current_match - 15'(match_take));
       current_done           <= done_after;
-      // overlapped matches double their copy distance once enough output exists
-      if (match_take != 0 && current_distance < 15'd16 &&
-          {current_distance_small, 1'b0} <= {1'b0, current.offset[5:0]} + {1'b0, done_after}) begin
+      current_ahead          <= current_ahead - lag_step;
+      if (current_double) begin
         current_distance       <= {current_distance[13:0], 1'b0};
         current_distance_small <= {current_distance_small[4:0], 1'b0};
+        current_ahead          <= current_ahead - lag_step + {5'd0, current_distance[4:0]};
       end
     end
     following              <= load_following;
     following_offset_small <= saturate(load_following.offset);
     following_far          <= load_following.offset >= 15'd256;
+    if (keep_current && following_valid) following_ahead <= following_ahead - lag_step;
+    else if (keep_current || load_current_from_following) following_ahead <= ahead_of(head[0].offset[7:0], window_lag) - lag_step;
+    else following_ahead <= ahead_of(head[1].offset[7:0], window_lag) - lag_step;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -381,7 +399,7 @@ module executor
       current_valid   <= keep_current || load_current_valid;
       following_valid <= load_following_valid;
       position        <= position + 15'(plan_total);
-      window_lag      <= window_lag + 8'(plan_total) - (row_write ? 8'd16 : 8'd0);
+      window_lag      <= window_lag + lag_step[7:0];
       block_literals  <= block_literals + 15'(literal_take);
 
       if (block_finish) begin
@@ -391,7 +409,6 @@ module executor
 
       if (is_frame_start) begin
         position               <= '0;
-        window_lag             <= '0;
         block_literals         <= '0;
         frame_status           <= ST_GOOD;
         parity_seen            <= 1'b0;
@@ -407,6 +424,12 @@ module executor
       if (produce_valid && parity_fault) parity_seen <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (window_lag >= 8'd192) $error("executor: window lag %0d breaks the distance bound", window_lag);
+  end
+`endif
 
   // window, port A writes finished rows and otherwise reads for the second match
   logic [7:0][9:0] a_address, b_address;
