@@ -9,8 +9,9 @@ TBTOP_RTL_ALL  = $(filter-out rtl/pkg/zstd_pkg.sv,$(wildcard rtl/*/*.sv))
 TBTOP_RTL      = rtl/pkg/zstd_pkg.sv $(filter %_pkg.sv,$(TBTOP_RTL_ALL)) $(filter-out %_pkg.sv,$(TBTOP_RTL_ALL))
 TBTOP_DUT     ?= $(TBTOP_RTL) $(wildcard sim/ecp5/*.sv)
 TBTOP_VLT      = $(wildcard sim/ecp5/models.vlt rtl/*/lint.vlt) tb/top/lint.vlt
+TBTOP_TB       = tb/top/tb_top.sv tb/top/page_monitor.sv
 TBTOP_VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal $(TBTOP_VLT) \
-                 $(TBTOP_DUT) tb/top/tb_top.sv --top-module tb_top
+                 $(TBTOP_DUT) $(TBTOP_TB) --top-module tb_top
 
 .PHONY: tb-top tb-top-smoke tb-top-lint tb-top-prepare tb-top-coverage tb-top-selftest
 
@@ -22,10 +23,10 @@ tb-top-prepare:
 tb-top-lint:
 	mkdir -p $(TBTOP_BUILD)
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps $(TBTOP_VLT) $(TBTOP_DUT) \
-	  tb/top/tb_top.sv --top-module tb_top > $(TBTOP_BUILD)/lint.log 2>&1
+	  $(TBTOP_TB) --top-module tb_top > $(TBTOP_BUILD)/lint.log 2>&1
 	@! grep -A4 "^%Warning.*tb/top/" $(TBTOP_BUILD)/lint.log
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps tb/engine/lint.vlt tb/top/lint.vlt \
-	  rtl/pkg/zstd_pkg.sv tb/top/loopback_top.sv tb/top/tb_top.sv --top-module tb_top
+	  rtl/pkg/zstd_pkg.sv tb/top/loopback_top.sv $(TBTOP_TB) --top-module tb_top
 
 # one scenario per line of the summary, then the count; a build failure fails every scenario
 define tbtop_run

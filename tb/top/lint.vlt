@@ -5,3 +5,4 @@ lint_off -rule ZERODLY -file "*tb/top/tb_top.sv"
 lint_off -rule UNUSEDSIGNAL -file "*tb/top/tb_top.sv"
 lint_off -rule ZERODLY -file "*tb/top/loopback_top.sv"
 lint_off -rule UNUSEDSIGNAL -file "*tb/top/loopback_top.sv"
+lint_off -rule UNUSEDSIGNAL -file "*tb/top/page_monitor.sv"
