@@ -8,11 +8,14 @@ TOP_ALL     := $(wildcard rtl/common/*.sv rtl/engine/*.sv rtl/link/*.sv rtl/ctrl
 TOP_SOURCES  = rtl/pkg/zstd_pkg.sv $(filter %_pkg.sv,$(TOP_ALL)) $(filter-out %_pkg.sv,$(TOP_ALL))
 ECP5_MODELS := $(wildcard sim/ecp5/*.sv)
 TXTOP_VLT   := sim/ecp5/models.vlt rtl/top/lint.vlt tb/txtop/lint.vlt
+TX_MERGE_SOURCES := rtl/pkg/zstd_pkg.sv rtl/link/tx_crc_pkg.sv rtl/common/sync_bits.sv \
+                    rtl/common/async_fifo.sv rtl/link/tx_merge.sv
 TXTOP_SIM   := verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall
 
 .PHONY: txtop-lint txtop-pins txtop-pins-selftest txtop-sim synth pack
 
 txtop-lint:
+	verilator --lint-only -Wall rtl/top/lint.vlt $(TX_MERGE_SOURCES) --top-module tx_merge
 	verilator --lint-only -Wall rtl/common/sync_bits.sv rtl/link/tx_flow.sv --top-module tx_flow
 	verilator --lint-only -Wall rtl/top/pipe_slice.sv --top-module pipe_slice
 	verilator --lint-only -Wall --timing $(TXTOP_VLT) $(ECP5_MODELS) rtl/common/sync_bits.sv \
@@ -37,6 +40,10 @@ txtop-sim:
 	  rtl/link/tx_flow.sv tb/txtop/tx_flow_tb.sv --top-module tx_flow_tb > $(TXTOP_BUILD)/flow.build.log
 	$(TXTOP_BUILD)/flow/tx_flow_tb | tee $(TXTOP_BUILD)/flow.log
 	grep -q "^PASS tx_flow_tb" $(TXTOP_BUILD)/flow.log
+	$(TXTOP_SIM) $(TXTOP_VLT) --Mdir $(TXTOP_BUILD)/merge -o tx_merge_tb $(TX_MERGE_SOURCES) \
+	  tb/txtop/tx_merge_tb.sv --top-module tx_merge_tb > $(TXTOP_BUILD)/merge.build.log
+	$(TXTOP_BUILD)/merge/tx_merge_tb | tee $(TXTOP_BUILD)/merge.log
+	grep -q "^PASS tx_merge_tb" $(TXTOP_BUILD)/merge.log
 
 synth:
 	mkdir -p $(SYNTH_BUILD)

@@ -1,0 +1,282 @@
+module tx_merge (
+  input  logic                clk,
+  input  logic                rst,
+
+  // engine output FIFOs, through pipeline slices
+  input  logic [2:0]          segment_valid,
+  output logic [2:0]          segment_ready,
+  input  logic [2:0][63:0]    segment_data,
+
+  // loss epoch and flush release from the link monitor, Gray coded in ctrl_clk
+  input  zstd_pkg::epoch_t    epoch_gray,
+  input  zstd_pkg::epoch_t    flush_release_gray,
+  output zstd_pkg::epoch_t    flushed_epoch_gray,
+
+  // TX pair and gearing
+  input  logic                pair_ready,
+  input  logic                gear_rst,
+  output logic [63:0]         word,
+
+  // end reports, read in ctrl_clk
+  input  logic                ctrl_clk,
+  input  logic                ctrl_rst,
+  input  logic                report_rd_en,
+  output logic                report_empty,
+  output zstd_pkg::tag_t      report_tag,
+  output zstd_pkg::status_t   report_status
+);
+
+  import zstd_pkg::*;
+  import tx_crc_pkg::*;
+
+  localparam int SEGMENT_WORDS = 1 + SEGMENT_BYTES / 8;
+
+  function automatic logic [7:0] content_words(logic [10:0] length);
+    return 8'((length + 11'd7) >> 3);
+  endfunction
+
+  // epoch and flush release
+  epoch_t epoch, release_epoch;
+
+  sync_bits #(.WIDTH(EPOCH_BITS)) epoch_sync (.clk, .rst, .in(epoch_gray), .out(epoch));
+  sync_bits #(.WIDTH(EPOCH_BITS)) release_sync (.clk, .rst, .in(flush_release_gray), .out(release_epoch));
+
+  logic flush_pending;
+
+  assign flush_pending = flushed_epoch_gray != epoch;
+
+  // staging buffer, whole segments only
+  logic [63:0] staging [512];
+  logic [8:0]  write_pointer, committed, committed_seen;
+  logic [8:0]  read_pointer, read_next;
+  logic [63:0] head;
+  logic        write_enable;
+  logic [63:0] write_word;
+
+  always_ff @(posedge clk) begin
+    if (write_enable) staging[write_pointer] <= write_word;
+  end
+
+  always_ff @(posedge clk) head <= staging[read_next];
+
+  // collector
+  typedef enum logic [1:0] {C_PICK, C_CONTENT} collect_state_t;
+
+  collect_state_t collect_state;
+  logic [1:0]     engine, last_engine;
+  logic [7:0]     collect_left;
+  logic           discard;
+  logic [1:0]     offer;
+  logic           offer_valid;
+  logic           has_room;
+
+  assign has_room = 9'(read_pointer - write_pointer - 9'd1) >= 9'(SEGMENT_WORDS);
+
+  always_comb begin
+    offer_valid = 1'b0;
+    offer       = '0;
+    for (int step = 3; step >= 1; step--) begin
+      automatic logic [1:0] candidate = 2'((int'(last_engine) + step) % 3);
+      if (segment_valid[candidate]) begin
+        offer_valid = 1'b1;
+        offer       = candidate;
+      end
+    end
+  end
+
+  always_comb begin
+    segment_ready = '0;
+    write_enable  = 1'b0;
+    write_word    = segment_data[engine];
+    case (collect_state)
+      C_PICK: begin
+        if (offer_valid && has_room) begin
+          segment_ready[offer] = 1'b1;
+          write_word           = segment_data[offer];
+          write_enable         = segment_data[offer][23:21] == epoch;
+        end
+      end
+      C_CONTENT: begin
+        segment_ready[engine] = 1'b1;
+        write_enable          = segment_valid[engine] && !discard;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      collect_state  <= C_PICK;
+      engine         <= '0;
+      last_engine    <= 2'd2;
+      collect_left   <= '0;
+      discard        <= 1'b0;
+      write_pointer  <= '0;
+      committed      <= '0;
+      committed_seen <= '0;
+    end else begin
+      committed_seen <= committed;
+      case (collect_state)
+        C_PICK: begin
+          if (offer_valid && has_room) begin
+            engine       <= offer;
+            last_engine  <= offer;
+            collect_left <= content_words(segment_data[offer][47:37]);
+            discard      <= segment_data[offer][23:21] != epoch;
+            if (write_enable) write_pointer <= write_pointer + 1'b1;
+            if (content_words(segment_data[offer][47:37]) != 0) collect_state <= C_CONTENT;
+            else if (write_enable)                       committed     <= write_pointer + 1'b1;
+          end
+        end
+        C_CONTENT: begin
+          if (segment_valid[engine]) begin
+            collect_left <= collect_left - 1'b1;
+            if (write_enable) write_pointer <= write_pointer + 1'b1;
+            if (collect_left == 8'd1) begin
+              collect_state <= C_PICK;
+              if (!discard) committed <= write_pointer + 1'b1;
+            end
+          end
+        end
+        default: collect_state <= C_PICK;
+      endcase
+    end
+  end
+
+  // sender
+  // A segment that is ready when the CRC word leaves follows it directly, so back-to-back
+  // segments carry no idle word between them.
+  typedef enum logic [2:0] {S_IDLE, S_HEADER, S_CONTENT, S_CRC, S_FLUSH_CRC} send_state_t;
+
+  send_state_t send_state;
+  logic [7:0]  send_left;
+  logic [31:0] crc;
+  logic        idle_b;
+  tag_t        flush_tag;
+  epoch_t      flush_epoch;
+  logic        last_segment;
+  logic [63:0] link_header, flush_header, held_header;
+  logic        head_ready, report_busy, can_start, stale_head;
+  logic        report_full, report_write;
+  logic [9:0]  report_word, report_data;
+
+  assign head_ready   = committed_seen != read_pointer;
+  assign link_header  = {head[63:24], 24'd0};
+  assign flush_header = segment_header(flush_tag, 11'd0, 1'b1, 1'b1, ST_LINK_LOST, 4'd0, 3'd0);
+  assign report_busy  = report_full || report_write || (send_state == S_CRC && last_segment);
+  assign stale_head   = head_ready && head[23:21] != epoch && !gear_rst;
+  assign can_start    = head_ready && head[23:21] == epoch && !flush_pending && pair_ready
+                        && !gear_rst && !(head[35] && report_busy);
+
+  always_comb begin
+    read_next = read_pointer;
+    case (send_state)
+      S_IDLE: begin
+        if (stale_head)     read_next = read_pointer + 9'(content_words(head[47:37])) + 1'b1;
+        else if (can_start) read_next = read_pointer + 1'b1;
+      end
+      S_CRC:     if (can_start) read_next = read_pointer + 1'b1;
+      S_CONTENT: read_next = read_pointer + 1'b1;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (can_start && (send_state == S_IDLE || send_state == S_CRC)) begin
+      held_header <= link_header;
+      report_word <= {head[55:50], head[31:28]};
+    end
+    if (send_state == S_CRC) report_data <= report_word;
+  end
+
+  // The flushed epoch can move by more than one Gray step after repeated losses. The monitor
+  // only tests it for equality with its own epoch, so a torn sample never matches early.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      send_state         <= S_IDLE;
+      read_pointer       <= '0;
+      send_left          <= '0;
+      crc                <= '0;
+      idle_b             <= 1'b0;
+      flush_tag          <= '0;
+      flush_epoch        <= '0;
+      flushed_epoch_gray <= '0;
+      last_segment       <= 1'b0;
+      word               <= TX_IDLE_B;
+      report_write       <= 1'b0;
+    end else begin
+      read_pointer <= read_next;
+      report_write <= 1'b0;
+
+      // a new loss restarts the flush from tag 0
+      if (flush_epoch != epoch) begin
+        flush_epoch <= epoch;
+        flush_tag   <= '0;
+      end
+
+      if (can_start && (send_state == S_IDLE || send_state == S_CRC)) begin
+        crc          <= crc32_word(32'hffff_ffff, link_header);
+        send_left    <= content_words(head[47:37]);
+        last_segment <= head[35];
+      end
+
+      case (send_state)
+        S_IDLE: begin
+          word   <= idle_b ? TX_IDLE_B : TX_IDLE_A;
+          idle_b <= !idle_b;
+          if (gear_rst) begin
+            idle_b <= 1'b0;
+          end else if (flush_pending) begin
+            if (release_epoch == epoch && flush_epoch == epoch && pair_ready) begin
+              word       <= flush_header;
+              crc        <= crc32_word(32'hffff_ffff, flush_header);
+              send_state <= S_FLUSH_CRC;
+            end
+          end else if (can_start) begin
+            word       <= link_header;
+            send_state <= content_words(head[47:37]) != 0 ? S_CONTENT : S_CRC;
+          end
+        end
+        S_HEADER: begin
+          word       <= held_header;
+          send_state <= send_left != 0 ? S_CONTENT : S_CRC;
+        end
+        S_CONTENT: begin
+          word      <= head;
+          crc       <= crc32_word(crc, head);
+          send_left <= send_left - 1'b1;
+          if (send_left == 8'd1) send_state <= S_CRC;
+        end
+        S_CRC: begin
+          word         <= {32'd0, ~crc};
+          idle_b       <= 1'b0;
+          report_write <= last_segment;
+          send_state   <= can_start ? S_HEADER : S_IDLE;
+        end
+        S_FLUSH_CRC: begin
+          word       <= {32'd0, ~crc};
+          idle_b     <= 1'b0;
+          send_state <= S_IDLE;
+          if (flush_epoch == epoch) begin
+            flush_tag <= flush_tag + 1'b1;
+            if (flush_tag == tag_t'('1)) flushed_epoch_gray <= epoch;
+          end
+        end
+        default: send_state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // end reports
+  logic [9:0] report_read;
+
+  async_fifo #(.WIDTH(10), .DEPTH_LOG(4)) reports (
+    .wr_clk(clk), .wr_rst(rst), .wr_en(report_write), .wr_data(report_data), .wr_full(report_full),
+    .rd_clk(ctrl_clk), .rd_rst(ctrl_rst), .rd_en(report_rd_en), .rd_data(report_read),
+    .rd_empty(report_empty)
+  );
+
+  assign report_tag    = report_read[9:4];
+  assign report_status = status_t'(report_read[3:0]);
+
+endmodule

@@ -1,0 +1,388 @@
+`timescale 1ns / 1ps
+
+module tx_merge_tb;
+
+  import zstd_pkg::*;
+
+  logic clk = 1'b0, ctrl_clk = 1'b0, rst = 1'b1, ctrl_rst = 1'b1;
+
+  always #4 clk = !clk;
+  always #10 ctrl_clk = !ctrl_clk;
+
+  logic [2:0]       segment_valid, segment_ready;
+  logic [2:0][63:0] segment_data;
+  epoch_t           epoch_gray = '0, flush_release_gray = '0, flushed_epoch_gray;
+  logic             pair_ready = 1'b1, gear_rst = 1'b0;
+  logic [63:0]      word;
+  logic             report_rd_en, report_empty;
+  tag_t             report_tag;
+  status_t          report_status;
+
+  tx_merge dut (.*);
+
+  int errors = 0;
+
+  task automatic check(bit condition, string message);
+    if (!condition) begin
+      errors++;
+      if (errors < 20) $display("ERROR %0.1f ns: %s", $realtime, message);
+    end
+  endtask
+
+  function automatic logic [31:0] crc32_bytes(logic [63:0] words [$]);
+    logic [31:0] crc = 32'hffff_ffff;
+    foreach (words[index])
+      for (int byte_index = 0; byte_index < 8; byte_index++) begin
+        crc ^= 32'(words[index][8 * byte_index +: 8]);
+        repeat (8) crc = crc[0] ? (crc >> 1) ^ 32'hedb8_8320 : crc >> 1;
+      end
+    return ~crc;
+  endfunction
+
+  function automatic epoch_t to_gray(int value);
+    return epoch_t'(value ^ (value >> 1));
+  endfunction
+
+  // engine sources, one queue per engine because queues in arrays are not reliable here
+  logic [63:0] stream0 [$], stream1 [$], stream2 [$];
+  logic [63:0] issued0 [$], issued1 [$], issued2 [$];
+  int          sequence_number [3] = '{0, 0, 0};
+  int          stall_percent = 30;
+
+  function automatic int stream_size(int engine);
+    case (engine)
+      0: return stream0.size();
+      1: return stream1.size();
+      default: return stream2.size();
+    endcase
+  endfunction
+
+  function automatic logic [63:0] stream_front(int engine);
+    case (engine)
+      0: return stream0[0];
+      1: return stream1[0];
+      default: return stream2[0];
+    endcase
+  endfunction
+
+  task automatic stream_push(int engine, logic [63:0] value);
+    case (engine)
+      0: stream0.push_back(value);
+      1: stream1.push_back(value);
+      default: stream2.push_back(value);
+    endcase
+  endtask
+
+  task automatic stream_pop(int engine);
+    case (engine)
+      0: void'(stream0.pop_front());
+      1: void'(stream1.pop_front());
+      default: void'(stream2.pop_front());
+    endcase
+  endtask
+
+  // issued entries hold the serial number in [63:32] and the epoch in [31:0] beside the header
+  function automatic int issued_size(int engine);
+    case (engine)
+      0: return issued0.size() / 2;
+      1: return issued1.size() / 2;
+      default: return issued2.size() / 2;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] issued_entry(int engine, int offset);
+    case (engine)
+      0: return issued0[offset];
+      1: return issued1[offset];
+      default: return issued2[offset];
+    endcase
+  endfunction
+
+  task automatic issued_push(int engine, logic [63:0] header, int serial, int epoch);
+    case (engine)
+      0: begin issued0.push_back(header); issued0.push_back({32'(serial), 32'(epoch)}); end
+      1: begin issued1.push_back(header); issued1.push_back({32'(serial), 32'(epoch)}); end
+      default: begin issued2.push_back(header); issued2.push_back({32'(serial), 32'(epoch)}); end
+    endcase
+  endtask
+
+  task automatic issued_pop(int engine);
+    case (engine)
+      0: begin void'(issued0.pop_front()); void'(issued0.pop_front()); end
+      1: begin void'(issued1.pop_front()); void'(issued1.pop_front()); end
+      default: begin void'(issued2.pop_front()); void'(issued2.pop_front()); end
+    endcase
+  endtask
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [63:0] content_word(int engine, int serial, int index, int epoch);
+    return {8'(engine), 24'(serial), 32'(index ^ epoch)};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  task automatic queue_segment(int engine, int epoch, int length, bit last);
+    tag_t        tag = tag_t'(engine * 16 + sequence_number[engine] % 16);
+    status_t     status = last ? status_t'($urandom_range(0, 9)) : ST_GOOD;
+    logic [63:0] header = segment_header(tag, 11'(length), 1'b0, last, status,
+                                         4'(sequence_number[engine]), epoch_t'(to_gray(epoch)));
+    issued_push(engine, header, sequence_number[engine], epoch);
+    stream_push(engine, header);
+    for (int index = 0; index < (length + 7) / 8; index++)
+      stream_push(engine, content_word(engine, sequence_number[engine], index, epoch));
+    sequence_number[engine]++;
+  endtask
+
+  task automatic queue_random(int count, int epoch);
+    repeat (count) begin
+      automatic int engine = $urandom_range(0, 2);
+      automatic int pick   = $urandom_range(0, 9);
+      automatic int length = pick == 0 ? 0 : pick == 1 ? 1024 : $urandom_range(1, 1024);
+      queue_segment(engine, epoch, length, $urandom_range(0, 2) == 0);
+    end
+  endtask
+
+  // sources change on the falling edge, away from the sampling edge of the merge
+  logic [2:0] stalled, taken = '0;
+
+  initial begin
+    segment_valid = '0;
+    segment_data  = '0;
+  end
+
+  always @(posedge clk) taken <= segment_valid & segment_ready;
+
+  always @(negedge clk) begin
+    for (int engine = 0; engine < 3; engine++) begin
+      if (taken[engine]) stream_pop(engine);
+      stalled[engine]       = $urandom_range(0, 99) < stall_percent;
+      segment_valid[engine] = stream_size(engine) > 0 && !stalled[engine];
+      segment_data[engine]  = stream_size(engine) > 0 ? stream_front(engine) : '0;
+    end
+  end
+
+  // link receiver
+  typedef enum {R_IDLE, R_CONTENT, R_CRC} receive_state_t;
+
+  receive_state_t receive_state = R_IDLE;
+  logic [63:0]    received [$];
+  int             receive_left;
+  logic           expect_idle_b = 1'b0;
+  logic           idle_synced = 1'b0;
+  logic           ready_history [3] = '{1'b1, 1'b1, 1'b1};
+  int             data_segments = 0, flush_segments = 0, busy_words = 0, total_words = 0;
+  int             flush_next_tag = 0;
+  realtime        epoch_changed = 0, flush_released = 0;
+  int             current_epoch = 0;
+  logic [9:0]     report_expected [$];
+  realtime        header_time;
+  logic           flushed_at_header;
+  int             cycle = 0, first_busy = -1, last_busy = 0;
+
+  task automatic segment_received();
+    logic [63:0] header = received[0];
+    tag_t        tag    = header[55:50];
+    int          engine = int'(tag) / 16;
+
+    check(header[23:0] == 0, $sformatf("header %h carries internal bits", header));
+    if (header[31:28] == ST_LINK_LOST) begin
+      check(header[47:35] == {11'd0, 2'b11} && header[27:24] == 0, $sformatf("flush header %h", header));
+      if (header_time < flush_released) begin
+        check(header_time < epoch_changed + 64.0, "flush segment before the release");
+        return;
+      end
+      check(int'(tag) == flush_next_tag, $sformatf("flush sent tag %0d, expected %0d", tag, flush_next_tag));
+      flush_next_tag = (int'(tag) + 1) % 64;
+      flush_segments++;
+      return;
+    end
+
+    // the segment must be the next one of its engine that was not dropped
+    check(engine < 3, $sformatf("segment for tag %0d from no engine", tag));
+    if (engine >= 3) return;
+    while (issued_size(engine) > 0 && issued_entry(engine, 0) != {header[63:24], issued_entry(engine, 0)[23:0]}) begin
+      check(int'(issued_entry(engine, 1)[31:0]) != current_epoch,
+            $sformatf("engine %0d segment %h of the current epoch was dropped", engine, issued_entry(engine, 0)));
+      issued_pop(engine);
+    end
+    check(issued_size(engine) > 0, $sformatf("unexpected segment %h", header));
+    if (issued_size(engine) == 0) return;
+    begin
+      automatic int serial = int'(issued_entry(engine, 1)[63:32]);
+      automatic int epoch    = int'(issued_entry(engine, 1)[31:0]);
+      check(epoch == current_epoch || header_time < epoch_changed + 64.0,
+            $sformatf("segment %h of an old epoch sent after the change", header));
+      check(epoch != current_epoch || flushed_at_header,
+            $sformatf("segment %h sent before the flush ended", header));
+      check(received.size() == (int'(header[47:37]) + 7) / 8 + 1, "content length");
+      for (int index = 1; index < received.size(); index++)
+        check(received[index] == content_word(engine, serial, index - 1, epoch),
+              $sformatf("content word %0d of %h", index - 1, header));
+    end
+    if (header[35]) report_expected.push_back({tag, header[31:28]});
+    issued_pop(engine);
+    data_segments++;
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst && receive_state != R_IDLE || word[63:56] == SEGMENT_MARKER) begin
+      if (first_busy < 0) first_busy = cycle;
+      last_busy = cycle;
+    end
+    if (!rst) begin
+      total_words++;
+      case (receive_state)
+        R_IDLE: begin
+          if (word == TX_IDLE_A || word == TX_IDLE_B) begin
+            check(!idle_synced || word == (expect_idle_b ? TX_IDLE_B : TX_IDLE_A), "idle words out of turn");
+            expect_idle_b = word == TX_IDLE_A;
+            idle_synced   = 1'b1;
+          end else begin
+            check(word[63:56] == SEGMENT_MARKER, $sformatf("word %h is neither idle nor a header", word));
+            check(ready_history[0] || ready_history[1], "segment started during pause");
+            received     = '{word};
+            header_time  = $realtime;
+            flushed_at_header = flushed_epoch_gray == epoch_gray;
+            receive_left = (int'(word[47:37]) + 7) / 8;
+            receive_state = receive_left > 0 ? R_CONTENT : R_CRC;
+            busy_words++;
+          end
+        end
+        R_CONTENT: begin
+          received.push_back(word);
+          busy_words++;
+          receive_left--;
+          if (receive_left == 0) receive_state = R_CRC;
+        end
+        R_CRC: begin
+          check(word == {32'd0, crc32_bytes(received)}, $sformatf("CRC word %h", word));
+          busy_words++;
+          segment_received();
+          expect_idle_b = 1'b0;
+          idle_synced   = 1'b1;
+          receive_state = R_IDLE;
+        end
+        default: ;
+      endcase
+    end
+    ready_history[2] = ready_history[1];
+    ready_history[1] = ready_history[0];
+    ready_history[0] = pair_ready;
+  end
+
+  // end reports
+  int reports = 0;
+
+  assign report_rd_en = !report_empty;
+
+  always @(posedge ctrl_clk) begin
+    if (!ctrl_rst && !report_empty) begin
+      check(report_expected.size() > 0 && {report_tag, report_status} == report_expected[0],
+            $sformatf("report for tag %0d status %0d", report_tag, report_status));
+      if (report_expected.size() > 0) void'(report_expected.pop_front());
+      reports++;
+    end
+  end
+
+  task automatic drain(int limit);
+    int waited = 0;
+    while ((stream_size(0) + stream_size(1) + stream_size(2) > 0 || receive_state != R_IDLE
+            || dut.read_pointer != dut.committed || dut.send_state != dut.S_IDLE)
+           && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic lose_link(int new_epoch);
+    @(negedge clk);
+    current_epoch  = new_epoch;
+    flush_released = 1.0e12;
+    epoch_gray    = to_gray(new_epoch);
+    epoch_changed = $realtime;
+  endtask
+
+  task automatic release_flush();
+    @(negedge clk);
+    flush_released     = $realtime;
+    flush_release_gray = epoch_gray;
+  endtask
+
+  initial begin
+    #50 rst = 1'b0;
+    ctrl_rst = 1'b0;
+
+    // traffic with stalls and pauses
+    queue_random(60, 0);
+    fork
+      repeat (20) begin
+        repeat ($urandom_range(25, 250)) @(negedge clk);
+        pair_ready = 1'b0;
+        repeat ($urandom_range(1, 50)) @(negedge clk);
+        pair_ready = 1'b1;
+      end
+    join_none
+    drain(200000);
+    check(data_segments == 60, $sformatf("%0d of 60 segments sent", data_segments));
+
+    // full rate: no stalls, three engines loaded
+    stall_percent = 0;
+    wait fork;
+    busy_words = 0;
+    first_busy = -1;
+    for (int index = 0; index < 30; index++) queue_segment(index % 3, 0, 1024, index % 5 == 4);
+    drain(100000);
+    $display("occupancy %0d of %0d words", busy_words, last_busy - first_busy + 1);
+    check(busy_words == last_busy - first_busy + 1, "idle words between full segments at full load");
+    stall_percent = 30;
+
+    // loss in mid-traffic: old segments dropped, flush after the release, then new ones
+    queue_random(40, 0);
+    repeat (300) @(posedge clk);
+    lose_link(1);
+    queue_random(10, 0);
+    #2000;
+    check(flush_segments == 0, "flush before the release");
+    queue_random(10, 1);
+    release_flush();
+    wait (flushed_epoch_gray == epoch_gray);
+    #40;
+    check(flush_segments == 64 && flush_next_tag == 0, $sformatf("%0d flush segments", flush_segments));
+    drain(100000);
+
+    // second loss in the middle of a flush restarts it from tag 0
+    flush_segments = 0;
+    lose_link(2);
+    release_flush();
+    wait (flush_segments == 20);
+    lose_link(3);
+    flush_next_tag = 0;
+    flush_segments = 0;
+    #200;
+    release_flush();
+    wait (flushed_epoch_gray == epoch_gray);
+    #40;
+    check(flush_segments == 64, $sformatf("%0d flush segments after the restart", flush_segments));
+
+    // traffic resumes in the new epoch
+    data_segments = 0;
+    queue_random(20, 3);
+    drain(200000);
+    check(data_segments == 20, $sformatf("%0d of 20 segments after the losses", data_segments));
+
+    repeat (100) @(posedge clk);
+    check(report_expected.size() == 0, $sformatf("%0d reports missing", report_expected.size()));
+
+    if (errors == 0) $display("PASS tx_merge_tb, %0d reports", reports);
+    else             $display("FAIL tx_merge_tb, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #3000000;
+    $display("FAIL tx_merge_tb, time-out");
+    $finish;
+  end
+
+endmodule
