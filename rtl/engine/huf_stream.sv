@@ -102,15 +102,16 @@ module huf_stream
   assign load_request = state == RUN && symbols_left != 0 && !params_ready;
   assign load_set     = current.table_set;
 
-  // bit window: three words in stream order and the 22 bits at the decode position
-  logic [31:0] words [3];
-  logic [1:0]  words_held;
-  logic [4:0]  bit_offset;
+  // bit window: four words in stream order and the 22 bits at the decode position; a
+  // position of 32 or more drops the first word one cycle later, off the decode loop
+  logic [31:0] words [4];
+  logic [2:0]  words_held;
+  logic [5:0]  bit_offset;
   logic [21:0] window;
   logic        window_valid;
   logic        first_loaded;
   logic        load_word;
-  logic [1:0]  words_kept;
+  logic [2:0]  words_kept;
 
   // fetch and prefetch
   logic [11:0] word_index;
@@ -142,7 +143,7 @@ module huf_stream
     endcase
   end
 
-  // start marker in the last byte of a backward stream; a skip of 32 drops the whole first word
+  // start marker in the last byte of a backward stream
   logic [1:0] last_byte_lane;
   logic [7:0] last_byte;
   logic [3:0] marker_zeros;
@@ -164,7 +165,7 @@ module huf_stream
     if (accept_word && first_word && current.mode == JOB_HUFFMAN) begin
       first_skip <= 6'({~last_byte_lane, 3'b000}) + 6'(marker_zeros) + 6'd1;
     end
-    if (load_word && words_kept == 2'd0) first_skip <= '0;
+    if (load_word && words_kept == 3'd0) first_skip <= '0;
     if (take_job) first_skip <= {1'b0, queued.first_byte[1:0], 3'b000};
   end
 
@@ -172,12 +173,12 @@ module huf_stream
   logic        one_left;
 
   // lookahead of 44 bits at the decode position, off the decode loop
-  logic [95:0] word_bits;
-  logic [51:0] byte_aligned;
-  logic [43:0] lookahead;
+  logic [127:0] word_bits;
+  logic [51:0]  byte_aligned;
+  logic [43:0]  lookahead;
 
-  assign word_bits    = {words[0], words[1], words[2]};
-  assign byte_aligned = 52'(word_bits >> (44 - 8 * int'(bit_offset[4:3])));
+  assign word_bits    = {words[0], words[1], words[2], words[3]};
+  assign byte_aligned = 52'(word_bits >> (76 - 8 * int'(bit_offset[5:3])));
   assign lookahead    = 44'(byte_aligned >> (8 - int'(bit_offset[2:0])));
 
   // comparator inputs follow the job mode one cycle late
@@ -212,7 +213,6 @@ module huf_stream
   logic [32:0]  after_first;
   logic [21:0]  window_next;
   logic [5:0]   position_first, bit_sum;
-  logic         advance;
 
   logic [10:0]  second_choice [16];
   logic [32:0]  after_choice [16];
@@ -233,7 +233,7 @@ module huf_stream
     for (int length = 0; length < 16; length++) begin
       second_choice[length]   = 11'(window >> (11 - (length > 11 ? 11 : length)));
       after_choice[length]    = 33'(lookahead >> (11 - (length > 11 ? 11 : length)));
-      position_choice[length] = {1'b0, bit_offset} + 6'(length > 11 ? 11 : length);
+      position_choice[length] = {1'b0, bit_offset[4:0]} + 6'(length > 11 ? 11 : length);
       length_choice[length]   = 4'(length > 11 ? 11 : length);
     end
   end
@@ -260,7 +260,6 @@ module huf_stream
   huf_pick #(.WIDTH(6))  pick_sum    (.at_most(second_at_most), .choice(sum_choice),    .picked(bit_sum));
   huf_pick #(.WIDTH(4))  pick_length (.at_most(second_at_most), .choice(length_choice), .picked(bits_second));
 
-  assign advance = fire && bit_sum[5];
 
   // decoded stage
   logic [1:0]  decoded_count;
@@ -291,37 +290,35 @@ module huf_stream
   logic bits_ready;
 
   assign bits_ready = current.mode == JOB_FILL ||
-                      (window_valid && (exhausted || words_held == 2'd3 ||
-                                        (words_held == 2'd2 && bit_offset <= 5'd20)));
+                      (window_valid && (exhausted || {words_held, 5'd0} >= {2'b00, bit_offset} + 8'd44));
 
   assign fire = state == RUN && symbols_left != 0 && compare_ready && bits_ready &&
                 {2'b00, queue_count} + {4'd0, decoded_count} + {4'd0, ranked_count} <= 6'd6;
 
-  // word queue, with the shifted and the held contents prepared ahead of the advance decision
+  // word queue
   logic        can_load;
+  logic        drop_word;
   logic [31:0] head_word;
-  logic [31:0] held_words [3];
-  logic [31:0] shifted_words [3];
+  logic [31:0] next_words [4];
 
   assign can_load     = state == RUN && prefetch_count != 0;
   assign head_word    = prefetch[prefetch_read];
-  assign words_kept   = advance && words_held != 0 ? words_held - 2'd1 : words_held;
-  assign load_word    = can_load && (words_held != 2'd3 || advance);
+  assign drop_word    = bit_offset[5] && words_held != 0;
+  assign words_kept   = words_held - {2'b00, drop_word};
+  assign load_word    = can_load && words_kept != 3'd4;
   assign prefetch_pop = load_word;
 
   always_comb begin
-    held_words[0]    = can_load && words_held == 2'd0 ? head_word : words[0];
-    held_words[1]    = can_load && words_held == 2'd1 ? head_word : words[1];
-    held_words[2]    = can_load && words_held == 2'd2 ? head_word : words[2];
-    shifted_words[0] = can_load && words_held == 2'd1 ? head_word : words[1];
-    shifted_words[1] = can_load && words_held == 2'd2 ? head_word : words[2];
-    shifted_words[2] = can_load && words_held == 2'd3 ? head_word : '0;
+    for (int index = 0; index < 4; index++) begin
+      next_words[index] = drop_word ? (index < 3 ? words[index+1] : '0) : words[index];
+      if (load_word && words_kept == 3'(index)) next_words[index] = head_word;
+    end
   end
 
   always_ff @(posedge clk) begin
     window <= fire ? window_next : lookahead[43:22];
     if (take_job) words <= '{default: '0};
-    else          words <= advance ? shifted_words : held_words;
+    else          words <= next_words;
   end
 
   // bits left in the stream, checked once the last symbol is out
@@ -397,22 +394,23 @@ module huf_stream
       prefetch_count <= prefetch_count + {2'b00, accept_word} - {2'b00, prefetch_pop};
 
       // window
-      words_held   <= words_kept + {1'b0, load_word && !(words_kept == 2'd0 && first_skip[5])};
-      window_valid <= fire || exhausted || {words_held, 5'd0} >= {2'b00, bit_offset} + 7'd22;
+      words_held   <= words_kept + {2'b00, load_word};
+      window_valid <= fire || exhausted || {words_held, 5'd0} >= {2'b00, bit_offset} + 8'd22;
       if (load_word) first_loaded <= 1'b1;
 
       if (fire) begin
         symbols_left <= symbols_left - (one_left ? 15'd1 : 15'd2);
         one_left     <= !one_left && symbols_left == 15'd3;
       end
-      if (load_word && words_kept == 2'd0) bit_offset <= first_skip[4:0];
-      else if (fire)                       bit_offset <= bit_sum[4:0];
+      if (load_word && words_kept == 3'd0) bit_offset <= first_skip;
+      else if (fire)                       bit_offset <= bit_sum;
+      else if (drop_word)                  bit_offset <= {1'b0, bit_offset[4:0]};
 
       if (current.mode == JOB_HUFFMAN) begin
         bits_left <= bits_left
                      - 20'(decoded_count != 0 ? decoded_bits_first : 4'd0)
                      - 20'(decoded_count == 2 ? decoded_bits_second : 4'd0)
-                     - 20'(load_word && words_kept == 2'd0 ? first_skip : 6'd0);
+                     - 20'(load_word && words_kept == 3'd0 ? first_skip : 6'd0);
       end
 
       // a new job overrides the updates above
