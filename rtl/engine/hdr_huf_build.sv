@@ -40,15 +40,17 @@ module hdr_huf_build (
   logic [11:0] position, back_bit;
   logic [9:0]  stream_start;
   logic [3:0]  table_log;
-  logic        phase;
+  logic [1:0]  phase;
+  logic        ready;
   logic        second_state;
   logic        overflow;
 
-  // registered view of 12 bits from read_bit, one cycle behind its address
+  // Registered view of 18 bits from read_bit, two cycles behind its address: the word pair is
+  // registered after the RAM read and the shift is done in the second cycle.
   logic [9:0]  read_bit;
-  logic [4:0]  read_word;
-  logic [63:0] read_pair;
-  logic [11:0] window_q, window_mask;
+  logic [4:0]  read_word, pair_shift;
+  logic [63:0] read_pair, pair_q;
+  logic [17:0] window_q, window_mask, pair_mask;
   logic [12:0] below;
   logic        backward;
 
@@ -56,14 +58,20 @@ module hdr_huf_build (
   assign read_pair = {words[read_word + 5'd1], words[read_word]};
   assign backward  = state == FSE_PRIME || state == FSE_INIT || state == FSE_DECODE;
   assign below     = {3'b000, stream_start} - {1'b0, back_bit};
+  assign ready     = phase == 2'd2;
 
   always_comb begin
     if (!backward || $signed(below) <= 0) window_mask = '1;
-    else if ($signed(below) >= 12)        window_mask = '0;
-    else                                  window_mask = 12'hFFF << below[3:0];
+    else if ($signed(below) >= 18)        window_mask = '0;
+    else                                  window_mask = 18'h3FFFF << below[4:0];
   end
 
-  always_ff @(posedge clk) window_q <= 12'(read_pair >> read_bit[4:0]) & window_mask;
+  always_ff @(posedge clk) begin
+    pair_q     <= read_pair;
+    pair_shift <= read_bit[4:0];
+    pair_mask  <= window_mask;
+    window_q   <= 18'(pair_q >> pair_shift) & pair_mask;
+  end
 
   always_comb begin
     case (state)
@@ -90,7 +98,7 @@ module hdr_huf_build (
     .table_log    (table_log),
     .max_symbol   (4'd11),
     .window       (window_q[10:0]),
-    .window_ok    (phase),
+    .window_ok    (ready),
     .consume      (count_consume),
     .count_we     (count_we),
     .count_symbol (count_symbol),
@@ -143,13 +151,13 @@ module hdr_huf_build (
   end
 
   // backward read of read_count bits ending at position, from the window of the last cycle
-  logic [2:0]  read_count, previous_count;
-  logic [3:0]  read_shift;
+  logic [2:0]  read_count, previous_count, older_count;
+  logic [4:0]  read_shift;
   logic [5:0]  read_value;
   logic        read_overflow;
 
   assign read_count    = (state == FSE_INIT) ? table_log[2:0] : entry[8:6];
-  assign read_shift    = 4'd12 - {1'b0, previous_count} - {1'b0, read_count};
+  assign read_shift    = 5'd18 - {2'b00, previous_count} - {2'b00, older_count} - {2'b00, read_count};
   assign read_value    = 6'(window_q >> read_shift) & ~(6'h3F << read_count);
   assign read_overflow = position < {2'b00, stream_start} + {9'd0, read_count};
 
@@ -209,8 +217,9 @@ module hdr_huf_build (
       stream_start     <= '0;
       table_log        <= '0;
       second_state     <= 1'b0;
-      phase            <= 1'b0;
+      phase            <= '0;
       previous_count   <= '0;
+      older_count      <= '0;
       overflow         <= 1'b0;
       weight_total     <= '0;
       max_bits         <= '0;
@@ -234,15 +243,15 @@ module hdr_huf_build (
             weight_index <= '0;
             overflow     <= 1'b0;
             second_state <= 1'b0;
-            phase        <= 1'b0;
+            phase        <= '0;
             state        <= header_byte[7] ? DIRECT : FSE_LOG;
           end
         end
 
         // the window is registered, so a byte is addressed one cycle before it is used
         DIRECT: begin
-          phase <= !phase;
-          if (phase) begin
+          phase <= ready ? 2'd0 : phase + 2'd1;
+          if (ready) begin
             weight_index <= weight_index + 1'b1;
             if (weight_bad) state <= FAILED;
             else if (weight_index == header_byte - 8'd128) begin
@@ -253,8 +262,8 @@ module hdr_huf_build (
         end
 
         FSE_LOG: begin
-          phase <= !phase;
-          if (phase) begin
+          phase <= ready ? 2'd0 : phase + 2'd1;
+          if (ready) begin
             table_log <= window_q[3:0] + 4'd5;
             position  <= 12'd12;
             if (window_q[3:0] > 4'd1) begin
@@ -269,7 +278,7 @@ module hdr_huf_build (
 
         // one count every second cycle, while the window catches up
         FSE_COUNT: begin
-          phase    <= !phase;
+          phase    <= ready ? 2'd0 : phase + 2'd1;
           position <= position + {7'd0, count_consume};
           if (count_done) begin
             stream_start <= {position[9:3] + {6'd0, position[2:0] != 3'd0}, 3'b000};
@@ -284,24 +293,28 @@ module hdr_huf_build (
 
         FSE_LAST: begin
           position <= {2'b00, header_byte[6:0], 3'b000};
-          back_bit <= {2'b00, header_byte[6:0], 3'b000} - 12'd12;
+          back_bit <= {2'b00, header_byte[6:0], 3'b000} - 12'd18;
           for (int i = 0; i < 8; i++) begin
             if (window_q[i]) begin
               position <= {2'b00, header_byte[6:0], 3'(i)};
-              back_bit <= {2'b00, header_byte[6:0], 3'(i)} - 12'd12;
+              back_bit <= {2'b00, header_byte[6:0], 3'(i)} - 12'd18;
             end
           end
           if (window_q[7:0] == 8'd0) state <= FAILED;
           else                       state <= FSE_PRIME;
+          phase <= '0;
         end
 
         FSE_PRIME: begin
           previous_count <= '0;
-          state          <= FSE_INIT;
+          older_count    <= '0;
+          phase          <= phase + 2'd1;
+          if (phase == 2'd1) state <= FSE_INIT;
         end
 
         FSE_INIT: begin
           previous_count <= read_count;
+          older_count    <= previous_count;
           position     <= position - {9'd0, read_count};
           back_bit     <= back_bit - {9'd0, read_count};
           overflow     <= overflow || read_overflow;
@@ -314,6 +327,7 @@ module hdr_huf_build (
 
         FSE_DECODE: begin
           previous_count <= read_count;
+          older_count    <= previous_count;
           position     <= position - {9'd0, read_count};
           back_bit     <= back_bit - {9'd0, read_count};
           second_state <= !second_state;
@@ -390,7 +404,7 @@ module hdr_huf_build (
     bump        = 1'b0;
     bump_weight = new_weight;
     case (state)
-      DIRECT:                bump = phase && new_weight != 4'd0 && !weight_bad;
+      DIRECT:                bump = ready && new_weight != 4'd0 && !weight_bad;
       FSE_DECODE, FSE_FINAL: bump = new_weight != 4'd0 && !weight_bad;
       LAST_WEIGHT: begin
         bump        = 1'b1;
@@ -442,7 +456,7 @@ module hdr_huf_build (
     weight_addr = weight_index;
     weight_data = new_weight;
     case (state)
-      DIRECT:                weight_we = phase;
+      DIRECT:                weight_we = ready;
       FSE_DECODE, FSE_FINAL: weight_we = 1'b1;
       LAST_WEIGHT: begin
         weight_we   = 1'b1;
