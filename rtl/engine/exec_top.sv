@@ -190,7 +190,7 @@ module executor
   // plan
   logic        is_sequence, is_block_end, is_frame_start, is_frame_end;
   logic        advance, literal_cycle, match_cycle, drain;
-  logic [4:0]  literal_take, match_take, pair_take, plan_total;
+  logic [4:0]  literal_take, match_take, pair_take, pair_total, plan_total;
   logic        history_a, window_a, a_port_b, match_finish, pair;
   logic [5:0]  window_a_small, window_b_small;
   logic [4:0]  limit_a, before_b;
@@ -200,7 +200,7 @@ module executor
   logic        block_finish, frame_end_go;
   logic        consume_current, consume_following;
   logic [5:0]  done_after;
-  logic [9:0]  lag_step;
+  logic [9:0]  lag_base;
 
   assign is_sequence    = current_valid && current.kind == CMD_SEQUENCE;
   assign is_block_end   = current_valid && current.kind == CMD_BLOCK_END;
@@ -250,7 +250,9 @@ module executor
            following.match_length <= 15'(5'd16 - before_b) && clear_b &&
            (history_b || (port_free_b && window_ok_b));
     pair_take  = pair ? following.match_length[4:0] : 5'd0;
-    plan_total = drain ? 5'd0 : literal_take + match_take + pair_take;
+    // a pair always takes the whole first match, so its total comes straight from registers
+    pair_total = current_match_small + following.match_length[4:0];
+    plan_total = drain ? 5'd0 : literal_cycle ? literal_take : pair ? pair_total : match_take;
 
     source_a = 14'(position - current_distance);
     source_b = 14'(position - following.offset + 15'(before_b));
@@ -271,9 +273,9 @@ module executor
     // last cycle's count to stay off the match decision.
     current_double = current_distance < 15'd16 &&
                      {current_distance_small, 1'b0} <= {1'b0, current.offset[5:0]} + {1'b0, current_done};
-    // the lag starts again at zero with each frame
-    lag_step       = is_frame_start ? 10'd0 - {2'b00, window_lag} :
-                                      {5'd0, plan_total} - (row_write ? 10'd16 : 10'd0);
+    // The lag moves by the planned bytes less a written row, and starts again at zero with
+    // each frame. The planned bytes are added last because they arrive last.
+    lag_base       = is_frame_start ? 10'd0 - {2'b00, window_lag} : row_write ? 10'd0 - 10'd16 : 10'd0;
   end
 
   assign lit_take  = literal_take;
@@ -356,8 +358,8 @@ module executor
       current_distance       <= load_current.offset;
       current_distance_small <= saturate(load_current.offset);
       current_far            <= load_current.offset >= 15'd256;
-      current_ahead          <= (load_current_from_following ? following_ahead :
-                                                               ahead_of(head[0].offset[7:0], window_lag)) - lag_step;
+      current_ahead          <= (load_current_from_following ? following_ahead - lag_base :
+                                 ahead_of(head[0].offset[7:0], window_lag) - lag_base) - {5'd0, plan_total};
       current_done           <= '0;
     end else begin
       current_literals       <= current_literals - 15'(literal_take);
@@ -365,19 +367,19 @@ module executor
       current_match          <= current_match - 15'(match_take);
       current_match_small    <= clamp16(current_match - 15'(match_take));
       current_done           <= done_after;
-      current_ahead          <= current_ahead - lag_step;
+      current_ahead          <= current_ahead - lag_base + (current_double ? {5'd0, current_distance[4:0]} : 10'd0) -
+                                {5'd0, plan_total};
       if (current_double) begin
         current_distance       <= {current_distance[13:0], 1'b0};
         current_distance_small <= {current_distance_small[4:0], 1'b0};
-        current_ahead          <= current_ahead - lag_step + {5'd0, current_distance[4:0]};
       end
     end
     following              <= load_following;
     following_offset_small <= saturate(load_following.offset);
     following_far          <= load_following.offset >= 15'd256;
-    if (keep_current && following_valid) following_ahead <= following_ahead - lag_step;
-    else if (keep_current || load_current_from_following) following_ahead <= ahead_of(head[0].offset[7:0], window_lag) - lag_step;
-    else following_ahead <= ahead_of(head[1].offset[7:0], window_lag) - lag_step;
+    if (keep_current && following_valid) following_ahead <= following_ahead - lag_base - {5'd0, plan_total};
+    else if (keep_current || load_current_from_following) following_ahead <= ahead_of(head[0].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
+    else following_ahead <= ahead_of(head[1].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -399,7 +401,7 @@ module executor
       current_valid   <= keep_current || load_current_valid;
       following_valid <= load_following_valid;
       position        <= position + 15'(plan_total);
-      window_lag      <= window_lag + lag_step[7:0];
+      window_lag      <= window_lag + lag_base[7:0] + {3'd0, plan_total};
       block_literals  <= block_literals + 15'(literal_take);
 
       if (block_finish) begin
