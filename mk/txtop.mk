@@ -21,6 +21,8 @@ txtop-lint:
 	verilator --lint-only -Wall --timing $(TXTOP_VLT) $(ECP5_MODELS) rtl/common/sync_bits.sv \
 	  rtl/link/tx_phy.sv --top-module tx_phy
 	verilator --lint-only -Wall --timing $(TXTOP_VLT) $(ECP5_MODELS) rtl/top/clocks.sv --top-module clocks
+	verilator --lint-only -Wall --timing $(TXTOP_VLT) $(wildcard rtl/ctrl/lint.vlt tb/engine/lint.vlt) \
+	  $(ECP5_MODELS) $(TOP_SOURCES) --top-module zstd_offload_top
 
 txtop-pins:
 	$(PYTHON) scripts/check_pins.py $(TOP_LPF)
@@ -44,6 +46,11 @@ txtop-sim:
 	  tb/txtop/tx_merge_tb.sv --top-module tx_merge_tb > $(TXTOP_BUILD)/merge.build.log
 	$(TXTOP_BUILD)/merge/tx_merge_tb | tee $(TXTOP_BUILD)/merge.log
 	grep -q "^PASS tx_merge_tb" $(TXTOP_BUILD)/merge.log
+	$(TXTOP_SIM) $(TXTOP_VLT) --Mdir $(TXTOP_BUILD)/loop -o phy_loop_tb $(ECP5_MODELS) \
+	  rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/top/clocks.sv rtl/link/tx_phy.sv \
+	  rtl/link/rx_phy.sv tb/txtop/phy_loop_tb.sv --top-module phy_loop_tb > $(TXTOP_BUILD)/loop.build.log
+	$(TXTOP_BUILD)/loop/phy_loop_tb | tee $(TXTOP_BUILD)/loop.log
+	grep -q "^PASS phy_loop_tb" $(TXTOP_BUILD)/loop.log
 
 synth:
 	mkdir -p $(SYNTH_BUILD)
