@@ -25,7 +25,7 @@ module hdr_huf_build (
 );
 
   typedef enum logic [4:0] {IDLE, DIRECT, FSE_LOG, FSE_COUNT, FSE_BUILD, FSE_LAST, FSE_PRIME,
-                            FSE_INIT, FSE_DECODE, FSE_FINAL, FINISH, LAST_WEIGHT, CANONICAL,
+                            FSE_INIT, FSE_DECODE, FSE_FINAL, SETTLE, FINISH, LAST_WEIGHT, CANONICAL,
                             WAIT_FREE, WRITE, DONE, FAILED} state_t;
   state_t state;
 
@@ -168,9 +168,9 @@ module hdr_huf_build (
   logic [3:0]  weight_data;
   logic [7:0]  weight_total;
   logic [8:0]  count_of [1:11];
-  logic        bump;
-  logic [3:0]  bump_weight;
-  logic [8:0]  weight_count;
+  logic        bump, bump_q;
+  logic [3:0]  bump_weight, bump_weight_q;
+  logic [8:0]  weight_count, canonical_count;
   logic [3:0]  rank_weight;
   logic [8:0]  rank_of_weight;
   logic [18:0] weight_sum;
@@ -195,11 +195,12 @@ module hdr_huf_build (
   logic [8:0]  next_rank [1:11];
   logic [8:0]  write_symbol;
   logic [3:0]  write_weight;
+  logic [7:0]  write_index;
+  logic        write_valid;
   logic [3:0]  canonical_weight;
   logic [8:0]  rank_sum;
   logic [10:0] start_sum;
 
-  assign write_weight = weights[write_symbol[7:0]];
 
   logic [3:0] new_weight;
   logic       weight_bad;
@@ -256,7 +257,7 @@ module hdr_huf_build (
             if (weight_bad) state <= FAILED;
             else if (weight_index == header_byte - 8'd128) begin
               weight_total <= header_byte - 8'd127;
-              state        <= FINISH;
+              state        <= SETTLE;
             end
           end
         end
@@ -339,8 +340,11 @@ module hdr_huf_build (
         FSE_FINAL: begin
           weight_index <= weight_index + 1'b1;
           weight_total <= weight_index + 1'b1;
-          state        <= weight_bad ? FAILED : FINISH;
+          state        <= weight_bad ? FAILED : SETTLE;
         end
+
+        // the last weight count lands in this cycle
+        SETTLE: state <= FINISH;
 
         FINISH: begin
           max_bits <= sum_high[3:0] + 4'd1;
@@ -353,16 +357,19 @@ module hdr_huf_build (
           if ((rest & (rest - 12'd1)) != '0) begin
             state <= FAILED;
           end else begin
-            canonical_weight <= 4'd1;
+            canonical_weight <= 4'd0;
             rank_sum         <= '0;
             start_sum        <= '0;
             state            <= CANONICAL;
           end
         end
 
+        // weight 0 is a spare cycle for the count of the last weight
         CANONICAL: begin
-          rank_sum  <= rank_sum + weight_count;
-          start_sum <= start_sum + ({2'd0, weight_count} << (canonical_weight - 4'd1));
+          if (canonical_weight != 4'd0) begin
+            rank_sum  <= rank_sum + canonical_count;
+            start_sum <= start_sum + ({2'd0, canonical_count} << (canonical_weight - 4'd1));
+          end
           canonical_weight <= canonical_weight + 4'd1;
           if (canonical_weight == 4'd11) begin
             huf_max_bits <= max_bits;
@@ -374,9 +381,9 @@ module hdr_huf_build (
         WAIT_FREE: if (huf_free) state <= WRITE;
 
         WRITE: begin
-          write_symbol <= write_symbol + 1'b1;
-          huf_sym_we <= write_weight != 4'd0;
-          if (write_symbol[7:0] == weight_total) state <= DONE;
+          if (write_symbol <= {1'b0, weight_total}) write_symbol <= write_symbol + 1'b1;
+          huf_sym_we <= write_valid && write_weight != 4'd0;
+          if (write_valid && write_index == weight_total) state <= DONE;
         end
 
         default: state <= IDLE;
@@ -396,7 +403,10 @@ module hdr_huf_build (
       entry <= decode_table[decoder_state[!second_state]];
     end
     huf_sym_addr <= rank_of_weight[7:0];
-    huf_sym_data <= write_symbol[7:0];
+    huf_sym_data <= write_index;
+    write_weight <= weights[write_symbol[7:0]];
+    write_index  <= write_symbol[7:0];
+    write_valid  <= state == WRITE && write_symbol <= {1'b0, weight_total};
   end
 
   // weight counts, one shared incrementer
@@ -410,21 +420,27 @@ module hdr_huf_build (
         bump        = 1'b1;
         bump_weight = rest_high + 4'd1;
       end
-      CANONICAL: bump_weight = canonical_weight;
       default: ;
     endcase
-    weight_count = '0;
-    for (int w = 1; w < 12; w++) if (bump_weight == 4'(w)) weight_count = count_of[w];
+    weight_count    = '0;
+    canonical_count = '0;
+    for (int w = 1; w < 12; w++) begin
+      if (bump_weight_q == 4'(w))    weight_count    = count_of[w];
+      if (canonical_weight == 4'(w)) canonical_count = count_of[w];
+    end
   end
 
+  // counts are updated a cycle after the weight is seen
   always_ff @(posedge clk) begin
-    if (state != DIRECT && state != FSE_DECODE && state != FSE_FINAL && state != FINISH &&
-        state != LAST_WEIGHT && state != CANONICAL) begin
+    bump_q        <= bump;
+    bump_weight_q <= bump_weight;
+    if (state != DIRECT && state != FSE_DECODE && state != FSE_FINAL && state != SETTLE &&
+        state != FINISH && state != LAST_WEIGHT && state != CANONICAL) begin
       weight_sum <= '0;
       for (int w = 1; w < 12; w++) count_of[w] <= '0;
-    end else if (bump) begin
-      weight_sum <= weight_sum + (19'd1 << (bump_weight - 4'd1));
-      for (int w = 1; w < 12; w++) if (bump_weight == 4'(w)) count_of[w] <= weight_count + 1'b1;
+    end else if (bump_q) begin
+      weight_sum <= weight_sum + (19'd1 << (bump_weight_q - 4'd1));
+      for (int w = 1; w < 12; w++) if (bump_weight_q == 4'(w)) count_of[w] <= weight_count + 1'b1;
     end
   end
 
@@ -443,7 +459,7 @@ module hdr_huf_build (
           next_rank[w] <= rank_sum;
           huf_rank[w]  <= rank_sum;
           huf_start[w] <= start_sum;
-        end else if (state == WRITE && write_weight != 4'd0) begin
+        end else if (state == WRITE && write_valid && write_weight != 4'd0) begin
           next_rank[w] <= rank_of_weight + 1'b1;
         end
       end
