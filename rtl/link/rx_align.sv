@@ -84,8 +84,11 @@ module rx_align #(
   logic [7:0] second_idle, lane_later, lane_earlier, lane_ambiguous, lane_delay;
   logic       lanes_consistent;
 
+  logic all_locked;
+
   always_ff @(posedge clk) begin
-    if (state == S_SEARCH) begin
+    all_locked <= &lane_locked;
+    if (state == S_SEARCH && &lane_locked) begin
       for (int lane = 0; lane < 8; lane++) begin
         offset_held[lane] <= lane_offset[lane];
         second_idle[lane] <= candidate[lane][lane_offset[lane]] == 4'h7;
@@ -151,7 +154,7 @@ module rx_align #(
       case (state)
         S_SEARCH: begin
           search_count <= search_count + 1'b1;
-          if (&lane_locked) begin
+          if (all_locked) begin
             state        <= S_LANES;
             search_count <= '0;
           end else if (search_count == SEARCH_BITS'(SEARCH_CYCLES)) begin

@@ -68,26 +68,58 @@ module rx_dispatch (
   assign accept_acknowledge = request_seen;
 
   // free pages
-  logic [E-1:0][PAGES-1:0] alloc, released, free_mask;
-  count_t                  free_count [E];
+  // The free view is a pipeline of registers (mask, ranks in two halves, candidates). It lags the
+  // alloc bits, which is safe because only the dispatcher takes pages and no start follows its own
+  // allocation within five cycles. Pages handed back show up late, which only costs room.
+  localparam int HALF = PAGES / 2;
+
+  logic [E-1:0][PAGES-1:0] alloc, released, free_mask, mask_halves, mask_ranked;
+  logic [2:0]              in_half [E][PAGES];
+  logic [2:0]              low_half [E];
+  logic [2:0]              rank [E][PAGES];
+  count_t                  half_count [E], ranked_count [E], free_count [E];
   page_t                   candidate [E][FRAME_PAGES];
 
   sync_bits #(.WIDTH(E * PAGES)) free_sync (.clk, .rst, .in(page_free), .out(released));
 
-  assign free_mask = ~(alloc ^ released);
-
   always_ff @(posedge clk) begin
+    free_mask   <= ~(alloc ^ released);
+    mask_halves <= free_mask;
+    mask_ranked <= mask_halves;
+
+    // free pages ahead of each page within its half
     for (int e = 0; e < E; e++) begin
-      automatic count_t count = '0;
-      for (int p = 0; p < PAGES; p++) begin
-        if (free_mask[e][p] && count < count_t'(FRAME_PAGES)) candidate[e][count[2:0]] <= page_t'(p);
-        count = count + count_t'(free_mask[e][p]);
+      automatic logic [2:0] low = '0, high = '0;
+      for (int p = 0; p < HALF; p++) begin
+        in_half[e][p]        <= low;
+        in_half[e][p + HALF] <= high;
+        low  = low + 3'(free_mask[e][p]);
+        high = high + 3'(free_mask[e][p + HALF]);
       end
-      free_count[e] <= count;
+      low_half[e]   <= low;
+      half_count[e] <= count_t'(low) + count_t'(high);
+    end
+
+    for (int e = 0; e < E; e++) begin
+      for (int p = 0; p < PAGES; p++) begin
+        automatic count_t ahead = count_t'(in_half[e][p]) + (p >= HALF ? count_t'(low_half[e]) : '0);
+        rank[e][p] <= ahead > 4'd6 ? 3'd7 : ahead[2:0];
+      end
+    end
+    ranked_count <= half_count;
+    free_count   <= ranked_count;
+
+    for (int e = 0; e < E; e++) begin
+      for (int k = 0; k < FRAME_PAGES; k++) begin
+        automatic page_t found = '0;
+        for (int p = 0; p < PAGES; p++)
+          if (mask_ranked[e][p] && rank[e][p] == 3'(k)) found = found | page_t'(p);
+        candidate[e][k] <= found;
+      end
     end
   end
 
-  // framer events, one cycle late while the page counts settle
+  // framer events, one cycle late
   logic        step_start, step_data, step_finish, step_cancel, step_crc_good;
   tag_t        step_tag;
   logic [13:0] step_length;
@@ -95,6 +127,7 @@ module rx_dispatch (
   logic [31:0] step_word;
   logic [2:0]  step_need;
   logic        step_oversize;
+  logic [E-1:0] step_fits;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -115,6 +148,9 @@ module rx_dispatch (
     step_length   <= start_length;
     step_need     <= 3'((start_length + 14'd2047) >> 11);
     step_oversize <= start_length > 14'(MAX_FRAME_BYTES);
+    for (int e = 0; e < E; e++)
+      step_fits[e] <= start_length <= 14'(MAX_FRAME_BYTES)
+                   && free_count[e] >= count_t'((start_length + 14'd2047) >> 11);
     step_index    <= data_index;
     step_word     <= data_word;
     step_crc_good <= crc_good;
@@ -139,9 +175,9 @@ module rx_dispatch (
 
   assign slot = ~desc_wr_full;
 
+  assign fits = slot & step_fits;
+
   always_comb begin
-    for (int e = 0; e < E; e++)
-      fits[e] = slot[e] && !step_oversize && free_count[e] >= count_t'(step_need);
     if (|fits) begin
       choice        = most_free(fits, free_count);
       choice_status = ST_GOOD;
@@ -149,6 +185,43 @@ module rx_dispatch (
       choice        = most_free(slot, free_count);
       choice_status = step_oversize ? ST_OVERSIZE : ST_NO_ROOM;
     end
+  end
+
+  // plan, one cycle after the step, the framer events follow one cycle later again
+  logic                    plan_start, plan_data, plan_finish, plan_cancel, plan_crc_good, plan_slot;
+  engine_t                 plan_engine;
+  status_t                 plan_status;
+  page_t [FRAME_PAGES-1:0] plan_pages;
+  tag_t                    plan_tag;
+  logic [13:0]             plan_length;
+  logic [11:0]             plan_index;
+  logic [31:0]             plan_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      plan_start  <= 1'b0;
+      plan_data   <= 1'b0;
+      plan_finish <= 1'b0;
+      plan_cancel <= 1'b0;
+    end else begin
+      plan_start  <= step_start;
+      plan_data   <= step_data;
+      plan_finish <= step_finish;
+      plan_cancel <= step_cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    plan_slot     <= |slot;
+    plan_engine   <= choice;
+    plan_status   <= choice_status;
+    plan_tag      <= step_tag;
+    plan_length   <= step_length;
+    plan_index    <= step_index;
+    plan_word     <= step_word;
+    plan_crc_good <= step_crc_good;
+    for (int i = 0; i < FRAME_PAGES; i++)
+      plan_pages[i] <= choice_status == ST_GOOD && 3'(i) < step_need ? candidate[choice][i] : 4'hF;
   end
 
   // transfer in reception
@@ -159,41 +232,35 @@ module rx_dispatch (
   page_t [FRAME_PAGES-1:0]   pages;
   status_t                   link_status;
   epoch_t                    epoch;
-  logic [PAGES-1:0]          taken;
   logic                      opening, dropping, closing;
   status_t                   final_status;
-  page_t [FRAME_PAGES-1:0]   choice_pages;
-  logic [PAGES-1:0]          choice_taken;
+  logic [PAGES-1:0]          plan_taken, taken;
 
   always_comb begin
-    choice_taken = '0;
-    for (int i = 0; i < FRAME_PAGES; i++) begin
-      choice_pages[i] = 4'hF;
-      if (choice_status == ST_GOOD && 3'(i) < step_need) begin
-        choice_pages[i] = candidate[choice][i];
-        choice_taken[candidate[choice][i]] = 1'b1;
-      end
-    end
+    plan_taken = '0;
+    for (int i = 0; i < FRAME_PAGES; i++) if (plan_pages[i] != 4'hF) plan_taken[plan_pages[i]] = 1'b1;
+    taken = '0;
+    for (int i = 0; i < FRAME_PAGES; i++) if (pages[i] != 4'hF) taken[pages[i]] = 1'b1;
   end
 
-  assign opening  = step_start && accept_rx && !link_reset && |slot;
-  assign no_slot  = step_start && accept_rx && !link_reset && !(|slot);
-  assign dropping = busy && (step_cancel || link_reset || !accept_rx);
-  assign closing  = busy && !dropping && step_finish;
-  assign final_status = link_status != ST_GOOD ? link_status : step_crc_good ? ST_GOOD : ST_LINK_CRC;
+  assign opening  = plan_start && accept_rx && !link_reset && plan_slot;
+  assign no_slot  = plan_start && accept_rx && !link_reset && !plan_slot;
+  assign dropping = busy && (plan_cancel || link_reset || !accept_rx);
+  assign closing  = busy && !dropping && plan_finish;
+  assign final_status = link_status != ST_GOOD ? link_status : plan_crc_good ? ST_GOOD : ST_LINK_CRC;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy  <= 1'b0;
       alloc <= '0;
     end else begin
-      if (opening)               busy <= 1'b1;
-      if (dropping || closing)   busy <= 1'b0;
+      if (opening)             busy <= 1'b1;
+      if (dropping || closing) busy <= 1'b0;
 
       // Pages come back to the pool by flipping their alloc bits again, for a dropped transfer
       // and for one that ends with a link status.
       for (int e = 0; e < E; e++) begin
-        if (opening && engine_t'(e) == choice) alloc[e] <= alloc[e] ^ choice_taken;
+        if (opening && engine_t'(e) == plan_engine) alloc[e] <= alloc[e] ^ plan_taken;
         if ((dropping || (closing && final_status != ST_GOOD)) && engine_t'(e) == target)
           alloc[e] <= alloc[e] ^ taken;
       end
@@ -202,13 +269,12 @@ module rx_dispatch (
 
   always_ff @(posedge clk) begin
     if (opening) begin
-      target      <= choice;
-      tag         <= step_tag;
-      length      <= step_length;
-      pages       <= choice_pages;
-      link_status <= choice_status;
+      target      <= plan_engine;
+      tag         <= plan_tag;
+      length      <= plan_length;
+      pages       <= plan_pages;
+      link_status <= plan_status;
       epoch       <= epoch_rx;
-      taken       <= choice_taken;
     end
   end
 
@@ -216,8 +282,8 @@ module rx_dispatch (
   logic  write_page_ok;
   page_t write_page;
 
-  assign write_page    = step_index[11:9] < 3'(FRAME_PAGES) ? pages[step_index[11:9]] : 4'hF;
-  assign write_page_ok = busy && !dropping && step_data && link_status == ST_GOOD && write_page != 4'hF;
+  assign write_page    = plan_index[11:9] < 3'(FRAME_PAGES) ? pages[plan_index[11:9]] : 4'hF;
+  assign write_page_ok = busy && !dropping && plan_data && link_status == ST_GOOD && write_page != 4'hF;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -232,8 +298,8 @@ module rx_dispatch (
   end
 
   always_ff @(posedge clk) begin
-    fb_wr_addr <= {write_page, step_index[8:0]};
-    fb_wr_data <= step_word;
+    fb_wr_addr <= {write_page, plan_index[8:0]};
+    fb_wr_data <= plan_word;
 
     desc_wr_data.tag    <= tag;
     desc_wr_data.length <= length;
@@ -250,9 +316,9 @@ module rx_dispatch (
 
   always_ff @(posedge clk) begin
     event_data.start  <= opening;
-    event_data.tag    <= opening ? step_tag : tag;
-    event_data.status <= opening ? choice_status : final_status;
-    event_data.engine <= opening ? choice : target;
+    event_data.tag    <= opening ? plan_tag : tag;
+    event_data.status <= opening ? plan_status : final_status;
+    event_data.engine <= opening ? plan_engine : target;
     event_data.epoch  <= opening ? epoch_rx : epoch;
   end
 

@@ -28,10 +28,29 @@ module rx_framer #(
     return crc;
   endfunction
 
-  // reflected, bit 0 of the word first
-  function automatic logic [31:0] crc32(logic [31:0] crc, logic [31:0] data);
+  // CRC-32, reflected, bit 0 of the word first. The update is linear in the CRC and the word, so
+  // each result bit is the parity of a constant selection of the 64 inputs.
+  function automatic logic [31:0] crc32_serial(logic [31:0] crc, logic [31:0] data);
     for (int i = 0; i < 32; i++) crc = (crc >> 1) ^ ((crc[0] ^ data[i]) ? 32'hEDB8_8320 : 32'h0);
     return crc;
+  endfunction
+
+  function automatic logic [31:0][63:0] crc32_rows();
+    logic [31:0][63:0] rows = '0;
+    for (int b = 0; b < 64; b++) begin
+      logic [63:0] unit   = 64'd1 << b;
+      logic [31:0] result = crc32_serial(unit[31:0], unit[63:32]);
+      for (int j = 0; j < 32; j++) rows[j][b] = result[j];
+    end
+    return rows;
+  endfunction
+
+  localparam logic [31:0][63:0] CRC32_ROWS = crc32_rows();
+
+  function automatic logic [31:0] crc32(logic [31:0] crc, logic [31:0] data);
+    logic [31:0] result;
+    for (int j = 0; j < 32; j++) result[j] = ^({data, crc} & CRC32_ROWS[j]);
+    return result;
   endfunction
 
   typedef enum logic [1:0] {S_IDLE, S_DATA, S_CRC, S_END} state_t;
@@ -42,7 +61,8 @@ module rx_framer #(
   state_t      state;
   logic [11:0] last_index, next_index;
   logic [31:0] crc;
-  logic        idle_b_due, idle_known, crc_match;
+  logic        idle_b_due, idle_known;
+  logic [31:0] crc_expected, crc_received;
   logic        is_idle_a, is_idle_b, is_idle, start_ok, data_last;
   logic [12:0] data_words;
   logic        framing_error, idle_error, crc_error;
@@ -52,7 +72,6 @@ module rx_framer #(
   assign is_idle   = is_idle_a || is_idle_b;
   assign start_ok  = word[31:28] == START_MARKER && crc8(word[31:8]) == word[7:0] && word[21:8] != '0;
   assign data_last = next_index == last_index;
-  assign crc_match = ~crc == word;
 
   // data words of a transfer, at least thirty
   always_comb begin
@@ -64,7 +83,7 @@ module rx_framer #(
                                   || (state == S_END && !is_idle));
   assign idle_error    = aligned && ((state == S_IDLE && is_idle && idle_known && is_idle_b != idle_b_due)
                                   || (state == S_END && is_idle_b));
-  assign crc_error     = aligned && state == S_CRC && !crc_match;
+  assign crc_error     = aligned && state == S_END && crc_expected != crc_received;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -113,23 +132,28 @@ module rx_framer #(
   end
 
   // transfer fields and CRC
+  // The CRC word is compared one cycle later, in the idle word's cycle, to keep the compare off
+  // the CRC update.
   always_ff @(posedge clk) begin
+    if (state == S_IDLE || state == S_DATA) crc <= crc32(state == S_IDLE ? 32'hFFFF_FFFF : crc, word);
+
     case (state)
       S_IDLE: begin
         start_tag    <= word[27:22];
         start_length <= word[21:8];
         last_index   <= 12'(data_words - 1'b1);
         next_index   <= '0;
-        crc          <= crc32(32'hFFFF_FFFF, word);
       end
       S_DATA: begin
         data_word  <= word;
         data_index <= next_index;
         next_index <= next_index + 1'b1;
-        crc        <= crc32(crc, word);
       end
-      S_CRC: crc_good <= crc_match;
-      default: ;
+      S_CRC: begin
+        crc_expected <= ~crc;
+        crc_received <= word;
+      end
+      default: crc_good <= crc_expected == crc_received;
     endcase
   end
 
@@ -159,7 +183,7 @@ module rx_framer #(
         end else begin
           errors <= errors + 1'b1;
         end
-      end else if ((state == S_CRC && crc_match) || quiet == QUIET_BITS'(QUIET_WORDS)) begin
+      end else if ((state == S_END && crc_expected == crc_received) || quiet == QUIET_BITS'(QUIET_WORDS)) begin
         errors <= '0;
         quiet  <= '0;
       end else begin
