@@ -168,6 +168,8 @@ module executor
   logic [9:0]  current_ahead, following_ahead;
   logic [5:0]  following_offset_small;
   logic        following_far;
+  logic [4:0]  following_match_small;
+  logic        following_pairable;
 
   function automatic logic [5:0] saturate(logic [14:0] value);
     return value > 15'd63 ? 6'd63 : value[5:0];
@@ -239,19 +241,17 @@ module executor
     // second match, short and complete, behind a first match that completes
     before_b       = current_match_small;
     window_b_small = window_ahead(following_ahead, following_far);
-    need_b         = {2'b0, before_b} + {2'b0, following.match_length[4:0]};
+    need_b         = {2'b0, before_b} + {2'b0, following_match_small};
     clear_b        = {1'b0, following_offset_small} >= need_b;
     history_b      = {1'b0, following_offset_small} <= {2'b0, before_b} + 7'd32;
     window_ok_b    = {1'b0, window_b_small} >= need_b &&
-                     following.match_length <= 15'd16 - {14'd0, position[0] ^ before_b[0] ^ following.offset[0]};
+                     following_match_small <= 5'd16 - {4'd0, position[0] ^ before_b[0] ^ following.offset[0]};
     port_free_b    = history_a || current_match == 0 || !row_write;
-    pair = match_finish && following_valid && following.kind == CMD_SEQUENCE &&
-           following.literal_length == 0 && following.match_length != 0 &&
-           following.match_length <= 15'(5'd16 - before_b) && clear_b &&
+    pair = match_finish && following_pairable && need_b <= 7'd16 && clear_b &&
            (history_b || (port_free_b && window_ok_b));
-    pair_take  = pair ? following.match_length[4:0] : 5'd0;
+    pair_take  = pair ? following_match_small : 5'd0;
     // a pair always takes the whole first match, so its total comes straight from registers
-    pair_total = current_match_small + following.match_length[4:0];
+    pair_total = current_match_small + following_match_small;
     plan_total = drain ? 5'd0 : literal_cycle ? literal_take : pair ? pair_total : match_take;
 
     source_a = 14'(position - current_distance);
@@ -354,10 +354,16 @@ module executor
       current_literals       <= load_literals;
       current_literals_small <= load_literals_small;
       current_match          <= load_current.kind == CMD_SEQUENCE ? load_current.match_length : 15'd0;
-      current_match_small    <= load_current.kind == CMD_SEQUENCE ? clamp16(load_current.match_length) : 5'd0;
       current_distance       <= load_current.offset;
-      current_distance_small <= saturate(load_current.offset);
-      current_far            <= load_current.offset >= 15'd256;
+      if (load_current_from_following) begin
+        current_match_small    <= following.kind == CMD_SEQUENCE ? following_match_small : 5'd0;
+        current_distance_small <= following_offset_small;
+        current_far            <= following_far;
+      end else begin
+        current_match_small    <= head[0].kind == CMD_SEQUENCE ? clamp16(head[0].match_length) : 5'd0;
+        current_distance_small <= saturate(head[0].offset);
+        current_far            <= head[0].offset >= 15'd256;
+      end
       current_ahead          <= (load_current_from_following ? following_ahead - lag_base :
                                  ahead_of(head[0].offset[7:0], window_lag) - lag_base) - {5'd0, plan_total};
       current_done           <= '0;
@@ -377,6 +383,10 @@ module executor
     following              <= load_following;
     following_offset_small <= saturate(load_following.offset);
     following_far          <= load_following.offset >= 15'd256;
+    following_match_small  <= clamp16(load_following.match_length);
+    following_pairable     <= load_following_valid && load_following.kind == CMD_SEQUENCE &&
+                              load_following.literal_length == 0 && load_following.match_length != 0 &&
+                              load_following.match_length <= 15'd16;
     if (keep_current && following_valid) following_ahead <= following_ahead - lag_base - {5'd0, plan_total};
     else if (keep_current || load_current_from_following) following_ahead <= ahead_of(head[0].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
     else following_ahead <= ahead_of(head[1].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
