@@ -160,7 +160,7 @@ module fse_decoder
   // offset banks
   of_entry_t of_write;
   of_entry_t first;
-  of_entry_t candidate [CANDIDATES];
+  of_entry_t [CANDIDATES-1:0] candidate;
   logic [7:0] of_state, of_state_next;
 
   always_comb begin

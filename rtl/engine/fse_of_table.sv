@@ -13,13 +13,13 @@ module fse_of_table #(
   input  logic [7:0]       state,
   input  logic [7-REACH:0] group,
   output logic [WIDTH-1:0] entry,
-  output logic [WIDTH-1:0] candidate [2**REACH]
+  output logic [2**REACH-1:0][WIDTH-1:0] candidate
 );
 
   localparam int BANKS = 2**REACH;
   localparam int ROW_BITS = 9 - REACH;
 
-  logic [WIDTH-1:0] current [BANKS];
+  logic [BANKS-1:0][WIDTH-1:0] current;
 
   // two copies of every bank, interleaved by the low state bits
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank

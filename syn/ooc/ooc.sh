@@ -20,7 +20,7 @@ yosys -q -l "$out/synth.log" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --out-of-context --placer static \
   --json "$out/$top.json" --freq "$mhz" --seed "$seed" \
-  --report "$out/report.json" --placed-svg "$out/placed.svg" \
+  --report "$out/report.json" \
   --log "$out/pnr.log" -q || true
 
 python3 "$(dirname "$0")/fmax.py" "$out/pnr.log" "$out/report.json" "$mhz"
