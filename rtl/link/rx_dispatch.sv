@@ -125,9 +125,10 @@ module rx_dispatch (
   logic [13:0] step_length;
   logic [11:0] step_index;
   logic [31:0] step_word;
-  logic [2:0]  step_need;
   logic        step_oversize;
   logic [E-1:0] step_fits;
+  logic [E-1:0][E-1:0]            step_more;
+  page_t [E-1:0][FRAME_PAGES-1:0] step_pages;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -146,25 +147,30 @@ module rx_dispatch (
   always_ff @(posedge clk) begin
     step_tag      <= start_tag;
     step_length   <= start_length;
-    step_need     <= 3'((start_length + 14'd2047) >> 11);
     step_oversize <= start_length > 14'(MAX_FRAME_BYTES);
-    for (int e = 0; e < E; e++)
+    for (int e = 0; e < E; e++) begin
       step_fits[e] <= start_length <= 14'(MAX_FRAME_BYTES)
                    && free_count[e] >= count_t'((start_length + 14'd2047) >> 11);
+      for (int f = 0; f < E; f++) step_more[e][f] <= free_count[e] > free_count[f];
+      for (int i = 0; i < FRAME_PAGES; i++)
+        step_pages[e][i] <= start_length <= 14'(MAX_FRAME_BYTES) && 14'(i) < ((start_length + 14'd2047) >> 11)
+                          ? candidate[e][i] : 4'hF;
+    end
     step_index    <= data_index;
     step_word     <= data_word;
     step_crc_good <= crc_good;
   end
 
-  // engine choice, the most free pages among those that fit
-  function automatic engine_t most_free(logic [E-1:0] eligible, count_t counts [E]);
+  // engine choice, the most free pages among those that fit, the lowest index on a tie
+  function automatic engine_t most_free(logic [E-1:0] eligible, logic [E-1:0][E-1:0] more);
     engine_t best = '0;
-    count_t  most = '0;
-    for (int e = 0; e < E; e++) begin
-      if (eligible[e] && (counts[e] > most || !eligible[best])) begin
-        best = engine_t'(e);
-        most = counts[e];
+    for (int e = E - 1; e >= 0; e--) begin
+      automatic logic wins = eligible[e];
+      for (int f = 0; f < E; f++) begin
+        if (f < e && eligible[f] && !more[e][f]) wins = 1'b0;
+        if (f > e && eligible[f] && more[f][e])  wins = 1'b0;
       end
+      if (wins) best = engine_t'(e);
     end
     return best;
   endfunction
@@ -179,10 +185,10 @@ module rx_dispatch (
 
   always_comb begin
     if (|fits) begin
-      choice        = most_free(fits, free_count);
+      choice        = most_free(fits, step_more);
       choice_status = ST_GOOD;
     end else begin
-      choice        = most_free(slot, free_count);
+      choice        = most_free(slot, step_more);
       choice_status = step_oversize ? ST_OVERSIZE : ST_NO_ROOM;
     end
   end
@@ -220,8 +226,7 @@ module rx_dispatch (
     plan_index    <= step_index;
     plan_word     <= step_word;
     plan_crc_good <= step_crc_good;
-    for (int i = 0; i < FRAME_PAGES; i++)
-      plan_pages[i] <= choice_status == ST_GOOD && 3'(i) < step_need ? candidate[choice][i] : 4'hF;
+    plan_pages    <= choice_status == ST_GOOD ? step_pages[choice] : '1;
   end
 
   // transfer in reception
