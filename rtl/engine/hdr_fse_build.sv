@@ -121,12 +121,15 @@ module hdr_fse_build #(
 
   // write-out pipeline
   logic [SIZE_BITS-1:0]   write_state;
-  logic                   valid1, valid2, valid3;
-  logic [MAX_LOG-1:0]     state1, state2, state3;
+  logic                   valid1, valid2, valid3, valid4;
+  logic [MAX_LOG-1:0]     state1, state2, state3, state4;
   logic [5:0]             index2;
   logic                   low2;
   logic [SYMBOL_BITS-1:0] symbol3;
   logic [9:0]             next3;
+  logic [SIZE_BITS:0]     next4;
+  logic [SYMBOL_BITS-1:0] symbol4;
+  logic [3:0]             bits4;
   logic [SYMBOL_BITS+9:0] write_entry;
   logic [5:0]             spread_rdata;
 
@@ -184,7 +187,7 @@ module hdr_fse_build #(
   end
 
   assign next_bits    = log_held - next_high;
-  assign next_shifted = (SIZE_BITS+1)'(next3) << next_bits;
+  assign next_shifted = next4 << bits4;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -207,6 +210,7 @@ module hdr_fse_build #(
       valid1            <= 1'b0;
       valid2            <= 1'b0;
       valid3            <= 1'b0;
+      valid4            <= 1'b0;
       out_we            <= 1'b0;
       out_log           <= '0;
     end else begin
@@ -295,9 +299,9 @@ module hdr_fse_build #(
 
         WRITE: begin
           if (write_state != size) write_state <= write_state + 1'b1;
-          if (valid3) begin
+          if (valid4) begin
             out_we <= 1'b1;
-            if (SIZE_BITS'(state3) == size - 1'b1) state <= DONE;
+            if (SIZE_BITS'(state4) == size - 1'b1) state <= DONE;
           end
         end
 
@@ -307,6 +311,7 @@ module hdr_fse_build #(
       valid1 <= state == WRITE && write_state != size;
       valid2 <= valid1 && state == WRITE;
       valid3 <= valid2 && state == WRITE;
+      valid4 <= valid3 && state == WRITE;
 
       if (abort) state <= IDLE;
     end
@@ -319,6 +324,10 @@ module hdr_fse_build #(
     index2 <= spread_rdata;
     low2   <= SIZE_BITS'(state1) >= first_low;
     state3 <= state2;
+    state4 <= state3;
+    symbol4 <= symbol3;
+    next4   <= (SIZE_BITS+1)'(next3);
+    bits4   <= next_bits;
     if (low2) begin
       symbol3 <= low_symbols[6'(size - 1'b1 - SIZE_BITS'(state2))];
       next3   <= 10'd1;
@@ -333,9 +342,9 @@ module hdr_fse_build #(
       out_bits   <= '0;
       out_base   <= '0;
     end else begin
-      out_state  <= state3;
-      out_symbol <= symbol3;
-      out_bits   <= next_bits;
+      out_state  <= state4;
+      out_symbol <= symbol4;
+      out_bits   <= bits4;
       out_base   <= MAX_LOG'(next_shifted - (SIZE_BITS+1)'(size));
     end
   end
