@@ -49,6 +49,7 @@ module hdr_reader
   logic [5:0]  next_pointer;
   logic        drop;
   logic [63:0] pair;
+  logic [7:0]  fill;
 
   assign next_pointer = {1'b0, pointer} + consume;
   assign drop         = next_pointer[5];
@@ -62,6 +63,7 @@ module hdr_reader
       high_word   <= '0;
       loaded      <= '0;
       pointer     <= '0;
+      fill        <= '0;
       position    <= '0;
       fifo_head   <= '0;
       fifo_tail   <= '0;
@@ -72,6 +74,7 @@ module hdr_reader
     end else if (seek) begin
       loaded      <= '0;
       pointer     <= {seek_byte[1:0], 3'b000};
+      fill        <= 8'd0 - {3'b000, seek_byte[1:0], 3'b000};
       position    <= {seek_byte, 3'b000};
       fifo_head   <= '0;
       fifo_tail   <= '0;
@@ -88,6 +91,7 @@ module hdr_reader
         else                      high_word <= fifo[fifo_head];
       end
       loaded <= loaded_after + {1'b0, fifo_pop};
+      fill   <= fill + (fifo_pop ? 8'd32 : 8'd0) - {2'b00, consume};
 
       if (fifo_push) fifo_tail <= fifo_tail + 1'b1;
       if (fifo_pop)  fifo_head <= fifo_head + 1'b1;
@@ -103,13 +107,7 @@ module hdr_reader
   assign window      = 32'(pair >> {pointer[4:3], 3'b000});
   assign window_bits = 11'(pair >> pointer);
 
-  always_comb begin
-    case (loaded)
-      2'd0:    count = 7'd0;
-      2'd1:    count = 7'd32 - {2'b00, pointer};
-      default: count = 7'd64 - {2'b00, pointer};
-    endcase
-    if (seek) count = 7'd0;
-  end
+  // fill is the bit count ahead of the pointer, negative until the first word after a seek
+  assign count = (seek || fill[7]) ? 7'd0 : fill[6:0];
 
 endmodule
