@@ -239,4 +239,9 @@ module engine_tb;
     end
   end
 
+  initial begin
+    #20ms;
+    $fatal(1, "FAIL engine_tb: time-out");
+  end
+
 endmodule
