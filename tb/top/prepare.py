@@ -45,6 +45,7 @@ STATUS_IDLE = 0x0000300F
 STATUS_IDLE_MASK = 0xFFFFF1FF
 
 MINIMUM_CASES = ("overlapping_matches", "rle_blocks", "literals_rle_headers")
+HEADER_ERROR_CASES = ("corrupt_magic", "corrupt_reserved_descriptor")
 LARGEST_CASE = "frame_limit"
 TWO_SEGMENT_CASE = "sequences_fse"
 
@@ -394,11 +395,12 @@ def flush_races(cases):
 def all_tags(cases):
     scenario = Scenario("all_tags", cases, 4000)
 
-    # every tag open at one loss, then every tag reused
+    # every tag open at one loss, then every tag reused; frames that fail in their header leave
+    # a two-word segment each, so all 64 fit in the output FIFOs while the output is held
     scenario.emit("wait_ready")
     scenario.emit("tx_pair", TX_HELD)
     for tag in range(64):
-        scenario.send_case(MINIMUM_CASES[tag % 3], tag, lost=True)
+        scenario.send_case(HEADER_ERROR_CASES[tag % 2], tag, lost=True)
     scenario.emit("wait_sent")
     scenario.emit("delay", 2000)
     scenario.emit("tx_pair", TX_READY)

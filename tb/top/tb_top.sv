@@ -620,8 +620,11 @@ module tb_top;
       if ($realtime > real'(limit_us) * 1000.0) fail("-", $sformatf("scenario ran past its limit of %0d us", limit_us));
       if ((open_count > 0 || send_queue.size() > 0 || sending) && $realtime - last_progress > QUIET_LIMIT_NS) begin
         for (int t = 0; t < 64; t++)
-          if (tag_open[t]) fail(case_of_tag(t), $sformatf("no answer for tag %0d after %0.0f us", t, QUIET_LIMIT_NS / 1000.0));
-        fail("-", "transfers held back and nothing sent for 300 us");
+          if (tag_open[t])
+            fail(case_of_tag(t), $sformatf("no answer for tag %0d after %0.0f us (%0d transfers started, %0d waiting)",
+                                           t, QUIET_LIMIT_NS / 1000.0, transfers_started, send_queue.size()));
+        fail("-", $sformatf("transfers held back and nothing sent for 300 us (%0d started, %0d waiting)",
+                            transfers_started, send_queue.size()));
       end
     end
   end
