@@ -148,6 +148,7 @@ module executor
   logic           row_done, row_pending, row_half, row_urgent, row_write;
   logic           parity_fault;
   logic [9:0]     row_index;
+  logic [14:4]    row_limit;
   logic [31:0][7:0] history;
 
   logic           idle;
@@ -534,7 +535,7 @@ module executor
     b_check      = produce_b_used & (produce_b_port_a ? produce_a_parity : produce_b_parity);
     parity_fault = |a_check || |b_check;
     row_finish   = produce_valid && produce_end != produce_start[14:4];
-    row_urgent   = produce_valid && produce_end >= 11'(row_index) + 11'd2;
+    row_urgent   = produce_valid && produce_end >= row_limit;
   end
 
   // lane and slot masks of the produce step, worked out one cycle ahead
@@ -561,9 +562,11 @@ module executor
         if (produce_slots[slot]) history[slot] <= lanes[slot % 16];
       end
     end
+    // the waiting row must go once the produce step reaches two rows past it
     if (row_finish) begin
       row_index <= produce_start[13:4];
       row_half  <= produce_start[4];
+      row_limit <= produce_start[14:4] + 11'd2;
     end
   end
 
