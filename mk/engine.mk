@@ -11,7 +11,7 @@ ENGINE_UNITS  := hdr_stage huf_decoder fse_decoder executor segmenter out_fifo
 
 ENGINE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2
 
-.PHONY: engine-lint engine-sim engine-control-sim engine-fb-sim engine-smoke-sim
+.PHONY: engine-lint engine-sim engine-control-sim engine-fb-sim engine-smoke-sim engine-xcheck
 
 engine-lint:
 	@for top in fb_arbiter frame_buffer desc_queue engine_control; do \
@@ -26,7 +26,7 @@ engine-lint:
 	mkdir -p $(ENGINE_BUILD)
 	yosys -q -l $(ENGINE_BUILD)/parse.log -p "read_slang $(ENGINE_SOURCES) --top engine; hierarchy -check -top engine"
 
-engine-sim: engine-control-sim engine-fb-sim engine-smoke-sim
+engine-sim: engine-control-sim engine-fb-sim engine-xcheck engine-smoke-sim
 
 engine-control-sim:
 	mkdir -p $(ENGINE_BUILD)
@@ -49,3 +49,10 @@ engine-smoke-sim:
 	  tb/engine/engine_tb.sv --top-module engine_tb > $(ENGINE_BUILD)/smoke.build.log
 	$(ENGINE_BUILD)/smoke/engine_tb +vectors=$(ENGINE_BUILD)/smoke/smoke.txt | tee $(ENGINE_BUILD)/smoke.log
 	grep -q "^PASS engine_tb" $(ENGINE_BUILD)/smoke.log
+
+# four-state run of the engine's own modules under Icarus
+engine-xcheck:
+	mkdir -p $(ENGINE_BUILD)
+	iverilog -g2012 -s xcheck_tb -o $(ENGINE_BUILD)/xcheck.vvp $(ENGINE_COMMON) $(ENGINE_OWN) tb/engine/xcheck_tb.sv
+	vvp -n $(ENGINE_BUILD)/xcheck.vvp | tee $(ENGINE_BUILD)/xcheck.log
+	grep -q "^PASS xcheck_tb" $(ENGINE_BUILD)/xcheck.log

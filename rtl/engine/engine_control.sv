@@ -154,7 +154,10 @@ module engine_control #(
         end
         S_RESET: begin
           reset_count <= reset_count + 1'b1;
-          if (reset_count == RESET_LAST) state <= for_epoch ? S_DROP : S_REISSUE;
+          if (reset_count == RESET_LAST) begin
+            if (for_epoch) state <= S_DROP;
+            else           state <= S_REISSUE;
+          end
         end
         S_DROP: if (record_empty) state <= S_DRAIN;
         S_DRAIN: if (!queue_drop) begin
