@@ -49,15 +49,17 @@ After the fixes (`make rxctl-ooc`, commit 5a7668a, seed 1):
 | rx_align | rx_clk | 155.42 | 174.46 | 166 | 706 | 316 |
 | rx_framer | rx_clk | 128.16 | 170.44 | 166 | 541 | 210 |
 | rx_dispatch | rx_clk | 143.43 | 170.68 | 166 | 1,131 | 898 |
-| ctrl_link_monitor | ctrl_clk | 226.86 | 226.86 | 67 | 89 | 93 |
+| ctrl_link_monitor | ctrl_clk | not read | 226.86 | 67 | 89 | 93 |
 | ctrl_link_monitor | rx_clk | 646.83 | 646.83 | 166 | 89 | 93 |
-| ctrl_inflight | ctrl_clk | 83.33 | 83.33 | 67 | 381 | 580 |
-| ctrl_inflight | rx_clk | 214.50 | 214.50 | 166 | 381 | 580 |
+| ctrl_inflight | ctrl_clk | not read | 83.33 | 67 | 381 | 580 |
+| ctrl_inflight | rx_clk | not read | 214.50 | 166 | 381 | 580 |
 | ctrl_inflight | core_clk | 815.00 | 815.00 | 100 | 381 | 580 |
 | ctrl_spi | ctrl_clk | 200.24 | 200.24 | 67 | 318 | 89 |
 | ctrl_registers | ctrl_clk | 462.96 | 462.96 | 67 | 609 | 19 |
 
-The LUT and FF figures are from the Yosys `stat` of each module. The dispatcher's remaining
+The first summary reported no Fmax line for the clocks that nextpnr prints with padding
+(`clock    'clk'`), so those rows failed as unread. The summary now allows the padding. The
+control modules did not change between the runs. The LUT and FF figures are from the Yosys `stat` of each module. The dispatcher's remaining
 critical path runs from the transfer's page list through the engine select to the frame
 buffer address. The in-flight table's runs from the event FIFO's read pointer through the tag
 table and the error log write, with margin of 24% against its target.
