@@ -25,6 +25,13 @@ engine-lint:
 	verilator --lint-only -Wall $(ENGINE_VLT) $(ENGINE_SOURCES) --top-module engine
 	mkdir -p $(ENGINE_BUILD)
 	yosys -q -l $(ENGINE_BUILD)/parse.log -p "read_slang $(ENGINE_SOURCES) --top engine; hierarchy -check -top engine"
+	verilator --lint-only -Wall --timing $(ENGINE_VLT) $(ENGINE_COMMON) rtl/engine/engine_control.sv \
+	  tb/engine/control_tb.sv --top-module control_tb
+	verilator --lint-only -Wall --timing $(ENGINE_VLT) rtl/pkg/zstd_pkg.sv rtl/engine/fb_arbiter.sv \
+	  rtl/engine/frame_buffer.sv tb/engine/fb_tb.sv --top-module fb_tb
+	verilator --lint-only -Wall --timing $(ENGINE_VLT) $(ENGINE_COMMON) $(ENGINE_OWN) tb/engine/xcheck_tb.sv \
+	  --top-module xcheck_tb
+	verilator --lint-only -Wall --timing $(ENGINE_VLT) $(ENGINE_SOURCES) tb/engine/engine_tb.sv --top-module engine_tb
 
 engine-sim: engine-control-sim engine-fb-sim engine-xcheck engine-smoke-sim
 

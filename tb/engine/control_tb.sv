@@ -66,13 +66,13 @@ module control_tb;
     return mask;
   endfunction
 
-  function automatic frame_desc_t make_frame(int tag, int first_page, int count, int epoch,
+  function automatic frame_desc_t make_frame(tag_t tag, int first_page, int count, epoch_t epoch,
                                              status_t status = ST_GOOD);
     frame_desc_t frame;
-    frame.tag    = tag_t'(tag);
+    frame.tag    = tag;
     frame.length = count == 0 ? '0 : 14'(count * 2048 - 100);
     frame.status = status;
-    frame.epoch  = epoch_t'(epoch);
+    frame.epoch  = epoch;
     for (int i = 0; i < FRAME_PAGES; i++) frame.pages[i] = i < count ? page_t'(first_page + i) : 4'd15;
     return frame;
   endfunction
@@ -120,7 +120,6 @@ module control_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
-  int done_count = 0;
   tag_t done_tag [$];
   status_t done_status [$];
   int expiries = 0;
@@ -207,7 +206,7 @@ module control_tb;
 
     // the record holds sixteen frames, the FIFO keeps the rest
     issued.delete();
-    for (int tag = 20; tag < 40; tag++) push(make_frame(tag, 0, 0, 0, ST_NO_ROOM));
+    for (int tag = 20; tag < 40; tag++) push(make_frame(tag_t'(tag), 0, 0, 0, ST_NO_ROOM));
     wait_cycles(40);
     if (issued.size() != 16) fail($sformatf("%0d jobs with the record full, expected 16", issued.size()));
     for (int tag = 20; tag < 40; tag++) end_frame(tag_t'(tag), ST_NO_ROOM);

@@ -71,8 +71,10 @@ module engine_tb;
     end
   end
 
+  logic reading = 1'b0;
+
   always @(negedge tx_clk) begin
-    out_rd_en = !tx_rst && ($urandom % 4) != 0;
+    out_rd_en = reading && ($urandom % 4) != 0;
   end
 
   // content bytes from the executor, counted from the last drain
@@ -127,8 +129,9 @@ module engine_tb;
     if (file == 0) $fatal(1, "FAIL engine_tb: cannot open %s", path);
 
     repeat (4) @(negedge rx_clk);
-    rx_rst = 1'b0;
-    tx_rst = 1'b0;
+    rx_rst  = 1'b0;
+    tx_rst  = 1'b0;
+    reading = 1'b1;
     repeat (3) @(negedge core_clk);
     core_rst = 1'b0;
     repeat (5) @(negedge core_clk);

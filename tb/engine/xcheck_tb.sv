@@ -58,6 +58,14 @@ module xcheck_tb;
 
   logic [37:0] control_outputs;
 
+  // data outputs may hold unknowns until written, so only the controls are checked
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [$bits(job) + $bits(frame_done_tag) + $bits(frame_done_status) + 32 + $bits(out_desc) - 1:0]
+      data_outputs;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign data_outputs = {job, frame_done_tag, frame_done_status, fb_rdata, out_desc};
+
   assign control_outputs = {desc_wr_full, engine_epoch_gray, page_free, pipe_rst, drop_segment,
                             job_valid, frame_done, watchdog_expired, busy,
                             fb_gnt, fb_rvalid, in_ready, out_valid};
