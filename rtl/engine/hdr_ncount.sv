@@ -53,12 +53,14 @@ module hdr_ncount #(
   assign remaining_next = (value == 11'd0) ? remaining - 11'd1 : remaining - value + 11'd1;
 
   // cycle outcome
+  // the end tests are registered too, so no decision is taken in the cycle after an update
+  logic ended, overflowed;
   logic stop_good, stop_bad, take_flags, take_count;
 
-  assign stop_good  = active && remaining == 11'd1;
-  assign stop_bad   = active && !stop_good && symbol > {1'b0, max_symbol};
-  assign take_flags = active && !stop_good && !stop_bad && repeat_flags && window_ok;
-  assign take_count = active && !stop_good && !stop_bad && !repeat_flags && window_ok && !fresh;
+  assign stop_good  = active && !fresh && ended;
+  assign stop_bad   = active && !fresh && !ended && overflowed;
+  assign take_flags = active && !fresh && !ended && !overflowed && repeat_flags && window_ok;
+  assign take_count = active && !fresh && !ended && !overflowed && !repeat_flags && window_ok;
 
   assign consume      = take_flags ? 5'd2 : (take_count ? {1'b0, used_bits} : 5'd0);
   // counts leave a cycle late, well ahead of done
@@ -76,6 +78,8 @@ module hdr_ncount #(
       threshold_log <= '0;
       largest       <= '0;
       fresh         <= 1'b0;
+      ended         <= 1'b0;
+      overflowed    <= 1'b0;
       count_we      <= 1'b0;
       symbol        <= '0;
       done          <= 1'b0;
@@ -84,7 +88,9 @@ module hdr_ncount #(
       done          <= 1'b0;
       error         <= 1'b0;
       count_we      <= take_count && value != 11'd1;
-      fresh         <= take_count;
+      fresh         <= take_count || take_flags || start;
+      ended         <= remaining == 11'd1;
+      overflowed    <= symbol > {1'b0, max_symbol};
       threshold_log <= highbit;
       largest       <= (11'd2 << highbit) - 11'd1 - remaining;
       if (start) begin
