@@ -8,9 +8,9 @@ the build folder and are not part of the design.
 
 | Form | TRELLIS_COMB | DPR16X4 | Fmax |
 |---|---|---|---|
-| Pair, first copy read at the start (as committed) | 7,978 | 160 | 34.60 MHz |
-| Pair, first entry registered, next entry from the first copy at the end | 7,193 | 160 | 40.43 MHz |
-| One sequence per cycle, first copy read at the start | 2,662 | 64 | 75.85 MHz |
+| Pair, first copy read at the start (as committed) | 7,978 | 320 | 34.60 MHz |
+| Pair, first entry registered, next entry from the first copy at the end | 7,193 | 352 | 40.43 MHz |
+| One sequence per cycle, first copy read at the start | 2,662 | 160 | 75.85 MHz |
 
 Critical path of the registered-entry pair, in groups of nextpnr steps:
 
