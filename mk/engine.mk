@@ -11,7 +11,7 @@ ENGINE_UNITS  := hdr_stage huf_decoder fse_decoder executor segmenter out_fifo
 
 ENGINE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2
 
-.PHONY: engine-lint engine-sim engine-control-sim engine-fb-sim engine-smoke-sim engine-xcheck
+.PHONY: engine-lint engine-sim engine-control-sim engine-fb-sim engine-smoke-sim engine-cases-sim engine-xcheck
 
 engine-lint:
 	@for top in fb_arbiter frame_buffer desc_queue engine_control; do \
@@ -33,7 +33,7 @@ engine-lint:
 	  --top-module xcheck_tb
 	verilator --lint-only -Wall --timing $(ENGINE_VLT) $(ENGINE_SOURCES) tb/engine/engine_tb.sv --top-module engine_tb
 
-engine-sim: engine-control-sim engine-fb-sim engine-xcheck engine-smoke-sim
+engine-sim: engine-control-sim engine-fb-sim engine-xcheck engine-smoke-sim engine-cases-sim
 
 engine-control-sim:
 	mkdir -p $(ENGINE_BUILD)
@@ -56,6 +56,12 @@ engine-smoke-sim:
 	  tb/engine/engine_tb.sv --top-module engine_tb > $(ENGINE_BUILD)/smoke.build.log
 	$(ENGINE_BUILD)/smoke/engine_tb +vectors=$(ENGINE_BUILD)/smoke/smoke.txt | tee $(ENGINE_BUILD)/smoke.log
 	grep -q "^PASS engine_tb" $(ENGINE_BUILD)/smoke.log
+
+# every valid and corrupt frame case of tests/cases through the same testbench
+engine-cases-sim: engine-smoke-sim
+	$(PYTHON) tb/engine/smoke_vectors.py $(ENGINE_BUILD)/smoke/cases.txt --cases tests/cases
+	$(ENGINE_BUILD)/smoke/engine_tb +vectors=$(ENGINE_BUILD)/smoke/cases.txt | tee $(ENGINE_BUILD)/cases.log
+	grep -q "^PASS engine_tb" $(ENGINE_BUILD)/cases.log
 
 # four-state run of the engine's own modules under Icarus
 engine-xcheck:

@@ -54,18 +54,47 @@ module engine_tb;
   end
 
   // output FIFO reader with stalls
-  logic [63:0] expected [$];
-  logic        quiet = 1'b0;
-  int          words_read = 0;
+  // A skip entry stands for a frame that ends with an error, whose segments
+  // are only parsed; its word holds the tag in [5:0] and the status in [11:8].
+  typedef struct packed {
+    logic        skip;
+    logic [63:0] word;
+  } expect_t;
+
+  expect_t expected [$];
+  logic    quiet = 1'b0;
+  int      words_read = 0;
+  int      body_left = 0;
+  logic    skip_ending = 1'b0;
 
   always @(posedge tx_clk) begin
     if (out_avail && out_rd_en) begin
       words_read++;
-      if (quiet) fail($sformatf("word %h read while the engine must stay quiet", out_rd_data));
-      else if (expected.size() == 0) fail($sformatf("unexpected word %h", out_rd_data));
-      else begin
-        if (out_rd_data !== expected[0])
-          fail($sformatf("word %0d is %h, expected %h", words_read, out_rd_data, expected[0]));
+      if (quiet) begin
+        fail($sformatf("word %h read while the engine must stay quiet", out_rd_data));
+      end else if (body_left > 0) begin
+        body_left--;
+        if (body_left == 0 && skip_ending) begin
+          skip_ending = 1'b0;
+          void'(expected.pop_front());
+        end
+      end else if (expected.size() == 0) begin
+        fail($sformatf("unexpected word %h", out_rd_data));
+      end else if (expected[0].skip) begin
+        if (out_rd_data[63:56] != 8'hA5 || out_rd_data[55:50] != expected[0].word[5:0])
+          fail($sformatf("word %0d is %h, expected a header of tag %0d", words_read, out_rd_data,
+                         expected[0].word[5:0]));
+        body_left = (int'(out_rd_data[47:37]) + 7) / 8;
+        if (out_rd_data[35]) begin
+          if (out_rd_data[31:28] != expected[0].word[11:8])
+            fail($sformatf("tag %0d ends with status %0d, expected %0d", out_rd_data[55:50],
+                           out_rd_data[31:28], expected[0].word[11:8]));
+          if (body_left == 0) void'(expected.pop_front());
+          else skip_ending = 1'b1;
+        end
+      end else begin
+        if (out_rd_data !== expected[0].word)
+          fail($sformatf("word %0d is %h, expected %h", words_read, out_rd_data, expected[0].word));
         void'(expected.pop_front());
       end
     end
@@ -169,7 +198,12 @@ module engine_tb;
 
         "word": begin
           read_fields(1);
-          expected.push_back(field[0]);
+          expected.push_back('{skip: 1'b0, word: field[0]});
+        end
+
+        "skip": begin
+          read_fields(2);
+          expected.push_back('{skip: 1'b1, word: {52'd0, field[1][3:0], 2'b00, field[0][5:0]}});
         end
 
         "done": begin

@@ -14,6 +14,7 @@ from zmodel.link import expected_output, segments  # noqa: E402
 from zmodel.trace import frame_words  # noqa: E402
 
 PAGES = 12
+MAX_FRAME_BYTES = 12288
 PAGE_BYTES = 2048
 FRAME_PAGES = 6
 UNUSED_PAGE = 15
@@ -33,23 +34,32 @@ class Script:
         self.emit("drain")
         self.next_page = 0
 
+    def fits(self, length):
+        return self.next_page + (length + PAGE_BYTES - 1) // PAGE_BYTES <= PAGES
+
     def pages_for(self, length):
         count = (length + PAGE_BYTES - 1) // PAGE_BYTES
-        if self.next_page + count > PAGES:
+        if not self.fits(length):
             raise SystemExit("frames between two drains need more than %d pages" % PAGES)
         pages = list(range(self.next_page, self.next_page + count))
         self.next_page += count
         return pages
 
-    def frame(self, tag, frame, epoch=0, expect=True):
-        """Load a frame, push its descriptor and queue its expected words."""
-        pages = self.pages_for(len(frame))
+    def load(self, frame, pages):
         for index, word in enumerate(frame_words(frame)):
             byte = 4 * index
             address = (pages[byte // PAGE_BYTES] << 9) | ((byte >> 2) & 511)
             self.emit("load", address, word)
+
+    def push(self, tag, length, pages, epoch=0):
         listed = pages + [UNUSED_PAGE] * (FRAME_PAGES - len(pages))
-        self.emit("push", tag, len(frame), *listed, int(Status.GOOD), epoch)
+        self.emit("push", tag, length, *listed, int(Status.GOOD), epoch)
+
+    def frame(self, tag, frame, epoch=0, expect=True):
+        """Load a frame, push its descriptor and queue its expected words."""
+        pages = self.pages_for(len(frame))
+        self.load(frame, pages)
+        self.push(tag, len(frame), pages, epoch)
         result = expected_output(tag, frame, epoch=epoch)
         if result.segments is None:
             raise SystemExit("tag %d: model status %s has no defined segments"
@@ -62,6 +72,22 @@ class Script:
         listed = [UNUSED_PAGE] * FRAME_PAGES
         self.emit("push", tag, 0, *listed, int(status), epoch)
         self.expect(segments(tag, status, b"", epoch), tag, status)
+
+    def case(self, tag, frame, status):
+        """A frame whose error ending defines only the status of its last segment."""
+        if len(frame) > MAX_FRAME_BYTES:
+            self.link_status(tag, Status.OVERSIZE)
+            return Status.OVERSIZE
+        result = expected_output(tag, frame)
+        if result.segments is not None:
+            self.frame(tag, frame)
+            return result.status
+        pages = self.pages_for(len(frame))
+        self.load(frame, pages)
+        self.push(tag, len(frame), pages)
+        self.emit("skip", tag, int(result.status))
+        self.emit("done", tag, int(result.status))
+        return result.status
 
     def expect(self, segment_list, tag, status):
         # the CRC word is added by the merge, after the output FIFO
@@ -85,13 +111,41 @@ def compress(content, level, checksum=True, content_size=True):
     return zstandard.ZstdCompressor(compression_params=parameters).compress(content)
 
 
+def run_cases(script, folder):
+    """Every frame case of the manifest, in page groups, with the manifest status checked."""
+    with open(os.path.join(folder, "manifest.txt")) as handle:
+        entries = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    count = 0
+    for name, tag, kind, status in entries:
+        if kind not in ("valid", "corrupt"):
+            continue
+        with open(os.path.join(folder, name + ".zst"), "rb") as handle:
+            frame = handle.read()
+        if len(frame) <= MAX_FRAME_BYTES and not script.fits(len(frame)):
+            script.drain()
+        result = script.case(int(tag), frame, Status[status])
+        if result != Status[status]:
+            raise SystemExit("%s: model gives %s, manifest %s" % (name, result.name, status))
+        count += 1
+    if count == 0:
+        raise SystemExit("%s: no frame cases in the manifest" % folder)
+    script.drain()
+    script.emit("end")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output")
+    parser.add_argument("--cases", help="run the frame cases of this folder instead")
     arguments = parser.parse_args()
 
     rng = random.Random(20)
     script = Script()
+
+    if arguments.cases:
+        run_cases(script, arguments.cases)
+        write(script, arguments.output)
+        return
 
     # normal frames of each block kind, and a frame with a link status
     script.frame(5, compress(text(rng, 3000), 3))
@@ -119,8 +173,12 @@ def main():
     script.drain()
     script.emit("end")
 
-    os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
-    with open(arguments.output, "w") as handle:
+    write(script, arguments.output)
+
+
+def write(script, path):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
         handle.write("".join(line + "\n" for line in script.lines))
 
 
