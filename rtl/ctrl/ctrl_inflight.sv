@@ -133,7 +133,14 @@ module ctrl_inflight (
     count_up[COUNT_UNCHECKED]  = closing && close_status == ST_UNCHECKED;
     count_up[COUNT_ERROR]      = closing && close_status != ST_GOOD && close_status != ST_UNCHECKED;
     count_up[COUNT_LOSSES]     = loss;
-    count_up[COUNT_WATCHDOGS]  = |(watchdog_now ^ watchdog_seen);
+  end
+
+  // two engines can expire in one cycle
+  logic [1:0] expiries;
+
+  always_comb begin
+    expiries = '0;
+    for (int e = 0; e < ENGINES; e++) expiries = expiries + 2'(watchdog_now[e] ^ watchdog_seen[e]);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -142,6 +149,7 @@ module ctrl_inflight (
       counters <= '0;
     end else begin
       for (int c = 0; c < COUNTERS; c++) running[c] <= running[c] + 32'(count_up[c]);
+      running[COUNT_WATCHDOGS] <= running[COUNT_WATCHDOGS] + 32'(expiries);
       if (snapshot) counters <= running;
     end
   end
