@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it and who were given
+only the requirements and the plan. Each finding below is a fault shown on
+a concrete case. A second reading of the plan added cases S1 to S5, and the
+frame life cycle models added M1 to M5 and D1 to D2 (see the chapter
+"Frame life cycle models"). A row is closed only when the test or run in
+its last column exists in the repository and passes. The state column
+gives the result of the run named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+     - State
+   * - R1
+     - Pairs completed only when every first-sequence state width was at
+       most 1. Minimum-length matches with offset codes 8 to 11 have 2-bit
+       offset states, need 1.48 sequences a cycle and got 1.0 (675 MB/s).
+     - high
+     - Offset table in banks of distributed RAM covering every successor
+       of a state up to the bank reach. LL and ML must have width 0 for a
+       pair.
+     - ``tb-unit-fse`` rate lines on the 4 KB families; full-length rate
+       runs at 16 KB
+     - open
+   * - R2
+     - The pair loop summed to 14.9 ns against 13.33 ns with an EBR output
+       on it.
+     - high
+     - No EBR output on the loop. Offset entries and candidates from
+       distributed RAM, LL and ML entries from registers.
+     - ``make fse-ooc`` record in ``runs/``, full-device run at 75 MHz
+     - open
+   * - R3
+     - Ready at two free slots let the controller start a third 11-byte
+       frame before ready could fall, and the frame found no room.
+     - high
+     - Transfers are at least 32 words with an idle between them. Ready
+       means room for a largest frame and the round trip is budgeted below
+       256 ns.
+     - ``tb-top`` scenario ``threshold``, Murphi fault runs M1 and D1
+     - open
+   * - R4
+     - A forwarded clock lost in a 12 KB transfer cleared the only copy of
+       its tag, and the tag never ended.
+     - high
+     - Tags are entered in the in-flight table in ``ctrl_clk``, and every
+       loss ends with a ``LINK_LOST`` flush of every tag.
+     - ``tb-top`` scenarios ``clock_loss`` and ``page_return``, ``make model``
+     - open
+   * - R5
+     - A retrain in segment 6 of 16 reset the merge, and the engine then
+       sent segments 7 to 16 with good status to a reused tag.
+     - high
+     - Retrain resets only the TX gearing. Segments of an older epoch are
+       discarded and every open tag gets one ``LINK_LOST`` last segment.
+     - ``tb-top`` scenarios ``retrain`` and ``flush_races``, Murphi fault run M3
+     - open
+   * - R6
+     - A flipped length bit swallowed the next start word, and a flipped
+       tag bit sent an error to another frame.
+     - high
+     - Start word CRC-8, bounded length, and every framing error takes the
+       alignment-loss path.
+     - ``tb-top`` scenario ``framing``
+     - open
+   * - R7
+     - A frame without a content checksum and with one flipped raw literal
+       ended good on wrong data.
+     - high
+     - Such a frame ends ``UNCHECKED``, never ``GOOD``.
+     - ``model-test``, ``tb-unit-exec`` case ``corrupt_unchecked_literal``,
+       ``tb-top`` scenario ``unchecked``
+     - open
+   * - R8
+     - 4 KB frames held a 12 KB slot each, so five frames in flight gave
+       about 880 MB/s.
+     - medium
+     - Twelve 2 KB pages per engine, a frame takes the pages it needs, and
+       dispatch goes to the least-loaded engine.
+     - full-length rate runs at 4 KB
+     - open
+   * - R9
+     - Successor rows need the whole table, and one shared scratch made the
+       header stage 53 µs and the first byte 60 µs.
+     - medium
+     - One scratch memory and one write port per FSE table kind, so the
+       three builders run side by side.
+     - ``tb-unit-hdr`` cycle lines; latency test on an idle device
+     - open
+   * - R10
+     - Eight symbol reads a cycle use both ports of every symbol table, so
+       up to 128 cycles per block are lost to the next block's table.
+     - medium
+     - The gap is in the rate derivation (7.5 B a cycle on literal-only
+       blocks).
+     - literal-only rate runs
+     - open
+   * - R11
+     - With 1 KB segments, header and CRC words take 1.6% of the line.
+     - medium
+     - Fill is measured as link occupancy and the engine target stays
+       4.44 B a cycle.
+     - rate runs report occupancy and content rate apart
+     - open
+   * - S1
+     - A good last segment sent while the controller could not read the
+       outbound link, and start words sent after alignment was lost, left
+       tags that were never answered.
+     - high
+     - Every loss sends a ``LINK_LOST`` last segment for all 64 tags before
+       ready is shown again. The controller ignores tags it does not hold
+       open.
+     - ``tb-top`` scenarios ``retrain``, ``all_tags``, ``flush_races``
+     - open
+   * - S2
+     - Offsets in predefined mode (codes 3 to 5, state width 5) never
+       paired, so legal minimum-length-match blocks ran at 1.0 sequence a
+       cycle. The 1.56 bound ignored order: 56% eligible sequences that
+       pair with each other give 1.39.
+     - high
+     - Bank reach extended to width 5 (32 banks). The guaranteed rate is
+       derived on the worst order.
+     - ``tb-unit-fse`` rate lines on ``of_predefined``; the specification's
+       rate table
+     - open
+   * - S3
+     - A watchdog reset returned the output FIFO write pointer to 0 while
+       the read pointer stayed, so stale words went out as a segment and
+       queued frames were lost.
+     - high
+     - The watchdog resets only the decode pipeline. FIFO pointers,
+       descriptor queue and page toggles are kept, the open segment is
+       dropped, the frame ends ``WATCHDOG`` and the frames behind it are
+       issued again.
+     - engine smoke testbench watchdog case
+     - open
+   * - S4
+     - One transfer of 13 KB with a good CRC-8 took the alignment-loss
+       path, failed eight good frames and never answered its own tag.
+     - high
+     - The tag is entered, the words are discarded by count and the frame
+       alone ends ``OVERSIZE``.
+     - ``tb-top`` scenario ``oversize``
+     - open
+   * - S5
+     - A 16 KB frame of eight compressed blocks, each with new tables,
+       needs 13,600 header-stage cycles (181 µs) against 120 µs.
+     - medium
+     - Three FSE builders and the Huffman builder run side by side. The
+       number of table-building blocks that fits is derived in the
+       specification and given to the controller as a limit.
+     - ``tb-unit-hdr`` cycle lines; latency test
+     - open
+   * - M4
+     - A flush that did not wait for the ready round trip passed a tag
+       that the controller then started, and the tag never ended.
+     - high
+     - The flush waits for the dispatcher's acknowledge and 320 ns.
+     - ``make model`` fault run M4, ``tb-top`` scenario ``flush_races``
+     - open
+   * - M5
+     - ``accept`` and the epoch on separate synchronizers let a start word
+       carry the new epoch while ``accept`` still read high.
+     - high
+     - ``accept`` and the epoch cross as one word through a handshake.
+     - ``make model`` fault run M5, ``tb-top`` scenario ``flush_races``
+     - open
