@@ -49,6 +49,8 @@ module page_monitor (
 
   always @(posedge clk) check_cycle();
 
+  final $display("page_monitor: %0d descriptor handoffs checked", handoffs);
+
 endmodule
 
 bind rx_dispatch page_monitor monitor (
