@@ -11,7 +11,7 @@ ENGINE_UNITS  := hdr_stage huf_decoder fse_decoder executor segmenter out_fifo
 
 ENGINE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2
 
-.PHONY: engine-lint engine-sim engine-control-sim engine-fb-sim engine-smoke-sim engine-cases-sim engine-xcheck
+.PHONY: engine-lint engine-sim engine-control-sim engine-fb-sim engine-smoke-sim engine-cases-sim engine-rate-sim engine-xcheck
 
 engine-lint:
 	@for top in fb_arbiter frame_buffer desc_queue engine_control; do \
@@ -69,3 +69,9 @@ engine-xcheck:
 	iverilog -g2012 -s xcheck_tb -o $(ENGINE_BUILD)/xcheck.vvp $(ENGINE_COMMON) $(ENGINE_OWN) tb/engine/xcheck_tb.sv
 	vvp -n $(ENGINE_BUILD)/xcheck.vvp | tee $(ENGINE_BUILD)/xcheck.log
 	grep -q "^PASS xcheck_tb" $(ENGINE_BUILD)/xcheck.log
+
+# the rate cases one at a time, with the cycles of each frame in the log
+engine-rate-sim: engine-smoke-sim
+	$(PYTHON) tb/engine/smoke_vectors.py $(ENGINE_BUILD)/smoke/rate.txt --cases tests/cases/rate --alone
+	$(ENGINE_BUILD)/smoke/engine_tb +vectors=$(ENGINE_BUILD)/smoke/rate.txt | tee $(ENGINE_BUILD)/rate.log
+	grep -q "^PASS engine_tb" $(ENGINE_BUILD)/rate.log

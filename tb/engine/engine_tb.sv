@@ -114,6 +114,32 @@ module engine_tb;
       content_bytes += int'(dut.content_count);
   end
 
+  // per-frame timing from the job to the frame end
+  longint cycle = 0;
+  longint job_cycle [64];
+  longint first_cycle [64];
+  int     frame_bytes [64];
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (dut.job_valid && dut.job_ready) begin
+      job_cycle[dut.job.tag]   = cycle;
+      first_cycle[dut.job.tag] = 0;
+      frame_bytes[dut.job.tag] = 0;
+    end
+    if (dut.content_valid && dut.content_ready) begin
+      if (!dut.content_end) begin
+        if (first_cycle[dut.content_tag] == 0) first_cycle[dut.content_tag] = cycle;
+        frame_bytes[dut.content_tag] += int'(dut.content_count);
+      end else if (frame_bytes[dut.content_tag] != 0) begin
+        $display("timing tag %0d: %0d bytes, %0d cycles from job, %0d from the first byte, %.2f B/cycle",
+                 dut.content_tag, frame_bytes[dut.content_tag], cycle - job_cycle[dut.content_tag],
+                 cycle - first_cycle[dut.content_tag],
+                 real'(frame_bytes[dut.content_tag]) / real'(cycle - first_cycle[dut.content_tag] + 1));
+      end
+    end
+  end
+
   // frame end events
   tag_t    done_tag [$];
   status_t done_status [$];

@@ -111,17 +111,18 @@ def compress(content, level, checksum=True, content_size=True):
     return zstandard.ZstdCompressor(compression_params=parameters).compress(content)
 
 
-def run_cases(script, folder):
-    """Every frame case of the manifest, in page groups, with the manifest status checked."""
+def run_cases(script, folder, alone=False):
+    """Every frame case of the manifest, in page groups or one at a time, with the manifest
+    status checked."""
     with open(os.path.join(folder, "manifest.txt")) as handle:
-        entries = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+        entries = [line.split()[:4] for line in handle if line.strip() and not line.startswith("#")]
     count = 0
     for name, tag, kind, status in entries:
         if kind not in ("valid", "corrupt"):
             continue
         with open(os.path.join(folder, name + ".zst"), "rb") as handle:
             frame = handle.read()
-        if len(frame) <= MAX_FRAME_BYTES and not script.fits(len(frame)):
+        if alone or (len(frame) <= MAX_FRAME_BYTES and not script.fits(len(frame))):
             script.drain()
         result = script.case(int(tag), frame, Status[status])
         if result != Status[status]:
@@ -137,13 +138,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output")
     parser.add_argument("--cases", help="run the frame cases of this folder instead")
+    parser.add_argument("--alone", action="store_true", help="one case at a time, for timing")
     arguments = parser.parse_args()
 
     rng = random.Random(20)
     script = Script()
 
     if arguments.cases:
-        run_cases(script, arguments.cases)
+        run_cases(script, arguments.cases, arguments.alone)
         write(script, arguments.output)
         return
 
