@@ -80,6 +80,21 @@ rates):
 | Length codes RLE, offset codes 8 to 11 equal, log 8 | 1.99 | 1.99 |
 | All three tables predefined | 0.50 | 0.50 |
 
+With the frame buffer granting 55.6% of cycles, which is the 17.8 bits per cycle of the
+inbound feed, the same blocks run as follows. "Waits" counts cycles in which the loop had too
+few bits. In none of these blocks did the fetch stop requesting because its queue was full,
+so the loop only waits on the feed itself.
+
+| Block | Bits per sequence | Feed limit | Rate | Waits |
+|---|---|---|---|---|
+| Predefined offset table | 17.8 | 1.00 | 1.12 | 235 of 537 |
+| Fourteen offset codes at count 4 | 14.0 | 1.27 | 1.17 | 175 of 511 |
+| Offset codes 8 to 11 | 11.5 | 1.55 | 1.64 | 65 of 367 |
+
+The first and third rates exceed the feed limit because the words fetched before the first
+state is read are not counted. The second block stays 8% below its feed limit, and the cause
+was not found.
+
 ## Failed and unchecked
 
 - Timing: no run meets 100 MHz or the 85 MHz floor, and no full-device run was made.
