@@ -80,6 +80,10 @@ rates):
 | Length codes RLE, offset codes 8 to 11 equal, log 8 | 1.99 | 1.99 |
 | All three tables predefined | 0.50 | 0.50 |
 
+The predefined offset table holds codes above 16, which random bits reach, so the blocks that
+use it end with the error flag. Their rates are still those of the loop, because the state
+widths do not depend on the clipped extra bits.
+
 With the frame buffer granting 55.6% of cycles, which is the 17.8 bits per cycle of the
 inbound feed, the same blocks run as follows. "Waits" counts cycles in which the loop had too
 few bits. In none of these blocks did the fetch stop requesting because its queue was full,
