@@ -206,7 +206,7 @@ module fse_decoder
                          : 13'(desc_top_word) - 13'(seq_start_held >> 2) + 13'd1;
   assign desc_low_bytes  = seq_start_held[1:0];
 
-  // bit buffer: six words, of which the window holds the 96 bits after the pointer
+  // six-word bit buffer and the 96-bit window after its pointer
   logic [31:0] buffer [6];
   logic [2:0]  words;
   logic [4:0]  pointer;
@@ -426,7 +426,7 @@ module fse_decoder
 
   assign zero_bits = phase == S_MARK ? empty_stream || last_byte == 8'h00 : stream_bad;
 
-  // next states; the pair result is muxed in last because it arrives last
+  // next states, with the pair result muxed in last because it arrives last
   logic [7:0] of_state_other;
   logic [6:0] advance_other;
   logic       take_pair;
