@@ -418,7 +418,10 @@ after pause.
 Loss, epoch and flush
 ---------------------
 
-The link monitor in ``ctrl_clk`` keeps a 3-bit Gray-coded loss epoch. A
+The link monitor in ``ctrl_clk`` keeps a 3-bit Gray-coded loss epoch. The
+epoch is carried as that Gray code everywhere (``accept`` word, frame
+descriptors, segment headers, engine and flush reports) and is only ever
+compared for equality. A
 link is lost on any of: RX PLL loss of lock, no ``rx_clk`` edge for 1 µs
 seen by the clock monitor, RX alignment loss, and retrain shown on the TX
 pair. On a loss the monitor does the following.
