@@ -176,6 +176,11 @@ module executor
     return value > 15'd63 ? 6'd63 : value[5:0];
   endfunction
 
+  function automatic logic pairable(command_kind_t kind, logic [14:0] literal_length,
+                                    logic [14:0] match_length);
+    return kind == CMD_SEQUENCE && literal_length == 0 && match_length != 0 && match_length <= 15'd16;
+  endfunction
+
   function automatic logic [4:0] clamp_small(logic [5:0] value);
     return value > 6'd16 ? 5'd16 : value[4:0];
   endfunction
@@ -381,16 +386,22 @@ module executor
         current_distance_small <= {current_distance_small[4:0], 1'b0};
       end
     end
-    following              <= load_following;
-    following_offset_small <= saturate(load_following.offset);
-    following_far          <= load_following.offset >= 15'd256;
-    following_match_small  <= clamp16(load_following.match_length);
-    following_pairable     <= load_following_valid && load_following.kind == CMD_SEQUENCE &&
-                              load_following.literal_length == 0 && load_following.match_length != 0 &&
-                              load_following.match_length <= 15'd16;
-    if (keep_current && following_valid) following_ahead <= following_ahead - lag_base - {5'd0, plan_total};
-    else if (keep_current || load_current_from_following) following_ahead <= ahead_of(head[0].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
-    else following_ahead <= ahead_of(head[1].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
+    following <= load_following;
+    if (keep_current && following_valid) begin
+      following_ahead <= following_ahead - lag_base - {5'd0, plan_total};
+    end else if (keep_current || load_current_from_following) begin
+      following_offset_small <= saturate(head[0].offset);
+      following_far          <= head[0].offset >= 15'd256;
+      following_match_small  <= clamp16(head[0].match_length);
+      following_pairable     <= head_valid[0] && pairable(head[0].kind, head[0].literal_length, head[0].match_length);
+      following_ahead        <= ahead_of(head[0].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
+    end else begin
+      following_offset_small <= saturate(head[1].offset);
+      following_far          <= head[1].offset >= 15'd256;
+      following_match_small  <= clamp16(head[1].match_length);
+      following_pairable     <= head_valid[1] && pairable(head[1].kind, head[1].literal_length, head[1].match_length);
+      following_ahead        <= ahead_of(head[1].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
