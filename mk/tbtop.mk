@@ -19,7 +19,9 @@ tb-top-prepare:
 	mkdir -p $(TBTOP_BUILD)/scenarios
 	$(PYTHON) tb/top/prepare.py --out $(TBTOP_BUILD)/scenarios $(TBTOP_SCENARIOS)
 
-# warnings of the design are its own units' business, so only those in tb/top count here
+# warnings of the design are its own units' business, so only those in tb/top count here;
+# the testbench is compiled by slang without elaboration, which the synthesis frontend needs
+# for fixed-size types only
 tb-top-lint:
 	mkdir -p $(TBTOP_BUILD)
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps $(TBTOP_VLT) $(TBTOP_DUT) \
@@ -27,6 +29,9 @@ tb-top-lint:
 	@! grep -A4 "^%Warning.*tb/top/" $(TBTOP_BUILD)/lint.log
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps tb/engine/lint.vlt tb/top/lint.vlt \
 	  rtl/pkg/zstd_pkg.sv tb/top/loopback_top.sv $(TBTOP_TB) --top-module tb_top
+	yosys -q -l $(TBTOP_BUILD)/parse.log -p "read_slang --ast-compilation-only $(TBTOP_DUT) $(TBTOP_TB) --top tb_top"
+	yosys -q -l $(TBTOP_BUILD)/parse_loopback.log \
+	  -p "read_slang --ast-compilation-only rtl/pkg/zstd_pkg.sv tb/top/loopback_top.sv tb/top/tb_top.sv --top tb_top"
 
 # one scenario per line of the summary, then the count; a build failure fails every scenario
 define tbtop_run

@@ -47,6 +47,14 @@ module tb_top;
   /* verilator lint_on DECLFILENAME */
 
   frame_record frames [$];
+
+  // tag state seen by the controller
+  logic tag_open [64];
+  int   tag_frame [64];
+  int   tag_next [64];
+  logic tag_lost [64];
+  logic tag_doomed [64];
+  int   open_count = 0;
   string       scenario = "-";
   string       inject = "";
 
@@ -103,13 +111,6 @@ module tb_top;
     end
   end
 
-  // tag state seen by the controller
-  logic tag_open [64];
-  int   tag_frame [64];
-  int   tag_next [64];
-  logic tag_lost [64];
-  logic tag_doomed [64];
-  int   open_count = 0;
 
   int transfers_started = 0;
   int segments_received = 0;
