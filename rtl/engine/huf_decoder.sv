@@ -1,7 +1,10 @@
 module huf_decoder
   import zstd_pkg::*;
   import huf_pkg::*;
-(
+#(
+  // two symbols per stream and cycle as planned; zero gives one, which closes timing sooner
+  parameter bit PAIRS = 1'b1
+) (
   input  logic             clk,
   input  logic             rst,
 
@@ -294,7 +297,7 @@ module huf_decoder
 
   for (genvar index = 0; index < 4; index++) begin : lane
 
-    huf_stream stream (
+    huf_stream #(.PAIRS(PAIRS)) stream (
       .clk,
       .rst,
       .job                (jobs[index]),

@@ -1,7 +1,9 @@
 module huf_stream
   import zstd_pkg::*;
   import huf_pkg::*;
-(
+#(
+  parameter bit PAIRS = 1'b1
+) (
   input  logic          clk,
   input  logic          rst,
 
@@ -171,6 +173,9 @@ module huf_stream
 
   logic        fire;
   logic        one_left;
+  logic        single;
+
+  assign single = one_left || !PAIRS;
 
   // lookahead of 44 bits at the decode position, off the decode loop
   logic [127:0] word_bits;
@@ -244,9 +249,9 @@ module huf_stream
   huf_pick #(.WIDTH(4))  pick_first    (.at_most(first_at_most), .choice(length_choice),   .picked(bits_first));
 
   always_comb begin
-    second_at_most[0] = zero_length || one_left;
+    second_at_most[0] = zero_length || single;
     for (int length = 1; length <= MAX_CODE_BITS; length++) begin
-      second_at_most[length] = one_left || (compare_enable[length] && value_second >= compare_start[length]);
+      second_at_most[length] = single || (compare_enable[length] && value_second >= compare_start[length]);
     end
     second_at_most[14:12] = '1;
 
@@ -292,8 +297,10 @@ module huf_stream
   assign bits_ready = current.mode == JOB_FILL ||
                       (window_valid && (exhausted || {words_held, 5'd0} >= {2'b00, bit_offset} + 8'd44));
 
-  assign fire = state == RUN && symbols_left != 0 && compare_ready && bits_ready &&
-                {2'b00, queue_count} + {4'd0, decoded_count} + {4'd0, ranked_count} <= 6'd6;
+  // room in the rank queue for everything in flight, decided a cycle ahead
+  logic room_ok;
+
+  assign fire = state == RUN && symbols_left != 0 && compare_ready && bits_ready && room_ok;
 
   // word queue
   logic        can_load;
@@ -399,7 +406,7 @@ module huf_stream
       if (load_word) first_loaded <= 1'b1;
 
       if (fire) begin
-        symbols_left <= symbols_left - (one_left ? 15'd1 : 15'd2);
+        symbols_left <= symbols_left - (single ? 15'd1 : 15'd2);
         one_left     <= !one_left && symbols_left == 15'd3;
       end
       if (load_word && words_kept == 3'd0) bit_offset <= first_skip;
@@ -452,13 +459,21 @@ module huf_stream
   end
 
   // decoded and ranked stages
+  logic [1:0] decoded_next;
+  logic [3:0] queue_next;
+
+  assign decoded_next = fire ? (single ? 2'd1 : 2'd2) : 2'd0;
+  assign queue_next   = queue_count + 4'(ranked_count) - 4'(queue_pop);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       decoded_count <= '0;
       ranked_count  <= '0;
+      room_ok       <= 1'b1;
     end else begin
-      decoded_count <= fire ? (one_left ? 2'd1 : 2'd2) : 2'd0;
+      decoded_count <= decoded_next;
       ranked_count  <= decoded_count;
+      room_ok       <= {1'b0, queue_next} + {3'd0, decoded_next} + {3'd0, decoded_count} <= 5'd6;
     end
   end
 
@@ -531,7 +546,7 @@ module huf_stream
     end else begin
       queue_write  <= queue_write + 3'(ranked_count);
       queue_read   <= queue_read + 3'(queue_pop);
-      queue_count  <= queue_count + 4'(ranked_count) - 4'(queue_pop);
+      queue_count  <= queue_next;
       lookup_count <= queue_pop;
     end
   end
