@@ -48,7 +48,7 @@ module hdr_stage
   typedef enum logic [5:0] {
     S_IDLE, S_LINK_ERROR, S_MAGIC, S_FRAME_DESCRIPTOR, S_WINDOW, S_DICTIONARY, S_SIZE_LOW,
     S_SIZE_HIGH, S_HEADER_END, S_HEADER_FAIL, S_BLOCK, S_BLOCK_TYPE, S_RLE_BLOCK, S_LITERALS,
-    S_LITERALS_REST, S_LITERALS_SIZE, S_LITERALS_RLE, S_TREE, S_TREE_SIZE, S_CAPTURE, S_JUMP_LOW,
+    S_LITERALS_REST, S_LITERALS_SIZE, S_LITERALS_CHECK, S_LITERALS_RLE, S_TREE, S_TREE_SIZE, S_CAPTURE, S_JUMP_LOW,
     S_JUMP_HIGH, S_JUMP_CHECK, S_SEQUENCES, S_SEQUENCES_REST,
     S_TABLE, S_TABLE_RLE, S_TABLE_LOG, S_TABLE_COUNT, S_TABLE_ALIGN, S_SEQUENCES_END,
     S_BLOCK_CHECK, S_BLOCK_FAIL, S_BLOCK_BUILD, S_COMMIT, S_ANNOUNCE, S_NEXT_BLOCK, S_CHECKSUM,
@@ -164,7 +164,6 @@ module hdr_stage
   logic [14:0] block_data_end;
   logic        block_past;
 
-  assign block_data_end = {1'b0, here} + {1'b0, block_header[16:3]};
   assign block_past     = block_data_end > {1'b0, job_length};
 
   // literals section header
@@ -173,6 +172,7 @@ module hdr_stage
   logic [17:0] compressed;
   logic [19:0] payload;
   logic [15:0] payload_end;
+  logic        payload_big;
   logic        payload_past;
 
   assign literals_bits = {literals_rest, literals_first[7:4]};
@@ -205,8 +205,7 @@ module hdr_stage
     endcase
   end
 
-  assign payload_end  = {2'b00, here} + {2'b00, payload[13:0]};
-  assign payload_past = payload[19:14] != '0 || payload_end > {1'b0, block_end};
+  assign payload_past = payload_big || payload_end > {1'b0, block_end};
 
   // three quarters of (count + 3) / 4 exceed the count only for 1, 2 and 5 literals
   logic short_quarters;
@@ -421,6 +420,9 @@ module hdr_stage
       block_last             <= 1'b0;
       block_end              <= '0;
       block_header           <= '0;
+      block_data_end         <= '0;
+      payload_end            <= '0;
+      payload_big            <= 1'b0;
       literals_rest          <= '0;
       jump_third             <= '0;
       jump_data              <= '0;
@@ -633,7 +635,8 @@ module hdr_stage
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
           end else if (have >= 7'd24) begin
-            block_header <= window[23:1];
+            block_header   <= window[23:1];
+            block_data_end <= {1'b0, here} + 15'd3 + {1'b0, window[16:3]};
             block_last   <= window[0];
             desc         <= descriptor(D_BLOCK);
             desc.last    <= window[0];
@@ -707,6 +710,12 @@ module hdr_stage
         end
 
         S_LITERALS_SIZE: begin
+          payload_end <= {2'b00, here} + {2'b00, payload[13:0]};
+          payload_big <= payload[19:14] != '0;
+          state       <= S_LITERALS_CHECK;
+        end
+
+        S_LITERALS_CHECK: begin
           desc.lit_mode     <= literals_mode;
           desc.lit_count    <= regenerated[14:0];
           desc.four_streams <= literals_mode[1] && literals_format != 2'd0;
