@@ -6,7 +6,7 @@ SEGMENTER_FILES := rtl/pkg/zstd_pkg.sv rtl/engine/xxh64_mul.sv rtl/engine/xxh64.
                    rtl/engine/segmenter.sv
 OUT_FIFO_FILES  := rtl/common/sync_bits.sv rtl/engine/out_fifo.sv
 
-.PHONY: exec-lint exec-ooc exec-ooc-executor exec-ooc-segmenter
+.PHONY: exec-lint exec-ooc exec-ooc-executor exec-ooc-segmenter exec-ooc-out_fifo
 
 exec-lint:
 	verilator --lint-only -Wall $(EXEC_VLT) $(EXEC_FILES) --top-module executor
@@ -17,7 +17,7 @@ exec-lint:
 	yosys -q -l $(EXEC_BUILD)/parse-segmenter.log -p "read_slang $(SEGMENTER_FILES) --top segmenter; hierarchy -check -top segmenter"
 	yosys -q -l $(EXEC_BUILD)/parse-out_fifo.log -p "read_slang $(OUT_FIFO_FILES) --top out_fifo; hierarchy -check -top out_fifo"
 
-exec-ooc: exec-ooc-executor exec-ooc-segmenter
+exec-ooc: exec-ooc-executor exec-ooc-segmenter exec-ooc-out_fifo
 
 # the window must stay in 8 EBR and the checksum in 30 multipliers; either run must meet 100 MHz
 exec-ooc-executor:
@@ -39,3 +39,20 @@ exec-ooc-segmenter:
 	  || { echo "exec-ooc: segmenter does not use 30 MULT18X18D"; exit 1; }
 	@grep -q "(PASS)" $(EXEC_BUILD)/ooc-segmenter/summary.txt && ! grep -q "(FAIL)" $(EXEC_BUILD)/ooc-segmenter/summary.txt \
 	  || { echo "exec-ooc: segmenter misses 100 MHz"; exit 1; }
+
+# both pointer crossings must route in less than one tx_clk period (8 ns)
+exec-ooc-out_fifo:
+	mkdir -p $(EXEC_BUILD)/ooc-out_fifo
+	MHZ=125 SEED=1 syn/ooc/ooc.sh out_fifo $(EXEC_BUILD)/ooc-out_fifo $(OUT_FIFO_FILES) \
+	  > $(EXEC_BUILD)/ooc-out_fifo/summary.txt || { cat $(EXEC_BUILD)/ooc-out_fifo/summary.txt; exit 1; }
+	cat $(EXEC_BUILD)/ooc-out_fifo/summary.txt
+	@test "$$(awk '$$2 == "DP16KD" {print $$1}' $(EXEC_BUILD)/ooc-out_fifo/utilization.txt | tail -1)" = 2 \
+	  || { echo "exec-ooc: output fifo is not 2 DP16KD"; exit 1; }
+	@grep -q "(PASS)" $(EXEC_BUILD)/ooc-out_fifo/summary.txt && ! grep -q "(FAIL)" $(EXEC_BUILD)/ooc-out_fifo/summary.txt \
+	  || { echo "exec-ooc: output fifo misses 125 MHz"; exit 1; }
+	@for pair in "rd_clk -> posedge wr_clk" "wr_clk -> posedge rd_clk"; do \
+	  delay=$$(grep "critical path posedge $$pair:" $(EXEC_BUILD)/ooc-out_fifo/summary.txt | sed 's/.*: \([0-9.]*\) ns.*/\1/'); \
+	  test -n "$$delay" || { echo "exec-ooc: no routed delay for $$pair"; exit 1; }; \
+	  awk -v d="$$delay" 'BEGIN { exit !(d < 8.0) }' || { echo "exec-ooc: crossing $$pair takes $$delay ns"; exit 1; }; \
+	  echo "crossing $$pair: $$delay ns"; \
+	done
