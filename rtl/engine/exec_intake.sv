@@ -97,9 +97,9 @@ module exec_intake
   logic             end_pending;
   command_t         end_hold;
 
-  // Sequences pass three steps: registered with their partial sums, resolved against the
-  // repeat offsets, then checked and queued. All three move together whenever the queue has
-  // room for two commands.
+  // Sequences pass four steps: registered with their partial sums, resolved against the
+  // repeat offsets, checked against the bounds, then queued. All four move together whenever
+  // the queue has room for two commands.
   logic             move;
   logic             staged, staged_done, staged_error;
   logic [1:0]       staged_lanes;
@@ -168,13 +168,11 @@ module exec_intake
     end
   end
 
-  // checks of the staged pair against the running position and literal count
-  logic      lane0, lane1, keep0, keep1;
-  logic      format0, format1, over0, over1;
+  // bound checks of the resolved pair against the running position and literal count
+  logic      lane0, lane1;
+  logic      format0, format1, over0, over1, tail_over;
   tally_t    start0, start1, end0, end1, literals0, literals1, block_end_after;
   tally_t    position_after, literals_after;
-  logic      format_after, over_after, fail_after;
-  command_t  sequence0, sequence1, block_command;
 
   always_comb begin
     lane0 = move && checked && checked_lanes[0];
@@ -194,40 +192,67 @@ module exec_intake
     over0   = end0 > tally_t'(MAX_CONTENT);
     over1   = end1 > tally_t'(MAX_CONTENT);
 
-    keep0 = lane0 && !block_fail && !format0 && !over0;
-    keep1 = lane1 && keep0 && !format1 && !over1;
-
     position_after  = lane1 ? end1 : lane0 ? end0 : position;
     literals_after  = lane1 ? literals1 : lane0 ? literals0 : literals;
     block_end_after = lane1 ? add(block_end, checked_matched01) :
                       lane0 ? add(block_end, 19'(checked_ml[0])) : block_end;
-    format_after    = block_format || (lane0 && format0) || (lane1 && format1);
-    over_after      = block_over || (lane0 && over0) || (lane1 && over1);
 
     // the block's remaining literals follow its last sequence
-    if (checked_done && literals_after <= tally_t'(literal_count) &&
-        block_end_after > tally_t'(MAX_CONTENT)) begin
-      over_after = 1'b1;
+    tail_over = checked_done && literals_after <= tally_t'(literal_count) &&
+                block_end_after > tally_t'(MAX_CONTENT);
+  end
+
+  // the push step takes the findings from registers
+  logic             pushing, pushing_done, pushing_error, pushing_tail_over;
+  logic [1:0]       pushing_lanes, pushing_format, pushing_over;
+  logic [1:0][14:0] pushing_ll, pushing_ml, pushing_offset;
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      pushing_lanes     <= checked ? checked_lanes : 2'b00;
+      pushing_format    <= {format1, format0};
+      pushing_over      <= {over1, over0};
+      pushing_tail_over <= tail_over;
+      pushing_ll        <= {checked_ll[1][14:0], checked_ll[0][14:0]};
+      pushing_ml        <= {checked_ml[1][14:0], checked_ml[0][14:0]};
+      pushing_offset    <= {checked_offset[1][14:0], checked_offset[0][14:0]};
+      pushing_done      <= checked && checked_done;
+      pushing_error     <= checked_error;
     end
-    fail_after = block_fail || format_after || over_after || checked_error;
+  end
+
+  logic      push_lane0, push_lane1, keep0, keep1;
+  logic      format_after, over_after, fail_after;
+  command_t  sequence0, sequence1, block_command;
+
+  always_comb begin
+    push_lane0 = move && pushing && pushing_lanes[0];
+    push_lane1 = move && pushing && pushing_lanes[1];
+    keep0      = push_lane0 && !block_fail && !pushing_format[0] && !pushing_over[0];
+    keep1      = push_lane1 && keep0 && !pushing_format[1] && !pushing_over[1];
+
+    format_after = block_format || (push_lane0 && pushing_format[0]) || (push_lane1 && pushing_format[1]);
+    over_after   = block_over || (push_lane0 && pushing_over[0]) || (push_lane1 && pushing_over[1]) ||
+                   (pushing_done && pushing_tail_over);
+    fail_after   = block_fail || format_after || over_after || pushing_error;
 
     sequence0                = '0;
     sequence0.kind           = CMD_SEQUENCE;
-    sequence0.literal_length = checked_ll[0][14:0];
-    sequence0.match_length   = checked_ml[0][14:0];
-    sequence0.offset         = checked_offset[0][14:0];
+    sequence0.literal_length = pushing_ll[0];
+    sequence0.match_length   = pushing_ml[0];
+    sequence0.offset         = pushing_offset[0];
     sequence1                = '0;
     sequence1.kind           = CMD_SEQUENCE;
-    sequence1.literal_length = checked_ll[1][14:0];
-    sequence1.match_length   = checked_ml[1][14:0];
-    sequence1.offset         = checked_offset[1][14:0];
+    sequence1.literal_length = pushing_ll[1];
+    sequence1.match_length   = pushing_ml[1];
+    sequence1.offset         = pushing_offset[1];
 
     block_command                = '0;
     block_command.kind           = CMD_BLOCK_END;
     block_command.literal_length = literal_count;
     block_command.status         = ST_GOOD;
     block_command.drain          = fail_after;
-    block_command.format         = format_after || checked_error;
+    block_command.format         = format_after || pushing_error;
     block_command.over           = over_after;
   end
 
@@ -235,7 +260,7 @@ module exec_intake
   command_t desc_command;
   logic     desc_take;
 
-  assign desc_ready = !in_block && !staged && !checked && !end_pending && free != 0;
+  assign desc_ready = !in_block && !staged && !checked && !pushing && !end_pending && free != 0;
   assign desc_take  = desc_valid && desc_ready;
 
   always_comb begin
@@ -296,7 +321,7 @@ module exec_intake
     end else if (desc_take) begin
       push[0]         = desc.kind != D_BLOCK || desc.error != ST_GOOD;
       push_command[0] = desc_command;
-    end else if (move && checked) begin
+    end else if (move && pushing) begin
       if (keep0) begin
         push[0]         = 1'b1;
         push_command[0] = sequence0;
@@ -305,7 +330,7 @@ module exec_intake
         push[1]         = 1'b1;
         push_command[1] = sequence1;
       end
-      if (checked_done) begin
+      if (pushing_done) begin
         if (!keep0) begin
           push[0]         = 1'b1;
           push_command[0] = block_command;
@@ -337,6 +362,7 @@ module exec_intake
       in_block      <= 1'b0;
       staged        <= 1'b0;
       checked       <= 1'b0;
+      pushing       <= 1'b0;
       end_pending   <= 1'b0;
       literal_count <= '0;
       position      <= '0;
@@ -357,6 +383,7 @@ module exec_intake
       if (move) begin
         staged  <= capture;
         checked <= staged;
+        pushing <= checked;
         if (staged) begin
           if (staged_lanes[1])      repeats <= resolved1.repeats;
           else if (staged_lanes[0]) repeats <= resolved0.repeats;
@@ -389,15 +416,18 @@ module exec_intake
       end
 
       if (move && checked) begin
-        position     <= position_after;
-        literals     <= literals_after;
-        block_end    <= block_end_after;
+        position  <= position_after;
+        literals  <= literals_after;
+        block_end <= block_end_after;
+        if (checked_done) position <= block_end_after;
+      end
+
+      if (move && pushing) begin
         block_format <= format_after;
         block_over   <= over_after;
-        block_fail   <= block_fail || (lane0 && !keep0) || (lane1 && !keep1);
-        if (checked_done) begin
+        block_fail   <= block_fail || (push_lane0 && !keep0) || (push_lane1 && !keep1);
+        if (pushing_done) begin
           end_pending <= end_later;
-          position    <= block_end_after;
           if (fail_after) frame_fail <= 1'b1;
         end
       end
