@@ -11,6 +11,7 @@ the build folder and are not part of the design.
 | Pair, first copy read at the start (as committed) | 7,978 | 320 | 34.60 MHz |
 | Pair, first entry registered, next entry from the first copy at the end | 7,193 | 352 | 40.43 MHz |
 | One sequence per cycle, first copy read at the start | 2,662 | 160 | 75.85 MHz |
+| Pair as committed, every 32-way select and extraction built from LUT4, PFUMX and L6MUX21 instances | 5,394 | 148 | 58.01 MHz |
 
 Critical path of the registered-entry pair, in groups of nextpnr steps:
 
@@ -31,9 +32,15 @@ logic cells and 20 ns of routing. The one-sequence loop has half of that and rea
 75.85 MHz, which is still a third short of the 100 MHz constraint that leaves room for the
 full device.
 
-Open: the pair loop does not close at 75 MHz in either form, and no form tried comes within
-a factor of two of the 100 MHz constraint. A different structure is needed before the pair
-path can be timed in the full device. Candidates that were not tried are hand-mapped wide
-multiplexers on the PFU multiplexers, a candidate table indexed by the pair's bits instead of
-two selects, and a faster clock for the sequence decoder alone. The last one changes the
+The hand-mapped form puts each 32-way select in two slice steps: one PFU holds a 16-way
+multiplexer and a LUT joins two of them. Its path is the first copy (2.4 ns to 6.1 ns), the
+second copy read at the first entry's group, the candidate select (to 10.6 ns), the second
+sequence's state bits (to 14.6 ns) and the state register (17.24 ns). Routing still takes
+9.9 ns of it.
+
+Open: the pair loop does not close at 75 MHz in any form, and the best form tried (58 MHz,
+hand-mapped) is 42% short of the 100 MHz constraint. A different structure is needed before the pair
+path can be timed in the full device. Candidates that were not tried are the hand-mapped selects combined
+with the registered first entry, a candidate table indexed by the pair's bits instead of two
+selects, and a faster clock for the sequence decoder alone. The last one changes the
 clock plan.
