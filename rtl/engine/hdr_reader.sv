@@ -49,13 +49,17 @@ module hdr_reader
   logic [5:0]  next_pointer;
   logic        drop;
   logic [63:0] pair;
-  logic [7:0]  fill;
+  logic [7:0]  fill, fill_left, fill_refilled;
 
   assign next_pointer = {1'b0, pointer} + consume;
   assign drop         = next_pointer[5];
   assign loaded_after = loaded - {1'b0, drop};
   assign fifo_pop     = !seek && fifo_level != 3'd0 && loaded_after != 2'd2;
   assign pair         = {high_word, low_word};
+
+  // both sums are formed beside the refill decision, which depends on the consume
+  assign fill_left     = fill - {2'b00, consume};
+  assign fill_refilled = fill + 8'd32 - {2'b00, consume};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -91,7 +95,7 @@ module hdr_reader
         else                      high_word <= fifo[fifo_head];
       end
       loaded <= loaded_after + {1'b0, fifo_pop};
-      fill   <= fill + (fifo_pop ? 8'd32 : 8'd0) - {2'b00, consume};
+      fill   <= fifo_pop ? fill_refilled : fill_left;
 
       if (fifo_push) fifo_tail <= fifo_tail + 1'b1;
       if (fifo_pop)  fifo_head <= fifo_head + 1'b1;

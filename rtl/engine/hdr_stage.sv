@@ -362,6 +362,22 @@ module hdr_stage
     have_q        <= have;
   end
 
+  // Room for the block header and the jump table, registered from the position of the cycle
+  // before. A block header is only looked at once the reader has data, which is never in the
+  // cycle after a seek, and the jump table is not looked at in its first cycle, when the
+  // section end may have just been set.
+  logic block_room, jump_room, just_entered;
+
+  always_ff @(posedge clk) begin
+    block_room <= {1'b0, here} + 15'd3 <= {1'b0, job_length};
+    jump_room  <= {1'b0, here} + 15'd6 <= section_end;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) just_entered <= 1'b0;
+    else     just_entered <= state != S_JUMP_LOW;
+  end
+
   // reader control
   always_comb begin
     consume = 6'd0;
@@ -372,13 +388,13 @@ module hdr_stage
       S_DICTIONARY:       if (have >= 7'd32) consume = {dictionary_bytes, 3'b000};
       S_SIZE_LOW:         if (have >= 7'd32) consume = {size_bytes, 3'b000};
       S_SIZE_HIGH:        if (have >= 7'd32) consume = 6'd32;
-      S_BLOCK:            if (have >= 7'd24 && {1'b0, here} + 15'd3 <= {1'b0, job_length}) consume = 6'd24;
+      S_BLOCK:            if (have >= 7'd24 && block_room) consume = 6'd24;
       S_RLE_BLOCK,
       S_LITERALS,
       S_LITERALS_RLE:     if (have >= 7'd8) consume = 6'd8;
       S_LITERALS_REST:    if (have >= 7'd32) consume = {literals_header_bytes - 3'd1, 3'b000};
       S_CAPTURE:          if (have >= 7'd32) consume = 6'd32;
-      S_JUMP_LOW:         if (have >= 7'd32 && {1'b0, here} + 15'd6 <= section_end) consume = 6'd32;
+      S_JUMP_LOW:         if (have >= 7'd32 && jump_room && !just_entered) consume = 6'd32;
       S_SEQUENCES_REST:   if (have >= 7'd32) consume = {({1'b0, sequences_header_bytes} + 3'd1), 3'b000};
       S_TABLE_RLE:        if (have >= 7'd8) consume = 6'd8;
       S_TABLE_LOG:        if (have >= 7'd8) consume = 6'd4;
@@ -631,16 +647,16 @@ module hdr_stage
           new_table    <= '0;
           started      <= '0;
           tree_started <= 1'b0;
-          if ({1'b0, here} + 15'd3 > {1'b0, job_length}) begin
+          if (have >= 7'd24 && !block_room) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
           end else if (have >= 7'd24) begin
             block_header   <= window[23:1];
             block_data_end <= {1'b0, here} + 15'd3 + {1'b0, window[16:3]};
-            block_last   <= window[0];
-            desc         <= descriptor(D_BLOCK);
-            desc.last    <= window[0];
-            state        <= S_BLOCK_TYPE;
+            block_last     <= window[0];
+            desc           <= descriptor(D_BLOCK);
+            desc.last      <= window[0];
+            state          <= S_BLOCK_TYPE;
           end
         end
 
@@ -808,10 +824,10 @@ module hdr_stage
 
         // jump table of four streams
         S_JUMP_LOW: begin
-          if ({1'b0, here} + 15'd6 > section_end) begin
+          if (!just_entered && !jump_room) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
-          end else if (have >= 7'd32) begin
+          end else if (!just_entered && have >= 7'd32) begin
             jump_first  <= window[15:0];
             jump_second <= window[31:16];
             state       <= S_JUMP_HIGH;
