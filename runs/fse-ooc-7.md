@@ -12,6 +12,7 @@ the build folder and are not part of the design.
 | Pair, first entry registered, next entry from the first copy at the end | 7,193 | 352 | 40.43 MHz |
 | One sequence per cycle, first copy read at the start | 2,662 | 160 | 75.85 MHz |
 | Pair as committed, every 32-way select and extraction built from LUT4, PFUMX and L6MUX21 instances | 5,394 | 148 | 58.01 MHz |
+| Hand-mapped as above, with the first entry registered | 7,140 | 148 | 48.10 MHz |
 
 Critical path of the registered-entry pair, in groups of nextpnr steps:
 
@@ -39,8 +40,7 @@ sequence's state bits (to 14.6 ns) and the state register (17.24 ns). Routing st
 9.9 ns of it.
 
 Open: the pair loop does not close at 75 MHz in any form, and the best form tried (58 MHz,
-hand-mapped) is 42% short of the 100 MHz constraint. A different structure is needed before the pair
-path can be timed in the full device. Candidates that were not tried are the hand-mapped selects combined
-with the registered first entry, a candidate table indexed by the pair's bits instead of two
-selects, and a faster clock for the sequence decoder alone. The last one changes the
-clock plan.
+hand-mapped) is 42% short of the 100 MHz constraint. A different structure is needed before
+the pair path can be timed in the full device. Candidates that were not tried are a
+candidate table indexed by the pair's bits instead of two selects, and a faster clock for
+the sequence decoder alone. The last one changes the clock plan.
