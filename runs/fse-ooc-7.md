@@ -12,7 +12,7 @@ the build folder and are not part of the design.
 | Pair, first entry registered, next entry from the first copy at the end | 7,193 | 352 | 40.43 MHz |
 | One sequence per cycle, first copy read at the start | 2,662 | 160 | 75.85 MHz |
 | Pair as committed, every 32-way select and extraction built from LUT4, PFUMX and L6MUX21 instances | 5,394 | 148 | 58.01 MHz |
-| Hand-mapped as above, with the first entry registered | 7,140 | 148 | 48.10 MHz |
+| Hand-mapped as above, with the first entry registered | 7,140 | 352 | 48.10 MHz |
 
 Critical path of the registered-entry pair, in groups of nextpnr steps:
 
