@@ -375,9 +375,11 @@ module executor
       current_done           <= '0;
     end else begin
       current_literals       <= current_literals - 15'(literal_take);
-      current_literals_small <= clamp16(current_literals - 15'(literal_take));
+      current_literals_small <= current_literals > 15'd32 ? 5'd16 :
+                                clamp_small(current_literals[5:0] - {1'b0, literal_take});
       current_match          <= current_match - 15'(match_take);
-      current_match_small    <= clamp16(current_match - 15'(match_take));
+      current_match_small    <= current_match > 15'd32 ? 5'd16 :
+                                clamp_small(current_match[5:0] - {1'b0, match_take});
       current_done           <= done_after;
       current_ahead          <= current_ahead - lag_base + (current_double ? {5'd0, current_distance[4:0]} : 10'd0) -
                                 {5'd0, plan_total};
