@@ -1,6 +1,6 @@
 TBTOP_BUILD     := $(BUILD)/tbtop
 TBTOP_SCENARIOS := short stalls threshold framing unchecked oversize clock_loss retrain flush_races \
-                   all_tags page_return resets registers
+                   all_tags page_return resets registers skew
 TBTOP_SEED      ?= 1
 TBTOP_WALL      ?= 300
 

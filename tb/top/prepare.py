@@ -11,7 +11,7 @@ from zmodel.link import crc8, expected_output, segments, transfer_words  # noqa:
 
 SCENARIOS = ("short", "stalls", "threshold", "framing", "unchecked", "oversize",
              "clock_loss", "retrain", "flush_races", "all_tags", "page_return", "resets",
-             "registers")
+             "registers", "skew")
 
 # frame kinds: a framing fault takes the alignment-loss path
 KIND_NORMAL = 0
@@ -43,6 +43,8 @@ REGISTER_LOG_POP = 0x11
 # locked, aligned, accepting, tx pair ready, both other plls locked; the epoch is masked
 STATUS_IDLE = 0x0000300F
 STATUS_IDLE_MASK = 0xFFFFF1FF
+
+SKEW_STEP_PS = 2000
 
 MINIMUM_CASES = ("overlapping_matches", "rle_blocks", "literals_rle_headers")
 HEADER_ERROR_CASES = ("corrupt_magic", "corrupt_reserved_descriptor")
@@ -502,6 +504,19 @@ def registers(cases):
                   0x803F0F00)
     scenario.emit("spi_read", REGISTER_LOG_COUNT, 0, 0xFFFFFFFF)
     scenario.emit("spi_read", REGISTER_STATUS, STATUS_IDLE, STATUS_IDLE_MASK)
+    return scenario
+
+
+def skew(cases):
+    scenario = Scenario("skew", cases, 2000)
+
+    # lanes lag lane 0 by whole bits, up to 6 ns, within the board budget of one word; the
+    # sub-bit skew of the board is trimmed by fixed delay taps and is not part of this test
+    scenario.emit("rx_skew", SKEW_STEP_PS)
+    for name in ("raw_block", "huffman_fse_four_streams", "sequences_fse", "repeat_offsets",
+                 "overlapping_matches", "mixed_4k", "content_limit", "rle_blocks"):
+        scenario.send_case(name, scenario.take_tag())
+    scenario.emit("drain")
     return scenario
 
 

@@ -14,7 +14,7 @@ module tb_top;
   logic        ref_clk = 1'b0;
   logic        reset_n = 1'b0;
   logic        rx_fwd_clk = 1'b0;
-  logic [7:0]  rx_data = '0;
+  logic [7:0]  rx_data;
   logic        rx_flow;
   logic        tx_fwd_clk;
   logic [15:0] tx_data;
@@ -290,6 +290,17 @@ module tb_top;
     return word;
   endfunction
 
+  // board skew, lane i later than lane 0 by (i mod 4) steps
+  logic [7:0] rx_lanes = '0;
+  real        skew_step_ns = 0.0;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_skew
+    always @(posedge rx_lanes[lane] or negedge rx_lanes[lane])
+      rx_data[lane] <= #(skew_step_ns * (lane % 4)) rx_lanes[lane];
+  end
+
+  initial rx_data = '0;
+
   // inbound link, edge aligned, lane i carries word bits [4i+3:4i], bit 4i first
   initial begin
     real         edge_time;
@@ -311,7 +322,7 @@ module tb_top;
       edge_time = edge_time + 2.0 * (1.0 + link_ppm * 1.0e-6);
       #(edge_time - $realtime);
       rx_fwd_clk = ~rx_fwd_clk;
-      for (int lane = 0; lane < 8; lane++) rx_data[lane] = word[4 * lane + bit_index];
+      for (int lane = 0; lane < 8; lane++) rx_lanes[lane] = word[4 * lane + bit_index];
       bit_index = (bit_index + 1) % 4;
     end
   end
@@ -806,6 +817,8 @@ module tb_top;
         end
 
         "tx_pair": tx_mode = read_number();
+
+        "rx_skew": skew_step_ns = real'(read_number()) / 1000.0;
 
         "retrain": retrain(read_number());
 
