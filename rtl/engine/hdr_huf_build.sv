@@ -45,8 +45,8 @@ module hdr_huf_build (
   logic        second_state;
   logic        overflow;
 
-  // Registered view of 18 bits from read_bit, two cycles behind its address: the word pair is
-  // registered after the RAM read and the shift is done in the second cycle.
+  // an 18-bit view two cycles behind its address, with the word pair registered after the RAM
+  // read and the shift done in the second cycle
   logic [9:0]  read_bit;
   logic [4:0]  read_word, pair_shift;
   logic [63:0] read_pair, pair_q;
@@ -277,7 +277,7 @@ module hdr_huf_build (
           end
         end
 
-        // one count every second cycle, while the window catches up
+        // one count every third cycle, while the window catches up
         FSE_COUNT: begin
           phase    <= ready ? 2'd0 : phase + 2'd1;
           position <= position + {7'd0, count_consume};

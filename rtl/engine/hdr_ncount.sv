@@ -26,8 +26,8 @@ module hdr_ncount #(
   logic [3:0]           threshold_log;
   logic [SYMBOL_BITS:0] symbol;
 
-  // The threshold is 2 to the highest set bit of the remaining count. It and the largest short
-  // value are registered in the cycle after each count, which the callers leave free anyway.
+  // the threshold is 2 to the highest set bit of the remaining count, and it and the largest
+  // short value are registered in the cycle after each count, which the callers leave free
   logic [10:0] threshold, largest, small_value, large_value, value;
   logic [10:0] remaining_next;
   logic [3:0]  used_bits, highbit;

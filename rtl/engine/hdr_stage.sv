@@ -362,10 +362,9 @@ module hdr_stage
     have_q        <= have;
   end
 
-  // Room for the block header and the jump table, registered from the position of the cycle
-  // before. A block header is only looked at once the reader has data, which is never in the
-  // cycle after a seek, and the jump table is not looked at in its first cycle, when the
-  // section end may have just been set.
+  // room for the block header and the jump table, registered from the position of the cycle
+  // before, so a block header is only looked at once the reader has data (never right after a
+  // seek) and the jump table not in its first cycle, when the section end may have just changed
   logic block_room, jump_room, just_entered;
 
   always_ff @(posedge clk) begin
@@ -1016,7 +1015,7 @@ module hdr_stage
           end
         end
 
-        // late checks of the block, in the order of the formats chapter
+        // late checks, in the error order of the link and engine formats
         S_BLOCK_CHECK: begin
           if (!tree_started || huf_checked) begin
             if (tree_started && huf_error) begin
