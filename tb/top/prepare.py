@@ -512,7 +512,7 @@ def skew(cases):
 
     # lanes lag lane 0 by whole bits, up to 6 ns, within the board budget of one word; the
     # sub-bit skew of the board is trimmed by fixed delay taps and is not part of this test
-    scenario.emit("rx_skew", SKEW_STEP_PS)
+    scenario.emit("rx_skew", SKEW_STEP_PS, 4)
     for name in ("raw_block", "huffman_fse_four_streams", "sequences_fse", "repeat_offsets",
                  "overlapping_matches", "mixed_4k", "content_limit", "rle_blocks"):
         scenario.send_case(name, scenario.take_tag())

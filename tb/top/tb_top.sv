@@ -290,13 +290,14 @@ module tb_top;
     return word;
   endfunction
 
-  // board skew, lane i later than lane 0 by (i mod 4) steps
+  // board skew, lane i later than lane 0 by (i mod m) steps
   logic [7:0] rx_lanes = '0;
   real        skew_step_ns = 0.0;
+  int         skew_modulo = 4;
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_skew
     always @(posedge rx_lanes[lane] or negedge rx_lanes[lane])
-      rx_data[lane] <= #(skew_step_ns * (lane % 4)) rx_lanes[lane];
+      rx_data[lane] <= #(skew_step_ns * (lane % skew_modulo)) rx_lanes[lane];
   end
 
   initial rx_data = '0;
@@ -818,7 +819,11 @@ module tb_top;
 
         "tx_pair": tx_mode = read_number();
 
-        "rx_skew": skew_step_ns = real'(read_number()) / 1000.0;
+        "rx_skew": begin
+          skew_step_ns = real'(read_number()) / 1000.0;
+          skew_modulo = read_number();
+          if (skew_modulo < 1) fail("-", "rx_skew modulo below 1");
+        end
 
         "retrain": retrain(read_number());
 
