@@ -119,8 +119,8 @@ after the grant. A page is handed back by a toggle when the frame that
 holds it ends or is dropped.
 
 ``engine_control`` takes descriptors from the dispatcher through a
-16-entry asynchronous FIFO, keeps a record of the last 16 frames issued,
-runs the watchdog and drops frames of an older epoch.
+16-entry asynchronous FIFO, keeps a record of up to 16 issued frames that
+have not ended, runs the watchdog and drops frames of an older epoch.
 
 Header stage and table builders
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,7 +273,7 @@ Three engines fill the 1,000 MB/s outbound link when each delivers
 
 The inbound link limits what any engine can be asked for. Content arrives
 at 500 MB/s times the ratio of content to compressed size, so outbound
-fill needs a ratio of at least 2. Per engine the link delivers
+fill needs a ratio of at least 2. Per engine, the link delivers
 500 / 3 / 75 x 8 = 17.8 bits a cycle, and a block of ``b`` sequence bits
 per sequence needs min(1.48, 17.8 / ``b``) sequences a cycle. Frame and
 block headers are left out of ``b``, which makes the requirement slightly
