@@ -207,28 +207,32 @@ module huf_decoder
   logic [3:0]  undone;
   huf_job_t [3:0] jobs;
 
-  logic [14:0] share, rest_one, rest_two, rest_three;
-  logic [14:0] first_count, second_count, third_count;
+  // every count but the first is taken from the literal count in parallel
+  logic [14:0] share, after_one, after_two, after_three;
+  logic [15:0] twice, thrice;
+  logic [14:0] second_count, third_count, fourth_count;
 
-  assign share = 15'((16'(held.lit_count) + 16'd3) >> 2);
+  assign share       = 15'((16'(held.lit_count) + 16'd3) >> 2);
+  assign twice       = {share, 1'b0};
+  assign thrice      = twice + {1'b0, share};
+  assign after_one   = held.lit_count - share;
+  assign after_two   = 15'({1'b0, held.lit_count} - twice);
+  assign after_three = 15'({1'b0, held.lit_count} - thrice);
 
   always_comb begin
-    first_count  = share < held.lit_count ? share : held.lit_count;
-    rest_one     = held.lit_count - first_count;
-    second_count = share < rest_one ? share : rest_one;
-    rest_two     = rest_one - second_count;
-    third_count  = share < rest_two ? share : rest_two;
-    rest_three   = rest_two - third_count;
+    second_count = after_one < share ? after_one : share;
+    third_count  = {1'b0, held.lit_count} <= twice ? '0 : (after_two < share ? after_two : share);
+    fourth_count = {1'b0, held.lit_count} <= thrice ? '0 : after_three;
   end
 
   always_ff @(posedge clk) begin
     if (held_valid && !split_ready) begin
-      quarter     <= first_count[13:0];
-      split_error <= {1'b0, share, 1'b0} + {2'b00, share} > {2'b00, held.lit_count};
+      quarter     <= share[13:0];
+      split_error <= thrice > {1'b0, held.lit_count};
       if (held.lit_mode inside {LIT_HUF, LIT_TREELESS} && !held.four_streams) begin
         counts <= {15'd0, 15'd0, 15'd0, held.lit_count};
       end else begin
-        counts <= {rest_three, third_count, second_count, first_count};
+        counts <= {fourth_count, third_count, second_count, share};
       end
     end
   end
