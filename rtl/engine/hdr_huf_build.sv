@@ -88,6 +88,7 @@ module hdr_huf_build (
   // weight FSE description and decoding table
   logic       count_start, count_done, count_error, count_we, count_low;
   logic [4:0] count_consume;
+  logic       count_extra;
   logic [3:0] count_symbol;
   logic [9:0] count_value;
 
@@ -100,6 +101,7 @@ module hdr_huf_build (
     .window       (window_q[10:0]),
     .window_ok    (ready),
     .consume      (count_consume),
+    .consume_extra (count_extra),
     .count_we     (count_we),
     .count_symbol (count_symbol),
     .count_value  (count_value),
@@ -280,7 +282,7 @@ module hdr_huf_build (
         // one count every third cycle, while the window catches up
         FSE_COUNT: begin
           phase    <= ready ? 2'd0 : phase + 2'd1;
-          position <= position + {7'd0, count_consume};
+          position <= position + {7'd0, count_consume} + {11'd0, count_extra};
           if (count_done) begin
             stream_start <= {position[9:3] + {6'd0, position[2:0] != 3'd0}, 3'b000};
             if (count_error || position[11:3] + {8'd0, position[2:0] != 3'd0} > {2'b00, header_byte[6:0]})

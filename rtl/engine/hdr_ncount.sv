@@ -11,6 +11,7 @@ module hdr_ncount #(
   input  logic [10:0]            window,
   input  logic                   window_ok,
   output logic [4:0]             consume,
+  output logic                   consume_extra,
 
   output logic                   count_we,
   output logic [SYMBOL_BITS-1:0] count_symbol,
@@ -30,7 +31,7 @@ module hdr_ncount #(
   // short value are registered in the cycle after each count, which the callers leave free
   logic [10:0] threshold, largest, small_value, large_value, value;
   logic [10:0] remaining_next;
-  logic [3:0]  used_bits, highbit;
+  logic [3:0]  highbit;
   logic        short_code, fresh;
 
   always_comb begin
@@ -42,7 +43,6 @@ module hdr_ncount #(
   assign small_value = {1'b0, window[9:0]} & (threshold - 11'd1);
   assign large_value = window[10:0] & ((threshold << 1) - 11'd1);
   assign short_code  = small_value < largest;
-  assign used_bits   = short_code ? threshold_log : threshold_log + 4'd1;
 
   always_comb begin
     if (short_code)                 value = small_value;
@@ -62,7 +62,9 @@ module hdr_ncount #(
   assign take_flags = active && !fresh && !ended && !overflowed && repeat_flags && window_ok;
   assign take_count = active && !fresh && !ended && !overflowed && !repeat_flags && window_ok;
 
-  assign consume      = take_flags ? 5'd2 : (take_count ? {1'b0, used_bits} : 5'd0);
+  // the long-code bit comes last, so it leaves on its own for the reader to add as a carry
+  assign consume       = take_flags ? 5'd2 : (take_count ? {1'b0, threshold_log} : 5'd0);
+  assign consume_extra = take_count && !short_code;
   // counts leave a cycle late, well ahead of done
   always_ff @(posedge clk) begin
     count_symbol <= symbol[SYMBOL_BITS-1:0];

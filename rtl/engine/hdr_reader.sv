@@ -10,6 +10,7 @@ module hdr_reader
   input  logic                    seek,
   input  fbyte_t                  seek_byte,
   input  logic [5:0]              consume,
+  input  logic                    extra,
   output logic [31:0]             window,
   output logic [10:0]             window_bits,
   output logic [6:0]              count,
@@ -49,17 +50,28 @@ module hdr_reader
   logic [5:0]  next_pointer;
   logic        drop;
   logic [63:0] pair;
-  logic [7:0]  fill, fill_left, fill_refilled;
+  logic [7:0]  fill;
+  logic [7:0]  fill_left [2], fill_refilled [2];
+  logic [5:0]  pointer_sum [2];
+  logic [1:0]  loaded_left [2];
+  logic        pop_choice [2];
 
-  assign next_pointer = {1'b0, pointer} + consume;
+  // every sum is formed for both values of the extra bit, which arrives last and only selects
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      pointer_sum[e]   = {1'b0, pointer} + consume + 6'(e);
+      loaded_left[e]   = loaded - {1'b0, pointer_sum[e][5]};
+      pop_choice[e]    = !seek && fifo_level != 3'd0 && loaded_left[e] != 2'd2;
+      fill_left[e]     = fill - {2'b00, consume} - 8'(e);
+      fill_refilled[e] = fill + 8'd32 - {2'b00, consume} - 8'(e);
+    end
+  end
+
+  assign next_pointer = pointer_sum[extra];
   assign drop         = next_pointer[5];
-  assign loaded_after = loaded - {1'b0, drop};
-  assign fifo_pop     = !seek && fifo_level != 3'd0 && loaded_after != 2'd2;
+  assign loaded_after = loaded_left[extra];
+  assign fifo_pop     = pop_choice[extra];
   assign pair         = {high_word, low_word};
-
-  // both sums are formed beside the refill decision, which depends on the consume
-  assign fill_left     = fill - {2'b00, consume};
-  assign fill_refilled = fill + 8'd32 - {2'b00, consume};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -88,14 +100,14 @@ module hdr_reader
       discard     <= outstanding - {2'b00, fb_rvalid};
     end else begin
       pointer  <= next_pointer[4:0];
-      position <= position + {11'd0, consume};
+      position <= position + {11'd0, consume} + {16'd0, extra};
       if (drop) low_word <= high_word;
       if (fifo_pop) begin
         if (loaded_after == 2'd0) low_word <= fifo[fifo_head];
         else                      high_word <= fifo[fifo_head];
       end
       loaded <= loaded_after + {1'b0, fifo_pop};
-      fill   <= fifo_pop ? fill_refilled : fill_left;
+      fill   <= fifo_pop ? fill_refilled[extra] : fill_left[extra];
 
       if (fifo_push) fifo_tail <= fifo_tail + 1'b1;
       if (fifo_pop)  fifo_head <= fifo_head + 1'b1;

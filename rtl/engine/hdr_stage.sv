@@ -73,6 +73,7 @@ module hdr_stage
   logic [5:0]  consume;
   logic [31:0] window;
   logic [10:0] window_bits, window_bits_q;
+  logic        consume_extra;
   logic [6:0]  have_q;
   logic        count_phase;
   logic [6:0]  have;
@@ -87,6 +88,7 @@ module hdr_stage
     .seek      (seek),
     .seek_byte (seek_byte),
     .consume   (consume),
+    .extra     (consume_extra && state == S_TABLE_COUNT),
     .window      (window),
     .window_bits (window_bits),
     .count     (have),
@@ -266,6 +268,7 @@ module hdr_stage
     .window       (window_bits_q),
     .window_ok    (count_phase && have_q >= 7'd16),
     .consume      (count_consume),
+    .consume_extra (consume_extra),
     .count_we     (count_we),
     .count_symbol (count_symbol),
     .count_value  (count_value),
