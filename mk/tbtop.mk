@@ -19,9 +19,9 @@ tb-top-prepare:
 	mkdir -p $(TBTOP_BUILD)/scenarios
 	$(PYTHON) tb/top/prepare.py --out $(TBTOP_BUILD)/scenarios $(TBTOP_SCENARIOS)
 
-# warnings of the design are its own units' business, so only those in tb/top count here;
-# the testbench is compiled by slang without elaboration, which the synthesis frontend needs
-# for fixed-size types only
+# Only warnings in tb/top count, because the design's own lint belongs to its units. Slang
+# compiles the testbench without elaborating it, as the synthesis frontend elaborates only
+# fixed-size types.
 tb-top-lint:
 	mkdir -p $(TBTOP_BUILD)
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps $(TBTOP_VLT) $(TBTOP_DUT) \
@@ -33,7 +33,7 @@ tb-top-lint:
 	yosys -q -l $(TBTOP_BUILD)/parse_loopback.log \
 	  -p "read_slang --ast-compilation-only rtl/pkg/zstd_pkg.sv tb/top/loopback_top.sv tb/top/tb_top.sv --top tb_top"
 
-# one scenario per line of the summary, then the count; a build failure fails every scenario
+# one line per scenario, then the count, and a failed build fails every scenario
 define tbtop_run
 	@mkdir -p $(TBTOP_BUILD)/logs; rm -f $(TBTOP_BUILD)/$(1).failed
 	@passed=0; failed=0; \
