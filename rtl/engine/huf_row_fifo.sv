@@ -11,6 +11,7 @@ module huf_row_fifo (
   input  logic        pop
 );
 
+  // a row is read no earlier than the cycle after its write
   (* no_rw_check *)
   logic [63:0] storage [512];
   logic [8:0]  write_pointer, read_pointer;

@@ -10,6 +10,7 @@ module huf_symbol_ram (
   output logic [7:0] shared_read_data
 );
 
+  // writes go to the set that no stream reads, so no read meets a write to its address
   (* no_rw_check *)
   logic [7:0] storage [512];
 
