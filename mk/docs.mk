@@ -9,23 +9,26 @@ docs-rates:
 docs-test:
 	PYTHONPATH=model $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_rate_bounds.py
 
-# loop rates and header-stage cycles with every frame buffer request granted and no stalls
+# loop rates and header-stage cycles with no stalls, every frame buffer request granted or 56%
 docs-measure: $(BUILD)/tbunit/fse/fse_tb $(BUILD)/tbunit/hdr/hdr_tb $(DOCS_VECTORS)/stamp
-	rm -rf $(DOCS_BUILD)/measure
+	rm -rf $(DOCS_BUILD)/measure $(DOCS_BUILD)/measure.txt
 	mkdir -p $(DOCS_BUILD)/measure
 	for folder in $(DOCS_VECTORS)/of_* $(DOCS_VECTORS)/lengths_*; do \
 	  name=$$(basename $$folder); \
 	  for grant in 100 56; do \
-	    timeout 300 $(BUILD)/tbunit/fse/fse_tb +vectors=$$folder +seed=1 +grant=$$grant +stall=0 \
-	      > $(DOCS_BUILD)/measure/fse_$${name}_$$grant.log 2>&1 || exit 1; \
-	    grep -q "^PASS" $(DOCS_BUILD)/measure/fse_$${name}_$$grant.log || exit 1; \
-	    grep "^rate" $(DOCS_BUILD)/measure/fse_$${name}_$$grant.log | sed "s|^rate .*block|fse grant $$grant $$name block|"; \
+	    log=$(DOCS_BUILD)/measure/fse_$${name}_$$grant.log; \
+	    timeout 300 $(BUILD)/tbunit/fse/fse_tb +vectors=$$folder +seed=1 +grant=$$grant +stall=0 > $$log 2>&1 \
+	      && grep -q "^PASS" $$log || { echo "docs-measure: FAIL fse $$name grant $$grant"; exit 1; }; \
+	    grep "^rate" $$log | sed "s|^rate .*block|fse grant $$grant $$name block|" >> $(DOCS_BUILD)/measure.txt; \
 	  done; \
 	done
 	for folder in $$(find $(DOCS_VECTORS) -mindepth 1 -maxdepth 1 -type d | sort); do \
 	  name=$$(basename $$folder); \
-	  timeout 300 $(BUILD)/tbunit/hdr/hdr_tb +vectors=$$folder +seed=1 +grant=100 +stall=0 \
-	    > $(DOCS_BUILD)/measure/hdr_$$name.log 2>&1 || exit 1; \
-	  grep -q "^PASS" $(DOCS_BUILD)/measure/hdr_$$name.log || exit 1; \
-	  grep "^hdr-cycles" $(DOCS_BUILD)/measure/hdr_$$name.log | sed "s|^hdr-cycles .*block|hdr $$name block|"; \
-	done | sort -t: -k2 -n | tail -n 5
+	  log=$(DOCS_BUILD)/measure/hdr_$$name.log; \
+	  timeout 300 $(BUILD)/tbunit/hdr/hdr_tb +vectors=$$folder +seed=1 +grant=100 +stall=0 > $$log 2>&1 \
+	    && grep -q "^PASS" $$log || { echo "docs-measure: FAIL hdr $$name"; exit 1; }; \
+	  grep "^hdr-cycles" $$log | sed "s|^hdr-cycles .*block|hdr $$name block|" >> $(DOCS_BUILD)/measure.txt; \
+	done
+	grep "^hdr " $(DOCS_BUILD)/measure.txt | sort -t: -k2 -n | tail -n 5
+	$(PYTHON) scripts/rate_bounds.py --no-families --measured $(DOCS_BUILD)/measure.txt > $(DOCS_BUILD)/rates.txt
+	sed -n '/measured FSE/,$$p' $(DOCS_BUILD)/rates.txt

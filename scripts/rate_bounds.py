@@ -236,6 +236,34 @@ def min_transfer_ns():
     return MIN_TRANSFER_WORDS * RX_WORD_NS
 
 
+# resources, out-of-context TRELLIS_COMB of one engine's units as recorded in runs/
+
+DEVICE_LUTS = 83640
+ENGINE_UNIT_LUTS = {"hdr_stage": 8424, "fse_decoder": 14730, "executor": 8323, "segmenter": 5595}
+UNIT_ESTIMATES = {"fse_decoder": 6500, "executor": 2800}
+
+
+def engine_units_luts():
+    return sum(ENGINE_UNIT_LUTS.values())
+
+
+# measured rates, from the lines that make docs-measure prints
+
+def measured_rates(path):
+    rates = {}
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:2] != ["fse", "grant"]:
+                continue
+            if len(words) != 11 or words[7] != "sequences" or words[10] != "cycles":
+                raise ValueError(f"unparsed line: {line.strip()}")
+            rates[(words[3], int(words[2]))] = int(words[6]) / int(words[9])
+    if not rates:
+        raise ValueError(f"no rate lines in {path}")
+    return rates
+
+
 # rate families
 
 def family_rows():
@@ -271,6 +299,8 @@ def main():
     parser = argparse.ArgumentParser(description="Rate and latency figures of the specification")
     parser.add_argument("--no-families", action="store_true",
                         help="skip the rate families, which need the reference model")
+    parser.add_argument("--measured", metavar="FILE",
+                        help="output of make docs-measure, to print the measured rates")
     arguments = parser.parse_args()
 
     print_table("engine rate", ["figure", "value"], [
@@ -288,6 +318,7 @@ def main():
         ["wide share limit, log 8, reach 4", f"{wide_share_limit(8, 4):.4f}"],
         ["wide share limit, log 8, reach 5", f"{wide_share_limit(8, 5):.4f}"],
         ["worst order rate, reach 4", f"{worst_order_rate(1 - wide_share_limit(8, 4)):.2f}"],
+        ["eligible share limit, log 8, reach 5", f"{1 - wide_share_limit(8, 5):.3f}"],
         ["worst order rate, reach 5", f"{worst_order_rate(1 - wide_share_limit(8, 5)):.2f}"],
     ])
 
@@ -325,17 +356,41 @@ def main():
         rows.append(["total", f"{sum(value for _, value in terms):.2f}"])
         print_table(title + " (us)", ["term", "us"], rows)
 
+    slow = sum(value for _, value in whole_block_terms(HEADER_BUDGET_CYCLES, 0.5))
+    print(f"handoff {handoff_ns():.0f} ns, 0.5 sequences a cycle misses 120 us by "
+          f"{slow - WHOLE_BLOCK_LIMIT_US:.1f} us\n")
+
     print_table("table-building 2 KB blocks in 120 us", ["header cycles", "blocks that fit",
                                                          "eight blocks (us)"], [
         [cycles, table_blocks_that_fit(cycles), f"{table_blocks_time(8, cycles):.1f}"]
         for cycles in (HEADER_BUDGET_CYCLES, HEADER_MEASURED_CYCLES)
     ])
+    last = 2048 / MIN_MATCH
+    print(f"last 2 KB block: {last:.0f} sequences, {cycles_us(last):.1f} us at one a cycle\n")
 
     terms = ready_round_trip_terms()
     rows = [[name, f"{value:.0f}", "assumed" if assumed else "RTL"] for name, value, assumed in terms]
     rows.append(["total", f"{sum(value for _, value, _ in terms):.0f}", ""])
     rows.append(["minimum transfer", f"{min_transfer_ns():.0f}", ""])
+    rows.append(["margin", f"{min_transfer_ns() - sum(value for _, value, _ in terms):.0f}", ""])
     print_table("ready round trip (ns)", ["term", "ns", "source"], rows)
+
+    units = engine_units_luts()
+    rows = [[name, value] for name, value in ENGINE_UNIT_LUTS.items()]
+    rows.append(["one engine", units])
+    rows.append(["three engines", ENGINES * units])
+    rows.append(["device", DEVICE_LUTS])
+    rows += [[f"{name} against its estimate", f"{ENGINE_UNIT_LUTS[name] / estimate:.1f} x"]
+             for name, estimate in UNIT_ESTIMATES.items()]
+    print_table("engine units, TRELLIS_COMB", ["unit", "value"], rows)
+
+    if arguments.measured:
+        rates = measured_rates(arguments.measured)
+        names = sorted({name for name, _ in rates})
+        print_table("measured FSE decoder rates", ["block", "all granted", "56% granted"], [
+            [name, f"{rates.get((name, 100), 0):.2f}", f"{rates.get((name, 56), 0):.2f}"]
+            for name in names
+        ])
 
     if arguments.no_families:
         return

@@ -92,3 +92,23 @@ def test_families_need_the_model(bounds):
     assert len(rows) == 18 and "of_worst_case_16k" in names
     misses = sorted(row[0] for row in rows if row[1] and row[5] < row[6])
     assert misses == ["lengths_predefined_16k", "lengths_predefined_4k"]
+
+
+def test_engine_units(bounds):
+    assert bounds.ENGINES * bounds.engine_units_luts() == 111216
+    assert bounds.ENGINES * bounds.engine_units_luts() > bounds.DEVICE_LUTS
+
+
+def test_measured_lines(bounds, tmp_path):
+    good = tmp_path / "good.txt"
+    good.write_text("hdr mixed_4k block 1: 1041\n"
+                    "fse grant 100 of_codes_8_11_4k block 1: 1280 sequences in 641 cycles\n")
+    assert round(bounds.measured_rates(good)[("of_codes_8_11_4k", 100)], 2) == 2.00
+    bad = tmp_path / "bad.txt"
+    bad.write_text("fse grant 100 of_codes_8_11_4k block 1: 1280 sequences\n")
+    with pytest.raises(ValueError):
+        bounds.measured_rates(bad)
+    empty = tmp_path / "empty.txt"
+    empty.write_text("")
+    with pytest.raises(ValueError):
+        bounds.measured_rates(empty)
