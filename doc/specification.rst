@@ -258,11 +258,12 @@ Rates and latency
 
 Every figure in this section is printed by ``scripts/rate_bounds.py``
 (``make docs-rates``), and ``make docs-test`` checks the main ones.
-Measured rates and header-stage cycles come from ``make docs-measure`` at
-commit 5908d78. That target runs the unit testbenches of the FSE decoder
-and the header stage on the 4 KB rate families and the test cases, seed
-1, with no stalls and every frame buffer request granted, or 56% of them
-granted to stand for the inbound feed.
+Measured rates and header-stage cycles come from ``make docs-measure``,
+run at commit 078dfab. That target runs the unit testbenches of the FSE
+decoder and the header stage, seed 1 and with no stalls, on the 4 KB rate
+families and on every test case. The frame buffer grants every request, or
+56% of them to stand for the inbound feed, and the script prints the
+measured rates from the testbench output.
 
 Engine rate
 ~~~~~~~~~~~
