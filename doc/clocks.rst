@@ -80,8 +80,8 @@ Resets
 Every domain has an active-high reset that is asserted asynchronously and
 released through three flops of ``reset_sync`` in its own clock. The
 ``RESET_N`` pin is sampled by two flops in ``ctrl_clk``, so it must be held
-low for more than two cycles (40 ns) to be certain of a reset. The pin and a lost system PLL lock
-form the device reset. The other resets act on one domain or on part of
+low for more than two cycles (40 ns) to be certain of a reset. The pin and
+a lost system PLL lock form the device reset. The other resets act on one domain or on part of
 one, as listed below. The effect on frames in flight is that of the
 chapter "Link and engine formats", section "Resets", and the table repeats
 only what each reset clears and keeps.
@@ -120,7 +120,8 @@ only what each reset clears and keeps.
      - watchdog expiry or a new loss epoch (``engine_control``)
      - ``pipe_rst`` for four ``core_clk`` cycles: header stage, decoders,
        executor, segmenter. The open segment is dropped
-     - descriptor FIFO, frame record, page toggles, output FIFO pointers
+     - descriptor FIFO, frame record (emptied after a new epoch), page
+       toggles, output FIFO pointers
 
 A lost alignment (``realign`` from ``rx_framer``) is not a reset. It
 restarts the search in ``rx_align`` and returns ``rx_framer`` to idle,
