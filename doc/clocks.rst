@@ -348,10 +348,10 @@ timing path runs through the array.
 one Gray step after repeated losses. Their receivers only test them for
 equality with the current epoch, so a torn sample delays a match by a
 cycle and never makes one early. The asynchronous FIFOs read their storage
-(distributed RAM) combinationally in the read clock. The write is complete
-before the write pointer's Gray code leaves its register, and the pointer
-spends two read cycles in the synchronizer, so the storage path needs no
-bound of its own beyond that of the pointer.
+(distributed RAM) combinationally in the read clock. A word is written at
+the same edge that moves the write pointer, and the pointer spends two
+read cycles in the synchronizer before the word is used, so the storage
+path needs no bound of its own beyond that of the pointer.
 
 The ``rx_flow`` output is driven by a ``ctrl_clk`` register in
 ``ctrl_link_monitor``. The ready decision is made in ``rx_clk`` by
