@@ -242,6 +242,11 @@ DEVICE_LUTS = 83640
 ENGINE_UNIT_LUTS = {"hdr_stage": 8424, "fse_decoder": 14730, "executor": 8323, "segmenter": 5595}
 UNIT_ESTIMATES = {"fse_decoder": 6500, "executor": 2800}
 
+# Yosys LUT4 counts of the inbound link and control modules
+INBOUND_LUT4 = {"rx_align": 706, "rx_framer": 541, "rx_dispatch": 1131}
+CONTROL_LUT4 = {"ctrl_link_monitor": 89, "ctrl_inflight": 381, "ctrl_spi": 318,
+                "ctrl_registers": 609}
+
 
 def engine_units_luts():
     return sum(ENGINE_UNIT_LUTS.values())
@@ -383,6 +388,8 @@ def main():
     rows += [[f"{name} against its estimate", f"{ENGINE_UNIT_LUTS[name] / estimate:.1f} x"]
              for name, estimate in UNIT_ESTIMATES.items()]
     print_table("engine units, TRELLIS_COMB", ["unit", "value"], rows)
+    print(f"inbound link {sum(INBOUND_LUT4.values())} LUT4, "
+          f"control {sum(CONTROL_LUT4.values())} LUT4\n")
 
     if arguments.measured:
         rates = measured_rates(arguments.measured)
