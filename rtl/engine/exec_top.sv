@@ -341,18 +341,6 @@ module executor
     else if (frame_has_content_size && position != content_size) end_status = ST_CONTENT_SIZE;
   end
 
-  // every candidate distance steps with the lag before the refill picks one
-  logic [9:0]      current_ahead_next, following_ahead_next;
-  logic [1:0][9:0] head_ahead_next;
-
-  always_comb begin
-    current_ahead_next   = current_ahead - lag_base + (current_double ? {5'd0, current_distance[4:0]} : 10'd0) -
-                           {5'd0, plan_total};
-    following_ahead_next = following_ahead - lag_base - {5'd0, plan_total};
-    head_ahead_next[0]   = ahead_of(head[0].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
-    head_ahead_next[1]   = ahead_of(head[1].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
-  end
-
   // a block end counts only the literals that its sequences left
   logic [14:0] literals_taken, following_literals, head_literals, load_literals;
   logic [4:0]  load_literals_small;
@@ -382,7 +370,8 @@ module executor
         current_distance_small <= saturate(head[0].offset);
         current_far            <= head[0].offset >= 15'd256;
       end
-      current_ahead          <= load_current_from_following ? following_ahead_next : head_ahead_next[0];
+      current_ahead          <= (load_current_from_following ? following_ahead - lag_base :
+                                 ahead_of(head[0].offset[7:0], window_lag) - lag_base) - {5'd0, plan_total};
       current_done           <= '0;
     end else begin
       current_literals       <= current_literals - 15'(literal_take);
@@ -392,7 +381,8 @@ module executor
       current_match_small    <= current_match > 15'd32 ? 5'd16 :
                                 clamp_small(current_match[5:0] - {1'b0, match_take});
       current_done           <= done_after;
-      current_ahead          <= current_ahead_next;
+      current_ahead          <= current_ahead - lag_base + (current_double ? {5'd0, current_distance[4:0]} : 10'd0) -
+                                {5'd0, plan_total};
       if (current_double) begin
         current_distance       <= {current_distance[13:0], 1'b0};
         current_distance_small <= {current_distance_small[4:0], 1'b0};
@@ -400,19 +390,19 @@ module executor
     end
     following <= load_following;
     if (keep_current && following_valid) begin
-      following_ahead <= following_ahead_next;
+      following_ahead <= following_ahead - lag_base - {5'd0, plan_total};
     end else if (keep_current || load_current_from_following) begin
       following_offset_small <= saturate(head[0].offset);
       following_far          <= head[0].offset >= 15'd256;
       following_match_small  <= clamp16(head[0].match_length);
       following_pairable     <= head_valid[0] && pairable(head[0].kind, head[0].literal_length, head[0].match_length);
-      following_ahead        <= head_ahead_next[0];
+      following_ahead        <= ahead_of(head[0].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
     end else begin
       following_offset_small <= saturate(head[1].offset);
       following_far          <= head[1].offset >= 15'd256;
       following_match_small  <= clamp16(head[1].match_length);
       following_pairable     <= head_valid[1] && pairable(head[1].kind, head[1].literal_length, head[1].match_length);
-      following_ahead        <= head_ahead_next[1];
+      following_ahead        <= ahead_of(head[1].offset[7:0], window_lag) - lag_base - {5'd0, plan_total};
     end
   end
 
