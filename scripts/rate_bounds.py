@@ -17,7 +17,7 @@ SEGMENT_BYTES = 1024
 WORD_BYTES_OUT = 8
 SEGMENT_OVERHEAD_WORDS = 2
 
-# pair rule as built: offset states up to this width pair, lengths must be RLE
+# widest offset state that pairs
 OF_REACH = 5
 OFFSET_CODES_16K = 15
 
@@ -74,7 +74,7 @@ def worst_order_rate(eligible_share):
 
 
 def order_rate(eligible, lengths_rle=True):
-    # greedy pair rule on a given order; a non-RLE length state costs a row read per sequence
+    # a length state that is not RLE costs a row read on every sequence
     if not lengths_rle:
         return 0.5
     cycles = 0
@@ -213,7 +213,7 @@ def table_blocks_time(blocks, header_cycles, block_bytes=2048, sequences_per_cyc
             + cycles_us(block_bytes / MIN_MATCH / sequences_per_cycle) + publish + collect + send)
 
 
-# ready round trip, (value in ns, assumed)
+# ready round trip terms in ns
 
 def ready_round_trip_terms():
     rx = 1000.0 / RX_MHZ
