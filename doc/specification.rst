@@ -324,8 +324,9 @@ The table gives, for each family of rate test blocks at 4 KB and 16 KB,
 the sequence bits per sequence (``b``), the required rate, the share of
 eligible sequences, the pair rule's rate on the block's own order and on
 the worst order of the same share, and the rates measured on the 4 KB
-blocks. Rates are in sequences a cycle. A family meets its target when the
-worst-order rate reaches the required rate. The blocks are written by the
+blocks. Rates are in sequences a cycle, except for the literal-only rows.
+A family meets its target when the worst-order rate reaches the required
+rate. The blocks are written by the
 frame generator of the reference model.
 
 .. list-table::
@@ -494,6 +495,24 @@ frame generator of the reference model.
      - not run
      - not run
      - no
+   * - literal-only, 4-bit codes, 4 KB (bytes a cycle)
+     - 4 a literal
+     - 4.44
+     - none
+     - 6.40
+     - 6.40
+     - not run
+     - not run
+     - yes
+   * - literal-only, 4-bit codes, 16 KB (bytes a cycle)
+     - 4 a literal
+     - 4.44
+     - none
+     - 7.53
+     - 7.53
+     - not run
+     - not run
+     - yes
 
 The 44% family was built for a pair rule with a reach of 4, where its
 eligible share is 0.56 and its worst-order rate 1.39. With the reach of
