@@ -19,6 +19,7 @@ Every run used seed 1. Distributed RAM stayed between 198 and 202 TRELLIS_RAMW c
 | 9 | 016bd4d | count decoder end tests registered | 74.44 | 8,415 | 2,377 | 3 |
 | 10 | 6517e48 | block end and literals section end registered before their checks | 77.93 | 8,424 | 2,408 | 3 |
 | 11 | c78427f | header and jump table room checks registered, reader count sums formed beside the refill decision | 81.96 | 8,854 | 2,411 | 3 |
+| 12 | 078dfab | long-code bit of the count decoder passed to the reader as a late carry | 82.41 | 8,921 | 2,411 | 3 |
 
 ## Causes and fixes
 
@@ -26,24 +27,24 @@ In run 1 Yosys mapped the three spread memories to flip-flops (`using FF mapping
 
 The first reader held a 64-bit bit window and shifted it by any amount on both refill and consume. Synthesized alone at e501dbf it took 1,846 LUT4. It now holds two words and a bit pointer, with a byte view for the headers and an 11-bit view for table descriptions. Indexed updates of the weight counts and ranks had become 99-bit bitwise multiplexers, so they now share one incrementer and one rank register port.
 
-Every later run removed the path that nextpnr reported. In order these were the captured tree read (RAM, 32-to-1 shift and count decoder in one cycle), the count decoder feeding the table lists, the literals header with three adders in series, the weight count update feeding the canonical sums, the reader bit count derived from its pointer, the block and section end sums feeding their checks, and the room checks feeding the reader's consume select. Each fix placed a register in the path and cost cycles. Table descriptions now take a count every second cycle, the captured tree is read at one count every third cycle, and the header and section checks take an extra cycle each.
+Every later run removed the path that nextpnr reported. In order these were the captured tree read (RAM, 32-to-1 shift and count decoder in one cycle), the count decoder feeding the table lists, the literals header with three adders in series, the weight count update feeding the canonical sums, the reader bit count derived from its pointer, the block and section end sums feeding their checks, the room checks feeding the reader's consume select, and the count decoder's code length feeding the reader's sums. Each fix placed a register in the path and cost cycles. Table descriptions now take a count every second cycle, the captured tree is read at one count every third cycle, and the header and section checks take an extra cycle each.
 
 ## Last run
 
-Run 11 (c78427f) reports:
+Run 12 (078dfab) reports:
 
 ```
-Fmax clk: 81.96 MHz against 100.00 MHz (FAIL)
-TRELLIS_COMB    8854 of  83640
+Fmax clk: 82.41 MHz against 100.00 MHz (FAIL)
+TRELLIS_COMB    8921 of  83640
 TRELLIS_FF      2411 of  83640
 TRELLIS_RAMW     202 of  10455
 DP16KD             3 of    208
-critical path posedge clk -> posedge clk: 12.20 ns, 41 steps
-Info: 4.14 ns logic, 8.07 ns routing
+critical path posedge clk -> posedge clk: 12.13 ns, 57 steps
+Info: 4.50 ns logic, 7.64 ns routing
 ```
 
-The critical path runs from the count decoder's registered bit view through its short-code compare and the consume select into the reader's word registers. Routing is two thirds of it. The slack histogram of this run puts about 240 endpoints below -0.49 ns at 100 MHz, the worst at -2.2 ns, and up to 180 more between -0.49 ns and +0.08 ns. The remaining paths are spread across the parser's check and update logic rather than in one loop.
+The critical path now lies in the Huffman builder, from the weight description's count decoder through its compare and remaining-count sums. Routing is 63% of it. The slack histogram of this run puts about 170 endpoints below -0.44 ns at 100 MHz, the worst at -2.1 ns, and up to 240 more between -0.44 ns and +0.13 ns. The remaining paths are spread across the parser's check and update logic rather than in one loop.
 
 ## Not met and not checked
 
-The 100 MHz constraint is not met. The last run leaves 7 MHz above the 75 MHz core clock out of context, which the placed engine may not keep. Only seed 1 was run, and runs 8 and 9 show that the figure moves by about 1.5 MHz between placements of nearly the same logic. The size is 8,854 TRELLIS_COMB against the estimate of 2,300 LUTs for a frame parser unit, which also covers the frame buffer and its arbiter. The run has no I/O constraints and contains neither the frame buffer nor the decoders, so the clock limit of the engine as a whole is not known from it.
+The 100 MHz constraint is not met. The last run leaves 7.4 MHz above the 75 MHz core clock out of context, which the placed engine may not keep. Only seed 1 was run, and runs 8 and 9 show that the figure moves by about 1.5 MHz between placements of nearly the same logic. The size is 8,921 TRELLIS_COMB against the estimate of 2,300 LUTs for a frame parser unit, which also covers the frame buffer and its arbiter. The run has no I/O constraints and contains neither the frame buffer nor the decoders, so the clock limit of the engine as a whole is not known from it.
