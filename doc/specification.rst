@@ -570,9 +570,9 @@ header word and first content word          0.02         0.02
 total                                       34.68        25.89
 ==========================================  ===========  ===========
 
-The handoff counts about eight ``rx_clk`` cycles (CRC compare, dispatcher steps,
-descriptor push and the two-stage bus) and four ``core_clk`` cycles
-(pointer synchronizer and job issue). The merge collects a whole segment
+The handoff counts about eight ``rx_clk`` cycles (CRC compare,
+dispatcher steps, descriptor push and the two-stage bus) and four
+``core_clk`` cycles (pointer synchronizer and job issue). The merge collects a whole segment
 before it sends the header word.
 
 =============================================  ========================  ==========================
