@@ -671,7 +671,7 @@ LUT4, which are Yosys counts.
      - 12
      - 15
      - 0
-     - 8,424 and 3 DP16KD for ``hdr_stage`` (commit 6517e48). Frame
+     - 8,921 and 3 DP16KD for ``hdr_stage`` (commit 078dfab). Frame
        buffer (12 DP16KD) not run
    * - Huffman decoder and literal buffer
      - 3
@@ -726,7 +726,7 @@ LUT4, which are Yosys counts.
      - not yet run for the whole device
 
 The units run so far already exceed the device. Three header stages, FSE
-decoders, executors and segmenters alone come to 3 x 37,072 = 111,216
+decoders, executors and segmenters alone come to 3 x 37,569 = 112,707
 TRELLIS_COMB against the 83,640 of the LFE5U-85F, before the Huffman
 decoders and both links. The FSE decoder takes 2.3 times its estimate and
 the executor 3 times.
@@ -750,7 +750,7 @@ eased.
    * - Executor timing
      - 70.04 MHz out of context against 75 MHz.
    * - Header stage timing
-     - 77.93 MHz out of context, against the 100 MHz margin constraint.
+     - 82.41 MHz out of context, against the 100 MHz margin constraint.
    * - Device size
      - The engine units run so far exceed the device by a third (see
        "Resources").

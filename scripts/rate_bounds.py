@@ -239,7 +239,7 @@ def min_transfer_ns():
 # resources, out-of-context TRELLIS_COMB of one engine's units as recorded in runs/
 
 DEVICE_LUTS = 83640
-ENGINE_UNIT_LUTS = {"hdr_stage": 8424, "fse_decoder": 14730, "executor": 8323, "segmenter": 5595}
+ENGINE_UNIT_LUTS = {"hdr_stage": 8921, "fse_decoder": 14730, "executor": 8323, "segmenter": 5595}
 UNIT_ESTIMATES = {"fse_decoder": 6500, "executor": 2800}
 
 # Yosys LUT4 counts of the inbound link and control modules

@@ -95,7 +95,7 @@ def test_families_need_the_model(bounds):
 
 
 def test_engine_units(bounds):
-    assert bounds.ENGINES * bounds.engine_units_luts() == 111216
+    assert bounds.ENGINES * bounds.engine_units_luts() == 112707
     assert bounds.ENGINES * bounds.engine_units_luts() > bounds.DEVICE_LUTS
 
 
