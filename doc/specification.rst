@@ -260,8 +260,8 @@ Every figure in this section is printed by ``scripts/rate_bounds.py``
 (``make docs-rates``), and ``make docs-test`` checks the main ones.
 Measured rates and header-stage cycles come from ``make docs-measure``,
 run at commit 078dfab. That target runs the unit testbenches of the FSE
-decoder and the header stage, seed 1 and with no stalls, on the 4 KB rate
-families and on every test case. The frame buffer grants every request, or
+decoder and the header stage, seed 1 and with no stalls, on the rate
+families at 4 KB and 16 KB and on every test case. The frame buffer grants every request, or
 56% of them to stand for the inbound feed, and the script prints the
 measured rates from the testbench output.
 
@@ -323,8 +323,8 @@ Rate families
 The table gives, for each family of rate test blocks at 4 KB and 16 KB,
 the sequence bits per sequence (``b``), the required rate, the share of
 eligible sequences, the pair rule's rate on the block's own order and on
-the worst order of the same share, and the rates measured on the 4 KB
-blocks. Rates are in sequences a cycle, except for the literal-only rows.
+the worst order of the same share, and the measured rates. Rates are in
+sequences a cycle, except for the literal-only rows.
 A family meets its target when the worst-order rate reaches the required
 rate. The blocks are written by the
 frame generator of the reference model.
@@ -357,8 +357,8 @@ frame generator of the reference model.
      - 1.000
      - 2.00
      - 2.00
-     - not run
-     - not run
+     - 2.00
+     - 1.58
      - yes
    * - offset codes 4 to 7, 4 KB
      - 7.54
@@ -375,8 +375,8 @@ frame generator of the reference model.
      - 1.000
      - 2.00
      - 2.00
-     - not run
-     - not run
+     - 2.00
+     - 2.00
      - yes
    * - eight equal codes, 4 KB
      - 10.01
@@ -393,8 +393,8 @@ frame generator of the reference model.
      - 1.000
      - 2.00
      - 2.00
-     - not run
-     - not run
+     - 2.00
+     - 1.74
      - yes
    * - fifteen log-uniform codes, 4 KB
      - 8.84
@@ -411,8 +411,8 @@ frame generator of the reference model.
      - 1.000
      - 2.00
      - 2.00
-     - not run
-     - not run
+     - 2.00
+     - 1.80
      - yes
    * - offsets uniform over the history, 4 KB
      - 11.44
@@ -429,8 +429,8 @@ frame generator of the reference model.
      - 0.955
      - 1.94
      - 1.91
-     - not run
-     - not run
+     - 1.94
+     - 1.35
      - yes
    * - 44% on width-5 states, 4 KB
      - 6.54
@@ -447,8 +447,8 @@ frame generator of the reference model.
      - 1.000
      - 2.00
      - 2.00
-     - not run
-     - not run
+     - 2.00
+     - 2.00
      - yes
    * - fourteen codes at count 4, log 8 (derived only)
      - not generated
@@ -474,8 +474,8 @@ frame generator of the reference model.
      - 1.000
      - 2.00
      - 2.00
-     - not run
-     - not run
+     - 2.00
+     - 1.91
      - yes
    * - lengths predefined, 4 KB
      - 16.53
@@ -492,8 +492,8 @@ frame generator of the reference model.
      - 0.000
      - 0.50
      - 0.50
-     - not run
-     - not run
+     - 0.50
+     - 0.50
      - no
    * - literal-only, 4-bit codes, 4 KB (bytes a cycle)
      - 4 a literal
@@ -521,9 +521,10 @@ row of fourteen codes at count 4, which no generated family covers yet.
 
 The measured rates are those of the FSE decoder alone. The executor's
 rate on minimum-length matches and the rate of a whole engine have not
-been measured, and no 16 KB block has been run. With 56% of requests
-granted, each measured rate lies at or above the feed limit of its block
-(17.8 / ``b``) or at 2.0, except on the predefined length tables.
+been measured. With 56% of requests granted (17.9 bits a cycle, slightly
+above the feed of 17.8), every block reaches its required rate except
+those with predefined length tables. The smallest margin is that of
+offsets uniform over a 16 KB history, 1.35 against 1.32.
 
 Literal-only blocks
 ~~~~~~~~~~~~~~~~~~~

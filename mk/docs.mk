@@ -9,11 +9,17 @@ docs-rates:
 docs-test:
 	PYTHONPATH=model $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_rate_bounds.py
 
-# loop rates and header-stage cycles with no stalls, every frame buffer request granted or 56%
+# loop rates and header-stage cycles of the unit vectors and the 16 KB rate cases, with no stalls
+# and every frame buffer request granted or 56% of them
 docs-measure: $(BUILD)/tbunit/fse/fse_tb $(BUILD)/tbunit/hdr/hdr_tb $(DOCS_VECTORS)/stamp
-	rm -rf $(DOCS_BUILD)/measure $(DOCS_BUILD)/measure.txt
+	rm -rf $(DOCS_BUILD)/measure $(DOCS_BUILD)/measure.txt $(DOCS_BUILD)/vectors16
 	mkdir -p $(DOCS_BUILD)/measure
-	for folder in $(DOCS_VECTORS)/of_* $(DOCS_VECTORS)/lengths_*; do \
+	for frame in tests/cases/rate/*_16k.zst; do \
+	  PYTHONPATH=model $(PYTHON) scripts/trace_frame.py $$frame $(DOCS_BUILD)/vectors16/$$(basename $$frame .zst) \
+	    > /dev/null || exit 1; \
+	done
+	for folder in $(DOCS_VECTORS)/of_* $(DOCS_VECTORS)/lengths_* \
+	              $(DOCS_BUILD)/vectors16/of_* $(DOCS_BUILD)/vectors16/lengths_*; do \
 	  name=$$(basename $$folder); \
 	  for grant in 100 56; do \
 	    log=$(DOCS_BUILD)/measure/fse_$${name}_$$grant.log; \
@@ -22,7 +28,7 @@ docs-measure: $(BUILD)/tbunit/fse/fse_tb $(BUILD)/tbunit/hdr/hdr_tb $(DOCS_VECTO
 	    grep "^rate" $$log | sed "s|^rate .*block|fse grant $$grant $$name block|" >> $(DOCS_BUILD)/measure.txt; \
 	  done; \
 	done
-	for folder in $$(find $(DOCS_VECTORS) -mindepth 1 -maxdepth 1 -type d | sort); do \
+	for folder in $$(find $(DOCS_VECTORS) $(DOCS_BUILD)/vectors16 -mindepth 1 -maxdepth 1 -type d | sort); do \
 	  name=$$(basename $$folder); \
 	  log=$(DOCS_BUILD)/measure/hdr_$$name.log; \
 	  timeout 300 $(BUILD)/tbunit/hdr/hdr_tb +vectors=$$folder +seed=1 +grant=100 +stall=0 > $$log 2>&1 \
