@@ -773,8 +773,9 @@ eased.
        seven, and eight take 124.1 µs. The worst header-stage case has not
        been measured.
    * - Rates not measured
-     - No 16 KB block, no executor rate, no literal-only rate and no
-       full-length run of a whole engine has been made.
+     - Only the FSE decoder's rate has been measured. No executor rate, no
+       literal-only rate and no full-length run of a whole engine has been
+       made.
    * - Ready round trip
      - Counted from the RTL, with assumed board and controller figures.
        Not measured in simulation.
