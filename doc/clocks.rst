@@ -45,7 +45,10 @@ The RX PLL's ``CLKOS`` is ``rx_eclk``. Its fine phase of six eighths of a
 VCO period places it 1 ns (a quarter of the 4 ns clock period) behind the
 forwarded clock, which is edge aligned with the data. ``rx_align`` moves
 the phase in steps of one eighth of a VCO period (167 ps) through
-``PHASESTEP`` and ``PHASEDIR`` while it searches the data eye. The sites
+``PHASESTEP`` and ``PHASEDIR`` while it searches the data eye. Each
+inbound lane also passes a ``DELAYF`` with a fixed tap count
+(``LANE_TAPS`` of ``rx_phy``), which is set from the board's lane skew and
+is zero until that skew is known. The sites
 were reported by the placement run recorded in ``runs/`` under "Clock
 structure routed on the device". The pin of each clock input is in the
 chapter "Pin and bank plan".
