@@ -20,7 +20,7 @@ Port                Dir    Standard    Clock       Use
 ``reset_n``         in     LVCMOS33    async       device reset, low active
 ``rx_fwd_clk``      in     LVDS        own         250 MHz forwarded clock of the inbound link
 ``rx_data[7:0]``    in     LVDS        rx_fwd_clk  inbound lanes, DDR
-``rx_flow``         out    LVDS        rx_clk      inbound flow control (ready, pause, retrain)
+``rx_flow``         out    LVDS        ctrl_clk    inbound flow control (ready, pause, retrain)
 ``tx_fwd_clk``      out    LVDS        tx_eclk     250 MHz forwarded clock of the outbound link
 ``tx_data[15:0]``   out    LVDS        tx_eclk     outbound lanes, DDR
 ``tx_flow``         in     LVDS        async       outbound flow control from the controller
@@ -58,27 +58,28 @@ Registers
 All registers are 32 bits. Unused bits read zero and writes to them are
 ignored. A read of an unused address returns zero.
 
-=======  ==================  ======  ============  =================================================
-Address  Name                Access  Reset         Fields
-=======  ==================  ======  ============  =================================================
-0x00     ``ID``              RO      0x5A535444    identity, ``ZSTD`` in ASCII
-0x01     ``VERSION``         RO      0x00010000    [31:16] major, [15:0] minor
-0x02     ``STATUS``          RO      see below     link and engine state
-0x03     ``CONTROL``         RW      0x00000000    [0] retrain request, [1] counter snapshot,
-                                                   both self-clearing
-0x04     ``OPEN_TAGS_LOW``   RO      0x00000000    tags 0 to 31 accepted and not yet ended
-0x05     ``OPEN_TAGS_HIGH``  RO      0x00000000    tags 32 to 63
-0x08     ``FRAMES_IN``       RO      0             snapshot: transfers accepted
-0x09     ``FRAMES_GOOD``     RO      0             snapshot: frames ended ``GOOD``
-0x0A     ``FRAMES_UNCHECKED``RO      0             snapshot: frames ended ``UNCHECKED``
-0x0B     ``FRAMES_ERROR``    RO      0             snapshot: frames ended with an error status
-0x0C     ``LINK_LOSSES``     RO      0             snapshot: link losses
-0x0D     ``CRC_ERRORS``      RO      0             snapshot: transfers with a CRC-32 mismatch
-0x0E     ``WATCHDOGS``       RO      0             snapshot: watchdog expiries
-0x10     ``ERROR_LOG_COUNT`` RO      0             [4:0] entries held (0 to 16)
-0x11     ``ERROR_LOG_POP``   RO      0             oldest entry, removed by the read: [31] valid,
-                                                   [21:16] tag, [11:8] status, [1:0] engine
-=======  ==================  ======  ============  =================================================
+=======  ====================  ======  ============  =================================================
+Address  Name                  Access  Reset         Fields
+=======  ====================  ======  ============  =================================================
+0x00     ``ID``                RO      0x5A535444    identity, ``ZSTD`` in ASCII
+0x01     ``VERSION``           RO      0x00010000    [31:16] major, [15:0] minor
+0x02     ``STATUS``            RO      see below     link and engine state
+0x03     ``CONTROL``           RW      0x00000000    [0] retrain request, [1] counter snapshot,
+                                                     both self-clearing
+0x04     ``OPEN_TAGS_LOW``     RO      0x00000000    tags 0 to 31 accepted and not yet ended
+0x05     ``OPEN_TAGS_HIGH``    RO      0x00000000    tags 32 to 63
+0x08     ``FRAMES_IN``         RO      0             snapshot: transfers accepted
+0x09     ``FRAMES_GOOD``       RO      0             snapshot: frames ended ``GOOD``
+0x0A     ``FRAMES_UNCHECKED``  RO      0             snapshot: frames ended ``UNCHECKED``
+0x0B     ``FRAMES_ERROR``      RO      0             snapshot: frames ended with an error status
+0x0C     ``LINK_LOSSES``       RO      0             snapshot: link losses
+0x0D     ``CRC_ERRORS``        RO      0             snapshot: transfers with a CRC-32 mismatch
+0x0E     ``WATCHDOGS``         RO      0             snapshot: watchdog expiries
+0x10     ``ERROR_LOG_COUNT``   RO      0             [4:0] entries held (0 to 16)
+0x11     ``ERROR_LOG_POP``     RO      0             oldest entry, removed by the read: [31] valid,
+                                                     [21:16] tag, [11:8] status, [1:0] engine
+=======  ====================  ======  ============  =================================================
+
 
 ``STATUS`` fields: [0] RX PLL locked, [1] receiver aligned, [2] accepting
 transfers, [4:3] TX pair state (0 pause, 1 ready, 2 retrain), [5] loss

@@ -133,26 +133,26 @@ File               Records
 ``status.txt``     ``status``
 =================  ==================================================================
 
-==============  ========================================================================
-Keyword         Fields
-==============  ========================================================================
-``frame_start`` tag, epoch, has_checksum, has_content_size, content_size
-``desc``        block, last, lit_mode, lit_count, rle_byte, four_streams,
-                stream_start[0..3], stream_end[0..3], huf_new, seq_count, seq_start,
-                seq_end, ll_new, ml_new, of_new, error (22 fields)
-``frame_end``   checksum, error
-``huf_param``   block, max_bits, huf_start[1..11], huf_rank[1..11]
-``huf_sym``     block, rank, symbol
-``fse_param``   block, kind (0 literal length, 1 match length, 2 offset), log, states
-``fse_entry``   block, kind, state, symbol, bits, base
-``lit``         block, literal byte
-``lit_end``     block, literal count, lit_error
-``seq``         block, ll, ml, of_value
-``seq_end``     block, sequence count, seq_error
-``content``     block, content byte
-``block_end``   block, bytes the block added, block status
-``status``      frame status, content bytes, frame bytes
-==============  ========================================================================
+=================  ========================================================================
+Keyword            Fields
+=================  ========================================================================
+``frame_start``    tag, epoch, has_checksum, has_content_size, content_size
+``desc``           block, last, lit_mode, lit_count, rle_byte, four_streams,
+                   stream_start[0..3], stream_end[0..3], huf_new, seq_count, seq_start,
+                   seq_end, ll_new, ml_new, of_new, error (22 fields)
+``frame_end``      checksum, error
+``huf_param``      block, max_bits, huf_start[1..11], huf_rank[1..11]
+``huf_sym``        block, rank, symbol
+``fse_param``      block, kind (0 literal length, 1 match length, 2 offset), log, states
+``fse_entry``      block, kind, state, symbol, bits, base
+``lit``            block, literal byte
+``lit_end``        block, literal count, lit_error
+``seq``            block, ll, ml, of_value
+``seq_end``        block, sequence count, seq_error
+``content``        block, content byte
+``block_end``      block, bytes the block added, block status
+``status``         frame status, content bytes, frame bytes
+=================  ========================================================================
 
 In a ``desc`` record, ``stream_start[0]`` and ``stream_end[0]`` bound the
 literal bytes of a ``RAW`` block or section as well as a single Huffman
