@@ -423,8 +423,8 @@ epoch is carried as that Gray code everywhere (``accept`` word, frame
 descriptors, segment headers, engine and flush reports) and is only ever
 compared for equality. A
 link is lost on any of: RX PLL loss of lock, no ``rx_clk`` edge for 1 µs
-seen by the clock monitor, RX alignment loss, and retrain shown on the TX
-pair. On a loss the monitor does the following.
+seen by the clock monitor, RX alignment loss, TX PLL loss of lock, retrain
+shown on the TX pair, and a write of 1 to the retrain bit of ``CONTROL``. On a loss the monitor does the following.
 
 1. It steps the epoch and clears ``accept``, so the RX pair shows pause,
    or retrain while the receiver is not aligned. ``accept`` and the epoch
@@ -464,12 +464,17 @@ Resets
 ======================  ============================================================
 Reset                   Effect
 ======================  ============================================================
-``RESET_N`` pin         every domain, every frame and page, epoch 0
-RX (PLL unlock,         ``rx_clk`` gearing, alignment and framing. The page toggles and
-alignment loss)         the dispatcher's page list are kept, so pages of an abandoned
+``RESET_N`` pin or      every domain, every frame and page, epoch 0. ``ctrl_clk``
+system PLL unlock       comes from the system PLL, so its loss of lock resets the
+                        device as the pin does
+RX PLL unlock           ``rx_clk`` gearing, alignment and framing. The page toggles and
+                        the dispatcher's page list are kept, so pages of an abandoned
                         transfer are handed back on the first ``rx_clk`` cycle after
                         the reset
-TX retrain              ``tx_clk`` gearing only. Merge state and FIFO pointers are kept
+RX alignment loss       the alignment search and the framer restart. Pages as above
+TX PLL unlock or        ``tx_clk`` gearing only. Merge state and the read pointers of
+TX retrain              the output FIFOs are kept, so no committed segment is lost or
+                        sent twice, and the epoch step discards the old ones
 engine watchdog         that engine's header stage, decoders, executor, checksum and
                         segmenter. Its descriptor FIFO, page toggles, output FIFO
                         pointers and frame record are kept. The open segment is
