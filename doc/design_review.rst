@@ -4,10 +4,11 @@ Design review
 The plan was read by reviewers who had no part in it and who were given
 only the requirements and the plan. Each finding below is a fault shown on
 a concrete case. A second reading of the plan added cases S1 to S5, and the
-frame life cycle models added M1 to M5 and D1 to D2 (see the chapter
-"Frame life cycle models"). A row is closed only when the test or run in
+protocol models added M4 and M5 (see the chapter "Protocol models").
+Their other fault runs (M1 to M3, D1, D2) confirm rules that rows R3, R5
+and R8 already carry and are named there. A row is closed only when the test or run in
 its last column exists in the repository and passes. The state column
-gives the result of the run named in the README.
+gives the result of the CI run of the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +86,8 @@ gives the result of the run named in the README.
      - medium
      - Twelve 2 KB pages per engine, a frame takes the pages it needs, and
        dispatch goes to the least-loaded engine.
-     - full-length rate runs at 4 KB
+     - full-length rate runs at 4 KB; ``make model`` fault run D2 (a page
+       handed back early is written while owned)
      - open
    * - R9
      - Successor rows need the whole table, and one shared scratch made the
@@ -99,12 +101,13 @@ gives the result of the run named in the README.
      - Eight symbol reads a cycle use both ports of every symbol table, so
        up to 128 cycles per block are lost to the next block's table.
      - medium
-     - The gap is in the rate derivation (7.5 B a cycle on literal-only
-       blocks).
+     - The gap is in the rate derivation (7.5 B a cycle on 16 KB
+       literal-only blocks, 6.4 B on 4 KB blocks).
      - literal-only rate runs
      - open
    * - R11
-     - With 1 KB segments, header and CRC words take 1.6% of the line.
+     - With 1 KB segments, header and CRC words take 1.54% of the line
+       (2 of 130 words), so content reaches at most 98.46%.
      - medium
      - Fill is measured as link occupancy and the engine target stays
        4.44 B a cycle.
