@@ -86,8 +86,13 @@ module ctrl_inflight (
   assign sweep_take  = rx_empty && report_empty && sweeping;
   assign report_rd_en = report_take;
 
-  assign close_tag    = report_take ? report_tag : sweep_tag;
-  assign close_status = report_take ? report_status : ST_LINK_LOST;
+  assign close_tag = report_take ? report_tag : sweep_tag;
+
+  always_comb begin
+    if (report_take) close_status = report_status;
+    else             close_status = ST_LINK_LOST;
+  end
+
   assign close_open   = open[close_tag] && (report_take || epoch_of[close_tag] != epoch_gray);
   assign closing      = (report_take || sweep_take) && close_open;
 
@@ -158,6 +163,7 @@ module ctrl_inflight (
   log_entry_t       log_entries [LOG_DEPTH];
   logic [4:0]       log_tail;
   logic             log_push, log_full, log_pop_ok;
+  log_entry_t       log_new;
 
   assign log_push   = closing && count_up[COUNT_ERROR];
   assign log_count  = log_tail - log_head_index;
@@ -165,9 +171,14 @@ module ctrl_inflight (
   assign log_pop_ok = log_pop && log_pop_index == log_head_index && log_count != '0;
   assign log_head   = log_entries[log_head_index[3:0]];
 
+  always_comb begin
+    log_new.tag    = close_tag;
+    log_new.status = close_status;
+    log_new.engine = engine_of[close_tag];
+  end
+
   always_ff @(posedge clk) begin
-    if (log_push) log_entries[log_tail[3:0]] <= '{tag: close_tag, status: close_status,
-                                                   engine: engine_of[close_tag]};
+    if (log_push) log_entries[log_tail[3:0]] <= log_new;
   end
 
   always_ff @(posedge clk or posedge rst) begin

@@ -132,11 +132,16 @@ module rx_align #(
   logic [CHECK_BITS-1:0]  check_count;
   logic [1:0]             settle;
   logic [2:0]             step_count;
-  logic                   idle_b_seen, idle_alternates;
+  logic                   idle_a_seen, idle_b_seen, idle_b_before, idle_alternates;
 
-  assign idle_alternates = (word == RX_IDLE_A && idle_b_seen) || (word == RX_IDLE_B && !idle_b_seen);
+  // the idle compares are registered, so the check runs a cycle behind the word
+  always_ff @(posedge clk) begin
+    idle_a_seen   <= word == RX_IDLE_A;
+    idle_b_seen   <= word == RX_IDLE_B;
+    idle_b_before <= idle_b_seen;
+  end
 
-  always_ff @(posedge clk) idle_b_seen <= word == RX_IDLE_B;
+  assign idle_alternates = (idle_a_seen && idle_b_before) || (idle_b_seen && !idle_b_before);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -166,12 +171,13 @@ module rx_align #(
         S_LANES: begin
           check_count <= '0;
           settle      <= '0;
-          state       <= lanes_consistent ? S_CHECK : S_SEARCH;
+          if (lanes_consistent) state <= S_CHECK;
+          else                  state <= S_SEARCH;
         end
 
-        // the first two words still come from the old lane delays
+        // the first words still come from the old lane delays
         S_CHECK: begin
-          if (settle != 2'd2)                             settle      <= settle + 1'b1;
+          if (settle != 2'd3)                             settle      <= settle + 1'b1;
           else if (!idle_alternates)                      state       <= S_SEARCH;
           else if (check_count == CHECK_BITS'(CHECK_WORDS)) state     <= S_ALIGNED;
           else                                            check_count <= check_count + 1'b1;

@@ -74,49 +74,50 @@ module rx_dispatch (
   localparam int HALF = PAGES / 2;
 
   logic [E-1:0][PAGES-1:0] alloc, released, free_mask, mask_halves, mask_ranked;
-  logic [2:0]              in_half [E][PAGES];
-  logic [2:0]              low_half [E];
-  logic [2:0]              rank [E][PAGES];
-  count_t                  half_count [E], ranked_count [E], free_count [E];
-  page_t                   candidate [E][FRAME_PAGES];
+  logic [2:0]              in_half [E][PAGES], in_half_next [E][PAGES];
+  logic [2:0]              low_half [E], low_next [E], high_next [E];
+  logic [2:0]              rank [E][PAGES], rank_next [E][PAGES];
+  count_t                  half_count [E], ranked_count [E], free_count [E], ahead [E][PAGES];
+  page_t                   candidate [E][FRAME_PAGES], candidate_next [E][FRAME_PAGES];
 
   sync_bits #(.WIDTH(E * PAGES)) free_sync (.clk, .rst, .in(page_free), .out(released));
 
-  always_ff @(posedge clk) begin
-    free_mask   <= ~(alloc ^ released);
-    mask_halves <= free_mask;
-    mask_ranked <= mask_halves;
-
-    // free pages ahead of each page within its half
+  // free pages ahead of each page within its half, then across the halves
+  always_comb begin
     for (int e = 0; e < E; e++) begin
-      automatic logic [2:0] low = '0, high = '0;
+      low_next[e]  = '0;
+      high_next[e] = '0;
       for (int p = 0; p < HALF; p++) begin
-        in_half[e][p]        <= low;
-        in_half[e][p + HALF] <= high;
-        low  = low + 3'(free_mask[e][p]);
-        high = high + 3'(free_mask[e][p + HALF]);
+        in_half_next[e][p]        = low_next[e];
+        in_half_next[e][p + HALF] = high_next[e];
+        low_next[e]  = low_next[e] + 3'(free_mask[e][p]);
+        high_next[e] = high_next[e] + 3'(free_mask[e][p + HALF]);
       end
-      low_half[e]   <= low;
-      half_count[e] <= count_t'(low) + count_t'(high);
-    end
 
-    for (int e = 0; e < E; e++) begin
       for (int p = 0; p < PAGES; p++) begin
-        automatic count_t ahead = count_t'(in_half[e][p]) + (p >= HALF ? count_t'(low_half[e]) : '0);
-        rank[e][p] <= ahead > 4'd6 ? 3'd7 : ahead[2:0];
+        ahead[e][p]     = count_t'(in_half[e][p]) + (p >= HALF ? count_t'(low_half[e]) : 4'd0);
+        rank_next[e][p] = ahead[e][p] > 4'd6 ? 3'd7 : ahead[e][p][2:0];
+      end
+
+      for (int k = 0; k < FRAME_PAGES; k++) begin
+        candidate_next[e][k] = '0;
+        for (int p = 0; p < PAGES; p++)
+          if (mask_ranked[e][p] && rank[e][p] == 3'(k)) candidate_next[e][k] = candidate_next[e][k] | page_t'(p);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    free_mask    <= ~(alloc ^ released);
+    mask_halves  <= free_mask;
+    mask_ranked  <= mask_halves;
+    in_half      <= in_half_next;
+    low_half     <= low_next;
+    rank         <= rank_next;
+    candidate    <= candidate_next;
     ranked_count <= half_count;
     free_count   <= ranked_count;
-
-    for (int e = 0; e < E; e++) begin
-      for (int k = 0; k < FRAME_PAGES; k++) begin
-        automatic page_t found = '0;
-        for (int p = 0; p < PAGES; p++)
-          if (mask_ranked[e][p] && rank[e][p] == 3'(k)) found = found | page_t'(p);
-        candidate[e][k] <= found;
-      end
-    end
+    for (int e = 0; e < E; e++) half_count[e] <= count_t'(low_next[e]) + count_t'(high_next[e]);
   end
 
   // framer events, one cycle late
@@ -162,25 +163,22 @@ module rx_dispatch (
   end
 
   // engine choice, the most free pages among those that fit, the lowest index on a tie
-  function automatic engine_t most_free(logic [E-1:0] eligible, logic [E-1:0][E-1:0] more);
-    engine_t best = '0;
-    for (int e = E - 1; e >= 0; e--) begin
-      automatic logic wins = eligible[e];
+  function automatic logic [E-1:0] most_free(logic [E-1:0] eligible, logic [E*E-1:0] more);
+    logic [E-1:0] wins;
+    for (int e = 0; e < E; e++) begin
+      wins[e] = eligible[e];
       for (int f = 0; f < E; f++) begin
-        if (f < e && eligible[f] && !more[e][f]) wins = 1'b0;
-        if (f > e && eligible[f] && more[f][e])  wins = 1'b0;
+        if (f < e && eligible[f] && !more[E * e + f]) wins[e] = 1'b0;
+        if (f > e && eligible[f] && more[E * f + e])  wins[e] = 1'b0;
       end
-      if (wins) best = engine_t'(e);
     end
-    return best;
+    return wins;
   endfunction
 
-  logic [E-1:0] slot, fits;
-  engine_t      choice;
+  logic [E-1:0] slot, fits, choice;
   status_t      choice_status;
 
   assign slot = ~desc_wr_full;
-
   assign fits = slot & step_fits;
 
   always_comb begin
@@ -193,11 +191,21 @@ module rx_dispatch (
     end
   end
 
-  // plan, one cycle after the step, the framer events follow one cycle later again
+  // pick, one cycle after the step, holds the choice; plan, one more cycle on, its page list
+  logic                           pick_start, pick_data, pick_finish, pick_cancel;
+  logic                           pick_crc_good, pick_slot;
+  logic [E-1:0]                   pick_choice;
+  status_t                        pick_status;
+  page_t [E-1:0][FRAME_PAGES-1:0] pick_lists;
+  tag_t                           pick_tag;
+  logic [13:0]                    pick_length;
+  logic [11:0]                    pick_index;
+  logic [31:0]                    pick_word;
+
   logic                    plan_start, plan_data, plan_finish, plan_cancel, plan_crc_good, plan_slot;
   engine_t                 plan_engine;
   status_t                 plan_status;
-  page_t [FRAME_PAGES-1:0] plan_pages;
+  page_t [FRAME_PAGES-1:0] plan_pages, pick_pages;
   tag_t                    plan_tag;
   logic [13:0]             plan_length;
   logic [11:0]             plan_index;
@@ -205,28 +213,52 @@ module rx_dispatch (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      pick_start  <= 1'b0;
+      pick_data   <= 1'b0;
+      pick_finish <= 1'b0;
+      pick_cancel <= 1'b0;
       plan_start  <= 1'b0;
       plan_data   <= 1'b0;
       plan_finish <= 1'b0;
       plan_cancel <= 1'b0;
     end else begin
-      plan_start  <= step_start;
-      plan_data   <= step_data;
-      plan_finish <= step_finish;
-      plan_cancel <= step_cancel;
+      pick_start  <= step_start;
+      pick_data   <= step_data;
+      pick_finish <= step_finish;
+      pick_cancel <= step_cancel;
+      plan_start  <= pick_start;
+      plan_data   <= pick_data;
+      plan_finish <= pick_finish;
+      plan_cancel <= pick_cancel;
     end
   end
 
+  always_comb begin
+    pick_pages = '0;
+    for (int e = 0; e < E; e++) if (pick_choice[e]) pick_pages = pick_pages | pick_lists[e];
+    if (pick_status != ST_GOOD) pick_pages = '1;
+  end
+
   always_ff @(posedge clk) begin
-    plan_slot     <= |slot;
-    plan_engine   <= choice;
-    plan_status   <= choice_status;
-    plan_tag      <= step_tag;
-    plan_length   <= step_length;
-    plan_index    <= step_index;
-    plan_word     <= step_word;
-    plan_crc_good <= step_crc_good;
-    plan_pages    <= choice_status == ST_GOOD ? step_pages[choice] : '1;
+    pick_slot     <= |slot;
+    pick_choice   <= choice;
+    pick_status   <= choice_status;
+    pick_lists    <= step_pages;
+    pick_tag      <= step_tag;
+    pick_length   <= step_length;
+    pick_index    <= step_index;
+    pick_word     <= step_word;
+    pick_crc_good <= step_crc_good;
+
+    plan_slot     <= pick_slot;
+    for (int e = 0; e < E; e++) if (pick_choice[e]) plan_engine <= engine_t'(e);
+    plan_status   <= pick_status;
+    plan_pages    <= pick_pages;
+    plan_tag      <= pick_tag;
+    plan_length   <= pick_length;
+    plan_index    <= pick_index;
+    plan_word     <= pick_word;
+    plan_crc_good <= pick_crc_good;
   end
 
   // transfer in reception

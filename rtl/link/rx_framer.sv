@@ -35,21 +35,24 @@ module rx_framer #(
     return crc;
   endfunction
 
-  function automatic logic [31:0][63:0] crc32_rows();
-    logic [31:0][63:0] rows = '0;
+  function automatic logic [2047:0] crc32_rows();
+    logic [2047:0] rows;
+    logic [63:0]   unit;
+    logic [31:0]   result;
+    rows = '0;
     for (int b = 0; b < 64; b++) begin
-      logic [63:0] unit   = 64'd1 << b;
-      logic [31:0] result = crc32_serial(unit[31:0], unit[63:32]);
-      for (int j = 0; j < 32; j++) rows[j][b] = result[j];
+      unit   = 64'd1 << b;
+      result = crc32_serial(unit[31:0], unit[63:32]);
+      for (int j = 0; j < 32; j++) rows[64 * j + b] = result[j];
     end
     return rows;
   endfunction
 
-  localparam logic [31:0][63:0] CRC32_ROWS = crc32_rows();
+  localparam logic [2047:0] CRC32_ROWS = crc32_rows();
 
   function automatic logic [31:0] crc32(logic [31:0] crc, logic [31:0] data);
     logic [31:0] result;
-    for (int j = 0; j < 32; j++) result[j] = ^({data, crc} & CRC32_ROWS[j]);
+    for (int j = 0; j < 32; j++) result[j] = ^({data, crc} & CRC32_ROWS[64 * j +: 64]);
     return result;
   endfunction
 
