@@ -290,9 +290,9 @@ flag with the block's last literal.
 ======================  =====================================================
 Signal                  Meaning
 ======================  =====================================================
-``lit_avail[4:0]``      bytes available at the head of the stream (0 to 16)
-``lit_data[127:0]``     the next 16 bytes, byte 0 first, valid up to avail
-``lit_take[4:0]``       bytes the executor takes this cycle, at most avail
+``lit_avail[3:0]``      bytes available at the head of the stream (0 to 8)
+``lit_data[63:0]``      the next 8 bytes, byte 0 first, valid up to avail
+``lit_take[3:0]``       bytes the executor takes this cycle, at most avail
 ``lit_block_done``      one-cycle pulse per block, in block order, once the
                         block's literals are all written
 ``lit_error``           the block's literals broke a rule, valid with done
@@ -329,8 +329,8 @@ Signal                  Meaning
 ======================  =====================================================
 ``out_valid``           a group of content bytes, or a frame end
 ``out_ready``           taken
-``out_data[127:0]``     up to 16 content bytes, byte 0 first
-``out_count[4:0]``      number of bytes (0 to 16)
+``out_data[63:0]``      up to 8 content bytes, byte 0 first
+``out_count[3:0]``      number of bytes (0 to 8)
 ``out_end``             frame end, with no bytes
 ``out_status[3:0]``     with ``out_end``, status before the checksum test
 ``out_checksum[31:0]``  with ``out_end``, the frame's checksum
@@ -352,7 +352,8 @@ uncommitted words.
 ================================  =============================================
 Signal (``core_clk``)             Meaning
 ================================  =============================================
-``wr_word_valid``                 append a content word to the open segment
+``wr_word_valid``                 append a content word to the open segment,
+                                  never in the cycle of ``wr_close``
 ``wr_word[63:0]``                 content word
 ``wr_close``                      write ``wr_header`` into the slot and commit
 ``wr_header[63:0]``               segment header

@@ -13,16 +13,16 @@ module exec_tb;
 
   block_desc_t         desc;
   logic                desc_valid, desc_ready;
-  logic [4:0]          lit_avail, lit_take;
-  logic [127:0]        lit_data;
+  logic [3:0]          lit_avail, lit_take;
+  logic [63:0]         lit_data;
   logic                lit_block_done, lit_error;
   logic [1:0]          seq_valid;
   logic                seq_ready;
   logic [1:0][16:0]    seq_ll, seq_ml, seq_of;
   logic                seq_block_done, seq_error;
   logic                out_valid, out_ready, out_end, out_has_checksum;
-  logic [127:0]        out_data;
-  logic [4:0]          out_count;
+  logic [63:0]         out_data;
+  logic [3:0]          out_count;
   logic [3:0]          out_status;
   logic [31:0]         out_checksum;
   logic [5:0]          out_tag;
@@ -73,9 +73,9 @@ module exec_tb;
   int  literal_pulse_wait;
 
   always_comb begin
-    lit_avail = literal_queue.size() > 16 ? 5'd16 : 5'(literal_queue.size());
+    lit_avail = literal_queue.size() > 8 ? 4'd8 : 4'(literal_queue.size());
     lit_data = '0;
-    for (int i = 0; i < 16; i++) if (i < literal_queue.size()) lit_data[8 * i +: 8] = literal_queue[i];
+    for (int i = 0; i < 8; i++) if (i < literal_queue.size()) lit_data[8 * i +: 8] = literal_queue[i];
   end
 
   always @(posedge clk) begin
