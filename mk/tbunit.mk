@@ -19,6 +19,7 @@ $(UNIT_VECTORS)/stamp: $(BUILD)/tbunit/vector-inputs.hash
 	touch $@
 
 $(BUILD)/tbunit/fse/fse_tb: rtl/pkg/zstd_pkg.sv $(wildcard rtl/engine/fse_*.sv) tb/unit/fse/fse_tb.sv
+	mkdir -p $(BUILD)/tbunit
 	$(VERILATOR_TB) --top-module fse_tb -Mdir $(BUILD)/tbunit/fse -o fse_tb $^ >$(BUILD)/tbunit/fse.build.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/tbunit/fse.build.log; exit 1; }
 
@@ -28,6 +29,7 @@ tb-unit-fse: $(BUILD)/tbunit/fse/fse_tb $(UNIT_VECTORS)/stamp
 UNIT_COMMON := rtl/pkg/zstd_pkg.sv tb/unit/common/tb_vectors.sv tb/unit/common/tb_frame_buffer.sv
 
 $(BUILD)/tbunit/hdr/hdr_tb: $(UNIT_COMMON) $(wildcard rtl/engine/hdr_*.sv) tb/unit/hdr/hdr_tb.sv
+	mkdir -p $(BUILD)/tbunit
 	$(VERILATOR_TB) --top-module hdr_tb -Mdir $(BUILD)/tbunit/hdr -o hdr_tb $^ >$(BUILD)/tbunit/hdr.build.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/tbunit/hdr.build.log; exit 1; }
 
@@ -36,6 +38,7 @@ tb-unit-hdr: $(BUILD)/tbunit/hdr/hdr_tb $(UNIT_VECTORS)/stamp
 	scripts/run_unit_tb.sh tb-unit-hdr $< $(UNIT_VECTORS)
 
 $(BUILD)/tbunit/huf/huf_tb: $(UNIT_COMMON) rtl/engine/huf_pkg.sv $(filter-out rtl/engine/huf_pkg.sv,$(wildcard rtl/engine/huf_*.sv)) tb/unit/huf/huf_tb.sv
+	mkdir -p $(BUILD)/tbunit
 	$(VERILATOR_TB) --top-module huf_tb -Mdir $(BUILD)/tbunit/huf -o huf_tb $^ >$(BUILD)/tbunit/huf.build.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/tbunit/huf.build.log; exit 1; }
 
@@ -47,6 +50,7 @@ EXEC_RTL = rtl/common/sync_bits.sv rtl/engine/exec_pkg.sv $(filter-out rtl/engin
   $(wildcard rtl/engine/xxh64*.sv) rtl/engine/segmenter.sv rtl/engine/out_fifo.sv
 
 $(BUILD)/tbunit/exec/exec_tb: rtl/pkg/zstd_pkg.sv tb/unit/common/tb_vectors.sv $(EXEC_RTL) tb/unit/exec/exec_tb.sv
+	mkdir -p $(BUILD)/tbunit
 	$(VERILATOR_TB) --top-module exec_tb -Mdir $(BUILD)/tbunit/exec -o exec_tb $^ >$(BUILD)/tbunit/exec.build.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/tbunit/exec.build.log; exit 1; }
 

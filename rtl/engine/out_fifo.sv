@@ -80,7 +80,9 @@ module out_fifo (
         published_gray <= to_gray(published + 10'd1);
       end
 
-      wr_room <= segment_start - read_at_write <= 10'(512 - SEGMENT_WORDS);
+      // a closing cycle judges the room from the next segment start, because the segmenter
+      // can open the next segment in the cycle after the close
+      wr_room <= (wr_close ? write_next : segment_start) - read_at_write <= 10'(512 - SEGMENT_WORDS);
     end
   end
 
