@@ -64,6 +64,27 @@ critical path runs from the transfer's page list through the engine select to th
 buffer address. The in-flight table's runs from the event FIFO's read pointer through the tag
 table and the error log write, with margin of 24% against its target.
 
+## Second round
+
+A later change placed the engine choice in a register stage of its own, one-hot, ahead of the
+page list, registered the aligner's idle compares and rewrote the CRC rows and the SPI slave.
+The first attempt at the choice, which took the page list from the chosen engine in the cycle
+that flips the alloc bits, fell to 145.73 MHz (path from the registered status through the
+list multiplexer and the page decoder into alloc). It was replaced before commit. With
+commit d7bebea every clock is met again (`make rxctl-ooc`, seed 1):
+
+| Module | Clock | Fmax (MHz) | Target (MHz) | LUT4 | FF |
+|---|---|---|---|---|---|
+| rx_align | rx_clk | 173.31 | 166 | 657 | 318 |
+| rx_framer | rx_clk | 170.44 | 166 | 541 | 210 |
+| rx_dispatch | rx_clk | 186.46 | 166 | 998 | 1,045 |
+| ctrl_link_monitor | ctrl_clk, rx_clk | 226.86, 646.83 | 67, 166 | 89 | 93 |
+| ctrl_inflight | ctrl_clk, rx_clk, core_clk | 84.37, 254.07, 1009.08 | 67, 166, 100 | 435 | 580 |
+| ctrl_spi | ctrl_clk | 194.25 | 67 | 57 | 89 |
+| ctrl_registers | ctrl_clk | 462.96 | 67 | 609 | 19 |
+
+The framer keeps the least margin (3%) and is the first to check in the full-device run.
+
 ## Not checked
 
 `rx_phy` is not run out of context, because its DELAYF, IDDRX2F, ECLKSYNCB and CLKDIVF need
