@@ -10,9 +10,9 @@ module executor
   input  logic              desc_valid,
   output logic              desc_ready,
 
-  input  logic [4:0]        lit_avail,
-  input  logic [127:0]      lit_data,
-  output logic [4:0]        lit_take,
+  input  logic [3:0]        lit_avail,
+  input  logic [63:0]       lit_data,
+  output logic [3:0]        lit_take,
   input  logic              lit_block_done,
   input  logic              lit_error,
 
@@ -26,8 +26,8 @@ module executor
 
   output logic              out_valid,
   input  logic              out_ready,
-  output logic [127:0]      out_data,
-  output logic [4:0]        out_count,
+  output logic [63:0]       out_data,
+  output logic [3:0]        out_count,
   output logic              out_end,
   output logic [3:0]        out_status,
   output logic [31:0]       out_checksum,
@@ -226,7 +226,7 @@ module executor
   assign match_cycle   = advance && is_sequence && current_literals == 0;
 
   always_comb begin
-    literal_take = literal_cycle ? smaller(current_literals_small, lit_avail) : 5'd0;
+    literal_take = literal_cycle ? smaller(current_literals_small, {1'b0, lit_avail}) : 5'd0;
 
     // first match, from the history registers or through port B
     window_a_small = window_ahead(current_ahead, current_far);
@@ -284,7 +284,7 @@ module executor
     lag_base       = is_frame_start ? 10'd0 - {2'b00, window_lag} : row_write ? 10'd0 - 10'd16 : 10'd0;
   end
 
-  assign lit_take  = literal_take;
+  assign lit_take  = literal_take[3:0];
   assign done_take = block_finish && current.status == ST_GOOD;
 
   // refill the two command registers from the queue
@@ -492,7 +492,7 @@ module executor
     fetch_a              <= match_take;
     fetch_b              <= pair_take;
     fetch_total          <= plan_total;
-    fetch_literal_data   <= lit_data;
+    fetch_literal_data   <= {64'd0, lit_data};
     fetch_a_history      <= history_a;
     fetch_a_source       <= source_a[4:0];
     fetch_a_rotate       <= current_distance[3:0];
@@ -620,24 +620,31 @@ module executor
     if (enqueue) out_queue[out_write] <= enqueue_entry;
   end
 
-  assign out_head = out_queue[out_read];
-  assign dequeue  = out_valid && out_ready;
+  // a row leaves in two halves of eight bytes
+  logic out_half, out_split;
+
+  assign out_head  = out_queue[out_read];
+  assign out_split = !out_head.last && !out_half && out_head.count > 5'd8;
+  assign dequeue   = out_valid && out_ready && !out_split;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       out_write       <= '0;
       out_read        <= '0;
       out_queue_count <= '0;
+      out_half        <= 1'b0;
     end else begin
       if (enqueue) out_write <= out_write + 4'd1;
       if (dequeue) out_read  <= out_read + 4'd1;
+      if (out_valid && out_ready) out_half <= out_split;
       out_queue_count <= out_queue_count + {4'd0, enqueue} - {4'd0, dequeue};
     end
   end
 
   assign out_valid        = out_queue_count != 0;
-  assign out_data         = out_head.data;
-  assign out_count        = out_head.last ? 5'd0 : out_head.count;
+  assign out_data         = out_half ? out_head.data[127:64] : out_head.data[63:0];
+  assign out_count        = out_head.last ? 4'd0 : out_half ? 4'(out_head.count - 5'd8) :
+                            out_split ? 4'd8 : out_head.count[3:0];
   assign out_end          = out_head.last;
   assign out_status       = out_head.last ? out_head.data[35:32] : 4'd0;
   assign out_checksum     = out_head.data[31:0];

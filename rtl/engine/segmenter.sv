@@ -6,8 +6,8 @@ module segmenter
 
   input  logic         out_valid,
   output logic         out_ready,
-  input  logic [127:0] out_data,
-  input  logic [4:0]   out_count,
+  input  logic [63:0]  out_data,
+  input  logic [3:0]   out_count,
   input  logic         out_end,
   input  logic [3:0]   out_status,
   input  logic [31:0]  out_checksum,
@@ -84,8 +84,8 @@ module segmenter
     for (int slot = 0; slot < 24; slot++) begin
       logic [4:0] source;
       source = 5'(slot) - insert_at;
-      if (accept && !out_end && 5'(slot) >= insert_at && source < out_count) begin
-        buffer[slot] <= out_data[8*source[3:0] +: 8];
+      if (accept && !out_end && 5'(slot) >= insert_at && source < 5'(out_count)) begin
+        buffer[slot] <= out_data[8*source[2:0] +: 8];
       end else if (emit) begin
         buffer[slot] <= slot < 16 ? buffer[slot + 8] : 8'd0;
       end
@@ -152,7 +152,7 @@ module segmenter
         epoch <= out_epoch;
       end
 
-      fill <= insert_at + ((accept && !out_end) ? out_count : 5'd0);
+      fill <= insert_at + ((accept && !out_end) ? 5'(out_count) : 5'd0);
       if (emit && partial) fill <= '0;
       if (accept && !out_end) total <= total + 20'(out_count);
 
