@@ -15,12 +15,14 @@ The figures below are nextpnr's utilization and Fmax lines.
 | 4 | 0a80184 | consumed word dropped one cycle late | 20,244 | 4,722 | 12 | 55.76 |
 | 5 | e4572fb | rank queue room registered | 20,343 | 4,726 | 12 | 54.53 |
 | 5a | e4572fb, `SLANG_ARGS=-GPAIRS=0` | one symbol per stream and cycle | 11,333 | 4,322 | 12 | 76.38 |
+| 6 | 9575df5 | stream counts of a block split in parallel | 20,492 | 4,726 | 12 | 54.76 |
+| 6a | 9575df5, `SLANG_ARGS=-GPAIRS=0` | one symbol per stream and cycle | 11,303 | 4,322 | 12 | 78.91 |
 
 The literal buffer and the symbol tables map to 12 DP16KD in every run (four symbol tables of one
 DP16KD each, read on port A and read or written on port B, and four literal FIFOs of two PDPW16KD
 each). The prefetch buffers, the stored table parameters and the block records are distributed RAM.
-Run 5a calls `syn/ooc/ooc.sh` directly with `SLANG_ARGS=-GPAIRS=0`, so each stream decodes one
-symbol per cycle.
+Runs 5a and 6a call `syn/ooc/ooc.sh` directly with `SLANG_ARGS=-GPAIRS=0`, so each stream decodes
+one symbol per cycle.
 
 ## Cause and fix
 
@@ -36,7 +38,7 @@ lets the bit position reach 53 and drops the first word one cycle later, so the 
 the prefetch bookkeeping left the loop. The multiplier of run 0 came from the stream split check
 (three times the stream share) and was replaced by a shift and an add.
 
-What remains in runs 4 and 5 is the loop itself: the window register, the first comparator
+What remains in runs 4 to 6 is the loop itself: the window register, the first comparator
 chain, the 12-way pick of the second symbol, the second comparator chain and the 12-way picks of
 the next window and bit position. Routing takes 12.93 ns of the 18.34 ns. Condensed from the
 run 5 report:
@@ -53,9 +55,11 @@ critical path posedge clk -> posedge clk: 18.34 ns, 67 steps
 logic 5.41 routing 12.93
 ```
 
-With one symbol per cycle (run 5a) the loop is no longer critical. The worst path is the chain of
+With one symbol per cycle the loop is no longer critical. In run 5a the worst path was the chain of
 minimum and subtract steps that splits a block's literal count into the four stream counts
-(13.09 ns), which can take a second cycle when this variant is chosen.
+(13.09 ns), and run 6 computes the four counts side by side. In run 6a the worst path is the table
+parameter loader, from the stored start values through the weight select, the shifts and the
+offset subtraction (12.67 ns). It runs once per table and can take a second cycle.
 
 ## Not met and not checked
 
