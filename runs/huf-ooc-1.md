@@ -40,8 +40,8 @@ the prefetch bookkeeping left the loop. The multiplier of run 0 came from the st
 
 What remains in runs 4 to 6 is the loop itself: the window register, the first comparator
 chain, the 12-way pick of the second symbol, the second comparator chain and the 12-way picks of
-the next window and bit position. Routing takes 12.93 ns of the 18.34 ns. Condensed from the
-run 5 report:
+the next window and bit position. Routing takes 12.93 ns of the 18.34 ns. Condensed by hand from
+the run 5 report:
 
 ```
 Fmax clk: 54.53 MHz against 100.00 MHz (FAIL)
@@ -71,8 +71,8 @@ with codes of 4 bits or less. The choice between the two belongs to the architec
 
 The unit is also far above its estimate of 2,400 LUT. The 88 comparators of 11 bits alone take
 about 1,000 LUT, and each stream adds a 44-bit lookahead funnel, the window and position picks,
-the rank adders, the rank queue and the row assembly. Three engines of run 5 would use 61,000 of
-the 83,640 LUT of the device.
+the rank adders, the rank queue and the row assembly. Three engines of run 6 would use 61,476 of
+the 83,640 LUT of the device for this unit alone.
 
 Only seed 1 was run, with a single clock and no I/O timing. The other three seeds, hold analysis
 and the full-device run were not made.
