@@ -2,6 +2,7 @@ module hdr_fse_build #(
   parameter int MAX_LOG     = 9,
   parameter int SYMBOL_BITS = 6,
   parameter int KIND        = 0,
+  parameter int LIST_BITS   = 6,
   parameter bit TWO_WAY     = 1'b1
 ) (
   input  logic                   clk,
@@ -80,9 +81,8 @@ module hdr_fse_build #(
   logic [6:0]             positive_count, low_count;
   logic [5:0]             rom_symbol;
 
-  // symbol lists
-  logic [SYMBOL_BITS+9:0] entries [64];
-  logic [SYMBOL_BITS-1:0] low_symbols [64];
+  // positive counts in symbol order, the spread memory holds list indices and the low symbols
+  logic [SYMBOL_BITS+9:0] entries [2**LIST_BITS];
 
   logic                   load_we, load_low;
   logic [SYMBOL_BITS-1:0] load_symbol;
@@ -131,10 +131,10 @@ module hdr_fse_build #(
   logic [SYMBOL_BITS-1:0] symbol4;
   logic [3:0]             bits4;
   logic [SYMBOL_BITS+9:0] write_entry;
-  logic [5:0]             spread_rdata;
+  logic [6:0]             spread_rdata;
 
-  assign forward_entry  = entries[(state == WRITE) ? index2 : forward_index];
-  assign backward_count = entries[backward_index][9:0];
+  assign forward_entry  = entries[LIST_BITS'((state == WRITE) ? index2 : forward_index)];
+  assign backward_count = entries[LIST_BITS'(backward_index)][9:0];
   assign write_entry    = forward_entry;
 
   assign forward_alloc  = state == SPREAD && allocations_left != '0 &&
@@ -142,38 +142,56 @@ module hdr_fse_build #(
   assign backward_alloc = TWO_WAY && state == SPREAD && {1'b0, backward_position} < first_low &&
                           allocations_left > {{(SIZE_BITS-1){1'b0}}, forward_alloc};
 
-  hdr_spread_ram #(.DEPTH_LOG(MAX_LOG), .WIDTH(6)) spread_ram (
+  // a low symbol goes straight to its state at the top of the table, flagged in bit 6
+  logic               low_we;
+  logic [MAX_LOG-1:0] low_state, spread_address;
+  logic [6:0]         spread_wdata;
+
+  assign low_we    = load_we && load_low;
+  assign low_state = MAX_LOG'(size - 1'b1 - SIZE_BITS'(low_count));
+
+  always_comb begin
+    spread_address = write_state[MAX_LOG-1:0];
+    spread_wdata   = {1'b0, forward_index};
+    if (state == SPREAD) begin
+      spread_address = forward_position;
+    end else if (state == LOAD || state == LOAD_PREDEFINED) begin
+      spread_address = low_state;
+      spread_wdata   = {1'b1, 6'(load_symbol)};
+    end
+  end
+
+  hdr_spread_ram #(.DEPTH_LOG(MAX_LOG), .WIDTH(7)) spread_ram (
     .clk     (clk),
-    .a_we    (forward_alloc),
-    .a_addr  ((state == SPREAD) ? forward_position : write_state[MAX_LOG-1:0]),
-    .a_wdata (forward_index),
+    .a_we    (forward_alloc || low_we),
+    .a_addr  (spread_address),
+    .a_wdata (spread_wdata),
     .a_rdata (spread_rdata),
     .b_we    (backward_alloc),
     .b_addr  (backward_position),
-    .b_wdata (backward_index)
+    .b_wdata ({1'b0, backward_index})
   );
 
   // list writes
   // one write port each, so both lists stay in distributed RAM
   logic                   entry_we;
-  logic [5:0]             entry_addr;
+  logic [LIST_BITS-1:0]   entry_addr;
   logic [SYMBOL_BITS+9:0] entry_wdata;
 
   always_comb begin
     if (state == WRITE) begin
       entry_we    = valid2 && !low2;
-      entry_addr  = index2;
+      entry_addr  = LIST_BITS'(index2);
       entry_wdata = {write_entry[SYMBOL_BITS+9:10], write_entry[9:0] + 10'd1};
     end else begin
       entry_we    = load_we && !load_low;
-      entry_addr  = positive_count[5:0];
+      entry_addr  = LIST_BITS'(positive_count);
       entry_wdata = {load_symbol, load_value};
     end
   end
 
   always_ff @(posedge clk) begin
     if (entry_we) entries[entry_addr] <= entry_wdata;
-    if (load_we && load_low) low_symbols[low_count[5:0]] <= load_symbol;
   end
 
   // next-state bits and baseline
@@ -321,15 +339,15 @@ module hdr_fse_build #(
   always_ff @(posedge clk) begin
     state1 <= write_state[MAX_LOG-1:0];
     state2 <= state1;
-    index2 <= spread_rdata;
-    low2   <= SIZE_BITS'(state1) >= first_low;
+    index2 <= spread_rdata[5:0];
+    low2   <= spread_rdata[6];
     state3 <= state2;
     state4 <= state3;
     symbol4 <= symbol3;
     next4   <= (SIZE_BITS+1)'(next3);
     bits4   <= next_bits;
     if (low2) begin
-      symbol3 <= low_symbols[6'(size - 1'b1 - SIZE_BITS'(state2))];
+      symbol3 <= SYMBOL_BITS'(index2);
       next3   <= 10'd1;
     end else begin
       symbol3 <= write_entry[SYMBOL_BITS+9:10];

@@ -15,6 +15,20 @@ module hdr_huf_build (
   output logic        error,
   output logic        done,
 
+  output logic        count_start,
+  output logic [3:0]  count_log,
+  output logic [10:0] count_window,
+  output logic        count_ready,
+  output logic        counting,
+  input  logic [4:0]  count_consume,
+  input  logic        count_extra,
+  input  logic        count_we,
+  input  logic [3:0]  count_symbol,
+  input  logic [9:0]  count_value,
+  input  logic        count_low,
+  input  logic        count_done,
+  input  logic        count_error,
+
   output logic        huf_sym_we,
   output logic [7:0]  huf_sym_addr,
   output logic [7:0]  huf_sym_data,
@@ -29,11 +43,13 @@ module hdr_huf_build (
                             WAIT_FREE, WRITE, DONE, FAILED} state_t;
   state_t state;
 
-  // captured description, byte 0 is the header byte
-  logic [31:0] words [32];
+  // captured description, byte 0 is the header byte, even and odd words in their own banks so
+  // that a word pair takes one read port of each
+  logic [31:0] even_words [16], odd_words [16];
 
   always_ff @(posedge clk) begin
-    if (capture_we) words[capture_addr] <= capture_data;
+    if (capture_we && !capture_addr[0]) even_words[capture_addr[4:1]] <= capture_data;
+    if (capture_we && capture_addr[0])  odd_words[capture_addr[4:1]] <= capture_data;
   end
 
   logic [7:0]  weight_index;
@@ -50,12 +66,17 @@ module hdr_huf_build (
   logic [9:0]  read_bit;
   logic [4:0]  read_word, pair_shift;
   logic [63:0] read_pair, pair_q;
+  logic [31:0] even_word, odd_word;
+  logic [3:0]  even_address;
   logic [17:0] window_q, window_mask, pair_mask;
   logic [12:0] below;
   logic        backward;
 
   assign read_word = read_bit[9:5];
-  assign read_pair = {words[read_word + 5'd1], words[read_word]};
+  assign even_address = 4'((read_word + 5'd1) >> 1);
+  assign even_word    = even_words[even_address];
+  assign odd_word     = odd_words[read_word[4:1]];
+  assign read_pair    = read_word[0] ? {even_word, odd_word} : {odd_word, even_word};
   assign backward  = state == FSE_PRIME || state == FSE_INIT || state == FSE_DECODE;
   assign below     = {3'b000, stream_start} - {1'b0, back_bit};
   assign ready     = phase == 2'd2;
@@ -73,6 +94,12 @@ module hdr_huf_build (
     window_q   <= 18'(pair_q >> pair_shift) & pair_mask;
   end
 
+  // the shared count decoder takes its window from the same shift, registered on its side
+  assign count_window = 11'(pair_q >> pair_shift) & pair_mask[10:0];
+  assign count_log    = table_log;
+  assign count_ready  = ready;
+  assign counting     = state == FSE_LOG || state == FSE_COUNT;
+
   always_comb begin
     case (state)
       DIRECT:     read_bit = {weight_index[7:1] + 7'd1, 3'b000};
@@ -85,31 +112,7 @@ module hdr_huf_build (
     endcase
   end
 
-  // weight FSE description and decoding table
-  logic       count_start, count_done, count_error, count_we, count_low;
-  logic [4:0] count_consume;
-  logic       count_extra;
-  logic [3:0] count_symbol;
-  logic [9:0] count_value;
-
-  hdr_ncount #(.SYMBOL_BITS(4)) weight_counts (
-    .clk          (clk),
-    .rst          (rst),
-    .start        (count_start),
-    .table_log    (table_log),
-    .max_symbol   (4'd11),
-    .window       (window_q[10:0]),
-    .window_ok    (ready),
-    .consume      (count_consume),
-    .consume_extra (count_extra),
-    .count_we     (count_we),
-    .count_symbol (count_symbol),
-    .count_value  (count_value),
-    .count_low    (count_low),
-    .done         (count_done),
-    .error        (count_error)
-  );
-
+  // weight decoding table
   logic       table_start, table_done, table_we;
   logic [5:0] table_state, table_base;
   logic [3:0] table_symbol;
@@ -119,7 +122,7 @@ module hdr_huf_build (
   /* verilator lint_on UNUSEDSIGNAL */
 
   /* verilator lint_off PINCONNECTEMPTY */
-  hdr_fse_build #(.MAX_LOG(6), .SYMBOL_BITS(4), .KIND(3), .TWO_WAY(1'b0)) weight_table (
+  hdr_fse_build #(.MAX_LOG(6), .SYMBOL_BITS(4), .KIND(3), .LIST_BITS(4), .TWO_WAY(1'b0)) weight_table (
     .clk          (clk),
     .rst          (rst),
     .start        (table_start),

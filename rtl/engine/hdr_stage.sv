@@ -230,6 +230,16 @@ module hdr_stage
   assign huf_capture_we = state == S_CAPTURE && have >= 7'd32;
   logic huf_busy, huf_checked, huf_error, huf_done;
 
+  // the weight description borrows the count decoder of the sequence tables
+  logic        huf_count_start, huf_count_ready, huf_counting;
+  logic [3:0]  huf_count_log;
+  logic [10:0] huf_count_window;
+
+  logic       count_start, count_we, count_low, count_done, count_error;
+  logic [4:0] count_consume;
+  logic [5:0] count_symbol;
+  logic [9:0] count_value;
+
   hdr_huf_build huffman (
     .clk          (clk),
     .rst          (rst),
@@ -239,6 +249,19 @@ module hdr_stage
     .start        (huf_start_build),
     .header_byte  (tree_header),
     .abort        (huf_abort),
+    .count_start  (huf_count_start),
+    .count_log    (huf_count_log),
+    .count_window (huf_count_window),
+    .count_ready  (huf_count_ready),
+    .counting     (huf_counting),
+    .count_consume (count_consume),
+    .count_extra  (consume_extra),
+    .count_we     (count_we && huf_counting),
+    .count_symbol (count_symbol[3:0]),
+    .count_value  (count_value),
+    .count_low    (count_low),
+    .count_done   (count_done && huf_counting),
+    .count_error  (count_error),
     .busy         (huf_busy),
     .checked      (huf_checked),
     .error        (huf_error),
@@ -253,20 +276,16 @@ module hdr_stage
   );
 
   // sequence table descriptions
-  logic       count_start, count_we, count_low, count_done, count_error;
-  logic [4:0] count_consume;
-  logic [5:0] count_symbol;
-  logic [9:0] count_value;
   logic [3:0] table_log;
 
   hdr_ncount #(.SYMBOL_BITS(6)) counts (
     .clk          (clk),
     .rst          (rst),
-    .start        (count_start),
-    .table_log    (table_log),
-    .max_symbol   (kind_max_symbol),
+    .start        (count_start || huf_count_start),
+    .table_log    (huf_counting ? huf_count_log : table_log),
+    .max_symbol   (huf_counting ? 6'd11 : kind_max_symbol),
     .window       (window_bits_q),
-    .window_ok    (count_phase && have_q >= 7'd16),
+    .window_ok    (huf_counting ? huf_count_ready : count_phase && have_q >= 7'd16),
     .consume      (count_consume),
     .consume_extra (consume_extra),
     .count_we     (count_we),
@@ -291,7 +310,7 @@ module hdr_stage
     .mode         (build_mode),
     .table_log    (table_log),
     .rle_symbol   (build_rle_symbol),
-    .count_we     (count_we && kind == 2'(LL)),
+    .count_we     (count_we && kind == 2'(LL) && !huf_counting),
     .count_symbol (count_symbol),
     .count_value  (count_value),
     .count_low    (count_low),
@@ -315,7 +334,7 @@ module hdr_stage
     .mode         (build_mode),
     .table_log    (table_log),
     .rle_symbol   (build_rle_symbol),
-    .count_we     (count_we && kind == 2'(ML)),
+    .count_we     (count_we && kind == 2'(ML) && !huf_counting),
     .count_symbol (count_symbol),
     .count_value  (count_value),
     .count_low    (count_low),
@@ -332,14 +351,14 @@ module hdr_stage
     .done         (build_done[ML])
   );
 
-  hdr_fse_build #(.MAX_LOG(8), .SYMBOL_BITS(6), .KIND(OF)) offset_table (
+  hdr_fse_build #(.MAX_LOG(8), .SYMBOL_BITS(6), .KIND(OF), .LIST_BITS(5), .TWO_WAY(1'b0)) offset_table (
     .clk          (clk),
     .rst          (rst),
     .start        (build_start[OF]),
     .mode         (build_mode),
     .table_log    (table_log),
     .rle_symbol   (build_rle_symbol),
-    .count_we     (count_we && kind == 2'(OF)),
+    .count_we     (count_we && kind == 2'(OF) && !huf_counting),
     .count_symbol (count_symbol),
     .count_value  (count_value),
     .count_low    (count_low),
@@ -361,7 +380,7 @@ module hdr_stage
 
   // table descriptions take a count every second cycle, from a registered bit view
   always_ff @(posedge clk) begin
-    window_bits_q <= window_bits;
+    window_bits_q <= huf_counting ? huf_count_window : window_bits;
     have_q        <= have;
   end
 
@@ -399,7 +418,7 @@ module hdr_stage
       S_JUMP_LOW:         if (have >= 7'd32 && jump_room && !just_entered) consume = 6'd32;
       S_SEQUENCES_REST:   if (have >= 7'd32) consume = {({1'b0, sequences_header_bytes} + 3'd1), 3'b000};
       S_TABLE_RLE:        if (have >= 7'd8) consume = 6'd8;
-      S_TABLE_LOG:        if (have >= 7'd8) consume = 6'd4;
+      S_TABLE_LOG:        if (have >= 7'd8 && !huf_counting) consume = 6'd4;
       S_TABLE_COUNT:      consume = {1'b0, count_consume};
       S_TABLE_ALIGN:      if (have >= 7'd8) consume = {3'd0, 3'd0 - position[2:0]};
       S_CHECKSUM:         if (have >= 7'd32 && has_checksum) consume = 6'd32;
@@ -966,7 +985,7 @@ module hdr_stage
         end
 
         S_TABLE_LOG: begin
-          if (have >= 7'd8) begin
+          if (have >= 7'd8 && !huf_counting) begin
             table_log <= window[3:0] + 4'd5;
             if ({1'b0, window[3:0]} + 5'd5 > {1'b0, kind_max_log}) begin
               fail  <= ST_FORMAT;
