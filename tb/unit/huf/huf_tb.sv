@@ -19,8 +19,8 @@ module huf_tb;
   logic [10:0]     huf_start [1:11];
   logic [8:0]      huf_rank [1:11];
   logic            huf_commit, huf_free;
-  logic [4:0]      lit_avail, lit_take;
-  logic [127:0]    lit_data;
+  logic [3:0]      lit_avail, lit_take;
+  logic [63:0]     lit_data;
   logic            lit_block_done, lit_error;
 
   huf_decoder dut (.*);
@@ -100,25 +100,25 @@ module huf_tb;
   int blocks [$];
   int block_index, taken_in_block, done_count, done_expected, blocks_checked;
   int done_error [$];
-  logic [4:0] take_next;
+  logic [3:0] take_next;
 
   always_comb begin
     int remaining;
-    lit_take = 5'd0;
+    lit_take = 4'd0;
     if (!rst && block_index < blocks.size()) begin
       remaining = vectors.lit_count[blocks[block_index]] - taken_in_block;
       lit_take = take_next;
       if (lit_take > lit_avail) lit_take = lit_avail;
-      if (int'(lit_take) > remaining) lit_take = 5'(remaining);
+      if (int'(lit_take) > remaining) lit_take = 4'(remaining);
     end
   end
 
   always_ff @(posedge clk) begin
     int draw;
     draw = $urandom_range(99);
-    if (draw < stall_percent) take_next <= 5'd0;
-    else if (draw < 60) take_next <= 5'($urandom_range(16, 1));
-    else take_next <= 5'd16;
+    if (draw < stall_percent) take_next <= 4'd0;
+    else if (draw < 60) take_next <= 4'($urandom_range(8, 1));
+    else take_next <= 4'd8;
   end
 
   always @(posedge clk) begin
