@@ -19,16 +19,14 @@ module exec_intake
   input  logic                 seq_block_done,
   input  logic                 seq_error,
 
-  output command_t [1:0]       head,
-  output logic [1:0]           head_valid,
-  input  logic [1:0]           pop,
+  output command_t             head,
+  output logic                 head_valid,
+  input  logic                 pop,
   input  logic                 frame_start_done,
   input  logic                 frame_end_done,
   output frame_info_t          frame_info,
   output logic [31:0]          frame_checksum
 );
-
-  localparam int DEPTH = 4;
 
   typedef logic [19:0] tally_t;
 
@@ -38,9 +36,8 @@ module exec_intake
   } resolved_t;
 
   // repeat offsets, RFC 8878 section 3.1.1.5
-  function automatic resolved_t resolve(logic [2:0][16:0] repeats, logic [16:0] first_less,
-                                        logic literals_zero, logic [16:0] value,
-                                        logic [16:0] new_offset);
+  function automatic resolved_t resolve(logic [2:0][16:0] repeats, logic literals_zero,
+                                        logic [16:0] value, logic [16:0] new_offset);
     resolved_t  result;
     logic [1:0] index;
     result.repeats = repeats;
@@ -61,7 +58,7 @@ module exec_intake
           result.repeats = {repeats[1], repeats[0], repeats[2]};
         end
         default: begin
-          result.offset  = first_less;
+          result.offset  = repeats[0] - 17'd1;
           result.repeats = {repeats[1], repeats[0], result.offset};
         end
       endcase
@@ -69,24 +66,23 @@ module exec_intake
     return result;
   endfunction
 
-  function automatic tally_t add(tally_t base, logic [18:0] amount);
+  function automatic tally_t add(tally_t base, logic [17:0] amount);
     logic [20:0] sum;
     sum = {1'b0, base} + 21'(amount);
     return sum[20] ? '1 : sum[19:0];
   endfunction
 
   // command queue
-  command_t        queue [DEPTH];
-  logic [1:0]      read_index, write_index;
-  logic [2:0]      count, free;
-  command_t [1:0]  push_command;
-  logic [1:0]      push;
+  localparam int DEPTH = 4;
 
-  assign free          = 3'(DEPTH) - count;
-  assign head[0]       = queue[read_index];
-  assign head[1]       = queue[read_index + 2'd1];
-  assign head_valid[0] = count != 0;
-  assign head_valid[1] = count > 1;
+  command_t   queue [DEPTH];
+  logic [1:0] read_index, write_index;
+  logic [2:0] count;
+  command_t   push_command;
+  logic       push;
+
+  assign head       = queue[read_index];
+  assign head_valid = count != 0;
 
   // block state
   logic             in_block;
@@ -95,157 +91,122 @@ module exec_intake
   logic             block_format, block_over, block_fail, frame_fail;
   logic [2:0][16:0] repeats;
   logic             end_pending;
-  command_t         end_hold;
 
-  // Sequences pass four steps: registered with their partial sums, resolved against the
-  // repeat offsets, checked against the bounds, then queued. All four move together whenever
-  // the queue has room for two commands.
-  logic             move;
-  logic             staged, staged_done, staged_error;
-  logic [1:0]       staged_lanes;
-  logic [1:0][16:0] staged_ll, staged_ml, staged_value, staged_offset;
-  logic [16:0]      staged_offset_less;
-  logic [18:0]      staged_total0, staged_start1, staged_total01, staged_literals01, staged_matched01;
-  logic             capture;
+  // Sequences are registered, resolved against the repeat offsets, checked against the bounds
+  // and queued, one a cycle. All steps move together while the queue has room.
+  logic move;
+  assign move = count != 3'(DEPTH) && !end_pending;
 
-  assign move      = free >= 3'd2 && !end_pending;
-  assign seq_ready = in_block && move;
+  // lane 1 of a two-lane transfer waits a cycle in the spare register
+  logic        spare_valid, spare_done, spare_error;
+  logic [16:0] spare_ll, spare_ml, spare_value;
+  logic        capture;
+
+  assign seq_ready = in_block && move && !spare_valid;
   assign capture   = seq_ready && (seq_valid[0] || seq_block_done);
 
   always_ff @(posedge clk) begin
-    if (move) begin
-      staged_lanes       <= capture ? {seq_valid[0] && seq_valid[1], seq_valid[0]} : 2'b00;
-      staged_ll          <= seq_ll;
-      staged_ml          <= seq_ml;
-      staged_value       <= seq_of;
-      staged_offset      <= {seq_of[1] - 17'd3, seq_of[0] - 17'd3};
-      staged_offset_less <= seq_of[0] - 17'd4;
-      staged_total0      <= 19'(seq_ll[0]) + 19'(seq_ml[0]);
-      staged_start1      <= 19'(seq_ll[0]) + 19'(seq_ml[0]) + 19'(seq_ll[1]);
-      staged_total01     <= 19'(seq_ll[0]) + 19'(seq_ml[0]) + 19'(seq_ll[1]) + 19'(seq_ml[1]);
-      staged_literals01  <= 19'(seq_ll[0]) + 19'(seq_ll[1]);
-      staged_matched01   <= 19'(seq_ml[0]) + 19'(seq_ml[1]);
-      staged_done        <= capture && seq_block_done;
-      staged_error       <= seq_error;
+    if (capture) begin
+      spare_ll    <= seq_ll[1];
+      spare_ml    <= seq_ml[1];
+      spare_value <= seq_of[1];
+      spare_done  <= seq_block_done;
+      spare_error <= seq_error;
     end
   end
 
-  // repeat offsets of both lanes, with every subtraction taken from registers
-  resolved_t        resolved0, resolved1;
-  /* verilator lint_off UNUSEDSIGNAL */
-  resolved_t        resolved0_less;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0][16:0] repeats_less;
-
-  always_comb begin
-    repeats_less   = {repeats[2] - 17'd1, repeats[1] - 17'd1, repeats[0] - 17'd1};
-    resolved0      = resolve(repeats, repeats_less[0], staged_ll[0] == 0, staged_value[0],
-                             staged_offset[0]);
-    resolved0_less = resolve(repeats_less, repeats[0] - 17'd2, staged_ll[0] == 0, staged_value[0],
-                             staged_offset_less);
-    resolved1      = resolve(resolved0.repeats, resolved0_less.repeats[0], staged_ll[1] == 0,
-                             staged_value[1], staged_offset[1]);
-  end
-
-  logic             checked, checked_done, checked_error;
-  logic [1:0]       checked_lanes;
-  logic [1:0][16:0] checked_ll, checked_ml, checked_offset;
-  logic [18:0]      checked_total0, checked_start1, checked_total01, checked_literals01, checked_matched01;
+  // first step
+  logic        staged_valid, staged_done, staged_error;
+  logic [16:0] staged_ll, staged_ml, staged_value, staged_offset;
+  logic [17:0] staged_total;
 
   always_ff @(posedge clk) begin
     if (move) begin
-      checked_lanes      <= staged ? staged_lanes : 2'b00;
-      checked_ll         <= staged_ll;
-      checked_ml         <= staged_ml;
-      checked_offset     <= {resolved1.offset, resolved0.offset};
-      checked_total0     <= staged_total0;
-      checked_start1     <= staged_start1;
-      checked_total01    <= staged_total01;
-      checked_literals01 <= staged_literals01;
-      checked_matched01  <= staged_matched01;
-      checked_done       <= staged && staged_done;
-      checked_error      <= staged_error;
+      if (spare_valid) begin
+        staged_ll     <= spare_ll;
+        staged_ml     <= spare_ml;
+        staged_value  <= spare_value;
+        staged_offset <= spare_value - 17'd3;
+        staged_total  <= 18'(spare_ll) + 18'(spare_ml);
+        staged_error  <= spare_error;
+      end else begin
+        staged_ll     <= seq_ll[0];
+        staged_ml     <= seq_ml[0];
+        staged_value  <= seq_of[0];
+        staged_offset <= seq_of[0] - 17'd3;
+        staged_total  <= 18'(seq_ll[0]) + 18'(seq_ml[0]);
+        staged_error  <= seq_error;
+      end
     end
   end
 
-  // bound checks of the resolved pair against the running position and literal count
-  logic      lane0, lane1;
-  logic      format0, format1, over0, over1, tail_over;
-  tally_t    start0, start1, end0, end1, literals0, literals1, block_end_after;
-  tally_t    position_after, literals_after;
+  resolved_t resolved;
+  assign resolved = resolve(repeats, staged_ll == 0, staged_value, staged_offset);
+
+  // second step
+  logic        checked_valid, checked_done, checked_error;
+  logic [16:0] checked_ll, checked_ml, checked_offset;
+  logic [17:0] checked_total;
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      checked_ll     <= staged_ll;
+      checked_ml     <= staged_ml;
+      checked_offset <= resolved.offset;
+      checked_total  <= staged_total;
+      checked_error  <= staged_error;
+    end
+  end
+
+  // bound checks against the running position and literal count
+  logic   format, over, tail_over;
+  tally_t start, finish, literals_after, block_end_after;
 
   always_comb begin
-    lane0 = move && checked && checked_lanes[0];
-    lane1 = move && checked && checked_lanes[1];
+    start           = add(position, 18'(checked_ll));
+    finish          = add(position, checked_total);
+    literals_after  = checked_valid ? add(literals, 18'(checked_ll)) : literals;
+    block_end_after = checked_valid ? add(block_end, 18'(checked_ml)) : block_end;
 
-    start0    = add(position, 19'(checked_ll[0]));
-    end0      = add(position, checked_total0);
-    start1    = add(position, checked_start1);
-    end1      = add(position, checked_total01);
-    literals0 = add(literals, 19'(checked_ll[0]));
-    literals1 = add(literals, checked_literals01);
-
-    format0 = literals0 > tally_t'(literal_count) || checked_offset[0] == 0 ||
-              tally_t'(checked_offset[0]) > start0;
-    format1 = literals1 > tally_t'(literal_count) || checked_offset[1] == 0 ||
-              tally_t'(checked_offset[1]) > start1;
-    over0   = end0 > tally_t'(MAX_CONTENT);
-    over1   = end1 > tally_t'(MAX_CONTENT);
-
-    position_after  = lane1 ? end1 : lane0 ? end0 : position;
-    literals_after  = lane1 ? literals1 : lane0 ? literals0 : literals;
-    block_end_after = lane1 ? add(block_end, checked_matched01) :
-                      lane0 ? add(block_end, 19'(checked_ml[0])) : block_end;
+    format = literals_after > tally_t'(literal_count) || checked_offset == 0 ||
+             tally_t'(checked_offset) > start;
+    over   = finish > tally_t'(MAX_CONTENT);
 
     // the block's remaining literals follow its last sequence
-    tail_over = checked_done && literals_after <= tally_t'(literal_count) &&
-                block_end_after > tally_t'(MAX_CONTENT);
+    tail_over = literals_after <= tally_t'(literal_count) && block_end_after > tally_t'(MAX_CONTENT);
   end
 
-  // the push step takes the findings from registers
-  logic             pushing, pushing_done, pushing_error, pushing_tail_over;
-  logic [1:0]       pushing_lanes, pushing_format, pushing_over;
-  logic [1:0][14:0] pushing_ll, pushing_ml, pushing_offset;
+  // third step
+  logic        pushing_valid, pushing_done, pushing_error;
+  logic        pushing_format, pushing_over, pushing_tail_over;
+  logic [14:0] pushing_ll, pushing_ml, pushing_offset;
 
   always_ff @(posedge clk) begin
     if (move) begin
-      pushing_lanes     <= checked ? checked_lanes : 2'b00;
-      pushing_format    <= {format1, format0};
-      pushing_over      <= {over1, over0};
+      pushing_format    <= format;
+      pushing_over      <= over;
       pushing_tail_over <= tail_over;
-      pushing_ll        <= {checked_ll[1][14:0], checked_ll[0][14:0]};
-      pushing_ml        <= {checked_ml[1][14:0], checked_ml[0][14:0]};
-      pushing_offset    <= {checked_offset[1][14:0], checked_offset[0][14:0]};
-      pushing_done      <= checked && checked_done;
+      pushing_ll        <= checked_ll[14:0];
+      pushing_ml        <= checked_ml[14:0];
+      pushing_offset    <= checked_offset[14:0];
       pushing_error     <= checked_error;
     end
   end
 
-  logic      push_lane0, push_lane1, keep0, keep1;
-  logic      format_after, over_after, fail_after;
-  command_t  sequence0, sequence1, block_command;
+  logic     keep, format_after, over_after, fail_after;
+  command_t sequence_command, block_command, end_hold;
 
   always_comb begin
-    push_lane0 = move && pushing && pushing_lanes[0];
-    push_lane1 = move && pushing && pushing_lanes[1];
-    keep0      = push_lane0 && !block_fail && !pushing_format[0] && !pushing_over[0];
-    keep1      = push_lane1 && keep0 && !pushing_format[1] && !pushing_over[1];
-
-    format_after = block_format || (push_lane0 && pushing_format[0]) || (push_lane1 && pushing_format[1]);
-    over_after   = block_over || (push_lane0 && pushing_over[0]) || (push_lane1 && pushing_over[1]) ||
-                   (pushing_done && pushing_tail_over);
+    keep         = pushing_valid && !block_fail && !pushing_format && !pushing_over;
+    format_after = block_format || (pushing_valid && pushing_format);
+    over_after   = block_over || (pushing_valid && pushing_over) || (pushing_done && pushing_tail_over);
     fail_after   = block_fail || format_after || over_after || pushing_error;
 
-    sequence0                = '0;
-    sequence0.kind           = CMD_SEQUENCE;
-    sequence0.literal_length = pushing_ll[0];
-    sequence0.match_length   = pushing_ml[0];
-    sequence0.offset         = pushing_offset[0];
-    sequence1                = '0;
-    sequence1.kind           = CMD_SEQUENCE;
-    sequence1.literal_length = pushing_ll[1];
-    sequence1.match_length   = pushing_ml[1];
-    sequence1.offset         = pushing_offset[1];
+    sequence_command                = '0;
+    sequence_command.kind           = CMD_SEQUENCE;
+    sequence_command.literal_length = pushing_ll;
+    sequence_command.match_length   = pushing_ml;
+    sequence_command.offset         = pushing_offset;
 
     block_command                = '0;
     block_command.kind           = CMD_BLOCK_END;
@@ -258,10 +219,12 @@ module exec_intake
 
   // descriptors
   command_t desc_command;
-  logic     desc_take;
+  logic     desc_take, pipeline_empty;
 
-  assign desc_ready = !in_block && !staged && !checked && !pushing && !end_pending && free != 0;
-  assign desc_take  = desc_valid && desc_ready;
+  assign pipeline_empty = !staged_valid && !staged_done && !checked_valid && !checked_done &&
+                          !pushing_valid && !pushing_done && !spare_valid;
+  assign desc_ready     = !in_block && pipeline_empty && !end_pending && count != 3'(DEPTH);
+  assign desc_take      = desc_valid && desc_ready;
 
   always_comb begin
     desc_command        = '0;
@@ -274,17 +237,15 @@ module exec_intake
   end
 
   // Frame starts and ends alternate, so at most three of each wait in the command queue and
-  // the executor's two command registers. Their wide fields wait here instead of widening
-  // every command.
+  // the executor's command register. Their wide fields wait here instead of widening every
+  // command.
   frame_info_t start_infos [4];
   logic [31:0] end_checksums [4];
   logic [1:0]  start_write, start_read, end_write, end_read;
-  logic        start_push, end_push, start_pop, end_pop;
+  logic        start_push, end_push;
 
   assign start_push     = desc_take && desc.kind == D_FRAME_START;
   assign end_push       = desc_take && desc.kind == D_FRAME_END;
-  assign start_pop      = frame_start_done;
-  assign end_pop        = frame_end_done;
   assign frame_info     = start_infos[start_read];
   assign frame_checksum = end_checksums[end_read];
 
@@ -301,57 +262,36 @@ module exec_intake
       end_write   <= '0;
       end_read    <= '0;
     end else begin
-      if (start_push) start_write <= start_write + 2'd1;
-      if (start_pop)  start_read  <= start_read + 2'd1;
-      if (end_push)   end_write   <= end_write + 2'd1;
-      if (end_pop)    end_read    <= end_read + 2'd1;
+      if (start_push)       start_write <= start_write + 2'd1;
+      if (frame_start_done) start_read  <= start_read + 2'd1;
+      if (end_push)         end_write   <= end_write + 2'd1;
+      if (frame_end_done)   end_read    <= end_read + 2'd1;
     end
   end
 
-  // at most two pushes a cycle, a block end behind two sequences waits one cycle
-  logic end_later;
-
+  // one push a cycle, a block end behind its last sequence waits a cycle
   always_comb begin
-    push         = '0;
-    push_command = '0;
-    end_later    = 1'b0;
+    push         = 1'b0;
+    push_command = sequence_command;
     if (end_pending) begin
-      push[0]         = free != 0;
-      push_command[0] = end_hold;
+      push         = count != 3'(DEPTH);
+      push_command = end_hold;
     end else if (desc_take) begin
-      push[0]         = desc.kind != D_BLOCK || desc.error != ST_GOOD;
-      push_command[0] = desc_command;
-    end else if (move && pushing) begin
-      if (keep0) begin
-        push[0]         = 1'b1;
-        push_command[0] = sequence0;
-      end
-      if (keep1) begin
-        push[1]         = 1'b1;
-        push_command[1] = sequence1;
-      end
-      if (pushing_done) begin
-        if (!keep0) begin
-          push[0]         = 1'b1;
-          push_command[0] = block_command;
-        end else if (!keep1) begin
-          push[1]         = 1'b1;
-          push_command[1] = block_command;
-        end else begin
-          end_later = 1'b1;
-        end
+      push         = desc.kind != D_BLOCK || desc.error != ST_GOOD;
+      push_command = desc_command;
+    end else if (move) begin
+      if (keep) begin
+        push = 1'b1;
+      end else if (pushing_done) begin
+        push         = 1'b1;
+        push_command = block_command;
       end
     end
   end
-
-  logic [1:0] pop_count, push_count;
-  assign pop_count  = {1'b0, pop[0]} + {1'b0, pop[1]};
-  assign push_count = {1'b0, push[0]} + {1'b0, push[1]};
 
   always_ff @(posedge clk) begin
-    if (push[0]) queue[write_index] <= push_command[0];
-    if (push[1]) queue[write_index + 2'd1] <= push_command[1];
-    if (end_later) end_hold <= block_command;
+    if (push) queue[write_index] <= push_command;
+    if (move && pushing_done) end_hold <= block_command;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -360,9 +300,13 @@ module exec_intake
       write_index   <= '0;
       count         <= '0;
       in_block      <= 1'b0;
-      staged        <= 1'b0;
-      checked       <= 1'b0;
-      pushing       <= 1'b0;
+      spare_valid   <= 1'b0;
+      staged_valid  <= 1'b0;
+      staged_done   <= 1'b0;
+      checked_valid <= 1'b0;
+      checked_done  <= 1'b0;
+      pushing_valid <= 1'b0;
+      pushing_done  <= 1'b0;
       end_pending   <= 1'b0;
       literal_count <= '0;
       position      <= '0;
@@ -374,19 +318,35 @@ module exec_intake
       frame_fail    <= 1'b0;
       repeats       <= {17'd8, 17'd4, 17'd1};
     end else begin
-      read_index  <= read_index + pop_count;
-      write_index <= write_index + push_count;
-      count       <= count + 3'(push_count) - 3'(pop_count);
+      if (push) write_index <= write_index + 2'd1;
+      if (pop)  read_index  <= read_index + 2'd1;
+      count <= count + {2'd0, push} - {2'd0, pop};
 
-      if (end_pending && free != 0) end_pending <= 1'b0;
+      if (end_pending && count != 3'(DEPTH)) end_pending <= 1'b0;
 
       if (move) begin
-        staged  <= capture;
-        checked <= staged;
-        pushing <= checked;
-        if (staged) begin
-          if (staged_lanes[1])      repeats <= resolved1.repeats;
-          else if (staged_lanes[0]) repeats <= resolved0.repeats;
+        spare_valid   <= capture && seq_valid[1];
+        staged_valid  <= spare_valid || (capture && seq_valid[0]);
+        staged_done   <= spare_valid ? spare_done : capture && seq_block_done && !seq_valid[1];
+        checked_valid <= staged_valid;
+        checked_done  <= staged_done;
+        pushing_valid <= checked_valid;
+        pushing_done  <= checked_done;
+        if (staged_valid) repeats <= resolved.repeats;
+
+        if (checked_valid || checked_done) begin
+          position  <= checked_valid ? finish : position;
+          literals  <= literals_after;
+          block_end <= block_end_after;
+          if (checked_done) position <= block_end_after;
+        end
+
+        block_format <= format_after;
+        block_over   <= over_after;
+        block_fail   <= block_fail || (pushing_valid && !keep);
+        if (pushing_done) begin
+          end_pending <= keep;
+          if (fail_after) frame_fail <= 1'b1;
         end
       end
       if (capture && seq_block_done) in_block <= 1'b0;
@@ -405,7 +365,7 @@ module exec_intake
               in_block      <= 1'b1;
               literal_count <= desc.lit_count;
               literals      <= '0;
-              block_end     <= add(position, 19'(desc.lit_count));
+              block_end     <= add(position, 18'(desc.lit_count));
               block_format  <= 1'b0;
               block_over    <= 1'b0;
               block_fail    <= frame_fail;
@@ -413,23 +373,6 @@ module exec_intake
           end
           default: ;
         endcase
-      end
-
-      if (move && checked) begin
-        position  <= position_after;
-        literals  <= literals_after;
-        block_end <= block_end_after;
-        if (checked_done) position <= block_end_after;
-      end
-
-      if (move && pushing) begin
-        block_format <= format_after;
-        block_over   <= over_after;
-        block_fail   <= block_fail || (push_lane0 && !keep0) || (push_lane1 && !keep1);
-        if (pushing_done) begin
-          end_pending <= end_later;
-          if (fail_after) frame_fail <= 1'b1;
-        end
       end
     end
   end
