@@ -298,49 +298,66 @@ module executor
     read_literal_data <= lit_data;
   end
 
-  // write step, with the lane controls worked out a cycle ahead
-  logic            write_literal, write_row_done, write_row_half;
-  logic [7:0]      write_next_row, write_history, write_half;
-  logic [7:0][3:0] write_slot;
+  // Write step. Each source byte is picked from the literals, the window or a history row, and
+  // the picked row is then rotated onto the destination banks, so the history pick needs no
+  // rotator of its own.
+  typedef enum logic [1:0] {PICK_WINDOW, PICK_LITERAL, PICK_HISTORY_LOW, PICK_HISTORY_HIGH} pick_t;
+
+  logic            write_row_done, write_row_half;
+  logic [7:0]      write_mask, write_next_row, write_half, write_check;
+  pick_t [7:0]     write_pick;
   logic [10:0]     write_row, write_row_next;
   logic [2:0]      write_rotate;
   logic [7:0][7:0] write_literal_bytes;
   logic [7:0][8:0] write_window_data;
-  logic [7:0]      write_mask;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 8; bank++) begin
-      logic [2:0] lane;
-      lane = 3'(bank) - read_position[2:0];
-      write_mask[bank]          <= {1'b0, lane} < read_count;
-      write_next_row[bank]      <= 3'(bank) < read_position[2:0];
-      write_history[bank]       <= read_reach <= 5'd16 + 5'(lane);
-      write_half[bank]          <= read_position[3] ^ (3'(bank) < read_position[2:0]);
-      write_slot[bank]          <= {read_position[3] ^ (3'(bank) < read_position[2:0]), 3'(bank)} -
-                                   read_distance;
-      write_literal_bytes[bank] <= read_literal_data[8*lane +: 8];
+      logic [2:0] lane, target, target_lane;
+      logic       target_half, source_half;
+      lane        = 3'(bank) - read_position[2:0];
+      target      = 3'(bank) + read_distance[2:0];
+      target_lane = target - read_position[2:0];
+      target_half = read_position[3] ^ (target < read_position[2:0]);
+      source_half = target_half ^ read_distance[3] ^ (target < read_distance[2:0]);
+
+      write_mask[bank]     <= {1'b0, lane} < read_count;
+      write_next_row[bank] <= 3'(bank) < read_position[2:0];
+      write_half[bank]     <= read_position[3] ^ (3'(bank) < read_position[2:0]);
+      write_check[bank]    <= !read_literal && {1'b0, target_lane} < read_count &&
+                              read_reach > 5'd16 + 5'(target_lane);
+      if (read_literal)                              write_pick[bank] <= PICK_LITERAL;
+      else if (read_reach > 5'd16 + 5'(target_lane)) write_pick[bank] <= PICK_WINDOW;
+      else if (source_half)                          write_pick[bank] <= PICK_HISTORY_HIGH;
+      else                                           write_pick[bank] <= PICK_HISTORY_LOW;
     end
-    write_literal     <= read_literal;
-    write_row         <= read_position[13:3];
-    write_row_next    <= read_position[13:3] + 11'd1;
-    write_rotate      <= read_distance[2:0];
-    write_row_done    <= {1'b0, read_position[2:0]} + read_count >= 4'd8;
-    write_row_half    <= read_position[3];
-    write_window_data <= read_data;
+    write_row           <= read_position[13:3];
+    write_row_next      <= read_position[13:3] + 11'd1;
+    write_rotate        <= read_literal ? read_position[2:0] : read_distance[2:0];
+    write_row_done      <= {1'b0, read_position[2:0]} + read_count >= 4'd8;
+    write_row_half      <= read_position[3];
+    write_literal_bytes <= read_literal_data;
+    write_window_data   <= read_data;
   end
 
   logic [15:0][7:0] history;
+  logic [7:0][7:0]  picked;
   logic [7:0]       parity_error;
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      logic [8:0] stored;
-      stored = write_window_data[3'(bank) - write_rotate];
+      case (write_pick[bank])
+        PICK_WINDOW:      picked[bank] = write_window_data[bank][7:0];
+        PICK_LITERAL:     picked[bank] = write_literal_bytes[bank];
+        PICK_HISTORY_LOW: picked[bank] = history[bank];
+        default:          picked[bank] = history[8 + bank];
+      endcase
+      parity_error[bank] = write_valid && write_check[bank] && ^write_window_data[bank];
+    end
+    for (int bank = 0; bank < 8; bank++) begin
       write_enable[bank]  = write_valid && write_mask[bank];
       write_address[bank] = write_next_row[bank] ? write_row_next : write_row;
-      write_bytes[bank]   = write_literal ? write_literal_bytes[bank] :
-                            write_history[bank] ? history[write_slot[bank]] : stored[7:0];
-      parity_error[bank]  = write_enable[bank] && !write_literal && !write_history[bank] && ^stored;
+      write_bytes[bank]   = picked[3'(bank) - write_rotate];
     end
     parity_fault = |parity_error;
   end
