@@ -1,5 +1,5 @@
 HDR_FILES := rtl/pkg/zstd_pkg.sv rtl/engine/hdr_reader.sv rtl/engine/hdr_ncount.sv \
-             rtl/engine/hdr_spread_ram.sv rtl/engine/hdr_fse_build.sv rtl/engine/hdr_huf_build.sv \
+             rtl/engine/hdr_spread_ram.sv rtl/engine/hdr_scratch_ram.sv rtl/engine/hdr_fse_build.sv rtl/engine/hdr_huf_build.sv \
              rtl/engine/hdr_stage.sv
 HDR_OOC   := $(BUILD)/hdr/ooc
 

@@ -43,15 +43,6 @@ module hdr_huf_build (
                             WAIT_FREE, WRITE, DONE, FAILED} state_t;
   state_t state;
 
-  // captured description, byte 0 is the header byte, even and odd words in their own banks so
-  // that a word pair takes one read port of each
-  logic [31:0] even_words [16], odd_words [16];
-
-  always_ff @(posedge clk) begin
-    if (capture_we && !capture_addr[0]) even_words[capture_addr[4:1]] <= capture_data;
-    if (capture_we && capture_addr[0])  odd_words[capture_addr[4:1]] <= capture_data;
-  end
-
   logic [7:0]  weight_index;
   logic [11:0] position, back_bit;
   logic [9:0]  stream_start;
@@ -61,22 +52,61 @@ module hdr_huf_build (
   logic        second_state;
   logic        overflow;
 
-  // an 18-bit view two cycles behind its address, with the word pair registered after the RAM
-  // read and the shift done in the second cycle
+  // an 18-bit view two cycles behind its address, with the RAM read in the first cycle and the
+  // shift done in the second
   logic [9:0]  read_bit;
-  logic [4:0]  read_word, pair_shift;
-  logic [63:0] read_pair, pair_q;
-  logic [31:0] even_word, odd_word;
-  logic [3:0]  even_address;
+  logic [5:0]  read_half;
+  logic [3:0]  pair_shift;
+  logic [17:0] high_half;
+  // the top two bits of a low half repeat the bottom of the high half
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] low_half;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [33:0] pair_q;
   logic [17:0] window_q, window_mask, pair_mask;
   logic [12:0] below;
   logic        backward;
 
-  assign read_word = read_bit[9:5];
-  assign even_address = 4'((read_word + 5'd1) >> 1);
-  assign even_word    = even_words[even_address];
-  assign odd_word     = odd_words[read_word[4:1]];
-  assign read_pair    = read_word[0] ? {even_word, odd_word} : {odd_word, even_word};
+  assign read_half = read_bit[9:4];
+
+  // The captured description is kept as 16-bit halves, each with the first two bits of the next
+  // half above it, so two adjacent halves give 34 bits and any 18-bit view. A word writes its low
+  // half and completes the high half of the word before, and the start of the build writes the
+  // high half of the last word.
+  logic [15:0] capture_previous;
+  logic [4:0]  capture_latest;
+  logic        tree_a_we, tree_b_we;
+  logic [5:0]  tree_a_addr, tree_b_addr;
+  logic [17:0] tree_b_wdata;
+
+  always_ff @(posedge clk) begin
+    if (capture_we) begin
+      capture_previous <= capture_data[31:16];
+      capture_latest   <= capture_addr;
+    end
+  end
+
+  assign tree_a_we    = capture_we;
+  assign tree_a_addr  = capture_we ? {capture_addr, 1'b0} : read_half;
+  assign tree_b_we    = (capture_we && capture_addr != '0) || (start && !busy);
+  assign tree_b_addr  = capture_we ? {capture_addr - 5'd1, 1'b1} :
+                        start      ? {capture_latest, 1'b1} : read_half + 6'd1;
+  assign tree_b_wdata = {capture_we ? capture_data[1:0] : 2'b00, capture_previous};
+
+  hdr_scratch_ram #(.DEPTH_LOG(6), .WIDTH(18)) tree_ram (
+    .clk     (clk),
+    .a_we    (tree_a_we),
+    .a_addr  (tree_a_addr),
+    .a_wdata (capture_data[17:0]),
+    .a_rdata (low_half),
+    .b_we    (tree_b_we),
+    .b_addr  (tree_b_addr),
+    .b_wdata (tree_b_wdata),
+    .b_rdata (high_half)
+  );
+
+  assign pair_q = {high_half, low_half[15:0]};
+
   assign backward  = state == FSE_PRIME || state == FSE_INIT || state == FSE_DECODE;
   assign below     = {3'b000, stream_start} - {1'b0, back_bit};
   assign ready     = phase == 2'd2;
@@ -88,8 +118,7 @@ module hdr_huf_build (
   end
 
   always_ff @(posedge clk) begin
-    pair_q     <= read_pair;
-    pair_shift <= read_bit[4:0];
+    pair_shift <= read_bit[3:0];
     pair_mask  <= window_mask;
     window_q   <= 18'(pair_q >> pair_shift) & pair_mask;
   end
@@ -147,13 +176,8 @@ module hdr_huf_build (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  logic [12:0] decode_table [64];
   logic [5:0]  decoder_state [2];
   logic [12:0] entry;
-
-  always_ff @(posedge clk) begin
-    if (table_we) decode_table[table_state] <= {table_symbol, table_bits[2:0], table_base};
-  end
 
   // backward read of read_count bits ending at position, from the window of the last cycle
   logic [2:0]  read_count, previous_count, older_count;
@@ -167,7 +191,6 @@ module hdr_huf_build (
   assign read_overflow = position < {2'b00, stream_start} + {9'd0, read_count};
 
   // weights
-  logic [3:0]  weights [256];
   logic        weight_we;
   logic [7:0]  weight_addr;
   logic [3:0]  weight_data;
@@ -182,9 +205,40 @@ module hdr_huf_build (
   logic [3:0]  max_bits;
   logic [11:0] rest;
 
-  always_ff @(posedge clk) begin
-    if (weight_we) weights[weight_addr] <= weight_data;
+  // weights at 0 to 255 and the weight decoding table at 256 to 319 share a block RAM. Port A
+  // writes the table, then reads it while decoding and the weights while writing the symbols out,
+  // port B writes the weights.
+  logic [8:0]  write_symbol;
+  logic [8:0]  scratch_address;
+  logic [12:0] scratch_rdata;
+  logic [3:0]  write_weight;
+
+  always_comb begin
+    case (state)
+      FSE_BUILD:  scratch_address = {3'b100, table_state};
+      FSE_PRIME,
+      FSE_INIT,
+      FSE_DECODE: scratch_address = {3'b100, decoder_state[state == FSE_DECODE && !second_state]};
+      default:    scratch_address = {1'b0, write_symbol[7:0]};
+    endcase
   end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  hdr_scratch_ram #(.DEPTH_LOG(9), .WIDTH(13)) weight_ram (
+    .clk     (clk),
+    .a_we    (table_we),
+    .a_addr  (scratch_address),
+    .a_wdata ({table_symbol, table_bits[2:0], table_base}),
+    .a_rdata (scratch_rdata),
+    .b_we    (weight_we),
+    .b_addr  ({1'b0, weight_addr}),
+    .b_wdata ({9'd0, weight_data}),
+    .b_rdata ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign entry        = scratch_rdata;
+  assign write_weight = scratch_rdata[3:0];
 
   logic [4:0] sum_high;
   logic [3:0] rest_high;
@@ -198,8 +252,6 @@ module hdr_huf_build (
 
   // symbol list write-out
   logic [8:0]  next_rank [1:11];
-  logic [8:0]  write_symbol;
-  logic [3:0]  write_weight;
   logic [7:0]  write_index;
   logic        write_valid;
   logic [3:0]  canonical_weight;
@@ -402,14 +454,11 @@ module hdr_huf_build (
   always_ff @(posedge clk) begin
     if (state == FSE_INIT) begin
       decoder_state[second_state] <= read_value;
-      if (second_state) entry <= decode_table[decoder_state[0]];
     end else if (state == FSE_DECODE) begin
       decoder_state[second_state] <= entry[5:0] + read_value;
-      entry <= decode_table[decoder_state[!second_state]];
     end
     huf_sym_addr <= rank_of_weight[7:0];
     huf_sym_data <= write_index;
-    write_weight <= weights[write_symbol[7:0]];
     write_index  <= write_symbol[7:0];
     write_valid  <= state == WRITE && write_symbol <= {1'b0, weight_total};
   end

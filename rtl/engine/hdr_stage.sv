@@ -426,14 +426,23 @@ module hdr_stage
     endcase
   end
 
-  // descriptor fields that every kind carries
+  // the job fields and the checksum go out from their own registers, the checksum stays zero
+  // until the frame end
+  block_desc_t record;
+  logic [31:0] checksum;
+
+  always_comb begin
+    desc          = record;
+    desc.tag      = job_tag;
+    desc.epoch    = job_epoch;
+    desc.pages    = job_pages;
+    desc.checksum = checksum;
+  end
+
   function automatic block_desc_t descriptor(desc_kind_t kind_value);
     block_desc_t value;
-    value       = '0;
-    value.kind  = kind_value;
-    value.tag   = job_tag;
-    value.epoch = job_epoch;
-    value.pages = job_pages;
+    value      = '0;
+    value.kind = kind_value;
     return value;
   endfunction
 
@@ -448,7 +457,8 @@ module hdr_stage
       fail                   <= ST_GOOD;
       seek                   <= 1'b0;
       seek_byte              <= '0;
-      desc                   <= '0;
+      record                 <= '0;
+      checksum               <= '0;
       desc_valid             <= 1'b0;
       single_segment         <= 1'b0;
       has_checksum           <= 1'b0;
@@ -523,7 +533,8 @@ module hdr_stage
             has_checksum     <= 1'b0;
             has_content_size <= 1'b0;
             content_size     <= '0;
-            desc         <= '0;
+            record       <= '0;
+            checksum     <= '0;
             if (job.status != ST_GOOD) begin
               state <= S_LINK_ERROR;
             end else begin
@@ -535,7 +546,7 @@ module hdr_stage
         end
 
         S_LINK_ERROR: begin
-          desc       <= descriptor(D_FRAME_START);
+          record       <= descriptor(D_FRAME_START);
           desc_valid <= 1'b1;
           after_push <= S_FRAME_END;
           state      <= S_PUSH;
@@ -640,10 +651,10 @@ module hdr_stage
             fail  <= ST_FORMAT;
             state <= S_HEADER_FAIL;
           end else begin
-            desc                  <= descriptor(D_FRAME_START);
-            desc.has_checksum     <= has_checksum;
-            desc.has_content_size <= has_content_size;
-            desc.content_size     <= content_size;
+            record                  <= descriptor(D_FRAME_START);
+            record.has_checksum     <= has_checksum;
+            record.has_content_size <= has_content_size;
+            record.content_size     <= content_size;
             desc_valid            <= 1'b1;
             after_push            <= S_BLOCK;
             state             <= S_PUSH;
@@ -652,10 +663,10 @@ module hdr_stage
 
         // the flags are reported only once every field up to the size has been read
         S_HEADER_FAIL: begin
-          desc                  <= descriptor(D_FRAME_START);
-          desc.has_checksum     <= has_checksum && fail == ST_CONTENT_SIZE;
-          desc.has_content_size <= has_content_size && fail == ST_CONTENT_SIZE;
-          desc.content_size     <= '0;
+          record                  <= descriptor(D_FRAME_START);
+          record.has_checksum     <= has_checksum && fail == ST_CONTENT_SIZE;
+          record.has_content_size <= has_content_size && fail == ST_CONTENT_SIZE;
+          record.content_size     <= '0;
           desc_valid            <= 1'b1;
           after_push            <= S_FRAME_END;
           state             <= S_PUSH;
@@ -675,8 +686,8 @@ module hdr_stage
             block_header   <= window[23:1];
             block_data_end <= {1'b0, here} + 15'd3 + {1'b0, window[16:3]};
             block_last     <= window[0];
-            desc           <= descriptor(D_BLOCK);
-            desc.last      <= window[0];
+            record           <= descriptor(D_BLOCK);
+            record.last      <= window[0];
             state          <= S_BLOCK_TYPE;
           end
         end
@@ -688,17 +699,17 @@ module hdr_stage
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
           end else if (block_header[2:1] == 2'd0) begin
-            desc.lit_mode        <= LIT_RAW;
-            desc.lit_count       <= block_header[17:3];
-            desc.stream_start[0] <= here;
-            desc.stream_end[0]   <= block_data_end[13:0];
+            record.lit_mode        <= LIT_RAW;
+            record.lit_count       <= block_header[17:3];
+            record.stream_start[0] <= here;
+            record.stream_end[0]   <= block_data_end[13:0];
             block_end            <= block_data_end;
             desc_valid           <= 1'b1;
             after_push           <= S_NEXT_BLOCK;
             state                <= S_PUSH;
           end else if (block_header[2:1] == 2'd1) begin
-            desc.lit_mode  <= LIT_RLE;
-            desc.lit_count <= block_header[17:3];
+            record.lit_mode  <= LIT_RLE;
+            record.lit_count <= block_header[17:3];
             block_end      <= {1'b0, here} + 15'd1;
             too_large      <= block_header[23:17] != '0 && block_header[23:3] != 21'd16384;
             state          <= S_RLE_BLOCK;
@@ -710,7 +721,7 @@ module hdr_stage
 
         S_RLE_BLOCK: begin
           if (have >= 7'd8) begin
-            desc.rle_byte <= window[7:0];
+            record.rle_byte <= window[7:0];
             if (too_large) begin
               fail  <= ST_CONTENT_SIZE;
               state <= S_BLOCK_FAIL;
@@ -753,9 +764,9 @@ module hdr_stage
         end
 
         S_LITERALS_CHECK: begin
-          desc.lit_mode     <= literals_mode;
-          desc.lit_count    <= regenerated[14:0];
-          desc.four_streams <= literals_mode[1] && literals_format != 2'd0;
+          record.lit_mode     <= literals_mode;
+          record.lit_count    <= regenerated[14:0];
+          record.four_streams <= literals_mode[1] && literals_format != 2'd0;
           too_large         <= regenerated > 20'd16384;
           section_end       <= payload_end[14:0];
           if (payload_past || (literals_mode[1] && literals_format != 2'd0 && short_quarters)) begin
@@ -764,22 +775,22 @@ module hdr_stage
           end else begin
             case (literals_mode)
               LIT_RAW: begin
-                desc.stream_start[0] <= here;
-                desc.stream_end[0]   <= payload_end[13:0];
+                record.stream_start[0] <= here;
+                record.stream_end[0]   <= payload_end[13:0];
                 seek                 <= 1'b1;
                 seek_byte            <= payload_end[13:0];
                 state                <= S_SEQUENCES;
               end
               LIT_RLE: state <= S_LITERALS_RLE;
               LIT_HUF: begin
-                desc.huf_new <= 1'b1;
+                record.huf_new <= 1'b1;
                 state        <= S_TREE;
               end
               default: begin
                 no_table <= !have_huffman;
                 if (literals_format == 2'd0) begin
-                  desc.stream_start[0] <= here;
-                  desc.stream_end[0]   <= payload_end[13:0];
+                  record.stream_start[0] <= here;
+                  record.stream_end[0]   <= payload_end[13:0];
                   seek                 <= 1'b1;
                   seek_byte            <= payload_end[13:0];
                   state                <= S_SEQUENCES;
@@ -793,7 +804,7 @@ module hdr_stage
 
         S_LITERALS_RLE: begin
           if (have >= 7'd8) begin
-            desc.rle_byte <= window[7:0];
+            record.rle_byte <= window[7:0];
             state         <= S_SEQUENCES;
           end
         end
@@ -832,8 +843,8 @@ module hdr_stage
               seek            <= 1'b1;
               seek_byte       <= tree_end;
               if (literals_format == 2'd0) begin
-                desc.stream_start[0] <= tree_end;
-                desc.stream_end[0]   <= section_end[13:0];
+                record.stream_start[0] <= tree_end;
+                record.stream_end[0]   <= section_end[13:0];
                 seek_byte            <= section_end[13:0];
                 state                <= S_SEQUENCES;
               end else begin
@@ -865,14 +876,14 @@ module hdr_stage
         end
 
         S_JUMP_CHECK: begin
-          desc.stream_start[0] <= jump_data;
-          desc.stream_start[1] <= stream_end_0[13:0];
-          desc.stream_start[2] <= stream_end_1[13:0];
-          desc.stream_start[3] <= stream_end_2[13:0];
-          desc.stream_end[0]   <= stream_end_0[13:0];
-          desc.stream_end[1]   <= stream_end_1[13:0];
-          desc.stream_end[2]   <= stream_end_2[13:0];
-          desc.stream_end[3]   <= section_end[13:0];
+          record.stream_start[0] <= jump_data;
+          record.stream_start[1] <= stream_end_0[13:0];
+          record.stream_start[2] <= stream_end_1[13:0];
+          record.stream_start[3] <= stream_end_2[13:0];
+          record.stream_end[0]   <= stream_end_0[13:0];
+          record.stream_end[1]   <= stream_end_1[13:0];
+          record.stream_end[2]   <= stream_end_2[13:0];
+          record.stream_end[3]   <= section_end[13:0];
           if (jump_past) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
@@ -890,9 +901,9 @@ module hdr_stage
             state <= S_BLOCK_FAIL;
           end else if (have >= 7'd8) begin
             if (window[7:0] == 8'd0) begin
-              desc.seq_count <= '0;
-              desc.seq_start <= block_end[13:0];
-              desc.seq_end   <= block_end[13:0];
+              record.seq_count <= '0;
+              record.seq_start <= block_end[13:0];
+              record.seq_end   <= block_end[13:0];
               if ({1'b0, here} + 15'd1 != block_end) begin
                 fail  <= ST_FORMAT;
                 state <= S_BLOCK_FAIL;
@@ -910,22 +921,22 @@ module hdr_stage
           if (have >= 7'd32) begin
             case (sequences_header_bytes)
               2'd1: begin
-                desc.seq_count <= {8'd0, window[7:0]};
+                record.seq_count <= {8'd0, window[7:0]};
                 modes          <= window[15:10];
               end
               2'd2: begin
-                desc.seq_count <= {1'b0, window[6:0], window[15:8]};
+                record.seq_count <= {1'b0, window[6:0], window[15:8]};
                 modes          <= window[23:18];
               end
               default: begin
-                desc.seq_count <= window[23:8] + 16'h7F00;
+                record.seq_count <= window[23:8] + 16'h7F00;
                 modes          <= window[31:26];
               end
             endcase
             table_step <= '0;
             if (sequences_header_bytes == 2'd2 && window[6:0] == '0 && window[15:8] == '0) begin
-              desc.seq_start <= block_end[13:0];
-              desc.seq_end   <= block_end[13:0];
+              record.seq_start <= block_end[13:0];
+              record.seq_end   <= block_end[13:0];
               if ({1'b0, here} + 15'd2 != block_end) begin
                 fail  <= ST_FORMAT;
                 state <= S_BLOCK_FAIL;
@@ -1027,8 +1038,8 @@ module hdr_stage
         end
 
         S_SEQUENCES_END: begin
-          desc.seq_start <= here;
-          desc.seq_end   <= block_end[13:0];
+          record.seq_start <= here;
+          record.seq_end   <= block_end[13:0];
           if ({1'b0, here} >= block_end) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
@@ -1059,9 +1070,9 @@ module hdr_stage
           if (!tree_started || huf_checked) begin
             huf_abort   <= tree_started;
             build_abort <= started;
-            desc        <= descriptor(D_BLOCK);
-            desc.last   <= 1'b1;
-            desc.error  <= (tree_started && huf_error) ? ST_FORMAT : fail;
+            record        <= descriptor(D_BLOCK);
+            record.last   <= 1'b1;
+            record.error  <= (tree_started && huf_error) ? ST_FORMAT : fail;
             fail        <= ST_GOOD;
             desc_valid  <= 1'b1;
             after_push  <= S_FRAME_END;
@@ -1077,9 +1088,9 @@ module hdr_stage
           huf_commit   <= tree_started;
           fse_commit   <= started;
           have_huffman <= have_huffman || tree_started;
-          desc.ll_new <= new_table[LL];
-          desc.ml_new <= new_table[ML];
-          desc.of_new <= new_table[OF];
+          record.ll_new <= new_table[LL];
+          record.ml_new <= new_table[ML];
+          record.of_new <= new_table[OF];
           state       <= S_ANNOUNCE;
         end
 
@@ -1100,7 +1111,7 @@ module hdr_stage
           if (!has_checksum) begin
             state <= S_FRAME_TAIL;
           end else if (have >= 7'd32) begin
-            desc.checksum <= window[31:0];
+            checksum <= window[31:0];
             state         <= S_FRAME_TAIL;
           end
         end
@@ -1114,9 +1125,8 @@ module hdr_stage
         // a zero length stops the reader's prefetch until the next job
         S_FRAME_END: begin
           job_length    <= '0;
-          desc          <= descriptor(D_FRAME_END);
-          desc.checksum <= desc.checksum;
-          desc.error    <= fail;
+          record          <= descriptor(D_FRAME_END);
+          record.error    <= fail;
           desc_valid    <= 1'b1;
           after_push    <= S_IDLE;
           state         <= S_PUSH;
