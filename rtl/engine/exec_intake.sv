@@ -86,7 +86,7 @@ module exec_intake
 
   // block state
   logic             in_block;
-  logic [14:0]      literal_count;
+  logic [14:0]      literal_count, tail_literals;
   tally_t           position, literals, block_end;
   logic             block_format, block_over, block_fail, frame_fail;
   logic [2:0][16:0] repeats;
@@ -210,7 +210,7 @@ module exec_intake
 
     block_command                = '0;
     block_command.kind           = CMD_BLOCK_END;
-    block_command.literal_length = literal_count;
+    block_command.literal_length = keep ? tail_literals - pushing_ll : tail_literals;
     block_command.status         = ST_GOOD;
     block_command.drain          = fail_after;
     block_command.format         = format_after || pushing_error;
@@ -309,6 +309,7 @@ module exec_intake
       pushing_done  <= 1'b0;
       end_pending   <= 1'b0;
       literal_count <= '0;
+      tail_literals <= '0;
       position      <= '0;
       literals      <= '0;
       block_end     <= '0;
@@ -344,6 +345,7 @@ module exec_intake
         block_format <= format_after;
         block_over   <= over_after;
         block_fail   <= block_fail || (pushing_valid && !keep);
+        if (keep) tail_literals <= tail_literals - pushing_ll;
         if (pushing_done) begin
           end_pending <= keep;
           if (fail_after) frame_fail <= 1'b1;
@@ -364,6 +366,7 @@ module exec_intake
             end else begin
               in_block      <= 1'b1;
               literal_count <= desc.lit_count;
+              tail_literals <= desc.lit_count;
               literals      <= '0;
               block_end     <= add(position, 18'(desc.lit_count));
               block_format  <= 1'b0;

@@ -48,6 +48,10 @@ module executor
     return value > 15'd16 ? 5'd16 : value[4:0];
   endfunction
 
+  function automatic logic [4:0] clamp_small(logic [5:0] value);
+    return value > 6'd16 ? 5'd16 : value[4:0];
+  endfunction
+
   function automatic logic [3:0] clamp8(logic [14:0] value);
     return value > 15'd8 ? 4'd8 : value[3:0];
   endfunction
@@ -89,7 +93,7 @@ module executor
   end
 
   // frame registers
-  logic [14:0] position, block_literals;
+  logic [14:0] position;
   status_t     frame_status;
   logic        parity_seen;
   tag_t        frame_tag;
@@ -179,34 +183,26 @@ module executor
     else if (frame_has_content_size && position != content_size) end_status = ST_CONTENT_SIZE;
   end
 
-  // load the next command, a block end counts only the literals that its sequences left
-  logic        load;
-  logic [14:0] load_literals;
+  // load the next command
+  logic load;
 
   assign load = !current_valid || consume;
   assign pop  = load && head_valid;
 
-  always_comb begin
-    load_literals = head.literal_length;
-    if (head.kind == CMD_BLOCK_END && !(block_finish || is_frame_start)) begin
-      load_literals = head.literal_length - block_literals;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (load) begin
       current        <= head;
-      literals_left  <= load_literals;
-      literals_small <= clamp16(load_literals);
+      literals_left  <= head.literal_length;
+      literals_small <= clamp16(head.literal_length);
       match_left     <= head.kind == CMD_SEQUENCE ? head.match_length : 15'd0;
       match_small    <= head.kind == CMD_SEQUENCE ? clamp16(head.match_length) : 5'd0;
       distance       <= head.offset;
       distance_small <= clamp8(head.offset);
     end else begin
       literals_left  <= literals_left - 15'(literal_take);
-      literals_small <= literals_left > 15'd32 ? 5'd16 : clamp16(literals_left - 15'(literal_take));
+      literals_small <= literals_left > 15'd32 ? 5'd16 : clamp_small(literals_left[5:0] - 6'(literal_take));
       match_left     <= match_left - 15'(match_take);
-      match_small    <= match_left > 15'd32 ? 5'd16 : clamp16(match_left - 15'(match_take));
+      match_small    <= match_left > 15'd32 ? 5'd16 : clamp_small(match_left[5:0] - 6'(match_take));
       // An overlapped match doubles its copy distance after each cycle, because the bytes it
       // has just written repeat the pattern at that distance.
       if (match_cycle && distance_small != 4'd8) begin
@@ -220,7 +216,6 @@ module executor
     if (rst) begin
       current_valid          <= 1'b0;
       position               <= '0;
-      block_literals         <= '0;
       frame_status           <= ST_GOOD;
       parity_seen            <= 1'b0;
       frame_tag              <= '0;
@@ -232,16 +227,10 @@ module executor
     end else begin
       if (load) current_valid <= head_valid;
       position       <= position + 15'(produce);
-      block_literals <= block_literals + 15'(literal_take);
-
-      if (block_finish) begin
-        block_literals <= '0;
-        if (frame_status == ST_GOOD) frame_status <= block_status;
-      end
+      if (block_finish && frame_status == ST_GOOD) frame_status <= block_status;
 
       if (is_frame_start) begin
         position               <= '0;
-        block_literals         <= '0;
         frame_status           <= ST_GOOD;
         parity_seen            <= 1'b0;
         frame_tag              <= frame_info.tag;
