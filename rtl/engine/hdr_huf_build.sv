@@ -176,8 +176,15 @@ module hdr_huf_build (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // the decoding table stays in distributed RAM, so the state loop sees a flop and no block RAM
+  // output
+  logic [12:0] decode_table [64];
   logic [5:0]  decoder_state [2];
   logic [12:0] entry;
+
+  always_ff @(posedge clk) begin
+    if (table_we) decode_table[table_state] <= {table_symbol, table_bits[2:0], table_base};
+  end
 
   // backward read of read_count bits ending at position, from the window of the last cycle
   logic [2:0]  read_count, previous_count, older_count;
@@ -205,40 +212,24 @@ module hdr_huf_build (
   logic [3:0]  max_bits;
   logic [11:0] rest;
 
-  // weights at 0 to 255 and the weight decoding table at 256 to 319 share a block RAM. Port A
-  // writes the table, then reads it while decoding and the weights while writing the symbols out,
-  // port B writes the weights.
+  // weights in block RAM, port B writes them as they are decoded and port A reads them in symbol
+  // order for the write-out
   logic [8:0]  write_symbol;
-  logic [8:0]  scratch_address;
-  logic [12:0] scratch_rdata;
   logic [3:0]  write_weight;
 
-  always_comb begin
-    case (state)
-      FSE_BUILD:  scratch_address = {3'b100, table_state};
-      FSE_PRIME,
-      FSE_INIT,
-      FSE_DECODE: scratch_address = {3'b100, decoder_state[state == FSE_DECODE && !second_state]};
-      default:    scratch_address = {1'b0, write_symbol[7:0]};
-    endcase
-  end
-
   /* verilator lint_off PINCONNECTEMPTY */
-  hdr_scratch_ram #(.DEPTH_LOG(9), .WIDTH(13)) weight_ram (
+  hdr_scratch_ram #(.DEPTH_LOG(8), .WIDTH(4)) weight_ram (
     .clk     (clk),
-    .a_we    (table_we),
-    .a_addr  (scratch_address),
-    .a_wdata ({table_symbol, table_bits[2:0], table_base}),
-    .a_rdata (scratch_rdata),
+    .a_we    (1'b0),
+    .a_addr  (write_symbol[7:0]),
+    .a_wdata ('0),
+    .a_rdata (write_weight),
     .b_we    (weight_we),
-    .b_addr  ({1'b0, weight_addr}),
-    .b_wdata ({9'd0, weight_data}),
+    .b_addr  (weight_addr),
+    .b_wdata (weight_data),
     .b_rdata ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  assign entry        = scratch_rdata;
-  assign write_weight = scratch_rdata[3:0];
 
   logic [4:0] sum_high;
   logic [3:0] rest_high;
@@ -454,8 +445,10 @@ module hdr_huf_build (
   always_ff @(posedge clk) begin
     if (state == FSE_INIT) begin
       decoder_state[second_state] <= read_value;
+      if (second_state) entry <= decode_table[decoder_state[0]];
     end else if (state == FSE_DECODE) begin
       decoder_state[second_state] <= entry[5:0] + read_value;
+      entry <= decode_table[decoder_state[!second_state]];
     end
     huf_sym_addr <= rank_of_weight[7:0];
     huf_sym_data <= write_index;
