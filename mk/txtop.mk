@@ -12,7 +12,7 @@ TX_MERGE_SOURCES := rtl/pkg/zstd_pkg.sv rtl/link/tx_crc_pkg.sv rtl/common/sync_b
                     rtl/common/async_fifo.sv rtl/link/tx_merge.sv
 TXTOP_SIM   := verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall
 
-.PHONY: txtop-lint txtop-pins txtop-pins-selftest txtop-sim synth pack
+.PHONY: txtop-lint txtop-pins txtop-pins-selftest txtop-sim synth pack pack-selftest
 
 txtop-lint:
 	verilator --lint-only -Wall rtl/top/lint.vlt $(TX_MERGE_SOURCES) --top-module tx_merge
@@ -52,18 +52,39 @@ txtop-sim:
 	$(TXTOP_BUILD)/loop/phy_loop_tb | tee $(TXTOP_BUILD)/loop.log
 	grep -q "^PASS phy_loop_tb" $(TXTOP_BUILD)/loop.log
 
-synth:
+SYNTH_JSON := $(SYNTH_BUILD)/zstd_offload_top.json
+
+$(SYNTH_JSON): $(TOP_SOURCES)
 	mkdir -p $(SYNTH_BUILD)
 	test -f $(ECP5_CELLS)
+	rm -f $@
 	yosys -q -l $(SYNTH_BUILD)/synth.log -p "read_slang -v $(ECP5_CELLS) $(TOP_SOURCES) --top zstd_offload_top; \
-	  synth_ecp5 -top zstd_offload_top -json $(SYNTH_BUILD)/zstd_offload_top.json; \
-	  tee -o $(SYNTH_BUILD)/stat.txt stat"
-	@! grep -E "^(ERROR|Warning: (Replacing memory|Resizing cell port|multiple conflicting drivers|Wire .* is used but has no driver))" $(SYNTH_BUILD)/synth.log
-	@grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|EHXPLLL|ODDRX2F|IDDRX2F|TRELLIS_DPR16X4)$$" $(SYNTH_BUILD)/stat.txt
+	  synth_ecp5 -top zstd_offload_top -json $@.partial; \
+	  tee -q -o $(SYNTH_BUILD)/stat.txt stat"
+	! grep -aE "^(ERROR|Warning: (Replacing memory|Resizing cell port|multiple conflicting drivers|Wire .* is used but has no driver))" $(SYNTH_BUILD)/synth.log
+	mv $@.partial $@
 
-pack: synth
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(TOP_LPF) \
-	  --json $(SYNTH_BUILD)/zstd_offload_top.json --pack-only --threads 2 -l $(SYNTH_BUILD)/pack.log \
-	  > /dev/null 2>&1 || { grep -E "^ERROR" $(SYNTH_BUILD)/pack.log; exit 1; }
-	@! grep -E "^(ERROR|Warning: (net .* does not exist|.*unconstrained IO|.*ignoring))" $(SYNTH_BUILD)/pack.log
-	@sed -n '/Device utilisation/,/^$$/p' $(SYNTH_BUILD)/pack.log
+synth: $(SYNTH_JSON)
+	@grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4|DP16KD|MULT18X18D|EHXPLLL|ODDRX2F|IDDRX2F)$$" $(SYNTH_BUILD)/stat.txt
+
+PACK_LPF ?= $(TOP_LPF)
+PACK_LOG ?= $(SYNTH_BUILD)/pack.log
+
+# fails on an unplaced port, an ignored constraint or a resource used beyond the device
+pack: $(SYNTH_JSON)
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(PACK_LPF) --json $(SYNTH_JSON) \
+	  --pack-only --threads 2 -l $(PACK_LOG) > /dev/null 2>&1 \
+	  || { grep -E "^ERROR" $(PACK_LOG); exit 1; }
+	@! grep -E "^(ERROR|Warning: (net .* does not exist|.*unconstrained|.*ignoring))" $(PACK_LOG)
+	@sed -n '/Device utilisation/,/^$$/p' $(PACK_LOG)
+	@grep -q "Device utilisation" $(PACK_LOG)
+	@! grep -E "^Info: +[A-Z0-9_]+: +[0-9]+/ +[0-9]+ +[0-9]{3,}%$$" $(PACK_LOG) | grep -vE " 100%$$"
+
+# the pack must refuse a constraints file that leaves a port without its site
+pack-selftest: $(SYNTH_JSON)
+	mkdir -p $(TXTOP_BUILD)/pack
+	grep -v 'LOCATE COMP "spi_miso"' $(TOP_LPF) > $(TXTOP_BUILD)/pack/missing_port.lpf
+	if $(MAKE) -s pack PACK_LPF=$(TXTOP_BUILD)/pack/missing_port.lpf \
+	     PACK_LOG=$(TXTOP_BUILD)/pack/missing_port.log > /dev/null 2>&1; then \
+	  echo "pack-selftest: FAIL, a port without a site was packed"; exit 1; fi
+	grep -E "^ERROR" $(TXTOP_BUILD)/pack/missing_port.log

@@ -1,0 +1,273 @@
+module zstd_offload_top (
+  input  logic        ref_clk,
+  input  logic        reset_n,
+
+  input  logic        rx_fwd_clk,
+  input  logic [7:0]  rx_data,
+  output logic        rx_flow,
+
+  output logic        tx_fwd_clk,
+  output logic [15:0] tx_data,
+  input  logic        tx_flow,
+
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso
+);
+
+  import zstd_pkg::*;
+
+  // clocks
+  logic core_clk, ctrl_clk, sys_locked;
+  logic tx_eclk, tx_clk, tx_locked, tx_clocks_ready;
+  logic rx_eclk, rx_clk, rx_locked, rx_phase_dir, rx_phase_step;
+
+  clocks clocks (
+    .ref_clk, .rx_fwd_clk,
+    .core_clk, .ctrl_clk, .sys_locked,
+    .tx_pll_clk(tx_eclk), .tx_locked,
+    .rx_pll_clk(rx_eclk), .rx_locked, .rx_phase_dir, .rx_phase_step
+  );
+
+  // resets
+  // The pin is sampled in ctrl_clk, so a glitch shorter than two cycles resets nothing.
+  logic pin_reset, device_rst;
+  logic ctrl_rst, core_rst, tx_rst, tx_gear_rst, rx_rst;
+  logic retrain_start;
+
+  sync_bits #(.RESET_VALUE(1'b1)) pin_sync (
+    .clk(ctrl_clk), .rst(!sys_locked), .in(!reset_n), .out(pin_reset)
+  );
+
+  assign device_rst = pin_reset || !sys_locked;
+
+  reset_sync ctrl_reset    (.clk(ctrl_clk), .rst_in(device_rst), .rst_out(ctrl_rst));
+  reset_sync core_reset    (.clk(core_clk), .rst_in(device_rst), .rst_out(core_rst));
+  reset_sync rx_reset      (.clk(rx_clk), .rst_in(device_rst), .rst_out(rx_rst));
+  reset_sync tx_reset      (.clk(tx_clk), .rst_in(device_rst || !tx_clocks_ready), .rst_out(tx_rst));
+  reset_sync tx_gear_reset (.clk(tx_clk), .rst_in(tx_rst || retrain_start), .rst_out(tx_gear_rst));
+
+  // inbound link
+  logic                        rx_clocks_ready, rx_link_reset, rx_hold;
+  logic [31:0]                 rx_nibbles, rx_word;
+  logic                        rx_aligned, rx_realign;
+
+  rx_phy rx_phy (
+    .pll_clk(rx_eclk), .pll_locked(rx_locked), .sync_clk(ctrl_clk), .sync_rst(ctrl_rst),
+    .hold(rx_hold), .clocks_ready(rx_clocks_ready), .rx_clk, .rx_rst, .link_reset(rx_link_reset),
+    .rx_data, .nibbles(rx_nibbles)
+  );
+
+  rx_align rx_align (
+    .clk(rx_clk), .rst(rx_rst), .link_reset(rx_link_reset), .nibbles(rx_nibbles),
+    .realign(rx_realign), .word(rx_word), .aligned(rx_aligned),
+    .phase_step(rx_phase_step), .phase_direction(rx_phase_dir)
+  );
+
+  logic        frame_start, frame_data_valid, frame_finish, frame_crc_good, frame_cancel, no_slot;
+  tag_t        frame_tag;
+  logic [13:0] frame_length;
+  logic [11:0] frame_data_index;
+  logic [31:0] frame_data_word;
+
+  rx_framer rx_framer (
+    .clk(rx_clk), .rst(rx_rst), .link_reset(rx_link_reset), .aligned(rx_aligned), .word(rx_word),
+    .realign(rx_realign),
+    .start(frame_start), .start_tag(frame_tag), .start_length(frame_length),
+    .data_valid(frame_data_valid), .data_index(frame_data_index), .data_word(frame_data_word),
+    .finish(frame_finish), .crc_good(frame_crc_good), .cancel(frame_cancel)
+  );
+
+  logic                              accept_request, accept_acknowledge, dispatch_ready;
+  logic [EPOCH_BITS:0]               accept_word;
+  logic [ENGINES-1:0]                fb_wr_en, desc_wr_en, desc_wr_full;
+  fb_addr_t                          fb_wr_addr;
+  logic [31:0]                       fb_wr_data;
+  frame_desc_t                       desc_wr_data;
+  logic [ENGINES-1:0][PAGES-1:0]     page_free;
+  logic                              event_valid, event_full;
+  ctrl_pkg::transfer_event_t         event_data;
+
+  rx_dispatch rx_dispatch (
+    .clk(rx_clk), .rst(rx_rst), .link_reset(rx_link_reset), .aligned(rx_aligned),
+    .start(frame_start), .start_tag(frame_tag), .start_length(frame_length),
+    .data_valid(frame_data_valid), .data_index(frame_data_index), .data_word(frame_data_word),
+    .finish(frame_finish), .crc_good(frame_crc_good), .cancel(frame_cancel), .no_slot,
+    .accept_request, .accept_word, .accept_acknowledge,
+    .fb_wr_en, .fb_wr_addr, .fb_wr_data, .desc_wr_en, .desc_wr_data, .desc_wr_full, .page_free,
+    .ready(dispatch_ready),
+    .event_valid, .event_data, .event_full
+  );
+
+  // receive bus across the die
+  // The full flags come back two cycles late. The dispatcher writes at most one descriptor per
+  // transfer of 32 words or more, so a late full can never let a write into a full queue.
+  localparam int RX_BUS_BITS = ENGINES + $bits(fb_addr_t) + 32 + ENGINES + $bits(frame_desc_t);
+
+  logic [ENGINES-1:0] engine_fb_wr_en, engine_desc_wr_en, engine_desc_wr_full;
+  fb_addr_t           engine_fb_wr_addr;
+  logic [31:0]        engine_fb_wr_data;
+  frame_desc_t        engine_desc_wr_data;
+
+  pipe_delay #(.WIDTH(RX_BUS_BITS), .STAGES(2)) rx_bus (
+    .clk(rx_clk),
+    .in({fb_wr_en, fb_wr_addr, fb_wr_data, desc_wr_en, desc_wr_data}),
+    .out({engine_fb_wr_en, engine_fb_wr_addr, engine_fb_wr_data, engine_desc_wr_en, engine_desc_wr_data})
+  );
+
+  pipe_delay #(.WIDTH(ENGINES), .STAGES(2)) rx_full (
+    .clk(rx_clk), .in(engine_desc_wr_full), .out(desc_wr_full)
+  );
+
+  // engines
+  epoch_t                              epoch_gray, flush_release_gray, flushed_epoch_gray;
+  logic [ENGINES-1:0][EPOCH_BITS-1:0]  engine_epoch_gray;
+  logic [ENGINES-1:0]                  watchdog_expired, engine_busy;
+  logic [ENGINES-1:0]                  segment_valid, segment_ready;
+  logic [ENGINES-1:0][63:0]            segment_data;
+
+  for (genvar index = 0; index < ENGINES; index++) begin : gen_engine
+    logic        out_avail, out_rd_en, middle_valid, middle_ready, out_ready;
+    logic [63:0] out_rd_data, middle_data;
+    logic        frame_done;
+    tag_t        frame_done_tag;
+    status_t     frame_done_status;
+
+    engine engine (
+      .core_clk, .core_rst, .rx_clk, .rx_rst, .tx_clk, .tx_rst,
+      .fb_wr_en(engine_fb_wr_en[index]), .fb_wr_addr(engine_fb_wr_addr),
+      .fb_wr_data(engine_fb_wr_data),
+      .desc_wr_en(engine_desc_wr_en[index]), .desc_wr_data(engine_desc_wr_data),
+      .desc_wr_full(engine_desc_wr_full[index]),
+      .page_free(page_free[index]),
+      .epoch_gray, .engine_epoch_gray(engine_epoch_gray[index]),
+      .out_avail, .out_rd_en, .out_rd_data,
+      .frame_done, .frame_done_tag, .frame_done_status,
+      .watchdog_expired(watchdog_expired[index]), .busy(engine_busy[index])
+    );
+
+    // transmit bus across the die, two registered slices per engine
+    assign out_rd_en = out_avail && out_ready;
+
+    pipe_slice #(.WIDTH(64)) near (
+      .clk(tx_clk), .rst(tx_rst),
+      .in_valid(out_avail), .in_ready(out_ready), .in_data(out_rd_data),
+      .out_valid(middle_valid), .out_ready(middle_ready), .out_data(middle_data)
+    );
+
+    pipe_slice #(.WIDTH(64)) far (
+      .clk(tx_clk), .rst(tx_rst),
+      .in_valid(middle_valid), .in_ready(middle_ready), .in_data(middle_data),
+      .out_valid(segment_valid[index]), .out_ready(segment_ready[index]),
+      .out_data(segment_data[index])
+    );
+
+    // frames end in the in-flight table when their last segment leaves
+    wire unused = &{1'b0, frame_done, frame_done_tag, frame_done_status};
+  end
+
+  // outbound link
+  logic        pair_ready, pair_retrain;
+  logic [1:0]  pair_state;
+  logic [63:0] tx_word;
+  logic        report_empty, report_rd_en;
+  tag_t        report_tag;
+  status_t     report_status;
+
+  tx_flow tx_pair (
+    .clk(tx_clk), .rst(tx_rst), .line(tx_flow),
+    .ready(pair_ready), .retrain(pair_retrain), .state(pair_state)
+  );
+
+  // the gearing is reset once as a retrain starts, then sends idles for the controller to align on
+  logic retrain_seen;
+
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst) begin
+      retrain_seen  <= 1'b0;
+      retrain_start <= 1'b0;
+    end else begin
+      retrain_seen  <= pair_retrain;
+      retrain_start <= pair_retrain && !retrain_seen;
+    end
+  end
+
+  tx_merge tx_merge (
+    .clk(tx_clk), .rst(tx_rst),
+    .segment_valid, .segment_ready, .segment_data,
+    .epoch_gray, .flush_release_gray, .flushed_epoch_gray,
+    .pair_ready, .gear_rst(tx_gear_rst), .word(tx_word),
+    .ctrl_clk, .ctrl_rst, .report_rd_en, .report_empty, .report_tag, .report_status
+  );
+
+  tx_phy tx_phy (
+    .pll_clk(tx_eclk), .pll_locked(tx_locked), .sync_clk(ctrl_clk), .sync_rst(ctrl_rst),
+    .clocks_ready(tx_clocks_ready), .tx_clk, .gear_rst(tx_gear_rst), .word(tx_word),
+    .tx_data, .tx_fwd_clk
+  );
+
+  // control
+  logic                                  retrain_request, loss, status_locked, status_aligned;
+  logic                                  accept, flushing, snapshot;
+  logic [1:0]                            status_tx_pair;
+  logic [63:0]                           open_tags;
+  logic [ctrl_pkg::COUNTERS-1:0][31:0]   counters;
+  logic [4:0]                            log_count, log_head_index, log_pop_index;
+  ctrl_pkg::log_entry_t                  log_head;
+  logic                                  log_pop;
+
+  ctrl_link_monitor link_monitor (
+    .clk(ctrl_clk), .rst(ctrl_rst),
+    .rx_clk, .rx_rst, .rx_pll_locked(rx_locked), .rx_aligned, .rx_ready(dispatch_ready),
+    .rx_hold, .rx_flow,
+    .accept_request, .accept_word, .accept_acknowledge,
+    .epoch_gray, .engine_epoch_gray, .flush_release_gray, .flushed_epoch_gray,
+    .tx_flow,
+    .retrain_request, .loss, .status_locked, .status_aligned, .accept, .status_tx_pair, .flushing
+  );
+
+  ctrl_inflight inflight (
+    .clk(ctrl_clk), .rst(ctrl_rst),
+    .rx_clk, .rx_rst, .event_valid, .event_data, .event_full,
+    .report_empty, .report_rd_en, .report_tag, .report_status,
+    .core_clk, .core_rst, .watchdog_expired,
+    .epoch_gray, .flushing, .loss,
+    .snapshot, .open_tags, .counters, .log_count, .log_head, .log_head_index, .log_pop,
+    .log_pop_index
+  );
+
+  logic        spi_read_start, spi_read_done, spi_write;
+  logic [6:0]  spi_address;
+  logic [31:0] spi_write_data, spi_read_data;
+
+  ctrl_spi spi (
+    .clk(ctrl_clk), .rst(ctrl_rst), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
+    .read_start(spi_read_start), .read_done(spi_read_done), .write(spi_write),
+    .address(spi_address), .write_data(spi_write_data), .read_data(spi_read_data)
+  );
+
+  ctrl_registers registers (
+    .clk(ctrl_clk), .rst(ctrl_rst),
+    .read_start(spi_read_start), .read_done(spi_read_done), .write(spi_write),
+    .address(spi_address), .write_data(spi_write_data), .read_data(spi_read_data),
+    .rx_pll_locked(status_locked), .aligned(status_aligned), .accept, .tx_pair(status_tx_pair),
+    .flushing, .engine_busy, .epoch_gray, .tx_pll_locked(tx_locked), .sys_pll_locked(sys_locked),
+    .open_tags, .counters, .log_count, .log_head, .log_head_index, .log_pop, .log_pop_index,
+    .retrain_request, .snapshot
+  );
+
+  // configuration flash
+  // No flash controller exists yet, so the flash is held deselected and its clock is released.
+  assign flash_cs_n = 1'b1;
+  assign flash_mosi = 1'b0;
+
+  USRMCLK flash_clock (.USRMCLKI(1'b0), .USRMCLKTS(1'b1));
+
+  wire unused = &{1'b0, flash_miso, no_slot, rx_clocks_ready, pair_state};
+
+endmodule
