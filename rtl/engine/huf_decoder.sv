@@ -1,10 +1,7 @@
 module huf_decoder
   import zstd_pkg::*;
   import huf_pkg::*;
-#(
-  // one decodes two symbols per stream and cycle, zero decodes one and closes timing at 75 MHz
-  parameter bit PAIRS = 1'b1
-) (
+(
   input  logic             clk,
   input  logic             rst,
 
@@ -27,9 +24,9 @@ module huf_decoder
   input  logic             huf_commit,
   output logic             huf_free,
 
-  output logic [4:0]       lit_avail,
-  output logic [127:0]     lit_data,
-  input  logic [4:0]       lit_take,
+  output logic [3:0]       lit_avail,
+  output logic [63:0]      lit_data,
+  input  logic [3:0]       lit_take,
   output logic             lit_block_done,
   output logic             lit_error
 );
@@ -70,7 +67,7 @@ module huf_decoder
   logic       commit_target;
 
   logic [10:0] stored_start [2][1:MAX_CODE_BITS];
-  logic [8:0]  stored_rank [2][1:MAX_CODE_BITS];
+  logic [7:0]  stored_rank [2][1:MAX_CODE_BITS];
   logic [3:0]  stored_max_bits [2];
 
   assign huf_free = started && !pending && !in_use[!active_set];
@@ -80,7 +77,9 @@ module huf_decoder
     table_data <= huf_sym_data;
     if (huf_commit && started) begin
       stored_start[!active_set]    <= huf_start;
-      stored_rank[!active_set]     <= huf_rank;
+      for (int index = 1; index <= MAX_CODE_BITS; index++) begin
+        stored_rank[!active_set][index] <= huf_rank[index][7:0];
+      end
       stored_max_bits[!active_set] <= huf_max_bits;
     end
   end
@@ -131,30 +130,14 @@ module huf_decoder
     end
   end
 
-  logic [3:0]  weight_max;
+  // stage one picks the weight of each length, stage two aligns it
   logic [4:0]  weight;
   logic        weight_in_range;
   logic [10:0] weight_start;
-  logic [11:0] top_limit;
+  logic [7:0]  weight_rank;
 
-  // weights above the highest one in use start at 2^max_bits, which wraps to zero at 11 bits;
-  // lengths above max_bits always compare true so that the comparator outputs stay monotonic
-  logic        weight_used;
-  logic [10:0] aligned_start;
-  logic [7:0]  start_in_units;
-
-  // ranks are taken modulo 256 to match the symbol table
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0]  weight_rank;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign weight_max      = stored_max_bits[loader_set];
-  assign weight          = {1'b0, weight_max} + 5'd1 - {1'b0, loader_length};
-  assign weight_in_range = weight >= 5'd1 && weight <= 5'd11 && {1'b0, loader_length} <= {1'b0, weight_max};
-  assign top_limit       = 12'd1 << weight_max;
-  assign weight_used        = {1'b0, weight_start} < top_limit && (weight_start != 0 || weight == 5'd1);
-  assign aligned_start   = weight_start << (4'd11 - weight_max);
-  assign start_in_units  = 8'(weight_start >> (weight - 5'd1));
+  assign weight          = {1'b0, stored_max_bits[loader_set]} + 5'd1 - {1'b0, loader_length};
+  assign weight_in_range = weight >= 5'd1 && weight <= 5'd11 && loader_length <= stored_max_bits[loader_set];
 
   always_comb begin
     weight_start = '0;
@@ -167,14 +150,48 @@ module huf_decoder
     end
   end
 
+  logic        picked_valid;
+  logic        picked_set;
+  logic [3:0]  picked_targets;
+  logic [3:0]  picked_length;
+  logic [3:0]  picked_max;
+  logic [3:0]  picked_weight;
+  logic        picked_in_range;
+  logic [10:0] picked_start;
+  logic [7:0]  picked_rank;
+
   always_ff @(posedge clk) begin
-    beat_length        <= loader_length;
-    beat_set           <= loader_set;
-    beat_targets       <= loader_targets;
-    beat_last          <= loader_length == 4'd11;
-    beat_param.enable  <= !weight_in_range || weight_used;
-    beat_param.start   <= weight_in_range ? aligned_start : '0;
-    beat_param.offset  <= weight_rank[7:0] - start_in_units;
+    picked_set      <= loader_set;
+    picked_targets  <= loader_targets;
+    picked_length   <= loader_length;
+    picked_max      <= stored_max_bits[loader_set];
+    picked_weight   <= weight[3:0];
+    picked_in_range <= weight_in_range;
+    picked_start    <= weight_start;
+    picked_rank     <= weight_rank;
+  end
+
+  // weights above the highest one in use start at 2^max_bits, which wraps to zero at 11 bits;
+  // lengths above max_bits always compare true so that the comparator outputs stay monotonic
+  logic [11:0] top_limit;
+  logic        weight_used;
+  logic [10:0] aligned_start;
+  logic [7:0]  start_in_units;
+
+  assign top_limit      = 12'd1 << picked_max;
+  assign weight_used    = {1'b0, picked_start} < top_limit && (picked_start != 0 || picked_weight == 4'd1);
+  assign aligned_start  = picked_start << (4'd11 - picked_max);
+  assign start_in_units = 8'(picked_start >> (picked_weight - 4'd1));
+
+  // ranks are taken modulo 256 to match the symbol table
+  always_ff @(posedge clk) begin
+    beat_length       <= picked_length;
+    beat_set          <= picked_set;
+    beat_targets      <= picked_targets;
+    beat_last         <= picked_length == 4'd11;
+    beat_param.enable <= !picked_in_range || weight_used;
+    beat_param.start  <= picked_in_range ? aligned_start : '0;
+    beat_param.offset <= picked_rank - start_in_units;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -183,13 +200,15 @@ module huf_decoder
       loader_set     <= 1'b0;
       loader_targets <= '0;
       loader_length  <= 4'd1;
+      picked_valid   <= 1'b0;
       beat_valid     <= 1'b0;
     end else begin
-      beat_valid <= loader_busy;
+      picked_valid <= loader_busy;
+      beat_valid   <= picked_valid;
       if (loader_busy) begin
         loader_length <= loader_length + 4'd1;
         if (loader_length == 4'd11) loader_busy <= 1'b0;
-      end else if (!beat_valid && load_request != 0) begin
+      end else if (!picked_valid && !beat_valid && load_request != 0) begin
         loader_busy    <= 1'b1;
         loader_set     <= load_set[first_requester];
         loader_targets <= matching_requests;
@@ -285,8 +304,8 @@ module huf_decoder
 
   // streams
   logic [3:0][1:0]  stream_sets;
-  logic [3:0][8:0]  symbol_addr_first, symbol_addr_second;
-  logic [3:0][7:0]  symbol_first, symbol_second;
+  logic [3:0][8:0]  symbol_addr;
+  logic [3:0][7:0]  symbol;
   logic [3:0]       row_write;
   logic [3:0][63:0] row_data;
   logic [3:0][9:0]  rows_free;
@@ -301,48 +320,44 @@ module huf_decoder
 
   for (genvar index = 0; index < 4; index++) begin : lane
 
-    huf_stream #(.PAIRS(PAIRS)) stream (
+    huf_stream stream (
       .clk,
       .rst,
-      .job                (jobs[index]),
-      .job_valid          (dispatch),
-      .job_ready          (streams_ready[index]),
-      .sets_in_use        (stream_sets[index]),
-      .load_request       (load_request[index]),
-      .load_set           (load_set[index]),
-      .load_select        (beat_targets[index]),
-      .load_beat          (beat_valid),
-      .load_last          (beat_last),
-      .load_table_set     (beat_set),
-      .load_length        (beat_length),
-      .load_param         (beat_param),
-      .table_commit       (commit_pulse),
-      .commit_set         (commit_target),
-      .symbol_addr_first  (symbol_addr_first[index]),
-      .symbol_addr_second (symbol_addr_second[index]),
-      .symbol_first       (symbol_first[index]),
-      .symbol_second      (symbol_second[index]),
-      .second_port_busy   (table_write),
-      .fb_req             (fb_req[index]),
-      .fb_addr            (fb_addr[index]),
-      .fb_gnt             (fb_gnt[index]),
-      .fb_rvalid          (fb_rvalid[index]),
+      .job            (jobs[index]),
+      .job_valid      (dispatch),
+      .job_ready      (streams_ready[index]),
+      .sets_in_use    (stream_sets[index]),
+      .load_request   (load_request[index]),
+      .load_set       (load_set[index]),
+      .load_select    (beat_targets[index]),
+      .load_beat      (beat_valid),
+      .load_last      (beat_last),
+      .load_table_set (beat_set),
+      .load_length    (beat_length),
+      .load_param     (beat_param),
+      .table_commit   (commit_pulse),
+      .commit_set     (commit_target),
+      .symbol_addr    (symbol_addr[index]),
+      .symbol         (symbol[index]),
+      .fb_req         (fb_req[index]),
+      .fb_addr        (fb_addr[index]),
+      .fb_gnt         (fb_gnt[index]),
+      .fb_rvalid      (fb_rvalid[index]),
       .fb_rdata,
-      .row_write          (row_write[index]),
-      .row_data           (row_data[index]),
-      .rows_free          (rows_free[index]),
-      .job_done           (job_done[index]),
-      .job_error          (job_error[index])
+      .row_write      (row_write[index]),
+      .row_data       (row_data[index]),
+      .rows_free      (rows_free[index]),
+      .job_done       (job_done[index]),
+      .job_error      (job_error[index])
     );
 
     huf_symbol_ram symbols (
       .clk,
-      .read_addr         (symbol_addr_first[index]),
-      .read_data         (symbol_first[index]),
-      .shared_write      (table_write),
-      .shared_addr       (table_write ? table_addr : symbol_addr_second[index]),
-      .shared_write_data (table_data),
-      .shared_read_data  (symbol_second[index])
+      .read_addr  (symbol_addr[index]),
+      .read_data  (symbol[index]),
+      .write      (table_write),
+      .write_addr (table_addr),
+      .write_data (table_data)
     );
 
     huf_row_fifo literals (

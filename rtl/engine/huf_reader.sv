@@ -12,9 +12,9 @@ module huf_reader
   input  logic [3:0][63:0]   head_row,
   output logic [3:0]         head_pop,
 
-  output logic [4:0]         lit_avail,
-  output logic [127:0]       lit_data,
-  input  logic [4:0]         lit_take
+  output logic [3:0]         lit_avail,
+  output logic [63:0]        lit_data,
+  input  logic [3:0]         lit_take
 );
 
   // block records
@@ -41,67 +41,64 @@ module huf_reader
     end
   end
 
-  // current quarter
+  // current quarter: the row in the slot, then the head row of the same stream
   logic        active;
   logic [1:0]  stream;
   logic [14:0] remaining;
-  logic [11:0] rows_to_fetch;
-  logic [63:0] slot_first, slot_second;
-  logic [1:0]  slots;
+  logic [63:0] slot;
+  logic        slot_full;
   logic [2:0]  offset;
 
   logic [3:0][14:0] current_counts;
   logic [14:0]      next_count;
-  logic [4:0]       stored_bytes;
-  logic [4:0]       offset_sum;
-  logic [1:0]       consumed, left;
-  logic             fetch;
   logic [63:0]      head;
+  logic             head_ready;
+  logic [4:0]       bytes_held;
+  logic [3:0]       offset_sum;
+  logic             last_take;
+  logic             pop;
 
   assign current_counts = records[record_read];
   assign next_count     = active ? current_counts[stream + 2'd1] : current_counts[0];
   assign head           = head_row[stream];
+  assign head_ready     = head_valid[stream];
 
-  assign stored_bytes = {slots, 3'b000} - {2'b00, offset};
-  assign lit_data     = {slot_second, slot_first} >> {offset, 3'b000};
+  assign bytes_held = !slot_full ? 5'd0 : 5'd8 - {2'b00, offset} + (head_ready ? 5'd8 : 5'd0);
+  assign lit_data   = 64'({head, slot} >> {offset, 3'b000});
 
   always_comb begin
-    lit_avail = 5'd16;
-    if (stored_bytes < lit_avail) lit_avail = stored_bytes;
-    if (remaining < 15'(lit_avail)) lit_avail = remaining[4:0];
+    lit_avail = 4'd8;
+    if (bytes_held < 5'd8) lit_avail = bytes_held[3:0];
+    if (remaining < 15'(lit_avail)) lit_avail = remaining[3:0];
     if (!active) lit_avail = '0;
   end
 
-  assign offset_sum = {2'b00, offset} + lit_take;
-  assign consumed   = offset_sum[4:3];
-  assign left       = slots - consumed;
-  assign fetch      = active && remaining != 0 && rows_to_fetch != 0 && head_valid[stream] && left < 2'd2;
+  // the head row is taken when the slot runs out, or discarded when the quarter ends in it
+  assign offset_sum = {1'b0, offset} + lit_take;
+  assign last_take  = remaining == 15'(lit_take);
+  assign pop        = active && remaining != 0 && head_ready &&
+                      (!slot_full || (last_take ? offset_sum > 4'd8 : offset_sum[3]));
   assign record_pop = active && remaining == 0 && stream == 2'd3;
 
   always_comb begin
     head_pop = '0;
-    head_pop[stream] = fetch;
+    head_pop[stream] = pop;
   end
 
   always_ff @(posedge clk) begin
-    if (active && remaining != 0) begin
-      if (fetch && left == 2'd0)   slot_first <= head;
-      else if (consumed == 2'd1)   slot_first <= slot_second;
-      if (fetch && left == 2'd1)   slot_second <= head;
-    end
+    if (pop) slot <= head;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      active        <= 1'b0;
-      stream        <= '0;
-      remaining     <= '0;
-      rows_to_fetch <= '0;
-      slots         <= '0;
-      offset        <= '0;
+      active    <= 1'b0;
+      stream    <= '0;
+      remaining <= '0;
+      slot_full <= 1'b0;
+      offset    <= '0;
     end else if (!active || remaining == 0) begin
-      slots  <= '0;
-      offset <= '0;
+      slot_full <= 1'b0;
+      offset    <= '0;
       if (!active || stream != 2'd3) begin
         if (!active) begin
           active <= record_count != 0;
@@ -109,20 +106,22 @@ module huf_reader
         end else begin
           stream <= stream + 2'd1;
         end
-        remaining     <= next_count;
-        rows_to_fetch <= 12'((next_count + 15'd7) >> 3);
+        remaining <= next_count;
       end else begin
         active <= 1'b0;
       end
     end else begin
-      remaining     <= remaining - 15'(lit_take);
-      rows_to_fetch <= rows_to_fetch - {11'd0, fetch};
-      if (remaining == 15'(lit_take)) begin
-        slots  <= '0;
-        offset <= '0;
+      remaining <= remaining - 15'(lit_take);
+      if (!slot_full) begin
+        slot_full <= pop;
+      end else if (last_take) begin
+        slot_full <= 1'b0;
+        offset    <= '0;
+      end else if (offset_sum[3]) begin
+        slot_full <= pop;
+        offset    <= offset_sum[2:0];
       end else begin
-        slots  <= left + {1'b0, fetch};
-        offset <= offset_sum[2:0];
+        offset    <= offset_sum[2:0];
       end
     end
   end

@@ -1,9 +1,7 @@
 module huf_stream
   import zstd_pkg::*;
   import huf_pkg::*;
-#(
-  parameter bit PAIRS = 1'b1
-) (
+(
   input  logic          clk,
   input  logic          rst,
 
@@ -23,11 +21,8 @@ module huf_stream
   input  logic          table_commit,
   input  logic          commit_set,
 
-  output logic [8:0]    symbol_addr_first,
-  output logic [8:0]    symbol_addr_second,
-  input  logic [7:0]    symbol_first,
-  input  logic [7:0]    symbol_second,
-  input  logic          second_port_busy,
+  output logic [8:0]    symbol_addr,
+  input  logic [7:0]    symbol,
 
   output logic          fb_req,
   output fb_addr_t      fb_addr,
@@ -74,15 +69,30 @@ module huf_stream
   end
 
   // table parameters
-  length_param_t params [1:MAX_CODE_BITS];
-  logic          loaded_valid;
-  logic          loaded_set;
-  logic          params_ready;
+  logic [MAX_CODE_BITS:1] enable;
+  logic [10:0]            start [1:MAX_CODE_BITS];
+  logic [7:0]             offsets [16];
+  logic                   loaded_valid;
+  logic                   loaded_set;
+  logic                   params_ready;
+  logic                   raw_preset;
 
   assign params_ready = current.mode != JOB_HUFFMAN || (loaded_valid && loaded_set == current.table_set);
+  assign raw_preset   = take_job && queued.mode == JOB_RAW;
 
+  // a raw job decodes every symbol as 8 bits, so it overwrites the comparators with that
+  // code and the next Huffman job loads its table again
   always_ff @(posedge clk) begin
-    if (load_beat && load_select) params[load_length] <= load_param;
+    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
+      if (raw_preset) begin
+        enable[length] <= length >= 8;
+        start[length]  <= '0;
+      end else if (load_beat && load_select && load_length == 4'(length)) begin
+        enable[length] <= load_param.enable;
+        start[length]  <= load_param.start;
+      end
+    end
+    if (load_beat && load_select) offsets[load_length] <= load_param.offset;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -90,7 +100,9 @@ module huf_stream
       loaded_valid <= 1'b0;
       loaded_set   <= 1'b0;
     end else begin
-      if (load_beat && load_select && load_last) begin
+      if (raw_preset) begin
+        loaded_valid <= 1'b0;
+      end else if (load_beat && load_select && load_last) begin
         loaded_valid <= 1'b1;
         loaded_set   <= load_table_set;
       end else if (table_commit && commit_set == loaded_set) begin
@@ -104,18 +116,7 @@ module huf_stream
   assign load_request = state == RUN && symbols_left != 0 && !params_ready;
   assign load_set     = current.table_set;
 
-  // bit window: four words in stream order and the 22 bits at the decode position; a
-  // position of 32 or more drops the first word one cycle later, off the decode loop
-  logic [31:0] words [4];
-  logic [2:0]  words_held;
-  logic [5:0]  bit_offset;
-  logic [21:0] window;
-  logic        window_valid;
-  logic        first_loaded;
-  logic        load_word;
-  logic [2:0]  words_kept;
-
-  // fetch and prefetch
+  // fetch
   logic [11:0] word_index;
   logic [12:0] words_left;
   logic [2:0]  inflight;
@@ -126,12 +127,11 @@ module huf_stream
   logic [5:0]  first_skip;
   logic        marker_error;
   logic        exhausted;
-  logic        prefetch_pop;
   logic        accept_word;
 
   assign exhausted   = words_left == 0 && inflight == 0 && prefetch_count == 0;
   assign fb_req      = state == RUN && words_left != 0 && (prefetch_count + inflight) < 3'd4;
-  assign accept_word = fb_rvalid && state == RUN;
+  assign accept_word = fb_rvalid && state != IDLE;
 
   always_comb begin
     case (word_index[11:9])
@@ -167,177 +167,104 @@ module huf_stream
     if (accept_word && first_word && current.mode == JOB_HUFFMAN) begin
       first_skip <= 6'({~last_byte_lane, 3'b000}) + 6'(marker_zeros) + 6'd1;
     end
-    if (load_word && words_kept == 3'd0) first_skip <= '0;
     if (take_job) first_skip <= {1'b0, queued.first_byte[1:0], 3'b000};
   end
 
+  // two words in stream order; a position of 32 or more moves the second word up one
+  // cycle later, which keeps the word shift off the decode loop
+  logic [31:0] words [2];
+  logic [1:0]  word_valid;
+  logic [6:0]  position;
+  logic        move;
+  logic        first_move;
+  logic        load_second;
+  logic [6:0]  bits_held;
+
+  assign move        = word_valid[1] && (!word_valid[0] || position[5]);
+  assign first_move  = move && !word_valid[0];
+  assign load_second = state == RUN && prefetch_count != 0 && (!word_valid[1] || move);
+  assign bits_held   = !word_valid[0] ? 7'd0 : word_valid[1] ? 7'd64 : 7'd32;
+
+  always_ff @(posedge clk) begin
+    if (take_job)         words[1] <= '0;
+    else if (load_second) words[1] <= prefetch[prefetch_read];
+    if (move) words[0] <= words[1];
+  end
+
+  // the bytes at the position are picked off the loop, and the bit offset plus the code
+  // length then pick the next window in one step
+  logic [71:0] word_bits;
+  logic [28:0] byte_aligned;
+  logic [10:0] window_here;
+
+  assign word_bits    = {words[0], words[1], 8'd0};
+  assign byte_aligned = 29'(word_bits >> (43 - 8 * int'(position[5:3])));
+  assign window_here  = 11'(byte_aligned >> (18 - int'(position[2:0])));
+
+  // code length from the window; at_most bit k is set when the length is k or less
+  logic [10:0] window;
+  logic        window_valid;
+  logic        zero_length;
+  logic [11:0] at_most;
+  logic [3:0]  length;
+  logic [3:0]  step;
+  logic [4:0]  shift;
+  logic        bits_ready;
+  logic        room;
   logic        fire;
-  logic        one_left;
-  logic        single;
+  logic [10:0] window_next;
 
-  assign single = one_left || !PAIRS;
-
-  // lookahead of 44 bits at the decode position, off the decode loop
-  logic [127:0] word_bits;
-  logic [51:0]  byte_aligned;
-  logic [43:0]  lookahead;
-
-  assign word_bits    = {words[0], words[1], words[2], words[3]};
-  assign byte_aligned = 52'(word_bits >> (76 - 8 * int'(bit_offset[5:3])));
-  assign lookahead    = 44'(byte_aligned >> (8 - int'(bit_offset[2:0])));
-
-  // comparator inputs follow the job mode one cycle late
-  logic [MAX_CODE_BITS:1] compare_enable;
-  logic [10:0]            compare_start [1:MAX_CODE_BITS];
-  logic                   zero_length;
-  logic                   compare_ready;
-
-  always_ff @(posedge clk) begin
-    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
-      case (current.mode)
-        JOB_HUFFMAN: begin
-          compare_enable[length] <= params[length].enable;
-          compare_start[length]  <= params[length].start;
-        end
-        JOB_RAW: begin
-          compare_enable[length] <= length >= 8;
-          compare_start[length]  <= '0;
-        end
-        default: begin
-          compare_enable[length] <= 1'b1;
-          compare_start[length]  <= '0;
-        end
-      endcase
-    end
-  end
-
-  // two symbols from the window; at_most bit k is set when the code length is k or less
-  logic [14:0]  first_at_most, second_at_most;
-  logic [10:0]  value_first, value_second;
-  logic [3:0]   bits_first, bits_second;
-  logic [32:0]  after_first;
-  logic [21:0]  window_next;
-  logic [5:0]   position_first, bit_sum;
-
-  logic [10:0]  second_choice [16];
-  logic [32:0]  after_choice [16];
-  logic [21:0]  window_choice [16];
-  logic [5:0]   position_choice [16];
-  logic [5:0]   sum_choice [16];
-  logic [3:0]   length_choice [16];
-
-  assign value_first = window[21:11];
-
+  // lengths above max_bits start at zero and codes of length k start at a multiple of
+  // 2^(11-k), so each comparator looks at the top k bits only
   always_comb begin
-    first_at_most[0] = zero_length;
-    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
-      first_at_most[length] = compare_enable[length] && value_first >= compare_start[length];
+    at_most[0] = zero_length;
+    for (int k = 1; k <= MAX_CODE_BITS; k++) begin
+      at_most[k] = enable[k] && (window >> (11 - k)) >= (start[k] >> (11 - k));
     end
-    first_at_most[14:12] = '1;
-
-    for (int length = 0; length < 16; length++) begin
-      second_choice[length]   = 11'(window >> (11 - (length > 11 ? 11 : length)));
-      after_choice[length]    = 33'(lookahead >> (11 - (length > 11 ? 11 : length)));
-      position_choice[length] = {1'b0, bit_offset[4:0]} + 6'(length > 11 ? 11 : length);
-      length_choice[length]   = 4'(length > 11 ? 11 : length);
+    length = 4'd11;
+    for (int k = 10; k >= 0; k--) begin
+      if (at_most[k]) length = 4'(k);
     end
   end
 
-  huf_pick #(.WIDTH(11)) pick_second   (.at_most(first_at_most), .choice(second_choice),   .picked(value_second));
-  huf_pick #(.WIDTH(33)) pick_after    (.at_most(first_at_most), .choice(after_choice),    .picked(after_first));
-  huf_pick #(.WIDTH(6))  pick_position (.at_most(first_at_most), .choice(position_choice), .picked(position_first));
-  huf_pick #(.WIDTH(4))  pick_first    (.at_most(first_at_most), .choice(length_choice),   .picked(bits_first));
+  assign step        = fire ? length : 4'd0;
+  assign shift       = {2'b00, position[2:0]} + {1'b0, length};
+  assign window_next = 11'(byte_aligned >> (18 - int'(shift)));
 
-  always_comb begin
-    second_at_most[0] = zero_length || single;
-    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
-      second_at_most[length] = single || (compare_enable[length] && value_second >= compare_start[length]);
-    end
-    second_at_most[14:12] = '1;
-
-    for (int length = 0; length < 16; length++) begin
-      window_choice[length] = 22'(after_first >> (11 - (length > 11 ? 11 : length)));
-      sum_choice[length]    = position_first + 6'(length > 11 ? 11 : length);
-    end
-  end
-
-  huf_pick #(.WIDTH(22)) pick_window (.at_most(second_at_most), .choice(window_choice), .picked(window_next));
-  huf_pick #(.WIDTH(6))  pick_sum    (.at_most(second_at_most), .choice(sum_choice),    .picked(bit_sum));
-  huf_pick #(.WIDTH(4))  pick_length (.at_most(second_at_most), .choice(length_choice), .picked(bits_second));
-
-
-  // decoded stage
-  logic [1:0]  decoded_count;
-  logic [10:0] decoded_first, decoded_second;
-  logic [3:0]  decoded_bits_first, decoded_bits_second;
-
-  // rank stage
-  logic [1:0]  ranked_count;
-  logic [7:0]  ranked_first, ranked_second;
-
-  // rank queue
-  logic [7:0]  rank_queue [8];
-  logic [2:0]  queue_read, queue_write;
-  logic [3:0]  queue_count;
-  logic [1:0]  queue_pop;
-
-  // lookup stage
-  logic [1:0]  lookup_count;
-  logic [7:0]  lookup_first, lookup_second;
-
-  // row assembly; a job that ends on an overflow byte writes it as a row of its own
-  logic        tail_pending;
-  logic [63:0] row;
-  logic [2:0]  row_fill;
-  logic [14:0] bytes_left;
-
-  // the lookahead must hold 44 valid bits before a decode, unless the stream is exhausted
-  logic bits_ready;
-
+  // decode step
   assign bits_ready = current.mode == JOB_FILL ||
-                      (window_valid && (exhausted || {words_held, 5'd0} >= {2'b00, bit_offset} + 8'd44));
-
-  // room in the rank queue for everything in flight, decided a cycle ahead
-  logic room_ok;
-
-  assign fire = state == RUN && symbols_left != 0 && compare_ready && bits_ready && room_ok;
-
-  // word queue
-  logic        can_load;
-  logic        drop_word;
-  logic [31:0] head_word;
-  logic [31:0] next_words [4];
-
-  assign can_load     = state == RUN && prefetch_count != 0;
-  assign head_word    = prefetch[prefetch_read];
-  assign drop_word    = bit_offset[5] && words_held != 0;
-  assign words_kept   = words_held - {2'b00, drop_word};
-  assign load_word    = can_load && words_kept != 3'd4;
-  assign prefetch_pop = load_word;
-
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      next_words[index] = drop_word ? (index < 3 ? words[index+1] : '0) : words[index];
-      if (load_word && words_kept == 3'(index)) next_words[index] = head_word;
-    end
-  end
+                      (window_valid && (exhausted || {1'b0, bits_held} >= {1'b0, position} + 8'd22)) ||
+                      (exhausted && word_valid == 2'b00);
+  assign fire       = state == RUN && symbols_left != 0 && params_ready && bits_ready && room;
 
   always_ff @(posedge clk) begin
-    window <= fire ? window_next : lookahead[43:22];
-    if (take_job) words <= '{default: '0};
-    else          words <= next_words;
+    window <= fire ? window_next : window_here;
   end
 
-  // bits left in the stream, checked once the last symbol is out
-  logic signed [19:0] bits_left;
-  logic               empty_stream;
-  logic [11:0]        top_word, bottom_word;
-  fbyte_t             last_byte_offset;
+  // pipeline behind the decode step
+  logic        decoded_valid, ranked_valid, looked_valid;
+  logic        decoded_last, ranked_last, looked_last;
+  logic [10:0] decoded_value;
+  logic [3:0]  decoded_length;
+  logic [7:0]  ranked_byte, looked_byte;
+  logic [2:0]  row_fill;
+  logic [63:0] row;
+
+  // the stream is read exactly when the read position ends on its first byte
+  logic        empty_stream;
+  logic        last_word;
+  logic [6:0]  end_position;
+  logic        overrun;
+  logic [11:0] top_word, bottom_word;
+  fbyte_t      last_byte_offset;
+
+  assign last_word    = exhausted && word_valid == 2'b01;
+  assign end_position = 7'd32 - {2'b00, current.first_byte[1:0], 3'b000};
 
   assign last_byte_offset = queued.mode == JOB_RAW ? queued.first_byte + queued.count[13:0] - 14'd1
-                                                      : queued.end_byte - 14'd1;
+                                                    : queued.end_byte - 14'd1;
   assign top_word         = 12'(last_byte_offset >> 2);
-  assign bottom_word   = queued.first_byte[13:2];
+  assign bottom_word      = queued.first_byte[13:2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -351,36 +278,34 @@ module huf_stream
       prefetch_count <= '0;
       first_word     <= 1'b0;
       marker_error   <= 1'b0;
-      words_held     <= '0;
+      word_valid     <= '0;
       window_valid   <= 1'b0;
-      first_loaded   <= 1'b0;
-      bit_offset     <= '0;
+      position       <= '0;
       symbols_left   <= '0;
-      one_left       <= 1'b0;
-      bits_left      <= '0;
+      overrun        <= 1'b0;
       empty_stream   <= 1'b0;
       job_done       <= 1'b0;
       job_error      <= 1'b0;
       zero_length    <= 1'b0;
-      compare_ready  <= 1'b0;
+      room           <= 1'b0;
     end else begin
-      job_done      <= 1'b0;
-      zero_length   <= current.mode == JOB_FILL;
-      compare_ready <= params_ready && !take_job;
+      job_done    <= 1'b0;
+      zero_length <= current.mode == JOB_FILL;
+      room        <= rows_free >= 10'd4;
 
       case (state)
         IDLE: if (take_job) state <= RUN;
 
-        RUN: if (symbols_left == 0 && (current.mode != JOB_HUFFMAN || first_loaded || exhausted)) begin
+        RUN: if (symbols_left == 0 && (current.mode != JOB_HUFFMAN || word_valid[0] || exhausted)) begin
           state <= FINISH;
         end
 
-        default: if (decoded_count == 0 && ranked_count == 0 && queue_count == 0 &&
-                     lookup_count == 0 && bytes_left == 0 && !tail_pending && inflight == 0) begin
+        default: if (!decoded_valid && !ranked_valid && !looked_valid && !row_write && inflight == 0) begin
           state     <= IDLE;
           job_done  <= 1'b1;
           job_error <= current.mode == JOB_HUFFMAN &&
-                       (current.error || empty_stream || marker_error || bits_left != 0);
+                       (current.error || empty_stream || marker_error || overrun ||
+                        !last_word || position != end_position);
           words_left <= '0;
         end
       endcase
@@ -397,53 +322,42 @@ module huf_stream
         first_word     <= 1'b0;
         if (first_word && current.mode == JOB_HUFFMAN && marker_zeros == 4'd8) marker_error <= 1'b1;
       end
-      if (prefetch_pop) prefetch_read <= prefetch_read + 1'b1;
-      prefetch_count <= prefetch_count + {2'b00, accept_word} - {2'b00, prefetch_pop};
+      if (load_second) prefetch_read <= prefetch_read + 1'b1;
+      prefetch_count <= prefetch_count + {2'b00, accept_word} - {2'b00, load_second};
 
       // window
-      words_held   <= words_kept + {2'b00, load_word};
-      window_valid <= fire || exhausted || {words_held, 5'd0} >= {2'b00, bit_offset} + 8'd22;
-      if (load_word) first_loaded <= 1'b1;
+      if (load_second)  word_valid[1] <= 1'b1;
+      else if (move)    word_valid[1] <= 1'b0;
+      if (move)         word_valid[0] <= 1'b1;
+      window_valid <= word_valid[0] && (fire || exhausted || {1'b0, bits_held} >= {1'b0, position} + 8'd11);
 
-      if (fire) begin
-        symbols_left <= symbols_left - (single ? 15'd1 : 15'd2);
-        one_left     <= !one_left && symbols_left == 15'd3;
-      end
-      if (load_word && words_kept == 3'd0) bit_offset <= first_skip;
-      else if (fire)                       bit_offset <= bit_sum;
-      else if (drop_word)                  bit_offset <= {1'b0, bit_offset[4:0]};
+      if (first_move) position <= {1'b0, first_skip};
+      else            position <= position - (move ? 7'd32 : 7'd0) + {3'b000, step};
 
-      if (current.mode == JOB_HUFFMAN) begin
-        bits_left <= bits_left
-                     - 20'(decoded_count != 0 ? decoded_bits_first : 4'd0)
-                     - 20'(decoded_count == 2 ? decoded_bits_second : 4'd0)
-                     - 20'(load_word && words_kept == 3'd0 ? first_skip : 6'd0);
-      end
+      if (fire) symbols_left <= symbols_left - 15'd1;
+
+      if (last_word && position > end_position) overrun <= 1'b1;
 
       // a new job overrides the updates above
       if (take_job) begin
         current        <= queued;
         symbols_left   <= queued.count;
-        one_left       <= queued.count == 15'd1;
         first_word     <= 1'b1;
         marker_error   <= 1'b0;
-        words_held     <= '0;
+        word_valid     <= '0;
         window_valid   <= 1'b0;
-        first_loaded   <= 1'b0;
-        bit_offset     <= '0;
+        position       <= '0;
         prefetch_read  <= '0;
         prefetch_write <= '0;
         prefetch_count <= '0;
         empty_stream   <= 1'b0;
-        bits_left      <= '0;
+        overrun        <= 1'b0;
         words_left     <= '0;
         case (queued.mode)
           JOB_HUFFMAN: begin
             word_index <= top_word;
             if (queued.end_byte > queued.first_byte) begin
               words_left <= 13'(top_word - bottom_word) + 13'd1;
-              bits_left  <= 20'(({8'd0, top_word - bottom_word} + 20'd1) << 5) -
-                            20'({queued.first_byte[1:0], 3'b000});
             end else begin
               empty_stream <= 1'b1;
             end
@@ -458,137 +372,47 @@ module huf_stream
     end
   end
 
-  // decoded and ranked stages
-  logic [1:0] decoded_next;
-  logic [3:0] queue_next;
+  // rank, symbol and row
+  logic [7:0] code;
 
-  assign decoded_next = fire ? (single ? 2'd1 : 2'd2) : 2'd0;
-  assign queue_next   = queue_count + 4'(ranked_count) - 4'(queue_pop);
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      decoded_count <= '0;
-      ranked_count  <= '0;
-      room_ok       <= 1'b1;
-    end else begin
-      decoded_count <= decoded_next;
-      ranked_count  <= decoded_count;
-      room_ok       <= {1'b0, queue_next} + {3'd0, decoded_next} + {3'd0, decoded_count} <= 5'd6;
-    end
-  end
-
-  logic [7:0]  offset_first, offset_second;
-  logic [7:0]  code_first, code_second;
-
-  always_comb begin
-    offset_first  = '0;
-    offset_second = '0;
-    for (int length = 1; length <= MAX_CODE_BITS; length++) begin
-      if (decoded_bits_first == 4'(length))  offset_first  = params[length].offset;
-      if (decoded_bits_second == 4'(length)) offset_second = params[length].offset;
-    end
-    code_first  = 8'(decoded_first >> (4'd11 - decoded_bits_first));
-    code_second = 8'(decoded_second >> (4'd11 - decoded_bits_second));
-  end
+  assign code        = 8'(decoded_value >> (4'd11 - decoded_length));
+  assign symbol_addr = {current.table_set, ranked_byte};
 
   always_ff @(posedge clk) begin
-    decoded_first       <= value_first;
-    decoded_second      <= value_second;
-    decoded_bits_first  <= bits_first;
-    decoded_bits_second <= bits_second;
-
+    if (fire) begin
+      decoded_value  <= window;
+      decoded_length <= length;
+    end
     case (current.mode)
-      JOB_HUFFMAN: begin
-        ranked_first  <= offset_first + code_first;
-        ranked_second <= offset_second + code_second;
-      end
-      JOB_RAW: begin
-        ranked_first  <= decoded_first[10:3];
-        ranked_second <= decoded_second[10:3];
-      end
-      default: begin
-        ranked_first  <= current.fill_byte;
-        ranked_second <= current.fill_byte;
-      end
+      JOB_HUFFMAN: ranked_byte <= offsets[decoded_length] + code;
+      JOB_RAW:     ranked_byte <= decoded_value[10:3];
+      default:     ranked_byte <= current.fill_byte;
     endcase
+    looked_byte <= ranked_byte;
+    if (looked_valid) row[8*row_fill +: 8] <= current.mode == JOB_HUFFMAN ? symbol : looked_byte;
   end
 
-  // rank queue and symbol lookup
-  logic [7:0] queue_head_first, queue_head_second;
-
-  assign queue_head_first  = rank_queue[queue_read];
-  assign queue_head_second = rank_queue[queue_read + 3'd1];
-
-  always_comb begin
-    queue_pop = '0;
-    if (rows_free >= 10'd4 && queue_count != 0) begin
-      if (queue_count == 1 || (second_port_busy && current.mode == JOB_HUFFMAN)) queue_pop = 2'd1;
-      else                                                                       queue_pop = 2'd2;
-    end
-  end
-
-  assign symbol_addr_first  = {current.table_set, queue_head_first};
-  assign symbol_addr_second = {current.table_set, queue_head_second};
-
-  always_ff @(posedge clk) begin
-    if (ranked_count != 0) rank_queue[queue_write] <= ranked_first;
-    if (ranked_count == 2) rank_queue[queue_write + 3'd1] <= ranked_second;
-    lookup_first  <= queue_head_first;
-    lookup_second <= queue_head_second;
-  end
+  assign row_data = row;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      queue_read   <= '0;
-      queue_write  <= '0;
-      queue_count  <= '0;
-      lookup_count <= '0;
+      decoded_valid <= 1'b0;
+      ranked_valid  <= 1'b0;
+      looked_valid  <= 1'b0;
+      decoded_last  <= 1'b0;
+      ranked_last   <= 1'b0;
+      looked_last   <= 1'b0;
+      row_fill      <= '0;
+      row_write     <= 1'b0;
     end else begin
-      queue_write  <= queue_write + 3'(ranked_count);
-      queue_read   <= queue_read + 3'(queue_pop);
-      queue_count  <= queue_next;
-      lookup_count <= queue_pop;
-    end
-  end
-
-  // row assembly
-  logic [7:0]  byte_first, byte_second;
-  logic [71:0] row_next;
-  logic [3:0]  fill_next;
-  logic        row_complete;
-
-  assign byte_first  = current.mode == JOB_HUFFMAN ? symbol_first  : lookup_first;
-  assign byte_second = current.mode == JOB_HUFFMAN ? symbol_second : lookup_second;
-
-  always_comb begin
-    row_next = {8'd0, row};
-    if (lookup_count != 0) row_next[8*row_fill +: 8] = byte_first;
-    if (lookup_count == 2) row_next[8*row_fill + 8 +: 8] = byte_second;
-    fill_next    = {1'b0, row_fill} + {2'b00, lookup_count};
-    row_complete = lookup_count != 0 && (fill_next[3] || bytes_left == 15'(lookup_count));
-  end
-
-  always_ff @(posedge clk) begin
-    if (lookup_count != 0) row <= row_complete ? {56'd0, row_next[71:64]} : row_next[63:0];
-    row_data <= row_next[63:0];
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      row_fill     <= '0;
-      bytes_left   <= '0;
-      row_write    <= 1'b0;
-      tail_pending <= 1'b0;
-    end else begin
-      row_write    <= row_complete || tail_pending;
-      tail_pending <= lookup_count != 0 && fill_next > 4'd8 && bytes_left == 15'(lookup_count);
-      if (take_job) begin
-        bytes_left <= queued.count;
-        row_fill   <= '0;
-      end else if (lookup_count != 0) begin
-        bytes_left <= bytes_left - 15'(lookup_count);
-        row_fill   <= bytes_left == 15'(lookup_count) ? 3'd0 : fill_next[2:0];
-      end
+      decoded_valid <= fire;
+      ranked_valid  <= decoded_valid;
+      looked_valid  <= ranked_valid;
+      decoded_last  <= fire && symbols_left == 15'd1;
+      ranked_last   <= decoded_last;
+      looked_last   <= ranked_last;
+      row_write     <= looked_valid && (row_fill == 3'd7 || looked_last);
+      if (looked_valid) row_fill <= looked_last ? 3'd0 : row_fill + 3'd1;
     end
   end
 
