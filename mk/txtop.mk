@@ -84,7 +84,8 @@ pack: $(SYNTH_JSON)
 pack-selftest: $(SYNTH_JSON)
 	mkdir -p $(TXTOP_BUILD)/pack
 	grep -v 'LOCATE COMP "spi_miso"' $(TOP_LPF) > $(TXTOP_BUILD)/pack/missing_port.lpf
-	if $(MAKE) -s pack PACK_LPF=$(TXTOP_BUILD)/pack/missing_port.lpf \
-	     PACK_LOG=$(TXTOP_BUILD)/pack/missing_port.log > /dev/null 2>&1; then \
+	if nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(TXTOP_BUILD)/pack/missing_port.lpf \
+	     --json $(SYNTH_JSON) --pack-only --threads 2 -l $(TXTOP_BUILD)/pack/missing_port.log \
+	     > /dev/null 2>&1; then \
 	  echo "pack-selftest: FAIL, a port without a site was packed"; exit 1; fi
 	grep -E "^ERROR" $(TXTOP_BUILD)/pack/missing_port.log
