@@ -215,7 +215,7 @@ module hdr_huf_build (
   // weights in block RAM, port B writes them as they are decoded and port A reads them in symbol
   // order for the write-out
   logic [8:0]  write_symbol;
-  logic [3:0]  write_weight;
+  logic [3:0]  read_weight, write_weight;
 
   /* verilator lint_off PINCONNECTEMPTY */
   hdr_scratch_ram #(.DEPTH_LOG(8), .WIDTH(4)) weight_ram (
@@ -223,7 +223,7 @@ module hdr_huf_build (
     .a_we    (1'b0),
     .a_addr  (write_symbol[7:0]),
     .a_wdata ('0),
-    .a_rdata (write_weight),
+    .a_rdata (read_weight),
     .b_we    (weight_we),
     .b_addr  (weight_addr),
     .b_wdata (weight_data),
@@ -243,8 +243,8 @@ module hdr_huf_build (
 
   // symbol list write-out
   logic [8:0]  next_rank [1:11];
-  logic [7:0]  write_index;
-  logic        write_valid;
+  logic [7:0]  read_index, write_index;
+  logic        read_valid, write_valid;
   logic [3:0]  canonical_weight;
   logic [8:0]  rank_sum;
   logic [10:0] start_sum;
@@ -441,7 +441,8 @@ module hdr_huf_build (
     end
   end
 
-  // weight decoder states and the symbol write port
+  // weight decoder states and the symbol write port, the weight RAM output is registered once
+  // before the rank lookup
   always_ff @(posedge clk) begin
     if (state == FSE_INIT) begin
       decoder_state[second_state] <= read_value;
@@ -452,8 +453,11 @@ module hdr_huf_build (
     end
     huf_sym_addr <= rank_of_weight[7:0];
     huf_sym_data <= write_index;
-    write_index  <= write_symbol[7:0];
-    write_valid  <= state == WRITE && write_symbol <= {1'b0, weight_total};
+    read_index   <= write_symbol[7:0];
+    read_valid   <= state == WRITE && write_symbol <= {1'b0, weight_total};
+    write_weight <= read_weight;
+    write_index  <= read_index;
+    write_valid  <= read_valid && state == WRITE;
   end
 
   // weight counts, one shared incrementer
