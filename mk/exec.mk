@@ -19,7 +19,7 @@ exec-lint:
 
 exec-ooc: exec-ooc-executor exec-ooc-segmenter exec-ooc-out_fifo
 
-# the window must stay in 8 EBR and the checksum in 30 multipliers; either run must meet 100 MHz
+# the window must stay in 8 EBR and the checksum in at most 30 multipliers; either run must meet 100 MHz
 exec-ooc-executor:
 	mkdir -p $(EXEC_BUILD)/ooc-executor
 	MHZ=100 SEED=1 syn/ooc/ooc.sh executor $(EXEC_BUILD)/ooc-executor $(EXEC_FILES) \
@@ -35,8 +35,8 @@ exec-ooc-segmenter:
 	MHZ=100 SEED=1 syn/ooc/ooc.sh segmenter $(EXEC_BUILD)/ooc-segmenter $(SEGMENTER_FILES) \
 	  > $(EXEC_BUILD)/ooc-segmenter/summary.txt || { cat $(EXEC_BUILD)/ooc-segmenter/summary.txt; exit 1; }
 	cat $(EXEC_BUILD)/ooc-segmenter/summary.txt
-	@test "$$(awk '$$2 == "MULT18X18D" {print $$1}' $(EXEC_BUILD)/ooc-segmenter/utilization.txt | tail -1)" = 30 \
-	  || { echo "exec-ooc: segmenter does not use 30 MULT18X18D"; exit 1; }
+	@mult=$$(awk '$$2 == "MULT18X18D" {print $$1}' $(EXEC_BUILD)/ooc-segmenter/utilization.txt | tail -1); \
+	  test -n "$$mult" && test "$$mult" -le 30 || { echo "exec-ooc: segmenter uses '$$mult' MULT18X18D, at most 30 allowed"; exit 1; }
 	@grep -q "(PASS)" $(EXEC_BUILD)/ooc-segmenter/summary.txt && ! grep -q "(FAIL)" $(EXEC_BUILD)/ooc-segmenter/summary.txt \
 	  || { echo "exec-ooc: segmenter misses 100 MHz"; exit 1; }
 

@@ -10,7 +10,7 @@ module xxh64 (
   input  logic [19:0] length,
 
   output logic        done,
-  output logic [63:0] digest
+  output logic [31:0] digest
 );
 
   localparam logic [63:0] PRIME1 = 64'h9E3779B185EBCA87;
@@ -23,17 +23,33 @@ module xxh64 (
     return (value << amount) | (value >> (64 - amount));
   endfunction
 
-  // stripe collection, a stripe goes to the lanes only once all 32 bytes are in
-  logic [3:0][63:0] pending, stripe;
-  logic [2:0]       pending_count;
-  logic             feeding;
-  logic [1:0]       feed_lane;
+  typedef enum logic [3:0] {
+    F_IDLE, F_DRAIN, F_CONVERGE, F_MERGE, F_LENGTH, F_WORD, F_HALF, F_BYTE, F_AVALANCHE, F_DONE
+  } finish_state_t;
+
+  finish_state_t state;
+  logic          finishing;
+  logic [1:0]    phase, step;
+  logic [2:0]    index;
+  logic [19:0]   total;
+  logic [63:0]   hash;
+
+
+  // Stripe words wait in pending until the stripe is complete and are fed to the lanes over
+  // the next four cycles. A word of the next stripe only overwrites its slot after the slot
+  // has been fed.
+  logic [3:0][63:0] pending;
+  logic [1:0]       pending_count;
+  logic             complete, feeding;
+  logic [1:0]       feed_lane, feed_select;
+  logic [63:0]      feed_source;
+
+  assign complete    = word_valid && !word_partial && pending_count == 2'd3;
+  assign feed_select = finishing ? (state == F_WORD ? index[1:0] : total[4:3]) : feed_lane;
+  assign feed_source = pending[feed_select];
 
   always_ff @(posedge clk) begin
-    if (word_valid) pending[pending_count[1:0]] <= word;
-    if (word_valid && !word_partial && pending_count == 3'd3) begin
-      stripe <= {word, pending[2], pending[1], pending[0]};
-    end
+    if (word_valid) pending[pending_count] <= word;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -43,10 +59,9 @@ module xxh64 (
       feed_lane     <= '0;
     end else begin
       if (start) pending_count <= '0;
-      else if (word_valid && !word_partial && pending_count == 3'd3) pending_count <= '0;
-      else if (word_valid) pending_count <= pending_count + 3'd1;
+      else if (word_valid && !word_partial) pending_count <= pending_count + 2'd1;
 
-      if (word_valid && !word_partial && pending_count == 3'd3) begin
+      if (complete) begin
         feeding   <= 1'b1;
         feed_lane <= '0;
       end else if (feeding) begin
@@ -56,25 +71,33 @@ module xxh64 (
     end
   end
 
-  // input times PRIME64_2, ahead of the lane loop
-  logic [63:0] feed_word, input_product, input_term;
+  // the input multiplier takes stripe words times PRIME64_2, and every product of the finish
+  logic [63:0] multiplier_a, multiplier_b, input_product, operand, constant;
   logic        feed_valid;
-  logic [1:0]  feed_word_lane;
   logic [2:0]  input_valid;
+  logic [1:0]  feed_word_lane;
   logic [1:0]  input_lane [3];
 
   always_ff @(posedge clk) begin
-    feed_word      <= stripe[feed_lane];
+    if (!finishing) begin
+      multiplier_a <= feed_source;
+      multiplier_b <= PRIME2;
+    end else if (phase == 2'd0) begin
+      multiplier_a <= operand;
+      multiplier_b <= constant;
+    end
     feed_word_lane <= feed_lane;
   end
 
-  xxh64_mul input_multiplier (.clk, .a(feed_word), .b(PRIME2), .product(input_product));
+  xxh64_mul input_multiplier (.clk, .a(multiplier_a), .b(multiplier_b), .product(input_product));
 
   // lane loop: add and rotate, then three cycles of multiply by PRIME64_1
   logic [3:0][63:0] lanes;
-  logic [63:0]      rotated, lane_product;
+  logic [63:0]      input_term, rotated, lane_product, lane_source;
   logic [2:0]       round_valid;
   logic [1:0]       round_lane [3];
+
+  assign lane_source = lanes[finishing ? index[1:0] : input_lane[2]];
 
   xxh64_mul lane_multiplier (.clk, .a(rotated), .b(PRIME1), .product(lane_product));
 
@@ -83,7 +106,7 @@ module xxh64 (
     input_lane[1] <= input_lane[0];
     input_lane[2] <= input_lane[1];
     input_term    <= input_product;
-    rotated       <= rotl(lanes[input_lane[2]] + input_term, 31);
+    rotated       <= rotl(lane_source + input_term, 31);
     round_lane[0] <= input_lane[2];
     round_lane[1] <= round_lane[0];
     round_lane[2] <= round_lane[1];
@@ -101,7 +124,6 @@ module xxh64 (
     end
   end
 
-  // the lane state register takes the third round stage
   always_ff @(posedge clk) begin
     if (start) begin
       lanes <= {64'd0 - PRIME1, 64'd0, PRIME2, PRIME1 + PRIME2};
@@ -110,72 +132,83 @@ module xxh64 (
     end
   end
 
-  // finish: merge, tail and avalanche on one shared multiplier
-  typedef enum logic [3:0] {
-    F_IDLE, F_DRAIN, F_CONVERGE, F_MERGE, F_LENGTH, F_WORD, F_HALF, F_BYTE, F_AVALANCHE, F_DONE
-  } finish_state_t;
-
-  finish_state_t state;
-  logic [2:0]    phase;
-  logic [1:0]    step;
-  logic [2:0]    index;
-  logic [19:0]   total;
-  logic [63:0]   hash, temporary, result, operand, constant;
-  logic [63:0]   multiplier_a, multiplier_b, product;
-  logic [1:0]    tail_words;
-  logic [2:0]    tail_bytes;
-  logic          pipeline_busy;
-  logic [63:0]   tail_word;
-  logic [7:0]    tail_byte;
+  // Finish. Every step multiplies its operand in the input multiplier and has the product four
+  // cycles later. The temporary is stored already rotated and mixed with the hash for the step
+  // that reads it.
+  logic [63:0] temporary;
+  logic [1:0]  tail_words;
+  logic [2:0]  tail_bytes;
+  logic [63:0] mixed, hash_addend, hash_base, hash_sum;
+  logic [7:0]  tail_byte;
+  logic        pipeline_busy, last_step;
 
   assign tail_words    = total[4:3];
   assign tail_bytes    = total[2:0];
-  assign tail_word     = pending[tail_words];
-  assign tail_byte     = tail_word[8*index[2:0] +: 8];
+  assign tail_byte     = feed_source[8*index +: 8];
   assign pipeline_busy = feeding || feed_valid || |input_valid || |round_valid;
-
-  xxh64_mul finish_multiplier (.clk, .a(multiplier_a), .b(multiplier_b), .product);
+  assign mixed         = input_product ^ hash;
 
   always_comb begin
-    operand  = '0;
+    operand  = temporary;
     constant = PRIME1;
     case (state)
-      F_MERGE: begin
-        case (step)
-          2'd0:    begin operand = lanes[index[1:0]]; constant = PRIME2; end
-          2'd1:    operand = rotl(temporary, 31);
-          default: operand = hash ^ temporary;
-        endcase
+      F_MERGE: if (step == 2'd0) begin operand = lane_source; constant = PRIME2; end
+      F_WORD:  if (step == 2'd0) begin operand = feed_source; constant = PRIME2; end
+      F_HALF:  begin
+        if (step == 2'd0) operand = {32'd0, feed_source[31:0]};
+        else constant = PRIME2;
       end
-      F_WORD: begin
-        case (step)
-          2'd0:    begin operand = pending[index[1:0]]; constant = PRIME2; end
-          2'd1:    operand = rotl(temporary, 31);
-          default: operand = rotl(hash ^ temporary, 27);
-        endcase
-      end
-      F_HALF: begin
-        if (step == 0) operand = {32'd0, tail_word[31:0]};
-        else begin operand = rotl(hash ^ temporary, 23); constant = PRIME2; end
-      end
-      F_BYTE: begin
-        if (step == 0) begin operand = {56'd0, tail_byte}; constant = PRIME5; end
-        else operand = rotl(hash ^ temporary, 11);
-      end
+      F_BYTE:  if (step == 2'd0) begin operand = {56'd0, tail_byte}; constant = PRIME5; end
       F_AVALANCHE: begin
-        if (step == 0) begin operand = hash ^ (hash >> 33); constant = PRIME2; end
-        else begin operand = hash ^ (hash >> 29); constant = PRIME3; end
+        operand  = step == 2'd0 ? hash ^ (hash >> 33) : hash ^ (hash >> 29);
+        constant = step == 2'd0 ? PRIME2 : PRIME3;
       end
       default: ;
     endcase
+
+    last_step = 1'b0;
+    case (state)
+      F_MERGE, F_WORD:      last_step = step == 2'd2;
+      F_HALF, F_BYTE:       last_step = step == 2'd1;
+      F_AVALANCHE:          last_step = step == 2'd1;
+      default: ;
+    endcase
+
+    hash_base   = hash;
+    hash_addend = '0;
+    case (state)
+      F_CONVERGE: begin
+        case (index[1:0])
+          2'd0:    hash_addend = rotl(lane_source, 1);
+          2'd1:    hash_addend = rotl(lane_source, 7);
+          2'd2:    hash_addend = rotl(lane_source, 12);
+          default: hash_addend = rotl(lane_source, 18);
+        endcase
+      end
+      F_LENGTH: hash_addend = 64'(total);
+      F_MERGE, F_WORD: begin
+        hash_base   = input_product;
+        hash_addend = PRIME4;
+      end
+      F_HALF: begin
+        hash_base   = input_product;
+        hash_addend = PRIME3;
+      end
+      default: hash_base = input_product;
+    endcase
+    hash_sum = hash_base + hash_addend;
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd0) begin
-      multiplier_a <= operand;
-      multiplier_b <= constant;
+    if (finishing && phase == 2'd3) begin
+      case (state)
+        F_MERGE: temporary <= step == 2'd0 ? rotl(input_product, 31) : mixed;
+        F_WORD:  temporary <= step == 2'd0 ? rotl(input_product, 31) : rotl(mixed, 27);
+        F_HALF:  temporary <= rotl(mixed, 23);
+        F_BYTE:  temporary <= rotl(mixed, 11);
+        default: ;
+      endcase
     end
-    if (phase == 3'd3) result <= product;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -186,12 +219,11 @@ module xxh64 (
       index     <= '0;
       total     <= '0;
       hash      <= '0;
-      temporary <= '0;
       done      <= 1'b0;
+      finishing <= 1'b0;
     end else begin
       case (state)
         F_IDLE: begin
-          phase <= '0;
           if (start) done <= 1'b0;
           if (finish) begin
             total <= length;
@@ -201,70 +233,51 @@ module xxh64 (
         end
 
         F_DRAIN: begin
-          index <= '0;
+          phase <= '0;
           step  <= '0;
+          index <= '0;
           if (!pipeline_busy) begin
-            if (total >= 20'd32) begin
-              hash  <= rotl(lanes[0], 1);
-              index <= 3'd1;
-              state <= F_CONVERGE;
-            end else begin
-              hash  <= PRIME5;
-              state <= F_LENGTH;
-            end
+            finishing <= 1'b1;
+            hash  <= total >= 20'd32 ? 64'd0 : PRIME5;
+            state <= total >= 20'd32 ? F_CONVERGE : F_LENGTH;
           end
         end
 
         F_CONVERGE: begin
-          case (index[1:0])
-            2'd1:    hash <= hash + rotl(lanes[1], 7);
-            2'd2:    hash <= hash + rotl(lanes[2], 12);
-            default: hash <= hash + rotl(lanes[3], 18);
-          endcase
+          hash  <= hash_sum;
           index <= index + 3'd1;
-          if (index[1:0] == 2'd3) begin
+          if (index == 3'd3) begin
             index <= '0;
             state <= F_MERGE;
           end
         end
 
         F_LENGTH: begin
-          hash  <= hash + 64'(total);
+          hash  <= hash_sum;
           index <= '0;
-          step  <= '0;
-          if (tail_words != 0)    state <= F_WORD;
-          else if (tail_bytes[2]) state <= F_HALF;
+          if (tail_words != 0)      state <= F_WORD;
+          else if (tail_bytes[2])   state <= F_HALF;
           else if (tail_bytes != 0) state <= F_BYTE;
-          else                    state <= F_AVALANCHE;
+          else                      state <= F_AVALANCHE;
         end
 
         F_DONE: begin
-          hash  <= hash ^ (hash >> 32);
+          finishing <= 1'b0;
           done  <= 1'b1;
           state <= F_IDLE;
         end
 
         default: begin
-          phase <= phase + 3'd1;
-          if (phase == 3'd4) begin
-            phase <= '0;
-            step  <= step + 2'd1;
-            case (state)
-              F_MERGE: begin
-                temporary <= result;
-                if (step == 2'd2) begin
-                  hash  <= result + PRIME4;
-                  step  <= '0;
-                  index <= index + 3'd1;
-                  if (index == 3'd3) state <= F_LENGTH;
-                end
-              end
-              F_WORD: begin
-                temporary <= result;
-                if (step == 2'd2) begin
-                  hash  <= result + PRIME4;
-                  step  <= '0;
-                  index <= index + 3'd1;
+          phase <= phase + 2'd1;
+          if (phase == 2'd3) begin
+            step <= step + 2'd1;
+            if (last_step || state == F_AVALANCHE) hash <= hash_sum;
+            if (last_step) begin
+              step  <= '0;
+              index <= index + 3'd1;
+              case (state)
+                F_MERGE: if (index == 3'd3) state <= F_LENGTH;
+                F_WORD: begin
                   if (index[1:0] + 2'd1 == tail_words) begin
                     index <= '0;
                     if (tail_bytes[2])        state <= F_HALF;
@@ -272,39 +285,20 @@ module xxh64 (
                     else                      state <= F_AVALANCHE;
                   end
                 end
-              end
-              F_HALF: begin
-                temporary <= result;
-                if (step == 2'd1) begin
-                  hash  <= result + PRIME3;
-                  step  <= '0;
+                F_HALF: begin
                   index <= 3'd4;
                   state <= tail_bytes > 3'd4 ? F_BYTE : F_AVALANCHE;
                 end
-              end
-              F_BYTE: begin
-                temporary <= result;
-                if (step == 2'd1) begin
-                  hash  <= result;
-                  step  <= '0;
-                  index <= index + 3'd1;
-                  if (index + 3'd1 == tail_bytes) state <= F_AVALANCHE;
-                end
-              end
-              default: begin
-                hash <= result;
-                if (step == 2'd1) begin
-                  step  <= '0;
-                  state <= F_DONE;
-                end
-              end
-            endcase
+                F_BYTE:  if (index + 3'd1 == tail_bytes) state <= F_AVALANCHE;
+                default: state <= F_DONE;
+              endcase
+            end
           end
         end
       endcase
     end
   end
 
-  assign digest = hash;
+  assign digest = hash[31:0] ^ hash[63:32];
 
 endmodule

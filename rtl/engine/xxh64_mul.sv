@@ -6,9 +6,7 @@ module xxh64_mul (
 );
 
   // 16-bit digits, keeping only the ten partial products that reach the low 64 bits
-  logic [31:0] partial [4][4];
-  logic [63:0] sum_low, sum_mid;
-  logic [15:0] sum_top;
+  logic [3:0][3:0][31:0] partial;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
@@ -18,12 +16,17 @@ module xxh64_mul (
     end
   end
 
+  // partial products summed by weight
+  logic [48:0] low;
+  logic [31:0] middle;
+  logic [15:0] top;
+
   always_ff @(posedge clk) begin
-    sum_low <= {32'd0, partial[0][0]} + {16'd0, partial[0][1], 16'd0} + {16'd0, partial[1][0], 16'd0};
-    sum_mid <= {partial[0][2], 32'd0} + {partial[1][1], 32'd0} + {partial[2][0], 32'd0};
-    sum_top <= partial[0][3][15:0] + partial[1][2][15:0] + partial[2][1][15:0] + partial[3][0][15:0];
+    low    <= {17'd0, partial[0][0]} + {33'(partial[0][1]) + 33'(partial[1][0]), 16'd0};
+    middle <= partial[0][2] + partial[1][1] + partial[2][0];
+    top    <= partial[0][3][15:0] + partial[1][2][15:0] + partial[2][1][15:0] + partial[3][0][15:0];
   end
 
-  assign product = sum_low + sum_mid + {sum_top, 48'd0};
+  assign product = {32'(low[48:32]) + middle + {top, 16'd0}, low[31:0]};
 
 endmodule
