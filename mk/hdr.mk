@@ -10,11 +10,11 @@ hdr-lint:
 	mkdir -p $(BUILD)/hdr
 	yosys -q -l $(BUILD)/hdr/parse.log -p "read_slang $(HDR_FILES) --top hdr_stage; hierarchy -check -top hdr_stage"
 
-# the three spread memories and the two Huffman scratch memories must map to block RAM, and the run
-# must meet 100 MHz
+# the three spread memories, the literal and match length lists and the two Huffman scratch
+# memories must map to block RAM, and the run must meet 100 MHz
 hdr-ooc:
 	rm -rf $(HDR_OOC)
 	MHZ=100 SEED=1 syn/ooc/ooc.sh hdr_stage $(HDR_OOC) $(HDR_FILES) | tee $(HDR_OOC).txt
-	grep -q "DP16KD *5 of" $(HDR_OOC).txt || { echo "hdr-ooc: FAIL, scratch RAMs are not five DP16KD"; exit 1; }
+	grep -q "DP16KD *7 of" $(HDR_OOC).txt || { echo "hdr-ooc: FAIL, scratch RAMs are not seven DP16KD"; exit 1; }
 	grep -q "^Fmax .*(PASS)" $(HDR_OOC).txt || { echo "hdr-ooc: FAIL, 100 MHz not met"; exit 1; }
 	! grep -q "below the" $(HDR_OOC).txt || { echo "hdr-ooc: FAIL, 100 MHz not met"; exit 1; }

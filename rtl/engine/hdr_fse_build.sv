@@ -3,6 +3,7 @@ module hdr_fse_build #(
   parameter int SYMBOL_BITS = 6,
   parameter int KIND        = 0,
   parameter int LIST_BITS   = 6,
+  parameter bit BLOCK_LIST  = 1'b0,
   parameter bit TWO_WAY     = 1'b1
 ) (
   input  logic                   clk,
@@ -71,8 +72,8 @@ module hdr_fse_build #(
   localparam int PREDEFINED_LAST = (KIND == 0) ? 35 : (KIND == 1) ? 52 : 28;
   localparam int PREDEFINED_LOG  = (KIND == 2) ? 5 : 6;
 
-  typedef enum logic [2:0] {IDLE, LOAD, LOAD_PREDEFINED, SPREAD_SETUP, SPREAD, WAIT_FREE,
-                            WRITE, DONE} state_t;
+  typedef enum logic [3:0] {IDLE, LOAD, LOAD_PREDEFINED, SPREAD_SETUP, SPREAD_PRIME, SPREAD,
+                            WAIT_FREE, WRITE, DONE} state_t;
   state_t state;
 
   logic                   rle;
@@ -82,7 +83,11 @@ module hdr_fse_build #(
   logic [5:0]             rom_symbol;
 
   // positive counts in symbol order, the spread memory holds list indices and the low symbols
-  logic [SYMBOL_BITS+9:0] entries [2**LIST_BITS];
+  logic [SYMBOL_BITS+9:0] list_a;
+  // the backward walk needs only the count
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SYMBOL_BITS+9:0] list_b;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic                   load_we, load_low;
   logic [SYMBOL_BITS-1:0] load_symbol;
@@ -116,8 +121,8 @@ module hdr_fse_build #(
   logic [9:0]           forward_used, backward_used;
   logic [MAX_LOG-1:0]   forward_position, backward_position;
   logic                 forward_alloc, backward_alloc;
-  logic [SYMBOL_BITS+9:0] forward_entry;
-  logic [9:0]             backward_count;
+  logic [9:0]           forward_count, backward_count;
+  logic                 forward_advance, backward_advance;
 
   // write-out pipeline
   logic [SIZE_BITS-1:0]   write_state;
@@ -130,17 +135,18 @@ module hdr_fse_build #(
   logic [SIZE_BITS:0]     next4;
   logic [SYMBOL_BITS-1:0] symbol4;
   logic [3:0]             bits4;
-  logic [SYMBOL_BITS+9:0] write_entry;
+  logic [SYMBOL_BITS+9:0] write_entry, written_entry;
+  logic [5:0]             written_index;
+  logic                   written;
   logic [6:0]             spread_rdata;
-
-  assign forward_entry  = entries[LIST_BITS'((state == WRITE) ? index2 : forward_index)];
-  assign backward_count = entries[LIST_BITS'(backward_index)][9:0];
-  assign write_entry    = forward_entry;
 
   assign forward_alloc  = state == SPREAD && allocations_left != '0 &&
                           {1'b0, forward_position} < first_low;
   assign backward_alloc = TWO_WAY && state == SPREAD && {1'b0, backward_position} < first_low &&
                           allocations_left > {{(SIZE_BITS-1){1'b0}}, forward_alloc};
+
+  assign forward_advance  = forward_alloc && forward_used + 10'd1 == forward_count;
+  assign backward_advance = backward_alloc && backward_used + 10'd1 == backward_count;
 
   // a low symbol goes straight to its state at the top of the table, flagged in bit 6
   logic               low_we;
@@ -172,27 +178,57 @@ module hdr_fse_build #(
     .b_wdata ({1'b0, backward_index})
   );
 
-  // list writes
-  // one write port each, so both lists stay in distributed RAM
+  // The list is read a cycle after its address. Each walk holds the count of its own entry and
+  // reads the next one ahead. Port B takes the list writes, so a distributed copy has one write
+  // port. The write-out increments an entry on port B while port A may already be reading it
+  // for the next state, so the entry just written is passed on directly.
   logic                   entry_we;
-  logic [LIST_BITS-1:0]   entry_addr;
+  logic [LIST_BITS-1:0]   a_index, b_index;
   logic [SYMBOL_BITS+9:0] entry_wdata;
 
   always_comb begin
-    if (state == WRITE) begin
-      entry_we    = valid2 && !low2;
-      entry_addr  = LIST_BITS'(index2);
-      entry_wdata = {write_entry[SYMBOL_BITS+9:10], write_entry[9:0] + 10'd1};
-    end else begin
-      entry_we    = load_we && !load_low;
-      entry_addr  = LIST_BITS'(positive_count);
-      entry_wdata = {load_symbol, load_value};
-    end
+    a_index     = LIST_BITS'(forward_index + 6'd1 + 6'(forward_advance));
+    b_index     = LIST_BITS'(backward_index - 6'd1 - 6'(backward_advance));
+    entry_we    = load_we && !load_low;
+    entry_wdata = {load_symbol, load_value};
+    case (state)
+      LOAD, LOAD_PREDEFINED: b_index = LIST_BITS'(positive_count);
+      SPREAD_SETUP: begin
+        a_index = '0;
+        b_index = LIST_BITS'(positive_count - 7'd1);
+      end
+      SPREAD_PRIME: begin
+        a_index = LIST_BITS'(1);
+        b_index = LIST_BITS'(positive_count - 7'd2);
+      end
+      WRITE: begin
+        a_index     = LIST_BITS'(spread_rdata);
+        b_index     = LIST_BITS'(index2);
+        entry_we    = valid2 && !low2;
+        entry_wdata = {write_entry[SYMBOL_BITS+9:10], write_entry[9:0] + 10'd1};
+      end
+      default: ;
+    endcase
   end
 
+  assign write_entry = (written && written_index == index2) ? written_entry : list_a;
+
   always_ff @(posedge clk) begin
-    if (entry_we) entries[entry_addr] <= entry_wdata;
+    written_index <= index2;
+    written_entry <= entry_wdata;
   end
+
+  hdr_scratch_ram #(.DEPTH_LOG(LIST_BITS), .WIDTH(SYMBOL_BITS + 10), .BLOCK(BLOCK_LIST)) list_ram (
+    .clk     (clk),
+    .a_we    (1'b0),
+    .a_addr  (a_index),
+    .a_wdata ('0),
+    .a_rdata (list_a),
+    .b_we    (entry_we),
+    .b_addr  (b_index),
+    .b_wdata (entry_wdata),
+    .b_rdata (list_b)
+  );
 
   // next-state bits and baseline
   logic [3:0]         next_high;
@@ -222,6 +258,9 @@ module hdr_fse_build #(
       backward_index    <= '0;
       forward_used      <= '0;
       backward_used     <= '0;
+      forward_count     <= '0;
+      backward_count    <= '0;
+      written           <= 1'b0;
       forward_position  <= '0;
       backward_position <= '0;
       write_state       <= '0;
@@ -232,7 +271,8 @@ module hdr_fse_build #(
       out_we            <= 1'b0;
       out_log           <= '0;
     end else begin
-      out_we <= 1'b0;
+      out_we  <= 1'b0;
+      written <= state == WRITE && entry_we;
 
       if (load_we && !load_low) positive_count <= positive_count + 1'b1;
       if (load_we && load_low)  low_count <= low_count + 1'b1;
@@ -274,27 +314,31 @@ module hdr_fse_build #(
           backward_index    <= positive_count[5:0] - 1'b1;
           backward_used     <= '0;
           backward_position <= MAX_LOG'(SIZE_BITS'(0) - step) & mask;
-          state             <= SPREAD;
+          state             <= SPREAD_PRIME;
+        end
+
+        SPREAD_PRIME: begin
+          forward_count  <= list_a[9:0];
+          backward_count <= list_b[9:0];
+          state          <= SPREAD;
         end
 
         SPREAD: begin
           forward_position  <= MAX_LOG'(SIZE_BITS'(forward_position) + step) & mask;
           backward_position <= MAX_LOG'(SIZE_BITS'(backward_position) - step) & mask;
-          if (forward_alloc) begin
-            if (forward_used + 10'd1 == forward_entry[9:0]) begin
-              forward_index <= forward_index + 1'b1;
-              forward_used  <= '0;
-            end else begin
-              forward_used <= forward_used + 10'd1;
-            end
+          if (forward_advance) begin
+            forward_index <= forward_index + 1'b1;
+            forward_count <= list_a[9:0];
+            forward_used  <= '0;
+          end else if (forward_alloc) begin
+            forward_used <= forward_used + 10'd1;
           end
-          if (backward_alloc) begin
-            if (backward_used + 10'd1 == backward_count) begin
-              backward_index <= backward_index - 1'b1;
-              backward_used  <= '0;
-            end else begin
-              backward_used <= backward_used + 10'd1;
-            end
+          if (backward_advance) begin
+            backward_index <= backward_index - 1'b1;
+            backward_count <= list_b[9:0];
+            backward_used  <= '0;
+          end else if (backward_alloc) begin
+            backward_used <= backward_used + 10'd1;
           end
           allocations_left <= allocations_left - SIZE_BITS'(forward_alloc) - SIZE_BITS'(backward_alloc);
           if (allocations_left <= SIZE_BITS'(forward_alloc) + SIZE_BITS'(backward_alloc))

@@ -1,6 +1,7 @@
 module hdr_scratch_ram #(
   parameter int DEPTH_LOG = 9,
-  parameter int WIDTH     = 16
+  parameter int WIDTH     = 16,
+  parameter bit BLOCK     = 1'b1
 ) (
   input  logic                 clk,
 
@@ -15,18 +16,32 @@ module hdr_scratch_ram #(
   output logic [WIDTH-1:0]     b_rdata
 );
 
-  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] storage [2**DEPTH_LOG];
-
   // the callers never read a word in the cycle that the other port writes it
   /* verilator lint_off MULTIDRIVEN */
-  always_ff @(posedge clk) begin
-    if (a_we) storage[a_addr] <= a_wdata;
-    a_rdata <= storage[a_addr];
-  end
+  if (BLOCK) begin : block_ram
+    (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] storage [2**DEPTH_LOG];
 
-  always_ff @(posedge clk) begin
-    if (b_we) storage[b_addr] <= b_wdata;
-    b_rdata <= storage[b_addr];
+    always_ff @(posedge clk) begin
+      if (a_we) storage[a_addr] <= a_wdata;
+      a_rdata <= storage[a_addr];
+    end
+
+    always_ff @(posedge clk) begin
+      if (b_we) storage[b_addr] <= b_wdata;
+      b_rdata <= storage[b_addr];
+    end
+  end else begin : distributed_ram
+    (* ram_style = "distributed", no_rw_check *) logic [WIDTH-1:0] storage [2**DEPTH_LOG];
+
+    always_ff @(posedge clk) begin
+      if (a_we) storage[a_addr] <= a_wdata;
+      a_rdata <= storage[a_addr];
+    end
+
+    always_ff @(posedge clk) begin
+      if (b_we) storage[b_addr] <= b_wdata;
+      b_rdata <= storage[b_addr];
+    end
   end
   /* verilator lint_on MULTIDRIVEN */
 

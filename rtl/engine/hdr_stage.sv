@@ -303,7 +303,7 @@ module hdr_stage
 
   logic [7:0] of_state, of_base;
 
-  hdr_fse_build #(.MAX_LOG(9), .SYMBOL_BITS(6), .KIND(LL)) literal_length_table (
+  hdr_fse_build #(.MAX_LOG(9), .SYMBOL_BITS(6), .KIND(LL), .BLOCK_LIST(1'b1)) literal_length_table (
     .clk          (clk),
     .rst          (rst),
     .start        (build_start[LL]),
@@ -327,7 +327,7 @@ module hdr_stage
     .done         (build_done[LL])
   );
 
-  hdr_fse_build #(.MAX_LOG(9), .SYMBOL_BITS(6), .KIND(ML)) match_length_table (
+  hdr_fse_build #(.MAX_LOG(9), .SYMBOL_BITS(6), .KIND(ML), .BLOCK_LIST(1'b1)) match_length_table (
     .clk          (clk),
     .rst          (rst),
     .start        (build_start[ML]),
