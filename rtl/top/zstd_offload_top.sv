@@ -35,7 +35,7 @@ module zstd_offload_top (
   );
 
   // resets
-  // The pin is sampled in ctrl_clk, so a glitch shorter than two cycles resets nothing.
+  // The pin is sampled by two flops in ctrl_clk, so it must be held low for 40 ns to be seen.
   logic pin_reset, device_rst;
   logic ctrl_rst, core_rst, tx_rst, tx_gear_rst, rx_rst;
   logic retrain_start;
