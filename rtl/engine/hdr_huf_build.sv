@@ -126,8 +126,7 @@ module hdr_huf_build (
   // the shared count decoder takes its window from the same shift, registered on its side
   assign count_window = 11'(pair_q >> pair_shift) & pair_mask[10:0];
   assign count_log    = table_log;
-  assign count_ready  = ready;
-  assign counting     = state == FSE_LOG || state == FSE_COUNT;
+  assign count_ready  = phase[1];
 
   always_comb begin
     case (state)
@@ -281,6 +280,7 @@ module hdr_huf_build (
       huf_max_bits     <= '0;
       count_start      <= 1'b0;
       table_start      <= 1'b0;
+      counting         <= 1'b0;
     end else begin
       huf_sym_we  <= 1'b0;
       count_start <= 1'b0;
@@ -293,6 +293,7 @@ module hdr_huf_build (
             overflow     <= 1'b0;
             second_state <= 1'b0;
             phase        <= '0;
+            counting     <= !header_byte[7];
             state        <= header_byte[7] ? DIRECT : FSE_LOG;
           end
         end
@@ -316,7 +317,8 @@ module hdr_huf_build (
             table_log <= window_q[3:0] + 4'd5;
             position  <= 12'd12;
             if (window_q[3:0] > 4'd1) begin
-              state <= FAILED;
+              counting <= 1'b0;
+              state    <= FAILED;
             end else begin
               count_start <= 1'b1;
               table_start <= 1'b1;
@@ -330,6 +332,7 @@ module hdr_huf_build (
           phase    <= ready ? 2'd0 : phase + 2'd1;
           position <= position + {7'd0, count_consume} + {11'd0, count_extra};
           if (count_done) begin
+            counting     <= 1'b0;
             stream_start <= {position[9:3] + {6'd0, position[2:0] != 3'd0}, 3'b000};
             if (count_error || position[11:3] + {8'd0, position[2:0] != 3'd0} > {2'b00, header_byte[6:0]})
               state <= FAILED;
@@ -437,7 +440,10 @@ module hdr_huf_build (
         default: state <= IDLE;
       endcase
 
-      if (abort) state <= IDLE;
+      if (abort) begin
+        counting <= 1'b0;
+        state    <= IDLE;
+      end
     end
   end
 

@@ -74,7 +74,7 @@ module hdr_stage
   logic [31:0] window;
   logic [10:0] window_bits, window_bits_q;
   logic        consume_extra;
-  logic [6:0]  have_q;
+  logic        have_16;
   logic        count_phase;
   logic [6:0]  have;
   logic [16:0] position;
@@ -285,7 +285,7 @@ module hdr_stage
     .table_log    (huf_counting ? huf_count_log : table_log),
     .max_symbol   (huf_counting ? 6'd11 : kind_max_symbol),
     .window       (window_bits_q),
-    .window_ok    (huf_counting ? huf_count_ready : count_phase && have_q >= 7'd16),
+    .window_ok    (huf_counting ? huf_count_ready : count_phase && have_16),
     .consume      (count_consume),
     .consume_extra (consume_extra),
     .count_we     (count_we),
@@ -381,7 +381,7 @@ module hdr_stage
   // table descriptions take a count every second cycle, from a registered bit view
   always_ff @(posedge clk) begin
     window_bits_q <= huf_counting ? huf_count_window : window_bits;
-    have_q        <= have;
+    have_16       <= have >= 7'd16;
   end
 
   // position checks, one adder and comparator shared by every state
