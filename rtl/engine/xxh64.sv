@@ -179,10 +179,10 @@ module xxh64 (
     case (state)
       F_CONVERGE: begin
         case (index[1:0])
-          2'd0:    hash_addend = rotl(lane_source, 1);
-          2'd1:    hash_addend = rotl(lane_source, 7);
-          2'd2:    hash_addend = rotl(lane_source, 12);
-          default: hash_addend = rotl(lane_source, 18);
+          2'd0:    hash_addend = rotl(lanes[0], 1);
+          2'd1:    hash_addend = rotl(lanes[1], 7);
+          2'd2:    hash_addend = rotl(lanes[2], 12);
+          default: hash_addend = rotl(lanes[3], 18);
         endcase
       end
       F_LENGTH: hash_addend = 64'(total);
