@@ -230,10 +230,11 @@ module hdr_fse_build #(
     .b_rdata (list_b)
   );
 
-  // next-state bits and baseline
+  // next-state bits and baseline, the shifted count lies in [size, 2 size), so the baseline is
+  // its low bits
   logic [3:0]         next_high;
   logic [3:0]         next_bits;
-  logic [SIZE_BITS:0] next_shifted;
+  logic [MAX_LOG-1:0] next_shifted;
 
   always_comb begin
     next_high = 4'd0;
@@ -241,7 +242,7 @@ module hdr_fse_build #(
   end
 
   assign next_bits    = log_held - next_high;
-  assign next_shifted = next4 << bits4;
+  assign next_shifted = MAX_LOG'(next4 << bits4);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -407,7 +408,7 @@ module hdr_fse_build #(
       out_state  <= state4;
       out_symbol <= symbol4;
       out_bits   <= bits4;
-      out_base   <= MAX_LOG'(next_shifted - (SIZE_BITS+1)'(size));
+      out_base   <= next_shifted & mask;
     end
   end
 

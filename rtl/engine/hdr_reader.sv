@@ -121,7 +121,7 @@ module hdr_reader
 
   // byte view for the headers, bit view for table descriptions
   assign window      = 32'(pair >> {pointer[4:3], 3'b000});
-  assign window_bits = 11'(pair >> pointer);
+  assign window_bits = 11'(window >> pointer[2:0]);
 
   // fill is the bit count ahead of the pointer, negative until the first word after a seek
   assign count = (seek || fill[7]) ? 7'd0 : fill[6:0];
