@@ -41,8 +41,8 @@ module engine (
   logic        hdr_desc_valid, hdr_desc_ready;
 
   logic         content_valid, content_ready, content_end, content_has_checksum;
-  logic [127:0] content_data;
-  logic [4:0]   content_count;
+  logic [63:0]  content_data;
+  logic [3:0]   content_count;
   logic [3:0]   content_status;
   logic [31:0]  content_checksum;
   logic [5:0]   content_tag;
@@ -114,8 +114,8 @@ module engine (
   );
 
   // literals
-  logic [4:0]   lit_avail, lit_take;
-  logic [127:0] lit_data;
+  logic [3:0]   lit_avail, lit_take;
+  logic [63:0]  lit_data;
   logic         lit_block_done, lit_error;
 
   huf_decoder literals (
