@@ -1,5 +1,5 @@
 module tx_phy #(
-  // lanes placed in bank 2; the others and the forwarded clock are in bank 3
+  // lanes placed in bank 2, the others and the forwarded clock are in bank 3
   parameter logic [15:0] BANK2_LANES = 16'h007f
 ) (
   input  logic        pll_clk,

@@ -52,7 +52,7 @@ module EHXPLLL #(
 );
 
   // The outputs are rebuilt from the reference on every phase detector edge, so they follow a
-  // drifting CLKI. CLKFB is not used: every phase is taken relative to the feedback output.
+  // drifting CLKI. CLKFB is not used, and every phase is taken relative to the feedback output.
   localparam int  LOCK_EDGES = 64;
   localparam int  DIVIDERS [4] = '{CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV};
   localparam int  CPHASES  [4] = '{CLKOP_CPHASE, CLKOS_CPHASE, CLKOS2_CPHASE, CLKOS3_CPHASE};
