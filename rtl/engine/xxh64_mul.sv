@@ -16,17 +16,18 @@ module xxh64_mul (
     end
   end
 
-  // partial products summed by weight
-  logic [48:0] low;
-  logic [31:0] middle;
-  logic [15:0] top;
+  // Above bit 16, partial products that do not overlap share a row. Seven rows are summed
+  // into three, and the three into the product.
+  logic [15:0] base;
+  logic [47:0] first, second, third;
 
   always_ff @(posedge clk) begin
-    low    <= {17'd0, partial[0][0]} + {33'(partial[0][1]) + 33'(partial[1][0]), 16'd0};
-    middle <= partial[0][2] + partial[1][1] + partial[2][0];
-    top    <= partial[0][3][15:0] + partial[1][2][15:0] + partial[2][1][15:0] + partial[3][0][15:0];
+    base   <= partial[0][0][15:0];
+    first  <= {partial[0][2], partial[0][0][31:16]} + {partial[0][3][15:0], partial[0][1]};
+    second <= {partial[1][2][15:0], partial[1][0]} + {partial[1][1], 16'd0};
+    third  <= {partial[2][0][31:16] + partial[2][1][15:0] + partial[3][0][15:0], partial[2][0][15:0], 16'd0};
   end
 
-  assign product = {32'(low[48:32]) + middle + {top, 16'd0}, low[31:0]};
+  assign product = {first + second + third, base};
 
 endmodule
