@@ -51,6 +51,10 @@ txtop-sim:
 	  rtl/link/rx_phy.sv tb/txtop/phy_loop_tb.sv --top-module phy_loop_tb > $(TXTOP_BUILD)/loop.build.log
 	$(TXTOP_BUILD)/loop/phy_loop_tb | tee $(TXTOP_BUILD)/loop.log
 	grep -q "^PASS phy_loop_tb" $(TXTOP_BUILD)/loop.log
+	$(TXTOP_SIM) tb/txtop/lint.vlt --Mdir $(TXTOP_BUILD)/slice -o pipe_slice_tb rtl/top/pipe_slice.sv \
+	  tb/txtop/pipe_slice_tb.sv --top-module pipe_slice_tb > $(TXTOP_BUILD)/slice.build.log
+	$(TXTOP_BUILD)/slice/pipe_slice_tb | tee $(TXTOP_BUILD)/slice.log
+	grep -q "^PASS pipe_slice_tb" $(TXTOP_BUILD)/slice.log
 
 SYNTH_JSON := $(SYNTH_BUILD)/zstd_offload_top.json
 
