@@ -49,6 +49,7 @@ module rx_framer #(
   endfunction
 
   localparam logic [2047:0] CRC32_ROWS = crc32_rows();
+  localparam logic [31:0]   CRC32_START = crc32_serial(32'hFFFF_FFFF, 32'h0);
 
   function automatic logic [31:0] crc32(logic [31:0] crc, logic [31:0] data);
     logic [31:0] result;
@@ -65,7 +66,8 @@ module rx_framer #(
   logic [11:0] last_index, next_index;
   logic [31:0] crc;
   logic        idle_b_due, idle_known;
-  logic [31:0] crc_expected, crc_received;
+  logic [31:0] crc_data, crc_received;
+  logic        crc_load, crc_update, crc_match;
   logic        is_idle_a, is_idle_b, is_idle, start_ok, data_last;
   logic [12:0] data_words;
   logic        framing_error, idle_error, crc_error;
@@ -86,7 +88,8 @@ module rx_framer #(
                                   || (state == S_END && !is_idle));
   assign idle_error    = aligned && ((state == S_IDLE && is_idle && idle_known && is_idle_b != idle_b_due)
                                   || (state == S_END && is_idle_b));
-  assign crc_error     = aligned && state == S_END && crc_expected != crc_received;
+  assign crc_match     = ~crc == crc_received;
+  assign crc_error     = aligned && state == S_END && !crc_match;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -135,10 +138,15 @@ module rx_framer #(
   end
 
   // transfer fields and CRC
-  // The CRC word is compared one cycle later, in the idle word's cycle, to keep the compare off
-  // the CRC update.
+  // The CRC runs a cycle behind the words. The update is split into the word's part, formed
+  // from the word as it arrives, and the CRC's part, so the load select meets them only at the
+  // last XOR. The CRC holds the whole transfer in the idle word's cycle, where the CRC word is
+  // compared.
   always_ff @(posedge clk) begin
-    if (state == S_IDLE || state == S_DATA) crc <= crc32(state == S_IDLE ? 32'hFFFF_FFFF : crc, word);
+    crc_data   <= crc32(32'h0, word);
+    crc_load   <= state == S_IDLE;
+    crc_update <= state == S_IDLE || state == S_DATA;
+    if (crc_update) crc <= (crc_load ? CRC32_START : crc32(crc, 32'h0)) ^ crc_data;
 
     case (state)
       S_IDLE: begin
@@ -152,11 +160,8 @@ module rx_framer #(
         data_index <= next_index;
         next_index <= next_index + 1'b1;
       end
-      S_CRC: begin
-        crc_expected <= ~crc;
-        crc_received <= word;
-      end
-      default: crc_good <= crc_expected == crc_received;
+      S_CRC:   crc_received <= word;
+      default: crc_good     <= crc_match;
     endcase
   end
 
@@ -165,6 +170,18 @@ module rx_framer #(
   // no good transfer and no quiet run of QUIET_WORDS words between them lose the alignment.
   logic [ERROR_BITS-1:0] errors;
   logic [QUIET_BITS-1:0] quiet;
+  logic                  crc_failed, crc_passed;
+
+  // the CRC verdict reaches the count a cycle late, off the compare
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      crc_failed <= 1'b0;
+      crc_passed <= 1'b0;
+    end else begin
+      crc_failed <= crc_error;
+      crc_passed <= aligned && state == S_END && crc_match;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -178,7 +195,7 @@ module rx_framer #(
         quiet  <= '0;
       end else if (framing_error) begin
         realign <= 1'b1;
-      end else if (idle_error || crc_error) begin
+      end else if (idle_error || crc_failed) begin
         quiet <= '0;
         if (errors == ERROR_BITS'(ERROR_LIMIT - 1)) begin
           realign <= 1'b1;
@@ -186,7 +203,7 @@ module rx_framer #(
         end else begin
           errors <= errors + 1'b1;
         end
-      end else if ((state == S_END && crc_expected == crc_received) || quiet == QUIET_BITS'(QUIET_WORDS)) begin
+      end else if (crc_passed || quiet == QUIET_BITS'(QUIET_WORDS)) begin
         errors <= '0;
         quiet  <= '0;
       end else begin
