@@ -39,11 +39,14 @@ and has no port.
 Register port
 -------------
 
-The SPI register port is a slave in mode 0 (data sampled on the rising
-edge of ``spi_sck``, changed on the falling edge), most significant bit
-first. ``spi_sck`` runs at most at 10 MHz, because the pins are sampled by
-two flops in ``ctrl_clk`` (50 MHz). ``spi_cs_n`` must stay high for at
-least 200 ns between two accesses.
+The SPI register port is a slave in mode 0, most significant bit first.
+The controller changes ``spi_mosi`` on the falling edge of ``spi_sck`` and
+samples ``spi_miso`` on the rising edge. The device samples its pins with
+two flops in ``ctrl_clk`` (50 MHz), so it changes ``spi_miso`` some time
+after each rising edge and not on the falling edge. ``spi_sck`` runs at
+most at 10 MHz. The pin timing is in "SPI register port" under "Timing
+budgets". ``spi_cs_n`` must stay high for at least 200 ns between two
+accesses.
 
 A write is 40 bits: a command byte with bit 7 low and the register word
 address in bits 6 to 0, then 32 data bits. A read is 48 bits: a command
@@ -94,3 +97,415 @@ and never a value torn between two increments.
 
 The error log holds the 16 newest frames that ended with an error
 status. When it is full, a new entry replaces the oldest one.
+
+Controller rules
+----------------
+
+The controller assigns the tags. It holds a tag open from the start word
+of its transfer until the last segment of that tag arrives, and the
+device answers every transfer that it has seen start with exactly one
+last segment.
+
+Tags and transfers
+~~~~~~~~~~~~~~~~~~
+
+A transfer carries a tag from 0 to 63, and the controller never starts a
+transfer with a tag that it holds open. The device does not check this.
+Two frames under one tag can be decoded in two engines, and their
+segments can then interleave on the outbound link.
+
+The controller starts a transfer only on a ready sample of the RX pair,
+that is while the pair has been high for 320 ns without a transition. It
+sends every transfer to its CRC word without a break, even when the pair
+falls during the transfer, and leaves at least one idle word before the
+next start word. The start word brings ready down before the controller
+can decide on another transfer, because the ready round trip is shorter
+than the shortest transfer (see "Ready round trip" under "Timing
+budgets"), so a transfer started on a ready sample always finds room.
+
+Outbound flow control
+~~~~~~~~~~~~~~~~~~~~~
+
+The controller shows ready on the TX pair while it can take segments and
+pause when it cannot. The device starts no segment while it sees pause,
+but a segment that has started is sent whole, so the controller must take
+the words that "Outbound pause" under "Timing budgets" derives after it
+shows pause. Retrain on the TX pair is a link loss.
+
+Link loss
+~~~~~~~~~
+
+After every link loss the device sends one ``LINK_LOST`` last segment
+(length 0, first and last set, index 0) for each tag from 0 to 63, in
+tag order, while the TX pair shows ready, and only then shows ready on
+the RX pair again. The controller handles these segments as follows.
+
+1. A ``LINK_LOST`` segment for a tag that the controller does not hold
+   open is ignored.
+2. A ``LINK_LOST`` segment for an open tag closes it, also while the
+   transfer of that tag is still being sent. The controller still sends
+   the rest of that transfer, and the device discards it.
+3. No other segment of a frame arrives after its ``LINK_LOST`` segment.
+   A tag closed this way can be used again for a new transfer.
+
+The controller must finish handling a segment within the time given in
+"Flush before ready" under "Timing budgets". Otherwise it can see ready
+again and reuse a tag whose ``LINK_LOST`` segment it has not yet taken.
+
+Blocks with new tables
+~~~~~~~~~~~~~~~~~~~~~~
+
+The header stage builds the Huffman and FSE tables of a block while the
+decode stage works on the previous block, so a frame in which many blocks
+build new tables is paced by the header stage. The chapter
+"Specification", section "Latency", derives the limit for a 16 KB frame
+of eight 2 KB blocks on an idle device, with the last block decoded at
+one sequence a cycle and the header stage at its budget of 1,700 cycles
+per block. At most four blocks of such a frame may carry new tables
+(a compressed literals section with a Huffman tree description, or an FSE
+table description in the sequences section) for the whole frame to leave
+within 120 µs. The controller's encoder must keep to this limit. A block
+counts when the header stage writes any table for it, predefined and RLE
+sequence tables included. Blocks that repeat the previous tables, and
+blocks with raw or RLE literals and no sequences, do not count.
+
+Timing budgets
+--------------
+
+Each budget starts from the time or window that the interface allows and
+subtracts every term that uses it up. A term marked "assumed" is a figure
+of the controller, the board or the device that has not been measured in
+this project, and it must be replaced by the controller's design, the
+board layout or the full-device timing report. Device figures are all
+assumed for now, because the whole design does not yet fit the device
+and has not been placed and routed (run record "Whole-design synthesis
+and pack" in ``runs/``). A term marked "RTL" is counted from the registers of the
+committed design, and "LPF" names ``constraints/zstd_offload.lpf``.
+
+Inbound data against the forwarded clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller sends each inbound lane edge aligned with the 250 MHz
+forwarded clock. The RX PLL places ``rx_eclk`` a quarter of the clock
+period (1,000 ps) behind the forwarded clock, so each ``IDDRX2F`` samples
+in the middle of the 2,000 ps bit. Each lane passes a ``DELAYF`` whose tap
+count (``LANE_TAPS`` of ``rx_phy``) is set from the board's skew, so that
+only whole bits of skew remain, which the aligner takes up. The taps are
+zero in the committed design.
+
+============================================================  ======  ==========================
+Term                                                          ps      Source
+============================================================  ======  ==========================
+unit interval at 500 Mb/s                                     2000    LPF (``rx_fwd_clk``)
+controller clock-to-data skew at its pins, 150 ps each side   -300    assumed
+controller data jitter that the RX PLL does not track         -100    assumed
+board skew of the lane against the clock after the trim,      -100    assumed
+50 ps each side
+``DELAYF`` step of 25 ps, half a step each side               -25     assumed
+``IDDRX2F`` setup and hold, 320 ps each                       -640    assumed
+RX PLL output jitter, peak to peak                            -150    assumed
+RX PLL static phase error and clock insertion difference,     -300    assumed
+150 ps each side
+margin                                                        385
+============================================================  ======  ==========================
+
+The ``IDDRX2F`` figure is the example that the vendor's technical note
+"ECP5 and ECP5-5G High-Speed I/O Interface" gives for a centered x2
+input at its highest rate, taken here for grade 7 without derating.
+
+The budget holds at the nominal phase. When that phase does not lock,
+``rx_align`` steps the PLL phase by 167 ps (an eighth of the 1,333 ps VCO
+period) after every 4,096 ``rx_clk`` cycles (32.8 µs), always in the same
+direction, and stops at the first phase that locks. That phase lies within
+one step of an edge of the eye, so the margin on that side can be as
+small as 167 ps less the jitter terms. A full turn of 24 steps takes
+786 µs.
+
+Inbound lane skew
+~~~~~~~~~~~~~~~~~
+
+``rx_align`` finds each lane's nibble boundary among the four bit offsets
+of its window (a bit slip of 0 to 3 bits) and then delays the lanes that
+are one word ahead of the others by one word. Because ``IDLE_A`` and
+``IDLE_B`` alternate, a lane one word early and a lane one word late show
+the same idle word, and the aligner tells them apart only by comparing
+their bit offsets with that of lane 0. The result is correct whenever
+every lane lies within two bits of lane 0, or whenever all lanes lie
+within three bits of each other. It always fails when a lane is four bits
+from lane 0, and it can fail when lanes on both sides of lane 0 are five
+or more bits apart.
+
+============================================================  ======  ==========================
+Term                                                          ps      Source
+============================================================  ======  ==========================
+aligner range of a lane against lane 0, two bits              4000    RTL (``rx_align``)
+controller lane skew against lane 0                           -150    assumed
+board lane skew against lane 0, half of the one-word budget   -4000   chapter "Link and engine
+                                                                      formats"
+margin                                                        -150
+============================================================  ======  ==========================
+
+The aligner does not cover the whole one-word board budget. It covers it
+only when lane 0 lies in the middle of the board's skew, and then the
+board must keep every lane within 3,850 ps of lane 0, which leaves room
+for the controller's skew. Where lane 0 is not in the middle, every lane
+must lie within 5,700 ps of every other (three bits less twice the
+controller's skew).
+
+Outbound data against the forwarded clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tx_phy`` sends the sixteen lanes and the forwarded clock through
+``ODDRX2F`` cells at 500 Mb/s. The clock cell sends 1, 0, 1, 0 in each
+word, so the forwarded clock is edge aligned with the data, and the
+controller must sample a quarter period (1,000 ps) after each clock edge,
+as the device does inbound. Lanes 7 to 15 and the clock are in bank 3 and
+take ``ECLK`` from the bank 3 ``ECLKSYNCB``. Lanes 0 to 6 are in bank 2
+and take ``ECLK`` from the bank 2 ``ECLKSYNCB``, while every ``ODDRX2F``
+takes ``SCLK`` (``tx_clk``) from the single divider of bank 3.
+
+============================================================  ======  ==========================
+Term                                                          ps      Source
+============================================================  ======  ==========================
+unit interval at 500 Mb/s                                     2000    LPF (``tx_eclk``)
+``ODDRX2F`` data against clock, 160 ps each side              -320    assumed
+edge clock skew between banks 2 and 3, 100 ps each side       -200    assumed, not measured
+edge clock duty-cycle distortion                              -100    assumed
+board skew of a lane against the clock, 100 ps each side      -200    assumed
+controller setup and hold                                     -500    assumed
+controller sampling phase error, 150 ps each side             -300    assumed
+margin                                                        380
+============================================================  ======  ==========================
+
+The ``ODDRX2F`` figure is the example of the same technical note for an
+aligned x2 output. The edge clock skew applies to lanes 0 to 6 only. Note
+that the skew between the bank 2 edge clock and ``tx_clk`` from the bank
+3 divider also sets the hand-over inside the bank 2 ``ODDRX2F`` cells from
+``SCLK`` to ``ECLK``. No figure here bounds it, and it has not been
+measured. If it is too large, lanes 0 to 6 are shifted by whole bits or
+corrupted, which no eye margin covers.
+
+Flow-control pairs
+~~~~~~~~~~~~~~~~~~
+
+The RX pair (``rx_flow``) is driven by one ``ctrl_clk`` register in
+``ctrl_link_monitor``, so it changes only on ``ctrl_clk`` edges. The TX
+pair (``tx_flow``) is sampled twice, by two flops in ``tx_clk`` for the
+merge (``tx_flow``) and by two flops in ``ctrl_clk`` for the loss epoch
+(``ctrl_link_monitor``). Both decoders treat low as pause at once, high as
+ready after 320 ns without a transition and three transitions within
+1 µs as retrain.
+
+=====================  ==============  ===================  ==============================
+Decoder or driver      Clock           Ready after          Retrain
+=====================  ==============  ===================  ==============================
+``tx_flow``            ``tx_clk``      40 cycles (320 ns)   3 transitions in 125 cycles
+``ctrl_link_monitor``  ``ctrl_clk``    16 cycles (320 ns)   3 transitions in 50 cycles
+``rx_flow`` register   ``ctrl_clk``    driven high          4 cycles high, 4 cycles low
+=====================  ==============  ===================  ==============================
+
+A retrain pattern is never taken for ready, and it is taken for retrain
+well inside the window.
+
+============================================================  ======  ==========================
+Term                                                          ns      Source
+============================================================  ======  ==========================
+quiet time before ready                                       320     RTL (``tx_flow``,
+                                                                      ``ctrl_link_monitor``)
+longest high phase of the retrain pattern                     -80     chapter "Link and engine
+                                                                      formats"
+sampling, one ``ctrl_clk`` period                             -20     RTL
+margin                                                        220
+============================================================  ======  ==========================
+
+============================================================  ======  ==========================
+Term                                                          ns      Source
+============================================================  ======  ==========================
+retrain window                                                1000    RTL (``tx_flow``,
+                                                                      ``ctrl_link_monitor``)
+first to third transition of the retrain pattern              -160    chapter "Link and engine
+                                                                      formats"
+sampling, one ``ctrl_clk`` period                             -20     RTL
+margin                                                        820
+============================================================  ======  ==========================
+
+Outbound pause
+~~~~~~~~~~~~~~
+
+The merge checks the TX pair only before it starts a segment. A segment
+may start in the cycle before pause reaches it, and all 130 words of that
+segment are then sent. After the controller's pause reaches the device
+pins, the controller must therefore still take the words that leave in
+the following time.
+
+============================================================  ======  ==========================
+Term                                                          ns      Source
+============================================================  ======  ==========================
+pause through the two ``tx_clk`` flops of ``tx_flow``         16      RTL
+one segment of 130 words started at that edge                 1040    RTL (``tx_merge``)
+``tx_merge`` word and ``tx_phy`` output registers             16      RTL
+``ODDRX2F`` to the pins                                       8       assumed
+total, 135 words                                              1080
+============================================================  ======  ==========================
+
+Flush before ready
+~~~~~~~~~~~~~~~~~~
+
+After a loss the link monitor releases the ``LINK_LOST`` flush only once
+the dispatcher has acknowledged the cleared ``accept`` and 17 more
+``ctrl_clk`` cycles have passed. By then every start word that the
+controller sent on an older ready sample has reached the device, so its
+tag is open at the controller before its ``LINK_LOST`` segment leaves.
+
+============================================================  ======  ==========================
+Term                                                          ns      Source
+============================================================  ======  ==========================
+flush wait, 17 ``ctrl_clk`` cycles                            340     RTL (``ctrl_link_monitor``)
+ready round trip (below)                                      -197    this chapter
+margin                                                        143
+============================================================  ======  ==========================
+
+The RX pair rises only after the last flush segment has left, and the
+controller takes it as ready 320 ns later. The controller must have
+handled the last ``LINK_LOST`` segment by then.
+
+============================================================  ======  ==========================
+Term                                                          ns      Source
+============================================================  ======  ==========================
+quiet time before the controller takes ready                  320     chapter "Link and engine
+                                                                      formats"
+last flush word leaving ``tx_merge`` to the RX pair rising,   60      RTL (``tx_merge``,
+three ``ctrl_clk`` edges at least                                     ``ctrl_link_monitor``)
+last flush word from ``tx_merge`` to the TX pins              -24     RTL and assumed
+controller receive path, TX pins to its tag table             -200    assumed
+margin                                                        156
+============================================================  ======  ==========================
+
+Ready round trip
+~~~~~~~~~~~~~~~~
+
+A start word must bring ready down at the controller's sampling point
+before the controller can decide on another transfer. A transfer lasts
+at least 32 words, so the loop from the controller's decision to its next
+sample of the RX pair must stay below 256 ns. The ready decision is made
+in ``rx_clk`` by ``rx_dispatch`` and leaves through the ``ctrl_clk``
+register that drives ``rx_flow``, which makes the ``ctrl_clk`` crossing
+the largest device term.
+
+============================================================  ======  ==========================
+Term                                                          ns      Source
+============================================================  ======  ==========================
+minimum transfer, 32 words                                    256     chapter "Link and engine
+                                                                      formats"
+controller decision to start word on the wire                 -24     assumed
+board, controller to device                                   -2      assumed
+``IDDRX2F`` gearing, two ``rx_clk`` cycles                    -16     assumed
+lane alignment and word assembly, two ``rx_clk`` cycles       -16     RTL (``rx_align``)
+framer start pulse, one ``rx_clk`` cycle                      -8      RTL (``rx_framer``)
+dispatcher step, pick, plan, busy and ready registers         -40     RTL (``rx_dispatch``)
+two ``ctrl_clk`` flops and the ``rx_flow`` register           -60     RTL (``ctrl_link_monitor``)
+``rx_flow`` register to the pin                               -5      assumed
+board, device to controller                                   -2      assumed
+controller sampling of the RX pair                            -24     assumed
+margin                                                        59
+============================================================  ======  ==========================
+
+The round trip has not been simulated against a controller model with
+these delays.
+
+SPI register port
+~~~~~~~~~~~~~~~~~
+
+``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` pass one two-flop synchronizer
+in ``ctrl_clk`` (``sync_bits`` in ``ctrl_spi``). The slave finds a rising
+edge of ``spi_sck`` when the synchronizer output has just risen, and at
+the next ``ctrl_clk`` edge it shifts in the ``spi_mosi`` value that was
+sampled with that edge and loads the next bit into the ``spi_miso``
+register. The first flop takes the edge within one 20 ns period, and two
+more edges follow, so ``spi_miso`` changes 40 to 60 ns after each rising
+edge at the device pins, plus the pin delays. The next bit must be set up
+at the controller before its next rising edge.
+
+============================================================  ======  ==========================
+Term                                                          ns      Source
+============================================================  ======  ==========================
+``spi_sck`` period at 10 MHz                                  100
+``spi_sck`` from the controller to the device pin             -1      assumed
+input buffer and route to the first flop                      -2      assumed
+wait for the first ``ctrl_clk`` edge, one period at most      -20     RTL (``sync_bits``)
+second flop and the ``spi_miso`` register                     -40     RTL (``ctrl_spi``)
+clock to output, route and LVCMOS33 8 mA buffer               -8      assumed
+``spi_miso`` from the device to the controller                -1      assumed
+controller setup                                              -5      assumed
+margin                                                        23
+============================================================  ======  ==========================
+
+10 MHz holds. The terms other than the period add up to 77 ns, so with
+these figures the port would work up to 12.9 MHz. ``spi_miso`` holds its
+bit for at least 40 ns after the rising edge that the controller samples,
+which covers any hold time.
+
+``spi_mosi`` is taken from the same sample as the rising edge of
+``spi_sck``, so it must stay valid until that sample has been taken.
+
+============================================================  ======  ==========================
+Term                                                          ns      Source
+============================================================  ======  ==========================
+``spi_sck`` high time at 10 MHz, ``spi_mosi`` held until the  50
+falling edge
+skew of ``spi_mosi`` against ``spi_sck``, board and pins      -2      assumed
+wait for the first ``ctrl_clk`` edge, one period at most      -20     RTL (``sync_bits``)
+first flop hold and aperture                                  -1      assumed
+margin                                                        27
+============================================================  ======  ==========================
+
+The same sampling sets three more limits. Every high and low phase of
+``spi_sck`` must last at least 25 ns so that a ``ctrl_clk`` edge sees it.
+``spi_cs_n`` must fall at least 25 ns before the first rising edge of
+``spi_sck`` and rise at least 25 ns after the last one, because the slave
+drops a bit whose edge it sees together with a high ``spi_cs_n``. A write
+ends with its 40th rising edge, and a read pops the error log on its
+48th.
+
+Reset pin
+~~~~~~~~~
+
+``reset_n`` has a pull-up (LPF) and is sampled by two flops in
+``ctrl_clk`` (``pin_sync`` in ``zstd_offload_top``), which are held in
+reset while the system PLL is unlocked. There is no glitch filter. Once a
+``ctrl_clk`` edge has seen the pin low, every domain's reset is asserted
+at once through ``reset_sync``.
+
+============================================================  ======  ==========================
+Term                                                          ns      Source
+============================================================  ======  ==========================
+``reset_n`` low time that the controller must give            40
+one ``ctrl_clk`` period, so that an edge falls in the pulse   -20     RTL
+first flop setup and hold, pin delay variation                -2      assumed
+margin                                                        18
+============================================================  ======  ==========================
+
+The times below follow from the counters of the RTL and have not been
+simulated. They are counted from the edge of ``reset_n`` at the pin and
+leave out the pin delays.
+
+=============================================================  ===============  ================================
+Event                                                          Time (ns)        Cause
+=============================================================  ===============  ================================
+every domain in reset, RX pair low, outbound forwarded clock   20 to 40 after   two flops of ``pin_sync``
+and lanes stopped                                              the fall
+``core_clk`` domain out of reset                               47 to 80 after   three ``core_clk`` flops of
+                                                               the rise         ``reset_sync``
+``ctrl_clk`` domain out of reset, register writes taken        80 to 100 after  three ``ctrl_clk`` flops of
+                                                               the rise         ``reset_sync``
+edge clocks and the outbound forwarded clock running           300 to 320       PHY start-up, 11 ``ctrl_clk``
+                                                                                cycles
+``clocks_ready``, then the ``tx_clk`` domain out of reset and  440 to 490       PHY start-up, 18 ``ctrl_clk``
+idle words on the outbound lanes                                                cycles, three ``tx_clk`` flops
+=============================================================  ===============  ================================
+
+The RX pair shows retrain from the release of the ``ctrl_clk`` domain
+until the receiver is aligned on the controller's idle words, and ready
+once ``accept`` is set. The SPI slave runs through the reset, so an access
+that starts as ``reset_n`` rises is received whole, but a write whose last
+bit arrives while the ``ctrl_clk`` domain is still in reset is ignored.

@@ -89,7 +89,8 @@ A flow-control pair runs against each link and shows ready, pause or
 retrain. The device shows ready on the RX pair while it accepts transfers
 and some engine other than the one receiving has six free pages and a
 free descriptor slot. A transfer then always finds room, because the ready
-round trip is shorter than a minimum transfer (see "Ready round trip").
+round trip is shorter than a minimum transfer (chapter "Interface",
+section "Timing budgets").
 
 On a link loss the link monitor steps the loss epoch, every unit drops
 the frames of the older epoch, and the merge sends one ``LINK_LOST`` last
@@ -145,7 +146,7 @@ table. A table is written into the set that the current block does not
 use, only after the block has passed every header check, and is committed
 ahead of the descriptor of the block that uses it.
 
-The header stage spends up to 1,041 cycles on a block in the test cases,
+The header stage spends up to 1,048 cycles on a block in the test cases,
 measured as described in "Latency".
 
 Huffman decoder
@@ -258,12 +259,14 @@ Rates and latency
 
 Every figure in this section is printed by ``scripts/rate_bounds.py``
 (``make docs-rates``), and ``make docs-test`` checks the main ones.
-Measured rates and header-stage cycles come from ``make docs-measure``,
-run at commit 078dfab. That target runs the unit testbenches of the FSE
-decoder and the header stage, seed 1 and with no stalls, on the rate
-families at 4 KB and 16 KB and on every test case. The frame buffer grants every request, or
-56% of them to stand for the inbound feed, and the script prints the
-measured rates from the testbench output.
+Measured rates come from ``make docs-measure``, run at commit 078dfab.
+That target runs the unit testbenches of the FSE decoder and the header
+stage, seed 1 and with no stalls, on the rate families at 4 KB and 16 KB
+and on every test case. The frame buffer grants every request, or 56% of
+them to stand for the inbound feed, and the script prints the measured
+rates from the testbench output. The header-stage cycles come from the
+header-stage half of the same target, run again at commit 27e6575 after
+the header stage had changed. All 62 cases passed in that run.
 
 Engine rate
 ~~~~~~~~~~~
@@ -551,11 +554,11 @@ On an idle device the first byte of a block must leave within 50 µs of
 its last compressed word, and the whole block within 120 µs. The header
 stage works on the first block before any content is produced, so it adds
 once to both figures. Its budget is 1,700 cycles (22.67 µs). The longest
-block measured in the test cases takes 1,041 cycles (13.88 µs), for a
+block measured in the test cases takes 1,048 cycles (13.97 µs), for a
 block with literal and match length tables of accuracy log 9, an offset
 table of log 8 and a new 24-symbol Huffman table (case ``mixed_4k``). No
 test case has a 256-symbol Huffman table together with three log-9 FSE
-tables, so 1,041 cycles is not a bound. The slowest content rate
+tables, so 1,048 cycles is not a bound. The slowest content rate
 considered is 1.5 bytes a cycle (0.5 sequences a cycle of 3-byte matches).
 
 ==========================================  ===========  ===========
@@ -563,12 +566,12 @@ First byte                                  Budget (µs)  Measured
                                                          header (µs)
 ==========================================  ===========  ===========
 transfer CRC and handoff                    0.12         0.12
-header stage                                22.67        13.88
+header stage                                22.67        13.97
 first 1 KB segment decoded at 1.5 B/cycle   9.10         9.10
 segment published to ``tx_clk``             1.73         1.73
 segment collected by the merge              1.04         1.04
 header word and first content word          0.02         0.02
-total                                       34.68        25.89
+total                                       34.68        25.98
 ==========================================  ===========  ===========
 
 The handoff counts about eight ``rx_clk`` cycles (CRC compare,
@@ -600,43 +603,12 @@ Header-stage cycles        Table-building blocks that   Eight blocks (µs)
 per block                  fit in 120 µs
 =========================  ===========================  ====================
 1,700 (budget)             4                            194.4
-1,041 (largest measured)   7                            124.1
+1,048 (largest measured)   7                            124.8
 =========================  ===========================  ====================
 
 The controller's encoder must therefore build new tables in at most four
-blocks of a frame for the 120 µs figure to hold. This limit is not yet
-recorded in the chapter "Interface".
-
-Ready round trip
-~~~~~~~~~~~~~~~~
-
-A start word must bring ready down at the controller's sampling point
-before the controller can decide on another transfer. Because a transfer
-lasts at least 32 words (256 ns), the whole loop, from the controller's
-decision to its next sample of the RX pair, must stay below 256 ns. The
-device terms are counted from the registers of the RTL and have not been
-measured. The board and controller terms are assumed and must be
-confirmed by the controller's design.
-
-=================================================  =======  ========
-Term                                               ns       Source
-=================================================  =======  ========
-controller decision to start word on the wire      24       assumed
-board, controller to device                        2        assumed
-start word through the ``IDDRX2F`` gearing         16       RTL
-lane alignment and word assembly                   16       RTL
-framer start pulse                                 8        RTL
-dispatcher step, plan, busy and ready registers    32       RTL
-ready into ``ctrl_clk``, ``rx_flow`` register      60       RTL
-LVDS output buffer                                 3        assumed
-board, device to controller                        2        assumed
-controller sampling of the RX pair                 24       assumed
-total                                              187
-=================================================  =======  ========
-
-The margin is 69 ns against 256 ns. The ``ctrl_clk`` crossing is the
-largest device term, because ``rx_flow`` is driven from ``ctrl_clk`` by
-the link monitor.
+blocks of a frame for the 120 µs figure to hold. The chapter "Interface"
+gives this limit to the controller under "Controller rules".
 
 Resources
 ---------
@@ -724,7 +696,9 @@ LUT4, which are Yosys counts.
      - 124
      - 141
      - 90
-     - not yet run for the whole device
+     - 119,801 LUT4, 125 DP16KD and 90 MULT18X18D for the whole design
+       from a working tree that matches no single commit, not placed
+       (run record "Whole-design synthesis and pack")
 
 The units run so far already exceed the device. Three header stages, FSE
 decoders, executors and segmenters alone come to 3 x 37,569 = 112,707
@@ -735,47 +709,6 @@ the executor 3 times.
 Known issues
 ------------
 
-The following targets are missed or not yet shown. None of them has been
-eased.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Issue
-     - State
-   * - Pair loop timing
-     - The FSE pair loop reaches 34.6 MHz out of context against 75 MHz,
-       and the one-sequence loop alone 47.2 MHz in the whole decoder. The
-       rates in this chapter assume a decoder that closes at 75 MHz.
-   * - Executor timing
-     - 70.04 MHz out of context against 75 MHz.
-   * - Header stage timing
-     - 82.41 MHz out of context, against the 100 MHz margin constraint.
-   * - Device size
-     - The engine units run so far exceed the device by a third (see
-       "Resources").
-   * - Predefined length tables
-     - Blocks whose literal and match length tables are not RLE decode at
-       0.5 sequences a cycle against 1.08 required, and a 16 KB block of
-       them takes 172 µs against 120 µs.
-   * - Tables that do not follow the code frequencies
-     - The pair bound of 1.64 holds only for tables whose counts follow the
-       offset code frequencies. Other tables can bring the rate to 1.0.
-   * - Feed-limited pair rate
-     - With the frame buffer granting 55.6% of requests, a block of
-       fourteen offset codes at count 4 ran at 1.17 sequences a cycle
-       against a feed limit of 1.27 in the FSE decoder record of ``runs/``.
-       The cause was not found.
-   * - Table-building blocks
-     - At the 1,700-cycle budget only four table-building 2 KB blocks fit
-       in 120 µs. The largest measured header stage (1,041 cycles) allows
-       seven, and eight take 124.1 µs. The worst header-stage case has not
-       been measured.
-   * - Rates not measured
-     - Only the FSE decoder's rate has been measured. No executor rate, no
-       literal-only rate and no full-length run of a whole engine has been
-       made.
-   * - Ready round trip
-     - Counted from the RTL, with assumed board and controller figures.
-       Not measured in simulation.
+Missed targets, failing tests and parts not yet built are kept in one
+list, under "Known issues" in the README, each with its reason and best
+figure.
