@@ -379,7 +379,11 @@ module executor
     enqueue_entry       = '0;
     enqueue_entry.tag   = frame_tag;
     enqueue_entry.epoch = frame_epoch;
-    enqueue_entry.data  = row_valid ? history[8*row_half +: 8] : history[8*position[3] +: 8];
+    // bytes past the end of a partial row go out as zero
+    for (int i = 0; i < 8; i++) begin
+      enqueue_entry.data[8*i +: 8] = history[{row_valid ? row_half : position[3], 3'(i)}];
+      if (!row_valid && 3'(i) >= position[2:0]) enqueue_entry.data[8*i +: 8] = 8'd0;
+    end
     enqueue_entry.count = 4'd8;
     if (row_valid) begin
       enqueue = 1'b1;

@@ -26,7 +26,7 @@ module segmenter
   typedef enum logic [1:0] {S_START, S_RUN, S_HASH, S_CLOSE} state_t;
 
   state_t      state;
-  logic [19:0] total;
+  logic [14:0] total;
   tag_t        tag;
   epoch_t      epoch;
   status_t     end_status, final_status;
@@ -39,8 +39,8 @@ module segmenter
   logic [10:0] segment_bytes;
   logic [3:0]  segment_index;
 
-  // Every content group but the last of a frame holds eight bytes, so each one is written
-  // straight to the fifo as a word. A full segment closes in the cycle that holds back the
+  // Every content group but the last of a frame holds eight bytes and the last is padded with
+  // zero bytes, so each one is written straight to the fifo as a word. A full segment closes in the cycle that holds back the
   // next word, and the frame end never waits for room.
   logic accept, emit, close_full;
 
@@ -50,11 +50,7 @@ module segmenter
   assign emit         = accept && !out_end;
   assign close_full   = state == S_RUN && out_valid && !out_end && segment_full;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      wr_word[8*i +: 8] = 4'(i) < out_count ? out_data[8*i +: 8] : 8'd0;
-    end
-  end
+  assign wr_word = out_data;
 
   // checksum
   logic        hash_start, hash_finish, hash_done;
@@ -112,7 +108,7 @@ module segmenter
       end
 
       if (emit) begin
-        total         <= total + 20'(out_count);
+        total         <= total + 15'(out_count);
         segment_open  <= 1'b1;
         segment_words <= segment_words + 8'd1;
         segment_bytes <= segment_bytes + 11'(out_count);

@@ -7,7 +7,7 @@ module xxh64 (
   input  logic [63:0] word,
   input  logic        word_partial,
   input  logic        finish,
-  input  logic [19:0] length,
+  input  logic [14:0] length,
 
   output logic        done,
   output logic [31:0] digest
@@ -31,7 +31,7 @@ module xxh64 (
   logic          finishing;
   logic [1:0]    phase, step;
   logic [2:0]    index;
-  logic [19:0]   total;
+  logic [14:0]   total;
   logic [63:0]   hash;
 
 
@@ -238,8 +238,8 @@ module xxh64 (
           index <= '0;
           if (!pipeline_busy) begin
             finishing <= 1'b1;
-            hash  <= total >= 20'd32 ? 64'd0 : PRIME5;
-            state <= total >= 20'd32 ? F_CONVERGE : F_LENGTH;
+            hash  <= total >= 15'd32 ? 64'd0 : PRIME5;
+            state <= total >= 15'd32 ? F_CONVERGE : F_LENGTH;
           end
         end
 
