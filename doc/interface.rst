@@ -193,21 +193,19 @@ count (``LANE_TAPS`` of ``rx_phy``) is set from the board's skew, so that
 only whole bits of skew remain, which the aligner takes up. The taps are
 zero in the committed design.
 
-============================================================  ======  ==========================
-Term                                                          ps      Source
-============================================================  ======  ==========================
-unit interval at 500 Mb/s                                     2000    LPF (``rx_fwd_clk``)
-controller clock-to-data skew at its pins, 150 ps each side   -300    assumed
-controller data jitter that the RX PLL does not track         -100    assumed
-board skew of the lane against the clock after the trim,      -100    assumed
-50 ps each side
-``DELAYF`` step of 25 ps, half a step each side               -25     assumed
-``IDDRX2F`` setup and hold, 320 ps each                       -640    assumed
-RX PLL output jitter, peak to peak                            -150    assumed
-RX PLL static phase error and clock insertion difference,     -300    assumed
-150 ps each side
-margin                                                        385
-============================================================  ======  ==========================
+==========================================================================  ====  ====================
+Term                                                                        ps    Source
+==========================================================================  ====  ====================
+unit interval at 500 Mb/s                                                   2000  LPF (``rx_fwd_clk``)
+controller clock-to-data skew at its pins, 150 ps each side                 -300  assumed
+controller data jitter that the RX PLL does not track                       -100  assumed
+board skew of the lane against the clock after the trim, 50 ps each side    -100  assumed
+``DELAYF`` step of 25 ps, half a step each side                             -25   assumed
+``IDDRX2F`` setup and hold, 320 ps each                                     -640  assumed
+RX PLL output jitter, peak to peak                                          -150  assumed
+RX PLL static phase error and clock insertion difference, 150 ps each side  -300  assumed
+margin                                                                      385
+==========================================================================  ====  ====================
 
 The ``IDDRX2F`` figure is the example that the vendor's technical note
 "ECP5 and ECP5-5G High-Speed I/O Interface" gives for a centered x2
@@ -235,15 +233,15 @@ within three bits of each other. It always fails when a lane is four bits
 from lane 0, and it can fail when lanes on both sides of lane 0 are five
 or more bits apart.
 
-============================================================  ======  ==========================
-Term                                                          ps      Source
-============================================================  ======  ==========================
-aligner range of a lane against lane 0, two bits              4000    RTL (``rx_align``)
-controller lane skew against lane 0                           -150    assumed
-board lane skew against lane 0, half of the one-word budget   -4000   chapter "Link and engine
-                                                                      formats"
-margin                                                        -150
-============================================================  ======  ==========================
+===========================================================  =====  ========================
+Term                                                         ps     Source
+===========================================================  =====  ========================
+aligner range of a lane against lane 0, two bits             4000   RTL (``rx_align``)
+controller lane skew against lane 0                          -150   assumed
+board lane skew against lane 0, half of the one-word budget  -4000  chapter "Link and engine
+                                                                    formats"
+margin                                                       -150
+===========================================================  =====  ========================
 
 The aligner does not cover the whole one-word board budget. It covers it
 only when lane 0 lies in the middle of the board's skew, and then the
@@ -264,18 +262,18 @@ take ``ECLK`` from the bank 3 ``ECLKSYNCB``. Lanes 0 to 6 are in bank 2
 and take ``ECLK`` from the bank 2 ``ECLKSYNCB``, while every ``ODDRX2F``
 takes ``SCLK`` (``tx_clk``) from the single divider of bank 3.
 
-============================================================  ======  ==========================
-Term                                                          ps      Source
-============================================================  ======  ==========================
-unit interval at 500 Mb/s                                     2000    LPF (``tx_eclk``)
-``ODDRX2F`` data against clock, 160 ps each side              -320    assumed
-edge clock skew between banks 2 and 3, 100 ps each side       -200    assumed, not measured
-edge clock duty-cycle distortion                              -100    assumed
-board skew of a lane against the clock, 100 ps each side      -200    assumed
-controller setup and hold                                     -500    assumed
-controller sampling phase error, 150 ps each side             -300    assumed
-margin                                                        380
-============================================================  ======  ==========================
+========================================================  ====  =====================
+Term                                                      ps    Source
+========================================================  ====  =====================
+unit interval at 500 Mb/s                                 2000  LPF (``tx_eclk``)
+``ODDRX2F`` data against clock, 160 ps each side          -320  assumed
+edge clock skew between banks 2 and 3, 100 ps each side   -200  assumed, not measured
+edge clock duty-cycle distortion                          -100  assumed
+board skew of a lane against the clock, 100 ps each side  -200  assumed
+controller setup and hold                                 -500  assumed
+controller sampling phase error, 150 ps each side         -300  assumed
+margin                                                    380
+========================================================  ====  =====================
 
 The ``ODDRX2F`` figure is the example of the same technical note for an
 aligned x2 output. The edge clock skew applies to lanes 0 to 6 only. Note
@@ -307,27 +305,27 @@ Decoder or driver      Clock           Ready after          Retrain
 A retrain pattern is never taken for ready, and it is taken for retrain
 well inside the window.
 
-============================================================  ======  ==========================
-Term                                                          ns      Source
-============================================================  ======  ==========================
-quiet time before ready                                       320     RTL (``tx_flow``,
-                                                                      ``ctrl_link_monitor``)
-longest high phase of the retrain pattern                     -80     chapter "Link and engine
-                                                                      formats"
-sampling, one ``ctrl_clk`` period                             -20     RTL
-margin                                                        220
-============================================================  ======  ==========================
+=========================================  ====  ========================
+Term                                       ns    Source
+=========================================  ====  ========================
+quiet time before ready                    320   RTL (``tx_flow``,
+                                                 ``ctrl_link_monitor``)
+longest high phase of the retrain pattern  -80   chapter "Link and engine
+                                                 formats"
+sampling, one ``ctrl_clk`` period          -20   RTL
+margin                                     220
+=========================================  ====  ========================
 
-============================================================  ======  ==========================
-Term                                                          ns      Source
-============================================================  ======  ==========================
-retrain window                                                1000    RTL (``tx_flow``,
-                                                                      ``ctrl_link_monitor``)
-first to third transition of the retrain pattern              -160    chapter "Link and engine
-                                                                      formats"
-sampling, one ``ctrl_clk`` period                             -20     RTL
-margin                                                        820
-============================================================  ======  ==========================
+================================================  ====  ========================
+Term                                              ns    Source
+================================================  ====  ========================
+retrain window                                    1000  RTL (``tx_flow``,
+                                                        ``ctrl_link_monitor``)
+first to third transition of the retrain pattern  -160  chapter "Link and engine
+                                                        formats"
+sampling, one ``ctrl_clk`` period                 -20   RTL
+margin                                            820
+================================================  ====  ========================
 
 Outbound pause
 ~~~~~~~~~~~~~~
@@ -338,15 +336,15 @@ segment are then sent. After the controller's pause reaches the device
 pins, the controller must therefore still take the words that leave in
 the following time.
 
-============================================================  ======  ==========================
-Term                                                          ns      Source
-============================================================  ======  ==========================
-pause through the two ``tx_clk`` flops of ``tx_flow``         16      RTL
-one segment of 130 words started at that edge                 1040    RTL (``tx_merge``)
-``tx_merge`` word and ``tx_phy`` output registers             16      RTL
-``ODDRX2F`` to the pins                                       8       assumed
-total, 135 words                                              1080
-============================================================  ======  ==========================
+=====================================================  ====  ==================
+Term                                                   ns    Source
+=====================================================  ====  ==================
+pause through the two ``tx_clk`` flops of ``tx_flow``  16    RTL
+one segment of 130 words started at that edge          1040  RTL (``tx_merge``)
+``tx_merge`` word and ``tx_phy`` output registers      16    RTL
+``ODDRX2F`` to the pins                                8     assumed
+total, 135 words                                       1080
+=====================================================  ====  ==================
 
 Flush before ready
 ~~~~~~~~~~~~~~~~~~
@@ -357,29 +355,31 @@ the dispatcher has acknowledged the cleared ``accept`` and 17 more
 controller sent on an older ready sample has reached the device, so its
 tag is open at the controller before its ``LINK_LOST`` segment leaves.
 
-============================================================  ======  ==========================
-Term                                                          ns      Source
-============================================================  ======  ==========================
-flush wait, 17 ``ctrl_clk`` cycles                            340     RTL (``ctrl_link_monitor``)
-ready round trip (below)                                      -197    this chapter
-margin                                                        143
-============================================================  ======  ==========================
+==================================  ====  ===========================
+Term                                ns    Source
+==================================  ====  ===========================
+flush wait, 17 ``ctrl_clk`` cycles  340   RTL (``ctrl_link_monitor``)
+ready round trip (below)            -197  this chapter
+margin                              143
+==================================  ====  ===========================
 
-The RX pair rises only after the last flush segment has left, and the
-controller takes it as ready 320 ns later. The controller must have
-handled the last ``LINK_LOST`` segment by then.
+The RX pair rises at least three ``ctrl_clk`` edges after the last flush
+word leaves the merge, because the flushed epoch, ``accept`` and
+``rx_flow`` each take a register, and the controller takes it as ready
+320 ns later. The controller must have handled the last ``LINK_LOST``
+segment by then.
 
-============================================================  ======  ==========================
-Term                                                          ns      Source
-============================================================  ======  ==========================
-quiet time before the controller takes ready                  320     chapter "Link and engine
-                                                                      formats"
-last flush word leaving ``tx_merge`` to the RX pair rising,   60      RTL (``tx_merge``,
-three ``ctrl_clk`` edges at least                                     ``ctrl_link_monitor``)
-last flush word from ``tx_merge`` to the TX pins              -24     RTL and assumed
-controller receive path, TX pins to its tag table             -200    assumed
-margin                                                        156
-============================================================  ======  ==========================
+==================================================  ====  ==========================
+Term                                                ns    Source
+==================================================  ====  ==========================
+quiet time before the controller takes ready        320   chapter "Link and engine
+                                                          formats"
+last flush word leaving the merge to the RX pair    60    RTL (``tx_merge``,
+                                                          ``ctrl_link_monitor``)
+last flush word from the merge to the TX pins       -24   RTL and assumed
+controller receive path, TX pins to its tag table   -200  assumed
+margin                                              156
+==================================================  ====  ==========================
 
 Ready round trip
 ~~~~~~~~~~~~~~~~
@@ -392,23 +392,23 @@ in ``rx_clk`` by ``rx_dispatch`` and leaves through the ``ctrl_clk``
 register that drives ``rx_flow``, which makes the ``ctrl_clk`` crossing
 the largest device term.
 
-============================================================  ======  ==========================
-Term                                                          ns      Source
-============================================================  ======  ==========================
-minimum transfer, 32 words                                    256     chapter "Link and engine
-                                                                      formats"
-controller decision to start word on the wire                 -24     assumed
-board, controller to device                                   -2      assumed
-``IDDRX2F`` gearing, two ``rx_clk`` cycles                    -16     assumed
-lane alignment and word assembly, two ``rx_clk`` cycles       -16     RTL (``rx_align``)
-framer start pulse, one ``rx_clk`` cycle                      -8      RTL (``rx_framer``)
-dispatcher step, pick, plan, busy and ready registers         -40     RTL (``rx_dispatch``)
-two ``ctrl_clk`` flops and the ``rx_flow`` register           -60     RTL (``ctrl_link_monitor``)
-``rx_flow`` register to the pin                               -5      assumed
-board, device to controller                                   -2      assumed
-controller sampling of the RX pair                            -24     assumed
-margin                                                        59
-============================================================  ======  ==========================
+=======================================================  ====  ===========================
+Term                                                     ns    Source
+=======================================================  ====  ===========================
+minimum transfer, 32 words                               256   chapter "Link and engine
+                                                               formats"
+controller decision to start word on the wire            -24   assumed
+board, controller to device                              -2    assumed
+``IDDRX2F`` gearing, two ``rx_clk`` cycles               -16   assumed
+lane alignment and word assembly, two ``rx_clk`` cycles  -16   RTL (``rx_align``)
+framer start pulse, one ``rx_clk`` cycle                 -8    RTL (``rx_framer``)
+dispatcher step, pick, plan, busy and ready registers    -40   RTL (``rx_dispatch``)
+two ``ctrl_clk`` flops and the ``rx_flow`` register      -60   RTL (``ctrl_link_monitor``)
+``rx_flow`` register to the pin                          -5    assumed
+board, device to controller                              -2    assumed
+controller sampling of the RX pair                       -24   assumed
+margin                                                   59
+=======================================================  ====  ===========================
 
 The round trip has not been simulated against a controller model with
 these delays.
@@ -426,19 +426,19 @@ more edges follow, so ``spi_miso`` changes 40 to 60 ns after each rising
 edge at the device pins, plus the pin delays. The next bit must be set up
 at the controller before its next rising edge.
 
-============================================================  ======  ==========================
-Term                                                          ns      Source
-============================================================  ======  ==========================
-``spi_sck`` period at 10 MHz                                  100
-``spi_sck`` from the controller to the device pin             -1      assumed
-input buffer and route to the first flop                      -2      assumed
-wait for the first ``ctrl_clk`` edge, one period at most      -20     RTL (``sync_bits``)
-second flop and the ``spi_miso`` register                     -40     RTL (``ctrl_spi``)
-clock to output, route and LVCMOS33 8 mA buffer               -8      assumed
-``spi_miso`` from the device to the controller                -1      assumed
-controller setup                                              -5      assumed
-margin                                                        23
-============================================================  ======  ==========================
+========================================================  ====  ===================
+Term                                                      ns    Source
+========================================================  ====  ===================
+``spi_sck`` period at 10 MHz                              100
+``spi_sck`` from the controller to the device pin         -1    assumed
+input buffer and route to the first flop                  -2    assumed
+wait for the first ``ctrl_clk`` edge, one period at most  -20   RTL (``sync_bits``)
+second flop and the ``spi_miso`` register                 -40   RTL (``ctrl_spi``)
+clock to output, route and LVCMOS33 8 mA buffer           -8    assumed
+``spi_miso`` from the device to the controller            -1    assumed
+controller setup                                          -5    assumed
+margin                                                    23
+========================================================  ====  ===================
 
 10 MHz holds. The terms other than the period add up to 77 ns, so with
 these figures the port would work up to 12.9 MHz. ``spi_miso`` holds its
@@ -448,16 +448,15 @@ which covers any hold time.
 ``spi_mosi`` is taken from the same sample as the rising edge of
 ``spi_sck``, so it must stay valid until that sample has been taken.
 
-============================================================  ======  ==========================
-Term                                                          ns      Source
-============================================================  ======  ==========================
-``spi_sck`` high time at 10 MHz, ``spi_mosi`` held until the  50
-falling edge
-skew of ``spi_mosi`` against ``spi_sck``, board and pins      -2      assumed
-wait for the first ``ctrl_clk`` edge, one period at most      -20     RTL (``sync_bits``)
-first flop hold and aperture                                  -1      assumed
-margin                                                        27
-============================================================  ======  ==========================
+=========================================================================  ====  ===================
+Term                                                                       ns    Source
+=========================================================================  ====  ===================
+``spi_sck`` high time at 10 MHz, ``spi_mosi`` held until the falling edge  50
+skew of ``spi_mosi`` against ``spi_sck``, board and pins                   -2    assumed
+wait for the first ``ctrl_clk`` edge, one period at most                   -20   RTL (``sync_bits``)
+first flop hold and aperture                                               -1    assumed
+margin                                                                     27
+=========================================================================  ====  ===================
 
 The same sampling sets three more limits. Every high and low phase of
 ``spi_sck`` must last at least 25 ns so that a ``ctrl_clk`` edge sees it.
@@ -476,14 +475,14 @@ reset while the system PLL is unlocked. There is no glitch filter. Once a
 ``ctrl_clk`` edge has seen the pin low, every domain's reset is asserted
 at once through ``reset_sync``.
 
-============================================================  ======  ==========================
-Term                                                          ns      Source
-============================================================  ======  ==========================
-``reset_n`` low time that the controller must give            40
-one ``ctrl_clk`` period, so that an edge falls in the pulse   -20     RTL
-first flop setup and hold, pin delay variation                -2      assumed
-margin                                                        18
-============================================================  ======  ==========================
+===========================================================  ====  =======
+Term                                                         ns    Source
+===========================================================  ====  =======
+``reset_n`` low time that the controller must give           40
+one ``ctrl_clk`` period, so that an edge falls in the pulse  -20   RTL
+first flop setup and hold, pin delay variation               -2    assumed
+margin                                                       18
+===========================================================  ====  =======
 
 The times below follow from the counters of the RTL and have not been
 simulated. They are counted from the edge of ``reset_n`` at the pin and

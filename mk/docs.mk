@@ -1,10 +1,13 @@
 DOCS_BUILD   := $(BUILD)/docs
 DOCS_VECTORS := $(BUILD)/tbunit/vectors
 
-.PHONY: docs-rates docs-test docs-measure
+.PHONY: docs-rates docs-budgets docs-test docs-measure
 
 docs-rates:
 	$(PYTHON) scripts/rate_bounds.py
+
+docs-budgets:
+	$(PYTHON) scripts/rate_bounds.py --budgets doc/interface.rst
 
 docs-test:
 	PYTHONPATH=model $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_rate_bounds.py

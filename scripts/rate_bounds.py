@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import sys
 
@@ -31,11 +32,13 @@ HUF_SYMBOLS_PER_STREAM = 2
 HUF_TABLE_GAP_CYCLES = 128
 
 HEADER_BUDGET_CYCLES = 1700
-HEADER_MEASURED_CYCLES = 1041
+HEADER_MEASURED_CYCLES = 1048
 FIRST_BYTE_LIMIT_US = 50.0
 WHOLE_BLOCK_LIMIT_US = 120.0
 MIN_TRANSFER_WORDS = 32
 RX_WORD_NS = 1000.0 / RX_MHZ
+SPI_SCK_MHZ = 10.0
+FLUSH_RELEASE_CYCLES = 17
 
 
 def engine_bytes_per_cycle():
@@ -213,7 +216,7 @@ def table_blocks_time(blocks, header_cycles, block_bytes=2048, sequences_per_cyc
             + cycles_us(block_bytes / MIN_MATCH / sequences_per_cycle) + publish + collect + send)
 
 
-# ready round trip terms in ns
+# interface budgets in ns, each term (name, ns, assumed)
 
 def ready_round_trip_terms():
     rx = 1000.0 / RX_MHZ
@@ -221,19 +224,97 @@ def ready_round_trip_terms():
     return [
         ("controller decision to start word on the wire", 24.0, True),
         ("board, controller to device", 2.0, True),
-        ("start word through IDDRX2F gearing", 2 * rx, False),
+        ("IDDRX2F gearing", 2 * rx, True),
         ("lane alignment and word assembly", 2 * rx, False),
         ("framer start pulse", 1 * rx, False),
-        ("dispatcher step, plan, busy and ready registers", 4 * rx, False),
-        ("ready into ctrl_clk and the rx_flow register", 3 * ctrl, False),
-        ("LVDS output buffer", 3.0, True),
+        ("dispatcher step, pick, plan, busy and ready registers", 5 * rx, False),
+        ("two ctrl_clk flops and the rx_flow register", 3 * ctrl, False),
+        ("rx_flow register to the pin", 5.0, True),
         ("board, device to controller", 2.0, True),
         ("controller sampling of the RX pair", 24.0, True),
     ]
 
 
+def spi_miso_terms():
+    # MISO moves at the ctrl_clk edge after the synchronized SCK has risen
+    ctrl = 1000.0 / CTRL_MHZ
+    return [
+        ("SCK from the controller to the device pin", 1.0, True),
+        ("input buffer and route to the first flop", 2.0, True),
+        ("wait for the first ctrl_clk edge", 1 * ctrl, False),
+        ("second flop and the spi_miso register", 2 * ctrl, False),
+        ("clock to output, route and output buffer", 8.0, True),
+        ("MISO from the device to the controller", 1.0, True),
+        ("controller setup", 5.0, True),
+    ]
+
+
+def spi_margin_ns(sck_mhz=SPI_SCK_MHZ):
+    return 1000.0 / sck_mhz - sum(value for _, value, _ in spi_miso_terms())
+
+
+def spi_max_sck_mhz():
+    return math.floor(10000.0 / sum(value for _, value, _ in spi_miso_terms())) / 10
+
+
+def flush_wait_ns():
+    return FLUSH_RELEASE_CYCLES * 1000.0 / CTRL_MHZ
+
+
 def min_transfer_ns():
     return MIN_TRANSFER_WORDS * RX_WORD_NS
+
+
+# budget tables of the interface chapter
+
+BUDGET_SOURCES = ("assumed", "RTL", "LPF", "chapter", "this chapter", "run record")
+
+
+def budget_number(text, where):
+    try:
+        return int(text.replace(",", "").replace("\u2212", "-"))
+    except ValueError:
+        raise ValueError(f"{where}: unparsed figure '{text}'") from None
+
+
+def interface_budgets(path):
+    import docutils.core
+    from docutils import nodes
+
+    tree = docutils.core.publish_doctree(open(path).read(), source_path=str(path),
+                                         settings_overrides={"report_level": 5, "halt_level": 5})
+    sections = [section for section in tree.findall(nodes.section)
+                if section[0].astext() == "Timing budgets"]
+    if len(sections) != 1:
+        raise ValueError(f"{path}: no single section 'Timing budgets'")
+
+    budgets = []
+    for section in sections[0].findall(nodes.section, include_self=False):
+        title = section[0].astext()
+        for table in section.findall(nodes.table):
+            rows = [[" ".join(entry.astext().split()) for entry in row.findall(nodes.entry)]
+                    for row in table.findall(nodes.row)]
+            header, body = rows[0], rows[1:]
+            if header[0] != "Term":
+                continue
+            where = f"{title}, table {len([b for b in budgets if b[0] == title]) + 1}"
+            if header[1:] not in (["ps", "Source"], ["ns", "Source"]) or len(body) < 3:
+                raise ValueError(f"{where}: header {header} or too few rows")
+            if any(len(row) != 3 for row in body):
+                raise ValueError(f"{where}: a row without three cells")
+            last = body[-1]
+            if not last[0].startswith(("margin", "total")):
+                raise ValueError(f"{where}: last row '{last[0]}' is neither margin nor total")
+            values = [budget_number(row[1], where) for row in body]
+            if sum(values[:-1]) != values[-1]:
+                raise ValueError(f"{where}: terms add up to {sum(values[:-1])}, not {values[-1]}")
+            for row in body[1:-1]:
+                if not row[2].startswith(BUDGET_SOURCES):
+                    raise ValueError(f"{where}: term '{row[0]}' has no known source")
+            budgets.append((title, header[1], body))
+    if not budgets:
+        raise ValueError(f"{path}: no budget tables under 'Timing budgets'")
+    return budgets
 
 
 # resources, out-of-context TRELLIS_COMB of one engine's units as recorded in runs/
@@ -306,7 +387,16 @@ def main():
                         help="skip the rate families, which need the reference model")
     parser.add_argument("--measured", metavar="FILE",
                         help="output of make docs-measure, to print the measured rates")
+    parser.add_argument("--budgets", metavar="FILE",
+                        help="check the budget tables of the interface chapter and stop")
     arguments = parser.parse_args()
+
+    if arguments.budgets:
+        budgets = interface_budgets(arguments.budgets)
+        for title, unit, body in budgets:
+            print(f"{title}: {body[-1][0]} {body[-1][1]} {unit}")
+        print(f"{len(budgets)} budget tables add up")
+        return
 
     print_table("engine rate", ["figure", "value"], [
         ["bytes per cycle per engine", f"{engine_bytes_per_cycle():.2f}"],
@@ -379,6 +469,15 @@ def main():
     rows.append(["minimum transfer", f"{min_transfer_ns():.0f}", ""])
     rows.append(["margin", f"{min_transfer_ns() - sum(value for _, value, _ in terms):.0f}", ""])
     print_table("ready round trip (ns)", ["term", "ns", "source"], rows)
+
+    terms = spi_miso_terms()
+    rows = [[name, f"{value:.0f}", "assumed" if assumed else "RTL"] for name, value, assumed in terms]
+    rows.append(["SCK period", f"{1000.0 / SPI_SCK_MHZ:.0f}", ""])
+    rows.append(["margin", f"{spi_margin_ns():.0f}", ""])
+    rows.append(["highest SCK (MHz)", f"{spi_max_sck_mhz():.1f}", ""])
+    print_table("SPI MISO setup at the controller (ns)", ["term", "ns", "source"], rows)
+    round_trip = sum(value for _, value, _ in ready_round_trip_terms())
+    print(f"flush wait {flush_wait_ns():.0f} ns against the ready round trip {round_trip:.0f} ns\n")
 
     units = engine_units_luts()
     rows = [[name, value] for name, value in ENGINE_UNIT_LUTS.items()]

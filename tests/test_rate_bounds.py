@@ -83,7 +83,54 @@ def test_latency(bounds):
 
 def test_ready_round_trip(bounds):
     total = sum(value for _, value, _ in bounds.ready_round_trip_terms())
+    assert total == 197
     assert total < bounds.min_transfer_ns() == 256
+    assert bounds.flush_wait_ns() > total
+
+
+def test_spi(bounds):
+    assert round(bounds.spi_margin_ns()) == 23
+    assert bounds.spi_max_sck_mhz() == 12.9
+    assert bounds.spi_margin_ns(bounds.spi_max_sck_mhz()) > 0 > bounds.spi_margin_ns(13.0)
+
+
+INTERFACE = os.path.join(HERE, "..", "doc", "interface.rst")
+BUDGET_TITLES = {"Inbound data against the forwarded clock", "Inbound lane skew",
+                 "Outbound data against the forwarded clock", "Flow-control pairs", "Outbound pause",
+                 "Flush before ready", "Ready round trip", "SPI register port", "Reset pin"}
+
+
+def budget(budgets, title, index=0):
+    return [body for name, _, body in budgets if name == title][index]
+
+
+def test_interface_budgets(bounds):
+    budgets = bounds.interface_budgets(INTERFACE)
+    assert {title for title, _, _ in budgets} == BUDGET_TITLES
+
+    round_trip = sum(value for _, value, _ in bounds.ready_round_trip_terms())
+    assert int(budget(budgets, "Ready round trip")[-1][1]) == bounds.min_transfer_ns() - round_trip
+    assert int(budget(budgets, "SPI register port")[-1][1]) == round(bounds.spi_margin_ns())
+    flush = budget(budgets, "Flush before ready")
+    assert int(flush[0][1]) == bounds.flush_wait_ns() and int(flush[1][1]) == -round_trip
+    assert int(budget(budgets, "Outbound pause")[1][1]) == 1000 * bounds.segment_words() / bounds.TX_MHZ
+
+
+def test_budget_checker_refuses_bad_tables(bounds, tmp_path):
+    text = open(INTERFACE).read()
+    damaged = {
+        "sum": text.replace("margin                                                                      385",
+                            "margin                                                                      386"),
+        "source": text.replace("-24   assumed", "-24   guessed"),
+        "figure": text.replace("-640  assumed", "-64O  assumed"),
+        "section": text.replace("Timing budgets\n--------------", "Timing\n------"),
+    }
+    for name, copy in damaged.items():
+        assert copy != text, name
+        path = tmp_path / f"{name}.rst"
+        path.write_text(copy)
+        with pytest.raises(ValueError):
+            bounds.interface_budgets(path)
 
 
 def test_families_need_the_model(bounds):
