@@ -44,8 +44,9 @@ RX          UL       ``rx_fwd_clk``  1         1          ``CLKOP`` /3 = 250 MHz
 The RX PLL's ``CLKOS`` is ``rx_eclk``. Its fine phase of six eighths of a
 VCO period places it 1 ns (a quarter of the 4 ns clock period) behind the
 forwarded clock, which is edge aligned with the data. ``rx_align`` moves
-the phase in steps of one eighth of a VCO period (167 ps) through
-``PHASESTEP`` and ``PHASEDIR`` while it searches the data eye. Each
+the phase by one eighth of a VCO period (167 ps) through ``PHASESTEP``
+after each search that fails to lock, always in the same direction, and
+keeps the first phase that locks. Each
 inbound lane also passes a ``DELAYF`` with a fixed tap count
 (``LANE_TAPS`` of ``rx_phy``), which is set from the board's lane skew and
 is zero until that skew is known. The sites
@@ -75,16 +76,20 @@ cycles. The divider reset is released at count 4 while the edge clocks are
 still stopped, the edge clocks start at count 8, and ``clocks_ready`` is
 set at count 15. The word clock therefore starts in step with its edge
 clocks. A lost lock stops the edge clocks and holds the divider in reset
-again, so ``rx_clk`` or ``tx_clk`` stops.
+again, so ``rx_clk`` or ``tx_clk`` stops. The device reset does the same,
+because the start-up counters are reset by ``ctrl_rst``, so both link
+clocks and the outbound forwarded clock stop while the device is in
+reset.
 
 Resets
 ------
 
 Every domain has an active-high reset that is asserted asynchronously and
 released through three flops of ``reset_sync`` in its own clock. The
-``RESET_N`` pin is sampled by two flops in ``ctrl_clk``, so it must be held
-low for more than two cycles (40 ns) to be certain of a reset. The pin and
-a lost system PLL lock form the device reset. The other resets act on one domain or on part of
+``RESET_N`` pin is sampled by two flops in ``ctrl_clk``. Its minimum low
+time and the release of each domain are given in the chapter "Interface",
+section "Timing budgets". The pin and a lost system PLL lock form the
+device reset. The other resets act on one domain or on part of
 one, as listed below. The effect on frames in flight is that of the
 chapter "Link and engine formats", section "Resets", and the table repeats
 only what each reset clears and keeps.
@@ -358,7 +363,8 @@ path needs no bound of its own beyond that of the pointer.
 
 The ``rx_flow`` output is driven by a ``ctrl_clk`` register in
 ``ctrl_link_monitor``. The ready decision is made in ``rx_clk`` by
-``rx_dispatch`` and reaches that register through crossing 6.
+``rx_dispatch`` and reaches that register through crossing 6, which is
+the largest term of the ready round trip in the chapter "Interface".
 
 Timing checks
 -------------
@@ -391,7 +397,8 @@ Open points
   assembled design has a routed delay yet.
 * The skew between the bank 2 and bank 3 edge clocks, and between the bank
   2 ``ODDRX2F`` and their ``SCLK`` from the bank 3 divider, has not been
-  measured.
+  measured. The outbound budget in the chapter "Interface" assumes the
+  first and cannot bound the second.
 * A TX PLL loss of lock resets the read side of every output FIFO while
   its write side keeps its pointers. The chapter "Link and engine formats"
   does not cover this reset, and the RTL does not yet make it safe.
