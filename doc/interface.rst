@@ -161,13 +161,14 @@ build new tables is paced by the header stage. The chapter
 "Specification", section "Latency", derives the limit for a 16 KB frame
 of eight 2 KB blocks on an idle device, with the last block decoded at
 one sequence a cycle and the header stage at its budget of 1,700 cycles
-per block. At most four blocks of such a frame may carry new tables
-(a compressed literals section with a Huffman tree description, or an FSE
-table description in the sequences section) for the whole frame to leave
-within 120 µs. The controller's encoder must keep to this limit. A block
-counts when the header stage writes any table for it, predefined and RLE
-sequence tables included. Blocks that repeat the previous tables, and
-blocks with raw or RLE literals and no sequences, do not count.
+per block. At most four blocks of such a frame may carry new tables for
+the whole frame to leave within 120 µs, and the controller's encoder must
+keep to this limit. A block counts when the header stage writes any table
+for it, which includes predefined and RLE sequence tables. Blocks that
+only repeat earlier tables (repeat mode and treeless literals), and
+blocks with raw or RLE literals and no sequences, do not count. The limit
+rests on the budget of the header stage and not on a measured worst
+case.
 
 Timing budgets
 --------------
@@ -176,11 +177,12 @@ Each budget starts from the time or window that the interface allows and
 subtracts every term that uses it up. A term marked "assumed" is a figure
 of the controller, the board or the device that has not been measured in
 this project, and it must be replaced by the controller's design, the
-board layout or the full-device timing report. Device figures are all
-assumed for now, because the whole design does not yet fit the device
-and has not been placed and routed (run record "Whole-design synthesis
-and pack" in ``runs/``). A term marked "RTL" is counted from the registers of the
-committed design, and "LPF" names ``constraints/zstd_offload.lpf``.
+board layout or the full-device timing report. The delays of the pins,
+I/O cells and clock trees are all assumed for now, because the whole
+design does not yet fit the device and has not been placed and routed
+(run record "Whole-design synthesis and pack" in ``runs/``). A term
+marked "RTL" is counted from the registers of the design at commit
+27e6575, and "LPF" names ``constraints/zstd_offload.lpf``.
 
 Inbound data against the forwarded clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
