@@ -252,6 +252,13 @@ for the controller's skew. Where lane 0 is not in the middle, every lane
 must lie within 5,700 ps of every other (three bits less twice the
 controller's skew).
 
+These ranges are read from the RTL, and simulation does not bear them
+out. In the ``skew`` scenario of the top-level testbench (document
+"Top-level testbench", section "Results") lanes 0 to 3 bits late in steps
+of one bit never align, odd lanes two bits late never align, and odd
+lanes one bit late align but a frame then ends ``LINK_CRC``. Until that
+is explained, no whole-bit lane skew is known to work.
+
 Outbound data against the forwarded clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
