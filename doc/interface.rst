@@ -419,8 +419,11 @@ controller sampling of the RX pair                       -24   assumed
 margin                                                   59
 =======================================================  ====  ===========================
 
-The round trip has not been simulated against a controller model with
-these delays.
+The ``threshold`` scenario of the top-level testbench, which sends
+minimum transfers back to back at the ready threshold, passes (document
+"Top-level testbench", section "Results"). Its controller model decides
+at word boundaries and adds no board delay, so the assumed terms above
+are not tested by it.
 
 SPI register port
 ~~~~~~~~~~~~~~~~~
