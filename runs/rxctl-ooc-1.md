@@ -83,7 +83,18 @@ commit d7bebea every clock is met again (`make rxctl-ooc`, seed 1):
 | ctrl_spi | ctrl_clk | 194.25 | 67 | 57 | 89 |
 | ctrl_registers | ctrl_clk | 462.96 | 67 | 609 | 19 |
 
-The framer keeps the least margin (3%) and is the first to check in the full-device run.
+The framer kept the least margin (3%). Seeds 2 and 3 put it at 156.81 and below, with the path
+from the CRC register through the CRC word compare into the error count. Its CRC now runs a
+cycle behind the words, the word's part of each update is formed as the word arrives, and the
+CRC verdict reaches the error count a cycle later. With commit 7596252:
+
+| Module | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | LUT4 | FF |
+|---|---|---|---|---|---|
+| rx_framer | 185.67 | 173.70 | 176.15 | 499 | 214 |
+| rx_dispatch | 186.46 | 181.29 | not run | 998 | 1,045 |
+| rx_align | 173.31 | 174.31 | not run | 657 | 318 |
+
+The control modules were run with seed 1 only.
 
 ## Not checked
 
