@@ -128,9 +128,9 @@ Outbound flow control
 
 The controller shows ready on the TX pair while it can take segments and
 pause when it cannot. The device starts no segment while it sees pause,
-but a segment that has started is sent whole, so the controller must take
-the words that "Outbound pause" under "Timing budgets" derives after it
-shows pause. Retrain on the TX pair is a link loss.
+but a segment that has started is sent whole, so after it shows pause
+the controller must still take the words derived in "Outbound pause"
+under "Timing budgets". Retrain on the TX pair is a link loss.
 
 Link loss
 ~~~~~~~~~
