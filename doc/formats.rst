@@ -24,9 +24,11 @@ words alternate between ``IDLE_A`` (every nibble ``0x1``) and ``IDLE_B``
 (every nibble ``0x7``), starting with ``IDLE_A`` after each transfer or
 segment. The four rotations of each nibble are distinct from each other
 and from the other nibble, so a lane finds its nibble boundary on either
-idle word. A lane that sees ``IDLE_B`` while the others see ``IDLE_A`` is
-one word late and is delayed by one word. The board skew budget is below
-one word (8 ns), so the alternation resolves lane alignment.
+idle word. Lanes that see ``IDLE_A`` while the latest lane still sees
+``IDLE_B`` are one word early and are delayed by one word, so every lane
+is aligned to the latest one. The board skew budget is below one word
+(8 ns), so the alternation resolves lane alignment. Whole-bit skew within
+the word is taken up by each lane's own nibble boundary.
 
 ============  ========================  ========================
 Word          Inbound (32 bits)         Outbound (64 bits)
@@ -411,8 +413,9 @@ retrain    square wave of 160 ns period (80 ns high, 80 ns low)
 A receiver of a flow-control pair treats low as pause at once. It treats
 high as ready only after 320 ns without a transition, and three
 transitions within 1 µs as retrain. The RX pair (device to controller)
-shows ready while the device accepts transfers and some engine has six
-free pages. The TX pair (controller to device) shows ready while the
+shows ready while the device accepts transfers and some engine other than
+the one receiving a transfer has six free pages and a free descriptor
+slot. The TX pair (controller to device) shows ready while the
 controller takes segments. The merge stops at the next segment boundary
 after pause.
 
