@@ -1,6 +1,6 @@
-FSE_FILES := rtl/pkg/zstd_pkg.sv rtl/engine/fse_of_table.sv rtl/engine/fse_fetch.sv \
+FSE_FILES := rtl/pkg/zstd_pkg.sv rtl/engine/fse_table.sv rtl/engine/fse_fetch.sv \
              rtl/engine/fse_decoder.sv
-FSE_OOC   := $(BUILD)/fse/ooc
+FSE_OOC   := $(BUILD)/fse2/ooc
 
 .PHONY: fse-lint fse-ooc
 

@@ -1,7 +1,8 @@
 module fse_decoder
   import zstd_pkg::*;
 #(
-  parameter int OF_REACH = 5
+  parameter int LENGTH_FAST_LOG = 6,
+  parameter int OFFSET_FAST_LOG = 6
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -37,32 +38,16 @@ module fse_decoder
   output logic              seq_error
 );
 
-  localparam int CANDIDATES = 2**OF_REACH;
+  localparam int LL = 0;
+  localparam int ML = 1;
+  localparam int OF = 2;
   localparam int OUT_DEPTH_LOG = 4;
-
-  typedef struct packed {
-    logic [4:0] code;
-    logic       bad;
-    logic [3:0] bits;
-    logic [7:0] base;
-    logic [4:0] rest;
-  } of_entry_t;
 
   typedef enum logic [3:0] {
     S_IDLE, S_SETUP, S_EMPTY, S_WAIT, S_MARK, S_INIT, S_RUN, S_DRAIN, S_QUIET
   } phase_t;
 
-  // code tables of RFC 8878, section 3.1.1.3.2.1
-  function automatic logic [4:0] ll_extra(logic [5:0] code);
-    case (code)
-      6'd16, 6'd17, 6'd18, 6'd19: return 5'd1;
-      6'd20, 6'd21:               return 5'd2;
-      6'd22, 6'd23:               return 5'd3;
-      6'd24:                      return 5'd4;
-      default: return (code >= 6'd25 && code <= 6'd35) ? 5'(code - 6'd19) : 5'd0;
-    endcase
-  endfunction
-
+  // baselines of RFC 8878, section 3.1.1.3.2.1
   function automatic logic [16:0] ll_baseline(logic [5:0] code);
     case (code)
       6'd16: return 17'd16;
@@ -79,17 +64,6 @@ module fse_decoder
         if (code <= 6'd35) return 17'd1 << (code - 6'd19);
         return 17'd0;
       end
-    endcase
-  endfunction
-
-  function automatic logic [4:0] ml_extra(logic [5:0] code);
-    case (code)
-      6'd32, 6'd33, 6'd34, 6'd35: return 5'd1;
-      6'd36, 6'd37:               return 5'd2;
-      6'd38, 6'd39:               return 5'd3;
-      6'd40, 6'd41:               return 5'd4;
-      6'd42:                      return 5'd5;
-      default: return (code >= 6'd43 && code <= 6'd52) ? 5'(code - 6'd36) : 5'd0;
     endcase
   endfunction
 
@@ -132,59 +106,47 @@ module fse_decoder
       if (fse_commit[kind]) log_of_set[kind][!active_set[kind]] <= fse_log[kind];
   end
 
-  // literal length and match length rows, extra-bit counts added at write time
-  typedef struct packed {
-    logic [5:0] code;
-    logic [3:0] bits;
-    logic [8:0] base;
-    logic [4:0] extra;
-  } row_t;
+  // tables
+  logic [8:0] state [3];
+  logic [8:0] state_next [3];
+  logic [3:0] fast_bits [3], row_bits [3];
+  logic [8:0] fast_base [3], row_base [3];
+  logic [4:0] fast_extra [3], row_extra [3];
+  logic [5:0] row_code [3];
 
-  row_t ll_rows [1024];
-  row_t ml_rows [1024];
-  row_t ll_row, ml_row;
-  logic [8:0] ll_state, ml_state, ll_state_next, ml_state_next;
+  // the span is used for offsets only and the quiet flag for lengths only
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] fast_span [3], row_span [3];
+  logic       fast_quiet [3], row_quiet [3];
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
-    if (fse_we[0])
-      ll_rows[{!active_set[0], fse_state[0]}] <= {fse_symbol[0], fse_bits[0], fse_base[0], ll_extra(fse_symbol[0])};
-    ll_row <= ll_rows[{active_set[0], ll_state_next}];
+  for (genvar kind = 0; kind < 3; kind++) begin : g_table
+    localparam int FAST_LOG = kind == OF ? OFFSET_FAST_LOG : LENGTH_FAST_LOG;
+
+    fse_table #(.KIND(kind), .FAST_LOG(FAST_LOG)) table_kind (
+      .clk,
+      .write        (fse_we[kind]),
+      .write_set    (!active_set[kind]),
+      .write_state  (fse_state[kind]),
+      .write_symbol (fse_symbol[kind]),
+      .write_bits   (fse_bits[kind]),
+      .write_base   (fse_base[kind]),
+      .read_set     (active_set[kind]),
+      .fast_state   (state_next[kind][FAST_LOG-1:0]),
+      .fast_bits    (fast_bits[kind]),
+      .fast_base    (fast_base[kind]),
+      .fast_extra   (fast_extra[kind]),
+      .fast_span    (fast_span[kind]),
+      .fast_quiet   (fast_quiet[kind]),
+      .row_state    (state_next[kind]),
+      .row_code     (row_code[kind]),
+      .row_bits     (row_bits[kind]),
+      .row_base     (row_base[kind]),
+      .row_extra    (row_extra[kind]),
+      .row_span     (row_span[kind]),
+      .row_quiet    (row_quiet[kind])
+    );
   end
-
-  always_ff @(posedge clk) begin
-    if (fse_we[1])
-      ml_rows[{!active_set[1], fse_state[1]}] <= {fse_symbol[1], fse_bits[1], fse_base[1], ml_extra(fse_symbol[1])};
-    ml_row <= ml_rows[{active_set[1], ml_state_next}];
-  end
-
-  // offset banks
-  of_entry_t of_write;
-  of_entry_t first;
-  of_entry_t [CANDIDATES-1:0] candidate;
-  logic [7:0] of_state, of_state_next;
-
-  always_comb begin
-    logic [3:0] width;
-    width = fse_bits[2] > 4'd8 ? 4'd8 : fse_bits[2];
-    of_write.bad  = fse_symbol[2] > 6'd16;
-    of_write.code = of_write.bad ? 5'd16 : fse_symbol[2][4:0];
-    of_write.bits = width;
-    of_write.base = fse_base[2][7:0];
-    of_write.rest = 5'd24 - of_write.code - 5'(width);
-  end
-
-  fse_of_table #(.REACH(OF_REACH), .WIDTH($bits(of_entry_t))) of_table (
-    .clk,
-    .write       (fse_we[2]),
-    .write_set   (!active_set[2]),
-    .write_state (fse_state[2][7:0]),
-    .write_data  (of_write),
-    .read_set    (active_set[2]),
-    .state       (of_state),
-    .group       (first.base[7:OF_REACH]),
-    .entry       (first),
-    .candidate   (candidate)
-  );
 
   // block fields
   page_t [FRAME_PAGES-1:0] pages;
@@ -192,6 +154,7 @@ module fse_decoder
   logic [1:0]  top_lane;
   logic [17:0] expected_bits;
   logic        empty_stream;
+  logic        fast_mode;
   logic        start_fetch;
   logic        stop_fetch;
   logic [11:0] desc_top_word;
@@ -206,16 +169,7 @@ module fse_decoder
                          : 13'(desc_top_word) - 13'(seq_start_held >> 2) + 13'd1;
   assign desc_low_bytes  = seq_start_held[1:0];
 
-  // six-word bit buffer and the 96-bit window after its pointer
-  logic [31:0] buffer [6];
-  logic [2:0]  words;
-  logic [4:0]  pointer;
-  logic [95:0] window;
-  logic [12:0] dropped;
-  logic [1:0]  dropped_step;
-  logic        stream_bad, zero_bits;
-  logic [6:0]  advance;
-
+  // word buffer, highest stream word first
   logic        fetch_valid, fetch_done, fetch_quiet;
   logic [31:0] fetch_head;
   logic        pull;
@@ -236,180 +190,160 @@ module fse_decoder
     .quiet      (fetch_quiet)
   );
 
-  assign pull = fetch_valid && words < 3'd6;
+  // Word buffer, highest stream word first, and the bit pointer into its first word. At most
+  // 32 bits are taken in a cycle, so one word can leave and one arrive.
+  logic [31:0] buffer [3];
+  logic [1:0]  words;
+  logic [4:0]  pointer;
+  logic [22:0] consumed;
+  logic        stream_end;
+  logic        stream_bad, zero_bits;
+  logic [5:0]  advance;
+  logic [5:0]  moved;
+  logic        bits_ready;
+  logic        window_ok;
 
-  logic bits_ready;
-  assign bits_ready = words >= 3'd4 || fetch_done;
+  assign pull       = fetch_valid && words < 2'd3;
+  assign bits_ready = window_ok || stream_end;
+  assign moved      = 6'(pointer) + advance;
 
-  logic [31:0]  extended [7];
-  logic [223:0] extended_bits;
-  logic [3:0]   filled;
+  logic [31:0] extended [4];
+  logic [1:0]  filled;
 
   always_comb begin
-    for (int slot = 0; slot < 7; slot++) begin
-      if (zero_bits)                        extended[slot] = '0;
-      else if (slot < 32'(words))           extended[slot] = buffer[slot < 6 ? slot : 0];
+    for (int slot = 0; slot < 4; slot++) begin
+      if (zero_bits || slot > 2)            extended[slot] = '0;
+      else if (slot < 32'(words))           extended[slot] = buffer[slot < 3 ? slot : 0];
       else if (slot == 32'(words) && pull)  extended[slot] = fetch_head;
       else                                  extended[slot] = '0;
     end
-    extended_bits = {extended[0], extended[1], extended[2], extended[3], extended[4],
-                     extended[5], extended[6]};
-    filled = 4'(words) + 4'(pull);
-    filled = filled > 4'(advance[6:5]) ? filled - 4'(advance[6:5]) : 4'd0;
+    filled = words + 2'(pull) - 2'(moved[5]);
   end
 
-  // shifts below keep only their top bits
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [223:0] advanced_bits;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign advanced_bits = extended_bits << advance;
-
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 6; slot++)
-      buffer[slot] <= start_fetch ? '0 : extended[slot + 32'(advance[6:5])];
-    window <= start_fetch ? '0 : advanced_bits[223:128];
+    for (int slot = 0; slot < 3; slot++)
+      buffer[slot] <= start_fetch ? '0 : moved[5] ? extended[slot + 1] : extended[slot];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      words        <= '0;
-      pointer      <= '0;
-      dropped      <= '0;
-      dropped_step <= '0;
+      words      <= '0;
+      pointer    <= '0;
+      consumed   <= '0;
+      stream_end <= 1'b0;
+      window_ok  <= 1'b0;
     end else if (start_fetch) begin
-      words        <= '0;
-      pointer      <= '0;
-      dropped      <= '0;
-      dropped_step <= '0;
+      words      <= '0;
+      pointer    <= '0;
+      consumed   <= '0;
+      stream_end <= 1'b0;
+      window_ok  <= 1'b0;
     end else begin
-      pointer      <= advance[4:0];
-      words        <= 3'(filled);
-      dropped_step <= advance[6:5];
-      dropped      <= dropped + 13'(dropped_step);
+      words      <= filled;
+      pointer    <= moved[4:0];
+      consumed   <= consumed + 23'(advance);
+      stream_end <= fetch_done;
+      window_ok  <= {1'b0, words, 5'd0} >= 8'(moved) + 8'd26;
     end
   end
 
-  // literal length and match length entries
-  logic [5:0] ll_code, ml_code;
-  logic [3:0] ll_bits, ml_bits;
-  logic [8:0] ll_base, ml_base;
-  logic [4:0] ll_x, ml_x;
-  logic       ll_stay, ml_stay, ll_ok, ml_ok;
-  logic       ll_change, ml_change;
-  logic [5:0] extra_sum;
-  logic [6:0] skip_to_of;
-  logic [6:0] pair_lead;
-  logic [6:0] pair_limit;
-  logic [4:0] ll_shift, ml_shift;
-  logic [6:0] to_of_top;
-  logic       codes_bad;
+  // The window register holds the next 26 stream bits. It is cut from the words already
+  // held, so a word arriving in the same cycle is left out of the select, and the window is
+  // cut again every cycle.
+  logic [25:0] window;
+
+  // the select is split by the byte and bit parts of the pointer sum, an 8-way select each
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [95:0]      held_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0][32:0] coarse_options;
+  logic [32:0]      coarse;
+  logic [7:0][25:0] fine_options;
+
+  assign held_bits = {buffer[0], buffer[1], buffer[2]};
+
+  for (genvar option = 0; option < 8; option++) begin : g_window
+    assign coarse_options[option] = held_bits[95 - 8*option -: 33];
+    assign fine_options[option]   = coarse[32 - option -: 26];
+  end
+
+  assign coarse = coarse_options[moved[5:3]];
 
   always_ff @(posedge clk) begin
-    row_t ll_now, ml_now;
-    ll_now = ll_ok ? {ll_code, ll_bits, ll_base, ll_x} : ll_row;
-    ml_now = ml_ok ? {ml_code, ml_bits, ml_base, ml_x} : ml_row;
-    {ll_code, ll_bits, ll_base, ll_x} <= ll_now;
-    {ml_code, ml_bits, ml_base, ml_x} <= ml_now;
-    if (!ll_ok) ll_stay <= ll_row.bits == 0 && ll_row.base == ll_state;
-    if (!ml_ok) ml_stay <= ml_row.bits == 0 && ml_row.base == ml_state;
-    extra_sum  <= 6'(ll_now.extra) + 6'(ml_now.extra);
-    skip_to_of <= 7'(ll_now.extra) + 7'(ml_now.extra) + 7'(ll_now.bits) + 7'(ml_now.bits);
-    pair_lead  <= 7'({ll_now.extra, 1'b0}) + 7'({ml_now.extra, 1'b0});
-    pair_limit <= 7'({ll_now.extra, 1'b0}) + 7'({ml_now.extra, 1'b0}) - 7'd16;
-    ll_shift   <= 5'd18 - 5'(ll_now.bits);
-    ml_shift   <= 5'd18 - 5'(ll_now.bits) - 5'(ml_now.bits);
-    to_of_top  <= 7'd95 - 7'(ll_now.extra) - 7'(ml_now.extra) - 7'(ll_now.bits) - 7'(ml_now.bits);
-    codes_bad  <= ll_now.code > 6'd35 || ml_now.code > 6'd52;
+    window <= start_fetch || zero_bits ? '0 : fine_options[moved[2:0]];
   end
 
-  // first sequence of the pair
-  logic [23:0] first_top;
-  logic [7:0]  first_field;
-  logic [7:0]  single_of;
-  logic [OF_REACH-1:0] pick;
-  logic [4:0]  first_end;
+  // A sequence is read in steps: the offset extra bits, the match length and literal length
+  // extra bits when there are any, then the state bits. When both length states are quiet
+  // the offset step also takes the offset state bits and the sequence takes one cycle. Its
+  // state bits end at the offset span, which arrives registered from the table, so no adder
+  // lies between the table and the bit select.
+  typedef enum logic [1:0] {STEP_OF, STEP_ML, STEP_LL, STEP_STATES} step_t;
 
-  assign first_top   = window[to_of_top -: 24];
-  assign first_field = 8'(first_top >> first.rest) & low_mask(first.bits)[7:0];
-  assign single_of   = first.base | first_field;
-  assign pick        = first.base[OF_REACH-1:0] | first_field[OF_REACH-1:0];
-  assign first_end   = 5'd24 - first.rest;
-
-  // second sequence, its state bits found after the candidate is chosen
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [95:0] window_pair;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [47:0] pair_top;
-  logic [23:0] second_top;
-  logic [7:0]  second_field;
-  logic [7:0]  pair_of;
-  of_entry_t   second;
-  logic [6:0]  pair_start, pair_origin, single_origin, last_origin;
-
-  // pointer sums, ready before the offset entry
-  assign pair_origin   = 7'(pointer) + pair_lead + 7'd48;
-  assign single_origin = 7'(pointer) + skip_to_of + 7'd24;
-  assign last_origin   = 7'(pointer) + 7'(extra_sum);
-  logic [6:0]  candidate_end [CANDIDATES];
-
-  assign window_pair  = window << pair_lead;
-  assign pair_top     = window_pair[95:48];
-  assign second_top   = 24'(pair_top >> first.rest);
-  assign second       = candidate[pick];
-  assign second_field = 8'(second_top >> second.rest) & low_mask(second.bits)[7:0];
-  assign pair_of      = second.base | second_field;
-  assign pair_start   = pair_origin - 7'(first.rest);
-
-  for (genvar index = 0; index < CANDIDATES; index++) begin : g_candidate
-    assign candidate_end[index] = pair_start - 7'(candidate[index].rest);
-  end
-
-  // state bits of the single path follow the offset and length extra bits
-  logic [33:0] lengths_window;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [33:0] lengths_shifted;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [17:0] lengths_top;
-  logic [8:0]  ll_field, ml_field;
-
-  assign lengths_window  = window[95 - extra_sum -: 34];
-  assign lengths_shifted = lengths_window << first.code;
-  assign lengths_top     = lengths_shifted[33:16];
-  assign ll_field        = 9'(lengths_top >> ll_shift) & low_mask(ll_bits);
-  assign ml_field        = 9'(lengths_top >> ml_shift) & low_mask(ml_bits);
-
-  logic      last, pair, go;
-  logic [6:0] single_end, last_end, first_length;
+  step_t      step;
+  logic [3:0] entry_bits [3];
+  logic [8:0] entry_base [3];
+  logic [4:0] entry_extra [3];
+  logic [4:0] of_span;
+  logic       ll_quiet, ml_quiet;
+  logic [4:0] lead;
+  logic       shortcut, completes, states_step;
+  logic       last, go, update, loaded;
   logic [OUT_DEPTH_LOG:0] occupancy;
-  logic      room;
+  logic       room;
 
-  assign last         = remaining == 16'd1;
-  assign room         = occupancy < (OUT_DEPTH_LOG+1)'(2**OUT_DEPTH_LOG);
-  assign go           = phase == S_RUN && bits_ready && ll_ok && ml_ok && room && remaining != 0;
-  assign pair         = ll_stay && ml_stay && first.bits <= 4'(OF_REACH)
-                     && (pair_limit[6] || 7'(first.rest) >= pair_limit) && remaining > 16'd2;
-  assign first_length = skip_to_of + 7'(first_end);
-  assign single_end   = single_origin - 7'(first.rest);
-  assign last_end     = last_origin + 7'(first.code);
+  assign room        = occupancy < (OUT_DEPTH_LOG+1)'(2**OUT_DEPTH_LOG);
+  assign go          = phase == S_RUN && bits_ready && loaded && room;
+  assign shortcut    = step == STEP_OF && ll_quiet && ml_quiet && !last;
+  assign states_step = step == STEP_STATES || phase == S_INIT;
 
-  assign ll_change = go && !pair && !last && !ll_stay;
-  assign ml_change = go && !pair && !last && !ml_stay;
+  always_comb begin
+    case (step)
+      STEP_OF:  completes = shortcut || last && entry_extra[ML] == 5'd0 && entry_extra[LL] == 5'd0;
+      STEP_ML:  completes = last && entry_extra[LL] == 5'd0;
+      STEP_LL:  completes = last;
+      default:  completes = 1'b1;
+    endcase
+    case (step)
+      STEP_OF:  lead = entry_extra[OF];
+      STEP_ML:  lead = entry_extra[ML];
+      STEP_LL:  lead = entry_extra[LL];
+      default:  lead = 5'd0;
+    endcase
+  end
+
+  // state bits, each field the last bits before its registered end
+  logic [4:0]  ll_end, ml_end, of_end;
+  logic [4:0]  ll_ml_width;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [34:0] ll_shifted, ml_shifted, of_shifted;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0]  ll_field, ml_field, of_field;
+
+  assign ll_shifted  = {9'd0, window} << ll_end;
+  assign ml_shifted  = {9'd0, window} << ml_end;
+  assign of_shifted  = {9'd0, window} << of_end;
+  assign ll_field    = ll_shifted[34:26] & low_mask(entry_bits[LL]);
+  assign ml_field    = ml_shifted[34:26] & low_mask(entry_bits[ML]);
+  assign of_field    = of_shifted[34:26] & low_mask(entry_bits[OF]);
+  assign ll_ml_width = 5'(entry_bits[LL]) + 5'(entry_bits[ML]);
+
+  // extra bits of the lead field
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] lead_value;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign lead_value = {16'd0, window[25:10]} << lead;
 
   // initial states, read in the order literal length, offset, match length
-  logic [3:0]  ll_log, ml_log, of_log;
-  logic [25:0] init_top;
-  logic [8:0]  init_ll, init_ml;
-  logic [7:0]  init_of;
-  logic [6:0]  init_end;
+  logic [3:0] ll_log, ml_log, of_log;
+  logic       init_go;
 
-  assign ll_log   = log_of_set[0][active_set[0]];
-  assign ml_log   = log_of_set[1][active_set[1]];
-  assign of_log   = log_of_set[2][active_set[2]];
-  assign init_top = window[95 -: 26];
-  assign init_ll  = 9'(init_top >> (5'd26 - 5'(ll_log)));
-  assign init_of  = 8'((init_top << ll_log) >> (5'd26 - 5'(of_log)));
-  assign init_ml  = 9'((init_top << (5'(ll_log) + 5'(of_log))) >> (5'd26 - 5'(ml_log)));
-  assign init_end = 7'(pointer) + 7'(ll_log) + 7'(of_log) + 7'(ml_log);
+  assign ll_log  = log_of_set[LL][active_set[LL]];
+  assign ml_log  = log_of_set[ML][active_set[ML]];
+  assign of_log  = log_of_set[OF][active_set[OF]];
+  assign init_go = phase == S_INIT && bits_ready;
 
   // stream marker
   logic [7:0] last_byte;
@@ -426,41 +360,71 @@ module fse_decoder
 
   assign zero_bits = phase == S_MARK ? empty_stream || last_byte == 8'h00 : stream_bad;
 
-  // next states, with the pair result muxed in last because it arrives last
-  logic [7:0] of_state_other;
-  logic [6:0] advance_other;
-  logic       take_pair;
-
-  assign take_pair = go && pair;
+  // next states and the bit advance
+  assign update = init_go || go && (shortcut || step == STEP_STATES);
 
   always_comb begin
-    ll_state_next  = ll_state;
-    ml_state_next  = ml_state;
-    of_state_other = of_state;
-    advance_other  = 7'(pointer);
-    if (phase == S_MARK) begin
-      advance_other = 7'(pointer) + 7'(mark_end);
-    end else if (phase == S_INIT && bits_ready) begin
-      ll_state_next  = init_ll;
-      ml_state_next  = init_ml;
-      of_state_other = init_of;
-      advance_other  = init_end;
-    end else if (go) begin
-      advance_other = last ? last_end : single_end;
-      if (!last) begin
-        of_state_other = single_of;
-        if (!ll_stay) ll_state_next = ll_base | ll_field;
-        if (!ml_stay) ml_state_next = ml_base | ml_field;
-      end
+    state_next = state;
+    if (phase == S_MARK)        advance = mark_end;
+    else if (init_go)           advance = 6'(of_end);
+    else if (!go)               advance = 6'd0;
+    else if (shortcut)          advance = 6'(of_span);
+    else if (states_step)       advance = 6'(of_end);
+    else                        advance = 6'(lead);
+
+    // the initial offset state sits in the second field and the match length state in the third
+    if (update) begin
+      state_next[LL] = entry_base[LL] | ll_field;
+      state_next[ML] = states_step && phase == S_INIT ? of_field : entry_base[ML] | ml_field;
+      state_next[OF] = states_step && phase == S_INIT ? ml_field : entry_base[OF] | of_field;
     end
-    of_state_next = take_pair ? pair_of : of_state_other;
-    advance       = take_pair ? candidate_end[pick] : advance_other;
   end
 
+  // Small tables give the next entries in the same cycle, larger ones a cycle later from
+  // the block RAM rows. The field ends of the state step are formed a cycle ahead.
   always_ff @(posedge clk) begin
-    ll_state <= ll_state_next;
-    ml_state <= ml_state_next;
-    of_state <= of_state_next;
+    state <= state_next;
+    if (update) begin
+      entry_bits  <= fast_bits;
+      entry_base  <= fast_base;
+      entry_extra <= fast_extra;
+      of_span     <= fast_span[OF];
+      ll_quiet    <= fast_quiet[LL];
+      ml_quiet    <= fast_quiet[ML];
+      of_end      <= fast_span[OF];
+    end else if (phase == S_MARK) begin
+      entry_bits  <= '{ll_log, of_log, ml_log};
+      entry_base  <= '{default: '0};
+      ll_end      <= 5'(ll_log);
+      ml_end      <= 5'(ll_log) + 5'(of_log);
+      of_end      <= 5'(ll_log) + 5'(of_log) + 5'(ml_log);
+    end else if (!loaded) begin
+      entry_bits  <= row_bits;
+      entry_base  <= row_base;
+      entry_extra <= row_extra;
+      of_span     <= row_span[OF];
+      ll_quiet    <= row_quiet[LL];
+      ml_quiet    <= row_quiet[ML];
+      of_end      <= row_span[OF];
+    end else if (go) begin
+      ll_end      <= 5'(entry_bits[LL]);
+      ml_end      <= ll_ml_width;
+      of_end      <= ll_ml_width + 5'(entry_bits[OF]);
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                  step <= STEP_OF;
+    else if (init_go)         step <= STEP_OF;
+    else if (go && completes) step <= STEP_OF;
+    else if (go) begin
+      case (step)
+        STEP_OF: step <= entry_extra[ML] != 5'd0 ? STEP_ML
+                       : entry_extra[LL] != 5'd0 ? STEP_LL : STEP_STATES;
+        STEP_ML: step <= entry_extra[LL] != 5'd0 ? STEP_LL : STEP_STATES;
+        default: step <= STEP_STATES;
+      endcase
+    end
   end
 
   // control
@@ -482,8 +446,9 @@ module fse_decoder
       active_set     <= '0;
       pending        <= '0;
       remaining      <= '0;
-      ll_ok          <= 1'b0;
-      ml_ok          <= 1'b0;
+      last           <= 1'b0;
+      loaded         <= 1'b0;
+      fast_mode      <= 1'b0;
       stream_bad     <= 1'b0;
       seq_start_held <= '0;
       seq_end_held   <= '0;
@@ -495,8 +460,7 @@ module fse_decoder
       empty_stream   <= 1'b0;
     end else begin
       pending <= pending | fse_commit;
-      ll_ok   <= ll_ok ? !ll_change : 1'b1;
-      ml_ok   <= ml_ok ? !ml_change : 1'b1;
+      loaded  <= update ? fast_mode : 1'b1;
 
       case (phase)
         S_IDLE: begin
@@ -521,6 +485,7 @@ module fse_decoder
             active_set    <= active_set ^ new_held;
             pending       <= (pending & ~new_held) | fse_commit;
             remaining     <= count_held;
+            last          <= count_held == 16'd1;
             top_lane      <= 2'(seq_end_held - 14'd1);
             expected_bits <= {desc_word_count, 5'd0} - {13'd0, desc_low_bytes, 3'd0};
             empty_stream  <= seq_end_held == seq_start_held;
@@ -531,24 +496,21 @@ module fse_decoder
 
         S_EMPTY: if (inject_empty) phase <= S_QUIET;
 
-        S_WAIT: if (bits_ready) phase <= S_MARK;
+        S_WAIT: if (window_ok || stream_end) phase <= S_MARK;
 
         S_MARK: begin
           stream_bad <= zero_bits;
+          fast_mode  <= ll_log <= 4'(LENGTH_FAST_LOG) && ml_log <= 4'(LENGTH_FAST_LOG)
+                     && of_log <= 4'(OFFSET_FAST_LOG);
           phase      <= S_INIT;
         end
 
-        S_INIT: begin
-          if (bits_ready) begin
-            ll_ok <= 1'b0;
-            ml_ok <= 1'b0;
-            phase <= S_RUN;
-          end
-        end
+        S_INIT: if (bits_ready) phase <= S_RUN;
 
         S_RUN: begin
-          if (go) begin
-            remaining <= remaining - (pair ? 16'd2 : 16'd1);
+          if (go && completes) begin
+            remaining <= remaining - 16'd1;
+            last      <= remaining == 16'd2;
             if (last) phase <= S_DRAIN;
           end
         end
@@ -562,112 +524,79 @@ module fse_decoder
     end
   end
 
-  // output pipeline: lane windows, raw fields, values
-  typedef struct packed {
-    logic        empty;
-    logic        pair;
-    logic        done;
-    logic        bad;
-    logic [4:0]  of_code_0, of_code_1;
-    logic [5:0]  ll_code, ml_code;
-    logic [4:0]  ll_x, ml_x;
-  } lane_info_t;
+  // output pipeline: extra bits of the finished sequence, then values
+  logic        emit;
+  logic        valid_1, valid_2;
+  logic        empty_1, empty_2;
+  logic        done_1, done_2;
+  logic        bad_1, bad_2;
+  logic [5:0]  ll_code_1, ml_code_1;
+  logic [4:0]  of_code_1;
+  logic [15:0] of_held, ml_held, ll_held;
+  logic [15:0] of_bits_1, ml_bits_1, ll_bits_1;
+  logic [16:0] ll_value_2, ml_value_2, of_value_2;
 
-  logic        valid_1, valid_2, valid_3;
-  lane_info_t  info_1, info_2;
-  // the extra-bit counts are spent by the last stage
-  /* verilator lint_off UNUSEDSIGNAL */
-  lane_info_t  info_3;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [95:0] snapshot;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [95:0] snapshot_shifted;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [6:0]  snapshot_start;
-  logic [47:0] lane_window_2 [2];
-  logic [15:0] of_bits_3 [2], ml_bits_3 [2], ll_bits_3 [2];
-  logic [15:0] of_bits_2 [2], ml_bits_2 [2], ll_bits_2 [2];
+  assign emit = go && completes;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
-      valid_3 <= 1'b0;
     end else begin
-      valid_1 <= go || inject_empty;
+      valid_1 <= emit || inject_empty;
       valid_2 <= valid_1;
-      valid_3 <= valid_2;
     end
   end
-
-  assign snapshot_shifted = snapshot << snapshot_start;
-
-  // each field is the top bits of its lane window, taken by a left shift
-  /* verilator lint_off UNUSEDSIGNAL */
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [4:0]  code;
-      logic [47:0] after_of, after_ml;
-      logic [31:0] of_part, ml_part, ll_part;
-      code            = lane == 0 ? info_2.of_code_0 : info_2.of_code_1;
-      after_of        = lane_window_2[lane] << code;
-      after_ml        = after_of << info_2.ml_x;
-      of_part         = {16'd0, lane_window_2[lane][47:32]} << code;
-      ml_part         = {16'd0, after_of[47:32]} << info_2.ml_x;
-      ll_part         = {16'd0, after_ml[47:32]} << info_2.ll_x;
-      of_bits_2[lane] = of_part[31:16];
-      ml_bits_2[lane] = ml_part[31:16];
-      ll_bits_2[lane] = ll_part[31:16];
-    end
-  end
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    info_1.empty     <= inject_empty;
-    info_1.pair      <= go && pair;
-    info_1.done      <= inject_empty || go && last;
-    info_1.bad       <= go && (first.bad || pair && second.bad || codes_bad);
-    info_1.of_code_0 <= first.code;
-    info_1.of_code_1 <= second.code;
-    info_1.ll_code   <= ll_code;
-    info_1.ml_code   <= ml_code;
-    info_1.ll_x      <= ll_x;
-    info_1.ml_x      <= ml_x;
-    snapshot         <= window;
-    snapshot_start   <= first_length;
+    if (go && step == STEP_OF) of_held <= lead_value[31:16];
+    if (go && step == STEP_ML) ml_held <= lead_value[31:16];
+    if (go && step == STEP_LL) ll_held <= lead_value[31:16];
 
-    info_2           <= info_1;
-    lane_window_2[0] <= snapshot[95 -: 48];
-    lane_window_2[1] <= snapshot_shifted[95:48];
-
-    info_3           <= info_2;
-    of_bits_3        <= of_bits_2;
-    ml_bits_3        <= ml_bits_2;
-    ll_bits_3        <= ll_bits_2;
+    empty_1   <= inject_empty;
+    done_1    <= inject_empty || emit && last;
+    bad_1     <= emit && (row_code[OF] > 6'd16 || row_code[LL] > 6'd35 || row_code[ML] > 6'd52);
+    ll_code_1 <= row_code[LL];
+    ml_code_1 <= row_code[ML];
+    of_code_1 <= entry_extra[OF];
+    of_bits_1 <= step == STEP_OF ? lead_value[31:16] : of_held;
+    ml_bits_1 <= step == STEP_ML ? lead_value[31:16] : entry_extra[ML] != 5'd0 ? ml_held : 16'd0;
+    ll_bits_1 <= step == STEP_LL ? lead_value[31:16] : entry_extra[LL] != 5'd0 ? ll_held : 16'd0;
   end
 
-  // block status
+  always_ff @(posedge clk) begin
+    logic [17:0] ml_sum;
+    ml_sum     = 18'(ml_baseline(ml_code_1)) + 18'(ml_bits_1);
+    empty_2    <= empty_1;
+    done_2     <= done_1;
+    bad_2      <= bad_1;
+    ll_value_2 <= ll_baseline(ll_code_1) + 17'(ll_bits_1);
+    ml_value_2 <= ml_sum[17] ? 17'h1FFFF : ml_sum[16:0];
+    of_value_2 <= (17'd1 << of_code_1) | 17'(of_bits_1);
+  end
+
+  // block status, settled two cycles after the last sequence
   logic sticky_bad;
   logic consumed_wrong;
   logic done_bad;
 
-  assign consumed_wrong = {dropped, 5'd0} + 18'(pointer) != expected_bits;
-  assign done_bad = sticky_bad || info_3.bad || stream_bad || consumed_wrong;
+  assign consumed_wrong = consumed != 23'(expected_bits);
+  assign done_bad = sticky_bad || bad_2 || stream_bad || consumed_wrong;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                         sticky_bad <= 1'b0;
-    else if (start_fetch)            sticky_bad <= 1'b0;
-    else if (valid_3 && info_3.bad) sticky_bad <= 1'b1;
+    if (rst)                   sticky_bad <= 1'b0;
+    else if (start_fetch)      sticky_bad <= 1'b0;
+    else if (valid_2 && bad_2) sticky_bad <= 1'b1;
   end
 
-  assign drain_empty = !valid_1 && !valid_2 && !valid_3;
+  assign drain_empty = !valid_1 && !valid_2;
 
   // output queue
   typedef struct packed {
-    logic [1:0]  lanes;
+    logic        valid;
     logic        done;
     logic        bad;
-    logic [16:0] ll_0, ml_0, of_0, ll_1, ml_1, of_1;
+    logic [16:0] ll, ml, of;
   } out_entry_t;
 
   out_entry_t out_queue [2**OUT_DEPTH_LOG];
@@ -677,28 +606,15 @@ module fse_decoder
   logic push, pop;
 
   always_comb begin
-    logic [17:0] ml_sum [2];
-    logic [16:0] ll_value [2], ml_value [2], of_value [2];
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [4:0] code;
-      code = lane == 0 ? info_3.of_code_0 : info_3.of_code_1;
-      of_value[lane] = (17'd1 << code) | 17'(of_bits_3[lane]);
-      ll_value[lane] = ll_baseline(info_3.ll_code) + 17'(ll_bits_3[lane]);
-      ml_sum[lane]   = 18'(ml_baseline(info_3.ml_code)) + 18'(ml_bits_3[lane]);
-      ml_value[lane] = ml_sum[lane][17] ? 17'h1FFFF : ml_sum[lane][16:0];
-    end
-    pushed.lanes = info_3.empty ? 2'b00 : {info_3.pair, 1'b1};
-    pushed.done  = info_3.done;
-    pushed.bad   = info_3.done && !info_3.empty && done_bad;
-    pushed.ll_0  = ll_value[0];
-    pushed.ml_0  = ml_value[0];
-    pushed.of_0  = of_value[0];
-    pushed.ll_1  = ll_value[1];
-    pushed.ml_1  = ml_value[1];
-    pushed.of_1  = of_value[1];
+    pushed.valid = !empty_2;
+    pushed.done  = done_2;
+    pushed.bad   = done_2 && !empty_2 && done_bad;
+    pushed.ll    = ll_value_2;
+    pushed.ml    = ml_value_2;
+    pushed.of    = of_value_2;
   end
 
-  assign push = valid_3;
+  assign push = valid_2;
   assign pop  = out_count != 0 && seq_ready;
 
   always_ff @(posedge clk) begin
@@ -715,19 +631,17 @@ module fse_decoder
       if (push) out_write <= out_write + 1'b1;
       if (pop)  out_read  <= out_read + 1'b1;
       out_count <= out_count + (OUT_DEPTH_LOG+1)'(push) - (OUT_DEPTH_LOG+1)'(pop);
-      occupancy <= occupancy + (OUT_DEPTH_LOG+1)'(go || inject_empty) - (OUT_DEPTH_LOG+1)'(pop);
+      occupancy <= occupancy + (OUT_DEPTH_LOG+1)'(emit || inject_empty) - (OUT_DEPTH_LOG+1)'(pop);
     end
   end
 
+  // lane 1 stays empty because one sequence completes per cycle
   assign head           = out_queue[out_read];
-  assign seq_valid      = out_count != 0 ? head.lanes : 2'b00;
+  assign seq_valid      = {1'b0, out_count != 0 && head.valid};
   assign seq_block_done = out_count != 0 && head.done;
   assign seq_error      = head.bad;
-  assign seq_ll[0]      = head.ll_0;
-  assign seq_ml[0]      = head.ml_0;
-  assign seq_of[0]      = head.of_0;
-  assign seq_ll[1]      = head.ll_1;
-  assign seq_ml[1]      = head.ml_1;
-  assign seq_of[1]      = head.of_1;
+  assign seq_ll         = '{head.ll, 17'd0};
+  assign seq_ml         = '{head.ml, 17'd0};
+  assign seq_of         = '{head.of, 17'd0};
 
 endmodule
