@@ -8,6 +8,10 @@ OUT_FIFO_FILES  := rtl/common/sync_bits.sv rtl/engine/out_fifo.sv
 
 .PHONY: exec-lint exec-ooc exec-ooc-executor exec-ooc-segmenter exec-ooc-out_fifo
 
+# TRELLIS_COMB budgets of the units out of context
+EXECUTOR_COMB_BUDGET  := 3500
+SEGMENTER_COMB_BUDGET := 2500
+
 exec-lint:
 	verilator --lint-only -Wall $(EXEC_VLT) $(EXEC_FILES) --top-module executor
 	verilator --lint-only -Wall $(EXEC_VLT) $(SEGMENTER_FILES) --top-module segmenter
@@ -27,6 +31,9 @@ exec-ooc-executor:
 	cat $(EXEC_BUILD)/ooc-executor/summary.txt
 	@test "$$(awk '$$2 == "DP16KD" {print $$1}' $(EXEC_BUILD)/ooc-executor/utilization.txt | tail -1)" = 8 \
 	  || { echo "exec-ooc: executor window is not 8 DP16KD"; exit 1; }
+	@comb=$$(awk '$$1 == "TRELLIS_COMB" {print $$2}' $(EXEC_BUILD)/ooc-executor/summary.txt); \
+	  test -n "$$comb" && test "$$comb" -le $(EXECUTOR_COMB_BUDGET) \
+	  || { echo "exec-ooc: executor uses '$$comb' TRELLIS_COMB, budget $(EXECUTOR_COMB_BUDGET)"; exit 1; }
 	@grep -q "(PASS)" $(EXEC_BUILD)/ooc-executor/summary.txt && ! grep -q "(FAIL)" $(EXEC_BUILD)/ooc-executor/summary.txt \
 	  || { echo "exec-ooc: executor misses 100 MHz"; exit 1; }
 
@@ -37,6 +44,9 @@ exec-ooc-segmenter:
 	cat $(EXEC_BUILD)/ooc-segmenter/summary.txt
 	@mult=$$(awk '$$2 == "MULT18X18D" {print $$1}' $(EXEC_BUILD)/ooc-segmenter/utilization.txt | tail -1); \
 	  test -n "$$mult" && test "$$mult" -le 30 || { echo "exec-ooc: segmenter uses '$$mult' MULT18X18D, at most 30 allowed"; exit 1; }
+	@comb=$$(awk '$$1 == "TRELLIS_COMB" {print $$2}' $(EXEC_BUILD)/ooc-segmenter/summary.txt); \
+	  test -n "$$comb" && test "$$comb" -le $(SEGMENTER_COMB_BUDGET) \
+	  || { echo "exec-ooc: segmenter uses '$$comb' TRELLIS_COMB, budget $(SEGMENTER_COMB_BUDGET)"; exit 1; }
 	@grep -q "(PASS)" $(EXEC_BUILD)/ooc-segmenter/summary.txt && ! grep -q "(FAIL)" $(EXEC_BUILD)/ooc-segmenter/summary.txt \
 	  || { echo "exec-ooc: segmenter misses 100 MHz"; exit 1; }
 

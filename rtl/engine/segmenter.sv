@@ -52,6 +52,20 @@ module segmenter
 
   assign wr_word = out_data;
 
+`ifndef SYNTHESIS
+  // a short group must be the frame's last
+  logic short_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      short_seen <= 1'b0;
+    end else if (accept) begin
+      if (short_seen && !out_end) $error("segmenter: content group of fewer than 8 bytes before the frame end");
+      short_seen <= !out_end && !out_count[3];
+    end
+  end
+`endif
+
   // checksum
   logic        hash_start, hash_finish, hash_done;
   logic [31:0] digest;
