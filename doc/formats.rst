@@ -341,6 +341,11 @@ Signal                  Meaning
 ``out_epoch[2:0]``      the frame's loss epoch, with every transfer
 ======================  =====================================================
 
+Every group of a frame holds 8 bytes except the last group before its
+frame end, which holds 1 to 8 bytes and carries zero in the bytes past
+``out_count``. The segmenter writes each group to the output FIFO as one
+word.
+
 Output FIFO
 ~~~~~~~~~~~
 
