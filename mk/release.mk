@@ -1,0 +1,167 @@
+RELEASE_BUILD   := $(BUILD)/release
+RELEASE_RESULTS := $(RELEASE_BUILD)/results
+RELEASE_CHECKS  := synth timing crossings pack coverage netlist-smoke four-state rates
+YOSYS_DATDIR    := $(shell yosys-config --datdir 2>/dev/null)
+CELL_SIM         = $(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh
+NETLIST_MODELS   = tb/netlist/DP16KD.sv tb/netlist/MULT18X18D.sv
+RELEASE_NETLIST := $(RELEASE_BUILD)/zstd_offload_top.v
+COMMITTED_SEED   = $(firstword $(PNR_SEEDS))
+
+# nets whose names differ from their clocks in the routed report
+RELEASE_CLOCK_NETS ?= --net rx_pll_clk=rx_eclk --net tx_pll_clk=tx_eclk
+
+# wall-clock limits in seconds
+RELEASE_SYNTH_WALL   ?= 7200
+RELEASE_PNR_WALL     ?= 21600
+RELEASE_SIM_WALL     ?= 3600
+RELEASE_NETLIST_WALL ?= 14400
+
+.PHONY: release release-selftest release-force
+
+# Every check runs, and one that fails or cannot run leaves no .pass file and its reason in .line,
+# so only passed checks are skipped on the next run while their inputs keep their content.
+release:
+	@mkdir -p $(RELEASE_RESULTS)
+	@for check in $(RELEASE_CHECKS); do \
+	  [ -f $(RELEASE_RESULTS)/$$check.pass ] || rm -f $(RELEASE_RESULTS)/$$check.line; \
+	done
+	@for check in $(RELEASE_CHECKS); do \
+	  echo "release: $$check"; \
+	  $(MAKE) --no-print-directory $(RELEASE_RESULTS)/$$check.pass > $(RELEASE_RESULTS)/$$check.make.log 2>&1 \
+	    || tail -n 5 $(RELEASE_RESULTS)/$$check.make.log; \
+	done
+	@passed=0; failed=0; \
+	for check in $(RELEASE_CHECKS); do \
+	  line=$$(tail -n 1 $(RELEASE_RESULTS)/$$check.line 2>/dev/null); \
+	  if [ -f $(RELEASE_RESULTS)/$$check.pass ]; then \
+	    echo "pass  $$check: $$line"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$check: $${line:-did not run, see $(RELEASE_RESULTS)/$$check.make.log}"; failed=$$((failed + 1)); \
+	  fi; \
+	done > $(RELEASE_BUILD)/summary.txt; \
+	echo "$$passed passed, $$failed failed" >> $(RELEASE_BUILD)/summary.txt; \
+	cat $(RELEASE_BUILD)/summary.txt; \
+	test $$failed -eq 0
+
+# content stamps
+$(RELEASE_BUILD)/%.hash: release-force
+	@scripts/stamp.sh $@ $(RELEASE_INPUTS_$*)
+
+RELEASE_INPUTS_synth    = $(TOP_SOURCES)
+RELEASE_INPUTS_timing   = $(SYNTH_JSON) $(TOP_LPF) scripts/pnr_summary.py scripts/release_timing.py
+RELEASE_INPUTS_netlist  = $(SYNTH_JSON)
+RELEASE_INPUTS_coverage = $(TBTOP_RTL) $(TBTOP_TB) $(wildcard tb/top/*.py tests/cases/*.zst model/zmodel/*.py) \
+                          scripts/release_coverage.py
+RELEASE_INPUTS_smoke    = $(RELEASE_NETLIST) $(NETLIST_MODELS) $(ECP5_MODELS) tb/top/tb_top.sv \
+                          $(wildcard tb/top/*.py tests/cases/*.zst model/zmodel/*.py)
+RELEASE_INPUTS_xcheck   = $(RELEASE_NETLIST) $(NETLIST_MODELS) $(ECP5_MODELS) $(wildcard tb/netlist/*/*.sv) \
+                          tb/netlist/xcheck_top_tb.sv
+RELEASE_INPUTS_rates    = $(wildcard rtl/*/*.sv tb/engine/* tb/unit/fse/*.sv tests/cases/rate/* model/zmodel/*.py) \
+                          doc/specification.rst scripts/release_rates.py
+
+# synthesis
+$(RELEASE_RESULTS)/synth.pass: $(RELEASE_BUILD)/synth.hash
+	rm -f $@
+	timeout $(RELEASE_SYNTH_WALL) $(MAKE) --no-print-directory synth \
+	  || { echo "synthesis failed or ran out of time" > $(@:.pass=.line); exit 1; }
+	awk '$$2 ~ /^(LUT4|TRELLIS_FF|DP16KD|MULT18X18D)$$/ {printf "%s%s %s", sep, $$1, $$2; sep = ", "} END {print ""}' \
+	  $(SYNTH_BUILD)/stat.txt > $(@:.pass=.line)
+	touch $@
+
+$(RELEASE_NETLIST): $(RELEASE_BUILD)/netlist.hash
+	test -f $(SYNTH_JSON)
+	yosys -q -p "read_json $(SYNTH_JSON); write_verilog -noattr $@.partial"
+	mv $@.partial $@
+
+# place and route of every seed, judged by the seed summary, which must read every line of each log
+$(RELEASE_RESULTS)/timing.pass: $(RELEASE_BUILD)/timing.hash
+	rm -f $@
+	timeout $(RELEASE_PNR_WALL) $(MAKE) --no-print-directory \
+	  $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/seed$(seed)/pnr.log) \
+	  || { echo "place and route failed or ran out of time" > $(@:.pass=.line); exit 1; }
+	$(PYTHON) scripts/pnr_summary.py $(PNR_BUILD) $(PNR_SEEDS) > $(PNR_BUILD)/summary.txt; \
+	  status=$$?; tail -n 1 $(PNR_BUILD)/summary.txt > $(@:.pass=.line); test $$status -eq 0
+	$(PYTHON) scripts/release_timing.py $(PNR_BUILD) $(PNR_SEEDS) > $(RELEASE_BUILD)/timing_lines.txt \
+	  || { grep FAIL $(RELEASE_BUILD)/timing_lines.txt | head -n 1 > $(@:.pass=.line); exit 1; }
+	touch $@
+
+# the crossings and the bitstream are those of the committed seed
+$(RELEASE_RESULTS)/crossings.pass: $(PNR_BUILD)/seed$(COMMITTED_SEED)/pnr.log doc/clocks.rst scripts/release_crossings.py
+	rm -f $@
+	$(PYTHON) scripts/release_crossings.py $< $(RELEASE_CLOCK_NETS) > $(RELEASE_BUILD)/crossings.txt; \
+	  status=$$?; tail -n 1 $(RELEASE_BUILD)/crossings.txt > $(@:.pass=.line); test $$status -eq 0
+	touch $@
+
+$(RELEASE_RESULTS)/pack.pass: $(PNR_BUILD)/seed$(COMMITTED_SEED)/pnr.log
+	rm -f $@
+	test -f $(PNR_BUILD)/seed$(COMMITTED_SEED)/zstd_offload.config \
+	  || { echo "no routed configuration of seed $(COMMITTED_SEED)" > $(@:.pass=.line); exit 1; }
+	ecppack $(PNR_BUILD)/seed$(COMMITTED_SEED)/zstd_offload.config $(RELEASE_BUILD)/zstd_offload.bit \
+	  || { echo "ecppack failed" > $(@:.pass=.line); exit 1; }
+	echo "seed $(COMMITTED_SEED), $$(stat -c %s $(RELEASE_BUILD)/zstd_offload.bit) bytes" > $(@:.pass=.line)
+	touch $@
+
+# coverage of the top-level testbench, whose own scenario results are reported beside it
+$(RELEASE_RESULTS)/coverage.pass: $(RELEASE_BUILD)/coverage.hash
+	rm -f $@ $(TBTOP_BUILD)/coverage_summary.txt
+	-timeout $(RELEASE_SIM_WALL) $(MAKE) --no-print-directory tb-top-coverage > $(RELEASE_BUILD)/coverage_run.txt 2>&1
+	$(PYTHON) scripts/release_coverage.py $(TBTOP_BUILD)/coverage_summary.txt > $(@:.pass=.line); \
+	  status=$$?; grep -h "^tb-top: [0-9]* passed" $(RELEASE_BUILD)/coverage_run.txt \
+	  | sed 's/^tb-top: /  (scenarios /; s/$$/)/' >> $(@:.pass=.line); \
+	  paste -sd' ' $(@:.pass=.line) > $(@:.pass=.line).tmp; mv $(@:.pass=.line).tmp $(@:.pass=.line); \
+	  test $$status -eq 0
+	touch $@
+
+# The netlist replaces the design sources. page_monitor binds into rx_dispatch, which the flat
+# netlist no longer has, so the testbench runs without it.
+$(RELEASE_RESULTS)/netlist-smoke.pass: $(RELEASE_BUILD)/smoke.hash
+	rm -f $@
+	test -n "$(YOSYS_DATDIR)" || { echo "yosys-config gives no data folder" > $(@:.pass=.line); exit 1; }
+	$(MAKE) --no-print-directory $(RELEASE_NETLIST) || { echo "no netlist" > $(@:.pass=.line); exit 1; }
+	$(MAKE) --no-print-directory tb-top-smoke TBTOP_BUILD=$(RELEASE_BUILD)/tbtop TBTOP_WALL=$(RELEASE_NETLIST_WALL) \
+	  TBTOP_TB=tb/top/tb_top.sv \
+	  TBTOP_DUT="rtl/pkg/zstd_pkg.sv +incdir+$(YOSYS_DATDIR)/ecp5 $(CELL_SIM) $(NETLIST_MODELS) $(ECP5_MODELS) $(RELEASE_NETLIST)" \
+	  > $(RELEASE_BUILD)/smoke_run.txt 2>&1; status=$$?; \
+	  grep -h "^tb-top: " $(RELEASE_BUILD)/smoke_run.txt | tail -n 1 > $(@:.pass=.line); test $$status -eq 0
+	touch $@
+
+# Icarus cannot compile the PLL model of sim/ecp5, so its own free-running model stands in. The
+# testbench goes first because its timescale must reach the models and the netlist.
+$(RELEASE_RESULTS)/four-state.pass: $(RELEASE_BUILD)/xcheck.hash
+	rm -f $@
+	test -n "$(YOSYS_DATDIR)" || { echo "yosys-config gives no data folder" > $(@:.pass=.line); exit 1; }
+	$(MAKE) --no-print-directory $(RELEASE_NETLIST) || { echo "no netlist" > $(@:.pass=.line); exit 1; }
+	iverilog -g2012 -I$(YOSYS_DATDIR)/ecp5 -s xcheck_top_tb -o $(RELEASE_BUILD)/xcheck.vvp tb/netlist/xcheck_top_tb.sv \
+	  $(filter-out %/EHXPLLL.sv,$(ECP5_MODELS)) tb/netlist/icarus/EHXPLLL.sv $(NETLIST_MODELS) $(CELL_SIM) \
+	  $(RELEASE_NETLIST) > $(RELEASE_BUILD)/xcheck.build.log 2>&1 \
+	  || { echo "iverilog failed, see $(RELEASE_BUILD)/xcheck.build.log" > $(@:.pass=.line); exit 1; }
+	timeout $(RELEASE_SIM_WALL) vvp -n $(RELEASE_BUILD)/xcheck.vvp > $(RELEASE_BUILD)/xcheck.log 2>&1; \
+	  status=$$?; grep -m1 "^PASS xcheck_top_tb\|^FAIL xcheck_top_tb" $(RELEASE_BUILD)/xcheck.log > $(@:.pass=.line) \
+	  || echo "no verdict (vvp exit $$status)" > $(@:.pass=.line); \
+	  test $$status -eq 0 && grep -q "^PASS xcheck_top_tb" $(RELEASE_BUILD)/xcheck.log
+	touch $@
+
+# Rate runs: the engine testbench on each rate case alone, and the FSE unit testbench with every
+# frame buffer request granted and with 56% granted, which stands for the inbound feed.
+RATE_CASES = $(basename $(notdir $(wildcard tests/cases/rate/*.zst)))
+
+$(RELEASE_RESULTS)/rates.pass: $(RELEASE_BUILD)/rates.hash
+	rm -rf $@ $(RELEASE_BUILD)/rates $(ENGINE_BUILD)/rate.log
+	mkdir -p $(RELEASE_BUILD)/rates
+	timeout $(RELEASE_SIM_WALL) $(MAKE) --no-print-directory engine-rate-sim > $(RELEASE_BUILD)/rates/engine.txt 2>&1 \
+	  || echo "engine-rate-sim failed," > $(RELEASE_BUILD)/rates/problems.txt
+	$(MAKE) --no-print-directory $(BUILD)/tbunit/fse/fse_tb
+	for name in $(RATE_CASES); do \
+	  PYTHONPATH=model $(PYTHON) scripts/trace_frame.py tests/cases/rate/$$name.zst \
+	    $(RELEASE_BUILD)/rates/vectors/$$name > /dev/null || exit 1; \
+	  case $$name in literals_*) continue;; esac; \
+	  for grant in 100 56; do \
+	    timeout 600 $(BUILD)/tbunit/fse/fse_tb +vectors=$(RELEASE_BUILD)/rates/vectors/$$name +seed=1 \
+	      +grant=$$grant +stall=0 > $(RELEASE_BUILD)/rates/$$name.grant$$grant.log 2>&1; \
+	  done; \
+	done
+	$(PYTHON) scripts/release_rates.py --engine $(ENGINE_BUILD)/rate.log --fse $(RELEASE_BUILD)/rates \
+	  > $(RELEASE_BUILD)/rates.txt; status=$$?; \
+	  echo "$$(cat $(RELEASE_BUILD)/rates/problems.txt 2>/dev/null) $$(tail -n 1 $(RELEASE_BUILD)/rates.txt)" > $(@:.pass=.line); \
+	  test $$status -eq 0 && test ! -f $(RELEASE_BUILD)/rates/problems.txt
+	touch $@
