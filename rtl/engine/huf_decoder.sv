@@ -218,11 +218,9 @@ module huf_decoder
   end
 
   // block split
-  fbyte_t      quarter;
   logic [3:0][14:0] counts;
   logic        split_error;
   logic [3:0]  streams_ready;
-  logic        record_full;
   logic [3:0]  undone;
   huf_job_t [3:0] jobs;
 
@@ -246,7 +244,6 @@ module huf_decoder
 
   always_ff @(posedge clk) begin
     if (held_valid && !split_ready) begin
-      quarter     <= share[13:0];
       split_error <= thrice > {1'b0, held.lit_count};
       if (held.lit_mode inside {LIT_HUF, LIT_TREELESS} && !held.four_streams) begin
         counts <= {15'd0, 15'd0, 15'd0, held.lit_count};
@@ -256,40 +253,82 @@ module huf_decoder
     end
   end
 
-  // raw quarters start at multiples of the first count
-  fbyte_t [3:0] quarter_offset;
+  // stream words, one stream a cycle in two steps: the share's end byte, then its word span
+  logic [2:0]    build_step;
+  logic          build_valid;
+  logic [1:0]    build_lane;
+  logic          build_raw;
+  fbyte_t        cursor;
+  fbyte_t        first_byte, end_byte, last_byte;
+  logic          empty_share;
+  logic [3:0][11:0] start_words;
+  logic [3:0][12:0] word_counts;
+  logic [3:0][1:0]  first_lanes, last_lanes;
+  job_mode_t [3:0]  modes;
+  logic          jobs_ready;
 
-  assign quarter_offset[0] = '0;
-  assign quarter_offset[1] = quarter;
-  assign quarter_offset[2] = {quarter[12:0], 1'b0};
-  assign quarter_offset[3] = {quarter[12:0], 1'b0} + quarter;
+  assign build_raw  = held.lit_mode == LIT_RAW;
+  assign last_byte  = end_byte - 14'd1;
+  assign empty_share = end_byte <= first_byte;
+  assign jobs_ready = build_step == 3'd5;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      jobs[index].count      = counts[index];
-      jobs[index].pages      = pages;
-      jobs[index].table_set  = held.huf_new && pending ? !active_set : active_set;
-      jobs[index].fill_byte  = held.rle_byte;
-      jobs[index].error      = 1'b0;
-      jobs[index].first_byte = held.stream_start[index];
-      jobs[index].end_byte   = held.stream_end[index];
       case (held.lit_mode)
-        LIT_RAW: begin
-          jobs[index].mode       = JOB_RAW;
-          jobs[index].first_byte = held.stream_start[0] + quarter_offset[index];
-        end
-        LIT_RLE: jobs[index].mode = JOB_FILL;
-        default: begin
-          jobs[index].mode = held.four_streams || index == 0 ? JOB_HUFFMAN : JOB_FILL;
-          if (index == 0) jobs[index].error = held.four_streams && split_error;
-        end
+        LIT_RAW: modes[index] = JOB_RAW;
+        LIT_RLE: modes[index] = JOB_FILL;
+        default: modes[index] = held.four_streams || index == 0 ? JOB_HUFFMAN : JOB_FILL;
       endcase
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (split_ready && build_step < 3'd4) begin
+      first_byte <= build_raw ? cursor : held.stream_start[build_step[1:0]];
+      end_byte   <= build_raw ? cursor + counts[build_step[1:0]][13:0] : held.stream_end[build_step[1:0]];
+      cursor     <= cursor + counts[build_step[1:0]][13:0];
+    end
+    if (!split_ready) cursor <= held.stream_start[0];
+    build_lane <= build_step[1:0];
+
+    if (build_valid) begin
+      start_words[build_lane] <= build_raw ? first_byte[13:2] : last_byte[13:2];
+      word_counts[build_lane] <= empty_share || modes[build_lane] == JOB_FILL ? 13'd0
+                                 : 13'(last_byte[13:2] - first_byte[13:2]) + 13'd1;
+      first_lanes[build_lane] <= first_byte[1:0];
+      last_lanes[build_lane]  <= last_byte[1:0];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      build_step  <= '0;
+      build_valid <= 1'b0;
+    end else begin
+      build_valid <= split_ready && build_step < 3'd4;
+      if (!split_ready)            build_step <= '0;
+      else if (build_step < 3'd5)  build_step <= build_step + 3'd1;
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      jobs[index].mode       = modes[index];
+      jobs[index].count      = counts[index];
+      jobs[index].start_word = start_words[index];
+      jobs[index].words      = word_counts[index];
+      jobs[index].first_lane = first_lanes[index];
+      jobs[index].last_lane  = last_lanes[index];
+      jobs[index].pages      = pages;
+      jobs[index].table_set  = held.huf_new && pending ? !active_set : active_set;
+      jobs[index].fill_byte  = held.rle_byte;
+      jobs[index].error      = index == 0 && modes[0] == JOB_HUFFMAN && held.four_streams && split_error;
+    end
+  end
+
   assign consume  = held_valid && (held.kind != D_BLOCK || held.error != ST_GOOD || dispatch);
-  assign dispatch = held_valid && split_ready && held.kind == D_BLOCK && held.error == ST_GOOD &&
-                    streams_ready == 4'hF && !record_full && undone != 4'(BLOCKS_AHEAD);
+  assign dispatch = held_valid && jobs_ready && held.kind == D_BLOCK && held.error == ST_GOOD &&
+                    streams_ready == 4'hF && undone != 4'(BLOCKS_AHEAD);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -307,11 +346,11 @@ module huf_decoder
   logic [3:0][8:0]  symbol_addr;
   logic [3:0][7:0]  symbol;
   logic [3:0]       row_write;
-  logic [3:0][63:0] row_data;
-  logic [3:0][9:0]  rows_free;
+  huf_row_t [3:0]   row_data;
+  logic [3:0]       room;
   logic [3:0]       job_done, job_error;
-  logic [3:0]       head_valid, head_pop;
-  logic [3:0][63:0] head_row;
+  logic [3:0]       head_select, head_valid, head_pop;
+  huf_row_t [3:0]   head_row;
 
   always_comb begin
     in_use = '0;
@@ -346,7 +385,7 @@ module huf_decoder
       .fb_rdata,
       .row_write      (row_write[index]),
       .row_data       (row_data[index]),
-      .rows_free      (rows_free[index]),
+      .room           (room[index]),
       .job_done       (job_done[index]),
       .job_error      (job_error[index])
     );
@@ -365,7 +404,8 @@ module huf_decoder
       .rst,
       .write      (row_write[index]),
       .write_row  (row_data[index]),
-      .rows_free  (rows_free[index]),
+      .room       (room[index]),
+      .selected   (head_select[index]),
       .head_valid (head_valid[index]),
       .head_row   (head_row[index]),
       .pop        (head_pop[index])
@@ -423,9 +463,7 @@ module huf_decoder
   huf_reader reader (
     .clk,
     .rst,
-    .record_push   (dispatch),
-    .record_counts (counts),
-    .record_full,
+    .head_select,
     .head_valid,
     .head_row,
     .head_pop,

@@ -1,6 +1,6 @@
 package huf_pkg;
 
-  import zstd_pkg::fbyte_t, zstd_pkg::page_t, zstd_pkg::FRAME_PAGES;
+  import zstd_pkg::page_t, zstd_pkg::FRAME_PAGES;
 
   localparam int MAX_CODE_BITS = 11;
   localparam int BLOCKS_AHEAD  = 8;
@@ -11,13 +11,22 @@ package huf_pkg;
   typedef struct packed {
     job_mode_t               mode;
     logic [14:0]             count;
-    fbyte_t                  first_byte;
-    fbyte_t                  end_byte;   // exclusive
+    logic [11:0]             start_word;  // last word of a Huffman stream, first word of raw bytes
+    logic [12:0]             words;       // zero for an empty stream
+    logic [1:0]              first_lane;  // byte lane of the first byte
+    logic [1:0]              last_lane;   // byte lane of the last byte
     page_t [FRAME_PAGES-1:0] pages;
     logic                    table_set;
     logic [7:0]              fill_byte;
     logic                    error;
   } huf_job_t;
+
+  // a literal row and its tag: byte count and the last row of a stream's share
+  typedef struct packed {
+    logic        last;
+    logic [3:0]  count;
+    logic [63:0] data;
+  } huf_row_t;
 
   // one weight of a table, indexed by code length
   typedef struct packed {

@@ -4,12 +4,9 @@ module huf_reader
   input  logic               clk,
   input  logic               rst,
 
-  input  logic               record_push,
-  input  logic [3:0][14:0]   record_counts,
-  output logic               record_full,
-
+  output logic [3:0]         head_select,
   input  logic [3:0]         head_valid,
-  input  logic [3:0][63:0]   head_row,
+  input  huf_row_t [3:0]     head_row,
   output logic [3:0]         head_pop,
 
   output logic [3:0]         lit_avail,
@@ -17,71 +14,42 @@ module huf_reader
   input  logic [3:0]         lit_take
 );
 
-  // block records
-  logic [3:0][14:0] records [BLOCKS_AHEAD];
-  logic [2:0]       record_read, record_write;
-  logic [3:0]       record_count;
-  logic             record_pop;
-
-  assign record_full = record_count == 4'(BLOCKS_AHEAD);
-
-  always_ff @(posedge clk) begin
-    if (record_push) records[record_write] <= record_counts;
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      record_read  <= '0;
-      record_write <= '0;
-      record_count <= '0;
-    end else begin
-      if (record_push) record_write <= record_write + 1'b1;
-      if (record_pop)  record_read  <= record_read + 1'b1;
-      record_count <= record_count + {3'd0, record_push} - {3'd0, record_pop};
-    end
-  end
-
-  // current quarter: the row in the slot, then the head row of the same stream
-  logic        active;
+  // the streams are read in turn, each up to the last row of its share
   logic [1:0]  stream;
-  logic [14:0] remaining;
-  logic [63:0] slot;
+  huf_row_t    slot;
   logic        slot_full;
   logic [2:0]  offset;
 
-  logic [3:0][14:0] current_counts;
-  logic [14:0]      next_count;
-  logic [63:0]      head;
-  logic             head_ready;
-  logic [4:0]       bytes_held;
-  logic [3:0]       offset_sum;
-  logic             last_take;
-  logic             pop;
+  huf_row_t    head;
+  logic        head_ready;
+  logic [4:0]  more;
+  logic [3:0]  offset_sum;
+  logic        share_done;
+  logic        pop;
 
-  assign current_counts = records[record_read];
-  assign next_count     = active ? current_counts[stream + 2'd1] : current_counts[0];
-  assign head           = head_row[stream];
-  assign head_ready     = head_valid[stream];
+  assign head       = head_row[0] | head_row[1] | head_row[2] | head_row[3];
+  assign head_ready = head_valid != 0;
+  assign lit_data   = 64'({head.data, slot.data} >> {offset, 3'b000});
 
-  assign bytes_held = !slot_full ? 5'd0 : 5'd8 - {2'b00, offset} + (head_ready ? 5'd8 : 5'd0);
-  assign lit_data   = 64'({head, slot} >> {offset, 3'b000});
+  // only the last row of a share can be short
+  assign more = 5'd8 - {2'b00, offset} + (head_ready ? {1'b0, head.count} : 5'd0);
 
   always_comb begin
-    lit_avail = 4'd8;
-    if (bytes_held < 5'd8) lit_avail = bytes_held[3:0];
-    if (remaining < 15'(lit_avail)) lit_avail = remaining[3:0];
-    if (!active) lit_avail = '0;
+    if (!slot_full)             lit_avail = '0;
+    else if (slot.last)         lit_avail = slot.count - {1'b0, offset};
+    else if (more[4] || more[3]) lit_avail = 4'd8;
+    else                        lit_avail = more[3:0];
   end
 
-  // the head row is taken when the slot runs out, or discarded when the quarter ends in it
   assign offset_sum = {1'b0, offset} + lit_take;
-  assign last_take  = remaining == 15'(lit_take);
-  assign pop        = active && remaining != 0 && head_ready &&
-                      (!slot_full || (last_take ? offset_sum > 4'd8 : offset_sum[3]));
-  assign record_pop = active && remaining == 0 && stream == 2'd3;
+  assign share_done = slot_full && slot.last && offset_sum == slot.count;
+  assign pop        = head_ready && (!slot_full || (!slot.last && offset_sum[3]));
 
+  // the heads are registered, so a FIFO is selected from the cycle before its turn
   always_comb begin
-    head_pop = '0;
+    head_select = '0;
+    head_pop    = '0;
+    head_select[share_done ? stream + 2'd1 : stream] = 1'b1;
     head_pop[stream] = pop;
   end
 
@@ -91,38 +59,18 @@ module huf_reader
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      active    <= 1'b0;
       stream    <= '0;
-      remaining <= '0;
       slot_full <= 1'b0;
       offset    <= '0;
-    end else if (!active || remaining == 0) begin
+    end else if (share_done) begin
+      stream    <= stream + 2'd1;
       slot_full <= 1'b0;
       offset    <= '0;
-      if (!active || stream != 2'd3) begin
-        if (!active) begin
-          active <= record_count != 0;
-          stream <= '0;
-        end else begin
-          stream <= stream + 2'd1;
-        end
-        remaining <= next_count;
-      end else begin
-        active <= 1'b0;
-      end
+    end else if (!slot_full || offset_sum[3]) begin
+      slot_full <= pop;
+      offset    <= pop ? offset_sum[2:0] & {3{slot_full}} : '0;
     end else begin
-      remaining <= remaining - 15'(lit_take);
-      if (!slot_full) begin
-        slot_full <= pop;
-      end else if (last_take) begin
-        slot_full <= 1'b0;
-        offset    <= '0;
-      end else if (offset_sum[3]) begin
-        slot_full <= pop;
-        offset    <= offset_sum[2:0];
-      end else begin
-        offset    <= offset_sum[2:0];
-      end
+      offset    <= offset_sum[2:0];
     end
   end
 

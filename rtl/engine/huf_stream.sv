@@ -31,8 +31,8 @@ module huf_stream
   input  logic [31:0]   fb_rdata,
 
   output logic          row_write,
-  output logic [63:0]   row_data,
-  input  logic [9:0]    rows_free,
+  output huf_row_t      row_data,
+  input  logic          room,
 
   output logic          job_done,
   output logic          job_error
@@ -50,7 +50,7 @@ module huf_stream
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign job_ready = !queued_valid;
-  assign take_job  = state == IDLE && queued_valid;
+  assign take_job  = state == IDLE && queued_valid && room;
 
   always_ff @(posedge clk) begin
     if (job_valid && job_ready) queued <= job;
@@ -150,7 +150,7 @@ module huf_stream
   logic [7:0] last_byte;
   logic [3:0] marker_zeros;
 
-  assign last_byte_lane = current.end_byte[1:0] - 2'd1;
+  assign last_byte_lane = current.last_lane;
   assign last_byte      = fb_rdata[8*last_byte_lane +: 8];
 
   always_comb begin
@@ -167,23 +167,28 @@ module huf_stream
     if (accept_word && first_word && current.mode == JOB_HUFFMAN) begin
       first_skip <= 6'({~last_byte_lane, 3'b000}) + 6'(marker_zeros) + 6'd1;
     end
-    if (take_job) first_skip <= {1'b0, queued.first_byte[1:0], 3'b000};
+    if (take_job) first_skip <= {1'b0, queued.first_lane, 3'b000};
   end
 
   // two words in stream order; a position of 32 or more moves the second word up one
   // cycle later, which keeps the word shift off the decode loop
   logic [31:0] words [2];
   logic [1:0]  word_valid;
-  logic [6:0]  position;
+  logic [5:0]  position;
+  logic [6:0]  position_sum;
   logic        move;
   logic        first_move;
   logic        load_second;
-  logic [6:0]  bits_held;
+  logic        lookahead_held;
+  logic        window_held;
 
   assign move        = word_valid[1] && (!word_valid[0] || position[5]);
   assign first_move  = move && !word_valid[0];
   assign load_second = state == RUN && prefetch_count != 0 && (!word_valid[1] || move);
-  assign bits_held   = !word_valid[0] ? 7'd0 : word_valid[1] ? 7'd64 : 7'd32;
+
+  // the 22 lookahead bits and the 11 window bits lie in the words held
+  assign lookahead_held = word_valid[0] && (word_valid[1] ? position <= 6'd42 : position <= 6'd10);
+  assign window_held    = word_valid[0] && (word_valid[1] ? position <= 6'd53 : position <= 6'd21);
 
   always_ff @(posedge clk) begin
     if (take_job)         words[1] <= '0;
@@ -191,54 +196,53 @@ module huf_stream
     if (move) words[0] <= words[1];
   end
 
-  // the bytes at the position are picked off the loop, and the bit offset plus the code
-  // length then pick the next window in one step
+  // 22 bits at the position, picked from registers off the decode loop
   logic [71:0] word_bits;
   logic [28:0] byte_aligned;
-  logic [10:0] window_here;
+  logic [21:0] lookahead;
 
   assign word_bits    = {words[0], words[1], 8'd0};
   assign byte_aligned = 29'(word_bits >> (43 - 8 * int'(position[5:3])));
-  assign window_here  = 11'(byte_aligned >> (18 - int'(position[2:0])));
+  assign lookahead    = 22'(byte_aligned >> (7 - int'(position[2:0])));
 
-  // code length from the window; at_most bit k is set when the length is k or less
+  // code length from the window; at_most bit k is set when the length is k or less, and a
+  // cycle without a decode sets every bit so that the window and position stay put
   logic [10:0] window;
   logic        window_valid;
   logic        zero_length;
-  logic [11:0] at_most;
-  logic [3:0]  length;
-  logic [3:0]  step;
-  logic [4:0]  shift;
   logic        bits_ready;
-  logic        room;
   logic        fire;
+  logic [14:0] at_most;
+  logic [3:0]  length;
+  logic [10:0] window_choice [16];
+  logic [3:0]  length_choice [16];
   logic [10:0] window_next;
+
+  assign bits_ready = current.mode == JOB_FILL ||
+                      (window_valid && (exhausted || lookahead_held)) ||
+                      (exhausted && word_valid == 2'b00);
+  assign fire       = state == RUN && symbols_left != 0 && params_ready && bits_ready && room;
 
   // lengths above max_bits start at zero and codes of length k start at a multiple of
   // 2^(11-k), so each comparator looks at the top k bits only
   always_comb begin
-    at_most[0] = zero_length;
+    at_most[0] = !fire || zero_length;
     for (int k = 1; k <= MAX_CODE_BITS; k++) begin
-      at_most[k] = enable[k] && (window >> (11 - k)) >= (start[k] >> (11 - k));
+      at_most[k] = !fire || (enable[k] && (window >> (11 - k)) >= (start[k] >> (11 - k)));
     end
-    length = 4'd11;
-    for (int k = 10; k >= 0; k--) begin
-      if (at_most[k]) length = 4'(k);
+    at_most[14:12] = '1;
+
+    for (int k = 0; k < 16; k++) begin
+      window_choice[k] = 11'(lookahead >> (11 - (k > 11 ? 11 : k)));
+      length_choice[k] = 4'(k > 11 ? 11 : k);
     end
   end
 
-  assign step        = fire ? length : 4'd0;
-  assign shift       = {2'b00, position[2:0]} + {1'b0, length};
-  assign window_next = 11'(byte_aligned >> (18 - int'(shift)));
-
-  // decode step
-  assign bits_ready = current.mode == JOB_FILL ||
-                      (window_valid && (exhausted || {1'b0, bits_held} >= {1'b0, position} + 8'd22)) ||
-                      (exhausted && word_valid == 2'b00);
-  assign fire       = state == RUN && symbols_left != 0 && params_ready && bits_ready && room;
+  huf_pick #(.WIDTH(11)) pick_window (.at_most, .choice(window_choice), .picked(window_next));
+  huf_pick #(.WIDTH(4))  pick_length (.at_most, .choice(length_choice), .picked(length));
 
   always_ff @(posedge clk) begin
-    window <= fire ? window_next : window_here;
+    window <= window_next;
   end
 
   // pipeline behind the decode step
@@ -249,22 +253,21 @@ module huf_stream
   logic [7:0]  ranked_byte, looked_byte;
   logic [2:0]  row_fill;
   logic [63:0] row;
+  logic [3:0]  row_count;
+  logic        row_last;
 
   // the stream is read exactly when the read position ends on its first byte
   logic        empty_stream;
   logic        last_word;
-  logic [6:0]  end_position;
+  logic [5:0]  end_position;
   logic        overrun;
-  logic [11:0] top_word, bottom_word;
-  fbyte_t      last_byte_offset;
 
   assign last_word    = exhausted && word_valid == 2'b01;
-  assign end_position = 7'd32 - {2'b00, current.first_byte[1:0], 3'b000};
 
-  assign last_byte_offset = queued.mode == JOB_RAW ? queued.first_byte + queued.count[13:0] - 14'd1
-                                                    : queued.end_byte - 14'd1;
-  assign top_word         = 12'(last_byte_offset >> 2);
-  assign bottom_word      = queued.first_byte[13:2];
+  // a position past 63 reads beyond the last word, so it can only come from an overrun
+  assign position_sum = {1'b0, position[5] && !move, position[4:0]} + {3'b000, length};
+  assign end_position = 6'd32 - {1'b0, current.first_lane, 3'b000};
+
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -287,11 +290,9 @@ module huf_stream
       job_done       <= 1'b0;
       job_error      <= 1'b0;
       zero_length    <= 1'b0;
-      room           <= 1'b0;
     end else begin
       job_done    <= 1'b0;
       zero_length <= current.mode == JOB_FILL;
-      room        <= rows_free >= 10'd4;
 
       case (state)
         IDLE: if (take_job) state <= RUN;
@@ -329,10 +330,11 @@ module huf_stream
       if (load_second)  word_valid[1] <= 1'b1;
       else if (move)    word_valid[1] <= 1'b0;
       if (move)         word_valid[0] <= 1'b1;
-      window_valid <= word_valid[0] && (fire || exhausted || {1'b0, bits_held} >= {1'b0, position} + 8'd11);
+      window_valid <= word_valid[0] && (fire || exhausted || window_held);
 
-      if (first_move) position <= {1'b0, first_skip};
-      else            position <= position - (move ? 7'd32 : 7'd0) + {3'b000, step};
+      if (first_move) position <= first_skip;
+      else            position <= position_sum[5:0];
+      if (position_sum[6]) overrun <= 1'b1;
 
       if (fire) symbols_left <= symbols_left - 15'd1;
 
@@ -350,24 +352,10 @@ module huf_stream
         prefetch_read  <= '0;
         prefetch_write <= '0;
         prefetch_count <= '0;
-        empty_stream   <= 1'b0;
         overrun        <= 1'b0;
-        words_left     <= '0;
-        case (queued.mode)
-          JOB_HUFFMAN: begin
-            word_index <= top_word;
-            if (queued.end_byte > queued.first_byte) begin
-              words_left <= 13'(top_word - bottom_word) + 13'd1;
-            end else begin
-              empty_stream <= 1'b1;
-            end
-          end
-          JOB_RAW: begin
-            word_index <= bottom_word;
-            if (queued.count != 0) words_left <= 13'(top_word - bottom_word) + 13'd1;
-          end
-          default: word_index <= '0;
-        endcase
+        word_index     <= queued.start_word;
+        words_left     <= queued.words;
+        empty_stream   <= queued.words == 0;
       end
     end
   end
@@ -389,10 +377,15 @@ module huf_stream
       default:     ranked_byte <= current.fill_byte;
     endcase
     looked_byte <= ranked_byte;
-    if (looked_valid) row[8*row_fill +: 8] <= current.mode == JOB_HUFFMAN ? symbol : looked_byte;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (looked_valid && row_fill == 3'(lane)) row[8*lane +: 8] <= current.mode == JOB_HUFFMAN ? symbol : looked_byte;
+    end
+    row_count <= looked_valid ? {1'b0, row_fill} + 4'd1 : 4'd0;
+    row_last  <= !looked_valid || looked_last;
   end
 
-  assign row_data = row;
+  // a share of no bytes still writes an empty last row, so the reader can pass over it
+  assign row_data = '{last: row_last, count: row_count, data: row};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -411,7 +404,8 @@ module huf_stream
       decoded_last  <= fire && symbols_left == 15'd1;
       ranked_last   <= decoded_last;
       looked_last   <= ranked_last;
-      row_write     <= looked_valid && (row_fill == 3'd7 || looked_last);
+      row_write     <= (looked_valid && (row_fill == 3'd7 || looked_last)) ||
+                       (take_job && queued.count == 0);
       if (looked_valid) row_fill <= looked_last ? 3'd0 : row_fill + 3'd1;
     end
   end
