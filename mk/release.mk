@@ -61,7 +61,7 @@ RELEASE_INPUTS_rates    = $(wildcard rtl/*/*.sv tb/engine/* tb/unit/fse/*.sv tes
 
 # synthesis
 $(RELEASE_RESULTS)/synth.pass: $(RELEASE_BUILD)/synth.hash
-	rm -f $@
+	mkdir -p $(@D) && rm -f $@
 	timeout $(RELEASE_SYNTH_WALL) $(MAKE) --no-print-directory synth \
 	  || { echo "synthesis failed or ran out of time" > $(@:.pass=.line); exit 1; }
 	awk '$$2 ~ /^(LUT4|TRELLIS_FF|DP16KD|MULT18X18D)$$/ {printf "%s%s %s", sep, $$1, $$2; sep = ", "} END {print ""}' \
@@ -75,7 +75,7 @@ $(RELEASE_NETLIST): $(RELEASE_BUILD)/netlist.hash
 
 # place and route of every seed, judged by the seed summary, which must read every line of each log
 $(RELEASE_RESULTS)/timing.pass: $(RELEASE_BUILD)/timing.hash
-	rm -f $@
+	mkdir -p $(@D) && rm -f $@
 	timeout $(RELEASE_PNR_WALL) $(MAKE) --no-print-directory \
 	  $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/seed$(seed)/pnr.log) \
 	  || { echo "place and route failed or ran out of time" > $(@:.pass=.line); exit 1; }
@@ -87,13 +87,13 @@ $(RELEASE_RESULTS)/timing.pass: $(RELEASE_BUILD)/timing.hash
 
 # the crossings and the bitstream are those of the committed seed
 $(RELEASE_RESULTS)/crossings.pass: $(PNR_BUILD)/seed$(COMMITTED_SEED)/pnr.log doc/clocks.rst scripts/release_crossings.py
-	rm -f $@
+	mkdir -p $(@D) && rm -f $@
 	$(PYTHON) scripts/release_crossings.py $< $(RELEASE_CLOCK_NETS) > $(RELEASE_BUILD)/crossings.txt; \
 	  status=$$?; tail -n 1 $(RELEASE_BUILD)/crossings.txt > $(@:.pass=.line); test $$status -eq 0
 	touch $@
 
 $(RELEASE_RESULTS)/pack.pass: $(PNR_BUILD)/seed$(COMMITTED_SEED)/pnr.log
-	rm -f $@
+	mkdir -p $(@D) && rm -f $@
 	test -f $(PNR_BUILD)/seed$(COMMITTED_SEED)/zstd_offload.config \
 	  || { echo "no routed configuration of seed $(COMMITTED_SEED)" > $(@:.pass=.line); exit 1; }
 	ecppack $(PNR_BUILD)/seed$(COMMITTED_SEED)/zstd_offload.config $(RELEASE_BUILD)/zstd_offload.bit \
@@ -103,7 +103,7 @@ $(RELEASE_RESULTS)/pack.pass: $(PNR_BUILD)/seed$(COMMITTED_SEED)/pnr.log
 
 # coverage of the top-level testbench, whose own scenario results are reported beside it
 $(RELEASE_RESULTS)/coverage.pass: $(RELEASE_BUILD)/coverage.hash
-	rm -f $@ $(TBTOP_BUILD)/coverage_summary.txt
+	mkdir -p $(@D) && rm -f $@ $(TBTOP_BUILD)/coverage_summary.txt
 	-timeout $(RELEASE_SIM_WALL) $(MAKE) --no-print-directory tb-top-coverage > $(RELEASE_BUILD)/coverage_run.txt 2>&1
 	$(PYTHON) scripts/release_coverage.py $(TBTOP_BUILD)/coverage_summary.txt > $(@:.pass=.line); \
 	  status=$$?; grep -h "^tb-top: [0-9]* passed" $(RELEASE_BUILD)/coverage_run.txt \
@@ -115,7 +115,7 @@ $(RELEASE_RESULTS)/coverage.pass: $(RELEASE_BUILD)/coverage.hash
 # The netlist replaces the design sources. page_monitor binds into rx_dispatch, which the flat
 # netlist no longer has, so the testbench runs without it.
 $(RELEASE_RESULTS)/netlist-smoke.pass: $(RELEASE_BUILD)/smoke.hash
-	rm -f $@
+	mkdir -p $(@D) && rm -f $@
 	test -n "$(YOSYS_DATDIR)" || { echo "yosys-config gives no data folder" > $(@:.pass=.line); exit 1; }
 	$(MAKE) --no-print-directory $(RELEASE_NETLIST) || { echo "no netlist" > $(@:.pass=.line); exit 1; }
 	$(MAKE) --no-print-directory tb-top-smoke TBTOP_BUILD=$(RELEASE_BUILD)/tbtop TBTOP_WALL=$(RELEASE_NETLIST_WALL) \
@@ -128,7 +128,7 @@ $(RELEASE_RESULTS)/netlist-smoke.pass: $(RELEASE_BUILD)/smoke.hash
 # Icarus cannot compile the PLL model of sim/ecp5, so its own free-running model stands in. The
 # testbench goes first because its timescale must reach the models and the netlist.
 $(RELEASE_RESULTS)/four-state.pass: $(RELEASE_BUILD)/xcheck.hash
-	rm -f $@
+	mkdir -p $(@D) && rm -f $@
 	test -n "$(YOSYS_DATDIR)" || { echo "yosys-config gives no data folder" > $(@:.pass=.line); exit 1; }
 	$(MAKE) --no-print-directory $(RELEASE_NETLIST) || { echo "no netlist" > $(@:.pass=.line); exit 1; }
 	iverilog -g2012 -I$(YOSYS_DATDIR)/ecp5 -s xcheck_top_tb -o $(RELEASE_BUILD)/xcheck.vvp tb/netlist/xcheck_top_tb.sv \
@@ -146,7 +146,7 @@ $(RELEASE_RESULTS)/four-state.pass: $(RELEASE_BUILD)/xcheck.hash
 RATE_CASES = $(basename $(notdir $(wildcard tests/cases/rate/*.zst)))
 
 $(RELEASE_RESULTS)/rates.pass: $(RELEASE_BUILD)/rates.hash
-	rm -rf $@ $(RELEASE_BUILD)/rates $(ENGINE_BUILD)/rate.log
+	mkdir -p $(@D) && rm -rf $@ $(RELEASE_BUILD)/rates $(ENGINE_BUILD)/rate.log
 	mkdir -p $(RELEASE_BUILD)/rates
 	timeout $(RELEASE_SIM_WALL) $(MAKE) --no-print-directory engine-rate-sim > $(RELEASE_BUILD)/rates/engine.txt 2>&1 \
 	  || echo "engine-rate-sim failed," > $(RELEASE_BUILD)/rates/problems.txt
@@ -162,6 +162,63 @@ $(RELEASE_RESULTS)/rates.pass: $(RELEASE_BUILD)/rates.hash
 	done
 	$(PYTHON) scripts/release_rates.py --engine $(ENGINE_BUILD)/rate.log --fse $(RELEASE_BUILD)/rates \
 	  > $(RELEASE_BUILD)/rates.txt; status=$$?; \
-	  echo "$$(cat $(RELEASE_BUILD)/rates/problems.txt 2>/dev/null) $$(tail -n 1 $(RELEASE_BUILD)/rates.txt)" > $(@:.pass=.line); \
+	  { cat $(RELEASE_BUILD)/rates/problems.txt 2>/dev/null; tail -n 1 $(RELEASE_BUILD)/rates.txt; } \
+	  | paste -sd' ' > $(@:.pass=.line); \
 	  test $$status -eq 0 && test ! -f $(RELEASE_BUILD)/rates/problems.txt
 	touch $@
+
+# Each checker must fail on a bad input. The logs come from the out-of-context run of the output
+# FIFO, whose clocks are named for the crossings they stand for.
+RELEASE_SELFTEST := $(RELEASE_BUILD)/selftest
+FIFO_LOG          = $(EXEC_BUILD)/ooc-out_fifo/pnr.log
+FIFO_NETS        := --net wr_clk=core_clk --net rd_clk=tx_clk --only 17,18
+FB_SOURCES       := rtl/pkg/zstd_pkg.sv rtl/engine/fb_arbiter.sv rtl/engine/frame_buffer.sv
+
+define expect_fail
+	@if $(2) > $(RELEASE_SELFTEST)/$(1).txt 2>&1; then \
+	  echo "release-selftest: $(1) MISSED"; echo 1 >> $(RELEASE_SELFTEST)/missed; \
+	else echo "release-selftest: $(1) caught: $$(grep -m1 'FAIL' $(RELEASE_SELFTEST)/$(1).txt)"; fi
+endef
+
+release-selftest:
+	rm -rf $(RELEASE_SELFTEST)
+	mkdir -p $(RELEASE_SELFTEST)/seed1 $(RELEASE_SELFTEST)/fb
+	test -f $(FIFO_LOG) || $(MAKE) --no-print-directory exec-ooc-out_fifo
+
+	$(PYTHON) scripts/release_crossings.py $(FIFO_LOG) $(FIFO_NETS)
+	sed 's/^\(Info: Max delay posedge wr_clk -> posedge rd_clk:\) [0-9.]* ns/\1 9.17 ns/' $(FIFO_LOG) \
+	  > $(RELEASE_SELFTEST)/over.log
+	$(call expect_fail,crossing-over-bound,$(PYTHON) scripts/release_crossings.py $(RELEASE_SELFTEST)/over.log $(FIFO_NETS))
+	sed 's/^\(Info: Max delay posedge wr_clk -> posedge rd_clk: [0-9.]*\) ns/\1ns/' $(FIFO_LOG) \
+	  > $(RELEASE_SELFTEST)/unparsed.log
+	$(call expect_fail,crossing-unparsed,$(PYTHON) scripts/release_crossings.py $(RELEASE_SELFTEST)/unparsed.log $(FIFO_NETS))
+	grep -v "Info: Max delay posedge rd_clk" $(FIFO_LOG) > $(RELEASE_SELFTEST)/missing.log
+	$(call expect_fail,crossing-missing,$(PYTHON) scripts/release_crossings.py $(RELEASE_SELFTEST)/missing.log $(FIFO_NETS))
+
+	sed "s/^Info: Max frequency for clock 'wr_clk'/Info: Max frequency for clock   'wr_clk'/" $(FIFO_LOG) \
+	  > $(RELEASE_SELFTEST)/seed1/pnr.log
+	cp $(dir $(FIFO_LOG))report.json $(RELEASE_SELFTEST)/seed1/
+	$(call expect_fail,timing-padded-clock,$(PYTHON) scripts/release_timing.py $(RELEASE_SELFTEST) 1)
+
+	printf 'file      covered  lines  share\nrtl/a.sv  80  100  80.0%%\ntotal  80  100  80.0%%\n' \
+	  > $(RELEASE_SELFTEST)/coverage_low.txt
+	$(call expect_fail,coverage-low,$(PYTHON) scripts/release_coverage.py $(RELEASE_SELFTEST)/coverage_low.txt)
+	$(call expect_fail,coverage-missing,$(PYTHON) scripts/release_coverage.py $(RELEASE_SELFTEST)/none.txt)
+
+	$(call expect_fail,rates-missing,$(PYTHON) scripts/release_rates.py --engine $(RELEASE_SELFTEST)/none.log \
+	  --fse $(RELEASE_SELFTEST))
+
+	yosys -q -l $(RELEASE_SELFTEST)/fb/synth.log -p "read_slang $(FB_SOURCES) --top frame_buffer; \
+	  synth_ecp5 -top frame_buffer; write_verilog -noattr $(RELEASE_SELFTEST)/fb/netlist.v"
+	sed "0,/DATA_WIDTH_A(32'd36)/s//DATA_WIDTH_A(32'd18)/" $(RELEASE_SELFTEST)/fb/netlist.v \
+	  > $(RELEASE_SELFTEST)/fb/broken.v
+	for netlist in netlist broken; do \
+	  $(ENGINE_VERILATOR) -Wno-fatal -Wno-lint -Wno-style +incdir+$(YOSYS_DATDIR)/ecp5 \
+	    --Mdir $(RELEASE_SELFTEST)/fb/$$netlist -o fb_tb tb/netlist/models.vlt $(ENGINE_VLT) rtl/pkg/zstd_pkg.sv \
+	    $(CELL_SIM) $(NETLIST_MODELS) $(RELEASE_SELFTEST)/fb/$$netlist.v tb/engine/fb_tb.sv --top-module fb_tb \
+	    > $(RELEASE_SELFTEST)/fb/$$netlist.build.log 2>&1 || exit 1; \
+	done
+	$(RELEASE_SELFTEST)/fb/netlist/fb_tb | grep "^PASS fb_tb"
+	$(call expect_fail,netlist-broken-ram,$(RELEASE_SELFTEST)/fb/broken/fb_tb)
+
+	@test ! -f $(RELEASE_SELFTEST)/missed
