@@ -8,7 +8,8 @@ module tb_top;
   localparam int TX_RANDOM = 2;
   localparam real BOARD_NS = 10.0;
   localparam real PAUSE_BOUND_NS = 600.0;
-  localparam real QUIET_LIMIT_NS = 300000.0;
+  // longer than the engine watchdog (874 us), which bounds a frame that makes no progress
+  localparam real QUIET_LIMIT_NS = 1000000.0;
   localparam real SPI_HALF_NS = 50.0;
 
   logic        ref_clk = 1'b0;
@@ -636,8 +637,8 @@ module tb_top;
           if (tag_open[t])
             fail(case_of_tag(t), $sformatf("no answer for tag %0d after %0.0f us (%0d transfers started, %0d waiting)",
                                            t, QUIET_LIMIT_NS / 1000.0, transfers_started, send_queue.size()));
-        fail("-", $sformatf("transfers held back and nothing sent for 300 us (%0d started, %0d waiting)",
-                            transfers_started, send_queue.size()));
+        fail("-", $sformatf("transfers held back and nothing sent for %0.0f us (%0d started, %0d waiting)",
+                            QUIET_LIMIT_NS / 1000.0, transfers_started, send_queue.size()));
       end
     end
   end
