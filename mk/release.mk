@@ -107,7 +107,7 @@ $(RELEASE_RESULTS)/coverage.pass: $(RELEASE_BUILD)/coverage.hash
 	-timeout $(RELEASE_SIM_WALL) $(MAKE) --no-print-directory tb-top-coverage > $(RELEASE_BUILD)/coverage_run.txt 2>&1
 	$(PYTHON) scripts/release_coverage.py $(TBTOP_BUILD)/coverage_summary.txt > $(@:.pass=.line); \
 	  status=$$?; grep -h "^tb-top: [0-9]* passed" $(RELEASE_BUILD)/coverage_run.txt \
-	  | sed 's/^tb-top: /  (scenarios /; s/$$/)/' >> $(@:.pass=.line); \
+	  | sed 's/^tb-top: /(scenarios /; s/$$/)/' >> $(@:.pass=.line); \
 	  paste -sd' ' $(@:.pass=.line) > $(@:.pass=.line).tmp; mv $(@:.pass=.line).tmp $(@:.pass=.line); \
 	  test $$status -eq 0
 	touch $@
