@@ -384,39 +384,6 @@ module hdr_stage
     have_16       <= have >= 7'd16;
   end
 
-  // position checks, one adder and comparator shared by every state
-  logic [3:0]  check_offset;
-  logic [14:0] check_limit, check_sum;
-  logic        check_over, check_equal;
-
-  always_comb begin
-    check_offset = 4'd1;
-    check_limit  = block_end;
-    case (state)
-      S_DICTIONARY: begin
-        check_offset = {1'b0, dictionary_bytes};
-        check_limit  = {1'b0, job_length};
-      end
-      S_SIZE_LOW: begin
-        check_offset = (size_flag == 2'd3) ? 4'd8 : {1'b0, size_bytes};
-        check_limit  = {1'b0, job_length};
-      end
-      S_HEADER_END,
-      S_FRAME_TAIL: begin
-        check_offset = 4'd0;
-        check_limit  = {1'b0, job_length};
-      end
-      S_BLOCK_TYPE:     check_limit  = {1'b0, job_length};
-      S_SEQUENCES_REST: check_offset = {2'b00, sequences_header_bytes};
-      S_TABLE_ALIGN:    check_offset = {3'b000, position[2:0] != 3'd0};
-      default: ;
-    endcase
-  end
-
-  assign check_sum   = {1'b0, here} + {11'd0, check_offset};
-  assign check_over  = check_sum > check_limit;
-  assign check_equal = check_sum == check_limit;
-
   // room for the block header and the jump table, registered from the position of the cycle
   // before, so a block header is only looked at once the reader has data (never right after a
   // seek) and the jump table not in its first cycle, when the section end may have just changed
@@ -628,7 +595,7 @@ module hdr_stage
         end
 
         S_DICTIONARY: begin
-          if (check_over) begin
+          if ({1'b0, here} + {12'd0, dictionary_bytes} > {1'b0, job_length}) begin
             fail  <= ST_FORMAT;
             state <= S_HEADER_FAIL;
           end else if (have >= 7'd32) begin
@@ -644,7 +611,8 @@ module hdr_stage
         end
 
         S_SIZE_LOW: begin
-          if (check_over) begin
+          if ({1'b0, here} + ((size_flag == 2'd3) ? 15'd8 : {12'd0, size_bytes}) >
+              {1'b0, job_length}) begin
             fail  <= ST_FORMAT;
             state <= S_HEADER_FAIL;
           end else if (have >= 7'd32) begin
@@ -679,7 +647,7 @@ module hdr_stage
         end
 
         S_HEADER_END: begin
-          if (check_over) begin
+          if (here > job_length) begin
             fail  <= ST_FORMAT;
             state <= S_HEADER_FAIL;
           end else begin
@@ -726,7 +694,7 @@ module hdr_stage
 
         S_BLOCK_TYPE: begin
           if (block_header[2:1] == 2'd3 ||
-              (block_header[2:1] == 2'd1 && check_over) ||
+              (block_header[2:1] == 2'd1 && {1'b0, here} + 15'd1 > {1'b0, job_length}) ||
               (block_header[2:1] != 2'd1 && (block_header[23:17] != '0 || block_past))) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
@@ -767,7 +735,7 @@ module hdr_stage
 
         // literals section header, RFC 8878 section 3.1.1.3.1.1
         S_LITERALS: begin
-          if (check_over) begin
+          if ({1'b0, here} >= block_end) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
           end else if (have >= 7'd8) begin
@@ -928,7 +896,7 @@ module hdr_stage
 
         // sequences section header, RFC 8878 section 3.1.1.3.2.1
         S_SEQUENCES: begin
-          if (check_over) begin
+          if ({1'b0, here} >= block_end) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
           end else if (have >= 7'd8) begin
@@ -936,7 +904,7 @@ module hdr_stage
               record.seq_count <= '0;
               record.seq_start <= block_end[13:0];
               record.seq_end   <= block_end[13:0];
-              if (!check_equal) begin
+              if ({1'b0, here} + 15'd1 != block_end) begin
                 fail  <= ST_FORMAT;
                 state <= S_BLOCK_FAIL;
               end else begin
@@ -969,13 +937,13 @@ module hdr_stage
             if (sequences_header_bytes == 2'd2 && window[6:0] == '0 && window[15:8] == '0) begin
               record.seq_start <= block_end[13:0];
               record.seq_end   <= block_end[13:0];
-              if (!check_equal) begin
+              if ({1'b0, here} + 15'd2 != block_end) begin
                 fail  <= ST_FORMAT;
                 state <= S_BLOCK_FAIL;
               end else begin
                 state <= S_BLOCK_CHECK;
               end
-            end else if (check_over || check_equal ||
+            end else if ({1'b0, here} + {13'd0, sequences_header_bytes} + 15'd1 > block_end ||
                 (sequences_header_bytes == 2'd1 && window[9:8] != '0) ||
                 (sequences_header_bytes == 2'd2 && window[17:16] != '0) ||
                 (sequences_header_bytes == 2'd3 && (window[25:24] != '0 || window[23:8] > 16'h80FF))) begin
@@ -1012,7 +980,7 @@ module hdr_stage
         end
 
         S_TABLE_RLE: begin
-          if (check_over || (have >= 7'd8 && window[7:0] > {2'b00, kind_max_symbol})) begin
+          if ({1'b0, here} >= block_end || (have >= 7'd8 && window[7:0] > {2'b00, kind_max_symbol})) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
           end else if (have >= 7'd8) begin
@@ -1060,7 +1028,7 @@ module hdr_stage
         end
 
         S_TABLE_ALIGN: begin
-          if (check_over) begin
+          if ({1'b0, position[16:3]} + {14'd0, position[2:0] != 3'd0} > block_end) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
           end else if (have >= 7'd8) begin
@@ -1072,7 +1040,7 @@ module hdr_stage
         S_SEQUENCES_END: begin
           record.seq_start <= here;
           record.seq_end   <= block_end[13:0];
-          if (check_over) begin
+          if ({1'b0, here} >= block_end) begin
             fail  <= ST_FORMAT;
             state <= S_BLOCK_FAIL;
           end else begin
@@ -1150,7 +1118,7 @@ module hdr_stage
 
         // the checksum is read past the frame end as zero bytes, then counted as missing
         S_FRAME_TAIL: begin
-          if (!check_equal) fail <= ST_FORMAT;
+          if (here != job_length) fail <= ST_FORMAT;
           state <= S_FRAME_END;
         end
 
