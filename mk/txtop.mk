@@ -82,7 +82,8 @@ pack: $(SYNTH_JSON)
 	@! grep -E "^(ERROR|Warning: (net .* does not exist|.*unconstrained|.*ignoring))" $(PACK_LOG)
 	@sed -n '/Device utilisation/,/^$$/p' $(PACK_LOG)
 	@grep -q "Device utilisation" $(PACK_LOG)
-	@! grep -E "^Info: +[A-Z0-9_]+: +[0-9]+/ +[0-9]+ +[0-9]{3,}%$$" $(PACK_LOG) | grep -vE " 100%$$"
+	@! grep -E "^Info:[[:space:]]+[A-Z0-9_]+:[[:space:]]+[0-9]+/[[:space:]]*[0-9]+[[:space:]]+[0-9]{3,}%$$" \
+	  $(PACK_LOG) | grep -vE " 100%$$"
 
 # the pack must refuse a constraints file that leaves a port without its site
 pack-selftest: $(SYNTH_JSON)

@@ -10,10 +10,11 @@ keep their parameters) and runs `synth_ecp5 -top zstd_offload_top`.
 
 The first two runs read the shared working tree while the engine units
 were being changed, so their engine logic matches no single commit. The
-exports of commits c655661 and 0b9c410 (`git archive`), which would give
-a figure that can be reproduced, did not elaborate. A fourth run replaced
-`engine` by a blackbox with its port list, to measure the rest of the
-design and to pack it.
+exports of commits c655661 and 0b9c410 (`git archive`) did not
+elaborate. A fourth run replaced `engine` by a blackbox with its port
+list, to measure the rest of the design. The fifth, an export of commit
+27e6575, is the figure to reproduce (`make synth pack` in a clean
+checkout of that commit).
 
 | Run | Source | Yosys time | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|---|
@@ -21,8 +22,21 @@ design and to pack it.
 | 2 | working tree after c655661 | 26 min | 119,801 | 11,941 | 2,709 | 44,318 | 125 | 90 |
 | 3 | exports of c655661 and 0b9c410 | fails | | | | | | |
 | 4 | working tree at c06986d, engines as blackboxes | 1.7 min | 5,131 | 267 | 18 | 3,852 | 2 | 0 |
+| 5 | export of 27e6575 | 17 min | 77,147 | 6,956 | 2,244 | 30,697 | 137 | 60 |
 
-Run 2 packed as follows.
+Run 5 packed as follows, with no warning.
+
+```
+Info: 	          TRELLIS_IO:      37/    365    10%
+Info: 	              DP16KD:     137/    208    65%
+Info: 	          MULT18X18D:      60/    156    38%
+Info: 	             IOLOGIC:      25/    224    11%
+Info: 	          TRELLIS_FF:   30697/  83640    36%
+Info: 	        TRELLIS_COMB:  109941/  83640   131%
+Info: 	        TRELLIS_RAMW:    2244/  10455    21%
+```
+
+Run 2, on the engine units of that afternoon, packed as follows.
 
 ```
 Info: constraining clock net 'rx_eclk' to 250.00 MHz
@@ -49,8 +63,8 @@ Run 4 packed to 5,955 `TRELLIS_COMB`, 3,852 `TRELLIS_FF` and 18
 domain and the top level, with no warning.
 
 Every port found its site and every `FREQUENCY` constraint found its net.
-The logic does not fit: the packed combinational cells are twice the
-device. The outbound merge alone, synthesized out of context from the
+The logic does not fit: the packed combinational cells are 131% of the
+device in run 5 and were 202% in run 2. The outbound merge alone, synthesized out of context from the
 working tree, took 1,873 LUT4, 54 CCU2C, 3 DPR16X4 and 2 DP16KD, which is
 inside the 2,600 LUT estimate of the outbound link with its six
 pipeline slices. The excess therefore lies in the engines, whose units
@@ -67,9 +81,16 @@ one. Run 2 started because a source had changed under the file target,
 which is the intended behaviour.
 
 `make pack` first passed with `TRELLIS_COMB` at 202%, because
-`--pack-only` does not check the resource count. The target now fails
-when any resource is above 100%, so it fails on the current design, and
+`--pack-only` does not check the resource count. A check was added, and
+it still passed run 5 at 131%: nextpnr writes a tab after `Info:`, and
+the pattern expected spaces. With `[[:space:]]` in the pattern the
+target fails on run 5 (`make: *** [mk/txtop.mk:83: pack] Error 1`), and
 that failure stays listed until the engines fit.
+
+| `make pack` on run 5 | Result |
+|---|---|
+| before the pattern fix | passes at 131% |
+| after the pattern fix | fails, `TRELLIS_COMB: 109941/ 83640 131%` |
 
 The exports of commits c655661 and 0b9c410 did not elaborate, because
 `engine.sv` still connects 5-bit and 128-bit literal signals to the 4-bit
@@ -82,9 +103,8 @@ and left no netlist behind.
 
 `make txtop-pins-selftest` applies ten damaged copies of the constraints
 file and each is refused with its own message. `make pack-selftest`
-packs with `spi_miso` left out of the constraints file and must fail.
-It could not run on a whole-design netlist, so the same nextpnr command
-was run by hand on the netlist of run 4:
+packs the netlist of run 5 with `spi_miso` left out of the constraints
+file, and passes because nextpnr refuses it:
 
 ```
 ERROR: IO 'spi_miso' is unconstrained in LPF (override this error with --lpf-allow-unconstrained)
@@ -94,5 +114,5 @@ ERROR: IO 'spi_miso' is unconstrained in LPF (override this error with --lpf-all
 
 Placement and routing of the whole design, timing, the routed delays of
 the clock crossings and the bitstream were not run, because the design
-does not fit and does not elaborate at the last commit. The blackbox
-netlist of run 4 was made by hand and is not a make target.
+does not fit. The blackbox netlist of run 4 was made by hand and is not
+a make target.
