@@ -64,12 +64,12 @@ domain and the top level, with no warning.
 
 Every port found its site and every `FREQUENCY` constraint found its net.
 The logic does not fit: the packed combinational cells are 131% of the
-device in run 5 and were 202% in run 2. The outbound merge alone, synthesized out of context from the
-working tree, took 1,873 LUT4, 54 CCU2C, 3 DPR16X4 and 2 DP16KD, which is
-inside the 2,600 LUT estimate of the outbound link with its six
-pipeline slices. The excess therefore lies in the engines, whose units
-were being reduced while these runs were made (later commits report the
-Huffman decoder falling from 11,300 to about 5,700 LUT-equivalents).
+device in run 5 and were 202% in run 2. Without the engines the design
+packs to 5,955 of them (run 4), so the three engines of run 5 take about
+104,000, near 34,700 each against the 17,200 LUT estimate of an engine.
+The outbound merge alone, synthesized out of context from the working
+tree, took 1,873 LUT4, 54 CCU2C, 3 DPR16X4 and 2 DP16KD, inside the
+2,600 LUT estimate of the outbound link with its six pipeline slices.
 
 ## Cause and fix
 
