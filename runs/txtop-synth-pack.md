@@ -66,7 +66,7 @@ Every port found its site and every `FREQUENCY` constraint found its net.
 The logic does not fit: the packed combinational cells are 131% of the
 device in run 5 and were 202% in run 2. Without the engines the design
 packs to 5,955 of them (run 4), so the three engines of run 5 take about
-104,000, near 34,700 each against the 17,200 LUT estimate of an engine.
+104,000, near 34,700 each against the 15,200 LUT estimate of an engine.
 The outbound merge alone, synthesized out of context from the working
 tree, took 1,873 LUT4, 54 CCU2C, 3 DPR16X4 and 2 DP16KD, inside the
 2,600 LUT estimate of the outbound link with its six pipeline slices.
