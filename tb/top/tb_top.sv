@@ -291,15 +291,22 @@ module tb_top;
     return word;
   endfunction
 
-  // board skew, lane i later than lane 0 by (i mod m) steps
-  logic [7:0] rx_lanes = '0;
-  real        skew_step_ns = 0.0;
-  int         skew_modulo = 4;
+  // board skew, lane i later than lane 0 by (i mod m) steps of whole bits
+  // Each lane replays its own bit history, because an intra-assignment delay of a bit time or
+  // more drops edges in Verilator.
+  logic [7:0]  rx_lanes = '0;
+  logic [15:0] lane_history [8] = '{default: '0};
+  real         skew_step_ns = 0.0;
+  int          skew_modulo = 4;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : gen_skew
-    always @(posedge rx_lanes[lane] or negedge rx_lanes[lane])
-      rx_data[lane] <= #(skew_step_ns * (lane % skew_modulo)) rx_lanes[lane];
-  end
+  function automatic void shift_lanes();
+    int delay_bits;
+    delay_bits = int'(skew_step_ns / 2.0);
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_history[lane] = {lane_history[lane][14:0], rx_lanes[lane]};
+      rx_data[lane] = lane_history[lane][delay_bits * (lane % skew_modulo)];
+    end
+  endfunction
 
   initial rx_data = '0;
 
@@ -325,6 +332,7 @@ module tb_top;
       #(edge_time - $realtime);
       rx_fwd_clk = ~rx_fwd_clk;
       for (int lane = 0; lane < 8; lane++) rx_lanes[lane] = word[4 * lane + bit_index];
+      shift_lanes();
       bit_index = (bit_index + 1) % 4;
     end
   end
@@ -824,6 +832,8 @@ module tb_top;
           skew_step_ns = real'(read_number()) / 1000.0;
           skew_modulo = read_number();
           if (skew_modulo < 1) fail("-", "rx_skew modulo below 1");
+          if (skew_step_ns != 2.0 * real'(int'(skew_step_ns / 2.0)) || int'(skew_step_ns / 2.0) * (skew_modulo - 1) > 15)
+            fail("-", "rx_skew must be whole bits within the lane history");
         end
 
         "retrain": retrain(read_number());
