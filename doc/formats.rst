@@ -61,7 +61,10 @@ zlib polynomial, reflected, initial value and final XOR ``0xFFFFFFFF``)
 over the bytes of the start word and all ``D`` data words in link byte
 order. At least one idle word separates two transfers.
 
-The receiver classifies each transfer as follows.
+A CRC-32 mismatch, an idle word out of turn, or ``IDLE_B`` straight after
+a CRC word counts as a link error. Four link errors with neither a good
+transfer nor a run of 4,096 error-free words between them lose the
+alignment. The receiver classifies each transfer as follows.
 
 ===========================================  ===========================================
 Condition                                    Result
