@@ -19,7 +19,9 @@ by a quarter of the clock period.
 Idle and training pattern
 -------------------------
 
-Between transfers and segments the transmitter sends idle words. Idle
+Between transfers, and on the outbound link whenever no segment is ready,
+the transmitter sends idle words. Outbound segments may follow each other
+with no idle word between them. Idle
 words alternate between ``IDLE_A`` (every nibble ``0x1``) and ``IDLE_B``
 (every nibble ``0x7``), starting with ``IDLE_A`` after each transfer or
 segment. The four rotations of each nibble are distinct from each other

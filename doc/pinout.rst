@@ -11,18 +11,18 @@ comes from the Trellis database of this package, and
 Banks
 -----
 
-=====  =====  ======  ==================================================
-Bank   Side   VCCIO   Contents
-=====  =====  ======  ==================================================
-0      top    any     unused
-1      top    3.3 V   board reference, reset, SPI register port
-2      right  2.5 V   outbound lanes 0 to 6
-3      right  2.5 V   outbound lanes 7 to 15, forwarded clock, TX pair
-4      bottom any     unused
-6      left   2.5 V   RX pair
-7      left   2.5 V   inbound lanes, forwarded clock
-8      bottom 3.3 V   configuration flash
-=====  =====  ======  ==================================================
+=====  ======  ======  ==================================================
+Bank   Side    VCCIO   Contents
+=====  ======  ======  ==================================================
+0      top     any     unused
+1      top     3.3 V   board reference, reset, SPI register port
+2      right   2.5 V   outbound lanes 0 to 6
+3      right   2.5 V   outbound lanes 7 to 15, forwarded clock, TX pair
+4      bottom  any     unused
+6      left    2.5 V   RX pair
+7      left    2.5 V   inbound lanes, forwarded clock
+8      bottom  3.3 V   configuration flash
+=====  ======  ======  ==================================================
 
 The link banks carry only LVDS and the 3.3 V banks only LVCMOS33, so no
 bank mixes supply voltages. True LVDS outputs exist only on the A/B pairs

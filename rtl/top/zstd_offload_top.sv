@@ -55,7 +55,7 @@ module zstd_offload_top (
   // inbound link
   logic                        rx_clocks_ready, rx_link_reset, rx_hold;
   logic [31:0]                 rx_nibbles, rx_word;
-  logic                        rx_aligned, rx_realign;
+  logic                        rx_aligned, rx_realign, framing_realign;
 
   rx_phy rx_phy (
     .pll_clk(rx_eclk), .pll_locked(rx_locked), .sync_clk(ctrl_clk), .sync_rst(ctrl_rst),
@@ -77,7 +77,7 @@ module zstd_offload_top (
 
   rx_framer rx_framer (
     .clk(rx_clk), .rst(rx_rst), .link_reset(rx_link_reset), .aligned(rx_aligned), .word(rx_word),
-    .realign(rx_realign),
+    .realign(framing_realign),
     .start(frame_start), .start_tag(frame_tag), .start_length(frame_length),
     .data_valid(frame_data_valid), .data_index(frame_data_index), .data_word(frame_data_word),
     .finish(frame_finish), .crc_good(frame_crc_good), .cancel(frame_cancel)
@@ -268,6 +268,10 @@ module zstd_offload_top (
 
   USRMCLK flash_clock (.USRMCLKI(1'b0), .USRMCLKTS(1'b1));
 
-  wire unused = &{1'b0, flash_miso, no_slot, rx_clocks_ready, pair_state};
+  // a start word that finds no descriptor slot takes the alignment-loss path, so its tag ends
+  // with the LINK_LOST flush instead of waiting for the next loss
+  assign rx_realign = framing_realign || no_slot;
+
+  wire unused = &{1'b0, flash_miso, rx_clocks_ready, pair_state};
 
 endmodule
