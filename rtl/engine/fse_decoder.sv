@@ -89,7 +89,7 @@ module fse_decoder
   endfunction
 
   function automatic logic [8:0] low_mask(logic [3:0] width);
-    return 9'((10'd1 << width) - 10'd1);
+    return width > 4'd8 ? 9'h1FF : ~(9'h1FF << width);
   endfunction
 
   phase_t phase;
@@ -109,6 +109,7 @@ module fse_decoder
   // tables
   logic [8:0] state [3];
   logic [8:0] state_next [3];
+  logic [8:0] state_read [3];
   logic [3:0] fast_bits [3], row_bits [3];
   logic [8:0] fast_base [3], row_base [3];
   logic [4:0] fast_extra [3], row_extra [3];
@@ -132,7 +133,7 @@ module fse_decoder
       .write_bits   (fse_bits[kind]),
       .write_base   (fse_base[kind]),
       .read_set     (active_set[kind]),
-      .fast_state   (state_next[kind][FAST_LOG-1:0]),
+      .fast_state   (state_read[kind][FAST_LOG-1:0]),
       .fast_bits    (fast_bits[kind]),
       .fast_base    (fast_base[kind]),
       .fast_extra   (fast_extra[kind]),
@@ -287,7 +288,7 @@ module fse_decoder
   logic [4:0] of_span;
   logic       ll_quiet, ml_quiet;
   logic [4:0] lead;
-  logic       shortcut, completes, states_step;
+  logic       shortcut, completes;
   logic       last, go, update, loaded;
   logic [OUT_DEPTH_LOG:0] occupancy;
   logic       room;
@@ -295,7 +296,6 @@ module fse_decoder
   assign room        = occupancy < (OUT_DEPTH_LOG+1)'(2**OUT_DEPTH_LOG);
   assign go          = phase == S_RUN && bits_ready && loaded && room;
   assign shortcut    = step == STEP_OF && ll_quiet && ml_quiet && !last;
-  assign states_step = step == STEP_STATES || phase == S_INIT;
 
   always_comb begin
     case (step)
@@ -304,29 +304,41 @@ module fse_decoder
       STEP_LL:  completes = last;
       default:  completes = 1'b1;
     endcase
-    case (step)
-      STEP_OF:  lead = entry_extra[OF];
-      STEP_ML:  lead = entry_extra[ML];
-      STEP_LL:  lead = entry_extra[LL];
-      default:  lead = 5'd0;
-    endcase
   end
 
-  // state bits, each field the last bits before its registered end
+  // state bits, each field the last bits before its registered end, selected by the high
+  // and low parts of the end in turn
   logic [4:0]  ll_end, ml_end, of_end;
   logic [4:0]  ll_ml_width;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [34:0] ll_shifted, ml_shifted, of_shifted;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]  ll_field, ml_field, of_field;
+  logic [4:0]  field_end [3];
+  logic [8:0]  field_raw [3];
+  logic [39:0] field_source;
 
-  assign ll_shifted  = {9'd0, window} << ll_end;
-  assign ml_shifted  = {9'd0, window} << ml_end;
-  assign of_shifted  = {9'd0, window} << of_end;
-  assign ll_field    = ll_shifted[34:26] & low_mask(entry_bits[LL]);
-  assign ml_field    = ml_shifted[34:26] & low_mask(entry_bits[ML]);
-  assign of_field    = of_shifted[34:26] & low_mask(entry_bits[OF]);
+  assign field_source = {9'd0, window, 5'd0};
+  assign field_end    = '{ll_end, ml_end, of_end};
+
+  for (genvar kind = 0; kind < 3; kind++) begin : g_field
+    logic [3:0][15:0] high_options;
+    logic [15:0]      high_part;
+    logic [7:0][8:0]  low_options;
+
+    for (genvar option = 0; option < 4; option++) begin : g_high_part
+      assign high_options[option] = field_source[39 - 8*option -: 16];
+    end
+
+    assign high_part = high_options[field_end[kind][4:3]];
+
+    for (genvar option = 0; option < 8; option++) begin : g_fine
+      assign low_options[option] = high_part[15 - option -: 9];
+    end
+
+    assign field_raw[kind] = low_options[field_end[kind][2:0]];
+  end
+
+  assign ll_field    = field_raw[LL] & low_mask(entry_bits[LL]);
+  assign ml_field    = field_raw[ML] & low_mask(entry_bits[ML]);
+  assign of_field    = field_raw[OF] & low_mask(entry_bits[OF]);
   assign ll_ml_width = 5'(entry_bits[LL]) + 5'(entry_bits[ML]);
 
   // extra bits of the lead field
@@ -345,7 +357,7 @@ module fse_decoder
   assign of_log  = log_of_set[OF][active_set[OF]];
   assign init_go = phase == S_INIT && bits_ready;
 
-  // stream marker
+  // stream marker, found a cycle ahead while the block waits for its first bits
   logic [7:0] last_byte;
   logic [3:0] marker_skip;
   logic [5:0] mark_end;
@@ -355,7 +367,10 @@ module fse_decoder
     marker_skip = 4'd8;
     for (int bit_index = 0; bit_index < 8; bit_index++)
       if (last_byte[bit_index]) marker_skip = 4'(8 - bit_index);
-    mark_end = {3'd3 - {1'b0, top_lane}, 3'd0} + 6'(marker_skip);
+  end
+
+  always_ff @(posedge clk) begin
+    mark_end <= {3'd3 - {1'b0, top_lane}, 3'd0} + 6'(marker_skip);
   end
 
   assign zero_bits = phase == S_MARK ? empty_stream || last_byte == 8'h00 : stream_bad;
@@ -365,23 +380,22 @@ module fse_decoder
 
   always_comb begin
     state_next = state;
-    if (phase == S_MARK)        advance = mark_end;
-    else if (init_go)           advance = 6'(of_end);
-    else if (!go)               advance = 6'd0;
-    else if (shortcut)          advance = 6'(of_span);
-    else if (states_step)       advance = 6'(of_end);
-    else                        advance = 6'(lead);
+    if (phase == S_MARK)          advance = mark_end;
+    else if (init_go)             advance = 6'(ml_end);
+    else if (!go)                 advance = 6'd0;
+    else if (shortcut)            advance = 6'(of_span);
+    else                          advance = 6'(lead);
 
-    // the initial offset state sits in the second field and the match length state in the third
-    if (update) begin
-      state_next[LL] = entry_base[LL] | ll_field;
-      state_next[ML] = states_step && phase == S_INIT ? of_field : entry_base[ML] | ml_field;
-      state_next[OF] = states_step && phase == S_INIT ? ml_field : entry_base[OF] | of_field;
-    end
+    // the fields are read in the order of the ends, so the initial states need no swap
+    state_read[LL] = entry_base[LL] | ll_field;
+    state_read[ML] = entry_base[ML] | ml_field;
+    state_read[OF] = entry_base[OF] | of_field;
+    if (update) state_next = state_read;
   end
 
   // Small tables give the next entries in the same cycle, larger ones a cycle later from
-  // the block RAM rows. The field ends of the state step are formed a cycle ahead.
+  // the block RAM rows. The field ends of the state step and the bits that each step takes
+  // are formed a cycle ahead.
   always_ff @(posedge clk) begin
     state <= state_next;
     if (update) begin
@@ -392,12 +406,13 @@ module fse_decoder
       ll_quiet    <= fast_quiet[LL];
       ml_quiet    <= fast_quiet[ML];
       of_end      <= fast_span[OF];
+      lead        <= fast_extra[OF];
     end else if (phase == S_MARK) begin
-      entry_bits  <= '{ll_log, of_log, ml_log};
+      entry_bits  <= '{ll_log, ml_log, of_log};
       entry_base  <= '{default: '0};
       ll_end      <= 5'(ll_log);
-      ml_end      <= 5'(ll_log) + 5'(of_log);
-      of_end      <= 5'(ll_log) + 5'(of_log) + 5'(ml_log);
+      of_end      <= 5'(ll_log) + 5'(of_log);
+      ml_end      <= 5'(ll_log) + 5'(of_log) + 5'(ml_log);
     end else if (!loaded) begin
       entry_bits  <= row_bits;
       entry_base  <= row_base;
@@ -406,10 +421,14 @@ module fse_decoder
       ll_quiet    <= row_quiet[LL];
       ml_quiet    <= row_quiet[ML];
       of_end      <= row_span[OF];
+      lead        <= row_extra[OF];
     end else if (go) begin
       ll_end      <= 5'(entry_bits[LL]);
       ml_end      <= ll_ml_width;
       of_end      <= ll_ml_width + 5'(entry_bits[OF]);
+      if (step == STEP_OF && entry_extra[ML] != 5'd0) lead <= entry_extra[ML];
+      else if (step != STEP_LL && entry_extra[LL] != 5'd0) lead <= entry_extra[LL];
+      else lead <= ll_ml_width + 5'(entry_bits[OF]);
     end
   end
 

@@ -83,7 +83,6 @@ module fse_table #(
   // low states again in distributed RAM, read without a clock
   localparam int FAST_WIDTH = 4 + FAST_LOG + 5 + (KIND == 2 ? 5 : 1);
 
-  logic [FAST_WIDTH-1:0] fast [2**(FAST_LOG+1)];
   logic [FAST_WIDTH-1:0] fast_entry;
   logic [FAST_WIDTH-1:0] fast_write;
   logic [FAST_LOG-1:0]   fast_base_low;
@@ -98,12 +97,25 @@ module fse_table #(
     assign fast_span = fast_extra;
   end
 
-  always_ff @(posedge clk) begin
-    if (write && write_state < 9'(2**FAST_LOG))
-      fast[{write_set, write_state[FAST_LOG-1:0]}] <= fast_write;
+  // Each group of eight states is its own memory, addressed by the set and the low state
+  // bits, so only the group select follows the read.
+  localparam int GROUPS = 2**(FAST_LOG-3);
+
+  logic [GROUPS-1:0][FAST_WIDTH-1:0] group_entry;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic [FAST_WIDTH-1:0] both_sets [16];
+
+    always_ff @(posedge clk) begin
+      if (write && write_state < 9'(2**FAST_LOG) && write_state[FAST_LOG-1:3] == (FAST_LOG-3)'(group))
+        both_sets[{write_set, write_state[2:0]}] <= fast_write;
+    end
+
+    assign group_entry[group] = both_sets[{read_set, fast_state[2:0]}];
   end
 
-  assign fast_entry = fast[{read_set, fast_state}];
+  assign fast_entry = group_entry[fast_state[FAST_LOG-1:3]];
+
   assign fast_base  = 9'(fast_base_low);
 
 endmodule
