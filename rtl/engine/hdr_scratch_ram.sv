@@ -16,7 +16,7 @@ module hdr_scratch_ram #(
   output logic [WIDTH-1:0]     b_rdata
 );
 
-  // the callers never read a word in the cycle that the other port writes it
+  // a word read in the cycle that the other port writes it is undefined, and no caller uses it
   /* verilator lint_off MULTIDRIVEN */
   if (BLOCK) begin : block_ram
     (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] storage [2**DEPTH_LOG];
