@@ -3,25 +3,34 @@ HUF_VLT   := tb/engine/lint.vlt
 HUF_FILES := rtl/pkg/zstd_pkg.sv rtl/engine/huf_pkg.sv rtl/engine/huf_pick.sv rtl/engine/huf_symbol_ram.sv \
              rtl/engine/huf_row_fifo.sv rtl/engine/huf_reader.sv rtl/engine/huf_stream.sv \
              rtl/engine/huf_decoder.sv
-HUF_OOC   := $(HUF_BUILD)/ooc
+HUF_COMB_BUDGET := 4500
 
-.PHONY: huf-lint huf-ooc
+.PHONY: huf-lint huf-ooc huf-ooc-seeds
 
 huf-lint:
 	verilator --lint-only -Wall $(HUF_VLT) $(HUF_FILES) --top-module huf_decoder
 	mkdir -p $(HUF_BUILD)
 	yosys -q -l $(HUF_BUILD)/parse.log -p "read_slang $(HUF_FILES) --top huf_decoder; hierarchy -check -top huf_decoder"
 
-# four symbol tables and eight literal FIFO halves make 12 DP16KD; the run must meet 100 MHz
-huf-ooc:
-	rm -rf $(HUF_OOC)
-	mkdir -p $(HUF_OOC)
-	MHZ=100 SEED=1 syn/ooc/ooc.sh huf_decoder $(HUF_OOC) $(HUF_FILES) \
-	  > $(HUF_OOC)/summary.txt || { cat $(HUF_OOC)/summary.txt; exit 1; }
-	cat $(HUF_OOC)/summary.txt
-	@test "$$(awk '$$2 == "DP16KD" {print $$1}' $(HUF_OOC)/utilization.txt | tail -1)" = 12 \
-	  || { echo "huf-ooc: the decoder does not map to 12 DP16KD"; exit 1; }
-	@! grep -q "MULT18X18D" $(HUF_OOC)/utilization.txt \
-	  || { echo "huf-ooc: the decoder uses multipliers"; exit 1; }
-	@grep -q "(PASS)" $(HUF_OOC)/summary.txt && ! grep -q "(FAIL)" $(HUF_OOC)/summary.txt \
-	  || { echo "huf-ooc: the decoder misses 100 MHz"; exit 1; }
+# seed 1 is the committed seed; seeds 2 and 3 can run side by side with make -j2 huf-ooc-seeds
+huf-ooc: huf-ooc-seed1
+huf-ooc-seeds: huf-ooc-seed2 huf-ooc-seed3
+
+# four symbol tables and eight literal FIFO halves make 12 DP16KD; every check is reported
+# before the target fails
+huf-ooc-seed%:
+	rm -rf $(HUF_BUILD)/ooc-seed$*
+	mkdir -p $(HUF_BUILD)/ooc-seed$*
+	MHZ=100 SEED=$* syn/ooc/ooc.sh huf_decoder $(HUF_BUILD)/ooc-seed$* $(HUF_FILES) \
+	  > $(HUF_BUILD)/ooc-seed$*/summary.txt || { cat $(HUF_BUILD)/ooc-seed$*/summary.txt; exit 1; }
+	cat $(HUF_BUILD)/ooc-seed$*/summary.txt
+	@out=$(HUF_BUILD)/ooc-seed$*; failed=0; \
+	ebr=$$(awk '$$2 == "DP16KD" {print $$1}' $$out/utilization.txt | tail -1); \
+	comb=$$(awk '$$1 == "TRELLIS_COMB" {print $$2}' $$out/summary.txt); \
+	if [ "$$ebr" != 12 ]; then echo "huf-ooc seed $*: $${ebr:-no} DP16KD, expected 12"; failed=1; fi; \
+	if grep -q "MULT18X18D" $$out/utilization.txt; then echo "huf-ooc seed $*: the decoder uses multipliers"; failed=1; fi; \
+	if ! grep -q "(PASS)" $$out/summary.txt || grep -q "(FAIL)" $$out/summary.txt; then \
+	  echo "huf-ooc seed $*: the decoder misses 100 MHz"; failed=1; fi; \
+	if [ -z "$$comb" ] || [ "$$comb" -gt $(HUF_COMB_BUDGET) ]; then \
+	  echo "huf-ooc seed $*: $${comb:-no} TRELLIS_COMB against a budget of $(HUF_COMB_BUDGET)"; failed=1; fi; \
+	exit $$failed

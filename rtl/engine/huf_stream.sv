@@ -175,10 +175,12 @@ module huf_stream
   logic [31:0] words [2];
   logic [1:0]  word_valid;
   logic [5:0]  position;
+  logic [5:0]  position_base;
   logic [6:0]  position_sum;
   logic        move;
   logic        first_move;
   logic        load_second;
+  logic [1:0]  word_valid_next;
   logic        lookahead_held;
   logic        window_held;
 
@@ -186,9 +188,10 @@ module huf_stream
   assign first_move  = move && !word_valid[0];
   assign load_second = state == RUN && prefetch_count != 0 && (!word_valid[1] || move);
 
-  // the 22 lookahead bits and the 11 window bits lie in the words held
-  assign lookahead_held = word_valid[0] && (word_valid[1] ? position <= 6'd42 : position <= 6'd10);
-  assign window_held    = word_valid[0] && (word_valid[1] ? position <= 6'd53 : position <= 6'd21);
+  assign word_valid_next = {load_second || (word_valid[1] && !move), word_valid[0] || move};
+
+  // the 11 window bits lie in the words held
+  assign window_held = word_valid[0] && (word_valid[1] ? position <= 6'd53 : position <= 6'd21);
 
   always_ff @(posedge clk) begin
     if (take_job)         words[1] <= '0;
@@ -212,6 +215,9 @@ module huf_stream
   logic        zero_length;
   logic        bits_ready;
   logic        fire;
+  logic        symbols_pending;
+  logic        params_settled;
+  logic        drained;
   logic [14:0] at_most;
   logic [3:0]  length;
   logic [10:0] window_choice [16];
@@ -219,9 +225,9 @@ module huf_stream
   logic [10:0] window_next;
 
   assign bits_ready = current.mode == JOB_FILL ||
-                      (window_valid && (exhausted || lookahead_held)) ||
-                      (exhausted && word_valid == 2'b00);
-  assign fire       = state == RUN && symbols_left != 0 && params_ready && bits_ready && room;
+                      (window_valid && (drained || lookahead_held)) ||
+                      (drained && word_valid == 2'b00);
+  assign fire       = state == RUN && symbols_pending && params_settled && bits_ready && room;
 
   // lengths above max_bits start at zero and codes of length k start at a multiple of
   // 2^(11-k), so each comparator looks at the top k bits only
@@ -263,10 +269,14 @@ module huf_stream
   logic        overrun;
 
   assign last_word    = exhausted && word_valid == 2'b01;
-
-  // a position past 63 reads beyond the last word, so it can only come from an overrun
-  assign position_sum = {1'b0, position[5] && !move, position[4:0]} + {3'b000, length};
   assign end_position = 6'd32 - {1'b0, current.first_lane, 3'b000};
+
+  // a new job and the start skip enter through the adder, so that no select follows it,
+  // because neither cycle decodes. A sum past 63 reads beyond the last word, which only an
+  // overrun can do.
+  assign position_base = take_job   ? 6'd0 :
+                         first_move ? first_skip : {position[5] && !move, position[4:0]};
+  assign position_sum  = {1'b0, position_base} + {3'b000, length};
 
 
   always_ff @(posedge clk or posedge rst) begin
@@ -283,6 +293,10 @@ module huf_stream
       marker_error   <= 1'b0;
       word_valid     <= '0;
       window_valid   <= 1'b0;
+      params_settled <= 1'b0;
+      lookahead_held <= 1'b0;
+      drained        <= 1'b0;
+      symbols_pending <= 1'b0;
       position       <= '0;
       symbols_left   <= '0;
       overrun        <= 1'b0;
@@ -327,13 +341,19 @@ module huf_stream
       prefetch_count <= prefetch_count + {2'b00, accept_word} - {2'b00, load_second};
 
       // window
-      if (load_second)  word_valid[1] <= 1'b1;
-      else if (move)    word_valid[1] <= 1'b0;
-      if (move)         word_valid[0] <= 1'b1;
+      word_valid   <= word_valid_next;
       window_valid <= word_valid[0] && (fire || exhausted || window_held);
 
-      if (first_move) position <= first_skip;
-      else            position <= position_sum[5:0];
+      // decode conditions come from registers, so that only the code length is decided in
+      // the cycle. The table and end-of-stream flags can lag a cycle, the symbol count is
+      // exact, and the lookahead check allows for the longest code.
+      params_settled <= params_ready && !take_job;
+      lookahead_held <= !take_job && word_valid_next == 2'b11 && !position_base[5];
+      drained        <= exhausted && !take_job;
+      if (take_job)  symbols_pending <= queued.count != 0;
+      else if (fire) symbols_pending <= symbols_left != 15'd1;
+
+      position <= position_sum[5:0];
       if (position_sum[6]) overrun <= 1'b1;
 
       if (fire) symbols_left <= symbols_left - 15'd1;
@@ -348,7 +368,6 @@ module huf_stream
         marker_error   <= 1'b0;
         word_valid     <= '0;
         window_valid   <= 1'b0;
-        position       <= '0;
         prefetch_read  <= '0;
         prefetch_write <= '0;
         prefetch_count <= '0;
