@@ -7,8 +7,12 @@ NETLIST_MODELS   = tb/netlist/DP16KD.sv tb/netlist/MULT18X18D.sv
 RELEASE_NETLIST := $(RELEASE_BUILD)/zstd_offload_top.v
 COMMITTED_SEED   = $(firstword $(PNR_SEEDS))
 
-# nets whose names differ from their clocks in the routed report
-RELEASE_CLOCK_NETS ?= --net rx_pll_clk=rx_eclk --net tx_pll_clk=tx_eclk
+# Flattening names each clock net after one of the ports it reaches, so the routed report knows
+# the clocks by these names. A renamed net shows up as a clock that is not in the plan.
+RELEASE_CLOCK_NETS ?= --net inflight.core_clk=core_clk --net tx_phy.sync_clk=ctrl_clk \
+                      --net rx_reset.clk=rx_clk --net tx_reset.clk=tx_clk \
+                      --net rx_phy.pll_clk=rx_eclk --net rx_phy.eclk=rx_eclk \
+                      --net tx_phy.pll_clk=tx_eclk --net tx_phy.eclk_bank2=tx_eclk --net tx_phy.eclk_bank3=tx_eclk
 
 # wall-clock limits in seconds
 RELEASE_SYNTH_WALL   ?= 7200
@@ -68,14 +72,21 @@ $(RELEASE_RESULTS)/synth.pass: $(RELEASE_BUILD)/synth.hash
 	  $(SYNTH_BUILD)/stat.txt > $(@:.pass=.line)
 	touch $@
 
+# Synthesis gives each PLL every parameter of the primitive, but the PLL models declare only
+# those that clocks.sv sets, so the trim and lock options (all at their defaults) are dropped.
+PLL_DEFAULTS := CLKOP_TRIM_DELAY CLKOP_TRIM_POL CLKOS_TRIM_DELAY CLKOS_TRIM_POL INT_LOCK_STICKY \
+                PLL_LOCK_DELAY PLL_LOCK_MODE REFIN_RESET SYNC_ENABLE
+
 $(RELEASE_NETLIST): $(RELEASE_BUILD)/netlist.hash
 	test -f $(SYNTH_JSON)
-	yosys -q -p "read_json $(SYNTH_JSON); write_verilog -noattr $@.partial"
+	yosys -q -p "read_json $(SYNTH_JSON); setparam $(addprefix -unset ,$(PLL_DEFAULTS)) t:EHXPLLL; \
+	  write_verilog -noattr $@.partial"
 	mv $@.partial $@
 
 # place and route of every seed, judged by the seed summary, which must read every line of each log
 $(RELEASE_RESULTS)/timing.pass: $(RELEASE_BUILD)/timing.hash
 	mkdir -p $(@D) && rm -f $@
+	case "$(PNR_FLAGS)" in *allow*) echo "nextpnr runs with an allow option: $(PNR_FLAGS)" > $(@:.pass=.line); exit 1;; esac
 	timeout $(RELEASE_PNR_WALL) $(MAKE) --no-print-directory \
 	  $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/seed$(seed)/pnr.log) \
 	  || { echo "place and route failed or ran out of time" > $(@:.pass=.line); exit 1; }

@@ -73,9 +73,9 @@ def read_delays(path, names, known):
         if source is None or target is None:
             continue
         pair = (clock_name(source, names), clock_name(target, names))
-        for clock in pair:
+        for net, clock in zip((source, target), pair):
             if clock not in known:
-                problems.append(f"clock {clock} is not in the clock plan: {line.strip()}")
+                problems.append(f"clock net {net} is not a clock of the plan: {line.strip()}")
         delays[pair] = max(delays.get(pair, 0.0), float(delay))
     return delays, problems
 
