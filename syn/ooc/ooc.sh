@@ -1,6 +1,6 @@
 #!/bin/sh
 # usage: ooc.sh TOP OUTDIR FILE...
-# environment: MHZ (100), SEED (1), SLANG_ARGS (extra read_slang options, e.g. -GOF_REACH=4)
+# environment: MHZ (100), SEED (1), SLANG_ARGS (extra read_slang options, e.g. -GOFFSET_FAST_LOG=8)
 set -eu
 
 top=$1
