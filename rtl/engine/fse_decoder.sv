@@ -287,7 +287,7 @@ module fse_decoder
   logic [4:0] entry_extra [3];
   logic [4:0] of_span;
   logic       ll_quiet, ml_quiet;
-  logic [4:0] lead;
+  logic [4:0] step_width;
   logic       shortcut, completes;
   logic       last, go, update, loaded;
   logic [OUT_DEPTH_LOG:0] occupancy;
@@ -341,12 +341,12 @@ module fse_decoder
   assign of_field    = field_raw[OF] & low_mask(entry_bits[OF]);
   assign ll_ml_width = 5'(entry_bits[LL]) + 5'(entry_bits[ML]);
 
-  // extra bits of the lead field
+  // extra bits that the step takes
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] lead_value;
+  logic [31:0] step_value;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign lead_value = {16'd0, window[25:10]} << lead;
+  assign step_value = {16'd0, window[25:10]} << step_width;
 
   // initial states, read in the order literal length, offset, match length
   logic [3:0] ll_log, ml_log, of_log;
@@ -384,7 +384,7 @@ module fse_decoder
     else if (init_go)             advance = 6'(ml_end);
     else if (!go)                 advance = 6'd0;
     else if (shortcut)            advance = 6'(of_span);
-    else                          advance = 6'(lead);
+    else                          advance = 6'(step_width);
 
     // the fields are read in the order of the ends, so the initial states need no swap
     state_read[LL] = entry_base[LL] | ll_field;
@@ -406,7 +406,7 @@ module fse_decoder
       ll_quiet    <= fast_quiet[LL];
       ml_quiet    <= fast_quiet[ML];
       of_end      <= fast_span[OF];
-      lead        <= fast_extra[OF];
+      step_width  <= fast_extra[OF];
     end else if (phase == S_MARK) begin
       entry_bits  <= '{ll_log, ml_log, of_log};
       entry_base  <= '{default: '0};
@@ -421,14 +421,14 @@ module fse_decoder
       ll_quiet    <= row_quiet[LL];
       ml_quiet    <= row_quiet[ML];
       of_end      <= row_span[OF];
-      lead        <= row_extra[OF];
+      step_width  <= row_extra[OF];
     end else if (go) begin
       ll_end      <= 5'(entry_bits[LL]);
       ml_end      <= ll_ml_width;
       of_end      <= ll_ml_width + 5'(entry_bits[OF]);
-      if (step == STEP_OF && entry_extra[ML] != 5'd0) lead <= entry_extra[ML];
-      else if (step != STEP_LL && entry_extra[LL] != 5'd0) lead <= entry_extra[LL];
-      else lead <= ll_ml_width + 5'(entry_bits[OF]);
+      if (step == STEP_OF && entry_extra[ML] != 5'd0) step_width <= entry_extra[ML];
+      else if (step != STEP_LL && entry_extra[LL] != 5'd0) step_width <= entry_extra[LL];
+      else step_width <= ll_ml_width + 5'(entry_bits[OF]);
     end
   end
 
@@ -568,9 +568,9 @@ module fse_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (go && step == STEP_OF) of_held <= lead_value[31:16];
-    if (go && step == STEP_ML) ml_held <= lead_value[31:16];
-    if (go && step == STEP_LL) ll_held <= lead_value[31:16];
+    if (go && step == STEP_OF) of_held <= step_value[31:16];
+    if (go && step == STEP_ML) ml_held <= step_value[31:16];
+    if (go && step == STEP_LL) ll_held <= step_value[31:16];
 
     empty_1   <= inject_empty;
     done_1    <= inject_empty || emit && last;
@@ -578,9 +578,9 @@ module fse_decoder
     ll_code_1 <= row_code[LL];
     ml_code_1 <= row_code[ML];
     of_code_1 <= entry_extra[OF];
-    of_bits_1 <= step == STEP_OF ? lead_value[31:16] : of_held;
-    ml_bits_1 <= step == STEP_ML ? lead_value[31:16] : entry_extra[ML] != 5'd0 ? ml_held : 16'd0;
-    ll_bits_1 <= step == STEP_LL ? lead_value[31:16] : entry_extra[LL] != 5'd0 ? ll_held : 16'd0;
+    of_bits_1 <= step == STEP_OF ? step_value[31:16] : of_held;
+    ml_bits_1 <= step == STEP_ML ? step_value[31:16] : entry_extra[ML] != 5'd0 ? ml_held : 16'd0;
+    ll_bits_1 <= step == STEP_LL ? step_value[31:16] : entry_extra[LL] != 5'd0 ? ll_held : 16'd0;
   end
 
   always_ff @(posedge clk) begin
