@@ -20,7 +20,9 @@ a 27-way bit select, the OR with the baseline and a distributed-RAM read.
 Tables of accuracy log 6 or less (predefined tables, RLE tables and small compressed tables)
 are read from distributed RAM in the same cycle. Every table is also kept in block RAM rows,
 which give the codes for the output values and the entries of larger tables one cycle after
-the state is known.
+the state is known. A row cannot be read and used in the same cycle, because a DP16KD read
+takes 5.05 ns from clock to data out in the timing model (a 1024 x 18 test memory routed
+alone).
 
 | Path | Cycles per sequence |
 |---|---|
@@ -56,8 +58,11 @@ The others were copies in the build folder.
 | D | window cut from the words held, without the word arriving | 3,829 | 649 | 126 | 5 | 72.74 MHz |
 | E | 8-by-8 window select (commit 29aa521) | 3,487 | 649 | 126 | 5 | 76.08 MHz |
 | F | two-step field and table selects, step advance and marker registered (commit 2feae83) | 3,353 | 660 | 126 | 5 | 84.88 MHz |
+| F | the same RTL with two signals renamed (commit 785c738) | 3,356 | 660 | 126 | 5 | 83.62 MHz |
 
-Run F on seeds 2 and 3 gave 87.38 MHz and 89.87 MHz with the same cell counts. A variant of
+Run F on seeds 2 and 3 gave 87.38 MHz and 89.87 MHz with the same cell counts. After the
+rename, which changes only net names, seeds 1 to 3 gave 83.62, 87.36 and 86.10 MHz, so the
+placement spread is about 6 MHz. A variant of
 run F that takes the offset step width from the entry instead of from a register loaded by
 the table read gave 80.26 MHz and 86.33 MHz on seeds 1 and 2 and was dropped. Run E gave
 76.05 MHz and 75.22 MHz on seeds 2 and 3. The five DP16KD are the table rows: two each for
@@ -65,18 +70,21 @@ the literal length and match length tables (1024 x 30 bits) and one for the offs
 The synthesis log shows every other memory (fast tables, word queue, output queue) mapped to
 TRELLIS_DPR16X4.
 
-Critical path of run F, seed 1 (11.78 ns):
+Critical path of run F after the rename, seed 1 (11.96 ns):
 
 ```
-clk-to-q  0.46  window_TRELLIS_FF_Q_23
-routing   1.17  state_next_LUT4_Z_3_...          state-bit select, 4 LUT steps
-routing   0.59  g_table[2].table_kind.fast_state_LUT4_Z_D_PFUMX_Z_BLUT_LUT4_Z
-routing   1.09  g_table[2].table_kind.fast_state_LUT4_Z
-routing   0.85  g_table[2].table_kind.g_group[1].both_sets.0.2$DPRAM_COMB0
-routing   0.53  g_table[2].table_kind.g_group[1].both_sets.0.2_DO_LUT4_D
-...                                              group select and the lead register input
-setup     0.00  lead_TRELLIS_FF_Q_2
+clk-to-q  0.46  window_TRELLIS_FF_Q_14
+routing   1.51  g_table[0].table_kind.fast_state_LUT4_Z_D_LUT4_Z_C_PFUMX_Z_C
+...                                              state-bit select and OR, 4 LUT steps
+routing   1.22  g_table[0].table_kind.g_group[4].both_sets.0.2$DPRAM_COMB2
+routing   0.99  g_table[0].table_kind.g_group[4].both_sets.0.2_DO_2_LUT4_C
+...                                              group select and the entry register input
+routing   0.12  entry_base_TRELLIS_FF_Q_19
+setup     0.00  entry_base_TRELLIS_FF_Q_19
 ```
+
+Routing takes 9.6 ns of the 11.96 ns. On seed 2 the worst path is the window update
+(pointer sum, byte and bit select), which is about as long.
 
 ## Cause and fix
 
@@ -123,7 +131,7 @@ so the default stays at 6.
 
 ## Failed and unchecked
 
-- Clock: 84.88 to 89.87 MHz over three seeds against the 100 MHz out-of-context target.
+- Clock: 83.62 to 87.36 MHz over three seeds against the 100 MHz out-of-context target.
   `make fse-ooc` fails on it.
 - Rate: one sequence per cycle is reached only for quiet lengths with tables of log 6 or
   less. Predefined length tables take two cycles per sequence, as before, and so do blocks
@@ -131,4 +139,4 @@ so the default stays at 6.
   (145 us at 75 MHz) against the 120 us whole-block budget. The pair rate target of 1.48
   sequences per cycle is missed on every family.
 - The rates were measured only in the unit testbench. No full-device run was made.
-- Run F seed 1 was routed with the RTL of commit 2feae83. Runs A to D were not committed.
+- Runs A to D and the dropped variant were not committed.
