@@ -2,9 +2,11 @@
 
 The pair loop is gone from the decoder. Its five forms and their best figure (58.01 MHz for
 the bare hand-mapped loop) stay in the earlier out-of-context records, and the pair rate
-target stays a known miss. A parameter that turns the pair path off could not make it free,
-because the banked offset copies and the wide window are what cost area, so the path was
-removed. Lane 1 of the sequence stream is tied to zero and the ports are unchanged.
+target stays a known miss. The pair path was removed rather than kept behind a parameter,
+because a disabled path would still have carried the banked offset candidates (128 of the
+419 DPR16X4 of the earlier RTL), and the one-sequence loop was rebuilt around other tables
+and another window. Lane 1 of the sequence stream is tied to zero and the ports are
+unchanged.
 
 ## Design
 
@@ -31,9 +33,9 @@ alone).
 | Any table above log 6, lengths quiet | 2 |
 | Any table above log 6, otherwise | 3, plus 1 for each length code with extra bits |
 
-The last sequence of a block reads no state bits. At most 32 bits leave the 26-bit window in
-a cycle, so one 32-bit word can arrive and one leave. The window is cut again every cycle
-from the three held words by an 8-way select on the byte part and an 8-way select on the bit
+The last sequence of a block reads no state bits. At most 32 bits are taken in a cycle, so
+one 32-bit word can arrive and one leave. The 26-bit window is cut again every cycle from
+the three held words by an 8-way select on the byte part and an 8-way select on the bit
 part of the pointer sum.
 
 ## Command
