@@ -130,14 +130,15 @@ module huf_decoder
     end
   end
 
-  // stage one picks the weight of each length, stage two aligns it
+  // stage one picks the weight of each length, stage two aligns it; the weight counts down
+  // from max_bits as the length counts up, and stops being in range below one
   logic [4:0]  weight;
+  logic [3:0]  loader_max;
   logic        weight_in_range;
   logic [10:0] weight_start;
   logic [7:0]  weight_rank;
 
-  assign weight          = {1'b0, stored_max_bits[loader_set]} + 5'd1 - {1'b0, loader_length};
-  assign weight_in_range = weight >= 5'd1 && weight <= 5'd11 && loader_length <= stored_max_bits[loader_set];
+  assign weight_in_range = !weight[4] && weight != 5'd0;
 
   always_comb begin
     weight_start = '0;
@@ -164,7 +165,7 @@ module huf_decoder
     picked_set      <= loader_set;
     picked_targets  <= loader_targets;
     picked_length   <= loader_length;
-    picked_max      <= stored_max_bits[loader_set];
+    picked_max      <= loader_max;
     picked_weight   <= weight[3:0];
     picked_in_range <= weight_in_range;
     picked_start    <= weight_start;
@@ -200,6 +201,8 @@ module huf_decoder
       loader_set     <= 1'b0;
       loader_targets <= '0;
       loader_length  <= 4'd1;
+      loader_max     <= '0;
+      weight         <= '0;
       picked_valid   <= 1'b0;
       beat_valid     <= 1'b0;
     end else begin
@@ -207,12 +210,15 @@ module huf_decoder
       beat_valid   <= picked_valid;
       if (loader_busy) begin
         loader_length <= loader_length + 4'd1;
+        weight        <= weight - 5'd1;
         if (loader_length == 4'd11) loader_busy <= 1'b0;
       end else if (!picked_valid && !beat_valid && load_request != 0) begin
         loader_busy    <= 1'b1;
         loader_set     <= load_set[first_requester];
         loader_targets <= matching_requests;
         loader_length  <= 4'd1;
+        loader_max     <= stored_max_bits[load_set[first_requester]];
+        weight         <= {1'b0, stored_max_bits[load_set[first_requester]]};
       end
     end
   end

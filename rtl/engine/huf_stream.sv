@@ -221,7 +221,6 @@ module huf_stream
   logic [14:0] at_most;
   logic [3:0]  length;
   logic [10:0] window_choice [16];
-  logic [3:0]  length_choice [16];
   logic [10:0] window_next;
 
   assign bits_ready = current.mode == JOB_FILL ||
@@ -240,12 +239,17 @@ module huf_stream
 
     for (int k = 0; k < 16; k++) begin
       window_choice[k] = 11'(lookahead >> (11 - (k > 11 ? 11 : k)));
-      length_choice[k] = 4'(k > 11 ? 11 : k);
     end
   end
 
   huf_pick #(.WIDTH(11)) pick_window (.at_most, .choice(window_choice), .picked(window_next));
-  huf_pick #(.WIDTH(4))  pick_length (.at_most, .choice(length_choice), .picked(length));
+
+  // at_most is a thermometer code, so each length bit is a few of its edges
+  assign length[3] = !at_most[7];
+  assign length[2] = at_most[7] && !at_most[3];
+  assign length[1] = (at_most[3] && !at_most[1]) || (at_most[7] && !at_most[5]) || (at_most[11] && !at_most[9]);
+  assign length[0] = (at_most[1] && !at_most[0]) || (at_most[3] && !at_most[2]) || (at_most[5] && !at_most[4]) ||
+                     (at_most[7] && !at_most[6]) || (at_most[9] && !at_most[8]) || (at_most[11] && !at_most[10]);
 
   always_ff @(posedge clk) begin
     window <= window_next;
@@ -267,6 +271,7 @@ module huf_stream
   logic        last_word;
   logic [5:0]  end_position;
   logic        overrun;
+  logic        wrapped;
 
   assign last_word    = exhausted && word_valid == 2'b01;
   assign end_position = 6'd32 - {1'b0, current.first_lane, 3'b000};
@@ -300,6 +305,7 @@ module huf_stream
       position       <= '0;
       symbols_left   <= '0;
       overrun        <= 1'b0;
+      wrapped        <= 1'b0;
       empty_stream   <= 1'b0;
       job_done       <= 1'b0;
       job_error      <= 1'b0;
@@ -354,7 +360,8 @@ module huf_stream
       else if (fire) symbols_pending <= symbols_left != 15'd1;
 
       position <= position_sum[5:0];
-      if (position_sum[6]) overrun <= 1'b1;
+      wrapped  <= position_sum[6];
+      if (wrapped) overrun <= 1'b1;
 
       if (fire) symbols_left <= symbols_left - 15'd1;
 
@@ -404,7 +411,7 @@ module huf_stream
   end
 
   // a share of no bytes still writes an empty last row, so the reader can pass over it
-  assign row_data = '{last: row_last, count: row_count, data: row};
+  assign row_data = {row_last, row_count, row};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
