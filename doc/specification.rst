@@ -133,100 +133,123 @@ sequences section headers, and it sends one descriptor stream to the
 three decode units through ``desc_queue`` (four entries).
 
 Three FSE builders (``hdr_fse_build``) for literal lengths, match lengths
-and offsets run side by side. Each has its own spread memory
-(``hdr_spread_ram``, one DP16KD) and its own table write port. A builder
-loads the normalized counts (decoded by ``hdr_ncount`` at one count every
-second cycle, or taken from the predefined distributions), spreads the
-symbols from both ends of the symbol list at up to two states a cycle, and
-writes the table at one state a cycle in state order. Literal and match
-length tables have an accuracy log of up to 9, offset tables up to 8. The
+and offsets run side by side, each with its own spread memory
+(``hdr_spread_ram``) and table write port. One count decoder
+(``hdr_ncount``) serves the three sequence table descriptions and the
+Huffman weight description in turn. A builder loads the normalized
+counts (or the predefined distribution) and writes a symbol of count -1
+straight to its state at the top of the spread memory. It then spreads
+the other symbols and writes the table at one state a cycle in state
+order. The literal and match length tables spread from both ends of the
+symbol list, the offset table from one end only. Literal and match length
+tables have an accuracy log of up to 9, offset tables up to 8. The
 Huffman builder (``hdr_huf_build``) decodes direct or FSE-compressed
-weights, with a small FSE builder of its own, and writes the canonical
-table. A table is written into the set that the current block does not
-use, only after the block has passed every header check, and is committed
-ahead of the descriptor of the block that uses it.
+weights and writes the canonical table. A table is written into the set
+that the current block does not use, only after the block has passed
+every header check, and is committed ahead of the descriptor of the block
+that uses it.
 
-The header stage spends up to 1,048 cycles on a block in the test cases,
-measured as described in "Latency".
+The stage uses 7 DP16KD: the three spread memories, the count lists of
+the literal and match length builders, the captured tree description and
+the decoded weights. The longest block of the test cases takes 1,048
+cycles (see "Latency").
 
 Huffman decoder
 ~~~~~~~~~~~~~~~
 
-``huf_decoder`` runs four streams (``huf_stream``) that each decode two
-symbols a cycle. A stream finds each code length by comparing its window
-with the canonical first codes, so no RAM read lies in its loop, and it
-reads the symbol from its rank-to-symbol table (``huf_symbol_ram``,
-512 x 8, both table sets) one cycle later. Each stream writes its own 4 KB
-FIFO (``huf_row_fifo``, 512 x 64), so the four FIFOs form the 16 KB
-literal buffer. ``huf_reader`` hands the literals to the executor in
-stream order, up to 16 bytes a cycle. Because every port of the symbol
-tables is in use while the streams decode, the next block's table is
-written in the cycles that the streams leave free, which costs up to 128
-cycles per block.
+``huf_decoder`` runs four streams (``huf_stream``), and each decodes one
+symbol a cycle. A stream keeps the 11 bits at its read position in a
+register and finds the code length by comparing them with the canonical
+first codes, so no RAM read lies in its loop. The comparator outputs pick
+the next window directly. The symbol is read from the rank-to-symbol
+table (``huf_symbol_ram``, 512 x 8, both table sets) one cycle later.
+The table has a write port of its own, so the next block's table is
+written while the streams decode. Each stream writes its own 4 KB FIFO
+(``huf_row_fifo``, 512 rows of 8 bytes with their count), and the four
+FIFOs form the 16 KB literal buffer. ``huf_reader`` hands the literals to
+the executor in stream order, up to 8 bytes a cycle. The decoder uses 12
+DP16KD (four symbol tables and two for each FIFO).
 
 FSE sequence decoder
 ~~~~~~~~~~~~~~~~~~~~
 
-``fse_decoder`` decodes the literal length, match length and offset
-states of up to two sequences a cycle. ``fse_fetch`` reads the sequence
-bitstream backwards from the frame buffer into a word queue, and the
-decoder keeps a 96-bit window aligned to its bit pointer. Literal and
-match length tables are held as rows in block RAM (both sets, with the
-extra-bit count of each code added at write time). The offset table
-(``fse_of_table``) is held in distributed RAM as two copies of 32 banks,
-interleaved by the low five state bits (``OF_REACH = 5``). In one cycle
-the first copy gives the current offset entry and the second gives all 32
-candidates of the next offset state. The candidates cover every
-successor of a state of width up to five, because an FSE baseline is a
-multiple of two to the power of the state width.
+``fse_decoder`` decodes at most one sequence a cycle. ``fse_fetch`` reads
+the sequence bitstream backwards from the frame buffer into a word queue,
+and the decoder cuts a 26-bit window from the three words it holds with
+an 8-way byte select and an 8-way bit select of the pointer. Lane 1 of
+the sequence stream is held at zero.
 
-A cycle completes two sequences (a pair) when all of the following hold
-for the first sequence.
+Each table (``fse_table``) is kept twice. Tables of accuracy log 6 or
+less (``LENGTH_FAST_LOG`` and ``OFFSET_FAST_LOG``) are read from
+distributed RAM in the cycle of their state. Every table is also held in
+block RAM rows (two DP16KD each for literal and match lengths, one for
+offsets), which give the decoded values and the entries of larger tables.
+A row arrives one cycle after its state is known, because a DP16KD takes
+5.05 ns from clock to data out. Each entry carries the extra-bit count of
+its code, and an offset entry also carries its span (extra bits plus
+state bits).
 
-1. Its literal length and match length states read no bits and lead back
-   to themselves, as in RLE mode.
-2. Its offset state width is at most 5.
-3. Twice the literal and match length extra bits, plus the offset extra
-   bits and offset state bits of the first sequence, come to at most 40,
-   so that the pair fits the 64-bit window.
-4. More than two sequences of the block remain.
+A sequence is read in steps. The first step takes the offset extra bits.
+A length code with extra bits takes a step of its own, and the last step
+takes the state bits of the three tables. A length state is quiet when it
+reads no state bits and its code has no extra bits (an RLE table, for
+example). When both length states are quiet, the first step also takes
+the offset state bits, whose end is given by the stored span.
 
-Otherwise the cycle completes one sequence. A change of literal length
-or match length state then costs one more cycle for the row read, so a
-block whose length tables are not RLE decodes at 0.5 sequences a cycle.
-The second sequence of a pair may have any offset state width. An offset
-code above 16 is a format error. The decoder clips its extra bits and
-flags the block, and only the flag is defined for such a block.
+===========================================  ======================================
+Path                                         Cycles a sequence
+===========================================  ======================================
+both length states quiet, every table of     1
+log 6 or less
+both length states quiet, a table above      2
+log 6
+otherwise, every table of log 6 or less      2, plus 1 for each length code with
+                                             extra bits
+otherwise, a table above log 6               3, plus 1 for each length code with
+                                             extra bits
+===========================================  ======================================
+
+The table logs are those of the current block. The last sequence of a
+block reads no state bits and can take one cycle less. An offset code
+above 16 is a format error. The decoder clips its extra bits and flags
+the block, and only the flag is defined for such a block.
 
 Executor and window
 ~~~~~~~~~~~~~~~~~~~
 
-The executor (``executor`` with ``exec_intake`` and ``exec_window``)
-copies literals and matches into the 16 KB window. The intake registers
-each sequence, resolves repeat offsets in the next cycle and checks the
-offset against the content produced and the literal count in a third
-step. The two oldest commands are held in registers with their remaining
-counts. A cycle copies either literals or matches, so a sequence with
-literals takes at least two cycles.
+The executor (``exec_top`` with ``exec_intake`` and ``exec_window``)
+takes one sequence a cycle and copies literals and matches into the
+16 KB window in rows of 8 bytes. The intake registers each sequence,
+resolves repeat offsets in the next cycle and checks the offset against
+the content produced and the literal count in a third step. A plan step
+then copies either literals or one match into the next 8 positions, so a
+sequence with literals takes at least two cycles. A read step and a write
+step follow. The write step picks each source byte from the literals, the
+window or the two history rows of the newest 16 bytes, and rotates the
+picked row onto the destination banks. A match shorter than 8 bytes
+doubles its copy distance after each cycle.
 
-The window is eight DP16KD in 1024 x 18 mode, two bytes and their two
-parity bits per bank, so a 16-byte row spans the eight banks. Port B reads
-match sources. Port A writes finished rows, and reads for a second match
-while no row waits. A parity error on any read ends the frame
-``PARITY``.
+The window is eight DP16KD in 2048 x 9 mode, one byte and its parity bit
+each. Every bank has its own address and write enable, so any 8
+consecutive bytes are written or read in one cycle. A window read sees
+only bytes planned three or more cycles earlier, which is why source
+bytes within 16 bytes of their destination come from the history rows. A
+parity error on any read ends the frame ``PARITY``. The frame's last row
+is padded with zero bytes.
 
 Checksum and segmenter
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The segmenter (``segmenter``) packs the content into 64-bit words, writes
-segments of 1,024 bytes into the output FIFO and closes the frame with its
-last segment. It holds the XXH64 unit (``xxh64``), which runs four lanes
-with the multiply by PRIME64_2 ahead of the lane loop and each lane round
-over four cycles. Each 64 x 64 multiply (``xxh64_mul``) keeps the ten
-16-bit partial products that reach the low 64 bits, so the three
-multipliers take 30 MULT18X18D. The segmenter compares the low 32 bits of
-the digest with the frame checksum and sets ``GOOD``, ``UNCHECKED`` or
-``CHECKSUM``.
+The segmenter (``segmenter``) writes each 8-byte content group to the
+output FIFO as one word, in segments of 1,024 bytes, and closes the frame
+with its last segment. It holds the XXH64 unit (``xxh64``), which runs
+four lanes with each lane round over four cycles. The multiply by
+PRIME64_2 of the stripe words and every multiply of the finish share the
+input multiplier, and the lane multiplier serves the rounds. Each 64 x 64
+multiply (``xxh64_mul``) keeps the ten 16-bit partial products that reach
+the low 64 bits, so an engine uses 20 MULT18X18D. The segmenter compares
+the low 32 bits of the digest with the frame checksum and sets ``GOOD``,
+``UNCHECKED`` or ``CHECKSUM``.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -257,234 +280,177 @@ test frame.
 Rates and latency
 -----------------
 
-Every figure in this section is printed by ``scripts/rate_bounds.py``
-(``make docs-rates``), and ``make docs-test`` checks the main ones.
-Measured rates come from ``make docs-measure``, run at commit 078dfab.
-That target runs the unit testbenches of the FSE decoder and the header
-stage, seed 1 and with no stalls, on the rate families at 4 KB and 16 KB
-and on every test case. The frame buffer grants every request, or 56% of
-them to stand for the inbound feed, and the script prints the measured
-rates from the testbench output. The header-stage cycles come from the
-header-stage half of the same target, run again at commit 27e6575 after
-the header stage had changed. All 62 cases passed in that run.
+Derived figures in this section are printed by ``scripts/rate_bounds.py``
+(``make docs-rates``), and ``make docs-test`` checks them. Measured
+sequence rates come from ``make docs-measure`` on an export of commit
+f57adfb. That target runs the FSE decoder's unit testbench (seed 1, no
+stalls) on the rate families at 4 KB and 16 KB, with every frame buffer
+request granted and with 56% granted to stand for the inbound feed. It
+also runs the header stage's testbench on all 62 vector sets. Every run
+passed. The 4 KB rates equal those of the run record "FSE decoder area
+and clock, one sequence per cycle" in ``runs/``.
 
-Engine rate
-~~~~~~~~~~~
+Targets
+~~~~~~~
 
 Three engines fill the 1,000 MB/s outbound link when each delivers
 1,000 / 3 / 75 = 4.44 bytes a cycle. A block of minimum-length matches
 (3 bytes, no literals) then needs 4.44 / 3 = 1.48 sequences a cycle.
 
 The inbound link limits what any engine can be asked for. Content arrives
-at 500 MB/s times the ratio of content to compressed size, so outbound
-fill needs a ratio of at least 2. Per engine, the link delivers
-500 / 3 / 75 x 8 = 17.8 bits a cycle, and a block of ``b`` sequence bits
-per sequence needs min(1.48, 17.8 / ``b``) sequences a cycle. Frame and
-block headers are left out of ``b``, which makes the requirement slightly
-high.
+at 500 MB/s times the ratio of content to compressed size. Per engine,
+the link delivers 500 / 3 / 75 x 8 = 17.8 bits a cycle, so a block of
+``b`` sequence bits per sequence needs min(1.48, 17.8 / ``b``) sequences
+a cycle. Frame and block headers are left out of ``b``, which makes the
+requirement slightly high.
 
-Pair decoding
-~~~~~~~~~~~~~
+Sequence rate as built
+~~~~~~~~~~~~~~~~~~~~~~
 
-The FSE decoder completes 1 + ``h`` sequences a cycle, where ``h`` is the
-fraction of cycles that complete a pair. A first bound took ``h`` as the
-share of eligible sequences (those whose first-sequence conditions
-hold). With an offset accuracy log of at most 8 and at most 15 offset codes
-in a 16 KB window, one code must hold a large count, and each of the other
-14 can put at most 8 of 256 counts' worth of visits on states of width
-five or more. At most 44% of sequences then fall on such states, which
-gave ``h`` of at least 0.56 and 1.56 sequences a cycle.
+The decoder's rate follows from the path table in "FSE sequence
+decoder". On minimum-length matches the engine delivers three bytes per
+sequence decoded, as long as the executor takes one sequence a cycle as
+it is built to.
 
-That bound holds only when eligible sequences are spread out. In the worst
-order the eligible sequences sit together and pair with each other, while
-each other sequence takes a cycle alone. 100 sequences of which 56 are
-eligible then take 28 + 44 = 72 cycles, 1.39 sequences a cycle, which is
-below 1.48. The guaranteed rate for an eligible share ``e`` is
-2 / (2 - ``e``).
+=================================================  ==========  ===========  ============
+Path, 3-byte matches                               Sequences   Bytes a      Outbound
+                                                   a cycle     cycle        (MB/s)
+=================================================  ==========  ===========  ============
+quiet lengths, every table of log 6 or less        1.00        3.00         675
+quiet lengths, a table above log 6                 0.50        1.50         338
+lengths read bits, every table of log 6 or less    0.50        1.50         338
+lengths read bits, a table above log 6             0.33        1.00         225
+=================================================  ==========  ===========  ============
 
-The pair rule as built lets offset states of width up to 5 pair. A state
-is wider than 5 at accuracy log 8 only for symbol counts below 8, and a
-code's visits fall on such states at most in proportion to a count of 4,
-because a symbol's low states are visited at most twice as often as its
-high ones. Fourteen codes at count 4 give a wide share of 56 / 256
-(21.9%), so the guaranteed rate on the worst order is 2 / (1 + 0.219) =
-1.64 sequences a cycle, above 1.48. At accuracy log 5 no state is wider
-than 5. The bound assumes that the normalized counts follow the code
-frequencies. A table that gives the used codes small counts and an unused
-code the rest puts every sequence on a wide state, and the rate then falls
-to 1.0.
-
-In predefined mode the offset table has accuracy log 5. Codes 6, 7 and 8
-(count 2) have states of width 4, and every other code has states of width
-5. Offsets 5 to 60 use codes 3 to 5, so all their sequences pair. Literal
-length and match length tables in predefined mode read bits in every
-state, so no sequence pairs and such blocks run at 0.5 sequences a cycle.
+No path reaches 1.48 sequences a cycle, so the sequence rate target is
+missed on every block of minimum-length matches. The best case gives
+675 MB/s on the outbound link.
 
 Rate families
 ~~~~~~~~~~~~~
 
-The table gives, for each family of rate test blocks at 4 KB and 16 KB,
-the sequence bits per sequence (``b``), the required rate, the share of
-eligible sequences, the pair rule's rate on the block's own order and on
-the worst order of the same share, and the measured rates. Rates are in
-sequences a cycle, except for the literal-only rows.
-A family meets its target when the worst-order rate reaches the required
-rate. The blocks are written by the
-frame generator of the reference model.
+The table gives, for each family of rate test blocks, the sequence bits
+per sequence (``b``), the required rate, the rate derived by
+``scripts/rate_bounds.py`` from each sequence's path, and the rates
+measured by ``make docs-measure`` at f57adfb with all and with 56% of
+frame buffer requests granted. Rates are in sequences a cycle, except for
+the literal-only rows. The blocks are written by the frame generator of
+the reference model. The family of 44% on width-5 states places 44% of
+its sequences on offset states that read 5 bits, from an offset table
+of log 8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 9 9 9 9 9 9 8
+   :widths: 30 9 9 12 10 10 8
 
    * - Family
      - ``b``
      - Required
-     - Eligible
-     - Own order
-     - Worst order
+     - Derived
      - Measured
      - Measured at 56%
      - Meets
    * - offset codes 8 to 11 equal, 4 KB
      - 11.18
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 1.60
-     - yes
+     - 1.00
+     - 1.00
+     - 1.00
+     - no
    * - offset codes 8 to 11 equal, 16 KB
      - 11.40
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 1.58
-     - yes
+     - 1.00
+     - 1.00
+     - 1.00
+     - no
    * - offset codes 4 to 7, 4 KB
      - 7.54
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 2.00
-     - yes
+     - 1.00
+     - 1.00
+     - 1.00
+     - no
    * - offset codes 4 to 7, 16 KB
      - 7.48
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 2.00
-     - yes
+     - 1.00
+     - 1.00
+     - 1.00
+     - no
    * - eight equal codes, 4 KB
      - 10.01
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 1.78
-     - yes
+     - 1.00
+     - 1.00
+     - 1.00
+     - no
    * - eight equal codes, 16 KB
      - 10.38
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 1.74
-     - yes
+     - 1.00
+     - 1.00
+     - 1.00
+     - no
    * - fifteen log-uniform codes, 4 KB
      - 8.84
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 1.95
-     - yes
+     - 0.50
+     - 0.50
+     - 0.50
+     - no
    * - fifteen log-uniform codes, 16 KB
      - 9.91
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 1.80
-     - yes
+     - 0.50
+     - 0.50
+     - 0.50
+     - no
    * - offsets uniform over the history, 4 KB
      - 11.44
      - 1.48
-     - 0.972
-     - 1.97
-     - 1.95
-     - 1.97
-     - 1.56
-     - yes
+     - 0.50
+     - 0.50
+     - 0.50
+     - no
    * - offsets uniform over the history, 16 KB
      - 13.45
      - 1.32
-     - 0.955
-     - 1.94
-     - 1.91
-     - 1.94
-     - 1.35
-     - yes
+     - 0.50
+     - 0.50
+     - 0.50
+     - no
    * - 44% on width-5 states, 4 KB
      - 6.54
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 2.00
-     - yes
+     - 0.50
+     - 0.50
+     - 0.50
+     - no
    * - 44% on width-5 states, 16 KB
      - 6.98
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 2.00
-     - yes
-   * - fourteen codes at count 4, log 8 (derived only)
-     - not generated
-     - 1.48 at most
-     - 0.781
-     - not generated
-     - 1.64
-     - not run
-     - not run
-     - yes
+     - 0.50
+     - 0.50
+     - 0.50
+     - no
    * - offsets predefined, 5 to 60, 4 KB
      - 9.40
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 1.89
-     - yes
+     - 1.00
+     - 1.00
+     - 1.00
+     - no
    * - offsets predefined, 5 to 60, 16 KB
      - 9.43
      - 1.48
-     - 1.000
-     - 2.00
-     - 2.00
-     - 2.00
-     - 1.91
-     - yes
+     - 1.00
+     - 1.00
+     - 1.00
+     - no
    * - lengths predefined, 4 KB
      - 16.53
      - 1.08
-     - 0.000
-     - 0.50
      - 0.50
      - 0.50
      - 0.50
@@ -492,8 +458,6 @@ frame generator of the reference model.
    * - lengths predefined, 16 KB
      - 16.49
      - 1.08
-     - 0.000
-     - 0.50
      - 0.50
      - 0.50
      - 0.50
@@ -501,43 +465,49 @@ frame generator of the reference model.
    * - literal-only, 4-bit codes, 4 KB (bytes a cycle)
      - 4 a literal
      - 4.44
-     - none
-     - 6.40
-     - 6.40
+     - 4.00 at most
      - not run
      - not run
-     - yes
+     - no
    * - literal-only, 4-bit codes, 16 KB (bytes a cycle)
      - 4 a literal
      - 4.44
-     - none
-     - 7.53
-     - 7.53
+     - 4.00 at most
      - not run
      - not run
-     - yes
+     - no
 
-The 44% family was built for a pair rule with a reach of 4, where its
-eligible share is 0.56 and its worst-order rate 1.39. With the reach of
-5 it pairs throughout. The worst case of the rule as built is the derived
-row of fourteen codes at count 4, which no generated family covers yet.
+Every family misses its required rate. The four families with quiet
+lengths and tables of log 6 or less run at 1.00. The families with an
+offset table of log 8 and the one with predefined length tables take the
+two-cycle path and run at 0.50. The 56% grant changes no rate, because
+the rates as built take at most 11.4 bits a cycle on these blocks, below
+the feed of 17.8. The executor's rate and the rate of a whole
+engine have not been measured.
 
-The measured rates are those of the FSE decoder alone. The executor's
-rate on minimum-length matches and the rate of a whole engine have not
-been measured. With 56% of requests granted (17.9 bits a cycle, slightly
-above the feed of 17.8), every block reaches its required rate except
-those with predefined length tables. The smallest margin is that of
-offsets uniform over a 16 KB history, 1.35 against 1.32.
+Pair path
+~~~~~~~~~
+
+The plan decoded two sequences a cycle. A pair completed when the first
+sequence's length states were RLE and its offset state read at most 5
+bits, with the second sequence's candidates read from 32 banks of
+distributed RAM. With at most 15 offset codes and an offset log of 8, at
+most 21.9% of sequences fall on wider states, which gave at least 1.64
+sequences a cycle in any order. The pair loop held two 32-way selects
+and two bit extractions in series. Its best form closed at 58.01 MHz
+against the 75 MHz core clock (run record "FSE decoder out of context,
+bare loop"), and the whole decoder with it reached 34.6 MHz at 14,730
+TRELLIS_COMB. The path was removed when the device was found not to fit.
 
 Literal-only blocks
 ~~~~~~~~~~~~~~~~~~~
 
-Four streams of two symbols give 8 bytes a cycle at most. The table write
-gap of up to 128 cycles per block lowers this to 7.53 bytes a cycle on a
-16 KB block and 6.40 on a 4 KB block, both above the 4.44 needed. The
-link, at 17.8 bits a cycle per engine, feeds 4.44 literals a cycle only
-when codes average 4 bits or less, and at 5 bits it feeds 3.56. The
-literal-only rate has not been measured.
+Four streams of one symbol give 4 bytes a cycle at most, and three
+engines then give 900 MB/s. The link, at 17.8 bits a cycle per engine,
+feeds 4.44 literals a cycle when codes average 4 bits, and 3.56 at 5
+bits. The 4.44 bytes a cycle target is therefore missed on literal-only
+blocks with codes of 4 bits or less. The literal-only rate has not been
+measured.
 
 Outbound fill
 ~~~~~~~~~~~~~
@@ -554,12 +524,16 @@ On an idle device the first byte of a block must leave within 50 µs of
 its last compressed word, and the whole block within 120 µs. The header
 stage works on the first block before any content is produced, so it adds
 once to both figures. Its budget is 1,700 cycles (22.67 µs). The longest
-block measured in the test cases takes 1,048 cycles (13.97 µs), for a
-block with literal and match length tables of accuracy log 9, an offset
-table of log 8 and a new 24-symbol Huffman table (case ``mixed_4k``). No
-test case has a 256-symbol Huffman table together with three log-9 FSE
-tables, so 1,048 cycles is not a bound. The slowest content rate
-considered is 1.5 bytes a cycle (0.5 sequences a cycle of 3-byte matches).
+block of the test cases takes 1,048 cycles (13.97 µs), block 1 of case
+``mixed_4k`` with literal and match length tables of log 9, an offset
+table of log 8 and a new 24-symbol Huffman table (``make docs-measure``
+at f57adfb). Full-size blocks with a 256-symbol tree and three new FSE
+tables took 1,012 to 1,041 cycles in the run record "Header stage area,
+out of context". Those frames come from a generator that is not in the
+repository, so 1,048 cycles is not a bound.
+
+The slowest content rate is 1 byte a cycle, on minimum-length matches
+that take the three-cycle path.
 
 ==========================================  ===========  ===========
 First byte                                  Budget (µs)  Measured
@@ -567,148 +541,194 @@ First byte                                  Budget (µs)  Measured
 ==========================================  ===========  ===========
 transfer CRC and handoff                    0.12         0.12
 header stage                                22.67        13.97
-first 1 KB segment decoded at 1.5 B/cycle   9.10         9.10
+first 1 KB segment decoded at 1 B/cycle     13.65        13.65
 segment published to ``tx_clk``             1.73         1.73
 segment collected by the merge              1.04         1.04
 header word and first content word          0.02         0.02
-total                                       34.68        25.98
+total                                       39.23        30.53
 ==========================================  ===========  ===========
 
-The handoff counts about eight ``rx_clk`` cycles (CRC compare,
-dispatcher steps, descriptor push and the two-stage bus) and four
-``core_clk`` cycles (pointer synchronizer and job issue). The merge collects a whole segment
-before it sends the header word.
+The first byte is within 50 µs on every path. The handoff counts about
+eight ``rx_clk`` cycles (CRC compare, dispatcher steps, descriptor push
+and the two-stage bus) and four ``core_clk`` cycles (pointer synchronizer
+and job issue). The merge collects a whole segment before it sends the
+header word.
 
-=============================================  ========================  ==========================
-Whole 16 KB block of 3-byte matches            1 sequence a cycle (µs)   0.5 sequences a cycle (µs)
-=============================================  ========================  ==========================
-transfer CRC and handoff                       0.12                      0.12
-header stage (budget)                          22.67                     22.67
-5,461 sequences decoded                        72.82                     145.64
-last segment published, collected and sent     3.81                      3.81
-total                                          99.42                     172.23
-=============================================  ========================  ==========================
+A 16 KB block holds at most 5,461 minimum-length matches. The table uses
+the header stage's budget.
 
-The single path meets 120 µs, and the pair path only shortens the decode.
-A 16 KB block whose length tables are not RLE decodes at 0.5 sequences a
-cycle and misses 120 µs by 52 µs.
+=============================================  ==========  ==========  ==========
+Whole 16 KB block of 3-byte matches (µs)       1 cycle     2 cycles    3 cycles
+                                               a sequence  a sequence  a sequence
+=============================================  ==========  ==========  ==========
+transfer CRC and handoff                       0.12        0.12        0.12
+header stage (budget)                          22.67       22.67       22.67
+5,461 sequences decoded                        72.81       145.63      218.44
+last segment published, collected and sent     3.81        3.81        3.81
+total                                          99.41       172.22      245.04
+=============================================  ==========  ==========  ==========
 
-A 16 KB frame of eight compressed 2 KB blocks, each with new tables,
-makes the header stage the slower stage. It runs one block ahead, so the
-frame takes the handoff, eight header-stage blocks, the decode of the
-last block (683 sequences at one a cycle, 9.1 µs) and the last segment.
+Only the one-cycle path meets 120 µs. A block on the two-cycle path
+(predefined length tables, or quiet lengths with a table above log 6)
+misses it by 52.2 µs, and by 43.5 µs (163.53 µs) with the header stage at
+its measured 1,048 cycles. The three-cycle path misses it by 125.0 µs.
+No rate family uses the three-cycle path, and none of the test cases has
+a 16 KB block on it.
 
-=========================  ===========================  ====================
-Header-stage cycles        Table-building blocks that   Eight blocks (µs)
-per block                  fit in 120 µs
-=========================  ===========================  ====================
-1,700 (budget)             4                            194.4
-1,048 (largest measured)   7                            124.8
-=========================  ===========================  ====================
+A 16 KB frame of eight 2 KB blocks that each build new tables makes the
+header stage the slower stage, because a 2 KB block holds at most 682
+sequences. The header stage runs one block ahead, so the frame takes the
+handoff, the header stage up to the last block's descriptor, the decode
+of the last block and the last segment. In the run record "Header stage
+area, out of context" the last descriptor of such a frame came at 8,206
+cycles (109.41 µs).
 
-The controller's encoder must therefore build new tables in at most four
-blocks of a frame for the 120 µs figure to hold. The chapter "Interface"
-gives this limit to the controller under "Controller rules".
+=============================================  ==========  ==========  ==========
+Eight-block 16 KB frame (µs)                   1 cycle     2 cycles    3 cycles
+                                               a sequence  a sequence  a sequence
+=============================================  ==========  ==========  ==========
+transfer CRC and handoff                       0.12        0.12        0.12
+header stage to the last descriptor            109.41      109.41      109.41
+682 sequences of the last block decoded        9.09        18.19       27.28
+last segment published, collected and sent     3.81        3.81        3.81
+total                                          122.44      131.53      140.62
+=============================================  ==========  ==========  ==========
+
+Such a frame misses 120 µs on every path. With the header stage at its
+budget of 1,700 cycles, at most four table-building blocks fit in 120 µs
+when the last block takes one or two cycles a sequence, and three when it
+takes three. The limit given to the controller in the chapter
+"Interface", section "Controller rules", rests on the first of these.
 
 Resources
 ---------
 
 The table lists each unit with the estimate of the requirements, the
-planned block RAM and the figures of the out-of-context runs recorded in
-``runs/`` (each unit synthesized, placed and routed alone at seed 1).
-LUT figures of the runs are nextpnr's TRELLIS_COMB counts unless marked
-LUT4, which are Yosys counts.
+out-of-context budget set when the device did not fit, and the latest
+out-of-context run of the unit recorded in ``runs/``. Figures are
+nextpnr's TRELLIS_COMB counts at seed 1 unless marked LUT4, which are
+Yosys counts of synthesis alone. Every engine unit must also reach
+100 MHz out of context.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 6 10 8 8 8 36
+   :widths: 18 5 8 8 35 7 7 7
 
    * - Unit
      - Count
      - LUT each (estimate)
+     - Budget each
+     - Latest run, each
      - EBR each (estimate)
-     - EBR each (planned)
-     - MULT each
-     - Synthesized, each
+     - EBR each (built)
+     - MULT each (built)
    * - Inbound link
      - 1
      - 2,600
-     - 4
+     - none
+     - 2,154 LUT4 for ``rx_align``, ``rx_framer`` and ``rx_dispatch``
+       (run record "Inbound link and control domain, out of context",
+       commits d7bebea and 7596252). ``rx_phy`` not run
      - 4
      - 0
-     - 2,378 LUT4 for ``rx_align``, ``rx_framer`` and ``rx_dispatch``
-       (commit 5a7668a). ``rx_phy`` not run
+     - 0
    * - Frame parser, frame buffer, table builders
      - 3
      - 2,300
+     - 3,500
+     - 7,001 for ``hdr_stage`` at a9fb7b6, 79.37 to 82.70 MHz over three
+       seeds (run record "Header stage area, out of context"). Frame
+       buffer 444 LUT4 (run record "Whole design, first synthesis and
+       pack")
      - 12
-     - 15
+     - 19
      - 0
-     - 8,921 and 3 DP16KD for ``hdr_stage`` (commit 078dfab). Frame
-       buffer (12 DP16KD) not run
    * - Huffman decoder and literal buffer
      - 3
      - 2,400
+     - 4,500
+     - 11,303 at 9575df5 with one symbol per stream, 78.91 MHz (run
+       record "Huffman decoder, out-of-context timing", run 6a). The
+       decoder has been rewritten since
      - 12
      - 12
      - 0
-     - not yet run
    * - FSE decoder
      - 3
      - 6,500
+     - 3,500
+     - 3,356 at 785c738, 83.62 to 87.36 MHz over three seeds (run record
+       "FSE decoder area and clock, one sequence per cycle")
      - 6
-     - 8
+     - 5
      - 0
-     - 14,730, 419 DPR16X4 and 4 DP16KD (commit 3883f56)
    * - Executor and window
      - 3
      - 2,800
+     - 3,500
+     - 8,273 at 0684cc1, 74.22 MHz, for the 16-byte executor that has
+       since been replaced (run record "Executor, segmenter and output
+       FIFO out of context, run 1")
      - 8
      - 8
      - 0
-     - 8,323 and 8 DP16KD (commit 93ca291)
    * - XXH64 checksum
      - 3
      - 1,200
+     - 2,500
+     - 5,595 for the whole ``segmenter`` at fea77d4 with 30 MULT18X18D,
+       109.88 MHz (same record). The segmenter has been rewritten since
      - 0
      - 0
-     - 30
-     - 5,595 and 30 MULT18X18D for the whole ``segmenter``
-       (commit fea77d4). Output FIFO 2 DP16KD
+     - 20
+   * - Output FIFO
+     - 3
+     - in the outbound link
+     - none
+     - not counted alone
+     - 0
+     - 2
+     - 0
    * - Outbound link
      - 1
      - 2,600
+     - none
+     - 1,873 LUT4 for ``tx_merge`` (run record "Whole-design synthesis
+       and pack")
      - 4
-     - 6
+     - 2
      - 0
-     - not yet run
    * - Register bus, counters, error log, flash
      - 1
      - 1,800
-     - 2
+     - none
+     - 1,190 LUT4 for the four control modules (run record "Inbound link
+       and control domain, out of context"). No flash controller exists
      - 2
      - 0
-     - 1,397 LUT4 for the four control modules (commit 5a7668a). No flash
-       controller exists
+     - 0
    * - Total
      -
      - 52,600
+     - 18,500 an engine
+     - 109,941 (131%) for the whole design, see below
      - 124
-     - 141
-     - 90
-     - 119,801 LUT4, 125 DP16KD and 90 MULT18X18D for the whole design
-       from a working tree that matches no single commit, not placed
-       (run record "Whole-design synthesis and pack")
+     - 140
+     - 60
 
-The units run so far already exceed the device. Three header stages, FSE
-decoders, executors and segmenters alone come to 3 x 37,569 = 112,707
-TRELLIS_COMB against the 83,640 of the LFE5U-85F, before the Huffman
-decoders and both links. The FSE decoder takes 2.3 times its estimate and
-the executor 3 times.
+The latest whole-design figures are those of run 5 in the run record
+"Whole-design synthesis and pack" (``make synth pack`` on an export of
+commit 27e6575). It packed to 109,941 TRELLIS_COMB (131% of 83,640),
+30,697 TRELLIS_FF, 137 DP16KD (66%) and 60 MULT18X18D (38%). The design
+does not fit, so it was not placed or routed. The same record packs the
+design without the engines to 5,955 TRELLIS_COMB (7%).
 
-Known issues
-------------
+The latest unit runs add up to 35,528 TRELLIS_COMB an engine, and three
+engines with the rest of the design to 112,539 (135%). Three of the five
+engine figures (Huffman decoder, executor and segmenter) come from RTL
+that has since been rewritten, and no whole-design synthesis of the
+current RTL has been run. The built block RAM count (140 of 208) is the
+sum of the units as committed, not a synthesis figure.
 
-Missed targets, failing tests and parts not yet built are kept in one
-list, under "Known issues" in the README, each with its reason and best
-figure.
+Missed targets, failing tests and parts not yet built are listed under
+"Known issues" in the README.

@@ -18,21 +18,16 @@ SEGMENT_BYTES = 1024
 WORD_BYTES_OUT = 8
 SEGMENT_OVERHEAD_WORDS = 2
 
-# widest offset state that pairs
-OF_REACH = 5
-OFFSET_CODES_16K = 15
-
-# predefined offset distribution, RFC 8878, section 3.1.1.3.2.2
-OF_PREDEFINED_LOG = 5
-OF_PREDEFINED_COUNTS = [1, 1, 1, 1, 1, 1, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
-                        -1, -1, -1, -1, -1]
+# fse_decoder reads tables of this log or less from distributed RAM in the state's own cycle
+FAST_LOG = 6
 
 HUF_STREAMS = 4
-HUF_SYMBOLS_PER_STREAM = 2
-HUF_TABLE_GAP_CYCLES = 128
+HUF_SYMBOLS_PER_STREAM = 1
 
 HEADER_BUDGET_CYCLES = 1700
 HEADER_MEASURED_CYCLES = 1048
+FRAME_BLOCKS = 8
+FRAME_LAST_DESCRIPTOR_CYCLES = 8206
 FIRST_BYTE_LIMIT_US = 50.0
 WHOLE_BLOCK_LIMIT_US = 120.0
 MIN_TRANSFER_WORDS = 32
@@ -61,37 +56,69 @@ def cycles_us(cycles, mhz=CORE_MHZ):
     return cycles / mhz
 
 
-# pair decoding
-
-def spread_rate(pair_share):
-    return 1.0 + pair_share
+def outbound_mb_s(bytes_per_cycle):
+    return ENGINES * bytes_per_cycle * CORE_MHZ
 
 
-def worst_order_cycles(sequences, eligible):
-    # eligible sequences pair only with each other, the others go alone
-    return eligible / 2 + (sequences - eligible)
+# sequence decoder as built
+
+def sequence_cycles(quiet, fast, length_extras=0):
+    # a table above FAST_LOG comes from block RAM rows, which arrive a cycle after the state
+    if quiet:
+        return 1 if fast else 2
+    return 2 + length_extras + (0 if fast else 1)
 
 
-def worst_order_rate(eligible_share):
-    return 2.0 / (2.0 - eligible_share)
+PATHS = [
+    ("quiet lengths, every table of log 6 or less", sequence_cycles(True, True)),
+    ("quiet lengths, a table above log 6", sequence_cycles(True, False)),
+    ("lengths read bits, every table of log 6 or less", sequence_cycles(False, True)),
+    ("lengths read bits, a table above log 6", sequence_cycles(False, False)),
+]
 
 
-def order_rate(eligible, lengths_rle=True):
-    # a length state that is not RLE costs a row read on every sequence
-    if not lengths_rle:
-        return 0.5
-    cycles = 0
-    index = 0
-    count = len(eligible)
-    while index < count:
-        remaining = count - index
-        if eligible[index] and remaining > 2:
-            index += 2
+def table_logs(block, previous):
+    from zmodel.encoder import MAX_LOG, PREDEFINED
+
+    logs = {}
+    for kind in ("ll", "ml", "of"):
+        table = getattr(block, kind)
+        if table.mode == "rle":
+            logs[kind] = 0
+        elif table.mode == "predefined":
+            logs[kind] = PREDEFINED[kind][0]
+        elif table.mode == "fse":
+            logs[kind] = table.log or MAX_LOG[kind]
+        elif table.mode == "repeat" and kind in previous:
+            logs[kind] = previous[kind]
         else:
-            index += 1
-        cycles += 1
-    return count / cycles if cycles else 0.0
+            raise ValueError(f"no table log for {kind} in mode {table.mode}")
+    return logs
 
+
+def case_cycles(case):
+    from zmodel.encoder import LL_BITS, ML_BITS, ll_code, ml_code
+
+    widths = iter(case.widths)
+    logs, count, cycles = {}, 0, 0
+    for block in case.spec.blocks:
+        if block.kind != "compressed" or not block.sequences:
+            continue
+        logs = table_logs(block, logs)
+        fast = max(logs.values()) <= FAST_LOG
+        for sequence in block.sequences:
+            ll_width, ml_width, _ = next(widths)
+            extras = (int(LL_BITS[ll_code(sequence.literal_length)] > 0)
+                      + int(ML_BITS[ml_code(sequence.match_length)] > 0))
+            quiet = ll_width == 0 and ml_width == 0 and extras == 0
+            cycles += sequence_cycles(quiet, fast, extras)
+            count += 1
+    if next(widths, None) is not None:
+        raise ValueError(f"{case.name}: more state widths than sequences")
+    return count, cycles
+
+
+# pair path, removed, kept for the record of its rate bound
 
 def state_widths(count, log):
     if count == -1:
@@ -114,7 +141,7 @@ def wide_visits_bound(count, log, reach):
     return min(1.0, share) * count
 
 
-def wide_share_limit(log, reach, codes=OFFSET_CODES_16K):
+def wide_share_limit(log, reach, codes=15):
     size = 1 << log
     small = codes - 1
     best = 0.0
@@ -125,24 +152,15 @@ def wide_share_limit(log, reach, codes=OFFSET_CODES_16K):
     return small * best / size
 
 
-def predefined_of_widths():
-    return {code: sorted(set(state_widths(count, OF_PREDEFINED_LOG)))
-            for code, count in enumerate(OF_PREDEFINED_COUNTS)}
-
-
-def offset_code(offset):
-    return (offset + 3).bit_length() - 1
+def worst_order_rate(eligible_share):
+    # eligible sequences pair only with each other, the others go alone
+    return 2.0 / (2.0 - eligible_share)
 
 
 # literal-only blocks
 
 def literal_peak_bytes():
     return HUF_STREAMS * HUF_SYMBOLS_PER_STREAM
-
-
-def literal_rate_with_gap(block_bytes):
-    cycles = block_bytes / literal_peak_bytes() + HUF_TABLE_GAP_CYCLES
-    return block_bytes / cycles
 
 
 def literal_feed_bytes(bits_per_code):
@@ -190,30 +208,36 @@ def first_byte_terms(header_cycles, decode_bytes_per_cycle):
     ]
 
 
-def whole_block_terms(header_cycles, sequences_per_cycle, content=MAX_CONTENT):
+def whole_block_terms(header_cycles, cycles_per_sequence, content=MAX_CONTENT):
     publish, collect, send = segment_out_us()
-    sequences = content / MIN_MATCH
+    sequences = content // MIN_MATCH
     return [
         ("transfer CRC and handoff", handoff_ns() / 1000.0),
         ("header stage", cycles_us(header_cycles)),
-        ("all sequences decoded", cycles_us(sequences / sequences_per_cycle)),
+        ("all sequences decoded", cycles_us(sequences * cycles_per_sequence)),
         ("last segment published, collected and sent", publish + collect + send),
     ]
 
 
-def table_blocks_that_fit(header_cycles, block_bytes=2048, sequences_per_cycle=1.0):
-    # the header stage runs one block ahead, so it paces the frame when it is the slower stage
-    publish, collect, send = segment_out_us()
-    fixed = handoff_ns() / 1000.0 + publish + collect + send
-    last_decode = cycles_us(block_bytes / MIN_MATCH / sequences_per_cycle)
-    header = cycles_us(header_cycles)
-    return int((WHOLE_BLOCK_LIMIT_US - fixed - last_decode) // header)
+def last_block_us(cycles_per_sequence, block_bytes=MAX_CONTENT // FRAME_BLOCKS):
+    return cycles_us(block_bytes // MIN_MATCH * cycles_per_sequence)
 
 
-def table_blocks_time(blocks, header_cycles, block_bytes=2048, sequences_per_cycle=1.0):
+def frame_terms(header_cycles, cycles_per_sequence):
+    # the header stage runs a block ahead, so it paces a frame whose blocks all build tables
     publish, collect, send = segment_out_us()
-    return (handoff_ns() / 1000.0 + blocks * cycles_us(header_cycles)
-            + cycles_us(block_bytes / MIN_MATCH / sequences_per_cycle) + publish + collect + send)
+    return [
+        ("transfer CRC and handoff", handoff_ns() / 1000.0),
+        ("header stage to the last block's descriptor", cycles_us(header_cycles)),
+        ("last 2 KB block decoded", last_block_us(cycles_per_sequence)),
+        ("last segment published, collected and sent", publish + collect + send),
+    ]
+
+
+def table_blocks_that_fit(header_cycles, cycles_per_sequence=1):
+    publish, collect, send = segment_out_us()
+    fixed = handoff_ns() / 1000.0 + publish + collect + send + last_block_us(cycles_per_sequence)
+    return int((WHOLE_BLOCK_LIMIT_US - fixed) // cycles_us(header_cycles))
 
 
 # interface budgets in ns, each term (name, ns, assumed)
@@ -317,20 +341,42 @@ def interface_budgets(path):
     return budgets
 
 
-# resources, out-of-context TRELLIS_COMB of one engine's units as recorded in runs/
+# resources, latest out-of-context TRELLIS_COMB of one engine's units as recorded in runs/
 
 DEVICE_LUTS = 83640
-ENGINE_UNIT_LUTS = {"hdr_stage": 8921, "fse_decoder": 14730, "executor": 8323, "segmenter": 5595}
-UNIT_ESTIMATES = {"fse_decoder": 6500, "executor": 2800}
+DEVICE_EBR = 208
+ENGINE_UNIT_LUTS = {"hdr_stage": 7001, "huf_decoder": 11303, "fse_decoder": 3356,
+                    "executor": 8273, "segmenter": 5595}
+UNIT_BUDGETS = {"hdr_stage": 3500, "huf_decoder": 4500, "fse_decoder": 3500,
+                "executor": 3500, "segmenter": 2500}
+UNIT_ESTIMATES = {"hdr_stage": 2300, "huf_decoder": 2400, "fse_decoder": 6500,
+                  "executor": 2800, "segmenter": 1200}
+ENGINE_BUDGET = 18500
+# clocks, both links, control and top level with the engines as blackboxes, packed
+REST_OF_DESIGN_COMB = 5955
+WHOLE_DESIGN_COMB = 109941
+
+# block RAM of one engine as built, and the outbound staging buffer
+ENGINE_EBR = {"frame_buffer": 12, "hdr_stage": 7, "huf_decoder": 12, "fse_decoder": 5,
+              "executor": 8, "out_fifo": 2}
+REST_OF_DESIGN_EBR = 2
 
 # Yosys LUT4 counts of the inbound link and control modules
-INBOUND_LUT4 = {"rx_align": 706, "rx_framer": 541, "rx_dispatch": 1131}
-CONTROL_LUT4 = {"ctrl_link_monitor": 89, "ctrl_inflight": 381, "ctrl_spi": 318,
+INBOUND_LUT4 = {"rx_align": 657, "rx_framer": 499, "rx_dispatch": 998}
+CONTROL_LUT4 = {"ctrl_link_monitor": 89, "ctrl_inflight": 435, "ctrl_spi": 57,
                 "ctrl_registers": 609}
 
 
 def engine_units_luts():
     return sum(ENGINE_UNIT_LUTS.values())
+
+
+def design_luts():
+    return ENGINES * engine_units_luts() + REST_OF_DESIGN_COMB
+
+
+def design_ebr():
+    return ENGINES * sum(ENGINE_EBR.values()) + REST_OF_DESIGN_EBR
 
 
 # measured rates, from the lines that make docs-measure prints
@@ -344,10 +390,12 @@ def measured_rates(path):
                 continue
             if len(words) != 11 or words[7] != "sequences" or words[10] != "cycles":
                 raise ValueError(f"unparsed line: {line.strip()}")
-            rates[(words[3], int(words[2]))] = int(words[6]) / int(words[9])
+            key = (words[3], int(words[2]))
+            done, cycles = rates.get(key, (0, 0))
+            rates[key] = (done + int(words[6]), cycles + int(words[9]))
     if not rates:
         raise ValueError(f"no rate lines in {path}")
-    return rates
+    return {key: done / cycles for key, (done, cycles) in rates.items()}
 
 
 # rate families
@@ -360,16 +408,13 @@ def family_rows():
     rows = []
     for case in rate_cases():
         count, bits, _ = rate_figures(case)
-        name = case.name
         if count == 0:
-            rows.append((name, 0, 0.0, None, None, None, None))
+            rows.append((case.name, 0, 0.0, None, None))
             continue
-        lengths_rle = all(ll == 0 and ml == 0 for ll, ml, _ in case.widths)
-        eligible = [ll == 0 and ml == 0 and of <= OF_REACH for ll, ml, of in case.widths]
-        share = sum(eligible) / count
-        block = order_rate(eligible, lengths_rle)
-        worst = worst_order_rate(share) if lengths_rle else 0.5
-        rows.append((name, count, bits, share, block, worst, required_rate(bits)))
+        decoded, cycles = case_cycles(case)
+        if decoded != count:
+            raise ValueError(f"{case.name}: {decoded} sequences decoded, {count} in the case")
+        rows.append((case.name, count, bits, count / cycles, required_rate(bits)))
     return rows
 
 
@@ -379,6 +424,12 @@ def print_table(title, header, rows):
     for row in [header] + rows:
         print("  " + "  ".join(str(item).ljust(width) for item, width in zip(row, widths)))
     print()
+
+
+def print_terms(title, terms):
+    rows = [[name, f"{value:.2f}"] for name, value in terms]
+    rows.append(["total", f"{sum(value for _, value in terms):.2f}"])
+    print_table(title + " (us)", ["term", "us"], rows)
 
 
 def main():
@@ -404,30 +455,21 @@ def main():
         ["inbound bits per cycle per engine", f"{feed_bits_per_cycle():.1f}"],
     ])
 
-    sequences, eligible = 100, 56
-    cycles = worst_order_cycles(sequences, eligible)
-    print_table("pair rate", ["figure", "value"], [
-        ["1 + h, h = 0.56", f"{spread_rate(0.56):.2f}"],
-        ["worst order, 56 of 100 eligible", f"{eligible / 2:.0f} + {sequences - eligible} = "
-                                            f"{cycles:.0f} cycles, {sequences / cycles:.2f}"],
-        ["wide share limit, log 8, reach 4", f"{wide_share_limit(8, 4):.4f}"],
-        ["wide share limit, log 8, reach 5", f"{wide_share_limit(8, 5):.4f}"],
-        ["worst order rate, reach 4", f"{worst_order_rate(1 - wide_share_limit(8, 4)):.2f}"],
-        ["eligible share limit, log 8, reach 5", f"{1 - wide_share_limit(8, 5):.3f}"],
+    print_table("sequence decoder paths, 3-byte matches", ["path", "cycles", "sequences per cycle",
+                                                            "B per cycle", "outbound MB/s"], [
+        [name, cycles, f"{1 / cycles:.2f}", f"{MIN_MATCH / cycles:.2f}",
+         f"{outbound_mb_s(MIN_MATCH / cycles):.0f}"]
+        for name, cycles in PATHS
+    ])
+
+    print_table("pair path as recorded", ["figure", "value"], [
+        ["wide share limit, offset log 8, reach 5", f"{wide_share_limit(8, 5):.4f}"],
         ["worst order rate, reach 5", f"{worst_order_rate(1 - wide_share_limit(8, 5)):.2f}"],
     ])
 
-    widths = predefined_of_widths()
-    print_table("predefined offset table, log 5", ["state width", "codes"], [
-        [width, " ".join(str(code) for code, found in widths.items() if found == [width])]
-        for width in sorted({w for found in widths.values() for w in found})
-    ])
-    print(f"offsets 5 to 60 use codes {offset_code(5)} to {offset_code(60)}\n")
-
     print_table("literal-only blocks", ["figure", "value"], [
         ["peak bytes per cycle", f"{literal_peak_bytes():.1f}"],
-        ["16 KB block with table gap", f"{literal_rate_with_gap(16384):.2f}"],
-        ["4 KB block with table gap", f"{literal_rate_with_gap(4096):.2f}"],
+        ["outbound at the peak", f"{outbound_mb_s(literal_peak_bytes()):.0f} MB/s"],
         ["link feed at 4 bits per code", f"{literal_feed_bytes(4):.2f}"],
         ["link feed at 5 bits per code", f"{literal_feed_bytes(5):.2f}"],
     ])
@@ -437,31 +479,27 @@ def main():
         ["content rate at full occupancy", f"{LINE_OUT_MB_S * content_share():.1f} MB/s"],
     ])
 
-    for title, terms in [
-        ("first byte, budgeted header stage, 1.5 B per cycle",
-         first_byte_terms(HEADER_BUDGET_CYCLES, 1.5)),
-        ("first byte, measured header stage, 1.5 B per cycle",
-         first_byte_terms(HEADER_MEASURED_CYCLES, 1.5)),
-        ("whole 16 KB block, budgeted header stage, 1 sequence per cycle",
-         whole_block_terms(HEADER_BUDGET_CYCLES, 1.0)),
-        ("whole 16 KB block, budgeted header stage, 0.5 sequences per cycle",
-         whole_block_terms(HEADER_BUDGET_CYCLES, 0.5)),
-    ]:
-        rows = [[name, f"{value:.2f}"] for name, value in terms]
-        rows.append(["total", f"{sum(value for _, value in terms):.2f}"])
-        print_table(title + " (us)", ["term", "us"], rows)
+    slowest = MIN_MATCH / max(cycles for _, cycles in PATHS)
+    print_terms(f"first byte, budgeted header stage, {slowest:.1f} B per cycle",
+                first_byte_terms(HEADER_BUDGET_CYCLES, slowest))
+    print_terms(f"first byte, measured header stage, {slowest:.1f} B per cycle",
+                first_byte_terms(HEADER_MEASURED_CYCLES, slowest))
+    for cycles in sorted({cycles for _, cycles in PATHS}):
+        for header in (HEADER_BUDGET_CYCLES, HEADER_MEASURED_CYCLES):
+            terms = whole_block_terms(header, cycles)
+            total = sum(value for _, value in terms)
+            print_terms(f"whole 16 KB block, header stage {header} cycles, {cycles} cycles a sequence, "
+                        f"{total - WHOLE_BLOCK_LIMIT_US:+.1f} us against 120 us", terms)
 
-    slow = sum(value for _, value in whole_block_terms(HEADER_BUDGET_CYCLES, 0.5))
-    print(f"handoff {handoff_ns():.0f} ns, 0.5 sequences a cycle misses 120 us by "
-          f"{slow - WHOLE_BLOCK_LIMIT_US:.1f} us\n")
-
-    print_table("table-building 2 KB blocks in 120 us", ["header cycles", "blocks that fit",
-                                                         "eight blocks (us)"], [
-        [cycles, table_blocks_that_fit(cycles), f"{table_blocks_time(8, cycles):.1f}"]
-        for cycles in (HEADER_BUDGET_CYCLES, HEADER_MEASURED_CYCLES)
+    for cycles in (1, 2, 3):
+        print_terms(f"{FRAME_BLOCKS}-block frame, last descriptor at {FRAME_LAST_DESCRIPTOR_CYCLES} cycles, "
+                    f"last block at {cycles} cycles a sequence",
+                    frame_terms(FRAME_LAST_DESCRIPTOR_CYCLES, cycles))
+    print_table("table-building 2 KB blocks that fit in 120 us", ["header cycles"] + [
+        f"last block at {cycles} cycles a sequence" for cycles in (1, 2, 3)], [
+        [header] + [table_blocks_that_fit(header, cycles) for cycles in (1, 2, 3)]
+        for header in (HEADER_BUDGET_CYCLES, HEADER_MEASURED_CYCLES)
     ])
-    last = 2048 / MIN_MATCH
-    print(f"last 2 KB block: {last:.0f} sequences, {cycles_us(last):.1f} us at one a cycle\n")
 
     terms = ready_round_trip_terms()
     rows = [[name, f"{value:.0f}", "assumed" if assumed else "RTL"] for name, value, assumed in terms]
@@ -479,14 +517,19 @@ def main():
     round_trip = sum(value for _, value, _ in ready_round_trip_terms())
     print(f"flush wait {flush_wait_ns():.0f} ns against the ready round trip {round_trip:.0f} ns\n")
 
-    units = engine_units_luts()
-    rows = [[name, value] for name, value in ENGINE_UNIT_LUTS.items()]
-    rows.append(["one engine", units])
-    rows.append(["three engines", ENGINES * units])
-    rows.append(["device", DEVICE_LUTS])
-    rows += [[f"{name} against its estimate", f"{ENGINE_UNIT_LUTS[name] / estimate:.1f} x"]
-             for name, estimate in UNIT_ESTIMATES.items()]
-    print_table("engine units, TRELLIS_COMB", ["unit", "value"], rows)
+    rows = [[name, UNIT_ESTIMATES[name], UNIT_BUDGETS[name], value,
+             f"{value / UNIT_ESTIMATES[name]:.1f} x", f"{value / UNIT_BUDGETS[name]:.1f} x"]
+            for name, value in ENGINE_UNIT_LUTS.items()]
+    rows.append(["one engine", sum(UNIT_ESTIMATES.values()), ENGINE_BUDGET, engine_units_luts(), "", ""])
+    print_table("engine units, TRELLIS_COMB", ["unit", "estimate", "budget", "latest run",
+                                                "to estimate", "to budget"], rows)
+    print(f"three engines and the rest of the design: {ENGINES} x {engine_units_luts()} + "
+          f"{REST_OF_DESIGN_COMB} = {design_luts()} of {DEVICE_LUTS} "
+          f"({100 * design_luts() / DEVICE_LUTS:.0f}%)")
+    print(f"whole design packed: {WHOLE_DESIGN_COMB} of {DEVICE_LUTS} "
+          f"({100 * WHOLE_DESIGN_COMB / DEVICE_LUTS:.0f}%)")
+    print(f"block RAM as built: {ENGINES} x {sum(ENGINE_EBR.values())} + {REST_OF_DESIGN_EBR} = "
+          f"{design_ebr()} of {DEVICE_EBR}")
     print(f"inbound link {sum(INBOUND_LUT4.values())} LUT4, "
           f"control {sum(CONTROL_LUT4.values())} LUT4\n")
 
@@ -501,18 +544,16 @@ def main():
     if arguments.no_families:
         return
     rows = []
-    for name, count, bits, share, block, worst, required in family_rows():
+    for name, count, bits, rate, required in family_rows():
         if count == 0:
-            size = int(name.rsplit("_", 1)[1][:-1]) * 1024
             rows.append([name, "-", "-", f"{engine_bytes_per_cycle():.2f} B",
-                         "-", f"{literal_rate_with_gap(size):.2f} B", "-",
-                         "yes" if literal_rate_with_gap(size) >= engine_bytes_per_cycle() else "no"])
+                         f"{literal_peak_bytes():.2f} B",
+                         "yes" if literal_peak_bytes() >= engine_bytes_per_cycle() else "no"])
             continue
-        rows.append([name, count, f"{bits:.2f}", f"{required:.2f}", f"{share:.3f}",
-                     f"{block:.2f}", f"{worst:.2f}", "yes" if worst >= required else "no"])
-    print_table("rate families, pair rule with offset reach 5",
-                ["family", "sequences", "b", "required", "eligible", "this order",
-                 "worst order", "meets"], rows)
+        rows.append([name, count, f"{bits:.2f}", f"{required:.2f}", f"{rate:.2f}",
+                     "yes" if rate >= required else "no"])
+    print_table("rate families, sequence decoder as built",
+                ["family", "sequences", "b", "required", "derived", "meets"], rows)
 
 
 if __name__ == "__main__":

@@ -26,43 +26,37 @@ def test_required_rate(bounds):
     assert round(bounds.required_rate(16.5), 2) == 1.08
 
 
-def test_worst_order(bounds):
-    assert bounds.worst_order_cycles(100, 56) == 72
-    assert round(bounds.worst_order_rate(0.56), 2) == 1.39
-    assert round(bounds.spread_rate(0.56), 2) == 1.56
-    assert bounds.worst_order_rate(0.56) < bounds.min_match_rate()
+def test_sequence_paths(bounds):
+    assert [cycles for _, cycles in bounds.PATHS] == [1, 2, 2, 3]
+    assert bounds.sequence_cycles(False, True, 1) == 3
+    assert bounds.sequence_cycles(False, False, 2) == 5
+    assert bounds.outbound_mb_s(3.0) == 675
+    assert 1 / min(cycles for _, cycles in bounds.PATHS) < bounds.min_match_rate()
 
 
-def test_order_rate(bounds):
-    adjacent = [True] * 56 + [False] * 44
-    assert round(bounds.order_rate(adjacent), 2) == 1.39
-    # the last two sequences of a block never pair
-    assert bounds.order_rate([True] * 10) == pytest.approx(10 / 6)
-    assert bounds.order_rate([True] * 10, lengths_rle=False) == 0.5
+def test_fast_log_matches_rtl(bounds):
+    text = open(os.path.join(HERE, "..", "rtl", "engine", "fse_decoder.sv")).read()
+    for name in ("LENGTH_FAST_LOG", "OFFSET_FAST_LOG"):
+        assert f"parameter int {name} = {bounds.FAST_LOG}" in text, name
 
 
-def test_wide_share(bounds):
-    assert bounds.wide_share_limit(8, 4) == pytest.approx(112 / 256)
+def test_predefined_logs_match_model(bounds):
+    from zmodel.encoder import PREDEFINED
+    from zmodel.fse import DEFAULT_LOG
+    assert sorted(log for log, _ in PREDEFINED.values()) == sorted(DEFAULT_LOG.values()) == [5, 6, 6]
+    assert max(DEFAULT_LOG.values()) <= bounds.FAST_LOG
+
+
+def test_pair_record(bounds):
     assert bounds.wide_share_limit(8, 5) == pytest.approx(56 / 256)
     assert bounds.wide_share_limit(5, 5) == 0.0
     assert round(bounds.worst_order_rate(1 - bounds.wide_share_limit(8, 5)), 2) == 1.64
 
 
-def test_predefined_offsets(bounds):
-    widths = bounds.predefined_of_widths()
-    assert sum(abs(count) for count in bounds.OF_PREDEFINED_COUNTS) == 32
-    assert [code for code, found in widths.items() if found == [4]] == [6, 7, 8]
-    assert all(widths[bounds.offset_code(offset)] == [5] for offset in range(5, 61))
-
-
-def test_predefined_offsets_match_model(bounds):
-    from zmodel.fse import DEFAULT_COUNTS
-    assert list(bounds.OF_PREDEFINED_COUNTS) in [list(counts) for counts in DEFAULT_COUNTS.values()]
-
-
 def test_literals(bounds):
-    assert bounds.literal_peak_bytes() == 8
-    assert round(bounds.literal_rate_with_gap(16384), 1) == 7.5
+    assert bounds.literal_peak_bytes() == 4
+    assert bounds.literal_peak_bytes() < bounds.engine_bytes_per_cycle()
+    assert bounds.outbound_mb_s(bounds.literal_peak_bytes()) == 900
     assert round(bounds.literal_feed_bytes(4), 2) == 4.44
 
 
@@ -72,13 +66,28 @@ def test_outbound_content(bounds):
     assert round(bounds.LINE_OUT_MB_S * share, 1) == 984.6
 
 
+def total(terms):
+    return round(sum(value for _, value in terms), 2)
+
+
 def test_latency(bounds):
-    first = sum(value for _, value in bounds.first_byte_terms(bounds.HEADER_BUDGET_CYCLES, 1.5))
-    assert first < bounds.FIRST_BYTE_LIMIT_US
-    whole = sum(value for _, value in bounds.whole_block_terms(bounds.HEADER_BUDGET_CYCLES, 1.0))
-    assert whole < bounds.WHOLE_BLOCK_LIMIT_US
-    assert bounds.table_blocks_that_fit(1700) == 4
-    assert bounds.table_blocks_time(8, 1700) > bounds.WHOLE_BLOCK_LIMIT_US
+    slowest = bounds.MIN_MATCH / max(cycles for _, cycles in bounds.PATHS)
+    assert slowest == 1.0
+    assert total(bounds.first_byte_terms(bounds.HEADER_BUDGET_CYCLES, slowest)) == 39.23
+    assert total(bounds.first_byte_terms(bounds.HEADER_MEASURED_CYCLES, slowest)) == 30.53
+
+    whole = [total(bounds.whole_block_terms(bounds.HEADER_BUDGET_CYCLES, cycles)) for cycles in (1, 2, 3)]
+    assert whole == [99.41, 172.22, 245.04]
+    assert whole[0] < bounds.WHOLE_BLOCK_LIMIT_US < whole[1]
+    assert total(bounds.whole_block_terms(bounds.HEADER_MEASURED_CYCLES, 2)) == 163.53
+
+
+def test_frame_latency(bounds):
+    frame = [total(bounds.frame_terms(bounds.FRAME_LAST_DESCRIPTOR_CYCLES, cycles)) for cycles in (1, 2, 3)]
+    assert frame == [122.44, 131.53, 140.62]
+    assert min(frame) > bounds.WHOLE_BLOCK_LIMIT_US
+    assert [bounds.table_blocks_that_fit(1700, cycles) for cycles in (1, 2, 3)] == [4, 4, 3]
+    assert [bounds.table_blocks_that_fit(1048, cycles) for cycles in (1, 2, 3)] == [7, 7, 6]
 
 
 def test_ready_round_trip(bounds):
@@ -133,24 +142,71 @@ def test_budget_checker_refuses_bad_tables(bounds, tmp_path):
             bounds.interface_budgets(path)
 
 
-def test_families_need_the_model(bounds):
-    rows = bounds.family_rows()
-    names = [row[0] for row in rows]
-    assert len(rows) == 18 and "of_worst_case_16k" in names
-    misses = sorted(row[0] for row in rows if row[1] and row[5] < row[6])
-    assert misses == ["lengths_predefined_16k", "lengths_predefined_4k"]
+MEASURED_AT_F57ADFB = {"of_codes_8_11": 1.00, "of_codes_4_7": 1.00, "of_eight_codes": 1.00,
+                       "of_fifteen_codes": 0.50, "of_uniform_history": 0.50, "of_worst_case": 0.50,
+                       "of_predefined": 1.00, "lengths_predefined": 0.50}
+
+
+@pytest.fixture(scope="module")
+def families(bounds):
+    return bounds.family_rows()
+
+
+def test_families_need_the_model(families):
+    assert len(families) == 18
+    for name, count, _, rate, required in families:
+        if count == 0:
+            continue
+        assert round(rate, 2) == MEASURED_AT_F57ADFB[name.rsplit("_", 1)[0]], name
+        assert rate < required, name
+
+
+def spec_rate_rows():
+    import docutils.core
+    from docutils import nodes
+
+    text = open(os.path.join(HERE, "..", "doc", "specification.rst")).read()
+    tree = docutils.core.publish_doctree(text, settings_overrides={"report_level": 5})
+    section = [s for s in tree.findall(nodes.section) if s[0].astext() == "Rate families"]
+    assert len(section) == 1
+    rows = [[" ".join(entry.astext().split()) for entry in row.findall(nodes.entry)]
+            for row in section[0].findall(nodes.row)]
+    assert rows[0][:4] == ["Family", "b", "Required", "Derived"]
+    return rows[1:]
+
+
+def test_specification_rate_table(bounds, families):
+    rows = spec_rate_rows()
+    assert len(rows) == len(families)
+    for (name, count, bits, rate, required), row in zip(families, rows):
+        size = name.rsplit("_", 1)[1].upper().replace("K", " KB")
+        assert row[0].endswith(size) or f"{size} (" in row[0], (name, row[0])
+        if count == 0:
+            assert row[2] == f"{bounds.engine_bytes_per_cycle():.2f}"
+            assert row[3] == f"{bounds.literal_peak_bytes():.2f} at most"
+            continue
+        assert row[1:4] == [f"{bits:.2f}", f"{required:.2f}", f"{rate:.2f}"], name
+        assert row[4:6] == [f"{MEASURED_AT_F57ADFB[name.rsplit('_', 1)[0]]:.2f}"] * 2, name
+        assert row[-1] == ("yes" if rate >= required else "no"), name
 
 
 def test_engine_units(bounds):
-    assert bounds.ENGINES * bounds.engine_units_luts() == 112707
-    assert bounds.ENGINES * bounds.engine_units_luts() > bounds.DEVICE_LUTS
+    assert bounds.engine_units_luts() == 35528
+    assert bounds.design_luts() == 112539 > bounds.DEVICE_LUTS
+    assert bounds.WHOLE_DESIGN_COMB > bounds.DEVICE_LUTS
+    assert bounds.design_ebr() == 140 <= bounds.DEVICE_EBR
+    assert sum(bounds.UNIT_BUDGETS.values()) <= bounds.ENGINE_BUDGET
 
 
 def test_measured_lines(bounds, tmp_path):
     good = tmp_path / "good.txt"
-    good.write_text("hdr mixed_4k block 1: 1041\n"
-                    "fse grant 100 of_codes_8_11_4k block 1: 1280 sequences in 641 cycles\n")
-    assert round(bounds.measured_rates(good)[("of_codes_8_11_4k", 100)], 2) == 2.00
+    good.write_text("hdr mixed_4k block 1: 1048\n"
+                    "fse grant 100 of_fifteen_codes_4k block 1: 1360 sequences in 2719 cycles\n"
+                    "fse grant 56 of_codes_8_11_16k block 1: 5376 sequences in 5376 cycles\n"
+                    "fse grant 56 of_codes_8_11_16k block 2: 10 sequences in 30 cycles\n")
+    rates = bounds.measured_rates(good)
+    assert round(rates[("of_fifteen_codes_4k", 100)], 2) == 0.50
+    assert rates[("of_codes_8_11_16k", 56)] == pytest.approx(5386 / 5406)
     bad = tmp_path / "bad.txt"
     bad.write_text("fse grant 100 of_codes_8_11_4k block 1: 1280 sequences\n")
     with pytest.raises(ValueError):
