@@ -16,14 +16,21 @@ Clock          Frequency  Source                                        Logic
 ``rx_eclk``    250 MHz    RX PLL from ``rx_fwd_clk``, then              ``IDDRX2F`` edge clock of the eight inbound lanes
                           ``ECLKSYNCB`` in bank 7
 ``rx_clk``     125 MHz    ``CLKDIVF`` (divide by 2) of the bank 7 edge  ``rx_align``, ``rx_framer``, ``rx_dispatch``,
-                          clock                                         frame buffer write ports, ``IDDRX2F`` ``SCLK``
+                          clock                                         frame buffer write ports, write side of the
+                                                                        transfer event and descriptor FIFOs, clock
+                                                                        monitor divider of ``ctrl_link_monitor``,
+                                                                        ``IDDRX2F`` ``SCLK``
 ``tx_eclk``    250 MHz    TX PLL from ``ref_clk``, then one             ``ODDRX2F`` edge clock of the sixteen outbound
                           ``ECLKSYNCB`` each in banks 2 and 3           lanes and the forwarded clock
-``tx_clk``     125 MHz    ``CLKDIVF`` (divide by 2) of the bank 3 edge  ``tx_merge``, ``tx_flow``, output FIFO read
-                          clock                                         ports, ``ODDRX2F`` ``SCLK``
-``core_clk``   75 MHz     system PLL ``CLKOP``                          the three engines
+``tx_clk``     125 MHz    ``CLKDIVF`` (divide by 2) of the bank 3 edge  ``tx_merge``, ``tx_flow``, the two pipeline
+                          clock                                         slices of each engine, output FIFO read ports,
+                                                                        write side of the report FIFO,
+                                                                        ``ODDRX2F`` ``SCLK``
+``core_clk``   75 MHz     system PLL ``CLKOP``                          the three engines, watchdog toggles of
+                                                                        ``ctrl_inflight``
 ``ctrl_clk``   50 MHz     system PLL ``CLKOS``                          ``ctrl_link_monitor``, ``ctrl_inflight``,
-                                                                        ``ctrl_spi``, ``ctrl_registers``, PHY start-up
+                                                                        ``ctrl_spi``, ``ctrl_registers``, PHY start-up,
+                                                                        reset pin synchronizer
 =============  =========  ============================================  ===============================================
 
 The board reference (``ref_clk``) is 100 MHz. The PLLs are instantiated
@@ -165,9 +172,10 @@ SPI register port                   ``ctrl_registers`` ignores writes while ``ct
 Clock crossings
 ---------------
 
-Each crossing is one of four kinds. A level or a toggle passes two flops of
-``sync_bits`` (``rtl/common/sync_bits.sv``) and needs no bound beyond its
-settling, because the receiver acts on a changed value whenever it arrives.
+Apart from the resets and the PLL controls, each crossing is one of four
+kinds. A level or a toggle passes two flops of ``sync_bits``
+(``rtl/common/sync_bits.sv``) and needs no bound beyond its settling,
+because the receiver acts on a changed value whenever it arrives.
 A Gray-coded bus (the pointers of ``async_fifo`` and ``out_fifo``, and the
 loss epochs) passes two flops per bit, and every bit must arrive within
 one destination period and within one source period, so that a sample
@@ -175,11 +183,14 @@ never mixes two steps. A held bus is stable from its request toggle until
 the acknowledge returns and needs only to settle within one destination
 period. Block RAM with its write port in one clock and its read port in
 the other is read only after a pointer or descriptor has crossed, and no
-timing path runs through the array.
+timing path runs through the array. The table lists every crossing of
+the RTL at commit f57adfb (``rtl/top``, ``rtl/link``, ``rtl/ctrl`` and
+``rtl/engine``). The module column names the modules that hold each
+crossing and, where there is one, the synchronizer instance.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 9 9 28 22 16 12
+   :widths: 4 9 9 26 26 14 12
 
    * - No.
      - From
@@ -192,21 +203,25 @@ timing path runs through the array.
      - pin
      - ``ctrl_clk``
      - ``reset_n``
-     - ``zstd_offload_top`` (``pin_sync``)
+     - ``zstd_offload_top`` (``pin_sync``, held in reset while the
+       system PLL is unlocked)
      - level
      - none
    * - 2
      - ``ctrl_clk``
      - ``core_clk``, ``rx_clk``, ``tx_clk``
-     - device reset
-     - ``reset_sync`` in each domain
+     - device reset, and ``tx_clocks_ready`` of ``tx_phy`` into the
+       ``tx_clk`` reset
+     - ``zstd_offload_top`` (``core_reset``, ``rx_reset`` and
+       ``tx_reset``, each a ``reset_sync``)
      - asynchronous assert, synchronous release
      - none
    * - 3
      - PLLs
      - ``ctrl_clk``
      - ``rx_locked``, ``tx_locked``, ``sys_locked``
-     - ``rx_phy``, ``tx_phy``, ``ctrl_link_monitor``, ``ctrl_registers``
+     - ``rx_phy`` and ``tx_phy`` (``lock_sync``), ``ctrl_link_monitor``
+       (``rx_sync``), ``ctrl_registers`` (``status_sync``)
      - level
      - none
    * - 4
@@ -219,16 +234,16 @@ timing path runs through the array.
    * - 5
      - ``ctrl_clk``
      - ``rx_clk``
-     - ``clocks_ready``, ``rx_hold``
-     - ``rx_phy`` (``gear_reset``)
+     - ``clocks_ready``, and ``rx_hold`` from ``ctrl_link_monitor``
+     - ``rx_phy`` (``gear_reset``, then ``link_reset_sync``)
      - reset synchronizer
      - none
    * - 6
      - ``rx_clk``
      - ``ctrl_clk``
-     - ``rx_divider[3]`` (clock monitor beat), ``rx_aligned``,
-       ``rx_ready``
-     - ``ctrl_link_monitor``
+     - ``rx_divider[3]`` (clock monitor beat), ``rx_aligned`` from
+       ``rx_align``, ``rx_ready`` from ``rx_dispatch``
+     - ``ctrl_link_monitor`` (``beat_sync``, ``rx_sync``)
      - level
      - none
    * - 7
@@ -236,28 +251,30 @@ timing path runs through the array.
      - ``rx_clk``
      - ``accept_request`` and the held ``accept_word`` (``accept`` and
        epoch)
-     - ``ctrl_link_monitor`` to ``rx_dispatch``
+     - ``ctrl_link_monitor`` to ``rx_dispatch`` (``request_sync``)
      - toggle with held bus
      - 8.0 (word)
    * - 8
      - ``rx_clk``
      - ``ctrl_clk``
      - ``accept_acknowledge``
-     - ``rx_dispatch`` to ``ctrl_link_monitor``
+     - ``rx_dispatch`` to ``ctrl_link_monitor`` (``acknowledge_sync``)
      - toggle
      - none
    * - 9
      - ``rx_clk``
      - ``ctrl_clk``
      - transfer events (start and end of each transfer)
-     - ``ctrl_inflight`` (``async_fifo``, 16 entries)
+     - ``rx_dispatch`` to ``ctrl_inflight`` (``events``, an
+       ``async_fifo`` of 16 entries)
      - Gray pointers, both ways
      - 8.0
    * - 10
      - ``rx_clk``
      - ``core_clk``
      - frame descriptors
-     - ``engine_control`` (``async_fifo``, 16 entries)
+     - ``rx_dispatch`` to ``engine_control`` (``desc_fifo``, an
+       ``async_fifo`` of 16 entries)
      - Gray pointers, both ways
      - 8.0
    * - 11
@@ -271,28 +288,30 @@ timing path runs through the array.
      - ``core_clk``
      - ``rx_clk``
      - ``page_free`` (12 toggles per engine)
-     - ``engine_control`` to ``rx_dispatch``
+     - ``engine_control`` to ``rx_dispatch`` (``free_sync``)
      - toggle per page
      - none
    * - 13
      - ``ctrl_clk``
      - ``core_clk``
      - ``epoch_gray``
-     - ``engine_control``
+     - ``ctrl_link_monitor`` to ``engine_control`` (``epoch_sync``)
      - Gray
      - 13.3
    * - 14
      - ``core_clk``
      - ``ctrl_clk``
      - ``engine_epoch_gray`` of each engine
-     - ``ctrl_link_monitor``
+     - ``engine_control`` to ``ctrl_link_monitor`` (``engine_sync``)
      - Gray
      - 13.3
    * - 15
      - ``core_clk``
      - ``ctrl_clk``
-     - watchdog expiry of each engine, ``engine_busy``
-     - ``ctrl_inflight``, ``ctrl_registers``
+     - watchdog expiry of each engine (toggled in ``core_clk`` inside
+       ``ctrl_inflight``), ``engine_busy``
+     - ``engine_control`` to ``ctrl_inflight`` (``watchdog_sync``) and
+       ``ctrl_registers`` (``status_sync``)
      - toggle, level
      - none
    * - 16
@@ -306,51 +325,66 @@ timing path runs through the array.
      - ``core_clk``
      - ``tx_clk``
      - published pointer (10 bits)
-     - ``out_fifo``
+     - ``out_fifo`` (``published_pointer_sync``)
      - Gray, one step per ``core_clk`` cycle
      - 8.0
    * - 18
      - ``tx_clk``
      - ``core_clk``
      - read pointer (10 bits)
-     - ``out_fifo``
+     - ``out_fifo`` (``read_pointer_sync``)
      - Gray
      - 8.0
    * - 19
      - ``ctrl_clk``
      - ``tx_clk``
      - ``epoch_gray``, ``flush_release_gray``
-     - ``tx_merge``
+     - ``ctrl_link_monitor`` to ``tx_merge`` (``epoch_sync``,
+       ``release_sync``)
      - Gray, compared for equality only
      - 8.0
    * - 20
      - ``tx_clk``
      - ``ctrl_clk``
      - ``flushed_epoch_gray``
-     - ``ctrl_link_monitor``
+     - ``tx_merge`` to ``ctrl_link_monitor`` (``flushed_sync``)
      - Gray, compared for equality only
      - 8.0
    * - 21
      - ``tx_clk``
      - ``ctrl_clk``
      - end reports (tag and status of each last segment)
-     - ``tx_merge`` to ``ctrl_inflight`` (``async_fifo``, 16 entries)
+     - ``tx_merge`` (``reports``, an ``async_fifo`` of 16 entries) to
+       ``ctrl_inflight``
      - Gray pointers, both ways
      - 8.0
    * - 22
      - pins
      - ``ctrl_clk``
      - ``tx_flow``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
-     - ``ctrl_link_monitor``, ``ctrl_spi``
+     - ``ctrl_link_monitor`` (``tx_sync``), ``ctrl_spi`` (``pin_sync``)
      - level
      - none
    * - 23
      - pin
      - ``tx_clk``
      - ``tx_flow``
-     - ``tx_flow``
+     - ``tx_flow`` (instance ``tx_pair``, ``line_sync``)
      - level
      - none
+   * - 24
+     - ``rx_clk``
+     - RX PLL
+     - ``rx_phase_step``, ``rx_phase_dir``
+     - ``rx_align`` to ``clocks`` (``PHASESTEP`` and ``PHASEDIR`` of
+       ``rx_pll``)
+     - step held for four ``rx_clk`` cycles, direction tied low
+     - none
+
+Crossings 2 and 5 are reset synchronizers of three flops (``reset_sync``),
+and crossings 4 and 24 drive clock primitives directly. The RX PLL
+samples ``PHASESTEP`` itself, so ``rx_align`` holds each step for four
+``rx_clk`` cycles (32 ns) and keeps ``PHASEDIR`` low.
 
 ``flush_release_gray`` and ``flushed_epoch_gray`` can move by more than
 one Gray step after repeated losses. Their receivers only test them for
@@ -373,7 +407,8 @@ nextpnr ignores false paths, so the crossings cannot be cut in the
 constraints. It reports the paths between each pair of clocks with their
 routed delay. Each crossing with a bound is read from that part of the
 full-device timing report, and its routed delay must stay below the bound
-in the table.
+in the table. ``make release`` applies this check
+(``scripts/release_crossings.py``) to the log of the committed seed.
 
 =============================  ============================  ==============================
 Crossing                       Routed delay                  Run
@@ -385,20 +420,23 @@ pointer                                                      context, seed 1
 all others                     not yet measured              no full-device run
 =============================  ============================  ==============================
 
-The two output FIFO figures are from the executor and segmenter record in
-``runs/`` and hold for the unit alone. In the device the write side sits in
+The two output FIFO figures are from the run record "Executor, segmenter
+and output FIFO out of context, run 1" and hold for the unit alone. In the device the write side sits in
 the engine band and the read side beside the merge, so every crossing
 must be read again from the full-device report.
 
 Open points
 -----------
 
-* No full-device place and route has been run, so no crossing of the
-  assembled design has a routed delay yet.
+* No full-device place and route has been run, because the design does
+  not fit (run record "Whole-design synthesis and pack"), so no crossing
+  of the assembled design has a routed delay yet.
 * The skew between the bank 2 and bank 3 edge clocks, and between the bank
   2 ``ODDRX2F`` and their ``SCLK`` from the bank 3 divider, has not been
   measured. The outbound budget in the chapter "Interface" assumes the
   first and cannot bound the second.
+* The RX PLL's minimum pulse on ``PHASESTEP`` has not been checked
+  against the 32 ns that ``rx_align`` holds it.
 * A TX PLL loss of lock resets the read side of every output FIFO while
   its write side keeps its pointers. The chapter "Link and engine formats"
   does not cover this reset, and the RTL does not yet make it safe.
