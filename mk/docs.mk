@@ -12,8 +12,8 @@ docs-budgets:
 docs-test:
 	PYTHONPATH=model $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_rate_bounds.py
 
-# loop rates and header-stage cycles of the unit vectors and the 16 KB rate cases, with no stalls
-# and every frame buffer request granted or 56% of them
+# sequence rates of the rate cases at 4 and 16 KB and header-stage cycles of every vector set, with
+# no stalls and every frame buffer request granted or 56% of them
 docs-measure: $(BUILD)/tbunit/fse/fse_tb $(BUILD)/tbunit/hdr/hdr_tb $(DOCS_VECTORS)/stamp
 	rm -rf $(DOCS_BUILD)/measure $(DOCS_BUILD)/measure.txt $(DOCS_BUILD)/vectors16
 	mkdir -p $(DOCS_BUILD)/measure
@@ -28,6 +28,7 @@ docs-measure: $(BUILD)/tbunit/fse/fse_tb $(BUILD)/tbunit/hdr/hdr_tb $(DOCS_VECTO
 	    log=$(DOCS_BUILD)/measure/fse_$${name}_$$grant.log; \
 	    timeout 300 $(BUILD)/tbunit/fse/fse_tb +vectors=$$folder +seed=1 +grant=$$grant +stall=0 > $$log 2>&1 \
 	      && grep -q "^PASS" $$log || { echo "docs-measure: FAIL fse $$name grant $$grant"; exit 1; }; \
+	    grep -q "^rate" $$log || { echo "docs-measure: no rate line for fse $$name grant $$grant"; exit 1; }; \
 	    grep "^rate" $$log | sed "s|^rate .*block|fse grant $$grant $$name block|" >> $(DOCS_BUILD)/measure.txt; \
 	  done; \
 	done
