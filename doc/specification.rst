@@ -217,8 +217,8 @@ the block, and only the flag is defined for such a block.
 Executor and window
 ~~~~~~~~~~~~~~~~~~~
 
-The executor (``exec_top`` with ``exec_intake`` and ``exec_window``)
-takes one sequence a cycle and copies literals and matches into the
+The executor (``executor`` in ``exec_top.sv``, with ``exec_intake`` and
+``exec_window``) takes one sequence a cycle and copies literals and matches into the
 16 KB window in rows of 8 bytes. The intake registers each sequence,
 resolves repeat offsets in the next cycle and checks the offset against
 the content produced and the literal count in a third step. A plan step
@@ -268,8 +268,8 @@ Errors
 
 Every format violation, frame running past its length, window parity
 error, checksum mismatch, content over 16 KB and watchdog expiry ends the
-frame with an error status in its last segment and in the error log. A frame without a
-content checksum ends ``UNCHECKED``, never ``GOOD``. Every unit delivers
+frame with an error status in its last segment and in the error log. A
+frame without a content checksum ends ``UNCHECKED``, never ``GOOD``. Every unit delivers
 its declared count of output whether or not it has found an error, so the
 status is always the first failure in the order of the chapter "Link and
 engine formats", section "Error order". The statuses and their codes are
