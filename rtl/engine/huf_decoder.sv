@@ -130,8 +130,9 @@ module huf_decoder
     end
   end
 
-  // stage one picks the weight of each length, stage two aligns it; the weight counts down
-  // from max_bits as the length counts up, and stops being in range below one
+  // stage one picks the weight of each length, stage two aligns it
+  // The weight counts down from max_bits as the length counts up, and is out of range
+  // below one.
   logic [4:0]  weight;
   logic [3:0]  loader_max;
   logic        weight_in_range;
@@ -172,8 +173,9 @@ module huf_decoder
     picked_rank     <= weight_rank;
   end
 
-  // weights above the highest one in use start at 2^max_bits, which wraps to zero at 11 bits;
-  // lengths above max_bits always compare true so that the comparator outputs stay monotonic
+  // Weights above the highest one in use start at 2^max_bits, which wraps to zero at 11
+  // bits. Lengths above max_bits always compare true, so the comparator outputs stay
+  // monotonic.
   logic [11:0] top_limit;
   logic        weight_used;
   logic [10:0] aligned_start;
@@ -259,7 +261,8 @@ module huf_decoder
     end
   end
 
-  // stream words, one stream a cycle in two steps: the share's end byte, then its word span
+  // word spans of the shares, one stream a cycle
+  // The end byte of a share is registered before its word span is taken from it.
   logic [2:0]    build_step;
   logic          build_valid;
   logic [1:0]    build_lane;

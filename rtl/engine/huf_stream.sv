@@ -170,8 +170,9 @@ module huf_stream
     if (take_job) first_skip <= {1'b0, queued.first_lane, 3'b000};
   end
 
-  // two words in stream order; a position of 32 or more moves the second word up one
-  // cycle later, which keeps the word shift off the decode loop
+  // two words in stream order
+  // A position of 32 or more moves the second word up one cycle later, which keeps the
+  // word shift off the decode loop.
   logic [31:0] words [2];
   logic [1:0]  word_valid;
   logic [5:0]  position;
@@ -181,7 +182,9 @@ module huf_stream
   logic        first_move;
   logic        load_second;
   logic [1:0]  word_valid_next;
-  logic        lookahead_held;
+  logic        lookahead_next;
+  logic        drained_next;
+  logic        window_valid_next;
   logic        window_held;
 
   assign move        = word_valid[1] && (!word_valid[0] || position[5]);
@@ -189,6 +192,8 @@ module huf_stream
   assign load_second = state == RUN && prefetch_count != 0 && (!word_valid[1] || move);
 
   assign word_valid_next = {load_second || (word_valid[1] && !move), word_valid[0] || move};
+  assign lookahead_next  = !take_job && word_valid_next == 2'b11 && !position_base[5];
+  assign drained_next    = !take_job && exhausted;
 
   // the 11 window bits lie in the words held
   assign window_held = word_valid[0] && (word_valid[1] ? position <= 6'd53 : position <= 6'd21);
@@ -208,25 +213,22 @@ module huf_stream
   assign byte_aligned = 29'(word_bits >> (43 - 8 * int'(position[5:3])));
   assign lookahead    = 22'(byte_aligned >> (7 - int'(position[2:0])));
 
-  // code length from the window; at_most bit k is set when the length is k or less, and a
-  // cycle without a decode sets every bit so that the window and position stay put
+  // code length from the window
+  // Bit k of at_most is set when the length is k or less. A cycle without a decode sets
+  // every bit, so the window and position stay put.
   logic [10:0] window;
-  logic        window_valid;
   logic        zero_length;
+  logic        armed;
   logic        bits_ready;
   logic        fire;
   logic        symbols_pending;
-  logic        params_settled;
-  logic        drained;
   logic [14:0] at_most;
   logic [3:0]  length;
   logic [10:0] window_choice [16];
   logic [10:0] window_next;
 
-  assign bits_ready = current.mode == JOB_FILL ||
-                      (window_valid && (drained || lookahead_held)) ||
-                      (drained && word_valid == 2'b00);
-  assign fire       = state == RUN && symbols_pending && params_settled && bits_ready && room;
+  assign fire              = armed && bits_ready;
+  assign window_valid_next = !take_job && word_valid[0] && (fire || exhausted || window_held);
 
   // lengths above max_bits start at zero and codes of length k start at a multiple of
   // 2^(11-k), so each comparator looks at the top k bits only
@@ -283,7 +285,6 @@ module huf_stream
                          first_move ? first_skip : {position[5] && !move, position[4:0]};
   assign position_sum  = {1'b0, position_base} + {3'b000, length};
 
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state          <= IDLE;
@@ -297,11 +298,9 @@ module huf_stream
       first_word     <= 1'b0;
       marker_error   <= 1'b0;
       word_valid     <= '0;
-      window_valid   <= 1'b0;
-      params_settled <= 1'b0;
-      lookahead_held <= 1'b0;
-      drained        <= 1'b0;
       symbols_pending <= 1'b0;
+      armed          <= 1'b0;
+      bits_ready     <= 1'b0;
       position       <= '0;
       symbols_left   <= '0;
       overrun        <= 1'b0;
@@ -348,16 +347,17 @@ module huf_stream
 
       // window
       word_valid   <= word_valid_next;
-      window_valid <= word_valid[0] && (fire || exhausted || window_held);
 
-      // decode conditions come from registers, so that only the code length is decided in
-      // the cycle. The table and end-of-stream flags can lag a cycle, the symbol count is
+      // the decode enable is two registers, so that only the code length is decided in the
+      // cycle. The table, room and end-of-stream flags can lag a cycle, the symbol count is
       // exact, and the lookahead check allows for the longest code.
-      params_settled <= params_ready && !take_job;
-      lookahead_held <= !take_job && word_valid_next == 2'b11 && !position_base[5];
-      drained        <= exhausted && !take_job;
       if (take_job)  symbols_pending <= queued.count != 0;
       else if (fire) symbols_pending <= symbols_left != 15'd1;
+      armed      <= !take_job && state == RUN && params_ready && room &&
+                    (fire ? symbols_left != 15'd1 : symbols_pending);
+      bits_ready <= (take_job ? queued.mode == JOB_FILL : current.mode == JOB_FILL) ||
+                    (window_valid_next && (drained_next || lookahead_next)) ||
+                    (drained_next && !take_job && word_valid_next == 2'b00);
 
       position <= position_sum[5:0];
       wrapped  <= position_sum[6];
@@ -374,7 +374,6 @@ module huf_stream
         first_word     <= 1'b1;
         marker_error   <= 1'b0;
         word_valid     <= '0;
-        window_valid   <= 1'b0;
         prefetch_read  <= '0;
         prefetch_write <= '0;
         prefetch_count <= '0;
