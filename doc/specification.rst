@@ -210,7 +210,12 @@ otherwise, a table above log 6               3, plus 1 for each length code with
 ===========================================  ======================================
 
 The table logs are those of the current block. The last sequence of a
-block reads no state bits and can take one cycle less. An offset code
+block reads no state bits and can take one cycle less. On the general
+test cases the rule gives the cycles that the FSE decoder's unit
+testbench counts to within 4 cycles a block (``content_limit``, 599
+sequences in 1,905 cycles derived and 1,901 measured, and ``mixed_4k``,
+``sequences_fse`` and ``sequences_predefined``, all run by hand with the
+``docs-measure`` build of f57adfb). An offset code
 above 16 is a format error. The decoder clips its extra bits and flags
 the block, and only the flag is defined for such a block.
 
@@ -572,8 +577,9 @@ Only the one-cycle path meets 120 µs. A block on the two-cycle path
 (predefined length tables, or quiet lengths with a table above log 6)
 misses it by 52.2 µs, and by 43.5 µs (163.53 µs) with the header stage at
 its measured 1,048 cycles. The three-cycle path misses it by 125.0 µs.
-No rate family uses the three-cycle path, and none of the test cases has
-a 16 KB block on it.
+No rate family uses the three-cycle path. Case ``content_limit`` takes
+it on a block of 599 longer sequences, whose latency has not been
+measured.
 
 A 16 KB frame of eight 2 KB blocks that each build new tables makes the
 header stage the slower stage, because a 2 KB block holds at most 682

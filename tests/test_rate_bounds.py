@@ -161,6 +161,19 @@ def test_families_need_the_model(families):
         assert rate < required, name
 
 
+# cycles that fse_tb counted on general cases with the docs-measure build of f57adfb
+MEASURED_CASE_CYCLES = {"content_limit": [1901], "mixed_4k": [544, 237], "sequences_fse": [366],
+                        "sequences_predefined": [89]}
+
+
+def test_path_rule_on_general_cases(bounds):
+    from zmodel.generator import VALID
+
+    for name, measured in MEASURED_CASE_CYCLES.items():
+        _, cycles = bounds.case_cycles(VALID[name](name))
+        assert 0 <= cycles - sum(measured) <= 4 * len(measured), (name, cycles, measured)
+
+
 def spec_rate_rows():
     import docutils.core
     from docutils import nodes
