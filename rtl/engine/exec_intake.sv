@@ -92,8 +92,8 @@ module exec_intake
   logic [2:0][16:0] repeats;
   logic             end_pending;
 
-  // Sequences are registered, resolved against the repeat offsets, checked against the bounds
-  // and queued, one a cycle. All steps move together while the queue has room.
+  // sequences are registered, resolved against the repeat offsets, checked against the bounds
+  // and queued, one a cycle. all steps move together while the queue has room.
   logic move;
   assign move = count != 3'(DEPTH) && !end_pending;
 
@@ -236,8 +236,8 @@ module exec_intake
     endcase
   end
 
-  // Frame starts and ends alternate, so at most three of each wait in the command queue and
-  // the executor's command register. Their wide fields wait here instead of widening every
+  // frame starts and ends alternate, so at most three of each wait in the command queue and
+  // the executor's command register. their wide fields wait here instead of widening every
   // command.
   frame_info_t start_infos [4];
   logic [31:0] end_checksums [4];

@@ -9,8 +9,8 @@ package exec_pkg;
     CMD_FRAME_END
   } command_kind_t;
 
-  // block end commands carry the block's literal count in literal_length and its header-stage
-  // status and intake findings in the last four fields
+  // block end commands carry the literals left after the block's kept sequences in
+  // literal_length, and the header-stage status and intake findings in the last four fields
   typedef struct packed {
     command_kind_t kind;
     logic [14:0]   literal_length;

@@ -203,8 +203,8 @@ module executor
       literals_small <= literals_left > 15'd32 ? 5'd16 : clamp_small(literals_left[5:0] - 6'(literal_take));
       match_left     <= match_left - 15'(match_take);
       match_small    <= match_left > 15'd32 ? 5'd16 : clamp_small(match_left[5:0] - 6'(match_take));
-      // An overlapped match doubles its copy distance after each cycle, because the bytes it
-      // has just written repeat the pattern at that distance.
+      // an overlapped match doubles its copy distance after each cycle, because the bytes it
+      // has just written repeat the pattern at that distance
       if (match_cycle && distance_small != 4'd8) begin
         distance       <= {distance[13:0], 1'b0};
         distance_small <= distance_small[3] | distance_small[2] ? 4'd8 : {distance_small[2:0], 1'b0};
@@ -246,9 +246,9 @@ module executor
     end
   end
 
-  // Window reads are issued from the plan, so a source byte is found in the window only when it
-  // was planned three or more cycles earlier. The newest 16 bytes are kept in the history
-  // registers, and every source byte within 16 of its destination is taken from there.
+  // window reads are issued from the plan, so a source byte is found in the window only when
+  // it was planned three or more cycles earlier. the newest 16 bytes are kept in the history
+  // rows, and every source byte within 16 of its destination is taken from there.
   logic [13:0]     source;
   logic [10:0]     source_row_next;
   logic [7:0][10:0] read_address, write_address;
@@ -287,9 +287,9 @@ module executor
     read_literal_data <= lit_data;
   end
 
-  // Write step. Each source byte is picked from the literals, the window or a history row, and
-  // the picked row is then rotated onto the destination banks, so the history pick needs no
-  // rotator of its own.
+  // write step. each source byte is picked from the literals, the window or a history row,
+  // and the picked row is then rotated onto the destination banks, so the history pick needs
+  // no rotator of its own.
   typedef enum logic [1:0] {PICK_WINDOW, PICK_LITERAL, PICK_HISTORY_LOW, PICK_HISTORY_HIGH} pick_t;
 
   logic            write_row_done, write_row_half;

@@ -39,9 +39,9 @@ module segmenter
   logic [10:0] segment_bytes;
   logic [3:0]  segment_index;
 
-  // Every content group but the last of a frame holds eight bytes and the last is padded with
-  // zero bytes, so each one is written straight to the fifo as a word. A full segment closes in the cycle that holds back the
-  // next word, and the frame end never waits for room.
+  // every content group but the last of a frame holds eight bytes and the last is padded with
+  // zero bytes, so each one is written straight to the fifo as a word. a full segment closes
+  // in the cycle that holds back the next word, and the frame end never waits for room.
   logic accept, emit, close_full;
 
   assign segment_full = segment_open && segment_words == 8'd128;

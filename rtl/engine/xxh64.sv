@@ -35,8 +35,8 @@ module xxh64 (
   logic [63:0]   hash;
 
 
-  // Stripe words wait in pending until the stripe is complete and are fed to the lanes over
-  // the next four cycles. A word of the next stripe only overwrites its slot after the slot
+  // stripe words wait in pending until the stripe is complete and are fed to the lanes over
+  // the next four cycles. a word of the next stripe only overwrites its slot after the slot
   // has been fed.
   logic [3:0][63:0] pending;
   logic [1:0]       pending_count;
@@ -132,9 +132,9 @@ module xxh64 (
     end
   end
 
-  // Finish. Every step multiplies its operand in the input multiplier and has the product four
-  // cycles later. The temporary is stored already rotated and mixed with the hash for the step
-  // that reads it.
+  // finish. every step multiplies its operand in the input multiplier and has the product
+  // four cycles later. the temporary is stored already rotated and mixed with the hash for
+  // the step that reads it.
   logic [63:0] temporary;
   logic [1:0]  tail_words;
   logic [2:0]  tail_bytes;

@@ -16,7 +16,7 @@ module xxh64_mul (
     end
   end
 
-  // Above bit 16, partial products that do not overlap share a row. Seven rows are summed
+  // above bit 16, partial products that do not overlap share a row. seven rows are summed
   // into three, and the three into the product.
   logic [15:0] base;
   logic [47:0] first, second, third;
