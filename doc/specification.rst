@@ -487,8 +487,17 @@ lengths and tables of log 6 or less run at 1.00. The families with an
 offset table of log 8 and the one with predefined length tables take the
 two-cycle path and run at 0.50. The 56% grant changes no rate, because
 the rates as built take at most 11.4 bits a cycle on these blocks, below
-the feed of 17.8. The executor's rate and the rate of a whole
-engine have not been measured.
+the feed of 17.8.
+
+The executor alone, offered one sequence a cycle and never stalled, took
+0.93 to 0.99 sequences a cycle on the 4 KB minimum-length-match families
+(2.80 to 3.11 bytes a cycle, ``of_fifteen_codes_4k`` lowest) and 7.89
+bytes a cycle on ``literals_4bit_4k``. The checksum finish then holds the
+content stream for 74 to 85 cycles a frame. These figures come from the
+run record "Executor and segmenter area, run 1", whose testbench is not
+committed. A whole engine will therefore run slightly below the FSE
+rates on the families at 1.00. The rate of a whole engine has not been
+measured.
 
 Pair path
 ~~~~~~~~~
@@ -508,7 +517,9 @@ Literal-only blocks
 ~~~~~~~~~~~~~~~~~~~
 
 Four streams of one symbol give 4 bytes a cycle at most, and three
-engines then give 900 MB/s. The link, at 17.8 bits a cycle per engine,
+engines then give 900 MB/s. The plan's two symbols a stream were dropped
+because that loop closed at 55.76 MHz at best (run record "Huffman
+decoder, out-of-context timing", run 4). The link, at 17.8 bits a cycle per engine,
 feeds 4.44 literals a cycle when codes average 4 bits, and 3.56 at 5
 bits. The 4.44 bytes a cycle target is therefore missed on literal-only
 blocks with codes of 4 bits or less. The literal-only rate has not been
@@ -653,9 +664,9 @@ Yosys counts of synthesis alone. Every engine unit must also reach
      - 3
      - 2,400
      - 4,500
-     - 11,303 at 9575df5 with one symbol per stream, 78.91 MHz (run
-       record "Huffman decoder, out-of-context timing", run 6a). The
-       decoder has been rewritten since
+     - 7,205 at 95b6920, 94.04, 99.72 and 102.44 MHz over three seeds
+       (run record "Huffman decoder, area and 100 MHz out of context",
+       run J)
      - 12
      - 12
      - 0
@@ -672,9 +683,8 @@ Yosys counts of synthesis alone. Every engine unit must also reach
      - 3
      - 2,800
      - 3,500
-     - 8,273 at 0684cc1, 74.22 MHz, for the 16-byte executor that has
-       since been replaced (run record "Executor, segmenter and output
-       FIFO out of context, run 1")
+     - 2,944 at d76468d, 110.51 to 112.30 MHz over three seeds (run
+       record "Executor and segmenter area, run 1")
      - 8
      - 8
      - 0
@@ -682,8 +692,8 @@ Yosys counts of synthesis alone. Every engine unit must also reach
      - 3
      - 1,200
      - 2,500
-     - 5,595 for the whole ``segmenter`` at fea77d4 with 30 MULT18X18D,
-       109.88 MHz (same record). The segmenter has been rewritten since
+     - 2,391 for the whole ``segmenter`` at d76468d, 108.15 to 111.59
+       MHz over three seeds (same record)
      - 0
      - 0
      - 20
@@ -729,12 +739,18 @@ commit 27e6575). It packed to 109,941 TRELLIS_COMB (131% of 83,640),
 does not fit, so it was not placed or routed. The same record packs the
 design without the engines to 5,955 TRELLIS_COMB (7%).
 
-The latest unit runs add up to 35,528 TRELLIS_COMB an engine, and three
-engines with the rest of the design to 112,539 (135%). Three of the five
-engine figures (Huffman decoder, executor and segmenter) come from RTL
-that has since been rewritten, and no whole-design synthesis of the
-current RTL has been run. The built block RAM count (140 of 208) is the
-sum of the units as committed, not a synthesis figure.
+Run 5 predates the one-sequence FSE decoder and the rebuilt Huffman
+decoder, executor and segmenter, and no whole-design synthesis of the
+current RTL has been run. The latest unit runs add up to 22,897
+TRELLIS_COMB an engine against the budget of 18,500, and three engines
+with the rest of the design to 74,646 (89%). The sum leaves out the
+frame buffer, ``engine_control`` and the output FIFO, so it is low. The
+header stage (7,001 against 3,500) and the Huffman decoder (7,205
+against 4,500) miss their budgets. The header stage misses 100 MHz on
+every seed, the Huffman decoder on two of three and the FSE decoder on
+every seed, while all three meet 75 MHz out of context. The built block
+RAM count (140 of 208) is the sum of the units as committed, not a
+synthesis figure.
 
 Missed targets, failing tests and parts not yet built are listed under
 "Known issues" in the README.
