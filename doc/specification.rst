@@ -592,30 +592,33 @@ No rate family uses the three-cycle path. Case ``content_limit`` takes
 it on a block of 599 longer sequences, whose latency has not been
 measured.
 
-A 16 KB frame of eight 2 KB blocks that each build new tables makes the
-header stage the slower stage, because a 2 KB block holds at most 682
-sequences. The header stage runs one block ahead, so the frame takes the
-handoff, the header stage up to the last block's descriptor, the decode
-of the last block and the last segment. In the run record "Header stage
-area, out of context" the last descriptor of such a frame came at 8,206
-cycles (109.41 µs).
+A 16 KB frame of eight 2 KB blocks that each build new tables, decoded
+at one cycle a sequence, makes the header stage the slower stage. A 2 KB
+block holds at most 682 minimum-length matches, fewer than the cycles the
+header stage spends on a block. The header stage runs one block ahead,
+so the frame takes the handoff, the header stage up to the last block's
+descriptor, the decode of the last block and the last segment. In the
+run record "Header stage area, out of context" the last descriptor of
+such a frame came at 8,206 cycles (109.41 µs).
 
-=============================================  ==========  ==========  ==========
-Eight-block 16 KB frame (µs)                   1 cycle     2 cycles    3 cycles
-                                               a sequence  a sequence  a sequence
-=============================================  ==========  ==========  ==========
-transfer CRC and handoff                       0.12        0.12        0.12
-header stage to the last descriptor            109.41      109.41      109.41
-682 sequences of the last block decoded        9.09        18.19       27.28
-last segment published, collected and sent     3.81        3.81        3.81
-total                                          122.44      131.53      140.62
-=============================================  ==========  ==========  ==========
+=============================================  ===========
+Eight-block 16 KB frame, one cycle a sequence  Time (µs)
+=============================================  ===========
+transfer CRC and handoff                       0.12
+header stage to the last descriptor            109.41
+682 sequences of the last block decoded        9.09
+last segment published, collected and sent     3.81
+total                                          122.44
+=============================================  ===========
 
-Such a frame misses 120 µs on every path. With the header stage at its
-budget of 1,700 cycles, at most four table-building blocks fit in 120 µs
-when the last block takes one or two cycles a sequence, and three when it
-takes three. The limit given to the controller in the chapter
-"Interface", section "Controller rules", rests on the first of these.
+Such a frame misses 120 µs by 2.4 µs. With the header stage at its
+budget of 1,700 cycles, at most four table-building blocks fit in
+120 µs, and seven at the measured 1,048 cycles. The limit given to the
+controller in the chapter "Interface", section "Controller rules", rests
+on the first figure. On the two- and three-cycle paths a 2 KB block of
+minimum-length matches takes 1,364 or 2,046 cycles to decode, so the
+decode stage paces the frame. 16 KB of such content then misses 120 µs
+whatever the tables, as the whole-block table shows.
 
 Resources
 ---------

@@ -491,15 +491,15 @@ def main():
             print_terms(f"whole 16 KB block, header stage {header} cycles, {cycles} cycles a sequence, "
                         f"{total - WHOLE_BLOCK_LIMIT_US:+.1f} us against 120 us", terms)
 
-    for cycles in (1, 2, 3):
-        print_terms(f"{FRAME_BLOCKS}-block frame, last descriptor at {FRAME_LAST_DESCRIPTOR_CYCLES} cycles, "
-                    f"last block at {cycles} cycles a sequence",
-                    frame_terms(FRAME_LAST_DESCRIPTOR_CYCLES, cycles))
-    print_table("table-building 2 KB blocks that fit in 120 us", ["header cycles"] + [
-        f"last block at {cycles} cycles a sequence" for cycles in (1, 2, 3)], [
-        [header] + [table_blocks_that_fit(header, cycles) for cycles in (1, 2, 3)]
-        for header in (HEADER_BUDGET_CYCLES, HEADER_MEASURED_CYCLES)
-    ])
+    print_terms(f"{FRAME_BLOCKS}-block frame, last descriptor at {FRAME_LAST_DESCRIPTOR_CYCLES} cycles, "
+                f"one cycle a sequence", frame_terms(FRAME_LAST_DESCRIPTOR_CYCLES, 1))
+    print_table("table-building 2 KB blocks that fit in 120 us, one cycle a sequence",
+                ["header cycles", "blocks"],
+                [[header, table_blocks_that_fit(header)] for header in (HEADER_BUDGET_CYCLES,
+                                                                        HEADER_MEASURED_CYCLES)])
+    block = MAX_CONTENT // FRAME_BLOCKS // MIN_MATCH
+    print("2 KB block of 3-byte matches: " + ", ".join(
+        f"{block * cycles} cycles at {cycles} a sequence" for cycles in (1, 2, 3)) + "\n")
 
     terms = ready_round_trip_terms()
     rows = [[name, f"{value:.0f}", "assumed" if assumed else "RTL"] for name, value, assumed in terms]

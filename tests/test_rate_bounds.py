@@ -83,11 +83,13 @@ def test_latency(bounds):
 
 
 def test_frame_latency(bounds):
-    frame = [total(bounds.frame_terms(bounds.FRAME_LAST_DESCRIPTOR_CYCLES, cycles)) for cycles in (1, 2, 3)]
-    assert frame == [122.44, 131.53, 140.62]
-    assert min(frame) > bounds.WHOLE_BLOCK_LIMIT_US
-    assert [bounds.table_blocks_that_fit(1700, cycles) for cycles in (1, 2, 3)] == [4, 4, 3]
-    assert [bounds.table_blocks_that_fit(1048, cycles) for cycles in (1, 2, 3)] == [7, 7, 6]
+    frame = total(bounds.frame_terms(bounds.FRAME_LAST_DESCRIPTOR_CYCLES, 1))
+    assert frame == 122.44 > bounds.WHOLE_BLOCK_LIMIT_US
+    assert bounds.table_blocks_that_fit(bounds.HEADER_BUDGET_CYCLES) == 4
+    assert bounds.table_blocks_that_fit(bounds.HEADER_MEASURED_CYCLES) == 7
+    # slower decode paths take longer than the header stage on a 2 KB block, so they pace the frame
+    block = bounds.MAX_CONTENT // bounds.FRAME_BLOCKS // bounds.MIN_MATCH
+    assert block < bounds.HEADER_MEASURED_CYCLES < 2 * block
 
 
 def test_ready_round_trip(bounds):
