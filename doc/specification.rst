@@ -519,9 +519,9 @@ Literal-only blocks
 Four streams of one symbol give 4 bytes a cycle at most, and three
 engines then give 900 MB/s. The plan's two symbols a stream were dropped
 because that loop closed at 55.76 MHz at best (run record "Huffman
-decoder, out-of-context timing", run 4). The link, at 17.8 bits a cycle per engine,
-feeds 4.44 literals a cycle when codes average 4 bits, and 3.56 at 5
-bits. The 4.44 bytes a cycle target is therefore missed on literal-only
+decoder, out-of-context timing", run 4). The link, at 17.8 bits a cycle
+per engine, feeds 4.44 literals a cycle when codes average 4 bits, and
+3.56 at 5 bits. The 4.44 bytes a cycle target is therefore missed on literal-only
 blocks with codes of 4 bits or less. The literal-only rate has not been
 measured.
 
