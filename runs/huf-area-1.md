@@ -10,7 +10,7 @@ Every run used `syn/ooc/ooc.sh` at 100 MHz, as `make huf-ooc` does: Yosys `read_
 `synth_ecp5 -top huf_decoder`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7
 --out-of-context --placer static --freq 100`. Runs A to K used seed 1 unless a seed is given.
 The counts are nextpnr's. Runs marked "after" were made on uncommitted steps between the
-commits named, and run K was not kept.
+commits named, and runs K and M were not kept.
 
 | Run | Commit | Change | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | Fmax (MHz) |
 |---|---|---|---|---|---|---|---|
@@ -27,6 +27,8 @@ commits named, and run K was not kept.
 | J | 95b6920 | decode enable held in two registers | 7,205 | 2,657 | 94 | 12 | 94.04 |
 | K | after 95b6920 | own copy of the position for the lookahead | 7,357 | 2,681 | 94 | 12 | 96.36 |
 | K, seed 2 | after 95b6920 | as K | 7,357 | 2,681 | 94 | 12 | 94.85 |
+| M | after 95b6920 | enable and decode step in the comparator operand | 7,859 | 2,657 | 94 | 12 | 99.52 |
+| M, seed 2 | after 95b6920 | as M | 7,859 | 2,657 | 94 | 12 | 98.28 |
 
 ## Cause and fix
 
@@ -109,7 +111,10 @@ huf-ooc seed 1: 7205 TRELLIS_COMB against a budget of 4500
 
 The 100 MHz constraint is met on seed 3 only. The loop of window, comparator and pick has
 no register inputs left to move, so closing it on every seed needs a shallower pick after
-the comparators, for example one mapped by hand into PFUMX and L6MUX21 cells.
+the comparators, for example one mapped by hand into PFUMX and L6MUX21 cells. Run M took
+the gate behind each comparator into its operand, so the carry out selects the pick
+directly. It raised the worse of seeds 1 and 2 from 94.04 to 98.28 MHz but added 654
+cells, and was not kept.
 
 The LUT budget of 4,500 TRELLIS_COMB is not met. The committed figure is 7,205, and the
 count moves by several hundred cells between runs of nearly the same source because of the
