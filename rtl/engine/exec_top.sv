@@ -330,13 +330,17 @@ module executor
   end
 
   logic [15:0][7:0] history;
-  logic [7:0][7:0]  picked;
+  logic [7:0][7:0]  picked, write_window_bytes;
   logic [7:0]       parity_error;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_window_bytes
+    assign write_window_bytes[bank] = write_window_data[bank][7:0];
+  end
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       case (write_pick[bank])
-        PICK_WINDOW:      picked[bank] = write_window_data[bank][7:0];
+        PICK_WINDOW:      picked[bank] = write_window_bytes[bank];
         PICK_LITERAL:     picked[bank] = write_literal_bytes[bank];
         PICK_HISTORY_LOW: picked[bank] = history[bank];
         default:          picked[bank] = history[8 + bank];
@@ -374,6 +378,8 @@ module executor
   end
 
   // output queue, rows and frame ends in order
+  logic [7:0][7:0] row_bytes;
+
   always_comb begin
     enqueue             = 1'b0;
     enqueue_entry       = '0;
@@ -381,9 +387,10 @@ module executor
     enqueue_entry.epoch = frame_epoch;
     // bytes past the end of a partial row go out as zero
     for (int i = 0; i < 8; i++) begin
-      enqueue_entry.data[8*i +: 8] = history[{row_valid ? row_half : position[3], 3'(i)}];
-      if (!row_valid && 3'(i) >= position[2:0]) enqueue_entry.data[8*i +: 8] = 8'd0;
+      row_bytes[i] = history[{row_valid ? row_half : position[3], 3'(i)}];
+      if (!row_valid && 3'(i) >= position[2:0]) row_bytes[i] = 8'd0;
     end
+    enqueue_entry.data  = row_bytes;
     enqueue_entry.count = 4'd8;
     if (row_valid) begin
       enqueue = 1'b1;

@@ -95,7 +95,7 @@ module segmenter
   assign wr_word_valid = emit;
   assign wr_close      = close_full || close_last;
   assign wr_header     = segment_header(tag, close_full ? 11'd1024 : segment_bytes, segment_first,
-                                        close_last, close_last ? final_status : ST_GOOD,
+                                        close_last, status_t'(close_last ? final_status : ST_GOOD),
                                         segment_index, epoch);
 
   always_ff @(posedge clk or posedge rst) begin

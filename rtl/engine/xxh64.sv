@@ -238,8 +238,13 @@ module xxh64 (
           index <= '0;
           if (!pipeline_busy) begin
             finishing <= 1'b1;
-            hash  <= total >= 15'd32 ? 64'd0 : PRIME5;
-            state <= total >= 15'd32 ? F_CONVERGE : F_LENGTH;
+            if (total >= 15'd32) begin
+              hash  <= '0;
+              state <= F_CONVERGE;
+            end else begin
+              hash  <= PRIME5;
+              state <= F_LENGTH;
+            end
           end
         end
 
@@ -287,7 +292,8 @@ module xxh64 (
                 end
                 F_HALF: begin
                   index <= 3'd4;
-                  state <= tail_bytes > 3'd4 ? F_BYTE : F_AVALANCHE;
+                  if (tail_bytes > 3'd4) state <= F_BYTE;
+                  else                   state <= F_AVALANCHE;
                 end
                 F_BYTE:  if (index + 3'd1 == tail_bytes) state <= F_AVALANCHE;
                 default: state <= F_DONE;

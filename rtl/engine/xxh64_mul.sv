@@ -6,7 +6,7 @@ module xxh64_mul (
 );
 
   // 16-bit digits, keeping only the ten partial products that reach the low 64 bits
-  logic [3:0][3:0][31:0] partial;
+  logic [31:0] partial [4][4];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
