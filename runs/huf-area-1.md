@@ -129,5 +129,6 @@ against the 4.44 bytes an engine needs, as before.
 
 Runs A to I used seed 1 only, and no run checked hold time or I/O timing. The unit
 testbench (every vector folder, seeds 1 and 2) passed on every committed step in a private
-build of the same sources, and `make tb-unit-huf` passed on the final commit. The engine
-testbench was not run, because `engine.sv` still connects the 16-byte literal stream.
+build of the same sources, and `make tb-unit-huf` passed on the final commit. `make
+engine-sim` passed once the engine connected the 8-byte literal stream (smoke test of 9
+frames and the case run of 40 frames). No rate was measured for the decoder alone.
