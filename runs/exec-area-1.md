@@ -21,17 +21,18 @@ The first rebuild gave 3,616 TRELLIS_COMB. Picking the source byte first and sha
 | d236897 | source pick before one rotator | 100.96 | 2,854 | 1,036 | 8 |
 | c0e985f | tail literal count in the block end, six-bit remainders | 108.18 | 2,997 | 1,036 | 8 |
 | d76468d | zero-padded last row | 110.89 | 2,944 | 1,036 | 8 |
+| 80728fa | forms that Icarus also elaborates | 112.06 | 2,939 | 1,036 | 8 |
 
 ```
-Fmax clk: 110.89 MHz against 100.00 MHz (PASS)
-TRELLIS_COMB    2944 of  83640
+Fmax clk: 112.06 MHz against 100.00 MHz (PASS)
+TRELLIS_COMB    2939 of  83640
 TRELLIS_FF      1036 of  83640
 TRELLIS_RAMW      49 of  10455
 DP16KD             8 of    208
-critical path posedge clk -> posedge clk: 9.02 ns, 21 steps
+critical path posedge clk -> posedge clk: 8.92 ns, 83 steps
 ```
 
-The path runs from the literal and match decision through the command load to the short match count. Seeds 2 and 3, run side by side on the same sources, gave 112.30 and 110.51 MHz at the same 2,944 TRELLIS_COMB.
+The path runs through the intake's 20-bit position tally and content bound into the tail check. At d76468d it ran from the literal and match decision through the command load to the short match count. Seeds 2 and 3 of 80728fa, run side by side, gave 111.59 and 111.31 MHz at the same 2,939 TRELLIS_COMB.
 
 ## Segmenter
 
@@ -46,15 +47,16 @@ Each multiplier summed its partial products in additions of three and four terms
 | 6f146a1 | registered finishing flag, direct converge terms | 113.16 | 2,635 | 1,711 | 20 |
 | 4596957 | partial products in rows | 108.41 | 2,464 | 1,805 | 20 |
 | d76468d | padding in the executor, 15-bit content count | 111.59 | 2,391 | 1,795 | 20 |
+| 80728fa | forms that Icarus also elaborates | 115.93 | 2,395 | 1,795 | 20 |
 
 ```
-Fmax clk: 111.59 MHz against 100.00 MHz (PASS)
-TRELLIS_COMB    2391 of  83640
+Fmax clk: 115.93 MHz against 100.00 MHz (PASS)
+TRELLIS_COMB    2395 of  83640
 TRELLIS_FF      1795 of  83640
-critical path posedge clk -> posedge clk: 8.96 ns, 91 steps
+critical path posedge clk -> posedge clk: 8.63 ns, 99 steps
 ```
 
-The path starts at a row sum of the input multiplier and passes the product sum and the hash adder into the hash register. Seeds 2 and 3 gave 109.95 and 108.15 MHz at 2,391 TRELLIS_COMB.
+The path starts at a row sum of the input multiplier and passes the product sum and the hash adder into the hash register. Seeds 2 and 3 of 80728fa gave 109.83 and 111.82 MHz at 2,395 TRELLIS_COMB.
 
 ## Rates
 
