@@ -60,7 +60,7 @@ The path starts at a row sum of the input multiplier and passes the product sum 
 
 ## Rates
 
-The executor was run on the 4 KB rate cases with a private copy of the executor testbench that never stalls either source or the FIFO reader and offers one sequence a cycle. It counts the cycles from the first literal or sequence taken to the frame end on the content stream. That testbench is not committed.
+The executor was run on the 4 KB rate cases at 80728fa with a private copy of the executor testbench that never stalls either source or the FIFO reader and offers one sequence a cycle. It counts the cycles from the first literal or sequence taken to the frame end on the content stream. That testbench is not committed.
 
 | Case | Bytes | Cycles | Bytes a cycle |
 |---|---|---|---|
