@@ -49,8 +49,27 @@ module zstd_offload_top (
   reset_sync ctrl_reset    (.clk(ctrl_clk), .rst_in(device_rst), .rst_out(ctrl_rst));
   reset_sync core_reset    (.clk(core_clk), .rst_in(device_rst), .rst_out(core_rst));
   reset_sync rx_reset      (.clk(rx_clk), .rst_in(device_rst), .rst_out(rx_rst));
-  reset_sync tx_reset      (.clk(tx_clk), .rst_in(device_rst || !tx_clocks_ready), .rst_out(tx_rst));
-  reset_sync tx_gear_reset (.clk(tx_clk), .rst_in(tx_rst || retrain_start), .rst_out(tx_gear_rst));
+  // A TX PLL unlock after the first lock is a link loss, not a reset: the merge and the output
+  // FIFO read pointers keep their state, only the gearing restarts, and the epoch step discards
+  // the segments of the frames in flight.
+  logic tx_started, tx_lost, tx_lost_seen, tx_lost_pulse;
+
+  always_ff @(posedge ctrl_clk or posedge device_rst) begin
+    if (device_rst) begin
+      tx_started   <= 1'b0;
+      tx_lost_seen <= 1'b0;
+    end else begin
+      if (tx_clocks_ready) tx_started <= 1'b1;
+      tx_lost_seen <= tx_lost;
+    end
+  end
+
+  assign tx_lost       = tx_started && !tx_clocks_ready;
+  assign tx_lost_pulse = tx_lost && !tx_lost_seen;
+
+  reset_sync tx_reset      (.clk(tx_clk), .rst_in(device_rst || !tx_started), .rst_out(tx_rst));
+  reset_sync tx_gear_reset (.clk(tx_clk), .rst_in(tx_rst || retrain_start || !tx_clocks_ready),
+                            .rst_out(tx_gear_rst));
 
   // inbound link
   logic                        rx_clocks_ready, rx_link_reset, rx_hold;
@@ -228,7 +247,8 @@ module zstd_offload_top (
     .accept_request, .accept_word, .accept_acknowledge,
     .epoch_gray, .engine_epoch_gray, .flush_release_gray, .flushed_epoch_gray,
     .tx_flow,
-    .retrain_request, .loss, .status_locked, .status_aligned, .accept, .status_tx_pair, .flushing
+    .retrain_request(retrain_request || tx_lost_pulse), .loss, .status_locked, .status_aligned, .accept,
+    .status_tx_pair, .flushing
   );
 
   ctrl_inflight inflight (
