@@ -123,11 +123,14 @@ only what each reset clears and keeps.
      - ``rx_dispatch`` page toggles and page lists, the descriptor FIFOs,
        the in-flight table
    * - TX gearing
-     - retrain shown on the TX pair
-     - ``tx_phy`` output word and ``ODDRX2F`` (``tx_gear_rst``)
+     - retrain shown on the TX pair, or the TX PLL unlocked after its
+       first lock (``tx_clocks_ready`` low)
+     - ``tx_phy`` output word and ``ODDRX2F`` (``tx_gear_rst``). An
+       unlock also steps the loss epoch as a retrain request does
      - ``tx_merge`` state and staging buffer, output FIFO pointers
    * - TX domain
-     - TX PLL unlocked (``tx_clocks_ready`` low)
+     - the TX PLL not yet locked since the device reset (``tx_started``
+       low)
      - all of ``tx_clk`` (``tx_rst``): ``tx_merge``, ``tx_flow``, the read
        side of each output FIFO and the report FIFO
      - the write side of each output FIFO
@@ -184,7 +187,7 @@ the acknowledge returns and needs only to settle within one destination
 period. Block RAM with its write port in one clock and its read port in
 the other is read only after a pointer or descriptor has crossed, and no
 timing path runs through the array. The table lists every crossing of
-the RTL at commit f57adfb (``rtl/top``, ``rtl/link``, ``rtl/ctrl`` and
+the RTL at commit fafcee2 (``rtl/top``, ``rtl/link``, ``rtl/ctrl`` and
 ``rtl/engine``). The module column names the modules that hold each
 crossing and, where there is one, the synchronizer instance.
 
@@ -210,10 +213,10 @@ crossing and, where there is one, the synchronizer instance.
    * - 2
      - ``ctrl_clk``
      - ``core_clk``, ``rx_clk``, ``tx_clk``
-     - device reset, and ``tx_clocks_ready`` of ``tx_phy`` into the
-       ``tx_clk`` reset
-     - ``zstd_offload_top`` (``core_reset``, ``rx_reset`` and
-       ``tx_reset``, each a ``reset_sync``)
+     - device reset, ``tx_started`` into the ``tx_clk`` reset, and
+       ``tx_clocks_ready`` of ``tx_phy`` into the gearing reset
+     - ``zstd_offload_top`` (``core_reset``, ``rx_reset``, ``tx_reset``
+       and ``tx_gear_reset``, each a ``reset_sync``)
      - asynchronous assert, synchronous release
      - none
    * - 3
@@ -437,6 +440,7 @@ Open points
   first and cannot bound the second.
 * The RX PLL's minimum pulse on ``PHASESTEP`` has not been checked
   against the 32 ns that ``rx_align`` holds it.
-* A TX PLL loss of lock resets the read side of every output FIFO while
-  its write side keeps its pointers. The chapter "Link and engine formats"
-  does not cover this reset, and the RTL does not yet make it safe.
+* ``tx_started`` is set once after a device reset, so the ``tx_clk``
+  domain reset acts only before the first TX PLL lock, while no frame can
+  be in flight. No scenario of the top-level testbench unlocks the TX PLL
+  alone, so the unlock as a link loss has not been simulated.

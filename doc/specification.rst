@@ -494,8 +494,8 @@ The executor alone, offered one sequence a cycle and never stalled, took
 (2.80 to 3.11 bytes a cycle, ``of_fifteen_codes_4k`` lowest) and 7.89
 bytes a cycle on ``literals_4bit_4k``. The checksum finish then holds the
 content stream for 74 to 85 cycles a frame. These figures come from the
-run record "Executor and segmenter area, run 1", whose testbench is not
-committed. A whole engine will therefore run slightly below the FSE
+run record "Executor and segmenter area, run 1" (commit 80728fa), whose
+testbench is not committed. A whole engine will therefore run slightly below the FSE
 rates on the families at 1.00. The rate of a whole engine has not been
 measured.
 
@@ -686,7 +686,7 @@ Yosys counts of synthesis alone. Every engine unit must also reach
      - 3
      - 2,800
      - 3,500
-     - 2,944 at d76468d, 110.51 to 112.30 MHz over three seeds (run
+     - 2,939 at 80728fa, 111.31 to 112.06 MHz over three seeds (run
        record "Executor and segmenter area, run 1")
      - 8
      - 8
@@ -695,7 +695,7 @@ Yosys counts of synthesis alone. Every engine unit must also reach
      - 3
      - 1,200
      - 2,500
-     - 2,391 for the whole ``segmenter`` at d76468d, 108.15 to 111.59
+     - 2,395 for the whole ``segmenter`` at 80728fa, 109.83 to 115.93
        MHz over three seeds (same record)
      - 0
      - 0
@@ -744,9 +744,9 @@ design without the engines to 5,955 TRELLIS_COMB (7%).
 
 Run 5 predates the one-sequence FSE decoder and the rebuilt Huffman
 decoder, executor and segmenter, and no whole-design synthesis of the
-current RTL has been run. The latest unit runs add up to 22,897
+current RTL has been run. The latest unit runs add up to 22,896
 TRELLIS_COMB an engine against the budget of 18,500, and three engines
-with the rest of the design to 74,646 (89%). The sum leaves out the
+with the rest of the design to 74,643 (89%). The sum leaves out the
 frame buffer, ``engine_control`` and the output FIFO, so it is low. The
 header stage (7,001 against 3,500) and the Huffman decoder (7,205
 against 4,500) miss their budgets. The header stage misses 100 MHz on

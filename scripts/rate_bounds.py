@@ -346,7 +346,7 @@ def interface_budgets(path):
 DEVICE_LUTS = 83640
 DEVICE_EBR = 208
 ENGINE_UNIT_LUTS = {"hdr_stage": 7001, "huf_decoder": 7205, "fse_decoder": 3356,
-                    "executor": 2944, "segmenter": 2391}
+                    "executor": 2939, "segmenter": 2395}
 UNIT_BUDGETS = {"hdr_stage": 3500, "huf_decoder": 4500, "fse_decoder": 3500,
                 "executor": 3500, "segmenter": 2500}
 UNIT_ESTIMATES = {"hdr_stage": 2300, "huf_decoder": 2400, "fse_decoder": 6500,

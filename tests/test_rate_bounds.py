@@ -206,8 +206,8 @@ def test_specification_rate_table(bounds, families):
 
 
 def test_engine_units(bounds):
-    assert bounds.engine_units_luts() == 22897 > bounds.ENGINE_BUDGET
-    assert bounds.design_luts() == 74646 < bounds.DEVICE_LUTS
+    assert bounds.engine_units_luts() == 22896 > bounds.ENGINE_BUDGET
+    assert bounds.design_luts() == 74643 < bounds.DEVICE_LUTS
     over = sorted(name for name, value in bounds.ENGINE_UNIT_LUTS.items() if value > bounds.UNIT_BUDGETS[name])
     assert over == ["hdr_stage", "huf_decoder"]
     assert bounds.WHOLE_DESIGN_COMB > bounds.DEVICE_LUTS
