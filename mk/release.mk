@@ -14,6 +14,10 @@ RELEASE_CLOCK_NETS ?= --net inflight.core_clk=core_clk --net tx_phy.sync_clk=ctr
                       --net rx_phy.pll_clk=rx_eclk --net rx_phy.eclk=rx_eclk \
                       --net tx_phy.pll_clk=tx_eclk --net tx_phy.eclk_bank2=tx_eclk --net tx_phy.eclk_bank3=tx_eclk
 
+# The seed rule of flow.mk is read before txtop.mk sets these, so its prerequisites would name
+# /zstd_offload_top.json. Passing them on the command line defines them ahead of every makefile.
+RELEASE_MAKE_VARIABLES = SYNTH_BUILD=$(SYNTH_BUILD) TOP_LPF=$(TOP_LPF)
+
 # wall-clock limits in seconds
 RELEASE_SYNTH_WALL   ?= 7200
 RELEASE_PNR_WALL     ?= 21600
@@ -31,7 +35,8 @@ release:
 	done
 	@for check in $(RELEASE_CHECKS); do \
 	  echo "release: $$check"; \
-	  $(MAKE) --no-print-directory $(RELEASE_RESULTS)/$$check.pass > $(RELEASE_RESULTS)/$$check.make.log 2>&1 \
+	  $(MAKE) --no-print-directory $(RELEASE_MAKE_VARIABLES) $(RELEASE_RESULTS)/$$check.pass \
+	    > $(RELEASE_RESULTS)/$$check.make.log 2>&1 \
 	    || tail -n 5 $(RELEASE_RESULTS)/$$check.make.log; \
 	done
 	@passed=0; failed=0; \
@@ -87,7 +92,7 @@ $(RELEASE_NETLIST): $(RELEASE_BUILD)/netlist.hash
 $(RELEASE_RESULTS)/timing.pass: $(RELEASE_BUILD)/timing.hash
 	mkdir -p $(@D) && rm -f $@
 	case "$(PNR_FLAGS)" in *allow*) echo "nextpnr runs with an allow option: $(PNR_FLAGS)" > $(@:.pass=.line); exit 1;; esac
-	timeout $(RELEASE_PNR_WALL) $(MAKE) --no-print-directory \
+	timeout $(RELEASE_PNR_WALL) $(MAKE) --no-print-directory $(RELEASE_MAKE_VARIABLES) \
 	  $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/seed$(seed)/pnr.log) \
 	  || { echo "place and route failed or ran out of time" > $(@:.pass=.line); exit 1; }
 	$(PYTHON) scripts/pnr_summary.py $(PNR_BUILD) $(PNR_SEEDS) > $(PNR_BUILD)/summary.txt; \
@@ -231,5 +236,15 @@ release-selftest:
 	done
 	$(RELEASE_SELFTEST)/fb/netlist/fb_tb | grep "^PASS fb_tb"
 	$(call expect_fail,netlist-broken-ram,$(RELEASE_SELFTEST)/fb/broken/fb_tb)
+
+	printf '%s\n' 'module zstd_offload_top (input logic ref_clk, reset_n, rx_fwd_clk, input logic [7:0] rx_data,' \
+	  '  output logic rx_flow, tx_fwd_clk, output logic [15:0] tx_data, input logic tx_flow, spi_sck, spi_cs_n,' \
+	  '  spi_mosi, output logic spi_miso, flash_cs_n, flash_mosi, input logic flash_miso);' \
+	  '  assign {rx_flow, tx_fwd_clk, tx_data, spi_miso, flash_cs_n} = 0;' \
+	  '  assign flash_mosi = 1'"'"'bx;' 'endmodule' > $(RELEASE_SELFTEST)/unknown_output.sv
+	iverilog -g2012 -s xcheck_top_tb -o $(RELEASE_SELFTEST)/unknown_output.vvp tb/netlist/xcheck_top_tb.sv \
+	  $(RELEASE_SELFTEST)/unknown_output.sv
+	$(call expect_fail,four-state-unknown-output,$(SHELL) -c 'vvp -n $(RELEASE_SELFTEST)/unknown_output.vvp \
+	  | tee /dev/stderr | grep -q "^PASS"')
 
 	@test ! -f $(RELEASE_SELFTEST)/missed
