@@ -1,7 +1,6 @@
 PNR_BUILD := $(BUILD)/pnr
 # the committed seed comes first; the release needs it and one of the others to meet timing
 PNR_SEEDS ?= 1 2 3 4
-SYNTH_JSON := $(SYNTH_BUILD)/zstd_offload_top.json
 PNR_FLAGS := --85k --package CABGA554 --speed 7 --placer static
 
 .PHONY: pnr pnr-summary
@@ -13,9 +12,10 @@ pnr-summary:
 	$(PYTHON) scripts/pnr_summary.py $(PNR_BUILD) $(PNR_SEEDS) | tee $(PNR_BUILD)/summary.txt
 
 # nextpnr fails on a missed clock, so its exit code is kept and the summary judges the seeds
-$(PNR_BUILD)/seed%/pnr.log: $(SYNTH_JSON) $(TOP_LPF)
+# mk/txtop.mk is read after this file, so its variables are spelled out here
+$(PNR_BUILD)/seed%/pnr.log: $(BUILD)/synth/zstd_offload_top.json constraints/zstd_offload.lpf
 	mkdir -p $(@D)
-	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(SYNTH_JSON) --lpf $(TOP_LPF) \
+	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(BUILD)/synth/zstd_offload_top.json --lpf constraints/zstd_offload.lpf \
 	  --textcfg $(@D)/zstd_offload.config --report $(@D)/report.json --placed-svg $(@D)/placed.svg \
 	  --log $@.partial -q; echo $$? > $(@D)/exit_code
 	mv $@.partial $@

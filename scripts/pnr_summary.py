@@ -7,8 +7,9 @@ import re
 import sys
 from pathlib import Path
 
-FMAX = re.compile(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
-CROSSING = re.compile(r"Max delay (posedge|negedge) (\S+) -> (posedge|negedge) (\S+): ([0-9.]+) ns")
+# nextpnr pads clock names into columns
+FMAX = re.compile(r"Max frequency for clock +'([^']+)' *: ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+CROSSING = re.compile(r"Max delay (posedge|negedge) +(\S+) +-> +(posedge|negedge) +(\S+) *: +([0-9.]+) ns")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
 CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO")
 
