@@ -10,7 +10,7 @@ Every run used `syn/ooc/ooc.sh` at 100 MHz, as `make huf-ooc` does: Yosys `read_
 `synth_ecp5 -top huf_decoder`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7
 --out-of-context --placer static --freq 100`. Runs A to K used seed 1 unless a seed is given.
 The counts are nextpnr's. Runs marked "after" were made on uncommitted steps between the
-commits named, and runs K and M were not kept.
+commits named, and runs K, M and N were not kept.
 
 | Run | Commit | Change | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | Fmax (MHz) |
 |---|---|---|---|---|---|---|---|
@@ -29,6 +29,8 @@ commits named, and runs K and M were not kept.
 | K, seed 2 | after 95b6920 | as K | 7,357 | 2,681 | 94 | 12 | 94.85 |
 | M | after 95b6920 | enable and decode step in the comparator operand | 7,859 | 2,657 | 94 | 12 | 99.52 |
 | M, seed 2 | after 95b6920 | as M | 7,859 | 2,657 | 94 | 12 | 98.28 |
+| N | after 95b6920 | decode enable and comparator bounds registered | 7,446 | 2,961 | 94 | 12 | 98.32 |
+| N, seed 2 | after 95b6920 | as N | 7,446 | 2,961 | 94 | 12 | 101.21 |
 
 ## Cause and fix
 
@@ -114,7 +116,10 @@ no register inputs left to move, so closing it on every seed needs a shallower p
 the comparators, for example one mapped by hand into PFUMX and L6MUX21 cells. Run M took
 the gate behind each comparator into its operand, so the carry out selects the pick
 directly. It raised the worse of seeds 1 and 2 from 94.04 to 98.28 MHz but added 654
-cells, and was not kept.
+cells. Run N registered the decode enable and the gated comparator bounds, so both
+comparator operands are registers. It reached 98.32 and 101.21 MHz for 241 more cells and
+304 more flip-flops, and its worst path moved to a four-level length encode in front of the
+position adder. Neither was kept, because neither closes both seeds.
 
 The LUT budget of 4,500 TRELLIS_COMB is not met. The committed figure is 7,205, and the
 count moves by several hundred cells between runs of nearly the same source because of the
