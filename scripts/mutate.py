@@ -89,7 +89,7 @@ def read_table():
 
 
 def write_table(rows):
-    lines = ["# written by scripts/mutate.py; rows are only added, see the verification chapter",
+    lines = ["# written by scripts/mutate.py draw; a row leaves only when it does not build or its line is gone, and later draws only add rows",
              "\t".join(COLUMNS)]
     lines += ["\t".join(row[column] for column in COLUMNS) for row in rows]
     TABLE.write_text("\n".join(lines) + "\n")
