@@ -420,20 +420,28 @@ Crossing                       Routed delay                  Run
 pointer                                                      context, seed 1
 18, out_fifo read pointer      1.25 ns                       output FIFO alone, out of
                                                              context, seed 1
+9, event FIFO pointers         1.32 ns (``rx_clk`` to        ``ctrl_inflight`` alone, out
+                               ``ctrl_clk``), 1.13 ns        of context, seed 1
+                               (``ctrl_clk`` to ``rx_clk``)
 all others                     not yet measured              no full-device run
 =============================  ============================  ==============================
 
-The two output FIFO figures are from the run record "Executor, segmenter
-and output FIFO out of context, run 1" and hold for the unit alone. In the device the write side sits in
+The output FIFO figures are from the run record "Executor, segmenter and
+output FIFO out of context, run 1", and the event FIFO figures from the
+run record "Release checks, first run". They hold for the unit alone.
+The check takes the largest delay of each pair of clocks, which also
+counts the level synchronizers between them, so it can fail a pair whose
+bounded crossings are short. In the device the write side sits in
 the engine band and the read side beside the merge, so every crossing
 must be read again from the full-device report.
 
 Open points
 -----------
 
-* No full-device place and route has been run, because the design does
-  not fit (run record "Whole-design synthesis and pack"), so no crossing
-  of the assembled design has a routed delay yet.
+* No full-device place and route has finished. Seed 1 of commit 7bc2d38
+  packed to 133% of the logic cells and was stopped in placement (run
+  record "Release checks, first run"), so no crossing of the assembled
+  design has a routed delay yet.
 * The skew between the bank 2 and bank 3 edge clocks, and between the bank
   2 ``ODDRX2F`` and their ``SCLK`` from the bank 3 divider, has not been
   measured. The outbound budget in the chapter "Interface" assumes the

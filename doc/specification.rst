@@ -496,8 +496,11 @@ bytes a cycle on ``literals_4bit_4k``. The checksum finish then holds the
 content stream for 74 to 85 cycles a frame. These figures come from the
 run record "Executor and segmenter area, run 1" (commit 80728fa), whose
 testbench is not committed. A whole engine will therefore run slightly below the FSE
-rates on the families at 1.00. The rate of a whole engine has not been
-measured.
+rates on the families at 1.00. The rate of a whole engine with the
+current units has not been measured. The run record "Release checks,
+first run" measured whole engines at commit 7bc2d38, before the units
+were rebuilt, at 2.0 to 3.0 bytes a cycle on most families and 1.47 on
+``lengths_predefined_16k``, and every family missed.
 
 Pair path
 ~~~~~~~~~
@@ -730,21 +733,22 @@ Yosys counts of synthesis alone. Every engine unit must also reach
      -
      - 52,600
      - 18,500 an engine
-     - 109,941 (131%) for the whole design, see below
+     - 111,333 (133%) for the whole design, see below
      - 124
      - 140
      - 60
 
-The latest whole-design figures are those of run 5 in the run record
-"Whole-design synthesis and pack" (``make synth pack`` on an export of
-commit 27e6575). It packed to 109,941 TRELLIS_COMB (131% of 83,640),
-30,697 TRELLIS_FF, 137 DP16KD (66%) and 60 MULT18X18D (38%). The design
-does not fit, so it was not placed or routed. The same record packs the
-design without the engines to 5,955 TRELLIS_COMB (7%).
+The latest whole-design figures are those of the run record "Release
+checks, first run" (``make synth`` and seed 1 of the place and route on
+an export of commit 7bc2d38). Synthesis gave 78,593 LUT4, 30,953
+TRELLIS_FF, 137 DP16KD (66%) and 60 MULT18X18D (38%). The design packed
+to 111,333 TRELLIS_COMB (133% of 83,640), and placement was stopped
+after 31 minutes. The run record "Whole-design synthesis and pack" packs
+the design without the engines to 5,955 TRELLIS_COMB (7%).
 
-Run 5 predates the one-sequence FSE decoder and the rebuilt Huffman
-decoder, executor and segmenter, and no whole-design synthesis of the
-current RTL has been run. The latest unit runs add up to 22,896
+Commit 7bc2d38 predates the one-sequence FSE decoder and the rebuilt
+Huffman decoder, executor and segmenter, and no whole-design synthesis
+of the current RTL has been run. The latest unit runs add up to 22,896
 TRELLIS_COMB an engine against the budget of 18,500, and three engines
 with the rest of the design to 74,643 (89%). The sum leaves out the
 frame buffer, ``engine_control`` and the output FIFO, so it is low. The

@@ -354,7 +354,8 @@ UNIT_ESTIMATES = {"hdr_stage": 2300, "huf_decoder": 2400, "fse_decoder": 6500,
 ENGINE_BUDGET = 18500
 # clocks, both links, control and top level with the engines as blackboxes, packed
 REST_OF_DESIGN_COMB = 5955
-WHOLE_DESIGN_COMB = 109941
+# whole design of the first release check run, packed ahead of placement
+WHOLE_DESIGN_COMB = 111333
 
 # block RAM of one engine as built, and the outbound staging buffer
 ENGINE_EBR = {"frame_buffer": 12, "hdr_stage": 7, "huf_decoder": 12, "fse_decoder": 5,
