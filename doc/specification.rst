@@ -498,8 +498,8 @@ run record "Executor and segmenter area, run 1" (commit 80728fa), whose
 testbench is not committed. A whole engine will therefore run slightly below the FSE
 rates on the families at 1.00. The rate of a whole engine with the
 current units has not been measured. The run record "Release checks,
-first run" measured whole engines at commit 7bc2d38, before the units
-were rebuilt, at 2.0 to 3.0 bytes a cycle on most families and 1.47 on
+first run" measured whole engines at commit 7bc2d38, which still had the
+pair path, at 2.0 to 3.0 bytes a cycle on most families and 1.47 on
 ``lengths_predefined_16k``, and every family missed.
 
 Pair path
@@ -628,8 +628,8 @@ Resources
 
 The table lists each unit with the estimate of the requirements, the
 out-of-context budget set when the device did not fit, and the latest
-out-of-context run of the unit recorded in ``runs/``. Figures are
-nextpnr's TRELLIS_COMB counts at seed 1 unless marked LUT4, which are
+out-of-context run of the unit recorded in ``runs/``. Counts are
+nextpnr's TRELLIS_COMB of the named run unless marked LUT4, which are
 Yosys counts of synthesis alone. Every engine unit must also reach
 100 MHz out of context.
 
@@ -746,9 +746,9 @@ to 111,333 TRELLIS_COMB (133% of 83,640), and placement was stopped
 after 31 minutes. The run record "Whole-design synthesis and pack" packs
 the design without the engines to 5,955 TRELLIS_COMB (7%).
 
-Commit 7bc2d38 predates the one-sequence FSE decoder and the rebuilt
-Huffman decoder, executor and segmenter, and no whole-design synthesis
-of the current RTL has been run. The latest unit runs add up to 22,896
+Commit 7bc2d38 predates the one-sequence FSE decoder and the later area
+work on the other engine units, and no whole-design synthesis of the
+current RTL has been run. The latest unit runs add up to 22,896
 TRELLIS_COMB an engine against the budget of 18,500, and three engines
 with the rest of the design to 74,643 (89%). The sum leaves out the
 frame buffer, ``engine_control`` and the output FIFO, so it is low. The
