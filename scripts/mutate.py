@@ -2,6 +2,7 @@
 """Plant faults in copies of the design and require the checks to catch each one."""
 
 import argparse
+import os
 import random
 import re
 import shutil
@@ -184,10 +185,15 @@ def run(args):
         lines[index] = faulty + "\n"
         path.write_text("".join(lines))
         command = check_for(row["file"])
-        result = subprocess.run(f"{command} BUILD=build" if command.startswith("make") else command,
-                                shell=True, cwd=work, capture_output=True, text=True,
-                                timeout=args.timeout)
-        caught = result.returncode != 0
+        # a check that hangs on the fault has not passed, so a time-out counts as caught
+        try:
+            result = subprocess.run(f"{command} BUILD=build" if command.startswith("make") else command,
+                                    shell=True, cwd=work, capture_output=True, text=True,
+                                    timeout=args.timeout, env={**os.environ, "FAIL_FAST": "1"})
+            caught = result.returncode != 0
+        except subprocess.TimeoutExpired as expired:
+            result = subprocess.CompletedProcess(expired.cmd, 124, "", f"timed out after {args.timeout} s")
+            caught = True
         print(f"mutate {row['id']}: {row['operator']} at {row['file']}:{row['line']} "
               f"{'caught' if caught else 'NOT caught'} by '{command}'")
         if not caught:
@@ -206,7 +212,7 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--count", type=int, default=4)
     run_parser = commands.add_parser("run")
-    run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

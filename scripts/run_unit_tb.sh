@@ -16,6 +16,7 @@ for folder in $folders; do
       failed=$((failed + 1))
       echo "$name: FAIL $(basename "$folder") seed $seed"
       grep -m 5 "FAIL\|Error\|fatal" "$folder.$name.seed$seed.log" | sed 's/^/    /'
+      [ -n "${FAIL_FAST:-}" ] && { echo "$name: stopped at the first failure"; exit 1; }
     fi
   done
 done
