@@ -5,7 +5,7 @@ PNR_FLAGS := --85k --package CABGA554 --speed 7 --placer static
 
 .PHONY: pnr pnr-summary
 
-pnr: $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/seed$(seed)/pnr.log)
+pnr: $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/seed$(seed)/pnr.log) $(PNR_BUILD)/seed$(firstword $(PNR_SEEDS))/placement.png
 	$(MAKE) -s pnr-summary
 
 pnr-summary:
@@ -15,7 +15,10 @@ pnr-summary:
 # mk/txtop.mk is read after this file, so its variables are spelled out here
 $(PNR_BUILD)/seed%/pnr.log: $(BUILD)/synth/zstd_offload_top.json constraints/zstd_offload.lpf
 	mkdir -p $(@D)
-	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(BUILD)/synth/zstd_offload_top.json --lpf constraints/zstd_offload.lpf \
-	  --textcfg $(@D)/zstd_offload.config --report $(@D)/report.json --placed-svg $(@D)/placed.svg \
-	  --log $@.partial -q; echo $$? > $(@D)/exit_code
+	PLACEMENT_OUT=$(@D)/placement.tsv nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(BUILD)/synth/zstd_offload_top.json --lpf constraints/zstd_offload.lpf \
+	  --textcfg $(@D)/zstd_offload.config --report $(@D)/report.json \
+	  --pre-route scripts/dump_placement.py --log $@.partial -q; echo $$? > $(@D)/exit_code
 	mv $@.partial $@
+
+$(PNR_BUILD)/seed%/placement.png: $(PNR_BUILD)/seed%/pnr.log
+	$(PYTHON) scripts/placement_picture.py $(@D)/placement.tsv $@
