@@ -6,9 +6,12 @@ only the requirements and the plan. Each finding below is a fault shown on
 a concrete case. A second reading of the plan added cases S1 to S5, and the
 protocol models added M4 and M5 (see the chapter "Protocol models").
 Their other fault runs (M1 to M3, D1, D2) confirm rules that rows R3, R5
-and R8 already carry and are named there. A row is closed only when the test or run in
-its last column exists in the repository and passes. The state column
-gives the result of the CI run of the commit that the README names.
+and R8 already carry and are named there. A row is closed only when the
+test or run in its covering column exists in the repository and passes.
+The states below are the result of ``make ci`` on the commit that holds
+this table, and of the run records it names. "Open, missed" marks a fix
+that was built and tried and whose target is listed as missed in the
+README.
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +29,22 @@ gives the result of the CI run of the commit that the README names.
        offset states, need 1.48 sequences a cycle and got 1.0 (675 MB/s).
      - high
      - Offset table in banks of distributed RAM covering every successor
-       of a state up to the bank reach. LL and ML must have width 0 for a
-       pair.
+       of a state up to width 5. The pair loop reached 58 MHz at best against
+       75 MHz in seven runs, so it is removed from the product and the rate is
+       listed as missed in the README.
      - ``tb-unit-fse`` rate lines on the 4 KB families; full-length rate
        runs at 16 KB
-     - open
+     - open, missed
    * - R2
      - The pair loop summed to 14.9 ns against 13.33 ns with an EBR output
        on it.
      - high
-     - No EBR output on the loop. Offset entries and candidates from
-       distributed RAM, LL and ML entries from registers.
-     - ``make fse-ooc`` record in ``runs/``, full-device run at 75 MHz
-     - open
+     - No EBR output on the loop. The loop still missed 75 MHz (best
+       58 MHz hand-mapped) and was removed; the one-sequence decoder that
+       replaced it reaches 83.6 to 87.4 MHz out of context.
+     - runs/fse-ooc-1.md to fse-ooc-7.md, runs/fse-area-1.md; full-device
+       run at 75 MHz (runs/pnr-2.md: 50.1 MHz)
+     - open, missed
    * - R3
      - Ready at two free slots let the controller start a third 11-byte
        frame before ready could fall, and the frame found no room.
@@ -47,7 +53,7 @@ gives the result of the CI run of the commit that the README names.
        means room for a largest frame and the round trip is budgeted below
        256 ns.
      - ``tb-top`` scenario ``threshold``, Murphi fault runs M1 and D1
-     - open
+     - closed
    * - R4
      - A forwarded clock lost in a 12 KB transfer cleared the only copy of
        its tag, and the tag never ended.
@@ -55,7 +61,7 @@ gives the result of the CI run of the commit that the README names.
      - Tags are entered in the in-flight table in ``ctrl_clk``, and every
        loss ends with a ``LINK_LOST`` flush of every tag.
      - ``tb-top`` scenarios ``clock_loss`` and ``page_return``, ``make model``
-     - open
+     - closed
    * - R5
      - A retrain in segment 6 of 16 reset the merge, and the engine then
        sent segments 7 to 16 with good status to a reused tag.
@@ -63,7 +69,7 @@ gives the result of the CI run of the commit that the README names.
      - Retrain resets only the TX gearing. Segments of an older epoch are
        discarded and every open tag gets one ``LINK_LOST`` last segment.
      - ``tb-top`` scenarios ``retrain`` and ``flush_races``, Murphi fault run M3
-     - open
+     - closed
    * - R6
      - A flipped length bit swallowed the next start word, and a flipped
        tag bit sent an error to another frame.
@@ -71,7 +77,7 @@ gives the result of the CI run of the commit that the README names.
      - Start word CRC-8, bounded length, and every framing error takes the
        alignment-loss path.
      - ``tb-top`` scenario ``framing``
-     - open
+     - closed
    * - R7
      - A frame without a content checksum and with one flipped raw literal
        ended good on wrong data.
@@ -79,7 +85,7 @@ gives the result of the CI run of the commit that the README names.
      - Such a frame ends ``UNCHECKED``, never ``GOOD``.
      - ``model-test``, ``tb-unit-exec`` case ``corrupt_unchecked_literal``,
        ``tb-top`` scenario ``unchecked``
-     - open
+     - closed
    * - R8
      - 4 KB frames held a 12 KB slot each, so five frames in flight gave
        about 880 MB/s.
@@ -101,10 +107,11 @@ gives the result of the CI run of the commit that the README names.
      - Eight symbol reads a cycle use both ports of every symbol table, so
        up to 128 cycles per block are lost to the next block's table.
      - medium
-     - The gap is in the rate derivation (7.5 B a cycle on 16 KB
-       literal-only blocks, 6.4 B on 4 KB blocks).
+     - With one Huffman symbol per stream and cycle the table write gap
+       is gone, and literal-only blocks are limited to 4 B a cycle, which
+       misses 4.44 B; listed in the README.
      - literal-only rate runs
-     - open
+     - open, missed
    * - R11
      - With 1 KB segments, header and CRC words take 1.54% of the line
        (2 of 130 words), so content reaches at most 98.46%.
@@ -122,18 +129,20 @@ gives the result of the CI run of the commit that the README names.
        ready is shown again. The controller ignores tags it does not hold
        open.
      - ``tb-top`` scenarios ``retrain``, ``all_tags``, ``flush_races``
-     - open
+     - closed
    * - S2
      - Offsets in predefined mode (codes 3 to 5, state width 5) never
        paired, so legal minimum-length-match blocks ran at 1.0 sequence a
        cycle. The 1.56 bound ignored order: 56% eligible sequences that
        pair with each other give 1.39.
      - high
-     - Bank reach extended to width 5 (32 banks). The guaranteed rate is
-       derived on the worst order.
+     - Bank reach extended to width 5 and the worst-order rate derived
+       (1.64 sequences a cycle). The pair loop then missed 75 MHz and was
+       removed, so predefined offsets decode at 1.00 sequence a cycle; listed
+       in the README.
      - ``tb-unit-fse`` rate lines on ``of_predefined``; the specification's
        rate table
-     - open
+     - open, missed
    * - S3
      - A watchdog reset returned the output FIFO write pointer to 0 while
        the read pointer stayed, so stale words went out as a segment and
@@ -144,7 +153,7 @@ gives the result of the CI run of the commit that the README names.
        dropped, the frame ends ``WATCHDOG`` and the frames behind it are
        issued again.
      - engine smoke testbench watchdog case
-     - open
+     - closed
    * - S4
      - One transfer of 13 KB with a good CRC-8 took the alignment-loss
        path, failed eight good frames and never answered its own tag.
@@ -152,27 +161,29 @@ gives the result of the CI run of the commit that the README names.
      - The tag is entered, the words are discarded by count and the frame
        alone ends ``OVERSIZE``.
      - ``tb-top`` scenario ``oversize``
-     - open
+     - closed
    * - S5
      - A 16 KB frame of eight compressed blocks, each with new tables,
        needs 13,600 header-stage cycles (181 µs) against 120 µs.
      - medium
-     - Three FSE builders and the Huffman builder run side by side. The
-       number of table-building blocks that fits is derived in the
-       specification and given to the controller as a limit.
+     - Three FSE builders and the Huffman builder run side by side
+       (1,012 to 1,048 cycles a full-size block). Eight such blocks still take
+       122.4 µs; the specification derives the limit of four for the
+       controller, which holds only on the fast decode path. Listed in the
+       README.
      - ``tb-unit-hdr`` cycle lines; latency test
-     - open
+     - open, missed
    * - M4
      - A flush that did not wait for the ready round trip passed a tag
        that the controller then started, and the tag never ended.
      - high
      - The flush waits for the dispatcher's acknowledge and 320 ns.
      - ``make model`` fault run M4, ``tb-top`` scenario ``flush_races``
-     - open
+     - closed
    * - M5
      - ``accept`` and the epoch on separate synchronizers let a start word
        carry the new epoch while ``accept`` still read high.
      - high
      - ``accept`` and the epoch cross as one word through a handshake.
      - ``make model`` fault run M5, ``tb-top`` scenario ``flush_races``
-     - open
+     - closed
