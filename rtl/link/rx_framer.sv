@@ -68,21 +68,30 @@ module rx_framer #(
   logic        idle_b_due, idle_known;
   logic [31:0] crc_data, crc_received;
   logic        crc_load, crc_update, crc_match;
+  logic [31:0] word_held;
   logic        is_idle_a, is_idle_b, is_idle, start_ok, data_last;
-  logic [12:0] data_words;
+  logic [11:0] last_data_index;
   logic        framing_error, idle_error, crc_error;
 
-  assign is_idle_a = word == RX_IDLE_A;
-  assign is_idle_b = word == RX_IDLE_B;
+  // input stage
+  // The word and its compares are registered as they arrive from the aligner, and the state
+  // machine runs on the held copy. The route from the aligner then ends at a flop, at the cost of
+  // one more cycle on every framer output.
+  always_ff @(posedge clk) begin
+    word_held <= word;
+    is_idle_a <= word == RX_IDLE_A;
+    is_idle_b <= word == RX_IDLE_B;
+    start_ok  <= word[31:28] == START_MARKER && crc8(word[31:8]) == word[7:0] && word[21:8] != '0;
+  end
+
   assign is_idle   = is_idle_a || is_idle_b;
-  assign start_ok  = word[31:28] == START_MARKER && crc8(word[31:8]) == word[7:0] && word[21:8] != '0;
   assign data_last = next_index == last_index;
 
-  // data words of a transfer, at least thirty
-  always_comb begin
-    data_words = 13'((word[21:8] + 14'd3) >> 2);
-    if (data_words < 13'd30) data_words = 13'd30;
-  end
+  // last data index, at least 29
+  // The index is taken as (length - 1) / 4 for lengths over 116 bytes, which needs no rounding
+  // adder and stays right up to a length of 16,383.
+  assign last_data_index = word_held[21:8] <= 14'd116 ? 12'd29
+                                                      : 12'((word_held[21:8] - 14'd1) >> 2);
 
   assign framing_error = aligned && ((state == S_IDLE && !is_idle && !start_ok)
                                   || (state == S_END && !is_idle));
@@ -138,29 +147,29 @@ module rx_framer #(
   end
 
   // transfer fields and CRC
-  // The CRC runs a cycle behind the words. The update is split into the word's part, formed
-  // from the word as it arrives, and the CRC's part, so the load select meets them only at the
-  // last XOR. The CRC holds the whole transfer in the idle word's cycle, where the CRC word is
-  // compared.
+  // The word's part of the CRC update is formed in the input stage, beside the held word, and
+  // meets the CRC's part only at the last XOR. The CRC holds the whole transfer from the CRC
+  // word's cycle on and is compared in the idle word's cycle.
+  assign crc_load   = state == S_IDLE;
+  assign crc_update = state == S_IDLE || state == S_DATA;
+
   always_ff @(posedge clk) begin
-    crc_data   <= crc32(32'h0, word);
-    crc_load   <= state == S_IDLE;
-    crc_update <= state == S_IDLE || state == S_DATA;
+    crc_data <= crc32(32'h0, word);
     if (crc_update) crc <= (crc_load ? CRC32_START : crc32(crc, 32'h0)) ^ crc_data;
 
     case (state)
       S_IDLE: begin
-        start_tag    <= word[27:22];
-        start_length <= word[21:8];
-        last_index   <= 12'(data_words - 1'b1);
+        start_tag    <= word_held[27:22];
+        start_length <= word_held[21:8];
+        last_index   <= last_data_index;
         next_index   <= '0;
       end
       S_DATA: begin
-        data_word  <= word;
+        data_word  <= word_held;
         data_index <= next_index;
         next_index <= next_index + 1'b1;
       end
-      S_CRC:   crc_received <= word;
+      S_CRC:   crc_received <= word_held;
       default: crc_good     <= crc_match;
     endcase
   end

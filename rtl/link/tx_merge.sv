@@ -48,8 +48,8 @@ module tx_merge (
   // staging buffer, whole segments only
   logic [63:0] staging [512];
   logic [8:0]  write_pointer, committed, committed_seen;
-  logic [8:0]  read_pointer, read_next;
-  logic [63:0] head;
+  logic [8:0]  fetch_pointer, read_pointer;
+  logic [63:0] fetched;
   logic        write_enable;
   logic [63:0] write_word;
 
@@ -57,7 +57,43 @@ module tx_merge (
     if (write_enable) staging[write_pointer] <= write_word;
   end
 
-  always_ff @(posedge clk) head <= staging[read_next];
+  always_ff @(posedge clk) fetched <= staging[fetch_pointer];
+
+  // read queue
+  // The staging buffer is read ahead into a queue of four words, and the sender sees only the
+  // queue front. No block RAM output then reaches the send decisions, and no send decision
+  // reaches the block RAM address. Reads are issued on the registered fill alone, which keeps
+  // one word a cycle flowing through a segment.
+  logic [63:0] queue [4];
+  logic [1:0]  queue_write, queue_read;
+  logic [2:0]  queued;
+  logic        arriving, fetch, take;
+  logic [63:0] head;
+
+  assign fetch = fetch_pointer != committed_seen && 3'(queued + 3'(arriving)) < 3'd4;
+  assign head  = queue[queue_read];
+
+  always_ff @(posedge clk) begin
+    if (arriving) queue[queue_write] <= fetched;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fetch_pointer <= '0;
+      read_pointer  <= '0;
+      arriving      <= 1'b0;
+      queue_write   <= '0;
+      queue_read    <= '0;
+      queued        <= '0;
+    end else begin
+      arriving <= fetch;
+      if (fetch)    fetch_pointer <= fetch_pointer + 1'b1;
+      if (arriving) queue_write   <= queue_write + 1'b1;
+      if (take)     queue_read    <= queue_read + 1'b1;
+      if (take)     read_pointer  <= read_pointer + 1'b1;
+      queued <= queued + 3'(arriving) - 3'(take);
+    end
+  end
 
   // collector
   typedef enum logic [1:0] {C_PICK, C_CONTENT} collect_state_t;
@@ -70,7 +106,12 @@ module tx_merge (
   logic           offer_valid;
   logic           has_room;
 
-  assign has_room = 9'(read_pointer - write_pointer - 9'd1) >= 9'(SEGMENT_WORDS);
+  // The room is judged a cycle late, so it asks for one word more than a segment to cover a
+  // write in that cycle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) has_room <= 1'b0;
+    else     has_room <= 9'(read_pointer - write_pointer - 9'd1) >= 9'(SEGMENT_WORDS + 1);
+  end
 
   always_comb begin
     offer_valid = 1'b0;
@@ -150,7 +191,8 @@ module tx_merge (
 
   send_state_t send_state;
   logic [7:0]  send_left;
-  logic [31:0] crc;
+  logic [31:0] crc, crc_next;
+  logic        crc_take;
   logic        idle_b;
   tag_t        flush_tag;
   epoch_t      flush_epoch;
@@ -159,8 +201,9 @@ module tx_merge (
   logic        head_ready, report_busy, can_start, stale_head;
   logic        report_full, report_write;
   logic [9:0]  report_word, report_data;
+  logic [7:0]  skip_left;
 
-  assign head_ready   = committed_seen != read_pointer;
+  assign head_ready   = queued != 0 && skip_left == 0;
   assign link_header  = {head[63:24], 24'd0};
   assign flush_header = segment_header(flush_tag, 11'd0, 1'b1, 1'b1, ST_LINK_LOST, 4'd0, 3'd0);
   assign report_busy  = report_full || report_write || (send_state == S_CRC && last_segment);
@@ -168,17 +211,45 @@ module tx_merge (
   assign can_start    = head_ready && head[23:21] == epoch && !flush_pending && pair_ready
                         && !gear_rst && !(head[35] && report_busy);
 
+  // segment CRC
+  // The CRC takes each segment word from the output register a cycle after it was sent, and the
+  // CRC word folds in the last segment word itself. A header presets the CRC in the cycle it is
+  // sent, so no start select sits in front of the trees.
+  function automatic logic [3071:0] crc_rows();
+    logic [3071:0] rows = '0;
+    logic [31:0]   result;
+    for (int b = 0; b < 96; b++) begin
+      result = b < 32 ? crc32_word(32'd1 << b, 64'd0) : crc32_word(32'd0, 64'd1 << (b - 32));
+      for (int j = 0; j < 32; j++) rows[96 * j + b] = result[j];
+    end
+    return rows;
+  endfunction
+
+  localparam logic [3071:0] CRC_ROWS = crc_rows();
+
+  function automatic logic [31:0] crc_parity(logic [95:0] inputs);
+    logic [31:0] result;
+    for (int j = 0; j < 32; j++) result[j] = ^(inputs & CRC_ROWS[96 * j +: 96]);
+    return result;
+  endfunction
+
+  assign crc_next = crc_parity({word, crc});
+
+  // A stale segment leaves the queue one word a cycle, behind idle words.
   always_comb begin
-    read_next = read_pointer;
+    take = skip_left != 0 && queued != 0;
     case (send_state)
-      S_IDLE: begin
-        if (stale_head)     read_next = read_pointer + 9'(content_words(head[47:37])) + 1'b1;
-        else if (can_start) read_next = read_pointer + 1'b1;
-      end
-      S_CRC:     if (can_start) read_next = read_pointer + 1'b1;
-      S_CONTENT: read_next = read_pointer + 1'b1;
+      S_IDLE:    if (stale_head || can_start) take = 1'b1;
+      S_CRC:     if (can_start) take = 1'b1;
+      S_CONTENT: take = 1'b1;
       default: ;
     endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                                     skip_left <= '0;
+    else if (send_state == S_IDLE && stale_head) skip_left <= content_words(head[47:37]);
+    else if (take && skip_left != 0)             skip_left <= skip_left - 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -194,7 +265,6 @@ module tx_merge (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       send_state         <= S_IDLE;
-      read_pointer       <= '0;
       send_left          <= '0;
       crc                <= '0;
       idle_b             <= 1'b0;
@@ -204,9 +274,12 @@ module tx_merge (
       last_segment       <= 1'b0;
       word               <= TX_IDLE_B;
       report_write       <= 1'b0;
+      crc_take           <= 1'b0;
     end else begin
-      read_pointer <= read_next;
       report_write <= 1'b0;
+      crc_take     <= 1'b0;
+
+      if (crc_take) crc <= crc_next;
 
       // a new loss restarts the flush from tag 0
       if (flush_epoch != epoch) begin
@@ -215,7 +288,6 @@ module tx_merge (
       end
 
       if (can_start && (send_state == S_IDLE || send_state == S_CRC)) begin
-        crc          <= crc32_word(32'hffff_ffff, link_header);
         send_left    <= content_words(head[47:37]);
         last_segment <= head[35];
       end
@@ -229,32 +301,37 @@ module tx_merge (
           end else if (flush_pending) begin
             if (release_epoch == epoch && flush_epoch == epoch && pair_ready) begin
               word       <= flush_header;
-              crc        <= crc32_word(32'hffff_ffff, flush_header);
+              crc        <= 32'hffff_ffff;
+              crc_take   <= 1'b1;
               send_state <= S_FLUSH_CRC;
             end
           end else if (can_start) begin
             word       <= link_header;
+            crc        <= 32'hffff_ffff;
+            crc_take   <= 1'b1;
             send_state <= content_words(head[47:37]) != 0 ? S_CONTENT : S_CRC;
           end
         end
         S_HEADER: begin
           word       <= held_header;
+          crc        <= 32'hffff_ffff;
+          crc_take   <= 1'b1;
           send_state <= send_left != 0 ? S_CONTENT : S_CRC;
         end
         S_CONTENT: begin
           word      <= head;
-          crc       <= crc32_word(crc, head);
+          crc_take  <= 1'b1;
           send_left <= send_left - 1'b1;
           if (send_left == 8'd1) send_state <= S_CRC;
         end
         S_CRC: begin
-          word         <= {32'd0, ~crc};
+          word         <= {32'd0, ~crc_next};
           idle_b       <= 1'b0;
           report_write <= last_segment;
           send_state   <= can_start ? S_HEADER : S_IDLE;
         end
         S_FLUSH_CRC: begin
-          word       <= {32'd0, ~crc};
+          word       <= {32'd0, ~crc_next};
           idle_b     <= 1'b0;
           send_state <= S_IDLE;
           if (flush_epoch == epoch) begin
