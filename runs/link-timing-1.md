@@ -9,7 +9,7 @@ MHZ=166 sh syn/ooc/ooc.sh rx_framer OUT rtl/pkg/zstd_pkg.sv rtl/common/sync_bits
   rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/link/rx_align.sv rtl/link/rx_framer.sv
 ```
 
-The "before" runs are of the sources at 0a499f9. The figures are the last Fmax lines of nextpnr's log. The summary that ooc.sh prints lists only `ctrl_clk` for the merge, because nextpnr pads the name `'clk'` with spaces on that line and fmax.py does not match it, so its PASS line for the merge is wrong and was not used.
+The "before" runs are of the sources at 0a499f9. The seed 1 "after" runs were made on sources that differ from 45bbaa7 only in comment wrapping and line breaks. The figures are the last Fmax lines of nextpnr's log. The summary that ooc.sh prints lists only `ctrl_clk` for the merge, because nextpnr pads the name `'clk'` with spaces on that line and fmax.py does not match it, so its PASS line for the merge is wrong and was not used.
 
 ## Merge
 
@@ -37,7 +37,15 @@ Staging space is still freed only when the sender takes a word, not when it is r
 | registered room check | 128.22 | `word`, CRC trees, `word` | 7.80 |
 | CRC preset in the header cycle | 113.43 | queue front, `can_start`, `word` | 8.82 |
 
-The last row is the committed source. The preset removes one select in front of the CRC trees, yet that run placed 14.79 MHz lower on a different path. The spread between placements was not measured, so the cause of the drop is not known. The queue front now drives the start decision and the output word select:
+The last row is the committed source. The preset removes one select in front of the CRC trees, yet that run placed 14.79 MHz lower on a different path. The committed source was then placed on two more seeds, and its three paths all run between registers through a few LUTs, mostly on routing:
+
+| Seed | Fmax (MHz) | Critical path | Path (ns) |
+|---|---|---|---|
+| 1 | 113.43 | queue front, `can_start`, `word` | 8.82 |
+| 2 | 109.60 | `queue_read`, `take`, a clock enable | 9.12 |
+| 3 | 124.10 | collector `offer`, `committed` clock enable | 8.06 |
+
+The seed 1 path:
 
 ```
 clk-to-q  0.46  0.46 Source queue.0.3_DO_3_..._TRELLIS_FF_Q.Q
@@ -76,4 +84,4 @@ A framer run alone cannot show the reported path, because `word` is an input por
 
 ## Not run
 
-The whole design was not placed and routed again, so neither clock is shown to meet 125 MHz. The merge alone reaches 113.43 MHz, which is below the 125 MHz target of tx_clk, so tx_clk is expected to miss again until the path from the queue front through `can_start` into `word` is cut. Seeds other than 1, and `rx_align` and `rx_framer` timed together, were not run. The ready round-trip budget in the interface chapter still counts one cycle for the framer start pulse, and it needs two (16 ns), which leaves 51 ns of margin instead of 59.
+The whole design was not placed and routed again, so neither clock is shown to meet 125 MHz. The merge alone reaches 109.60 to 124.10 MHz on three seeds, below the 125 MHz of tx_clk, so tx_clk is expected to miss again until the start decision, the queue read and the collector's commit are cut further. The framer was run on seed 1 only, and `rx_align` and `rx_framer` were not timed together. The ready round-trip budget in the interface chapter still counts one cycle for the framer start pulse, and it needs two (16 ns), which leaves 51 ns of margin instead of 59.
