@@ -368,8 +368,8 @@ tag is open at the controller before its ``LINK_LOST`` segment leaves.
 Term                                ns    Source
 ==================================  ====  ===========================
 flush wait, 17 ``ctrl_clk`` cycles  340   RTL (``ctrl_link_monitor``)
-ready round trip (below)            -197  this chapter
-margin                              143
+ready round trip (below)            -205  this chapter
+margin                              135
 ==================================  ====  ===========================
 
 The RX pair rises at least three ``ctrl_clk`` edges after the last flush
@@ -410,13 +410,13 @@ controller decision to start word on the wire            -24   assumed
 board, controller to device                              -2    assumed
 ``IDDRX2F`` gearing, two ``rx_clk`` cycles               -16   assumed
 lane alignment and word assembly, two ``rx_clk`` cycles  -16   RTL (``rx_align``)
-framer start pulse, one ``rx_clk`` cycle                 -8    RTL (``rx_framer``)
+framer input and start pulse, two ``rx_clk`` cycles      -16   RTL (``rx_framer``)
 dispatcher step, pick, plan, busy and ready registers    -40   RTL (``rx_dispatch``)
 two ``ctrl_clk`` flops and the ``rx_flow`` register      -60   RTL (``ctrl_link_monitor``)
 ``rx_flow`` register to the pin                          -5    assumed
 board, device to controller                              -2    assumed
 controller sampling of the RX pair                       -24   assumed
-margin                                                   59
+margin                                                   51
 =======================================================  ====  ===========================
 
 The ``threshold`` scenario of the top-level testbench, which sends

@@ -250,7 +250,7 @@ def ready_round_trip_terms():
         ("board, controller to device", 2.0, True),
         ("IDDRX2F gearing", 2 * rx, True),
         ("lane alignment and word assembly", 2 * rx, False),
-        ("framer start pulse", 1 * rx, False),
+        ("framer input stage and start pulse", 2 * rx, False),
         ("dispatcher step, pick, plan, busy and ready registers", 5 * rx, False),
         ("two ctrl_clk flops and the rx_flow register", 3 * ctrl, False),
         ("rx_flow register to the pin", 5.0, True),

@@ -94,7 +94,7 @@ def test_frame_latency(bounds):
 
 def test_ready_round_trip(bounds):
     total = sum(value for _, value, _ in bounds.ready_round_trip_terms())
-    assert total == 197
+    assert total == 205
     assert total < bounds.min_transfer_ns() == 256
     assert bounds.flush_wait_ns() > total
 

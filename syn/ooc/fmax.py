@@ -20,7 +20,7 @@ def main():
         sys.exit("fmax: cannot read %s: %s" % (log_path, error))
 
     # the last block of Fmax lines is the one after routing
-    found = re.findall(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", log)
+    found = re.findall(r"Max frequency for clock\s+'([^']+)'\s*: ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", log)
     if not found:
         sys.exit("fmax: no Fmax line for any clock in %s" % log_path)
     clocks = {}
