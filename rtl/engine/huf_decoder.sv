@@ -358,7 +358,8 @@ module huf_decoder
   huf_row_t [3:0]   row_data;
   logic [3:0]       room;
   logic [3:0]       job_done, job_error;
-  logic [3:0]       head_select, head_valid, head_pop;
+  logic [3:0]       fetch, fetch_ready;
+  logic             fetch_cancel;
   huf_row_t [3:0]   head_row;
 
   always_comb begin
@@ -414,10 +415,10 @@ module huf_decoder
       .write      (row_write[index]),
       .write_row  (row_data[index]),
       .room       (room[index]),
-      .selected   (head_select[index]),
-      .head_valid (head_valid[index]),
-      .head_row   (head_row[index]),
-      .pop        (head_pop[index])
+      .fetch      (fetch[index]),
+      .cancel     (fetch_cancel),
+      .ready      (fetch_ready[index]),
+      .head_row   (head_row[index])
     );
 
   end
@@ -472,10 +473,10 @@ module huf_decoder
   huf_reader reader (
     .clk,
     .rst,
-    .head_select,
-    .head_valid,
+    .fetch,
+    .cancel (fetch_cancel),
+    .ready  (fetch_ready),
     .head_row,
-    .head_pop,
     .lit_avail,
     .lit_data,
     .lit_take

@@ -4,73 +4,112 @@ module huf_reader
   input  logic               clk,
   input  logic               rst,
 
-  output logic [3:0]         head_select,
-  input  logic [3:0]         head_valid,
+  output logic [3:0]         fetch,
+  output logic               cancel,
+  input  logic [3:0]         ready,
   input  huf_row_t [3:0]     head_row,
-  output logic [3:0]         head_pop,
 
   output logic [3:0]         lit_avail,
   output logic [63:0]        lit_data,
   input  logic [3:0]         lit_take
 );
 
-  // the streams are read in turn, each up to the last row of its share
-  logic [1:0]  stream;
-  huf_row_t    slot;
-  logic        slot_full;
-  logic [2:0]  offset;
+  // Rows are fetched into a four-row queue by a registered request, so neither lit_take
+  // nor a FIFO output reaches a FIFO read address in the same cycle. The streams are
+  // fetched in turn, each up to the last row of its share.
+  logic [1:0] stream;
+  logic       fetching;
+  logic       arriving;
+  huf_row_t   arrival;
 
-  huf_row_t    head;
-  logic        head_ready;
-  logic [4:0]  more;
-  logic [3:0]  offset_sum;
-  logic        share_done;
-  logic        pop;
+  huf_row_t [3:0] queue;
+  logic [2:0]     rows;
+  logic [2:0]     offset;
 
-  assign head       = head_row[0] | head_row[1] | head_row[2] | head_row[3];
-  assign head_ready = head_valid != 0;
-  assign lit_data   = 64'({head.data, slot.data} >> {offset, 3'b000});
+  assign arrival = head_row[0] | head_row[1] | head_row[2] | head_row[3];
 
-  // only the last row of a share can be short
-  assign more = 5'd8 - {2'b00, offset} + (head_ready ? {1'b0, head.count} : 5'd0);
+  // only the last row of a share can be short, and a share is never joined to the next
+  function automatic logic [3:0] window(logic [2:0] rows_held, logic first_last,
+                                        logic [3:0] first_count, logic [3:0] second_count,
+                                        logic [2:0] skip);
+    logic [3:0] remaining;
+    logic [4:0] joined;
+    remaining = first_count - {1'b0, skip};
+    joined    = {1'b0, remaining} + {1'b0, second_count};
+    if (rows_held == 3'd0)                     return '0;
+    else if (first_last || rows_held == 3'd1)  return remaining;
+    else if (joined[4] || joined[3])           return 4'd8;
+    else                                       return joined[3:0];
+  endfunction
+
+  assign lit_data = 64'({queue[1].data, queue[0].data} >> {offset, 3'b000});
+
+  // take and refill
+  logic [3:0] offset_sum;
+  logic       pop;
+  logic [2:0] kept;
+  logic [2:0] rows_next;
+  logic       last_arriving;
+  logic       in_flight;
+  logic [1:0] stream_next;
+  logic       stay_fetch, switch_fetch;
+  logic [2:0] offset_next;
+  huf_row_t [3:0] queue_next;
+
+  assign offset_sum  = {1'b0, offset} + lit_take;
+  assign pop         = rows != 3'd0 && (queue[0].last ? offset_sum == queue[0].count : offset_sum[3]);
+  assign kept        = rows - {2'd0, pop};
+  assign rows_next   = kept + {2'd0, arriving};
+  assign offset_next = pop && queue[0].last ? 3'd0 : offset_sum[2:0];
+
+  // A last row cancels the fetch issued behind it from the same stream, and the FIFO keeps
+  // that row for the next block.
+  assign last_arriving = arriving && arrival.last;
+  assign cancel        = last_arriving && fetching;
+  assign in_flight     = fetching && !cancel;
+  assign stream_next   = last_arriving ? stream + 2'd1 : stream;
+
+  // A fetch is issued only if its row fits even when nothing is taken meanwhile. Both
+  // choices are formed before the arriving row picks one, so the block RAM output drives
+  // only the final select.
+  assign stay_fetch   = ready[stream] && rows_next + {2'd0, fetching} < 3'd4;
+  assign switch_fetch = ready[stream + 2'd1] && rows_next < 3'd4;
 
   always_comb begin
-    if (!slot_full)             lit_avail = '0;
-    else if (slot.last)         lit_avail = slot.count - {1'b0, offset};
-    else if (more[4] || more[3]) lit_avail = 4'd8;
-    else                        lit_avail = more[3:0];
-  end
-
-  assign offset_sum = {1'b0, offset} + lit_take;
-  assign share_done = slot_full && slot.last && offset_sum == slot.count;
-  assign pop        = head_ready && (!slot_full || (!slot.last && offset_sum[3]));
-
-  // the heads are registered, so a FIFO is selected from the cycle before its turn
-  always_comb begin
-    head_select = '0;
-    head_pop    = '0;
-    head_select[share_done ? stream + 2'd1 : stream] = 1'b1;
-    head_pop[stream] = pop;
+    for (int index = 0; index < 4; index++) begin
+      queue_next[index] = pop && index < 3 ? queue[index + 1] : queue[index];
+      if (arriving && kept == 3'(index)) queue_next[index] = arrival;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) slot <= head;
+    queue <= queue_next;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       stream    <= '0;
-      slot_full <= 1'b0;
+      fetching  <= 1'b0;
+      fetch     <= '0;
+      arriving  <= 1'b0;
+      rows      <= '0;
       offset    <= '0;
-    end else if (share_done) begin
-      stream    <= stream + 2'd1;
-      slot_full <= 1'b0;
-      offset    <= '0;
-    end else if (!slot_full || offset_sum[3]) begin
-      slot_full <= pop;
-      offset    <= pop ? offset_sum[2:0] & {3{slot_full}} : '0;
+      lit_avail <= '0;
     end else begin
-      offset    <= offset_sum[2:0];
+      stream   <= stream_next;
+      fetching <= 1'b0;
+      fetch    <= '0;
+
+      if (last_arriving ? switch_fetch : stay_fetch) begin
+        fetching           <= 1'b1;
+        fetch[stream_next] <= 1'b1;
+      end
+
+      arriving  <= in_flight;
+      rows      <= rows_next;
+      offset    <= offset_next;
+      lit_avail <= window(rows_next, queue_next[0].last, queue_next[0].count,
+                          queue_next[1].count, offset_next);
     end
   end
 
