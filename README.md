@@ -44,7 +44,9 @@ rebuilt from committed files.
 
 ## Status
 
-Figures come from the commit and run named beside them.
+Figures come from the commit and run named beside them. `make ci` on 4b8e5ad,
+the last change to the design, ran 22 checks with 22 passed and no listed miss in
+13 minutes on an otherwise idle machine.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -54,7 +56,7 @@ Figures come from the commit and run named beside them.
 | Top-level testbench, 14 scenarios | met | `make tb-top` in CI |
 | Planted faults | met | 4 of 4 caught by `scripts/mutate.py run` in CI |
 | Every port pinned with its I/O standard | met | `scripts/check_pins.py`: 37 port bits on 65 pins |
-| Whole design fits the device | met, narrowly | 74,094 of 83,640 logic cells (88%) at 1e76d5b, runs/pnr-2.md |
+| Whole design fits the device | met, narrowly | 73,114 of 83,640 logic cells (87%) at 33d611d, runs/pnr-3.md |
 | First place and route | done, timing not met | core_clk 50.1 MHz of 75, tx_clk 51.8 of 125, rx_clk 105.5 of 125, ctrl_clk 67.8 of 50 at 1e76d5b, runs/pnr-2.md |
 | Line coverage of the RTL by the top-level testbench | met at 7bc2d38 | 95.7% (runs/release-1.md) |
 | Four-state run on the synthesized netlist | met at 7bc2d38 | no unknown output after reset (runs/release-1.md) |
@@ -70,15 +72,21 @@ weaknesses. No target has been eased.
 
 1. Timing is not met on the full device (runs/pnr-2.md, 1e76d5b, seeds 1 and 2):
    core_clk 50.1 and 51.6 MHz against 75 MHz, tx_clk 51.8 and 49.1 MHz against
-   125 MHz, rx_clk 105.5 and 97.5 MHz against 125 MHz. The worst paths are the
-   outbound merge's unregistered staging RAM output into the CRC, the loop from the
-   Huffman literal FIFO through the executor's `lit_take` back to the FIFO address,
-   and the framer's end-of-transfer compare. The bitstream is therefore not packed,
-   and seeds 3 and 4 were not run.
+   125 MHz, rx_clk 105.5 and 97.5 MHz against 125 MHz. The three worst paths have
+   since been cut and timed alone but not yet placed and routed again: the merge's
+   staging RAM into the CRC (tx_merge alone 109.6 to 124.1 MHz against 166 MHz,
+   runs/link-timing-1.md), the framer's end-of-transfer compare (197.2 MHz alone),
+   and the loop from the Huffman literal FIFO through the executor's `lit_take` back
+   to the FIFO address (the two units together 52.5 to 76.4 MHz against 100 MHz,
+   runs/literal-path-1.md). The bitstream is therefore not packed, and seeds 3 and 4
+   were not run. No floorplan is set: the three engines spread across the whole die
+   (runs/pnr-3-placement.png), which lengthens the routes the plan meant to keep in
+   bands.
 2. Out of context, three engine units miss the 100 MHz target that leaves room for
    the full device: header stage 79.4 to 82.7 MHz (runs/hdr-area-1.md), FSE decoder
-   83.6 to 87.4 MHz (runs/fse-area-1.md), Huffman decoder 94.0 and 99.7 MHz on two of
-   three seeds (runs/huf-area-1.md).
+   83.6 to 87.4 MHz (runs/fse-area-1.md), Huffman decoder 84.7 MHz after the literal
+   path change (seed 1, runs/literal-path-1.md; 94.0 to 102.4 MHz before it,
+   runs/huf-area-1.md).
 3. The FSE two-sequence pair loop missed 75 MHz after seven runs and five structures,
    best 58.0 MHz hand-mapped (runs/fse-ooc-7.md). It is removed from the product, so
    the 1.48 sequences a cycle target is missed: minimum-length-match blocks decode at
@@ -128,8 +136,8 @@ weaknesses. No target has been eased.
     `rx_dispatch` drops a transfer event when its queue is full (believed unreachable).
 20. The block size is not checked against the window size, in the model or the RTL;
     libzstd rejects some frames that the device decodes.
-21. Whole-design synthesis takes 11 to 24 minutes, which makes CI longer than its
-    twenty-minute aim on a loaded machine.
+21. Whole-design synthesis takes 11 to 24 minutes, so CI (13 minutes on an idle
+    machine) runs past its twenty-minute aim when the machine is loaded.
 22. The netlist smoke test, the full-length rate runs and the crossing check against a
     routed log have not been run through `make release`.
 23. The configuration flash controller, the update and golden images and the flash
