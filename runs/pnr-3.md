@@ -31,8 +31,26 @@ Info:     iter=10 wires=1304556 overused=9416 overuse=9546 archfail=NA
 Info:     iter=15 wires=1319947 overused=9988 overuse=10136 archfail=NA
 ```
 
-router1 was still routing after 2,894 s with 28,742 arcs left when this record was
-written; its clock figures are not available. The flow keeps router1.
+router1 completed after 3,719 s of routing. nextpnr ended with exit code 1 on the missed
+clocks, as in runs/pnr-2.md, and printed no hold violation.
+
+| Clock | Target | 33d611d, seed 1 | 1e76d5b, seed 1 (runs/pnr-2.md) |
+|---|---|---|---|
+| core_clk | 75 MHz | 50.16 MHz | 50.10 MHz |
+| rx_clk | 125 MHz | 108.37 MHz | 105.50 MHz |
+| tx_clk | 125 MHz | 45.61 MHz | 51.83 MHz |
+| ctrl_clk | 50 MHz | 72.80 MHz | 67.84 MHz |
+
+```
+tx_clk:   clk-to-q 4.85 Source tx_merge.staging.0.0.DOA3 ... 8.29 ns logic, 13.63 ns routing
+core_clk: clk-to-q 5.05 Source gen_engine[1].engine.literals.lane[3].literals.storage.0.1.DOB10
+          ... Sink ...literals.storage.0.0.RSTB, 9.20 ns logic, 10.74 ns routing
+rx_clk:   rx_align.word -> rx_framer.crc_match ... 2.56 ns logic, 6.67 ns routing
+```
+
+The worst paths are the same three as in runs/pnr-2.md, which 45bbaa7 and 4b8e5ad cut
+after this synthesis; the largest crossing delay was 4.83 ns (ctrl_clk to rx_clk). The
+flow keeps router1.
 
 Next: a floorplan that keeps each engine in a horizontal band, and a run of the design
 with the path fixes on all four seeds (`make pnr`).
