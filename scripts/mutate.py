@@ -191,8 +191,7 @@ def run(args):
                                     shell=True, cwd=work, capture_output=True, text=True,
                                     timeout=args.timeout, env={**os.environ, "FAIL_FAST": "1"})
             caught = result.returncode != 0
-        except subprocess.TimeoutExpired as expired:
-            result = subprocess.CompletedProcess(expired.cmd, 124, "", f"timed out after {args.timeout} s")
+        except subprocess.TimeoutExpired:
             caught = True
         print(f"mutate {row['id']}: {row['operator']} at {row['file']}:{row['line']} "
               f"{'caught' if caught else 'NOT caught'} by '{command}'")

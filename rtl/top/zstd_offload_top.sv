@@ -49,6 +49,7 @@ module zstd_offload_top (
   reset_sync ctrl_reset    (.clk(ctrl_clk), .rst_in(device_rst), .rst_out(ctrl_rst));
   reset_sync core_reset    (.clk(core_clk), .rst_in(device_rst), .rst_out(core_rst));
   reset_sync rx_reset      (.clk(rx_clk), .rst_in(device_rst), .rst_out(rx_rst));
+
   // A TX PLL unlock after the first lock is a link loss, not a reset: the merge and the output
   // FIFO read pointers keep their state, only the gearing restarts, and the epoch step discards
   // the segments of the frames in flight.
