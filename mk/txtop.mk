@@ -86,9 +86,7 @@ pack: $(SYNTH_JSON)
 	  || { grep -E "^ERROR" $(PACK_LOG); exit 1; }
 	@! grep -E "^(ERROR|Warning: (net .* does not exist|.*unconstrained|.*ignoring))" $(PACK_LOG)
 	@sed -n '/Device utilisation/,/^$$/p' $(PACK_LOG)
-	@grep -q "Device utilisation" $(PACK_LOG)
-	@! grep -E "^Info:[[:space:]]+[A-Z0-9_]+:[[:space:]]+[0-9]+/[[:space:]]*[0-9]+[[:space:]]+[0-9]{3,}%$$" \
-	  $(PACK_LOG) | grep -vE " 100%$$"
+	@/usr/bin/python3 scripts/check_utilisation.py $(PACK_LOG)
 
 # the pack must refuse a constraints file that leaves a port without its site
 pack-selftest: $(SYNTH_JSON)
