@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 checks_file=${CHECKS_FILE:-tests/ci_checks.txt}
 misses_file=${MISSES_FILE:-tests/known_misses.txt}
 jobs=${CHECK_JOBS:-6}
-log_dir=build/ci
+log_dir=${CHECK_LOG_DIR:-build/ci}
+export log_dir
 mkdir -p "$log_dir"
 rm -f "$log_dir"/*.rc "$log_dir"/*.log
 
@@ -15,9 +16,9 @@ rm -f "$log_dir"/*.rc "$log_dir"/*.log
 run_one() {
   local name=$1; shift
   local start=$SECONDS
-  ( timeout 1500 bash -c "$*" ) >"build/ci/$name.log" 2>&1
+  ( timeout 1500 bash -c "$*" ) >"$log_dir/$name.log" 2>&1
   local rc=$?
-  echo "$rc" >"build/ci/$name.rc"
+  echo "$rc" >"$log_dir/$name.rc"
   echo "check $name: exit $rc after $((SECONDS - start)) s"
 }
 export -f run_one
@@ -41,10 +42,15 @@ while IFS=$'\t' read -r name command; do
       echo "PASS $name"
       passed=$((passed + 1))
     fi
-  elif [ -n "$listed" ]; then
+  elif [ -n "$listed" ] && grep -q '^MISS ' "$log_dir/$name.log" && ! grep -qw 'FAIL' "$log_dir/$name.log"; then
     echo "MISS $name (listed: $listed)"
     tail -n 5 "$log_dir/$name.log" | sed 's/^/    /'
     misses=$((misses + 1))
+  elif [ -n "$listed" ]; then
+    # a listed check stands as its miss only when it measured and missed
+    echo "FAIL $name (exit $rc): listed as a known miss, but its log has a FAIL line or no MISS line"
+    tail -n 30 "$log_dir/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
   else
     echo "FAIL $name (exit $rc)"
     tail -n 30 "$log_dir/$name.log" | sed 's/^/    /'
