@@ -209,7 +209,7 @@ cycle when a frame enters the log in the same ``ctrl_clk`` cycle.
 
 A write of 0x424F4F54 (``BOOT`` in ASCII) to ``FLASH_REBOOT`` polls the
 flash status until the write-in-progress bit clears and then drives
-``reboot_n`` low for 64 ``ctrl_clk`` cycles (1.28 µs). Any other value is
+``reboot_n`` low for 63 ``ctrl_clk`` cycles (1.26 µs). Any other value is
 ignored. The board connects ``reboot_n`` to ``PROGRAMN``, so the device
 starts to load an image as soon as the pin falls. It loads the image at
 the next address of the image that runs, which is the golden image when
