@@ -470,8 +470,8 @@ Loss, epoch and flush
 
 The link monitor in ``ctrl_clk`` keeps a 3-bit Gray-coded loss epoch. The
 epoch is carried as that Gray code everywhere (``accept`` word, frame
-descriptors, segment headers, engine and flush reports) and is only ever
-compared for equality. A
+descriptors, segment headers, engine and flush reports, ``STATUS``) and
+is only ever compared for equality. A
 link is lost on any of: RX PLL loss of lock, no ``rx_clk`` edge for 1 µs
 seen by the clock monitor, RX alignment loss, TX PLL loss of lock, retrain
 shown on the TX pair, and a write of 1 to the retrain bit of ``CONTROL``. On a loss the monitor does the following.
@@ -613,8 +613,8 @@ in the run record "Resets and error paths, first run".
      - ``reset_alone``, ``retrain``, ``tx_unlock``
      - Retrain at idle, at a segment boundary and inside a segment. TX
        PLL unlock at idle and while a frame is being sent, with the
-       system PLL locked throughout (``STATUS``, two ``LINK_LOSSES``,
-       epoch 2 kept).
+       system PLL locked throughout (``STATUS`` with the epoch field at 3,
+       the Gray code of two steps, and two ``LINK_LOSSES``).
    * - TX domain
      - ``reset_alone``
      - The TX PLL held unlocked for 12 µs past a device reset while three

@@ -98,10 +98,20 @@ Address  Name                  Access  Reset         Fields
 =======  ====================  ======  ============  =================================================
 
 
-``STATUS`` fields: [0] RX PLL locked, [1] receiver aligned, [2] accepting
-transfers, [4:3] TX pair state (0 pause, 1 ready, 2 retrain), [5] loss
-flush in progress, [8:6] engine busy, one bit per engine, [11:9] loss
-epoch, [12] TX PLL locked, [13] system PLL locked.
+=======  ==============================================================
+Bits     ``STATUS`` field
+=======  ==============================================================
+[0]      RX PLL locked
+[1]      receiver aligned, which keeps its last value while ``rx_clk``
+         is absent
+[2]      accepting transfers
+[4:3]    TX pair state (0 pause, 1 ready, 2 retrain)
+[5]      loss flush in progress
+[8:6]    engine busy, one bit per engine
+[11:9]   loss epoch, Gray coded
+[12]     TX PLL locked
+[13]     system PLL locked
+=======  ==============================================================
 
 Counters are 32 bits and wrap. A write of 1 to ``CONTROL`` bit 1 copies
 every counter into its snapshot register in one ``ctrl_clk`` cycle. An
