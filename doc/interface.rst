@@ -74,7 +74,9 @@ Address  Name                  Access  Reset         Fields
 0x05     ``OPEN_TAGS_HIGH``    RO      0x00000000    tags 32 to 63
 0x06     ``WATCHDOG_LIMIT``    RW      0x00010000    [16:0] engine watchdog limit in ``core_clk`` cycles,
                                                      at least 0x00008000
-0x08     ``FRAMES_IN``         RO      0             snapshot: transfers accepted
+0x08     ``FRAMES_IN``         RO      0             snapshot: transfers whose tag is entered, those
+                                                     that end ``OVERSIZE``, ``NO_ROOM`` or
+                                                     ``LINK_CRC`` included
 0x09     ``FRAMES_GOOD``       RO      0             snapshot: frames ended ``GOOD``
 0x0A     ``FRAMES_UNCHECKED``  RO      0             snapshot: frames ended ``UNCHECKED``
 0x0B     ``FRAMES_ERROR``      RO      0             snapshot: frames ended with an error status
@@ -121,7 +123,10 @@ and never a value torn between two increments.
 
 The error log holds the 16 newest frames that ended with an error
 status and refused flash commands. When it is full, a new entry replaces
-the oldest one.
+the oldest one. Frames that end ``LINK_LOST`` are counted in
+``FRAMES_ERROR`` and logged with status 10. A transfer discarded while
+``accept`` is low is counted in neither ``FRAMES_IN`` nor
+``FRAMES_ERROR``.
 
 A write to ``WATCHDOG_LIMIT`` takes effect in every engine within 100 ns.
 A frame that makes no progress for that many ``core_clk`` cycles while
