@@ -90,8 +90,9 @@ Address  Name                  Access  Reset         Fields
 0x19     ``FLASH_DATA``        RW      0             page buffer word at the buffer pointer, [31:24]
                                                      at the lowest address
 0x1A     ``FLASH_COMMAND``     WO      0             [3:0] command, [14:8] word count
-0x1B     ``FLASH_STATUS``      RO      0x00000000    [0] busy, [1] write in progress, [2] write
-                                                     enable latch, [3] refused, [4] poll timed out,
+0x1B     ``FLASH_STATUS``      RO      0x00000000    [0] busy, [1] write in progress and [2] write
+                                                     enable latch (bits 0 and 1 of the status byte
+                                                     last read), [3] refused, [4] poll timed out,
                                                      [5] write ignored, [15:8] flash status byte,
                                                      [21:16] buffer pointer
 0x1C     ``FLASH_ID``          RO      0x00000000    [23:0] identification bytes of the last read ID
