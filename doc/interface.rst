@@ -719,7 +719,8 @@ pair (``tx_flow``) is sampled twice, by two flops in ``tx_clk`` for the
 merge (``tx_flow``) and by two flops in ``ctrl_clk`` for the loss epoch
 (``ctrl_link_monitor``). Both decoders treat low as pause at once, high as
 ready after 320 ns without a transition and three transitions within
-1 µs as retrain.
+1 µs as retrain. A decoder leaves retrain after 320 ns without a
+transition, and each entry into retrain is one loss.
 
 =====================  ==============  ===================  ==============================
 Decoder or driver      Clock           Ready after          Retrain
