@@ -524,8 +524,9 @@ testbench) that drives the case, or says that none does.
      - ``reset_alone``
    * - Device reset during an SPI access
      - The slave runs through the reset. A read begun as ``reset_n`` rises
-       is received whole. A write whose last bit arrives while the
-       ``ctrl_clk`` domain is in reset is ignored.
+       is received whole. A write whose last bit the slave shifts in, 40 to
+       60 ns after the 40th rising edge at the pin, while the ``ctrl_clk``
+       domain is in reset is ignored.
      - ``ctrl_spi``, ``ctrl_registers``
      - ``reset_alone`` (read), none for the write
    * - Device reset in mid-traffic
@@ -937,8 +938,10 @@ idle words on the outbound lanes                                                
 The RX pair shows retrain from the release of the ``ctrl_clk`` domain
 until the receiver is aligned on the controller's idle words, and ready
 once ``accept`` is set. The SPI slave runs through the reset, so an access
-that starts as ``reset_n`` rises is received whole, but a write whose last
-bit arrives while the ``ctrl_clk`` domain is still in reset is ignored.
+that starts as ``reset_n`` rises is received whole. A write counts from the
+slave's shift of its last bit, 40 to 60 ns after the 40th rising edge of
+``spi_sck`` at the pin, and a write shifted in while the ``ctrl_clk``
+domain is still in reset is ignored.
 
 Configuration flash port
 ~~~~~~~~~~~~~~~~~~~~~~~~
