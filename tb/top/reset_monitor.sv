@@ -193,6 +193,97 @@ module limit_floor_hook;
 
 endmodule
 
+// times from the reset pin edges, printed at the first lane bit after each rise
+module reset_pin_monitor (
+  input logic        reset_n,
+  input logic        sys_locked,
+  input logic        tx_locked,
+  input logic        core_rst,
+  input logic        ctrl_rst,
+  input logic        tx_rst,
+  input logic        tx_gear_rst,
+  input logic        clocks_ready,
+  input logic        tx_eclk,
+  input logic        rx_eclk,
+  input logic        rx_flow,
+  input logic        tx_fwd_clk,
+  input logic [15:0] tx_data
+);
+
+  realtime fall, rise;
+  realtime flow_change, clock_change, lanes_change;
+  realtime core_out, ctrl_out, tx_edge, rx_edge, ready_at, tx_out, gear_out, clock_first;
+  logic    timing, flow_level, flow_at_fall;
+
+  initial begin
+    fall         = 0.0;
+    rise         = 0.0;
+    flow_change  = 0.0;
+    clock_change = 0.0;
+    lanes_change = 0.0;
+    timing       = 1'b0;
+    flow_level   = 1'b0;
+    flow_at_fall = 1'b0;
+  end
+
+  function automatic string since(realtime at, realtime start);
+    return at < start ? "none" : $sformatf("%0.1f", at - start);
+  endfunction
+
+  always @(negedge reset_n) begin
+    fall         = $realtime;
+    flow_at_fall = flow_level;
+    timing       = 1'b0;
+  end
+
+  always @(posedge reset_n) begin
+    rise        = $realtime;
+    core_out    = -1.0;
+    ctrl_out    = -1.0;
+    tx_edge     = -1.0;
+    rx_edge     = -1.0;
+    ready_at    = -1.0;
+    tx_out      = -1.0;
+    gear_out    = -1.0;
+    clock_first = -1.0;
+    timing      = 1'b1;
+    $display("reset_pin %s: low %0.1f ns, system pll %b, tx pll %b; after the fall rx pair %b to %b, last change %s ns, forwarded clock last edge %s ns, lanes last change %s ns",
+             tb_top.scenario, rise - fall, sys_locked, tx_locked, flow_at_fall, flow_level,
+             since(flow_change, fall), since(clock_change, fall), since(lanes_change, fall));
+  end
+
+  // rx_flow is read only on its own edges, or lint finds it used both as a clock and as data
+  always @(posedge rx_flow or negedge rx_flow) begin
+    flow_change = $realtime;
+    flow_level  = rx_flow;
+  end
+
+  always @(negedge core_rst) if (timing && core_out < 0.0) core_out = $realtime;
+  always @(negedge ctrl_rst) if (timing && ctrl_out < 0.0) ctrl_out = $realtime;
+  always @(posedge tx_eclk) if (timing && tx_edge < 0.0) tx_edge = $realtime;
+  always @(posedge rx_eclk) if (timing && rx_edge < 0.0) rx_edge = $realtime;
+  always @(posedge clocks_ready) if (timing && ready_at < 0.0) ready_at = $realtime;
+  always @(negedge tx_rst) if (timing && tx_out < 0.0) tx_out = $realtime;
+  always @(negedge tx_gear_rst) if (timing && gear_out < 0.0) gear_out = $realtime;
+
+  always @(tx_fwd_clk) begin
+    clock_change = $realtime;
+    if (timing && tx_fwd_clk && clock_first < 0.0) clock_first = $realtime;
+  end
+
+  always @(tx_data) begin
+    lanes_change = $realtime;
+    if (timing) begin
+      $display("reset_pin %s: after the rise core_rst %s, ctrl_rst %s, tx edge clock %s, rx edge clock %s, clocks_ready %s, tx_rst %s, tx_gear_rst %s, forwarded clock %s, first lane bit %0.1f ns",
+               tb_top.scenario, since(core_out, rise), since(ctrl_out, rise), since(tx_edge, rise),
+               since(rx_edge, rise), since(ready_at, rise), since(tx_out, rise), since(gear_out, rise),
+               since(clock_first, rise), lanes_change - rise);
+      timing = 1'b0;
+    end
+  end
+
+endmodule
+
 bind engine_control pipe_reset_monitor pipe_monitor (
   .clk, .pipe_rst, .job_valid, .job_ready, .issue, .tail
 );
@@ -216,3 +307,11 @@ bind ctrl_inflight event_queue_monitor event_monitor (
 
 bind exec_window window_fault_hook fault_hook (.clk);
 bind ctrl_registers limit_floor_hook floor_hook ();
+
+// bound into tx_phy, because the loopback stand-in of the testbench self-test has no inner nets
+bind tx_phy reset_pin_monitor pin_monitor (
+  .reset_n(tb_top.reset_n), .sys_locked(tb_top.dut.sys_locked), .tx_locked(pll_locked),
+  .core_rst(tb_top.dut.core_rst), .ctrl_rst(sync_rst), .tx_rst(tb_top.dut.tx_rst),
+  .tx_gear_rst(gear_rst), .clocks_ready, .tx_eclk(eclk), .rx_eclk(tb_top.dut.rx_phy.eclk),
+  .rx_flow(tb_top.rx_flow), .tx_fwd_clk, .tx_data
+);
