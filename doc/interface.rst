@@ -916,24 +916,61 @@ first flop setup and hold, pin delay variation               -2    assumed
 margin                                                       18
 ===========================================================  ====  =======
 
-The times below follow from the counters of the RTL and have not been
-simulated. They are counted from the edge of ``reset_n`` at the pin and
-leave out the pin delays.
+The times below are counted from the edge of ``reset_n`` at the pin, with
+every PLL locked, and leave out the pin delays. The ranges follow from
+the counters of the RTL. The last column gives the times that the
+``reset_pin`` lines of the top-level testbench printed at commit 7ea480b
+in the scenarios ``resets`` (in mid-traffic) and ``reset_alone`` (at
+idle, and with the TX PLL held unlocked, which delays only the outbound
+rows), each with ``reset_n`` low for 1 µs. The first row was measured at
+the pins, as the last change of the RX pair, the forwarded clock and the
+lanes.
 
-=============================================================  ===============  ================================
-Event                                                          Time (ns)        Cause
-=============================================================  ===============  ================================
-every domain in reset, RX pair low, outbound forwarded clock   20 to 40 after   two flops of ``pin_sync``
-and lanes stopped                                              the fall
-``core_clk`` domain out of reset                               47 to 80 after   three ``core_clk`` flops of
-                                                               the rise         ``reset_sync``
-``ctrl_clk`` domain out of reset, register writes taken        80 to 100 after  three ``ctrl_clk`` flops of
-                                                               the rise         ``reset_sync``
-edge clocks and the outbound forwarded clock running           300 to 320       PHY start-up, 11 ``ctrl_clk``
-                                                                                cycles
-``clocks_ready``, then the ``tx_clk`` domain out of reset and  440 to 490       PHY start-up, 18 ``ctrl_clk``
-idle words on the outbound lanes                                                cycles, three ``tx_clk`` flops
-=============================================================  ===============  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 34 18
+
+   * - Event
+     - Time (ns)
+     - Cause
+     - Measured (ns)
+   * - every domain in reset, RX pair low, outbound forwarded clock and
+       lanes stopped
+     - 20 to 40 after the fall
+     - two flops of ``pin_sync``
+     - 24.8 to 26.4
+   * - ``core_clk`` domain out of reset
+     - 47 to 80 after the rise
+     - three ``core_clk`` flops of ``reset_sync``
+     - 58.1 to 69.4
+   * - ``ctrl_clk`` domain out of reset, register writes taken
+     - 80 to 100
+     - three ``ctrl_clk`` flops of ``reset_sync``
+     - 84.8 to 89.4
+   * - edge clocks running
+     - 302 to 326
+     - PHY start-up, 11 ``ctrl_clk`` cycles, then ``ECLKSYNCB`` starts on
+       the next edge clock cycle
+     - 308.8 to 314.3
+   * - ``clocks_ready`` of ``tx_phy``
+     - 440 to 460
+     - PHY start-up, 18 ``ctrl_clk`` cycles
+     - 444.8, 445.6
+   * - ``tx_clk`` domain out of reset
+     - 476 to 504
+     - ``tx_started`` one ``ctrl_clk`` cycle later, then three ``tx_clk``
+       flops of ``tx_rst``
+     - 484.8, 485.6
+   * - outbound forwarded clock running
+     - 512 to 540
+     - three ``tx_clk`` flops of ``tx_gear_rst``, which holds the clock's
+       ``ODDRX2F`` in reset, then the load of its first word
+     - 520.8, 521.6
+   * - first idle word on the outbound lanes
+     - 520 to 548
+     - one ``tx_clk`` cycle after the forwarded clock, through the output
+       register of ``tx_phy``
+     - 528.8, 529.6
 
 The RX pair shows retrain from the release of the ``ctrl_clk`` domain
 until the receiver is aligned on the controller's idle words, and ready
