@@ -66,10 +66,12 @@ zlib polynomial, reflected, initial value and final XOR ``0xFFFFFFFF``)
 over the bytes of the start word and all ``D`` data words in link byte
 order. At least one idle word separates two transfers.
 
-A CRC-32 mismatch, an idle word out of turn, or ``IDLE_B`` straight after
-a CRC word counts as a link error. Four link errors with neither a good
-transfer nor a run of 4,096 error-free words between them lose the
-alignment. The receiver classifies each transfer as follows.
+An idle word is out of turn when it repeats the idle word before it, and
+the first idle word after a CRC word must be ``IDLE_A``. A CRC-32 mismatch
+or an idle word out of turn counts as one link error. Four link errors
+with neither a good transfer nor a run of 4,096 error-free words between
+them lose the alignment. The receiver classifies each transfer as
+follows.
 
 ===========================================  ===========================================
 Condition                                    Result
@@ -92,7 +94,9 @@ An outbound frame is a series of segments. Each segment is a header
 word, ``ceil(length / 8)`` content words (the last one padded with zero
 bytes) and a CRC word. A segment holds at most 1,024 content bytes. Every
 segment but the last of a frame holds exactly 1,024 bytes. The last
-segment holds 0 to 1,024 bytes and carries the frame status.
+segment holds 0 to 1,024 bytes and carries the frame status. A frame that
+ends ``GOOD`` or ``UNCHECKED`` with ``D`` content bytes has
+``max(1, ceil(D / 1024))`` segments.
 
 =========  ======================================================
 Bits       Segment header field
