@@ -184,9 +184,10 @@ it has found an error.
       byte is zero, an offset code over 16, an offset beyond the content
       produced so far, more literals asked for than the block holds, and
       a block whose literals and match lengths add up to more than the
-      block size limit or the content size field.
-      Literals left after the last sequence are the block's last
-      literals, so none can be left unused.
+      block size limit or the content size field. An offset beyond the
+      window size but within the content produced so far is taken from
+      that content and is not an error. Literals left after the last
+      sequence are the block's last literals, so none can be left unused.
 
 4. Frame end: checksum bytes missing or bytes after the frame (``FORMAT``),
    content size not equal to the header's content size field
@@ -237,7 +238,8 @@ Signal             Dir    Meaning
 ``rdata[31:0]``    out    shared read data
 =================  =====  ====================================================
 
-A frame's byte ``b`` lies in page ``page_list[b >> 11]`` at word
+A client may withdraw a request that has not been granted. A frame's
+byte ``b`` lies in page ``page_list[b >> 11]`` at word
 ``(b >> 2) & 511``. Each client translates with the page list of the
 frame that it reads.
 
@@ -259,7 +261,8 @@ and end byte of each stream (end exclusive; a backward stream starts
 reading at ``end - 1``); ``huf_new`` (the block uses a newly written
 Huffman table); number of sequences (0 to 65,535, more than the content
 bound allows being a ``FORMAT`` case only when a content bound is hit);
-sequence bitstream start and end byte; ``ll_new``, ``ml_new``,
+sequence bitstream start and end byte (end exclusive, read backward
+from ``end - 1``); ``ll_new``, ``ml_new``,
 ``of_new``; ``error`` (header-stage status of this block, ``GOOD`` when
 none). Raw and RLE blocks are sent as blocks with ``RAW`` or ``RLE``
 literals and no sequences.
@@ -365,7 +368,9 @@ Signal                     Meaning
 ``seq_of[l][16:0]``        offset value
 ``seq_block_done``         with the block's last sequence, or alone (no lane
                            valid) when the block has none
-``seq_error``              the block's sequences broke a rule, valid with done
+``seq_error``              with done, the sequence bitstream was not consumed
+                           exactly, its last byte is zero, or an offset code
+                           is over 16
 =========================  ==================================================
 
 Content stream (executor to checksum and segmenter)
