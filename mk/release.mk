@@ -166,7 +166,7 @@ RATE_FRAMES    = $(wildcard tests/cases/rate/*.zst)
 RATE_FAMILIES  = $(sort $(patsubst %_4k,%,$(filter %_4k,$(basename $(notdir $(RATE_FRAMES))))))
 RATES_TBTOP   := $(RATES_BUILD)/tbtop/obj/tb_top
 
-.PHONY: rates-prepare rates-build rate-family latency-family
+.PHONY: rates-prepare rates-build rate-family latency-family latency-draw
 
 $(RATES_BUILD)/vectors/stamp: $(RATE_FRAMES) $(wildcard model/zmodel/*.py) scripts/trace_frame.py
 	rm -rf $(@D)
@@ -194,6 +194,20 @@ rate-family: rates-prepare
 
 latency-family: rates-prepare
 	$(PYTHON) scripts/check_rates.py --build $(RATES_BUILD) --size 16 --parts latency $(FAMILY)
+
+# Another draw of one 16 KB rate case, with its frame and scenario in a folder of its own so that
+# draws can run side by side. The testbench is the one that latency-family runs.
+DRAW          ?= 1
+DRAW_BUILD     = $(BUILD)/draws/$(CASE)-$(DRAW)
+
+latency-draw: rates-prepare
+	test -n "$(CASE)"
+	rm -rf $(DRAW_BUILD)
+	mkdir -p $(DRAW_BUILD)
+	ln -s $(abspath $(RATES_BUILD)/tbtop) $(DRAW_BUILD)/tbtop
+	PYTHONPATH=model $(PYTHON) scripts/gen_cases.py --out $(DRAW_BUILD)/cases --case $(CASE) --draw $(DRAW)
+	$(PYTHON) scripts/check_rates.py --build $(DRAW_BUILD) --case-folder $(DRAW_BUILD)/cases --size 16 \
+	  --parts latency $(CASE)
 
 # Full-length rate runs: every family at 16 KB on its units and back to back at the top level,
 # and the latency of every 16 KB frame.

@@ -148,8 +148,9 @@ def unit_commands(build, row):
     return [("fse", [str(build / "tbunit/fse/fse_tb"), "+stall=0", "+grant=100"] + common), exec_run]
 
 
-def top_command(build, scenario):
-    prepared = run([sys.executable, "tb/top/prepare.py", "--out", str(build / "scenarios"), scenario],
+def top_command(build, scenario, folder):
+    prepared = run([sys.executable, "tb/top/prepare.py", "--cases", folder,
+                    "--out", str(build / "scenarios"), scenario],
                    build / "logs" / f"prepare_{scenario}.log")
     path = build / "scenarios" / f"{scenario}.txt"
     if not path.is_file():
@@ -160,6 +161,7 @@ def top_command(build, scenario):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(ROOT / "build" / "rates"))
+    parser.add_argument("--case-folder", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--manifest", default=None)
     parser.add_argument("--size", type=int, choices=(4, 16), default=4)
     parser.add_argument("--parts", default="unit,top", help="unit, top and latency, comma separated")
@@ -168,7 +170,8 @@ def main():
     parser.add_argument("cases", nargs="+", help="rate families, or case names with --judge")
     arguments = parser.parse_args()
 
-    rows = rate_bounds.requirements(arguments.manifest)
+    manifest = arguments.manifest or Path(arguments.case_folder) / "rate" / "manifest.txt"
+    rows = rate_bounds.requirements(str(manifest))
     build = Path(arguments.build)
 
     if arguments.judge:
@@ -198,7 +201,8 @@ def main():
         for part, unit in (("top", "top"), ("latency", "latency")):
             if part not in parts:
                 continue
-            command, prepared = top_command(build, f"{'rate' if part == 'top' else 'latency'}_{name}")
+            command, prepared = top_command(build, f"{'rate' if part == 'top' else 'latency'}_{name}",
+                                            arguments.case_folder)
             if command is None:
                 results.append((f"FAIL {unit} {name}: no scenario, {prepared.strip()[-200:]}", False))
                 continue

@@ -9,8 +9,9 @@ except ImportError:
     sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from zmodel import Status, classify_transfer, expected_output, segments
+from zmodel import families
 from zmodel.families import rate_cases, rate_figures
-from zmodel.generator import short_cases
+from zmodel.generator import Composer, short_cases
 
 NOTE = "# written by scripts/gen_cases.py"
 GENERATED = (".zst", ".exp", ".link", "manifest.txt")
@@ -74,12 +75,40 @@ def write_set(directory, cases, rate):
     write_lines(os.path.join(directory, "manifest.txt"), manifest)
 
 
+def redraw(directory, name, draw):
+    # Every rate case seeds its composer with its own name, so a draw number added to that seed
+    # gives another frame of the same family under the same name. Draw 0 is the committed frame.
+    if draw:
+        families.Composer = lambda seed: Composer(f"{seed}/{draw}")
+    picked = [case for case in rate_cases() if case.name == name]
+    if not picked:
+        raise SystemExit(f"no rate case {name}")
+
+    # the testbench's stimulus writer also reads the short cases
+    write_set(directory, short_cases(), rate=False)
+    write_set(os.path.join(directory, "rate"), picked, rate=True)
+    count, bits, narrow = rate_figures(picked[0])
+    print(f"{name} draw {draw}: {count} sequences, {bits:.2f} bits a sequence, "
+          f"{narrow:.3f} pairable, in {directory}")
+
+
 def main():
+    committed = os.path.realpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
+                                              "tests", "cases"))
     parser = argparse.ArgumentParser(description="Write the generated test frames and their "
                                      "expected results.")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                      "..", "tests", "cases"))
+    parser.add_argument("--out", default=committed)
+    parser.add_argument("--case", help="write only this rate case, drawn again with --draw")
+    parser.add_argument("--draw", type=int, default=0)
     arguments = parser.parse_args()
+    if arguments.draw and not arguments.case:
+        parser.error("--draw needs --case")
+
+    if arguments.case:
+        if os.path.realpath(arguments.out).startswith(committed):
+            raise SystemExit("a drawn case must not go into the committed cases")
+        redraw(arguments.out, arguments.case, arguments.draw)
+        return
 
     short = short_cases()
     write_set(arguments.out, short, rate=False)
