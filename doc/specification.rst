@@ -1586,36 +1586,33 @@ the last one (531) pass the 8,643 cycles that the frame bound of
 "Latency" leaves after the handoff, the checksum finish and the last
 segment.
 
-The slowest family measured so far is ``lengths_log9_16k``. Its frame
-among the rate cases left whole 200.09 µs after its transfer (commit
-6208a95, run record "Latency derivation, run 2"), which is 15,007 cycles
-at 75 MHz and also counts the handoff and the merge. The frame generator
-draws each family with one fixed seed. Four frames of the family drawn
-with other seeds outside the generator, at the RTL of 2e7fdc0 and with
-no run record, left whole after 201.20 to 201.86 µs. The family's figure
-is therefore 202 µs (15,150 cycles), the largest measured rounded up to
-the next microsecond, which is not a proven bound.
+The slowest family measured so far is ``lengths_log9_16k``. Its figure
+is the largest whole-block time among 17 frames of the family, the rate
+case and 16 more draws of the frame generator, each run alone on an idle
+device at commit 174157f (run record "Draws of the log-9 length family,
+run 1"). Draw 5 left whole 201.70 µs after its transfer, which is 15,128
+cycles at 75 MHz and also counts the handoff and the merge. The rate case
+left after 200.09 µs. The figure is the largest measured, not a proven
+bound.
 
 Each of the other three table-building blocks can add the header stage's
 budget of 1,700 cycles, the hand-over of its tables to the decoders (512
 cycles of FSE write-out and 266 of Huffman symbol list) and a Huffman
 table fill of 531 cycles (11-bit index, fill of commit 5025353). The
-terms are taken in series. The table starts from the rate case, and the
-family's figure adds 143 cycles to it, for a longest active time of
-24,177 cycles (322.4 µs).
+terms are taken in series.
 
 ================================================  ======
 Term                                              Cycles
 ================================================  ======
-``lengths_log9_16k`` rate case, whole block       15,007
+slowest 16 KB frame, whole block                  15,128
 three more table-building blocks, 3 x 1,700       5,100
 their table hand-over, 3 x 778                    2,334
 their Huffman table fills, 3 x 531                1,593
-longest active time of the rate case              24,034
+longest active time                               24,155
 ================================================  ======
 
 The minimum is 32,768 cycles (436.9 µs), the next power of two above
-24,177 (322.4 µs), so the register compares two bits. A write below it
+24,155 (322.1 µs), so the register compares two bits. A write below it
 stores the minimum (chapter "Interface", section "Registers"). The reset
 value of 65,536 cycles (873.8 µs) is twice the minimum. Because the count
 restarts with every content word, the longest gap that a valid frame

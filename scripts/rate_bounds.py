@@ -36,8 +36,8 @@ FSE_WRITE_CYCLES = 512
 SYMBOL_LIST_CYCLES = 266
 CHECKSUM_FINISH_CYCLES = 62
 FRAME_BLOCKS = 8
-# lengths_log9_16k, whole block 200.086 us after its transfer at 6208a95
-SLOWEST_FRAME_CYCLES = 15007
+# slowest of 17 frames of lengths_log9_16k, draw 5, whole block 201.702 us after its transfer at 174157f
+SLOWEST_FRAME_CYCLES = 15128
 FIRST_BYTE_LIMIT_US = 50.0
 WHOLE_BLOCK_LIMIT_US = 120.0
 MIN_TRANSFER_WORDS = 32

@@ -159,7 +159,7 @@ def test_frame_latency(bounds):
 
 def test_watchdog(bounds):
     longest = sum(value for _, value in bounds.watchdog_terms())
-    assert longest == 24034
+    assert longest == 24155
     assert bounds.watchdog_minimum() == 32768 > longest > 32768 // 2
 
 
