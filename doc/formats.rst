@@ -66,10 +66,12 @@ zlib polynomial, reflected, initial value and final XOR ``0xFFFFFFFF``)
 over the bytes of the start word and all ``D`` data words in link byte
 order. At least one idle word separates two transfers.
 
-A CRC-32 mismatch, an idle word out of turn, or ``IDLE_B`` straight after
-a CRC word counts as a link error. Four link errors with neither a good
-transfer nor a run of 4,096 error-free words between them lose the
-alignment. The receiver classifies each transfer as follows.
+An idle word is out of turn when it repeats the idle word before it, and
+the first idle word after a CRC word must be ``IDLE_A``. A CRC-32 mismatch
+or an idle word out of turn counts as one link error. Four link errors
+with neither a good transfer nor a run of 4,096 error-free words between
+them lose the alignment. The receiver classifies each transfer as
+follows.
 
 ===========================================  ===========================================
 Condition                                    Result
@@ -92,7 +94,9 @@ An outbound frame is a series of segments. Each segment is a header
 word, ``ceil(length / 8)`` content words (the last one padded with zero
 bytes) and a CRC word. A segment holds at most 1,024 content bytes. Every
 segment but the last of a frame holds exactly 1,024 bytes. The last
-segment holds 0 to 1,024 bytes and carries the frame status.
+segment holds 0 to 1,024 bytes and carries the frame status. A frame that
+ends ``GOOD`` or ``UNCHECKED`` with ``D`` content bytes has
+``max(1, ceil(D / 1024))`` segments.
 
 =========  ======================================================
 Bits       Segment header field
@@ -180,9 +184,10 @@ it has found an error.
       byte is zero, an offset code over 16, an offset beyond the content
       produced so far, more literals asked for than the block holds, and
       a block whose literals and match lengths add up to more than the
-      block size limit or the content size field.
-      Literals left after the last sequence are the block's last
-      literals, so none can be left unused.
+      block size limit or the content size field. An offset beyond the
+      window size but within the content produced so far is taken from
+      that content and is not an error. Literals left after the last
+      sequence are the block's last literals, so none can be left unused.
 
 4. Frame end: checksum bytes missing or bytes after the frame (``FORMAT``),
    content size not equal to the header's content size field
@@ -233,7 +238,8 @@ Signal             Dir    Meaning
 ``rdata[31:0]``    out    shared read data
 =================  =====  ====================================================
 
-A frame's byte ``b`` lies in page ``page_list[b >> 11]`` at word
+A client may withdraw a request that has not been granted. A frame's
+byte ``b`` lies in page ``page_list[b >> 11]`` at word
 ``(b >> 2) & 511``. Each client translates with the page list of the
 frame that it reads.
 
@@ -255,7 +261,8 @@ and end byte of each stream (end exclusive; a backward stream starts
 reading at ``end - 1``); ``huf_new`` (the block uses a newly written
 Huffman table); number of sequences (0 to 65,535, more than the content
 bound allows being a ``FORMAT`` case only when a content bound is hit);
-sequence bitstream start and end byte; ``ll_new``, ``ml_new``,
+sequence bitstream start and end byte (end exclusive, read backward
+from ``end - 1``); ``ll_new``, ``ml_new``,
 ``of_new``; ``error`` (header-stage status of this block, ``GOOD`` when
 none). Raw and RLE blocks are sent as blocks with ``RAW`` or ``RLE``
 literals and no sequences.
@@ -361,7 +368,9 @@ Signal                     Meaning
 ``seq_of[l][16:0]``        offset value
 ``seq_block_done``         with the block's last sequence, or alone (no lane
                            valid) when the block has none
-``seq_error``              the block's sequences broke a rule, valid with done
+``seq_error``              with done, the sequence bitstream was not consumed
+                           exactly, its last byte is zero, or an offset code
+                           is over 16
 =========================  ==================================================
 
 Content stream (executor to checksum and segmenter)
@@ -470,8 +479,8 @@ Loss, epoch and flush
 
 The link monitor in ``ctrl_clk`` keeps a 3-bit Gray-coded loss epoch. The
 epoch is carried as that Gray code everywhere (``accept`` word, frame
-descriptors, segment headers, engine and flush reports) and is only ever
-compared for equality. A
+descriptors, segment headers, engine and flush reports, ``STATUS``) and
+is only ever compared for equality. A
 link is lost on any of: RX PLL loss of lock, no ``rx_clk`` edge for 1 µs
 seen by the clock monitor, RX alignment loss, TX PLL loss of lock, retrain
 shown on the TX pair, and a write of 1 to the retrain bit of ``CONTROL``. On a loss the monitor does the following.
@@ -613,8 +622,8 @@ in the run record "Resets and error paths, first run".
      - ``reset_alone``, ``retrain``, ``tx_unlock``
      - Retrain at idle, at a segment boundary and inside a segment. TX
        PLL unlock at idle and while a frame is being sent, with the
-       system PLL locked throughout (``STATUS``, two ``LINK_LOSSES``,
-       epoch 2 kept).
+       system PLL locked throughout (``STATUS`` with the epoch field at 3,
+       the Gray code of two steps, and two ``LINK_LOSSES``).
    * - TX domain
      - ``reset_alone``
      - The TX PLL held unlocked for 12 µs past a device reset while three

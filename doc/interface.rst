@@ -74,7 +74,9 @@ Address  Name                  Access  Reset         Fields
 0x05     ``OPEN_TAGS_HIGH``    RO      0x00000000    tags 32 to 63
 0x06     ``WATCHDOG_LIMIT``    RW      0x00010000    [16:0] engine watchdog limit in ``core_clk`` cycles,
                                                      at least 0x00008000
-0x08     ``FRAMES_IN``         RO      0             snapshot: transfers accepted
+0x08     ``FRAMES_IN``         RO      0             snapshot: transfers whose tag is entered, those
+                                                     that end ``OVERSIZE``, ``NO_ROOM`` or
+                                                     ``LINK_CRC`` included
 0x09     ``FRAMES_GOOD``       RO      0             snapshot: frames ended ``GOOD``
 0x0A     ``FRAMES_UNCHECKED``  RO      0             snapshot: frames ended ``UNCHECKED``
 0x0B     ``FRAMES_ERROR``      RO      0             snapshot: frames ended with an error status
@@ -88,8 +90,9 @@ Address  Name                  Access  Reset         Fields
 0x19     ``FLASH_DATA``        RW      0             page buffer word at the buffer pointer, [31:24]
                                                      at the lowest address
 0x1A     ``FLASH_COMMAND``     WO      0             [3:0] command, [14:8] word count
-0x1B     ``FLASH_STATUS``      RO      0x00000000    [0] busy, [1] write in progress, [2] write
-                                                     enable latch, [3] refused, [4] poll timed out,
+0x1B     ``FLASH_STATUS``      RO      0x00000000    [0] busy, [1] write in progress and [2] write
+                                                     enable latch (bits 0 and 1 of the status byte
+                                                     last read), [3] refused, [4] poll timed out,
                                                      [5] write ignored, [15:8] flash status byte,
                                                      [21:16] buffer pointer
 0x1C     ``FLASH_ID``          RO      0x00000000    [23:0] identification bytes of the last read ID
@@ -98,10 +101,20 @@ Address  Name                  Access  Reset         Fields
 =======  ====================  ======  ============  =================================================
 
 
-``STATUS`` fields: [0] RX PLL locked, [1] receiver aligned, [2] accepting
-transfers, [4:3] TX pair state (0 pause, 1 ready, 2 retrain), [5] loss
-flush in progress, [8:6] engine busy, one bit per engine, [11:9] loss
-epoch, [12] TX PLL locked, [13] system PLL locked.
+=======  ==============================================================
+Bits     ``STATUS`` field
+=======  ==============================================================
+[0]      RX PLL locked
+[1]      receiver aligned, which keeps its last value while ``rx_clk``
+         is absent
+[2]      accepting transfers
+[4:3]    TX pair state (0 pause, 1 ready, 2 retrain)
+[5]      loss flush in progress
+[8:6]    engine busy, one bit per engine
+[11:9]   loss epoch, Gray coded
+[12]     TX PLL locked
+[13]     system PLL locked
+=======  ==============================================================
 
 Counters are 32 bits and wrap. A write of 1 to ``CONTROL`` bit 1 copies
 every counter into its snapshot register in one ``ctrl_clk`` cycle. An
@@ -111,7 +124,10 @@ and never a value torn between two increments.
 
 The error log holds the 16 newest frames that ended with an error
 status and refused flash commands. When it is full, a new entry replaces
-the oldest one.
+the oldest one. Frames that end ``LINK_LOST`` are counted in
+``FRAMES_ERROR`` and logged with status 10. A transfer discarded while
+``accept`` is low is counted in neither ``FRAMES_IN`` nor
+``FRAMES_ERROR``.
 
 A write to ``WATCHDOG_LIMIT`` takes effect in every engine within 100 ns.
 A frame that makes no progress for that many ``core_clk`` cycles while
@@ -209,7 +225,7 @@ cycle when a frame enters the log in the same ``ctrl_clk`` cycle.
 
 A write of 0x424F4F54 (``BOOT`` in ASCII) to ``FLASH_REBOOT`` polls the
 flash status until the write-in-progress bit clears and then drives
-``reboot_n`` low for 64 ``ctrl_clk`` cycles (1.28 µs). Any other value is
+``reboot_n`` low for 63 ``ctrl_clk`` cycles (1.26 µs). Any other value is
 ignored. The board connects ``reboot_n`` to ``PROGRAMN``, so the device
 starts to load an image as soon as the pin falls. It loads the image at
 the next address of the image that runs, which is the golden image when
@@ -508,8 +524,9 @@ testbench) that drives the case, or says that none does.
      - ``reset_alone``
    * - Device reset during an SPI access
      - The slave runs through the reset. A read begun as ``reset_n`` rises
-       is received whole. A write whose last bit arrives while the
-       ``ctrl_clk`` domain is in reset is ignored.
+       is received whole. A write whose last bit the slave shifts in, 40 to
+       60 ns after the 40th rising edge at the pin, while the ``ctrl_clk``
+       domain is in reset is ignored.
      - ``ctrl_spi``, ``ctrl_registers``
      - ``reset_alone`` (read), none for the write
    * - Device reset in mid-traffic
@@ -703,7 +720,8 @@ pair (``tx_flow``) is sampled twice, by two flops in ``tx_clk`` for the
 merge (``tx_flow``) and by two flops in ``ctrl_clk`` for the loss epoch
 (``ctrl_link_monitor``). Both decoders treat low as pause at once, high as
 ready after 320 ns without a transition and three transitions within
-1 µs as retrain.
+1 µs as retrain. A decoder leaves retrain after 320 ns without a
+transition, and each entry into retrain is one loss.
 
 =====================  ==============  ===================  ==============================
 Decoder or driver      Clock           Ready after          Retrain
@@ -898,30 +916,69 @@ first flop setup and hold, pin delay variation               -2    assumed
 margin                                                       18
 ===========================================================  ====  =======
 
-The times below follow from the counters of the RTL and have not been
-simulated. They are counted from the edge of ``reset_n`` at the pin and
-leave out the pin delays.
+The times below are counted from the edge of ``reset_n`` at the pin, with
+every PLL locked, and leave out the pin delays. The ranges follow from
+the counters of the RTL. The last column gives the times that the
+``reset_pin`` lines of the top-level testbench printed at commit 7ea480b
+in the scenarios ``resets`` (in mid-traffic) and ``reset_alone`` (at
+idle, and with the TX PLL held unlocked, which delays only the outbound
+rows), each with ``reset_n`` low for 1 µs. The first row was measured at
+the pins, as the last change of the RX pair, the forwarded clock and the
+lanes.
 
-=============================================================  ===============  ================================
-Event                                                          Time (ns)        Cause
-=============================================================  ===============  ================================
-every domain in reset, RX pair low, outbound forwarded clock   20 to 40 after   two flops of ``pin_sync``
-and lanes stopped                                              the fall
-``core_clk`` domain out of reset                               47 to 80 after   three ``core_clk`` flops of
-                                                               the rise         ``reset_sync``
-``ctrl_clk`` domain out of reset, register writes taken        80 to 100 after  three ``ctrl_clk`` flops of
-                                                               the rise         ``reset_sync``
-edge clocks and the outbound forwarded clock running           300 to 320       PHY start-up, 11 ``ctrl_clk``
-                                                                                cycles
-``clocks_ready``, then the ``tx_clk`` domain out of reset and  440 to 490       PHY start-up, 18 ``ctrl_clk``
-idle words on the outbound lanes                                                cycles, three ``tx_clk`` flops
-=============================================================  ===============  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 34 18
+
+   * - Event
+     - Time (ns)
+     - Cause
+     - Measured (ns)
+   * - every domain in reset, RX pair low, outbound forwarded clock and
+       lanes stopped
+     - 20 to 40 after the fall
+     - two flops of ``pin_sync``
+     - 24.8 to 26.4
+   * - ``core_clk`` domain out of reset
+     - 47 to 80 after the rise
+     - three ``core_clk`` flops of ``reset_sync``
+     - 58.1 to 69.4
+   * - ``ctrl_clk`` domain out of reset, register writes taken
+     - 80 to 100
+     - three ``ctrl_clk`` flops of ``reset_sync``
+     - 84.8 to 89.4
+   * - edge clocks running
+     - 302 to 326
+     - PHY start-up, 11 ``ctrl_clk`` cycles, then ``ECLKSYNCB`` starts on
+       the next edge clock cycle
+     - 308.8 to 314.3
+   * - ``clocks_ready`` of ``tx_phy``
+     - 440 to 460
+     - PHY start-up, 18 ``ctrl_clk`` cycles
+     - 444.8, 445.6
+   * - ``tx_clk`` domain out of reset
+     - 476 to 504
+     - ``tx_started`` one ``ctrl_clk`` cycle later, then three ``tx_clk``
+       flops of ``tx_rst``
+     - 484.8, 485.6
+   * - outbound forwarded clock running
+     - 512 to 540
+     - three ``tx_clk`` flops of ``tx_gear_rst``, which holds the clock's
+       ``ODDRX2F`` in reset, then the load of its first word
+     - 520.8, 521.6
+   * - first idle word on the outbound lanes
+     - 520 to 548
+     - one ``tx_clk`` cycle after the forwarded clock, through the output
+       register of ``tx_phy``
+     - 528.8, 529.6
 
 The RX pair shows retrain from the release of the ``ctrl_clk`` domain
 until the receiver is aligned on the controller's idle words, and ready
 once ``accept`` is set. The SPI slave runs through the reset, so an access
-that starts as ``reset_n`` rises is received whole, but a write whose last
-bit arrives while the ``ctrl_clk`` domain is still in reset is ignored.
+that starts as ``reset_n`` rises is received whole. A write counts from the
+slave's shift of its last bit, 40 to 60 ns after the 40th rising edge of
+``spi_sck`` at the pin, and a write shifted in while the ``ctrl_clk``
+domain is still in reset is ignored.
 
 Configuration flash port
 ~~~~~~~~~~~~~~~~~~~~~~~~
