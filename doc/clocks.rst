@@ -257,9 +257,21 @@ the acknowledge returns and needs only to settle within one destination
 period. Block RAM with its write port in one clock and its read port in
 the other is read only after a pointer or descriptor has crossed, and no
 timing path runs through the array. The table lists every crossing of
-the RTL at commit 4bdc6f2 (``rtl/top``, ``rtl/link``, ``rtl/ctrl`` and
-``rtl/engine``). The module column names the modules that hold each
-crossing and, where there is one, the synchronizer instance.
+the RTL (``rtl/top``, ``rtl/link``, ``rtl/ctrl`` and ``rtl/engine``). The
+module column names the modules that hold each crossing and, where there
+is one, the synchronizer instance.
+
+A level, toggle or Gray code must leave its own clock from a register,
+because combinational logic in front of the first synchronizer flop can
+glitch and be sampled in its transient state. The first flop of every
+``sync_bits`` therefore takes each bit straight from a register of the
+source clock, a PLL lock, a pin or a constant, with at most an inverter
+between. The asynchronous input of a ``reset_sync`` may be an OR of reset
+sources. ``make crossings`` (``scripts/check_crossings.py``) checks these
+rules on the elaborated and flattened design, and also that every
+synchronizer, clock primitive input, block RAM and held bus between two
+clocks belongs to a row of the table and that no other path joins two
+clocks.
 
 .. list-table::
    :header-rows: 1
@@ -275,10 +287,10 @@ crossing and, where there is one, the synchronizer instance.
    * - 1
      - pin
      - ``ctrl_clk``
-     - ``reset_n``
+     - ``reset_n``, then the device reset into ``ctrl_rst``
      - ``zstd_offload_top`` (``pin_sync``, held in reset while the
-       system PLL is unlocked)
-     - level
+       system PLL is unlocked, then ``ctrl_reset``)
+     - level, then asynchronous assert and synchronous release
      - none
    * - 2
      - ``ctrl_clk``
@@ -442,15 +454,15 @@ crossing and, where there is one, the synchronizer instance.
      - pin
      - ``tx_clk``
      - ``tx_flow``
-     - ``tx_flow`` (instance ``tx_pair``, ``line_sync``)
+     - ``tx_flow`` (``line_sync``)
      - level
      - none
    * - 24
      - ``rx_clk``
      - RX PLL
-     - ``rx_phase_step``, ``rx_phase_dir``
-     - ``rx_align`` to ``clocks`` (``PHASESTEP`` and ``PHASEDIR`` of
-       ``rx_pll``)
+     - ``rx_phase_step`` and ``rx_phase_dir`` into ``PHASESTEP`` and
+       ``PHASEDIR``
+     - ``rx_align`` to ``clocks`` (``rx_pll``)
      - step held for four ``rx_clk`` cycles, direction tied low
      - none
    * - 25
@@ -461,7 +473,8 @@ crossing and, where there is one, the synchronizer instance.
      - toggle with held bus
      - 13.3
 
-Crossings 2 and 5 are reset synchronizers of three flops (``reset_sync``),
+Crossings 2 and 5, and the second part of crossing 1, are reset
+synchronizers of three flops (``reset_sync``),
 and crossings 4 and 24 drive clock primitives directly. The RX PLL takes
 a step on the falling edge of ``PHASESTEP``, which must be high for at
 least 5 ns, so ``rx_align`` holds each step for four ``rx_clk`` cycles
