@@ -18,8 +18,8 @@ Clock          Frequency  Source                                        Logic
 ``rx_clk``     125 MHz    ``CLKDIVF`` (divide by 2) of the bank 7 edge  ``rx_align``, ``rx_framer``, ``rx_dispatch``,
                           clock                                         frame buffer write ports, write side of the
                                                                         transfer event and descriptor FIFOs, clock
-                                                                        monitor divider of ``ctrl_link_monitor``,
-                                                                        ``IDDRX2F`` ``SCLK``
+                                                                        monitor divider and ``rx_aligned`` register
+                                                                        of ``ctrl_link_monitor``, ``IDDRX2F`` ``SCLK``
 ``tx_eclk``    250 MHz    TX PLL from ``ref_clk``, then the edge clock  ``ODDRX2F`` edge clock of the sixteen outbound
                           bridge and one ``ECLKSYNCB`` for banks 2      lanes and the forwarded clock
                           and 3
@@ -327,7 +327,8 @@ clocks.
      - ``rx_clk``
      - ``ctrl_clk``
      - ``rx_divider[3]`` (clock monitor beat), ``rx_aligned`` from
-       ``rx_align``, ``rx_ready`` from ``rx_dispatch``
+       ``rx_align`` after an ``rx_clk`` register in ``ctrl_link_monitor``,
+       ``rx_ready`` from ``rx_dispatch``
      - ``ctrl_link_monitor`` (``beat_sync``, ``rx_sync``)
      - level
      - none
@@ -394,7 +395,8 @@ clocks.
      - ``core_clk``
      - ``ctrl_clk``
      - watchdog expiry of each engine (toggled in ``core_clk`` inside
-       ``ctrl_inflight``), ``engine_busy``
+       ``ctrl_inflight``), ``engine_busy`` (a ``core_clk`` register of
+       ``engine_control``)
      - ``engine_control`` to ``ctrl_inflight`` (``watchdog_sync``) and
        ``ctrl_registers`` (``status_sync``)
      - toggle, level

@@ -71,10 +71,16 @@ module ctrl_link_monitor #(
   assign absent = since_beat == ABSENT_CYCLES[$bits(since_beat)-1:0];
 
   // receive side levels
-  logic locked, aligned, ready_rx;
+  // rx_align decodes aligned from its state, so it is registered in rx_clk before it crosses.
+  logic locked, aligned, ready_rx, aligned_rx;
+
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) aligned_rx <= 1'b0;
+    else        aligned_rx <= rx_aligned;
+  end
 
   sync_bits #(.WIDTH(3)) rx_sync (
-    .clk, .rst, .in({rx_pll_locked, rx_aligned, rx_ready}), .out({locked, aligned, ready_rx})
+    .clk, .rst, .in({rx_pll_locked, aligned_rx, rx_ready}), .out({locked, aligned, ready_rx})
   );
 
   // TX pair decoder

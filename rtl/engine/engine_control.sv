@@ -362,6 +362,11 @@ module engine_control #(
     frame_done_status <= frame_closed_status;
   end
 
-  assign busy = !record_empty || !queue_empty || state != S_RUN || closing != '0;
+  // STATUS samples busy in ctrl_clk, and the OR can glitch low as head_done empties the record
+  // and raises closing at the same edge, so busy leaves from a flop.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) busy <= 1'b0;
+    else     busy <= !record_empty || !queue_empty || state != S_RUN || closing != '0;
+  end
 
 endmodule
