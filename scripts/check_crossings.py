@@ -204,13 +204,12 @@ class Design:
 
     def domains(self, bit):
         """Source domains of the combinational cone of a bit, memoised."""
-        stack, visiting = [bit], set()
+        stack, open_bits = [bit], set()
         while stack:
             current = stack[-1]
             if current in self.memo:
                 stack.pop()
                 continue
-            visiting.add(current)
             found = self.leaf(current)
             if found is not None:
                 self.memo[current] = frozenset([domain_of(found)])
@@ -220,8 +219,10 @@ class Design:
             inputs = self.inputs_of(name, index)
             pending = [item for item in inputs if isinstance(item, int) and item not in self.memo]
             if pending:
-                if any(item in visiting and item in stack for item in pending):
+                # every bit still open lies on the path to the current one
+                if current in open_bits or any(item in open_bits for item in pending):
                     raise PlanError(f"combinational loop through {self.net_name(current)}")
+                open_bits.add(current)
                 stack.extend(pending)
                 continue
             result = set()
@@ -232,6 +233,7 @@ class Design:
                 if isinstance(item, int):
                     result |= self.memo[item]
             self.memo[current] = frozenset(result)
+            open_bits.discard(current)
             stack.pop()
         return self.memo[bit]
 
