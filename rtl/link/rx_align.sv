@@ -43,14 +43,20 @@ module rx_align #(
   (* fsm_encoding = "one-hot" *) state_t state;
   logic   restart, realigning;
 
-  // restart is registered, so a realign from the framer or the dispatcher acts a cycle later
+  // Restart is registered, so a realign from the framer or the dispatcher acts a cycle later.
+  // The framer still sees the link aligned in that cycle and can raise realign again, which is
+  // the same realign and must not switch the candidate back.
+  logic realign_taken;
+
+  assign realign_taken = state == S_ALIGNED && realign && !restart;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       restart    <= 1'b0;
       realigning <= 1'b0;
     end else begin
-      restart    <= link_reset || (state == S_ALIGNED && realign);
-      realigning <= !link_reset && state == S_ALIGNED && realign;
+      restart    <= link_reset || realign_taken;
+      realigning <= !link_reset && realign_taken;
     end
   end
 

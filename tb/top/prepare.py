@@ -2,6 +2,7 @@
 """Write the stimulus files of the top-level testbench, one per scenario."""
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
@@ -15,7 +16,7 @@ from zmodel.link import (crc8, expected_output, segments, transfer_words,  # noq
 SCENARIOS = ("short", "stalls", "threshold", "framing", "unchecked", "oversize",
              "clock_loss", "retrain", "flush_races", "all_tags", "page_return", "resets",
              "registers", "skew", "reset_alone", "tx_unlock", "watchdog", "parity", "counters",
-             "flash", "output_room")
+             "flash", "output_room", "lane_groups")
 
 # frame kinds: a framing fault takes the alignment-loss path
 KIND_NORMAL = 0
@@ -735,6 +736,41 @@ def skew(cases):
         scenario.emit("rx_lanes", *delays)
         for _ in range(count):
             scenario.send_case(next(names), scenario.take_tag())
+        scenario.emit("drain")
+    return scenario
+
+
+def lane_groups(cases):
+    scenario = Scenario("lane_groups", cases, 4000)
+    draw = random.Random(7980)
+    names = ("raw_block", "mixed_2k", "sequences_fse")
+
+    # Lanes 1 to 7 lie within 20 ps of each other and lane 0 almost a word behind them, then
+    # ahead of them. Each setting starts from a device reset, after which the first transfer may
+    # end LINK_LOST and every later one must arrive.
+    for lane_0_late in (True, True, True, True, False, False):
+        common = draw.randint(300, 1800)
+        gap = draw.randint(7970, 7990)
+        group = [common + draw.randint(0, 20) for _ in range(7)]
+        if lane_0_late:
+            delays = [common + gap] + group
+        else:
+            delays = [common] + [delay + gap - 20 for delay in group]
+        scenario.emit("rx_lanes", *delays)
+        scenario.emit("reset", 1000)
+        scenario.emit("wait_ready")
+        scenario.emit("loss")
+        scenario.send_case(names[0], scenario.take_tag())
+        scenario.emit("drain")
+        scenario.emit("loss_over")
+        for name in names[1:]:
+            scenario.send_case(name, scenario.take_tag())
+            scenario.emit("drain")
+
+        # a bad start word after good ones realigns on the same lane
+        scenario.send(scenario.damaged_start("raw_block", "bad_marker", start_with_marker(0x2)))
+        scenario.emit("drain")
+        scenario.send_case("repeat_offsets", scenario.take_tag())
         scenario.emit("drain")
     return scenario
 

@@ -1175,6 +1175,11 @@ module tb_top;
 
         "loss": loss_event(1'b0);
 
+        "loss_over": begin
+          window_open = 1'b0;
+          flush_pending = 1'b0;
+        end
+
         "reset": reset_pin(read_number());
 
         "spi_read": begin
