@@ -1,7 +1,7 @@
 TBTOP_BUILD     := $(BUILD)/tbtop
 TBTOP_SCENARIOS := short stalls threshold framing unchecked oversize clock_loss retrain flush_races \
                    all_tags page_return resets registers skew flash reset_alone tx_unlock watchdog \
-                   parity counters output_room lane_groups
+                   parity counters output_room lane_groups idle_slip
 TBTOP_SEED      ?= 1
 TBTOP_WALL      ?= 300
 
@@ -11,7 +11,7 @@ TBTOP_RTL      = rtl/pkg/zstd_pkg.sv $(filter %_pkg.sv,$(TBTOP_RTL_ALL)) $(filte
 TBTOP_DUT     ?= $(TBTOP_RTL) $(wildcard sim/ecp5/*.sv)
 TBTOP_VLT      = $(wildcard sim/ecp5/models.vlt rtl/*/lint.vlt) tb/top/lint.vlt
 TBTOP_TB       = tb/top/tb_top.sv tb/top/page_monitor.sv tb/top/reset_monitor.sv
-TBTOP_TB      += tb/top/flash_model.sv
+TBTOP_TB      += tb/top/flash_model.sv tb/top/link_error_monitor.sv
 TBTOP_VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal $(TBTOP_VERILATE_FLAGS) \
                  $(TBTOP_VLT) $(TBTOP_DUT) $(TBTOP_TB) --top-module tb_top
 

@@ -95,8 +95,7 @@ module rx_framer #(
 
   assign framing_error = aligned && ((state == S_IDLE && !is_idle && !start_ok)
                                   || (state == S_END && !is_idle));
-  assign idle_error    = aligned && ((state == S_IDLE && is_idle && idle_known && is_idle_b != idle_b_due)
-                                  || (state == S_END && is_idle_b));
+  assign idle_error    = aligned && state == S_IDLE && is_idle && idle_known && is_idle_b != idle_b_due;
   assign crc_match     = ~crc == crc_received;
   assign crc_error     = aligned && state == S_END && !crc_match;
 
@@ -139,7 +138,7 @@ module rx_framer #(
             finish     <= 1'b1;
             state      <= S_IDLE;
             idle_known <= 1'b1;
-            idle_b_due <= 1'b1;
+            idle_b_due <= is_idle_a;
           end
         endcase
       end
@@ -175,22 +174,31 @@ module rx_framer #(
   end
 
   // error threshold
-  // CRC-32 mismatches and idle words out of turn count against the link. ERROR_LIMIT of them with
-  // no good transfer and no quiet run of QUIET_WORDS words between them lose the alignment.
+  // CRC-32 mismatches, idle words out of turn and IDLE_B straight after a CRC word count against
+  // the link. ERROR_LIMIT of them with no good transfer and no quiet run of QUIET_WORDS words
+  // between them lose the alignment.
   logic [ERROR_BITS-1:0] errors;
+  logic [ERROR_BITS:0]   counted;
   logic [QUIET_BITS-1:0] quiet;
-  logic                  crc_failed, crc_passed;
+  logic                  crc_failed, crc_passed, crc_idle_b;
 
-  // the CRC verdict reaches the count a cycle late, off the compare
+  // The CRC verdict reaches the count a cycle late, off the compare. IDLE_B after the CRC word is
+  // held back with it, so a good transfer clears the count before its slip is counted, and up to
+  // three errors can land in one cycle.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       crc_failed <= 1'b0;
       crc_passed <= 1'b0;
+      crc_idle_b <= 1'b0;
     end else begin
       crc_failed <= crc_error;
       crc_passed <= aligned && state == S_END && crc_match;
+      crc_idle_b <= aligned && state == S_END && is_idle_b;
     end
   end
+
+  assign counted = (crc_passed ? '0 : (ERROR_BITS + 1)'(errors))
+                 + (ERROR_BITS + 1)'(idle_error) + (ERROR_BITS + 1)'(crc_failed) + (ERROR_BITS + 1)'(crc_idle_b);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -204,13 +212,13 @@ module rx_framer #(
         quiet  <= '0;
       end else if (framing_error) begin
         realign <= 1'b1;
-      end else if (idle_error || crc_failed) begin
+      end else if (idle_error || crc_failed || crc_idle_b) begin
         quiet <= '0;
-        if (errors == ERROR_BITS'(ERROR_LIMIT - 1)) begin
+        if (counted >= (ERROR_BITS + 1)'(ERROR_LIMIT)) begin
           realign <= 1'b1;
           errors  <= '0;
         end else begin
-          errors <= errors + 1'b1;
+          errors <= ERROR_BITS'(counted);
         end
       end else if (crc_passed || quiet == QUIET_BITS'(QUIET_WORDS)) begin
         errors <= '0;

@@ -16,7 +16,7 @@ from zmodel.link import (crc8, expected_output, segments, transfer_words,  # noq
 SCENARIOS = ("short", "stalls", "threshold", "framing", "unchecked", "oversize",
              "clock_loss", "retrain", "flush_races", "all_tags", "page_return", "resets",
              "registers", "skew", "reset_alone", "tx_unlock", "watchdog", "parity", "counters",
-             "flash", "output_room", "lane_groups")
+             "flash", "output_room", "lane_groups", "idle_slip")
 
 # frame kinds: a framing fault takes the alignment-loss path
 KIND_NORMAL = 0
@@ -772,6 +772,26 @@ def lane_groups(cases):
         scenario.emit("drain")
         scenario.send_case("repeat_offsets", scenario.take_tag())
         scenario.emit("drain")
+    return scenario
+
+
+def idle_slip(cases):
+    scenario = Scenario("idle_slip", cases, 1000)
+    scenario.emit("wait_ready")
+
+    # IDLE_B straight after a good transfer's CRC word, twice about 10 us apart, is one link
+    # error each time and never loses the alignment
+    for name in ("mixed_2k", "sequences_fse"):
+        scenario.emit("slip")
+        scenario.send_case(name, scenario.take_tag())
+        scenario.emit("wait_sent")
+        scenario.emit("delay", 2000)
+        scenario.emit("link_errors", 1)
+        scenario.emit("delay", 8000)
+    scenario.emit("drain")
+    scenario.emit("spi_write", REGISTER_CONTROL, 2)
+    scenario.emit("spi_read", REGISTER_LINK_LOSSES, 0, 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_STATUS, STATUS_IDLE, STATUS_IDLE_MASK)
     return scenario
 
 

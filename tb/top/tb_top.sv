@@ -82,6 +82,11 @@ module tb_top;
   int    figures [string];
   logic  window_fault = 1'b0;
 
+  // the framer's link error count, kept by link_error_monitor
+  int    link_errors;
+
+  initial link_errors = -1;
+
   // stored bits to flip in the output fifos (output_fault_hook), in a header or a content word
   int    output_faults_left;
   logic  output_fault_header = 1'b0;
@@ -368,6 +373,7 @@ module tb_top;
   int      idles_sent = 0;
   int      min_idle = 1;
   logic    idle_b = 1'b0;
+  logic    idle_b_after = 1'b0;
 
   function automatic void start_transfer(entry_t entry);
     int tag = frames[entry.frame].tag;
@@ -435,7 +441,8 @@ module tb_top;
         end_paused.push_back(rx_paused_words);
         sending = 1'b0;
         idles_sent = 0;
-        idle_b = 1'b0;
+        idle_b = idle_b_after;
+        idle_b_after = 1'b0;
         hold_ns = cut_hold_ns;
       end
       return word;
@@ -1178,6 +1185,15 @@ module tb_top;
         "loss_over": begin
           window_open = 1'b0;
           flush_pending = 1'b0;
+        end
+
+        "slip": idle_b_after = 1'b1;
+
+        "link_errors": begin
+          value = read_number();
+          if (link_errors < 0) fail("-", "no link error count was recorded");
+          if (link_errors != value) fail("-", $sformatf("the receiver holds %0d link errors, expected %0d", link_errors, value));
+          $display("tb_top: %0d link errors at %0.1f us", link_errors, $realtime / 1000.0);
         end
 
         "reset": reset_pin(read_number());
