@@ -15,7 +15,7 @@ from zmodel.link import (crc8, expected_output, segments, transfer_words,  # noq
 SCENARIOS = ("short", "stalls", "threshold", "framing", "unchecked", "oversize",
              "clock_loss", "retrain", "flush_races", "all_tags", "page_return", "resets",
              "registers", "skew", "reset_alone", "tx_unlock", "watchdog", "parity", "counters",
-             "flash", "output_room")
+             "flash", "output_room", "tx_retrain")
 
 # frame kinds: a framing fault takes the alignment-loss path
 KIND_NORMAL = 0
@@ -800,6 +800,44 @@ def reset_alone(cases):
     traffic(scenario, ("repeat_offsets",))
     scenario.emit("drain")
     scenario.emit("spi_read", REGISTER_STATUS, STATUS_IDLE, STATUS_IDLE_MASK)
+    return scenario
+
+
+def tx_retrain(cases):
+    scenario = Scenario("tx_retrain", cases, 3000)
+
+    # a middle segment of a 16 KB frame with 120 words to go; the rest of the frame is lost
+    scenario.emit("wait_ready")
+    frame = scenario.send_case("content_limit", scenario.take_tag())
+    scenario.emit("wait_segment", scenario.tag_of(frame), 3, 10)
+    scenario.emit("retrain_receiving", 2000)
+    scenario.emit("drain")
+
+    # the last segment of a 12 KB frame with 110 words to go, so the frame ends GOOD
+    frame = scenario.send_case(LARGEST_CASE, scenario.take_tag())
+    scenario.emit("wait_segment", scenario.tag_of(frame), 12, 10)
+    scenario.emit("retrain_receiving", 2000)
+    scenario.emit("drain")
+
+    # the last segment of a 16 KB frame whose checksum fails, 120 words to go
+    content = bytearray(cases["content_limit"].frame)
+    content[-1] ^= 1
+    tag = scenario.take_tag()
+    result = expected_output(tag, bytes(content))
+    if result.status != Status.CHECKSUM:
+        raise SystemExit("tx_retrain: a flipped checksum gives %s" % result.status.name)
+    frame = scenario.add_frame("content_limit/bad_checksum", tag, result.status, KIND_NORMAL,
+                               transfer_words(tag, bytes(content)), result.segments)
+    scenario.send(frame)
+    scenario.emit("wait_segment", tag, 15, 10)
+    scenario.emit("retrain_receiving", 2000)
+    scenario.emit("drain")
+
+    traffic(scenario)
+    scenario.emit("drain")
+    scenario.emit("expect_note", "clock_restarts", 3)
+    scenario.emit("check_record")
+    scenario.emit("spi_read", REGISTER_LINK_LOSSES, 3, 0xFFFFFFFF)
     return scenario
 
 

@@ -222,6 +222,21 @@ module tb_top;
     last_progress = $realtime;
   endfunction
 
+  // frames as the controller ended them, held against the device's counters and error log
+  int ended_good = 0;
+  int ended_unchecked = 0;
+  int ended_errors = 0;
+  int ended_log [$];
+
+  function automatic void record_end(int tag, int status);
+    if (status == int'(ST_GOOD)) ended_good++;
+    else if (status == int'(ST_UNCHECKED)) ended_unchecked++;
+    else begin
+      ended_errors++;
+      ended_log.push_back(tag * 16 + status);
+    end
+  endfunction
+
   // rx pair as the controller sees it
   typedef enum int {PAIR_PAUSE, PAIR_READY, PAIR_RETRAIN} pair_t;
 
@@ -586,11 +601,29 @@ module tb_top;
 
   always @(posedge tx_sample or negedge tx_sample) receive_bits(tx_data);
 
+  // The forwarded clock stops only at a gearing reset. Inside a segment that cuts it, and
+  // between segments the receiver aligns again on the restarted lanes.
+  localparam real CLOCK_GAP_NS = 3.0;
+
+  realtime last_sample = 0.0;
+
   function automatic void receive_bits(logic [15:0] lanes);
-    logic locked;
-    int   p = bit_count % 4;
+    logic    locked;
+    int      p = bit_count % 4;
+    realtime gap = $realtime - last_sample;
+    last_sample = $realtime;
     bit_count++;
     if (receiver == RX_OFF) return;
+
+    if (receiver == RX_LOCKED && gap > CLOCK_GAP_NS) begin
+      if (segment_active)
+        fail(case_of_tag(int'(segment[0][55:50])),
+             $sformatf("forwarded clock stopped for %0.1f ns inside segment %0d of tag %0d, after %0d words",
+                       gap, int'(segment[0][27:24]), int'(segment[0][55:50]), segment.size()));
+      note("clock_restarts");
+      hunt(RX_HUNT);
+      return;
+    end
 
     for (int lane = 0; lane < 16; lane++) history[lane] = {lanes[lane], history[lane][7:1]};
 
@@ -761,6 +794,7 @@ module tb_top;
         fail(name, $sformatf("LINK_LOST segment %h is not a lone empty segment", header));
       if (!tag_lost[tag]) fail(name, $sformatf("LINK_LOST for tag %0d, which saw no link loss", tag));
       lost_ended++;
+      record_end(tag, int'(ST_LINK_LOST));
       close_tag(tag);
       return;
     end
@@ -775,6 +809,7 @@ module tb_top;
         fail(name, $sformatf("segment index %0d of tag %0d, expected %0d", index, tag, tag_next[tag]));
       if (last) begin
         note("refused_frames");
+        record_end(tag, int'(ST_PARITY));
         close_tag(tag);
       end else begin
         tag_next[tag]++;
@@ -830,8 +865,12 @@ module tb_top;
                ($realtime - transfer_end[tag]) / 1000.0);
     end
 
-    if (last) close_tag(tag);
-    else tag_next[tag]++;
+    if (last) begin
+      record_end(tag, status);
+      close_tag(tag);
+    end else begin
+      tag_next[tag]++;
+    end
   endfunction
 
   // line occupancy between two frame ends, measure_skip frame ends in from each side, and the
@@ -885,6 +924,40 @@ module tb_top;
   task automatic spi_write(int address, logic [31:0] value);
     logic [31:0] ignored;
     spi_access({1'b0, 7'(address)}, value, 40, ignored);
+  endtask
+
+  // A counter snapshot, then the frame counters and every error log entry against the frames
+  // that the controller ended. Entries are matched by tag and status in any order.
+  task automatic check_record();
+    logic [31:0] value;
+    int          position;
+    int          ended [3] = '{ended_good, ended_unchecked, ended_errors};
+    string       names [3] = '{"FRAMES_GOOD", "FRAMES_UNCHECKED", "FRAMES_ERROR"};
+
+    spi_write(8'h03, 32'd2);
+    for (int i = 0; i < 3; i++) begin
+      spi_access({1'b1, 7'(8'h09 + i)}, 32'd0, 48, value);
+      if (value != 32'(ended[i]))
+        fail("-", $sformatf("%s reads %0d, the controller ended %0d such frames", names[i], value, ended[i]));
+    end
+
+    if (ended_log.size() > 16) fail("-", $sformatf("%0d error endings overflow the error log", ended_log.size()));
+    spi_access({1'b1, 7'h10}, 32'd0, 48, value);
+    if (value != 32'(ended_log.size()))
+      fail("-", $sformatf("ERROR_LOG_COUNT reads %0d, the controller ended %0d frames with an error", value,
+                          ended_log.size()));
+    repeat (ended_log.size()) begin
+      spi_access({1'b1, 7'h11}, 32'd0, 48, value);
+      position = -1;
+      foreach (ended_log[i]) if (position < 0 && ended_log[i] == int'({value[21:16], value[11:8]})) position = i;
+      if (!value[31] || position < 0)
+        fail(case_of_tag(int'(value[21:16])),
+             $sformatf("error log entry %h, tag %0d %s, is no ending that the controller saw", value,
+                       value[21:16], status_name(int'(value[11:8]))));
+      ended_log.delete(position);
+    end
+    $display("tb_top: counters and error log agree with the controller: %0d good, %0d unchecked, %0d errors",
+             ended_good, ended_unchecked, ended_errors);
   endtask
 
   // limits
@@ -969,6 +1042,10 @@ module tb_top;
     hunt(RX_HUNT);
     for (int t = 0; t < 64; t++) tag_open[t] = 1'b0;
     open_count = 0;
+    ended_good = 0;
+    ended_unchecked = 0;
+    ended_errors = 0;
+    ended_log.delete();
     window_open = 1'b0;
     flush_pending = 1'b0;
     #(real'(hold));
@@ -996,6 +1073,16 @@ module tb_top;
     #(real'(hold));
     retraining = 1'b0;
     hunt(RX_HUNT);
+  endtask
+
+  // The controller keeps receiving through the pattern, so the segment in flight must arrive
+  // whole, and the receiver aligns again where the gearing restarts.
+  task automatic retrain_receiving(int hold);
+    loss_event();
+    retrain_start = $realtime;
+    retraining = 1'b1;
+    #(real'(hold));
+    retraining = 1'b0;
   endtask
 
   initial begin
@@ -1115,6 +1202,10 @@ module tb_top;
         end
 
         "retrain": retrain(read_number());
+
+        "retrain_receiving": retrain_receiving(read_number());
+
+        "check_record": check_record();
 
         "tx_unlock": tx_unlock(read_number());
 
