@@ -191,11 +191,15 @@ only what each reset clears and keeps.
      - ``rx_dispatch`` page toggles and page lists, the descriptor FIFOs,
        the in-flight table, the lane choice of ``rx_align``
    * - TX gearing
-     - retrain shown on the TX pair, or the TX PLL unlocked after its
+     - retrain shown on the TX pair, once the merge has sent no segment
+       word for eight ``tx_clk`` cycles, or the TX PLL unlocked after its
        first lock (``tx_clocks_ready`` low)
-     - ``tx_phy`` output word and ``ODDRX2F`` (``tx_gear_rst``). An
-       unlock also steps the loss epoch as a retrain request does. The
-       merge then waits for 40 idle words in a row (``settle_count``)
+     - ``tx_phy`` output word and ``ODDRX2F`` (``tx_gear_rst``). While a
+       retrain waits for its reset, the merge sees the TX pair as not
+       ready, so the segment in flight leaves whole and no other starts.
+       An unlock resets at once and cuts the segment in flight, and it
+       also steps the loss epoch as a retrain request does. The merge
+       then waits for 40 idle words in a row (``settle_count``)
      - ``tx_merge`` state and staging buffer, output FIFO pointers
    * - TX domain
      - the TX PLL not yet locked since the device reset (``tx_started``

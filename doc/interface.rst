@@ -490,10 +490,15 @@ testbench) that drives the case, or says that none does.
      - ``clock_loss`` (clock stopped in mid-transfer), ``reset_alone``
    * - Outbound gearing reset during a segment
      - Retrain on the TX pair: the segment is sent whole. TX PLL unlock:
-       ``tx_clk`` stops inside the segment, the rest leaves when the clock
-       returns, and 40 idle words follow before anything else.
-     - ``tx_merge``, ``tx_phy``
-     - ``retrain``, ``tx_unlock``
+       the segment is cut. ``tx_clk`` stops inside it, and when the clock
+       returns the merge sends the rest, but the words sent while
+       ``tx_gear_rst`` is still asserted (21 in ``tx_unlock``) never reach
+       the lanes. 40 idle words follow before anything else.
+     - ``zstd_offload_top``, ``tx_merge``, ``tx_phy``
+     - ``tx_retrain`` (retrain with more than 100 words of a middle or
+       last segment to go, the segment checked at the pins, then the
+       counters and error log against the controller's endings),
+       ``tx_unlock``
    * - Engine pipeline reset while segments of the engine wait for the
        merge
      - Committed segments stay in the output FIFO and leave in order. The

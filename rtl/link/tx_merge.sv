@@ -17,6 +17,7 @@ module tx_merge (
   input  logic                pair_ready,
   input  logic                gear_rst,
   output logic [63:0]         word,
+  output logic                sending,
 
   // end reports, read in ctrl_clk
   input  logic                ctrl_clk,
@@ -234,6 +235,7 @@ module tx_merge (
   assign flush_header = segment_header(flush_tag, 11'd0, 1'b1, 1'b1, ST_LINK_LOST, 4'd0, 3'd0);
   assign report_busy  = report_full || report_write || (send_state == S_CRC && last_segment);
   assign stale_head   = head_ready && head[23:21] != epoch && !gear_rst;
+  assign sending      = send_state != S_IDLE;
   assign can_start    = head_ready && head[23:21] == epoch && !flush_pending && pair_ready
                         && !gear_rst && !(head[35] && report_busy);
 

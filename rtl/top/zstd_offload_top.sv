@@ -213,16 +213,27 @@ module zstd_offload_top #(
     .ready(pair_ready), .retrain(pair_retrain), .state(pair_state)
   );
 
-  // the gearing is reset once as a retrain starts, then sends idles for the controller to align on
-  logic retrain_seen;
+  // A retrain resets the gearing once, between segments, so the segment in flight leaves whole.
+  // The merge sees the pair as not ready until then, and the reset waits for eight cycles without
+  // a segment word, longer than the last CRC word takes through tx_phy and the serializers.
+  logic       retrain_seen, retrain_pending, merge_sending;
+  logic [2:0] quiet_count;
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
-      retrain_seen  <= 1'b0;
-      retrain_start <= 1'b0;
+      retrain_seen    <= 1'b0;
+      retrain_pending <= 1'b0;
+      retrain_start   <= 1'b0;
+      quiet_count     <= '0;
     end else begin
       retrain_seen  <= pair_retrain;
-      retrain_start <= pair_retrain && !retrain_seen;
+      retrain_start <= retrain_pending && !retrain_start && !merge_sending && quiet_count == 3'd7;
+
+      if (retrain_start)                      retrain_pending <= 1'b0;
+      else if (pair_retrain && !retrain_seen) retrain_pending <= 1'b1;
+
+      if (merge_sending)            quiet_count <= '0;
+      else if (quiet_count != 3'd7) quiet_count <= quiet_count + 1'b1;
     end
   end
 
@@ -247,14 +258,14 @@ module zstd_offload_top #(
   // merge one tx_clk cycle (8 ns) later than the pair's two synchronizer flops alone.
   always_ff @(posedge tx_clk or posedge tx_gear_rst) begin
     if (tx_gear_rst) merge_pair_ready <= 1'b0;
-    else             merge_pair_ready <= pair_ready && settle_count == 6'(SETTLE_CYCLES);
+    else             merge_pair_ready <= pair_ready && settle_count == 6'(SETTLE_CYCLES) && !retrain_pending;
   end
 
   tx_merge tx_merge (
     .clk(tx_clk), .rst(tx_rst),
     .segment_valid, .segment_ready, .segment_data, .segment_check,
     .epoch_gray, .flush_release_gray, .flushed_epoch_gray,
-    .pair_ready(merge_pair_ready), .gear_rst(tx_gear_rst), .word(tx_word),
+    .pair_ready(merge_pair_ready), .gear_rst(tx_gear_rst), .word(tx_word), .sending(merge_sending),
     .ctrl_clk, .ctrl_rst, .report_rd_en, .report_empty, .report_tag, .report_status
   );
 

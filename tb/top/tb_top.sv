@@ -934,9 +934,9 @@ module tb_top;
     int          ended [3] = '{ended_good, ended_unchecked, ended_errors};
     string       names [3] = '{"FRAMES_GOOD", "FRAMES_UNCHECKED", "FRAMES_ERROR"};
 
-    spi_write(8'h03, 32'd2);
+    spi_write('h03, 32'd2);
     for (int i = 0; i < 3; i++) begin
-      spi_access({1'b1, 7'(8'h09 + i)}, 32'd0, 48, value);
+      spi_access({1'b1, 7'('h09 + i)}, 32'd0, 48, value);
       if (value != 32'(ended[i]))
         fail("-", $sformatf("%s reads %0d, the controller ended %0d such frames", names[i], value, ended[i]));
     end

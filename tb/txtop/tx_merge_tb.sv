@@ -15,6 +15,7 @@ module tx_merge_tb;
   epoch_t           epoch_gray = '0, flush_release_gray = '0, flushed_epoch_gray;
   logic             pair_ready = 1'b1, gear_rst = 1'b0;
   logic [63:0]      word;
+  logic             sending;
   logic             report_rd_en, report_empty;
   tag_t             report_tag;
   status_t          report_status;
@@ -289,6 +290,7 @@ module tx_merge_tb;
           end else begin
             check(word[63:56] == SEGMENT_MARKER, $sformatf("word %h is neither idle nor a header", word));
             check(ready_history[0] || ready_history[1], "segment started during pause");
+            check(sending, "header word while sending is low");
             received     = '{word};
             header_time  = $realtime;
             flushed_at_header = flushed_epoch_gray == epoch_gray;
@@ -298,6 +300,7 @@ module tx_merge_tb;
           end
         end
         R_CONTENT: begin
+          check(sending, "content word while sending is low");
           received.push_back(word);
           busy_words++;
           receive_left--;
