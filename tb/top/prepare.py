@@ -9,13 +9,13 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from zmodel.decoder import Status  # noqa: E402
 from zmodel.encoder import Table  # noqa: E402
 from zmodel.generator import Composer  # noqa: E402
-from zmodel.link import (crc8, expected_output, segments, transfer_words,  # noqa: E402
+from zmodel.link import (MAX_FRAME_BYTES, crc8, expected_output, segments, transfer_words,  # noqa: E402
                          watchdog_output, window_fault_output)
 
 SCENARIOS = ("short", "stalls", "threshold", "framing", "unchecked", "oversize",
              "clock_loss", "retrain", "flush_races", "all_tags", "page_return", "resets",
              "registers", "skew", "reset_alone", "tx_unlock", "watchdog", "parity", "counters",
-             "flash", "output_room")
+             "flash", "output_room", "queue_full")
 
 # frame kinds: a framing fault takes the alignment-loss path
 KIND_NORMAL = 0
@@ -525,6 +525,50 @@ def output_room(cases):
     scenario.emit("expect_reached", "staging_words", 0x17E)
     scenario.emit("tx_pair", TX_READY)
     scenario.emit("drain")
+    return scenario
+
+
+# Oversize transfers take no pages, so while every engine has six free pages they all go to engine
+# 0 until its descriptor queue is full. On a fresh device that queue fills with the push of
+# oversize transfer QUEUE_FILLED_AT (from 0), and the valid frame is sent right behind it.
+QUEUE_OVERSIZE = 26
+QUEUE_FILLED_AT = 21
+QUEUE_VALID_CASE = "mixed_2k"
+
+
+def queue_full(cases):
+    scenario = Scenario("queue_full", cases, 6000)
+    oversize = cases["corrupt_frame_over_limit"].frame[:MAX_FRAME_BYTES + 1]
+    if len(cases[QUEUE_VALID_CASE].frame) > 1536:
+        raise SystemExit("queue_full: %s is over 1.5 KB" % QUEUE_VALID_CASE)
+
+    for valid in (QUEUE_VALID_CASE, None):
+        # output held from the start, one largest frame in each engine
+        scenario.emit("tx_pair", TX_HELD)
+        for _ in range(3):
+            scenario.send_case(LARGEST_CASE, scenario.take_tag())
+
+        # back to back, one idle word apart
+        for index in range(QUEUE_OVERSIZE):
+            tag = scenario.take_tag()
+            result = expected_output(tag, oversize)
+            scenario.send(scenario.add_frame("oversize_%d" % index, tag, result.status, KIND_NORMAL,
+                                             transfer_words(tag, oversize), result.segments))
+            if valid and index == QUEUE_FILLED_AT:
+                scenario.send_case(valid, scenario.take_tag())
+        scenario.emit("wait_sent")
+        scenario.emit("delay", 20000)
+        scenario.emit("tx_pair", TX_READY)
+        scenario.emit("drain")
+
+        # six largest frames need all 36 pages while the output is held
+        scenario.emit("wait_ready")
+        scenario.emit("tx_pair", TX_HELD)
+        for _ in range(6):
+            scenario.send_case(LARGEST_CASE, scenario.take_tag())
+        scenario.emit("wait_sent")
+        scenario.emit("tx_pair", TX_READY)
+        scenario.emit("drain")
     return scenario
 
 
