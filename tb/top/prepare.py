@@ -530,25 +530,29 @@ def output_room(cases):
 
 # Oversize transfers take no pages, so while every engine has six free pages they all go to engine
 # 0 until its descriptor queue is full. On a fresh device that queue fills with the push of
-# oversize transfer QUEUE_FILLED_AT (from 0), and the valid frame is sent right behind it.
+# oversize transfer QUEUE_FILLED_AT (from 0), and the valid frame is sent right behind it. With
+# one idle word the next engine is chosen while the transfer before is still in reception, with
+# three and seven words in the first and last cycle in which its descriptor is on its way to the
+# queue and the full flag does not show it yet.
 QUEUE_OVERSIZE = 26
 QUEUE_FILLED_AT = 21
-QUEUE_VALID_CASE = "mixed_2k"
+QUEUE_PARTS = ((1, "mixed_2k"), (1, None), (3, None), (7, None))
 
 
 def queue_full(cases):
     scenario = Scenario("queue_full", cases, 6000)
     oversize = cases["corrupt_frame_over_limit"].frame[:MAX_FRAME_BYTES + 1]
-    if len(cases[QUEUE_VALID_CASE].frame) > 1536:
-        raise SystemExit("queue_full: %s is over 1.5 KB" % QUEUE_VALID_CASE)
 
-    for valid in (QUEUE_VALID_CASE, None):
+    for idle, valid in QUEUE_PARTS:
+        if valid and len(cases[valid].frame) > 1536:
+            raise SystemExit("queue_full: %s is over 1.5 KB" % valid)
+
         # output held from the start, one largest frame in each engine
         scenario.emit("tx_pair", TX_HELD)
+        scenario.emit("idle_words", idle)
         for _ in range(3):
             scenario.send_case(LARGEST_CASE, scenario.take_tag())
 
-        # back to back, one idle word apart
         for index in range(QUEUE_OVERSIZE):
             tag = scenario.take_tag()
             result = expected_output(tag, oversize)
@@ -561,14 +565,15 @@ def queue_full(cases):
         scenario.emit("tx_pair", TX_READY)
         scenario.emit("drain")
 
-        # six largest frames need all 36 pages while the output is held
-        scenario.emit("wait_ready")
-        scenario.emit("tx_pair", TX_HELD)
-        for _ in range(6):
-            scenario.send_case(LARGEST_CASE, scenario.take_tag())
-        scenario.emit("wait_sent")
-        scenario.emit("tx_pair", TX_READY)
-        scenario.emit("drain")
+    # every page back: six largest frames need all 36 pages while the output is held
+    scenario.emit("idle_words", 1)
+    scenario.emit("wait_ready")
+    scenario.emit("tx_pair", TX_HELD)
+    for _ in range(6):
+        scenario.send_case(LARGEST_CASE, scenario.take_tag())
+    scenario.emit("wait_sent")
+    scenario.emit("tx_pair", TX_READY)
+    scenario.emit("drain")
     return scenario
 
 

@@ -355,6 +355,7 @@ module tb_top;
     int          words;
     int          hold_ns;
     int          reference;
+    int          idle;
     realtime     queued;
   } entry_t;
 
@@ -366,7 +367,7 @@ module tb_top;
   int      cut_hold_ns = 0;
   int      hold_ns = 0;
   int      idles_sent = 0;
-  int      min_idle = 1;
+  int      idle_words = 1;
   logic    idle_b = 1'b0;
 
   function automatic void start_transfer(entry_t entry);
@@ -413,12 +414,12 @@ module tb_top;
         void'(send_queue.pop_front());
         hold_ns = entry.hold_ns;
       end else if (entry.kind == ENTRY_LATE) begin
-        if (trigger > entry.queued && $realtime >= trigger + real'(entry.hold_ns) && idles_sent >= min_idle
+        if (trigger > entry.queued && $realtime >= trigger + real'(entry.hold_ns) && idles_sent >= entry.idle
             && !tag_open[frames[entry.frame].tag]) begin
           void'(send_queue.pop_front());
           start_transfer(entry);
         end
-      end else if (pair == PAIR_READY && idles_sent >= min_idle && !tag_open[frames[entry.frame].tag]) begin
+      end else if (pair == PAIR_READY && idles_sent >= entry.idle && !tag_open[frames[entry.frame].tag]) begin
         void'(send_queue.pop_front());
         start_transfer(entry);
       end else begin
@@ -1033,6 +1034,7 @@ module tb_top;
           entry.words = keyword == "cut" ? read_number() : 0;
           entry.reference = keyword == "late" ? read_number() : 0;
           entry.hold_ns = keyword == "send" ? 0 : read_number();
+          entry.idle = idle_words;
           entry.queued = $realtime;
           if (entry.frame >= frames.size()) fail("-", "send of an unknown frame");
           send_queue.push_back(entry);
@@ -1044,8 +1046,14 @@ module tb_top;
           entry.words = 0;
           entry.reference = 0;
           entry.hold_ns = read_number();
+          entry.idle = idle_words;
           entry.queued = $realtime;
           send_queue.push_back(entry);
+        end
+
+        "idle_words": begin
+          idle_words = read_number();
+          if (idle_words < 1) fail("-", "idle_words below the one idle word that the link needs");
         end
 
         "wait_sent": while (send_queue.size() > 0 || sending) #50;
