@@ -458,6 +458,15 @@ testbench) that drives the case, or says that none does.
        it.
      - ``rx_dispatch``, ``rx_align``
      - none
+   * - Start word right after the descriptor push that fills an engine's
+       queue
+     - The engine of the transfer before counts as full from that
+       transfer's start word until its full flag shows the push (chapter
+       "Specification", section "Links"), so the new transfer goes to
+       another engine. With no other engine free, ready is low and the
+       start is refused. No descriptor meets a full queue.
+     - ``rx_dispatch``, ``zstd_offload_top``
+     - ``queue_full`` (one, three and seven idle words after the push)
    * - Start and end events of one transfer
      - The start event is written to the event queue first, and neither
        is ever dropped (chapter "Specification", section "Links").

@@ -92,7 +92,11 @@ retrain. The device shows ready on the RX pair while it accepts transfers
 and some engine other than the one receiving has six free pages and a
 free descriptor slot. A transfer then always finds room, because the ready
 round trip is shorter than a minimum transfer (chapter "Interface",
-section "Timing budgets").
+section "Timing budgets"). An engine's full flag shows a descriptor push
+five ``rx_clk`` cycles late, after the receive bus, the FIFO's write
+pointer and the return stages. Until then the engine counts as having no
+free slot, as does the engine of the transfer in reception, both for ready
+and for the engine choice, so no descriptor can meet a full FIFO.
 
 The dispatcher reports the start and the end of every transfer to the
 in-flight table through a queue of 16 entries in ``ctrl_clk``. Each event

@@ -1,4 +1,7 @@
-module rx_dispatch (
+module rx_dispatch #(
+  // cycles from a descriptor push until the engine's full flag shows it
+  parameter int FULL_LAG = 5
+) (
   input  logic                                  clk,
   input  logic                                  rst,
   input  logic                                  link_reset,
@@ -159,6 +162,10 @@ module rx_dispatch (
     $error("rx_dispatch: the size test is written for a limit of 12,288 bytes");
   end
 
+  if (FULL_LAG < 3) begin : g_lag
+    $error("rx_dispatch: the push delay line needs a full flag at least three cycles late");
+  end
+
   always_ff @(posedge clk) begin
     step_tag      <= start_tag;
     step_length   <= start_length;
@@ -190,8 +197,6 @@ module rx_dispatch (
   logic [E-1:0] slot, fits, choice;
   status_t      choice_status;
   page_t [E-1:0][FRAME_PAGES-1:0] step_pages;
-
-  assign slot = ~desc_wr_full;
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
@@ -416,14 +421,36 @@ module rx_dispatch (
   assign event_valid = (start_waiting || end_waiting) && !event_full;
   assign event_data  = start_waiting ? start_event : end_event;
 
+  // descriptor slots
+  // An engine's full flag shows a push only FULL_LAG cycles later. The engine of the transfer in
+  // reception and an engine whose descriptor has not shown yet therefore count as full, for the
+  // engine choice and for ready alike, because one more descriptor could meet a full queue.
+  logic [FULL_LAG-3:0][E-1:0] pushed;
+  logic [E-1:0]               unseen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pushed <= '0;
+      unseen <= '0;
+    end else begin
+      pushed[0] <= desc_wr_en;
+      for (int k = 1; k < FULL_LAG - 2; k++) pushed[k] <= pushed[k - 1];
+      for (int e = 0; e < E; e++) begin
+        unseen[e] <= (closing && target == engine_t'(e)) || desc_wr_en[e];
+        for (int k = 0; k < FULL_LAG - 2; k++) if (pushed[k][e]) unseen[e] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < E; e++) slot[e] = !desc_wr_full[e] && !unseen[e] && !(busy && target == engine_t'(e));
+  end
+
   // ready
-  // The engine of the transfer in reception does not count, because its descriptor slot is
-  // spoken for until the push.
   logic [E-1:0] can_take;
 
   always_comb begin
-    for (int e = 0; e < E; e++)
-      can_take[e] = free_count[e] >= count_t'(FRAME_PAGES) && slot[e] && !(busy && target == engine_t'(e));
+    for (int e = 0; e < E; e++) can_take[e] = free_count[e] >= count_t'(FRAME_PAGES) && slot[e];
   end
 
   always_ff @(posedge clk or posedge rst) begin

@@ -116,7 +116,11 @@ module zstd_offload_top #(
   logic                              event_valid, event_full;
   ctrl_pkg::transfer_event_t         event_data;
 
-  rx_dispatch rx_dispatch (
+  // receive bus stages, out to the engines and back with their full flags
+  localparam int RX_BUS_STAGES  = 2;
+  localparam int RX_FULL_STAGES = 2;
+
+  rx_dispatch #(.FULL_LAG(RX_BUS_STAGES + 1 + RX_FULL_STAGES)) rx_dispatch (
     .clk(rx_clk), .rst(rx_rst), .link_reset(rx_link_reset), .aligned(rx_aligned),
     .start(frame_start), .start_tag(frame_tag), .start_length(frame_length),
     .data_valid(frame_data_valid), .data_index(frame_data_index), .data_word(frame_data_word),
@@ -128,8 +132,8 @@ module zstd_offload_top #(
   );
 
   // receive bus across the die
-  // The full flags come back two cycles late. The dispatcher writes at most one descriptor per
-  // transfer of 32 words or more, so a late full can never let a write into a full queue.
+  // A push shows in the dispatcher's full flags only after the bus, the queue's write pointer and
+  // the return stages, so the dispatcher counts a descriptor on its way as taking a slot.
   localparam int RX_BUS_BITS = ENGINES + $bits(fb_addr_t) + 32 + ENGINES + $bits(frame_desc_t);
 
   logic [ENGINES-1:0] engine_fb_wr_en, engine_desc_wr_en, engine_desc_wr_full;
@@ -137,15 +141,25 @@ module zstd_offload_top #(
   logic [31:0]        engine_fb_wr_data;
   frame_desc_t        engine_desc_wr_data;
 
-  pipe_delay #(.WIDTH(RX_BUS_BITS), .STAGES(2)) rx_bus (
+  pipe_delay #(.WIDTH(RX_BUS_BITS), .STAGES(RX_BUS_STAGES)) rx_bus (
     .clk(rx_clk),
     .in({fb_wr_en, fb_wr_addr, fb_wr_data, desc_wr_en, desc_wr_data}),
     .out({engine_fb_wr_en, engine_fb_wr_addr, engine_fb_wr_data, engine_desc_wr_en, engine_desc_wr_data})
   );
 
-  pipe_delay #(.WIDTH(ENGINES), .STAGES(2)) rx_full (
+  pipe_delay #(.WIDTH(ENGINES), .STAGES(RX_FULL_STAGES)) rx_full (
     .clk(rx_clk), .in(engine_desc_wr_full), .out(desc_wr_full)
   );
+
+  // a queue ignores a push while it is full, and the frame would never end
+`ifndef SYNTHESIS
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) begin
+    end else if (|(engine_desc_wr_en & engine_desc_wr_full)) begin
+      $error("zstd_offload_top: a descriptor was pushed into a full queue and is lost");
+    end
+  end
+`endif
 
   // engines
   epoch_t                              epoch_gray, flush_release_gray, flushed_epoch_gray;
