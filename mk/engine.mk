@@ -59,11 +59,15 @@ engine-smoke-sim:
 	$(ENGINE_BUILD)/smoke/engine_tb +vectors=$(ENGINE_BUILD)/smoke/smoke.txt | tee $(ENGINE_BUILD)/smoke.log
 	grep -q "^PASS engine_tb" $(ENGINE_BUILD)/smoke.log
 
-# every valid and corrupt frame case of tests/cases through the same testbench
+# every valid and corrupt frame case of tests/cases and of its short Huffman set through the
+# same testbench
 engine-cases-sim: engine-smoke-sim
 	$(PYTHON) tb/engine/smoke_vectors.py $(ENGINE_BUILD)/smoke/cases.txt --cases tests/cases
 	$(ENGINE_BUILD)/smoke/engine_tb +vectors=$(ENGINE_BUILD)/smoke/cases.txt | tee $(ENGINE_BUILD)/cases.log
 	grep -q "^PASS engine_tb" $(ENGINE_BUILD)/cases.log
+	$(PYTHON) tb/engine/smoke_vectors.py $(ENGINE_BUILD)/smoke/short_huffman.txt --cases tests/cases/short_huffman
+	$(ENGINE_BUILD)/smoke/engine_tb +vectors=$(ENGINE_BUILD)/smoke/short_huffman.txt | tee $(ENGINE_BUILD)/short_huffman.log
+	grep -q "^PASS engine_tb" $(ENGINE_BUILD)/short_huffman.log
 
 # four-state run of the engine's own modules under Icarus
 engine-xcheck:

@@ -3,7 +3,8 @@ VERILATOR_TB := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno
 
 .PHONY: unit-vectors tb-unit-fse FORCE
 # the over-12 KB frame ends at the link and never reaches an engine
-UNIT_FRAMES = $(filter-out tests/cases/corrupt_frame_over_limit.zst,$(wildcard tests/cases/*.zst tests/cases/rate/*_4k.zst))
+UNIT_FRAMES = $(filter-out tests/cases/corrupt_frame_over_limit.zst,$(wildcard tests/cases/*.zst tests/cases/short_huffman/*.zst \
+  tests/cases/rate/*_4k.zst))
 
 unit-vectors: $(UNIT_VECTORS)/stamp
 

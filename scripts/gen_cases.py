@@ -8,12 +8,151 @@ try:
 except ImportError:
     sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
+import zstandard
+
 from zmodel import Status, classify_transfer, expected_output, segments
+from zmodel.encoder import HuffmanTable
 from zmodel.families import rate_cases, rate_figures
-from zmodel.generator import short_cases
+from zmodel.generator import Case, Composer, short_cases
 
 NOTE = "# written by scripts/gen_cases.py"
 GENERATED = (".zst", ".exp", ".link", "manifest.txt")
+
+
+# Short Huffman sections at every byte position of the literals section. The frame header is
+# 6 to 15 bytes long: single segment or windowed, dictionary identifier field of zero in bytes,
+# content size field in bytes.
+HEADER_LAYOUTS = {
+    6: (True, 0, 1), 7: (True, 1, 1), 8: (False, 2, 0), 9: (True, 0, 4), 10: (False, 0, 4),
+    11: (True, 2, 4), 12: (False, 2, 4), 13: (True, 0, 8), 14: (False, 0, 8), 15: (False, 1, 8),
+}
+
+
+def with_dictionary_field(frame, single_segment, size):
+    """Insert a dictionary identifier of zero, which a decoder must accept, after the window."""
+    if not size:
+        return frame
+    flag = {1: 1, 2: 2, 4: 3}[size]
+    at = 5 if single_segment else 6
+    return frame[:4] + bytes([frame[4] | flag]) + frame[5:at] + bytes(size) + frame[at:]
+
+
+def framed(composer, name, length):
+    single_segment, dictionary, size_bytes = HEADER_LAYOUTS[length]
+    case = composer.frame(name, single_segment=single_segment, size_bytes=size_bytes)
+    case.frame = with_dictionary_field(case.frame, single_segment, dictionary)
+    return case
+
+
+def one_stream_frame(length, bits):
+    """Blocks of 1 to 7 literals in one stream, codes of one length, direct weights."""
+    name = f"one_stream_{bits}bit_h{length}"
+    composer = Composer(name)
+    symbols = list(range(1 << bits))
+    table = HuffmanTable([1] * len(symbols))
+    for count in range(1, 8):
+        data = bytes(composer.rng.choices(symbols, k=count))
+        composer.compressed(data, mode="compressed", tree="direct", table=table)
+    return framed(composer, name, length)
+
+
+def ten_bit_table(composer):
+    """A one-bit code, so a stream's last pair reads a 10-bit second code from the zero bits
+    past its start, and FSE-coded weights up to symbol 248."""
+    short = [10, 8, 8] + [4] * 10 + [3] * 16
+    symbols = composer.rng.sample(range(248), len(short) + 111) + [248]
+    weights = [0] * 249
+    for symbol, weight in zip(symbols, short + [1] * 112):
+        weights[symbol] = weight
+    table = HuffmanTable(weights)
+    if table.max_bits != 10:
+        raise SystemExit(f"longest code is {table.max_bits} bits, expected 10")
+    return table, symbols[:len(short)]
+
+
+def ending_in(composer, short, first, count, streams):
+    """Literals whose every stream ends on the one-bit code."""
+    data = bytearray(composer.rng.choices(short, k=count))
+    if streams == 4:
+        quarter = (count + 3) // 4
+        for stream in range(1, 4):
+            data[stream * quarter - 1] = first
+    data[-1] = first
+    return bytes(data)
+
+
+def four_streams_frame(length):
+    name = f"four_streams_ten_bit_h{length}"
+    composer = Composer(name)
+    table, short = ten_bit_table(composer)
+    first = short[0]
+    plan = (("compressed", 4, 10), ("treeless", 4, 13), ("treeless", 1, 3),
+            ("compressed", 1, 1), ("treeless", 4, 15), ("compressed", 4, 17),
+            ("treeless", 4, 7))
+    for mode, streams, count in plan:
+        data = ending_in(composer, short, first, count, streams)
+        composer.compressed(data, mode=mode, streams=streams, tree="fse",
+                            table=table if mode == "compressed" else None)
+
+    # a single-segment window is the content size, which must hold the largest block
+    composer.raw(composer.noise(96))
+    return framed(composer, name, length)
+
+
+# frames typed in whole
+FIXED = {
+    "one_stream_three_literals": "28b52ffd840803000000 3d000032c00080100a00 62f17dc2",
+    "one_stream_seven_literals": "28b52ffd840807000000 3d000072c0008010aa00 418a0765",
+    "four_streams_wrapped_pair":
+        "28b52ffd0405350200ae000010003370 b4641a03799e657732b0e5888196e8db"
+        " 4f99558b8108f398bdcaa94e08230965 ae1cb37550046b3501089cb418180fd5"
+        " 1e020100030001002f3721040f030070 88ad60",
+}
+
+
+def fixed_case(name, text):
+    frame = bytes.fromhex(text.replace(" ", ""))
+    return Case(name, "valid", frame, libzstd(frame))
+
+
+def jump_table_only_case():
+    """Four streams of three literals and nothing after the jump table. The model ends it FORMAT
+    on the empty streams, and libzstd refuses a four-stream section of under ten bytes."""
+    count = 3
+    tree = bytes([0x80, 0x10])
+    jump = bytes(6)
+    header = (2 | 1 << 2 | count << 4 | (len(tree) + len(jump)) << 14).to_bytes(3, "little")
+    body = header + tree + jump + bytes(1)
+    block = (1 | 2 << 1 | len(body) << 3).to_bytes(3, "little") + body
+    frame = bytes.fromhex("28b52ffd0000") + block
+    try:
+        libzstd(frame)
+    except zstandard.ZstdError:
+        return Case("four_streams_jump_table_only", "corrupt", frame, b"")
+    raise SystemExit("libzstd takes a four-stream section of six bytes")
+
+
+def libzstd(frame):
+    reader = zstandard.ZstdDecompressor().decompressobj()
+    content = reader.decompress(frame)
+    if not reader.eof or reader.unused_data:
+        raise SystemExit("libzstd does not take the frame whole")
+    return content
+
+
+def short_huffman_cases():
+    cases = []
+    for length in HEADER_LAYOUTS:
+        cases += [one_stream_frame(length, bits) for bits in range(1, 6)]
+    cases += [four_streams_frame(length) for length in HEADER_LAYOUTS]
+    for case in cases:
+        if libzstd(case.frame) != case.content:
+            raise SystemExit(f"{case.name}: libzstd does not give the intended content")
+    cases += [fixed_case(name, text) for name, text in FIXED.items()]
+    cases.append(jump_table_only_case())
+    for tag, case in enumerate(cases):
+        case.tag = tag
+    return cases
 
 
 def expected(case):
@@ -85,7 +224,10 @@ def main():
     write_set(arguments.out, short, rate=False)
     rate = rate_cases()
     write_set(os.path.join(arguments.out, "rate"), rate, rate=True)
-    print(f"{len(short)} short cases and {len(rate)} rate cases in {arguments.out}")
+    huffman = short_huffman_cases()
+    write_set(os.path.join(arguments.out, "short_huffman"), huffman, rate=False)
+    print(f"{len(short)} short cases, {len(rate)} rate cases and {len(huffman)} short Huffman "
+          f"cases in {arguments.out}")
 
 
 if __name__ == "__main__":
