@@ -482,7 +482,8 @@ module hdr_stage
   // Room for the block header, the frame bytes after it and the jump table, registered from the
   // position of the cycle before, so a block header is only looked at once the reader has data
   // (never right after a seek) and the jump table not in its first cycle, when the section end may
-  // have just changed.
+  // have just changed, nor in the cycle after a seek, when the room still stands for the position
+  // before it.
   logic        block_room, jump_room, just_entered;
   logic [15:0] block_space;
 
@@ -503,7 +504,7 @@ module hdr_stage
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) just_entered <= 1'b0;
-    else     just_entered <= state != S_JUMP_LOW;
+    else     just_entered <= state != S_JUMP_LOW || seek;
   end
 
   // reader control
@@ -1084,8 +1085,10 @@ module hdr_stage
         end
 
         // sequences section header, RFC 8878 section 3.1.1.3.2.1
+        // The room is not tested in the seek cycle, because block_left_q then still holds the
+        // position before the seek, which after a tree capture can lie past the block end.
         S_SEQUENCES: begin
-          if (below(block_left_q, 4'd1)) begin
+          if (!seek && below(block_left_q, 4'd1)) begin
             fail  <= ST_FORMAT;
             enter(S_BLOCK_FAIL);
           end else if (have_8) begin

@@ -399,8 +399,7 @@ module huf_stream
   end
 
   // a new job and the start skip enter through the adder, so that no select follows it,
-  // because neither cycle decodes. A sum past 63 reads beyond the last word, which only an
-  // overrun can do.
+  // because neither cycle decodes
   assign position_base = take_job   ? 6'd0 :
                          first_move ? first_skip : {position[5] && !move, position[4:0]};
   assign position_sum  = {1'b0, position_base} + {3'b000, advance};
@@ -481,9 +480,13 @@ module huf_stream
                     (!take_job && word_valid_next[0] && (drained_next || tail_next)) ||
                     (drained_next && word_valid_next == 2'b00);
 
+      // A sum past 63 reads beyond the last word, which is an overrun except on the decode
+      // with one symbol left. Its second code moves the end as well, and with an 11-bit index
+      // and a first byte in lane 0 the end can pass 63 too, so that wrap is left to the final
+      // compare, which works modulo 64.
       position <= position_sum[5:0];
       wrapped  <= position_sum[6];
-      if (wrapped) overrun <= 1'b1;
+      if (wrapped && !(decoded_valid && decoded_one_left)) overrun <= 1'b1;
 
       symbols_left   <= settled;
       resolved_valid <= decoded_valid;
