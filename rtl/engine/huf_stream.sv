@@ -388,6 +388,7 @@ module huf_stream
   logic [5:0]  end_moved;
   logic        overrun;
   logic        wrapped;
+  logic        last_decode;
 
   assign last_word = exhausted && word_valid == 2'b01;
   assign end_moved = end_position + 6'(excess);
@@ -426,6 +427,7 @@ module huf_stream
       symbols_left   <= '0;
       overrun        <= 1'b0;
       wrapped        <= 1'b0;
+      last_decode    <= 1'b0;
       empty_stream   <= 1'b0;
       job_done       <= 1'b0;
       job_error      <= 1'b0;
@@ -484,9 +486,10 @@ module huf_stream
       // with one symbol left. Its second code moves the end as well, and with an 11-bit index
       // and a first byte in lane 0 the end can pass 63 too, so that wrap is left to the final
       // compare, which works modulo 64.
-      position <= position_sum[5:0];
-      wrapped  <= position_sum[6];
-      if (wrapped && !(decoded_valid && decoded_one_left)) overrun <= 1'b1;
+      position    <= position_sum[5:0];
+      wrapped     <= position_sum[6];
+      last_decode <= fire && one_left;
+      if (wrapped && !last_decode) overrun <= 1'b1;
 
       symbols_left   <= settled;
       resolved_valid <= decoded_valid;
