@@ -1,7 +1,7 @@
 TBTOP_BUILD     := $(BUILD)/tbtop
 TBTOP_SCENARIOS := short stalls threshold framing unchecked oversize clock_loss retrain flush_races \
                    all_tags page_return resets registers skew flash reset_alone tx_unlock watchdog \
-                   parity counters output_room
+                   parity counters output_room flush_reuse
 TBTOP_SEED      ?= 1
 TBTOP_WALL      ?= 300
 

@@ -15,7 +15,7 @@ from zmodel.link import (crc8, expected_output, segments, transfer_words,  # noq
 SCENARIOS = ("short", "stalls", "threshold", "framing", "unchecked", "oversize",
              "clock_loss", "retrain", "flush_races", "all_tags", "page_return", "resets",
              "registers", "skew", "reset_alone", "tx_unlock", "watchdog", "parity", "counters",
-             "flash", "output_room")
+             "flash", "output_room", "flush_reuse")
 
 # frame kinds: a framing fault takes the alignment-loss path
 KIND_NORMAL = 0
@@ -476,6 +476,27 @@ def all_tags(cases):
     for tag in range(64):
         scenario.send_case(MINIMUM_CASES[tag % 3], tag)
     scenario.emit("drain")
+    return scenario
+
+
+# Eight frames open at a retrain of a ready TX pair, the last on tag 29 with a failing
+# checksum, which the controller sends again on its first ready sample after the flush.
+REUSED_TAG = 29
+
+
+def flush_reuse(cases):
+    scenario = Scenario("flush_reuse", cases, 1500)
+    scenario.emit("wait_ready")
+    for tag in range(7):
+        scenario.send_case("content_limit", tag)
+    scenario.send_case("corrupt_checksum", REUSED_TAG, lost=True)
+    scenario.emit("wait_sent")
+    scenario.emit("expect_open", 8)
+    scenario.emit("retrain", 2000)
+    scenario.send_case("raw_block", REUSED_TAG)
+    scenario.emit("drain")
+    scenario.emit("expect_note", "start_on_first_ready_after_loss", 1)
+    scenario.emit("check_counts")
     return scenario
 
 

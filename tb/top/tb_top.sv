@@ -205,8 +205,14 @@ module tb_top;
   logic    window_strict = 1'b0;
   logic    flush_pending = 1'b0;
 
+  // the first ready sample after a loss, once the rx pair has left ready
+  typedef enum int {REUSE_IDLE, REUSE_WAIT_PAUSE, REUSE_WAIT_READY} reuse_watch_t;
+
+  reuse_watch_t reuse_watch = REUSE_IDLE;
+
   function automatic void loss_event(logic strict = 1'b1);
     for (int t = 0; t < 64; t++) if (tag_open[t]) tag_lost[t] = 1'b1;
+    reuse_watch = REUSE_WAIT_PAUSE;
     window_open = 1'b1;
     window_busy = 1'b0;
     window_start = $realtime;
@@ -215,11 +221,28 @@ module tb_top;
     losses++;
   endfunction
 
-  function automatic void close_tag(int tag);
+  // Frame ends at the pins since the device reset, which check_counts compares with the
+  // counters and the error log. A transfer that the device may discard leaves no record there.
+  int   starts_counted = 0;
+  int   starts_uncounted = 0;
+  int   ended_good = 0;
+  int   ended_unchecked = 0;
+  int   error_tags [$];
+  int   error_statuses [$];
+
+  function automatic void close_tag(int tag, int status);
     tag_open[tag] = 1'b0;
     open_count--;
     frames_ended++;
     last_progress = $realtime;
+    if (status == int'(ST_GOOD)) begin
+      ended_good++;
+    end else if (status == int'(ST_UNCHECKED)) begin
+      ended_unchecked++;
+    end else begin
+      error_tags.push_back(tag);
+      error_statuses.push_back(status);
+    end
   endfunction
 
   // rx pair as the controller sees it
@@ -379,6 +402,8 @@ module tb_top;
     tag_refused[tag] = 1'b0;
     open_count++;
     if (frames[entry.frame].kind == KIND_FRAMING) loss_event();
+    if (entry.kind == ENTRY_SEND && frames[entry.frame].kind != KIND_FRAMING) starts_counted++;
+    else starts_uncounted++;
     start_paused.push_back(rx_paused_words);
     sending = 1'b1;
     send_frame = entry.frame;
@@ -392,6 +417,7 @@ module tb_top;
   // one word per word boundary of the controller
   function automatic logic [31:0] next_word();
     logic [31:0] word;
+    logic started = 1'b0;
     pair_t pair = rx_pair();
 
     if (pair != PAIR_READY && tx_flow && !in_reset) rx_paused_words++;
@@ -417,13 +443,21 @@ module tb_top;
             && !tag_open[frames[entry.frame].tag]) begin
           void'(send_queue.pop_front());
           start_transfer(entry);
+          started = 1'b1;
         end
       end else if (pair == PAIR_READY && idles_sent >= min_idle && !tag_open[frames[entry.frame].tag]) begin
         void'(send_queue.pop_front());
         start_transfer(entry);
+        started = 1'b1;
       end else begin
         held_words++;
       end
+    end
+
+    if (reuse_watch == REUSE_WAIT_PAUSE && pair != PAIR_READY) reuse_watch = REUSE_WAIT_READY;
+    if (reuse_watch == REUSE_WAIT_READY && pair == PAIR_READY) begin
+      if (started) note("start_on_first_ready_after_loss");
+      reuse_watch = REUSE_IDLE;
     end
 
     if (sending) begin
@@ -761,7 +795,7 @@ module tb_top;
         fail(name, $sformatf("LINK_LOST segment %h is not a lone empty segment", header));
       if (!tag_lost[tag]) fail(name, $sformatf("LINK_LOST for tag %0d, which saw no link loss", tag));
       lost_ended++;
-      close_tag(tag);
+      close_tag(tag, int'(ST_LINK_LOST));
       return;
     end
 
@@ -775,7 +809,7 @@ module tb_top;
         fail(name, $sformatf("segment index %0d of tag %0d, expected %0d", index, tag, tag_next[tag]));
       if (last) begin
         note("refused_frames");
-        close_tag(tag);
+        close_tag(tag, int'(ST_PARITY));
       end else begin
         tag_next[tag]++;
       end
@@ -830,7 +864,7 @@ module tb_top;
                ($realtime - transfer_end[tag]) / 1000.0);
     end
 
-    if (last) close_tag(tag);
+    if (last) close_tag(tag, status);
     else tag_next[tag]++;
   endfunction
 
@@ -885,6 +919,58 @@ module tb_top;
   task automatic spi_write(int address, logic [31:0] value);
     logic [31:0] ignored;
     spi_access({1'b0, 7'(address)}, value, 40, ignored);
+  endtask
+
+  // counters, open tags and error log against the frame ends seen at the pins
+  localparam int REGISTER_CONTROL = 'h03;
+  localparam int REGISTER_OPEN_LOW = 'h04;
+  localparam int REGISTER_OPEN_HIGH = 'h05;
+  localparam int REGISTER_FRAMES_IN = 'h08;
+  localparam int REGISTER_FRAMES_GOOD = 'h09;
+  localparam int REGISTER_FRAMES_UNCHECKED = 'h0A;
+  localparam int REGISTER_FRAMES_ERROR = 'h0B;
+  localparam int REGISTER_LOG_COUNT = 'h10;
+  localparam int REGISTER_LOG_POP = 'h11;
+
+  task automatic check_counts();
+    logic [31:0] value;
+    logic [63:0] open_tags;
+    int          tags [$];
+    int          statuses [$];
+    int          match;
+
+    wait_until_drained();
+    if (starts_uncounted != 0)
+      fail("-", $sformatf("check_counts after %0d transfers that the device may discard", starts_uncounted));
+    if (error_tags.size() > 16)
+      fail("-", $sformatf("check_counts after %0d error ends, more than the log holds", error_tags.size()));
+
+    for (int t = 0; t < 64; t++) open_tags[t] = tag_open[t];
+    spi_read(REGISTER_OPEN_LOW, open_tags[31:0], 32'hFFFF_FFFF);
+    spi_read(REGISTER_OPEN_HIGH, open_tags[63:32], 32'hFFFF_FFFF);
+
+    spi_write(REGISTER_CONTROL, 32'd2);
+    spi_read(REGISTER_FRAMES_IN, starts_counted, 32'hFFFF_FFFF);
+    spi_read(REGISTER_FRAMES_GOOD, ended_good, 32'hFFFF_FFFF);
+    spi_read(REGISTER_FRAMES_UNCHECKED, ended_unchecked, 32'hFFFF_FFFF);
+    spi_read(REGISTER_FRAMES_ERROR, error_tags.size(), 32'hFFFF_FFFF);
+
+    // the log follows the order in which the device ended the frames, so each entry may match
+    // any error end
+    tags = error_tags;
+    statuses = error_statuses;
+    spi_read(REGISTER_LOG_COUNT, error_tags.size(), 32'hFFFF_FFFF);
+    for (int i = 0; i < error_tags.size(); i++) begin
+      spi_access({1'b1, 7'(REGISTER_LOG_POP)}, 32'd0, 48, value);
+      $display("tb_top: register %02h = %h", REGISTER_LOG_POP, value);
+      match = -1;
+      for (int j = 0; j < tags.size(); j++)
+        if (match < 0 && tags[j] == int'(value[21:16]) && statuses[j] == int'(value[11:8])) match = j;
+      if (!value[31] || match < 0) fail("-", $sformatf("error log entry %h matches no error end at the pins", value));
+      tags.delete(match);
+      statuses.delete(match);
+    end
+    spi_read(REGISTER_LOG_COUNT, 0, 32'hFFFF_FFFF);
   endtask
 
   // limits
@@ -969,6 +1055,12 @@ module tb_top;
     hunt(RX_HUNT);
     for (int t = 0; t < 64; t++) tag_open[t] = 1'b0;
     open_count = 0;
+    starts_counted = 0;
+    starts_uncounted = 0;
+    ended_good = 0;
+    ended_unchecked = 0;
+    error_tags.delete();
+    error_statuses.delete();
     window_open = 1'b0;
     flush_pending = 1'b0;
     #(real'(hold));
@@ -1051,6 +1143,13 @@ module tb_top;
         "wait_sent": while (send_queue.size() > 0 || sending) #50;
 
         "drain": wait_until_drained();
+
+        "expect_open": begin
+          value = read_number();
+          if (open_count != value) fail("-", $sformatf("%0d tags open, expected %0d", open_count, value));
+        end
+
+        "check_counts": check_counts();
 
         "flash_idle", "flash_byte", "flash_preset", "flash_counts", "expect_reboot", "wait_reboot":
           flash_step(keyword);
