@@ -77,28 +77,33 @@ module ctrl_inflight (
   end
 
   // one table operation per cycle: transfer event, else report, else sweep
+  // Accept returns while the sweep runs, so a start can find its tag still open from an older
+  // epoch. That frame has had its LINK_LOST segment, and it is ended in the same cycle.
   logic       open [64];
   logic [1:0] engine_of [64];
   epoch_t     epoch_of [64];
 
-  logic    report_take, sweep_take, closing, close_open;
+  logic    start_take, report_take, sweep_take, closing, close_open;
   tag_t    close_tag;
+  epoch_t  close_epoch;
   status_t close_status;
 
-  assign rx_take     = !rx_empty;
-  assign report_take = rx_empty && !report_empty;
-  assign sweep_take  = rx_empty && report_empty && sweeping;
+  assign rx_take      = !rx_empty;
+  assign start_take   = rx_take && rx_event.start;
+  assign report_take  = rx_empty && !report_empty;
+  assign sweep_take   = rx_empty && report_empty && sweeping;
   assign report_rd_en = report_take;
 
-  assign close_tag = report_take ? report_tag : sweep_tag;
+  assign close_tag   = rx_take ? rx_event.tag : report_take ? report_tag : sweep_tag;
+  assign close_epoch = rx_take ? rx_event.epoch : epoch_gray;
 
   always_comb begin
     if (report_take) close_status = report_status;
     else             close_status = ST_LINK_LOST;
   end
 
-  assign close_open   = open[close_tag] && (report_take || epoch_of[close_tag] != epoch_gray);
-  assign closing      = (report_take || sweep_take) && close_open;
+  assign close_open = open[close_tag] && (report_take || epoch_of[close_tag] != close_epoch);
+  assign closing    = (start_take || report_take || sweep_take) && close_open;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -106,8 +111,8 @@ module ctrl_inflight (
       sweeping  <= 1'b0;
       sweep_tag <= '0;
     end else begin
-      if (rx_take && rx_event.start) open[rx_event.tag] <= 1'b1;
-      if (closing)                   open[close_tag]    <= 1'b0;
+      if (closing)    open[close_tag]    <= 1'b0;
+      if (start_take) open[rx_event.tag] <= 1'b1;
 
       if (flushing_seen && !flushing) begin
         sweeping  <= 1'b1;
@@ -120,7 +125,7 @@ module ctrl_inflight (
   end
 
   always_ff @(posedge clk) begin
-    if (rx_take && rx_event.start) begin
+    if (start_take) begin
       engine_of[rx_event.tag] <= rx_event.engine;
       epoch_of[rx_event.tag]  <= rx_event.epoch;
     end
@@ -136,7 +141,7 @@ module ctrl_inflight (
 
   always_comb begin
     count_up                   = '0;
-    count_up[COUNT_FRAMES_IN]  = rx_take && rx_event.start;
+    count_up[COUNT_FRAMES_IN]  = start_take;
     count_up[COUNT_CRC_ERRORS] = rx_take && !rx_event.start && rx_event.status == ST_LINK_CRC;
     count_up[COUNT_GOOD]       = closing && close_status == ST_GOOD;
     count_up[COUNT_UNCHECKED]  = closing && close_status == ST_UNCHECKED;
@@ -152,12 +157,18 @@ module ctrl_inflight (
     for (int e = 0; e < ENGINES; e++) expiries = expiries + 2'(watchdog_now[e] ^ watchdog_seen[e]);
   end
 
+  // The increments are registered, so the table's close decision ends at a flop and not in
+  // the counters' carry chains. An event reaches its counter one cycle later.
+  logic [COUNTERS-1:0] counted;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      counted  <= '0;
       running  <= '0;
       counters <= '0;
     end else begin
-      for (int c = 0; c < COUNTERS; c++) running[c] <= running[c] + 32'(count_up[c]);
+      counted <= count_up;
+      for (int c = 0; c < COUNTERS; c++) running[c] <= running[c] + 32'(counted[c]);
       running[COUNT_WATCHDOGS] <= running[COUNT_WATCHDOGS] + 32'(expiries);
       if (snapshot) counters <= running;
     end
