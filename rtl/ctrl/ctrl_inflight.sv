@@ -157,18 +157,12 @@ module ctrl_inflight (
     for (int e = 0; e < ENGINES; e++) expiries = expiries + 2'(watchdog_now[e] ^ watchdog_seen[e]);
   end
 
-  // The increments are registered, so the table's close decision ends at a flop and not in
-  // the counters' carry chains. An event reaches its counter one cycle later.
-  logic [COUNTERS-1:0] counted;
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      counted  <= '0;
       running  <= '0;
       counters <= '0;
     end else begin
-      counted <= count_up;
-      for (int c = 0; c < COUNTERS; c++) running[c] <= running[c] + 32'(counted[c]);
+      for (int c = 0; c < COUNTERS; c++) running[c] <= running[c] + 32'(count_up[c]);
       running[COUNT_WATCHDOGS] <= running[COUNT_WATCHDOGS] + 32'(expiries);
       if (snapshot) counters <= running;
     end
