@@ -210,8 +210,14 @@ module tb_top;
   logic    window_strict = 1'b0;
   logic    flush_pending = 1'b0;
 
+  // the first ready sample after a loss, once the rx pair has left ready
+  typedef enum int {REUSE_IDLE, REUSE_WAIT_PAUSE, REUSE_WAIT_READY} reuse_watch_t;
+
+  reuse_watch_t reuse_watch = REUSE_IDLE;
+
   function automatic void loss_event(logic strict = 1'b1);
     for (int t = 0; t < 64; t++) if (tag_open[t]) tag_lost[t] = 1'b1;
+    reuse_watch = REUSE_WAIT_PAUSE;
     window_open = 1'b1;
     window_busy = 1'b0;
     window_start = $realtime;
@@ -220,25 +226,27 @@ module tb_top;
     losses++;
   endfunction
 
-  function automatic void close_tag(int tag);
+  // Frame ends at the pins since the device reset, which check_counts compares with the
+  // counters and the error log. A transfer that the device may discard leaves no record there.
+  int   starts_counted = 0;
+  int   starts_uncounted = 0;
+  int   ended_good = 0;
+  int   ended_unchecked = 0;
+  int   error_tags [$];
+  int   error_statuses [$];
+
+  function automatic void close_tag(int tag, int status);
     tag_open[tag] = 1'b0;
     open_count--;
     frames_ended++;
     last_progress = $realtime;
-  endfunction
-
-  // frames as the controller ended them, held against the device's counters and error log
-  int ended_good = 0;
-  int ended_unchecked = 0;
-  int ended_errors = 0;
-  int ended_log [$];
-
-  function automatic void record_end(int tag, int status);
-    if (status == int'(ST_GOOD)) ended_good++;
-    else if (status == int'(ST_UNCHECKED)) ended_unchecked++;
-    else begin
-      ended_errors++;
-      ended_log.push_back(tag * 16 + status);
+    if (status == int'(ST_GOOD)) begin
+      ended_good++;
+    end else if (status == int'(ST_UNCHECKED)) begin
+      ended_unchecked++;
+    end else begin
+      error_tags.push_back(tag);
+      error_statuses.push_back(status);
     end
   endfunction
 
@@ -401,6 +409,8 @@ module tb_top;
     tag_refused[tag] = 1'b0;
     open_count++;
     if (frames[entry.frame].kind == KIND_FRAMING) loss_event();
+    if (entry.kind == ENTRY_SEND && frames[entry.frame].kind != KIND_FRAMING) starts_counted++;
+    else starts_uncounted++;
     start_paused.push_back(rx_paused_words);
     sending = 1'b1;
     send_frame = entry.frame;
@@ -414,6 +424,7 @@ module tb_top;
   // one word per word boundary of the controller
   function automatic logic [31:0] next_word();
     logic [31:0] word;
+    logic started = 1'b0;
     pair_t pair = rx_pair();
 
     if (pair != PAIR_READY && tx_flow && !in_reset) rx_paused_words++;
@@ -439,13 +450,21 @@ module tb_top;
             && !tag_open[frames[entry.frame].tag]) begin
           void'(send_queue.pop_front());
           start_transfer(entry);
+          started = 1'b1;
         end
       end else if (pair == PAIR_READY && idles_sent >= entry.idle && !tag_open[frames[entry.frame].tag]) begin
         void'(send_queue.pop_front());
         start_transfer(entry);
+        started = 1'b1;
       end else begin
         held_words++;
       end
+    end
+
+    if (reuse_watch == REUSE_WAIT_PAUSE && pair != PAIR_READY) reuse_watch = REUSE_WAIT_READY;
+    if (reuse_watch == REUSE_WAIT_READY && pair == PAIR_READY) begin
+      if (started) note("start_on_first_ready_after_loss");
+      reuse_watch = REUSE_IDLE;
     end
 
     if (sending) begin
@@ -802,8 +821,7 @@ module tb_top;
         fail(name, $sformatf("LINK_LOST segment %h is not a lone empty segment", header));
       if (!tag_lost[tag]) fail(name, $sformatf("LINK_LOST for tag %0d, which saw no link loss", tag));
       lost_ended++;
-      record_end(tag, int'(ST_LINK_LOST));
-      close_tag(tag);
+      close_tag(tag, int'(ST_LINK_LOST));
       return;
     end
 
@@ -817,8 +835,7 @@ module tb_top;
         fail(name, $sformatf("segment index %0d of tag %0d, expected %0d", index, tag, tag_next[tag]));
       if (last) begin
         note("refused_frames");
-        record_end(tag, int'(ST_PARITY));
-        close_tag(tag);
+        close_tag(tag, int'(ST_PARITY));
       end else begin
         tag_next[tag]++;
       end
@@ -873,12 +890,8 @@ module tb_top;
                ($realtime - transfer_end[tag]) / 1000.0);
     end
 
-    if (last) begin
-      record_end(tag, status);
-      close_tag(tag);
-    end else begin
-      tag_next[tag]++;
-    end
+    if (last) close_tag(tag, status);
+    else tag_next[tag]++;
   endfunction
 
   // line occupancy between two frame ends, measure_skip frame ends in from each side, and the
@@ -934,38 +947,78 @@ module tb_top;
     spi_access({1'b0, 7'(address)}, value, 40, ignored);
   endtask
 
-  // A counter snapshot, then the frame counters and every error log entry against the frames
-  // that the controller ended. Entries are matched by tag and status in any order.
-  task automatic check_record();
+  // counters, open tags and error log against the frame ends seen at the pins
+  localparam int REGISTER_CONTROL = 'h03;
+  localparam int REGISTER_OPEN_LOW = 'h04;
+  localparam int REGISTER_OPEN_HIGH = 'h05;
+  localparam int REGISTER_FRAMES_IN = 'h08;
+  localparam int REGISTER_FRAMES_GOOD = 'h09;
+  localparam int REGISTER_FRAMES_UNCHECKED = 'h0A;
+  localparam int REGISTER_FRAMES_ERROR = 'h0B;
+  localparam int REGISTER_LOG_COUNT = 'h10;
+  localparam int REGISTER_LOG_POP = 'h11;
+
+  // every error log entry against the error ends at the pins since the last drain, in any order,
+  // because the log follows the order in which the device ended the frames
+  int log_drained = 0;
+
+  task automatic check_log();
     logic [31:0] value;
-    int          position;
-    int          ended [3] = '{ended_good, ended_unchecked, ended_errors};
-    string       names [3] = '{"FRAMES_GOOD", "FRAMES_UNCHECKED", "FRAMES_ERROR"};
+    int          tags [$];
+    int          statuses [$];
+    int          entries;
+    int          match;
 
-    spi_write('h03, 32'd2);
-    for (int i = 0; i < 3; i++) begin
-      spi_access({1'b1, 7'('h09 + i)}, 32'd0, 48, value);
-      if (value != 32'(ended[i]))
-        fail("-", $sformatf("%s reads %0d, the controller ended %0d such frames", names[i], value, ended[i]));
+    for (int i = log_drained; i < error_tags.size(); i++) begin
+      tags.push_back(error_tags[i]);
+      statuses.push_back(error_statuses[i]);
     end
+    entries = tags.size();
+    if (entries > 16) fail("-", $sformatf("%0d error ends since the last drain, more than the log holds", entries));
 
-    if (ended_log.size() > 16) fail("-", $sformatf("%0d error endings overflow the error log", ended_log.size()));
-    spi_access({1'b1, 7'h10}, 32'd0, 48, value);
-    if (value != 32'(ended_log.size()))
-      fail("-", $sformatf("ERROR_LOG_COUNT reads %0d, the controller ended %0d frames with an error", value,
-                          ended_log.size()));
-    repeat (ended_log.size()) begin
-      spi_access({1'b1, 7'h11}, 32'd0, 48, value);
-      position = -1;
-      foreach (ended_log[i]) if (position < 0 && ended_log[i] == int'({value[21:16], value[11:8]})) position = i;
-      if (!value[31] || position < 0)
+    spi_read(REGISTER_LOG_COUNT, entries, 32'hFFFF_FFFF);
+    repeat (entries) begin
+      spi_access({1'b1, 7'(REGISTER_LOG_POP)}, 32'd0, 48, value);
+      $display("tb_top: register %02h = %h", REGISTER_LOG_POP, value);
+      match = -1;
+      for (int j = 0; j < tags.size(); j++)
+        if (match < 0 && tags[j] == int'(value[21:16]) && statuses[j] == int'(value[11:8])) match = j;
+      if (!value[31] || match < 0)
         fail(case_of_tag(int'(value[21:16])),
-             $sformatf("error log entry %h, tag %0d %s, is no ending that the controller saw", value,
+             $sformatf("error log entry %h, tag %0d %s, matches no error end at the pins", value,
                        value[21:16], status_name(int'(value[11:8]))));
-      ended_log.delete(position);
+      tags.delete(match);
+      statuses.delete(match);
     end
-    $display("tb_top: counters and error log agree with the controller: %0d good, %0d unchecked, %0d errors",
-             ended_good, ended_unchecked, ended_errors);
+    spi_read(REGISTER_LOG_COUNT, 0, 32'hFFFF_FFFF);
+    log_drained = error_tags.size();
+  endtask
+
+  // frame counters after a snapshot, then the error log
+  task automatic check_record();
+    spi_write(REGISTER_CONTROL, 32'd2);
+    spi_read(REGISTER_FRAMES_GOOD, ended_good, 32'hFFFF_FFFF);
+    spi_read(REGISTER_FRAMES_UNCHECKED, ended_unchecked, 32'hFFFF_FFFF);
+    spi_read(REGISTER_FRAMES_ERROR, error_tags.size(), 32'hFFFF_FFFF);
+    check_log();
+    $display("tb_top: counters and error log agree with the pins: %0d good, %0d unchecked, %0d errors",
+             ended_good, ended_unchecked, error_tags.size());
+  endtask
+
+  // open tags and transfers counted as well, once every transfer has ended
+  task automatic check_counts();
+    logic [63:0] open_tags;
+
+    wait_until_drained();
+    if (starts_uncounted != 0)
+      fail("-", $sformatf("check_counts after %0d transfers that the device may discard", starts_uncounted));
+
+    for (int t = 0; t < 64; t++) open_tags[t] = tag_open[t];
+    spi_read(REGISTER_OPEN_LOW, open_tags[31:0], 32'hFFFF_FFFF);
+    spi_read(REGISTER_OPEN_HIGH, open_tags[63:32], 32'hFFFF_FFFF);
+
+    check_record();
+    spi_read(REGISTER_FRAMES_IN, starts_counted, 32'hFFFF_FFFF);
   endtask
 
   // limits
@@ -1050,10 +1103,13 @@ module tb_top;
     hunt(RX_HUNT);
     for (int t = 0; t < 64; t++) tag_open[t] = 1'b0;
     open_count = 0;
+    starts_counted = 0;
+    starts_uncounted = 0;
     ended_good = 0;
     ended_unchecked = 0;
-    ended_errors = 0;
-    ended_log.delete();
+    error_tags.delete();
+    error_statuses.delete();
+    log_drained = 0;
     window_open = 1'b0;
     flush_pending = 1'b0;
     #(real'(hold));
@@ -1153,6 +1209,13 @@ module tb_top;
         "wait_sent": while (send_queue.size() > 0 || sending) #50;
 
         "drain": wait_until_drained();
+
+        "expect_open": begin
+          value = read_number();
+          if (open_count != value) fail("-", $sformatf("%0d tags open, expected %0d", open_count, value));
+        end
+
+        "check_counts": check_counts();
 
         "flash_idle", "flash_byte", "flash_preset", "flash_counts", "expect_reboot", "wait_reboot":
           flash_step(keyword);
