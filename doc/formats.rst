@@ -543,8 +543,10 @@ section "Resets".
      - Start words, because ``accept`` is low and ``link_reset`` is set.
        The RX pair shows retrain.
    * - TX gearing
-     - A loss. Every open frame ends ``LINK_LOST``. Segments already
-       committed to the merge are sent whole or discarded, never cut.
+     - A loss. Every open frame ends ``LINK_LOST``. After a retrain on
+       the TX pair the segment being sent leaves whole, because the reset
+       waits until the merge is between segments. A TX PLL unlock cuts the
+       segment being sent.
      - The outbound link. The merge starts no segment during the reset
        and until 40 idle words in a row have followed it.
    * - TX domain
@@ -581,9 +583,10 @@ each frame once and lets its last segment out.
 After any outbound gearing reset the merge sends idle words and starts
 nothing, not even a ``LINK_LOST`` segment, until 40 idle words in a row
 (320 ns) have left. A TX PLL unlock stops ``tx_clk`` in the middle of a
-segment, and the rest of that segment leaves when the clock returns. The
-idle words that follow give the controller time to align on the
-restarted lanes before the flush.
+segment. When the clock returns, the merge sends the rest of that segment
+while the gearing is still in reset, so those words never reach the
+lanes. The idle words that follow give
+the controller time to align on the restarted lanes before the flush.
 
 The transfer events between the dispatcher and the in-flight table wait
 in registers of the dispatcher until the queue takes them, and a

@@ -465,6 +465,12 @@ testbench) that drives the case, or says that none does.
      - ``rx_dispatch``, ``ctrl_link_monitor``
      - ``flush_races`` (starts 0 to 8 ``rx_clk`` cycles after the loss
        and inside the round trip)
+   * - Start word on a tag that the in-flight table still holds open from
+       an older epoch (reused right after a flush)
+     - The older frame ends ``LINK_LOST`` in the same cycle, is counted in
+       ``FRAMES_ERROR`` and logged, and the new frame is opened.
+     - ``ctrl_inflight``
+     - ``flush_reuse``
    * - Start word with no free descriptor slot, or with a transfer event
        still waiting
      - Refused through the alignment-loss path. The refusal leaves
@@ -517,8 +523,7 @@ testbench) that drives the case, or says that none does.
      - Retrain on the TX pair: the segment is sent whole. TX PLL unlock:
        the segment is cut. ``tx_clk`` stops inside it, and when the clock
        returns the merge sends the rest, but the words sent while
-       ``tx_gear_rst`` is still asserted (21 in ``tx_unlock``) never reach
-       the lanes. 40 idle words follow before anything else.
+       ``tx_gear_rst`` is still asserted never reach the lanes. 40 idle words follow before anything else.
      - ``zstd_offload_top``, ``tx_merge``, ``tx_phy``
      - ``tx_retrain`` (retrain with more than 100 words of a middle or
        last segment to go, the segment checked at the pins, then the
@@ -680,9 +685,11 @@ realign. Spreads of 8,700 ps are refused in all three forms (run record
 top-level testbench sends frames with lanes 0 to 3 bits behind lane 0,
 then with lane 0 latest and the others up to 7.5 ns ahead, then with two
 groups of lanes 7.5 ns apart and every lane 700 ps behind the clock, and
-last with lanes spread over the whole 8,300 ps. Two groups 8.0 to 8.5 ns
-apart, and the ``LINK_LOST`` that the first transfer then takes, are not
-run at the top level.
+last with lanes spread over the whole 8,300 ps. The ``lane_groups``
+scenario puts lane 0 7,970 to 7,990 ps behind the other lanes, and as far
+ahead of them, on six drawn settings from a device reset. Only the first
+transfer after the reset may end ``LINK_LOST``, and a bad start word after
+good ones keeps the choice.
 
 Outbound data against the forwarded clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
