@@ -742,3 +742,103 @@ requirements and those chapters.
        ``corrupt_block_matches_over_content_size`` and
        ``corrupt_block_matches_over_window``
      - closed
+
+Faults found at the pins
+------------------------
+
+Rows P1 to P9 are faults shown by driving the pins of the top level at
+2e7fdc0, each traced to its cause in the RTL or the flow. Every row has a
+test that fails on the old design and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+     - State
+   * - P1
+     - A Huffman literals section of a few bytes ended ``FORMAT``. The
+       header stage tested the room for the sequences header, and a cycle
+       later the jump table room, from the reader position before its seek
+       back to the section end.
+     - high
+     - Room tests wait until the seek has been taken.
+     - ``tb-unit-hdr``, ``engine-sim`` on ``tests/cases/short_huffman``
+     - closed
+   * - P2
+     - A last one-symbol pair whose code sum passed bit 63 in lane 0 set the
+       Huffman stream overrun, although the stream was consumed exactly
+       (about one random frame in 150 after an 11-bit table).
+     - high
+     - The wrap of that pair is left to the end compare.
+     - ``tb-unit-huf`` on ``tests/cases/short_huffman``
+     - closed
+   * - P3
+     - With lane 0 about 8 ns behind the other lanes, every transfer ended
+       ``LINK_LOST``. The framer's realign lasted two cycles, so the
+       aligner flipped its lane-0 choice twice and never tried the other
+       candidate.
+     - high
+     - Each realign is taken once.
+     - ``tb-top`` scenario ``lane_groups``
+     - closed
+   * - P4
+     - A transfer started one to seven idle words after the push that
+       filled an engine's descriptor queue went to that engine, because the
+       full flag shows a push five ``rx_clk`` cycles late. The descriptor
+       was dropped and the frame never ended.
+     - high
+     - The engine in reception and an engine whose push has not shown count
+       as full, for the engine choice and for ready alike. A simulation
+       check stops any push into a full queue.
+     - ``tb-top`` scenario ``queue_full`` (one, three and seven idle words)
+     - closed
+   * - P5
+     - ``IDLE_B`` after a good transfer's CRC word counted as two link
+       errors, and the second hid the good transfer, so two such slips lost
+       the alignment.
+     - medium
+     - The expected idle word follows the word received, and the slip is
+       counted with the CRC verdict.
+     - ``tb-top`` scenario ``idle_slip``
+     - closed
+   * - P6
+     - A tag reused on the first ready sample after a flush was passed as
+       current by the end-of-epoch sweep, so its old frame was neither
+       counted nor logged.
+     - medium
+     - A start on a tag still open from an older epoch ends the old frame
+       first.
+     - ``tb-top`` scenario ``flush_reuse``
+     - closed
+   * - P7
+     - A retrain on the TX pair reset the outbound gearing in the middle of
+       a segment, so the controller received a cut segment while the device
+       counted the frame with its own status.
+     - high
+     - The retrain resets the gearing only after the merge has been idle
+       for eight ``tx_clk`` cycles, and the merge starts nothing meanwhile.
+       A TX PLL unlock still cuts the segment in flight (README known
+       issues).
+     - ``tb-top`` scenario ``tx_retrain``
+     - closed for retrain, open for unlock
+   * - P8
+     - Engine busy (a combinational OR) and the receiver's aligned flag (a
+       state compare) reached ``ctrl_clk`` synchronizers from logic, which
+       can glitch.
+     - medium
+     - Both are registered in their own clock first.
+     - ``make crossings``, a structural check of every crossing in CI
+     - closed
+   * - P9
+     - The pack check passed 84,187 cells of 83,640, and a listed CI miss
+       passed whatever made it fail, a run that was never measured included.
+     - medium
+     - The pack compares used and available counts. A listed check stands
+       as its miss only with ``MISS`` lines and no ``FAIL`` line.
+     - ``utilisation-selftest``, ``run-checks-selftest``
+     - closed
