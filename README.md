@@ -33,8 +33,9 @@ The `zstandard` package named in the requirements is used as Debian's
 | `make cases`, `make cases-check` | write the short test frames into `tests/cases/`, or check them |
 | `make tb-unit-fse`, `tb-unit-hdr`, `tb-unit-huf`, `tb-unit-exec` | unit testbenches against the model's vectors |
 | `make engine-sim`, `make tb-top` | engine testbenches and the self-checking top-level testbench |
-| `make rate-family FAMILY=f`, `make latency-family FAMILY=f` | a rate family's unit rates and line occupancy at 4 KB, or its 16 KB latency, against the required figures |
+| `make rate-family FAMILY=f`, `make latency-family FAMILY=f`, `make latency-draw CASE=c DRAW=n` | a rate family's unit rates and line occupancy at 4 KB, or its 16 KB latency, against the required figures; `latency-draw` runs the latency check on another draw of one rate case |
 | `make synth`, `make pack` | whole-design synthesis and packing for the device |
+| `make crossings` | structural check of every clock crossing of the flattened design against the clock plan's table |
 | `make hdr-area`, `make fse-ooc`, `make huf-ooc`, `make exec-ooc`, `make exec-ooc-literal-path` | unit area and out-of-context timing |
 | `make model` | Murphi models of the frame life cycle (outside CI, about 3.5 min) |
 | `make pnr` | place and route on four seeds side by side, with each engine's block RAMs and multipliers bound to its rows (`scripts/floorplan.py`), and the seed summary, which fails a log without its hold report (outside CI) |
@@ -61,10 +62,11 @@ and 21 failed as listed misses, and none failed otherwise.
 |---|---|---|
 | Reference model, frame generator, libzstd cross-check | met | `make model-test`, `make generator-test` in CI |
 | Frame life cycle model-checked | met | `make model`: 526,445 and 378,656 states, no error, seven broken variants fail (doc "Protocol models") |
-| Unit testbenches (FSE, header stage, Huffman, executor) | met | every case in `tests/cases` (57 cases) and the 4 KB rate cases, two seeds each, in CI; 144 of 144 each at 01a2ae8 (runs/exec-8.md) |
+| Unit testbenches (FSE, header stage, Huffman, executor) | met | every case in `tests/cases` (57 short cases, 64 short Huffman sections at every literals position) and the 4 KB rate cases, two seeds each, in CI; 272 of 272 each at 6d0f3f8 (runs/pin-faults-1.md) |
 | Top-level testbench, 21 scenarios | met | `make tb-top` in CI, 21 of 21 at e6ddd44 (tb/top/README.rst) |
 | Every reset alone, mid-traffic and with a first access | met | scenarios `resets`, `reset_alone`, `tx_unlock`, `watchdog` (runs/resets-1.md) |
 | Error paths | met | window parity, watchdog last segment, incomplete and over-log Huffman trees, blocks over the block limit in the header stage and the executor (runs/hdr-reject-1.md, runs/hdr-reject-2.md, runs/exec-7.md); scenarios `parity`, `watchdog`, `counters` |
+| Faults found at the pins of 2e7fdc0 | mended | nine faults, each with a test that failed before its mend: short Huffman sections, lane groups, full descriptor queue, `IDLE_B` slip, tag reuse after a flush, retrain cutting a segment, crossings from logic, pack and miss checks (runs/pin-faults-1.md, design review P1 to P9) |
 | Counters and error log against the model | met | scenario `counters`, 45 frames, every error status (runs/resets-1.md, runs/exec-7.md) |
 | No wrong content under a correct segment CRC | met in simulation | byte parity from the output FIFO to the merge, failed segments sent with the complement CRC and counted; planted bits refused in `parity` and `tx_merge_tb` (runs/integrity-1.md); the `page_return` failure traced to a FIFO room rule fixed at 98752e7 (runs/page-return-1.md) |
 | Configuration flash update, refusal of the golden region, reboot | met in simulation | scenario `flash` (runs/flash-controller.md); device fallback unchecked |
@@ -74,9 +76,9 @@ and 21 failed as listed misses, and none failed otherwise.
 | Rate checks that fail on a miss | met | 37 rate and latency checks in CI; on the RTL of bbbaf92 16 met and 21 failed, each listed with its figure in `tests/known_misses.txt` |
 | Sequence rate, 1.48 a cycle | not met | 1.00 at best, 0.50 on offset tables above log 6 and predefined length tables (`tests/known_misses.txt`) |
 | Outbound fill, 1,000 MB/s | not met on sequence blocks | line 34.1 to 68.9% on the sequence families at bbbaf92; the literal-only families meet their line rule (no RX pause with the TX pair ready, occupancy within one frame in 19 of the feed) at 4 KB, 97.32% and 85.50% at bbbaf92 against floors of 92.43% and 81.83% (runs/literal-line-2.md) |
-| Latency, 50 µs first byte and 120 µs whole block | partly met | first byte met on every frame; whole block met on 12 of 21 frames at bbbaf92 (`literal_matches_16k` 76.2 µs, `front_tables_16k` 92.2 µs), missed on the sequence families on offset tables above log 6 and predefined or log-9 length tables (152.5 to 200.1 µs) and on `table_blocks_16k` (144.5 µs) |
+| Latency, 50 µs first byte and 120 µs whole block | partly met | first byte met on every frame; whole block met on 12 of 21 frames at bbbaf92 (`literal_matches_16k` 76.2 µs, `front_tables_16k` 92.2 µs), missed on the sequence families on offset tables above log 6 and predefined or log-9 length tables (152.5 to 200.1 µs, and up to 201.7 µs on 16 more draws of `lengths_log9_16k`, runs/lengths-log9-1.md) and on `table_blocks_16k` (144.5 µs) |
 | Latency derivation | met | the fill, checksum finish and table hand-over are derived; a 16 KB first block needs 0.852 sequences a cycle at the header budget; `docs-test` compares the script with the specification (runs/latency-derivation-2.md) |
-| Engine units at 100 MHz out of context | partly met | Huffman decoder 102.46 to 103.04 MHz (45b6c98, runs/huf-ooc-2.md), executor 103.07 to 109.69 (fa294a8, runs/exec-7.md); header stage 94.08 to 99.55 (fa294a8), FSE decoder 83.62 to 87.36 (785c738), literal path with its buffer 98.60 to 104.59 (2ce9868, runs/lit-buffer-1.md) |
+| Engine units at 100 MHz out of context | partly met | Huffman decoder 97.84 to 105.19 MHz on seeds 1 to 5 at 6d0f3f8, seed 1 short (runs/pin-faults-1.md; 102.46 to 103.04 at 45b6c98, runs/huf-ooc-2.md), executor 103.07 to 109.69 (fa294a8, runs/exec-7.md); header stage 94.08 to 99.55 (fa294a8), FSE decoder 83.62 to 87.36 (785c738), literal path with its buffer 98.60 to 104.59 (2ce9868, runs/lit-buffer-1.md) |
 | Link units out of context at 166 and 125 MHz | met, one seed short | rx units joined 167.64 to 174.58 MHz (4bdc6f2, runs/rxctl-ooc-2.md); `tx_merge` 124.60 to 131.27 MHz on six seeds, seed 1 short (runs/integrity-1.md) |
 | Logic at most 80% of the device | not met | 82,294 of 83,640 cells (98%) at e6ddd44; bbbaf92 packed to 84,187 and did not place (runs/pnr-8.md) |
 | Block RAM at most 196 | met | 183 DP16KD at bbbaf92 |
@@ -84,10 +86,11 @@ and 21 failed as listed misses, and none failed otherwise.
 | Hold analysed on every routed seed | met | read from nextpnr's final timing report, 0 violations on every seed routed; the summary fails a log without that report (runs/hold-1.md) |
 | Engines kept together on the die | met without regions | each engine's block RAMs and multipliers bound to its rows, middle 90% of each engine within 29 to 42 rows (runs/floorplan-1.md, doc "Floorplan") |
 | Clock crossings bounded in the routed delays | met | every listed crossing on seed 1 of e6ddd44, largest 3.91 ns against 13.3 ns (runs/release-3.md) |
-| Inbound lane skew, 8,300 ps budget | met | 8,333 ps reach at e3ff9dd (runs/link-align-2.md) |
+| Clock crossings from registers | met | `make crossings` in CI: every synchronizer takes a register of its source clock, and every crossing of the flattened design is in the clock plan's table; it failed on engine busy and the receiver's aligned flag at 2e7fdc0 (runs/pin-faults-1.md) |
+| Inbound lane skew, 8,300 ps budget | met | 8,333 ps reach at e3ff9dd (runs/link-align-2.md); lane 0 7,970 to 7,990 ps behind or ahead of the others from a device reset, only the first transfer lost, scenario `lane_groups` |
 | Output bank clock skew | not bounded | no device figure; 100 ps a side assumed (runs/link-io-2.md) |
-| WATCHDOG_LIMIT minimum, events never dropped | met | 32,768 cycles against 24,034 for the longest valid frame; transfer events wait in dispatcher registers (runs/rxctl-limits-1.md) |
-| Requests that meet on one address or resource | specified | 22 rows in doc "Interface", 6 without a scenario |
+| WATCHDOG_LIMIT minimum, events never dropped | met | 32,768 cycles against 24,155 for the longest valid frame, taken from the slowest of 17 measured `lengths_log9_16k` frames (runs/lengths-log9-1.md); transfer events wait in dispatcher registers (runs/rxctl-limits-1.md) |
+| Requests that meet on one address or resource | specified | 24 rows in doc "Interface", 6 without a scenario |
 | Line coverage of the RTL by the top-level testbench | met | 96.1% (4,108 of 4,275 lines) on 21 scenarios, `make release` on a clean clone of bbbaf92 (runs/release-3.md) |
 | Four-state run on the synthesized netlist | met | every output known for 400 ref_clk cycles, `make release` on a clean clone of bbbaf92 (runs/release-3.md) |
 | Netlist smoke test | met | `short` on the netlist of bbbaf92, 51 frames ended, `make release` (runs/release-3.md) |
@@ -125,7 +128,9 @@ weaknesses. No target has been eased.
 4. Out of context the FSE decoder reaches 83.62 to 87.36 MHz (785c738) and the header
    stage 94.08 to 99.55 MHz (fa294a8), against the 100 MHz aim. The literal path through
    the literal buffer reaches 98.60 to 104.59 MHz (2ce9868), and `tx_merge` 124.60 MHz on
-   one of six seeds against 125.
+   one of six seeds against 125. The Huffman decoder reaches 97.84 MHz on seed 1 and 101.06
+   to 105.19 on seeds 2 to 5 at 6d0f3f8, limited by the step RAM through the position
+   adder's carry into the wrap flag.
 5. The FSE pair loop misses 75 MHz in three structurally different forms: 37.09,
    40.56 and 46.24 MHz at best (runs/fse-pair-1.md to fse-pair-3.md), so 1.48
    sequences a cycle is missed on every sequence family.
@@ -136,7 +141,8 @@ weaknesses. No target has been eased.
    loop register 59.40 to 62.20 MHz at 4,534 cells with 0.999 (runs/fse-ooc-10.md). The
    product decoder gives 0.50 on offset tables above log 6, predefined length tables and
    length tables above log 6, which halves the line on those families and puts their
-   16 KB blocks at 152.5 to 200.1 µs against 120. The need of 0.852 a cycle is met only
+   16 KB blocks at 152.5 to 201.7 µs against 120 (201.7 µs is the slowest of 17 draws of
+   `lengths_log9_16k`, runs/lengths-log9-1.md). The need of 0.852 a cycle is met only
    by the slowest form. Starting each frame as its pages arrive, which would lower the
    need to about 0.63, was not built.
 7. Outbound fill misses 1,000 MB/s on every sequence family: 67.7 to 68.9% of the line
@@ -167,10 +173,10 @@ weaknesses. No target has been eased.
     250 MHz edge clocks; they are covered by the link testbenches and the interface
     budgets only (runs/hold-1.md).
 13. Lanes in two groups 8.0 to 8.5 ns apart are first aligned on the wrong group, so the
-    first transfer after a reset ends `LINK_LOST`; not run at the top level
-    (runs/link-align-2.md). The I/O figures come from Trellis speed-7 cell timing where it
-    has them and are assumed elsewhere; the SPI budget still uses an assumed input route,
-    and the routed pin figure of 12.76 ns would leave 12 ns of margin instead of 23.
+    first transfer after a device reset ends `LINK_LOST` (scenario `lane_groups`). The I/O
+    figures come from Trellis speed-7 cell timing where it has them and are assumed
+    elsewhere; the SPI budget still uses an assumed input route, and the routed pin figure
+    of 12.76 ns would leave 12 ns of margin instead of 23.
 14. The hold figure is a count of violations; nextpnr prints no worst hold slack.
 15. The golden-image fallback is not shown: no bitstream meets timing, and there is no
     model of the device's configuration logic. The update image sits at address 0 and
@@ -202,4 +208,31 @@ weaknesses. No target has been eased.
 22. CI took 941 s from a clean clone at e6ddd44 with the machine shared, near its
     twenty-minute aim; whole-design synthesis is its longest check.
 23. `scripts/mutate.py` needs a git checkout, and its table pins rows by line number.
-24. Dictionary support, the second release, is not started.
+24. A TX PLL unlock still cuts the segment being sent: when `tx_clk` returns, the merge
+    sends the rest of it while the gearing is in reset, so those words never reach the
+    lanes. If it was a frame's last segment, the device counts and logs the frame with its
+    own status while the controller closes the tag with `LINK_LOST`. Not tested at the pins.
+    A retrain on the TX pair no longer cuts a segment (scenario `tx_retrain`), but the
+    plain `retrain` command of the top-level testbench turns its outbound receiver off for
+    the pattern, and the loopback stand-in of `tb-top-selftest` still models a retrain as
+    losing the rest of the segment.
+25. The dispatcher sees only a full flag from each descriptor queue. The engine of the
+    transfer in reception, and for five `rx_clk` cycles an engine whose push has not shown,
+    are left out of the choice whatever their free slots, so transfers fewer than eight
+    idle words apart never go to the same engine (scenario `queue_full`). The Murphi
+    dispatch model has no descriptor slots or full-flag lag, so it could not find the lost
+    descriptor.
+26. The in-flight table ends the tags of a flushed epoch in a sweep that can run about
+    1.3 µs past the return of `accept`, so `OPEN_TAGS` and a counter snapshot in that
+    window can still show them; a reused tag is ended at its start. An end report closes a
+    tag whatever its epoch, which only the flush time keeps apart from a new start. The
+    counters against the pins are checked only in `flush_reuse` and `tx_retrain`.
+27. `make crossings` does not match reset-synchronizer sources against the table's signal
+    names, does not scan asynchronous resets of ordinary flops or pins into ordinary flops,
+    allows one inverter in front of a synchronizer, and accepts held buses and RAM
+    crossings by ownership only.
+28. After a bad start word the framer still raises realign for two or three cycles; the
+    aligner now takes it once. Only the top-level `lane_groups` scenario drives that
+    pattern, because `rx_eye_tb` gives a single realign pulse. The link error count has no
+    register and is read in simulation through a bound monitor.
+29. Dictionary support, the second release, is not started.
