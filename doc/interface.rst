@@ -863,8 +863,9 @@ margin                                                   51
 The ``threshold`` scenario of the top-level testbench, which sends
 minimum transfers back to back at the ready threshold, passes (document
 "Top-level testbench", section "Results"). Its controller model decides
-at word boundaries and adds no board delay, so the assumed terms above
-are not tested by it.
+at word boundaries and decodes the RX pair 10 ns after the pin, less
+than the 31 ns of assumed terms above, so those terms are not tested in
+full by it.
 
 SPI register port
 ~~~~~~~~~~~~~~~~~
