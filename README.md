@@ -73,10 +73,10 @@ and 21 failed as listed misses, and none failed otherwise.
 | Flash image with golden image and jump table | built, not run on a release bitstream | `make flash-image` (runs/flash-image.md) |
 | Planted faults | met | `scripts/mutate.py run` in CI |
 | Every port pinned with its I/O standard | met | `scripts/check_pins.py` in CI |
-| Rate checks that fail on a miss | met | 37 rate and latency checks in CI; on the RTL of bbbaf92 16 met and 21 failed, each listed with its figure in `tests/known_misses.txt` |
+| Rate checks that fail on a miss | met | 37 rate and latency checks in CI; on the RTL of f1f37a1 16 met and 21 missed, each listed with its figure in `tests/known_misses.txt`; a listed check that printed a `FAIL` line or no `MISS` line fails CI |
 | Sequence rate, 1.48 a cycle | not met | 1.00 at best, 0.50 on offset tables above log 6 and predefined length tables (`tests/known_misses.txt`) |
-| Outbound fill, 1,000 MB/s | not met on sequence blocks | line 34.1 to 68.9% on the sequence families at bbbaf92; the literal-only families meet their line rule (no RX pause with the TX pair ready, occupancy within one frame in 19 of the feed) at 4 KB, 97.32% and 85.50% at bbbaf92 against floors of 92.43% and 81.83% (runs/literal-line-2.md) |
-| Latency, 50 µs first byte and 120 µs whole block | partly met | first byte met on every frame; whole block met on 12 of 21 frames at bbbaf92 (`literal_matches_16k` 76.2 µs, `front_tables_16k` 92.2 µs), missed on the sequence families on offset tables above log 6 and predefined or log-9 length tables (152.5 to 200.1 µs, and up to 201.7 µs on 16 more draws of `lengths_log9_16k`, runs/lengths-log9-1.md) and on `table_blocks_16k` (144.5 µs) |
+| Outbound fill, 1,000 MB/s | not met on sequence blocks | line 34.1 to 68.9% on the sequence families at f1f37a1; the literal-only families meet their line rule (no RX pause with the TX pair ready, occupancy within one frame in 19 of the feed) at 4 KB, 97.32% and 86.69% at f1f37a1 against floors of 92.43% and 81.83% (runs/literal-line-2.md) |
+| Latency, 50 µs first byte and 120 µs whole block | partly met | first byte met on every frame; whole block met on 12 of 21 frames at f1f37a1 (`literal_matches_16k` 76.2 µs, `front_tables_16k` 92.3 µs), missed on the sequence families on offset tables above log 6 and predefined or log-9 length tables (152.5 to 200.1 µs, and up to 201.7 µs on 16 more draws of `lengths_log9_16k`, runs/lengths-log9-1.md) and on `table_blocks_16k` (144.5 µs) |
 | Latency derivation | met | the fill, checksum finish and table hand-over are derived; a 16 KB first block needs 0.852 sequences a cycle at the header budget; `docs-test` compares the script with the specification (runs/latency-derivation-2.md) |
 | Engine units at 100 MHz out of context | partly met | Huffman decoder 97.84 to 105.19 MHz on seeds 1 to 5 at 6d0f3f8, seed 1 short (runs/pin-faults-1.md; 102.46 to 103.04 at 45b6c98, runs/huf-ooc-2.md), executor 103.07 to 109.69 (fa294a8, runs/exec-7.md); header stage 94.08 to 99.55 (fa294a8), FSE decoder 83.62 to 87.36 (785c738), literal path with its buffer 98.60 to 104.59 (2ce9868, runs/lit-buffer-1.md) |
 | Link units out of context at 166 and 125 MHz | met, one seed short | rx units joined 167.64 to 174.58 MHz (4bdc6f2, runs/rxctl-ooc-2.md); `tx_merge` 124.60 to 131.27 MHz on six seeds, seed 1 short (runs/integrity-1.md) |
@@ -145,7 +145,7 @@ weaknesses. No target has been eased.
    `lengths_log9_16k`, runs/lengths-log9-1.md). The need of 0.852 a cycle is met only
    by the slowest form. Starting each frame as its pages arrive, which would lower the
    need to about 0.63, was not built.
-7. Outbound fill misses 1,000 MB/s on every sequence family: 67.7 to 68.9% of the line
+7. Outbound fill misses 1,000 MB/s on every sequence family: 67.6 to 68.9% of the line
    at one sequence a cycle, because the executor then gives 2.71 to 2.99 B a cycle
    against 4.44. A two-lane executor was not kept (5,156 cells, runs/exec-2.md).
 8. `table_blocks_16k` (four table-building blocks at positions 0, 5, 6 and 7 with
