@@ -17,8 +17,8 @@ runs/pnr-9.md), the other with `RELEASE_CHECKS="synth coverage netlist-smoke fou
 | four-state | pass | every output known for 400 ref_clk cycles from 100 cycles after reset |
 | rates | FAIL | 23 met, 46 missed, none unmeasured |
 
-Against runs/release-3.md (bbbaf92) the rates gained one met line and the coverage run now
-takes the 26 scenarios of CI. Every sequence family still misses 1.48 sequences a cycle at
+Against runs/release-3.md (bbbaf92) the rate list gained `front_tables_16k`, which meets, and
+the coverage run now takes the 26 scenarios of CI. Every sequence family still misses 1.48 sequences a cycle at
 16 KB, and the nine latency frames that missed before miss again with the same figures (152.5
 to 200.1 µs). Mixed 4/5-bit literals give 88.42% of the line against 89.46% fed and pause the
 inbound link 913 words with the TX pair ready (868 at bbbaf92), so their line check fails; the
