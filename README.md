@@ -50,20 +50,18 @@ rebuilt from committed files.
 ## Status
 
 Figures come from the commit and run named beside them. The logic was last
-changed at e6ddd44 (descriptor slices without a skid register); 7ec673c moved
-the output check's parity function into the package, with the same logic and
-a pack of 82,303 cells. Release 1.0 is
-not made, because no clock of the engines or links meets its target on the full
-device (runs/pnr-8.md). `make ci` on e6ddd44 ran 59 checks from a clean clone with an
-empty home folder in 941 s while eight place-and-route runs shared the machine: 38 passed
-and 21 failed as listed misses, and none failed otherwise.
+changed at f1f37a1, which mends the faults of runs/pin-faults-1.md. Release 1.0 is not
+made, because no clock of the engines or links meets its target on the full device
+(runs/pnr-9.md). `make ci` on a clean clone of f1f37a1 with an empty home folder ran 62
+checks in about 12 minutes while two release runs shared the machine: 41 passed and 21
+failed as listed misses, and none failed otherwise.
 
 | Item | State | Figure and source |
 |---|---|---|
 | Reference model, frame generator, libzstd cross-check | met | `make model-test`, `make generator-test` in CI |
 | Frame life cycle model-checked | met | `make model`: 526,445 and 378,656 states, no error, seven broken variants fail (doc "Protocol models") |
 | Unit testbenches (FSE, header stage, Huffman, executor) | met | every case in `tests/cases` (57 short cases, 64 short Huffman sections at every literals position) and the 4 KB rate cases, two seeds each, in CI; 272 of 272 each at 6d0f3f8 (runs/pin-faults-1.md) |
-| Top-level testbench, 21 scenarios | met | `make tb-top` in CI, 21 of 21 at e6ddd44 (tb/top/README.rst) |
+| Top-level testbench, 26 scenarios | met | `make tb-top` in CI, 26 of 26 at f1f37a1 (tb/top/README.rst) |
 | Every reset alone, mid-traffic and with a first access | met | scenarios `resets`, `reset_alone`, `tx_unlock`, `watchdog` (runs/resets-1.md) |
 | Error paths | met | window parity, watchdog last segment, incomplete and over-log Huffman trees, blocks over the block limit in the header stage and the executor (runs/hdr-reject-1.md, runs/hdr-reject-2.md, runs/exec-7.md); scenarios `parity`, `watchdog`, `counters` |
 | Faults found at the pins of 2e7fdc0 | mended | nine faults, each with a test that failed before its mend: short Huffman sections, lane groups, full descriptor queue, `IDLE_B` slip, tag reuse after a flush, retrain cutting a segment, crossings from logic, pack and miss checks (runs/pin-faults-1.md, design review P1 to P9) |
@@ -80,21 +78,21 @@ and 21 failed as listed misses, and none failed otherwise.
 | Latency derivation | met | the fill, checksum finish and table hand-over are derived; a 16 KB first block needs 0.852 sequences a cycle at the header budget; `docs-test` compares the script with the specification (runs/latency-derivation-2.md) |
 | Engine units at 100 MHz out of context | partly met | Huffman decoder 97.84 to 105.19 MHz on seeds 1 to 5 at 6d0f3f8, seed 1 short (runs/pin-faults-1.md; 102.46 to 103.04 at 45b6c98, runs/huf-ooc-2.md), executor 103.07 to 109.69 (fa294a8, runs/exec-7.md); header stage 94.08 to 99.55 (fa294a8), FSE decoder 83.62 to 87.36 (785c738), literal path with its buffer 98.60 to 104.59 (2ce9868, runs/lit-buffer-1.md) |
 | Link units out of context at 166 and 125 MHz | met, one seed short | rx units joined 167.64 to 174.58 MHz (4bdc6f2, runs/rxctl-ooc-2.md); `tx_merge` 124.60 to 131.27 MHz on six seeds, seed 1 short (runs/integrity-1.md) |
-| Logic at most 80% of the device | not met | 82,294 of 83,640 cells (98%) at e6ddd44; bbbaf92 packed to 84,187 and did not place (runs/pnr-8.md) |
-| Block RAM at most 196 | met | 183 DP16KD at bbbaf92 |
-| Place and route on four seeds, every clock met | not met | e6ddd44: core_clk 51.45 to 55.88 MHz of 75, rx_clk 98.28 to 113.29 of 125, tx_clk 97.85 to 105.13 of 125, ctrl_clk 76.64 to 83.26 of 50, no hold violation (runs/pnr-8.md); best core_clk so far 58.97 MHz at 639b79d (runs/pnr-7.md) |
+| Logic at most 80% of the device | not met | 82,144 of 83,640 cells (98%) at f1f37a1 (runs/pnr-9.md); bbbaf92 packed to 84,187 and did not place (runs/pnr-8.md) |
+| Block RAM at most 196 | met | 183 DP16KD at f1f37a1 |
+| Place and route on four seeds, every clock met | not met | f1f37a1: core_clk 53.63 to 56.41 MHz of 75, rx_clk 98.78 to 104.26 of 125, tx_clk 102.80 to 108.46 of 125, ctrl_clk 68.73 to 78.37 of 50, no hold violation (runs/pnr-9.md); best core_clk so far 58.97 MHz at 639b79d (runs/pnr-7.md) |
 | Hold analysed on every routed seed | met | read from nextpnr's final timing report, 0 violations on every seed routed; the summary fails a log without that report (runs/hold-1.md) |
 | Engines kept together on the die | met without regions | each engine's block RAMs and multipliers bound to its rows, middle 90% of each engine within 29 to 42 rows (runs/floorplan-1.md, doc "Floorplan") |
-| Clock crossings bounded in the routed delays | met | every listed crossing on seed 1 of e6ddd44, largest 3.91 ns against 13.3 ns (runs/release-3.md) |
+| Clock crossings bounded in the routed delays | met | every listed crossing on seed 1 of f1f37a1, largest 4.05 ns against 8.0 ns (runs/release-4.md) |
 | Clock crossings from registers | met | `make crossings` in CI: every synchronizer takes a register of its source clock, and every crossing of the flattened design is in the clock plan's table; it failed on engine busy and the receiver's aligned flag at 2e7fdc0 (runs/pin-faults-1.md) |
 | Inbound lane skew, 8,300 ps budget | met | 8,333 ps reach at e3ff9dd (runs/link-align-2.md); lane 0 7,970 to 7,990 ps behind or ahead of the others from a device reset, only the first transfer lost, scenario `lane_groups` |
 | Output bank clock skew | not bounded | no device figure; 100 ps a side assumed (runs/link-io-2.md) |
 | WATCHDOG_LIMIT minimum, events never dropped | met | 32,768 cycles against 24,155 for the longest valid frame, taken from the slowest of 17 measured `lengths_log9_16k` frames (runs/lengths-log9-1.md); transfer events wait in dispatcher registers (runs/rxctl-limits-1.md) |
 | Requests that meet on one address or resource | specified | 24 rows in doc "Interface", 6 without a scenario |
-| Line coverage of the RTL by the top-level testbench | met | 96.1% (4,108 of 4,275 lines) on 21 scenarios, `make release` on a clean clone of bbbaf92 (runs/release-3.md) |
-| Four-state run on the synthesized netlist | met | every output known for 400 ref_clk cycles, `make release` on a clean clone of bbbaf92 (runs/release-3.md) |
-| Netlist smoke test | met | `short` on the netlist of bbbaf92, 51 frames ended, `make release` (runs/release-3.md) |
-| Full-length rate runs | run, missed | 22 met and 46 missed at 16 KB, `make release` on bbbaf92 (runs/release-3.md) |
+| Line coverage of the RTL by the top-level testbench | met | 96.3% (4,143 of 4,304 lines) on 26 scenarios, `make release` on a clean clone of f1f37a1 (runs/release-4.md) |
+| Four-state run on the synthesized netlist | met | every output known for 400 ref_clk cycles, `make release` on a clean clone of f1f37a1 (runs/release-4.md) |
+| Netlist smoke test | met | `short` on the netlist of f1f37a1, 52 frames ended, `make release` (runs/release-4.md) |
+| Full-length rate runs | run, missed | 23 met and 46 missed at 16 KB, none unmeasured, `make release` on f1f37a1 (runs/release-4.md) |
 | Dictionary support (second release) | not started | |
 
 ## Known issues
@@ -102,16 +100,17 @@ and 21 failed as listed misses, and none failed otherwise.
 This is the project's one list of misses, failing or unbuilt parts and known
 weaknesses. No target has been eased.
 
-1. Timing is not met on the full device, and release 1.0 is not made. At e6ddd44
-   (runs/pnr-8.md) core_clk reaches 53.06, 55.88, 51.45 and 54.09 MHz on seeds 1 to 4
-   against 75 MHz, rx_clk 98.28 to 113.29 MHz and tx_clk 97.85 to 105.13 MHz against
+1. Timing is not met on the full device, and release 1.0 is not made. At f1f37a1
+   (runs/pnr-9.md) core_clk reaches 55.66, 55.96, 53.63 and 56.41 MHz on seeds 1 to 4
+   against 75 MHz, rx_clk 98.78 to 104.26 MHz and tx_clk 102.80 to 108.46 MHz against
    125 MHz; ctrl_clk meets. Three rounds with fixes (registered boundaries at 639b79d,
    runs/pnr-7.md; bound block RAMs and multipliers, runs/floorplan-1.md; the literal
-   buffer and half-rate descriptor slices at e6ddd44) took the best core_clk from 55.09
-   to 58.97 MHz and back to 55.88 at 98% fill. The worst core_clk path now runs from the
-   FSE and Huffman fetch through the frame buffer arbiter to a block RAM address, about
-   78% routing; that request and grant is not registered. tx_clk fails inside `tx_merge`
-   and rx_clk on a reset routed into an engine. No bitstream meets timing.
+   buffer and half-rate descriptor slices at e6ddd44, runs/pnr-8.md) took the best
+   core_clk from 55.09 to 58.97 MHz and back to 55.88 at 98% fill; the fault mends of
+   f1f37a1 aimed at no path. The worst core_clk path runs from the sequence fetch through
+   the frame buffer arbiter's request and grant, 77% routing; that request and grant is
+   not registered. tx_clk fails inside `tx_merge` and rx_clk on a reset routed into an
+   engine. No bitstream meets timing.
 2. Logic is 98% of the device against the 80% limit. The hierarchy-kept
    synthesis of 6309606 put the five decode units of an engine at 23,219 cells
    against a budget of 18,672 (runs/area-hier-1.md). Since then the registered
@@ -119,7 +118,8 @@ weaknesses. No target has been eased.
    literal buffer (538 an engine) were added, while the header stage went from 6,424
    to 6,232 cells and the Huffman decoder from 7,805 to 7,629. The design of bbbaf92
    packed to 84,187 TRELLIS_COMB of 83,640 and no seed found a legal placement
-   (runs/pnr-8.md). Dictionary support's tenth more logic does not fit.
+   (runs/pnr-8.md); f1f37a1 packs to 82,144 (runs/pnr-9.md). Dictionary support's tenth
+   more logic does not fit.
 3. The header stage (6,232 cells) and the Huffman decoder (7,629) are each about twice
    their share. The four Huffman stream loops alone take 3,945 cells, and no single part
    of the header stage dominates. A Huffman fill of two entries a row saved about 1,000
@@ -157,9 +157,9 @@ weaknesses. No target has been eased.
    it, so a frame of five minimum-match blocks with RLE lengths is outside the rule. The
    bound rests on the header budget and on hand-over waits read from the RTL, not
    measured (runs/latency-derivation-2.md).
-10. `literals_4_5bit_16k` pauses the inbound link 1,285 words in its window (88.42%
-    against 89.46% fed, 7675a4e), probably because a 5-page frame waits for six free
-    pages; not probed. A device short of the feed by less than one frame in 19 passes the
+10. `literals_4_5bit_16k` pauses the inbound link 913 words with the TX pair ready (88.42%
+    against 89.46% fed at f1f37a1, runs/release-4.md), probably because a 5-page frame
+    waits for six free pages; not probed. A device short of the feed by less than one frame in 19 passes the
     literal line check; the unit rate checks of the same family cover that case
     (runs/literal-line-2.md).
 11. The output check misses an even number of flipped bits in a byte, a word displaced
