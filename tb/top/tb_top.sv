@@ -226,7 +226,7 @@ module tb_top;
     losses++;
   endfunction
 
-  // Frame ends at the pins since the device reset, which check_counts compares with the
+  // Frame ends at the pins since the device reset, which check_record compares with the
   // counters and the error log. A transfer that the device may discard leaves no record there.
   int   starts_counted = 0;
   int   starts_uncounted = 0;
