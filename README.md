@@ -52,9 +52,9 @@ rebuilt from committed files.
 Figures come from the commit and run named beside them. The logic was last
 changed at f1f37a1, which mends the faults of runs/pin-faults-1.md. Release 1.0 is not
 made, because no clock of the engines or links meets its target on the full device
-(runs/pnr-9.md). `make ci` on a clean clone of f1f37a1 with an empty home folder ran 62
-checks in about 12 minutes while two release runs shared the machine: 41 passed and 21
-failed as listed misses, and none failed otherwise.
+(runs/pnr-9.md). `make ci` on a clean clone of 118f60c (the same design and checks as f1f37a1) with an
+empty home folder ran 62 checks in 743 s: 41 passed and 21 failed as listed misses, and
+none failed otherwise.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -205,8 +205,8 @@ weaknesses. No target has been eased.
     of its region, and HeAP's legaliser gives up on cells spread far from their band. The
     floorplan binds only block RAMs and multipliers, and engines 0 and 1 have 61 block RAM
     sites each (runs/floorplan-1.md).
-22. CI took 941 s from a clean clone at e6ddd44 with the machine shared, near its
-    twenty-minute aim; whole-design synthesis is its longest check.
+22. CI took 743 s from a clean clone at 118f60c, within its twenty-minute aim;
+    whole-design synthesis and pack (about 11 minutes) is its longest check.
 23. `scripts/mutate.py` needs a git checkout, and its table pins rows by line number.
 24. A TX PLL unlock still cuts the segment being sent: when `tx_clk` returns, the merge
     sends the rest of it while the gearing is in reset, so those words never reach the
