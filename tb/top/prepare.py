@@ -177,6 +177,12 @@ class Scenario:
                                   segments(tag, Status.LINK_LOST, b""))
         return self.add_frame(name, tag, result.status, KIND_NORMAL, words, result.segments)
 
+    def frame_of(self, name, tag, data):
+        """A frame built here rather than listed, with the model's result on the given tag."""
+        result = expected_output(tag, data)
+        return self.add_frame(name, tag, result.status, KIND_NORMAL, transfer_words(tag, data),
+                              result.segments)
+
     def watchdog_case(self, name, tag, frame=None):
         """A listed case that the watchdog ends, after any whole leading segments."""
         frame = self.cases[name].frame if frame is None else frame
@@ -576,10 +582,7 @@ def queue_full(cases):
             scenario.send_case(LARGEST_CASE, scenario.take_tag())
 
         for index in range(QUEUE_OVERSIZE):
-            tag = scenario.take_tag()
-            result = expected_output(tag, oversize)
-            scenario.send(scenario.add_frame("oversize_%d" % index, tag, result.status, KIND_NORMAL,
-                                             transfer_words(tag, oversize), result.segments))
+            scenario.send(scenario.frame_of("oversize_%d" % index, scenario.take_tag(), oversize))
             if valid and index == QUEUE_FILLED_AT:
                 scenario.send_case(valid, scenario.take_tag())
         scenario.emit("wait_sent")
@@ -949,11 +952,9 @@ def tx_retrain(cases):
     content = bytearray(cases["content_limit"].frame)
     content[-1] ^= 1
     tag = scenario.take_tag()
-    result = expected_output(tag, bytes(content))
-    if result.status != Status.CHECKSUM:
-        raise SystemExit("tx_retrain: a flipped checksum gives %s" % result.status.name)
-    frame = scenario.add_frame("content_limit/bad_checksum", tag, result.status, KIND_NORMAL,
-                               transfer_words(tag, bytes(content)), result.segments)
+    frame = scenario.frame_of("content_limit/bad_checksum", tag, bytes(content))
+    if scenario.frames[frame][2] != Status.CHECKSUM:
+        raise SystemExit("tx_retrain: a flipped checksum gives %s" % scenario.frames[frame][2].name)
     scenario.send(frame)
     scenario.emit("wait_segment", tag, 15, 10)
     scenario.emit("retrain_receiving", 2000)
@@ -1034,10 +1035,7 @@ def watchdog(cases):
     scenario.emit("limit_floor", 1)
     scenario.emit("spi_write", REGISTER_WATCHDOG_LIMIT, WATCHDOG_DEFAULT)
     traffic(scenario, ("sequences_fse",))
-    tag = scenario.take_tag()
-    result = expected_output(tag, late)
-    scenario.send(scenario.add_frame("late_tables", tag, result.status, KIND_NORMAL,
-                                     transfer_words(tag, late), result.segments))
+    scenario.send(scenario.frame_of("late_tables", scenario.take_tag(), late))
     scenario.emit("drain")
     scenario.emit("spi_write", REGISTER_CONTROL, 2)
     scenario.emit("spi_read", REGISTER_WATCHDOGS, expiries, 0xFFFFFFFF)
@@ -1117,10 +1115,7 @@ def counters(cases):
     if frame[4] & 0xE3 != 0x80:
         raise SystemExit("counters: size_field_four_bytes has no four-byte field after a window byte")
     frame[6:10] = (int.from_bytes(frame[6:10], "little") + 1).to_bytes(4, "little")
-    tag = scenario.take_tag()
-    result = expected_output(tag, bytes(frame))
-    drained(scenario.add_frame("size_field_four_bytes/raised", tag, result.status, KIND_NORMAL,
-                               transfer_words(tag, bytes(frame)), result.segments))
+    drained(scenario.frame_of("size_field_four_bytes/raised", scenario.take_tag(), bytes(frame)))
 
     scenario.emit("window_fault", 1)
     drained(scenario.window_fault_case("sequences_fse", scenario.take_tag()))
