@@ -104,7 +104,8 @@ $(RELEASE_RESULTS)/timing.pass: $(RELEASE_BUILD)/timing.hash
 	touch $@
 
 # the crossings and the bitstream are those of the committed seed
-$(RELEASE_RESULTS)/crossings.pass: $(PNR_BUILD)/seed$(COMMITTED_SEED)/pnr.log doc/clocks.rst scripts/release_crossings.py
+$(RELEASE_RESULTS)/crossings.pass: $(PNR_BUILD)/seed$(COMMITTED_SEED)/pnr.log doc/clocks.rst scripts/release_crossings.py \
+                                 scripts/crossing_table.py
 	mkdir -p $(@D) && rm -f $@
 	$(PYTHON) scripts/release_crossings.py $< $(RELEASE_CLOCK_NETS) > $(RELEASE_BUILD)/crossings.txt; \
 	  status=$$?; tail -n 1 $(RELEASE_BUILD)/crossings.txt > $(@:.pass=.line); test $$status -eq 0

@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+from crossing_table import crossing_rows
+
 FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff", "$aldffe",
          "$dffsr", "$dffsre"}
 # output bit i of these cells depends only on bit i of each data input and on the selects
@@ -28,27 +30,15 @@ def read_plan(path):
     """Rows of the crossing table in the section "Clock crossings" and the clocks of the plan."""
     text = Path(path).read_text()
     clocks = set(re.findall(r"^``([a-z_]+)`` +[0-9]+ MHz", text, re.M))
-    start = text.find("\nClock crossings\n")
-    end = text.find("\nPrimitive models\n", start)
-    if not clocks or start < 0 or end < 0:
-        raise PlanError(f"{path}: no clock table or no section \"Clock crossings\"")
-    rows, row = [], None
-    for line in text[start:end].splitlines():
-        stripped = line.strip()
-        if stripped.startswith("* - "):
-            row = [stripped[4:]]
-            rows.append(row)
-        elif stripped.startswith("- ") and row is not None:
-            row.append(stripped[2:])
-        elif stripped and row is not None and line.startswith("       "):
-            row[-1] += " " + stripped
-        elif stripped and row is not None and not line.startswith(" "):
-            row = None
-    if not rows or rows[0][0] != "No.":
-        raise PlanError(f"{path}: the crossing table has no header row")
+    if not clocks:
+        raise PlanError(f"{path}: no clock table")
+    try:
+        rows = crossing_rows(text)
+    except ValueError as error:
+        raise PlanError(f"{path}: {error}")
 
     crossings = []
-    for cells in rows[1:]:
+    for cells in rows:
         if len(cells) != 7 or not cells[0].isdigit():
             raise PlanError(f"{path}: unparsed crossing row {cells[0]!r} with {len(cells)} cells")
         number, source, target, signals, module, mechanism, _ = cells

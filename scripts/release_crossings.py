@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from crossing_table import crossing_rows
+
 MAX_DELAY = re.compile(r"^Info: Max delay +(?:(posedge|negedge) +(\S+)|<async>) +-> +"
                        r"(?:(posedge|negedge) +(\S+)|<async>) *: +([0-9.]+) ns$")
 CLOCK = re.compile(r"``([a-z_]+)``")
@@ -13,26 +15,13 @@ CLOCK = re.compile(r"``([a-z_]+)``")
 
 def read_plan(path):
     """Rows of the crossing table in the chapter "Clock crossings" that carry a bound."""
-    text = Path(path).read_text()
-    start = text.find("\nClock crossings\n")
-    end = text.find("\nTiming checks\n", start)
-    if start < 0 or end < 0:
-        sys.exit(f"{path}: no section \"Clock crossings\"")
-    rows, row = [], None
-    for line in text[start:end].splitlines():
-        stripped = line.strip()
-        if stripped.startswith("* - "):
-            row = [stripped[4:]]
-            rows.append(row)
-        elif stripped.startswith("- ") and row is not None:
-            row.append(stripped[2:])
-        elif stripped and row is not None and line.startswith("       "):
-            row[-1] += " " + stripped
-    if not rows or rows[0][0] != "No.":
-        sys.exit(f"{path}: the crossing table has no header row")
+    try:
+        rows = crossing_rows(Path(path).read_text())
+    except ValueError as error:
+        sys.exit(f"{path}: {error}")
 
     crossings = []
-    for cells in rows[1:]:
+    for cells in rows:
         if len(cells) != 7:
             sys.exit(f"{path}: crossing row {cells[0]} has {len(cells)} cells, 7 expected")
         number, source, target, _, _, mechanism, bound = cells
