@@ -362,6 +362,17 @@ def traffic(scenario, names=("raw_block", "mixed_2k", "sequences_fse", "rle_bloc
         scenario.send_case(name, scenario.take_tag())
 
 
+def every_page_back(scenario):
+    """Six largest frames need all 36 pages while the output is held."""
+    scenario.emit("wait_ready")
+    scenario.emit("tx_pair", TX_HELD)
+    for _ in range(6):
+        scenario.send_case(LARGEST_CASE, scenario.take_tag())
+    scenario.emit("wait_sent")
+    scenario.emit("tx_pair", TX_READY)
+    scenario.emit("drain")
+
+
 def clock_loss(cases):
     scenario = Scenario("clock_loss", cases, 5000)
 
@@ -520,14 +531,7 @@ def page_return(cases):
     scenario.emit("cut", scenario.case(LARGEST_CASE, scenario.take_tag(), lost=True), 1500, 3000)
     scenario.emit("drain")
 
-    # six largest frames need all 36 pages while the output is held
-    scenario.emit("wait_ready")
-    scenario.emit("tx_pair", TX_HELD)
-    for _ in range(6):
-        scenario.send_case(LARGEST_CASE, scenario.take_tag())
-    scenario.emit("wait_sent")
-    scenario.emit("tx_pair", TX_READY)
-    scenario.emit("drain")
+    every_page_back(scenario)
     return scenario
 
 
@@ -590,15 +594,8 @@ def queue_full(cases):
         scenario.emit("tx_pair", TX_READY)
         scenario.emit("drain")
 
-    # every page back: six largest frames need all 36 pages while the output is held
     scenario.emit("idle_words", 1)
-    scenario.emit("wait_ready")
-    scenario.emit("tx_pair", TX_HELD)
-    for _ in range(6):
-        scenario.send_case(LARGEST_CASE, scenario.take_tag())
-    scenario.emit("wait_sent")
-    scenario.emit("tx_pair", TX_READY)
-    scenario.emit("drain")
+    every_page_back(scenario)
     return scenario
 
 
