@@ -197,8 +197,9 @@ only what each reset clears and keeps.
      - ``tx_phy`` output word and ``ODDRX2F`` (``tx_gear_rst``). While a
        retrain waits for its reset, the merge sees the TX pair as not
        ready, so the segment in flight leaves whole and no other starts.
-       An unlock resets at once and cuts the segment in flight, and it
-       also steps the loss epoch as a retrain request does. The merge
+       An unlock resets at once and cuts the segment in flight, which
+       the merge then does not report, and it also steps the loss epoch
+       as a retrain request does. The merge
        then waits for 40 idle words in a row (``settle_count``)
      - ``tx_merge`` state and staging buffer, output FIFO pointers
    * - TX domain

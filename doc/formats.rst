@@ -546,7 +546,8 @@ section "Resets".
      - A loss. Every open frame ends ``LINK_LOST``. After a retrain on
        the TX pair the segment being sent leaves whole, because the reset
        waits until the merge is between segments. A TX PLL unlock cuts the
-       segment being sent.
+       segment being sent, and the merge never reports a cut segment, so
+       a frame whose last segment was cut also ends ``LINK_LOST``.
      - The outbound link. The merge starts no segment during the reset
        and until 40 idle words in a row have followed it.
    * - TX domain

@@ -523,7 +523,16 @@ testbench) that drives the case, or says that none does.
      - Retrain on the TX pair: the segment is sent whole. TX PLL unlock:
        the segment is cut. ``tx_clk`` stops inside it, and when the clock
        returns the merge sends the rest, but the words sent while
-       ``tx_gear_rst`` is still asserted never reach the lanes. 40 idle words follow before anything else.
+       ``tx_gear_rst`` is still asserted never reach the lanes. 40 idle
+       words follow before anything else. The merge takes a segment as
+       sent only if ``tx_gear_rst`` is low on every ``tx_clk`` edge from
+       the one after its header leaves the merge to the third after its
+       CRC word leaves, when that word has left the serializers. A cut
+       segment is never reported, so a frame whose last segment was cut
+       stays open until the flush of the unlock's loss ends it
+       ``LINK_LOST``, counted in ``FRAMES_ERROR`` and logged with status
+       10. The end report of a whole last segment is written on the
+       fourth edge after its CRC word leaves the merge.
      - ``zstd_offload_top``, ``tx_merge``, ``tx_phy``
      - ``tx_retrain`` (retrain with more than 100 words of a middle or
        last segment to go, the segment checked at the pins, then the

@@ -225,19 +225,19 @@ module tx_merge (
   epoch_t      flush_epoch;
   logic        last_segment;
   logic [63:0] link_header, flush_header, held_header;
-  logic        head_ready, report_busy, can_start, stale_head;
-  logic        report_full, report_write;
+  logic        head_ready, can_start, stale_head;
+  logic        report_full, report_write, segment_end, cut;
   logic [9:0]  report_word, report_data;
   logic [7:0]  skip_left;
+  logic [2:0]  report_line;
 
   assign head_ready   = queued != 0 && skip_left == 0;
   assign link_header  = {head[63:24], 24'd0};
   assign flush_header = segment_header(flush_tag, 11'd0, 1'b1, 1'b1, ST_LINK_LOST, 4'd0, 3'd0);
-  assign report_busy  = report_full || report_write || (send_state == S_CRC && last_segment);
   assign stale_head   = head_ready && head[23:21] != epoch && !gear_rst;
-  assign sending      = send_state != S_IDLE;
+  assign sending      = send_state != S_IDLE || segment_end || report_line != '0;
   assign can_start    = head_ready && head[23:21] == epoch && !flush_pending && pair_ready
-                        && !gear_rst && !(head[35] && report_busy);
+                        && !gear_rst && !(head[35] && report_full);
 
   // segment CRC
   // The CRC takes each segment word from the output register a cycle after it was sent, and the
@@ -340,11 +340,14 @@ module tx_merge (
       flushed_epoch_gray <= '0;
       last_segment       <= 1'b0;
       word               <= TX_IDLE_B;
-      report_write       <= 1'b0;
+      segment_end        <= 1'b0;
+      cut                <= 1'b0;
       crc_take           <= 1'b0;
     end else begin
-      report_write <= 1'b0;
-      crc_take     <= 1'b0;
+      segment_end <= 1'b0;
+      crc_take    <= 1'b0;
+
+      if (send_state != S_IDLE && gear_rst) cut <= 1'b1;
 
       if (crc_take) crc <= crc_next;
 
@@ -376,6 +379,7 @@ module tx_merge (
             word       <= link_header;
             crc        <= 32'hffff_ffff;
             crc_take   <= 1'b1;
+            cut        <= 1'b0;
             send_state <= content_words(head[47:37]) != 0 ? S_CONTENT : S_CRC;
           end
         end
@@ -392,10 +396,11 @@ module tx_merge (
           if (send_left == 8'd1) send_state <= S_CRC;
         end
         S_CRC: begin
-          word         <= {32'd0, crc_next ^ {32{!failed_now}}};
-          idle_b       <= 1'b0;
-          report_write <= last_segment;
-          send_state   <= can_start ? S_HEADER : S_IDLE;
+          word        <= {32'd0, crc_next ^ {32{!failed_now}}};
+          idle_b      <= 1'b0;
+          segment_end <= last_segment && !cut && !gear_rst;
+          cut         <= 1'b0;
+          send_state  <= can_start ? S_HEADER : S_IDLE;
         end
         S_FLUSH_CRC: begin
           word       <= {32'd0, ~crc_next};
@@ -416,8 +421,9 @@ module tx_merge (
   // mark is kept per tag until the frame's last segment, and a loss flush clears it.
   logic [63:0] refused_tags;
   logic [9:0]  report_read, report_entry;
+  logic [9:0]  report_held [3];
   tag_t        finished_tag;
-  logic        refused_before;
+  logic        refused_before, ended_whole;
 
   assign finished_tag = report_data[9:4];
   assign report_entry = {finished_tag, segment_refused || refused_before ? ST_PARITY : status_t'(report_data[3:0])};
@@ -429,14 +435,37 @@ module tx_merge (
     end else begin
       if (send_state == S_CRC) refused_before <= refused_tags[report_word[9:4]];
 
-      if (report_write)         refused_tags[finished_tag] <= 1'b0;
+      if (segment_end)          refused_tags[finished_tag] <= 1'b0;
       else if (segment_refused) refused_tags[finished_tag] <= 1'b1;
       if (send_state == S_FLUSH_CRC) refused_tags[flush_tag] <= 1'b0;
     end
   end
 
-  async_fifo #(.WIDTH(10), .DEPTH_LOG(4)) reports (
-    .wr_clk(clk), .wr_rst(rst), .wr_en(report_write), .wr_data(report_entry), .wr_full(report_full),
+  // A gearing reset clears tx_phy's output register and the serializers, so a segment counts as
+  // sent only if none is seen from the cycle after its header leaves until the CRC word has left
+  // the serializers, three cycles after it left the merge. A cut segment is never reported, and
+  // the loss that comes with every TX PLL unlock ends its frame LINK_LOST.
+  assign ended_whole = segment_end && !gear_rst;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)           report_line <= '0;
+    else if (gear_rst) report_line <= '0;
+    else               report_line <= {report_line[1:0], ended_whole};
+  end
+
+  always_ff @(posedge clk) begin
+    report_held[0] <= report_entry;
+    report_held[1] <= report_held[0];
+    report_held[2] <= report_held[1];
+  end
+
+  assign report_write = report_line[2];
+
+  // Up to five reports need room when a last segment starts: three in the line and the pipe
+  // ahead of it (last segments end at least two cycles apart), one written while the registered
+  // full flag lags, and the starting segment's own.
+  async_fifo #(.WIDTH(10), .DEPTH_LOG(4), .SPARE(4)) reports (
+    .wr_clk(clk), .wr_rst(rst), .wr_en(report_write), .wr_data(report_held[2]), .wr_full(report_full),
     .rd_clk(ctrl_clk), .rd_rst(ctrl_rst), .rd_en(report_rd_en), .rd_data(report_read),
     .rd_empty(report_empty)
   );
