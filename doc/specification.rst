@@ -290,8 +290,12 @@ select. The select is mapped by hand (``huf_length_select``) into an
 picks between them and applies the index mask, because the LUT mapper
 gave five levels with a route between each. The low half of the look
 register and the byte and bit selects of the tail are mapped the same way
-(``huf_pick8``). The length reaches the position adder only on its way to
-the read position register.
+(``huf_pick8``). The length also moves the read position through a 6-bit
+adder. That adder is mapped by hand into CCU2C cells whose LUTs choose
+between the length and the fixed advances of priming and raw steps, with
+the length on the fastest input, so the RAM output drives the carry chain
+directly. The LUT mapper put two LUT levels in front of the chain, which
+made this the longest path of the unit on most seeds.
 
 A job first gives the look register two fixed shifts, K bits and then 11,
 while the RAM output is held at zero. A length of zero never comes from

@@ -347,18 +347,20 @@ module huf_stream
   assign pair         = !decoded_one_left && (current.mode == JOB_FILL || (current.mode == JOB_HUFFMAN && two));
   assign decoded_last = decoded_one_left || (decoded_two_left && pair);
 
+  // advance of the read position
+  // Only a table decode takes the length. Every other advance comes from registers.
+  logic       take_length;
+  logic [3:0] fixed_advance;
+
+  assign take_length = fire && !priming && current.mode == JOB_HUFFMAN;
+
   always_comb begin
-    advance = 4'd0;
-    if (priming) begin
-      advance = primed == 2'd1 ? 4'd11 : index_bits;
-    end else if (fire) begin
-      case (current.mode)
-        JOB_HUFFMAN: advance = length;
-        JOB_RAW:     advance = 4'd8;
-        default:     advance = 4'd0;
-      endcase
-    end
+    fixed_advance = 4'd0;
+    if (priming)                              fixed_advance = primed == 2'd1 ? 4'd11 : index_bits;
+    else if (fire && current.mode == JOB_RAW) fixed_advance = 4'd8;
   end
+
+  assign advance = take_length ? length : fixed_advance;
 
   // pipeline behind the decode step
   logic        decoded_table;
@@ -403,7 +405,37 @@ module huf_stream
   // because neither cycle decodes
   assign position_base = take_job   ? 6'd0 :
                          first_move ? first_skip : {position[5] && !move, position[4:0]};
-  assign position_sum  = {1'b0, position_base} + {3'b000, advance};
+
+`ifdef SYNTHESIS
+  // position adder mapped by hand
+  // Each carry cell half selects its advance bit itself, with the length on D, its fastest
+  // input, because the LUT mapper put two LUT levels between the step RAM output and the
+  // carry chain. The generate term is the base bit, which is the carry out whenever the two
+  // operand bits are equal.
+  logic [7:0] adder_base, adder_take, adder_fixed, adder_length, adder_sum;
+  logic [4:0] adder_carry;
+
+  assign adder_base   = {2'b00, position_base};
+  assign adder_take   = {4'h0, {4{take_length}}};
+  assign adder_fixed  = {4'h0, fixed_advance};
+  assign adder_length = {4'h0, length};
+  assign adder_carry[0] = 1'b0;
+
+  for (genvar c = 0; c < 4; c++) begin : adder
+    (* keep *) CCU2C #(.INIT0(16'h569A), .INIT1(16'h569A), .INJECT1_0("NO"), .INJECT1_1("NO")) carry (
+      .CIN (adder_carry[c]),
+      .A0  (adder_base[2*c]),   .B0(adder_take[2*c]),   .C0(adder_fixed[2*c]),   .D0(adder_length[2*c]),
+      .A1  (adder_base[2*c+1]), .B1(adder_take[2*c+1]), .C1(adder_fixed[2*c+1]), .D1(adder_length[2*c+1]),
+      .S0  (adder_sum[2*c]),
+      .S1  (adder_sum[2*c+1]),
+      .COUT(adder_carry[c+1])
+    );
+  end
+
+  assign position_sum = adder_sum[6:0];
+`else
+  assign position_sum = {1'b0, position_base} + {3'b000, advance};
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -603,3 +635,20 @@ module huf_stream
   end
 
 endmodule
+
+`ifdef SYNTHESIS
+// Device cell for the hand-mapped position adder, replaced by the Yosys cell library like
+// the cells of the length select.
+(* blackbox *)
+module CCU2C #(
+  parameter logic [15:0] INIT0     = 16'h0000,
+  parameter logic [15:0] INIT1     = 16'h0000,
+  parameter string       INJECT1_0 = "YES",
+  parameter string       INJECT1_1 = "YES"
+) (
+  input  logic CIN,
+  input  logic A0, B0, C0, D0, A1, B1, C1, D1,
+  output logic S0, S1, COUT
+);
+endmodule
+`endif
