@@ -6,7 +6,7 @@ HUF_FILES := rtl/pkg/zstd_pkg.sv rtl/engine/huf_pkg.sv rtl/engine/huf_step_ram.s
              rtl/engine/huf_stream.sv rtl/engine/huf_decoder.sv
 HUF_COMB_BUDGET := 3500
 
-.PHONY: huf-lint huf-ooc huf-ooc-seeds
+.PHONY: huf-lint huf-ooc huf-ooc-seeds huf-equiv huf-equiv-selftest
 
 huf-lint:
 	verilator --lint-only -Wall $(HUF_VLT) $(HUF_FILES) --top-module huf_decoder
@@ -35,3 +35,21 @@ huf-ooc-seed%:
 	if [ -z "$$comb" ] || [ "$$comb" -gt $(HUF_COMB_BUDGET) ]; then \
 	  echo "huf-ooc seed $*: $${comb:-no} TRELLIS_COMB against a budget of $(HUF_COMB_BUDGET)"; failed=1; fi; \
 	exit $$failed
+
+# the hand-mapped cells of the Huffman stream against the plain RTL, which simulation runs
+huf-equiv:
+	rm -rf $(HUF_BUILD)/equiv
+	syn/equiv/huf_stream.sh $(HUF_BUILD)/equiv || { tail -5 $(HUF_BUILD)/equiv/equiv.log; exit 1; }
+	@grep -q "Equivalence successfully proven" $(HUF_BUILD)/equiv/status.txt
+	@echo "huf-equiv: $$(grep -o '[0-9]* are proven' $(HUF_BUILD)/equiv/status.txt) of the Huffman stream's equivalence points"
+
+# one carry cell half with a wrong LUT must fail the proof
+huf-equiv-selftest:
+	rm -rf $(HUF_BUILD)/equiv-selftest
+	mkdir -p $(HUF_BUILD)/equiv-selftest
+	sed 's/INIT1(16.h569A)/INIT1(16'"'"'h569E)/' rtl/engine/huf_stream.sv > $(HUF_BUILD)/equiv-selftest/huf_stream.sv
+	! cmp -s rtl/engine/huf_stream.sv $(HUF_BUILD)/equiv-selftest/huf_stream.sv
+	if syn/equiv/huf_stream.sh $(HUF_BUILD)/equiv-selftest $(HUF_BUILD)/equiv-selftest/huf_stream.sv; then \
+	  echo "huf-equiv-selftest: a wrong carry cell LUT passed"; exit 1; fi
+	grep -q "unproven \$$equiv cells" $(HUF_BUILD)/equiv-selftest/equiv.log
+	@echo "huf-equiv-selftest: a wrong carry cell LUT fails the proof"
