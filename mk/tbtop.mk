@@ -1,7 +1,8 @@
 TBTOP_BUILD     := $(BUILD)/tbtop
 TBTOP_SCENARIOS := short stalls threshold framing unchecked oversize clock_loss retrain flush_races \
                    all_tags page_return resets registers skew flash reset_alone tx_unlock watchdog \
-                   parity counters output_room lane_groups idle_slip tx_retrain queue_full flush_reuse
+                   parity counters output_room lane_groups idle_slip tx_retrain queue_full flush_reuse \
+                   tx_unlock_last
 TBTOP_SEED      ?= 1
 TBTOP_WALL      ?= 300
 

@@ -16,7 +16,8 @@ from zmodel.link import (MAX_FRAME_BYTES, crc8, expected_output, segments, trans
 SCENARIOS = ("short", "stalls", "threshold", "framing", "unchecked", "oversize",
              "clock_loss", "retrain", "flush_races", "all_tags", "page_return", "resets",
              "registers", "skew", "reset_alone", "tx_unlock", "watchdog", "parity", "counters",
-             "flash", "output_room", "lane_groups", "idle_slip", "tx_retrain", "queue_full", "flush_reuse")
+             "flash", "output_room", "lane_groups", "idle_slip", "tx_retrain", "queue_full", "flush_reuse",
+             "tx_unlock_last")
 
 # frame kinds: a framing fault takes the alignment-loss path
 KIND_NORMAL = 0
@@ -987,6 +988,66 @@ def tx_unlock(cases):
     scenario.emit("spi_write", REGISTER_CONTROL, 2)
     scenario.emit("spi_read", REGISTER_LINK_LOSSES, 2, 0xFFFFFFFF)
     scenario.emit("spi_read", REGISTER_STATUS, STATUS_IDLE | (3 << 9), STATUS_IDLE_MASK | (7 << 9))
+    return scenario
+
+
+def kilobyte_frame(seed):
+    """A frame of 1,024 content bytes, which leaves as one segment that is first and last."""
+    composer = Composer(seed)
+    composer.raw(composer.text(256))
+    while len(composer.content) < 700:
+        composer.random_matches(1, literals=4, longest=12)
+    composer.compressed(composer.text(1024 - len(composer.content)), mode="compressed", streams=4)
+    return composer.frame(seed).frame
+
+
+# The TX PLL unlock is placed after this many words of the segment have arrived, so the clock
+# stops with more than 60 words to come. The reference steps go on for about 11 us.
+UNLOCK_WORD = 50
+UNLOCK_STEPS = 11
+UNLOCK_WORDS_LEFT = 61
+
+
+def unlock_in_segment(scenario, tag, index, cuts):
+    scenario.emit("wait_segment", tag, index, UNLOCK_WORD)
+    scenario.emit("tx_unlock_receiving", UNLOCK_STEPS)
+    scenario.emit("spi_read", REGISTER_STATUS, *status_word(tx_locked=False))
+    scenario.emit("spi_poll", REGISTER_STATUS, *status_word(), 40)
+    scenario.emit("wait_flush")
+    scenario.emit("drain")
+    scenario.emit("wait_ready")
+    scenario.emit("expect_note", "cut_segments", cuts)
+    scenario.emit("expect_reached", "cut_words_left", UNLOCK_WORDS_LEFT)
+
+
+def tx_unlock_last(cases):
+    scenario = Scenario("tx_unlock_last", cases, 3000)
+
+    # nine one-segment frames held back by a TX pause, the unlock inside the first to leave
+    scenario.emit("wait_ready")
+    scenario.emit("tx_pair", TX_HELD)
+    for tag in range(20, 29):
+        name = "kilobyte_%d" % tag
+        frame = scenario.frame_of(name, tag, kilobyte_frame(name))
+        expected = scenario.frames[frame][5]
+        if scenario.frames[frame][2] != Status.GOOD or [len(segment) for segment in expected] != [130]:
+            raise SystemExit("tx_unlock_last: %s is not one whole GOOD segment" % name)
+        scenario.send(frame)
+    scenario.emit("wait_sent")
+    scenario.emit("delay", 40000)
+    scenario.emit("tx_pair", TX_READY)
+    unlock_in_segment(scenario, 20, 0, 1)
+    scenario.emit("check_counts")
+
+    # the last segment of a 16 KB frame
+    frame = scenario.send_case("content_limit", scenario.take_tag())
+    unlock_in_segment(scenario, scenario.tag_of(frame), 15, 2)
+    traffic(scenario, ("raw_block", "sequences_fse"))
+    scenario.emit("drain")
+    scenario.emit("check_counts")
+    scenario.emit("spi_read", REGISTER_LINK_LOSSES, 2, 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_CRC_ERRORS, 0, 0xFFFFFFFF)
+    scenario.emit("spi_read", REGISTER_WATCHDOGS, 0, 0xFFFFFFFF)
     return scenario
 
 

@@ -629,10 +629,13 @@ module tb_top;
   always @(posedge tx_sample or negedge tx_sample) receive_bits(tx_data);
 
   // The forwarded clock stops only at a gearing reset. Inside a segment that cuts it, and
-  // between segments the receiver aligns again on the restarted lanes.
+  // between segments the receiver aligns again on the restarted lanes. After
+  // tx_unlock_receiving a stop inside a segment is the expected cut, so the words still to come
+  // are recorded and the receiver aligns again.
   localparam real CLOCK_GAP_NS = 3.0;
 
   realtime last_sample = 0.0;
+  logic    cut_expected = 1'b0;
 
   function automatic void receive_bits(logic [15:0] lanes);
     logic    locked;
@@ -643,11 +646,18 @@ module tb_top;
     if (receiver == RX_OFF) return;
 
     if (receiver == RX_LOCKED && gap > CLOCK_GAP_NS) begin
-      if (segment_active)
+      if (segment_active && cut_expected) begin
+        $display("tb_top: segment %0d of tag %0d cut after %0d of %0d words at %0.3f us", int'(segment[0][27:24]),
+                 int'(segment[0][55:50]), segment.size(), segment_needed, $realtime / 1000.0);
+        note("cut_segments");
+        record("cut_words_left", segment_needed - segment.size());
+      end else if (segment_active) begin
         fail(case_of_tag(int'(segment[0][55:50])),
              $sformatf("forwarded clock stopped for %0.1f ns inside segment %0d of tag %0d, after %0d words",
                        gap, int'(segment[0][27:24]), int'(segment[0][55:50]), segment.size()));
-      note("clock_restarts");
+      end else begin
+        note("clock_restarts");
+      end
       hunt(RX_HUNT);
       return;
     end
@@ -666,6 +676,7 @@ module tb_top;
         receiver = RX_LOCKED;
         align_pending = 1'b1;
         first_lane = -1;
+        cut_expected = 1'b0;
       end
       return;
     end
@@ -958,49 +969,85 @@ module tb_top;
   localparam int REGISTER_LOG_COUNT = 'h10;
   localparam int REGISTER_LOG_POP = 'h11;
 
+  // Every counter and log entry is read before the check fails, so one line gives every
+  // difference between the device and the pins.
+  string differences = "";
+  string difference_case = "-";
+
+  function automatic void differ(string text, int tag = -1);
+    differences = differences == "" ? text : {differences, ", ", text};
+    if (difference_case == "-" && tag >= 0) difference_case = case_of_tag(tag);
+  endfunction
+
+  task automatic compare_register(int address, string name, logic [31:0] expected, bit hex = 1'b0);
+    logic [31:0] value;
+    spi_access({1'b1, 7'(address)}, 32'd0, 48, value);
+    $display("tb_top: register %02h = %h", address, value);
+    if (value != expected)
+      differ(hex ? $sformatf("%s %h (pins %h)", name, value, expected) : $sformatf("%s %0d (pins %0d)", name, value, expected));
+  endtask
+
+  task automatic settle_differences();
+    string text = differences;
+    string name = difference_case;
+    differences = "";
+    difference_case = "-";
+    if (text != "") fail(name, {"device record differs from the pins: ", text});
+  endtask
+
   // every error log entry against the error ends at the pins since the last drain, in any order,
   // because the log follows the order in which the device ended the frames
   int log_drained = 0;
 
   task automatic check_log();
     logic [31:0] value;
+    logic [31:0] held;
     int          tags [$];
     int          statuses [$];
-    int          entries;
     int          match;
 
     for (int i = log_drained; i < error_tags.size(); i++) begin
       tags.push_back(error_tags[i]);
       statuses.push_back(error_statuses[i]);
     end
-    entries = tags.size();
-    if (entries > 16) fail("-", $sformatf("%0d error ends since the last drain, more than the log holds", entries));
+    if (tags.size() > 16) fail("-", $sformatf("%0d error ends since the last drain, more than the log holds", tags.size()));
 
-    spi_read(REGISTER_LOG_COUNT, entries, 32'hFFFF_FFFF);
-    repeat (entries) begin
+    spi_access({1'b1, 7'(REGISTER_LOG_COUNT)}, 32'd0, 48, held);
+    $display("tb_top: register %02h = %h", REGISTER_LOG_COUNT, held);
+    if (held != 32'(tags.size())) differ($sformatf("ERROR_LOG_COUNT %0d (pins %0d)", held, tags.size()));
+    repeat (int'(held[4:0])) begin
       spi_access({1'b1, 7'(REGISTER_LOG_POP)}, 32'd0, 48, value);
       $display("tb_top: register %02h = %h", REGISTER_LOG_POP, value);
       match = -1;
       for (int j = 0; j < tags.size(); j++)
         if (match < 0 && tags[j] == int'(value[21:16]) && statuses[j] == int'(value[11:8])) match = j;
-      if (!value[31] || match < 0)
-        fail(case_of_tag(int'(value[21:16])),
-             $sformatf("error log entry %h, tag %0d %s, matches no error end at the pins", value,
-                       value[21:16], status_name(int'(value[11:8]))));
-      tags.delete(match);
-      statuses.delete(match);
+      if (!value[31]) begin
+        differ($sformatf("log entry %h not valid", value));
+      end else if (match < 0) begin
+        differ($sformatf("log entry for tag %0d %s without that end at the pins", value[21:16],
+                         status_name(int'(value[11:8]))), int'(value[21:16]));
+      end else begin
+        tags.delete(match);
+        statuses.delete(match);
+      end
     end
-    spi_read(REGISTER_LOG_COUNT, 0, 32'hFFFF_FFFF);
+    foreach (tags[j]) differ($sformatf("no log entry for tag %0d %s", tags[j], status_name(statuses[j])), tags[j]);
+    compare_register(REGISTER_LOG_COUNT, "ERROR_LOG_COUNT after the drain", 0);
     log_drained = error_tags.size();
   endtask
 
   // frame counters after a snapshot, then the error log
-  task automatic check_record();
+  task automatic record_compare();
     spi_write(REGISTER_CONTROL, 32'd2);
-    spi_read(REGISTER_FRAMES_GOOD, ended_good, 32'hFFFF_FFFF);
-    spi_read(REGISTER_FRAMES_UNCHECKED, ended_unchecked, 32'hFFFF_FFFF);
-    spi_read(REGISTER_FRAMES_ERROR, error_tags.size(), 32'hFFFF_FFFF);
+    compare_register(REGISTER_FRAMES_GOOD, "FRAMES_GOOD", ended_good);
+    compare_register(REGISTER_FRAMES_UNCHECKED, "FRAMES_UNCHECKED", ended_unchecked);
+    compare_register(REGISTER_FRAMES_ERROR, "FRAMES_ERROR", error_tags.size());
     check_log();
+  endtask
+
+  task automatic check_record();
+    record_compare();
+    settle_differences();
     $display("tb_top: counters and error log agree with the pins: %0d good, %0d unchecked, %0d errors",
              ended_good, ended_unchecked, error_tags.size());
   endtask
@@ -1014,11 +1061,14 @@ module tb_top;
       fail("-", $sformatf("check_counts after %0d transfers that the device may discard", starts_uncounted));
 
     for (int t = 0; t < 64; t++) open_tags[t] = tag_open[t];
-    spi_read(REGISTER_OPEN_LOW, open_tags[31:0], 32'hFFFF_FFFF);
-    spi_read(REGISTER_OPEN_HIGH, open_tags[63:32], 32'hFFFF_FFFF);
+    compare_register(REGISTER_OPEN_LOW, "OPEN_TAGS_LOW", open_tags[31:0], 1'b1);
+    compare_register(REGISTER_OPEN_HIGH, "OPEN_TAGS_HIGH", open_tags[63:32], 1'b1);
 
-    check_record();
-    spi_read(REGISTER_FRAMES_IN, starts_counted, 32'hFFFF_FFFF);
+    record_compare();
+    compare_register(REGISTER_FRAMES_IN, "FRAMES_IN", starts_counted);
+    settle_differences();
+    $display("tb_top: counters and error log agree with the pins: %0d good, %0d unchecked, %0d errors, %0d in",
+             ended_good, ended_unchecked, error_tags.size(), starts_counted);
   endtask
 
   // limits
@@ -1127,6 +1177,21 @@ module tb_top;
     #1000;
     hunt(RX_HUNT);
     $display("tb_top: outbound receiver hunting from %0.3f us", $realtime / 1000.0);
+  endtask
+
+  // The first step is taken at once, so an unlock placed by wait_segment lands at a known
+  // word of the segment, and the steps go on in the background while the scenario reads
+  // registers.
+  task automatic tx_unlock_receiving(int steps);
+    loss_event();
+    cut_expected = 1'b1;
+    $display("tb_top: %0d reference steps from %0.3f us, outbound receiver on", steps, $realtime / 1000.0);
+    fork
+      for (int step = 0; step < steps; step++) begin
+        ref_shift = 3.0;
+        #1000;
+      end
+    join_none
   endtask
 
   task automatic retrain(int hold);
@@ -1286,6 +1351,8 @@ module tb_top;
         "check_record": check_record();
 
         "tx_unlock": tx_unlock(read_number());
+
+        "tx_unlock_receiving": tx_unlock_receiving(read_number());
 
         "ref_steps": ref_steps_left = read_number();
 
