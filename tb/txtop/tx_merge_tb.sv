@@ -193,7 +193,7 @@ module tx_merge_tb;
   end
 
   // link receiver
-  typedef enum {R_IDLE, R_CONTENT, R_CRC} receive_state_t;
+  typedef enum {R_IDLE, R_CONTENT, R_CRC, R_SKIP} receive_state_t;
 
   receive_state_t receive_state = R_IDLE;
   logic [63:0]    received [$];
@@ -205,13 +205,41 @@ module tx_merge_tb;
   int             flush_next_tag = 0;
   realtime        epoch_changed = 0, flush_released = 0;
   int             current_epoch = 0;
-  logic [9:0]     report_expected [$];
   logic [63:0]    crc_word;
   logic           refused_tags [64] = '{default: 1'b0};
   int             refused = 0;
   realtime        header_time;
   logic           flushed_at_header;
   int             cycle = 0, first_busy = -1, last_busy = 0;
+
+  // End report of each segment, judged at E_crc+4, the edge at which the report of a last segment
+  // that was not cut must be written. Edges count from the header edge E_hdr, and the CRC edge is
+  // E_hdr plus the content words plus one. A gearing reset at any edge from E_hdr+1 through
+  // E_crc+3 cuts the segment, and a cut segment is never reported.
+  typedef struct {
+    int         header_edge;
+    int         crc_edge;
+    logic       last;
+    logic       flush;
+    logic       cut;
+    int         cut_edge;
+    tag_t       tag;
+    logic [9:0] entry;
+  } window_t;
+
+  window_t    windows [$];
+  int         write_edges [$];
+  logic [9:0] write_entries [$];
+  logic [9:0] written [$];
+  logic       gear_before = 1'b0;
+  int         gear_age = 1000;
+  int         final_outcome;
+  int         flush_cuts = 0;
+
+  localparam int OUTCOME_REPORTED = 0;
+  localparam int OUTCOME_CUT = 1;
+  localparam int OUTCOME_CUT_REPORTED = 2;
+  localparam int OUTCOME_WRONG = 3;
 
   task automatic segment_received();
     logic [63:0] header = received[0];
@@ -266,11 +294,71 @@ module tx_merge_tb;
       end
     end
     if (header[35]) begin
-      report_expected.push_back({tag, refused_tags[tag] ? 4'(ST_PARITY) : header[31:28]});
+      windows[windows.size() - 1].entry = {tag, refused_tags[tag] ? 4'(ST_PARITY) : header[31:28]};
       refused_tags[tag] = 1'b0;
     end
     issued_pop(engine);
     data_segments++;
+  endtask
+
+  task automatic segment_cut();
+    logic [39:0] fields = received[0][63:24];
+    int          engine = int'(fields[31:26]) / 16;
+    if (fields[7:4] == ST_LINK_LOST || engine >= 3) return;
+    if (issued_size(engine) > 0 && issued_entry(engine, 0)[63:24] == fields) issued_pop(engine);
+  endtask
+
+  function automatic string edge_name(int edge_index, window_t window);
+    if (edge_index > window.crc_edge) return $sformatf("E_crc+%0d", edge_index - window.crc_edge);
+    return $sformatf("E_hdr%s%0d", edge_index < window.header_edge ? "-" : "+",
+                     edge_index < window.header_edge ? window.header_edge - edge_index : edge_index - window.header_edge);
+  endfunction
+
+  // reports written at this edge, then every window whose last edge this is
+  task automatic judge_reports();
+    if (dut.reports.wr_en) begin
+      check(!dut.reports.wr_full, $sformatf("report %h written into a full report fifo", dut.reports.wr_data));
+      write_edges.push_back(cycle);
+      write_entries.push_back(dut.reports.wr_data);
+      if (!dut.reports.wr_full) written.push_back(dut.reports.wr_data);
+    end
+
+    while (windows.size() > 0 && windows[0].crc_edge + 4 <= cycle) begin
+      automatic window_t window = windows.pop_front();
+      automatic logic    expected = window.last && !window.flush && !window.cut;
+      automatic int      found = 0;
+      automatic string   what = window.flush ? "flush segment" : window.last ? "last segment" : "segment";
+      final_outcome = window.cut ? OUTCOME_CUT : OUTCOME_REPORTED;
+      if (window.cut && window.flush) flush_cuts++;
+      for (int index = 0; index < write_edges.size(); index++) begin
+        if (write_entries[index][9:4] != window.tag || write_edges[index] <= window.header_edge) continue;
+        found++;
+        if (!expected) begin
+          check(0, window.cut ? $sformatf("%s of tag %0d cut by gear_rst at %s, reported at %s", what, window.tag,
+                                          edge_name(window.cut_edge, window), edge_name(write_edges[index], window))
+                              : $sformatf("%s of tag %0d reported at %s", what, window.tag,
+                                          edge_name(write_edges[index], window)));
+          final_outcome = window.cut ? OUTCOME_CUT_REPORTED : OUTCOME_WRONG;
+        end else if (write_edges[index] != window.crc_edge + 4 || write_entries[index] != window.entry) begin
+          check(0, $sformatf("report %h of tag %0d written at %s, expected %h at E_crc+4", write_entries[index],
+                             window.tag, edge_name(write_edges[index], window), window.entry));
+          final_outcome = OUTCOME_WRONG;
+        end
+        write_edges.delete(index);
+        write_entries.delete(index);
+        index--;
+      end
+      if (expected && found != 1) begin
+        check(0, $sformatf("%0d reports of the last segment of tag %0d", found, window.tag));
+        final_outcome = OUTCOME_WRONG;
+      end
+    end
+
+    while (write_edges.size() > 0 && write_edges[0] + 8 < cycle) begin
+      check(0, $sformatf("report %h written at edge %0d by no segment", write_entries[0], write_edges[0]));
+      void'(write_edges.pop_front());
+      void'(write_entries.pop_front());
+    end
   endtask
 
   always @(posedge clk) begin
@@ -281,7 +369,20 @@ module tx_merge_tb;
     end
     if (!rst) begin
       total_words++;
+
+      // The merge sends IDLE_A while gear_rst is high and once more after it, so the alternation
+      // is learnt again from the second word after the pulse.
+      gear_age = gear_rst ? 0 : gear_age + 1;
+      if (gear_age <= 2) idle_synced = 1'b0;
+
       case (receive_state)
+        R_SKIP: begin
+          if (word == TX_IDLE_A || word == TX_IDLE_B) begin
+            expect_idle_b = word == TX_IDLE_A;
+            idle_synced   = 1'b1;
+            receive_state = R_IDLE;
+          end
+        end
         R_IDLE: begin
           if (word == TX_IDLE_A || word == TX_IDLE_B) begin
             check(!idle_synced || word == (expect_idle_b ? TX_IDLE_B : TX_IDLE_A), "idle words out of turn");
@@ -291,6 +392,10 @@ module tx_merge_tb;
             check(word[63:56] == SEGMENT_MARKER, $sformatf("word %h is neither idle nor a header", word));
             check(ready_history[0] || ready_history[1], "segment started during pause");
             check(sending, "header word while sending is low");
+            check(!gear_before, $sformatf("header %h taken while gear_rst was high", word));
+            windows.push_back('{header_edge: cycle - 1, crc_edge: cycle + (int'(word[47:37]) + 7) / 8,
+                                last: word[35], flush: word[31:28] == ST_LINK_LOST, cut: 1'b0, cut_edge: 0,
+                                tag: word[55:50], entry: '0});
             received     = '{word};
             header_time  = $realtime;
             flushed_at_header = flushed_epoch_gray == epoch_gray;
@@ -309,6 +414,8 @@ module tx_merge_tb;
         R_CRC: begin
           crc_word = word;
           busy_words++;
+          check(windows.size() > 0 && windows[windows.size() - 1].crc_edge == cycle - 1,
+                $sformatf("CRC word of %h not at E_hdr plus its content words plus one", received[0]));
           segment_received();
           expect_idle_b = 1'b0;
           idle_synced   = 1'b1;
@@ -316,22 +423,38 @@ module tx_merge_tb;
         end
         default: ;
       endcase
+
+      // gearing reset inside a window, after the header of this edge has opened its own
+      foreach (windows[index]) begin
+        if (gear_rst && !windows[index].cut && cycle > windows[index].header_edge
+            && cycle <= windows[index].crc_edge + 3) begin
+          windows[index].cut      = 1'b1;
+          windows[index].cut_edge = cycle;
+          if (index == windows.size() - 1 && (receive_state == R_CONTENT || receive_state == R_CRC)) begin
+            segment_cut();
+            receive_state = R_SKIP;
+          end
+        end
+      end
+      judge_reports();
     end
+    gear_before = gear_rst;
     ready_history[2] = ready_history[1];
     ready_history[1] = ready_history[0];
     ready_history[0] = pair_ready;
   end
 
   // end reports
-  int reports = 0;
+  int   reports = 0;
+  logic reports_held = 1'b0;
 
-  assign report_rd_en = !report_empty;
+  assign report_rd_en = !report_empty && !reports_held;
 
   always @(posedge ctrl_clk) begin
-    if (!ctrl_rst && !report_empty) begin
-      check(report_expected.size() > 0 && {report_tag, report_status} == report_expected[0],
-            $sformatf("report for tag %0d status %0d", report_tag, report_status));
-      if (report_expected.size() > 0) void'(report_expected.pop_front());
+    if (!ctrl_rst && report_rd_en) begin
+      check(written.size() > 0 && {report_tag, report_status} == written[0],
+            $sformatf("report for tag %0d status %0d read, not the one written first", report_tag, report_status));
+      if (written.size() > 0) void'(written.pop_front());
       reports++;
     end
   end
@@ -339,12 +462,82 @@ module tx_merge_tb;
   task automatic drain(int limit);
     int waited = 0;
     while ((stream_size(0) + stream_size(1) + stream_size(2) > 0 || receive_state != R_IDLE
-            || dut.read_pointer != dut.committed || dut.send_state != dut.S_IDLE)
+            || dut.read_pointer != dut.committed || dut.send_state != dut.S_IDLE || windows.size() > 0)
            && waited < limit) begin
       @(posedge clk);
       waited++;
     end
     repeat (20) @(posedge clk);
+  endtask
+
+  // gearing reset pulses, high at the edges gear_from to gear_until
+  int gear_from = -1, gear_until = -1;
+
+  always @(negedge clk) gear_rst = cycle + 1 >= gear_from && cycle + 1 <= gear_until;
+
+  // One segment at a time, held by a pause until it is staged, so its header edge is known
+  // ahead. A pulse that covers that edge delays the start, and the window follows the header
+  // actually sent.
+  int start_latency = 0;
+  int trial_engine = 0;
+
+  task automatic gear_trial(int length, bit last, int offset, int pulse, output int outcome, output int header_offset);
+    int planned, limit;
+    @(negedge clk);
+    pair_ready = 1'b0;
+    queue_segment(trial_engine, current_epoch, length, last);
+    trial_engine = (trial_engine + 1) % 3;
+    while (stream_size(0) + stream_size(1) + stream_size(2) > 0) @(negedge clk);
+    repeat (20) @(negedge clk);
+    planned    = cycle + 4 + start_latency;
+    gear_from  = pulse > 0 ? planned + offset : -1;
+    gear_until = pulse > 0 ? planned + offset + pulse - 1 : -1;
+    repeat (3) @(negedge clk);
+    pair_ready = 1'b1;
+    final_outcome = -1;
+    while (windows.size() == 0) @(negedge clk);
+    header_offset = windows[0].header_edge - planned;
+    limit = cycle + 400;
+    while ((final_outcome < 0 || receive_state != R_IDLE || dut.send_state != dut.S_IDLE || cycle <= gear_until + 4)
+           && cycle < limit)
+      @(negedge clk);
+    check(cycle < limit, $sformatf("trial at offset %0d never ended", offset));
+    outcome = final_outcome;
+  endtask
+
+  // offsets as ranges for the summary line
+  function automatic string offset_ranges(int offsets [$]);
+    string text = "";
+    int    first;
+    for (int index = 0; index < offsets.size(); index++) begin
+      first = offsets[index];
+      while (index + 1 < offsets.size() && offsets[index + 1] == offsets[index] + 1) index++;
+      text = {text, text == "" ? "" : " ", first == offsets[index] ? $sformatf("%0d", first)
+                                                                   : $sformatf("%0d..%0d", first, offsets[index])};
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  task automatic gear_sweep(int length, int first, int final_offset, int pulse);
+    int outcome, header_offset, cuts = 0, reports_seen = 0;
+    int cut_reported [$], wrong [$];
+    int window_end = (length + 7) / 8 + 1 + 3;
+    for (int offset = first; offset <= final_offset; offset++) begin
+      automatic int errors_before = errors;
+      gear_trial(length, 1'b1, offset, pulse, outcome, header_offset);
+      if (outcome == OUTCOME_CUT_REPORTED) cut_reported.push_back(offset);
+      else if (outcome == OUTCOME_WRONG || errors != errors_before) wrong.push_back(offset);
+      else if (outcome == OUTCOME_CUT) cuts++;
+      else reports_seen++;
+      check(outcome == OUTCOME_WRONG || (outcome != OUTCOME_REPORTED) == (offset >= 1 && offset <= window_end),
+            $sformatf("pulse at offset %0d judged %s", offset, outcome == OUTCOME_REPORTED ? "whole" : "cut"));
+      check(offset >= 1 ? header_offset == 0 : header_offset >= offset + pulse,
+            $sformatf("header at offset %0d for a pulse at %0d", header_offset, offset));
+    end
+    $write("gear_rst of %0d cycles from E_hdr%s to E_hdr+%0d around a %0d-byte last segment: ", pulse,
+           first < 0 ? $sformatf("%0d", first) : $sformatf("+%0d", first), final_offset, length);
+    $display("%0d reported at E_crc+4, %0d cut and not reported; reported though cut at %s; other faults at %s",
+             reports_seen, cuts, offset_ranges(cut_reported), offset_ranges(wrong));
   endtask
 
   task automatic lose_link(int new_epoch);
@@ -432,8 +625,68 @@ module tx_merge_tb;
     check(data_segments == 60, $sformatf("%0d of 60 segments with planted faults", data_segments));
     check(refused == 15, $sformatf("%0d of 15 planted faults refused", refused));
 
+    // A flush first clears the marks that refused middle segments left on their tags, because a
+    // cut last segment leaves its frame open and the mark would pass to a later frame on the tag.
+    stall_percent = 0;
+    flush_segments = 0;
+    lose_link(4);
+    release_flush();
+    wait (flushed_epoch_gray == epoch_gray);
+    #40;
+    check(flush_segments == 64, $sformatf("%0d flush segments before the pulses", flush_segments));
+
+    // gearing reset pulses around single segments, after the start latency is measured
+    begin
+      int outcome, header_offset;
+      gear_trial(64, 1'b1, 0, 0, outcome, header_offset);
+      start_latency = header_offset;
+      check(outcome == OUTCOME_REPORTED, "no report without a pulse");
+    end
+    gear_sweep(1024, -2, 135, 3);
+    gear_sweep(0, -2, 6, 3);
+    gear_sweep(64, -2, 15, 4);
+    gear_sweep(1024, 128, 135, 40);
+    begin
+      int outcome, header_offset;
+      gear_trial(1024, 1'b0, 60, 3, outcome, header_offset);
+      check(outcome == OUTCOME_CUT, "a middle segment under a pulse not judged cut");
+      gear_trial(1024, 1'b1, -38, 40, outcome, header_offset);
+      check(outcome == OUTCOME_REPORTED && header_offset >= 2, "a segment held by a pulse not sent whole after it");
+    end
+
+    // a pulse inside a flush segment, with the loss that comes with it
+    flush_segments = 0;
+    lose_link(5);
+    release_flush();
+    wait (flush_segments == 10);
+    @(negedge clk);
+    while (!(receive_state == R_IDLE && word[63:56] == SEGMENT_MARKER && word[31:28] == ST_LINK_LOST))
+      @(negedge clk);
+    gear_from  = cycle + 2;
+    gear_until = cycle + 4;
+    lose_link(6);
+    flush_next_tag = 0;
+    flush_segments = 0;
+    #200;
+    release_flush();
+    wait (flushed_epoch_gray == epoch_gray);
+    #40;
+    check(flush_segments == 64 && flush_next_tag == 0,
+          $sformatf("%0d flush segments after a cut flush segment", flush_segments));
+    check(flush_cuts >= 1, "no flush segment cut by the pulse");
+
+    // the report fifo full, with reports still on their way
+    reports_held = 1'b1;
+    for (int index = 0; index < 24; index++) queue_segment(index % 3, current_epoch, index % 2 == 0 ? 0 : 8, 1'b1);
+    repeat (3000) @(posedge clk);
+    check(written.size() <= 16, $sformatf("%0d reports held in a fifo of 16", written.size()));
+    $display("report fifo held: %0d reports written while the reads were held", written.size());
+    reports_held = 1'b0;
+    drain(100000);
+
     repeat (100) @(posedge clk);
-    check(report_expected.size() == 0, $sformatf("%0d reports missing", report_expected.size()));
+    check(windows.size() == 0 && written.size() == 0, $sformatf("%0d segments not judged, %0d reports not read",
+                                                                windows.size(), written.size()));
 
     if (errors == 0) $display("PASS tx_merge_tb, %0d reports, %0d segments refused", reports, refused);
     else             $display("FAIL tx_merge_tb, %0d errors", errors);
