@@ -316,11 +316,13 @@ module tx_merge_tb;
 
   // reports written at this edge, then every window whose last edge this is
   task automatic judge_reports();
+    // The fifo is full when 16 written reports are unread. Its full flag may rise earlier, so a
+    // write is judged by the count alone, and a write that the fifo drops fails on the read side.
     if (dut.reports.wr_en) begin
-      check(!dut.reports.wr_full, $sformatf("report %h written into a full report fifo", dut.reports.wr_data));
+      check(written.size() < 16, $sformatf("report %h written with 16 reports unread", dut.reports.wr_data));
       write_edges.push_back(cycle);
       write_entries.push_back(dut.reports.wr_data);
-      if (!dut.reports.wr_full) written.push_back(dut.reports.wr_data);
+      written.push_back(dut.reports.wr_data);
     end
 
     while (windows.size() > 0 && windows[0].crc_edge + 4 <= cycle) begin
