@@ -537,7 +537,10 @@ testbench) that drives the case, or says that none does.
      - ``tx_retrain`` (retrain with more than 100 words of a middle or
        last segment to go, the segment checked at the pins, then the
        counters and error log against the controller's endings),
-       ``tx_unlock``
+       ``tx_unlock``, ``tx_unlock_last`` (unlock with more than 60 words
+       of a last segment to go, then the counters and error log), and
+       ``tx_merge_tb`` (``tx_gear_rst`` at every edge around a last
+       segment, with the report edge)
    * - Engine pipeline reset while segments of the engine wait for the
        merge
      - Committed segments stay in the output FIFO and leave in order. The
