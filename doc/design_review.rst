@@ -747,8 +747,9 @@ Faults found at the pins
 ------------------------
 
 Rows P1 to P9 are faults shown by driving the pins of the top level at
-2e7fdc0, each traced to its cause in the RTL or the flow. Every row has a
-test that fails on the old design and passes on the mended one.
+2e7fdc0, and rows P10 and P11 faults shown at d3cd4b3, each traced to its
+cause in the RTL or the flow. Every row has a test or check that fails on
+the old design and passes on the mended one.
 
 .. list-table::
    :header-rows: 1
@@ -841,4 +842,26 @@ test that fails on the old design and passes on the mended one.
      - The pack compares used and available counts. A listed check stands
        as its miss only with ``MISS`` lines and no ``FAIL`` line.
      - ``utilisation-selftest``, ``run-checks-selftest``
+     - closed
+   * - P10
+     - A TX PLL unlock inside a frame's last segment left the device
+       counting the frame ``GOOD`` with no log entry, while the controller
+       saw the segment cut and ended the tag ``LINK_LOST``. The merge sent
+       the rest of the segment into the held gearing and reported it.
+     - high
+     - A segment that sees ``tx_gear_rst`` before its CRC word has left
+       the serializers is never reported, so the flush of the unlock's
+       loss ends its frame ``LINK_LOST``.
+     - ``tx_unlock_last``, ``tx_merge_tb``
+     - closed
+   * - P11
+     - After the mend of P2 the Huffman decoder missed 100 MHz out of
+       context on the committed seed (97.84 MHz), on the path from a step
+       RAM through two LUT levels and the position adder's carry.
+     - medium
+     - The position adder is mapped by hand into carry cells that select
+       the advance themselves (105.06 MHz), and ``huf-equiv`` proves the
+       mapped cells equal to the plain RTL.
+     - ``huf-ooc`` (run record "Huffman decoder, out of context, run 3"),
+       ``huf-equiv``, ``huf-equiv-selftest``
      - closed

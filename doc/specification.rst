@@ -380,19 +380,22 @@ literal FIFOs               4 x 512 x 72                                 8
 symbol list                 2 copies of 256 words of two symbols         2
 ==========================  ===========================================  =======
 
-Out of context at a 100 MHz constraint, commit 45b6c98 gave the figures
-below (run record "Huffman decoder, out of context, run 2", run 15). The
-100 MHz target is met on every seed, with 0.24 to 0.30 ns to spare, and
-the budget of 3,500 TRELLIS_COMB is missed. Before the loop was rebuilt
+Out of context at a 100 MHz constraint, commit aab455a gave the figures
+below (run record "Huffman decoder, out of context, run 3"), at 7,615
+TRELLIS_COMB, 3,589 TRELLIS_FF and 26 DP16KD on every seed. The 100 MHz
+target is met on every seed, with 0.38 to 0.74 ns to spare, and the
+budget of 3,500 TRELLIS_COMB is missed. Before the loop was rebuilt
 commit bb984c3 gave 78.58 to 80.48 MHz at 7,805.
 
-==========  ============  ==========  ======  =============
-Seed        TRELLIS_COMB  TRELLIS_FF  DP16KD  Fmax (MHz)
-==========  ============  ==========  ======  =============
-1           7,629         3,585       26      102.67
-2           7,629         3,585       26      102.46
-3           7,629         3,585       26      103.04
-==========  ============  ==========  ======  =============
+==========  =============  =================================================
+Seed        Fmax (MHz)     Worst path
+==========  =============  =================================================
+1           105.06         second-code step RAM to ``symbol_last``
+2           104.48         table fill ``top_rank`` carry to ``d_top_rank``
+3           105.82         table fill ``b_shift`` to ``c_fits``
+4           107.97         table fill ``a_fits`` to ``b_rank``
+5           103.98         reader ``offset_next`` to ``lit_avail``
+==========  =============  =================================================
 
 With the hierarchy kept, the four streams take 3,945 logic cells (LUT4
 plus two for each CCU2C), the fill 1,443, the reader 771, the literal
@@ -1689,8 +1692,8 @@ engine where the three differ.
      - 8,263
      - Comparator decoder before: 7,205, 94.04 to 102.44 MHz (commit
        95b6920). Table decoder: 7,805, 78.58 to 80.48 MHz (commit
-       bb984c3). Kept: 7,629, 102.46 to 103.04 MHz (commit 45b6c98, run
-       record "Huffman decoder, area, run 3")
+       bb984c3). Kept: 7,615, 103.98 to 107.97 MHz (commit aab455a, run
+       record "Huffman decoder, out of context, run 3")
      - 12
      - 26
      - 0
