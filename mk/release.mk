@@ -197,16 +197,18 @@ latency-family: rates-prepare
 	$(PYTHON) scripts/check_rates.py --build $(RATES_BUILD) --size 16 --parts latency $(FAMILY)
 
 # Another draw of one 16 KB rate case, with its frame and scenario in a folder of its own so that
-# draws can run side by side. The testbench is the one that latency-family runs.
+# draws can run side by side. The testbench is the one that latency-family runs. CORNER names a
+# corner of lengths_log9_16k (scripts/gen_cases.py --help), drawn from seed DRAW.
 DRAW          ?= 1
-DRAW_BUILD     = $(BUILD)/draws/$(CASE)-$(DRAW)
+DRAW_BUILD     = $(BUILD)/draws/$(CASE)$(if $(CORNER),-$(CORNER))-$(DRAW)
 
 latency-draw: rates-prepare
 	test -n "$(CASE)"
 	rm -rf $(DRAW_BUILD)
 	mkdir -p $(DRAW_BUILD)
 	ln -s $(abspath $(RATES_BUILD)/tbtop) $(DRAW_BUILD)/tbtop
-	PYTHONPATH=model $(PYTHON) scripts/gen_cases.py --out $(DRAW_BUILD)/cases --case $(CASE) --draw $(DRAW)
+	PYTHONPATH=model $(PYTHON) scripts/gen_cases.py --out $(DRAW_BUILD)/cases --case $(CASE) --draw $(DRAW) \
+	  $(if $(CORNER),--corner $(CORNER))
 	$(PYTHON) scripts/check_rates.py --build $(DRAW_BUILD) --case-folder $(DRAW_BUILD)/cases --size 16 \
 	  --parts latency $(CASE)
 

@@ -13,7 +13,7 @@ import zstandard
 from zmodel import Status, classify_transfer, expected_output, segments
 from zmodel import families
 from zmodel.encoder import HuffmanTable
-from zmodel.families import rate_cases, rate_figures
+from zmodel.families import LENGTHS_LOG9_CORNERS, rate_cases, rate_figures
 from zmodel.generator import Case, Composer, short_cases
 
 NOTE = "# written by scripts/gen_cases.py"
@@ -214,7 +214,7 @@ def write_set(directory, cases, rate):
     write_lines(os.path.join(directory, "manifest.txt"), manifest)
 
 
-def redraw(directory, name, draw):
+def redraw(directory, name, draw, corner=None):
     # Every rate case seeds its composer with its own name, so a draw number added to that seed
     # gives another frame of the same family under the same name. Draw 0 is the committed frame.
     if draw:
@@ -223,12 +223,23 @@ def redraw(directory, name, draw):
     if not picked:
         raise SystemExit(f"no rate case {name}")
 
+    # a corner keeps the case name, so the testbench and the rate checks take it as the case
+    if corner:
+        if not name.startswith("lengths_log9_"):
+            raise SystemExit(f"{name} has no corners")
+        tag = picked[0].tag
+        picked = [families.lengths_log9_case(**LENGTHS_LOG9_CORNERS[corner])]
+        picked[0].tag = tag
+
     # the testbench's stimulus writer also reads the short cases
     write_set(directory, short_cases(), rate=False)
     write_set(os.path.join(directory, "rate"), picked, rate=True)
     count, bits, narrow = rate_figures(picked[0])
-    print(f"{name} draw {draw}: {count} sequences, {bits:.2f} bits a sequence, "
-          f"{narrow:.3f} pairable, in {directory}")
+    lengths = [sequence.match_length for block in picked[0].spec.blocks
+               for sequence in block.sequences]
+    print(f"{name} draw {draw}{f' corner {corner}' if corner else ''}: {count} sequences, "
+          f"{lengths.count(3)} of 3 bytes, {lengths.count(4)} of 4 bytes, {bits:.2f} bits a "
+          f"sequence, {narrow:.3f} pairable, in {directory}")
 
 
 def main():
@@ -239,14 +250,16 @@ def main():
     parser.add_argument("--out", default=committed)
     parser.add_argument("--case", help="write only this rate case, drawn again with --draw")
     parser.add_argument("--draw", type=int, default=0)
+    parser.add_argument("--corner", choices=sorted(LENGTHS_LOG9_CORNERS),
+                        help="write this corner of lengths_log9_16k in place of its frame")
     arguments = parser.parse_args()
-    if arguments.draw and not arguments.case:
-        parser.error("--draw needs --case")
+    if (arguments.draw or arguments.corner) and not arguments.case:
+        parser.error("--draw and --corner need --case")
 
     if arguments.case:
         if os.path.realpath(arguments.out).startswith(committed):
             raise SystemExit("a drawn case must not go into the committed cases")
-        redraw(arguments.out, arguments.case, arguments.draw)
+        redraw(arguments.out, arguments.case, arguments.draw, arguments.corner)
         return
 
     short = short_cases()

@@ -5,8 +5,8 @@ import zstandard
 
 from zmodel import Status, classify_transfer, decode_frame, expected_output, transfer_words
 from zmodel import corrupt
-from zmodel.families import (LITERAL_FAMILIES, MATCH_FAMILIES, SIZES, TABLE_BLOCKS, rate_cases,
-                             rate_figures)
+from zmodel.families import (LENGTHS_LOG9_CORNERS, LITERAL_FAMILIES, MATCH_FAMILIES, SIZES,
+                             TABLE_BLOCKS, lengths_log9_case, rate_cases, rate_figures)
 from zmodel.generator import (MAX_CONTENT, MAX_FRAME, VALID as BUILDERS, random_case,
                               short_cases, valid_cases)
 
@@ -240,3 +240,26 @@ def test_literal_matches():
     last = case.spec.blocks[-1]
     assert {last.ll.mode, last.of.mode, last.ml.mode} == {"rle"}
     assert len(case.frame) < MAX_CONTENT // 4
+
+
+# The latency bound of the log-9 length family rests on this structure: a raw block of 64 bytes,
+# then no literals and at most (16,384 - 64) / 3 matches of 3 to 6 bytes, whose length codes
+# have no extra bits, with a match length table of log 9.
+LOG9 = {"rate case": [c for c in RATE if c.name == f"lengths_log9_{MAX_CONTENT // 1024}k"][0]}
+LOG9.update((name, lengths_log9_case(**corner)) for name, corner in LENGTHS_LOG9_CORNERS.items())
+
+
+@pytest.mark.parametrize("name", sorted(LOG9))
+def test_lengths_log9(name):
+    case = LOG9[name]
+    assert libzstd(case.frame) == case.content
+    blocks = decode_frame(case.frame).blocks
+    assert [len(block.content) for block in blocks] == [64, MAX_CONTENT - 64]
+    assert blocks[1].literals == b"" and blocks[1].fse[1].log == 9 and blocks[1].fse[2].log == 5
+    sequences = blocks[1].sequences
+    assert len(sequences) <= (MAX_CONTENT - 64) // 3
+    assert all(ll == 0 and 3 <= ml <= 6 and 8 <= value <= 63 for ll, ml, value in sequences)
+    assert all(ml in (3, 4) for _, ml, _ in sequences[:-2])
+    _, _, narrow = rate_figures(case)
+    if name in ("short", "long", "narrow", "wide", "offset_table"):
+        assert narrow == 0.0

@@ -216,19 +216,39 @@ def table_blocks_long_case():
     return composer.frame(name)
 
 
-def lengths_log9_case():
+def lengths_log9_case(lengths=(3, 4), offsets=offsets_5_to_60, ml=None, of=None):
     # Matches of 3 and 4 bytes need a match length table of two codes, which the controller may
     # code in FSE mode at log 9. Such a table is read from block RAM rows.
     name = f"lengths_log9_{MAX_CONTENT // 1024}k"
     composer = Composer(name)
     composer.raw(composer.noise(64))
     while MAX_CONTENT - len(composer.content) > 8:
-        composer.sequence(b"", composer.rng.choice((3, 4)), offsets_5_to_60(composer))
+        composer.sequence(b"", composer.rng.choice(lengths), offsets(composer))
     if MAX_CONTENT - len(composer.content) > 6:
-        composer.sequence(b"", 3, offsets_5_to_60(composer))
-    composer.sequence(b"", MAX_CONTENT - len(composer.content), offsets_5_to_60(composer))
-    composer.compressed(ll=Table("rle"), ml=Table("fse", log=9), of=Table("predefined"))
+        composer.sequence(b"", 3, offsets(composer))
+    composer.sequence(b"", MAX_CONTENT - len(composer.content), offsets(composer))
+    composer.compressed(ll=Table("rle"), ml=ml or Table("fse", log=9), of=of or Table("predefined"))
     return composer.frame(name)
+
+
+# Corners of lengths_log9_16k. In the even table no state of a match length code reads zero
+# bits, so no sequence takes the decoder's two-step path. The wide corner reads the most bits a
+# sequence that a 12 KB frame holds: 5 extra and 5 state bits of offset code 5 and 7 state bits
+# of a length code at count 4. The counted corner takes the table that the encoder normalizes
+# from the counts, in which nearly every state of code 0 reads no bits. The offset table corner
+# describes its log-5 offset table in FSE mode, which adds to the header stage's work.
+EVEN_LENGTHS = Table("fse", [255, 255, 1, 1], 9)
+
+LENGTHS_LOG9_CORNERS = {
+    "short": dict(lengths=(3,), ml=EVEN_LENGTHS),
+    "long": dict(lengths=(4,), ml=EVEN_LENGTHS),
+    "narrow": dict(lengths=(3,), offsets=lambda composer: composer.rng.randint(5, 12) + 3,
+                   ml=EVEN_LENGTHS),
+    "wide": dict(lengths=(3,), offsets=lambda composer: composer.rng.randint(29, 60) + 3,
+                 ml=Table("fse", [4, 4, 1, 503], 9)),
+    "counted": dict(lengths=(3,)),
+    "offset_table": dict(lengths=(3,), ml=EVEN_LENGTHS, of=Table("fse", log=5)),
+}
 
 
 def literal_matches_case():
