@@ -1552,9 +1552,10 @@ Frame                      Blocks
 ``front_tables_16k``       as ``table_blocks_16k`` with the tables built in blocks 0 to 3 and an
                            offset table of log 6, so every sequence takes one FSE cycle and
                            the table hand-over sets the pace
-``lengths_log9_16k``       one block of 3- and 4-byte matches, whose match length table of log
-                           9 the controller may send in FSE mode because it has more than one
-                           code
+``lengths_log9_16k``       a raw block of 64 bytes, then one block of 3- and 4-byte matches
+                           without literals, whose match length table of log 9 the controller
+                           may send in FSE mode because it has more than one code. Its
+                           whole-block bound is derived in "Watchdog limit"
 ``literal_matches_16k``    an array of 32-bit values that differ only in their low byte. After
                            a first block of one sequence that sets repeat offset 4, one block
                            of 4,094 sequences, each one literal and a 3-byte match at that
@@ -1590,14 +1591,39 @@ the last one (531) pass the 8,643 cycles that the frame bound of
 "Latency" leaves after the handoff, the checksum finish and the last
 segment.
 
-The slowest family measured so far is ``lengths_log9_16k``. Its figure
-is the largest whole-block time among 17 frames of the family, the rate
-case and 16 more draws of the frame generator, each run alone on an idle
-device at commit 174157f (run record "Draws of the log-9 length family,
-run 1"). Draw 5 left whole 201.70 µs after its transfer, which is 15,128
-cycles at 75 MHz and also counts the handoff and the merge. The rate case
-left after 200.09 µs. The figure is the largest measured, not a proven
-bound.
+The slowest family measured is ``lengths_log9_16k``. After its raw
+block of 64 bytes the block holds no literals, its literal length table
+is in RLE mode, and its matches of 3 to 6 bytes have length codes without
+extra bits. The match length table of log 9 is read from the block RAM
+rows, so by the rule of "FSE sequence decoder" a sequence takes three
+cycles (offset extra bits, state bits, row read) when its match length
+state reads bits and two when it reads none, and the last sequence takes
+one cycle less. The bitstream window can run short only in the cycle
+after two steps in a row, which for these sequences is always the row
+read, so the refill adds no cycle. The executor copies nearly every
+sequence in one step, because the offsets (5 to 60) are longer than the
+matches, so the FSE decoder paces the block.
+
+The matches hold 16,384 - 64 = 16,320 bytes, so a frame has at most
+5,440 sequences and their decode takes at most 16,320 cycles. The rest of
+the whole-block time does not depend on the sequences. It is the header
+stage's work on the compressed block, 814 to 835 cycles measured and at
+most its budget of 1,700, and 319.6 to 321.5 cycles measured for the
+rest of the frame (handoff, frame header and raw block, decoder start,
+executor and segmenter pipeline, checksum finish and last segment). The
+family's bound is therefore 1,700 + 322 + 16,320 = 18,342 cycles
+(244.56 µs). A 16 KB block of 5,461 minimum matches without the raw
+block would take about 63 cycles more by the same rule, which the margin
+below covers.
+
+The bound was checked on 360 frames at commit 0d6e5e1 (run record "Draws
+of the log-9 length family, run 2"). The slowest of 300 draws of the
+frame generator left whole 201.77 µs after its transfer. The corners of
+``scripts/gen_cases.py --corner`` with 5,439 sequences and a match length
+table in which no state reads zero bits left after 232.72 to 232.95 µs.
+The FSE unit testbench's count of every frame agrees with the rule to
+within one cycle, with every frame buffer request granted and also with
+56% of them granted.
 
 Each of the other three table-building blocks can add the header stage's
 budget of 1,700 cycles, the hand-over of its tables to the decoders (512
@@ -1608,20 +1634,21 @@ terms are taken in series.
 ================================================  ======
 Term                                              Cycles
 ================================================  ======
-slowest 16 KB frame, whole block                  15,128
+16 KB frame of ``lengths_log9_16k``, bound        18,342
 three more table-building blocks, 3 x 1,700       5,100
 their table hand-over, 3 x 778                    2,334
 their Huffman table fills, 3 x 531                1,593
-longest active time                               24,155
+longest active time                               27,369
 ================================================  ======
 
 The minimum is 32,768 cycles (436.9 µs), the next power of two above
-24,155 (322.1 µs), so the register compares two bits. A write below it
-stores the minimum (chapter "Interface", section "Registers"). The reset
-value of 65,536 cycles (873.8 µs) is twice the minimum. Because the count
-restarts with every content word, the longest gap that a valid frame
-leaves is far shorter than its active time, and the margin also covers
-block headers and frame buffer waits that the terms above do not list.
+27,369 (364.9 µs), so the register compares two bits. The margin is
+5,399 cycles (72.0 µs). A write below it stores the minimum (chapter
+"Interface", section "Registers"). The reset value of 65,536 cycles
+(873.8 µs) is twice the minimum. Because the count restarts with every
+content word, the longest gap that a valid frame leaves is far shorter
+than its active time, and the margin also covers block headers and frame
+buffer waits that the terms above do not list.
 
 Resources
 ---------

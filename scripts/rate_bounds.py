@@ -36,8 +36,12 @@ FSE_WRITE_CYCLES = 512
 SYMBOL_LIST_CYCLES = 266
 CHECKSUM_FINISH_CYCLES = 62
 FRAME_BLOCKS = 8
-# slowest of 17 frames of lengths_log9_16k, draw 5, whole block 201.702 us after its transfer at 174157f
-SLOWEST_FRAME_CYCLES = 15128
+# lengths_log9_16k: after the raw block every sequence is a match of 3 bytes or more and takes
+# at most three FSE cycles on the log-9 match length table
+LOG9_RAW_BYTES = 64
+LOG9_SEQUENCE_CYCLES = 3
+# whole block less the header stage and the decode, 319.6 to 321.5 cycles on 360 frames at 0d6e5e1
+LOG9_REST_CYCLES = 322
 FIRST_BYTE_LIMIT_US = 50.0
 WHOLE_BLOCK_LIMIT_US = 120.0
 MIN_TRANSFER_WORDS = 32
@@ -322,10 +326,18 @@ def table_blocks_in_any_frame():
     return (room - HUF_FILL_CYCLES) // HEADER_BUDGET_CYCLES
 
 
+def log9_sequences():
+    return (MAX_CONTENT - LOG9_RAW_BYTES) // MIN_MATCH
+
+
+def log9_bound_cycles():
+    return HEADER_BUDGET_CYCLES + LOG9_REST_CYCLES + LOG9_SEQUENCE_CYCLES * log9_sequences()
+
+
 def watchdog_terms():
     more = table_blocks_in_any_frame() - 1
     return [
-        ("slowest 16 KB frame, whole block", SLOWEST_FRAME_CYCLES),
+        ("16 KB frame of lengths_log9_16k, whole block", log9_bound_cycles()),
         (f"{more} more table-building blocks, {more} x {HEADER_BUDGET_CYCLES:,}", more * HEADER_BUDGET_CYCLES),
         (f"their table hand-over, {more} x {FSE_WRITE_CYCLES + SYMBOL_LIST_CYCLES:,}",
          more * (FSE_WRITE_CYCLES + SYMBOL_LIST_CYCLES)),
@@ -586,13 +598,18 @@ def main():
                  for tables in arrangements])
     print(f"table-building blocks in any frame within the bound: {table_blocks_in_any_frame()}\n")
 
+    print(f"lengths_log9_16k whole block: header stage {HEADER_BUDGET_CYCLES:,}, rest {LOG9_REST_CYCLES}, "
+          f"{LOG9_SEQUENCE_CYCLES} x {log9_sequences():,} sequences, {log9_bound_cycles():,} cycles "
+          f"({cycles_us(log9_bound_cycles()):.2f} us)\n")
+
     terms = watchdog_terms()
     longest = sum(value for _, value in terms)
     rows = [[name, f"{value:,}"] for name, value in terms]
     rows.append(["longest active time", f"{longest:,}"])
     print_table("watchdog", ["term", "cycles"], rows)
     print(f"watchdog minimum {watchdog_minimum():,} cycles ({cycles_us(watchdog_minimum()):.1f} us), "
-          f"longest active time {cycles_us(longest):.1f} us\n")
+          f"longest active time {cycles_us(longest):.1f} us, margin {watchdog_minimum() - longest:,} cycles "
+          f"({cycles_us(watchdog_minimum() - longest):.1f} us)\n")
 
     terms = ready_round_trip_terms()
     rows = [[name, f"{value:.0f}", "assumed" if assumed else "RTL"] for name, value, assumed in terms]

@@ -158,8 +158,10 @@ def test_frame_latency(bounds):
 
 
 def test_watchdog(bounds):
+    assert bounds.log9_sequences() == 5440
+    assert bounds.log9_bound_cycles() == 18342
     longest = sum(value for _, value in bounds.watchdog_terms())
-    assert longest == 24155
+    assert longest == 27369
     assert bounds.watchdog_minimum() == 32768 > longest > 32768 // 2
 
 
@@ -219,9 +221,14 @@ def watchdog_mismatches(bounds, path=None):
     want = [f"{value:,}" for _, value in terms] + [f"{sum(value for _, value in terms):,}"]
     mismatches = [] if [line[1] for line in body] == want else [f"cycles {[line[1] for line in body]}"]
     minimum = bounds.watchdog_minimum()
-    for figure in (f"{minimum:,} cycles", f"{bounds.cycles_us(minimum):.1f} µs"):
-        if figure not in text:
-            mismatches.append(f"no '{figure}' in the text")
+    longest = sum(value for _, value in terms)
+    bound = bounds.log9_bound_cycles()
+    figures = [f"{minimum:,} cycles", f"{bounds.cycles_us(minimum):.1f} µs",
+               f"{minimum - longest:,} cycles", f"{bounds.cycles_us(minimum - longest):.1f} µs",
+               f"{bounds.HEADER_BUDGET_CYCLES:,} + {bounds.LOG9_REST_CYCLES} + "
+               f"{bounds.LOG9_SEQUENCE_CYCLES * bounds.log9_sequences():,} = {bound:,} cycles",
+               f"{bounds.cycles_us(bound):.2f} µs", f"{bounds.log9_sequences():,} sequences"]
+    mismatches += [f"no '{figure}' in the text" for figure in figures if figure not in text]
     return mismatches
 
 
@@ -232,6 +239,10 @@ def test_specification_watchdog(bounds, tmp_path):
     damaged.write_text(text.replace("3 x 531", "3 x 1,043").replace("1,593", "3,129"))
     assert damaged.read_text() != text
     assert watchdog_mismatches(bounds, damaged)
+    for old, new in (("244.56 µs", "201.70 µs"), ("5,440 sequences", "5,461 sequences")):
+        assert old in text, old
+        damaged.write_text(text.replace(old, new))
+        assert watchdog_mismatches(bounds, damaged), old
 
 
 def test_ready_round_trip(bounds):
