@@ -747,8 +747,8 @@ Faults found at the pins
 ------------------------
 
 Rows P1 to P9 are faults shown by driving the pins of the top level at
-2e7fdc0, and rows P10 and P11 faults shown at d3cd4b3, each traced to its
-cause in the RTL or the flow. Every row has a test or check that fails on
+2e7fdc0, and rows P10 to P12 faults shown at d3cd4b3, each traced to its
+cause in the RTL, the flow or the documents. Every row has a test or check that fails on
 the old design and passes on the mended one.
 
 .. list-table::
@@ -864,4 +864,15 @@ the old design and passes on the mended one.
        mapped cells equal to the plain RTL.
      - ``huf-ooc`` (run record "Huffman decoder, out of context, run 3"),
        ``huf-equiv``, ``huf-equiv-selftest``
+     - closed
+   * - P12
+     - The whole-block figure of ``lengths_log9_16k`` (201.70 µs, the
+       slowest of 17 draws) and the watchdog term taken from it were
+       passed by further draws of the family (202.06 µs).
+     - medium
+     - The family is bounded from the FSE decoder's three cycles a
+       sequence at 5,440 sequences, 18,342 cycles (244.56 µs), and the
+       watchdog term takes the bound.
+     - ``test_specification_watchdog``, ``test_lengths_log9``, 360 frames
+       (run record "Draws of the log-9 length family, run 2")
      - closed
