@@ -188,7 +188,7 @@ class Design:
             return ("flop", name, self.clock(cell, "SCLK"))
         if kind == "$memrd_v2" and cell["parameters"]["CLK_ENABLE"].strip("0") == "1":
             return ("flop", name, self.clock(cell))
-        if kind.startswith("$") or kind in ("LUT4", "PFUMX", "L6MUX21"):
+        if kind.startswith("$") or kind in ("LUT4", "PFUMX", "L6MUX21", "CCU2C"):
             return None
         return ("primitive", name, kind)
 
