@@ -61,38 +61,38 @@ none failed otherwise.
 | Reference model, frame generator, libzstd cross-check | met | `make model-test`, `make generator-test` in CI |
 | Frame life cycle model-checked | met | `make model`: 526,445 and 378,656 states, no error, seven broken variants fail (doc "Protocol models") |
 | Unit testbenches (FSE, header stage, Huffman, executor) | met | every case in `tests/cases` (57 short cases, 64 short Huffman sections at every literals position) and the 4 KB rate cases, two seeds each, in CI; 272 of 272 each at 6d0f3f8 (runs/pin-faults-1.md) |
-| Top-level testbench, 26 scenarios | met | `make tb-top` in CI, 26 of 26 at f1f37a1 (tb/top/README.rst) |
+| Top-level testbench, 27 scenarios | met | `make tb-top` in CI, 27 of 27 at 4182c6b (tb/top/README.rst) |
 | Every reset alone, mid-traffic and with a first access | met | scenarios `resets`, `reset_alone`, `tx_unlock`, `watchdog` (runs/resets-1.md) |
 | Error paths | met | window parity, watchdog last segment, incomplete and over-log Huffman trees, blocks over the block limit in the header stage and the executor (runs/hdr-reject-1.md, runs/hdr-reject-2.md, runs/exec-7.md); scenarios `parity`, `watchdog`, `counters` |
-| Faults found at the pins of 2e7fdc0 | mended | nine faults, each with a test that failed before its mend: short Huffman sections, lane groups, full descriptor queue, `IDLE_B` slip, tag reuse after a flush, retrain cutting a segment, crossings from logic, pack and miss checks (runs/pin-faults-1.md, design review P1 to P9) |
+| Faults found at the pins of 2e7fdc0 and d3cd4b3 | mended | twelve faults, each with a test or check that failed before its mend: short Huffman sections, lane groups, full descriptor queue, `IDLE_B` slip, tag reuse after a flush, retrain cutting a segment, crossings from logic, pack and miss checks (runs/pin-faults-1.md, design review P1 to P9); a TX PLL unlock inside a last segment counted `GOOD` (scenario `tx_unlock_last`, runs/tx-unlock-1.md), the Huffman decoder below 100 MHz on seed 1 (runs/huf-ooc-3.md) and the log-9 family's figure passed by further draws (runs/lengths-log9-2.md), design review P10 to P12 |
 | Counters and error log against the model | met | scenario `counters`, 45 frames, every error status (runs/resets-1.md, runs/exec-7.md) |
 | No wrong content under a correct segment CRC | met in simulation | byte parity from the output FIFO to the merge, failed segments sent with the complement CRC and counted; planted bits refused in `parity` and `tx_merge_tb` (runs/integrity-1.md); the `page_return` failure traced to a FIFO room rule fixed at 98752e7 (runs/page-return-1.md) |
 | Configuration flash update, refusal of the golden region, reboot | met in simulation | scenario `flash` (runs/flash-controller.md); device fallback unchecked |
 | Flash image with golden image and jump table | built, not run on a release bitstream | `make flash-image` (runs/flash-image.md) |
 | Planted faults | met | `scripts/mutate.py run` in CI |
 | Every port pinned with its I/O standard | met | `scripts/check_pins.py` in CI |
-| Rate checks that fail on a miss | met | 37 rate and latency checks in CI; on the RTL of f1f37a1 16 met and 21 missed, each listed with its figure in `tests/known_misses.txt`; a listed check that printed a `FAIL` line or no `MISS` line fails CI |
-| Sequence rate, 1.48 a cycle | not met | 1.00 at best, 0.50 on offset tables above log 6 and predefined length tables (`tests/known_misses.txt`) |
-| Outbound fill, 1,000 MB/s | not met on sequence blocks | line 34.1 to 68.9% on the sequence families at f1f37a1; the literal-only families meet their line rule (no RX pause with the TX pair ready, occupancy within one frame in 19 of the feed) at 4 KB, 97.32% and 86.69% at f1f37a1 against floors of 92.43% and 81.83% (runs/literal-line-2.md) |
-| Latency, 50 µs first byte and 120 µs whole block | partly met | first byte met on every frame; whole block met on 12 of 21 frames at f1f37a1 (`literal_matches_16k` 76.2 µs, `front_tables_16k` 92.3 µs), missed on the sequence families on offset tables above log 6 and predefined or log-9 length tables (152.5 to 200.1 µs, and up to 201.7 µs on 16 more draws of `lengths_log9_16k`, runs/lengths-log9-1.md) and on `table_blocks_16k` (144.5 µs) |
+| Rate checks that fail on a miss | met | 37 rate and latency checks in CI; on the RTL of 4108653 16 met and 21 missed with the figures of f1f37a1, each listed with its figure in `tests/known_misses.txt`; a listed check that printed a `FAIL` line or no `MISS` line fails CI |
+| Sequence rate, 1.48 a cycle | not met | 1.00 at best, 0.50 on offset tables above log 6 and predefined length tables (`tests/known_misses.txt`), and 0.33 on length tables above log 6 whose states read bits (runs/lengths-log9-2.md) |
+| Outbound fill, 1,000 MB/s | not met on sequence blocks | line 34.1 to 68.9% on the sequence families at 4108653; the literal-only families meet their line rule (no RX pause with the TX pair ready, occupancy within one frame in 19 of the feed) at 4 KB, 97.32% and 86.69% at 4108653 against floors of 92.43% and 81.83% (runs/literal-line-2.md) |
+| Latency, 50 µs first byte and 120 µs whole block | partly met | first byte met on every frame; whole block met on 12 of 21 frames at a52ab46 (`literal_matches_16k` 76.2 µs, `front_tables_16k` 92.3 µs), missed on the sequence families on offset tables above log 6 and predefined or log-9 length tables (152.5 to 200.1 µs) and on `table_blocks_16k` (144.5 µs); `lengths_log9_16k` is bounded at 244.56 µs, with 198.83 to 201.77 µs on 300 draws and 232.72 to 232.95 µs on its slowest corners (runs/lengths-log9-2.md) |
 | Latency derivation | met | the fill, checksum finish and table hand-over are derived; a 16 KB first block needs 0.852 sequences a cycle at the header budget; `docs-test` compares the script with the specification (runs/latency-derivation-2.md) |
-| Engine units at 100 MHz out of context | partly met | Huffman decoder 97.84 to 105.19 MHz on seeds 1 to 5 at 6d0f3f8, seed 1 short (runs/pin-faults-1.md; 102.46 to 103.04 at 45b6c98, runs/huf-ooc-2.md), executor 103.07 to 109.69 (fa294a8, runs/exec-7.md); header stage 94.08 to 99.55 (fa294a8), FSE decoder 83.62 to 87.36 (785c738), literal path with its buffer 98.60 to 104.59 (2ce9868, runs/lit-buffer-1.md) |
-| Link units out of context at 166 and 125 MHz | met, one seed short | rx units joined 167.64 to 174.58 MHz (4bdc6f2, runs/rxctl-ooc-2.md); `tx_merge` 124.60 to 131.27 MHz on six seeds, seed 1 short (runs/integrity-1.md) |
-| Logic at most 80% of the device | not met | 82,144 of 83,640 cells (98%) at f1f37a1 (runs/pnr-9.md); bbbaf92 packed to 84,187 and did not place (runs/pnr-8.md) |
-| Block RAM at most 196 | met | 183 DP16KD at f1f37a1 |
-| Place and route on four seeds, every clock met | not met | f1f37a1: core_clk 53.63 to 56.41 MHz of 75, rx_clk 98.78 to 104.26 of 125, tx_clk 102.80 to 108.46 of 125, ctrl_clk 68.73 to 78.37 of 50, no hold violation (runs/pnr-9.md); best core_clk so far 58.97 MHz at 639b79d (runs/pnr-7.md) |
+| Engine units at 100 MHz out of context | partly met | Huffman decoder 103.98 to 107.97 MHz on seeds 1 to 5 at aab455a, its hand-mapped cells proven equal to the RTL by `make huf-equiv` in CI (runs/huf-ooc-3.md), executor 103.07 to 109.69 (fa294a8, runs/exec-7.md); header stage 94.08 to 99.55 (fa294a8), FSE decoder 83.62 to 87.36 (785c738), literal path with its buffer 98.60 to 104.59 (2ce9868, runs/lit-buffer-1.md) |
+| Link units out of context at 166 and 125 MHz | not met on `tx_merge` | rx units joined 167.64 to 174.58 MHz (4bdc6f2, runs/rxctl-ooc-2.md); `tx_merge` 114.80 to 123.61 MHz on seeds 1 to 4 at 1c8169a, against 108.81 to 116.48 at d3cd4b3 (runs/tx-unlock-1.md) |
+| Logic at most 80% of the device | not met | 82,238 of 83,640 cells (98%) at 4108653 (runs/pnr-10.md); bbbaf92 packed to 84,187 and did not place (runs/pnr-8.md) |
+| Block RAM at most 196 | met | 183 DP16KD at 4108653 |
+| Place and route on four seeds, every clock met | not met | 4108653: core_clk 51.58 to 56.65 MHz of 75, rx_clk 101.21 to 118.05 of 125, tx_clk 103.53 to 111.98 of 125, ctrl_clk 76.75 to 80.79 of 50, no hold violation (runs/pnr-10.md); best core_clk so far 58.97 MHz at 639b79d (runs/pnr-7.md) |
 | Hold analysed on every routed seed | met | read from nextpnr's final timing report, 0 violations on every seed routed; the summary fails a log without that report (runs/hold-1.md) |
 | Engines kept together on the die | met without regions | each engine's block RAMs and multipliers bound to its rows, middle 90% of each engine within 29 to 42 rows (runs/floorplan-1.md, doc "Floorplan") |
-| Clock crossings bounded in the routed delays | met | every listed crossing on seed 1 of f1f37a1, largest 4.05 ns against 8.0 ns (runs/release-4.md) |
+| Clock crossings bounded in the routed delays | met | every listed crossing on seed 1 of 4108653, largest 2.70 ns against 8.0 ns (runs/release-5.md) |
 | Clock crossings from registers | met | `make crossings` in CI: every synchronizer takes a register of its source clock, and every crossing of the flattened design is in the clock plan's table; it failed on engine busy and the receiver's aligned flag at 2e7fdc0 (runs/pin-faults-1.md) |
 | Inbound lane skew, 8,300 ps budget | met | 8,333 ps reach at e3ff9dd (runs/link-align-2.md); lane 0 7,970 to 7,990 ps behind or ahead of the others from a device reset, only the first transfer lost, scenario `lane_groups` |
 | Output bank clock skew | not bounded | no device figure; 100 ps a side assumed (runs/link-io-2.md) |
-| WATCHDOG_LIMIT minimum, events never dropped | met | 32,768 cycles against 24,155 for the longest valid frame, taken from the slowest of 17 measured `lengths_log9_16k` frames (runs/lengths-log9-1.md); transfer events wait in dispatcher registers (runs/rxctl-limits-1.md) |
+| WATCHDOG_LIMIT minimum, events never dropped | met | 32,768 cycles against 27,369 for the longest valid frame (margin 5,399 cycles, 72.0 µs), whose first term is the bound of `lengths_log9_16k`, 18,342 cycles (runs/lengths-log9-2.md); transfer events wait in dispatcher registers (runs/rxctl-limits-1.md) |
 | Requests that meet on one address or resource | specified | 24 rows in doc "Interface", 6 without a scenario |
-| Line coverage of the RTL by the top-level testbench | met | 96.3% (4,143 of 4,304 lines) on 26 scenarios, `make release` on a clean clone of f1f37a1 (runs/release-4.md) |
-| Four-state run on the synthesized netlist | met | every output known for 400 ref_clk cycles, `make release` on a clean clone of f1f37a1 (runs/release-4.md) |
-| Netlist smoke test | met | `short` on the netlist of f1f37a1, 52 frames ended, `make release` (runs/release-4.md) |
-| Full-length rate runs | run, missed | 23 met and 46 missed at 16 KB, none unmeasured, `make release` on f1f37a1 (runs/release-4.md) |
+| Line coverage of the RTL by the top-level testbench | met | 96.3% (4,161 of 4,322 lines) on 27 scenarios, `make release` on a clean clone of a52ab46 (runs/release-5.md) |
+| Four-state run on the synthesized netlist | met | every output known for 400 ref_clk cycles, `make release` on a clean clone of a52ab46 (runs/release-5.md) |
+| Netlist smoke test | met | `short` on the netlist of a52ab46, 52 frames ended, `make release` (runs/release-5.md) |
+| Full-length rate runs | run, missed | 23 met and 46 missed at 16 KB, none unmeasured, `make release` on a52ab46, the same lines as f1f37a1 (runs/release-5.md) |
 | Dictionary support (second release) | not started | |
 
 ## Known issues
@@ -100,16 +100,16 @@ none failed otherwise.
 This is the project's one list of misses, failing or unbuilt parts and known
 weaknesses. No target has been eased.
 
-1. Timing is not met on the full device, and release 1.0 is not made. At f1f37a1
-   (runs/pnr-9.md) core_clk reaches 55.66, 55.96, 53.63 and 56.41 MHz on seeds 1 to 4
-   against 75 MHz, rx_clk 98.78 to 104.26 MHz and tx_clk 102.80 to 108.46 MHz against
+1. Timing is not met on the full device, and release 1.0 is not made. At 4108653
+   (runs/pnr-10.md) core_clk reaches 55.76, 56.65, 51.58 and 53.30 MHz on seeds 1 to 4
+   against 75 MHz, rx_clk 101.21 to 118.05 MHz and tx_clk 103.53 to 111.98 MHz against
    125 MHz; ctrl_clk meets. Three rounds with fixes (registered boundaries at 639b79d,
    runs/pnr-7.md; bound block RAMs and multipliers, runs/floorplan-1.md; the literal
    buffer and half-rate descriptor slices at e6ddd44, runs/pnr-8.md) took the best
    core_clk from 55.09 to 58.97 MHz and back to 55.88 at 98% fill; the fault mends of
-   f1f37a1 aimed at no path. The worst core_clk path runs from the sequence fetch through
-   the frame buffer arbiter's request and grant, 77% routing; that request and grant is
-   not registered. tx_clk fails inside `tx_merge` and rx_clk on a reset routed into an
+   f1f37a1 and 4108653 aimed at no path. The worst core_clk path runs from the sequence
+   fetch through the frame buffer arbiter's request and grant, 79% routing; that request
+   and grant is not registered. tx_clk fails inside `tx_merge` and rx_clk on a reset routed into an
    engine. No bitstream meets timing.
 2. Logic is 98% of the device against the 80% limit. The hierarchy-kept
    synthesis of 6309606 put the five decode units of an engine at 23,219 cells
@@ -118,19 +118,22 @@ weaknesses. No target has been eased.
    literal buffer (538 an engine) were added, while the header stage went from 6,424
    to 6,232 cells and the Huffman decoder from 7,805 to 7,629. The design of bbbaf92
    packed to 84,187 TRELLIS_COMB of 83,640 and no seed found a legal placement
-   (runs/pnr-8.md); f1f37a1 packs to 82,144 (runs/pnr-9.md). Dictionary support's tenth
+   (runs/pnr-8.md); 4108653 packs to 82,238 (runs/pnr-10.md). Dictionary support's tenth
    more logic does not fit.
-3. The header stage (6,232 cells) and the Huffman decoder (7,629) are each about twice
+3. The header stage (6,232 cells) and the Huffman decoder (7,615 at aab455a) are each about twice
    their share. The four Huffman stream loops alone take 3,945 cells, and no single part
    of the header stage dominates. A Huffman fill of two entries a row saved about 1,000
    cells but took 1,043 cycles at an 11-bit index and lost the 11-bit literal line
    (83.6%), so it was undone (runs/huf-area-3.md, runs/hdr-area-3.md).
 4. Out of context the FSE decoder reaches 83.62 to 87.36 MHz (785c738) and the header
    stage 94.08 to 99.55 MHz (fa294a8), against the 100 MHz aim. The literal path through
-   the literal buffer reaches 98.60 to 104.59 MHz (2ce9868), and `tx_merge` 124.60 MHz on
-   one of six seeds against 125. The Huffman decoder reaches 97.84 MHz on seed 1 and 101.06
-   to 105.19 on seeds 2 to 5 at 6d0f3f8, limited by the step RAM through the position
-   adder's carry into the wrap flag.
+   the literal buffer reaches 98.60 to 104.59 MHz (2ce9868). `tx_merge` reaches 114.80 to
+   123.61 MHz on four seeds against 125 at 1c8169a, limited by the read queue's fill count
+   through `take` and the flush decision into the queue front; at d3cd4b3 it gave 108.81 to
+   116.48, and the drop from the 124.60 to 131.27 of 6208a95 was not traced
+   (runs/tx-unlock-1.md). The Huffman decoder meets 100 MHz on seeds 1 to 5 (aab455a), but
+   its table fill paths lie within 0.4 to 0.8 ns of the period and one intermediate form
+   gave 99.03 MHz on seed 2 (runs/huf-ooc-3.md).
 5. The FSE pair loop misses 75 MHz in three structurally different forms: 37.09,
    40.56 and 46.24 MHz at best (runs/fse-pair-1.md to fse-pair-3.md), so 1.48
    sequences a cycle is missed on every sequence family.
@@ -139,11 +142,14 @@ weaknesses. No target has been eased.
    (runs/fse-ooc-8.md), offset successors in banks 75.09 to 83.58 MHz at 4,433 cells
    with 0.815 sequences a cycle at worst (runs/fse-ooc-9.md), and the offset row as the
    loop register 59.40 to 62.20 MHz at 4,534 cells with 0.999 (runs/fse-ooc-10.md). The
-   product decoder gives 0.50 on offset tables above log 6, predefined length tables and
-   length tables above log 6, which halves the line on those families and puts their
-   16 KB blocks at 152.5 to 201.7 µs against 120 (201.7 µs is the slowest of 17 draws of
-   `lengths_log9_16k`, runs/lengths-log9-1.md). The need of 0.852 a cycle is met only
-   by the slowest form. Starting each frame as its pages arrive, which would lower the
+   product decoder takes two cycles a sequence on offset tables above log 6 and on
+   predefined length tables, and three on length tables above log 6 whose state reads
+   bits, which puts those families' 16 KB blocks at 152.5 to 200.1 µs against 120.
+   `lengths_log9_16k` is bounded at 244.56 µs: at most 5,440 sequences of three cycles,
+   the header stage at its budget and 322 cycles of rest. 300 draws left after 198.83 to
+   201.77 µs and its corners without quiet length states after 232.72 to 232.95 µs; the
+   rest term is measured, not derived, and no frame had the full 5,440 sequences
+   (runs/lengths-log9-2.md). The need of 0.852 a cycle is met only by the slowest form. Starting each frame as its pages arrive, which would lower the
    need to about 0.63, was not built.
 7. Outbound fill misses 1,000 MB/s on every sequence family: 67.6 to 68.9% of the line
    at one sequence a cycle, because the executor then gives 2.71 to 2.99 B a cycle
@@ -158,7 +164,7 @@ weaknesses. No target has been eased.
    bound rests on the header budget and on hand-over waits read from the RTL, not
    measured (runs/latency-derivation-2.md).
 10. `literals_4_5bit_16k` pauses the inbound link 913 words with the TX pair ready (88.42%
-    against 89.46% fed at f1f37a1, runs/release-4.md), probably because a 5-page frame
+    against 89.46% fed at a52ab46, runs/release-5.md), probably because a 5-page frame
     waits for six free pages; not probed. A device short of the feed by less than one frame in 19 passes the
     literal line check; the unit rate checks of the same family cover that case
     (runs/literal-line-2.md).
@@ -192,10 +198,12 @@ weaknesses. No target has been eased.
     arbiter, so their Huffman rates overstate an engine's. `tb-unit-hdr` runs only the
     4 KB rate frames, so full-size table builds are not in CI. No rate check runs 2 KB
     literal-only frames.
-19. The Huffman decoder's hand-mapped selects sit under `ifdef SYNTHESIS` beside empty
-    declarations of LUT4, PFUMX and L6MUX21 that Yosys replaces; a flow that reads the
-    cells' own definitions first was not tried. The netlist smoke test runs one scenario
-    (`short`); hold and the netlist of the new Huffman decoder alone were not run.
+19. The Huffman decoder's hand-mapped selects and position adder sit under `ifdef
+    SYNTHESIS` beside empty declarations of LUT4, PFUMX, L6MUX21 and CCU2C that Yosys
+    replaces, and every testbench runs the plain RTL. `make huf-equiv` proves the stream's
+    mapped form equal to the plain one with cell models of its own for the LUT cells and
+    the installed Yosys model of CCU2C; the unit's netlist is not simulated, and the
+    netlist smoke test runs one scenario (`short`).
 20. Each unit's reset copy still drives its whole unit through one `rst` port, far above
     32 loads. The frame-buffer request and grant and the header's table write ports with
     `huf_free` and `fse_free` are not registered at the unit boundary, because they need
@@ -208,14 +216,17 @@ weaknesses. No target has been eased.
 22. CI took 743 s from a clean clone at 118f60c, within its twenty-minute aim;
     whole-design synthesis and pack (about 11 minutes) is its longest check.
 23. `scripts/mutate.py` needs a git checkout, and its table pins rows by line number.
-24. A TX PLL unlock still cuts the segment being sent: when `tx_clk` returns, the merge
-    sends the rest of it while the gearing is in reset, so those words never reach the
-    lanes. If it was a frame's last segment, the device counts and logs the frame with its
-    own status while the controller closes the tag with `LINK_LOST`. Not tested at the pins.
-    A retrain on the TX pair no longer cuts a segment (scenario `tx_retrain`), but the
-    plain `retrain` command of the top-level testbench turns its outbound receiver off for
-    the pattern, and the loopback stand-in of `tb-top-selftest` still models a retrain as
-    losing the rest of the segment.
+24. A TX PLL unlock cuts the segment being sent, and the merge reports no segment that
+    sees `tx_gear_rst` before its CRC word has left the serializers, so its frame ends
+    `LINK_LOST` in the device's record as at the pins (scenario `tx_unlock_last`). The
+    gearing reset is asserted asynchronously to `tx_clk`; one that arrives within half a
+    cycle after the last edge of that window cuts the CRC word's last two bits unseen, and
+    the frame is then reported with its own status. What the device sends after the clock
+    returns is not checked, `tx_merge_tb` reads the report FIFO's write port inside the
+    design, and the unlock scenarios ran on seed 1 only. The plain `retrain` command of the
+    top-level testbench turns its outbound receiver off for the pattern, and the loopback
+    stand-in of `tb-top-selftest` still models a retrain as losing the rest of the
+    segment.
 25. The dispatcher sees only a full flag from each descriptor queue. The engine of the
     transfer in reception, and for five `rx_clk` cycles an engine whose push has not shown,
     are left out of the choice whatever their free slots, so transfers fewer than eight
@@ -226,7 +237,8 @@ weaknesses. No target has been eased.
     1.3 µs past the return of `accept`, so `OPEN_TAGS` and a counter snapshot in that
     window can still show them; a reused tag is ended at its start. An end report closes a
     tag whatever its epoch, which only the flush time keeps apart from a new start. The
-    counters against the pins are checked only in `flush_reuse` and `tx_retrain`.
+    counters against the pins are checked only in `flush_reuse`, `tx_retrain` and
+    `tx_unlock_last`.
 27. `make crossings` does not match reset-synchronizer sources against the table's signal
     names, does not scan asynchronous resets of ordinary flops or pins into ordinary flops,
     allows one inverter in front of a synchronizer, and accepts held buses and RAM
