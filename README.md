@@ -50,11 +50,12 @@ rebuilt from committed files.
 ## Status
 
 Figures come from the commit and run named beside them. The logic was last
-changed at f1f37a1, which mends the faults of runs/pin-faults-1.md. Release 1.0 is not
-made, because no clock of the engines or links meets its target on the full device
-(runs/pnr-9.md). `make ci` on a clean clone of 118f60c (the same design and checks as f1f37a1) with an
-empty home folder ran 62 checks in 743 s: 41 passed and 21 failed as listed misses, and
-none failed otherwise.
+changed at 4108653, which mends a TX PLL unlock inside a last segment and brings the
+Huffman decoder back to 100 MHz out of context (runs/tx-unlock-1.md, runs/huf-ooc-3.md).
+Release 1.0 is not made, because no clock of the engines or links meets its target on the
+full device (runs/pnr-10.md). `make ci` on a clean clone of dfe99f7 (the design of 4108653)
+with an empty home folder ran 64 checks in 439 s: 43 passed and 21 failed as listed misses,
+and none failed otherwise.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -213,8 +214,8 @@ weaknesses. No target has been eased.
     of its region, and HeAP's legaliser gives up on cells spread far from their band. The
     floorplan binds only block RAMs and multipliers, and engines 0 and 1 have 61 block RAM
     sites each (runs/floorplan-1.md).
-22. CI took 743 s from a clean clone at 118f60c, within its twenty-minute aim;
-    whole-design synthesis and pack (about 11 minutes) is its longest check.
+22. CI took 439 s from a clean clone at dfe99f7, within its twenty-minute aim;
+    whole-design synthesis and pack is its longest check.
 23. `scripts/mutate.py` needs a git checkout, and its table pins rows by line number.
 24. A TX PLL unlock cuts the segment being sent, and the merge reports no segment that
     sees `tx_gear_rst` before its CRC word has left the serializers, so its frame ends
