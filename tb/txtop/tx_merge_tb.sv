@@ -556,6 +556,21 @@ module tx_merge_tb;
     flush_release_gray = epoch_gray;
   endtask
 
+  task automatic complete_flush();
+    release_flush();
+    wait (flushed_epoch_gray == epoch_gray);
+    #40;
+  endtask
+
+  // a loss during a flush, which restarts it from tag 0
+  task automatic flush_again(int new_epoch);
+    lose_link(new_epoch);
+    flush_next_tag = 0;
+    flush_segments = 0;
+    #200;
+    complete_flush();
+  endtask
+
   initial begin
     #50 rst = 1'b0;
     ctrl_rst = 1'b0;
@@ -592,9 +607,7 @@ module tx_merge_tb;
     #2000;
     check(flush_segments == 0, "flush before the release");
     queue_random(10, 1);
-    release_flush();
-    wait (flushed_epoch_gray == epoch_gray);
-    #40;
+    complete_flush();
     check(flush_segments == 64 && flush_next_tag == 0, $sformatf("%0d flush segments", flush_segments));
     drain(100000);
 
@@ -603,13 +616,7 @@ module tx_merge_tb;
     lose_link(2);
     release_flush();
     wait (flush_segments == 20);
-    lose_link(3);
-    flush_next_tag = 0;
-    flush_segments = 0;
-    #200;
-    release_flush();
-    wait (flushed_epoch_gray == epoch_gray);
-    #40;
+    flush_again(3);
     check(flush_segments == 64, $sformatf("%0d flush segments after the restart", flush_segments));
 
     // traffic resumes in the new epoch
@@ -632,9 +639,7 @@ module tx_merge_tb;
     stall_percent = 0;
     flush_segments = 0;
     lose_link(4);
-    release_flush();
-    wait (flushed_epoch_gray == epoch_gray);
-    #40;
+    complete_flush();
     check(flush_segments == 64, $sformatf("%0d flush segments before the pulses", flush_segments));
 
     // gearing reset pulses around single segments, after the start latency is measured
@@ -666,13 +671,7 @@ module tx_merge_tb;
       @(negedge clk);
     gear_from  = cycle + 2;
     gear_until = cycle + 4;
-    lose_link(6);
-    flush_next_tag = 0;
-    flush_segments = 0;
-    #200;
-    release_flush();
-    wait (flushed_epoch_gray == epoch_gray);
-    #40;
+    flush_again(6);
     check(flush_segments == 64 && flush_next_tag == 0,
           $sformatf("%0d flush segments after a cut flush segment", flush_segments));
     check(flush_cuts >= 1, "no flush segment cut by the pulse");
