@@ -849,9 +849,11 @@ the old design and passes on the mended one.
        saw the segment cut and ended the tag ``LINK_LOST``. The merge sent
        the rest of the segment into the held gearing and reported it.
      - high
-     - A segment that sees ``tx_gear_rst`` before its CRC word has left
-       the serializers is never reported, so the flush of the unlock's
-       loss ends its frame ``LINK_LOST``.
+     - A segment that sees ``tx_gear_rst`` on any ``tx_clk`` edge up to
+       the third after its CRC word leaves the merge is never reported,
+       so the flush of the unlock's loss ends its frame ``LINK_LOST``. An
+       unlock in the half cycle after that edge is a stated limit of the
+       interface row "Outbound gearing reset during a segment".
      - ``tx_unlock_last``, ``tx_merge_tb``
      - closed
    * - P11

@@ -527,8 +527,11 @@ testbench) that drives the case, or says that none does.
        words follow before anything else. The merge takes a segment as
        sent only if ``tx_gear_rst`` is low on every ``tx_clk`` edge from
        the one after its header leaves the merge to the third after its
-       CRC word leaves, when that word has left the serializers. A cut
-       segment is never reported, so a frame whose last segment was cut
+       CRC word leaves. The last two bits of that word on each lane leave
+       in the half cycle after that edge, and an unlock in that half
+       cycle cuts them while the frame is counted and logged with its own
+       status; the flush then ends it ``LINK_LOST`` at the controller. A
+       cut segment is never reported, so a frame whose last segment was cut
        stays open until the flush of the unlock's loss ends it
        ``LINK_LOST``, counted in ``FRAMES_ERROR`` and logged with status
        10. The end report of a whole last segment is written on the

@@ -218,16 +218,18 @@ weaknesses. No target has been eased.
     whole-design synthesis and pack is its longest check.
 23. `scripts/mutate.py` needs a git checkout, and its table pins rows by line number.
 24. A TX PLL unlock cuts the segment being sent, and the merge reports no segment that
-    sees `tx_gear_rst` before its CRC word has left the serializers, so its frame ends
-    `LINK_LOST` in the device's record as at the pins (scenario `tx_unlock_last`). The
-    gearing reset is asserted asynchronously to `tx_clk`; one that arrives within half a
-    cycle after the last edge of that window cuts the CRC word's last two bits unseen, and
-    the frame is then reported with its own status. What the device sends after the clock
-    returns is not checked, `tx_merge_tb` reads the report FIFO's write port inside the
-    design, and the unlock scenarios ran on seed 1 only. The plain `retrain` command of the
-    top-level testbench turns its outbound receiver off for the pattern, and the loopback
-    stand-in of `tb-top-selftest` still models a retrain as losing the rest of the
-    segment.
+    sees `tx_gear_rst` up to the third `tx_clk` edge after its CRC word leaves the
+    merge, so its frame ends `LINK_LOST` in the device's record as at the pins (scenario
+    `tx_unlock_last`). Limit: the gearing reset is asynchronous to `tx_clk`, and the
+    merge does not see an unlock in the half cycle after that edge; the specification
+    states its outcome in chapter "Interface", row "Outbound gearing reset during a
+    segment". No scenario is written to place an unlock inside that half cycle, and the
+    PLL simulation model drops lock only on a reference edge. What the device sends
+    after the clock returns is not checked, `tx_merge_tb` reads the report FIFO's write
+    port inside the design, and the unlock scenarios ran on seed 1 only. The plain
+    `retrain` command of the top-level testbench turns its outbound receiver off for the
+    pattern, and the loopback stand-in of `tb-top-selftest` still models a retrain as
+    losing the rest of the segment.
 25. The dispatcher sees only a full flag from each descriptor queue. The engine of the
     transfer in reception, and for five `rx_clk` cycles an engine whose push has not shown,
     are left out of the choice whatever their free slots, so transfers fewer than eight

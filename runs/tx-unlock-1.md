@@ -16,9 +16,9 @@ lanes, while `tx_merge` went on through `S_CONTENT` and `S_CRC` and wrote the en
 
 1c8169a. The merge keeps a cut flag for the segment being sent, set by `tx_gear_rst` on any
 `tx_clk` edge after the header leaves. A last segment's end report waits in a three-stage line
-until the CRC word has left the serializers (the `tx_phy` output register, the `ODDRX2F` load and
-the shift-out, three edges after the merge registers the CRC word) and is dropped if the gearing
-reset is seen on any of those edges. A cut segment is never reported, so its tag stays open
+until the third edge after the merge registers the CRC word (the `tx_phy` output register, the
+`ODDRX2F` load, and the shift-out of the word's first two bits on each lane) and is dropped if
+the gearing reset is seen on any of those edges. A cut segment is never reported, so its tag stays open
 until the flush of the unlock's loss and the sweep of `ctrl_inflight` end it `LINK_LOST`. The
 report FIFO (`async_fifo` with `SPARE` 4) raises its registered full flag while four or fewer
 entries are free, so a last segment starts only with room for every report on its way.
