@@ -442,9 +442,11 @@ module tx_merge (
   end
 
   // A gearing reset clears tx_phy's output register and the serializers, so a segment counts as
-  // sent only if none is seen from the cycle after its header leaves until the CRC word has left
-  // the serializers, three cycles after it left the merge. A cut segment is never reported, and
-  // the loss that comes with every TX PLL unlock ends its frame LINK_LOST.
+  // sent only if none is seen from the cycle after its header leaves until the third cycle after
+  // its CRC word leaves the merge. A cut segment is never reported, and the loss that comes with
+  // every TX PLL unlock ends its frame LINK_LOST. The word's last two bits on each lane leave the
+  // serializers in the half cycle after that edge; the specification's interface chapter, row
+  // "Outbound gearing reset during a segment", states the outcome of an unlock there.
   assign ended_whole = segment_end && !gear_rst;
 
   always_ff @(posedge clk or posedge rst) begin
