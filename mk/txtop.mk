@@ -9,7 +9,7 @@ TOP_SOURCES  = rtl/pkg/zstd_pkg.sv $(filter %_pkg.sv,$(TOP_ALL)) $(filter-out %_
 ECP5_MODELS := $(wildcard sim/ecp5/*.sv)
 TXTOP_VLT   := sim/ecp5/models.vlt rtl/top/lint.vlt tb/txtop/lint.vlt
 TX_MERGE_SOURCES := rtl/pkg/zstd_pkg.sv rtl/link/tx_crc_pkg.sv rtl/common/sync_bits.sv \
-                    rtl/common/async_fifo.sv rtl/link/tx_merge.sv
+                    rtl/common/async_fifo.sv rtl/top/pipe_delay.sv rtl/link/tx_merge.sv
 TXTOP_SIM   := verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall
 
 .PHONY: txtop-lint txtop-pins txtop-pins-selftest txtop-sim synth pack pack-selftest

@@ -421,7 +421,7 @@ module tx_merge (
   // mark is kept per tag until the frame's last segment, and a loss flush clears it.
   logic [63:0] refused_tags;
   logic [9:0]  report_read, report_entry;
-  logic [9:0]  report_held [3];
+  logic [9:0]  report_held;
   tag_t        finished_tag;
   logic        refused_before, ended_whole;
 
@@ -455,11 +455,9 @@ module tx_merge (
     else               report_line <= {report_line[1:0], ended_whole};
   end
 
-  always_ff @(posedge clk) begin
-    report_held[0] <= report_entry;
-    report_held[1] <= report_held[0];
-    report_held[2] <= report_held[1];
-  end
+  pipe_delay #(.WIDTH(10), .STAGES(3)) report_held_line (
+    .clk(clk), .in(report_entry), .out(report_held)
+  );
 
   assign report_write = report_line[2];
 
@@ -467,7 +465,7 @@ module tx_merge (
   // ahead of it (last segments end at least two cycles apart), one written while the registered
   // full flag lags, and the starting segment's own.
   async_fifo #(.WIDTH(10), .DEPTH_LOG(4), .SPARE(4)) reports (
-    .wr_clk(clk), .wr_rst(rst), .wr_en(report_write), .wr_data(report_held[2]), .wr_full(report_full),
+    .wr_clk(clk), .wr_rst(rst), .wr_en(report_write), .wr_data(report_held), .wr_full(report_full),
     .rd_clk(ctrl_clk), .rd_rst(ctrl_rst), .rd_en(report_rd_en), .rd_data(report_read),
     .rd_empty(report_empty)
   );
