@@ -248,7 +248,6 @@ module huf_stream
   logic [3:0]   length;
   logic         two;
   table_symbols_t looked;
-  logic [3:0]   advance;
   logic         one_left, two_left;
   logic         go;
   logic         pair;
@@ -360,8 +359,6 @@ module huf_stream
     else if (fire && current.mode == JOB_RAW) fixed_advance = 4'd8;
   end
 
-  assign advance = take_length ? length : fixed_advance;
-
   // pipeline behind the decode step
   logic        decoded_table;
   logic [7:0]  decoded_byte;
@@ -434,7 +431,7 @@ module huf_stream
 
   assign position_sum = adder_sum[6:0];
 `else
-  assign position_sum = {1'b0, position_base} + {3'b000, advance};
+  assign position_sum = {1'b0, position_base} + {3'b000, take_length ? length : fixed_advance};
 `endif
 
   always_ff @(posedge clk or posedge rst) begin
