@@ -945,12 +945,16 @@ module tb_top;
     #250;
   endtask
 
+  task automatic read_register(int address, output logic [31:0] value);
+    spi_access({1'b1, 7'(address)}, 32'd0, 48, value);
+    $display("tb_top: register %02h = %h", address, value);
+  endtask
+
   task automatic spi_read(int address, logic [31:0] expected, logic [31:0] mask);
     logic [31:0] value;
-    spi_access({1'b1, 7'(address)}, 32'd0, 48, value);
+    read_register(address, value);
     if ((value & mask) != (expected & mask))
       fail("-", $sformatf("register %02h reads %h, expected %h under mask %h", address, value, expected, mask));
-    $display("tb_top: register %02h = %h", address, value);
   endtask
 
   task automatic spi_write(int address, logic [31:0] value);
@@ -981,8 +985,7 @@ module tb_top;
 
   task automatic compare_register(int address, string name, logic [31:0] expected, bit hex = 1'b0);
     logic [31:0] value;
-    spi_access({1'b1, 7'(address)}, 32'd0, 48, value);
-    $display("tb_top: register %02h = %h", address, value);
+    read_register(address, value);
     if (value != expected)
       differ(hex ? $sformatf("%s %h (pins %h)", name, value, expected) : $sformatf("%s %0d (pins %0d)", name, value, expected));
   endtask
@@ -1012,12 +1015,10 @@ module tb_top;
     end
     if (tags.size() > 16) fail("-", $sformatf("%0d error ends since the last drain, more than the log holds", tags.size()));
 
-    spi_access({1'b1, 7'(REGISTER_LOG_COUNT)}, 32'd0, 48, held);
-    $display("tb_top: register %02h = %h", REGISTER_LOG_COUNT, held);
+    read_register(REGISTER_LOG_COUNT, held);
     if (held != 32'(tags.size())) differ($sformatf("ERROR_LOG_COUNT %0d (pins %0d)", held, tags.size()));
     repeat (int'(held[4:0])) begin
-      spi_access({1'b1, 7'(REGISTER_LOG_POP)}, 32'd0, 48, value);
-      $display("tb_top: register %02h = %h", REGISTER_LOG_POP, value);
+      read_register(REGISTER_LOG_POP, value);
       match = -1;
       for (int j = 0; j < tags.size(); j++)
         if (match < 0 && tags[j] == int'(value[21:16]) && statuses[j] == int'(value[11:8])) match = j;
