@@ -1181,18 +1181,14 @@ module tb_top;
   endtask
 
   // The first step is taken at once, so an unlock placed by wait_segment lands at a known
-  // word of the segment, and the steps go on in the background while the scenario reads
-  // registers.
+  // word of the segment, and the reference step generator takes the rest while the scenario
+  // reads registers.
   task automatic tx_unlock_receiving(int steps);
     loss_event();
     cut_expected = 1'b1;
     $display("tb_top: %0d reference steps from %0.3f us, outbound receiver on", steps, $realtime / 1000.0);
-    fork
-      for (int step = 0; step < steps; step++) begin
-        ref_shift = 3.0;
-        #1000;
-      end
-    join_none
+    ref_shift      = 3.0;
+    ref_steps_left = steps - 1;
   endtask
 
   task automatic retrain(int hold);
