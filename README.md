@@ -53,9 +53,11 @@ Figures come from the commit and run named beside them. The logic was last
 changed at 4108653, which mends a TX PLL unlock inside a last segment and brings the
 Huffman decoder back to 100 MHz out of context (runs/tx-unlock-1.md, runs/huf-ooc-3.md).
 Release 1.0 is not made, because no clock of the engines or links meets its target on the
-full device (runs/pnr-10.md). `make ci` on a clean clone of 4d8780d (the logic of 4108653;
-only a comment of `tx_merge` differs) with an empty home folder ran 64 checks in 547 s: 43
-passed and 21 failed as listed misses, and none failed otherwise.
+full device (runs/pnr-10.md). The RTL text of `tx_merge` and `huf_stream` changed after
+4108653 (e1c8488, dcbd744) and a yosys equivalence proof of each against its 4108653 form
+passed, so the figures of 4108653 stand. `make ci` on a clean clone of 26ee510 with an
+empty home folder ran 64 checks in 405 s: 43 passed and 21 failed as listed misses, and
+none failed otherwise.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -214,7 +216,7 @@ weaknesses. No target has been eased.
     of its region, and HeAP's legaliser gives up on cells spread far from their band. The
     floorplan binds only block RAMs and multipliers, and engines 0 and 1 have 61 block RAM
     sites each (runs/floorplan-1.md).
-22. CI took 547 s from a clean clone at 4d8780d, within its twenty-minute aim;
+22. CI took 405 s from a clean clone at 26ee510, within its twenty-minute aim;
     whole-design synthesis and pack is its longest check.
 23. `scripts/mutate.py` needs a git checkout, and its table pins rows by line number.
 24. A TX PLL unlock cuts the segment being sent, and the merge reports no segment that
