@@ -49,15 +49,15 @@ rebuilt from committed files.
 
 ## Status
 
-Figures come from the commit and run named beside them. The logic was last
-changed at 4108653, which mends a TX PLL unlock inside a last segment and brings the
-Huffman decoder back to 100 MHz out of context (runs/tx-unlock-1.md, runs/huf-ooc-3.md).
-Release 1.0 is not made, because no clock of the engines or links meets its target on the
-full device (runs/pnr-10.md). The RTL text of `tx_merge` and `huf_stream` changed after
-4108653 (e1c8488, dcbd744) and a yosys equivalence proof of each against its 4108653 form
-passed, so the figures of 4108653 stand. `make ci` on a clean clone of 26ee510 with an
-empty home folder ran 64 checks in 405 s: 43 passed and 21 failed as listed misses, and
-none failed otherwise.
+Figures come from the commit and run named beside them. The logic was last changed at
+4108653, which mends a TX PLL unlock inside a last segment and brings the Huffman
+decoder back to 100 MHz out of context (runs/tx-unlock-1.md, runs/huf-ooc-3.md). Release
+1.0 is not made, because no clock of the engines or links meets its target on the full
+device (runs/pnr-10.md). The RTL text of `tx_merge` and `huf_stream` changed after
+4108653 (e1c8488, dcbd744), and a yosys equivalence proof of each against its form
+before the change passed (runs/equiv-refactor-1.md), so the figures of 4108653 stand.
+`make ci` on a clean clone of 26ee510 with an empty home folder ran 64 checks in 405 s:
+43 passed and 21 failed as listed misses, and none failed otherwise.
 
 | Item | State | Figure and source |
 |---|---|---|
